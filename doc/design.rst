@@ -1,0 +1,302 @@
+Design description
+==================
+
+The image is a set of units joined in ``ballast_top``. This document gives the unit
+hierarchy and the ports between units. What each unit computes is in the functional
+specification, and what the host sees is in the interface specification.
+
+Hierarchy
+---------
+
+=====================  ==========  ===================  ===============================
+Module                 Clock       Count                Function
+=====================  ==========  ===================  ===============================
+``ballast_top``        all         1                    pins, PLLs, unit wiring
+``pll_core``           ref         1                    core and core_180 (PLL_LL)
+``pll_usb``            usb_clk     1                    usb (PLL_UR)
+``pll_ctrl``           osc_25m     1                    ctrl (PLL_UL)
+``adc_phy``            eclk, rx    2                    ECLKSYNCB, CLKDIVF, 9 IDDRX71B
+``adc_receiver``       rx, core    2                    word alignment, lane merge,
+                                                        sample FIFO, phase detector
+``channel``            core        8                    inhibit alignment, fast and
+                                                        slow channel, selection,
+                                                        calibration, counters
+``histogram``          core        8                    pixel banks, run spectrum
+``trace_buffer``       core        8                    trace capture
+``run_control``        core        1                    run, pixel timing, timestamp,
+                                                        markers, clear after reset
+``event_list``         core        1                    channel queues, list FIFO,
+                                                        markers, gap
+``readout``            core        1                    packet assembly into the
+                                                        upstream FIFO
+``core_regs``          core        1                    core register decode
+``upstream_fifo``      core, usb   1                    2 EBR, 64-bit in, 32-bit out
+``usb_bridge``         usb         1                    bridge pins, framing, resync
+``cmd_fifo``           usb, ctrl   1                    1 EBR, commands
+``reply_fifo``         ctrl, usb   1                    1 EBR, register replies
+``reg_master``         ctrl        1                    command execution, control
+                                                        registers
+``reg_handshake``      ctrl, tgt   3                    access crossing to core,
+                                                        rx_a, rx_b
+``reset_control``      ctrl        1                    domain resets and sequencing
+``spi_master``         ctrl        1                    ADC SPI
+=====================  ==========  ===================  ===============================
+
+Conventions
+-----------
+
+Every unit has a clock ``clk`` and a reset ``rst`` per domain, asserted asynchronously
+and released synchronously by ``reset_control``. Only control state is reset. Data
+paths and memories are not. Signals crossing between domains do so only inside the
+modules marked with two clocks above.
+
+A unit with registers has a register port in its own clock. A request is a one-cycle
+``reg_req``. The unit answers with a one-cycle ``reg_ack`` exactly one cycle later,
+with ``reg_rdata`` and ``reg_error`` valid in that cycle.
+
+.. code-block:: systemverilog
+
+    input  logic        reg_req,
+    input  logic        reg_write,
+    input  logic [7:0]  reg_addr,      // offset within the unit
+    input  logic [31:0] reg_wdata,
+    output logic        reg_ack,
+    output logic [31:0] reg_rdata,
+    output logic [3:0]  reg_error,     // interface error codes, 0 OK
+
+Streams use ``valid`` and ``ready``. A word moves in a cycle in which both are high,
+and ``valid`` never waits for ``ready``.
+
+Run timing
+----------
+
+``run_control`` drives the run signals that every channel, histogram and trace buffer
+share.
+
+==================  =====  =============================================================
+Signal              Width  Meaning
+==================  =====  =============================================================
+``mem_clear``       1      high for the clear after a core reset (4,096 cycles) and at
+                           run start (512 cycles). Units clear their memories, using
+                           their own address counter from the first high cycle
+``run_start``       1      one-cycle pulse in the first ``mem_clear`` cycle of a run
+                           start. Units latch their parameters and clear counters
+``running``         1      high from sample ``n = 0`` until the run stops
+``timestamp``       48     core timestamp of the current cycle
+``pixel_tag``       4      pixel number bits 3:0 in the current cycle
+``sync_gen``        2      sync count bits 1:0 in the current cycle
+``gate_inhibit``    1      gate input low while gating is on
+==================  =====  =============================================================
+
+Unit ports
+----------
+
+channel
+~~~~~~~
+
+.. code-block:: systemverilog
+
+    module channel #(parameter int CHANNEL = 0) (
+        input  logic        clk,
+        input  logic        rst,
+        input  logic        mem_clear,
+        input  logic        run_start,
+        input  logic        running,
+        input  logic [47:0] timestamp,
+        input  logic [3:0]  pixel_tag,
+        input  logic [1:0]  sync_gen,
+        input  logic        gate_inhibit,
+        input  logic [13:0] sample,         // x[n], after the receiver and RX_DELAY
+        input  logic        adc_lost,
+        input  logic        inhibit_pin,    // raw pin, asynchronous
+        // registers at channel offsets 0x00-0x3F except 0x04-0x05
+        input  logic        reg_req, reg_write,
+        input  logic [7:0]  reg_addr,
+        input  logic [31:0] reg_wdata,
+        output logic        reg_ack,
+        output logic [31:0] reg_rdata,
+        output logic [3:0]  reg_error,
+        // to trace and trigger output
+        output logic        trigger,        // trigger cycle n0, one cycle, same cycle as x[n0]
+        output logic        inh_aligned,    // inh[n] in the cycle of x[n]
+        // decisions, one cycle each, in decision order
+        output logic        event_valid,
+        output logic        event_accept,
+        output logic [1:0]  event_filter,
+        output logic [15:0] event_energy,
+        output logic [47:0] event_time,     // timestamp of cycle t
+        output logic [3:0]  event_pixel_tag,
+        output logic [1:0]  event_sync_gen,
+        output logic        event_no_cf
+    );
+
+``trigger`` and ``inh_aligned`` have a fixed latency from ``sample`` that the channel
+states in its header parameter ``TRIGGER_LATENCY``. ``event_valid`` comes a fixed
+pipeline delay after the decision cycle ``t + D_dec`` of the functional specification.
+
+histogram
+~~~~~~~~~
+
+.. code-block:: systemverilog
+
+    module histogram (
+        input  logic        clk,
+        input  logic        rst,
+        input  logic        mem_clear,
+        input  logic        inc_valid,      // accepted event
+        input  logic [15:0] inc_energy,
+        input  logic [3:0]  inc_pixel_tag,
+        input  logic [2:0]  pix_shift,
+        input  logic [2:0]  run_shift,
+        input  logic [15:0] tag_bank,       // bank of each pixel tag
+        input  logic        drain_start,    // one cycle, drain this bank
+        input  logic        drain_bank,
+        output logic        drain_busy,
+        output logic [31:0] drain_data,     // 1,024 words, bin 2i in bits 15:0
+        output logic        drain_valid,
+        input  logic        drain_ready,
+        input  logic        run_read_start,
+        output logic        run_read_busy,
+        output logic [31:0] run_data,       // 4,096 words, bin order
+        output logic        run_valid,
+        input  logic        run_ready,
+        input  logic        run_clear,      // one cycle, clear the run spectrum
+        output logic        hist_over,      // one cycle per energy beyond the last bin
+        output logic        late_increment  // one cycle per increment to a draining bank, dropped
+    );
+
+trace_buffer
+~~~~~~~~~~~~
+
+.. code-block:: systemverilog
+
+    module trace_buffer (
+        input  logic        clk,
+        input  logic        rst,
+        input  logic [13:0] sample,
+        input  logic        inh,
+        input  logic        own_trigger,
+        input  logic        any_trigger,
+        input  logic        ext_trigger,
+        input  logic [47:0] timestamp,
+        // registers TRACE_CTRL (0x04) and TRACE_STATUS (0x05), offsets as in the channel map
+        input  logic        reg_req, reg_write,
+        input  logic [7:0]  reg_addr,
+        input  logic [31:0] reg_wdata,
+        output logic        reg_ack,
+        output logic [31:0] reg_rdata,
+        output logic [3:0]  reg_error,
+        input  logic        read_start,     // one cycle
+        output logic        read_busy,
+        output logic [31:0] read_data,      // 3 words (trigger position, timestamp, zero), then 512
+        output logic        read_valid,
+        input  logic        read_ready
+    );
+
+event_list
+~~~~~~~~~~
+
+.. code-block:: systemverilog
+
+    module event_list (
+        input  logic        clk,
+        input  logic        rst,
+        input  logic        run_start,
+        input  logic        list_enable,
+        input  logic [47:0] timestamp,
+        input  logic [1:0]  sync_gen,
+        input  logic [7:0]  event_valid,    // accepted events only
+        input  logic [7:0][1:0]  event_filter,
+        input  logic [7:0][15:0] event_energy,
+        input  logic [7:0][47:0] event_time,
+        input  logic [7:0][3:0]  event_pixel_tag,
+        input  logic [7:0][1:0]  event_sync_gen,
+        input  logic [7:0]  event_no_cf,
+        input  logic        marker_valid,   // one cycle, marker record from run_control
+        input  logic [63:0] marker_record,
+        output logic [63:0] list_record,    // to readout
+        output logic        list_valid,
+        input  logic        list_ready,
+        output logic [10:0] list_level,
+        output logic [31:0] list_dropped
+    );
+
+run_control, readout and core_regs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``run_control`` owns the global core registers, the timestamp, the pixel number and
+the bank table, the timing lines, the markers and the drain requests. ``readout``
+takes pixel drains, list records, trace reads, run spectrum reads and core status
+packets and writes whole packets into the upstream FIFO, 64 bits and two first-word
+marks per cycle. ``core_regs`` decodes the core address space (global registers,
+channel registers, broadcast) behind the core end of ``reg_handshake`` and ends every
+access with ``BUSY`` while ``mem_clear`` follows a core reset.
+
+Upstream FIFO write side:
+
+.. code-block:: systemverilog
+
+    output logic [63:0] up_data,     // bits 31:0 go on the bridge first
+    output logic [1:0]  up_first,    // first-word mark of each half
+    output logic        up_valid,
+    input  logic        up_ready,
+
+reg_handshake
+~~~~~~~~~~~~~
+
+.. code-block:: systemverilog
+
+    module reg_handshake (
+        input  logic        ctrl_clk,
+        input  logic        ctrl_rst,
+        input  logic        req,            // one cycle
+        input  logic        write,
+        input  logic [15:0] addr,
+        input  logic [31:0] wdata,
+        output logic        done,           // one cycle
+        output logic [31:0] rdata,
+        output logic [3:0]  error,
+        input  logic [15:0] timeout,
+        input  logic        target_clock_lost,  // ctrl domain
+        input  logic        tgt_clk,
+        input  logic        tgt_rst,
+        output logic        tgt_req,        // one cycle in tgt_clk
+        output logic        tgt_write,
+        output logic [15:0] tgt_addr,
+        output logic [31:0] tgt_wdata,
+        input  logic        tgt_ack,        // one cycle, any later cycle
+        input  logic [31:0] tgt_rdata,
+        input  logic [3:0]  tgt_error
+    );
+
+adc_receiver
+~~~~~~~~~~~~
+
+.. code-block:: systemverilog
+
+    module adc_receiver (
+        input  logic        rx_clk,
+        input  logic        rx_rst,
+        input  logic [8:0][6:0] rx_words,   // 8 data lanes, FCO in index 8, Q0 in bit 0
+        output logic        alignwd,        // to CLKDIVF
+        output logic        aligned,        // rx domain
+        output logic        align_failed,
+        output logic        loss,           // rx domain, loss of alignment
+        output logic [3:0]  slips,
+        output logic [31:0] frame_errors,
+        input  logic        core_clk,
+        input  logic        core_180_clk,
+        input  logic        core_rst,
+        input  logic        fifo_restart,   // core, one cycle
+        input  logic        edge_select,    // RX_PHASE.EDGE
+        input  logic [2:0]  delay,          // RX_DELAY of this ADC
+        input  logic        calibrate,      // core, one cycle, run the phase detector
+        output logic        calibrate_done,
+        output logic [11:0] misses_core,
+        output logic [11:0] misses_core_180,
+        output logic        phase_warning,
+        output logic [3:0][13:0] samples,   // core, one per channel each cycle
+        output logic        samples_valid,
+        output logic        heartbeat_lost, // core
+        output logic        fifo_error      // core, overflow or underflow
+    );

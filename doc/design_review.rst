@@ -1,0 +1,129 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it. Each
+row gives the failing case, its severity, the fix and the test or run that covers it.
+Rows R1 to R9 come from the first review of the plan and rows S1 to S5 from a second
+one. A cell that says "not yet covered" names a test that does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A FIFO started at a fixed fill gives each ADC a latency of N or N+1. With 1 ns of
+       skew between the ADCs, ADC A can sit at N and ADC B at N+2 after a realignment,
+       and coincident pulses on channels 0 and 4 then differ by two or three samples.
+     - high
+     - Alignment slips only CLKDIVF, so the receive clock has one phase to FCO. The
+       write pointer is captured on a stored edge (core or core_180) clear of the
+       pointer change, and a per-ADC delay brings both ADCs to one latency.
+     - not yet covered (top-level coincidence test over swept phases, skew, drift,
+       rx resets and realignments)
+   * - R2
+     - A 110-unit step crossing the fast threshold seven samples after a 2,000-unit
+       step is captured six samples down the falling edge of a short filter (37% low)
+       when capture follows the threshold crossing.
+     - medium
+     - Capture points and neighbor windows are referenced to the constant-fraction
+       time, and the slow outputs are delayed by the constant-fraction latency.
+     - model unit tests (amplitude independence of the constant-fraction time,
+       neighbor just inside and outside each window); RTL channel testbench not yet
+       covered
+   * - R3
+     - Sending the energy word first over the 32-bit bridge swaps energy and time for a
+       little-endian host.
+     - medium
+     - The timestamp word goes first, so the host reads one 64-bit word in the
+       reference layout.
+     - not yet covered (bridge host model parsing 64-bit little-endian records)
+   * - R4
+     - A one-sided reset mid-packet leaves a reader taking data words as headers or
+       waiting forever for the rest of a packet.
+     - high
+     - First-word marks in every FIFO word, discard to the next mark after a reset,
+       padding and a truncation status packet for a packet cut by a core reset, no
+       pointer reset by one side alone.
+     - not yet covered (reset of usb, core and ctrl alone mid-record and mid-command)
+   * - R5
+     - An access to an rx register whose DCO stops hangs the single bus master, and
+       the held write is replayed when rx leaves reset.
+     - high
+     - A pending access ends with an error on target reset, clock loss or timeout. The
+       control side is held in reset with its target and reopened after the
+       synchronized release.
+     - not yet covered (handshake testbench and no-replay proof)
+   * - R6
+     - A sync clearing the timestamp 2 us after an advance moves later events into the
+       previous pixel when membership is decided by timestamp.
+     - medium
+     - Events carry the pixel tag of their trigger cycle and are routed by it. The swap
+       hold is timed by a cycle counter.
+     - model unit test (bank swap with increments in flight); RTL test not yet covered
+   * - R7
+     - A 140 s host stall drops two rollover markers, and the next records are placed
+       132 s early.
+     - medium
+     - The gap marker carries timestamp bits 47:32 at resume and counts as a rollover
+       marker for the host.
+     - model unit test (gap marker upper bits); RTL test not yet covered
+   * - R8
+     - An event decided during the post-reset clear reads a stale count that the clear
+       then zeroes, and a core access right after release reads stale data.
+     - medium
+     - No events and ``BUSY`` for every core access until the 4,096-cycle clear is
+       done.
+     - not yet covered (core reset mid-run with events during the clear)
+   * - R9
+     - A stall starting just after a pixel drain begins finds the upstream FIFO full,
+       so only the 8 KB list FIFO buffers the list: 128 us, not 190 us.
+     - medium
+     - The list stall budget is 128 us, and every drop is counted in a gap marker.
+     - not yet covered (120 us stall without loss, 150 us stall with exact loss count)
+   * - S1
+     - Core and receive clocks are locked, so a read-start rule that decides the
+       capture edge afresh at each restart flips between edges when the phase sits
+       near the boundary, and the latency moves by one sample between realignments.
+     - high
+     - The capture edge is measured once by calibration, stored in
+       ``RX_PHASE.EDGE`` and reused at every restart. A nonzero miss count on the
+       stored edge raises a phase warning.
+     - receiver testbench with emulated metastability (not yet covered)
+   * - S2
+     - After a usb reset mid-record the host, which never sees the first-word mark,
+       keeps counting the record and takes data words as headers. A usb reset between
+       a write header and its data makes the data word a new command.
+     - high
+     - A 16,384-word fill run upstream and a 512-word fill run required from the host
+       before commands are accepted again. Fill words are skipped at header positions.
+     - not yet covered (usb reset mid-record and mid-command with the host model)
+   * - S3
+     - A preamp reset four samples before the longest filter's capture gives 61% of
+       the true energy, and the event is accepted because a reset step is not a
+       trigger.
+     - medium
+     - A filter whose window holds any inhibited sample is ineligible.
+     - model unit test (reset before capture selects a shorter filter); RTL test not
+       yet covered
+   * - S4
+     - With syncs every 1 ms, an event pending at a sync produces a record identical to
+       one from a pulse 1 ms later, and a dropped sync marker leaves no trace.
+     - medium
+     - Each event carries the sync generation of its trigger cycle, and the sync and
+       gap markers carry the sync count.
+     - model unit test (pending event across a sync); RTL test not yet covered
+   * - S5
+     - An asynchronous software reset hits the write-request logic of a FIFO whose
+       pointer is not reset, so pointer bits settle inconsistently and the reader sees
+       entries that were never written.
+     - high
+     - The reset controller quiesces the FIFO enables synchronously before asserting a
+       software reset. A failed clock resets both sides of its FIFOs together and is
+       reported.
+     - not yet covered (testbench assertion that every FIFO enable is low when its
+       domain reset asserts)

@@ -1,0 +1,408 @@
+Interface specification
+=======================
+
+This document defines everything the host and the board see at the ports of the
+ballast-dpp image: the pins, the bridge framing, the commands, the upstream packets,
+the pixel and list records and the registers. It also gives the outcome wherever two
+requests can meet on one address or resource. The processing behind the registers is
+defined in the functional specification (``doc/spec.rst``).
+
+Ports
+-----
+
+The balls, banks and I/O standards are in ``doc/pinout.rst``. Differential ports are
+named by their positive side.
+
+===============  =====  =====  ==========================================================
+Port             Dir    Width  Function
+===============  =====  =====  ==========================================================
+ref_clk_p        in     1      65 MHz sample reference, LVDS, feeds the core PLL
+adc_a_dco_p      in     1      ADC A bit clock, 227.5 MHz, LVDS
+adc_a_fco_p      in     1      ADC A frame clock, 65 MHz, LVDS
+adc_a_data_p     in     8      ADC A lanes, index ``2c+l`` for channel ``c`` lane ``l``
+adc_b_dco_p      in     1      ADC B bit clock
+adc_b_fco_p      in     1      ADC B frame clock
+adc_b_data_p     in     8      ADC B lanes, index ``2(c-4)+l`` for channel ``c``
+adc_a_sclk       out    1      ADC A SPI clock, 5 MHz
+adc_a_csn        out    1      ADC A SPI chip select, active low
+adc_a_sdio       inout  1      ADC A SPI data, three-wire
+adc_a_pdwn       out    1      ADC A power-down, active high
+adc_b_sclk       out    1      ADC B SPI clock
+adc_b_csn        out    1      ADC B SPI chip select
+adc_b_sdio       inout  1      ADC B SPI data
+adc_b_pdwn       out    1      ADC B power-down
+usb_clk          in     1      Bridge clock, 100 MHz
+usb_data         inout  32     Bridge data
+usb_be           inout  4      Bridge byte enables
+usb_txe_n        in     1      Bridge can accept data, active low
+usb_rxf_n        in     1      Bridge holds host data, active low
+usb_wr_n         out    1      Write strobe, active low
+usb_rd_n         out    1      Read strobe, active low
+usb_oe_n         out    1      Bridge output enable, active low
+usb_reset_n      out    1      Bridge reset, active low
+usb_wakeup_n     inout  1      Bridge wake-up, open drain
+usb_gpio         out    2      Bridge mode select, driven 00 (245 FIFO mode)
+osc_25m          in     1      25 MHz oscillator, feeds the control PLL
+pixel_adv_in     in     1      Pixel advance, rising edge
+gate_in          in     1      Gate, high enables counting when gating is on
+trig_in          in     1      External trigger for trace capture, rising edge
+sync_in          in     1      Timestamp sync, rising edge
+trig_out         out    1      4-cycle pulse on each trigger of a masked channel
+pixel_adv_out    out    1      4-cycle pulse on each pixel advance
+led              out    4      Run, ADC A aligned, ADC B aligned, bridge active
+inhibit          in     8      Preamp reset inhibit, one per channel
+===============  =====  =====  ==========================================================
+
+Bridge framing
+--------------
+
+The bridge carries 32-bit words in both directions. Every packet and every command
+starts with a header word whose bits 31:28 hold its type. The value ``0xF0000000`` is
+the fill word. Wherever a header is expected, a fill word is skipped, in both
+directions.
+
+Inside the FPGA each FIFO word carries a first-word mark in a spare bit. After its own
+reset, each FIFO reader discards words up to the next marked word and reports the
+count in a status packet. The mark does not cross the bridge, so the bridge side
+resynchronizes with fill runs:
+
+* After a usb reset, the usb side sends 16,384 fill words before anything else. Every
+  packet is shorter than that, so a host that was inside a packet reaches a header
+  position within the run and skips the rest of it. A ``USB_RESYNC`` status packet
+  follows.
+* After a usb reset, the usb side ignores host words until it has received 512
+  consecutive fill words. Every command is shorter than that, so a data word left from
+  a command cut by the reset is never taken as a header. The host must send 512 fill
+  words when it sees ``USB_RESYNC``, and may send them at any other time.
+
+Commands
+--------
+
+===========  ======  ==========================================================
+Bits         Field   Meaning
+===========  ======  ==========================================================
+31:28        OP      1 read, 2 write, 15 fill
+27:20        COUNT   number of registers minus one (1 to 256 registers)
+19:16        --      zero
+15:0         ADDR    first register address, incremented for each register
+===========  ======  ==========================================================
+
+A write command is followed by ``COUNT + 1`` data words. A read command has no data.
+Every command produces exactly one register reply packet. The accesses of one command
+are made in address order. The first access that fails ends the command, and the
+remaining accesses are not made.
+
+Upstream packets
+----------------
+
+Every packet starts with a header word and has an even number of words, counted in
+its length field together with the header.
+
+=======  ======  =========================================================
+Bits     Field   Meaning
+=======  ======  =========================================================
+31:28    TYPE    see below
+27:24    FLAGS   type specific
+23:0     LENGTH  words in the packet, header included, even, below 16,384
+=======  ======  =========================================================
+
+======  ==================  ============================================================
+TYPE    Packet              Contents after the header word
+======  ==================  ============================================================
+1       Register reply      echo of the command header, read data words, status word,
+                            one fill word if needed for an even length
+2       Pixel record        see Pixel record
+3       List block          word 1: bits 15:0 record count N (1 to 256), bits 31:16
+                            block sequence number, then N records of two words
+4       Trace block         word 1: channel in bits 2:0, trigger position in bits
+                            25:16, word 2: timestamp bits 31:0 of the trigger, word 3:
+                            zero, then 512 words of two samples each
+5       Status              word 1: code in bits 15:0, words 2 and 3: arguments
+6       Run spectrum block  word 1: channel in bits 2:0, word 2: timestamp bits 31:0
+                            at the start of the read, word 3: zero, then 4,096 bins
+15      Fill                a single word, ``0xF0000000``
+======  ==================  ============================================================
+
+The status word of a register reply holds the number of accesses made without error in
+bits 8:0 and the error code of the first failing access in bits 15:12.
+
+=====  ============  =================================================================
+Code   Error         Cause
+=====  ============  =================================================================
+0      OK
+1      RESET         the target domain is in reset, or its handshake is not yet reopened
+2      CLOCK_LOST    the target clock was declared lost while the access was pending
+3      TIMEOUT       no acknowledge within ``BUS_TIMEOUT`` control cycles
+4      BUSY          the core is clearing its memories after a reset
+5      DECODE        no register at the address
+6      READ_ONLY     write to a read-only register
+=====  ============  =================================================================
+
+An access that fails is never made later. A write that returns an error did not take
+effect, so it can be retried safely.
+
+=====  ================  ==============================================================
+Code   Status            Arguments
+=====  ================  ==============================================================
+1      USB_RESYNC        none; the usb side was reset and sent a fill run
+2      UPSTREAM_DISCARD  word 2: words discarded by the upstream reader after its reset
+3      TRUNCATED         word 2: header of the packet cut by a core reset, word 3: fill
+                         words that padded it
+4      COMMAND_DISCARD   word 2: words discarded by the command reader after its reset
+5      CORE_READY        the core left reset and finished clearing its memories
+=====  ================  ==============================================================
+
+The trace block packs sample ``2i`` in bits 15:0 and sample ``2i+1`` in bits 31:16 of
+word ``4+i``. Each sample holds the 14-bit value in bits 13:0, the aligned inhibit in
+bit 14 and the trigger in bit 15. The trigger position is the index of the first sample
+after the trigger.
+
+Pixel record
+------------
+
+The image sends one pixel record for every pixel advance and for the end of a run.
+
+====  ================================================================================
+Word  Contents
+====  ================================================================================
+0     header: TYPE 2, FLAGS bit 0 ``MERGED``, bit 1 ``OVERRUN``, LENGTH
+1     pixel number
+2     bits 7:0 channels flagged by receiver loss during the pixel, bit 8 late increment,
+      bits 31:16 spectrum words per channel (1,024, or 0 in a short record)
+3     pixel length in core cycles
+4     timestamp bits 31:0 at the advance that opened the pixel
+5     bits 15:0 timestamp bits 47:32 at that advance, bits 31:16 extension words per
+      channel
+6     spectra, channel 0 first, 1,024 words each, bin ``2i`` in bits 15:0 and bin
+      ``2i+1`` in bits 31:16 of word ``i``
+..    per-channel extension words, channel 0 first
+====  ================================================================================
+
+A full record without extension words is 8,198 words. The extension words (live time,
+input count and output count of the pixel for each channel) are appended after the
+spectra, so a host that reads word 2 and word 5 finds every part of the record without
+knowing its version. ``MERGED`` means the spectra also hold the counts of the pixels
+whose short records follow. ``OVERRUN`` marks a short record of a pixel whose counts
+went into the previous record.
+
+List records
+------------
+
+A list record is one 64-bit word in the layout of the processed mode of the
+Digitizer Module SR-TR-ATCA User Manual V1.1 (section 3.11.3, Processed Mode, and
+Table 4-1), with the 32-bit energy word in bits 63:32 and the 32-bit timestamp word in
+bits 31:0. It crosses the bridge as two words, timestamp word first, so a
+little-endian host reads each record as one 64-bit word in the reference layout.
+
+The energy word of an event:
+
+=======  ===========  ============================================================
+Bits     Field        Meaning
+=======  ===========  ============================================================
+31:29    TYPE         0 event
+28:26    CHANNEL      0 to 7
+25:24    FILTER       selected filter, 3 the longest
+23       EPOCH        timestamp bit 32 of the event
+22:21    SYNC_GEN     sync count bits 1:0 at the trigger
+20       NO_CF        no constant-fraction crossing was found
+19:16    PIXEL_TAG    pixel number bits 3:0 at the trigger
+15:0     ENERGY       calibrated energy
+=======  ===========  ============================================================
+
+The timestamp word of an event holds timestamp bits 31:0.
+
+=====  ========  ===============================================  ======================
+TYPE   Marker    Energy word                                      Timestamp word
+=====  ========  ===============================================  ======================
+1      Rollover  bits 15:0 timestamp bits 47:32 after the change  timestamp bits 31:0
+2      Gap       bits 28:21 sync count bits 7:0, bits 15:0        records dropped,
+                 timestamp bits 47:32, both when the FIFO         saturating
+                 accepted again
+3      Sync      bits 28:21 new sync count bits 7:0, bits 15:0    old timestamp bits
+                 old timestamp bits 47:32                         31:0
+4      Pixel     bit 23 epoch, bits 19:16 new pixel tag, bits     timestamp bits 31:0
+                 15:0 new pixel number bits 15:0                  at the advance
+=====  ========  ===============================================  ======================
+
+Reserved bits are zero. To rebuild a full timestamp, the host keeps the upper bits
+``U`` from the last rollover, gap or sync marker. An event with ``EPOCH`` equal to bit 0
+of ``U`` has upper bits ``U``, otherwise ``U - 1``, because it triggered before the
+marker. An event whose ``SYNC_GEN`` differs from the generation of the last sync or gap
+marker triggered before that sync. The sync generation of an event is bits 1:0 of the
+sync count, so an event is placed without ambiguity while syncs are at least 256
+cycles apart, because fewer than four syncs then fall within any decision latency.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. A field not listed reads as zero and
+ignores writes. W1P bits are pulses and read as zero. Reset values apply after the
+reset of the register's domain.
+
+Control domain
+~~~~~~~~~~~~~~
+
+=======  ================  ======  ==========  ============================================
+Address  Register          Access  Reset       Fields
+=======  ================  ======  ==========  ============================================
+0x0000   ID                RO      0x0BA11A57
+0x0001   VERSION           RO      0x00010000
+0x0002   SCRATCH           RW      0
+0x0004   RESET_CTRL        W1P     0           0 core, 1 rx_a, 2 rx_b, 3 usb
+0x0005   RESET_STATUS      RO                  0 core, 1 rx_a, 2 rx_b, 3 usb in reset, 4 core
+                                               PLL lock, 5 usb PLL lock, 6 control PLL lock
+0x0008   SPI_CTRL          RW      0           0 start (W1P), 1 ADC B, 2 read, 8 busy (RO)
+0x0009   SPI_ADDR          RW      0           12:0 ADC register address
+0x000A   SPI_DATA          RW      0           7:0 write data, read data after a read
+0x000C   ADC_PDWN          RW      0           0 ADC A, 1 ADC B
+0x0010   CMD_DISCARDS      RO      0           command words discarded after resets
+0x0011   BUS_ERRORS        RO      0           accesses that ended with an error
+0x0012   BUS_TIMEOUT       RW      4096        15:0 control cycles
+0x0020   RX_CTRL           RW      0           0 realign A (W1P), 1 calibrate A (W1P), 8
+                                               realign B (W1P), 9 calibrate B (W1P)
+0x0021   RX_LOSS_COUNT     RO      0           15:0 ADC A losses, 31:16 ADC B losses
+=======  ================  ======  ==========  ============================================
+
+Receive domains
+~~~~~~~~~~~~~~~
+
+ADC A at 0x0100, ADC B at 0x0200.
+
+=======  ================  ======  =====  =================================================
+Offset   Register          Access  Reset  Fields
+=======  ================  ======  =====  =================================================
+0x00     RX_ALIGN          RO      0      0 aligned, 1 failed, 11:8 slips used
+0x01     RX_FRAME_ERRORS   RO      0      frame errors since alignment
+=======  ================  ======  =====  =================================================
+
+Core domain, global
+~~~~~~~~~~~~~~~~~~~
+
+=======  ================  ======  ========  ===============================================
+Address  Register          Access  Reset     Fields
+=======  ================  ======  ========  ===============================================
+0x1000   RUN_CTRL          RW      0         0 START (W1P), 1 STOP (W1P), 2 LIST, 3 GATE,
+                                             8 running (RO), 9 starting (RO)
+0x1001   RUN_STATUS        W1C     0         7:0 channels flagged by receiver loss
+0x1002   PIX_CTRL          RW      0x2       0 EXT, 1 TIMER, 2 advance now (W1P)
+0x1003   PIX_DWELL         RW      65000     dwell timer, core cycles, at least 2,048
+0x1004   RX_PHASE_A        RW      0         0 EDGE (1 = core_180), 31:20 core misses,
+                                             19:8 core_180 misses (RO)
+0x1005   RX_PHASE_B        RW      0         as RX_PHASE_A
+0x1006   RX_DELAY          RW      0         2:0 ADC A, 10:8 ADC B
+0x1007   RX_CORE_STATUS    W1C     0         0 A heartbeat, 1 B heartbeat (RO), 2 A FIFO
+                                             error, 3 B FIFO error, 4 A phase warning,
+                                             5 B phase warning
+0x1008   TIMESTAMP_LO      RO                timestamp bits 31:0, latches bits 47:32
+0x1009   TIMESTAMP_HI      RO                15:0 latched timestamp bits 47:32
+0x100A   PIXEL_NUMBER      RO
+0x100B   SYNC_COUNT        RO                15:0
+0x100C   TS_PRESET_LO      RW      0         timestamp bits 31:0 loaded at run start
+0x100D   TS_PRESET_HI      RW      0         15:0 timestamp bits 47:32 loaded at run start
+0x100E   TRIG_OUT_MASK     RW      0xFF      7:0
+0x1010   LIST_STATUS       RO                10:0 records in the list FIFO
+0x1011   LIST_DROPPED      RO      0         records dropped in this run, saturating
+0x1012   HIST_SHIFT        RW      0x0202    2:0 PIX_SHIFT, 10:8 RUN_SHIFT
+0x1018   READ_REQ          W1P     0         3:0 kind (1 trace, 2 run spectrum), 6:4
+                                             channel
+0x1019   RUN_SPEC_CLEAR    W1P     0         7:0 channels whose run spectrum is cleared
+=======  ================  ======  ========  ===============================================
+
+Core domain, per channel
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Channel ``c`` is at ``0x1100 + 0x40 * c``. A write to ``0x1300`` to ``0x133F`` goes to
+the same offset of every channel. Reads there end with ``DECODE``.
+
+=======  ================  ======  ==========  ==========================================
+Offset   Register          Access  Reset       Fields
+=======  ================  ======  ==========  ==========================================
+0x00     FAST_CFG          RW      0x28800423  2:0 FAST_RISE, 7:4 FAST_GAP, 11:8 CF_DELAY,
+                                               23:16 CF_FRAC, 31:24 FAST_MAXW
+0x01     FAST_THR          RW      0x00140050  15:0 FAST_THR, 31:16 FAST_HYST
+0x02     INH_CFG           RW      0x00C80400  0 POLARITY, 13:8 INH_DELAY, 25:16 INH_HOLD
+0x03     BL_CFG            RW      0x00080A74  3:0 L0, 7:4 L1, 11:8 L2, 21:16 BL_GUARD
+0x04     TRACE_CTRL        RW      0           0 ARM (W1P), 5:4 SOURCE (0 own, 1 any, 2
+                                               trig_in, 3 software), 6 software trigger
+                                               (W1P), 25:16 TRACE_PRE
+0x05     TRACE_STATUS      RO      0           0 armed, 1 done, 2 readout active
+0x06     CH_CTRL           RW      1           0 enable
+0x08+8k  SLOW_SHAPE_k      RW      table       8:0 SLOW_RISE_k, 20:16 SLOW_GAP_k
+0x09+8k  SLOW_CAP_k        RW      table       8:0 SLOW_CAP_k
+0x0A+8k  SLOW_WIN_k        RW      table       9:0 SLOW_PRE_k, 24:16 SLOW_POST_k
+0x0B+8k  OVR_LIMIT_k       RW      table       18:0
+0x0C+8k  GAIN_k            RW      0x10000     17:0
+0x0D+8k  OFFSET_k          RW      0           15:0, signed
+0x0E+8k  BL_THR1_k         RW      table       21:0, signed
+0x0F+8k  BL_THR2_k         RW      table       21:0, signed
+0x30     INPUT_COUNT       RO      0           triggers in this run
+0x31     OUTPUT_COUNT      RO      0           accepted events
+0x32     REJ_PILEUP        RO      0           rejected, no filter clears its neighbors
+                                               or the event is piled up
+0x33     REJ_INHIBIT       RO      0           rejected, inhibit in every clear window
+0x34     REJ_OVERRANGE     RO      0           rejected, over-range
+0x35     REJ_QUEUE         RO      0           dropped, decision queue full
+0x36     LIVE_TIME         RO      0           run cycles without inhibit
+0x37     REAL_TIME         RO      0           run cycles
+0x38     HIST_OVER         RO      0           energies beyond the last bin
+=======  ================  ======  ==========  ==========================================
+
+Counters are 32 bits, cleared at run start, and saturate. A rejected event is counted
+once. It counts as over-range when filter 0 is over-range, otherwise as inhibit when
+filter 0 has inhibit in its window, otherwise as pile-up. Filter 0 has the shortest
+window and the highest over-range limit, so in the first two cases every filter failed
+for the same reason.
+
+Default filter settings (``Rf = 8``, ``m = 8``):
+
+===  =========  ========  ======  ========  ========  ==========  ========  ========
+k    RISE       GAP       CAP     PRE       POST      OVR_LIMIT   BL_THR1   BL_THR2
+===  =========  ========  ======  ========  ========  ==========  ========  ========
+0    16         4         10      26        26        262143      3200      32000
+1    48         6         43      59        59        262143      9600      96000
+2    128        8         124     140       140       114688      25600     256000
+3    256        10        253     269       269       57344       51200     512000
+===  =========  ========  ======  ========  ========  ==========  ========  ========
+
+Meeting requests
+----------------
+
+=========================================  ============================================
+Requests that meet                         Outcome
+=========================================  ============================================
+Increments of one bin within the           Every increment is counted. The later one
+read-modify-write latency                  takes the count from the pipeline.
+A bank swap with increments in flight      Every increment finishes in the bank of its
+                                           event's pixel tag. The old bank is drained
+                                           only after the 1,024-cycle swap hold.
+An advance while the other bank is held    Overrun. Both pixels count into one bank,
+or draining                                and each still gets its record (spectrum,
+                                           pixel record).
+Eight channels deciding in one cycle       Each channel queue takes its record. The
+                                           arbiter writes one record per cycle,
+                                           markers first, then channels in round-robin
+                                           order. The order between channels is free.
+A record and a marker in one cycle         The marker is written first.
+Host write and hardware update of one      For W1C status bits, a hardware set in the
+register                                   same cycle wins and the bit stays set.
+                                           Counters are read-only. A START or STOP
+                                           pulse that meets a run already starting or
+                                           stopping is ignored.
+Trace readout against rearm                An ARM written while the trace is being
+                                           read out takes effect when the readout
+                                           ends. The readout always sends the data
+                                           captured before the ARM.
+Pixel drain against list packets           Packets never interleave. Between packets
+                                           the arbiter alternates between a waiting
+                                           pixel record and a waiting list block, and
+                                           a list block holds at most 256 records.
+Register reply against data packets        A reply is sent at the next packet
+                                           boundary ahead of every waiting data packet.
+Run spectrum read against increments       Each bin is read once, with a value it held
+                                           in some cycle of the read. Increments
+                                           during the read are never lost.
+Two register commands                      Commands are executed one at a time, in
+                                           arrival order.
+Register access to a domain in reset       Ends at once with ``RESET`` and is never
+                                           accepted, and never replayed.
+=========================================  ============================================

@@ -1,0 +1,400 @@
+Functional specification
+========================
+
+The ballast-dpp image processes eight silicon-drift detector channels, one sample per
+core clock cycle each, at 65 MSPS. This document defines what every unit computes, to
+the bit, so that the reference model (``model/``) and the RTL can be compared sample by
+sample. Formats seen by the host (records, packets, registers) are in the interface
+specification (``doc/interface.rst``). Pins are in ``doc/pinout.rst`` and clocks and
+resets in ``doc/clocks.rst``.
+
+Notation
+--------
+
+``x[n]`` is the 14-bit unsigned sample of a channel in core cycle ``n`` after the
+receiver crossing and the per-ADC delay. Sample indices count core cycles from the
+last run start. ``>>>`` is an arithmetic (flooring) right shift. ``wrap22(v)`` is ``v``
+modulo 2^22 read as a two's-complement 22-bit number. A register name in capitals
+(``FAST_THR``) is the per-channel register of that name in the interface
+specification, and its value is the one latched at run start.
+
+Parameters are latched from the register file into the processing chain when a run
+starts. A register written during a run takes effect at the next run start.
+
+Receiver
+--------
+
+ADC format
+~~~~~~~~~~
+
+Each quad ADC sends every channel on two lanes in the two-lane, bitwise, 1x frame
+mode (ADC data sheet, serial output modes). These properties are assumed from the ADC
+data sheet and must be checked at bring-up with the ADC test patterns:
+
+========================  ===============================================================
+Property                  Value
+========================  ===============================================================
+Sample coding             14-bit offset binary
+Lane 0 of a channel       D13, D11, D9, D7, D5, D3, D1, first bit first
+Lane 1 of a channel       D12, D10, D8, D6, D4, D2, D0, first bit first
+Bits per lane per frame   7, at 455 Mb/s, DDR on the 227.5 MHz DCO
+FCO                       high for the first 3.5 bit times of a frame, so a word
+                          aligned to the frame reads ``1111000`` (first bit first)
+                          on one DCO phase and ``1110000`` on the other
+========================  ===============================================================
+
+Primitive assumptions
+~~~~~~~~~~~~~~~~~~~~~
+
+The simulation models in ``tb/models/`` are written from the Lattice ECP5 and ECP5-5G
+High-Speed I/O Interface technical note (sections on the generic 7:1 receive
+interface, CLKDIVF and ECLKSYNCB). Their assumptions are:
+
+* ``IDDRX71B`` delivers 7 bits per divided clock cycle. ``Q0`` is the earliest bit
+  received in the word and ``Q6`` the latest. Its output changes one divided clock
+  cycle after the last bit of the word was sampled.
+* ``CLKDIVF`` with ``DIV="3.5"`` produces one divided cycle per 3.5 edge clock
+  cycles. A one-cycle pulse on ``ALIGNWD`` delays the divided clock by one edge clock
+  cycle, which moves the word boundary of every lane of that ADC by two bit times.
+  Seven pulses return the boundary to where it started, and every boundary position is
+  reached within six pulses. ``RST`` holds the divided clock low.
+* ``ECLKSYNCB`` passes the edge clock when ``STOP`` is low and holds it low, without a
+  runt pulse, when ``STOP`` is high.
+* ``EHXPLLL`` outputs run at their set frequencies. ``LOCK`` asserts after a settling
+  time of 100 input clock cycles in the model.
+
+Word alignment
+~~~~~~~~~~~~~~
+
+The receiver aligns only through ``CLKDIVF ALIGNWD``, so after alignment the receive
+clock always takes the same phase relative to FCO. The ``IDDRX71B ALIGNWD`` inputs are
+tied low. The alignment state machine runs in the receive clock:
+
+1. After the rx reset is released, wait 16 cycles.
+2. Compare the FCO word with ``1111000``. If it matches for 8 consecutive cycles, the
+   ADC is aligned.
+3. Otherwise pulse ``ALIGNWD`` for one cycle, wait 8 cycles for the divider and
+   gearbox to settle, and return to step 2.
+4. After 14 pulses without a match, report alignment failure (``RX_STATUS.FAIL``) and
+   start again from step 1.
+
+Once aligned, every FCO word is checked. A word other than ``1111000`` is a frame
+error. Four frame errors within 64 cycles are loss of alignment. The sample of channel
+``c`` is assembled from lanes ``2c`` and ``2c+1`` by interleaving lane 0 into the odd
+and lane 1 into the even bit positions.
+
+Loss and realignment
+~~~~~~~~~~~~~~~~~~~~
+
+Alignment is lost when the receive side reports loss of alignment, when the core sees
+no heartbeat toggle from the receive clock for 16 core cycles (a stopped DCO), or when
+the sample FIFO overflows or underflows. Loss flags the ADC's four channels in the
+run status and in the current pixel record, inhibits them, and starts the realignment
+sequence, which runs from the control clock:
+
+1. Assert ``ECLKSYNCB STOP`` and the rx reset, which also holds ``CLKDIVF RST``.
+2. Wait 1 us, release ``STOP``, wait 1 us, release ``CLKDIVF RST`` and the rx reset.
+3. Run word alignment.
+4. Restart the sample FIFO and the read start rule below, with the stored capture edge.
+5. Clear the inhibit of the four channels 256 core cycles after the first sample
+   leaves the FIFO.
+
+The other ADC and the run continue throughout. The sequence repeats until alignment
+succeeds. A lost ADC is counted in ``RX_STATUS.LOSS_COUNT``.
+
+Deterministic latency
+~~~~~~~~~~~~~~~~~~~~~
+
+The four samples of an ADC cross into the core clock through an 8-entry dual-clock
+FIFO with Gray-coded pointers. The receive and core clocks are frequency locked, so
+the phase between them is fixed for a given board, temperature and alignment, but not
+known in advance. The latency through the crossing must be a single value, equal for
+both ADCs, and the same after every reset and realignment.
+
+The write pointer is synchronized into the core clock through two flops. The first
+flop is clocked by either ``core`` or ``core_180``. This choice is the capture edge,
+held in ``RX_PHASE.EDGE``. The read pointer starts at the synchronized write pointer
+minus 4 on the first core cycle after the FIFO restart.
+
+The capture edge is decided once, by calibration, and reused. A phase detector samples
+a toggle of the receive clock with both ``core`` and ``core_180`` and counts, over 4,096
+cycles, how often each capture missed a toggle. A count above zero means the edge lies
+within the guard band of the pointer change. The guard band is 2.5 ns on either side
+of the receive clock edge, so at least one of the two edges, which are 7.69 ns apart,
+is always clear by more than 1.3 ns. Calibration (``RX_CTRL.CALIBRATE``) picks the edge
+with the lower count (``core`` on a tie) and writes it to ``RX_PHASE.EDGE``. Every later
+restart uses the stored edge and never decides afresh, because a decision made at each
+restart flips between the two edges when the phase sits near the boundary and moves
+the latency by one sample. The detector keeps running, and a nonzero count for the
+stored edge sets ``RX_STATUS.PHASE_WARN`` so that you can recalibrate between runs.
+
+The latency from the FCO frame boundary to the core sample is then fixed. The per-ADC
+delay ``RX_DELAY`` (0 to 7 core cycles) is added in the core so that both ADCs meet one
+target latency. Calibration with a pulser split to a channel of each ADC gives the
+delays. The testbench checks the latency at 9 core cycles plus ``RX_DELAY`` from the
+FCO boundary.
+
+Inhibit alignment
+-----------------
+
+Each reset-inhibit input is synchronized through two flops, inverted when
+``INH_CTRL.POLARITY`` is set, delayed by ``INH_DELAY`` (0 to 63) cycles, and stretched.
+The aligned inhibit ``inh[n]`` is asserted while the delayed input is asserted and for
+``INH_HOLD`` (0 to 1023) cycles after it deasserts. Loss of alignment on the channel's
+ADC, and every cycle before the first ``2 * 256 + 31`` cycles after run start, count as
+inhibit. While ``inh[n]`` is asserted no trigger is accepted, and the cycle counts as
+dead time.
+
+Fast channel
+------------
+
+Filter
+~~~~~~
+
+The fast filter is a trapezoid with rise ``Rf = 2^FAST_RISE`` (``FAST_RISE`` 1 to 4)
+and gap ``Gf = FAST_GAP`` (0 to 15)::
+
+    Sf[n] = x[n] + x[n-1] + ... + x[n-Rf+1]
+    F[n]  = Sf[n] - Sf[n-Rf-Gf]
+
+Samples before run start are zero. ``F`` is a signed 19-bit value.
+
+Trigger and re-arm
+~~~~~~~~~~~~~~~~~~
+
+The channel is armed at run start. In cycle ``n`` a trigger occurs when the channel is
+armed, ``inh[n]`` is low and ``F[n] >= FAST_THR``. The channel is then disarmed. It
+re-arms in the first cycle with ``F[n] < FAST_THR - FAST_HYST``. The width of a trigger
+is the number of cycles from the trigger up to and excluding the re-arm cycle.
+
+Constant-fraction time
+~~~~~~~~~~~~~~~~~~~~~~
+
+With ``D = CF_DELAY`` (0 to 15) and ``f = CF_FRAC`` (1 to 255, in units of 1/256), the
+constant-fraction condition is::
+
+    cf_ok[n] = 256 * F[n-D] >= f * F[n]
+
+The constant-fraction time ``t`` of a trigger at cycle ``n0`` is the first ``n >= n0``
+with ``cf_ok[n]``, searched while the channel is not yet re-armed and no later than
+``n0 + 2*Rf + Gf``. If none is found, ``t = min(n0 + Rf, e)``, where ``e`` is the last
+cycle searched, and the event carries the ``NO_CF`` flag. So ``t`` always lies before
+the next trigger. For a linear rise, ``D = Rf/2`` and
+``f = 128`` put ``t`` at the top of the fast trapezoid independently of amplitude. The
+timestamp of the event is the 48-bit core timestamp of cycle ``t``, its pixel tag the
+pixel number at the trigger cycle ``n0``, and its sync generation the sync count at
+``n0``.
+
+Pile-up inspection
+~~~~~~~~~~~~~~~~~~
+
+A trigger whose width exceeds ``FAST_MAXW`` (1 to 255) is piled up. All four filters
+of a piled-up event are ineligible. Every trigger, piled up or not, is a neighbor of the
+events before and after it in the same channel.
+
+Slow channel
+------------
+
+Trapezoids
+~~~~~~~~~~
+
+Filter ``k`` (0 to 3) has rise ``R_k = SLOW_RISE_k`` (1 to 256) and gap
+``G_k = SLOW_GAP_k`` (0 to 31)::
+
+    S_k[n] = wrap22(S_k[n-1] + x[n] - x[n-R_k])
+    T_k[n] = wrap22(S_k[n] - S_k[n-R_k-G_k])
+
+Samples and sums before run start are zero. The filters must be ordered by rise,
+``R_0 <= R_1 <= R_2 <= R_3``, and ``R_0 >= Rf``. Filter 3 is the longest. The delay line
+of each filter is one 512 x 36 EBR whose word written in cycle ``n`` holds ``x[n]`` and
+``S_k[n-G_k]``, so a read at ``n-R_k`` returns both taps.
+
+Over-range
+~~~~~~~~~~
+
+``T_k`` is exact only while the true trapezoid lies within +/-2^21. Filter ``k`` of an
+event is over-range, and ineligible, when ``F[t] > OVR_LIMIT_k``, where ``t`` is the
+constant-fraction time. The register must satisfy::
+
+    OVR_LIMIT_k <= (2^21 - 2^18) * Rf / R_k
+
+where 2^18 is left for the baseline offset of the leakage ramp. With ``R_k = 256`` and
+``Rf = 8`` this bounds a step to 7,168 ADC counts.
+
+Capture
+~~~~~~~
+
+The flat-top value of filter ``k`` for an event with constant-fraction time ``t`` is
+``T_k[t + CAP_k]``, with ``CAP_k = SLOW_CAP_k`` (0 to 287). Because ``t`` is at the top
+of the fast trapezoid, about ``Rf`` after the step, ``CAP_k = R_k + G_k/2 - Rf``
+captures the middle of the flat top. The capture never refers to the trigger cycle
+because the trigger walks with amplitude.
+
+Neighbor windows
+~~~~~~~~~~~~~~~~
+
+Each event has a previous neighbor at ``t_prev`` and a next neighbor at ``t_next``,
+the constant-fraction times of the adjacent events in the channel. A missing neighbor
+is infinitely far. Filter ``k`` clears its neighbors when::
+
+    t - t_prev >= SLOW_PRE_k    and    t_next - t > SLOW_POST_k
+
+with ``SLOW_PRE_k`` 0 to 1,023 and ``SLOW_POST_k`` 0 to 511. For a clean window, set
+``SLOW_PRE_k = 2*R_k + G_k - CAP_k - Rf + m`` and ``SLOW_POST_k = CAP_k + Rf + m``,
+where ``m`` allows for the detector rise time.
+
+The capture of filter ``k`` is taken only for an event with ``t - t_prev >= SLOW_PRE_k``,
+and it waits in a 32-entry queue per filter until the event is decided. A capture that
+finds its queue full makes filter ``k`` ineligible for that event. This does not happen
+while ``SLOW_PRE_k`` exceeds ``D_dec / 31`` (see Decision order and timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An event enters its channel's decision queue in cycle ``t`` and is decided in cycle
+``t + D_dec``, where::
+
+    D_dec = max(CAP_0..CAP_3, SLOW_POST_0..SLOW_POST_3, FAST_MAXW) + 1
+
+By then every capture has been taken, the pile-up width is known, and a next neighbor
+close enough to matter has entered the queue. Constant-fraction times within a channel
+are strictly increasing, so events are decided in order, one per cycle at most. The
+queue holds 64 events. An event whose cycle ``t`` finds 64 earlier events with
+``t_j + D_dec >= t`` is dropped, counted as an input count and a rejected event
+(``QUEUE`` reason), and remains a neighbor of the events on both sides. ``D_dec`` is at
+most 513 cycles. With the fixed pipeline of the RTL added, the latency from a step to
+its histogram increment stays below the 1,024-cycle swap hold of the pixel spectra.
+
+Counters
+~~~~~~~~
+
+Per channel, the core keeps the input count (triggers), the output count (accepted
+events), the rejected counts by reason (pile-up or neighbor, inhibit, over-range,
+queue), the live time (run cycles without ``inh``) and the real time (run cycles). The
+run-level counters are read through registers. The per-pixel values are appended to
+each pixel record (interface specification, pixel record).
+
+Histogram engine
+----------------
+
+Binning
+~~~~~~~
+
+An accepted event with energy ``E`` increments bin ``E >> PIX_SHIFT`` of the pixel
+spectrum (2,048 bins of 16 bits) and bin ``E >> RUN_SHIFT`` of the run spectrum (4,096
+bins of 32 bits). ``PIX_SHIFT`` and ``RUN_SHIFT`` are 0 to 5. An energy whose bin lies
+beyond the last bin increments no bin and is counted in ``HIST_OVER``. Counts saturate
+at 65,535 and 2^32-1 and never wrap.
+
+Forwarding
+~~~~~~~~~~
+
+Each spectrum is a read-modify-write pipeline that accepts one increment per cycle
+per channel. An increment of a bin that is still in flight takes its count from the
+pipeline, never from the memory, so back-to-back increments of one bin are all
+counted. Forwarding compares bank and bin.
+
+Pixel banks and swap
+~~~~~~~~~~~~~~~~~~~~
+
+The pixel spectrum has two banks. Run control assigns the current pixel to a bank at
+each advance and records the assignment in a 16-entry table indexed by the 4-bit pixel
+tag. An increment goes to the bank of its event's tag, so an event belongs to the pixel
+in which it triggered. After an advance, the old bank stays writable for 1,024 cycles
+(the swap hold), longer than any decision latency. It is then drained into a pixel
+record, and each word is cleared as it is read.
+
+An advance that arrives while the other bank is still held or draining is an overrun.
+The new pixel is then given the same bank as the current one, so its counts add to the
+current pixel and no count is lost. When that bank is later drained, its record carries
+the ``MERGED`` flag, and each pixel merged into it produces a short record with the
+``OVERRUN`` flag and no spectrum words. Every advance therefore produces exactly one
+pixel record.
+
+Clear after reset
+~~~~~~~~~~~~~~~~~
+
+EBR contents survive a reset. After the core reset is released, both pixel banks, the
+run spectrum and the slow-channel delay lines are cleared in 4,096 cycles. Until the
+clear is done the channels emit no events and every core register access ends with the
+``BUSY`` error.
+
+Trace capture
+-------------
+
+Each channel has a 1,024-sample ring buffer of 18-bit words (14-bit sample, ``inh``,
+trigger, and two zero bits). The host arms it with ``TRACE_CTRL.ARM``. Once armed, the
+buffer records continuously, and after ``TRACE_PRE`` (0 to 1,023) samples have been
+recorded it accepts a trigger from the source chosen in ``TRACE_CTRL.SOURCE`` (own
+channel, any channel, trigger input, software). It then records ``1024 - TRACE_PRE``
+more samples and stops with ``TRACE_STATUS.DONE`` set. The host reads it with the
+trace read command.
+
+Event list
+----------
+
+Accepted events become 64-bit list records when list mode is enabled
+(``RUN_CTRL.LIST``). Each channel has a 4-entry output queue. The arbiter writes one
+record per cycle into the 1,024-record list FIFO, markers first, then the channels in
+round-robin order. The order between channels is free, and within a channel it is
+decision order. A full channel queue drops the record and adds it to the gap count.
+
+The list FIFO stores every record that arrives while it has room. When it is full,
+records are dropped and counted. When it next has room, a gap marker is written first,
+carrying the dropped count and timestamp bits 47:32 at that moment, so the host
+recovers the epoch after a stall of any length. At the full list rate of 8 Mcps
+(64 MB/s) the FIFO covers a bridge stall of 128 us. The upstream FIFO adds nothing,
+because a pixel drain can fill it.
+
+Markers
+~~~~~~~
+
+========  ==============================================================================
+Marker    When it is written
+========  ==============================================================================
+Rollover  Timestamp bit 32 changes (every 2^32 cycles, 66 s)
+Sync      A sync input clears the timestamp during a run
+Gap       The list FIFO accepts again after dropping records
+Pixel     A pixel advance
+========  ==============================================================================
+
+Run control and timing lines
+----------------------------
+
+The timestamp is a 48-bit count of core cycles common to all channels. It counts from
+run start, and a sync input during a run clears it and increments the 16-bit sync
+count. The pixel number is 32 bits and counts advances from zero at run start. An
+advance comes from ``pixel_adv_in`` (rising edge, when ``PIX_CTRL.EXT`` is set) or from
+the dwell timer (``PIX_DWELL`` cycles, when ``PIX_CTRL.TIMER`` is set). Advances closer
+than 2 cycles are merged. The gate input, when ``RUN_CTRL.GATE`` is set, inhibits all
+channels while it is low. ``trig_in`` can trigger trace capture. ``trig_out`` pulses
+for 4 cycles on each accepted trigger of any channel in ``TRIG_OUT_MASK``.
+``pixel_adv_out`` copies each advance as a 4-cycle pulse. Every timing input passes
+two flops and an edge detector, so its latency is 3 cycles.
+
+A run starts with ``RUN_CTRL.START``. The delay lines are cleared (512 cycles),
+parameters are latched, the timestamp, pixel number, sync count and counters are
+cleared, and processing begins. ``RUN_CTRL.STOP`` ends the run. The current pixel is
+then closed as if an advance had arrived, so its record is produced.
+
+Resets of one domain
+--------------------
+
+Every domain can be reset alone. No port accepts a transfer while the logic behind it
+is in reset. The detailed sequencing and the clock crossings are in ``doc/clocks.rst``.
+
+=======  ===========================================================================
+Domain   What a reset of this domain alone does
+=======  ===========================================================================
+ctrl     Register bus, run control sequencing and SPI restart. Commands wait in the
+         command FIFO. The command reader discards up to the next marked first word
+         and reports the count in a status packet.
+core     Channels, histograms, list and timestamp restart, then the 4,096-cycle clear.
+         Register accesses to core end with an error. The upstream FIFO accepts
+         nothing new. A packet cut by the reset is padded by the usb side and followed
+         by a truncation status packet.
+rx_a/b   That ADC's four channels are inhibited and flagged, and realignment starts.
+         The other ADC runs on.
+usb      Bridge state machines restart. Upstream data waits in the FIFOs and list
+         overflow is counted. The usb side sends a resynchronization run before any
+         packet and ignores host words until the host sends one (interface
+         specification, framing).
+=======  ===========================================================================
