@@ -1,0 +1,45 @@
+# Whole-design synthesis, pack and place and route
+
+FLOW_DIR := $(BUILD)/flow
+RTL_SOURCES = $(sort $(shell find rtl -name '*.sv' -not -path 'rtl/proof/*'))
+LPF := constraints/ballast.lpf
+SEED ?= 1
+SEEDS := 1 2 3 4
+
+.PHONY: synth pack pnr pnr-seeds utilization
+
+TESTS += synth pack
+FULL += pnr-seeds utilization
+
+# synthesize the whole image
+synth:
+	@mkdir -p $(FLOW_DIR)
+	@echo "synth: $(words $(RTL_SOURCES)) sources"
+	@scripts/cached.sh $(FLOW_DIR)/synth.stamp $(FLOW_DIR)/ballast.json -- $(RTL_SOURCES) flow/synth.tcl -- \
+	    env RTL_SOURCES="$(RTL_SOURCES)" OUT=$(FLOW_DIR) yosys -q -l $(FLOW_DIR)/synth.log -c flow/synth.tcl
+	@grep -A 40 "=== ballast_top ===" $(FLOW_DIR)/synth.log | grep -E "LUT4|TRELLIS_FF|DP16KD|MULT18X18D|EHXPLLL|IDDRX71B" || { echo "synth: no cell counts in the log"; exit 1; }
+
+# pack for the device
+pack: synth
+	@echo "pack: nextpnr-ecp5 --pack-only"
+	@nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf $(LPF) --json $(FLOW_DIR)/ballast.json \
+	    --pack-only --log $(FLOW_DIR)/pack.log > /dev/null 2>&1 || { tail -20 $(FLOW_DIR)/pack.log; exit 1; }
+	@grep -E "Device utilisation" -A 30 $(FLOW_DIR)/pack.log | grep -E "TRELLIS_SLICE|TRELLIS_IO|DP16KD|MULT18X18D|EHXPLLL" || { echo "pack: no utilisation in the log"; exit 1; }
+
+# place and route one seed
+pnr-seed-%: synth
+	@mkdir -p $(FLOW_DIR)/seed$*
+	@echo "pnr: seed $*"
+	@scripts/cached.sh $(FLOW_DIR)/seed$*/pnr.stamp $(FLOW_DIR)/seed$*/pnr.log -- $(FLOW_DIR)/ballast.json $(LPF) -- \
+	    scripts/pnr.sh $(FLOW_DIR)/ballast.json $(LPF) $* $(FLOW_DIR)/seed$*
+
+pnr: pnr-seed-$(SEED)
+
+# committed seed and three others side by side
+pnr-seeds: synth
+	@$(MAKE) -s -j4 $(addprefix pnr-seed-,$(SEEDS)) || true
+	@$(PYTHON) scripts/pnr_summary.py $(addprefix $(FLOW_DIR)/seed,$(SEEDS)) --committed $(SEED)
+
+# per-unit cell counts against the requirements' estimates
+utilization:
+	@$(PYTHON) scripts/unit_report.py --out $(FLOW_DIR)/units $(RTL_SOURCES)

@@ -1,0 +1,27 @@
+#!/usr/bin/env bash
+# Place and route of the whole image on one seed
+# usage: pnr.sh NETLIST LPF SEED OUTDIR
+set -uo pipefail
+
+netlist=$1
+lpf=$2
+seed=$3
+out=$4
+mkdir -p "$out"
+
+echo "pnr: seed $seed started $(date +%H:%M:%S)"
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf "$lpf" --json "$netlist" \
+    --placer static --seed "$seed" \
+    --write "$out/routed.json" --textcfg "$out/ballast.config" \
+    --report "$out/report.json" --log "$out/pnr.log" > /dev/null 2>&1
+status=$?
+echo "$status" > "$out/exit_status"
+echo "pnr: seed $seed ended $(date +%H:%M:%S) with exit status $status"
+
+# pack the bitstream when routing completed
+if [ -f "$out/ballast.config" ]; then
+    ecppack --input "$out/ballast.config" --bit "$out/ballast.bit" && echo "pnr: seed $seed bitstream packed"
+fi
+# a failed timing run still leaves its log for the record
+grep -q "Max frequency for clock" "$out/pnr.log" || { echo "pnr: seed $seed reported no Fmax"; exit 1; }
+exit 0
