@@ -1,5 +1,8 @@
 # Ballast pin and clock constraints
 
+# The FREQUENCY NET lines name top-level nets of ballast_top, so the design
+# must keep those net names or the generated clocks lose their constraint.
+
 # Sample reference and core clock (bank 6, PLL_LL)
 LOCATE COMP "ref_clk_p" SITE "W2";
 IOBUF PORT "ref_clk_p" IO_TYPE=LVDS DIFFRESISTOR=100;
@@ -190,18 +193,18 @@ LOCATE COMP "adc_a_sclk" SITE "J6";
 LOCATE COMP "adc_a_sdio" SITE "K6";
 LOCATE COMP "adc_a_csn" SITE "H4";
 LOCATE COMP "adc_a_pdwn" SITE "L5";
-IOBUF PORT "adc_a_sclk" IO_TYPE=LVCMOS25 PULLMODE=NONE DRIVE=8;
-IOBUF PORT "adc_a_sdio" IO_TYPE=LVCMOS25 PULLMODE=UP DRIVE=8;
-IOBUF PORT "adc_a_csn" IO_TYPE=LVCMOS25 PULLMODE=UP DRIVE=8;
-IOBUF PORT "adc_a_pdwn" IO_TYPE=LVCMOS25 PULLMODE=NONE DRIVE=8;
+IOBUF PORT "adc_a_sclk" IO_TYPE=LVCMOS25 PULLMODE=NONE;
+IOBUF PORT "adc_a_sdio" IO_TYPE=LVCMOS25 PULLMODE=UP;
+IOBUF PORT "adc_a_csn" IO_TYPE=LVCMOS25 PULLMODE=UP;
+IOBUF PORT "adc_a_pdwn" IO_TYPE=LVCMOS25 PULLMODE=NONE;
 LOCATE COMP "adc_b_sclk" SITE "J21";
 LOCATE COMP "adc_b_sdio" SITE "K21";
 LOCATE COMP "adc_b_csn" SITE "H23";
 LOCATE COMP "adc_b_pdwn" SITE "L22";
-IOBUF PORT "adc_b_sclk" IO_TYPE=LVCMOS25 PULLMODE=NONE DRIVE=8;
-IOBUF PORT "adc_b_sdio" IO_TYPE=LVCMOS25 PULLMODE=UP DRIVE=8;
-IOBUF PORT "adc_b_csn" IO_TYPE=LVCMOS25 PULLMODE=UP DRIVE=8;
-IOBUF PORT "adc_b_pdwn" IO_TYPE=LVCMOS25 PULLMODE=NONE DRIVE=8;
+IOBUF PORT "adc_b_sclk" IO_TYPE=LVCMOS25 PULLMODE=NONE;
+IOBUF PORT "adc_b_sdio" IO_TYPE=LVCMOS25 PULLMODE=UP;
+IOBUF PORT "adc_b_csn" IO_TYPE=LVCMOS25 PULLMODE=UP;
+IOBUF PORT "adc_b_pdwn" IO_TYPE=LVCMOS25 PULLMODE=NONE;
 LOCATE COMP "led[0]" SITE "B4";
 LOCATE COMP "led[1]" SITE "A4";
 LOCATE COMP "led[2]" SITE "D5";

@@ -17,7 +17,7 @@ synth:
 	@echo "synth: $(words $(RTL_SOURCES)) sources"
 	@scripts/cached.sh $(FLOW_DIR)/synth.stamp $(FLOW_DIR)/ballast.json -- $(RTL_SOURCES) flow/synth.tcl -- \
 	    env RTL_SOURCES="$(RTL_SOURCES)" OUT=$(FLOW_DIR) yosys -q -l $(FLOW_DIR)/synth.log -c flow/synth.tcl
-	@grep -A 40 "=== ballast_top ===" $(FLOW_DIR)/synth.log | grep -E "LUT4|TRELLIS_FF|DP16KD|MULT18X18D|EHXPLLL|IDDRX71B" || { echo "synth: no cell counts in the log"; exit 1; }
+	@grep -A 40 "=== ballast_top ===" $(FLOW_DIR)/synth.log | grep -E "LUT4|TRELLIS_FF|DP16KD|MULT18X18D|EHXPLLL|IDDR71B" || { echo "synth: no cell counts in the log"; exit 1; }
 
 # pack for the device
 pack: synth

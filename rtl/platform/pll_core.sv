@@ -7,6 +7,8 @@ module pll_core (
   output logic locked
 );
 
+  logic clk_core_180_local;
+
   // Set the loop filter explicitly because nextpnr writes zero for any
   // analog attribute left out. The values are those ecppll writes.
   (* FREQUENCY_PIN_CLKI = "65" *)
@@ -50,13 +52,21 @@ module pll_core (
     .ENCLKOS2    (1'b0),
     .ENCLKOS3    (1'b0),
     .CLKOP       (clk_core),
-    .CLKOS       (clk_core_180),
+    .CLKOS       (clk_core_180_local),
     .CLKOS2      (),
     .CLKOS3      (),
     .LOCK        (locked),
     .INTLOCK     (),
     .REFCLK      (),
     .CLKINTFB    ()
+  );
+
+  // Buffer core_180 onto a primary clock explicitly, since nextpnr only
+  // promotes nets with a wide fanout and the phase detector is two flops
+  DCCA core_180_buffer (
+    .CLKI(clk_core_180_local),
+    .CE  (1'b1),
+    .CLKO(clk_core_180)
   );
 
 endmodule

@@ -140,24 +140,30 @@ module ballast_top (
   logic        command_valid;
   logic [1:0]  pdwn;
   logic [1:0]  gpio_mode;
+  logic [3:0]  led_mask;
+  logic [3:0]  opcode;
   logic        wake_request;
   logic [7:0]  spi_readback;
   logic        restart_rx;
 
+  assign opcode = command_valid ? command[31:28] : 4'h0;
+
   always_ff @(posedge clk_ctrl or posedge ctrl_reset) begin
     if (ctrl_reset) begin
+      led_mask     <= 4'h0;
       pdwn         <= 2'b11;
       gpio_mode    <= 2'b00;
       wake_request <= 1'b0;
       restart_rx   <= 1'b0;
     end else begin
       restart_rx <= 1'b0;
-      if (command_valid && command[31:30] == 2'b10) begin
+      if (opcode == 4'h3) begin
         pdwn         <= command[1:0];
         gpio_mode    <= command[3:2];
         wake_request <= command[4];
+        led_mask     <= command[27:24];
       end
-      if (command_valid && command[31:30] == 2'b11)
+      if (opcode == 4'h4)
         restart_rx <= 1'b1;
     end
   end
@@ -187,8 +193,8 @@ module ballast_top (
   proof_spi spi (
     .clk      (clk_ctrl),
     .reset    (ctrl_reset),
-    .start    (command_valid && command[31:30] == 2'b01),
-    .select_in(command[29]),
+    .start    (opcode == 4'h1 || opcode == 4'h2),
+    .select_in(opcode == 4'h2),
     .frame    (command[23:0]),
     .sdio_a   (sdio_a_in),
     .sdio_b   (sdio_b_in),
@@ -207,29 +213,29 @@ module ballast_top (
     if (ctrl_reset) begin
       spi_csn_last <= 1'b1;
       spi_done     <= 1'b0;
-      adc_a_sclk <= 1'b0;
-      adc_a_csn  <= 1'b1;
-      adc_a_pdwn <= 1'b1;
-      a_sdio_out <= 1'b0;
-      a_sdio_oe  <= 1'b0;
-      adc_b_sclk <= 1'b0;
-      adc_b_csn  <= 1'b1;
-      adc_b_pdwn <= 1'b1;
-      b_sdio_out <= 1'b0;
-      b_sdio_oe  <= 1'b0;
+      adc_a_sclk   <= 1'b0;
+      adc_a_csn    <= 1'b1;
+      adc_a_pdwn   <= 1'b1;
+      a_sdio_out   <= 1'b0;
+      a_sdio_oe    <= 1'b0;
+      adc_b_sclk   <= 1'b0;
+      adc_b_csn    <= 1'b1;
+      adc_b_pdwn   <= 1'b1;
+      b_sdio_out   <= 1'b0;
+      b_sdio_oe    <= 1'b0;
     end else begin
       spi_csn_last <= spi_csn;
       spi_done     <= spi_csn && !spi_csn_last;
-      adc_a_sclk <= spi_sclk && !spi_select;
-      adc_a_csn  <= spi_csn || spi_select;
-      adc_a_pdwn <= pdwn[0];
-      a_sdio_out <= spi_mosi;
-      a_sdio_oe  <= spi_drive && !spi_select;
-      adc_b_sclk <= spi_sclk && spi_select;
-      adc_b_csn  <= spi_csn || !spi_select;
-      adc_b_pdwn <= pdwn[1];
-      b_sdio_out <= spi_mosi;
-      b_sdio_oe  <= spi_drive && spi_select;
+      adc_a_sclk   <= spi_sclk && !spi_select;
+      adc_a_csn    <= spi_csn || spi_select;
+      adc_a_pdwn   <= pdwn[0];
+      a_sdio_out   <= spi_mosi;
+      a_sdio_oe    <= spi_drive && !spi_select;
+      adc_b_sclk   <= spi_sclk && spi_select;
+      adc_b_csn    <= spi_csn || !spi_select;
+      adc_b_pdwn   <= pdwn[1];
+      b_sdio_out   <= spi_mosi;
+      b_sdio_oe    <= spi_drive && spi_select;
     end
   end
 
@@ -265,7 +271,7 @@ module ballast_top (
       usb_reset_n  <= 1'b1;
       usb_gpio     <= gpio_mode;
       wakeup_drive <= wake_request && wakeup_seen;
-      led          <= ctrl_status;
+      led          <= ctrl_status ^ led_mask;
     end
   end
 
@@ -274,7 +280,7 @@ module ballast_top (
 
   // Core domain
   logic [11:0] pins_core;
-  logic [11:0] pins_last;
+  logic [2:0]  edge_last;
   logic        a_beat_core, b_beat_core, a_beat_last, b_beat_last;
   logic        phase_180, phase_core;
   logic [31:0] core_sum;
@@ -303,7 +309,7 @@ module ballast_top (
 
   always_ff @(posedge clk_core or posedge core_reset) begin
     if (core_reset) begin
-      pins_last      <= '0;
+      edge_last      <= '0;
       a_beat_last    <= 1'b0;
       b_beat_last    <= 1'b0;
       phase_core     <= 1'b0;
@@ -314,13 +320,13 @@ module ballast_top (
       upstream_count <= '0;
       upstream_load  <= 1'b0;
     end else begin
-      pins_last   <= pins_core;
+      edge_last   <= {pins_core[3:2], pins_core[0]};
       a_beat_last <= a_beat_core;
       b_beat_last <= b_beat_core;
       phase_core  <= phase_180;
 
       // Clear the timestamp on a rising sync
-      if (pins_core[3] && !pins_last[3])
+      if (pins_core[3] && !edge_last[2])
         timestamp <= '0;
       else
         timestamp <= timestamp + 32'd1;
@@ -331,8 +337,8 @@ module ballast_top (
                     ^ {rx_b_sum, rx_a_sum}
                     ^ {19'd0, phase_core, pins_core};
 
-      trig_out      <= (pins_core[2] && !pins_last[2]) || (pins_core[1] && core_sum[31]);
-      pixel_adv_out <= pins_core[0] && !pins_last[0];
+      trig_out      <= (pins_core[2] && !edge_last[1]) || (pins_core[1] && core_sum[31]);
+      pixel_adv_out <= pins_core[0] && !edge_last[0];
 
       upstream_count <= upstream_count + 4'd1;
       upstream_load  <= upstream_count == 4'd0;
@@ -614,7 +620,7 @@ module proof_spi (
   output logic [7:0]  readback
 );
 
-  logic [23:0] shift;
+  logic [22:0] shift;
   logic [4:0]  bits_left;
   logic [1:0]  phase;
   logic        read_cycle;
@@ -636,7 +642,7 @@ module proof_spi (
       if (start) begin
         select     <= select_in;
         csn        <= 1'b0;
-        shift      <= frame;
+        shift      <= frame[22:0];
         bits_left  <= 5'd24;
         phase      <= '0;
         read_cycle <= frame[23];
@@ -653,7 +659,7 @@ module proof_spi (
         end
         2'd3: begin
           sclk      <= 1'b0;
-          shift     <= {shift[22:0], 1'b0};
+          shift     <= {shift[21:0], 1'b0};
           mosi      <= shift[22];
           bits_left <= bits_left - 5'd1;
           // Turn the data line around after the instruction phase of a read

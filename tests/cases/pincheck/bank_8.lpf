@@ -1,0 +1,3 @@
+# expect: bank-8
+# Light on a configuration ball
+LOCATE COMP "led[2]" SITE "AB1";

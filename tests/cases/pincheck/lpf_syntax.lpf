@@ -1,0 +1,3 @@
+# expect: lpf-syntax
+# Site name without quotes
+LOCATE COMP "led[0]" SITE B4;

@@ -1,0 +1,3 @@
+# expect: port-constrained
+# Inhibit input left without a site
+# drop: LOCATE COMP "inhibit[5]"
