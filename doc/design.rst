@@ -15,7 +15,7 @@ Module                 Clock       Count                Function
 ``pll_core``           ref         1                    core and core_180 (PLL_LL)
 ``pll_usb``            usb_clk     1                    usb (PLL_UR)
 ``pll_ctrl``           osc_25m     1                    ctrl (PLL_UL)
-``adc_phy``            eclk, rx    2                    ECLKSYNCB, CLKDIVF, 9 IDDRX71B
+``adc_phy``            eclk, rx    2                    ECLKSYNCB, CLKDIVF, 9 IDDR71B
 ``adc_receiver``       rx, core    2                    word alignment, lane merge,
                                                         sample FIFO, phase detector
 ``channel``            core        8                    inhibit alignment, fast and
@@ -290,10 +290,12 @@ adc_receiver
         input  logic        fifo_restart,   // core, one cycle
         input  logic        edge_select,    // RX_PHASE.EDGE
         input  logic [2:0]  delay,          // RX_DELAY of this ADC
+        input  logic        core_90_clk,
         input  logic        calibrate,      // core, one cycle, run the phase detector
         output logic        calibrate_done,
-        output logic [11:0] misses_core,
-        output logic [11:0] misses_core_180,
+        output logic        calibrate_edge, // edge chosen by calibration, with calibrate_done
+        output logic [1:0]  phase_quadrant, // winning quadrant of the last 4,096 cycles
+        output logic [11:0] phase_votes,
         output logic        phase_warning,
         output logic [3:0][13:0] samples,   // core, one per channel each cycle
         output logic        samples_valid,

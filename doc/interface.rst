@@ -286,8 +286,9 @@ Address  Register          Access  Reset     Fields
 0x1001   RUN_STATUS        W1C     0         7:0 channels flagged by receiver loss
 0x1002   PIX_CTRL          RW      0x2       0 EXT, 1 TIMER, 2 advance now (W1P)
 0x1003   PIX_DWELL         RW      65000     dwell timer, core cycles, at least 2,048
-0x1004   RX_PHASE_A        RW      0         0 EDGE (1 = core_180), 31:20 core misses,
-                                             19:8 core_180 misses (RO)
+0x1004   RX_PHASE_A        RW      0         0 EDGE (1 = core_180), 5:4 winning
+                                             quadrant (RO), 31:20 its votes out of
+                                             4,096, saturating at 4,095 (RO)
 0x1005   RX_PHASE_B        RW      0         as RX_PHASE_A
 0x1006   RX_DELAY          RW      0         2:0 ADC A, 10:8 ADC B
 0x1007   RX_CORE_STATUS    W1C     0         0 A heartbeat, 1 B heartbeat (RO), 2 A FIFO

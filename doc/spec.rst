@@ -50,7 +50,7 @@ The simulation models in ``tb/models/`` are written from the Lattice ECP5 and EC
 High-Speed I/O Interface technical note (sections on the generic 7:1 receive
 interface, CLKDIVF and ECLKSYNCB). Their assumptions are:
 
-* ``IDDRX71B`` delivers 7 bits per divided clock cycle. ``Q0`` is the earliest bit
+* ``IDDR71B`` delivers 7 bits per divided clock cycle. ``Q0`` is the earliest bit
   received in the word and ``Q6`` the latest. Its output changes one divided clock
   cycle after the last bit of the word was sampled.
 * ``CLKDIVF`` with ``DIV="3.5"`` produces one divided cycle per 3.5 edge clock
@@ -66,20 +66,23 @@ interface, CLKDIVF and ECLKSYNCB). Their assumptions are:
 Word alignment
 ~~~~~~~~~~~~~~
 
-The receiver aligns only through ``CLKDIVF ALIGNWD``, so after alignment the receive
-clock always takes the same phase relative to FCO. The ``IDDRX71B ALIGNWD`` inputs are
-tied low. The alignment state machine runs in the receive clock:
+The receiver aligns only through the ``ALIGNWD`` input, which drives the divider and
+all nine gearboxes of the ADC together (Lattice ECP5 and ECP5-5G High-Speed I/O
+Interface technical note, word alignment of the 7:1 receive interface). After
+alignment the receive clock therefore always takes the same phase relative to FCO. The
+alignment state machine runs in the receive clock:
 
 1. After the rx reset is released, wait 16 cycles.
-2. Compare the FCO word with ``1111000``. If it matches for 8 consecutive cycles, the
-   ADC is aligned.
+2. Compare the FCO word with ``111x000``, where the fourth bit is ignored because it
+   falls on the FCO edge in the middle of the frame. If it matches for 8 consecutive
+   cycles, the ADC is aligned.
 3. Otherwise pulse ``ALIGNWD`` for one cycle, wait 8 cycles for the divider and
    gearbox to settle, and return to step 2.
 4. After 14 pulses without a match, report alignment failure (``RX_STATUS.FAIL``) and
    start again from step 1.
 
-Once aligned, every FCO word is checked. A word other than ``1111000`` is a frame
-error. Four frame errors within 64 cycles are loss of alignment. The sample of channel
+Once aligned, every FCO word is checked. A word that does not match ``111x000`` is a
+frame error. Four frame errors within 64 cycles are loss of alignment. The sample of channel
 ``c`` is assembled from lanes ``2c`` and ``2c+1`` by interleaving lane 0 into the odd
 and lane 1 into the even bit positions.
 
@@ -93,7 +96,9 @@ run status and in the current pixel record, inhibits them, and starts the realig
 sequence, which runs from the control clock:
 
 1. Assert ``ECLKSYNCB STOP`` and the rx reset, which also holds ``CLKDIVF RST``.
-2. Wait 1 us, release ``STOP``, wait 1 us, release ``CLKDIVF RST`` and the rx reset.
+2. Wait 1 us, release ``CLKDIVF RST`` while the edge clock is still stopped, wait
+   1 us, then release ``STOP`` and the rx reset, so that the divider starts in step
+   with the edge clock.
 3. Run word alignment.
 4. Restart the sample FIFO and the read start rule below, with the stored capture edge.
 5. Clear the inhibit of the four channels 256 core cycles after the first sample
@@ -116,23 +121,32 @@ flop is clocked by either ``core`` or ``core_180``. This choice is the capture e
 held in ``RX_PHASE.EDGE``. The read pointer starts at the synchronized write pointer
 minus 4 on the first core cycle after the FIFO restart.
 
-The capture edge is decided once, by calibration, and reused. A phase detector samples
-a toggle of the receive clock with both ``core`` and ``core_180`` and counts, over 4,096
-cycles, how often each capture missed a toggle. A count above zero means the edge lies
-within the guard band of the pointer change. The guard band is 2.5 ns on either side
-of the receive clock edge, so at least one of the two edges, which are 7.69 ns apart,
-is always clear by more than 1.3 ns. Calibration (``RX_CTRL.CALIBRATE``) picks the edge
-with the lower count (``core`` on a tie) and writes it to ``RX_PHASE.EDGE``. Every later
-restart uses the stored edge and never decides afresh, because a decision made at each
-restart flips between the two edges when the phase sits near the boundary and moves
-the latency by one sample. The detector keeps running, and a nonzero count for the
-stored edge sets ``RX_STATUS.PHASE_WARN`` so that you can recalibrate between runs.
+The capture edge is decided once, by calibration, and reused. A phase detector
+samples bit 0 of the Gray write pointer, which changes once per receive cycle, on four
+edges a quarter period apart: ``core`` rising (0 degrees), ``core_90`` rising,
+``core_180`` rising and ``core_90`` falling. The first of the four samples that differs
+from the 0-degree sample gives the quadrant ``q`` (0 to 3) in which the pointer
+changes, and the detector tallies ``q`` over 4,096 core cycles. Calibration
+(``RX_CTRL.CALIBRATE``) takes the quadrant with the most votes and stores ``core``
+when it is 1 or 2 and ``core_180`` when it is 0 or 3. The stored edge is therefore at
+least a quarter period (3.85 ns) from the pointer change. With a capture aperture of
+0.3 ns (assumed from the Trellis timing figures of a speed 7 slice flop), the guard
+band is 3.5 ns: the latency stays fixed while the phase drifts by less than 3.5 ns
+from its calibrated value.
 
-The latency from the FCO frame boundary to the core sample is then fixed. The per-ADC
-delay ``RX_DELAY`` (0 to 7 core cycles) is added in the core so that both ADCs meet one
-target latency. Calibration with a pulser split to a channel of each ADC gives the
-delays. The testbench checks the latency at 9 core cycles plus ``RX_DELAY`` from the
-FCO boundary.
+Every later restart uses the stored edge and never decides afresh, because a decision
+made at each restart flips between the two edges when the phase sits near a boundary
+and moves the latency by one sample. The detector keeps running, and when the winning
+quadrant becomes one adjacent to the stored edge (0 or 3 for ``core``, 1 or 2 for
+``core_180``) it sets ``RX_CORE_STATUS`` phase warning so that you can recalibrate
+between runs.
+
+For a given board phase and stored edge, the latency from the FCO frame boundary to
+the core sample is fixed. It is 11 core cycles plus ``RX_DELAY`` (0 to 7), or 10 plus
+``RX_DELAY`` when the boundary falls within about 1 ns after the capturing edge, so the
+count steps where the time latency is continuous. Calibration with a pulser split to a
+channel of each ADC sets ``RX_DELAY`` of each ADC so that both meet one target
+latency.
 
 Inhibit alignment
 -----------------

@@ -1,0 +1,80 @@
+# ADC receiver, shared cells and primitive models
+
+RECEIVER_DIR    := $(BUILD)/receiver
+RECEIVER_COMMON := rtl/common/capture_flop.sv rtl/common/sync_two_flop.sv \
+                   rtl/common/gray_encode.sv rtl/common/gray_decode.sv
+RECEIVER_RTL    := $(RECEIVER_COMMON) rtl/receiver/adc_receiver.sv
+RECEIVER_MODELS := $(sort $(wildcard tb/models/*.sv))
+RECEIVER_SMOKE  := $(RECEIVER_MODELS) $(RECEIVER_RTL) rtl/platform/adc_phy.sv \
+                   rtl/platform/pll_core.sv tb/receiver/smoke_adc_receiver.sv
+PRIMITIVE_SMOKE := $(RECEIVER_MODELS) rtl/platform/pll_core.sv rtl/platform/pll_usb.sv \
+                   rtl/platform/pll_ctrl.sv tb/receiver/smoke_primitives.sv
+
+.PHONY: lint-receiver smoke-receiver smoke-receiver-fault smoke-primitives smoke-primitives-fault \
+        sweep-receiver ooc-receiver
+
+LINTS += lint-receiver
+TESTS += smoke-primitives smoke-primitives-fault smoke-receiver smoke-receiver-fault
+FULL  += ooc-receiver sweep-receiver
+
+$(RECEIVER_DIR):
+	mkdir -p $@
+
+# Lint the synthesized view, the simulation view and the models
+lint-receiver: | $(RECEIVER_DIR)
+	verilator --lint-only -Wall -DSYNTHESIS --top-module adc_receiver $(RECEIVER_RTL)
+	verilator --lint-only -Wall -DSYNTHESIS --top-module sync_two_flop $(RECEIVER_COMMON)
+	verilator --lint-only -Wall --timing --top-module adc_receiver $(RECEIVER_RTL)
+	iverilog -g2012 -o $(RECEIVER_DIR)/lint.vvp $(RECEIVER_RTL)
+	iverilog -g2012 -o $(RECEIVER_DIR)/models.vvp $(RECEIVER_MODELS)
+
+$(RECEIVER_DIR)/primitives.vvp: $(PRIMITIVE_SMOKE) | $(RECEIVER_DIR)
+	iverilog -g2012 -s smoke_primitives -o $@ $(PRIMITIVE_SMOKE)
+
+$(RECEIVER_DIR)/primitives_fault.vvp: $(PRIMITIVE_SMOKE) | $(RECEIVER_DIR)
+	iverilog -g2012 -DSMOKE_FAULT -s smoke_primitives -o $@ $(PRIMITIVE_SMOKE)
+
+# PLL, edge clock gate, divider and gearbox models on their own
+smoke-primitives: $(RECEIVER_DIR)/primitives.vvp
+	vvp -n $< | tee $(RECEIVER_DIR)/primitives.log
+	@grep -Eq '^[0-9]+ passed, 0 failed$$' $(RECEIVER_DIR)/primitives.log || { echo "smoke-primitives: failed"; exit 1; }
+
+# The same run with the gearbox bits reversed must fail
+smoke-primitives-fault: $(RECEIVER_DIR)/primitives_fault.vvp
+	vvp -n $< > $(RECEIVER_DIR)/primitives_fault.log
+	@grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(RECEIVER_DIR)/primitives_fault.log \
+	    && echo "smoke-primitives-fault: reversed bit order caught" \
+	    || { echo "smoke-primitives-fault: reversed bit order not caught"; exit 1; }
+
+$(RECEIVER_DIR)/smoke.vvp: $(RECEIVER_SMOKE) | $(RECEIVER_DIR)
+	iverilog -g2012 -s smoke_adc_receiver -o $@ $(RECEIVER_SMOKE)
+
+$(RECEIVER_DIR)/smoke_early.vvp: $(RECEIVER_SMOKE) | $(RECEIVER_DIR)
+	iverilog -g2012 -P smoke_adc_receiver.FCO_FALL_SKEW_PS=-200 -s smoke_adc_receiver -o $@ $(RECEIVER_SMOKE)
+
+$(RECEIVER_DIR)/smoke_fault.vvp: $(RECEIVER_SMOKE) | $(RECEIVER_DIR)
+	iverilog -g2012 -DSMOKE_FAULT -s smoke_adc_receiver -o $@ $(RECEIVER_SMOKE)
+
+# Serial ADC model through the primitive models into the receiver, with the
+# frame word read as 1111000 and as 1110000
+smoke-receiver: $(RECEIVER_DIR)/smoke.vvp $(RECEIVER_DIR)/smoke_early.vvp
+	vvp -n $(RECEIVER_DIR)/smoke.vvp | tee $(RECEIVER_DIR)/smoke.log
+	@grep -Eq '^[0-9]+ passed, 0 failed$$' $(RECEIVER_DIR)/smoke.log || { echo "smoke-receiver: failed"; exit 1; }
+	vvp -n $(RECEIVER_DIR)/smoke_early.vvp | tee $(RECEIVER_DIR)/smoke_early.log
+	@grep -Eq '^[0-9]+ passed, 0 failed$$' $(RECEIVER_DIR)/smoke_early.log || { echo "smoke-receiver: failed with early FCO"; exit 1; }
+
+# The same run with two lanes swapped must fail
+smoke-receiver-fault: $(RECEIVER_DIR)/smoke_fault.vvp
+	vvp -n $< > $(RECEIVER_DIR)/smoke_fault.log
+	@grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(RECEIVER_DIR)/smoke_fault.log \
+	    && echo "smoke-receiver-fault: swapped lanes caught" \
+	    || { echo "smoke-receiver-fault: swapped lanes not caught"; exit 1; }
+
+# Latency against ADC phase on both capture edges
+sweep-receiver: $(RECEIVER_DIR)/smoke.vvp
+	vvp -n $< +sweep | tee $(RECEIVER_DIR)/sweep.log
+	@grep -q '^sweep:' $(RECEIVER_DIR)/sweep.log || { echo "sweep-receiver: no results"; exit 1; }
+
+# Out-of-context timing at 87 MHz
+ooc-receiver:
+	scripts/ooc_timing.sh adc_receiver 87 $(RECEIVER_DIR)/ooc $(RECEIVER_RTL)

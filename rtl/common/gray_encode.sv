@@ -1,0 +1,12 @@
+// Binary to Gray code
+
+module gray_encode #(
+  parameter int WIDTH = 4
+) (
+  input  logic [WIDTH-1:0] binary,
+  output logic [WIDTH-1:0] gray
+);
+
+  assign gray = binary ^ (binary >> 1);
+
+endmodule

@@ -6,7 +6,7 @@ wrappers, both `adc_phy` receivers and enough placeholder logic to give every
 pin its real direction and register, so that the pin plan, the clock network
 and the constraints go through synthesis, place and route and packing.
 
-- Commit: uncommitted working tree
+- Commit: f0a5551 (the inputs of this run are as in that commit)
 - Command: `make pinout-proof` (outputs in `build/pinout/`)
 - Tools: Yosys 0.69+post (read_slang), nextpnr-ecp5 0.11.1 (static placer,
   default seed), ecppack from Project Trellis 1.4-12-ge821bcb, Verilator 5.046,
