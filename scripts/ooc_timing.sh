@@ -26,7 +26,9 @@ if [ ! -s "$out/fmax.txt" ]; then
     exit 1
 fi
 cat "$out/fmax.txt"
-grep -A 12 "Device utilisation" "$out/pnr.log" | tail -n 12 > "$out/utilisation.txt" || true
+# keep the last utilisation table, logic and memory lines included
+awk '/Device utilisation/ {block = ""; keep = 1; next} keep && /^Info: *$/ {keep = 0} keep {block = block $0 "\n"} END {printf "%s", block}' \
+    "$out/pnr.log" | grep -E ":[[:space:]]+[0-9]+/[[:space:]]*[0-9]+" | grep -E "TRELLIS_(COMB|FF|RAMW|IO)|DP16KD|MULT18X18D|EHXPLLL" > "$out/utilisation.txt" || true
 cat "$out/utilisation.txt"
 
 if [ "$status" -ne 0 ]; then

@@ -1,0 +1,51 @@
+# Core units: run control, event list, readout, core register decode
+
+CORE_BUILD := $(BUILD)/core
+CORE_UNITS := run_control event_list readout core_regs
+CORE_TIMED := run_control event_list readout
+CORE_RTL   := $(CORE_UNITS:%=rtl/core/%.sv)
+CORE_SYNC  := rtl/common/capture_flop.sv rtl/common/sync_two_flop.sv
+
+# Sources of each unit
+core_sources = $(if $(filter run_control,$(1)),$(CORE_SYNC)) rtl/core/$(1).sv
+
+.PHONY: core-lint core-smoke core-ooc
+
+# Lint every unit on its own
+core-lint: $(CORE_BUILD)/lint.ok
+
+$(CORE_BUILD)/lint.ok: $(CORE_RTL) $(CORE_SYNC)
+	@mkdir -p $(@D)
+	@for unit in $(CORE_UNITS); do \
+	  echo "core-lint: $$unit"; \
+	  verilator --lint-only -Wall --top-module $$unit $(CORE_SYNC) rtl/core/$$unit.sv || exit 1; \
+	  verilator --lint-only -Wall -DSYNTHESIS --top-module $$unit $(CORE_SYNC) rtl/core/$$unit.sv || exit 1; \
+	done
+	@touch $@
+
+# Smoke tests in Icarus, each must end with "N passed, 0 failed"
+core-smoke: $(CORE_UNITS:%=$(CORE_BUILD)/smoke_%.ok)
+
+$(CORE_BUILD)/smoke_%.ok: tb/core/smoke_%.sv rtl/core/%.sv $(CORE_SYNC)
+	@mkdir -p $(@D)
+	@echo "core-smoke: $*"
+	@iverilog -g2012 -o $(CORE_BUILD)/smoke_$*.vvp tb/core/smoke_$*.sv $(call core_sources,$*) \
+	  > $(CORE_BUILD)/smoke_$*.compile.log 2>&1 \
+	  || { cat $(CORE_BUILD)/smoke_$*.compile.log; exit 1; }
+	@timeout 60 vvp -n $(CORE_BUILD)/smoke_$*.vvp | tee $(CORE_BUILD)/smoke_$*.log
+	@grep -qx '[1-9][0-9]* passed, 0 failed' $(CORE_BUILD)/smoke_$*.log
+	@touch $@
+
+# Out-of-context timing at 87 MHz; the LUT and FF lines come from the
+# nextpnr log because the script prints only the I/O part of the table
+core-ooc: $(CORE_TIMED:%=$(CORE_BUILD)/ooc/%.ok)
+
+$(CORE_BUILD)/ooc/%.ok: rtl/core/%.sv $(CORE_SYNC) scripts/ooc_timing.sh
+	@mkdir -p $(@D)
+	scripts/ooc_timing.sh $* 87 $(CORE_BUILD)/ooc/$* $(call core_sources,$*)
+	@grep -E '^Info:[[:space:]]+(TRELLIS_(COMB|FF|RAMW)|DP16KD):' $(CORE_BUILD)/ooc/$*/pnr.log | tail -n 4
+	@touch $@
+
+LINTS += core-lint
+TESTS += core-smoke
+FULL  += core-ooc

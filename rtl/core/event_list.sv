@@ -1,0 +1,272 @@
+// Event list
+
+module event_list (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             run_start,
+  input  logic             list_enable,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [47:0]      timestamp,        // gap marker uses bits 47:32 only
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [1:0]       sync_gen,
+  input  logic [7:0]       event_valid,
+  input  logic [7:0][1:0]  event_filter,
+  input  logic [7:0][15:0] event_energy,
+  input  logic [7:0][47:0] event_time,
+  input  logic [7:0][3:0]  event_pixel_tag,
+  input  logic [7:0][1:0]  event_sync_gen,
+  input  logic [7:0]       event_no_cf,
+  input  logic             marker_valid,
+  input  logic [63:0]      marker_record,
+  output logic [63:0]      list_record,
+  output logic             list_valid,
+  input  logic             list_ready,
+  output logic [10:0]      list_level,
+  output logic [31:0]      list_dropped
+);
+
+  localparam int          DEPTH    = 1024;
+  localparam logic [2:0]  TYPE_GAP = 3'd2;
+
+  // Channel queues
+  //
+  // An entry holds energy word bits 25:0 and the timestamp word, so the
+  // record is rebuilt with the channel number when it leaves the queue.
+  // Each queue refills a head register from its LUT RAM so that the
+  // arbiter selects between registers only. The head counts as one of the
+  // four entries.
+  logic [7:0]        queue_push;
+  logic [7:0]        queue_drop;
+  logic [7:0]        queue_pop;
+  logic [7:0]        head_valid;
+  logic [7:0][57:0]  head_entry;
+
+  for (genvar c = 0; c < 8; c++) begin : g_queue
+    (* ram_style = "distributed" *)
+    logic [57:0] entries [4];
+    logic [1:0]  write_index;
+    logic [1:0]  read_index;
+    logic [2:0]  stored;
+    logic [2:0]  total;
+    logic        refill;
+
+    assign queue_push[c] = event_valid[c] & list_enable & (total != 3'd4);
+    assign queue_drop[c] = event_valid[c] & list_enable & (total == 3'd4);
+    assign refill        = (stored != 3'd0) & (!head_valid[c] | queue_pop[c]);
+
+    always_ff @(posedge clk)
+      if (queue_push[c])
+        entries[write_index] <= {event_time[c][31:0], event_filter[c], event_time[c][32],
+                                 event_sync_gen[c], event_no_cf[c], event_pixel_tag[c],
+                                 event_energy[c]};
+
+    always_ff @(posedge clk)
+      if (refill)
+        head_entry[c] <= entries[read_index];
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        write_index   <= '0;
+        read_index    <= '0;
+        stored        <= '0;
+        total         <= '0;
+        head_valid[c] <= 1'b0;
+      end else begin
+        write_index   <= write_index + 2'(queue_push[c]);
+        read_index    <= read_index + 2'(refill);
+        stored        <= stored + 3'(queue_push[c]) - 3'(refill);
+        total         <= total + 3'(queue_push[c]) - 3'(queue_pop[c]);
+        head_valid[c] <= refill | (head_valid[c] & !queue_pop[c]);
+      end
+  end
+
+  // Marker holding slots
+  //
+  // Markers arrive without a ready, and a gap marker can take the FIFO slot
+  // in the same cycle, so two are held.
+  logic [1:0][63:0] marker_slot;
+  logic [1:0]       marker_count;
+  logic             marker_head_index;
+  logic             marker_push;
+  logic             marker_drop;
+  logic             marker_pop;
+
+  assign marker_push = marker_valid & list_enable & ((marker_count != 2'd2) | marker_pop);
+  assign marker_drop = marker_valid & list_enable & !marker_push;
+
+  always_ff @(posedge clk)
+    if (marker_push)
+      marker_slot[marker_head_index ^ marker_count[0]] <= marker_record;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      marker_count      <= '0;
+      marker_head_index <= 1'b0;
+    end else begin
+      marker_count      <= marker_count + 2'(marker_push) - 2'(marker_pop);
+      marker_head_index <= marker_head_index ^ marker_pop;
+    end
+
+  // Pick one record per cycle
+  //
+  // Markers first, then the channels in round-robin order. While the FIFO
+  // is full nothing is picked, so records wait in the channel queues and are
+  // dropped only when a queue is full. The gap marker goes first when the
+  // FIFO accepts again after being full. Otherwise a gap marker waits for
+  // eight other records after the previous one, so queue overflow under a
+  // sustained overload cannot fill the FIFO with gap markers alone.
+  logic [10:0] level;
+  logic        room;
+  logic        gap_pending;
+  logic [31:0] gap_count;
+  logic [31:0] gap_total;
+  logic [2:0]  last_channel;
+  logic [7:0]  after_last;
+  logic [7:0]  candidates;
+  logic [7:0]  grant;
+  logic [2:0]  grant_channel;
+  logic        take_gap;
+  logic        take_marker;
+  logic        take_channel;
+  logic        accept;
+
+  assign room = level < 11'(DEPTH);
+
+  // Grant the lowest waiting channel above the last one, else the lowest
+  assign after_last = head_valid & (8'hFE << last_channel);
+  assign candidates = (after_last != 8'd0) ? after_last : head_valid;
+
+  always_comb begin
+    grant         = '0;
+    grant_channel = '0;
+    for (int c = 7; c >= 0; c--)
+      if (candidates[c]) begin
+        grant         = 8'd1 << c;
+        grant_channel = 3'(c);
+      end
+  end
+
+  logic       full_seen;
+  logic [3:0] gap_spacing;
+  logic       others_waiting;
+
+  assign others_waiting = (marker_count != 2'd0) | (head_valid != 8'd0);
+  assign take_gap       = gap_pending & room & (full_seen | (gap_spacing == 4'd0) | !others_waiting);
+  assign take_marker  = room & !take_gap & (marker_count != 2'd0);
+  assign take_channel = room & !take_gap & (marker_count == 2'd0) & (head_valid != 8'd0);
+  assign accept       = take_gap | take_marker | take_channel;
+  assign marker_pop   = take_marker;
+  assign queue_pop    = take_channel ? grant : 8'd0;
+
+  // Build the record
+  logic [63:0] picked_record;
+  logic [57:0] channel_entry;
+
+  always_comb begin
+    channel_entry = '0;
+    for (int c = 0; c < 8; c++)
+      channel_entry = channel_entry | ({58{grant[c]}} & head_entry[c]);
+  end
+
+  assign picked_record = take_gap    ? {TYPE_GAP, 6'd0, sync_gen, 5'd0, timestamp[47:32], gap_total} :
+                         take_marker ? marker_slot[marker_head_index] :
+                                       {3'd0, grant_channel, channel_entry[25:0], channel_entry[57:26]};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      last_channel <= '0;
+      full_seen    <= 1'b0;
+      gap_spacing  <= '0;
+    end else begin
+      if (take_channel)
+        last_channel <= grant_channel;
+      full_seen <= (full_seen & !take_gap) | !room;
+      if (take_gap)
+        gap_spacing <= 4'd8;
+      else if ((take_marker || take_channel) && gap_spacing != 4'd0)
+        gap_spacing <= gap_spacing - 4'd1;
+    end
+
+  // Count drops
+  //
+  // The drops of a cycle are added one cycle later to keep the adders off
+  // the arbiter path. A gap marker taken in that cycle includes them.
+  logic [8:0] drop_seen;
+  logic [3:0] drops;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      drop_seen <= '0;
+    else
+      drop_seen <= {marker_drop, queue_drop};
+
+  always_comb begin
+    drops = '0;
+    for (int i = 0; i < 9; i++)
+      drops = drops + 4'(drop_seen[i]);
+  end
+
+  function automatic logic [31:0] add_saturate(input logic [31:0] base, input logic [3:0] more);
+    logic [32:0] sum;
+    sum = {1'b0, base} + 33'(more);
+    return sum[32] ? 32'hFFFF_FFFF : sum[31:0];
+  endfunction
+
+  assign gap_total = add_saturate(gap_count, drops);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      gap_count    <= '0;
+      gap_pending  <= 1'b0;
+      list_dropped <= '0;
+    end else begin
+      gap_count    <= take_gap ? 32'd0 : gap_total;
+      gap_pending  <= (gap_pending & !take_gap) | (queue_drop != 8'd0) | marker_drop;
+      list_dropped <= add_saturate(run_start ? 32'd0 : list_dropped, drops);
+    end
+
+  // Write stage
+  logic        write_valid;
+  logic [63:0] write_record;
+
+  always_ff @(posedge clk)
+    if (accept)
+      write_record <= picked_record;
+
+  // List FIFO
+  (* ram_style = "block" *)
+  logic [63:0] fifo [DEPTH];
+  logic [10:0] write_pointer;
+  logic [10:0] read_pointer;
+  logic        read_enable;
+  logic        pop;
+
+  assign pop         = list_valid & list_ready;
+  assign read_enable = (write_pointer != read_pointer) & (!list_valid | list_ready);
+
+  always_ff @(posedge clk)
+    if (write_valid)
+      fifo[write_pointer[9:0]] <= write_record;
+
+  always_ff @(posedge clk)
+    if (read_enable)
+      list_record <= fifo[read_pointer[9:0]];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      write_valid   <= 1'b0;
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      list_valid    <= 1'b0;
+      level         <= '0;
+    end else begin
+      write_valid   <= accept;
+      write_pointer <= write_pointer + 11'(write_valid);
+      read_pointer  <= read_pointer + 11'(read_enable);
+      list_valid    <= read_enable | (list_valid & !list_ready);
+      level         <= level + 11'(accept) - 11'(pop);
+    end
+
+  assign list_level = level;
+
+endmodule

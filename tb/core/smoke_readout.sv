@@ -1,0 +1,294 @@
+// Readout smoke test
+
+`timescale 1ns / 1ps
+
+module smoke_readout;
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  always #5 clk = !clk;
+
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input string what, input logic ok);
+    if (ok) passed++;
+    else begin
+      failed++;
+      $display("FAIL: %s", what);
+    end
+  endtask
+
+  // Unit under test
+  logic [31:0]      timestamp = 32'h1234_5678;
+  logic             record_valid = 1'b0;
+  logic             record_ready;
+  logic [31:0]      record_pixel = '0;
+  logic             record_full = 1'b0;
+  logic             record_merged = 1'b0;
+  logic [7:0]       record_loss = '0;
+  logic             record_late = 1'b0;
+  logic [31:0]      record_length = '0;
+  logic [47:0]      record_start = '0;
+  logic             record_drained;
+  logic [7:0][31:0] drain_data;
+  logic [7:0]       drain_valid;
+  logic [7:0]       drain_ready;
+  logic [63:0]      list_record;
+  logic             list_valid;
+  logic             list_ready;
+  logic [10:0]      list_level;
+  logic             read_req = 1'b0;
+  logic [3:0]       read_kind = '0;
+  logic [2:0]       read_channel = '0;
+  logic [7:0]       trace_start;
+  logic [7:0][31:0] trace_data;
+  logic [7:0]       trace_valid;
+  logic [7:0]       trace_ready;
+  logic [7:0]       spectrum_start;
+  logic [7:0][31:0] spectrum_data;
+  logic [7:0]       spectrum_valid;
+  logic [7:0]       spectrum_ready;
+  logic             status_valid = 1'b0;
+  logic             status_ready;
+  logic [15:0]      status_code = 16'd5;
+  logic [63:0]      up_data;
+  logic [1:0]       up_first;
+  logic             up_valid;
+  logic             up_ready = 1'b1;
+  logic             quiesce = 1'b0;
+  logic             quiesced;
+
+  readout dut (.*);
+
+  // Histogram drains restart with each full record, word i of channel c is {c, i}
+  logic [7:0]       draining = '0;
+  logic [7:0][10:0] drain_index;
+
+  for (genvar c = 0; c < 8; c++) begin : g_sources
+    assign drain_valid[c] = draining[c];
+    assign drain_data[c]  = {16'(c), 5'd0, drain_index[c]};
+
+    // Trace buffer and run spectrum: start pulse, then a fixed word count
+    int trace_left = 0;
+    int trace_index = 0;
+    int spectrum_left = 0;
+    int spectrum_index = 0;
+
+    assign trace_valid[c]    = trace_left != 0;
+    assign trace_data[c]     = (trace_index == 0) ? 32'h0123_0000 : 32'hA000_0000 + trace_index;
+    assign spectrum_valid[c] = spectrum_left != 0;
+    assign spectrum_data[c]  = 32'hB000_0000 + spectrum_index;
+
+    always @(posedge clk) begin
+      if (record_valid && record_ready && record_full) begin
+        draining[c]    <= 1'b1;
+        drain_index[c] <= '0;
+      end else if (drain_ready[c]) begin
+        drain_index[c] <= drain_index[c] + 11'd1;
+        if (drain_index[c] == 11'd1023)
+          draining[c] <= 1'b0;
+      end
+      if (trace_start[c]) begin
+        trace_left  <= 515;
+        trace_index <= 0;
+      end else if (trace_ready[c]) begin
+        trace_left  <= trace_left - 1;
+        trace_index <= trace_index + 1;
+      end
+      if (spectrum_start[c]) begin
+        spectrum_left  <= 4096;
+        spectrum_index <= 0;
+      end else if (spectrum_ready[c]) begin
+        spectrum_left  <= spectrum_left - 1;
+        spectrum_index <= spectrum_index + 1;
+      end
+    end
+  end
+
+  // List source: records numbered from 1
+  int list_available = 0;
+  int list_next = 1;
+
+  assign list_level  = 11'(list_available);
+  assign list_valid  = list_available != 0;
+  assign list_record = {32'hE000_0000 + 32'(list_next), 32'(list_next)};
+
+  always @(posedge clk)
+    if (list_ready) begin
+      list_available <= list_available - 1;
+      list_next      <= list_next + 1;
+    end
+
+  // Capture the upstream words
+  logic [31:0] words [0:65535];
+  logic        marks [0:65535];
+  int          word_total = 0;
+  logic        backpressure = 1'b0;
+  int          drained_pulses = 0;
+
+  always @(posedge clk) begin
+    if (up_valid && up_ready) begin
+      words[word_total]     <= up_data[31:0];
+      words[word_total + 1] <= up_data[63:32];
+      marks[word_total]     <= up_first[0];
+      marks[word_total + 1] <= up_first[1];
+      word_total            <= word_total + 2;
+    end
+    if (record_drained)
+      drained_pulses <= drained_pulses + 1;
+    up_ready <= backpressure ? ($urandom_range(0, 2) != 0) : 1'b1;
+  end
+
+  task automatic wait_words(input int count);
+    int guard = 0;
+    while (word_total < count && guard < 100000) begin
+      @(posedge clk);
+      guard++;
+    end
+  endtask
+
+  task automatic send_record(input logic full, input logic merged, input logic [31:0] pixel);
+    record_pixel  <= pixel;
+    record_full   <= full;
+    record_merged <= merged;
+    record_loss   <= 8'h11;
+    record_late   <= 1'b1;
+    record_length <= 32'd65000;
+    record_start  <= 48'hABCD_0000_1000;
+    record_valid  <= 1'b1;
+    @(posedge clk);
+    while (!record_ready) @(posedge clk);
+    record_valid <= 1'b0;
+  endtask
+
+  // Walk the packets from a word index and return the index after them
+  int position = 0;
+
+  task automatic expect_packet(input int kind, input int length);
+    check($sformatf("packet at %0d has type %0d", position, kind), words[position][31:28] == 4'(kind));
+    check($sformatf("packet at %0d has length %0d", position, length), words[position][23:0] == 24'(length));
+    check($sformatf("packet at %0d is marked", position), marks[position] == 1'b1);
+  endtask
+
+  int errors;
+  int start;
+  logic [3:0] order [5] = '{4'd2, 4'd3, 4'd2, 4'd3, 4'd3};
+
+  initial begin
+    repeat (3) @(posedge clk);
+    rst <= 1'b0;
+    @(posedge clk);
+
+    $display("readout: status packet");
+    status_valid <= 1'b1;
+    @(posedge clk);
+    while (!status_ready) @(posedge clk);
+    status_valid <= 1'b0;
+    wait_words(4);
+    expect_packet(5, 4);
+    check("status code", words[1] == 32'd5);
+    check("status arguments zero", words[2] == 0 && words[3] == 0);
+    position = 4;
+
+    $display("readout: short pixel record");
+    send_record(1'b0, 1'b0, 32'd7);
+    wait_words(position + 6);
+    expect_packet(2, 6);
+    check("short record flags OVERRUN", words[position][27:24] == 4'b0010);
+    check("short record pixel number", words[position + 1] == 32'd7);
+    check("short record word 2", words[position + 2] == 32'h0000_0111);
+    check("short record length", words[position + 3] == 32'd65000);
+    check("short record start", words[position + 4] == 32'h0000_1000 && words[position + 5] == 32'h0000_ABCD);
+    position += 6;
+
+    $display("readout: full pixel record under backpressure");
+    backpressure = 1'b1;
+    send_record(1'b1, 1'b1, 32'd8);
+    wait_words(position + 8198);
+    expect_packet(2, 8198);
+    check("full record flags MERGED", words[position][27:24] == 4'b0001);
+    check("full record word 2", words[position + 2] == 32'h0400_0111);
+    check("full record word 5", words[position + 5] == 32'h0000_ABCD);
+    errors = 0;
+    for (int c = 0; c < 8; c++)
+      for (int i = 0; i < 1024; i++)
+        if (words[position + 6 + 1024 * c + i] != {16'(c), 16'(i)} ||
+            marks[position + 6 + 1024 * c + i] != 1'b0)
+          errors++;
+    check("spectra in channel order", errors == 0);
+    repeat (4) @(posedge clk);
+    check("one drain done pulse", drained_pulses == 1);
+    position += 8198;
+
+    $display("readout: list block");
+    list_available = 3;
+    wait_words(position + 8);
+    expect_packet(3, 8);
+    check("list block count and sequence", words[position + 1] == 32'h0000_0003);
+    check("list record timestamp word first", words[position + 2] == 32'd1 && words[position + 3] == 32'hE000_0001);
+    check("last list record", words[position + 6] == 32'd3);
+    position += 8;
+
+    $display("readout: trace block of channel 5");
+    read_kind    <= 4'd1;
+    read_channel <= 3'd5;
+    read_req     <= 1'b1;
+    @(posedge clk);
+    read_req <= 1'b0;
+    wait_words(position + 516);
+    expect_packet(4, 516);
+    check("trace word 1 carries the channel", words[position + 1] == 32'h0123_0005);
+    check("trace last word", words[position + 515] == 32'hA000_0000 + 514);
+    position += 516;
+
+    $display("readout: run spectrum block of channel 2");
+    read_kind    <= 4'd2;
+    read_channel <= 3'd2;
+    read_req     <= 1'b1;
+    @(posedge clk);
+    read_req <= 1'b0;
+    wait_words(position + 4100);
+    expect_packet(6, 4100);
+    check("spectrum word 1 carries the channel", words[position + 1] == 32'd2);
+    check("spectrum first bin", words[position + 4] == 32'hB000_0000);
+    check("spectrum last bin", words[position + 4099] == 32'hB000_0000 + 4095);
+    position += 4100;
+
+    $display("readout: pixel records and list blocks alternate");
+    list_available = 600;
+    send_record(1'b1, 1'b0, 32'd9);
+    send_record(1'b1, 1'b0, 32'd10);
+    wait_words(position + 2 * 8198 + 600 * 2 + 3 * 2);
+    errors = 0;
+    foreach (order[k]) begin
+      if (words[position][31:28] != order[k])
+        errors++;
+      position += int'(words[position][23:0]);
+    end
+    check("packet order pixel, list, pixel, list, list", errors == 0);
+    check("stream ends on a packet boundary", position == word_total);
+
+    $display("readout: quiesce");
+    list_available = 200;
+    repeat (20) @(posedge clk);
+    quiesce <= 1'b1;
+    @(posedge clk);
+    @(posedge clk);
+    start = word_total;
+    repeat (20) @(posedge clk);
+    check("quiesced asserted", quiesced == 1'b1);
+    check("no write while quiesced", word_total == start && up_valid == 1'b0);
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $display("FAIL: time-out");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,315 @@
+// Run control smoke test
+
+`timescale 1ns / 1ps
+
+module smoke_run_control;
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  always #5 clk = !clk;
+
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input string what, input logic ok);
+    if (ok) passed++;
+    else begin
+      failed++;
+      $display("FAIL: %s", what);
+    end
+  endtask
+
+  // Unit under test
+  logic             reg_req = 1'b0;
+  logic             reg_write = 1'b0;
+  logic [7:0]       reg_addr = '0;
+  logic [31:0]      reg_wdata = '0;
+  logic             reg_ack;
+  logic [31:0]      reg_rdata;
+  logic [3:0]       reg_error;
+  logic             pixel_adv_in = 1'b0;
+  logic             gate_in = 1'b1;
+  logic             trig_in = 1'b0;
+  logic             sync_in = 1'b0;
+  logic             pixel_adv_out;
+  logic             trig_out;
+  logic             mem_clear;
+  logic             clearing;
+  logic             run_start;
+  logic             running;
+  logic [47:0]      timestamp;
+  logic [3:0]       pixel_tag;
+  logic [1:0]       sync_gen;
+  logic             gate_inhibit;
+  logic             ext_trigger;
+  logic             list_enable;
+  logic [2:0]       pix_shift;
+  logic [2:0]       run_shift;
+  logic [7:0]       channel_trigger = '0;
+  logic [1:0]       adc_lost = '0;
+  logic [1:0]       heartbeat_lost = '0;
+  logic [1:0]       fifo_error = '0;
+  logic [1:0]       phase_warning = '0;
+  logic [1:0]       calibrate_done = '0;
+  logic [1:0][11:0] misses_core = '0;
+  logic [1:0][11:0] misses_core_180 = '0;
+  logic [1:0]       rx_edge;
+  logic [1:0][2:0]  rx_delay;
+  logic [15:0]      tag_bank;
+  logic             drain_start;
+  logic             drain_bank;
+  logic [7:0]       drain_busy;
+  logic [7:0]       late_increment = '0;
+  logic [7:0]       run_clear;
+  logic             marker_valid;
+  logic [63:0]      marker_record;
+  logic [10:0]      list_level = 11'd5;
+  logic [31:0]      list_dropped = 32'd9;
+  logic             record_valid;
+  logic             record_ready;
+  logic [31:0]      record_pixel;
+  logic             record_full;
+  logic             record_merged;
+  logic [7:0]       record_loss;
+  logic             record_late;
+  logic [31:0]      record_length;
+  logic [47:0]      record_start;
+  logic             record_drained;
+  logic             read_req;
+  logic [3:0]       read_kind;
+  logic [2:0]       read_channel;
+  logic             status_valid;
+  logic             status_ready = 1'b0;
+  logic [15:0]      status_code;
+
+  run_control dut (.*);
+
+  // Readout and histogram model: take each record, drain a full one for
+  // 300 cycles, histograms busy from drain_start until shortly after
+  int          record_total = 0;
+  logic [31:0] records_pixel [0:63];
+  logic        records_full [0:63];
+  logic        records_merged [0:63];
+  logic [31:0] records_length [0:63];
+  logic [47:0] records_start [0:63];
+  logic [7:0]  records_loss [0:63];
+  int          drain_left = 0;
+  int          busy_left = 0;
+  logic        drain_seen_bank [0:7];
+  int          drain_total = 0;
+
+  assign record_ready = record_valid && drain_left == 0;
+  assign drain_busy   = (busy_left != 0) ? 8'hFF : 8'h00;
+
+  always @(posedge clk) begin
+    record_drained <= 1'b0;
+    if (record_valid && record_ready) begin
+      records_pixel[record_total]  <= record_pixel;
+      records_full[record_total]   <= record_full;
+      records_merged[record_total] <= record_merged;
+      records_length[record_total] <= record_length;
+      records_start[record_total]  <= record_start;
+      records_loss[record_total]   <= record_loss;
+      record_total                 <= record_total + 1;
+      if (record_full)
+        drain_left <= 300;
+    end else if (drain_left != 0) begin
+      drain_left <= drain_left - 1;
+      if (drain_left == 1)
+        record_drained <= 1'b1;
+    end
+    if (drain_start) begin
+      busy_left                    <= 310;
+      drain_seen_bank[drain_total] <= drain_bank;
+      drain_total                  <= drain_total + 1;
+    end else if (busy_left != 0)
+      busy_left <= busy_left - 1;
+  end
+
+  // Collect markers
+  logic [63:0] markers [0:63];
+  int          marker_total = 0;
+
+  always @(posedge clk)
+    if (marker_valid) begin
+      markers[marker_total] <= marker_record;
+      marker_total          <= marker_total + 1;
+    end
+
+  // Register access, one cycle request and answer one cycle later
+  logic [31:0] read_data;
+  logic [3:0]  read_error;
+
+  task automatic access(input logic write, input logic [7:0] address, input logic [31:0] data);
+    reg_req   <= 1'b1;
+    reg_write <= write;
+    reg_addr  <= address;
+    reg_wdata <= data;
+    @(posedge clk);
+    reg_req <= 1'b0;
+    @(posedge clk);
+    check($sformatf("register %h answers after one cycle", address), reg_ack);
+    read_data  = reg_rdata;
+    read_error = reg_error;
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  int clear_cycles;
+  int start_cycles;
+  int trig_cycles;
+  logic [47:0] preset = 48'h0000_FFFF_F800;
+
+  initial begin
+    wait_cycles(3);
+    rst <= 1'b0;
+
+    $display("run_control: clear after reset");
+    clear_cycles = 0;
+    @(posedge clk);
+    while (mem_clear) begin
+      clear_cycles++;
+      @(posedge clk);
+    end
+    check("post-reset clear lasts 4,096 cycles", clear_cycles == 4095 || clear_cycles == 4096);
+    check("clearing follows the clear", !clearing);
+    wait_cycles(2);
+    check("CORE_READY requested", status_valid && status_code == 16'd5);
+    status_ready <= 1'b1;
+    @(posedge clk);
+    status_ready <= 1'b0;
+    @(posedge clk);
+    check("CORE_READY taken once", !status_valid);
+
+    $display("run_control: registers");
+    access(1'b0, 8'h03, 0);
+    check("PIX_DWELL resets to 65000", read_data == 32'd65000);
+    access(1'b0, 8'h12, 0);
+    check("HIST_SHIFT resets to 0x0202", read_data == 32'h0202);
+    access(1'b0, 8'h11, 0);
+    check("LIST_DROPPED reads the list", read_data == 32'd9);
+    access(1'b1, 8'h08, 0);
+    check("TIMESTAMP_LO is read-only", read_error == 4'd6);
+    access(1'b0, 8'h1F, 0);
+    check("unmapped offset ends with DECODE", read_error == 4'd5);
+    adc_lost <= 2'b10;
+    @(posedge clk);
+    adc_lost <= 2'b00;
+    access(1'b1, 8'h01, 32'h0F);
+    access(1'b0, 8'h01, 0);
+    check("RUN_STATUS holds ADC B loss after clearing other bits", read_data == 32'hF0);
+    adc_lost <= 2'b01;
+    access(1'b1, 8'h01, 32'h0F);
+    adc_lost <= 2'b00;
+    access(1'b0, 8'h01, 0);
+    check("RUN_STATUS hardware set wins over clear", read_data[3:0] == 4'hF);
+
+    $display("run_control: start a run");
+    access(1'b1, 8'h02, 32'h3);
+    access(1'b1, 8'h03, 32'd3000);
+    access(1'b1, 8'h0C, preset[31:0]);
+    access(1'b1, 8'h0D, 32'(preset[47:32]));
+    reg_req   <= 1'b1;
+    reg_write <= 1'b1;
+    reg_addr  <= 8'h00;
+    reg_wdata <= 32'h5;
+    @(posedge clk);
+    reg_req <= 1'b0;
+    wait_cycles(2);
+    check("run_start pulse", run_start && mem_clear);
+    start_cycles = 0;
+    while (!running) begin
+      if (mem_clear) start_cycles++;
+      @(posedge clk);
+    end
+    check("start clear lasts 512 cycles", start_cycles == 512);
+    check("timestamp starts at TS_PRESET", timestamp == preset);
+    check("list enabled", list_enable);
+
+    $display("run_control: timer advance, then an overrun from the advance input");
+    wait_cycles(3000 + 400);
+    pixel_adv_in <= 1'b1;
+    wait_cycles(10);
+    pixel_adv_in <= 1'b0;
+    wait_cycles(10);
+    check("pixel 2 shares bank 1", pixel_tag == 4'd2 && tag_bank[2:1] == 2'b11);
+
+    adc_lost <= 2'b01;
+    @(posedge clk);
+    adc_lost <= 2'b00;
+
+    $display("run_control: sync during the run");
+    wait_cycles(200);
+    sync_in <= 1'b1;
+    wait_cycles(4);
+    check("sync clears the timestamp", timestamp < 48'd3);
+    check("sync generation", sync_gen == 2'd1);
+    sync_in <= 1'b0;
+
+    $display("run_control: trigger output");
+    channel_trigger <= 8'h04;
+    @(posedge clk);
+    channel_trigger <= 8'h00;
+    trig_cycles = 0;
+    repeat (8) begin
+      @(posedge clk);
+      if (trig_out) trig_cycles++;
+    end
+    check("trig_out lasts 4 cycles", trig_cycles == 4);
+
+    $display("run_control: next timer advance after the drain, then stop");
+    wait_cycles(3200);
+    check("pixel 3 opened in bank 0", pixel_tag == 4'd3 && tag_bank[3] == 1'b0);
+    wait_cycles(500);
+    access(1'b1, 8'h00, 32'h2);
+    wait_cycles(3);
+    check("running ends at STOP", !running);
+    access(1'b0, 8'h00, 0);
+    check("stopping while records drain", read_data[8] == 1'b1);
+    wait_cycles(3000);
+    access(1'b0, 8'h00, 0);
+    check("run finished after the last drain", read_data[9:8] == 2'b00);
+
+    $display("run_control: records and markers");
+    check("four records", record_total == 4);
+    check("record pixel numbers", records_pixel[0] == 0 && records_pixel[1] == 1 &&
+                                  records_pixel[2] == 2 && records_pixel[3] == 3);
+    check("pixel 0 full, started at TS_PRESET, 3,000 cycles",
+          records_full[0] && !records_merged[0] && records_start[0] == preset &&
+          records_length[0] == 32'd3000);
+    check("pixel 1 full and MERGED", records_full[1] && records_merged[1]);
+    check("receiver loss flags only pixel 2", records_loss[0] == 8'h00 &&
+                                              records_loss[1] == 8'h00 && records_loss[2] == 8'h0F);
+    check("pixel 2 short", !records_full[2] && !records_merged[2]);
+    check("pixel 3 full", records_full[3] && !records_merged[3]);
+    check("pixel 1 starts where pixel 0 ends",
+          records_start[1] == preset + 48'd3000);
+    check("pixel 1 length matches pixel 2 start",
+          records_start[2] == records_start[1] + 48'(records_length[1]));
+    check("drains bank 0, 1, 0", drain_total == 3 && drain_seen_bank[0] == 1'b0 &&
+                                 drain_seen_bank[1] == 1'b1 && drain_seen_bank[2] == 1'b0);
+    check("rollover marker after bit 32 changes",
+          markers[0][63:61] == 3'd1 && markers[0][47:32] == 16'd1 && markers[0][31:0] == 32'd0);
+    check("pixel marker for pixel 1 at its start",
+          markers[1][63:61] == 3'd4 && markers[1][51:48] == 4'd1 && markers[1][47:32] == 16'd1 &&
+          markers[1][31:0] == records_start[1][31:0] && markers[1][55] == records_start[1][32]);
+    check("pixel marker for pixel 2", markers[2][63:61] == 3'd4 && markers[2][47:32] == 16'd2);
+    check("sync marker keeps the old timestamp",
+          markers[3][63:61] == 3'd3 && markers[3][54:53] == 2'd1 && markers[3][47:32] == 16'd1);
+    check("pixel marker for pixel 3", markers[4][63:61] == 3'd4 && markers[4][47:32] == 16'd3);
+    check("five markers", marker_total == 5);
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    #5ms;
+    $display("FAIL: time-out");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule

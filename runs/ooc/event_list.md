@@ -1,0 +1,55 @@
+# event_list out-of-context timing
+
+Command (target `core-ooc` in `mk/core.mk`):
+
+    scripts/ooc_timing.sh event_list 87 build/core/ooc/event_list rtl/core/event_list.sv
+
+Result of the final run, nextpnr-ecp5 0.11, LFE5U-85F grade 7, static placer:
+
+    Info: Max frequency for clock 'clk': 81.89 MHz (FAIL at 87.00 MHz)
+    Info: Max frequency for clock 'clk': 104.30 MHz (PASS at 87.00 MHz)
+    Info:               DP16KD:       4/    208     1%
+    Info:           TRELLIS_FF:    1011/  83640     1%
+    Info:         TRELLIS_COMB:    1987/  83640     2%
+    Info:         TRELLIS_RAMW:     120/  10455     1%
+
+The first line is the estimate before routing, and the second is the routed
+figure. Yosys maps the list FIFO (1,024 x 64) to 4 DP16KD and the eight channel
+queues to 120 TRELLIS_DPR16X4 (15 per queue, 58 bits wide), with 1,141 LUT4 and
+52 CCU2C beside them.
+
+## Cause and fix
+
+In the first run the arbiter read each queue's LUT RAM through its read
+address. So the round-robin priority chain, the 4:1 read and the 8:1 channel mux
+all fell in one cycle ahead of the write stage, and the run reached 68.5 MHz. Each
+queue now refills a head register from its LUT RAM, and the arbiter selects
+between the eight head registers with an AND-OR over a one-hot grant. The
+lowest-set-bit grant was first written as `x & -x`. It mapped to a carry chain
+that was slower than LUT logic once routed, so it was rewritten as a priority
+loop. The drop counters add the drops of a cycle one cycle later, which keeps the
+32-bit saturating adders off the arbiter path.
+
+| Run | Change | Fmax (routed) | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|---|---|
+| 1 | queue read in the arbiter cycle | 68.50 MHz, fail | 1,806 | 494 |
+| 2 | head registers, grant by carry chain | 91.11 MHz | 1,998 | 1,007 |
+| 3 | grant by priority loop | 103.14 MHz | 1,935 | 1,007 |
+| 4 | full FIFO holds the queues, gap marker spacing | 104.30 MHz | 1,987 | 1,011 |
+
+Run 4 changes behavior, not timing. The smoke test had shown that the gap
+marker, at strict priority, filled the FIFO with gap markers alone under a
+sustained overload.
+
+The critical path now runs from a queue's refill control through the grant
+and the record mux into `write_record` (9.59 ns, 7.46 ns of it routing).
+
+## Not checked
+
+The LUT count is above what the requirements estimate for this unit. The
+requirements give 2,500 LUTs for the event list and the readout arbiter
+together, and the two units use 1,987 + 1,196 = 3,183 TRELLIS_COMB. These
+shares are estimates from the difference between the yosys and nextpnr counts
+and from yosys runs with parts removed. The channel queues take about 740 of
+them (about 6 per DPR16X4), and the channel record mux about 300. Timing with
+the unit placed inside the full design has not been run.

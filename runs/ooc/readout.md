@@ -1,0 +1,40 @@
+# readout out-of-context timing
+
+Command (target `core-ooc` in `mk/core.mk`):
+
+    scripts/ooc_timing.sh readout 87 build/core/ooc/readout rtl/core/readout.sv
+
+Result, nextpnr-ecp5 0.11, LFE5U-85F grade 7, static placer:
+
+    Info: Max frequency for clock 'clk': 101.39 MHz (PASS at 87.00 MHz)
+    Info: Max frequency for clock 'clk': 96.96 MHz (PASS at 87.00 MHz)
+    Info:               DP16KD:       0/    208     0%
+    Info:           TRELLIS_FF:     428/  83640     0%
+    Info:         TRELLIS_COMB:    1196/  83640     1%
+    Info:         TRELLIS_RAMW:       0/  10455     0%
+
+The second line is the routed figure. Yosys reports 1,128 LUT4 and 25 CCU2C.
+
+## Cause and fix
+
+The first version selected the 32-bit stream (eight drains, eight trace
+buffers, eight run spectra) with a binary mux. Without wide LUTs that cost
+about 23 LUT4 per bit, and the first run used 1,315 TRELLIS_COMB at
+110.77 MHz. An AND-OR over one-hot enables replaced it and saved about 120
+LUT4. The build of the packet header words costs about 220 LUT4. Only the
+yosys count was taken for that estimate, with the header states removed, and
+no place-and-route was run on it.
+
+| Run | Change | Fmax (routed) | TRELLIS_COMB |
+|---|---|---|---|
+| 1 | binary stream mux | 110.77 MHz | 1,315 |
+| 2 | one-hot AND-OR stream mux | 96.96 MHz | 1,196 |
+
+The critical path now runs from the engine state to the clock enables of the
+registers that hold a pixel record while the record is chosen (10.31 ns,
+7.77 ns of it routing).
+
+## Not checked
+
+See the event_list record for the combined LUT count against the requirements.
+Timing inside the full design has not been run.
