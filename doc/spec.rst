@@ -260,8 +260,69 @@ where ``m`` allows for the detector rise time.
 The capture of filter ``k`` is taken only for an event with ``t - t_prev >= SLOW_PRE_k``,
 and it waits in a 32-entry queue per filter until the event is decided. A capture that
 finds its queue full makes filter ``k`` ineligible for that event. This does not happen
-while ``SLOW_PRE_k`` exceeds ``D_dec / 31`` (see Decision order and timing
+while ``SLOW_PRE_k`` exceeds ``D_dec / 31`` (see Decision order and timing).
+
+Inhibit in the window
+~~~~~~~~~~~~~~~~~~~~~
+
+Filter ``k`` of an event is ineligible when ``inh`` is asserted in any cycle from
+``t - SLOW_PRE_k + 1`` to ``t + SLOW_POST_k``. With the recommended window settings
+this span covers every sample that ``T_k[t + CAP_k]`` depends on, so a preamp reset
+just before the capture never leaves a low energy in the spectrum, even though the
+reset step is not a trigger.
+
+Baseline
+~~~~~~~~
+
+A cycle is busy when ``inh`` is asserted, when the channel is disarmed (from a trigger
+cycle up to its re-arm cycle), or when the run is not running. Each filter keeps three
+exponential averages ``B_k,j`` (``j`` = 0 short, 1 middle, 2 long) of its own output,
+with lengths ``2^L_j``, where ``L_j = BL_LEN.Lj`` (0 to 10). They are signed 32-bit
+values with 10 fraction bits, zero at run start::
+
+    B_k,j <- B_k,j + ((T_k[n] * 2^10 - B_k,j) >>> L_j)     in cycle n, when base_k[n]
+
+``base_k[n]`` is true when no busy cycle lies from ``n - 2*R_k - G_k + 1`` to
+``n + BL_GUARD`` (``BL_GUARD`` 0 to 63), so the averages see only windows that hold no
+pulse and no inhibit. The intermediate difference needs 33 bits. The averages never
+leave the 32-bit range, because ``T_k`` is a 22-bit value.
+
+At the capture of filter ``k`` in cycle ``t + CAP_k``, with ``raw = T_k[t + CAP_k]`` and
+the averages as they stand after the update of that cycle::
+
+    j   = 2 if raw < BL_THR1_k, 1 if raw < BL_THR2_k, otherwise 0
+    b   = (B_k,j + 512) >>> 10
+    A_k = raw - b
+
+So low energies, where electronic noise dominates, use the long average, and high
+energies follow the leakage ramp with the short one. ``A_k`` is a signed 23-bit value.
+
+Selection
+~~~~~~~~~
+
+Filter ``k`` of an event is eligible when it clears its neighbors, has no inhibit in its
+window, has its capture, is not over-range and the event is not piled up. The event is
+accepted with the eligible filter of the highest index and rejected when none is
+eligible.
+
+Calibration
+~~~~~~~~~~~
+
+For the selected filter ``k``, with ``GAIN_k`` unsigned 18-bit (16 fraction bits) and
+``OFFSET_k`` signed 16-bit, in calibrated units::
+
+    E = ((A_k * GAIN_k + 2^15) >>> 16) + OFFSET_k
+
+clamped to 0 to 65,535. ``E`` is the calibrated energy in the list record and the
+spectra. An event clamped to 0 is still accepted.
+
+Decision order and timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cycle numbers in this section are those of the sample stream. The slow path of
+the RTL runs a fixed number of cycles behind the fast path, at least ``2*Rf + Gf + 1``,
+so every constant-fraction time is known before the slow path reaches it, including
+one found only at the end of its search.
 
 An event enters its channel's decision queue in cycle ``t`` and is decided in cycle
 ``t + D_dec``, where::

@@ -1,0 +1,69 @@
+# Reference model
+
+MODEL_BUILD := $(BUILD)/model
+MODEL_CXX ?= g++
+MODEL_CXXFLAGS := -std=c++17 -O2 -Wall -Wextra -ffp-contract=off -Imodel/include
+MODEL_SOURCES := $(wildcard model/src/*.cpp)
+MODEL_HEADERS := $(wildcard model/include/ballast/*.h)
+MODEL_OBJECTS := $(patsubst model/src/%.cpp,$(MODEL_BUILD)/obj/%.o,$(MODEL_SOURCES))
+MODEL_TOOL := $(MODEL_BUILD)/ballast-model
+MODEL_TESTS := $(MODEL_BUILD)/model-tests
+MODEL_MUTANT := $(MODEL_BUILD)/model-tests-perturbed
+
+.PHONY: model test-model test-model-perturbed test-model-cases model-rates model-cases
+
+model: $(MODEL_TOOL) $(MODEL_TESTS)
+
+$(MODEL_BUILD)/obj/%.o: model/src/%.cpp $(MODEL_HEADERS)
+	@mkdir -p $(@D)
+	$(MODEL_CXX) $(MODEL_CXXFLAGS) -c -o $@ $<
+
+$(MODEL_BUILD)/obj/ballast_model.o: model/tools/ballast_model.cpp $(MODEL_HEADERS)
+	@mkdir -p $(@D)
+	$(MODEL_CXX) $(MODEL_CXXFLAGS) -pthread -c -o $@ $<
+
+$(MODEL_BUILD)/obj/model_tests.o: model/tests/model_tests.cpp $(MODEL_HEADERS)
+	@mkdir -p $(@D)
+	$(MODEL_CXX) $(MODEL_CXXFLAGS) -c -o $@ $<
+
+$(MODEL_TOOL): $(MODEL_BUILD)/obj/ballast_model.o $(MODEL_OBJECTS)
+	$(MODEL_CXX) -pthread -o $@ $^
+
+$(MODEL_TESTS): $(MODEL_BUILD)/obj/model_tests.o $(MODEL_OBJECTS)
+	$(MODEL_CXX) -o $@ $^
+
+# Same tests on a model with one formula deliberately wrong
+$(MODEL_BUILD)/obj/channel_perturbed.o: model/src/channel.cpp $(MODEL_HEADERS)
+	@mkdir -p $(@D)
+	$(MODEL_CXX) $(MODEL_CXXFLAGS) -DBALLAST_PERTURB -c -o $@ $<
+
+$(MODEL_MUTANT): $(MODEL_BUILD)/obj/model_tests.o $(MODEL_BUILD)/obj/channel_perturbed.o $(filter-out %/channel.o,$(MODEL_OBJECTS))
+	$(MODEL_CXX) -o $@ $^
+
+test-model: $(MODEL_TESTS) test-model-perturbed test-model-cases
+	$(MODEL_TESTS)
+
+# Passes only when the perturbed model fails its tests
+test-model-perturbed: $(MODEL_MUTANT)
+	@echo "test-model-perturbed: running tests on the perturbed model, failures expected"
+	@if $(MODEL_MUTANT) > $(MODEL_BUILD)/perturbed.log 2>&1; then \
+		echo "test-model-perturbed: FAIL, the perturbed model passed"; exit 1; \
+	else \
+		grep -E '^(FAIL|[0-9]+ passed)' $(MODEL_BUILD)/perturbed.log | sed 's/^/  perturbed model: /'; \
+		echo "test-model-perturbed: pass, the perturbed model was caught"; \
+	fi
+
+# Committed RTL stimulus and expected files must match what the model produces now
+MODEL_CASES := tests/cases/model
+test-model-cases: $(MODEL_TOOL)
+	$(PYTHON) model/tests/check_cases.py --tool $(MODEL_TOOL) --cases $(MODEL_CASES) --work $(MODEL_BUILD)/cases
+
+model-cases: $(MODEL_TOOL)
+	$(PYTHON) model/tests/check_cases.py --tool $(MODEL_TOOL) --cases $(MODEL_CASES) --work $(MODEL_BUILD)/cases --write
+
+model-rates: $(MODEL_TOOL)
+	@mkdir -p runs/model_rates
+	$(MODEL_TOOL) rates --jobs 2 --out runs/model_rates/rates.txt
+
+TESTS += test-model
+FULL += model-rates

@@ -1,0 +1,93 @@
+// Channel and run parameters
+#pragma once
+
+#include <array>
+#include <cstdint>
+#include <string>
+#include <vector>
+
+namespace ballast {
+
+constexpr int kChannels = 8;
+constexpr int kFilters = 4;
+constexpr int kBaselineLengths = 3;
+
+// Cycles after run start that count as inhibit while the delay lines fill
+constexpr int64_t kStartupInhibit = 2 * 256 + 31;
+
+struct ChannelParams {
+    // FAST_CFG, FAST_THR
+    int fast_rise = 3;
+    int fast_gap = 2;
+    int cf_delay = 4;
+    int cf_frac = 128;
+    int fast_maxw = 40;
+    int fast_thr = 80;
+    int fast_hyst = 20;
+
+    // INH_CFG
+    bool inh_polarity = false;
+    int inh_delay = 4;
+    int inh_hold = 200;
+
+    // BL_CFG
+    std::array<int, kBaselineLengths> bl_length{4, 7, 10};
+    int bl_guard = 8;
+
+    // per filter
+    std::array<int, kFilters> slow_rise{16, 48, 128, 256};
+    std::array<int, kFilters> slow_gap{4, 6, 8, 10};
+    std::array<int, kFilters> slow_cap{10, 43, 124, 253};
+    std::array<int, kFilters> slow_pre{26, 59, 140, 269};
+    std::array<int, kFilters> slow_post{26, 59, 140, 269};
+    std::array<int32_t, kFilters> ovr_limit{262143, 262143, 114688, 57344};
+    std::array<uint32_t, kFilters> gain{0x10000, 0x10000, 0x10000, 0x10000};
+    std::array<int32_t, kFilters> offset{0, 0, 0, 0};
+    std::array<int32_t, kFilters> bl_thr1{3200, 9600, 25600, 51200};
+    std::array<int32_t, kFilters> bl_thr2{32000, 96000, 256000, 512000};
+
+    // CH_CTRL
+    bool enable = true;
+
+    int fast_rise_samples() const { return 1 << fast_rise; }
+    int decision_delay() const;
+
+    // Empty when the settings are legal, otherwise the first violated rule
+    std::string check() const;
+};
+
+struct RunParams {
+    std::array<ChannelParams, kChannels> channel;
+
+    // RUN_CTRL, PIX_CTRL, PIX_DWELL
+    bool list_enable = false;
+    bool gate_enable = false;
+    bool pixel_external = false;
+    bool pixel_timer = true;
+    uint32_t pixel_dwell = 65000;
+
+    // TS_PRESET, HIST_SHIFT
+    uint64_t timestamp_preset = 0;
+    int pixel_shift = 2;
+    int run_shift = 2;
+
+    // Not registers: readout timing that the core does not decide alone
+    int64_t pixel_drain_cycles = 6000;
+    int extension_words = 0;  // per channel: 0, or 3 for live time, input and output counts
+    int64_t list_drain_period = 1;
+
+    std::string check() const;
+};
+
+// Register file: apply one bus write; returns false for an address the model does not know
+bool apply_register_write(RunParams& params, uint32_t address, uint32_t data, std::string* error);
+
+// Register words that reproduce params, for a register file
+struct RegisterWrite {
+    uint32_t address;
+    uint32_t data;
+    std::string name;
+};
+std::vector<RegisterWrite> encode_registers(const RunParams& params);
+
+}  // namespace ballast

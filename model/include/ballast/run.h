@@ -1,0 +1,97 @@
+// Run model: timing lines, timestamp, pixels, spectra and records
+#pragma once
+
+#include <array>
+#include <cstdint>
+#include <string>
+#include <utility>
+#include <vector>
+
+#include "ballast/channel.h"
+#include "ballast/params.h"
+
+namespace ballast {
+
+constexpr int kPixelBins = 2048;
+constexpr int kRunBins = 4096;
+constexpr int64_t kSwapHold = 1024;
+constexpr int kListFifoDepth = 1024;
+constexpr int kChannelListQueue = 4;
+constexpr uint64_t kTimestampMask = (uint64_t(1) << 48) - 1;
+
+// Timing line bits of a stimulus cycle
+enum TimingBit : uint8_t {
+    kPixelAdvanceIn = 1 << 0,
+    kGateIn = 1 << 1,
+    kTriggerIn = 1 << 2,
+    kSyncIn = 1 << 3,
+};
+
+// Control bits of a stimulus cycle
+enum ControlBit : uint8_t {
+    kControlStop = 1 << 0,
+};
+
+struct Stimulus {
+    std::vector<std::array<uint16_t, kChannels>> samples;
+    std::vector<uint8_t> inhibit;  // pin level, bit c for channel c
+    std::vector<uint8_t> timing;
+    std::vector<uint8_t> control;
+    std::string header;
+
+    size_t size() const { return samples.size(); }
+    void resize(size_t cycles);
+};
+
+// Host side of the list FIFO: the FIFO is read every list_drain_period cycles outside the stalls
+struct HostSchedule {
+    std::vector<std::pair<int64_t, int64_t>> stalls;  // [first, last] cycles without reads
+    bool stalled(int64_t cycle) const;
+};
+
+struct PixelRecord {
+    uint32_t pixel = 0;
+    bool merged = false;
+    bool overrun = false;
+    int64_t open_cycle = 0;
+    int64_t close_cycle = 0;
+    std::vector<uint32_t> words;
+};
+
+struct ListEntry {
+    int64_t cycle = 0;  // creation cycle, or FIFO write cycle in the merged stream
+    int channel = -1;   // -1 for markers
+    uint64_t record = 0;
+};
+
+struct RunTimeline {
+    std::vector<uint64_t> timestamp;
+    std::vector<uint32_t> pixel;
+    std::vector<uint16_t> sync_count;
+    std::vector<int64_t> advance_cycles;
+    int64_t stop_cycle = 0;
+};
+
+struct RunResult {
+    RunTimeline timeline;
+    std::array<std::vector<EventDecision>, kChannels> events;
+    std::array<ChannelCounters, kChannels> counters{};
+    std::array<uint32_t, kChannels> hist_over{};
+    std::array<std::vector<uint32_t>, kChannels> run_spectrum;
+    std::vector<PixelRecord> pixels;
+    std::array<std::vector<ListEntry>, kChannels> channel_records;
+    std::vector<ListEntry> markers;
+    std::vector<ListEntry> list;
+    uint32_t list_dropped = 0;
+    size_t undecided = 0;
+};
+
+uint64_t event_record(const EventDecision& event);
+
+RunTimeline build_timeline(const RunParams& params, const Stimulus& stimulus,
+                           std::vector<ListEntry>* markers);
+
+RunResult run_model(const RunParams& params, const Stimulus& stimulus, const HostSchedule& host,
+                    int probe_channel = -1, std::vector<ChannelProbe>* probe = nullptr);
+
+}  // namespace ballast

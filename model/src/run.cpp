@@ -1,0 +1,345 @@
+// Run model
+
+#include "ballast/run.h"
+
+#include <algorithm>
+#include <deque>
+#include <map>
+#include <stdexcept>
+
+namespace ballast {
+
+namespace {
+
+constexpr uint32_t kTypeEvent = 0;
+constexpr uint32_t kTypeRollover = 1;
+constexpr uint32_t kTypeGap = 2;
+constexpr uint32_t kTypeSync = 3;
+constexpr uint32_t kTypePixel = 4;
+
+uint64_t make_record(uint32_t energy_word, uint32_t time_word) {
+    return (uint64_t(energy_word) << 32) | time_word;
+}
+
+void saturating_increment(uint32_t& counter) {
+    if (counter != 0xFFFFFFFFu) ++counter;
+}
+
+bool pin(const std::vector<uint8_t>& levels, int64_t n, uint8_t bit) {
+    if (levels.empty()) return false;
+    return levels[std::clamp<int64_t>(n, 0, int64_t(levels.size()) - 1)] & bit;
+}
+
+// Timing inputs pass two flops and an edge detector, three cycles in all
+bool rising_edge(const std::vector<uint8_t>& levels, int64_t n, uint8_t bit) {
+    return pin(levels, n - 3, bit) && !pin(levels, n - 4, bit);
+}
+
+struct PixelGroup {
+    uint32_t first_pixel = 0;
+    uint32_t last_pixel = 0;
+    int64_t close_cycle = -1;
+    bool late = false;
+    std::array<std::vector<uint32_t>, kChannels> spectrum;
+};
+
+}  // namespace
+
+void Stimulus::resize(size_t cycles) {
+    samples.resize(cycles);
+    inhibit.resize(cycles);
+    timing.resize(cycles);
+    control.resize(cycles);
+}
+
+bool HostSchedule::stalled(int64_t cycle) const {
+    for (const auto& stall : stalls)
+        if (cycle >= stall.first && cycle <= stall.second) return true;
+    return false;
+}
+
+uint64_t event_record(const EventDecision& event) {
+    uint32_t energy_word = kTypeEvent << 29 | uint32_t(event.channel) << 26 | uint32_t(event.filter & 3) << 24 |
+                           uint32_t((event.timestamp >> 32) & 1) << 23 | uint32_t(event.sync_count & 3) << 21 |
+                           uint32_t(event.no_cf ? 1 : 0) << 20 | (event.pixel & 15) << 16 | event.energy;
+    return make_record(energy_word, uint32_t(event.timestamp));
+}
+
+RunTimeline build_timeline(const RunParams& params, const Stimulus& stimulus, std::vector<ListEntry>* markers) {
+    RunTimeline line;
+    const int64_t cycles = stimulus.size();
+    line.timestamp.resize(cycles);
+    line.pixel.resize(cycles);
+    line.sync_count.resize(cycles);
+
+    line.stop_cycle = cycles;
+    for (int64_t n = 0; n < cycles; ++n) {
+        if (stimulus.control[n] & kControlStop) {
+            line.stop_cycle = n;
+            break;
+        }
+    }
+
+    uint64_t timestamp = params.timestamp_preset & kTimestampMask;
+    uint32_t pixel = 0;
+    uint16_t sync = 0;
+    int64_t last_advance = 0;
+    for (int64_t n = 0; n < cycles; ++n) {
+        bool running = n < line.stop_cycle;
+        if (n > 0) {
+            uint64_t counted = (timestamp + 1) & kTimestampMask;
+            if (running && rising_edge(stimulus.timing, n, kSyncIn)) {
+                ++sync;
+                if (markers) {
+                    uint32_t energy_word = kTypeSync << 29 | uint32_t(sync & 3) << 21 | uint32_t(counted >> 32);
+                    markers->push_back({n, -1, make_record(energy_word, uint32_t(counted))});
+                }
+                timestamp = 0;
+            } else {
+                if (running && markers && ((counted ^ timestamp) >> 32 & 1)) {
+                    uint32_t energy_word = kTypeRollover << 29 | uint32_t(counted >> 32);
+                    markers->push_back({n, -1, make_record(energy_word, uint32_t(counted))});
+                }
+                timestamp = counted;
+            }
+
+            // Pixel advance from the input or the dwell timer
+            bool external = params.pixel_external && rising_edge(stimulus.timing, n, kPixelAdvanceIn);
+            bool timer = params.pixel_timer && n - last_advance >= int64_t(params.pixel_dwell);
+            if (running && (external || timer) && n - last_advance >= 2) {
+                ++pixel;
+                last_advance = n;
+                line.advance_cycles.push_back(n);
+                if (markers) {
+                    uint32_t energy_word = kTypePixel << 29 | uint32_t(timestamp >> 32 & 1) << 23 |
+                                           (pixel & 15) << 16 | (pixel & 0xFFFF);
+                    markers->push_back({n, -1, make_record(energy_word, uint32_t(timestamp))});
+                }
+            }
+        }
+        line.timestamp[n] = timestamp;
+        line.pixel[n] = pixel;
+        line.sync_count[n] = sync;
+    }
+    return line;
+}
+
+RunResult run_model(const RunParams& params, const Stimulus& stimulus, const HostSchedule& host, int probe_channel,
+                    std::vector<ChannelProbe>* probe) {
+    std::string error = params.check();
+    if (!error.empty()) throw std::invalid_argument(error);
+
+    RunResult result;
+    const int64_t cycles = stimulus.size();
+    std::vector<ListEntry> markers;
+    result.timeline = build_timeline(params, stimulus, &markers);
+    const RunTimeline& line = result.timeline;
+    const int64_t stop = line.stop_cycle;
+    const uint32_t pixel_count = cycles ? line.pixel[std::max<int64_t>(0, std::min(stop, cycles) - 1)] + 1 : 1;
+
+    // Channels, with per-pixel live time
+    std::vector<std::array<uint32_t, kChannels>> pixel_live(pixel_count);
+    std::vector<std::array<uint32_t, kChannels>> pixel_input(pixel_count);
+    std::vector<std::array<uint32_t, kChannels>> pixel_output(pixel_count);
+    for (auto& row : pixel_live) row.fill(0);
+    for (auto& row : pixel_input) row.fill(0);
+    for (auto& row : pixel_output) row.fill(0);
+
+    for (int c = 0; c < kChannels; ++c) {
+        ChannelModel channel(params.channel[c], c);
+        if (c == probe_channel && probe) channel.set_probe(probe);
+        for (int64_t n = 0; n < cycles; ++n) {
+            bool running = n < stop;
+            bool inhibit_sync = pin(stimulus.inhibit, n - 2, uint8_t(1u << c));
+            bool gate = params.gate_enable && !pin(stimulus.timing, n - 3, kGateIn);
+            channel.step(stimulus.samples[n][c], inhibit_sync, gate, running);
+            if (running && !channel.last_inhibit()) saturating_increment(pixel_live[line.pixel[n]][c]);
+        }
+        channel.finish();
+        result.undecided += channel.undecided();
+        result.counters[c] = channel.counters();
+        result.events[c] = channel.take();
+        for (EventDecision& event : result.events[c]) {
+            event.pixel = line.pixel[event.trigger_cycle];
+            event.sync_count = line.sync_count[event.trigger_cycle];
+            event.timestamp = line.timestamp[event.cf_cycle];
+            saturating_increment(pixel_input[event.pixel][c]);
+            if (event.accepted) saturating_increment(pixel_output[event.pixel][c]);
+        }
+    }
+
+    // Pixel banks: an advance that finds the other bank held or draining merges
+    std::vector<PixelGroup> groups;
+    std::vector<int> group_of(pixel_count, 0);
+    std::vector<int64_t> open_cycle(pixel_count, 0), close_cycle(pixel_count, stop);
+    for (size_t i = 0; i < line.advance_cycles.size(); ++i) {
+        open_cycle[i + 1] = line.advance_cycles[i];
+        close_cycle[i] = line.advance_cycles[i];
+    }
+    std::array<int64_t, 2> bank_free{0, 0};
+    int bank = 0;
+    groups.push_back(PixelGroup{});
+    for (uint32_t p = 1; p < pixel_count; ++p) {
+        int64_t advance = open_cycle[p];
+        if (advance >= bank_free[1 - bank]) {
+            groups.back().close_cycle = advance;
+            bank_free[bank] = advance + kSwapHold + params.pixel_drain_cycles;
+            bank = 1 - bank;
+            PixelGroup next;
+            next.first_pixel = next.last_pixel = p;
+            groups.push_back(next);
+        } else {
+            groups.back().last_pixel = p;
+        }
+        group_of[p] = int(groups.size()) - 1;
+    }
+    groups.back().close_cycle = stop;
+    for (auto& group : groups)
+        for (auto& spectrum : group.spectrum) spectrum.assign(kPixelBins, 0);
+
+    // Spectrum increments
+    for (int c = 0; c < kChannels; ++c) {
+        result.run_spectrum[c].assign(kRunBins, 0);
+        for (const EventDecision& event : result.events[c]) {
+            if (!event.accepted) continue;
+            uint32_t pixel_bin = event.energy >> params.pixel_shift;
+            uint32_t run_bin = event.energy >> params.run_shift;
+            if (pixel_bin >= uint32_t(kPixelBins) || run_bin >= uint32_t(kRunBins))
+                saturating_increment(result.hist_over[c]);
+            if (run_bin < uint32_t(kRunBins)) saturating_increment(result.run_spectrum[c][run_bin]);
+            if (pixel_bin < uint32_t(kPixelBins)) {
+                PixelGroup& group = groups[group_of[event.pixel]];
+                if (event.decision_cycle >= group.close_cycle + kSwapHold) {
+                    group.late = true;
+                } else {
+                    uint32_t& bin = group.spectrum[c][pixel_bin];
+                    if (bin < 65535) ++bin;
+                }
+            }
+        }
+    }
+
+    // Pixel records
+    for (const PixelGroup& group : groups) {
+        for (uint32_t p = group.first_pixel; p <= group.last_pixel; ++p) {
+            PixelRecord record;
+            record.pixel = p;
+            record.open_cycle = open_cycle[p];
+            record.close_cycle = close_cycle[p];
+            record.merged = p == group.first_pixel && group.last_pixel > group.first_pixel;
+            record.overrun = p != group.first_pixel;
+            bool full = !record.overrun;
+            uint32_t spectrum_words = full ? kPixelBins / 2 : 0;
+            uint32_t length = 6 + kChannels * spectrum_words + kChannels * uint32_t(params.extension_words);
+            uint32_t flags = (record.merged ? 1u : 0u) | (record.overrun ? 2u : 0u);
+            uint64_t opened = line.timestamp[std::min<int64_t>(record.open_cycle, cycles - 1)];
+            auto& words = record.words;
+            words.push_back(2u << 28 | flags << 24 | length);
+            words.push_back(p);
+            words.push_back((group.late && full ? 1u << 8 : 0u) | spectrum_words << 16);
+            words.push_back(uint32_t(record.close_cycle - record.open_cycle));
+            words.push_back(uint32_t(opened));
+            words.push_back(uint32_t(opened >> 32) | uint32_t(params.extension_words) << 16);
+            if (full) {
+                for (int c = 0; c < kChannels; ++c)
+                    for (int i = 0; i < kPixelBins / 2; ++i)
+                        words.push_back(group.spectrum[c][2 * i] | group.spectrum[c][2 * i + 1] << 16);
+            }
+            for (int c = 0; c < kChannels && params.extension_words == 3; ++c) {
+                words.push_back(pixel_live[p][c]);
+                words.push_back(pixel_input[p][c]);
+                words.push_back(pixel_output[p][c]);
+            }
+            result.pixels.push_back(std::move(record));
+        }
+    }
+
+    if (!params.list_enable) return result;
+
+    // Event records per channel, in decision order
+    for (int c = 0; c < kChannels; ++c)
+        for (const EventDecision& event : result.events[c])
+            if (event.accepted) result.channel_records[c].push_back({event.decision_cycle, c, event_record(event)});
+    result.markers = markers;
+
+    // Arbiter and list FIFO: one write per cycle, markers first, then channels round robin
+    auto timestamp_at = [&](int64_t n) {
+        if (n < cycles) return line.timestamp[n];
+        return (line.timestamp[cycles - 1] + uint64_t(n - cycles + 1)) & kTimestampMask;
+    };
+    auto sync_at = [&](int64_t n) { return line.sync_count[std::min(n, cycles - 1)]; };
+
+    std::deque<ListEntry> marker_queue;
+    std::array<std::deque<ListEntry>, kChannels> channel_queue;
+    std::array<size_t, kChannels> next_record{};
+    size_t next_marker = 0;
+    int round_robin = 0;
+    int64_t occupancy = 0;
+    uint32_t gap_count = 0;
+    auto pending = [&]() {
+        if (!marker_queue.empty() || next_marker < markers.size()) return true;
+        for (int c = 0; c < kChannels; ++c)
+            if (!channel_queue[c].empty() || next_record[c] < result.channel_records[c].size()) return true;
+        return gap_count > 0;
+    };
+
+    for (int64_t n = 0; n < cycles || pending(); ++n) {
+        // Host read
+        bool read_slot = params.list_drain_period > 0 && n % params.list_drain_period == 0;
+        if (occupancy > 0 && read_slot && !host.stalled(n)) --occupancy;
+
+        // Write slot
+        if (gap_count > 0 && occupancy < kListFifoDepth) {
+            uint64_t now = timestamp_at(n);
+            uint32_t energy_word = kTypeGap << 29 | uint32_t(sync_at(n) & 3) << 21 | uint32_t(now >> 32);
+            result.list.push_back({n, -1, make_record(energy_word, gap_count)});
+            ++occupancy;
+            gap_count = 0;
+        } else {
+            ListEntry entry;
+            bool have = false;
+            if (!marker_queue.empty()) {
+                entry = marker_queue.front();
+                marker_queue.pop_front();
+                have = true;
+            } else {
+                for (int i = 0; i < kChannels && !have; ++i) {
+                    int c = (round_robin + i) % kChannels;
+                    if (channel_queue[c].empty()) continue;
+                    entry = channel_queue[c].front();
+                    channel_queue[c].pop_front();
+                    round_robin = (c + 1) % kChannels;
+                    have = true;
+                }
+            }
+            if (have) {
+                if (occupancy < kListFifoDepth) {
+                    entry.cycle = n;
+                    result.list.push_back(entry);
+                    ++occupancy;
+                } else {
+                    saturating_increment(gap_count);
+                    saturating_increment(result.list_dropped);
+                }
+            }
+        }
+
+        // Arrivals of this cycle are eligible from the next
+        while (next_marker < markers.size() && markers[next_marker].cycle == n) marker_queue.push_back(markers[next_marker++]);
+        for (int c = 0; c < kChannels; ++c) {
+            auto& records = result.channel_records[c];
+            while (next_record[c] < records.size() && records[next_record[c]].cycle == n) {
+                if (channel_queue[c].size() >= size_t(kChannelListQueue)) {
+                    saturating_increment(gap_count);
+                    saturating_increment(result.list_dropped);
+                } else {
+                    channel_queue[c].push_back(records[next_record[c]]);
+                }
+                ++next_record[c];
+            }
+        }
+    }
+    return result;
+}
+
+}  // namespace ballast

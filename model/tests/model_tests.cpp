@@ -1,0 +1,689 @@
+// Model unit tests
+
+#include <chrono>
+#include <cinttypes>
+#include <cmath>
+#include <cstdio>
+#include <functional>
+#include <string>
+#include <vector>
+
+#include "ballast/channel.h"
+#include "ballast/generator.h"
+#include "ballast/params.h"
+#include "ballast/random.h"
+#include "ballast/rates.h"
+#include "ballast/run.h"
+
+using namespace ballast;
+
+namespace {
+
+int failures_in_test = 0;
+
+#define CHECK(condition)                                                                 \
+    do {                                                                                 \
+        if (!(condition)) {                                                              \
+            ++failures_in_test;                                                          \
+            std::printf("  check failed at line %d: %s\n", __LINE__, #condition);       \
+        }                                                                                \
+    } while (0)
+
+#define CHECK_EQ(actual, expected)                                                              \
+    do {                                                                                        \
+        long long actual_value = (long long)(actual), expected_value = (long long)(expected);   \
+        if (actual_value != expected_value) {                                                   \
+            ++failures_in_test;                                                                 \
+            std::printf("  check failed at line %d: %s is %lld, expected %lld\n", __LINE__,     \
+                        #actual, actual_value, expected_value);                                 \
+        }                                                                                       \
+    } while (0)
+
+// Noiseless single-channel trace built from steps
+struct Trace {
+    double base;
+    double slope = 0.0;
+    std::vector<double> increment;
+    std::vector<double> level;
+    std::vector<uint8_t> inhibit;
+
+    Trace(int64_t cycles, double base_level) : base(base_level), increment(cycles, 0.0), inhibit(cycles, 0) {}
+
+    size_t size() const { return increment.size(); }
+    void step(int64_t at, double height, int rise = 0) {
+        int spread = std::max(rise, 1);
+        for (int i = 0; i < spread && at + i < int64_t(size()); ++i) increment[at + i] += height / spread;
+    }
+    void ramp(double per_cycle) { slope = per_cycle; }
+    void pulse_inhibit(int64_t at, int64_t length) {
+        for (int64_t n = at; n < at + length && n < int64_t(size()); ++n) inhibit[n] = 1;
+    }
+    void build() {
+        level.assign(size(), 0.0);
+        double sum = base;
+        for (size_t n = 0; n < size(); ++n) {
+            sum += increment[n];
+            level[n] = sum + slope * double(n);
+        }
+    }
+    uint16_t sample(int64_t n) const { return uint16_t(std::floor(level[n] + 1e-9)); }
+};
+
+std::vector<EventDecision> run_channel(const ChannelParams& params, Trace& trace) {
+    trace.build();
+    ChannelModel channel(params);
+    for (size_t n = 0; n < trace.level.size(); ++n) channel.step(trace.sample(n), trace.inhibit[n], false, true);
+    channel.finish();
+    return channel.take();
+}
+
+// Stimulus with the same noiseless trace on every channel
+Stimulus stimulus_from(Trace& trace, int64_t stop) {
+    trace.build();
+    Stimulus stimulus;
+    stimulus.resize(trace.level.size());
+    for (size_t n = 0; n < trace.level.size(); ++n) {
+        stimulus.samples[n].fill(trace.sample(n));
+        stimulus.inhibit[n] = trace.inhibit[n] ? 0xFF : 0;
+        stimulus.timing[n] = kGateIn;
+    }
+    stimulus.control[stop] = kControlStop;
+    return stimulus;
+}
+
+// First 200,000 samples of the generator defaults at 1 Mcps, seed 7
+constexpr uint64_t kGeneratorHash = 0xc819a481a4ca09a7ull;
+
+// Run settings with 1 LSB = 2 eV for an 8 eV/count detector
+RunParams calibrated_run() {
+    RunParams params;
+    for (auto& ch : params.channel) set_calibration(ch, 8.0, 2.0);
+    params.pixel_timer = false;
+    return params;
+}
+
+uint32_t energy_word(uint64_t record) { return uint32_t(record >> 32); }
+uint32_t record_type(uint64_t record) { return energy_word(record) >> 29; }
+
+// ---------------------------------------------------------------------------
+
+void test_register_defaults() {
+    RunParams params;
+    bool seen_fast = false, seen_bl = false, seen_inh = false, seen_thr = false;
+    for (const RegisterWrite& write : encode_registers(params)) {
+        if (write.address == 0x1100) { CHECK_EQ(write.data, 0x28800423); seen_fast = true; }
+        if (write.address == 0x1101) { CHECK_EQ(write.data, 0x00140050); seen_thr = true; }
+        if (write.address == 0x1102) { CHECK_EQ(write.data, 0x00C80400); seen_inh = true; }
+        if (write.address == 0x1103) { CHECK_EQ(write.data, 0x00080A74); seen_bl = true; }
+        RunParams copy;
+        std::string error;
+        CHECK(apply_register_write(copy, write.address, write.data, &error));
+    }
+    CHECK(seen_fast && seen_thr && seen_inh && seen_bl);
+    CHECK(params.check().empty());
+    CHECK_EQ(params.channel[0].decision_delay(), 270);
+
+    std::string error;
+    CHECK(!apply_register_write(params, 0x1130, 0, &error));
+    CHECK(!apply_register_write(params, 0x7777, 0, &error));
+    CHECK(apply_register_write(params, 0x1300 + 0x08 + 8 * 3, 200 | 12 << 16, &error));
+    CHECK_EQ(params.channel[5].slow_rise[3], 200);
+    CHECK_EQ(params.channel[5].slow_gap[3], 12);
+    CHECK(apply_register_write(params, 0x1100 + 0x40 * 2 + 0x0D, 0xFFF0, &error));
+    CHECK_EQ(params.channel[2].offset[0], -16);
+
+    ChannelParams bad;
+    bad.slow_rise[2] = 40;
+    CHECK(!bad.check().empty());
+}
+
+void test_arithmetic() {
+    CHECK_EQ(wrap22((1 << 21)), -(1 << 21));
+    CHECK_EQ(wrap22((1 << 21) - 1), (1 << 21) - 1);
+    CHECK_EQ(wrap22(-(1 << 22) - 5), -5);
+    CHECK_EQ(calibrate(1000, 0x10000, 0), 1000);
+    CHECK_EQ(calibrate(3, 0x8000, 0), 2);        // 1.5 rounds up
+    CHECK_EQ(calibrate(-3, 0x8000, 0), 0);       // clamps at zero
+    CHECK_EQ(calibrate(-3, 0x8000, 10), 9);      // -1.5 rounds to -1
+    CHECK_EQ(calibrate(200000, 0x3FFFF, 0), 65535);
+    CHECK_EQ(calibrate(5, 0x10000, -2), 3);
+}
+
+void test_step_amplitude() {
+    ChannelParams params;
+    set_calibration(params, 8.0, 2.0);
+    for (double height : {100.0, 737.0, 3000.0}) {
+        Trace trace(6000, 2000.0);
+        trace.step(3000, height);
+        std::vector<EventDecision> events = run_channel(params, trace);
+        CHECK_EQ(events.size(), 1);
+        if (events.size() != 1) continue;
+        const EventDecision& event = events[0];
+        CHECK(event.accepted);
+        CHECK_EQ(event.filter, 3);
+        CHECK_EQ(event.trigger_cycle, 3000);
+        CHECK_EQ(event.cf_cycle, 3007);
+        CHECK_EQ(event.decision_cycle, 3007 + params.decision_delay());
+        for (int k = 0; k < kFilters; ++k) {
+            CHECK_EQ(event.filters[k].amplitude, int64_t(params.slow_rise[k] * height));
+            CHECK_EQ(event.filters[k].reasons, 0);
+        }
+        int64_t expected = (int64_t(params.slow_rise[3] * height) * params.gain[3] + 32768) >> 16;
+        CHECK_EQ(event.energy, expected);
+        CHECK_EQ(event.energy, int64_t(height * 4));
+    }
+}
+
+void test_pileup() {
+    ChannelParams params;
+
+    // Two triggers 20 cycles apart are inside every window
+    Trace close(6000, 2000.0);
+    close.step(3000, 500);
+    close.step(3020, 500);
+    close.build();
+    ChannelModel channel(params);
+    for (size_t n = 0; n < close.level.size(); ++n) channel.step(close.sample(n), 0, false, true);
+    channel.finish();
+    std::vector<EventDecision> events = channel.take();
+    CHECK_EQ(events.size(), 2);
+    for (const auto& event : events) {
+        CHECK(!event.accepted);
+        CHECK(event.rejection == Rejection::kPileup);
+    }
+    CHECK_EQ(channel.counters().rejected_pileup, 2);
+    CHECK_EQ(channel.counters().output, 0);
+
+    // A trigger held longer than FAST_MAXW is piled up on its own
+    Trace wide(6000, 2000.0);
+    for (int i = 0; i < 6; ++i) wide.step(3000 + 9 * i, 400);
+    events = run_channel(params, wide);
+    CHECK_EQ(events.size(), 1);
+    if (!events.empty()) {
+        CHECK(events[0].piled_up);
+        CHECK(!events[0].accepted);
+        for (const auto& filter : events[0].filters) CHECK(filter.reasons & kReasonPileup);
+    }
+}
+
+void test_neighbor_windows() {
+    ChannelParams params;
+    for (int k = 0; k < kFilters; ++k) {
+        for (int delta : {-1, 0, 1}) {
+            int distance = params.slow_pre[k] + delta;
+            Trace trace(8000, 2000.0);
+            trace.step(3000, 600);
+            trace.step(3000 + distance, 600);
+            std::vector<EventDecision> events = run_channel(params, trace);
+            CHECK_EQ(events.size(), 2);
+            if (events.size() != 2) continue;
+
+            // First event: the next neighbor must be beyond SLOW_POST
+            int first_expected = -1, second_expected = -1;
+            for (int j = 0; j < kFilters; ++j) {
+                if (distance > params.slow_post[j]) first_expected = j;
+                if (distance >= params.slow_pre[j]) second_expected = j;
+            }
+            CHECK_EQ(events[0].cf_cycle + distance, events[1].cf_cycle);
+            CHECK_EQ(events[0].filter, first_expected);
+            CHECK_EQ(events[1].filter, second_expected);
+            if (events[1].accepted) CHECK_EQ(events[1].filters[second_expected].amplitude, 600 * params.slow_rise[second_expected]);
+            if (events[0].filter != first_expected || events[1].filter != second_expected)
+                std::printf("  filter %d distance %d: selected %d and %d\n", k, distance, events[0].filter, events[1].filter);
+        }
+    }
+}
+
+void test_inhibit_before_capture() {
+    ChannelParams params;
+    Trace trace(8000, 2000.0);
+    trace.step(3000, 700);
+    int64_t t = 3007;
+    int64_t inhibit_cycle = t + params.slow_cap[3] - 4;
+
+    // The channel sees the pin after the synchronizer, then INH_DELAY
+    trace.pulse_inhibit(inhibit_cycle - params.inh_delay, 1);
+    std::vector<EventDecision> events = run_channel(params, trace);
+    CHECK_EQ(events.size(), 1);
+    if (events.empty()) return;
+    CHECK(events[0].filters[3].reasons & kReasonInhibit);
+    CHECK_EQ(events[0].filters[2].reasons, 0);
+    CHECK_EQ(events[0].filter, 2);
+    CHECK_EQ(events[0].filters[2].amplitude, 700 * params.slow_rise[2]);
+
+    // Inhibit inside the window of every filter rejects the event as inhibit
+    Trace blocked(8000, 2000.0);
+    blocked.step(3000, 700);
+    blocked.pulse_inhibit(t + 5 - params.inh_delay, 1);
+    events = run_channel(params, blocked);
+    CHECK_EQ(events.size(), 1);
+    if (!events.empty()) CHECK(events[0].rejection == Rejection::kInhibit);
+}
+
+void test_over_range() {
+    ChannelParams params;
+    Trace trace(6000, 2000.0);
+    trace.step(3000, 7200);  // F = 57,600 exceeds OVR_LIMIT_3 = 57,344
+    std::vector<EventDecision> events = run_channel(params, trace);
+    CHECK_EQ(events.size(), 1);
+    if (!events.empty()) {
+        CHECK_EQ(events[0].fast_at_t, 57600);
+        CHECK(events[0].filters[3].reasons & kReasonOverRange);
+        CHECK_EQ(events[0].filter, 2);
+    }
+
+    params.ovr_limit = {1000, 1000, 1000, 1000};
+    trace.build();
+    ChannelModel channel(params);
+    for (size_t n = 0; n < trace.level.size(); ++n) channel.step(trace.sample(n), 0, false, true);
+    channel.finish();
+    events = channel.take();
+    CHECK_EQ(events.size(), 1);
+    if (!events.empty()) CHECK(events[0].rejection == Rejection::kOverRange);
+    CHECK_EQ(channel.counters().rejected_overrange, 1);
+}
+
+void test_cf_time_walk() {
+    ChannelParams params;
+    int64_t t_small = -1, t_large = -1, n0_small = -1, n0_large = -1;
+    for (double height : {15.0, 3000.0}) {
+        Trace trace(6000, 2000.0);
+        trace.step(3000, height, 4);
+        std::vector<EventDecision> events = run_channel(params, trace);
+        CHECK_EQ(events.size(), 1);
+        if (events.empty()) return;
+        CHECK(!events[0].no_cf);
+        (height < 100 ? t_small : t_large) = events[0].cf_cycle;
+        (height < 100 ? n0_small : n0_large) = events[0].trigger_cycle;
+    }
+    CHECK(n0_small > n0_large);  // the trigger walks with amplitude
+    CHECK_EQ(t_small, t_large);
+}
+
+void test_baseline_ramp() {
+    ChannelParams params;
+    const double slope = 1.0 / 16.0;
+    Trace trace(40000, 1000.0);
+    trace.ramp(slope);
+    for (int64_t at : {10000, 20000, 30000}) trace.step(at, 500);
+    std::vector<EventDecision> events = run_channel(params, trace);
+    CHECK_EQ(events.size(), 3);
+    for (const auto& event : events) {
+        CHECK(event.accepted);
+        for (int k = 0; k < kFilters; ++k) {
+            int rise = params.slow_rise[k], gap = params.slow_gap[k];
+            double ramp_offset = slope * rise * (rise + gap);
+            const FilterResult& filter = event.filters[k];
+            CHECK(std::fabs(filter.baseline - ramp_offset) <= 0.02 * ramp_offset + 2);
+            CHECK(std::fabs(filter.amplitude - 500.0 * rise) <= rise / 4.0 + 2);
+            CHECK(std::fabs(filter.raw - 500.0 * rise) >= ramp_offset - 2);
+        }
+    }
+}
+
+void test_back_to_back_increments() {
+    RunParams params = calibrated_run();
+    Trace trace(20000, 2000.0);
+    for (int i = 0; i < 10; ++i) trace.step(2000 + 1000 * i, 300);
+    Stimulus stimulus = stimulus_from(trace, 17000);
+    RunResult result = run_model(params, stimulus, HostSchedule{});
+    int bin = result.events[0].empty() ? 0 : result.events[0][0].energy >> params.pixel_shift;
+    CHECK_EQ(result.pixels.size(), 1);
+    if (result.pixels.empty()) return;
+    const auto& words = result.pixels[0].words;
+    for (int c = 0; c < kChannels; ++c) {
+        // Eight channels decide into one bin in the same cycle, ten times over
+        uint32_t word = words[6 + c * 1024 + bin / 2];
+        CHECK_EQ((bin & 1) ? word >> 16 : word & 0xFFFF, 10);
+        CHECK_EQ(result.run_spectrum[c][result.events[c][0].energy >> params.run_shift], 10);
+    }
+}
+
+void test_bank_swap_in_flight() {
+    RunParams params = calibrated_run();
+    params.extension_words = 3;
+    params.pixel_timer = true;
+    params.pixel_dwell = 4000;
+    Trace trace(12000, 2000.0);
+    trace.step(3990, 300);  // triggers before the advance at 4000, decided after it
+    trace.step(4300, 600);  // triggers after the advance
+    Stimulus stimulus = stimulus_from(trace, 9000);
+    RunResult result = run_model(params, stimulus, HostSchedule{});
+    CHECK_EQ(result.pixels.size(), 3);
+    CHECK_EQ(result.events[0].size(), 2);
+    if (result.pixels.size() != 3 || result.events[0].size() != 2) return;
+    const EventDecision& before = result.events[0][0];
+    const EventDecision& after = result.events[0][1];
+    CHECK(before.decision_cycle > 4000);
+    CHECK_EQ(before.pixel, 0);
+    CHECK_EQ(after.pixel, 1);
+    auto count = [&](const PixelRecord& record, uint16_t energy) {
+        int bin = energy >> params.pixel_shift;
+        uint32_t word = record.words[6 + bin / 2];
+        return (bin & 1) ? word >> 16 : word & 0xFFFF;
+    };
+    CHECK_EQ(count(result.pixels[0], before.energy), 1);
+    CHECK_EQ(count(result.pixels[1], before.energy), 0);
+    CHECK_EQ(count(result.pixels[1], after.energy), 1);
+    CHECK_EQ(count(result.pixels[0], after.energy), 0);
+
+    // Extension words: live time, input and output per channel
+    const auto& words = result.pixels[0].words;
+    size_t extension = 6 + 8 * 1024;
+    CHECK_EQ(words.size(), extension + 24);
+    CHECK_EQ(words[extension + 1], 1);
+    CHECK_EQ(words[extension + 2], 1);
+    CHECK_EQ(words[extension + 0], 4000 - kStartupInhibit);
+    CHECK_EQ(words[3], 4000);
+}
+
+void test_overrun_merge() {
+    RunParams params = calibrated_run();
+    params.extension_words = 3;
+    params.pixel_timer = true;
+    params.pixel_dwell = 2048;
+    params.pixel_drain_cycles = 3000;
+    Trace trace(16000, 2000.0);
+    for (int64_t at : {1000, 3000, 5000, 7000, 9000, 11000}) trace.step(at, 300);
+    Stimulus stimulus = stimulus_from(trace, 13000);
+    RunResult result = run_model(params, stimulus, HostSchedule{});
+    size_t advances = result.timeline.advance_cycles.size();
+    CHECK_EQ(advances, 6);
+    CHECK_EQ(result.pixels.size(), advances + 1);
+
+    // Banks free after 1,024 + 3,000 cycles, so every second advance overruns
+    int merged = 0, overrun = 0;
+    uint32_t counted = 0;
+    for (size_t i = 0; i < result.pixels.size(); ++i) {
+        const PixelRecord& record = result.pixels[i];
+        CHECK_EQ(record.pixel, i);
+        merged += record.merged;
+        overrun += record.overrun;
+        CHECK_EQ(record.words[0] & 0xFFFFFF, record.words.size());
+        CHECK_EQ(record.words[0] >> 28, 2);
+        CHECK_EQ((record.words[0] >> 24) & 3, (record.merged ? 1 : 0) | (record.overrun ? 2 : 0));
+        if (record.overrun) {
+            CHECK_EQ(record.words.size(), 30);
+            CHECK_EQ(record.words[2] >> 16, 0);
+            CHECK(i > 0 && (result.pixels[i - 1].merged || result.pixels[i - 1].overrun));
+        } else {
+            CHECK_EQ(record.words.size(), 8222);
+            for (size_t w = 6; w < 6 + 1024; ++w) counted += (record.words[w] & 0xFFFF) + (record.words[w] >> 16);
+        }
+    }
+    CHECK(merged >= 1);
+    CHECK(overrun >= 1);
+    CHECK_EQ(counted, result.counters[0].output);
+    CHECK_EQ(result.counters[0].output, 6);
+}
+
+// Short pulses on a flat baseline decide every 30 cycles into one bin
+Trace pulse_train(int64_t cycles, int64_t first, int64_t spacing, int64_t count) {
+    Trace trace(cycles, 2000.0);
+    for (int64_t i = 0; i < count; ++i) {
+        trace.step(first + spacing * i, 300);
+        trace.step(first + spacing * i + 12, -300);
+    }
+    return trace;
+}
+
+void test_saturation() {
+    RunParams params = calibrated_run();
+    const int64_t per_channel = 8200;
+    Trace trace = pulse_train(1000 + 30 * per_channel + 3000, 1000, 30, per_channel);
+    Stimulus stimulus = stimulus_from(trace, 1000 + 30 * per_channel + 500);
+    RunResult result = run_model(params, stimulus, HostSchedule{});
+    uint32_t accepted = 0;
+    for (int c = 0; c < kChannels; ++c) accepted += result.counters[c].output;
+    CHECK_EQ(accepted, 8 * per_channel);
+    CHECK_EQ(result.pixels.size(), 1);
+    if (result.pixels.empty() || result.events[0].empty()) return;
+    int bin = result.events[0][0].energy >> params.pixel_shift;
+    uint32_t total = 0;
+    for (int c = 0; c < kChannels; ++c) {
+        uint32_t word = result.pixels[0].words[6 + c * 1024 + bin / 2];
+        CHECK_EQ((bin & 1) ? word >> 16 : word & 0xFFFF, per_channel);
+        total += result.run_spectrum[c][result.events[c][0].energy >> params.run_shift];
+    }
+    CHECK_EQ(total, 8 * per_channel);
+
+    // One channel's pixel spectrum holds every event once the pixel count passes 65,535
+    params.channel[0].enable = true;
+    Trace long_train = pulse_train(1000 + 30 * 66000 + 3000, 1000, 30, 66000);
+    Stimulus one = stimulus_from(long_train, 1000 + 30 * 66000 + 500);
+    for (auto& row : one.samples)
+        for (int c = 1; c < kChannels; ++c) row[c] = 2000;
+    result = run_model(params, one, HostSchedule{});
+    CHECK_EQ(result.counters[0].output, 66000);
+    uint32_t word = result.pixels[0].words[6 + bin / 2];
+    CHECK_EQ((bin & 1) ? word >> 16 : word & 0xFFFF, 65535);
+    CHECK_EQ(result.run_spectrum[0][result.events[0][0].energy >> params.run_shift], 66000);
+}
+
+void test_sync_pending_event() {
+    RunParams params = calibrated_run();
+    params.list_enable = true;
+    Trace trace(12000, 2000.0);
+    trace.step(5000, 400);
+    trace.step(6000, 400);
+    Stimulus stimulus = stimulus_from(trace, 9000);
+
+    // Sync pin rises at 4998, so the clear lands in cycle 5001 after the trigger at 5000
+    for (int64_t n = 4998; n < 5002; ++n) stimulus.timing[n] |= kSyncIn;
+    RunResult result = run_model(params, stimulus, HostSchedule{});
+    CHECK_EQ(result.events[0].size(), 2);
+    if (result.events[0].size() != 2) return;
+    const EventDecision& pending = result.events[0][0];
+    CHECK_EQ(pending.trigger_cycle, 5000);
+    CHECK_EQ(pending.sync_count, 0);
+    CHECK(pending.decision_cycle > 5001);
+    CHECK_EQ(pending.timestamp, pending.cf_cycle - 5001);
+    CHECK_EQ(result.events[0][1].sync_count, 1);
+
+    uint64_t record = result.channel_records[0][0].record;
+    CHECK_EQ((energy_word(record) >> 21) & 3, 0);
+    CHECK_EQ((energy_word(result.channel_records[0][1].record) >> 21) & 3, 1);
+    CHECK_EQ(result.markers.size(), 1);
+    if (result.markers.empty()) return;
+    uint64_t marker = result.markers[0].record;
+    CHECK_EQ(record_type(marker), 3);
+    CHECK_EQ((energy_word(marker) >> 21) & 3, 1);
+    CHECK_EQ(uint32_t(marker), 5001);
+    CHECK_EQ(result.markers[0].cycle, 5001);
+}
+
+void test_rollover_epoch() {
+    RunParams params = calibrated_run();
+    params.list_enable = true;
+    params.timestamp_preset = (uint64_t(5) << 32) - 5004;  // bit 32 changes in cycle 5004
+    Trace trace(12000, 2000.0);
+    trace.step(5000, 400);  // t = 5007 after the change, triggered before it
+    trace.step(4000, 400);
+    Stimulus stimulus = stimulus_from(trace, 9000);
+    RunResult result = run_model(params, stimulus, HostSchedule{});
+    CHECK_EQ(result.markers.size(), 1);
+    if (result.markers.empty() || result.channel_records[0].size() != 2) {
+        CHECK(false);
+        return;
+    }
+    uint64_t marker = result.markers[0].record;
+    CHECK_EQ(record_type(marker), 1);
+    CHECK_EQ(energy_word(marker) & 0xFFFF, 5);
+    CHECK_EQ(uint32_t(marker), 0);
+    CHECK_EQ(result.markers[0].cycle, 5004);
+    CHECK_EQ((energy_word(result.channel_records[0][0].record) >> 23) & 1, 0);
+    CHECK_EQ((energy_word(result.channel_records[0][1].record) >> 23) & 1, 1);
+    CHECK_EQ(uint32_t(result.channel_records[0][1].record), 3);
+
+    // The marker precedes every record written after it
+    size_t marker_position = 0, late_record = 0;
+    for (size_t i = 0; i < result.list.size(); ++i) {
+        if (result.list[i].record == marker) marker_position = i;
+        if (result.list[i].record == result.channel_records[0][1].record) late_record = i;
+    }
+    CHECK(marker_position < late_record);
+}
+
+void test_gap_marker() {
+    RunParams params = calibrated_run();
+    params.list_enable = true;
+    params.timestamp_preset = (uint64_t(0x0123) << 32) - 8000;
+    Trace trace = pulse_train(30000, 1000, 30, 800);
+    Stimulus stimulus = stimulus_from(trace, 27000);
+    HostSchedule host;
+    host.stalls.push_back({1000, 20000});
+    RunResult result = run_model(params, stimulus, host);
+
+    uint32_t records = 0;
+    for (int c = 0; c < kChannels; ++c) records += result.channel_records[c].size();
+    CHECK_EQ(records, 6400);
+    CHECK(result.list_dropped > 0);
+
+    // The gap marker is the first entry written after the stall, with the new epoch
+    size_t gaps = 0, written_events = 0;
+    for (const ListEntry& entry : result.list) {
+        if (record_type(entry.record) == 2) {
+            ++gaps;
+            CHECK_EQ(entry.cycle, 20001);
+            CHECK_EQ(energy_word(entry.record) & 0xFFFF, 0x0123);
+            CHECK_EQ(uint32_t(entry.record), result.list_dropped);
+        }
+        if (record_type(entry.record) == 0) ++written_events;
+    }
+    CHECK_EQ(gaps, 1);
+    CHECK_EQ(written_events + result.list_dropped, records + 1);  // the rollover marker was dropped too
+    CHECK_EQ(result.list.size(), 1024 + 1 + (records + 1 - result.list_dropped - 1024));
+}
+
+void test_counters_balance() {
+    RunParams params;
+    GeneratorConfig config;
+    config.rate = 400e3;
+    Stimulus stimulus;
+    stimulus.resize(60000);
+    for (int c = 0; c < kChannels; ++c) {
+        config.seed = 100 + c;
+        TraceGenerator generator(config);
+        for (int64_t n = 0; n < 60000; ++n) {
+            bool inhibit;
+            generator.next(stimulus.samples[n][c], inhibit);
+            if (inhibit) stimulus.inhibit[n] |= 1 << c;
+        }
+    }
+    for (auto& timing : stimulus.timing) timing = kGateIn;
+    stimulus.control[57000] = kControlStop;
+    for (auto& ch : params.channel) ch.fast_thr = 300;
+    RunResult result = run_model(params, stimulus, HostSchedule{});
+    CHECK_EQ(result.undecided, 0);
+    for (int c = 0; c < kChannels; ++c) {
+        const ChannelCounters& k = result.counters[c];
+        CHECK(k.input > 100);
+        CHECK_EQ(k.input, k.output + k.rejected_pileup + k.rejected_inhibit + k.rejected_overrange + k.rejected_queue);
+        CHECK_EQ(k.real_time, 57000);
+        CHECK(k.live_time < k.real_time);
+    }
+}
+
+void test_generator_reproducible() {
+    GeneratorConfig config;
+    config.rate = 1e6;
+    config.seed = 7;
+    TraceGenerator generator(config);
+    uint64_t hash = 1469598103934665603ull;
+    uint64_t inhibited = 0;
+    for (int n = 0; n < 200000; ++n) {
+        uint16_t sample;
+        bool inhibit;
+        generator.next(sample, inhibit);
+        inhibited += inhibit;
+        hash = (hash ^ sample ^ (uint64_t(inhibit) << 16)) * 1099511628211ull;
+    }
+    std::printf("  generator hash %016" PRIx64 ", %" PRIu64 " resets\n", hash, generator.resets());
+    CHECK(generator.resets() > 0);
+    CHECK_EQ(inhibited, generator.resets() * config.inhibit_length);
+    CHECK_EQ(hash, kGeneratorHash);
+}
+
+void test_random_draws() {
+    Random random(42);
+    double sum = 0.0, square = 0.0, exponential = 0.0;
+    const int draws = 200000;
+    for (int i = 0; i < draws; ++i) {
+        double value = random.normal();
+        sum += value;
+        square += value * value;
+        exponential += random.exponential();
+    }
+    CHECK(std::fabs(sum / draws) < 0.01);
+    CHECK(std::fabs(square / draws - 1.0) < 0.01);
+    CHECK(std::fabs(exponential / draws - 1.0) < 0.01);
+    CHECK(std::fabs(portable_log(10.0) - 2.302585092994046) < 1e-15);
+    CHECK(std::fabs(portable_log(0.001) + 6.907755278982137) < 1e-14);
+}
+
+void test_peak_fit() {
+    std::vector<uint64_t> histogram(4000, 0);
+    Random random(3);
+    for (int i = 0; i < 50000; ++i) {
+        int bin = int(std::floor(2949.5 + 25.0 * random.normal()));  // bin b holds [b, b+1)
+        ++histogram[bin];
+    }
+    GaussianFit fit = fit_peak(histogram, 2949.0);
+    std::printf("  fit sigma %.3f +/- %.3f, centroid %.2f, %.0f counts\n", fit.sigma, fit.sigma_error, fit.centroid, fit.counts);
+    CHECK(fit.ok);
+    CHECK(std::fabs(fit.sigma - 25.0) < 3 * fit.sigma_error + 0.01);
+    CHECK(std::fabs(fit.centroid - 2949.0) < 0.5);
+    CHECK(fit.sigma_error > 0.05 && fit.sigma_error < 0.3);
+}
+
+struct Test {
+    const char* name;
+    std::function<void()> run;
+};
+
+}  // namespace
+
+int main() {
+    const std::vector<Test> tests = {
+        {"register defaults and decoding", test_register_defaults},
+        {"wrap22 and calibration rounding", test_arithmetic},
+        {"noiseless step gives R_k * h", test_step_amplitude},
+        {"close pulses and wide trigger are piled up", test_pileup},
+        {"neighbor just inside and outside each window", test_neighbor_windows},
+        {"inhibit before the longest capture", test_inhibit_before_capture},
+        {"over-range", test_over_range},
+        {"constant-fraction time independent of amplitude", test_cf_time_walk},
+        {"baseline follows a leakage ramp", test_baseline_ramp},
+        {"back-to-back increments of one bin", test_back_to_back_increments},
+        {"bank swap with increments in flight", test_bank_swap_in_flight},
+        {"overrun gives MERGED and OVERRUN records", test_overrun_merge},
+        {"pixel spectrum saturates at 65,535", test_saturation},
+        {"event pending across a sync keeps its SYNC_GEN", test_sync_pending_event},
+        {"rollover marker and EPOCH bit", test_rollover_epoch},
+        {"gap marker after a host stall", test_gap_marker},
+        {"counters balance on generated traces", test_counters_balance},
+        {"generator is reproducible", test_generator_reproducible},
+        {"random draws", test_random_draws},
+        {"Gaussian peak fit", test_peak_fit},
+    };
+
+    int passed = 0, failed = 0;
+    for (const Test& test : tests) {
+        std::printf("RUN  %s\n", test.name);
+        std::fflush(stdout);
+        failures_in_test = 0;
+        auto start = std::chrono::steady_clock::now();
+        test.run();
+        double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
+        if (failures_in_test == 0) {
+            ++passed;
+            std::printf("PASS %s (%.2f s)\n", test.name, seconds);
+        } else {
+            ++failed;
+            std::printf("FAIL %s (%d checks, %.2f s)\n", test.name, failures_in_test, seconds);
+        }
+        std::fflush(stdout);
+    }
+    std::printf("%d passed, %d failed\n", passed, failed);
+    return failed == 0 ? 0 : 1;
+}
