@@ -86,6 +86,8 @@ Signal              Width  Meaning
 ``pixel_tag``       4      pixel number bits 3:0 in the current cycle
 ``sync_gen``        2      sync count bits 1:0 in the current cycle
 ``gate_inhibit``    1      gate input low while gating is on
+``adc_lost``        1      per channel, its ADC is realigning or lost (from the receiver
+                           link monitor of the top level)
 ==================  =====  =============================================================
 
 Unit ports
@@ -109,6 +111,7 @@ channel
         input  logic [13:0] sample,         // x[n], after the receiver and RX_DELAY
         input  logic        adc_lost,
         input  logic        inhibit_pin,    // raw pin, asynchronous
+        input  logic        hist_over,      // from the histogram, counted in HIST_OVER
         // registers at channel offsets 0x00-0x3F except 0x04-0x05
         input  logic        reg_req, reg_write,
         input  logic [7:0]  reg_addr,

@@ -152,7 +152,9 @@ Inhibit alignment
 -----------------
 
 Each reset-inhibit input is synchronized through two flops, inverted when
-``INH_CTRL.POLARITY`` is set, delayed by ``INH_DELAY`` (0 to 63) cycles, and stretched.
+``INH_CFG.POLARITY`` is set, delayed by ``INH_DELAY`` (0 to 63) cycles, and stretched.
+A pin level sampled together with ``x[p]`` therefore reaches ``inh`` in cycle
+``p + 2 + INH_DELAY``.
 The aligned inhibit ``inh[n]`` is asserted while the delayed input is asserted and for
 ``INH_HOLD`` (0 to 1023) cycles after it deasserts. Loss of alignment on the channel's
 ADC, and every cycle before the first ``2 * 256 + 31`` cycles after run start, count as
@@ -447,8 +449,11 @@ two flops and an edge detector, so its latency is 3 cycles.
 
 A run starts with ``RUN_CTRL.START``. The delay lines are cleared (512 cycles),
 parameters are latched, the timestamp, pixel number, sync count and counters are
-cleared, and processing begins. ``RUN_CTRL.STOP`` ends the run. The current pixel is
-then closed as if an advance had arrived, so its record is produced.
+cleared, and processing begins. ``RUN_CTRL.STOP`` ends the run. From the STOP cycle on no trigger is
+accepted and the counters stop. Events already triggered are decided as usual from
+the samples that follow, and their increments go to the bank of their pixel tag. The
+current pixel is closed as if an advance had arrived, without a pixel marker, so its
+record is produced.
 
 Resets of one domain
 --------------------

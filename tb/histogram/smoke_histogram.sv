@@ -1,0 +1,276 @@
+// Histogram smoke test
+
+`timescale 1ns / 1ps
+
+module smoke_histogram;
+
+  logic        clk = 1'b0;
+  logic        rst = 1'b1;
+  logic        mem_clear = 1'b0;
+  logic        inc_valid = 1'b0;
+  logic [15:0] inc_energy = '0;
+  logic [3:0]  inc_pixel_tag = '0;
+  logic [2:0]  pix_shift = '0;
+  logic [2:0]  run_shift = '0;
+  logic [15:0] tag_bank = 16'h00FF;
+  logic        drain_start = 1'b0;
+  logic        drain_bank = 1'b0;
+  logic        drain_busy;
+  logic [31:0] drain_data;
+  logic        drain_valid;
+  logic        drain_ready = 1'b1;
+  logic        run_read_start = 1'b0;
+  logic        run_read_busy;
+  logic [31:0] run_data;
+  logic        run_valid;
+  logic        run_ready = 1'b1;
+  logic        run_clear = 1'b0;
+  logic        hist_over;
+  logic        late_increment;
+
+  always #5 clk = ~clk;
+
+  histogram dut (.*);
+
+  // Reference counts, bin {bank, bin} for the pixel spectrum
+  logic [15:0] pix_model [0:4095];
+  logic [31:0] run_model [0:4095];
+  logic [31:0] run_before [0:4095];
+
+  int passed = 0;
+  int failed = 0;
+  int over_expected = 0, over_seen = 0;
+  int late_expected = 0, late_seen = 0;
+  logic draining_bank_valid = 1'b0;
+  logic draining_bank = 1'b0;
+  logic random_ready = 1'b0;
+
+  task automatic check(input bit condition, input string what);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      if (failed <= 20)
+        $display("FAIL %s", what);
+    end
+  endtask
+
+  // Count one increment in the reference
+  task automatic model_increment(input logic [15:0] energy, input logic [3:0] tag);
+    logic [15:0] pix_bin, run_bin;
+    logic        bank;
+    pix_bin = energy >> pix_shift;
+    run_bin = energy >> run_shift;
+    bank    = tag_bank[tag];
+    if (pix_bin >= 2048 || run_bin >= 4096)
+      over_expected++;
+    if (pix_bin < 2048) begin
+      if (draining_bank_valid && bank == draining_bank)
+        late_expected++;
+      else if (pix_model[{bank, pix_bin[10:0]}] != 16'hFFFF)
+        pix_model[{bank, pix_bin[10:0]}] = pix_model[{bank, pix_bin[10:0]}] + 1'b1;
+    end
+    if (run_bin < 4096 && run_model[run_bin[11:0]] != 32'hFFFF_FFFF)
+      run_model[run_bin[11:0]] = run_model[run_bin[11:0]] + 1'b1;
+  endtask
+
+  // Drive one increment, then the given number of idle cycles
+  task automatic increment(input logic [15:0] energy, input logic [3:0] tag, input int idle);
+    @(negedge clk);
+    inc_valid     = 1'b1;
+    inc_energy    = energy;
+    inc_pixel_tag = tag;
+    model_increment(energy, tag);
+    @(negedge clk);
+    inc_valid = 1'b0;
+    repeat (idle) @(negedge clk);
+  endtask
+
+  // Stream monitors
+  int          drain_count = 0;
+  logic [31:0] drain_words [0:1023];
+  int          run_count = 0;
+  logic [31:0] run_words [0:4095];
+
+  always @(posedge clk) begin
+    if (drain_valid && drain_ready) begin
+      if (drain_count < 1024)
+        drain_words[drain_count] <= drain_data;
+      drain_count <= drain_count + 1;
+    end
+    if (run_valid && run_ready) begin
+      if (run_count < 4096)
+        run_words[run_count] <= run_data;
+      run_count <= run_count + 1;
+    end
+    if (hist_over)
+      over_seen <= over_seen + 1;
+    if (late_increment)
+      late_seen <= late_seen + 1;
+  end
+
+  always @(negedge clk) begin
+    if (random_ready) begin
+      drain_ready <= $urandom_range(3) != 0;
+      run_ready   <= $urandom_range(3) != 0;
+    end else begin
+      drain_ready <= 1'b1;
+      run_ready   <= 1'b1;
+    end
+  end
+
+  // Start a drain and optionally send increments to both banks meanwhile
+  task automatic drain(input logic bank, input int side_increments);
+    int errors;
+    @(negedge clk);
+    drain_start         = 1'b1;
+    drain_bank          = bank;
+    draining_bank_valid = 1'b1;
+    draining_bank       = bank;
+    drain_count         = 0;
+    @(negedge clk);
+    drain_start = 1'b0;
+    for (int i = 0; i < side_increments; i++)
+      increment(16'(100 + (i % 5)), 4'($urandom_range(15)), 0);
+    wait (!drain_busy);
+    @(negedge clk);
+    draining_bank_valid = 1'b0;
+    check(drain_count == 1024, $sformatf("drain of bank %0d gave %0d words", bank, drain_count));
+    errors = 0;
+    for (int i = 0; i < 1024; i++) begin
+      if (drain_words[i] !== {pix_model[{bank, 10'(i), 1'b1}], pix_model[{bank, 10'(i), 1'b0}]}) begin
+        errors++;
+        if (errors <= 5)
+          $display("  bank %0d word %0d: got %h, expected %h%h", bank, i, drain_words[i],
+                   pix_model[{bank, 10'(i), 1'b1}], pix_model[{bank, 10'(i), 1'b0}]);
+      end
+      pix_model[{bank, 10'(i), 1'b1}] = '0;
+      pix_model[{bank, 10'(i), 1'b0}] = '0;
+    end
+    check(errors == 0, $sformatf("drain of bank %0d: %0d words differ", bank, errors));
+  endtask
+
+  // Read the run spectrum, with increments running when asked
+  task automatic run_read(input bit busy_traffic, input bit exact);
+    int errors;
+    for (int i = 0; i < 4096; i++)
+      run_before[i] = run_model[i];
+    @(negedge clk);
+    run_read_start = 1'b1;
+    run_count      = 0;
+    @(negedge clk);
+    run_read_start = 1'b0;
+    while (run_read_busy) begin
+      if (busy_traffic)
+        increment(16'($urandom_range(40)), 4'($urandom_range(15)), $urandom_range(1));
+      else
+        @(negedge clk);
+    end
+    check(run_count == 4096, $sformatf("run read gave %0d words", run_count));
+    errors = 0;
+    for (int i = 0; i < 4096; i++) begin
+      if (exact ? run_words[i] !== run_model[i]
+                : (run_words[i] < run_before[i] || run_words[i] > run_model[i])) begin
+        errors++;
+        if (errors <= 5)
+          $display("  run bin %0d: got %0d, expected %0d to %0d", i, run_words[i],
+                   run_before[i], run_model[i]);
+      end
+    end
+    check(errors == 0, $sformatf("run read: %0d bins out of range", errors));
+  endtask
+
+  initial begin
+    for (int i = 0; i < 4096; i++) begin
+      pix_model[i] = '0;
+      run_model[i] = '0;
+    end
+
+    $display("smoke_histogram: reset and clear");
+    repeat (4) @(negedge clk);
+    rst = 1'b0;
+    @(negedge clk);
+    mem_clear = 1'b1;
+    repeat (4096) @(negedge clk);
+    mem_clear = 1'b0;
+    repeat (16) @(negedge clk);
+
+    $display("smoke_histogram: one bin at every spacing");
+    for (int spacing = 0; spacing < 6; spacing++)
+      for (int k = 0; k < 6; k++)
+        increment(16'(200 + spacing), 4'(k % 2 == 0 ? 0 : 9), spacing);
+    for (int k = 0; k < 30; k++)
+      increment(16'(300 + k % 2), 4'(k % 3), 0);
+    for (int k = 0; k < 30; k++)
+      increment(16'(310 + k % 3), 4'(8 + k % 2), 0);
+    repeat (8) @(negedge clk);
+
+    $display("smoke_histogram: random increments");
+    for (int k = 0; k < 3000; k++)
+      increment(16'($urandom_range(20) * 97 + $urandom_range(2)), 4'($urandom_range(15)),
+                $urandom_range(3) == 0 ? $urandom_range(3) : 0);
+    pix_shift = 3'd2;
+    run_shift = 3'd1;
+    repeat (4) @(negedge clk);
+    for (int k = 0; k < 3000; k++)
+      increment(16'($urandom_range(20) * 450 + $urandom_range(3)), 4'($urandom_range(15)), 0);
+    pix_shift = 3'd0;
+    run_shift = 3'd0;
+    repeat (8) @(negedge clk);
+
+    $display("smoke_histogram: drains with late and concurrent increments");
+    random_ready = 1'b1;
+    drain(1'b1, 40);
+    drain(1'b0, 0);
+    drain(1'b0, 0);
+    drain(1'b1, 0);
+    check(late_seen == late_expected && late_expected > 0,
+          $sformatf("late increments %0d, expected %0d", late_seen, late_expected));
+    check(over_seen == over_expected && over_expected > 0,
+          $sformatf("energies beyond the last bin %0d, expected %0d", over_seen, over_expected));
+
+    $display("smoke_histogram: run read during increments");
+    run_read(1'b1, 1'b0);
+    repeat (8) @(negedge clk);
+    run_read(1'b0, 1'b1);
+
+    $display("smoke_histogram: run clear");
+    @(negedge clk);
+    run_clear = 1'b1;
+    @(negedge clk);
+    run_clear = 1'b0;
+    for (int i = 0; i < 4096; i++)
+      run_model[i] = '0;
+    repeat (4200) @(negedge clk);
+    for (int k = 0; k < 50; k++)
+      increment(16'(k % 7), 4'(0), 0);
+    run_read(1'b0, 1'b1);
+
+    $display("smoke_histogram: saturation");
+    random_ready = 1'b0;
+    @(negedge clk);
+    inc_valid     = 1'b1;
+    inc_energy    = 16'd777;
+    inc_pixel_tag = 4'd12;
+    for (int k = 0; k < 65540; k++) begin
+      model_increment(16'd777, 4'd12);
+      @(negedge clk);
+    end
+    inc_valid = 1'b0;
+    repeat (8) @(negedge clk);
+    check(pix_model[{1'b0, 11'd777}] == 16'hFFFF, "reference saturates");
+    drain(1'b0, 0);
+    run_read(1'b0, 1'b1);
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $display("smoke_histogram: timeout");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule
