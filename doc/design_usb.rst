@@ -1,0 +1,335 @@
+USB bridge and FIFOs
+====================
+
+The host reaches the image through a 32-bit synchronous FIFO bridge of the FT601
+class, run in 245 FIFO mode at 100 MHz. ``usb_bridge`` runs in the usb clock. It owns
+the bridge pins and their I/O registers, frames the upstream packets, receives the
+host commands and keeps both directions in step after resets. Three dual-clock FIFOs
+join it to the rest of the image:
+
+===================  ============  ===========================================================
+Module               Clocks        Function
+===================  ============  ===========================================================
+``usb_bridge``       usb           pins, transmit queue, bus direction, framing, commands
+``upstream_fifo``    core, usb     512 entries of two words, 64-bit write, 32-bit read, 2 EBR
+``cmd_fifo``         usb, ctrl     512 words, whole commands only, 1 EBR
+``reply_fifo``       ctrl, usb     512 words, whole reply packets only, 1 EBR
+``bridge_control``   ctrl          bridge reset pulse, mode pins, wake-up line
+===================  ============  ===========================================================
+
+``usb_bridge`` contains ``usb_framer`` (upstream packets) and ``usb_receiver`` (host
+commands). ``cmd_fifo`` and ``reply_fifo`` are ``packet_fifo`` with the ports named by
+domain. ``packet_fifo`` finds the end of a packet from its last flag or, with
+``LENGTH_END`` set, from the ``LENGTH`` field of the first word. With ``READ_DISCARD``
+cleared its reader leaves the words of a cut packet to the consumer. All FIFOs use ``pointer_sync`` and ``fifo_reset_sync``.
+
+Normal operation
+----------------
+
+Upstream data
+~~~~~~~~~~~~~
+
+``readout`` writes whole packets into ``upstream_fifo``, 64 bits and two first-word
+marks per cycle, bits 31:0 first on the bridge. The usb side reads one 32-bit word per
+cycle, so the core side (130 Mwords/s) always outruns the bridge (100 Mwords/s). The
+framer reads the header of each packet, takes its length from ``LENGTH`` and forwards
+exactly that many words. A FIFO that runs dry inside a packet only pauses the bridge,
+because a fill word inside a packet would be data to the host.
+
+Between packets the framer sends, in this order, a pending status packet, a waiting
+register reply and then a waiting data packet. A reply therefore waits at most for the
+end of the data packet in flight. A marked word starts a packet. Any other word found
+where a header is expected, including a fill word, is skipped.
+
+Commands and replies
+~~~~~~~~~~~~~~~~~~~~
+
+``usb_receiver`` skips fill words where a header is expected. A header with ``OP`` 2
+(write) is followed by ``COUNT + 1`` data words. Every other header is a command of one
+word, which ``reg_master`` answers. Each command goes into ``cmd_fifo`` with its first
+word marked and its last word flagged. ``cmd_fifo`` publishes a command to the ctrl side
+only when its last word is written, so ``reg_master`` never sees part of a command.
+
+``reg_master`` writes each reply packet into ``reply_fifo`` with the first word marked.
+``reply_fifo`` takes the end of the packet from its ``LENGTH`` field and publishes whole
+packets in the same way, so ``reg_master`` needs no last flag. The status packet
+``COMMAND_DISCARD`` goes through ``reply_fifo`` like a reply.
+
+Bus sequencing
+~~~~~~~~~~~~~~
+
+Every synchronous pin has its register in the I/O cell (32 data pins with input and
+output register, 4 byte enables, ``TXE_N``, ``RXF_N``, ``WR_N``, ``RD_N`` and
+``OE_N``). The bus enable is one register in the fabric. The bridge takes a word at a
+rising edge with ``WR_N`` and ``TXE_N`` low, and gives one at a rising edge with
+``RD_N`` and ``RXF_N`` low.
+
+Words to the host pass through a 16-word transmit queue. Because ``TXE_N`` is
+registered, the bridge learns whether a word was taken two cycles after driving it.
+A word is removed from the queue only when it was taken. When ``TXE_N`` was high at the
+edge, the bridge drives again from the oldest word not taken, once ``TXE_N`` is seen low.
+With ``TXE_N`` low the bridge writes one word per cycle (400 MB/s).
+
+The bridge reads when ``RXF_N`` is low and ``cmd_fifo`` has more than 16 free words.
+It turns the bus around as follows:
+
+* Write to read: the bus enable falls, ``OE_N`` falls one cycle later and ``RD_N`` one
+  cycle after that.
+* Read to write: ``RD_N`` and ``OE_N`` rise together, and the bus enable rises two
+  cycles later.
+
+When both directions have work, each keeps the bus for at most 255 cycles. The margins
+of these steps are derived in the bridge timing budget (``doc/bridge_timing.rst``).
+
+Resets
+------
+
+No pointer of a dual-clock FIFO is reset by the reset of one side. Each side returns to
+the position held in its own pointer, and ``both_reset`` clears both pointers together.
+Each side has a quiesce input. Assert it at least one cycle of that side's clock before
+the side's reset, and release it with the reset or later. While it is high the side
+takes or gives no word, so the reset never meets a pointer update.
+
+==========  ==================================================================================
+Reset       Effect on the bridge and the FIFOs
+==========  ==================================================================================
+usb         The framer sends 16,384 fill words, then ``USB_RESYNC``. The receiver ignores
+            host words until it has seen 512 consecutive fill words. A command cut by the
+            reset is never published. The readers of ``upstream_fifo`` and ``reply_fifo``
+            drop words up to the next first word. A reader that dropped words reports them in
+            ``UPSTREAM_DISCARD`` before the next packet, with word 3 set to 0 for
+            ``upstream_fifo`` and 1 for ``reply_fifo``. Words already in the transmit queue
+            are lost and not counted.
+core        ``up_ready`` is low during the reset. After it, the write side stores one
+            restart entry before it takes a word. A data packet cut by the reset is padded
+            with fill words to its ``LENGTH`` and followed by ``TRUNCATED`` (header of the
+            cut packet, number of fill words). The framer cuts the packet when it reads the
+            restart entry, a marked word inside the packet, or finds the FIFO empty while
+            ``writer_stopped`` is high. ``writer_stopped`` rises once the core reset has
+            been seen for 8 usb cycles and everything written before it has been read, so a
+            long core reset does not hold up the replies.
+ctrl        The read side of ``cmd_fifo`` offers again every word that ``reg_master`` had
+            not taken. ``reg_master`` drops the rest of a cut command up to the next first
+            word, which is normally the next command from the host, and reports the count in
+            ``COMMAND_DISCARD`` and ``CMD_DISCARDS``. A reply that ``reg_master`` had not
+            finished writing into ``reply_fifo`` is never published.
+both        ``both_reset`` empties a FIFO. Use it only when the clock of one side has failed,
+            and report the loss. The side whose clock still runs leaves the reset two cycles
+            after ``both_reset`` falls, the other when its clock returns. The write side of
+            a packet FIFO drops words until the next first word.
+==========  ==================================================================================
+
+Discard counts saturate at 65,535.
+
+Integration
+-----------
+
+Place the tristate buffers in ``ballast_top`` and feed the pin values back, so that
+the registers of ``usb_bridge`` land in the I/O cells:
+
+.. code-block:: systemverilog
+
+    for (genvar i = 0; i < 32; i++)
+      assign usb_data[i] = usb_drive ? usb_data_out[i] : 1'bz;
+    for (genvar i = 0; i < 4; i++)
+      assign usb_be[i] = usb_drive ? 1'b1 : 1'bz;
+
+Connect ``usb_data_in`` to ``usb_data`` and ``usb_be_in`` to ``usb_be``, with no logic
+between pin and port. Clock ``usb_bridge`` and the usb sides of the FIFOs from
+``pll_usb``. Its feedback through the primary clock aligns the clock at the I/O
+registers with ``usb_clk`` at the pin.
+
+``usb_reset_n`` must come from the ctrl clock, because the bridge stops ``usb_clk``
+while it is in reset. ``bridge_control`` holds it low during the ctrl reset and for
+65,536 ctrl cycles (1.3 ms) after it, drives ``usb_gpio`` to 00 and leaves
+``usb_wakeup_n`` released. Give it the power-up reset of the ctrl domain.
+
+Assert ``both_reset`` with every domain reset at power-up, because nothing else clears
+the FIFO pointers. Drive the three usb quiesce inputs (``upstream_fifo.usb_quiesce``,
+``cmd_fifo.usb_quiesce``, ``reply_fifo.usb_quiesce``) from one usb-domain signal.
+
+Ports
+-----
+
+Widths are 1 where not given. Every port belongs to the clock of its group.
+
+usb_bridge
+~~~~~~~~~~
+
+=======================  =====  =====  ========================================================
+Port                     Dir    Width  Function
+=======================  =====  =====  ========================================================
+``clk``, ``rst``         in            usb clock, usb reset
+``usb_data_in``          in     32     ``usb_data`` pins
+``usb_data_out``         out    32     data to the pins, from the output registers
+``usb_be_in``            in     4      ``usb_be`` pins
+``usb_drive``            out           enable of the ``usb_data`` and ``usb_be`` drivers
+``usb_txe_n``            in            pin
+``usb_rxf_n``            in            pin
+``usb_wr_n``             out           pin
+``usb_rd_n``             out           pin
+``usb_oe_n``             out           pin
+``data_*``               mixed         read side of ``upstream_fifo`` (``usb_*`` there), with
+                                       ``data_discard_done``, ``data_discard_count`` and
+                                       ``writer_stopped``
+``reply_*``              mixed         read side of ``reply_fifo`` (``usb_*`` there)
+``command_valid``        out           word for ``cmd_fifo``, one cycle
+``command_word``         out    32
+``command_first``        out           first word of a command
+``command_last``         out           last word of a command
+``command_ready``        in            ``cmd_fifo.usb_ready``
+``command_almost_full``  in            ``cmd_fifo.usb_almost_full``
+``active``               out           a word moved in the last 2^20 cycles (10 ms), for
+                                       the bridge light
+=======================  =====  =====  ========================================================
+
+``command_valid`` does not wait for ``command_ready``. A word that meets a low
+``command_ready`` breaks its command, which is then never published.
+
+upstream_fifo
+~~~~~~~~~~~~~
+
+=======================  =====  =====  ========================================================
+Port                     Dir    Width  Function
+=======================  =====  =====  ========================================================
+``core_clk``             in            core clock
+``core_rst``             in            core reset
+``core_quiesce``         in            stop taking words
+``up_data``              in     64     write side, as in the design description
+``up_first``             in     2
+``up_valid``             in
+``up_ready``             out
+``usb_clk``              in            usb clock
+``usb_rst``              in            usb reset
+``usb_quiesce``          in            stop giving words
+``usb_valid``            out           a word is offered
+``usb_word``             out    32
+``usb_first``            out           first word of a packet
+``usb_break``            out           restart entry, no data
+``usb_ready``            in            take the word
+``usb_discard_done``     out           one cycle, the reader reached a first word or restart
+                                       entry after its reset
+``usb_discard_count``    out    16     words dropped since the reset, held until the next
+``writer_stopped``       out           core held in reset and nothing left to read
+``both_reset``           in            asynchronous, clears both pointers
+=======================  =====  =====  ========================================================
+
+cmd_fifo and reply_fifo
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``cmd_fifo`` is written from the usb side and read from the ctrl side. ``reply_fifo`` is
+written from the ctrl side and read from the usb side. Each port is prefixed by its
+domain (``usb_`` or ``ctrl_``).
+
+======================  ===  =====  ========================================================
+Port                    Dir  Width  Function
+======================  ===  =====  ========================================================
+write ``clk``, ``rst``  in          clock and reset of the write side
+write ``quiesce``       in          stop taking words
+write ``valid``         in          valid and ready handshake
+write ``word``          in   32
+write ``first``         in          first word of a packet, written at the commit point
+``usb_last``            in          last word of a command, publishes it (``cmd_fifo`` only)
+write ``ready``         out
+``usb_almost_full``     out         16 free words or fewer (``cmd_fifo`` only)
+``ctrl_almost_full``    out         16 free words or fewer (``reply_fifo`` only)
+read ``clk``, ``rst``   in          clock and reset of the read side
+read ``quiesce``        in          stop giving words
+read ``valid``          out         valid and ready handshake
+read ``word``           out  32
+read ``first``          out         first word of a packet
+read ``ready``          in
+``usb_discard_done``    out         as in ``upstream_fifo`` (``reply_fifo`` only)
+``usb_discard_count``   out  16
+``both_reset``          in          asynchronous, clears both pointers
+======================  ===  =====  ========================================================
+
+The write side accepts only packets of at most 512 words. Commands (257 words) and
+replies (260 words) fit. ``reply_fifo`` reads ``LENGTH`` from bits 9:0 of the first
+word, so a reply must give its true length.
+
+bridge_control
+~~~~~~~~~~~~~~
+
+================  =====  =====  =======================================================
+Port              Dir    Width  Function
+================  =====  =====  =======================================================
+``clk``, ``rst``  in            ctrl clock, ctrl power-up reset
+``usb_reset_n``   out           bridge reset pin
+``usb_gpio``      out    2      bridge mode pins, 00
+``usb_wakeup_n``  inout         released
+================  =====  =====  =======================================================
+
+Clock crossings
+---------------
+
+Every crossing of these units is a Gray pointer or a reset, each into two flops. The
+block RAM data is read only at addresses behind the synchronized write pointer. A
+pointer changes by one step per cycle of its clock. The write side of a packet FIFO
+advances its published pointer (``publish_gray``) one step per cycle up to the commit
+point, so a whole packet never crosses as a jump.
+
+=======================================  =================================================  ============
+Source flop                              First destination flop                             Routed
+=======================================  =================================================  ============
+``upstream_fifo.write_gray`` (core)      ``upstream_fifo.write_pointer_sync.meta`` (usb)    1.09 ns
+``upstream_fifo.read_gray`` (usb)        ``upstream_fifo.read_pointer_sync.meta`` (core)    1.29 ns
+core reset (core)                        ``upstream_fifo.writer_reset_meta`` (usb)          not timed
+``cmd_fifo.fifo.publish_gray`` (usb)     ``cmd_fifo.fifo.write_pointer_sync.meta`` (ctrl)   1.13 ns
+``cmd_fifo.fifo.read_gray`` (ctrl)       ``cmd_fifo.fifo.read_pointer_sync.meta`` (usb)     1.17 ns
+``reply_fifo.fifo.publish_gray`` (ctrl)  ``reply_fifo.fifo.write_pointer_sync.meta`` (usb)  1.07 ns
+``reply_fifo.fifo.read_gray`` (usb)      ``reply_fifo.fifo.read_pointer_sync.meta`` (ctrl)  1.29 ns
+``both_reset`` (reset control)           ``write_both_sync.stages`` and                     release only
+                                         ``read_both_sync.stages`` of each FIFO
+=======================================  =================================================  ============
+
+The routed delays are the worst cross-domain paths of the out-of-context runs
+(``make usb-ooc``). They must stay below one period of the faster clock (10 ns) in the
+placed image. The core reset reaches ``writer_reset_meta`` from the reset controller,
+so its source flop and routed delay come from the top-level run.
+
+Bridge behavior assumed
+-----------------------
+
+The design relies on these properties of the bridge. They are assumed from the
+FT600Q-FT601Q IC Datasheet (245 synchronous FIFO mode) and must be checked against the
+data sheet used for the board:
+
+* The bridge takes a word at a rising edge when ``WR_N`` and ``TXE_N`` are low at that
+  edge, and never when ``TXE_N`` is high.
+* Once ``TXE_N`` is high at an edge, it is also high at the next edge. The bridge
+  refills its buffer by whole USB packets, so ``TXE_N`` stays high for microseconds.
+  A single high edge followed by a taken word would reorder two words.
+* Words from the host are taken at a rising edge when ``RD_N`` and ``RXF_N`` are low,
+  and ``OE_N`` must be low one cycle before ``RD_N``.
+* The bridge samples its mode pins when it leaves reset, and 1.3 ms of reset is enough.
+
+Results
+-------
+
+Each unit was placed and routed alone with ``scripts/ooc_timing.sh`` (``make
+usb-ooc``). The FIFOs are timed with 133 MHz on both clocks, because the script sets
+one target for all clocks. The run records are in ``runs/ooc``.
+
+==================  =======  ===================================  ============  ===  ===
+Unit                Target   Fmax, routed                         TRELLIS_COMB  FF   EBR
+==================  =======  ===================================  ============  ===  ===
+``usb_bridge``      133 MHz  146.99 MHz                           543           319  0
+``upstream_fifo``   133 MHz  160.98 MHz (usb), 202.18 MHz (core)  277           211  2
+``cmd_fifo``        133 MHz  173.58 MHz (usb), 167.20 MHz (ctrl)  196           172  1
+``reply_fifo``      133 MHz  166.67 MHz (usb), 167.90 MHz (ctrl)  273           200  1
+``bridge_control``  87 MHz   336.13 MHz                           29            17   0
+Total                                                             1,318         919  4
+==================  =======  ===================================  ============  ===  ===
+
+The requirements give 2,000 LUTs and 4 EBR to the bridge and the register bus
+together. These units use 1,318 logic cells (``TRELLIS_COMB``, which counts each carry
+cell as two) and all 4 EBR. The transmit queue adds 8 ``TRELLIS_RAMW`` cells.
+
+``make usb-smoke`` runs ``tb/usb/smoke_usb.sv`` in Icarus with a bridge host model,
+a packet source on the core side and a command executor on the ctrl side. It covers the
+fill run and ``USB_RESYNC`` after power-up, a command sent before the resynchronization
+(ignored), replies between data packets with host stalls, one word per cycle without
+stalls, a short and a long core reset inside a packet, a usb reset inside a packet with
+the host resynchronizing, and a ctrl reset inside a write command. It asserts
+``both_reset`` only at power-up and never while a clock is stopped.

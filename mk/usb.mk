@@ -1,0 +1,85 @@
+# Bridge port and the dual-clock FIFOs
+
+USB_BUILD := $(BUILD)/usb
+USB_UNITS := usb_bridge upstream_fifo cmd_fifo reply_fifo bridge_control
+USB_RTL   := $(sort $(wildcard rtl/usb/*.sv))
+USB_FIFO_COMMON := rtl/usb/pointer_sync.sv rtl/usb/fifo_reset_sync.sv
+
+# Sources of each unit for out-of-context runs
+usb_sources_usb_bridge     := -D BRIDGE_FABRIC_PINS rtl/usb/usb_bridge.sv rtl/usb/usb_framer.sv rtl/usb/usb_receiver.sv
+usb_sources_upstream_fifo  := rtl/usb/upstream_fifo.sv $(USB_FIFO_COMMON)
+usb_sources_cmd_fifo       := rtl/usb/cmd_fifo.sv rtl/usb/packet_fifo.sv $(USB_FIFO_COMMON)
+usb_sources_reply_fifo     := rtl/usb/reply_fifo.sv rtl/usb/packet_fifo.sv $(USB_FIFO_COMMON)
+usb_sources_bridge_control := rtl/usb/bridge_control.sv
+
+# Every usb clock path is timed at 133 MHz. The FIFOs have one clock on each
+# side and the script sets one target for all clocks, so their core and ctrl
+# sides are timed at 133 MHz as well, above their own 87 MHz target.
+usb_freq_bridge_control := 87
+usb_freq = $(or $(usb_freq_$(1)),133)
+
+.PHONY: usb-lint usb-smoke usb-ooc usb-pins
+
+# Lint every unit on its own, with and without the synthesis defines
+usb-lint: $(USB_BUILD)/lint.ok
+
+$(USB_BUILD)/lint.ok: $(USB_RTL)
+	@mkdir -p $(@D)
+	@for unit in $(USB_UNITS); do \
+	  echo "usb-lint: $$unit"; \
+	  verilator --lint-only -Wall --top-module $$unit $(USB_RTL) || exit 1; \
+	  verilator --lint-only -Wall -DSYNTHESIS -DBRIDGE_FABRIC_PINS --top-module $$unit $(USB_RTL) || exit 1; \
+	done
+	@touch $@
+
+# Smoke test in Icarus, must end with "N passed, 0 failed"
+usb-smoke: $(USB_BUILD)/smoke_usb.ok
+
+$(USB_BUILD)/smoke_usb.ok: tb/usb/smoke_usb.sv $(USB_RTL)
+	@mkdir -p $(@D)
+	@echo "usb-smoke: smoke_usb"
+	@iverilog -g2012 -o $(USB_BUILD)/smoke_usb.vvp tb/usb/smoke_usb.sv $(USB_RTL) \
+	  > $(USB_BUILD)/smoke_usb.compile.log 2>&1 \
+	  || { cat $(USB_BUILD)/smoke_usb.compile.log; exit 1; }
+	@timeout 60 vvp -n $(USB_BUILD)/smoke_usb.vvp | tee $(USB_BUILD)/smoke_usb.log
+	@tail -n 1 $(USB_BUILD)/smoke_usb.log | grep -qx '[1-9][0-9]* passed, 0 failed'
+	@touch $@
+
+# Out-of-context timing, with the LUT, FF and RAM lines from the nextpnr log
+usb-ooc: $(USB_UNITS:%=$(USB_BUILD)/ooc/%.ok)
+
+$(USB_BUILD)/ooc/%.ok: $(USB_RTL) scripts/ooc_timing.sh
+	@mkdir -p $(@D)
+	scripts/ooc_timing.sh $* $(call usb_freq,$*) $(USB_BUILD)/ooc/$* $(usb_sources_$*)
+	@grep -E '^Info:[[:space:]]+(TRELLIS_(COMB|FF|RAMW)|DP16KD):' $(USB_BUILD)/ooc/$*/pnr.log | tail -n 4
+	@touch $@
+
+# Place the bridge on its pins and check that every pin register went into
+# an I/O cell: 32 data pins with input and output register, 4 byte enables,
+# TXE_N, RXF_N, WR_N, RD_N and OE_N
+USB_PINS := $(USB_BUILD)/pins
+USB_PIN_CELLS := 41
+
+usb-pins: $(USB_PINS)/pins.ok
+
+$(USB_PINS)/pins.ok: tests/cases/usb/bridge_pins_top.sv $(USB_RTL) constraints/ballast.lpf
+	@mkdir -p $(@D)
+	@grep -E '"usb_(clk|data|be|txe_n|rxf_n|wr_n|rd_n|oe_n|reset_n)(\[[0-9]+\])?"' constraints/ballast.lpf \
+	  | grep -v FREQUENCY > $(USB_PINS)/bridge_pins.lpf
+	@echo 'FREQUENCY PORT "usb_clk" 100 MHz;' >> $(USB_PINS)/bridge_pins.lpf
+	@echo "usb-pins: synthesizing bridge_pins_top"
+	@yosys -q -l $(USB_PINS)/synth.log -p "read_slang -D SYNTHESIS $(USB_PIN_DEFINES) \
+	  tests/cases/usb/bridge_pins_top.sv rtl/usb/usb_bridge.sv rtl/usb/usb_framer.sv rtl/usb/usb_receiver.sv; \
+	  hierarchy -top bridge_pins_top; synth_ecp5 -top bridge_pins_top -json $(USB_PINS)/bridge_pins.json" > /dev/null
+	@echo "usb-pins: placing on the bridge pins"
+	@nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static --freq 100 \
+	  --lpf $(USB_PINS)/bridge_pins.lpf --json $(USB_PINS)/bridge_pins.json \
+	  --log $(USB_PINS)/pnr.log > /dev/null 2>&1 || { tail -5 $(USB_PINS)/pnr.log; exit 1; }
+	@cells=$$(sed -n 's/^Info:[[:space:]]*SIOLOGIC:[[:space:]]*\([0-9]*\)\/.*/\1/p' $(USB_PINS)/pnr.log | tail -n 1); \
+	  echo "usb-pins: $${cells:-no} I/O cells with registers, $(USB_PIN_CELLS) expected"; \
+	  [ "$$cells" = "$(USB_PIN_CELLS)" ]
+	@touch $@
+
+LINTS += usb-lint
+TESTS += usb-smoke
+FULL  += usb-ooc usb-pins

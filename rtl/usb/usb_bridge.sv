@@ -1,0 +1,256 @@
+// USB FIFO bridge port
+
+module usb_bridge #(
+  parameter int BURST_LIMIT = 255,
+  parameter int ACTIVE_BITS = 20
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic [31:0] usb_data_in,
+  output logic [31:0] usb_data_out,
+  input  logic [3:0]  usb_be_in,
+  output logic        usb_drive,
+  input  logic        usb_txe_n,
+  input  logic        usb_rxf_n,
+  output logic        usb_wr_n,
+  output logic        usb_rd_n,
+  output logic        usb_oe_n,
+
+  input  logic        data_valid,
+  input  logic [31:0] data_word,
+  input  logic        data_first,
+  input  logic        data_break,
+  output logic        data_ready,
+  input  logic        data_discard_done,
+  input  logic [15:0] data_discard_count,
+  input  logic        writer_stopped,
+
+  input  logic        reply_valid,
+  input  logic [31:0] reply_word,
+  input  logic        reply_first,
+  output logic        reply_ready,
+  input  logic        reply_discard_done,
+  input  logic [15:0] reply_discard_count,
+
+  output logic        command_valid,
+  output logic [31:0] command_word,
+  output logic        command_first,
+  output logic        command_last,
+  input  logic        command_ready,
+  input  logic        command_almost_full,
+
+  output logic        active
+);
+
+  typedef enum logic [2:0] {
+    WRITE,
+    RELEASE,
+    OPEN,
+    READ,
+    TURN,
+    TURN_WAIT
+  } bus_t;
+
+  // Pin registers, placed in the I/O cells. The data registers have neither
+  // reset nor enable because an I/O cell shares both between its registers,
+  // and the strobe registers drive nothing but their pins. Out-of-context
+  // runs have no I/O cells and define BRIDGE_FABRIC_PINS.
+  //
+  // Keep the bus enable in the fabric. Synthesis merges per-pin copies into
+  // one register, which no I/O cell can take, and the turnaround leaves the
+  // enable a whole idle cycle in each direction.
+`ifdef BRIDGE_FABRIC_PINS
+  `define BRIDGE_PIN
+`else
+  `define BRIDGE_PIN (* syn_useioff *)
+`endif
+  `BRIDGE_PIN logic [31:0] data_in_q;
+  `BRIDGE_PIN logic [3:0]  be_in_q;
+  `BRIDGE_PIN logic        txe_n_q;
+  `BRIDGE_PIN logic        rxf_n_q;
+  `BRIDGE_PIN logic [31:0] data_out_q;
+  `BRIDGE_PIN logic        wr_n_q;
+  `BRIDGE_PIN logic        rd_n_q;
+  `BRIDGE_PIN logic        oe_n_q;
+`undef BRIDGE_PIN
+
+  bus_t        bus;
+  logic [7:0]  burst;
+  logic        burst_done;
+  logic        drive;
+  logic        presented;
+  logic        wrote;
+  logic        read_strobe;
+  logic        reading;
+  logic        rd_n_next;
+  logic        accepted;
+  logic        rejected;
+  logic        present;
+  logic        pending;
+  logic        want_read;
+  logic        keep_reading;
+  logic        leave_write;
+  logic        drive_next;
+  logic        got_word;
+
+  logic [31:0] queue [16];
+  logic [4:0]  push_ptr;
+  logic [4:0]  send_ptr;
+  logic [4:0]  ack_ptr;
+  logic        queue_room;
+  logic        push;
+  logic [31:0] push_word;
+
+  logic [ACTIVE_BITS-1:0] active_count;
+
+  // Pins
+  always_ff @(posedge clk) begin
+    data_in_q  <= usb_data_in;
+    be_in_q    <= usb_be_in;
+    txe_n_q    <= usb_txe_n;
+    rxf_n_q    <= usb_rxf_n;
+    data_out_q <= queue[send_ptr[3:0]];
+  end
+
+  assign usb_data_out = data_out_q;
+  assign usb_drive    = drive;
+  assign usb_wr_n     = wr_n_q;
+  assign usb_rd_n     = rd_n_q;
+  assign usb_oe_n     = oe_n_q;
+
+  // Transmit queue. A word leaves the queue only when the bridge is seen to
+  // have taken it, two cycles after it was driven, so a word refused by
+  // TXE_N is sent again from the oldest word not yet taken.
+  assign queue_room = (push_ptr - ack_ptr) != 5'd16;
+
+  always_ff @(posedge clk) begin
+    if (push)
+      queue[push_ptr[3:0]] <= push_word;
+  end
+
+  assign accepted = wrote && !txe_n_q;
+  assign rejected = wrote && txe_n_q;
+  assign pending  = send_ptr != push_ptr;
+
+  // Bus direction
+  assign burst_done   = burst == 8'(BURST_LIMIT);
+  assign want_read    = !rxf_n_q && !command_almost_full;
+  assign leave_write  = want_read && (!pending || txe_n_q || burst_done);
+  assign keep_reading = want_read && !(burst_done && pending && !txe_n_q);
+  assign present      = bus == WRITE && !leave_write && !txe_n_q && pending;
+  assign drive_next   = (bus == WRITE && !leave_write) || bus == TURN_WAIT;
+  assign rd_n_next    = (bus == OPEN || bus == READ) ? !keep_reading : 1'b1;
+  assign got_word     = reading && !rxf_n_q;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      bus         <= WRITE;
+      burst       <= '0;
+      drive       <= 1'b0;
+      wr_n_q      <= 1'b1;
+      rd_n_q      <= 1'b1;
+      oe_n_q      <= 1'b1;
+      presented   <= 1'b0;
+      wrote       <= 1'b0;
+      read_strobe <= 1'b0;
+      reading     <= 1'b0;
+      push_ptr    <= '0;
+      send_ptr    <= '0;
+      ack_ptr     <= '0;
+    end else begin
+      drive       <= drive_next;
+      wr_n_q      <= !present;
+      presented   <= present;
+      wrote       <= presented;
+      rd_n_q      <= rd_n_next;
+      read_strobe <= !rd_n_next;
+      reading     <= read_strobe;
+
+      if (push)
+        push_ptr <= push_ptr + 1'b1;
+      if (accepted)
+        ack_ptr <= ack_ptr + 1'b1;
+      if (rejected)
+        send_ptr <= ack_ptr;
+      else if (present)
+        send_ptr <= send_ptr + 1'b1;
+
+      if (!burst_done)
+        burst <= burst + 1'b1;
+
+      case (bus)
+        WRITE: begin
+          if (leave_write) begin
+            burst <= '0;
+            bus   <= RELEASE;
+          end
+        end
+        RELEASE: begin
+          oe_n_q <= 1'b0;
+          bus    <= OPEN;
+        end
+        OPEN, READ: begin
+          if (!keep_reading) begin
+            oe_n_q <= 1'b1;
+            burst  <= '0;
+            bus    <= TURN;
+          end else begin
+            bus <= READ;
+          end
+        end
+        TURN:      bus <= TURN_WAIT;
+        TURN_WAIT: bus <= WRITE;
+        default: bus <= WRITE;
+      endcase
+    end
+  end
+
+  // Activity light
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      active_count <= '0;
+    else if (accepted || got_word)
+      active_count <= '1;
+    else if (active_count != '0)
+      active_count <= active_count - 1'b1;
+  end
+
+  assign active = active_count != '0;
+
+  usb_framer framer (
+    .clk                (clk),
+    .rst                (rst),
+    .data_valid         (data_valid),
+    .data_word          (data_word),
+    .data_first         (data_first),
+    .data_break         (data_break),
+    .data_ready         (data_ready),
+    .data_discard_done  (data_discard_done),
+    .data_discard_count (data_discard_count),
+    .writer_stopped     (writer_stopped),
+    .reply_valid        (reply_valid),
+    .reply_word         (reply_word),
+    .reply_first        (reply_first),
+    .reply_ready        (reply_ready),
+    .reply_discard_done (reply_discard_done),
+    .reply_discard_count(reply_discard_count),
+    .queue_room         (queue_room),
+    .push               (push),
+    .push_word          (push_word)
+  );
+
+  usb_receiver receiver (
+    .clk          (clk),
+    .rst          (rst),
+    .word_valid   (got_word),
+    .word         (data_in_q),
+    .byte_enable  (be_in_q),
+    .command_valid(command_valid),
+    .command_word (command_word),
+    .command_first(command_first),
+    .command_last (command_last),
+    .command_ready(command_ready)
+  );
+
+endmodule

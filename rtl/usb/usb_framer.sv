@@ -1,0 +1,252 @@
+// Upstream packet framing
+
+module usb_framer (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        data_valid,
+  input  logic [31:0] data_word,
+  input  logic        data_first,
+  input  logic        data_break,
+  output logic        data_ready,
+  input  logic        data_discard_done,
+  input  logic [15:0] data_discard_count,
+  input  logic        writer_stopped,
+
+  input  logic        reply_valid,
+  input  logic [31:0] reply_word,
+  input  logic        reply_first,
+  output logic        reply_ready,
+  input  logic        reply_discard_done,
+  input  logic [15:0] reply_discard_count,
+
+  input  logic        queue_room,
+  output logic        push,
+  output logic [31:0] push_word
+);
+
+  localparam logic [31:0] FILL          = 32'hF000_0000;
+  localparam logic [31:0] STATUS_HEADER = 32'h5000_0004;
+  localparam logic [13:0] FILL_RUN      = 14'd16383;
+
+  localparam logic [2:0] USB_RESYNC       = 3'd1;
+  localparam logic [2:0] UPSTREAM_DISCARD = 3'd2;
+  localparam logic [2:0] TRUNCATED        = 3'd3;
+
+  typedef enum logic [2:0] {
+    RESYNC_RUN,
+    IDLE,
+    PACKET,
+    PAD,
+    STATUS
+  } state_t;
+
+  state_t      state;
+  logic [13:0] count;
+  logic        from_reply;
+  logic [31:0] header;
+  logic [1:0]  status_index;
+  logic [2:0]  status_code;
+  logic [31:0] status_arg1;
+  logic [13:0] status_arg2;
+  logic        resync_pending;
+  logic        data_discard_pending;
+  logic        reply_discard_pending;
+  logic [15:0] data_discard_value;
+  logic [15:0] reply_discard_value;
+
+  logic        source_valid;
+  logic [31:0] source_word;
+  logic        source_first;
+  logic        source_break;
+  logic        cut;
+  logic        header_length_short;
+  logic        pick_reply;
+  logic        start_packet;
+  logic        send_status;
+  logic        send_data_discards;
+  logic        send_reply_discards;
+  logic [31:0] status_word;
+
+  // Current source of a packet, or the head candidate between packets
+  assign pick_reply   = state == IDLE ? reply_valid : from_reply;
+  assign source_valid = pick_reply ? reply_valid : data_valid;
+  assign source_word  = pick_reply ? reply_word : data_word;
+  assign source_first = pick_reply ? reply_first : data_first;
+  assign source_break = !pick_reply && data_break;
+
+  // Cut a packet at an unexpected first word, a restart of the writer, or
+  // a writer held in reset with nothing left to read
+  assign cut = (source_valid && (source_first || source_break))
+            || (!from_reply && !data_valid && writer_stopped);
+
+  assign header_length_short = source_word[13:0] < 14'd2;
+
+  // Status packets go ahead of replies and data between packets. A marked
+  // word starts a packet, and any other word between packets is skipped.
+  assign send_status         = resync_pending || data_discard_pending || reply_discard_pending;
+  assign send_data_discards  = state == IDLE && !resync_pending && data_discard_pending;
+  assign send_reply_discards = state == IDLE && !resync_pending && !data_discard_pending
+                             && reply_discard_pending;
+
+  assign start_packet = state == IDLE && !send_status && source_valid && queue_room
+                     && source_first && !source_break;
+
+  // Pop the sources
+  always_comb begin
+    reply_ready = 1'b0;
+    data_ready  = 1'b0;
+    case (state)
+      IDLE: begin
+        if (!send_status) begin
+          if (reply_valid)
+            reply_ready = queue_room || !reply_first;
+          else
+            data_ready = queue_room || !data_first || data_break;
+        end
+      end
+      PACKET: begin
+        if (!cut && queue_room) begin
+          reply_ready = from_reply;
+          data_ready  = !from_reply;
+        end
+      end
+      default: ;
+    endcase
+  end
+
+  always_comb begin
+    case (status_index)
+      2'd0:    status_word = STATUS_HEADER;
+      2'd1:    status_word = {29'd0, status_code};
+      2'd2:    status_word = status_arg1;
+      default: status_word = {18'd0, status_arg2};
+    endcase
+  end
+
+  always_comb begin
+    push      = 1'b0;
+    push_word = FILL;
+    case (state)
+      RESYNC_RUN, PAD: push = queue_room;
+      IDLE: begin
+        push      = start_packet;
+        push_word = source_word;
+      end
+      PACKET: begin
+        push      = source_valid && !cut && queue_room;
+        push_word = source_word;
+      end
+      STATUS: begin
+        push      = queue_room;
+        push_word = status_word;
+      end
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      state          <= RESYNC_RUN;
+      count          <= FILL_RUN;
+      from_reply     <= 1'b0;
+      status_index   <= '0;
+      status_code    <= USB_RESYNC;
+      resync_pending <= 1'b1;
+      data_discard_pending  <= 1'b0;
+      reply_discard_pending <= 1'b0;
+    end else begin
+      // Hold the discard count of each reader until it has been reported
+      if (data_discard_done && data_discard_count != '0)
+        data_discard_pending <= 1'b1;
+      else if (send_data_discards)
+        data_discard_pending <= 1'b0;
+      if (reply_discard_done && reply_discard_count != '0)
+        reply_discard_pending <= 1'b1;
+      else if (send_reply_discards)
+        reply_discard_pending <= 1'b0;
+
+      case (state)
+        RESYNC_RUN: begin
+          if (queue_room) begin
+            count <= count - 1'b1;
+            if (count == '0)
+              state <= IDLE;
+          end
+        end
+
+        IDLE: begin
+          status_index <= '0;
+          if (resync_pending) begin
+            resync_pending <= 1'b0;
+            status_code    <= USB_RESYNC;
+            state          <= STATUS;
+          end else if (send_data_discards || send_reply_discards) begin
+            status_code <= UPSTREAM_DISCARD;
+            state       <= STATUS;
+          end else if (start_packet) begin
+            from_reply <= pick_reply;
+            count      <= source_word[13:0] - 1'b1;
+            if (!header_length_short)
+              state <= PACKET;
+          end
+        end
+
+        PACKET: begin
+          if (cut) begin
+            status_code <= TRUNCATED;
+            state       <= PAD;
+          end else if (source_valid && queue_room) begin
+            count <= count - 1'b1;
+            if (count == 14'd1)
+              state <= IDLE;
+          end
+        end
+
+        PAD: begin
+          if (queue_room) begin
+            count <= count - 1'b1;
+            if (count == 14'd1) begin
+              status_index <= '0;
+              state        <= STATUS;
+            end
+          end
+        end
+
+        STATUS: begin
+          if (queue_room) begin
+            status_index <= status_index + 1'b1;
+            if (status_index == 2'd3)
+              state <= IDLE;
+          end
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  // Status arguments
+  always_ff @(posedge clk) begin
+    if (data_discard_done)
+      data_discard_value <= data_discard_count;
+    if (reply_discard_done)
+      reply_discard_value <= reply_discard_count;
+
+    if (state == IDLE) begin
+      if (start_packet)
+        header <= source_word;
+      if (resync_pending) begin
+        status_arg1 <= '0;
+        status_arg2 <= '0;
+      end else begin
+        status_arg1 <= {16'd0, send_data_discards ? data_discard_value : reply_discard_value};
+        status_arg2 <= {13'd0, send_reply_discards};
+      end
+    end else if (state == PACKET && cut) begin
+      status_arg1 <= header;
+      status_arg2 <= count;
+    end
+  end
+
+endmodule

@@ -1,0 +1,676 @@
+// Bridge and FIFO smoke test
+`timescale 1ns/1ps
+
+module smoke_usb;
+
+  localparam logic [31:0] FILL = 32'hF000_0000;
+
+  int passes = 0;
+  int fails  = 0;
+
+  task automatic check(input logic ok, input string what);
+    if (ok) begin
+      passes++;
+      $display("  pass: %s", what);
+    end else begin
+      fails++;
+      $display("  FAIL: %s (at %0t)", what, $time);
+    end
+  endtask
+
+  // Clocks and resets
+  logic usb_clk = 1'b0;
+  logic core_clk = 1'b0;
+  logic ctrl_clk = 1'b0;
+
+  always #5.0   usb_clk  = ~usb_clk;
+  always #7.692 core_clk = ~core_clk;
+  always #10.0  ctrl_clk = ~ctrl_clk;
+
+  logic usb_rst = 1'b1;
+  logic core_rst = 1'b1;
+  logic ctrl_rst = 1'b1;
+  logic usb_quiesce = 1'b0;
+  logic core_quiesce = 1'b0;
+  logic ctrl_quiesce = 1'b0;
+  logic both_reset = 1'b1;
+
+  // Bridge pins
+  wire  [31:0] usb_data;
+  wire  [3:0]  usb_be;
+  logic        usb_txe_n = 1'b1;
+  logic        usb_rxf_n = 1'b1;
+  logic        usb_wr_n;
+  logic        usb_rd_n;
+  logic        usb_oe_n;
+  logic [31:0] data_out;
+  logic        drive;
+  wire         host_drive;
+  logic [31:0] host_word = '0;
+
+  for (genvar i = 0; i < 32; i++) begin : data_pin
+    assign usb_data[i] = drive ? data_out[i] : 1'bz;
+  end
+  for (genvar i = 0; i < 4; i++) begin : be_pin
+    assign usb_be[i] = drive ? 1'b1 : 1'bz;
+  end
+  assign usb_data = host_drive ? host_word : 32'bz;
+  assign usb_be   = host_drive ? 4'hF : 4'bz;
+
+  // Unit wiring
+  logic [63:0] up_data = '0;
+  logic [1:0]  up_first = '0;
+  logic        up_valid = 1'b0;
+  logic        up_ready;
+
+  logic        data_valid, data_first, data_break, data_ready;
+  logic [31:0] data_word;
+  logic        data_discard_done;
+  logic [15:0] data_discard_count;
+  logic        writer_stopped;
+
+  logic        reply_valid, reply_first, reply_ready;
+  logic [31:0] reply_word;
+  logic        reply_discard_done;
+  logic [15:0] reply_discard_count;
+
+  logic        command_valid, command_first, command_last, command_ready;
+  logic        command_almost_full;
+  logic [31:0] command_word;
+
+  logic        cmd_valid, cmd_first;
+  logic        cmd_ready = 1'b0;
+  logic [31:0] cmd_word;
+
+  logic        rep_valid = 1'b0;
+  logic        rep_first = 1'b0;
+  logic [31:0] rep_word = '0;
+  logic        rep_ready;
+
+  logic        active;
+
+  upstream_fifo upstream (
+    .core_clk          (core_clk),
+    .core_rst          (core_rst),
+    .core_quiesce      (core_quiesce),
+    .up_data           (up_data),
+    .up_first          (up_first),
+    .up_valid          (up_valid),
+    .up_ready          (up_ready),
+    .usb_clk           (usb_clk),
+    .usb_rst           (usb_rst),
+    .usb_quiesce       (usb_quiesce),
+    .usb_valid         (data_valid),
+    .usb_word          (data_word),
+    .usb_first         (data_first),
+    .usb_break         (data_break),
+    .usb_ready         (data_ready),
+    .usb_discard_done  (data_discard_done),
+    .usb_discard_count (data_discard_count),
+    .writer_stopped    (writer_stopped),
+    .both_reset        (both_reset)
+  );
+
+  cmd_fifo commands (
+    .usb_clk           (usb_clk),
+    .usb_rst           (usb_rst),
+    .usb_quiesce       (usb_quiesce),
+    .usb_valid         (command_valid),
+    .usb_word          (command_word),
+    .usb_first         (command_first),
+    .usb_last          (command_last),
+    .usb_ready         (command_ready),
+    .usb_almost_full   (command_almost_full),
+    .ctrl_clk          (ctrl_clk),
+    .ctrl_rst          (ctrl_rst),
+    .ctrl_quiesce      (ctrl_quiesce),
+    .ctrl_valid        (cmd_valid),
+    .ctrl_word         (cmd_word),
+    .ctrl_first        (cmd_first),
+    .ctrl_ready        (cmd_ready),
+    .both_reset        (both_reset)
+  );
+
+  reply_fifo replies (
+    .ctrl_clk         (ctrl_clk),
+    .ctrl_rst         (ctrl_rst),
+    .ctrl_quiesce     (ctrl_quiesce),
+    .ctrl_valid       (rep_valid),
+    .ctrl_word        (rep_word),
+    .ctrl_first       (rep_first),
+    .ctrl_ready       (rep_ready),
+    .ctrl_almost_full (),
+    .usb_clk          (usb_clk),
+    .usb_rst          (usb_rst),
+    .usb_quiesce      (usb_quiesce),
+    .usb_valid        (reply_valid),
+    .usb_word         (reply_word),
+    .usb_first        (reply_first),
+    .usb_ready        (reply_ready),
+    .usb_discard_done (reply_discard_done),
+    .usb_discard_count(reply_discard_count),
+    .both_reset       (both_reset)
+  );
+
+  usb_bridge bridge (
+    .clk                (usb_clk),
+    .rst                (usb_rst),
+    .usb_data_in        (usb_data),
+    .usb_data_out       (data_out),
+    .usb_be_in          (usb_be),
+    .usb_drive          (drive),
+    .usb_txe_n          (usb_txe_n),
+    .usb_rxf_n          (usb_rxf_n),
+    .usb_wr_n           (usb_wr_n),
+    .usb_rd_n           (usb_rd_n),
+    .usb_oe_n           (usb_oe_n),
+    .data_valid         (data_valid),
+    .data_word          (data_word),
+    .data_first         (data_first),
+    .data_break         (data_break),
+    .data_ready         (data_ready),
+    .data_discard_done  (data_discard_done),
+    .data_discard_count (data_discard_count),
+    .writer_stopped     (writer_stopped),
+    .reply_valid        (reply_valid),
+    .reply_word         (reply_word),
+    .reply_first        (reply_first),
+    .reply_ready        (reply_ready),
+    .reply_discard_done (reply_discard_done),
+    .reply_discard_count(reply_discard_count),
+    .command_valid      (command_valid),
+    .command_word       (command_word),
+    .command_first      (command_first),
+    .command_last       (command_last),
+    .command_ready      (command_ready),
+    .command_almost_full(command_almost_full),
+    .active             (active)
+  );
+
+  // Packet contents
+
+  function automatic logic [31:0] data_packet_word(input int seq, input int length, input int index);
+    if (index == 0)
+      return {4'h3, 4'h0, 24'(length)};
+    if (index == 1)
+      return {16'(seq), 16'((length - 2) / 2)};
+    return {1'b0, 11'(seq), 4'h0, 16'(index)};
+  endfunction
+
+  function automatic int reply_length(input logic [31:0] command);
+    int reads;
+    int length;
+    reads  = command[31:28] == 4'd1 ? int'(command[27:20]) + 1 : 0;
+    length = 3 + reads;
+    return length + (length % 2);
+  endfunction
+
+  function automatic logic [31:0] reply_packet_word(input logic [31:0] command, input int index);
+    int reads;
+    reads = command[31:28] == 4'd1 ? int'(command[27:20]) + 1 : 0;
+    if (index == 0)
+      return {4'h1, 4'h0, 24'(reply_length(command))};
+    if (index == 1)
+      return command;
+    if (index < 2 + reads)
+      return 32'hA500_0000 | 32'(command[15:0] + index - 2);
+    if (index == 2 + reads)
+      return 32'(command[27:20]) + 1;
+    return FILL;
+  endfunction
+
+  // Bridge model: accepts words while TXE_N is low, offers host words on
+  // RXF_N, drives the bus one cycle after OE_N falls
+  logic [31:0] host_out [0:8191];
+  int          host_head = 0;
+  int          host_tail = 0;
+  int          words_in = 0;
+  logic        stall_enable = 1'b0;
+  int          stall_left = 0;
+  int          contention = 0;
+
+  always @(posedge usb_clk) begin
+    if (!usb_wr_n && !usb_txe_n) begin
+      words_in++;
+      host_take(usb_data);
+    end
+    if (!usb_rd_n && !usb_rxf_n && !usb_oe_n)
+      host_head++;
+
+    // Keep TXE_N high for at least two edges once it rises
+    if (stall_left > 0) begin
+      stall_left--;
+      usb_txe_n <= #1 1'b1;
+    end else if (stall_enable && ($urandom % 37) == 0) begin
+      stall_left = 1 + ($urandom % 12);
+      usb_txe_n <= #1 1'b1;
+    end else begin
+      usb_txe_n <= #1 1'b0;
+    end
+
+    usb_rxf_n <= #1 host_head == host_tail;
+    host_word <= #1 host_out[host_head % 8192];
+  end
+
+  // Take and release the bus 2 ns after OE_N changes
+  assign #2 host_drive = !usb_oe_n;
+
+  always @(negedge usb_clk) begin
+    if (host_drive && drive)
+      contention++;
+  end
+
+  task automatic host_send(input logic [31:0] word);
+    host_out[host_tail % 8192] = word;
+    host_tail++;
+  endtask
+
+  // Host packet parser
+  logic [31:0] packet [0:16383];
+  int          packet_pos = 0;
+  int          packet_length = 0;
+  int          header_fills = 0;
+  int          resyncs = 0;
+  int          data_packets = 0;
+  int          next_seq = 0;
+  logic        seq_unknown = 1'b0;
+  logic        cut_pending = 1'b0;
+  logic [31:0] cut_header = '0;
+  int          cut_fills = 0;
+  int          cut_seq = -1;
+  int          truncations = 0;
+  int          upstream_discards = 0;
+  int          command_discards = 0;
+  int          command_discard_value = 0;
+  logic [31:0] expected_command [0:63];
+  int          expected_head = 0;
+  int          expected_tail = 0;
+  int          replies_ok = 0;
+
+  task automatic host_take(input logic [31:0] word);
+    if (packet_pos == 0) begin
+      if (word == FILL) begin
+        header_fills++;
+        return;
+      end
+      packet_length = int'(word[23:0]);
+    end
+    packet[packet_pos] = word;
+    packet_pos++;
+    if (packet_pos >= packet_length) begin
+      host_packet();
+      packet_pos = 0;
+    end
+  endtask
+
+  task automatic host_packet();
+    case (packet[0][31:28])
+      4'd1: host_reply();
+      4'd3: host_data();
+      4'd5: host_status();
+      default: check(1'b0, $sformatf("known packet type, header %h", packet[0]));
+    endcase
+    header_fills = 0;
+  endtask
+
+  task automatic host_data();
+    int seq;
+    int good;
+    int index;
+    logic tail_fill;
+    seq  = int'(packet[1][31:16]);
+    good = 1;
+    while (good < packet_length && packet[good] == data_packet_word(seq, packet_length, good))
+      good++;
+    tail_fill = 1'b1;
+    for (index = good; index < packet_length; index++)
+      if (packet[index] != FILL)
+        tail_fill = 1'b0;
+    data_packets++;
+
+    if (good == packet_length) begin
+      if (seq != next_seq && !seq_unknown)
+        check(1'b0, $sformatf("data packet %0d in order (expected %0d)", seq, next_seq));
+      next_seq    = seq + 1;
+      seq_unknown = 1'b0;
+    end else if (tail_fill && !cut_pending) begin
+      cut_pending = 1'b1;
+      cut_header  = packet[0];
+      cut_fills   = packet_length - good;
+      cut_seq     = good > 1 ? seq : -1;
+      if (good > 1)
+        next_seq = seq + 1;
+      else
+        seq_unknown = 1'b1;
+      $display("  host: packet %0d cut after %0d of %0d words", cut_seq, good, packet_length);
+    end else begin
+      check(1'b0, $sformatf("data packet %0d intact or cut", seq));
+    end
+  endtask
+
+  task automatic host_reply();
+    logic ok;
+    logic [31:0] command;
+    ok = expected_head != expected_tail;
+    command = expected_command[expected_head % 64];
+    if (ok) begin
+      ok = packet_length == reply_length(command);
+      for (int index = 0; index < packet_length && ok; index++)
+        ok = packet[index] == reply_packet_word(command, index);
+      expected_head++;
+    end
+    check(ok, $sformatf("register reply to %h", command));
+    if (ok)
+      replies_ok++;
+  endtask
+
+  task automatic host_status();
+    case (packet[1][15:0])
+      16'd1: begin
+        resyncs++;
+        if (cut_pending) begin
+          check(cut_fills + header_fills == 16384,
+                $sformatf("fill run completes the cut packet (%0d + %0d)", cut_fills, header_fills));
+          cut_pending = 1'b0;
+        end else begin
+          check(header_fills == 16384, $sformatf("fill run of 16384 before USB_RESYNC (%0d)", header_fills));
+        end
+        $display("  host: USB_RESYNC, sending 512 fill words");
+        repeat (512)
+          host_send(FILL);
+      end
+      16'd2: begin
+        upstream_discards++;
+        $display("  host: UPSTREAM_DISCARD %0d words, source %0d", packet[2], packet[3]);
+      end
+      16'd3: begin
+        truncations++;
+        check(cut_pending && packet[2] == cut_header && packet[3] == 32'(cut_fills),
+              $sformatf("TRUNCATED matches the cut packet (%h, %0d fills)", packet[2], packet[3]));
+        cut_pending = 1'b0;
+      end
+      16'd4: begin
+        command_discards++;
+        command_discard_value = int'(packet[2]);
+      end
+      default: check(1'b0, $sformatf("known status code %0d", packet[1][15:0]));
+    endcase
+  endtask
+
+  task automatic host_command(input int op, input int count, input int address, input logic expect_reply);
+    logic [31:0] command;
+    command = {4'(op), 8'(count), 4'h0, 16'(address)};
+    host_send(command);
+    if (op == 2)
+      for (int index = 0; index <= count; index++)
+        host_send(32'hD000_0000 | 32'(index));
+    if (expect_reply) begin
+      expected_command[expected_tail % 64] = command;
+      expected_tail++;
+    end
+  endtask
+
+  // Control side stand-in: executes commands and writes replies. Like
+  // reg_master, it drops the rest of a command cut by its own reset.
+  logic [31:0] command_buffer [0:299];
+  int          command_words = 0;
+  int          command_needed = 0;
+  logic [31:0] reply_buffer [0:299];
+  int          reply_words = 0;
+  int          reply_sent = 0;
+  int          ctrl_taken = 0;
+  int          ctrl_limit = 1 << 30;
+  int          ctrl_data_errors = 0;
+  logic        ctrl_discarding = 1'b0;
+  logic        command_ready_to_run = 1'b0;
+  logic [31:0] pending_command = '0;
+  int          ctrl_discards = 0;
+
+  always @(posedge ctrl_clk or posedge ctrl_rst) begin
+    if (ctrl_rst) begin
+      cmd_ready     <= 1'b0;
+      rep_valid     <= 1'b0;
+      command_words  = 0;
+      reply_words    = 0;
+      reply_sent     = 0;
+      ctrl_discarding = 1'b1;
+      ctrl_discards   = 0;
+      command_ready_to_run = 1'b0;
+    end else begin
+      if (rep_valid && rep_ready)
+        reply_sent++;
+
+      if (cmd_valid && cmd_ready && ctrl_discarding && !cmd_first) begin
+        ctrl_discards++;
+      end else if (cmd_valid && cmd_ready) begin
+        ctrl_taken++;
+        if (ctrl_discarding && ctrl_discards != 0) begin
+          reply_buffer[0] = 32'h5000_0004;
+          reply_buffer[1] = 32'd4;
+          reply_buffer[2] = 32'(ctrl_discards);
+          reply_buffer[3] = 32'd0;
+          reply_words     = 4;
+          reply_sent      = 0;
+        end
+        ctrl_discarding = 1'b0;
+        if (cmd_first) begin
+          command_words  = 0;
+          command_needed = cmd_word[31:28] == 4'd2 ? int'(cmd_word[27:20]) + 2 : 1;
+        end
+        command_buffer[command_words] = cmd_word;
+        if (command_words > 0 && cmd_word != (32'hD000_0000 | 32'(command_words - 1)))
+          ctrl_data_errors++;
+        command_words++;
+        if (command_words == command_needed) begin
+          pending_command = command_buffer[0];
+          command_ready_to_run = 1'b1;
+        end
+      end
+
+      // Reply to a complete command once any earlier packet has gone
+      if (command_ready_to_run && reply_sent >= reply_words) begin
+        reply_words = reply_length(pending_command);
+        reply_sent  = 0;
+        for (int index = 0; index < reply_words; index++)
+          reply_buffer[index] = reply_packet_word(pending_command, index);
+        command_ready_to_run = 1'b0;
+      end
+
+      rep_valid <= reply_sent < reply_words;
+      rep_word  <= reply_buffer[reply_sent];
+      rep_first <= reply_sent == 0;
+      cmd_ready <= reply_sent >= reply_words && !command_ready_to_run && ctrl_taken < ctrl_limit;
+    end
+  end
+
+  // Core side stand-in: writes packets into the upstream FIFO
+  int core_seq = 0;
+
+  task automatic core_packet(input int records, input int cut_entries);
+    int length;
+    length = 2 + 2 * records;
+    for (int entry = 0; entry < length / 2; entry++) begin
+      if (entry == cut_entries) begin
+        core_seq++;
+        return;
+      end
+      up_data  <= {data_packet_word(core_seq, length, 2 * entry + 1),
+                   data_packet_word(core_seq, length, 2 * entry)};
+      up_first <= {1'b0, entry == 0};
+      up_valid <= 1'b1;
+      do @(posedge core_clk); while (!up_ready);
+      up_valid <= 1'b0;
+    end
+    core_seq++;
+  endtask
+
+  task automatic core_reset(input int cycles);
+    @(posedge core_clk);
+    core_quiesce <= 1'b1;
+    repeat (2) @(posedge core_clk);
+    core_rst <= 1'b1;
+    repeat (cycles) @(posedge core_clk);
+    core_rst <= 1'b0;
+    core_quiesce <= 1'b0;
+  endtask
+
+  task automatic usb_reset(input int cycles);
+    @(posedge usb_clk);
+    usb_quiesce <= 1'b1;
+    repeat (2) @(posedge usb_clk);
+    usb_rst <= 1'b1;
+    repeat (cycles) @(posedge usb_clk);
+    usb_rst <= 1'b0;
+    usb_quiesce <= 1'b0;
+  endtask
+
+  task automatic ctrl_reset(input int cycles);
+    @(posedge ctrl_clk);
+    ctrl_quiesce <= 1'b1;
+    repeat (2) @(posedge ctrl_clk);
+    ctrl_rst <= 1'b1;
+    repeat (cycles) @(posedge ctrl_clk);
+    ctrl_rst <= 1'b0;
+    ctrl_quiesce <= 1'b0;
+  endtask
+
+  int waited;
+
+  `define WAIT_FOR(what, cycles, condition) \
+    waited = 0; \
+    while (!(condition) && waited < (cycles)) begin \
+      @(posedge usb_clk); \
+      waited++; \
+    end \
+    check(condition, what);
+
+  int step_truncations;
+  int step_replies;
+  int step_words;
+  logic [12:0] control_outputs;
+  initial begin
+    $display("smoke_usb: power-up");
+    repeat (5) @(posedge ctrl_clk);
+    both_reset <= 1'b0;
+    repeat (5) @(posedge ctrl_clk);
+    ctrl_rst <= 1'b0;
+    repeat (3) @(posedge core_clk);
+    core_rst <= 1'b0;
+    repeat (3) @(posedge usb_clk);
+    usb_rst <= 1'b0;
+    host_command(1, 0, 16'h0001, 1'b0);
+    repeat (4) @(posedge ctrl_clk);
+    control_outputs = {usb_wr_n, usb_rd_n, usb_oe_n, drive, up_ready, data_ready, reply_ready,
+                       command_valid, command_ready, cmd_valid, rep_ready, writer_stopped, active};
+    check((^control_outputs) !== 1'bx,
+          $sformatf("no unknown control output after reset (%b)", control_outputs));
+    `WAIT_FOR("USB_RESYNC after power-up", 20000, resyncs >= 1)
+
+    $display("smoke_usb: commands and data with host stalls");
+    stall_enable = 1'b1;
+    host_command(1, 3, 16'h0010, 1'b1);
+    host_command(2, 1, 16'h0002, 1'b1);
+    fork
+      for (int index = 0; index < 6; index++)
+        core_packet(1 + 50 * index, -1);
+      begin
+        repeat (300) @(posedge usb_clk);
+        host_command(1, 0, 16'h0000, 1'b1);
+      end
+    join
+    `WAIT_FOR("three replies", 20000, replies_ok >= 3)
+    `WAIT_FOR("six data packets", 20000, next_seq >= 6)
+
+    $display("smoke_usb: throughput without stalls");
+    stall_enable = 1'b0;
+    fork
+      core_packet(256, -1);
+      begin
+        while (!(packet_pos > 50 && packet[1][31:16] == 16'd6))
+          @(posedge usb_clk);
+        step_words = words_in;
+        repeat (300) @(posedge usb_clk);
+        check(words_in - step_words >= 295,
+              $sformatf("bridge takes a word per cycle (%0d in 300 cycles)", words_in - step_words));
+      end
+    join
+    `WAIT_FOR("long packet", 20000, next_seq >= 7)
+    stall_enable = 1'b1;
+
+    $display("smoke_usb: short core reset in a packet");
+    step_truncations = truncations;
+    core_packet(256, 100);
+    core_reset(3);
+    core_packet(20, -1);
+    core_packet(30, -1);
+    `WAIT_FOR("truncation after a short core reset", 20000, truncations >= step_truncations + 1)
+    `WAIT_FOR("packets after the short core reset", 20000, next_seq >= 10)
+
+    $display("smoke_usb: long core reset in a packet");
+    step_truncations = truncations;
+    core_packet(256, 60);
+    @(posedge core_clk);
+    core_quiesce <= 1'b1;
+    repeat (2) @(posedge core_clk);
+    core_rst <= 1'b1;
+    `WAIT_FOR("truncation while the core is still in reset", 20000, truncations >= step_truncations + 1)
+    @(posedge core_clk);
+    core_rst <= 1'b0;
+    core_quiesce <= 1'b0;
+    core_packet(10, -1);
+    core_packet(11, -1);
+    `WAIT_FOR("packets after the long core reset", 20000, next_seq >= 13)
+
+    $display("smoke_usb: usb reset in a packet");
+    fork
+      begin
+        core_packet(256, -1);
+        core_packet(40, -1);
+      end
+      begin
+        while (!(packet_pos > 100 && packet[1][31:16] == 16'd13))
+          @(posedge usb_clk);
+        usb_reset(10);
+      end
+    join
+    `WAIT_FOR("USB_RESYNC after the usb reset", 40000, resyncs >= 2)
+    `WAIT_FOR("packet after the usb reset", 20000, next_seq >= 15)
+    check(upstream_discards == 1, "one UPSTREAM_DISCARD after the usb reset");
+    step_replies = replies_ok;
+    repeat (600) @(posedge usb_clk);
+    host_command(1, 2, 16'h0100, 1'b1);
+    `WAIT_FOR("reply after the usb reset", 20000, replies_ok >= step_replies + 1)
+
+    $display("smoke_usb: ctrl reset in a command");
+    ctrl_taken = 0;
+    ctrl_limit = 21;
+    host_command(2, 99, 16'h0200, 1'b0);
+    `WAIT_FOR("ctrl side holds 21 words", 20000, ctrl_taken >= 21)
+    ctrl_reset(3);
+    ctrl_limit = 1 << 30;
+    step_replies = replies_ok;
+    host_command(1, 0, 16'h0004, 1'b1);
+    `WAIT_FOR("COMMAND_DISCARD at the next command", 20000, command_discards >= 1)
+    check(command_discard_value == 80,
+          $sformatf("80 command words discarded (%0d)", command_discard_value));
+    `WAIT_FOR("reply after the ctrl reset", 20000, replies_ok >= step_replies + 1)
+
+    check(contention == 0, $sformatf("no bus contention (%0d cycles)", contention));
+    check(ctrl_data_errors == 0, "write data reaches the ctrl side");
+    check(!cut_pending, "no cut packet left unexplained");
+    check(expected_head == expected_tail, "every command answered");
+    $display("smoke_usb: %0d words from the bridge, %0d data packets", words_in, data_packets);
+    $display("%0d passed, %0d failed", passes, fails);
+    $finish(0);
+  end
+
+  initial begin
+    #5_000_000;
+    check(1'b0, "finished before the time limit");
+    $display("  state: next_seq %0d core_seq %0d replies %0d/%0d resyncs %0d pos %0d up_ready %b cmd_valid %b ctrl_taken %0d",
+             next_seq, core_seq, replies_ok, expected_tail, resyncs, packet_pos, up_ready, cmd_valid, ctrl_taken);
+    $display("%0d passed, %0d failed", passes, fails);
+    $finish(0);
+  end
+
+endmodule
