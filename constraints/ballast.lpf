@@ -8,6 +8,7 @@ LOCATE COMP "ref_clk_p" SITE "W2";
 IOBUF PORT "ref_clk_p" IO_TYPE=LVDS DIFFRESISTOR=100;
 FREQUENCY PORT "ref_clk_p" 65 MHz;
 FREQUENCY NET "clk_core" 65 MHz;
+FREQUENCY NET "clk_core_90" 65 MHz;
 FREQUENCY NET "clk_core_180" 65 MHz;
 
 # ADC A receiver (bank 6, edge clock and rx_a)

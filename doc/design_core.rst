@@ -102,8 +102,9 @@ Port                      Dir    Bits  Function
 ``fifo_error``            in     2     from ``adc_receiver``
 ``phase_warning``         in     2     from ``adc_receiver``
 ``calibrate_done``        in     2     from ``adc_receiver``, sets ``RX_PHASE.EDGE``
-``misses_core``           in     2x12  from ``adc_receiver``
-``misses_core_180``       in     2x12  from ``adc_receiver``
+``calibrate_edge``        in     2     from ``adc_receiver``, the edge calibration chose
+``phase_quadrant``        in     2x2   from ``adc_receiver``, read in ``RX_PHASE``
+``phase_votes``           in     2x12  from ``adc_receiver``, read in ``RX_PHASE``
 ``rx_edge``               out    2     ``RX_PHASE.EDGE`` of each ADC
 ``rx_delay``              out    2x3   ``RX_DELAY`` of each ADC
 ``tag_bank``              out    16    to the histograms

@@ -122,8 +122,8 @@ held in ``RX_PHASE.EDGE``. The read pointer starts at the synchronized write poi
 minus 4 on the first core cycle after the FIFO restart.
 
 The capture edge is decided once, by calibration, and reused. A phase detector
-samples bit 0 of the Gray write pointer, which changes once per receive cycle, on four
-edges a quarter period apart: ``core`` rising (0 degrees), ``core_90`` rising,
+samples the parity of the Gray write pointer (bit 0 of the binary pointer), which
+changes once per receive cycle, on four edges a quarter period apart: ``core`` rising (0 degrees), ``core_90`` rising,
 ``core_180`` rising and ``core_90`` falling. The first of the four samples that differs
 from the 0-degree sample gives the quadrant ``q`` (0 to 3) in which the pointer
 changes, and the detector tallies ``q`` over 4,096 core cycles. Calibration
@@ -142,9 +142,10 @@ quadrant becomes one adjacent to the stored edge (0 or 3 for ``core``, 1 or 2 fo
 between runs.
 
 For a given board phase and stored edge, the latency from the FCO frame boundary to
-the core sample is fixed. It is 11 core cycles plus ``RX_DELAY`` (0 to 7), or 10 plus
-``RX_DELAY`` when the boundary falls within about 1 ns after the capturing edge, so the
-count steps where the time latency is continuous. Calibration with a pulser split to a
+the core sample is fixed. In the receiver phase sweep it is 11 core cycles plus
+``RX_DELAY`` (0 to 7) with ``core`` stored. With ``core_180`` stored it is 10 plus
+``RX_DELAY`` when the boundary falls about 0.4 to 5.0 ns after a core edge and 11 plus
+``RX_DELAY`` otherwise, so the count steps where the time latency is continuous. Calibration with a pulser split to a
 channel of each ADC sets ``RX_DELAY`` of each ADC so that both meet one target
 latency.
 

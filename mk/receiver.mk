@@ -49,31 +49,54 @@ smoke-primitives-fault: $(RECEIVER_DIR)/primitives_fault.vvp
 $(RECEIVER_DIR)/smoke.vvp: $(RECEIVER_SMOKE) | $(RECEIVER_DIR)
 	iverilog -g2012 -s smoke_adc_receiver -o $@ $(RECEIVER_SMOKE)
 
+# The phase checks of the other runs use a 128-cycle detector window to save time
+SHORT_WINDOW := -P smoke_adc_receiver.WINDOW_CYCLES=128
+
 $(RECEIVER_DIR)/smoke_early.vvp: $(RECEIVER_SMOKE) | $(RECEIVER_DIR)
-	iverilog -g2012 -P smoke_adc_receiver.FCO_FALL_SKEW_PS=-200 -s smoke_adc_receiver -o $@ $(RECEIVER_SMOKE)
+	iverilog -g2012 $(SHORT_WINDOW) -P smoke_adc_receiver.FCO_FALL_SKEW_PS=-200 -s smoke_adc_receiver -o $@ $(RECEIVER_SMOKE)
+
+$(RECEIVER_DIR)/smoke_sweep.vvp: $(RECEIVER_SMOKE) | $(RECEIVER_DIR)
+	iverilog -g2012 $(SHORT_WINDOW) -s smoke_adc_receiver -o $@ $(RECEIVER_SMOKE)
 
 $(RECEIVER_DIR)/smoke_fault.vvp: $(RECEIVER_SMOKE) | $(RECEIVER_DIR)
-	iverilog -g2012 -DSMOKE_FAULT -s smoke_adc_receiver -o $@ $(RECEIVER_SMOKE)
+	iverilog -g2012 $(SHORT_WINDOW) -DSMOKE_FAULT -s smoke_adc_receiver -o $@ $(RECEIVER_SMOKE)
+
+$(RECEIVER_DIR)/smoke_fault_clocks.vvp: $(RECEIVER_SMOKE) | $(RECEIVER_DIR)
+	iverilog -g2012 $(SHORT_WINDOW) -DSMOKE_FAULT_CLOCKS -s smoke_adc_receiver -o $@ $(RECEIVER_SMOKE)
+
+$(RECEIVER_DIR)/smoke_fault_edge.vvp: $(RECEIVER_SMOKE) | $(RECEIVER_DIR)
+	iverilog -g2012 $(SHORT_WINDOW) -DSMOKE_FAULT_EDGE -s smoke_adc_receiver -o $@ $(RECEIVER_SMOKE)
 
 # Serial ADC model through the primitive models into the receiver, with the
-# frame word read as 1111000 and as 1110000
-smoke-receiver: $(RECEIVER_DIR)/smoke.vvp $(RECEIVER_DIR)/smoke_early.vvp
+# frame word read as 1111000 and as 1110000, then the phase sweep
+smoke-receiver: $(RECEIVER_DIR)/smoke.vvp $(RECEIVER_DIR)/smoke_early.vvp $(RECEIVER_DIR)/smoke_sweep.vvp
 	vvp -n $(RECEIVER_DIR)/smoke.vvp | tee $(RECEIVER_DIR)/smoke.log
 	@grep -Eq '^[0-9]+ passed, 0 failed$$' $(RECEIVER_DIR)/smoke.log || { echo "smoke-receiver: failed"; exit 1; }
 	vvp -n $(RECEIVER_DIR)/smoke_early.vvp | tee $(RECEIVER_DIR)/smoke_early.log
 	@grep -Eq '^[0-9]+ passed, 0 failed$$' $(RECEIVER_DIR)/smoke_early.log || { echo "smoke-receiver: failed with early FCO"; exit 1; }
+	vvp -n $(RECEIVER_DIR)/smoke_sweep.vvp +sweep | tee $(RECEIVER_DIR)/smoke_sweep.log | grep -E '^(sweep|  FAIL)|passed'
+	@grep -Eq '^[0-9]+ passed, 0 failed$$' $(RECEIVER_DIR)/smoke_sweep.log || { echo "smoke-receiver: phase sweep failed"; exit 1; }
 
-# The same run with two lanes swapped must fail
-smoke-receiver-fault: $(RECEIVER_DIR)/smoke_fault.vvp
-	vvp -n $< > $(RECEIVER_DIR)/smoke_fault.log
+# Swapped lanes, swapped core_90 and core_180 clocks and the stored edge
+# opposite to the calibrated one must each fail
+smoke-receiver-fault: $(RECEIVER_DIR)/smoke_fault.vvp $(RECEIVER_DIR)/smoke_fault_clocks.vvp $(RECEIVER_DIR)/smoke_fault_edge.vvp
+	vvp -n $(RECEIVER_DIR)/smoke_fault.vvp > $(RECEIVER_DIR)/smoke_fault.log
 	@grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(RECEIVER_DIR)/smoke_fault.log \
 	    && echo "smoke-receiver-fault: swapped lanes caught" \
 	    || { echo "smoke-receiver-fault: swapped lanes not caught"; exit 1; }
+	vvp -n $(RECEIVER_DIR)/smoke_fault_clocks.vvp +sweep > $(RECEIVER_DIR)/smoke_fault_clocks.log
+	@grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(RECEIVER_DIR)/smoke_fault_clocks.log \
+	    && echo "smoke-receiver-fault: swapped core_90 and core_180 caught" \
+	    || { echo "smoke-receiver-fault: swapped core_90 and core_180 not caught"; exit 1; }
+	vvp -n $(RECEIVER_DIR)/smoke_fault_edge.vvp +sweep > $(RECEIVER_DIR)/smoke_fault_edge.log
+	@grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(RECEIVER_DIR)/smoke_fault_edge.log \
+	    && echo "smoke-receiver-fault: opposite stored edge caught" \
+	    || { echo "smoke-receiver-fault: opposite stored edge not caught"; exit 1; }
 
-# Latency against ADC phase on both capture edges
+# Phase sweep with the full 4,096-cycle detector window
 sweep-receiver: $(RECEIVER_DIR)/smoke.vvp
-	vvp -n $< +sweep | tee $(RECEIVER_DIR)/sweep.log
-	@grep -q '^sweep:' $(RECEIVER_DIR)/sweep.log || { echo "sweep-receiver: no results"; exit 1; }
+	vvp -n $< +sweep | tee $(RECEIVER_DIR)/sweep.log | grep -E '^(sweep|  FAIL)|passed'
+	@grep -Eq '^[0-9]+ passed, 0 failed$$' $(RECEIVER_DIR)/sweep.log || { echo "sweep-receiver: failed"; exit 1; }
 
 # Out-of-context timing at 87 MHz
 ooc-receiver:

@@ -52,7 +52,8 @@ CLOCK_FREQUENCY = {
     ("PORT", "ref_clk_p"): 65.0, ("PORT", "usb_clk"): 100.0,
     ("PORT", "osc_25m"): 25.0,
     ("PORT", "adc_a_dco_p"): 227.5, ("PORT", "adc_b_dco_p"): 227.5,
-    ("NET", "clk_core"): 65.0, ("NET", "clk_core_180"): 65.0,
+    ("NET", "clk_core"): 65.0, ("NET", "clk_core_90"): 65.0,
+    ("NET", "clk_core_180"): 65.0,
     ("NET", "clk_usb"): 100.0, ("NET", "clk_ctrl"): 50.0,
     ("NET", "clk_rx_a"): 65.0, ("NET", "clk_rx_b"): 65.0,
 }

@@ -47,8 +47,9 @@ module run_control #(
   input  logic [1:0]       fifo_error,
   input  logic [1:0]       phase_warning,
   input  logic [1:0]       calibrate_done,
-  input  logic [1:0][11:0] misses_core,
-  input  logic [1:0][11:0] misses_core_180,
+  input  logic [1:0]       calibrate_edge,
+  input  logic [1:0][1:0]  phase_quadrant,
+  input  logic [1:0][11:0] phase_votes,
   output logic [1:0]       rx_edge,
   output logic [1:0][2:0]  rx_delay,
 
@@ -186,10 +187,10 @@ module run_control #(
           default: ;
         endcase
 
-      // Pick the capture edge on a write, or with fewer misses after calibration
+      // Pick the capture edge on a write, or as calibration chose it
       for (int a = 0; a < 2; a++)
         if (calibrate_done[a])
-          edge_setting[a] <= misses_core_180[a] < misses_core[a];
+          edge_setting[a] <= calibrate_edge[a];
         else if (write_access && reg_addr == 8'(8'h04 + a))
           edge_setting[a] <= reg_wdata[0];
 
@@ -227,8 +228,8 @@ module run_control #(
       8'h01: read_value = {24'd0, run_status};
       8'h02: read_value = {30'd0, timer_setting, ext_setting};
       8'h03: read_value = dwell_setting;
-      8'h04: read_value = {misses_core[0], misses_core_180[0], 7'd0, edge_setting[0]};
-      8'h05: read_value = {misses_core[1], misses_core_180[1], 7'd0, edge_setting[1]};
+      8'h04: read_value = {phase_votes[0], 14'd0, phase_quadrant[0], 3'd0, edge_setting[0]};
+      8'h05: read_value = {phase_votes[1], 14'd0, phase_quadrant[1], 3'd0, edge_setting[1]};
       8'h06: read_value = {21'd0, delay_setting[1], 5'd0, delay_setting[0]};
       8'h07: read_value = {26'd0, rx_status, ~heartbeat_lost};
       8'h08: read_value = timestamp[31:0];

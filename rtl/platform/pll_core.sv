@@ -3,10 +3,12 @@
 module pll_core (
   input  logic ref_clk,
   output logic clk_core,
+  output logic clk_core_90,
   output logic clk_core_180,
   output logic locked
 );
 
+  logic clk_core_90_local;
   logic clk_core_180_local;
 
   // Set the loop filter explicitly because nextpnr writes zero for any
@@ -14,6 +16,7 @@ module pll_core (
   (* FREQUENCY_PIN_CLKI = "65" *)
   (* FREQUENCY_PIN_CLKOP = "65" *)
   (* FREQUENCY_PIN_CLKOS = "65" *)
+  (* FREQUENCY_PIN_CLKOS2 = "65" *)
   (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *)
   (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
@@ -28,10 +31,14 @@ module pll_core (
     .CLKOS_DIV      (8),
     .CLKOS_CPHASE   (11),
     .CLKOS_FPHASE   (0),
-    .CLKOS2_ENABLE  ("DISABLED"),
+    .CLKOS2_ENABLE  ("ENABLED"),
+    .CLKOS2_DIV     (8),
+    .CLKOS2_CPHASE  (9),
+    .CLKOS2_FPHASE  (0),
     .CLKOS3_ENABLE  ("DISABLED"),
     .OUTDIVIDER_MUXA("DIVA"),
     .OUTDIVIDER_MUXB("DIVB"),
+    .OUTDIVIDER_MUXC("DIVC"),
     .PLLRST_ENA     ("DISABLED"),
     .STDBY_ENABLE   ("DISABLED"),
     .DPHASE_SOURCE  ("DISABLED"),
@@ -53,7 +60,7 @@ module pll_core (
     .ENCLKOS3    (1'b0),
     .CLKOP       (clk_core),
     .CLKOS       (clk_core_180_local),
-    .CLKOS2      (),
+    .CLKOS2      (clk_core_90_local),
     .CLKOS3      (),
     .LOCK        (locked),
     .INTLOCK     (),
@@ -61,8 +68,15 @@ module pll_core (
     .CLKINTFB    ()
   );
 
-  // Buffer core_180 onto a primary clock explicitly, since nextpnr only
-  // promotes nets with a wide fanout and the phase detector is two flops
+  // Buffer core_90 and core_180 onto primary clocks explicitly, since
+  // nextpnr only promotes nets with a wide fanout and the phase detector
+  // has a few flops on each
+  DCCA core_90_buffer (
+    .CLKI(clk_core_90_local),
+    .CE  (1'b1),
+    .CLKO(clk_core_90)
+  );
+
   DCCA core_180_buffer (
     .CLKI(clk_core_180_local),
     .CE  (1'b1),

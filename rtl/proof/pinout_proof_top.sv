@@ -43,13 +43,14 @@ module ballast_top (
 );
 
   // Clocks
-  logic clk_core, clk_core_180, clk_usb, clk_ctrl;
+  logic clk_core, clk_core_90, clk_core_180, clk_usb, clk_ctrl;
   logic clk_rx_a, clk_rx_b;
   logic core_locked, usb_locked, ctrl_locked;
 
   pll_core core_pll (
     .ref_clk     (ref_clk_p),
     .clk_core    (clk_core),
+    .clk_core_90 (clk_core_90),
     .clk_core_180(clk_core_180),
     .locked      (core_locked)
   );
@@ -282,7 +283,7 @@ module ballast_top (
   logic [11:0] pins_core;
   logic [2:0]  edge_last;
   logic        a_beat_core, b_beat_core, a_beat_last, b_beat_last;
-  logic        phase_180, phase_core;
+  logic        phase_90, phase_180, phase_core_90, phase_core;
   logic [31:0] core_sum;
   logic [31:0] timestamp;
   logic        upstream_load;
@@ -300,11 +301,17 @@ module ballast_top (
     .out({b_beat_core, a_beat_core})
   );
 
-  // Sample the receive heartbeat on the inverted core clock for the phase detector
+  // Sample the receive heartbeat on the shifted core clocks for the phase detector
   proof_bit_sync #(.WIDTH(1)) phase_sync (
     .clk(clk_core_180),
     .in (rx_a_beat),
     .out(phase_180)
+  );
+
+  proof_bit_sync #(.WIDTH(1)) phase_90_sync (
+    .clk(clk_core_90),
+    .in (rx_a_beat),
+    .out(phase_90)
   );
 
   always_ff @(posedge clk_core or posedge core_reset) begin
@@ -313,6 +320,7 @@ module ballast_top (
       a_beat_last    <= 1'b0;
       b_beat_last    <= 1'b0;
       phase_core     <= 1'b0;
+      phase_core_90  <= 1'b0;
       core_sum       <= '0;
       timestamp      <= '0;
       trig_out       <= 1'b0;
@@ -320,10 +328,11 @@ module ballast_top (
       upstream_count <= '0;
       upstream_load  <= 1'b0;
     end else begin
-      edge_last   <= {pins_core[3:2], pins_core[0]};
-      a_beat_last <= a_beat_core;
-      b_beat_last <= b_beat_core;
-      phase_core  <= phase_180;
+      edge_last     <= {pins_core[3:2], pins_core[0]};
+      a_beat_last   <= a_beat_core;
+      b_beat_last   <= b_beat_core;
+      phase_core    <= phase_180;
+      phase_core_90 <= phase_90;
 
       // Clear the timestamp on a rising sync
       if (pins_core[3] && !edge_last[2])
@@ -335,7 +344,7 @@ module ballast_top (
       if (a_beat_core != a_beat_last || b_beat_core != b_beat_last)
         core_sum <= {core_sum[30:0], core_sum[31]}
                     ^ {rx_b_sum, rx_a_sum}
-                    ^ {19'd0, phase_core, pins_core};
+                    ^ {18'd0, phase_core_90, phase_core, pins_core};
 
       trig_out      <= (pins_core[2] && !edge_last[1]) || (pins_core[1] && core_sum[31]);
       pixel_adv_out <= pins_core[0] && !edge_last[0];

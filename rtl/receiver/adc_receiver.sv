@@ -1,6 +1,10 @@
 // ADC receiver
 
-module adc_receiver (
+module adc_receiver #(
+  // Cycles per phase detector window, at most 4,096. Only testbenches
+  // shorten it.
+  parameter int WINDOW_CYCLES = 4096
+) (
   input  logic             rx_clk,
   input  logic             rx_rst,
   input  logic [8:0][6:0]  rx_words,
@@ -16,11 +20,12 @@ module adc_receiver (
   input  logic             fifo_restart,
   input  logic             edge_select,
   input  logic [2:0]       delay,
+  input  logic             core_90_clk,
   input  logic             calibrate,
   output logic             calibrate_done,
   output logic             calibrate_edge,
-  output logic [11:0]      misses_core,
-  output logic [11:0]      misses_core_180,
+  output logic [1:0]       phase_quadrant,
+  output logic [11:0]      phase_votes,
   output logic             phase_warning,
   output logic [3:0][13:0] samples,
   output logic             samples_valid,
@@ -277,75 +282,171 @@ module adc_receiver (
     end
   end
 
-  // Detect capture misses on both edges. The parity of a Gray count toggles
-  // on every write, so an unchanged parity is a missed toggle. The core_180
-  // parity crosses into core in half a cycle.
-  logic parity_rise;
-  logic parity_fall;
-  logic parity_rise_last;
-  logic parity_fall_last;
-  logic miss_rise;
-  logic miss_fall;
+  // Sample the pointer parity a quarter period apart. Bit 0 of the binary
+  // write pointer is the parity of the Gray pointer and changes on every
+  // write, while Gray bit 0 changes only on every other one.
+  logic [3:0] quarter_sample;
+  logic [3:0] quarter_core;
 
-  always_ff @(posedge core_clk) begin
-    parity_rise      <= ^capture_rise;
-    parity_fall      <= ^capture_fall;
-    parity_rise_last <= parity_rise;
-    parity_fall_last <= parity_fall;
+  capture_flop quarter_0 (
+    .clk(core_clk),
+    .rst(1'b0),
+    .d  (write_bin[0]),
+    .q  (quarter_sample[0])
+  );
+
+  capture_flop quarter_90 (
+    .clk(core_90_clk),
+    .rst(1'b0),
+    .d  (write_bin[0]),
+    .q  (quarter_sample[1])
+  );
+
+  capture_flop quarter_180 (
+    .clk(core_180_clk),
+    .rst(1'b0),
+    .d  (write_bin[0]),
+    .q  (quarter_sample[2])
+  );
+
+  capture_flop quarter_270 (
+    .clk(!core_90_clk),
+    .rst(1'b0),
+    .d  (write_bin[0]),
+    .q  (quarter_sample[3])
+  );
+
+  // Retime the four samples of one core cycle together. The 270 degree
+  // sample has a quarter period (3.85 ns) to reach core, the others more.
+  always_ff @(posedge core_clk)
+    quarter_core <= quarter_sample;
+
+  // Find the quadrant of the pointer change
+  logic [1:0] quadrant;
+  logic [3:0] vote;
+
+  assign quadrant = quarter_core[1] != quarter_core[0] ? 2'd0 :
+                    quarter_core[2] != quarter_core[0] ? 2'd1 :
+                    quarter_core[3] != quarter_core[0] ? 2'd2 : 2'd3;
+
+  always_ff @(posedge core_clk)
+    vote <= 4'b0001 << quadrant;
+
+  // Tally votes over each window, saturating at 4,095
+  localparam logic [11:0] WINDOW_LAST = 12'(WINDOW_CYCLES - 1);
+
+  logic [11:0]      window;
+  logic [3:0][11:0] votes;
+  logic [3:0][11:0] votes_total;
+  logic [3:0][11:0] window_votes;
+  logic             window_end;
+  logic             window_clean;
+  logic             calibrating;
+  logic             result_pending;
+  logic             result_clean;
+  logic             result_calibrate;
+
+  for (genvar k = 0; k < 4; k++) begin : tally
+    assign votes_total[k] = votes[k] + {11'd0, vote[k] && votes[k] != '1};
   end
 
-  assign miss_rise = parity_rise == parity_rise_last;
-  assign miss_fall = parity_fall == parity_fall_last;
+  assign window_end = window == WINDOW_LAST;
 
-  // Count misses over windows of 4,096 cycles
-  logic [11:0] window;
-  logic [11:0] count_rise;
-  logic [11:0] count_fall;
-  logic [11:0] total_rise;
-  logic [11:0] total_fall;
-  logic        calibrating;
-  logic        window_clean;
+  always_ff @(posedge core_clk)
+    if (window_end)
+      window_votes <= votes_total;
 
-  assign total_rise = count_rise + {11'd0, miss_rise && count_rise != '1};
-  assign total_fall = count_fall + {11'd0, miss_fall && count_fall != '1};
+  // Restart the window on a calibration request, and repeat the calibration
+  // window until the FIFO has been read throughout one
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      window           <= '0;
+      votes            <= '0;
+      window_clean     <= 1'b0;
+      calibrating      <= 1'b0;
+      result_pending   <= 1'b0;
+      result_clean     <= 1'b0;
+      result_calibrate <= 1'b0;
+    end else begin
+      result_pending <= 1'b0;
+      if (calibrate) begin
+        window       <= '0;
+        votes        <= '0;
+        window_clean <= reading;
+        calibrating  <= 1'b1;
+      end else if (window_end) begin
+        window           <= '0;
+        votes            <= '0;
+        window_clean     <= reading;
+        result_pending   <= 1'b1;
+        result_clean     <= window_clean && reading;
+        result_calibrate <= calibrating && window_clean && reading;
+        if (window_clean && reading)
+          calibrating <= 1'b0;
+      end else begin
+        window       <= window + 12'd1;
+        votes        <= votes_total;
+        window_clean <= window_clean && reading;
+      end
+    end
+  end
+
+  // Pick the quadrant with the most votes, the lower one on a tie. Compare
+  // in pairs first, then the two pair winners a cycle later.
+  logic [1:0]  low_pick;
+  logic [1:0]  high_pick;
+  logic [11:0] low_votes;
+  logic [11:0] high_votes;
+  logic        pair_pending;
+  logic        pair_clean;
+  logic        pair_calibrate;
+  logic [1:0]  winner;
+  logic [11:0] winner_votes;
+
+  always_ff @(posedge core_clk) begin
+    low_pick   <= window_votes[1] > window_votes[0] ? 2'd1 : 2'd0;
+    high_pick  <= window_votes[3] > window_votes[2] ? 2'd3 : 2'd2;
+    low_votes  <= window_votes[1] > window_votes[0] ? window_votes[1] : window_votes[0];
+    high_votes <= window_votes[3] > window_votes[2] ? window_votes[3] : window_votes[2];
+  end
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
-      window          <= '0;
-      count_rise      <= '0;
-      count_fall      <= '0;
-      calibrating     <= 1'b0;
-      window_clean    <= 1'b0;
-      calibrate_done  <= 1'b0;
-      calibrate_edge  <= 1'b0;
-      misses_core     <= '0;
-      misses_core_180 <= '0;
-      phase_warning   <= 1'b0;
+      pair_pending   <= 1'b0;
+      pair_clean     <= 1'b0;
+      pair_calibrate <= 1'b0;
+    end else begin
+      pair_pending   <= result_pending;
+      pair_clean     <= result_clean;
+      pair_calibrate <= result_pending && result_calibrate;
+    end
+  end
+
+  assign winner       = high_votes > low_votes ? high_pick : low_pick;
+  assign winner_votes = high_votes > low_votes ? high_votes : low_votes;
+
+  // Report the winner. Quadrants 1 and 2 keep the change at least a quarter
+  // period from core, quadrants 0 and 3 from core_180.
+  logic winner_near_core;
+
+  assign winner_near_core = winner[1] == winner[0];
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      phase_quadrant <= '0;
+      phase_votes    <= '0;
+      calibrate_done <= 1'b0;
+      calibrate_edge <= 1'b0;
+      phase_warning  <= 1'b0;
     end else begin
       calibrate_done <= 1'b0;
-      if (calibrate) begin
-        window       <= '0;
-        count_rise   <= '0;
-        count_fall   <= '0;
-        calibrating  <= 1'b1;
-        window_clean <= reading;
-      end else if (window == '1) begin
-        window          <= '0;
-        count_rise      <= '0;
-        count_fall      <= '0;
-        misses_core     <= total_rise;
-        misses_core_180 <= total_fall;
-        calibrating     <= 1'b0;
-        calibrate_done  <= calibrating;
-        if (calibrating)
-          calibrate_edge <= total_fall < total_rise;
-        phase_warning   <= window_clean && reading && (edge_select ? total_fall : total_rise) != '0;
-        window_clean    <= reading;
-      end else begin
-        window       <= window + 12'd1;
-        count_rise   <= total_rise;
-        count_fall   <= total_fall;
-        window_clean <= window_clean && reading;
+      if (pair_pending) begin
+        phase_quadrant <= winner;
+        phase_votes    <= winner_votes;
+        calibrate_done <= pair_calibrate;
+        if (pair_calibrate)
+          calibrate_edge <= winner_near_core;
+        phase_warning  <= pair_clean && reading && winner_near_core != edge_select;
       end
       if (!reading)
         phase_warning <= 1'b0;

@@ -3,12 +3,15 @@
 `timescale 1ns/1ps
 
 module smoke_adc_receiver #(
-  parameter int FCO_FALL_SKEW_PS = 200
+  parameter int FCO_FALL_SKEW_PS = 200,
+  parameter int WINDOW_CYCLES    = 4096
 );
 
   localparam realtime REF_PERIOD = 15.385;
   localparam int      VALUE_STEP = 5;
   localparam int      CHANNEL_STEP = 4099;
+  localparam realtime QUARTER    = REF_PERIOD / 4.0;
+  localparam int      FULL_VOTES = WINDOW_CYCLES > 4095 ? 4095 : WINDOW_CYCLES;
 
   int passed = 0;
   int failed = 0;
@@ -26,6 +29,7 @@ module smoke_adc_receiver #(
   // Sample reference and core PLL
   logic clk_ref = 1'b0;
   logic clk_core;
+  logic clk_core_90;
   logic clk_core_180;
   logic pll_locked;
 
@@ -34,6 +38,7 @@ module smoke_adc_receiver #(
   pll_core core_pll (
     .ref_clk     (clk_ref),
     .clk_core    (clk_core),
+    .clk_core_90 (clk_core_90),
     .clk_core_180(clk_core_180),
     .locked      (pll_locked)
   );
@@ -127,8 +132,8 @@ module smoke_adc_receiver #(
   logic             calibrate    = 1'b0;
   logic             calibrate_done;
   logic             calibrate_edge;
-  logic [11:0]      misses_core;
-  logic [11:0]      misses_core_180;
+  logic [1:0]       phase_quadrant;
+  logic [11:0]      phase_votes;
   logic             phase_warning;
   logic [3:0][13:0] samples;
   logic             samples_valid;
@@ -144,7 +149,21 @@ module smoke_adc_receiver #(
   assign rx_words = {fco_word, lane_word};
 `endif
 
-  adc_receiver dut (
+  // Swap the two shifted core clocks at the receiver for a fault run
+  logic receiver_core_90;
+  logic receiver_core_180;
+
+`ifdef SMOKE_FAULT_CLOCKS
+  assign receiver_core_90  = clk_core_180;
+  assign receiver_core_180 = clk_core_90;
+`else
+  assign receiver_core_90  = clk_core_90;
+  assign receiver_core_180 = clk_core_180;
+`endif
+
+  adc_receiver #(
+    .WINDOW_CYCLES(WINDOW_CYCLES)
+  ) dut (
     .rx_clk         (clk_rx),
     .rx_rst         (rx_rst),
     .rx_words       (rx_words),
@@ -155,16 +174,17 @@ module smoke_adc_receiver #(
     .slips          (slips),
     .frame_errors   (frame_errors),
     .core_clk       (clk_core),
-    .core_180_clk   (clk_core_180),
+    .core_180_clk   (receiver_core_180),
     .core_rst       (core_rst),
     .fifo_restart   (fifo_restart),
     .edge_select    (edge_select),
     .delay          (delay),
+    .core_90_clk    (receiver_core_90),
     .calibrate      (calibrate),
     .calibrate_done (calibrate_done),
     .calibrate_edge (calibrate_edge),
-    .misses_core    (misses_core),
-    .misses_core_180(misses_core_180),
+    .phase_quadrant (phase_quadrant),
+    .phase_votes    (phase_votes),
     .phase_warning  (phase_warning),
     .samples        (samples),
     .samples_valid  (samples_valid),
@@ -222,6 +242,7 @@ module smoke_adc_receiver #(
     #1 fifo_restart = 1'b0;
   endtask
 
+  // Run one detector window from a clean start
   task automatic run_calibration;
     @(posedge clk_core);
     #1 calibrate = 1'b1;
@@ -229,16 +250,18 @@ module smoke_adc_receiver #(
     #1 calibrate = 1'b0;
     while (!calibrate_done)
       @(posedge clk_core);
+    #1;
   endtask
 
-  // Realign in the order of the loss sequence, then restart the FIFO
-  task automatic realign(output bit ok);
+  // Realign in the order of the loss sequence, then restart the FIFO. The
+  // sweep shortens the 1 us waits, which the models do not need.
+  task automatic realign(output bit ok, input realtime wait_ns = 1000.0);
     eclk_stop     = 1'b1;
     divider_reset = 1'b1;
     rx_hold       = 1'b1;
-    #1000;
+    #(wait_ns);
     divider_reset = 1'b0;
-    #(1000.0 + $urandom_range(15384) / 1000.0);
+    #(wait_ns + $urandom_range(15384) / 1000.0);
     eclk_stop = 1'b0;
     rx_hold   = 1'b0;
     for (int i = 0; i < 600 && !aligned; i++)
@@ -247,21 +270,26 @@ module smoke_adc_receiver #(
     restart_fifo();
   endtask
 
-  // Run one reset and measure the latency over 200 samples
-  task automatic measure(input string label, output int result);
-    bit ok;
-    realign(ok);
+  // Measure the latency of the running FIFO
+  task automatic measure_running(input string label, input int cycles, output int result);
     latency_first   = -1;
     latency_changes = 0;
     bad_samples     = 0;
     good_samples    = 0;
-    core_cycles(220);
+    core_cycles(cycles);
     result = latency_first;
-    $display("%s: aligned %0d after %0d slips, latency %0d, %0d samples", label, ok, slips,
-             latency_first, good_samples);
+    check(good_samples >= cycles - 30 && bad_samples == 0 && latency_changes == 0,
+          $sformatf("%s: %0d samples right, latency %0d steady", label, good_samples, latency_first));
+  endtask
+
+  // Run one reset and measure the latency
+  task automatic measure(input string label, output int result, input int cycles = 220,
+                         input realtime wait_ns = 1000.0);
+    bit ok;
+    realign(ok, wait_ns);
+    $display("%s: aligned %0d after %0d slips", label, ok, slips);
     check(ok && !align_failed, {label, " aligned"});
-    check(good_samples >= 190 && bad_samples == 0 && latency_changes == 0,
-          {label, " samples right and latency steady"});
+    measure_running(label, cycles, result);
   endtask
 
   // Find where the receive clock rises within the core cycle
@@ -271,6 +299,94 @@ module smoke_adc_receiver #(
     core_time = $realtime;
     @(posedge clk_rx);
     offset = $realtime - core_time;
+    if (offset >= REF_PERIOD - 0.001)
+      offset = offset - REF_PERIOD;
+  endtask
+
+  // Move the receive clock edge to a given offset after the core edge
+  int zero_phase_ps;
+
+  task automatic place_rx_edge(input realtime target, input realtime wait_ns, output realtime offset);
+    bit ok;
+    phase_ps = zero_phase_ps + int'(target * 1000.0);
+    while (phase_ps >= 20000 + 15385)
+      phase_ps = phase_ps - 15385;
+    while (phase_ps < 20000)
+      phase_ps = phase_ps + 15385;
+    realign(ok, wait_ns);
+    check(ok, $sformatf("aligned with the receive edge moved to %0.3f ns", target));
+    rx_phase(offset);
+  endtask
+
+  // A pointer change within 0.1 ns before or 0.3 ns after a quarter edge may
+  // be seen in either quadrant, which covers the capture aperture
+  function automatic bit near_boundary(input realtime offset, input int boundary);
+    return offset >= boundary * QUARTER - 0.1 && offset <= boundary * QUARTER + 0.3;
+  endfunction
+
+  function automatic bit quadrant_allowed(input realtime offset, input int quadrant);
+    int nominal;
+    nominal = 0;
+    while (nominal < 3 && offset >= (nominal + 1) * QUARTER)
+      nominal++;
+    for (int boundary = 0; boundary <= 4; boundary++)
+      if (near_boundary(offset, boundary))
+        return quadrant == (boundary + 3) % 4 || quadrant == boundary % 4;
+    return quadrant == nominal;
+  endfunction
+
+  function automatic bit quadrant_clear(input realtime offset);
+    for (int boundary = 0; boundary <= 4; boundary++)
+      if (near_boundary(offset, boundary))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic string edge_name(input bit edge_bit);
+    return edge_bit ? "core_180" : "core";
+  endfunction
+
+  // Calibrate and check the quadrant, its votes and the chosen edge
+  logic [1:0]  calibrated_quadrant;
+  logic [11:0] calibrated_votes;
+
+  task automatic check_calibration(input string label, input realtime offset);
+    run_calibration();
+    calibrated_quadrant = phase_quadrant;
+    calibrated_votes    = phase_votes;
+    $display("%s: rx %0.3f ns after core, quadrant %0d with %0d votes, edge %s", label, offset,
+             phase_quadrant, phase_votes, edge_name(calibrate_edge));
+    check(quadrant_allowed(offset, phase_quadrant), {label, " quadrant matches the receive edge"});
+    check(calibrate_edge == (phase_quadrant == 2'd0 || phase_quadrant == 2'd3),
+          {label, " edge is a quarter period from the pointer change"});
+    if (quadrant_clear(offset))
+      check(phase_votes == 12'(FULL_VOTES), {label, " every vote in one quadrant"});
+  endtask
+
+  // Store the calibrated edge and keep one latency over resets. The votes
+  // may turn to the other quadrant at a boundary a quarter period from both
+  // edges, and the phase warning is then expected.
+  task automatic check_stored_edge(input string label, input realtime offset, input int resets,
+                                   input int cycles, input realtime wait_ns, output int reference);
+    int result;
+`ifdef SMOKE_FAULT_EDGE
+    edge_select = !calibrate_edge;
+`else
+    edge_select = calibrate_edge;
+`endif
+    restart_fifo();
+    core_cycles(20);
+    measure_running({label, " restart"}, cycles, reference);
+    check(reference == 10 || reference == 11, $sformatf("%s latency %0d is 10 or 11", label, reference));
+    for (int i = 1; i <= resets; i++) begin
+      measure($sformatf("%s reset %0d", label, i), result, cycles, wait_ns);
+      check(result == reference, $sformatf("%s reset %0d latency equals the first", label, i));
+    end
+    run_calibration();
+    if (near_boundary(offset, 1) || near_boundary(offset, 3))
+      $display("%s: phase warning %0d next to both edges", label, phase_warning);
+    else
+      check(!phase_warning, {label, " no phase warning on the stored edge"});
   endtask
 
   int      reference;
@@ -279,7 +395,8 @@ module smoke_adc_receiver #(
   bit      ok;
 
   initial begin
-    $display("smoke_adc_receiver: start, FCO falls %0d ps after the fourth bit centre", FCO_FALL_SKEW_PS);
+    $display("smoke_adc_receiver: start, FCO falls %0d ps after the fourth bit centre, window %0d cycles",
+             FCO_FALL_SKEW_PS, WINDOW_CYCLES);
     rx_hold   = 1'b1;
     core_hold = 1'b1;
     wait (pll_locked);
@@ -289,6 +406,7 @@ module smoke_adc_receiver #(
 
     if ($test$plusargs("sweep")) begin
       sweep();
+      $display("%0d passed, %0d failed", passed, failed);
       $finish;
     end
 
@@ -301,6 +419,7 @@ module smoke_adc_receiver #(
     end
     rx_phase(offset);
     $display("receive clock rises %0.3f ns after core", offset);
+    zero_phase_ps = phase_ps - int'(offset * 1000.0);
 
     // Per-ADC delay
     delay = 3'd5;
@@ -333,59 +452,60 @@ module smoke_adc_receiver #(
     check(heartbeat_lost && fifo_error && !samples_valid, "stopped DCO gives heartbeat loss and FIFO error");
     dco_stop = 1'b0;
 
-    // Put the receive clock edge 0.1 ns after the core edge and calibrate
-    phase_ps = phase_ps + int'((REF_PERIOD - offset) * 1000.0) + 100;
-    $display("phase %0d ps, receive edge at the core edge", phase_ps);
+    // Calibrate in the middle of quadrant 1, then store the other edge
+    place_rx_edge(1.5 * QUARTER, 1000.0, offset);
+    check_calibration("quadrant 1", offset);
+    check(phase_quadrant == 2'd1 && !calibrate_edge, "quadrant 1 picks core");
+    edge_select = 1'b1;
     realign(ok);
-    rx_phase(offset);
-    $display("receive clock rises %0.3f ns after core", offset);
     run_calibration();
-    $display("calibration: core misses %0d, core_180 misses %0d, edge %0d", misses_core,
-             misses_core_180, calibrate_edge);
-    check(misses_core > 0 && misses_core_180 == 0 && calibrate_edge, "calibration picks core_180");
-
-    // Keep the latency over resets with the stored edge
-    edge_select = calibrate_edge;
-    measure("stored edge 1", reference);
-    for (int i = 2; i <= 3; i++) begin
-      measure($sformatf("stored edge %0d", i), result);
-      check(result == reference, $sformatf("stored edge reset %0d latency equals the first", i));
-    end
-    core_cycles(4200);
-    check(!phase_warning, "no phase warning on the stored edge");
+    check(phase_warning, "core_180 stored in quadrant 1 gives a phase warning");
+    edge_select = 1'b0;
+    realign(ok);
+    run_calibration();
+    check(!phase_warning, "core stored in quadrant 1 clears the phase warning");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
 
-  // Sweep the ADC phase and print the latency on both edges
+  // Sweep the receive edge over the core period in 0.5 ns steps and to
+  // within 0.2 ns of every quarter edge
   task automatic sweep;
-    int      latency_edge [2];
-    bit      steady_edge [2];
+    realtime targets [$];
     realtime rx_offset;
-    for (int step = 0; step < 31; step++) begin
-      phase_ps = 20000 + step * 500;
-      for (int edge_index = 0; edge_index < 2; edge_index++) begin
-        edge_select = 1'(edge_index);
-        realign(ok);
-        latency_first   = -1;
-        latency_changes = 0;
-        bad_samples     = 0;
-        core_cycles(200);
-        latency_edge[edge_index] = latency_first;
-        steady_edge[edge_index]  = ok && latency_changes == 0 && bad_samples == 0;
-      end
-      rx_phase(rx_offset);
-      run_calibration();
-      $display("sweep: FCO %6.3f ns, rx %6.3f ns, latency core %0d%0s, core_180 %0d%0s, misses %0d/%0d, edge %0d",
-               (phase_ps % 15385) / 1000.0, rx_offset, latency_edge[0], steady_edge[0] ? "" : " unsteady",
-               latency_edge[1], steady_edge[1] ? "" : " unsteady", misses_core, misses_core_180, calibrate_edge);
+    int      latency_stored;
+
+    for (int step = 0; step < 31; step++)
+      targets.push_back(0.25 + 0.5 * step);
+    for (int boundary = 0; boundary < 4; boundary++) begin
+      targets.push_back(boundary * QUARTER + 0.1);
+      targets.push_back(boundary * QUARTER + 0.2);
+      targets.push_back((boundary == 0 ? REF_PERIOD : boundary * QUARTER) - 0.1);
+      targets.push_back((boundary == 0 ? REF_PERIOD : boundary * QUARTER) - 0.2);
+    end
+
+    // Find the ADC phase that puts the receive edge on the core edge
+    measure("sweep start", reference, 100, 200.0);
+    rx_phase(rx_offset);
+    zero_phase_ps = phase_ps - int'(rx_offset * 1000.0);
+
+    // Stop at the first failing phase to keep a fault run short
+    foreach (targets[i]) begin
+      if (failed > 0)
+        break;
+      place_rx_edge(targets[i], 200.0, rx_offset);
+      check_calibration($sformatf("rx %0.3f", rx_offset), rx_offset);
+      check_stored_edge($sformatf("rx %0.3f", rx_offset), rx_offset, 2, 60, 200.0, latency_stored);
+      $display("sweep: FCO %6.3f ns, rx %6.3f ns, quadrant %0d, votes %4d, edge %-8s, latency %0d",
+               (phase_ps % 15385) / 1000.0, rx_offset, calibrated_quadrant, calibrated_votes,
+               edge_name(edge_select), latency_stored);
     end
   endtask
 
   // Stop a hung run
   initial begin
-    #($test$plusargs("sweep") ? 5.0e6 : 4.0e5);
+    #($test$plusargs("sweep") ? 50 * (46.2 * WINDOW_CYCLES + 25000.0) : 16.0 * 15.4 * WINDOW_CYCLES + 4.0e5);
     $display("smoke_adc_receiver: time-out");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;

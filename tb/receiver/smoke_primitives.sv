@@ -27,6 +27,7 @@ module smoke_primitives;
   always #20.0   ref_25  = !ref_25;
 
   logic clk_core;
+  logic clk_core_90;
   logic clk_core_180;
   logic clk_usb;
   logic clk_ctrl;
@@ -37,6 +38,7 @@ module smoke_primitives;
   pll_core core_pll (
     .ref_clk     (ref_65),
     .clk_core    (clk_core),
+    .clk_core_90 (clk_core_90),
     .clk_core_180(clk_core_180),
     .locked      (core_locked)
   );
@@ -129,8 +131,8 @@ module smoke_primitives;
     ctrl_ref_edges++;
 
   // Track the period and last rise of each PLL output
-  realtime rise_time [4];
-  realtime period_of [4];
+  realtime rise_time [5];
+  realtime period_of [5];
 
   always @(posedge clk_core) begin
     period_of[0] = $realtime - rise_time[0];
@@ -152,6 +154,11 @@ module smoke_primitives;
     rise_time[3] = $realtime;
   end
 
+  always @(posedge clk_core_90) begin
+    period_of[4] = $realtime - rise_time[4];
+    rise_time[4] = $realtime;
+  end
+
   realtime start;
   int      eclk_rises;
   int      div_rises;
@@ -162,7 +169,7 @@ module smoke_primitives;
   initial begin
     $display("smoke_primitives: start");
 
-    // PLL frequencies, core_180 phase and lock
+    // PLL frequencies, core_90 and core_180 phases and lock
     @(posedge ctrl_locked);
     #0.01;
     check(ctrl_ref_edges == 100, $sformatf("control PLL locks on reference edge %0d", ctrl_ref_edges));
@@ -174,6 +181,8 @@ module smoke_primitives;
     check(period_of[0] > 15.380 && period_of[0] < 15.390, $sformatf("core period %0.3f ns", period_of[0]));
     check(rise_time[1] - rise_time[0] > 7.68 && rise_time[1] - rise_time[0] < 7.70,
           $sformatf("core_180 %0.3f ns after core", rise_time[1] - rise_time[0]));
+    check(rise_time[4] - rise_time[0] > 3.84 && rise_time[4] - rise_time[0] < 3.85 && period_of[4] > 15.380
+          && period_of[4] < 15.390, $sformatf("core_90 %0.3f ns after core", rise_time[4] - rise_time[0]));
     check(period_of[2] > 9.995 && period_of[2] < 10.005, $sformatf("usb period %0.3f ns", period_of[2]));
     check(period_of[3] > 19.995 && period_of[3] < 20.005, $sformatf("ctrl period %0.3f ns", period_of[3]));
 
