@@ -322,7 +322,7 @@ Offset   Register          Access  Reset       Fields
                                                23:16 CF_FRAC, 31:24 FAST_MAXW
 0x01     FAST_THR          RW      0x00140050  15:0 FAST_THR, 31:16 FAST_HYST
 0x02     INH_CFG           RW      0x00C80400  0 POLARITY, 13:8 INH_DELAY, 25:16 INH_HOLD
-0x03     BL_CFG            RW      0x00080A74  3:0 L0, 7:4 L1, 11:8 L2, 21:16 BL_GUARD
+0x03     BL_CFG            RW      0x00080852  3:0 L0, 7:4 L1, 11:8 L2, 21:16 BL_GUARD
 0x04     TRACE_CTRL        RW      0           0 ARM (W1P), 5:4 SOURCE (0 own, 1 any, 2
                                                trig_in, 3 software), 6 software trigger
                                                (W1P), 25:16 TRACE_PRE

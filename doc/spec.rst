@@ -279,11 +279,17 @@ Baseline
 
 A cycle is busy when ``inh`` is asserted, when the channel is disarmed (from a trigger
 cycle up to its re-arm cycle), or when the run is not running. Each filter keeps three
-exponential averages ``B_k,j`` (``j`` = 0 short, 1 middle, 2 long) of its own output,
-with lengths ``2^L_j``, where ``L_j = BL_LEN.Lj`` (0 to 10). They are signed 32-bit
-values with 10 fraction bits, zero at run start::
+exponential averages ``B_k,j`` (``j`` = 0 short, 1 middle, 2 long) of its own output.
+They are signed 32-bit values with 10 fraction bits, zero at run start. The twelve
+averages of a channel take turns, so that one adder serves them all. Average ``(k, j)``
+owns slot ``s = 3k + j`` and can change only in the cycles with ``n mod 12 = s``::
 
-    B_k,j <- B_k,j + ((T_k[n] * 2^10 - B_k,j) >>> L_j)     in cycle n, when base_k[n]
+    B_k,j <- B_k,j + ((T_k[n] * 2^10 - B_k,j) >>> L_j)     when n mod 12 = 3k + j and base_k[n]
+
+``L_j = BL_CFG.Lj`` (0 to 10), so an average spans about ``12 * 2^L_j`` samples. The
+baseline moves with the leakage current, far slower than once per 12 samples, so the
+turns cost no resolution that matters, and they save eleven of the twelve
+read-modify-write datapaths.
 
 ``base_k[n]`` is true when no busy cycle lies from ``n - 2*R_k - G_k + 1`` to
 ``n + BL_GUARD`` (``BL_GUARD`` 0 to 63), so the averages see only windows that hold no

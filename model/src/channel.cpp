@@ -183,6 +183,7 @@ void ChannelModel::slow_step(int64_t n) {
         base[k] = quiet >= span;
         if (!base[k]) continue;
         for (int j = 0; j < kBaselineLengths; ++j) {
+            if (n % (kFilters * kBaselineLengths) != k * kBaselineLengths + j) continue;
             int64_t& average = baseline_[k][j];
             average += shift_floor(int64_t(trapezoid[k]) * 1024 - average, params_.bl_length[j]);
         }

@@ -114,7 +114,7 @@ void test_register_defaults() {
         if (write.address == 0x1100) { CHECK_EQ(write.data, 0x28800423); seen_fast = true; }
         if (write.address == 0x1101) { CHECK_EQ(write.data, 0x00140050); seen_thr = true; }
         if (write.address == 0x1102) { CHECK_EQ(write.data, 0x00C80400); seen_inh = true; }
-        if (write.address == 0x1103) { CHECK_EQ(write.data, 0x00080A74); seen_bl = true; }
+        if (write.address == 0x1103) { CHECK_EQ(write.data, 0x00080852); seen_bl = true; }
         RunParams copy;
         std::string error;
         CHECK(apply_register_write(copy, write.address, write.data, &error));

@@ -31,7 +31,7 @@ struct ChannelParams {
     int inh_hold = 200;
 
     // BL_CFG
-    std::array<int, kBaselineLengths> bl_length{4, 7, 10};
+    std::array<int, kBaselineLengths> bl_length{2, 5, 8};
     int bl_guard = 8;
 
     // per filter
