@@ -40,7 +40,16 @@ Module                 Clock       Count                Function
                                                         rx_a, rx_b
 ``reset_control``      ctrl        1                    domain resets and sequencing
 ``spi_master``         ctrl        1                    ADC SPI
+``bridge_control``     ctrl        1                    bridge reset pulse, mode pins,
+                                                        wake-up line
+``rx_regs``            rx          2                    receive domain registers
 =====================  ==========  ===================  ===============================
+
+The ports of the core units other than ``event_list`` are in ``doc/design_core.rst``,
+those of the bridge and its FIFOs in ``doc/design_usb.rst``, and those of the control
+units in ``doc/design_ctrl.rst``. ``reg_handshake`` has the parameter
+``GRACE_CYCLES`` (16), the control cycles that a withdrawn request waits for the
+target before the target side is frozen.
 
 Conventions
 -----------

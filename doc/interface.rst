@@ -136,7 +136,13 @@ Code   Error         Cause
 4      BUSY          the core is clearing its memories after a reset
 5      DECODE        no register at the address
 6      READ_ONLY     write to a read-only register
+7      CUT           a write command ended by a new first word before its last data
+                     word, which can only follow a flush of the command FIFO
 =====  ============  =================================================================
+
+A read reply always carries ``COUNT + 1`` data words, so its length is known before
+the first access. The data word of a failed access, and of every access after it, is
+zero, and the status word tells you how many words are valid.
 
 An access that fails is never made later. A write that returns an error did not take
 effect, so it can be retried safely.
