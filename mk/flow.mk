@@ -39,6 +39,8 @@ pnr: pnr-seed-$(SEED)
 pnr-seeds: synth
 	@$(MAKE) -s -j4 $(addprefix pnr-seed-,$(SEEDS)) || true
 	@$(PYTHON) scripts/pnr_summary.py $(addprefix $(FLOW_DIR)/seed,$(SEEDS)) --committed $(SEED)
+	@echo "crossings of the committed seed"
+	@$(PYTHON) scripts/crossings.py $(FLOW_DIR)/seed$(SEED)/pnr.log
 
 # per-unit cell counts against the requirements' estimates
 utilization:
