@@ -42,49 +42,131 @@ module channel #(
 
   localparam logic [3:0] ERROR_DECODE    = 4'd5;
   localparam logic [3:0] ERROR_READ_ONLY = 4'd6;
-  localparam int         RING_DEPTH      = 80;
+  localparam int         RING_DEPTH      = 128;
   localparam int         RING_LAG        = 68;
 
   // Register file
+  localparam logic [127:0] SHAPE_RESET = {32'h000A_0100, 32'h0008_0080, 32'h0006_0030, 32'h0004_0010};
+  localparam logic [127:0] CAP_RESET   = {32'd253, 32'd124, 32'd43, 32'd10};
+  localparam logic [127:0] WIN_RESET   = {32'h010D_010D, 32'h008C_008C, 32'h003B_003B, 32'h001A_001A};
+  localparam logic [127:0] OVR_RESET   = {32'd57344, 32'd114688, 32'd262143, 32'd262143};
+  localparam logic [127:0] THR1_RESET  = {32'd51200, 32'd25600, 32'd9600, 32'd3200};
+  localparam logic [127:0] THR2_RESET  = {32'd512000, 32'd256000, 32'd96000, 32'd32000};
+
+  // The shadow words keep the register layout, and the run start latch takes only the
+  // fields from them, so the spare bits are left for synthesis to remove.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0]      fast_cfg, fast_thr_reg, inh_cfg, bl_cfg;
   logic             ch_enable;
   logic [3:0][31:0] slow_shape, slow_cap, slow_win, ovr_reg, gain_reg, offset_reg, thr1_reg, thr2_reg;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [8:0][31:0] counters;
 
-  logic [31:0] read_value;
   logic [3:0]  read_error;
+  logic        counter_read;
   logic [1:0]  filter_select;
+  logic [31:0] write_mask, reset_value;
 
   assign filter_select = 2'(reg_addr[5:3] - 3'd1);
 
+  // Decode the address, the writable fields and the reset value
   always_comb begin
-    read_value = '0;
-    read_error = '0;
+    read_error   = '0;
+    counter_read = 1'b0;
+    write_mask   = '0;
+    reset_value  = '0;
     casez (reg_addr)
-      8'h00: read_value = fast_cfg;
-      8'h01: read_value = fast_thr_reg;
-      8'h02: read_value = inh_cfg;
-      8'h03: read_value = bl_cfg;
-      8'h06: read_value = {31'd0, ch_enable};
+      8'h00: begin
+        write_mask  = 32'hFFFF_0FF7;
+        reset_value = 32'h2880_0423;
+      end
+      8'h01: begin
+        write_mask  = 32'hFFFF_FFFF;
+        reset_value = 32'h0014_0050;
+      end
+      8'h02: begin
+        write_mask  = 32'h03FF_3F01;
+        reset_value = 32'h00C8_0400;
+      end
+      8'h03: begin
+        write_mask  = 32'h003F_0FFF;
+        reset_value = 32'h0008_0852;
+      end
+      8'h06: begin
+        write_mask  = 32'h0000_0001;
+        reset_value = 32'h0000_0001;
+      end
       8'b0000_1???, 8'b0001_????, 8'b0010_0???:
         case (reg_addr[2:0])
-          3'd0:    read_value = slow_shape[filter_select];
-          3'd1:    read_value = slow_cap[filter_select];
-          3'd2:    read_value = slow_win[filter_select];
-          3'd3:    read_value = ovr_reg[filter_select];
-          3'd4:    read_value = gain_reg[filter_select];
-          3'd5:    read_value = offset_reg[filter_select];
-          3'd6:    read_value = thr1_reg[filter_select];
-          default: read_value = thr2_reg[filter_select];
+          3'd0: begin
+            write_mask  = 32'h001F_01FF;
+            reset_value = SHAPE_RESET[32 * filter_select +: 32];
+          end
+          3'd1: begin
+            write_mask  = 32'h0000_01FF;
+            reset_value = CAP_RESET[32 * filter_select +: 32];
+          end
+          3'd2: begin
+            write_mask  = 32'h01FF_03FF;
+            reset_value = WIN_RESET[32 * filter_select +: 32];
+          end
+          3'd3: begin
+            write_mask  = 32'h0007_FFFF;
+            reset_value = OVR_RESET[32 * filter_select +: 32];
+          end
+          3'd4: begin
+            write_mask  = 32'h0003_FFFF;
+            reset_value = 32'h0001_0000;
+          end
+          3'd5: write_mask = 32'h0000_FFFF;
+          3'd6: begin
+            write_mask  = 32'h003F_FFFF;
+            reset_value = THR1_RESET[32 * filter_select +: 32];
+          end
+          default: begin
+            write_mask  = 32'h003F_FFFF;
+            reset_value = THR2_RESET[32 * filter_select +: 32];
+          end
         endcase
       8'h30, 8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38: begin
-        read_value = counters[reg_addr[3:0]];
+        counter_read = 1'b1;
         if (reg_write)
           read_error = ERROR_READ_ONLY;
       end
       default: read_error = ERROR_DECODE;
     endcase
   end
+
+  // Read the written words from a LUT RAM copy instead of a wide multiplexer over the
+  // flops. A word not written since the reset reads as its reset value.
+  logic        write_ok;
+  logic [63:0] written;
+  logic [31:0] copy_word, read_value;
+
+  assign write_ok = reg_req && reg_write && read_error == 4'd0;
+
+  channel_lutram #(.WIDTH(32), .DEPTH(40), .ADDR_WIDTH(6)) register_copy (
+    .clk          (clk),
+    .write_enable (write_ok && !counter_read),
+    .write_address(reg_addr[5:0]),
+    .write_data   (reg_wdata & write_mask),
+    .read_address (reg_addr[5:0]),
+    .read_data    (copy_word)
+  );
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      written <= '0;
+    else if (write_ok && !counter_read)
+      written[reg_addr[5:0]] <= 1'b1;
+
+  always_comb
+    if (counter_read)
+      read_value = counters[reg_addr[3:0]];
+    else if (written[reg_addr[5:0]])
+      read_value = copy_word;
+    else
+      read_value = reset_value;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -96,45 +178,41 @@ module channel #(
     end
 
   always_ff @(posedge clk)
-    reg_rdata <= (reg_req && !reg_write) ? read_value : 32'd0;
+    reg_rdata <= (reg_req && !reg_write && read_error == 4'd0) ? read_value : 32'd0;
 
   // Write the configuration
-  logic write_ok;
-
-  assign write_ok = reg_req && reg_write && read_error == 4'd0;
-
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       fast_cfg     <= 32'h2880_0423;
       fast_thr_reg <= 32'h0014_0050;
       inh_cfg      <= 32'h00C8_0400;
-      bl_cfg       <= 32'h0008_0A74;
+      bl_cfg       <= 32'h0008_0852;
       ch_enable    <= 1'b1;
-      slow_shape   <= {32'h000A_0100, 32'h0008_0080, 32'h0006_0030, 32'h0004_0010};
-      slow_cap     <= {32'd253, 32'd124, 32'd43, 32'd10};
-      slow_win     <= {32'h010D_010D, 32'h008C_008C, 32'h003B_003B, 32'h001A_001A};
-      ovr_reg      <= {32'd57344, 32'd114688, 32'd262143, 32'd262143};
+      slow_shape   <= SHAPE_RESET;
+      slow_cap     <= CAP_RESET;
+      slow_win     <= WIN_RESET;
+      ovr_reg      <= OVR_RESET;
       gain_reg     <= {4{32'h0001_0000}};
       offset_reg   <= '0;
-      thr1_reg     <= {32'd51200, 32'd25600, 32'd9600, 32'd3200};
-      thr2_reg     <= {32'd512000, 32'd256000, 32'd96000, 32'd32000};
+      thr1_reg     <= THR1_RESET;
+      thr2_reg     <= THR2_RESET;
     end else if (write_ok)
       casez (reg_addr)
-        8'h00: fast_cfg     <= reg_wdata & 32'hFFFF_0FF7;
+        8'h00: fast_cfg     <= reg_wdata & write_mask;
         8'h01: fast_thr_reg <= reg_wdata;
-        8'h02: inh_cfg      <= reg_wdata & 32'h03FF_3F01;
-        8'h03: bl_cfg       <= reg_wdata & 32'h003F_0FFF;
+        8'h02: inh_cfg      <= reg_wdata & write_mask;
+        8'h03: bl_cfg       <= reg_wdata & write_mask;
         8'h06: ch_enable    <= reg_wdata[0];
         8'b0000_1???, 8'b0001_????, 8'b0010_0???:
           case (reg_addr[2:0])
-            3'd0:    slow_shape[filter_select] <= reg_wdata & 32'h001F_01FF;
-            3'd1:    slow_cap[filter_select]   <= reg_wdata & 32'h0000_01FF;
-            3'd2:    slow_win[filter_select]   <= reg_wdata & 32'h01FF_03FF;
-            3'd3:    ovr_reg[filter_select]    <= reg_wdata & 32'h0007_FFFF;
-            3'd4:    gain_reg[filter_select]   <= reg_wdata & 32'h0003_FFFF;
-            3'd5:    offset_reg[filter_select] <= reg_wdata & 32'h0000_FFFF;
-            3'd6:    thr1_reg[filter_select]   <= reg_wdata & 32'h003F_FFFF;
-            default: thr2_reg[filter_select]   <= reg_wdata & 32'h003F_FFFF;
+            3'd0:    slow_shape[filter_select] <= reg_wdata & write_mask;
+            3'd1:    slow_cap[filter_select]   <= reg_wdata & write_mask;
+            3'd2:    slow_win[filter_select]   <= reg_wdata & write_mask;
+            3'd3:    ovr_reg[filter_select]    <= reg_wdata & write_mask;
+            3'd4:    gain_reg[filter_select]   <= reg_wdata & write_mask;
+            3'd5:    offset_reg[filter_select] <= reg_wdata & write_mask;
+            3'd6:    thr1_reg[filter_select]   <= reg_wdata & write_mask;
+            default: thr2_reg[filter_select]   <= reg_wdata & write_mask;
           endcase
         default: ;
       endcase
@@ -349,36 +427,32 @@ module channel #(
     for (int k = 0; k < 4; k++)
       base_11[k] <= quiet_10 >= base_span[k];
 
-  // Delay the stream by RING_LAG cycles for the slow channel
-  logic [6:0]  ring_write, ring_read, base_write;
+  // Delay the stream by RING_LAG cycles for the slow channel. The block RAM is read
+  // one cycle ahead because its read is registered.
+  logic [6:0]  ring_write, base_write;
   logic [18:0] ring_in, ring_out;
   logic [3:0]  base_out;
-
-  logic ring_primed;
+  logic        ring_primed;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       ring_write  <= '0;
       ring_primed <= 1'b0;
     end else begin
-      ring_write <= (ring_write == 7'(RING_DEPTH - 1)) ? 7'd0 : ring_write + 7'd1;
+      ring_write <= ring_write + 7'd1;
       if (ring_write == 7'(RING_DEPTH - 1))
         ring_primed <= 1'b1;
     end
 
-  assign ring_read  = (ring_write >= 7'(RING_LAG)) ? ring_write - 7'(RING_LAG)
-                                                   : ring_write + 7'(RING_DEPTH - RING_LAG);
-  assign base_write = (ring_write >= 7'd2 + 7'(bl_guard))
-                    ? ring_write - 7'd2 - 7'(bl_guard)
-                    : ring_write + 7'(RING_DEPTH - 2) - 7'(bl_guard);
+  assign base_write = ring_write - 7'd2 - 7'(bl_guard);
   assign ring_in    = {x_9, live_9, inh_9, trigger_9, pile_valid_9, pile_up_9};
 
-  channel_lutram #(.WIDTH(19), .DEPTH(RING_DEPTH)) ring (
+  channel_blockram #(.WIDTH(19), .DEPTH(RING_DEPTH), .BYPASS(1'b0)) ring (
     .clk          (clk),
     .write_enable (1'b1),
     .write_address(ring_write),
     .write_data   (ring_in),
-    .read_address (ring_read),
+    .read_address (ring_write - 7'(RING_LAG - 1)),
     .read_data    (ring_out)
   );
 
@@ -387,7 +461,7 @@ module channel #(
     .write_enable (1'b1),
     .write_address(base_write),
     .write_data   (base_11),
-    .read_address (ring_read),
+    .read_address (ring_write - 7'(RING_LAG)),
     .read_data    (base_out)
   );
 
@@ -418,33 +492,44 @@ module channel #(
     end
 
   // Slow filters
-  logic [3:0]       capture;
-  logic [3:0][4:0]  capture_index;
-  logic [3:0]       energy_valid;
-  logic [3:0][4:0]  energy_index;
-  logic [3:0][15:0] energy;
+  logic [3:0]            capture;
+  logic [3:0][4:0]       capture_index;
+  logic [3:0][21:0]      trapezoid;
+  logic [3:0][2:0][22:0] level;
+  logic [3:0]            amplitude_valid;
+  logic [3:0][4:0]       amplitude_index;
+  logic [3:0][22:0]      amplitude;
 
   for (genvar k = 0; k < 4; k++) begin : g_slow
     channel_slow_filter slow (
-      .clk          (clk),
-      .rst          (rst),
-      .rise         (rise[k]),
-      .gap          (gap[k]),
-      .lengths      (bl_lengths),
-      .threshold_1  (threshold_1[k]),
-      .threshold_2  (threshold_2[k]),
-      .gain         (gain[k]),
-      .offset       (offset[k]),
-      .x            (x_d1),
-      .run          (run_d[1]),
-      .base         (base_d[4][k]),
-      .capture      (capture[k]),
-      .capture_index(capture_index[k]),
-      .energy_valid (energy_valid[k]),
-      .energy_index (energy_index[k]),
-      .energy       (energy[k])
+      .clk            (clk),
+      .rst            (rst),
+      .rise           (rise[k]),
+      .gap            (gap[k]),
+      .threshold_1    (threshold_1[k]),
+      .threshold_2    (threshold_2[k]),
+      .level          (level[k]),
+      .x              (x_d1),
+      .run            (run_d[1]),
+      .capture        (capture[k]),
+      .capture_index  (capture_index[k]),
+      .trapezoid      (trapezoid[k]),
+      .amplitude_valid(amplitude_valid[k]),
+      .amplitude_index(amplitude_index[k]),
+      .amplitude      (amplitude[k])
     );
   end
+
+  // Baseline averages, one read-modify-write for all four filters
+  channel_baseline baseline (
+    .clk      (clk),
+    .rst      (rst),
+    .lengths  (bl_lengths),
+    .run      (run_d[4]),
+    .trapezoid(trapezoid),
+    .base     (base_d[4]),
+    .level    (level)
+  );
 
   // Decisions
   logic reject_pileup, reject_inhibit, reject_overrange, reject_queue;
@@ -472,9 +557,11 @@ module channel #(
     .pile_up         (pile_up_d[4]),
     .capture         (capture),
     .capture_index   (capture_index),
-    .energy_valid    (energy_valid),
-    .energy_index    (energy_index),
-    .energy          (energy),
+    .amplitude_valid (amplitude_valid),
+    .amplitude_index (amplitude_index),
+    .amplitude       (amplitude),
+    .gain            (gain),
+    .offset          (offset),
     .event_valid     (event_valid),
     .event_accept    (event_accept),
     .event_filter    (event_filter),
@@ -489,21 +576,31 @@ module channel #(
     .reject_queue    (reject_queue)
   );
 
-  // Run counters, saturating
+  // Run counters, saturating. They are cleared on the clock edges while the reset is
+  // held, so that the flop reset input serves the run start clear as well.
   logic [8:0] count_pulse;
+  logic       reset_held;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      reset_held <= 1'b1;
+    else
+      reset_held <= 1'b0;
 
   assign count_pulse = {hist_over, run_9, run_9 && !inh_9, reject_queue, reject_overrange,
                         reject_inhibit, reject_pileup, event_valid && event_accept, trigger_9};
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
-      counters <= '0;
-    else if (run_start)
-      counters <= '0;
-    else
-      for (int i = 0; i < 9; i++)
-        if (count_pulse[i] && counters[i] != 32'hFFFF_FFFF)
-          counters[i] <= counters[i] + 32'd1;
+  for (genvar i = 0; i < 9; i++) begin : g_counter
+    logic [32:0] incremented;
+
+    assign incremented = {1'b0, counters[i]} + 33'd1;
+
+    always_ff @(posedge clk)
+      if (reset_held || run_start)
+        counters[i] <= '0;
+      else if (count_pulse[i] && !incremented[32])
+        counters[i] <= incremented[31:0];
+  end
 
 `ifndef SYNTHESIS
   // Check that running stays low during the memory clear, which the delay-line clear relies on

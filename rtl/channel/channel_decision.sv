@@ -23,9 +23,11 @@ module channel_decision (
   input  logic             pile_up,
   output logic [3:0]       capture,
   output logic [3:0][4:0]  capture_index,
-  input  logic [3:0]       energy_valid,
-  input  logic [3:0][4:0]  energy_index,
-  input  logic [3:0][15:0] energy,
+  input  logic [3:0]       amplitude_valid,
+  input  logic [3:0][4:0]  amplitude_index,
+  input  logic [3:0][22:0] amplitude,
+  input  logic [3:0][17:0] gain,
+  input  logic [3:0][15:0] offset,
   output logic             event_valid,
   output logic             event_accept,
   output logic [1:0]       event_filter,
@@ -40,7 +42,7 @@ module channel_decision (
   output logic             reject_queue
 );
 
-  localparam int RECORD_DEPTH = 48;
+  localparam int RECORD_DEPTH = 64;
   localparam int EVENT_DEPTH  = 64;
   localparam int CAPTURE_DEPTH = 32;
 
@@ -65,30 +67,42 @@ module channel_decision (
   always_ff @(posedge clk)
     decide_mark <= decide_next;
 
-  // Records in flight from the fast channel
+  // Records in flight from the fast channel. The times wait in a short FIFO for the
+  // slow path, and the rest waits in block RAM, by record number, for the decision.
+  // At most about 300 records are younger than the oldest undecided event, because
+  // events are at least two samples apart, so 512 numbers never wrap onto one in use.
   typedef struct packed {
     logic [47:0] stamp;
     logic [3:0]  tag;
     logic [1:0]  sync;
     logic        no_cf;
     logic [3:0]  over;
-    logic [10:0] time_cf;
-  } record_t;
+  } payload_t;
 
-  record_t    record_in, record_head;
-  logic [5:0] record_write, record_read;
-  logic [5:0] record_count;
-  logic       entering;
+  logic [10:0] record_head;
+  logic [8:0]  record_write, record_read;
+  logic [6:0]  record_count;
+  logic        entering;
 
-  assign record_in = {record_stamp, record_tag, record_sync, record_no_cf, record_over, record_time};
+  channel_lutram #(.WIDTH(11), .DEPTH(RECORD_DEPTH)) record_fifo (
+    .clk          (clk),
+    .write_enable (record_valid),
+    .write_address(record_write[5:0]),
+    .write_data   (record_time),
+    .read_address (record_read[5:0]),
+    .read_data    (record_head)
+  );
 
-  channel_lutram #(.WIDTH($bits(record_t)), .DEPTH(RECORD_DEPTH)) record_fifo (
+  payload_t   payload_head;
+  logic [8:0] payload_address;
+
+  channel_blockram #(.WIDTH($bits(payload_t)), .DEPTH(512), .BYPASS(1'b0)) payload_ram (
     .clk          (clk),
     .write_enable (record_valid),
     .write_address(record_write),
-    .write_data   (record_in),
-    .read_address (record_read),
-    .read_data    (record_head)
+    .write_data   ({record_stamp, record_tag, record_sync, record_no_cf, record_over}),
+    .read_address (payload_address),
+    .read_data    (payload_head)
   );
 
   // Compare one cycle ahead. Events are at least two samples apart, so the head
@@ -99,7 +113,7 @@ module channel_decision (
     else if (!run)
       entering <= 1'b0;
     else
-      entering <= run_ahead && !entering && record_count != 6'd0 && record_head.time_cf == now_next;
+      entering <= run_ahead && !entering && record_count != 7'd0 && record_head == now_next;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -112,10 +126,10 @@ module channel_decision (
       record_count <= '0;
     end else begin
       if (record_valid)
-        record_write <= (record_write == 6'(RECORD_DEPTH - 1)) ? 6'd0 : record_write + 6'd1;
+        record_write <= record_write + 9'd1;
       if (entering)
-        record_read <= (record_read == 6'(RECORD_DEPTH - 1)) ? 6'd0 : record_read + 6'd1;
-      record_count <= record_count + 6'(record_valid) - 6'(entering);
+        record_read <= record_read + 9'd1;
+      record_count <= record_count + 7'(record_valid) - 7'(entering);
     end
 
   // Distance to the previous event and to the last inhibit
@@ -152,19 +166,15 @@ module channel_decision (
 
   // Decision queue
   typedef struct packed {
-    logic [47:0] stamp;
-    logic [3:0]  tag;
-    logic [1:0]  sync;
-    logic        no_cf;
-    logic [3:0]  over;
     logic [10:0] time_cf;
     logic [6:0]  group;
     logic [3:0]  previous_clear;
     logic [3:0]  inhibit_before;
+    logic [8:0]  record;
   } entry_t;
 
   entry_t     entry_in, entry_head;
-  logic [5:0] queue_write, queue_read;
+  logic [5:0] queue_write, queue_read, queue_read_next;
   logic [6:0] queue_count;
   logic       queued, deciding;
   logic [6:0] group, entry_group;
@@ -174,21 +184,22 @@ module channel_decision (
   assign group_close = run && inh && group_open;
   assign entry_group = group_close ? group + 7'd1 : group;
 
-  assign entry_in = {record_head, entry_group, previous_clear, inhibit_before};
+  assign entry_in        = {record_head, entry_group, previous_clear, inhibit_before, record_read};
+  assign queue_read_next = run ? queue_read + 6'(deciding) : 6'd0;
 
-  channel_lutram #(.WIDTH($bits(entry_t)), .DEPTH(EVENT_DEPTH)) event_queue (
+  channel_blockram #(.WIDTH($bits(entry_t)), .DEPTH(EVENT_DEPTH)) event_queue (
     .clk          (clk),
     .write_enable (queued),
     .write_address(queue_write),
     .write_data   (entry_in),
-    .read_address (queue_read),
+    .read_address (queue_read_next),
     .read_data    (entry_head)
   );
 
   logic [10:0] head_time_next;
   logic        deciding_next;
 
-  assign head_time_next = (queue_count == 7'd0) ? record_head.time_cf : entry_head.time_cf;
+  assign head_time_next = (queue_count == 7'd0) ? record_head : entry_head.time_cf;
   assign deciding_next  = run_ahead && !deciding && (queue_count != 7'd0 || queued) &&
                           head_time_next == decide_mark + 11'(run);
 
@@ -212,8 +223,7 @@ module channel_decision (
     end else begin
       if (queued)
         queue_write <= queue_write + 6'd1;
-      if (deciding)
-        queue_read <= queue_read + 6'd1;
+      queue_read  <= queue_read_next;
       queue_count <= queue_count + 7'(queued) - 7'(deciding);
     end
 
@@ -326,11 +336,11 @@ module channel_decision (
     assign entry_strobe   = queued && previous_clear[k] && cap[k] == 9'd0;
     assign strobe         = pending_strobe || entry_strobe;
     assign success        = strobe && tag_count != 6'(CAPTURE_DEPTH);
-    assign pending_data   = record_head.time_cf;
-    assign tag_data       = entry_strobe ? record_head.time_cf : pending_head;
+    assign pending_data   = record_head;
+    assign tag_data       = entry_strobe ? record_head : pending_head;
 
     // Compare the queue heads one cycle ahead
-    assign pending_next = (pending_count == 7'd0) ? record_head.time_cf : pending_head;
+    assign pending_next = (pending_count == 7'd0) ? record_head : pending_head;
     assign strobe_next  = run_ahead && !pending_strobe && (pending_count != 7'd0 || pending_push) &&
                           pending_next == capture_mark + 11'(run);
     assign tag_next     = (tag_count == 6'd0) ? tag_data : tag_head;
@@ -439,6 +449,10 @@ module channel_decision (
   logic        valid_2;
   logic [54:0] payload_2;
   logic [3:0]  over_2, previous_clear_2, inhibit_before_2;
+
+  assign payload_address = entry_1.record;
+  assign payload_2       = {payload_head.stamp, payload_head.tag, payload_head.sync, payload_head.no_cf};
+  assign over_2          = payload_head.over;
   logic        next_absent_2, piled_2, closed_2;
   logic [9:0]  next_distance_2;
   logic [10:0] inhibit_distance_2;
@@ -452,8 +466,6 @@ module channel_decision (
       valid_2 <= valid_1;
 
   always_ff @(posedge clk) begin
-    payload_2          <= {entry_1.stamp, entry_1.tag, entry_1.sync, entry_1.no_cf};
-    over_2             <= entry_1.over;
     previous_clear_2   <= entry_1.previous_clear;
     inhibit_before_2   <= entry_1.inhibit_before;
     next_absent_2      <= next_absent_1;
@@ -495,14 +507,12 @@ module channel_decision (
     index_3    <= index_2;
   end
 
-  // Keep the longest eligible filter
-  localparam int WAIT = 5;
-
-  logic [WAIT:1]       valid_pipe, accept_pipe, inhibit_pipe, over_pipe;
-  logic [WAIT:1][1:0]  filter_pipe;
-  logic [WAIT:1][4:0]  slot_pipe;
-  logic [WAIT:1][54:0] payload_pipe;
-  logic [1:0]          filter_3;
+  // Keep the longest eligible filter. The amplitude of a capture is written at most
+  // three cycles after the decision, so one stage of waiting is enough.
+  logic        valid_4, accept_4, inhibit_4, over_4;
+  logic [1:0]  filter_3, filter_4;
+  logic [4:0]  slot_4;
+  logic [54:0] payload_4;
 
   always_comb
     if (eligible_3[3])
@@ -516,33 +526,71 @@ module channel_decision (
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
-      valid_pipe <= '0;
+      valid_4 <= 1'b0;
     else
-      valid_pipe <= {valid_pipe[WAIT-1:1], valid_3};
+      valid_4 <= valid_3;
 
   always_ff @(posedge clk) begin
-    accept_pipe  <= {accept_pipe[WAIT-1:1], |eligible_3};
-    inhibit_pipe <= {inhibit_pipe[WAIT-1:1], inhibit_3};
-    over_pipe    <= {over_pipe[WAIT-1:1], over_3};
-    filter_pipe  <= {filter_pipe[WAIT-1:1], filter_3};
-    slot_pipe    <= {slot_pipe[WAIT-1:1], index_3[filter_3]};
-    payload_pipe <= {payload_pipe[WAIT-1:1], payload_3};
+    accept_4  <= |eligible_3;
+    inhibit_4 <= inhibit_3;
+    over_4    <= over_3;
+    filter_4  <= filter_3;
+    slot_4    <= index_3[filter_3];
+    payload_4 <= payload_3;
   end
 
-  // Read the captured energy
-  logic [3:0][15:0] stored;
+  // Read the captured amplitude
+  logic [3:0][22:0] stored;
 
-  for (genvar k = 0; k < 4; k++) begin : g_energy
-    channel_lutram #(.WIDTH(16), .DEPTH(CAPTURE_DEPTH)) energy_ram (
+  for (genvar k = 0; k < 4; k++) begin : g_amplitude
+    channel_lutram #(.WIDTH(23), .DEPTH(CAPTURE_DEPTH)) amplitude_ram (
       .clk          (clk),
-      .write_enable (energy_valid[k]),
-      .write_address(energy_index[k]),
-      .write_data   (energy[k]),
-      .read_address (slot_pipe[WAIT]),
+      .write_enable (amplitude_valid[k]),
+      .write_address(amplitude_index[k]),
+      .write_data   (amplitude[k]),
+      .read_address (slot_4),
       .read_data    (stored[k])
     );
   end
 
+  // Calibrate the selected filter
+  logic [8:5]         valid_pipe, accept_pipe, inhibit_pipe, over_pipe;
+  logic [8:5][1:0]    filter_pipe;
+  logic [8:5][54:0]   payload_pipe;
+  logic signed [22:0] amplitude_5;
+  logic [17:0]        gain_5;
+  logic signed [15:0] offset_5, offset_6, offset_7;
+  logic signed [40:0] product_6, product_7;
+  logic signed [25:0] scaled_8, rounded_product;
+
+  assign rounded_product = 26'((product_7 + 41'sd32768) >>> 16);
+
+  always_ff @(posedge clk) begin
+    amplitude_5 <= stored[filter_4];
+    gain_5      <= gain[filter_4];
+    offset_5    <= offset[filter_4];
+    product_6   <= 41'(amplitude_5 * $signed({1'b0, gain_5}));
+    offset_6    <= offset_5;
+    product_7   <= product_6;
+    offset_7    <= offset_6;
+    scaled_8    <= rounded_product + 26'(offset_7);
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      valid_pipe <= '0;
+    else
+      valid_pipe <= {valid_pipe[7:5], valid_4};
+
+  always_ff @(posedge clk) begin
+    accept_pipe  <= {accept_pipe[7:5], accept_4};
+    inhibit_pipe <= {inhibit_pipe[7:5], inhibit_4};
+    over_pipe    <= {over_pipe[7:5], over_4};
+    filter_pipe  <= {filter_pipe[7:5], filter_4};
+    payload_pipe <= {payload_pipe[7:5], payload_4};
+  end
+
+  // Register the decision
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       event_valid      <= 1'b0;
@@ -551,31 +599,34 @@ module channel_decision (
       reject_overrange <= 1'b0;
       reject_queue     <= 1'b0;
     end else begin
-      event_valid      <= valid_pipe[WAIT];
-      reject_overrange <= valid_pipe[WAIT] && !accept_pipe[WAIT] && over_pipe[WAIT];
-      reject_inhibit   <= valid_pipe[WAIT] && !accept_pipe[WAIT] && !over_pipe[WAIT] &&
-                          inhibit_pipe[WAIT];
-      reject_pileup    <= valid_pipe[WAIT] && !accept_pipe[WAIT] && !over_pipe[WAIT] &&
-                          !inhibit_pipe[WAIT];
+      event_valid      <= valid_pipe[8];
+      reject_overrange <= valid_pipe[8] && !accept_pipe[8] && over_pipe[8];
+      reject_inhibit   <= valid_pipe[8] && !accept_pipe[8] && !over_pipe[8] && inhibit_pipe[8];
+      reject_pileup    <= valid_pipe[8] && !accept_pipe[8] && !over_pipe[8] && !inhibit_pipe[8];
       reject_queue     <= entering && !queued;
     end
 
   always_ff @(posedge clk) begin
-    event_accept    <= accept_pipe[WAIT];
-    event_filter    <= accept_pipe[WAIT] ? filter_pipe[WAIT] : 2'd0;
-    event_energy    <= accept_pipe[WAIT] ? stored[filter_pipe[WAIT]] : 16'd0;
-    {event_time, event_pixel_tag, event_sync_gen, event_no_cf} <= payload_pipe[WAIT];
+    event_accept <= accept_pipe[8];
+    event_filter <= accept_pipe[8] ? filter_pipe[8] : 2'd0;
+    if (!accept_pipe[8] || scaled_8 < 0)
+      event_energy <= '0;
+    else if (scaled_8 > 26'sd65535)
+      event_energy <= 16'hFFFF;
+    else
+      event_energy <= scaled_8[15:0];
+    {event_time, event_pixel_tag, event_sync_gen, event_no_cf} <= payload_pipe[8];
   end
 
 `ifndef SYNTHESIS
   // Check that every record arrives before its constant-fraction time
   always @(posedge clk)
-    if (run && record_count != 6'd0 && record_head.time_cf != now &&
-        11'(now - record_head.time_cf) < 11'd1024)
-      $error("channel_decision: record for t=%0d missed at n=%0d", record_head.time_cf, now);
+    if (run && record_count != 7'd0 && record_head != now &&
+        11'(now - record_head) < 11'd1024)
+      $error("channel_decision: record for t=%0d missed at n=%0d", record_head, now);
 
   always @(posedge clk)
-    if (record_valid && record_count == 6'(RECORD_DEPTH))
+    if (record_valid && record_count == 7'(RECORD_DEPTH))
       $error("channel_decision: record FIFO overflow");
 `endif
 

@@ -154,7 +154,7 @@ module smoke_channel;
   // Break the gain of filter 2 by one part in 256; the filter 2 energies must then fail
   initial begin
     $display("smoke_channel: gain of filter 2 forced wrong");
-    force dut.g_slow[2].slow.gain = 18'h1_0100;
+    force dut.gain[2] = 18'h1_0100;
   end
 `endif
 
@@ -169,6 +169,10 @@ module smoke_channel;
     check("write FAST_THR error", error, 0);
     register_access(1'b0, 8'h01, 0, value, error);
     check("read FAST_THR", value, 32'h0014_01F4);
+    // Short baseline lengths, so the averages settle on the ramp before the first step
+    register_access(1'b1, 8'h03, 32'h0008_0421, value, error);
+    register_access(1'b0, 8'h03, 0, value, error);
+    check("read BL_CFG", value, 32'h0008_0421);
     register_access(1'b0, 8'h1A, 0, value, error);
     check("read SLOW_WIN_2", value, 32'h008C_008C);
     register_access(1'b1, 8'h30, 32'd1, value, error);
