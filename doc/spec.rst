@@ -260,10 +260,12 @@ with ``SLOW_PRE_k`` 0 to 1,023 and ``SLOW_POST_k`` 0 to 511. For a clean window,
 ``SLOW_PRE_k = 2*R_k + G_k - CAP_k - Rf + m`` and ``SLOW_POST_k = CAP_k + Rf + m``,
 where ``m`` allows for the detector rise time.
 
-The capture of filter ``k`` is taken only for an event with ``t - t_prev >= SLOW_PRE_k``,
-and it waits in a 32-entry queue per filter until the event is decided. A capture that
-finds its queue full makes filter ``k`` ineligible for that event. This does not happen
-while ``SLOW_PRE_k`` exceeds ``D_dec / 31`` (see Decision order and timing).
+Each filter keeps a 16-entry capture queue. An event with ``t - t_prev >= SLOW_PRE_k``
+takes an entry of filter ``k`` in cycle ``t`` and holds it up to and including its
+decision cycle ``t + D_dec``, and its capture is stored there. An event that finds the
+16 entries held, or whose pre-window is not clear, gets no capture, and filter ``k`` is
+ineligible for it. The queue never fills while ``SLOW_PRE_k`` is at least
+``D_dec / 15`` (see Decision order and timing).
 
 Inhibit in the window
 ~~~~~~~~~~~~~~~~~~~~~

@@ -221,6 +221,19 @@ void ChannelModel::slow_step(int64_t n) {
         } else {
             decision_queue_.push_back(event.t + decision_delay_);
             event.admitted = true;
+
+            // Take a capture queue entry per filter whose pre-window is clear
+            for (int k = 0; k < kFilters; ++k) {
+                if (!clears_previous(event.t, event.t_prev, params_.slow_pre[k])) continue;
+                std::deque<int64_t>& queue = capture_queue_[k];
+                while (!queue.empty() && queue.front() < n) queue.pop_front();
+                if (queue.size() >= kCaptureQueueDepth) {
+                    event.filters[k].reasons |= kReasonQueueFull;
+                    continue;
+                }
+                queue.push_back(event.t + decision_delay_);
+                event.filters[k].queued = true;
+            }
         }
         ++admit_sequence_;
     }
@@ -236,14 +249,7 @@ void ChannelModel::slow_step(int64_t n) {
             ++sequence;
             if (!event.admitted) continue;
             FilterResult& result = event.filters[k];
-            if (!clears_previous(event.t, event.t_prev, params_.slow_pre[k])) continue;
-            std::deque<int64_t>& queue = capture_queue_[k];
-            while (!queue.empty() && queue.front() < n) queue.pop_front();
-            if (queue.size() >= 32) {
-                result.reasons |= kReasonQueueFull;
-                continue;
-            }
-            queue.push_back(event.t + decision_delay_);
+            if (!result.queued) continue;
             result.captured = true;
             result.raw = trapezoid[k];
             if (result.raw < params_.bl_thr1[k])

@@ -10,6 +10,8 @@
 
 namespace ballast {
 
+constexpr size_t kCaptureQueueDepth = 16;
+
 // Per-filter ineligibility reasons
 enum FilterReason : uint8_t {
     kReasonPileup = 1 << 0,     // trigger wider than FAST_MAXW
@@ -24,6 +26,7 @@ enum FilterReason : uint8_t {
 enum class Rejection : uint8_t { kNone, kPileup, kInhibit, kOverRange, kQueue };
 
 struct FilterResult {
+    bool queued = false;      // holds an entry of the filter's capture queue
     bool captured = false;
     int32_t raw = 0;          // T_k[t + CAP_k]
     int32_t baseline = 0;     // rounded baseline that was subtracted
