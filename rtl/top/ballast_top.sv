@@ -74,7 +74,7 @@ module ballast_top (
   logic       core_quiesce, core_quiesced, usb_quiesce, usb_quiesced;
   logic [1:0] eclk_stop, divider_reset;
   logic [1:0] rx_aligned, rx_loss, heartbeat_lost, sample_fifo_error;
-  logic [1:0] adc_lost, fifo_restart, calibrate;
+  logic [1:0] adc_lost, fifo_restart, calibrate, samples_valid;
   logic [2:0] target_clock_lost;
 
   logic        reset_reg_req, spi_reg_req;
@@ -135,7 +135,6 @@ module ballast_top (
   logic [1:0][1:0]        phase_quadrant;
   logic [1:0][11:0]       phase_votes;
   logic [1:0][3:0][13:0]  adc_samples;
-  logic [1:0]             samples_valid;
   logic [1:0][6:0]        fco_word;
   logic [1:0][7:0][6:0]   lane_word;
 

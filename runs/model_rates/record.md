@@ -1,6 +1,6 @@
 # Throughput and resolution versus input rate
 
-Commit: working tree
+Commit: the sweep ran on the model of commit d373053 before the pixel extension words became an option, a change that does not touch the channel model or the sweep. Rerun with `make model-rates`.
 
 Command: `make model-rates`, which runs
 `build/model/ballast-model rates --jobs 2 --out runs/model_rates/rates.txt`.
