@@ -326,12 +326,31 @@ module ballast_top (
 
   assign any_trigger = |channel_trigger;
 
+  // Delay the trace timestamp by the channel's trigger latency
+  localparam int TRACE_ALIGN = 9;
+
+  logic [31:0] trace_time [TRACE_ALIGN];
+
+  always_ff @(posedge clk_core) begin
+    trace_time[0] <= timestamp[31:0];
+    for (int i = 1; i < TRACE_ALIGN; i++)
+      trace_time[i] <= trace_time[i - 1];
+  end
+
   for (genvar c = 0; c < 8; c++) begin : g_channel
     localparam int ADC = c / 4;
 
     logic [13:0] sample;
+    logic [13:0] trace_sample [TRACE_ALIGN];
 
     assign sample      = adc_samples[ADC][c % 4];
+
+    // Give the trace the sample of the cycle its trigger and inhibit describe
+    always_ff @(posedge clk_core) begin
+      trace_sample[0] <= sample;
+      for (int i = 1; i < TRACE_ALIGN; i++)
+        trace_sample[i] <= trace_sample[i - 1];
+    end
     assign accepted[c] = event_valid[c] && event_accept[c];
 
     channel #(.CHANNEL(c)) processing (
@@ -396,12 +415,12 @@ module ballast_top (
     trace_buffer #(.CHANNEL(c)) trace (
       .clk        (clk_core),
       .rst        (core_rst),
-      .sample     (sample),
+      .sample     (trace_sample[TRACE_ALIGN - 1]),
       .inh        (inh_aligned[c]),
       .own_trigger(channel_trigger[c]),
       .any_trigger(any_trigger),
       .ext_trigger(ext_trigger),
-      .timestamp  (timestamp),
+      .timestamp  ({16'd0, trace_time[TRACE_ALIGN - 1]}),
       .reg_req    (trace_reg_req[c]),
       .reg_write  (unit_write),
       .reg_addr   (unit_addr),

@@ -193,6 +193,7 @@ module smoke_histogram;
     mem_clear = 1'b1;
     repeat (4096) @(negedge clk);
     mem_clear = 1'b0;
+    run_read(1'b0, 1'b1);
     repeat (16) @(negedge clk);
 
     $display("smoke_histogram: one bin at every spacing");
@@ -234,11 +235,24 @@ module smoke_histogram;
     repeat (8) @(negedge clk);
     run_read(1'b0, 1'b1);
 
-    $display("smoke_histogram: run clear");
+    $display("smoke_histogram: run-start clear leaves the spectra");
     @(negedge clk);
-    run_clear = 1'b1;
-    @(negedge clk);
-    run_clear = 1'b0;
+    mem_clear = 1'b1;
+    repeat (512) @(negedge clk);
+    mem_clear = 1'b0;
+    repeat (8) @(negedge clk);
+    run_read(1'b0, 1'b1);
+
+    $display("smoke_histogram: run clear waits for a read");
+    fork
+      run_read(1'b0, 1'b1);
+      begin
+        repeat (100) @(negedge clk);
+        run_clear = 1'b1;
+        @(negedge clk);
+        run_clear = 1'b0;
+      end
+    join
     for (int i = 0; i < 4096; i++)
       run_model[i] = '0;
     repeat (4200) @(negedge clk);

@@ -1,0 +1,98 @@
+# Histogram engine and trace buffer
+
+HIST_RTL   := rtl/histogram/hist_rmw.sv rtl/histogram/hist_fifo.sv rtl/histogram/histogram.sv
+TRACE_RTL  := rtl/trace/trace_buffer.sv
+HIST_OUT   := $(BUILD)/histogram
+TRACE_OUT  := $(BUILD)/trace
+HIST_SBY   := tb/histogram/formal_conservation.sby
+HIST_TASKS := pixel run sweep pixel_cover run_cover
+
+LINTS += histogram-lint trace-lint
+TESTS += histogram-smoke histogram-smoke-broken trace-smoke trace-smoke-mutant
+TESTS += histogram-formal histogram-formal-broken
+FULL  += histogram-ooc trace-ooc
+
+.PHONY: histogram-lint trace-lint histogram-smoke histogram-smoke-broken
+.PHONY: trace-smoke trace-smoke-mutant histogram-formal histogram-formal-broken
+.PHONY: histogram-ooc trace-ooc
+
+# Lint in all three front ends
+histogram-lint:
+	verilator --lint-only -Wall --top-module histogram $(HIST_RTL)
+	iverilog -g2012 -o /dev/null $(HIST_RTL)
+	yosys -q -p "read_slang -D SYNTHESIS $(HIST_RTL); hierarchy -check -top histogram"
+
+trace-lint:
+	verilator --lint-only -Wall --top-module trace_buffer $(TRACE_RTL)
+	iverilog -g2012 -o /dev/null $(TRACE_RTL)
+	yosys -q -p "read_slang -D SYNTHESIS $(TRACE_RTL); hierarchy -check -top trace_buffer"
+
+# Smoke tests, each must end with failures counted as zero
+$(HIST_OUT)/smoke_histogram.vvp: tb/histogram/smoke_histogram.sv $(HIST_RTL)
+	@mkdir -p $(@D)
+	iverilog -g2012 -o $@ $^
+
+histogram-smoke: $(HIST_OUT)/smoke_histogram.vvp
+	vvp -n $< | tee $(HIST_OUT)/smoke_histogram.log
+	grep -q '^[1-9][0-9]* passed, 0 failed$$' $(HIST_OUT)/smoke_histogram.log
+
+$(TRACE_OUT)/smoke_trace_buffer.vvp: tb/trace/smoke_trace_buffer.sv $(TRACE_RTL)
+	@mkdir -p $(@D)
+	iverilog -g2012 -o $@ $^
+
+trace-smoke: $(TRACE_OUT)/smoke_trace_buffer.vvp
+	vvp -n $< | tee $(TRACE_OUT)/smoke_trace_buffer.log
+	grep -q '^[1-9][0-9]* passed, 0 failed$$' $(TRACE_OUT)/smoke_trace_buffer.log
+
+# The smoke tests must catch a planted fault: lost forwarding in the
+# histogram, swapped samples in the trace
+$(HIST_OUT)/smoke_histogram_broken.vvp: tb/histogram/smoke_histogram.sv $(HIST_RTL)
+	@mkdir -p $(@D)
+	iverilog -g2012 -DHIST_BREAK_FORWARDING -o $@ $^
+
+histogram-smoke-broken: $(HIST_OUT)/smoke_histogram_broken.vvp
+	vvp -n $< > $(HIST_OUT)/smoke_histogram_broken.log
+	! grep -q 'timeout' $(HIST_OUT)/smoke_histogram_broken.log
+	grep -q '^[0-9]* passed, [1-9][0-9]* failed$$' $(HIST_OUT)/smoke_histogram_broken.log
+	@echo "histogram-smoke-broken: smoke test failed on the planted fault, as required"
+
+$(TRACE_OUT)/mutant/trace_buffer.sv: $(TRACE_RTL)
+	@mkdir -p $(@D)
+	sed 's/{sample_odd, sample_even}/{sample_even, sample_odd}/' $< > $@
+	! cmp -s $< $@
+
+$(TRACE_OUT)/smoke_trace_mutant.vvp: tb/trace/smoke_trace_buffer.sv $(TRACE_OUT)/mutant/trace_buffer.sv
+	iverilog -g2012 -o $@ $^
+
+trace-smoke-mutant: $(TRACE_OUT)/smoke_trace_mutant.vvp
+	vvp -n $< > $(TRACE_OUT)/smoke_trace_mutant.log
+	! grep -q 'timeout' $(TRACE_OUT)/smoke_trace_mutant.log
+	grep -q '^[0-9]* passed, [1-9][0-9]* failed$$' $(TRACE_OUT)/smoke_trace_mutant.log
+	@echo "trace-smoke-mutant: smoke test failed on the planted fault, as required"
+
+# Count conservation on the reduced histogram. Every check task must pass
+# and every cover task must be reached, and the planted fault must give a
+# counterexample (sby status 2), not an error or a time-out.
+HIST_FORMAL_IN := $(HIST_SBY) tb/histogram/formal_conservation.sv $(HIST_RTL)
+
+$(HIST_OUT)/formal_%.pass: $(HIST_FORMAL_IN)
+	@mkdir -p $(@D)
+	@echo "histogram-formal: task $*"
+	cd tb/histogram && timeout 600 sby -f -d $(abspath $(HIST_OUT))/formal_$* formal_conservation.sby $*
+	touch $@
+
+histogram-formal: $(foreach task,$(HIST_TASKS),$(HIST_OUT)/formal_$(task).pass)
+
+histogram-formal-broken: $(HIST_FORMAL_IN)
+	@mkdir -p $(HIST_OUT)
+	status=0; cd tb/histogram && timeout 600 sby -f -d $(abspath $(HIST_OUT))/formal_broken \
+	    formal_conservation.sby broken || status=$$?; test $$status -eq 2
+	grep -q 'failed assertion' $(HIST_OUT)/formal_broken/logfile.txt
+	@echo "histogram-formal-broken: counterexample found on the planted fault, as required"
+
+# Out-of-context timing, about a third above the 65 MHz core clock
+histogram-ooc:
+	bash scripts/ooc_timing.sh histogram 87 $(HIST_OUT)/ooc $(HIST_RTL)
+
+trace-ooc:
+	bash scripts/ooc_timing.sh trace_buffer 87 $(TRACE_OUT)/ooc $(TRACE_RTL)

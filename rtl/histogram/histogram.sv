@@ -1,0 +1,327 @@
+// Pixel and run spectra of one channel
+
+module histogram #(
+  parameter int PIX_BIN_BITS    = 11,
+  parameter int RUN_BIN_BITS    = 12,
+  parameter int PIX_COUNT_BITS  = 16,
+  parameter int RUN_COUNT_BITS  = 32,
+  parameter int FIFO_DEPTH_BITS = 3
+) (
+  input  logic                        clk,
+  input  logic                        rst,
+  input  logic                        mem_clear,
+  input  logic                        inc_valid,
+  input  logic [15:0]                 inc_energy,
+  input  logic [3:0]                  inc_pixel_tag,
+  input  logic [2:0]                  pix_shift,
+  input  logic [2:0]                  run_shift,
+  input  logic [15:0]                 tag_bank,
+  input  logic                        drain_start,
+  input  logic                        drain_bank,
+  output logic                        drain_busy,
+  output logic [2*PIX_COUNT_BITS-1:0] drain_data,
+  output logic                        drain_valid,
+  input  logic                        drain_ready,
+  input  logic                        run_read_start,
+  output logic                        run_read_busy,
+  output logic [RUN_COUNT_BITS-1:0]   run_data,
+  output logic                        run_valid,
+  input  logic                        run_ready,
+  input  logic                        run_clear,
+  output logic                        hist_over,
+  output logic                        late_increment
+);
+
+  localparam int WORD_BITS  = PIX_BIN_BITS - 1;
+  localparam int FIFO_DEPTH = 2**FIFO_DEPTH_BITS;
+
+  // Register the increment and look up its bank. Increments are ignored
+  // while mem_clear is high after a reset.
+  logic        in_valid;
+  logic [15:0] in_energy;
+  logic        in_bank;
+  logic [2:0]  in_pix_shift, in_run_shift;
+  logic        clear_needed, reset_window;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      in_valid <= 1'b0;
+    else
+      in_valid <= inc_valid && !(mem_clear && reset_window);
+  end
+
+  always_ff @(posedge clk) begin
+    in_energy    <= inc_energy;
+    in_bank      <= tag_bank[inc_pixel_tag];
+    in_pix_shift <= pix_shift;
+    in_run_shift <= run_shift;
+  end
+
+  // Bin by shift and drop increments the spectra cannot take
+  logic                    drain_active;
+  logic                    drain_bank_held;
+  logic [15:0]             pix_bin, run_bin;
+  logic                    pix_over, run_over, pix_late;
+  logic                    bin_pix_valid, bin_run_valid;
+  logic [PIX_BIN_BITS-1:0] bin_pix_addr;
+  logic [1:0]              bin_pix_lane;
+  logic [RUN_BIN_BITS-1:0] bin_run_addr;
+
+  assign pix_bin  = in_energy >> in_pix_shift;
+  assign run_bin  = in_energy >> in_run_shift;
+  assign pix_over = |pix_bin[15:PIX_BIN_BITS];
+  assign run_over = |run_bin[15:RUN_BIN_BITS];
+  assign pix_late = drain_active && in_bank == drain_bank_held;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      bin_pix_valid  <= 1'b0;
+      bin_run_valid  <= 1'b0;
+      hist_over      <= 1'b0;
+      late_increment <= 1'b0;
+    end else begin
+      bin_pix_valid  <= in_valid && !pix_over && !pix_late;
+      bin_run_valid  <= in_valid && !run_over;
+      hist_over      <= in_valid && (pix_over || run_over);
+      late_increment <= in_valid && !pix_over && pix_late;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bin_pix_addr <= {in_bank, pix_bin[WORD_BITS:1]};
+    bin_pix_lane <= pix_bin[0] ? 2'b10 : 2'b01;
+    bin_run_addr <= run_bin[RUN_BIN_BITS-1:0];
+  end
+
+  // Clear after reset. The sweep issues one operation per cycle from the
+  // cycle after the first mem_clear cycle, so with no increments to wait for
+  // it issues its last one before mem_clear falls.
+  logic pix_sweeping;
+  logic run_clearing;
+  logic sweep_start;
+
+  assign sweep_start = mem_clear && clear_needed;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      clear_needed <= 1'b1;
+      reset_window <= 1'b1;
+    end else begin
+      if (sweep_start)
+        clear_needed <= 1'b0;
+      if (!clear_needed && !mem_clear)
+        reset_window <= 1'b0;
+    end
+  end
+
+  // Pixel side: sweep and drain share one address counter, which starts
+  // four below zero. The drain takes each word straight from memory, so the
+  // wait lets the last increment accepted for the bank be written first.
+  // The sweep of 2,048 words has time for the wait.
+  logic                     pix_fifo_pop;
+  logic                     pix_out_valid;
+  logic [PIX_BIN_BITS:0]    pix_count;
+  logic [FIFO_DEPTH_BITS:0] pix_credit;
+  logic                     pix_started, pix_waiting;
+  logic                     drain_begin, drain_issue, drain_done;
+  logic                     pix_sweep_issue, pix_sweep_last;
+  logic                     pix_op_valid;
+  logic [PIX_BIN_BITS-1:0]  pix_op_addr;
+  logic [1:0]               pix_op_increment;
+
+  assign pix_started     = !pix_count[PIX_BIN_BITS];
+  assign pix_waiting     = (pix_sweeping || drain_active) && !pix_started;
+  assign drain_begin     = drain_start && !drain_active && !pix_sweeping;
+  assign drain_issue     = drain_active && pix_started && !pix_count[WORD_BITS] && !bin_pix_valid
+                           && pix_credit != FIFO_DEPTH[FIFO_DEPTH_BITS:0];
+  assign drain_done      = drain_active && pix_started && pix_count[WORD_BITS] && pix_credit == '0;
+  assign pix_sweep_issue = pix_sweeping && pix_started && !bin_pix_valid;
+  assign pix_sweep_last  = pix_sweep_issue && &pix_count[PIX_BIN_BITS-1:0];
+  assign pix_fifo_pop    = drain_valid && drain_ready;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      pix_sweeping    <= 1'b0;
+      drain_active    <= 1'b0;
+      drain_bank_held <= 1'b0;
+      pix_credit      <= '0;
+    end else begin
+      if (sweep_start)
+        pix_sweeping <= 1'b1;
+      else if (pix_sweep_last)
+        pix_sweeping <= 1'b0;
+
+      if (drain_begin) begin
+        drain_active    <= 1'b1;
+        drain_bank_held <= drain_bank;
+      end else if (drain_done) begin
+        drain_active <= 1'b0;
+      end
+
+      if (drain_issue && !pix_fifo_pop)
+        pix_credit <= pix_credit + 1'b1;
+      else if (pix_fifo_pop && !drain_issue)
+        pix_credit <= pix_credit - 1'b1;
+    end
+  end
+
+  // Step the pixel address
+  always_ff @(posedge clk) begin
+    if (sweep_start || drain_begin)
+      pix_count <= -(PIX_BIN_BITS+1)'(4);
+    else if (pix_sweep_issue || drain_issue || pix_waiting)
+      pix_count <= pix_count + 1'b1;
+  end
+
+  // Pick the pixel operation, increments first
+  assign pix_op_valid     = bin_pix_valid || pix_sweep_issue || drain_issue;
+  assign pix_op_increment = bin_pix_valid ? bin_pix_lane : 2'b00;
+  assign pix_op_addr      = bin_pix_valid ? bin_pix_addr
+                          : pix_sweeping  ? pix_count[PIX_BIN_BITS-1:0]
+                          : {drain_bank_held, pix_count[WORD_BITS-1:0]};
+
+  logic [2*PIX_COUNT_BITS-1:0] pix_out_data;
+
+  // The pixel spectrum has no side reads and the run spectrum no output
+  // stream, so their pins stay open
+  /* verilator lint_off PINCONNECTEMPTY */
+  hist_rmw #(
+    .ADDR_BITS  (PIX_BIN_BITS),
+    .LANES      (2),
+    .LANE_WIDTH (PIX_COUNT_BITS)
+  ) pixel_rmw (
+    .clk          (clk),
+    .rst          (rst),
+    .op_valid     (pix_op_valid),
+    .op_addr      (pix_op_addr),
+    .op_increment (pix_op_increment),
+    .op_zero      (!bin_pix_valid),
+    .op_output    (!bin_pix_valid && !pix_sweeping),
+    .out_valid    (pix_out_valid),
+    .out_data     (pix_out_data),
+    .side_read    (1'b0),
+    .side_addr    ('0),
+    .side_grant   (),
+    .side_data    ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  hist_fifo #(
+    .WIDTH      (2*PIX_COUNT_BITS),
+    .DEPTH_BITS (FIFO_DEPTH_BITS)
+  ) drain_fifo (
+    .clk       (clk),
+    .rst       (rst),
+    .push      (pix_out_valid),
+    .push_data (pix_out_data),
+    .pop       (pix_fifo_pop),
+    .valid     (drain_valid),
+    .data      (drain_data)
+  );
+
+  assign drain_busy = drain_active;
+
+  // Run side: a clear and a read never overlap, and a request that meets
+  // the other one waits for it to end. The read takes each bin from the
+  // write port in a cycle without a write, after a wait of four cycles that
+  // lets every earlier operation be written. A clear needs no wait.
+  logic                      run_reading;
+  logic                      run_clear_pending, run_read_pending;
+  logic [RUN_BIN_BITS:0]     run_count;
+  logic [2:0]                read_wait;
+  logic                      run_idle;
+  logic                      run_clear_issue, run_clear_last;
+  logic                      run_read_advance, run_read_last;
+  logic                      read_request, clear_request;
+  logic                      run_read_begin, run_clear_begin;
+  logic                      side_grant;
+
+  assign run_idle         = !run_clearing && !run_reading;
+  assign run_clear_issue  = run_clearing && !bin_run_valid;
+  assign run_clear_last   = run_clear_issue && &run_count[RUN_BIN_BITS-1:0];
+  assign run_read_advance = run_reading && read_wait == '0 && !run_count[RUN_BIN_BITS]
+                            && side_grant && (!run_valid || run_ready);
+  assign run_read_last    = run_reading && run_count[RUN_BIN_BITS] && run_valid && run_ready;
+  assign read_request     = run_read_start && !run_reading && !run_read_pending;
+  assign clear_request    = run_clear && !run_clearing && !run_clear_pending;
+  assign run_read_begin   = (run_idle && read_request)
+                            || (run_clear_last && (run_read_pending || read_request));
+  assign run_clear_begin  = sweep_start
+                            || (run_idle && clear_request && !read_request)
+                            || (run_read_last && (run_clear_pending || clear_request));
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      run_clearing      <= 1'b0;
+      run_reading       <= 1'b0;
+      run_clear_pending <= 1'b0;
+      run_read_pending  <= 1'b0;
+      run_valid         <= 1'b0;
+      read_wait         <= '0;
+    end else begin
+      if (run_read_begin)
+        read_wait <= 3'd4;
+      else if (read_wait != '0)
+        read_wait <= read_wait - 1'b1;
+
+      if (run_clear_begin)
+        run_clearing <= 1'b1;
+      else if (run_clear_last)
+        run_clearing <= 1'b0;
+
+      if (run_read_begin)
+        run_reading <= 1'b1;
+      else if (run_read_last)
+        run_reading <= 1'b0;
+
+      if (run_read_begin)
+        run_read_pending <= 1'b0;
+      else if (read_request)
+        run_read_pending <= 1'b1;
+
+      if (run_clear_begin)
+        run_clear_pending <= 1'b0;
+      else if (clear_request && (!run_idle || read_request))
+        run_clear_pending <= 1'b1;
+
+      if (run_read_advance)
+        run_valid <= 1'b1;
+      else if (run_ready)
+        run_valid <= 1'b0;
+    end
+  end
+
+  // Step the run address
+  always_ff @(posedge clk) begin
+    if (run_clear_begin || run_read_begin)
+      run_count <= '0;
+    else if (run_clear_issue || run_read_advance)
+      run_count <= run_count + 1'b1;
+  end
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  hist_rmw #(
+    .ADDR_BITS  (RUN_BIN_BITS),
+    .LANES      (1),
+    .LANE_WIDTH (RUN_COUNT_BITS),
+    .SIDE_READ  (1'b1)
+  ) run_rmw (
+    .clk          (clk),
+    .rst          (rst),
+    .op_valid     (bin_run_valid || run_clear_issue),
+    .op_addr      (bin_run_valid ? bin_run_addr : run_count[RUN_BIN_BITS-1:0]),
+    .op_increment (bin_run_valid),
+    .op_zero      (!bin_run_valid),
+    .op_output    (1'b0),
+    .out_valid    (),
+    .out_data     (),
+    .side_read    (run_read_advance),
+    .side_addr    (run_count[RUN_BIN_BITS-1:0]),
+    .side_grant   (side_grant),
+    .side_data    (run_data)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign run_read_busy = run_reading || run_read_pending;
+
+endmodule
