@@ -354,7 +354,10 @@ Offset   Register          Access  Reset       Fields
 0x38     HIST_OVER         RO      0           energies beyond the last bin
 =======  ================  ======  ==========  ==========================================
 
-Counters are 32 bits, cleared at run start, and saturate. A rejected event is counted
+Counters are 32 bits, cleared at run start, and saturate. ``LIVE_TIME`` and
+``REAL_TIME`` read their value of the read cycle. The event counters are updated in
+turns, so during a run a read can lag the events by up to 8 cycles. After the run
+every counter is exact. A rejected event is counted
 once. It counts as over-range when filter 0 is over-range, otherwise as inhibit when
 filter 0 has inhibit in its window, otherwise as pile-up. Filter 0 has the shortest
 window and the highest over-range limit, so in the first two cases every filter failed

@@ -43,4 +43,4 @@ smoke-channel-fault: $(CHANNEL_DIR)/smoke_fault.vvp
 # Out-of-context place and route at 87 MHz
 ooc-channel:
 	scripts/ooc_timing.sh channel 87 $(CHANNEL_DIR)/ooc $(CHANNEL_RTL)
-	grep -E "TRELLIS_(COMB|FF|RAMW)" $(CHANNEL_DIR)/ooc/pnr.log | tail -n 3
+	grep -E "TRELLIS_(COMB|FF|RAMW):" $(CHANNEL_DIR)/ooc/pnr.log | tail -n 3

@@ -60,7 +60,7 @@ module channel #(
   logic             ch_enable;
   logic [3:0][31:0] slow_shape, slow_cap, slow_win, ovr_reg, gain_reg, offset_reg, thr1_reg, thr2_reg;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [8:0][31:0] counters;
+  logic [31:0]      counter_value;
 
   logic [3:0]  read_error;
   logic        counter_read;
@@ -162,7 +162,7 @@ module channel #(
 
   always_comb
     if (counter_read)
-      read_value = counters[reg_addr[3:0]];
+      read_value = counter_value;
     else if (written[reg_addr[5:0]])
       read_value = copy_word;
     else
@@ -271,19 +271,11 @@ module channel #(
       end
   end
 
-  // Derive the filter lengths and the decision delay
+  // Derive the filter lengths
   logic [3:0][8:0] rise;
   logic [3:0][9:0] base_span;
-  logic [3:0][8:0] wait_pair;
-  logic [1:0][8:0] wait_quad;
-  logic [8:0]      wait_all;
-  logic [9:0]      decision_delay;
 
-  function automatic logic [8:0] larger(input logic [8:0] a, input logic [8:0] b);
-    return (a > b) ? a : b;
-  endfunction
-
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     for (int k = 0; k < 4; k++) begin
       if (run_rise[k] == 9'd0)
         rise[k] <= 9'd1;
@@ -293,15 +285,32 @@ module channel #(
         rise[k] <= run_rise[k];
       base_span[k] <= {rise[k], 1'b0} + 10'(gap[k]) + 10'(bl_guard);
     end
-    wait_pair[0]   <= larger(cap[0], cap[1]);
-    wait_pair[1]   <= larger(cap[2], cap[3]);
-    wait_pair[2]   <= larger(post[0], post[1]);
-    wait_pair[3]   <= larger(post[2], post[3]);
-    wait_quad[0]   <= larger(wait_pair[0], wait_pair[1]);
-    wait_quad[1]   <= larger(wait_pair[2], wait_pair[3]);
-    wait_all       <= larger(larger(wait_quad[0], wait_quad[1]), {1'b0, fast_maxw});
-    decision_delay <= {1'b0, wait_all} + 10'd1;
-  end
+
+  // Find the largest of CAP_k, POST_k and FAST_MAXW, one value per cycle after the
+  // latch, which leaves D_dec - 1. The run begins at least 512 cycles later.
+  logic [3:0] wait_step;
+  logic [8:0] wait_value, decision_wait;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      wait_step <= 4'd9;
+    else if (run_start)
+      wait_step <= 4'd0;
+    else if (wait_step != 4'd9)
+      wait_step <= wait_step + 4'd1;
+
+  always_comb
+    case (wait_step)
+      4'd0, 4'd1, 4'd2, 4'd3: wait_value = cap[wait_step[1:0]];
+      4'd4, 4'd5, 4'd6, 4'd7: wait_value = post[wait_step[1:0]];
+      default:                wait_value = {1'b0, fast_maxw};
+    endcase
+
+  always_ff @(posedge clk)
+    if (run_start)
+      decision_wait <= '0;
+    else if (wait_step != 4'd9 && wait_value > decision_wait)
+      decision_wait <= wait_value;
 
   // Register the inputs
   logic [13:0] sample_1;
@@ -347,6 +356,15 @@ module channel #(
     tags_2   <= tags_1;
   end
 
+  // Count cycles for the delay line addresses of every unit
+  logic [8:0] pointer;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      pointer <= '0;
+    else
+      pointer <= pointer + 9'd1;
+
   // Inhibit alignment
   logic inh_6;
 
@@ -375,6 +393,7 @@ module channel #(
   channel_fast fast (
     .clk         (clk),
     .rst         (rst),
+    .pointer     (pointer[4:0]),
     .fast_rise   (fast_rise),
     .fast_gap    (fast_gap),
     .cf_delay    (cf_delay),
@@ -411,38 +430,52 @@ module channel #(
   assign trigger     = trigger_9;
   assign inh_aligned = inh_9;
 
-  // Quiet time for the baseline condition
-  logic [9:0] quiet_10;
+  // Quiet time for the baseline condition. Each filter keeps a flag for quiet_10 at or
+  // above its span, set as the count passes the span, so that only equality compares
+  // are needed. The span is at least 2, and it changes only at run start, after which
+  // the count restarts from 0 long before the run begins.
+  logic [9:0] quiet_10, quiet_next;
+  logic [3:0] quiet_long;
   logic [3:0] base_11;
 
+  assign quiet_next = quiet_10 + 10'd1;
+
   always_ff @(posedge clk or posedge rst)
-    if (rst)
-      quiet_10 <= '0;
-    else if (!live_9 || inh_9 || busy_9)
-      quiet_10 <= '0;
-    else if (quiet_10 != 10'h3FF)
-      quiet_10 <= quiet_10 + 10'd1;
+    if (rst) begin
+      quiet_10   <= '0;
+      quiet_long <= '0;
+    end else if (!live_9 || inh_9 || busy_9) begin
+      quiet_10   <= '0;
+      quiet_long <= '0;
+    end else if (quiet_10 != 10'h3FF) begin
+      quiet_10 <= quiet_next;
+      for (int k = 0; k < 4; k++)
+        if (quiet_next == base_span[k])
+          quiet_long[k] <= 1'b1;
+    end
 
   always_ff @(posedge clk)
-    for (int k = 0; k < 4; k++)
-      base_11[k] <= quiet_10 >= base_span[k];
+    base_11 <= quiet_long;
 
   // Delay the stream by RING_LAG cycles for the slow channel. The block RAM is read
   // one cycle ahead because its read is registered.
-  logic [6:0]  ring_write, base_write;
+  logic [6:0]  ring_write, ring_read, base_write, base_read;
   logic [18:0] ring_in, ring_out;
   logic [3:0]  base_out;
   logic        ring_primed;
 
+  assign ring_write = pointer[6:0];
+  assign ring_read  = ring_write - 7'(RING_LAG - 1);
+
+  // Read the base flags at the ring address of the previous cycle, one entry further back
+  always_ff @(posedge clk)
+    base_read <= ring_read;
+
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      ring_write  <= '0;
+    if (rst)
       ring_primed <= 1'b0;
-    end else begin
-      ring_write <= ring_write + 7'd1;
-      if (ring_write == 7'(RING_DEPTH - 1))
-        ring_primed <= 1'b1;
-    end
+    else if (ring_write == 7'(RING_DEPTH - 1))
+      ring_primed <= 1'b1;
 
   assign base_write = ring_write - 7'd2 - 7'(bl_guard);
   assign ring_in    = {x_9, live_9, inh_9, trigger_9, pile_valid_9, pile_up_9};
@@ -452,7 +485,7 @@ module channel #(
     .write_enable (1'b1),
     .write_address(ring_write),
     .write_data   (ring_in),
-    .read_address (ring_write - 7'(RING_LAG - 1)),
+    .read_address (ring_read),
     .read_data    (ring_out)
   );
 
@@ -461,7 +494,7 @@ module channel #(
     .write_enable (1'b1),
     .write_address(base_write),
     .write_data   (base_11),
-    .read_address (ring_write - 7'(RING_LAG)),
+    .read_address (base_read),
     .read_data    (base_out)
   );
 
@@ -493,17 +526,18 @@ module channel #(
 
   // Slow filters
   logic [3:0]            capture;
-  logic [3:0][4:0]       capture_index;
+  logic [3:0][3:0]       capture_index;
   logic [3:0][21:0]      trapezoid;
   logic [3:0][2:0][22:0] level;
   logic [3:0]            amplitude_valid;
-  logic [3:0][4:0]       amplitude_index;
+  logic [3:0][3:0]       amplitude_index;
   logic [3:0][22:0]      amplitude;
 
   for (genvar k = 0; k < 4; k++) begin : g_slow
     channel_slow_filter slow (
       .clk            (clk),
       .rst            (rst),
+      .pointer        (pointer),
       .rise           (rise[k]),
       .gap            (gap[k]),
       .threshold_1    (threshold_1[k]),
@@ -541,7 +575,7 @@ module channel #(
     .pre             (pre),
     .post            (post),
     .cap             (cap),
-    .decision_delay  (decision_delay),
+    .decision_wait   (decision_wait),
     .record_valid    (record_valid),
     .record_time     (record_time),
     .record_stamp    (record_stamp),
@@ -576,31 +610,18 @@ module channel #(
     .reject_queue    (reject_queue)
   );
 
-  // Run counters, saturating. They are cleared on the clock edges while the reset is
-  // held, so that the flop reset input serves the run start clear as well.
-  logic [8:0] count_pulse;
-  logic       reset_held;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
-      reset_held <= 1'b1;
-    else
-      reset_held <= 1'b0;
-
-  assign count_pulse = {hist_over, run_9, run_9 && !inh_9, reject_queue, reject_overrange,
-                        reject_inhibit, reject_pileup, event_valid && event_accept, trigger_9};
-
-  for (genvar i = 0; i < 9; i++) begin : g_counter
-    logic [32:0] incremented;
-
-    assign incremented = {1'b0, counters[i]} + 33'd1;
-
-    always_ff @(posedge clk)
-      if (reset_held || run_start)
-        counters[i] <= '0;
-      else if (count_pulse[i] && !incremented[32])
-        counters[i] <= incremented[31:0];
-  end
+  // Run counters
+  channel_counters counters (
+    .clk        (clk),
+    .rst        (rst),
+    .clear      (run_start),
+    .event_pulse({hist_over, reject_queue, reject_overrange, reject_inhibit, reject_pileup,
+                  event_valid && event_accept, trigger_9}),
+    .live_pulse (run_9 && !inh_9),
+    .real_pulse (run_9),
+    .read_index (reg_addr[3:0]),
+    .read_value (counter_value)
+  );
 
 `ifndef SYNTHESIS
   // Check that running stays low during the memory clear, which the delay-line clear relies on

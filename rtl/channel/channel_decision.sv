@@ -7,7 +7,7 @@ module channel_decision (
   input  logic [3:0][9:0]  pre,
   input  logic [3:0][8:0]  post,
   input  logic [3:0][8:0]  cap,
-  input  logic [9:0]       decision_delay,
+  input  logic [8:0]       decision_wait,    // D_dec - 1
   input  logic             record_valid,
   input  logic [10:0]      record_time,
   input  logic [47:0]      record_stamp,
@@ -22,9 +22,9 @@ module channel_decision (
   input  logic             pile_valid,
   input  logic             pile_up,
   output logic [3:0]       capture,
-  output logic [3:0][4:0]  capture_index,
+  output logic [3:0][3:0]  capture_index,
   input  logic [3:0]       amplitude_valid,
-  input  logic [3:0][4:0]  amplitude_index,
+  input  logic [3:0][3:0]  amplitude_index,
   input  logic [3:0][22:0] amplitude,
   input  logic [3:0][17:0] gain,
   input  logic [3:0][15:0] offset,
@@ -44,7 +44,7 @@ module channel_decision (
 
   localparam int RECORD_DEPTH = 64;
   localparam int EVENT_DEPTH  = 64;
-  localparam int CAPTURE_DEPTH = 32;
+  localparam int CAPTURE_DEPTH = 16;
 
   // Sample index of the current and the next cycle
   logic [10:0] now, now_next;
@@ -59,13 +59,26 @@ module channel_decision (
     else
       now <= now_next;
 
-  // Sample index whose event is decided in the next cycle
-  logic [10:0] decide_mark, decide_next;
+  // Sample index of the cycle after the next one, for the compares made one cycle ahead
+  logic [10:0] now_after;
 
-  assign decide_next = now_next - {1'b0, decision_delay};
+  assign now_after = now + 11'({run && run_ahead, run ^ run_ahead});
+
+  // Sample index whose event is decided in the next cycle, now_after - D_dec
+  logic [10:0] decide_mark;
 
   always_ff @(posedge clk)
-    decide_mark <= decide_next;
+    decide_mark <= now_after + ~{2'b0, decision_wait};
+
+  // Count up in LUTs. A carry chain costs more cells than it saves below 12 bits.
+  function automatic logic [10:0] step(input logic [10:0] value);
+    logic carry;
+    carry = 1'b1;
+    for (int i = 0; i < 11; i++) begin
+      step[i] = value[i] ^ carry;
+      carry   = carry & value[i];
+    end
+  endfunction
 
   // Records in flight from the fast channel. The times wait in a short FIFO for the
   // slow path, and the rest waits in block RAM, by record number, for the decision.
@@ -126,24 +139,29 @@ module channel_decision (
       record_count <= '0;
     end else begin
       if (record_valid)
-        record_write <= record_write + 9'd1;
+        record_write <= 9'(step(11'(record_write)));
       if (entering)
-        record_read <= record_read + 9'd1;
+        record_read <= 9'(step(11'(record_read)));
       record_count <= record_count + 7'(record_valid) - 7'(entering);
     end
 
-  // Distance to the previous event and to the last inhibit
+  // Distance to the previous event and to the last inhibit. The window compares are
+  // kept as flags per filter, each set or cleared as its count passes the window
+  // length, so that they need equality compares only. The counts saturate at 1023,
+  // beyond every window.
   logic       have_previous;
-  logic [9:0] since_previous;
-  logic [9:0] since_inhibit, since_inhibit_now;
+  logic [9:0] since_previous, since_previous_next;
+  logic [9:0] since_inhibit, since_inhibit_next;
   logic [3:0] previous_clear, inhibit_before;
+  logic [3:0] past_pre, past_post, inhibit_near;
 
-  assign since_inhibit_now = inh ? 10'd0 : (since_inhibit == 10'h3FF ? since_inhibit : since_inhibit + 10'd1);
+  assign since_previous_next = 10'(step(11'(since_previous)));
+  assign since_inhibit_next  = 10'(step(11'(since_inhibit)));
 
   always_comb
     for (int k = 0; k < 4; k++) begin
-      previous_clear[k] = !have_previous || since_previous >= pre[k];
-      inhibit_before[k] = since_inhibit_now < pre[k];
+      previous_clear[k] = !have_previous || past_pre[k];
+      inhibit_before[k] = inh ? pre[k] != 10'd0 : inhibit_near[k] && since_inhibit_next != pre[k];
     end
 
   always_ff @(posedge clk or posedge rst)
@@ -151,24 +169,47 @@ module channel_decision (
       have_previous  <= 1'b0;
       since_previous <= '0;
       since_inhibit  <= '0;
+      past_pre       <= '0;
+      past_post      <= '0;
+      inhibit_near   <= '0;
     end else if (!run) begin
       have_previous  <= 1'b0;
       since_previous <= '0;
       since_inhibit  <= '0;
-    end else if (run) begin
-      since_inhibit <= since_inhibit_now;
+      past_post      <= '0;
+      for (int k = 0; k < 4; k++) begin
+        past_pre[k]     <= pre[k] == 10'd0;
+        inhibit_near[k] <= pre[k] != 10'd0;
+      end
+    end else begin
+      inhibit_near <= inhibit_before;
+      if (inh)
+        since_inhibit <= '0;
+      else if (since_inhibit != 10'h3FF)
+        since_inhibit <= since_inhibit_next;
       if (entering) begin
         have_previous  <= 1'b1;
         since_previous <= 10'd1;
-      end else if (since_previous != 10'h3FF)
-        since_previous <= since_previous + 10'd1;
+        for (int k = 0; k < 4; k++) begin
+          past_pre[k]  <= (pre[k] >> 1) == 10'd0;
+          past_post[k] <= post[k] == 9'd0;
+        end
+      end else if (since_previous != 10'h3FF) begin
+        since_previous <= since_previous_next;
+        for (int k = 0; k < 4; k++) begin
+          if (since_previous_next == pre[k])
+            past_pre[k] <= 1'b1;
+          if (since_previous == {1'b0, post[k]})
+            past_post[k] <= 1'b1;
+        end
+      end
     end
 
   // Decision queue
   typedef struct packed {
     logic [10:0] time_cf;
     logic [6:0]  group;
-    logic [3:0]  previous_clear;
+    logic [3:0]  held;
     logic [3:0]  inhibit_before;
     logic [8:0]  record;
   } entry_t;
@@ -177,15 +218,18 @@ module channel_decision (
   logic [5:0] queue_write, queue_read, queue_read_next;
   logic [6:0] queue_count;
   logic       queued, deciding;
-  logic [6:0] group, entry_group;
+  logic [6:0] group, group_next, entry_group;
   logic       group_open, group_close;
+  logic [3:0] held;
+  logic [3:0][3:0] held_index;
 
   assign queued      = entering && queue_count != 7'(EVENT_DEPTH);
   assign group_close = run && inh && group_open;
-  assign entry_group = group_close ? group + 7'd1 : group;
+  assign group_next  = 7'(step(11'(group)));
+  assign entry_group = group_close ? group_next : group;
 
-  assign entry_in        = {record_head, entry_group, previous_clear, inhibit_before, record_read};
-  assign queue_read_next = run ? queue_read + 6'(deciding) : 6'd0;
+  assign entry_in        = {record_head, entry_group, held, inhibit_before, record_read};
+  assign queue_read_next = !run ? 6'd0 : deciding ? 6'(step(11'(queue_read))) : queue_read;
 
   channel_blockram #(.WIDTH($bits(entry_t)), .DEPTH(EVENT_DEPTH)) event_queue (
     .clk          (clk),
@@ -201,7 +245,7 @@ module channel_decision (
 
   assign head_time_next = (queue_count == 7'd0) ? record_head : entry_head.time_cf;
   assign deciding_next  = run_ahead && !deciding && (queue_count != 7'd0 || queued) &&
-                          head_time_next == decide_mark + 11'(run);
+                          head_time_next == decide_mark;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
@@ -222,7 +266,7 @@ module channel_decision (
       queue_count <= '0;
     end else begin
       if (queued)
-        queue_write <= queue_write + 6'd1;
+        queue_write <= 6'(step(11'(queue_write)));
       queue_read  <= queue_read_next;
       queue_count <= queue_count + 7'(queued) - 7'(deciding);
     end
@@ -239,7 +283,7 @@ module channel_decision (
       group_open <= 1'b0;
     end else begin
       if (group_close)
-        group <= group + 7'd1;
+        group <= group_next;
       if (queued)
         group_open <= 1'b1;
       else if (group_close)
@@ -285,16 +329,16 @@ module channel_decision (
         extra_trigger <= 1'b1;
     end
 
-  // Next-neighbor distance and pile-up, written when the next event arrives
+  // Next-neighbor window flags and pile-up, written when the next event arrives
   logic       last_queued;
   logic [5:0] last_slot;
-  logic [10:0] late_head;
+  logic [4:0]  late_head;
 
-  channel_lutram #(.WIDTH(11), .DEPTH(EVENT_DEPTH)) late_table (
+  channel_lutram #(.WIDTH(5), .DEPTH(EVENT_DEPTH)) late_table (
     .clk          (clk),
     .write_enable (entering && last_queued),
     .write_address(last_slot),
-    .write_data   ({since_previous, previous_now}),
+    .write_data   ({past_post, previous_now}),
     .read_address (queue_read),
     .read_data    (late_head)
   );
@@ -311,112 +355,78 @@ module channel_decision (
       last_slot   <= queue_write;
     end
 
-  // Pending captures and captured values per filter
-  logic [3:0]       taken;
-  logic [3:0][4:0]  taken_index;
-
+  // Capture queues, one per filter. An entry is taken at the constant-fraction time
+  // and given back at the decision. The times wait for the capture, the amplitudes
+  // for the decision, and the three pointers move in event order.
   for (genvar k = 0; k < 4; k++) begin : g_filter
-    logic [10:0] pending_head, pending_data;
-    logic [5:0]  pending_write, pending_read;
-    logic [6:0]  pending_count;
-    logic        pending_push, pending_strobe, entry_strobe, strobe, success;
-    logic [10:0] tag_head, tag_data;
-    logic [4:0]  tag_write, tag_read;
-    logic [5:0]  tag_count;
-    logic        tag_pop;
-
-    logic [10:0] pending_next, tag_next, capture_mark;
-    logic        strobe_next, pop_next;
+    logic [4:0]  admit_pointer, capture_pointer, decide_pointer;
+    logic [10:0] waiting_time, next_time, capture_mark;
+    logic        waiting, full, take, entry_strobe, strobe, strobe_next;
+    logic        capture_strobe;
 
     // Sample index whose capture is taken in the next cycle
     always_ff @(posedge clk)
-      capture_mark <= now_next - {2'b0, cap[k]};
+      capture_mark <= now_after - {2'b0, cap[k]};
 
-    assign pending_push   = queued && previous_clear[k] && cap[k] != 9'd0;
-    assign entry_strobe   = queued && previous_clear[k] && cap[k] == 9'd0;
-    assign strobe         = pending_strobe || entry_strobe;
-    assign success        = strobe && tag_count != 6'(CAPTURE_DEPTH);
-    assign pending_data   = record_head;
-    assign tag_data       = entry_strobe ? record_head : pending_head;
+    assign full         = admit_pointer[3:0] == decide_pointer[3:0] &&
+                          admit_pointer[4] != decide_pointer[4];
+    assign take         = queued && previous_clear[k] && !full;
+    assign waiting      = admit_pointer != capture_pointer;
+    assign entry_strobe = take && cap[k] == 9'd0;
+    assign strobe       = capture_strobe || entry_strobe;
 
-    // Compare the queue heads one cycle ahead
-    assign pending_next = (pending_count == 7'd0) ? record_head : pending_head;
-    assign strobe_next  = run_ahead && !pending_strobe && (pending_count != 7'd0 || pending_push) &&
-                          pending_next == capture_mark + 11'(run);
-    assign tag_next     = (tag_count == 6'd0) ? tag_data : tag_head;
-    assign pop_next     = deciding_next && (tag_count != 6'd0 || success) && tag_next == head_time_next;
+    channel_lutram #(.WIDTH(11), .DEPTH(CAPTURE_DEPTH)) time_ram (
+      .clk          (clk),
+      .write_enable (take),
+      .write_address(admit_pointer[3:0]),
+      .write_data   (record_head),
+      .read_address (capture_pointer[3:0]),
+      .read_data    (waiting_time)
+    );
+
+    // Compare the oldest waiting time one cycle ahead
+    assign next_time   = waiting ? waiting_time : record_head;
+    assign strobe_next = run_ahead && !capture_strobe && (waiting || take) &&
+                         next_time == capture_mark;
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst)
+        capture_strobe <= 1'b0;
+      else if (!run)
+        capture_strobe <= 1'b0;
+      else
+        capture_strobe <= strobe_next;
 
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
-        pending_strobe <= 1'b0;
-        tag_pop        <= 1'b0;
+        admit_pointer   <= '0;
+        capture_pointer <= '0;
+        decide_pointer  <= '0;
       end else if (!run) begin
-        pending_strobe <= 1'b0;
-        tag_pop        <= 1'b0;
+        admit_pointer   <= '0;
+        capture_pointer <= '0;
+        decide_pointer  <= '0;
       end else begin
-        pending_strobe <= strobe_next;
-        tag_pop        <= pop_next;
+        if (take)
+          admit_pointer <= 5'(step(11'(admit_pointer)));
+        if (strobe)
+          capture_pointer <= 5'(step(11'(capture_pointer)));
+        if (deciding && entry_head.held[k])
+          decide_pointer <= 5'(step(11'(decide_pointer)));
       end
 
-    channel_lutram #(.WIDTH(11), .DEPTH(EVENT_DEPTH)) pending_fifo (
-      .clk          (clk),
-      .write_enable (pending_push),
-      .write_address(pending_write),
-      .write_data   (pending_data),
-      .read_address (pending_read),
-      .read_data    (pending_head)
-    );
-
-    channel_lutram #(.WIDTH(11), .DEPTH(CAPTURE_DEPTH)) tag_fifo (
-      .clk          (clk),
-      .write_enable (success),
-      .write_address(tag_write),
-      .write_data   (tag_data),
-      .read_address (tag_read),
-      .read_data    (tag_head)
-    );
-
-    always_ff @(posedge clk or posedge rst)
-      if (rst) begin
-        pending_write <= '0;
-        pending_read  <= '0;
-        pending_count <= '0;
-        tag_write     <= '0;
-        tag_read      <= '0;
-        tag_count     <= '0;
-      end else if (!run) begin
-        pending_write <= '0;
-        pending_read  <= '0;
-        pending_count <= '0;
-        tag_write     <= '0;
-        tag_read      <= '0;
-        tag_count     <= '0;
-      end else begin
-        if (pending_push)
-          pending_write <= pending_write + 6'd1;
-        if (pending_strobe)
-          pending_read <= pending_read + 6'd1;
-        pending_count <= pending_count + 7'(pending_push) - 7'(pending_strobe);
-        if (success)
-          tag_write <= tag_write + 5'd1;
-        if (tag_pop)
-          tag_read <= tag_read + 5'd1;
-        tag_count <= tag_count + 6'(success) - 6'(tag_pop);
-      end
-
-    assign capture[k]       = success;
-    assign capture_index[k] = tag_write;
-    assign taken[k]         = tag_pop;
-    assign taken_index[k]   = tag_read;
+    assign held[k]          = take;
+    assign capture[k]       = strobe;
+    assign capture_index[k] = capture_pointer[3:0];
+    assign held_index[k]    = decide_pointer[3:0];
   end
 
   // Register the decided event
   logic        valid_1;
   entry_t      entry_1;
   logic        next_absent_1, piled_1, closed_1;
-  logic [9:0]  next_distance_1;
-  logic [3:0]  taken_1;
-  logic [3:0][4:0] index_1;
+  logic [3:0]  next_far_1;
+  logic [3:0][3:0] index_1;
   logic        head_is_last;
 
   assign head_is_last = last_queued && last_slot == queue_read;
@@ -429,16 +439,15 @@ module channel_decision (
 
   always_ff @(posedge clk) begin
     entry_1 <= entry_head;
-    taken_1 <= taken;
-    index_1 <= taken_index;
+    index_1 <= held_index;
     closed_1 <= group != entry_head.group;
     if (head_is_last) begin
       next_absent_1   <= 1'b1;
-      next_distance_1 <= '0;
+      next_far_1      <= '0;
       piled_1         <= (extra_trigger || trigger) ? previous_now : current_now;
     end else begin
       next_absent_1   <= 1'b0;
-      next_distance_1 <= late_head[10:1];
+      next_far_1      <= late_head[4:1];
       piled_1         <= late_head[0];
     end
   end
@@ -448,16 +457,15 @@ module channel_decision (
 
   logic        valid_2;
   logic [54:0] payload_2;
-  logic [3:0]  over_2, previous_clear_2, inhibit_before_2;
+  logic [3:0]  over_2, held_2, inhibit_before_2;
 
   assign payload_address = entry_1.record;
   assign payload_2       = {payload_head.stamp, payload_head.tag, payload_head.sync, payload_head.no_cf};
   assign over_2          = payload_head.over;
   logic        next_absent_2, piled_2, closed_2;
-  logic [9:0]  next_distance_2;
+  logic [3:0]  next_far_2;
   logic [10:0] inhibit_distance_2;
-  logic [3:0]  taken_2;
-  logic [3:0][4:0] index_2;
+  logic [3:0][3:0] index_2;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
@@ -466,14 +474,13 @@ module channel_decision (
       valid_2 <= valid_1;
 
   always_ff @(posedge clk) begin
-    previous_clear_2   <= entry_1.previous_clear;
+    held_2             <= entry_1.held;
     inhibit_before_2   <= entry_1.inhibit_before;
     next_absent_2      <= next_absent_1;
-    next_distance_2    <= next_distance_1;
+    next_far_2         <= next_far_1;
     piled_2            <= piled_1;
     closed_2           <= closed_1;
     inhibit_distance_2 <= first_inhibit - entry_1.time_cf;
-    taken_2            <= taken_1;
     index_2            <= index_1;
   end
 
@@ -482,15 +489,15 @@ module channel_decision (
   logic [3:0] eligible_3;
   logic       inhibit_3, over_3, valid_3;
   logic [54:0] payload_3;
-  logic [3:0][4:0] index_3;
+  logic [3:0][3:0] index_3;
 
   always_comb
     for (int k = 0; k < 4; k++) begin
       inhibit_window_2[k] = inhibit_before_2[k] ||
                             (closed_2 && inhibit_distance_2 <= {2'b0, post[k]});
-      eligible_2[k] = !piled_2 && previous_clear_2[k] && !over_2[k] && taken_2[k] &&
+      eligible_2[k] = !piled_2 && held_2[k] && !over_2[k] &&
                       !inhibit_window_2[k] &&
-                      (next_absent_2 || next_distance_2 > {1'b0, post[k]});
+                      (next_absent_2 || next_far_2[k]);
     end
 
   always_ff @(posedge clk or posedge rst)
@@ -508,10 +515,12 @@ module channel_decision (
   end
 
   // Keep the longest eligible filter. The amplitude of a capture is written at most
-  // three cycles after the decision, so one stage of waiting is enough.
+  // three cycles after the decision, so one stage of waiting is enough. An entry given
+  // back at the decision is taken again one cycle later at the earliest, and its
+  // amplitude lands one cycle after this read.
   logic        valid_4, accept_4, inhibit_4, over_4;
   logic [1:0]  filter_3, filter_4;
-  logic [4:0]  slot_4;
+  logic [3:0]  slot_4;
   logic [54:0] payload_4;
 
   always_comb
@@ -560,10 +569,19 @@ module channel_decision (
   logic signed [22:0] amplitude_5;
   logic [17:0]        gain_5;
   logic signed [15:0] offset_5, offset_6, offset_7;
-  logic signed [40:0] product_6, product_7;
-  logic signed [25:0] scaled_8, rounded_product;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [40:0] product_6;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [40:15]       product_7;
+  logic signed [25:0] scaled_8;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [26:0]        scaled_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign rounded_product = 26'((product_7 + 41'sd32768) >>> 16);
+  // Round and add the offset in one carry chain. Bit 15 of the product enters as the
+  // carry into bit 0 through the extra low bit of both operands.
+  assign scaled_sum = {product_7[40], product_7[40:16], 1'b1} +
+                      {{10{offset_7[15]}}, offset_7, product_7[15]};
 
   always_ff @(posedge clk) begin
     amplitude_5 <= stored[filter_4];
@@ -571,9 +589,9 @@ module channel_decision (
     offset_5    <= offset[filter_4];
     product_6   <= 41'(amplitude_5 * $signed({1'b0, gain_5}));
     offset_6    <= offset_5;
-    product_7   <= product_6;
+    product_7   <= product_6[40:15];
     offset_7    <= offset_6;
-    scaled_8    <= rounded_product + 26'(offset_7);
+    scaled_8    <= scaled_sum[26:1];
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -609,9 +627,9 @@ module channel_decision (
   always_ff @(posedge clk) begin
     event_accept <= accept_pipe[8];
     event_filter <= accept_pipe[8] ? filter_pipe[8] : 2'd0;
-    if (!accept_pipe[8] || scaled_8 < 0)
+    if (!accept_pipe[8] || scaled_8[25])
       event_energy <= '0;
-    else if (scaled_8 > 26'sd65535)
+    else if (|scaled_8[24:16])
       event_energy <= 16'hFFFF;
     else
       event_energy <= scaled_8[15:0];

@@ -3,6 +3,7 @@
 module channel_fast (
   input  logic                clk,
   input  logic                rst,
+  input  logic [4:0]          pointer,        // cycle count, shared
   input  logic [2:0]          fast_rise,
   input  logic [3:0]          fast_gap,
   input  logic [3:0]          cf_delay,
@@ -57,11 +58,7 @@ module channel_fast (
   // Address the delay lines
   logic [4:0] delay_pointer;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
-      delay_pointer <= '0;
-    else
-      delay_pointer <= delay_pointer + 5'd1;
+  assign delay_pointer = pointer;
 
   // Take x[n - Rf]
   logic [13:0] x_old;
@@ -177,6 +174,16 @@ module channel_fast (
   assign tag_8   = tag_pipe[5][3:0];
   assign sync_8  = tag_pipe[5][5:4];
 
+  // Count up in LUTs, which is cheaper than a short carry chain
+  function automatic logic [8:0] step(input logic [8:0] value);
+    logic carry;
+    carry = 1'b1;
+    for (int i = 0; i < 9; i++) begin
+      step[i] = value[i] ^ carry;
+      carry   = carry & value[i];
+    end
+  endfunction
+
   // Count sample indices
   logic [10:0] time_8;
 
@@ -189,7 +196,7 @@ module channel_fast (
       time_8 <= time_8 + 11'd1;
 
   // Trigger, re-arm and constant-fraction search
-  logic        armed, searching, pile_open;
+  logic        armed, searching, pile_open, past_top;
   logic [5:0]  search_index;
   logic [8:0]  width;
   logic [10:0] top_time, prev_time;
@@ -205,17 +212,17 @@ module channel_fast (
   always_comb begin
     fire      = run_8 && armed && !inh_8 && above_8 && enable;
     rearm     = live_8 && !armed && below_8;
-    index_now = fire ? 6'd0 : search_index + 6'd1;
+    index_now = fire ? 6'd0 : 6'(step(9'(search_index)));
     active    = live_8 && (fire || (searching && !rearm));
     found     = active && cf_ok_8;
     limit_end = active && !cf_ok_8 && index_now == search_limit;
     rearm_end = live_8 && searching && rearm;
-    late_end  = limit_end || (rearm_end && search_index >= {1'b0, rise_length});
-    width_now = width + 9'd1;
+    late_end  = limit_end || (rearm_end && past_top);
+    width_now = step(width);
     resolve   = 1'b0;
     piled_now = 1'b0;
     if (live_8 && pile_open && !fire) begin
-      if (width_now == {1'b0, fast_maxw} + 9'd1) begin
+      if (width == {1'b0, fast_maxw}) begin
         resolve   = 1'b1;
         piled_now = 1'b1;
       end else if (rearm)
@@ -244,9 +251,14 @@ module channel_fast (
         pile_open <= 1'b0;
     end
 
+  // Keep search_index >= Rf as a flag, because the index counts up by one from 0
   always_ff @(posedge clk) begin
     if (active)
       search_index <= index_now;
+    if (fire)
+      past_top <= 1'b0;
+    else if (active && index_now == {1'b0, rise_length})
+      past_top <= 1'b1;
     if (fire)
       width <= '0;
     else if (pile_open)

@@ -38,7 +38,10 @@ module channel_inhibit (
 
   // Delay by INH_DELAY plus the two synchronizer cycles, which the samples do not see
   logic [65:1] history;
+  logic [63:0] aged;
   logic        delayed;
+
+  assign aged = history[65:2];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -46,7 +49,7 @@ module channel_inhibit (
       delayed <= 1'b0;
     end else begin
       history <= {history[64:1], level};
-      delayed <= history[7'(delay) + 7'd2];
+      delayed <= aged[delay];
     end
 
   // Stretch by INH_HOLD

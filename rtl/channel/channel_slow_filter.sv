@@ -3,6 +3,7 @@
 module channel_slow_filter (
   input  logic               clk,
   input  logic               rst,
+  input  logic [8:0]         pointer,         // cycle count, shared
   input  logic [8:0]         rise,            // 1 to 256
   input  logic [4:0]         gap,
   input  logic signed [21:0] threshold_1,
@@ -11,31 +12,24 @@ module channel_slow_filter (
   input  logic [13:0]        x,               // stage D1
   input  logic               run,             // stage D1
   input  logic               capture,         // stage D4
-  input  logic [4:0]         capture_index,
+  input  logic [3:0]         capture_index,
   output logic signed [21:0] trapezoid,       // stage D4
   output logic               amplitude_valid, // stage D8
-  output logic [4:0]         amplitude_index,
+  output logic [3:0]         amplitude_index,
   output logic signed [22:0] amplitude
 );
 
   // Delay line. The word written with x[n] holds S[n - G - 2], so the word read
   // back R samples later gives x[n - R] at once and S[n - R - G] two cycles later,
   // just when S[n] leaves the running sum.
-  logic [8:0]  line_pointer;
   logic [35:0] line_data, line_word;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
-      line_pointer <= '0;
-    else
-      line_pointer <= line_pointer + 9'd1;
 
   channel_blockram #(.WIDTH(36), .DEPTH(512)) line (
     .clk          (clk),
     .write_enable (1'b1),
-    .write_address(line_pointer),
+    .write_address(pointer),
     .write_data   (line_data),
-    .read_address (line_pointer + 9'd1 - rise),
+    .read_address (pointer + 9'd1 - rise),
     .read_data    (line_word)
   );
 
@@ -59,21 +53,14 @@ module channel_slow_filter (
   end
 
   // Take S[n - G - 2] for the delay line
-  logic [4:0]  gap_pointer;
   logic [21:0] gap_read, gap_sum;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
-      gap_pointer <= '0;
-    else
-      gap_pointer <= gap_pointer + 5'd1;
 
   channel_lutram #(.WIDTH(22), .DEPTH(32)) gap_delay (
     .clk          (clk),
     .write_enable (1'b1),
-    .write_address(gap_pointer),
+    .write_address(pointer[4:0]),
     .write_data   (sum_3),
-    .read_address (gap_pointer - gap),
+    .read_address (pointer[4:0] - gap),
     .read_data    (gap_read)
   );
 
@@ -95,7 +82,7 @@ module channel_slow_filter (
   logic signed [21:0] raw_5, raw_6, raw_7;
   logic [1:0]         select_5, select_6, select_7;
   logic [7:5]         valid_pipe;
-  logic [7:5][4:0]    index_pipe;
+  logic [7:5][3:0]    index_pipe;
 
   always_ff @(posedge clk) begin
     raw_5 <= trapezoid_4;

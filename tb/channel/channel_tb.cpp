@@ -152,6 +152,14 @@ struct RegisterWrite {
     uint32_t data;
 };
 
+// Reasons that the model must give one planned event, so that a case reaches its condition
+struct Reach {
+    int64_t cf_cycle;
+    int filter;
+    uint8_t required;
+    uint8_t forbidden;
+};
+
 struct Case {
     std::string name;
     ChannelParams params;
@@ -164,6 +172,7 @@ struct Case {
     std::vector<RegisterWrite> writes_during_run;
     std::vector<int64_t> hist_over;  // cycles with a pulse on hist_over
     std::vector<std::pair<int64_t, int>> steps;  // isolated sharp steps: cycle, height
+    std::vector<Reach> reach;
 };
 
 // One decision as the channel ports carry it
@@ -210,6 +219,8 @@ private:
     void compare_events(bool final);
     bool reset_in_run(int64_t n);
     void check_step(const Case& test, const EventDecision& decision);
+    void check_reach(const Case& test, const std::vector<EventDecision>& decisions,
+                     const ballast::ChannelCounters& counters);
 
     std::unique_ptr<Vchannel> dut_;
     int errors_ = 0;
@@ -399,6 +410,35 @@ void Bench::check_step(const Case& test, const EventDecision& decision) {
     error("model: accepted event at n0 %" PRId64 " belongs to no step", decision.trigger_cycle);
 }
 
+// Queue conditions as the model decided them
+void Bench::check_reach(const Case& test, const std::vector<EventDecision>& decisions,
+                        const ballast::ChannelCounters& counters) {
+    std::array<int, ballast::kFilters> full{};
+    for (const EventDecision& decision : decisions)
+        for (int k = 0; k < ballast::kFilters; ++k)
+            if (decision.filters[k].reasons & ballast::kReasonQueueFull) ++full[k];
+    std::printf("  model: REJ_QUEUE %u, capture queue full in filters 0 to 3: %d %d %d %d\n", counters.rejected_queue,
+                full[0], full[1], full[2], full[3]);
+
+    int reached = 0;
+    for (const Reach& mark : test.reach) {
+        auto found = std::find_if(decisions.begin(), decisions.end(),
+                                  [&](const EventDecision& decision) { return decision.cf_cycle == mark.cf_cycle; });
+        if (found == decisions.end()) {
+            error("model: no event at t %" PRId64 ", the planned event is missing", mark.cf_cycle);
+            continue;
+        }
+        uint8_t reasons = found->filters[mark.filter].reasons;
+        if ((reasons & mark.required) != mark.required || (reasons & mark.forbidden) != 0) {
+            error("model: event at t %" PRId64 " has reasons 0x%02x in filter %d, the case needs 0x%02x set and "
+                  "0x%02x clear", mark.cf_cycle, reasons, mark.filter, mark.required, mark.forbidden);
+            continue;
+        }
+        ++reached;
+    }
+    std::printf("  model: %d of %zu planned queue conditions reached\n", reached, test.reach.size());
+}
+
 // Core reset in mid-run, then a read in the first cycle after its release
 bool Bench::reset_in_run(int64_t n) {
     std::printf("  reset at sample %" PRId64 " with %zu decisions compared\n", n, compared_);
@@ -499,6 +539,7 @@ bool Bench::run_case(const Case& test) {
     model.set_probe(&probe);
     std::vector<uint8_t> model_inhibit(static_cast<size_t>(cycles)), dut_inhibit(static_cast<size_t>(cycles));
     std::vector<int64_t> model_triggers, dut_triggers;
+    std::vector<EventDecision> decided;
     size_t next_write = 0, next_over = 0;
     Vchannel* d = dut_.get();
 
@@ -555,6 +596,7 @@ bool Bench::run_case(const Case& test) {
         if (probe.size() > 4096) probe.clear();
 
         for (EventDecision& decision : model.take()) {
+            if (!test.reach.empty()) decided.push_back(decision);
             if (decision.rejection == ballast::Rejection::kQueue) continue;
             if (decision.accepted && !test.steps.empty()) check_step(test, decision);
             Event want;
@@ -580,9 +622,11 @@ bool Bench::run_case(const Case& test) {
     }
     idle_inputs();
     model.finish();
-    for (EventDecision& decision : model.take())
+    for (EventDecision& decision : model.take()) {
+        if (!test.reach.empty()) decided.push_back(decision);
         if (decision.rejection != ballast::Rejection::kQueue)
             error("model decided an event after the tail (t %" PRId64 ")", decision.cf_cycle);
+    }
     compare_events(true);
     if (model.undecided() != 0) error("%zu events still undecided in the model", model.undecided());
 
@@ -625,6 +669,7 @@ bool Bench::run_case(const Case& test) {
     }
     std::printf("  %" PRId64 " cycles, %zu decisions compared (%zu accepted), %s\n", cycles, compared_, accepted_,
                 counter_line.c_str());
+    if (!test.reach.empty()) check_reach(test, decided, counters);
     return errors_ == 0;
 }
 
@@ -858,6 +903,181 @@ Case fast_shapes() {
     return test;
 }
 
+// Lay sharp steps, each followed by its gap, and return their constant-fraction times
+std::vector<int64_t> step_train(Trace& trace, int height, int to_cf, const std::vector<int>& gaps) {
+    std::vector<int64_t> times;
+    for (int gap : gaps) {
+        times.push_back(trace.now() + to_cf);
+        trace.pulse(height);
+        trace.hold(gap);
+    }
+    return times;
+}
+
+// Repeat a pattern of gaps and end with a last gap of its own
+std::vector<int> repeat(std::vector<int> pattern, int times, int last) {
+    std::vector<int> gaps;
+    for (int i = 0; i < times; ++i) gaps.insert(gaps.end(), pattern.begin(), pattern.end());
+    gaps.back() = last;
+    return gaps;
+}
+
+// Filters 0, 1 and 3 with short pre windows, and SLOW_POST_3 at its maximum for D_dec = 512
+constexpr int kCaptureHeight = 120;
+constexpr int kCaptureToCf = 7;  // sharp step to t with Rf = 8, gap 2, CF_DELAY 4
+constexpr int kQuiet = 1200;     // beyond D_dec and every post window
+
+Case capture_queue_case(const std::string& name) {
+    Case test = make_case(name);
+    ChannelParams& p = test.params;
+    p.slow_rise = {8, 8, 128, 256};
+    p.slow_gap = {2, 4, 8, 10};
+    p.slow_cap = {1, 0, 124, 253};
+    p.slow_pre = {0, 30, 140, 2};
+    p.slow_post = {16, 16, 140, 511};
+    ballast::set_calibration(p, 8.0, 2.0);
+    return test;
+}
+
+// Require or forbid a capture queue full reason in each filter that takes an entry
+void expect_capture(Case& test, int64_t t, bool full, std::initializer_list<int> filters = {0, 1, 3}) {
+    for (int k : filters)
+        test.reach.push_back({t, k, uint8_t(full ? ballast::kReasonQueueFull : 0),
+                              uint8_t(full ? 0 : ballast::kReasonQueueFull)});
+}
+
+// More than 16 events waiting in filters 0, 1 and 3
+Case capture_queue_full() {
+    Case test = capture_queue_case("capture queue full");
+    Trace trace(kBase, 600);
+    trace.hold(kSettle);
+
+    // Filters 0 and 3 fill at the 17th event, and events after a 40 gap fall back to filter 1
+    std::vector<int64_t> t = step_train(trace, kCaptureHeight, kCaptureToCf, repeat({24, 24, 24, 40}, 12, kQuiet));
+    expect_capture(test, t[15], false, {0, 3});
+    expect_capture(test, t[16], true, {0, 3});
+    expect_capture(test, t[16], false, {1});
+    expect_capture(test, t[17], true, {0, 3});
+
+    // Filters 0, 1 and 3 fill together at the 17th event, and the last event finds them free again
+    trace.make_room(20 * kCaptureHeight, kRecover);
+    t = step_train(trace, kCaptureHeight, kCaptureToCf, repeat({31}, 20, kQuiet));
+    expect_capture(test, t[15], false);
+    expect_capture(test, t[16], true);
+    expect_capture(test, t[19], false);
+
+    // The last event finds filter 3 full
+    trace.make_room(17 * kCaptureHeight, kRecover);
+    t = step_train(trace, kCaptureHeight, kCaptureToCf, repeat({24}, 17, kQuiet));
+    expect_capture(test, t[16], true, {0, 3});
+    trace.fill(test.stimulus, kTail);
+    return test;
+}
+
+// The entry held by an event at t is free again at t + D_dec + 1
+Case capture_queue_boundary() {
+    Case test = capture_queue_case("capture queue boundary");
+    Trace trace(kBase, 600);
+    trace.hold(kSettle);
+    const int delay = test.params.decision_delay();
+    struct Burst {
+        std::vector<int> tail;  // gaps after the 16 events that fill the queues
+        std::vector<bool> full;
+    };
+    const Burst bursts[] = {
+        {{delay - 15 * 32, kQuiet}, {true}},                   // 17th at t_0 + D_dec
+        {{delay - 15 * 32 + 1, kQuiet}, {false}},              // 17th at t_0 + D_dec + 1
+        {{delay - 15 * 32 + 1, 31, kQuiet}, {false, true}},    // 18th at t_1 + D_dec
+        {{delay - 15 * 32 + 1, 32, kQuiet}, {false, false}},   // 18th at t_1 + D_dec + 1
+        {{delay - 15 * 32, 32, kQuiet}, {true, false}},        // an event without capture holds no entry
+    };
+    for (const Burst& burst : bursts) {
+        trace.make_room(20 * kCaptureHeight, kRecover);
+        std::vector<int> gaps(15, 32);
+        gaps.insert(gaps.end(), burst.tail.begin(), burst.tail.end());
+        std::vector<int64_t> t = step_train(trace, kCaptureHeight, kCaptureToCf, gaps);
+        for (size_t i = 0; i < burst.full.size(); ++i) expect_capture(test, t[16 + i], burst.full[i]);
+    }
+    trace.fill(test.stimulus, kTail);
+    return test;
+}
+
+// Rf = 2 without a gap, so that triggers can follow every 4 samples
+constexpr int kDenseHeight = 60;
+constexpr int kDenseToCf = 1;
+
+Case decision_queue_case(const std::string& name) {
+    Case test = make_case(name);
+    ChannelParams& p = test.params;
+    p.fast_rise = 1;
+    p.fast_gap = 0;
+    p.cf_delay = 1;
+    p.fast_maxw = 4;
+    p.slow_post[3] = 511;
+    for (int k = 0; k < ballast::kFilters; ++k)
+        p.ovr_limit[k] = std::min(262143, (2097152 - 262144) * 2 / p.slow_rise[k]);
+    return test;
+}
+
+void expect_dropped(Case& test, int64_t t, bool dropped) {
+    test.reach.push_back({t, 0, uint8_t(dropped ? ballast::kReasonDropped : 0),
+                          uint8_t(dropped ? 0 : ballast::kReasonDropped)});
+}
+
+// More than 64 events within D_dec
+Case decision_queue_full() {
+    Case test = decision_queue_case("decision queue full");
+    Trace trace(kBase, 600);
+    trace.hold(kSettle);
+
+    // Uniform burst: the 65th to 86th are dropped, then one entry frees per event
+    std::vector<int64_t> t = step_train(trace, kDenseHeight, kDenseToCf, repeat({6}, 90, kQuiet));
+    expect_dropped(test, t[63], false);
+    expect_dropped(test, t[64], true);
+    expect_dropped(test, t[85], true);
+    expect_dropped(test, t[86], false);
+
+    // A dropped event is the next neighbor of the 64th and the previous one of the 66th
+    trace.make_room(70 * kDenseHeight, kRecover);
+    std::vector<int> gaps = repeat({6}, 63, 100);
+    gaps.insert(gaps.end(), {30, 250, kQuiet});
+    t = step_train(trace, kDenseHeight, kDenseToCf, gaps);
+    expect_dropped(test, t[63], false);
+    expect_dropped(test, t[64], true);
+    test.reach.push_back({t[63], 0, 0, ballast::kReasonNext});
+    test.reach.push_back({t[63], 1, ballast::kReasonNext, 0});
+    test.reach.push_back({t[65], 2, 0, ballast::kReasonPrevious});
+    test.reach.push_back({t[65], 3, ballast::kReasonPrevious, 0});
+    trace.fill(test.stimulus, kTail);
+    return test;
+}
+
+// The decision queue entry of an event at t is free again at t + D_dec + 1
+Case decision_queue_boundary() {
+    Case test = decision_queue_case("decision queue boundary");
+    Trace trace(kBase, 600);
+    trace.hold(kSettle);
+    const int delay = test.params.decision_delay();
+
+    // 65th at t_0 + D_dec, then 66th at t_1 + D_dec, which the dropped 65th leaves free
+    std::vector<int> gaps = repeat({6}, 63, delay - 32 - 62 * 6);
+    gaps.insert(gaps.end(), {32, 6, kQuiet});
+    std::vector<int64_t> t = step_train(trace, kDenseHeight, kDenseToCf, gaps);
+    expect_dropped(test, t[64], true);
+    expect_dropped(test, t[65], false);
+
+    // 65th at t_0 + D_dec + 1, 66th at t_1 + D_dec, 67th at t_2 + D_dec + 1
+    trace.make_room(70 * kDenseHeight, kRecover);
+    gaps = repeat({6}, 63, delay - 32 - 62 * 6);
+    gaps.insert(gaps.end(), {33, 5, 7, kQuiet});
+    t = step_train(trace, kDenseHeight, kDenseToCf, gaps);
+    expect_dropped(test, t[64], false);
+    expect_dropped(test, t[65], true);
+    expect_dropped(test, t[66], false);
+    trace.fill(test.stimulus, kTail);
+    return test;
+}
+
 Case generated(const std::string& name, double rate, uint64_t seed, int64_t cycles, int fast_rise = 3) {
     Case test = make_case(name);
     test.params.fast_rise = fast_rise;
@@ -918,7 +1138,9 @@ std::vector<Case> two_runs() {
 std::vector<Case> all_cases(bool full) {
     std::vector<Case> list = {amplitude_sweep(), neighbor_windows(),  reset_before_capture(), over_range(),
                               pileup_width(),    inhibit_sources(),   pin_timing(0, 0),       pin_timing(4, 200),
-                              pin_timing(63, 1023), timing_fields(), fast_shapes(),          pending_at_stop()};
+                              pin_timing(63, 1023), timing_fields(), fast_shapes(),          pending_at_stop(),
+                              capture_queue_full(), capture_queue_boundary(), decision_queue_full(),
+                              decision_queue_boundary()};
     for (Case& extra : two_runs()) list.push_back(std::move(extra));
     for (Case& extra : reset_in_run()) list.push_back(std::move(extra));
     int64_t length = full ? 10000000 : 400000;

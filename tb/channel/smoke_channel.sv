@@ -12,6 +12,7 @@ module smoke_channel;
   logic [47:0] timestamp = '0;
   logic [13:0] sample = '0;
   logic        inhibit_pin = 1'b0;
+  logic        hist_over = 1'b0;
   logic        reg_req = 1'b0, reg_write = 1'b0;
   logic [7:0]  reg_addr = '0;
   logic [31:0] reg_wdata = '0;
@@ -40,7 +41,7 @@ module smoke_channel;
     .sample         (sample),
     .adc_lost       (1'b0),
     .inhibit_pin    (inhibit_pin),
-    .hist_over      (1'b0),
+    .hist_over      (hist_over),
     .reg_req        (reg_req),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),
@@ -186,7 +187,9 @@ module smoke_channel;
     run_start = 1'b1;
     @(negedge clk);
     run_start = 1'b0;
-    repeat (599) @(negedge clk);
+    register_access(1'b0, 8'h32, 0, value, error);
+    check("REJ_PILEUP after run start", value, 0);
+    repeat (597) @(negedge clk);
     mem_clear = 1'b0;
 
     for (n = 0; n < CYCLES; n++) begin
@@ -194,6 +197,7 @@ module smoke_channel;
       sample      = 14'(sample_value(n));
       timestamp   = 48'(1000 + n);
       inhibit_pin = n >= 7203 && n <= 7205;
+      hist_over   = (n >= 2000 && n < 2500) || (n >= 3000 && n < 3700 && n % 3 == 0);
       port_cycle  = n;
       if (n % 2000 == 0)
         $display("smoke_channel: sample %0d", n);
@@ -220,6 +224,8 @@ module smoke_channel;
     inhibit_cycles = 543 + 3 + 200;
     register_access(1'b0, 8'h36, 0, value, error);
     check("LIVE_TIME", value, CYCLES - inhibit_cycles);
+    register_access(1'b0, 8'h38, 0, value, error);
+    check("HIST_OVER", value, 500 + 234);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

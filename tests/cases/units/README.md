@@ -38,10 +38,11 @@ and the counters are read through the register port.
 The model receives the pin two cycles late, as after the two synchronizer flops, and
 `gate_inhibit` or `adc_lost` as its external inhibit. Every decision is compared in order
 with `event_valid`: accept, filter, energy, `event_time` (timestamp of cycle t), pixel tag,
-sync generation and `NO_CF`, and its cycle must be t + D_dec + `DECISION_LATENCY`.
-`trigger` and `inh_aligned` must match the model `TRIGGER_LATENCY` cycles later. Both
-latencies are read from the localparams in the header of `rtl/channel/channel.sv`, and the
-run fails if they are not stated there.
+sync generation and `NO_CF`, and its cycle must be t + D_dec + `DECISION_LATENCY`. An
+event dropped by a full decision queue gives no `event_valid` and is seen only in
+`REJ_QUEUE` and in the decisions of its neighbors. `trigger` and `inh_aligned` must match
+the model `TRIGGER_LATENCY` cycles later. Both latencies are read from the localparams in
+the header of `rtl/channel/channel.sv`, and the run fails if they are not stated there.
 
 | Case | What it covers | Finding |
 |---|---|---|
@@ -56,9 +57,22 @@ run fails if they are not stated there.
 | timestamp, pixel tag, sync generation | sync, advance and both from 2 samples before to 10 after a step, timestamp crossing 2^48 | R6, S4 |
 | fast shapes and NO_CF | Rf = 4, gap 5, `CF_DELAY` 15 and `CF_FRAC` 255, so no crossing is found | |
 | events pending at the stop | steps 700 down to 3 samples before `running` falls | |
+| capture queue full | `SLOW_PRE` of 0, 30 and 2 on filters 0, 1 and 3, short trapezoids on filters 0 and 1, and `SLOW_POST_3` of 511 (D_dec = 512). Trains of sharp steps 24 to 40 samples apart put more than 16 events in the queues of filters 0, 1 and 3, so the 17th gets no capture and falls back to filter 1 or is rejected | |
+| capture queue boundary | the same settings, 16 events 32 samples apart, then the 17th at t_0 + D_dec and at t_0 + D_dec + 1, the 18th at t_1 + D_dec and at t_1 + D_dec + 1, and an event without a capture, which must hold no entry | |
+| decision queue full | Rf = 2 without a gap, `FAST_MAXW` 4 and D_dec = 512. Of 90 triggers 6 samples apart, the 65th to 86th are dropped. A dropped event lies 30 samples after the event before it and 250 samples before the event after it, so the filter selected for both depends on it being a neighbor | |
+| decision queue boundary | the same settings, the 65th event at t_0 + D_dec and at t_0 + D_dec + 1, and the 66th at t_1 + D_dec, which a dropped 65th leaves free | |
 | run with register writes, second run, third run | writes during a run take effect at the next start, runs without a reset in between, counters cleared at start, `CH_CTRL` off | |
 | core reset in mid-run, run after the reset | `rst` in mid-run, a read in the first cycle after its release, then a run after only the clear | R8 (unit part) |
 | generated traces | leakage ramps, preamp resets with the pin, Poisson arrivals at 100 kcps, 300 kcps and 1 Mcps, noise of 10 counts, random gate and ADC loss windows, syncs, advances and `hist_over` pulses. One trace changes the baseline lengths, guard, thresholds and calibration offsets, and one has other trapezoids, windows and hysteresis | R2, S3, R6 |
+
+The four queue cases also check that the model reaches the condition that each was built
+for, so that a change of settings or of the model cannot leave them passing without a full
+queue. Each planned event must be decided by the model at its planned constant-fraction
+time, with the per-filter reasons of `events.txt` set or clear as planned: capture queue
+full (bit 5), decision queue full (bit 6), and next or previous neighbor (bits 2 and 1)
+for the two events beside a dropped one. Otherwise the case fails. The harness prints the
+model's `REJ_QUEUE`, the number of events per filter that found the capture queue full,
+and how many of the planned conditions were reached.
 
 ## Histogram testbench
 
@@ -100,7 +114,8 @@ the RTL, this target fails.
 
 ## Not covered
 
-- A full decision queue (`REJ_QUEUE`) and a full capture queue.
+- A full capture queue of filter 2, and full queues together with inhibit, over-range or
+  pile-up.
 - Run spectrum saturation at 2^32 - 1, which would take 2^32 increments without a back door.
 - `run_clear` with increments in flight, because the interface specification gives no
   outcome for it.
