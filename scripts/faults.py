@@ -116,7 +116,12 @@ def draw(args):
     attempts = 0
     while added < args.count and attempts < 10000:
         attempts += 1
-        pool = [c for c in candidates if (c[3] == "lpf") == (want_lpf > 0)] if want_lpf > 0 else candidates
+        if want_lpf > 0:
+            pool = [c for c in candidates if c[3] == "lpf"]
+        elif args.rtl_only:
+            pool = [c for c in candidates if c[3] == "sv"]
+        else:
+            pool = candidates
         path, number, text, kind, check = rng.choice(pool)
         if (path, str(number)) in taken:
             continue
@@ -210,6 +215,7 @@ def main():
     draw_parser.add_argument("--count", type=int, default=3)
     draw_parser.add_argument("--lpf", type=int, default=1, help="how many of the draws come from constraints")
     draw_parser.add_argument("--seed", type=int, required=True)
+    draw_parser.add_argument("--rtl-only", action="store_true", help="draw the remaining lines from the RTL")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--table", default="tests/faults/faults.tsv")
     run_parser.add_argument("--work", default="build/faults")
