@@ -172,7 +172,20 @@ def run(args):
     passed = failed = 0
     for row in rows:
         if row["state"] == "equivalent":
-            print(f"faults: {row['id']} is listed as equivalent, not run")
+            # an equivalent fault must keep its proof
+            proof = os.path.join(os.path.dirname(args.table), f"equiv_{row['id']}.sh")
+            if not os.path.exists(proof):
+                print(f"faults: {row['id']} FAILED, listed as equivalent without {proof}")
+                failed += 1
+                continue
+            result = subprocess.run(["bash", proof, os.path.join(work, f"equiv{row['id']}")],
+                                    capture_output=True, text=True)
+            if result.returncode == 0:
+                print(f"faults: {row['id']} is equivalent, shown by {proof}")
+            else:
+                print(f"faults: {row['id']} FAILED, {proof} did not show equivalence")
+                print(result.stdout + result.stderr)
+                failed += 1
             continue
         copy = os.path.join(work, f"fault{row['id']}")
         shutil.rmtree(copy, ignore_errors=True)
