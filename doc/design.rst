@@ -216,7 +216,7 @@ event_list
         input  logic        run_start,
         input  logic        list_enable,
         input  logic [47:0] timestamp,
-        input  logic [1:0]  sync_gen,
+        input  logic [7:0]  sync_low,       // sync count bits 7:0
         input  logic [7:0]  event_valid,    // accepted events only
         input  logic [7:0][1:0]  event_filter,
         input  logic [7:0][15:0] event_energy,

@@ -90,6 +90,7 @@ Port                      Dir    Bits  Function
 ``timestamp``             out    48    run timing
 ``pixel_tag``             out    4     run timing
 ``sync_gen``              out    2     run timing
+``sync_low``              out    8     sync count bits 7:0, for the gap marker
 ``gate_inhibit``          out    1     run timing
 ``ext_trigger``           out    1     ``trig_in`` rising edge, one cycle, to the trace
                                        buffers

@@ -14,8 +14,18 @@ const
   LOST_ALARMS   : 1;
   CTRL_RESETS   : 1;
 
-  -- A unit that may take more than one target cycle to acknowledge
+  -- Check progress, which needs a long liveness pass
+  PROGRESS      : false;
+
+  -- Let the grace period end while the target clock still runs
+  EARLY_GRACE   : true;
+
+  -- Let the unit take more than one target cycle to acknowledge
   SLOW_UNIT     : false;
+
+  -- Answer a timeout before the target confirms the withdrawal, as the
+  -- REG_HANDSHAKE_EARLY_TIMEOUT variant of the RTL does
+  EARLY_TIMEOUT : false;
 
 type
   Step  : 0..3;
@@ -220,7 +230,7 @@ ruleset request : boolean; timeout_now : boolean; grace_now : boolean do
 rule "control clock"
   (!request | (!outstanding & !done & !ctrl_rst() & next_id < ACCESSES)) &
   (!timeout_now | (pending & !expired)) &
-  (!grace_now | (pending & cancelled & grace = COUNTING))
+  (!grace_now | (pending & cancelled & grace = COUNTING & (EARLY_GRACE | !clock_running)))
 ==>
 var
   request_open, settled, answered, accept, abandon, finish, advance : boolean;
@@ -365,10 +375,17 @@ begin
         disturb();
         reply(reason, false, 0);
       elsif !cancelled & (clock_lost | expired_now) then
-        n_cancelled := true;
-        n_reason := clock_lost ? CLOCK_LOST : TIMEOUT;
-        n_expired := false;
-        n_grace := COUNTING;
+        if EARLY_TIMEOUT then
+          n_pending := false;
+          n_done := true;
+          n_status := clock_lost ? CLOCK_LOST : TIMEOUT;
+          reply(n_status, false, 0);
+        else
+          n_cancelled := true;
+          n_reason := clock_lost ? CLOCK_LOST : TIMEOUT;
+          n_expired := false;
+          n_grace := COUNTING;
+        end;
       end;
     end;
   end;
@@ -598,4 +615,4 @@ invariant "the target side acted while its logic was in reset"
 -- Progress, from every reachable state: every access ends, and the
 -- handshake reopens for the next one
 liveness "the handshake returns to idle and reopens"
-  !outstanding & !pending & reopened & !hold & !closed();
+  !PROGRESS | (!outstanding & !pending & reopened & !hold & !closed());

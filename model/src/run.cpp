@@ -91,7 +91,7 @@ RunTimeline build_timeline(const RunParams& params, const Stimulus& stimulus, st
             if (running && rising_edge(stimulus.timing, n, kSyncIn)) {
                 ++sync;
                 if (markers) {
-                    uint32_t energy_word = kTypeSync << 29 | uint32_t(sync & 3) << 21 | uint32_t(counted >> 32);
+                    uint32_t energy_word = kTypeSync << 29 | uint32_t(sync & 0xFF) << 21 | uint32_t(counted >> 32);
                     markers->push_back({n, -1, make_record(energy_word, uint32_t(counted))});
                 }
                 timestamp = 0;
@@ -291,7 +291,7 @@ RunResult run_model(const RunParams& params, const Stimulus& stimulus, const Hos
         // Write slot
         if (gap_count > 0 && occupancy < kListFifoDepth) {
             uint64_t now = timestamp_at(n);
-            uint32_t energy_word = kTypeGap << 29 | uint32_t(sync_at(n) & 3) << 21 | uint32_t(now >> 32);
+            uint32_t energy_word = kTypeGap << 29 | uint32_t(sync_at(n) & 0xFF) << 21 | uint32_t(now >> 32);
             result.list.push_back({n, -1, make_record(energy_word, gap_count)});
             ++occupancy;
             gap_count = 0;

@@ -8,7 +8,7 @@ module event_list (
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [47:0]      timestamp,        // gap marker uses bits 47:32 only
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [1:0]       sync_gen,
+  input  logic [7:0]       sync_low,
   input  logic [7:0]       event_valid,
   input  logic [7:0][1:0]  event_filter,
   input  logic [7:0][15:0] event_energy,
@@ -168,7 +168,7 @@ module event_list (
       channel_entry = channel_entry | ({58{grant[c]}} & head_entry[c]);
   end
 
-  assign picked_record = take_gap    ? {TYPE_GAP, 6'd0, sync_gen, 5'd0, timestamp[47:32], gap_total} :
+  assign picked_record = take_gap    ? {TYPE_GAP, sync_low, 5'd0, timestamp[47:32], gap_total} :
                          take_marker ? marker_slot[marker_head_index] :
                                        {3'd0, grant_channel, channel_entry[25:0], channel_entry[57:26]};
 

@@ -34,6 +34,7 @@ module run_control #(
   output logic [47:0]      timestamp,
   output logic [3:0]       pixel_tag,
   output logic [1:0]       sync_gen,
+  output logic [7:0]       sync_low,
   output logic             gate_inhibit,
   output logic             ext_trigger,
   output logic             list_enable,
@@ -421,6 +422,7 @@ module run_control #(
     end
 
   assign sync_gen = sync_count[1:0];
+  assign sync_low = sync_count[7:0];
 
   // Pixel advance
   //
@@ -616,12 +618,17 @@ module run_control #(
   assign send_time  = time_waiting & !(pixel_waiting & pixel_older);
   assign send_pixel = pixel_waiting & !send_time;
 
+  // The sync marker carries the time the sync cycle would have had
+  logic [47:0] timestamp_counted;
+
+  assign timestamp_counted = timestamp + 48'd1;
+
   always_ff @(posedge clk) begin
     if (advance_take)
       pixel_marker <= {TYPE_PIXEL, 5'd0, timestamp_next[32], 3'd0, pixel_next[3:0],
                        pixel_next[15:0], timestamp_next[31:0]};
     if (sync_take)
-      time_marker <= {TYPE_SYNC, 6'd0, sync_count[1:0] + 2'd1, 5'd0, timestamp};
+      time_marker <= {TYPE_SYNC, sync_count[7:0] + 8'd1, 5'd0, timestamp_counted};
     else if (rollover)
       time_marker <= {TYPE_ROLLOVER, 13'd0, timestamp_next[47:32], timestamp_next[31:0]};
     if (send_time)

@@ -204,6 +204,7 @@ module ballast_top (
   logic [47:0] timestamp;
   logic [3:0]  pixel_tag;
   logic [1:0]  sync_gen;
+  logic [7:0]  sync_low;
   logic        gate_inhibit, ext_trigger, list_enable;
   logic [2:0]  pix_shift, run_shift;
   logic [15:0] tag_bank;
@@ -254,6 +255,7 @@ module ballast_top (
     .timestamp      (timestamp),
     .pixel_tag      (pixel_tag),
     .sync_gen       (sync_gen),
+    .sync_low       (sync_low),
     .gate_inhibit   (gate_inhibit),
     .ext_trigger    (ext_trigger),
     .list_enable    (list_enable),
@@ -446,7 +448,7 @@ module ballast_top (
     .run_start      (run_start),
     .list_enable    (list_enable),
     .timestamp      (timestamp),
-    .sync_gen       (sync_gen),
+    .sync_low       (sync_low),
     .event_valid    (accepted),
     .event_filter   (event_filter),
     .event_energy   (event_energy),

@@ -23,7 +23,7 @@ module smoke_event_list;
   logic             run_start = 1'b0;
   logic             list_enable = 1'b1;
   logic [47:0]      timestamp = 48'h0005_0000_0000;
-  logic [1:0]       sync_gen = 2'd2;
+  logic [7:0]       sync_low = 8'd6;
   logic [7:0]       event_valid = '0;
   logic [7:0][1:0]  event_filter;
   logic [7:0][15:0] event_energy;
@@ -138,8 +138,8 @@ module smoke_event_list;
       else if (records[i][63:61] == 3'd2)
         gaps += int'(records[i][31:0]);
     check("gap marker first after the FIFO was full", records[base + 1024][63:61] == 3'd2);
-    check("gap marker epoch and sync generation",
-          records[base + 1024][47:32] == 16'h0005 && records[base + 1024][54:53] == 2'd2);
+    check("gap marker epoch and sync count",
+          records[base + 1024][47:32] == 16'h0005 && records[base + 1024][60:53] == 8'd6);
     check("records and drops add up", events + gaps == 1100 * 8 && gaps == dropped);
     events = 0;
     for (int i = base; i < base + 1024; i++)

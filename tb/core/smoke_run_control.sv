@@ -40,6 +40,7 @@ module smoke_run_control;
   logic [47:0]      timestamp;
   logic [3:0]       pixel_tag;
   logic [1:0]       sync_gen;
+  logic [7:0]       sync_low;
   logic             gate_inhibit;
   logic             ext_trigger;
   logic             list_enable;
@@ -298,7 +299,7 @@ module smoke_run_control;
           markers[1][31:0] == records_start[1][31:0] && markers[1][55] == records_start[1][32]);
     check("pixel marker for pixel 2", markers[2][63:61] == 3'd4 && markers[2][47:32] == 16'd2);
     check("sync marker keeps the old timestamp",
-          markers[3][63:61] == 3'd3 && markers[3][54:53] == 2'd1 && markers[3][47:32] == 16'd1);
+          markers[3][63:61] == 3'd3 && markers[3][60:53] == 8'd1 && markers[3][47:32] == 16'd1);
     check("pixel marker for pixel 3", markers[4][63:61] == 3'd4 && markers[4][47:32] == 16'd3);
     check("five markers", marker_total == 5);
 
