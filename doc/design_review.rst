@@ -23,8 +23,9 @@ one. A cell that says "not yet covered" names a test that does not exist yet.
      - Alignment slips only CLKDIVF, so the receive clock has one phase to FCO. The
        write pointer is captured on a stored edge (core or core_180) clear of the
        pointer change, and a per-ADC delay brings both ADCs to one latency.
-     - not yet covered (top-level coincidence test over swept phases, skew, drift,
-       rx resets and realignments)
+     - top-level testbench scenario c (``make test-top``): coincident pulses on
+       channels 0/4 and 1/5 at two ADC phases with skew and drift, after
+       calibration, a realign and rx resets; sixteen phases in ``make test-top-full``
    * - R2
      - A 110-unit step crossing the fast threshold seven samples after a 2,000-unit
        step is captured six samples down the falling edge of a short filter (37% low)
@@ -32,16 +33,15 @@ one. A cell that says "not yet covered" names a test that does not exist yet.
      - medium
      - Capture points and neighbor windows are referenced to the constant-fraction
        time, and the slow outputs are delayed by the constant-fraction latency.
-     - model unit tests (amplitude independence of the constant-fraction time,
-       neighbor just inside and outside each window); RTL channel testbench not yet
-       covered
+     - model unit tests, and the channel testbench cases "amplitude sweep" and
+       "neighbor windows" against the model (``make test-channel``)
    * - R3
      - Sending the energy word first over the 32-bit bridge swaps energy and time for a
        little-endian host.
      - medium
      - The timestamp word goes first, so the host reads one 64-bit word in the
        reference layout.
-     - not yet covered (bridge host model parsing 64-bit little-endian records)
+     - top-level testbench scenario d (``make test-top``)
    * - R4
      - A one-sided reset mid-packet leaves a reader taking data words as headers or
        waiting forever for the rest of a packet.
@@ -49,7 +49,9 @@ one. A cell that says "not yet covered" names a test that does not exist yet.
      - First-word marks in every FIFO word, discard to the next mark after a reset,
        padding and a truncation status packet for a packet cut by a core reset, no
        pointer reset by one side alone.
-     - not yet covered (reset of usb, core and ctrl alone mid-record and mid-command)
+     - top-level testbench scenario b (usb reset after 3,000 words of a pixel record,
+       core reset during a drain), and the bridge smoke test (ctrl reset in a command);
+       a usb reset mid-command is not yet covered
    * - R5
      - An access to an rx register whose DCO stops hangs the single bus master, and
        the held write is replayed when rx leaves reset.
@@ -57,28 +59,33 @@ one. A cell that says "not yet covered" names a test that does not exist yet.
      - A pending access ends with an error on target reset, clock loss or timeout. The
        control side is held in reset with its target and reopened after the
        synchronized release.
-     - not yet covered (handshake testbench and no-replay proof)
+     - induction proof of no replay (``make proof-ctrl``), the register bus smoke test,
+       and top-level scenario b (read of a stopped ADC, accesses queued behind a core
+       reset)
    * - R6
      - A sync clearing the timestamp 2 us after an advance moves later events into the
        previous pixel when membership is decided by timestamp.
      - medium
      - Events carry the pixel tag of their trigger cycle and are routed by it. The swap
        hold is timed by a cycle counter.
-     - model unit test (bank swap with increments in flight); RTL test not yet covered
+     - model unit test, histogram testbench case "swap with increments in flight",
+       and top-level scenarios a and e (sync on the cycle of an advance)
    * - R7
      - A 140 s host stall drops two rollover markers, and the next records are placed
        132 s early.
      - medium
      - The gap marker carries timestamp bits 47:32 at resume and counts as a rollover
        marker for the host.
-     - model unit test (gap marker upper bits); RTL test not yet covered
+     - model unit test (gap marker upper bits) and the event list smoke test; a stall
+       across a rollover at the top level is not yet covered
    * - R8
      - An event decided during the post-reset clear reads a stale count that the clear
        then zeroes, and a core access right after release reads stale data.
      - medium
      - No events and ``BUSY`` for every core access until the 4,096-cycle clear is
        done.
-     - not yet covered (core reset mid-run with events during the clear)
+     - top-level scenario b (accesses end with ``RESET``, then ``BUSY`` until the clear
+       ends), histogram testbench case "reset in mid-traffic and mem_clear"
    * - R9
      - A stall starting just after a pixel drain begins finds the upstream FIFO full,
        so only the 8 KB list FIFO buffers the list: 128 us, not 190 us.
@@ -93,7 +100,8 @@ one. A cell that says "not yet covered" names a test that does not exist yet.
      - The capture edge is measured once by calibration, stored in
        ``RX_PHASE.EDGE`` and reused at every restart. A nonzero miss count on the
        stored edge raises a phase warning.
-     - receiver testbench with emulated metastability (not yet covered)
+     - receiver smoke test with emulated metastability: 31 phases and every quadrant
+       boundary, the stored edge keeps the latency over restarts (``make smoke-receiver``)
    * - S2
      - After a usb reset mid-record the host, which never sees the first-word mark,
        keeps counting the record and takes data words as headers. A usb reset between
@@ -101,22 +109,23 @@ one. A cell that says "not yet covered" names a test that does not exist yet.
      - high
      - A 16,384-word fill run upstream and a 512-word fill run required from the host
        before commands are accepted again. Fill words are skipped at header positions.
-     - not yet covered (usb reset mid-record and mid-command with the host model)
+     - top-level scenario b (usb reset mid-record, the host resynchronizes on the fill
+       run); a usb reset between a write header and its data is not yet covered
    * - S3
      - A preamp reset four samples before the longest filter's capture gives 61% of
        the true energy, and the event is accepted because a reset step is not a
        trigger.
      - medium
      - A filter whose window holds any inhibited sample is ineligible.
-     - model unit test (reset before capture selects a shorter filter); RTL test not
-       yet covered
+     - model unit test, and the channel testbench case "reset before capture"
    * - S4
      - With syncs every 1 ms, an event pending at a sync produces a record identical to
        one from a pulse 1 ms later, and a dropped sync marker leaves no trace.
      - medium
      - Each event carries the sync generation of its trigger cycle, and the sync and
        gap markers carry the sync count.
-     - model unit test (pending event across a sync); RTL test not yet covered
+     - model unit test, channel testbench case "timestamp, pixel tag, sync generation",
+       and top-level scenario e
    * - S5
      - An asynchronous software reset hits the write-request logic of a FIFO whose
        pointer is not reset, so pointer bits settle inconsistently and the reader sees
@@ -125,5 +134,5 @@ one. A cell that says "not yet covered" names a test that does not exist yet.
      - The reset controller quiesces the FIFO enables synchronously before asserting a
        software reset. A failed clock resets both sides of its FIFOs together and is
        reported.
-     - not yet covered (testbench assertion that every FIFO enable is low when its
-       domain reset asserts)
+     - reset control smoke test (quiesce before a software reset); an assertion that
+       every FIFO enable is low when its domain reset asserts is not yet written

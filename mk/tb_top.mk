@@ -84,7 +84,7 @@ define tb_top_run
 	status=$$(cat $(1).status); \
 	echo "$@: $$(( $$(date +%s) - start )) s of wall time, exit status $$status"; \
 	if [ "$$status" = 124 ]; then echo "$@: timed out after $(2) s"; exit 1; fi; \
-	tail -n 1 $(1) | grep -Eq '^[0-9]+ passed, 0 failed$$' || { echo "$@: failed"; exit 1; }; \
+	grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(1) | tail -n 1 | grep -Eq '^[0-9]+ passed, 0 failed$$' || { echo "$@: failed"; exit 1; }; \
 	[ "$$status" = 0 ] || { echo "$@: exit status $$status"; exit 1; }
 endef
 
