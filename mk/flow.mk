@@ -6,7 +6,17 @@ LPF := constraints/ballast.lpf
 SEED ?= 1
 SEEDS := 1 2 3 4
 
-.PHONY: synth pack pnr pnr-seeds utilization
+.PHONY: synth pack pnr pnr-seeds utilization lint-top
+
+LINTS += lint-top
+
+# lint the whole image; unused PLL pins are left open on purpose
+lint-top:
+	@mkdir -p $(FLOW_DIR)
+	@printf '`verilator_config\nlint_off -file "*/cells_bb.v"\nlint_off -rule PINCONNECTEMPTY -file "rtl/platform/*"\n' > $(FLOW_DIR)/lint.vlt
+	@verilator --lint-only -Wall --top-module ballast_top $(FLOW_DIR)/lint.vlt \
+	    -v $$(yosys-config --datdir)/ecp5/cells_bb.v $(RTL_SOURCES)
+	@echo "lint-top: clean"
 
 TESTS += synth pack
 FULL += pnr-seeds utilization

@@ -65,9 +65,9 @@ module capture_flop #(
       fork
         begin
           #(HOLD_PS / 1000.0);
-          for (int i = 0; i < WIDTH; i++)
-            if (!rst && last_change[i] >= last_edge)
-              q[i] <= 1'($urandom);
+          for (int late = 0; late < WIDTH; late++)
+            if (!rst && last_change[late] >= last_edge)
+              q[late] <= 1'($urandom);
         end
       join_none
     end
