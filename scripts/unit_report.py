@@ -23,7 +23,10 @@ CELL_ALT = re.compile(r"^\s+(LUT4|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_DPR16X4|C
 
 def synth_unit(top, sources, out):
     log = os.path.join(out, f"{top}.log")
-    script = f"read_slang -D SYNTHESIS {' '.join(sources)}; hierarchy -top {top}; " \
+    cells = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True,
+                           check=True).stdout.strip() + "/ecp5/cells_bb.v"
+    script = f"read_slang -D SYNTHESIS --empty-blackboxes -v {cells} {' '.join(sources)} --top {top}; " \
+             f"hierarchy -top {top}; " \
              f"synth_ecp5 -nowidelut -top {top}; stat"
     result = subprocess.run(["yosys", "-q", "-l", log, "-p", script],
                             stdout=subprocess.DEVNULL, stderr=subprocess.PIPE, text=True)
