@@ -21,8 +21,8 @@ The channel row holds the fast and the slow channel together, against the sum of
 estimates (9,600 and 24,000 LUTs, 16 and 64 multipliers). The channel takes twice its
 planned block RAM, because its decision queue, capture payloads and fast-to-slow delay
 moved from LUT RAM into four more EBR per channel to save logic. It uses 3 multipliers
-instead of 10, because one calibration product per channel serves the selected filter and
-the constant-fraction compare maps to one multiplier. The 176 EBR leave 32 of the
+instead of 10, because one calibration product per channel serves the selected filter
+instead of one per filter. The 176 EBR leave 32 of the
 device's 208.
 
 The bridge and register bus row is the largest overrun (1.42). Its saturating counters,
