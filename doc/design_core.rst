@@ -24,7 +24,8 @@ raises ``running``. The timestamp holds ``TS_PRESET`` in the first running cycle
 
 Every timing input passes two flops and then an edge or level register, so it takes
 effect 3 cycles after the pin. The dwell timer restarts at every advance, whatever
-its source. The cycle after an advance ignores further advances. Syncs are only
+its source. Advances are taken at least 64 cycles apart, and sooner ones wait in an
+8-bit count, as the functional specification states. Syncs are only
 taken while running. A sync in the cycle where timestamp bit 32 would change leaves
 no rollover, because the timestamp never reaches the new value. A sync that finds a
 rollover marker still waiting replaces it, because the sync marker carries the same

@@ -133,8 +133,11 @@ make that request, but no reply was given for it.
 
 An access is therefore never made after it returned an error, and never twice. The
 only case in which a write may have taken effect although it returned an error is a
-target clock that stops, or a target reset that arrives, between ``tgt_req`` and
-``tgt_ack``.
+target clock that stops, or a target reset that arrives, between ``tgt_req`` and the
+moment the control side sees the echo of the answer, which is at least two target
+edges and two control edges after ``tgt_ack``. The protocol model relies on every
+target answering within 1 to 3 of its own cycles, as ``rx_regs`` (1) and ``core_regs``
+(2 to 3) do.
 
 Resets
 ------

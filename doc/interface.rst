@@ -289,7 +289,8 @@ Address  Register          Access  Reset     Fields
 =======  ================  ======  ========  ===============================================
 0x1000   RUN_CTRL          RW      0         0 START (W1P), 1 STOP (W1P), 2 LIST, 3 GATE,
                                              8 running (RO), 9 starting (RO)
-0x1001   RUN_STATUS        W1C     0         7:0 channels flagged by receiver loss
+0x1001   RUN_STATUS        W1C     0         7:0 channels flagged by receiver loss, 8 an
+                                             advance was dropped
 0x1002   PIX_CTRL          RW      0x2       0 EXT, 1 TIMER, 2 advance now (W1P)
 0x1003   PIX_DWELL         RW      65000     dwell timer, core cycles, at least 2,048
 0x1004   RX_PHASE_A        RW      0         0 EDGE (1 = core_180), 5:4 winning

@@ -449,8 +449,12 @@ The timestamp is a 48-bit count of core cycles common to all channels. It counts
 run start, and a sync input during a run clears it and increments the 16-bit sync
 count. The pixel number is 32 bits and counts advances from zero at run start. An
 advance comes from ``pixel_adv_in`` (rising edge, when ``PIX_CTRL.EXT`` is set) or from
-the dwell timer (``PIX_DWELL`` cycles, when ``PIX_CTRL.TIMER`` is set). Advances closer
-than 2 cycles are merged. The gate input, when ``RUN_CTRL.GATE`` is set, inhibits all
+the dwell timer (``PIX_DWELL`` cycles, when ``PIX_CTRL.TIMER`` is set). Advances are
+taken at least 64 cycles apart. One that comes sooner waits in a count of up to 255
+and is taken 64 cycles after the previous one, or dropped with ``RUN_STATUS`` bit 8 set
+when the count is full. The 16 pixel tags therefore span at least 1,024 cycles, more
+than any decision latency, so a tag is never reused while an event of its earlier
+pixel is still undecided. The gate input, when ``RUN_CTRL.GATE`` is set, inhibits all
 channels while it is low. ``trig_in`` can trigger trace capture. ``trig_out`` pulses
 for 4 cycles on each accepted trigger of any channel in ``TRIG_OUT_MASK``.
 ``pixel_adv_out`` copies each advance as a 4-cycle pulse. Every timing input passes

@@ -20,19 +20,24 @@ const
   -- Let the grace period end while the target clock still runs
   EARLY_GRACE   : true;
 
-  -- Let the unit take more than one target cycle to acknowledge
-  SLOW_UNIT     : false;
+  -- Longest time from tgt_req to tgt_ack in target cycles: 1 for the
+  -- receive registers, 2 or 3 for the core registers
+  UNIT_CYCLES   : 3;
+
+  -- Also require an error reply only for accesses the unit has not
+  -- acknowledged, as the control design claims
+  ACK_CLAIM     : false;
 
   -- Answer a timeout before the target confirms the withdrawal, as the
   -- REG_HANDSHAKE_EARLY_TIMEOUT variant of the RTL does
   EARLY_TIMEOUT : false;
 
 type
-  Step  : 0..3;
-  Id    : 0..ACCESSES-1;
-  Count : 0..ACCESSES;
+  Step   : 0..3;
+  Id     : 0..ACCESSES-1;
+  Count  : 0..ACCESSES;
   Status : enum { OK, RESET, CLOCK_LOST, TIMEOUT };
-  Grace : enum { COUNTING, PASSED };
+  Grace  : enum { COUNTING, PASSED };
 
 var
   -- bus master and the record of every access
@@ -43,6 +48,7 @@ var
   errored     : array [Id] of boolean;
   performed   : array [Id] of boolean;
   disturbed   : array [Id] of boolean;
+  acked       : array [Id] of boolean;
 
   -- control side
   position    : Step;
@@ -80,6 +86,7 @@ var
 
   -- register unit behind the target side
   unit_working : boolean;
+  unit_age     : 0..UNIT_CYCLES;
   unit_id      : Id;
   tgt_ack      : boolean;
 
@@ -92,6 +99,11 @@ var
   clock_lost    : boolean;
   alarms_used   : 0..LOST_ALARMS;
   ctrl_resets_used : 0..CTRL_RESETS;
+
+  -- one-cycle marks of rare cases, for the covers
+  withdrawn_answer : boolean;
+  abandoned        : boolean;
+  skipped          : boolean;
 
 function odd(s : Step) : boolean;
 begin
@@ -141,6 +153,7 @@ end;
 procedure reset_unit();
 begin
   unit_working := false;
+  unit_age := 0;
   tgt_ack := false;
   undefine unit_id;
 end;
@@ -166,10 +179,12 @@ begin
     errored[current] := true;
     assert !performed[current] | disturbed[current]
       "an access that was performed, with no reset or clock stop after it, got an error";
+    assert !ACK_CLAIM | !acked[current]
+      "an access that was performed and acknowledged got an error";
   end;
 end;
 
-startstate
+procedure initialize();
 begin
   next_id := 0;
   outstanding := false;
@@ -179,6 +194,7 @@ begin
     errored[i] := false;
     performed[i] := false;
     disturbed[i] := false;
+    acked[i] := false;
   end;
 
   position := 0;
@@ -223,6 +239,23 @@ begin
   clock_lost := false;
   alarms_used := 0;
   ctrl_resets_used := 0;
+  withdrawn_answer := false;
+  abandoned := false;
+  skipped := false;
+end;
+
+startstate
+begin
+  initialize();
+end;
+
+-- Begin again once every access has ended and the handshake is open, so
+-- that a state in which nothing can move is a deadlock
+rule "start again"
+  next_id = ACCESSES & !outstanding & !pending & !done & reopened & !hold & !closed()
+==>
+begin
+  initialize();
 end;
 
 -- Control clock edge
@@ -403,6 +436,9 @@ begin
     n_grace := COUNTING;
   end;
 
+  withdrawn_answer := finish & cancelled & result_acked;
+  abandoned := abandon;
+
   -- Synchronizers and reset stages
   echo := echo_meta;
   echo_meta := target_echo;
@@ -452,7 +488,11 @@ end;
 -- Target clock edge
 ruleset ack_now : boolean do
 rule "target clock"
-  clock_running & (SLOW_UNIT ? (!ack_now | unit_working | tgt_req) : ack_now)
+  clock_running &
+  -- Acknowledge at the latest in the last allowed cycle, and choose only
+  -- while the unit works
+  (ack_now ? (unit_working | tgt_req) :
+             !((tgt_req & UNIT_CYCLES = 1) | (unit_working & unit_age = UNIT_CYCLES - 1)))
 ==>
 var
   echo_next : Step;
@@ -473,6 +513,9 @@ begin
   if answer then
     assert unit_id = tgt_id "the acknowledge belongs to another access";
     result_acked := true;
+    if ACK_CLAIM then
+      acked[tgt_id] := true;
+    end;
     result_rdata := unit_id;
   elsif skip then
     result_acked := false;
@@ -484,7 +527,10 @@ begin
     if tgt_ack then
       tgt_ack := false;
       unit_working := false;
+      unit_age := 0;
       undefine unit_id;
+    elsif unit_working then
+      unit_age := unit_age + 1;
     end;
     if tgt_req then
       assert !unit_working "the unit got a request while it was still working";
@@ -493,12 +539,15 @@ begin
       assert tgt_id < next_id "an access was performed before it was requested";
       performed[tgt_id] := true;
       unit_working := true;
+      unit_age := 1;
       unit_id := tgt_id;
     end;
     if unit_working & ack_now then
       tgt_ack := true;
     end;
   end;
+
+  skipped := skip & !frozen();
 
   -- Echo
   if step then
@@ -616,3 +665,12 @@ invariant "the target side acted while its logic was in reset"
 -- handshake reopens for the next one
 liveness "the handshake returns to idle and reopens"
   !PROGRESS | (!outstanding & !pending & reopened & !hold & !closed());
+
+-- Cases the run must reach
+cover "a withdrawn request is answered by the target" withdrawn_answer;
+cover "a withdrawn request is skipped" skipped;
+cover "the grace period ends" abandoned;
+cover "a target reset ends a pending access" done & status = RESET & reset_request;
+cover "a request is refused at once" done & status = RESET & !reopened;
+cover "the unit answers in its last allowed cycle"
+  unit_working & unit_age = UNIT_CYCLES - 1 & !tgt_rst();

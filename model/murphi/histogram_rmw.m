@@ -21,12 +21,15 @@ const
   HOLD        : 4;
   LATENCY     : 3;
 
+  -- Cycles the drain waits before its first word
+  DRAIN_WAIT  : 4;
+
   -- Keep a pixel tag unused until every event of the pixel that had it
   -- before has arrived
   TAG_GUARD   : false;
 
   -- Check progress, which needs a liveness pass
-  PROGRESS    : true;
+  PROGRESS    : false;
 
   -- Lose the write that collides with the read, as the
   -- HIST_BREAK_FORWARDING variant of the RTL does
@@ -64,7 +67,7 @@ type
 
 var
   -- run control
-  pixel_number  : Pixel;
+  pixel_number  : 0..PIXELS;
   current_bank  : Bank;
   leader        : boolean;
   advance_last  : boolean;
@@ -98,7 +101,7 @@ var
   -- drain in the histogram
   drain_active    : boolean;
   drain_bank_held : Bank;
-  pix_count       : -4..WORDS;
+  pix_count       : -DRAIN_WAIT..WORDS;
   credit          : 0..FIFO_DEPTH;
   fifo_count      : 0..FIFO_DEPTH;
 
@@ -153,7 +156,7 @@ begin
   stage.valid := false;
 end;
 
-startstate
+procedure initialize();
 begin
   pixel_number := 0;
   current_bank := 0;
@@ -233,15 +236,32 @@ begin
   events_used := 0;
 end;
 
+startstate
+begin
+  initialize();
+end;
+
+-- Begin again once the run has stopped and every pixel is read out, so
+-- that a state in which nothing can move is a deadlock
+rule "start again"
+  pixel_number = PIXELS & close_age[1] > LATENCY & queue_count = 0 &
+  !rc_draining & !drain_active & fifo_count = 0 & !in_valid & !bin_valid &
+  !e_stage.valid & !q_stage.valid & !c_stage.valid & !w_valid
+==>
+begin
+  initialize();
+end;
+
 ruleset advance : boolean; event : 0..3; bin : Bin; take : boolean do
 rule "core clock"
-  -- Advance while pixel numbers last, never in the cycle after an advance
-  (!advance | (pixel_number < PIXELS - 1 & !advance_last &
+  -- Advance while pixel numbers last, never in the cycle after an advance,
+  -- and stop the run in place of the last advance
+  (!advance | (pixel_number < PIXELS & !advance_last &
                (!TAG_GUARD | pixel_number + 1 < TAGS | close_age[TAGS - 1] > LATENCY))) &
   -- Event 0 is none, 1 the current pixel, 2 and 3 the two before it, each
   -- no later than its latency and in trigger order
   (event = 0 | (events_used < EVENTS & event <= pixel_number + 1 &
-                (event = 1 | close_age[event - 1] <= LATENCY) &
+                (event = 1 ? pixel_number < PIXELS : close_age[event - 1] <= LATENCY) &
                 pixel_number + 1 - event >= last_event)) &
   (event != 0 | bin = 0)
 ==>
@@ -263,12 +283,14 @@ var
   n_bank_busy : array [Bank] of boolean;
   sum         : 0..COUNT_MAX+3;
   was_draining, was_drained : boolean;
+  stop        : boolean;
 begin
   was_draining := drain_active;
   was_drained := record_drained;
 
   -- Run control: the bank of the closed pixel and the drain
   overrun := bank_busy[1 - current_bank];
+  stop := advance & pixel_number = PIXELS - 1;
   if queue_count > 0 then
     head := queue[0];
   else
@@ -433,7 +455,7 @@ begin
 
   -- Drain address
   if drain_begin then
-    pix_count := -4;
+    pix_count := -DRAIN_WAIT;
   elsif drain_issue | waiting then
     pix_count := pix_count + 1;
   end;
@@ -541,16 +563,20 @@ begin
     queue[queue_count].bank := current_bank;
     queue_count := queue_count + 1;
 
-    if !overrun then
+    if stop | !overrun then
       n_bank_busy[current_bank] := true;
       hold_count[current_bank] := HOLD - 1;
-      current_bank := 1 - current_bank;
-      bank_open[current_bank] := true;
-      bank_first[current_bank] := pixel_number + 1;
     end;
-    bank_last[current_bank] := pixel_number + 1;
-    tag_bank[(pixel_number + 1) % TAGS] := current_bank;
-    leader := !overrun;
+    if !stop then
+      if !overrun then
+        current_bank := 1 - current_bank;
+        bank_open[current_bank] := true;
+        bank_first[current_bank] := pixel_number + 1;
+      end;
+      bank_last[current_bank] := pixel_number + 1;
+      tag_bank[(pixel_number + 1) % TAGS] := current_bank;
+      leader := !overrun;
+    end;
     pixel_number := pixel_number + 1;
 
     close_age[2] := close_age[1];
@@ -581,7 +607,22 @@ invariant "a closed pixel has no record"
 
 -- A bank is never drained while a pixel can still count into it
 invariant "the drain started on the bank of the open pixel"
-  drain_active -> drain_bank_held != current_bank;
+  (drain_active & pixel_number < PIXELS) -> drain_bank_held != current_bank;
 
 liveness "every closed pixel is read out"
   !PROGRESS | (queue_count = 0 & !rc_draining & !drain_active & fifo_count = 0);
+
+-- A hold that outlasts the latency leaves no increment late
+invariant "an increment was late although the hold outlasts the latency"
+  HOLD >= LATENCY -> !late_increment;
+
+-- Cases the run must reach. A late increment is reached only with a hold
+-- shorter than the latency.
+cover "a late increment is dropped" late_increment | HOLD >= LATENCY;
+cover "a count saturates" exists b : Bank do exists w : Word do exists l : Lane do
+  memory[b][w][l] = COUNT_MAX end end end;
+cover "a read collides with a write" q_stage.valid & q_collide;
+cover "three increments of one word in flight" q_stage.valid & c_stage.valid & w_valid &
+  same(q_stage.address, c_stage.address) & same(c_stage.address, w_address);
+cover "an increment lands during a drain" drain_active & bin_valid;
+cover "an advance overruns" !leader;

@@ -84,6 +84,7 @@ RunTimeline build_timeline(const RunParams& params, const Stimulus& stimulus, st
     uint32_t pixel = 0;
     uint16_t sync = 0;
     int64_t last_advance = 0;
+    int advances_waiting = 0;
     for (int64_t n = 0; n < cycles; ++n) {
         bool running = n < line.stop_cycle;
         if (n > 0) {
@@ -103,10 +104,14 @@ RunTimeline build_timeline(const RunParams& params, const Stimulus& stimulus, st
                 timestamp = counted;
             }
 
-            // Pixel advance from the input or the dwell timer
+            // Pixel advance from the input or the dwell timer, at least 64 cycles apart
             bool external = params.pixel_external && rising_edge(stimulus.timing, n, kPixelAdvanceIn);
             bool timer = params.pixel_timer && n - last_advance >= int64_t(params.pixel_dwell);
-            if (running && (external || timer) && n - last_advance >= 2) {
+            bool request = running && (external || timer);
+            bool take = running && (request || advances_waiting > 0) && n - last_advance >= kAdvanceSpacing;
+            if (request && !take && advances_waiting < 255) ++advances_waiting;
+            if (!request && take) --advances_waiting;
+            if (take) {
                 ++pixel;
                 last_advance = n;
                 line.advance_cycles.push_back(n);

@@ -133,7 +133,8 @@ module run_control #(
   logic [47:0] preset_setting;
   logic [7:0]  trig_mask;
   logic [10:0] shift_setting;
-  logic [7:0]  run_status;
+  logic [8:0]  run_status;
+  logic        advance_dropped;
   logic [3:0]  rx_status;
   logic [15:0] timestamp_high_latch;
   logic        start_write;
@@ -196,8 +197,8 @@ module run_control #(
           edge_setting[a] <= reg_wdata[0];
 
       // Clear status on write, a hardware set in the same cycle wins
-      run_status <= (run_status & ~((write_access && reg_addr == 8'h01) ? reg_wdata[7:0] : 8'd0))
-                    | lost_channels;
+      run_status <= (run_status & ~((write_access && reg_addr == 8'h01) ? reg_wdata[8:0] : 9'd0))
+                    | {advance_dropped, lost_channels};
       rx_status  <= (rx_status & ~((write_access && reg_addr == 8'h07) ? reg_wdata[5:2] : 4'd0))
                     | {phase_warning, fifo_error};
 
@@ -226,7 +227,7 @@ module run_control #(
     case (reg_addr)
       8'h00: read_value = {22'd0, run_state == STATE_STARTING, run_state[1], 4'd0,
                            gate_setting, list_setting, 2'd0};
-      8'h01: read_value = {24'd0, run_status};
+      8'h01: read_value = {23'd0, run_status};
       8'h02: read_value = {30'd0, timer_setting, ext_setting};
       8'h03: read_value = dwell_setting;
       8'h04: read_value = {phase_votes[0], 14'd0, phase_quadrant[0], 3'd0, edge_setting[0]};
@@ -426,11 +427,17 @@ module run_control #(
 
   // Pixel advance
   //
-  // An advance in the cycle after another is merged into it, so a pixel
-  // lasts at least two cycles. The pixel cycle count is 1 in the first
-  // cycle of a pixel and saturates.
+  // Advances are taken at least 64 cycles apart, and sooner ones wait in a
+  // count, so the 16 pixel tags span more than any decision latency and a tag
+  // is never reused while an event of its earlier pixel is undecided. The
+  // pixel cycle count is 1 in the first cycle of a pixel and saturates.
+  localparam int ADVANCE_SPACING = 64;
+
   logic        advance_request;
-  logic        advance_last;
+  logic        advance_pending;
+  logic        advance_ready;
+  logic [7:0]  advances_waiting;
+  logic [6:0]  since_advance;
   logic [31:0] pixel_cycles;
   logic        dwell_hit;
   logic        timer_expired;
@@ -443,14 +450,32 @@ module run_control #(
       dwell_hit <= !(enter_run || advance_take) && pixel_cycles == dwell_before;
 
   assign timer_expired   = timer_enable & dwell_hit;
-  assign advance_request = (ext_enable & adv_edge) | timer_expired | advance_write;
-  assign advance_take    = running & !stop_take & advance_request & !advance_last;
+  assign advance_request = running & !stop_take &
+                           ((ext_enable & adv_edge) | timer_expired | advance_write);
+  assign advance_pending = advance_request | (advances_waiting != 8'd0);
+  assign advance_ready   = since_advance == 7'(ADVANCE_SPACING);
+  assign advance_take    = running & !stop_take & advance_pending & advance_ready;
+  assign advance_dropped = advance_request & !advance_take & (advances_waiting == 8'hFF);
 
+  // Count the waiting advances and the cycles since the last one
   always_ff @(posedge clk or posedge rst)
-    if (rst)
-      advance_last <= 1'b0;
-    else
-      advance_last <= advance_take;
+    if (rst) begin
+      advances_waiting <= '0;
+      since_advance    <= '0;
+    end else if (enter_run || stop_take) begin
+      advances_waiting <= '0;
+      since_advance    <= '0;
+    end else begin
+      if (advance_take)
+        since_advance <= 7'd1;
+      else if (since_advance != 7'(ADVANCE_SPACING))
+        since_advance <= since_advance + 7'd1;
+
+      if (advance_request && !advance_take && !advance_dropped)
+        advances_waiting <= advances_waiting + 8'd1;
+      else if (!advance_request && advance_take)
+        advances_waiting <= advances_waiting - 8'd1;
+    end
 
   // Track the open pixel
   logic        current_bank;
