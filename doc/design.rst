@@ -229,7 +229,7 @@ event_list
         output logic [63:0] list_record,    // to readout
         output logic        list_valid,
         input  logic        list_ready,
-        output logic [10:0] list_level,
+        output logic [11:0] list_level,
         output logic [31:0] list_dropped
     );
 

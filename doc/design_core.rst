@@ -117,7 +117,7 @@ Port                      Dir    Bits  Function
 ``run_clear``             out    8     ``RUN_SPEC_CLEAR`` pulse per channel
 ``marker_valid``          out    1     to ``event_list``
 ``marker_record``         out    64    to ``event_list``
-``list_level``            in     11    from ``event_list``, read as ``LIST_STATUS``
+``list_level``            in     12    from ``event_list``, read as ``LIST_STATUS``
 ``list_dropped``          in     32    from ``event_list``, read as ``LIST_DROPPED``
 ``record_valid``          out    1     pixel record descriptor to ``readout``
 ``record_ready``          in     1     from ``readout``
@@ -146,7 +146,7 @@ event_list
 
 The ports are those of the event_list section above. Each channel queue keeps
 four records in LUT RAM, one of them in a head register, and the arbiter writes
-one record per cycle into the list FIFO (1,024 records in 4 EBR). It takes the
+one record per cycle into the list FIFO (2,048 records in 8 EBR). It takes the
 markers first and then the channels in round-robin order. While the FIFO is full
 nothing is taken, so records wait in their queues. A record is dropped only when
 its queue is full, and a marker only when both marker slots are full. Every drop is
@@ -191,7 +191,7 @@ Port                Dir    Bits    Function
 ``list_record``     in     64      from ``event_list``
 ``list_valid``      in     1       from ``event_list``
 ``list_ready``      out    1       to ``event_list``
-``list_level``      in     11      from ``event_list``
+``list_level``      in     12      from ``event_list``
 ``read_req``        in     1       from ``run_control``
 ``read_kind``       in     4       1 trace, 2 run spectrum, others ignored
 ``read_channel``    in     3       from ``run_control``

@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by working concrete cases through it. Each
 row gives the failing case, its severity, the fix and the test or run that covers it.
 Rows R1 to R9 come from the first review of the plan and rows S1 to S5 from a second
-one. A cell that says "not yet covered" names a test that does not exist yet.
+one. Row R10 was found by the top-level testbench and changed the list FIFO. A cell that says "not yet covered" names a test that does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -50,8 +50,8 @@ one. A cell that says "not yet covered" names a test that does not exist yet.
        padding and a truncation status packet for a packet cut by a core reset, no
        pointer reset by one side alone.
      - top-level testbench scenario b (usb reset after 3,000 words of a pixel record,
-       core reset during a drain), and the bridge smoke test (ctrl reset in a command);
-       a usb reset mid-command is not yet covered
+       core reset during a drain), scenario j (usb reset mid-command), and the bridge
+       smoke test (ctrl reset in a command)
    * - R5
      - An access to an rx register whose DCO stops hangs the single bus master, and
        the held write is replayed when rx leaves reset.
@@ -76,8 +76,8 @@ one. A cell that says "not yet covered" names a test that does not exist yet.
      - medium
      - The gap marker carries timestamp bits 47:32 at resume and counts as a rollover
        marker for the host.
-     - model unit test (gap marker upper bits) and the event list smoke test; a stall
-       across a rollover at the top level is not yet covered
+     - model unit test (gap marker upper bits), the event list smoke test, and
+       top-level scenario g (a 250 us stall across a rollover, full timestamps rebuilt)
    * - R8
      - An event decided during the post-reset clear reads a stale count that the clear
        then zeroes, and a core access right after release reads stale data.
@@ -91,7 +91,8 @@ one. A cell that says "not yet covered" names a test that does not exist yet.
        so only the 8 KB list FIFO buffers the list: 128 us, not 190 us.
      - medium
      - The list stall budget is 128 us, and every drop is counted in a gap marker.
-     - not yet covered (120 us stall without loss, 150 us stall with exact loss count)
+     - top-level scenario f (``make test-top-extra``): 120 us and 150 us stalls, loss
+       counted exactly
    * - S1
      - Core and receive clocks are locked, so a read-start rule that decides the
        capture edge afresh at each restart flips between edges when the phase sits
@@ -110,7 +111,8 @@ one. A cell that says "not yet covered" names a test that does not exist yet.
      - A 16,384-word fill run upstream and a 512-word fill run required from the host
        before commands are accepted again. Fill words are skipped at header positions.
      - top-level scenario b (usb reset mid-record, the host resynchronizes on the fill
-       run); a usb reset between a write header and its data is not yet covered
+       run) and scenario j (usb reset between a write header and its data, the stray
+       words are never executed)
    * - S3
      - A preamp reset four samples before the longest filter's capture gives 61% of
        the true energy, and the event is accepted because a reset step is not a
@@ -134,5 +136,15 @@ one. A cell that says "not yet covered" names a test that does not exist yet.
      - The reset controller quiesces the FIFO enables synchronously before asserting a
        software reset. A failed clock resets both sides of its FIFOs together and is
        reported.
-     - reset control smoke test (quiesce before a software reset); an assertion that
-       every FIFO enable is low when its domain reset asserts is not yet written
+     - reset control smoke test, and the top-level assertion that every dual-clock
+       FIFO enable is low when its domain reset asserts, exercised by core and usb
+       software resets in scenario k; no ctrl software reset exists to exercise the
+       reply FIFO side
+   * - R10
+     - A 120 us host stall that begins with a pixel drain loses 807 of 8 Mcps list
+       records, because packets do not interleave and the drain holds the bridge for
+       126 us, so a 1,024-record list FIFO is not read for up to 254 us. Found by the
+       top-level testbench.
+     - medium
+     - The list FIFO holds 2,048 records (8 EBR), which last 256 us at 8 Mcps.
+     - top-level scenario f (``make test-top-extra``)

@@ -308,7 +308,7 @@ Address  Register          Access  Reset     Fields
 0x100C   TS_PRESET_LO      RW      0         timestamp bits 31:0 loaded at run start
 0x100D   TS_PRESET_HI      RW      0         15:0 timestamp bits 47:32 loaded at run start
 0x100E   TRIG_OUT_MASK     RW      0xFF      7:0
-0x1010   LIST_STATUS       RO                10:0 records in the list FIFO
+0x1010   LIST_STATUS       RO                11:0 records in the list FIFO
 0x1011   LIST_DROPPED      RO      0         records dropped in this run, saturating
 0x1012   HIST_SHIFT        RW      0x0202    2:0 PIX_SHIFT, 10:8 RUN_SHIFT
 0x1018   READ_REQ          W1P     0         3:0 kind (1 trace, 2 run spectrum), 6:4

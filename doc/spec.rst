@@ -419,16 +419,22 @@ Event list
 
 Accepted events become 64-bit list records when list mode is enabled
 (``RUN_CTRL.LIST``). Each channel has a 4-entry output queue. The arbiter writes one
-record per cycle into the 1,024-record list FIFO, markers first, then the channels in
+record per cycle into the 2,048-record list FIFO, markers first, then the channels in
 round-robin order. The order between channels is free, and within a channel it is
 decision order. A full channel queue drops the record and adds it to the gap count.
 
 The list FIFO stores every record that arrives while it has room. When it is full,
 records are dropped and counted. When it next has room, a gap marker is written first,
 carrying the dropped count and timestamp bits 47:32 at that moment, so the host
-recovers the epoch after a stall of any length. At the full list rate of 8 Mcps
-(64 MB/s) the FIFO covers a bridge stall of 128 us. The upstream FIFO adds nothing,
-because a pixel drain can fill it.
+recovers the epoch after a stall of any length.
+
+The list stall budget is 128 us at the full list rate of 8 Mcps (64 MB/s). Packets do
+not interleave, and a pixel record holds the bridge for the 8,192 cycles (126 us) of
+its drain, during which no list block is sent. A stall that begins with a drain
+therefore keeps the list from the bridge for the stall plus the rest of the drain,
+up to 254 us. The list FIFO holds 2,048 records (16 KB, 8 EBR), which last 256 us at
+8 Mcps, so the 128 us budget holds wherever the stall falls. The upstream FIFO adds
+nothing to the budget, because a pixel drain can fill it.
 
 Markers
 ~~~~~~~

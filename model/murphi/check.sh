@@ -84,7 +84,7 @@ check handshake_error_after_ack handshake.m 'performed and acknowledged got an e
 
 # Histogram read-modify-write and bank swap
 check histogram_rmw histogram_rmw.m pass
-check histogram_tag_guard histogram_rmw.m pass TAG_GUARD=true
+check histogram_tag_reuse histogram_rmw.m 'counted in a bank that does not hold its pixel' TAG_GUARD=false
 check histogram_late histogram_rmw.m pass TAG_GUARD=true HOLD=2
 check histogram_short_wait histogram_rmw.m 'differs from the counts' \
   TAG_GUARD=true DRAIN_WAIT=3

@@ -26,7 +26,7 @@ const
 
   -- Keep a pixel tag unused until every event of the pixel that had it
   -- before has arrived
-  TAG_GUARD   : false;
+  TAG_GUARD   : true;
 
   -- Check progress, which needs a liveness pass
   PROGRESS    : false;

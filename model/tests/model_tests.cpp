@@ -551,8 +551,9 @@ void test_gap_marker() {
         if (record_type(entry.record) == 0) ++written_events;
     }
     CHECK_EQ(gaps, 1);
-    CHECK_EQ(written_events + result.list_dropped, records + 1);  // the rollover marker was dropped too
-    CHECK_EQ(result.list.size(), 1024 + 1 + (records + 1 - result.list_dropped - 1024));
+    // the rollover marker, 8,000 cycles into the run, fits before the FIFO fills
+    CHECK_EQ(written_events + result.list_dropped, records);
+    CHECK_EQ(result.list.size(), records + 1 + 1 - result.list_dropped);
 }
 
 void test_counters_balance() {

@@ -21,11 +21,11 @@ module event_list (
   output logic [63:0]      list_record,
   output logic             list_valid,
   input  logic             list_ready,
-  output logic [10:0]      list_level,
+  output logic [11:0]      list_level,
   output logic [31:0]      list_dropped
 );
 
-  localparam int          DEPTH    = 1024;
+  localparam int          DEPTH    = 2048;
   localparam logic [2:0]  TYPE_GAP = 3'd2;
 
   // Channel queues
@@ -115,7 +115,7 @@ module event_list (
   // FIFO accepts again after being full. Otherwise a gap marker waits for
   // eight other records after the previous one, so queue overflow under a
   // sustained overload cannot fill the FIFO with gap markers alone.
-  logic [10:0] level;
+  logic [11:0] level;
   logic        room;
   logic        gap_pending;
   logic [31:0] gap_count;
@@ -130,7 +130,7 @@ module event_list (
   logic        take_channel;
   logic        accept;
 
-  assign room = level < 11'(DEPTH);
+  assign room = level < 12'(DEPTH);
 
   // Grant the lowest waiting channel above the last one, else the lowest
   assign after_last = head_valid & (8'hFE << last_channel);
@@ -236,8 +236,8 @@ module event_list (
   // List FIFO
   (* ram_style = "block" *)
   logic [63:0] fifo [DEPTH];
-  logic [10:0] write_pointer;
-  logic [10:0] read_pointer;
+  logic [11:0] write_pointer;
+  logic [11:0] read_pointer;
   logic        read_enable;
   logic        pop;
 
@@ -246,11 +246,11 @@ module event_list (
 
   always_ff @(posedge clk)
     if (write_valid)
-      fifo[write_pointer[9:0]] <= write_record;
+      fifo[write_pointer[10:0]] <= write_record;
 
   always_ff @(posedge clk)
     if (read_enable)
-      list_record <= fifo[read_pointer[9:0]];
+      list_record <= fifo[read_pointer[10:0]];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -261,10 +261,10 @@ module event_list (
       level         <= '0;
     end else begin
       write_valid   <= accept;
-      write_pointer <= write_pointer + 11'(write_valid);
-      read_pointer  <= read_pointer + 11'(read_enable);
+      write_pointer <= write_pointer + 12'(write_valid);
+      read_pointer  <= read_pointer + 12'(read_enable);
       list_valid    <= read_enable | (list_valid & !list_ready);
-      level         <= level + 11'(accept) - 11'(pop);
+      level         <= level + 12'(accept) - 12'(pop);
     end
 
   assign list_level = level;

@@ -28,7 +28,7 @@ module readout #(
   input  logic [63:0]      list_record,
   input  logic             list_valid,
   output logic             list_ready,
-  input  logic [10:0]      list_level,
+  input  logic [11:0]      list_level,
 
   // trace and run spectrum reads
   input  logic             read_req,
@@ -168,7 +168,7 @@ module readout #(
   logic [1:0] choice;
   logic       choice_any;
 
-  assign waiting = {spectrum_pending != 8'd0, trace_pending != 8'd0, list_level != 11'd0,
+  assign waiting = {spectrum_pending != 8'd0, trace_pending != 8'd0, list_level != 12'd0,
                     record_valid};
 
   always_comb begin
@@ -220,7 +220,7 @@ module readout #(
   // Take at most 256 records per list block
   always_ff @(posedge clk)
     if (state == STATE_IDLE)
-      list_count <= (list_level > 11'd256) ? 9'd256 : list_level[8:0];
+      list_count <= (list_level > 12'd256) ? 9'd256 : list_level[8:0];
     else if (list_ready)
       list_count <= list_count - 9'd1;
 

@@ -65,7 +65,7 @@ module run_control #(
   // event list
   output logic             marker_valid,
   output logic [63:0]      marker_record,
-  input  logic [10:0]      list_level,
+  input  logic [11:0]      list_level,
   input  logic [31:0]      list_dropped,
 
   // readout
@@ -241,7 +241,7 @@ module run_control #(
       8'h0C: read_value = preset_setting[31:0];
       8'h0D: read_value = {16'd0, preset_setting[47:32]};
       8'h0E: read_value = {24'd0, trig_mask};
-      8'h10: read_value = {21'd0, list_level};
+      8'h10: read_value = {20'd0, list_level};
       8'h11: read_value = list_dropped;
       8'h12: read_value = {21'd0, shift_setting};
       8'h18, 8'h19: ;

@@ -212,7 +212,7 @@ module ballast_top (
   logic [7:0]  drain_busy, late_increment, run_clear;
   logic        marker_valid;
   logic [63:0] marker_record;
-  logic [10:0] list_level;
+  logic [11:0] list_level;
   logic [31:0] list_dropped;
   logic        record_valid, record_ready, record_full, record_merged, record_late, record_drained;
   logic [31:0] record_pixel, record_length;

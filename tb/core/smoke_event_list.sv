@@ -36,7 +36,7 @@ module smoke_event_list;
   logic [63:0]      list_record;
   logic             list_valid;
   logic             list_ready = 1'b0;
-  logic [10:0]      list_level;
+  logic [11:0]      list_level;
   logic [31:0]      list_dropped;
 
   event_list dut (.*);
@@ -54,7 +54,7 @@ module smoke_event_list;
   end
 
   // Collect records
-  logic [63:0] records [0:4095];
+  logic [63:0] records [0:8191];
   int          received = 0;
 
   always @(posedge clk)
@@ -124,10 +124,10 @@ module smoke_event_list;
     @(posedge clk);
     run_start <= 1'b0;
     base = received;
-    for (int i = 0; i < 1100; i++)
+    for (int i = 0; i < 2200; i++)
       offer(8'hFF);
     repeat (4) @(posedge clk);
-    check("level stops at 1,024", list_level == 11'd1024);
+    check("level stops at 2,048", list_level == 12'd2048);
     dropped = int'(list_dropped);
     drain_all();
     events = 0;
@@ -137,19 +137,19 @@ module smoke_event_list;
         events++;
       else if (records[i][63:61] == 3'd2)
         gaps += int'(records[i][31:0]);
-    check("gap marker first after the FIFO was full", records[base + 1024][63:61] == 3'd2);
+    check("gap marker first after the FIFO was full", records[base + 2048][63:61] == 3'd2);
     check("gap marker epoch and sync count",
-          records[base + 1024][47:32] == 16'h0005 && records[base + 1024][60:53] == 8'd6);
-    check("records and drops add up", events + gaps == 1100 * 8 && gaps == dropped);
+          records[base + 2048][47:32] == 16'h0005 && records[base + 2048][60:53] == 8'd6);
+    check("records and drops add up", events + gaps == 2200 * 8 && gaps == dropped);
     events = 0;
-    for (int i = base; i < base + 1024; i++)
+    for (int i = base; i < base + 2048; i++)
       if (records[i][63:61] == 3'd0)
         events++;
-    $display("event_list: %0d of the first 1,024 records are events", events);
-    check("events still reach the FIFO under overload", events >= 1024 * 8 / 9 - 2);
+    $display("event_list: %0d of the first 2,048 records are events", events);
+    check("events still reach the FIFO under overload", events >= 2048 * 8 / 9 - 2);
 
     $display("event_list: stall budget of the FIFO at 8 Mcps");
-    check("1,024 records last 128 us at 8 Mcps", 1024 * 1000 / 8 == 128000);
+    check("2,048 records last 256 us at 8 Mcps", 2048 * 1000 / 8 == 256000);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -37,7 +37,7 @@ module smoke_readout;
   logic [63:0]      list_record;
   logic             list_valid;
   logic             list_ready;
-  logic [10:0]      list_level;
+  logic [11:0]      list_level;
   logic             read_req = 1'b0;
   logic [3:0]       read_kind = '0;
   logic [2:0]       read_channel = '0;

@@ -65,7 +65,7 @@ module smoke_run_control;
   logic [7:0]       run_clear;
   logic             marker_valid;
   logic [63:0]      marker_record;
-  logic [10:0]      list_level = 11'd5;
+  logic [11:0]      list_level = 12'd5;
   logic [31:0]      list_dropped = 32'd9;
   logic             record_valid;
   logic             record_ready;

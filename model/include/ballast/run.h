@@ -16,7 +16,7 @@ constexpr int kPixelBins = 2048;
 constexpr int kRunBins = 4096;
 constexpr int64_t kSwapHold = 1024;
 constexpr int64_t kAdvanceSpacing = 64;
-constexpr int kListFifoDepth = 1024;
+constexpr int kListFifoDepth = 2048;
 constexpr int kChannelListQueue = 4;
 constexpr uint64_t kTimestampMask = (uint64_t(1) << 48) - 1;
 
