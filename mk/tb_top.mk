@@ -7,6 +7,8 @@ TB_TOP_FULL_TIMEOUT ?= 5400
 TB_TOP_SCENARIOS ?= a,d,e,b,c
 TB_TOP_FULL_SCENARIOS ?= a,d,e,b,c
 TB_TOP_SEED      ?= 1
+TB_TOP_EXTRA_SCENARIOS ?= f,g,h,i,j,k
+TB_TOP_EXTRA_TIMEOUT   ?= 480
 TB_TOP_CORRUPT   ?=
 TB_TOP_COMMA     := ,
 
@@ -18,10 +20,11 @@ TB_TOP_VERILATOR := verilator --binary --timing -j 4 -O2 --output-groups 0 --out
                     -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN \
                     --top-module tb_top -Itb/top
 
-.PHONY: tb-top-build tb-top-cases test-top test-top-full test-top-selfcheck
+.PHONY: tb-top-build tb-top-cases test-top test-top-full test-top-selfcheck test-top-extra \
+        test-top-extra-selfcheck
 
-TESTS += test-top test-top-selfcheck
-FULL  += test-top-full
+TESTS += test-top test-top-selfcheck test-top-extra
+FULL  += test-top-full test-top-extra-selfcheck
 
 tb-top-build: $(TB_TOP_BIN)
 
@@ -34,18 +37,20 @@ $(TB_TOP_BIN): $(TB_TOP_RTL) $(TB_TOP_MODELS) $(TB_TOP_SOURCES) mk/tb_top.mk
 	    > $(TB_TOP_DIR)/build.log 2>&1 || { tail -40 $(TB_TOP_DIR)/build.log; exit 1; }
 
 # Generate a case: model stimulus, shaped for the top level, then the expected outputs
-# $(1) name, $(2) generator options, $(3) shaping options
+# $(1) name, $(2) generator options, $(3) shaping options, $(4) host file,
+# $(5) more model options, $(6) list of case files to join
 define tb_top_case
-$(TB_TOP_CASES)/$(1)/expected/pixels.txt: $(MODEL_TOOL) tb/top/stimulus.py mk/tb_top.mk
+$(TB_TOP_CASES)/$(1)/expected/pixels.txt: $(MODEL_TOOL) tb/top/stimulus.py mk/tb_top.mk $(4)
 	@rm -rf $(TB_TOP_CASES)/$(1)
 	@mkdir -p $(TB_TOP_CASES)/$(1)
 	$(MODEL_TOOL) gen --out $(TB_TOP_CASES)/$(1)/generated $(2)
 	$(PYTHON) tb/top/stimulus.py --stim $(TB_TOP_CASES)/$(1)/generated.stim \
 	    --regs $(TB_TOP_CASES)/$(1)/generated.regs --out $(TB_TOP_CASES)/$(1)/stimulus $(3)
+	$(if $(4),cp $(4) $(TB_TOP_CASES)/$(1)/host.txt)
 	$(MODEL_TOOL) run --stim $(TB_TOP_CASES)/$(1)/stimulus.stim --regs $(TB_TOP_CASES)/$(1)/stimulus.regs \
-	    --out $(TB_TOP_CASES)/$(1)/expected
+	    --out $(TB_TOP_CASES)/$(1)/expected $(if $(4),--host $(4)) $(5)
 
-TB_TOP_CASE_FILES += $(TB_TOP_CASES)/$(1)/expected/pixels.txt
+$(or $(6),TB_TOP_CASE_FILES) += $(TB_TOP_CASES)/$(1)/expected/pixels.txt
 endef
 
 # Pulser on every channel at once, a sync for the pin timing
@@ -59,7 +64,24 @@ $(eval $(call tb_top_case,coincident,--cycles 6000 --rate 150000 --seed 13 --cha
 # Run for the reset scenarios, pulses on every channel
 $(eval $(call tb_top_case,resets,--cycles 19000 --rate 150000 --seed 14 --dwell 10000,))
 
-tb-top-cases: $(TB_TOP_CASE_FILES)
+# Short filters, so that 1.3 Mcps per channel gives a list rate of about 8 Mcps
+TB_TOP_FAST_LIST := --set-channels 00=10800202 --set-channels 02=00100400 \
+    $(foreach shape,08 10 18 20,--set-channels $(shape)=00010004) \
+    $(foreach capture,09 11 19 21,--set-channels $(capture)=00000000) \
+    $(foreach window,0a 12 1a 22,--set-channels $(window)=00060007) \
+    $(foreach gain,0c 14 1c 24,--set-channels $(gain)=00010000)
+TB_TOP_FAST_GEN := --rate 1300000 --ev-per-count 16 --thr 200
+
+# Full list rate, stalls of 120 us and 150 us, advances every 20,000 cycles
+$(eval $(call tb_top_case,list_stall,--cycles 64000 $(TB_TOP_FAST_GEN) --seed 31 --dwell 20000,$(TB_TOP_FAST_LIST),tests/cases/top/list_stall.host,,TB_TOP_EXTRA_CASE_FILES))
+# Full list rate, a 250 us stall with a timestamp rollover at cycle 16,000
+$(eval $(call tb_top_case,rollover,--cycles 24000 $(TB_TOP_FAST_GEN) --seed 32 --ts-preset 0xFFFFC180,$(TB_TOP_FAST_LIST),tests/cases/top/rollover.host,,TB_TOP_EXTRA_CASE_FILES))
+# External advances, three of them while the drain of pixel 0 is blocked
+$(eval $(call tb_top_case,overrun,--cycles 29500 --rate 100000 --seed 33,--advance-at 2500$(TB_TOP_COMMA)6000$(TB_TOP_COMMA)6300$(TB_TOP_COMMA)6600$(TB_TOP_COMMA)19000 --set 1002=00000001,tests/cases/top/overrun.host,,TB_TOP_EXTRA_CASE_FILES))
+# Pulser on channel 2 and an inhibit pulse inside the trace window
+$(eval $(call tb_top_case,trace,--cycles 4000 --channels 0 --seed 34,--pulser 1500:150:4:1500 --pulser-channels 0x04 --inhibit-pulse 2:1750:20,,--probe 2,TB_TOP_EXTRA_CASE_FILES))
+
+tb-top-cases: $(TB_TOP_CASE_FILES) $(TB_TOP_EXTRA_CASE_FILES)
 
 # Corrupted copy of the cases, one list record of channel 0 off by one energy LSB
 $(TB_TOP_DIR)/cases_corrupt/normal/expected/list_channels.txt: $(TB_TOP_CASE_FILES)
@@ -95,6 +117,46 @@ test-top: $(TB_TOP_BIN) $(TB_TOP_RUN_INPUTS)
 
 test-top-full: $(TB_TOP_BIN) $(TB_TOP_CASE_FILES)
 	$(call tb_top_run,$(TB_TOP_DIR)/test-top-full.log,$(TB_TOP_FULL_TIMEOUT),+scenarios=$(TB_TOP_FULL_SCENARIOS) +full)
+
+test-top-extra: $(TB_TOP_BIN) $(TB_TOP_CASES)/cal/expected/pixels.txt $(TB_TOP_EXTRA_CASE_FILES)
+	$(call tb_top_run,$(TB_TOP_DIR)/test-top-extra.log,$(TB_TOP_EXTRA_TIMEOUT),+scenarios=$(TB_TOP_EXTRA_SCENARIOS))
+
+# Checks that test-top-extra-selfcheck must see failing
+TB_TOP_EXTRA_MUST_FAIL := \
+    "R9 120 us stall without a pixel drain: no list record lost" \
+    "R9 150 us stall from the start of a pixel drain: records are dropped" \
+    "R9: every list record is received or counted in a gap marker" \
+    "R9: gap markers carry the sync count and timestamp bits 47:32 of the model" \
+    "R7: the stall across the rollover drops records" \
+    "R7: the gap marker carries timestamp bits 47:32 after the rollover, as the model" \
+    "R7: the host rebuilds the 48-bit timestamp of every received event from the markers" \
+    "overrun: exactly one pixel record per advance, MERGED and OVERRUN as the model" \
+    "trace: timestamp word is the first own trigger after TRACE_PRE samples" \
+    "trace: the 1,024 samples equal the stimulus around the trigger" \
+    "trace: trigger bit at the trigger position and at every other trigger of the channel" \
+    "trace: aligned inhibit bit where the stimulus inhibits" \
+    "S2 usb reset between a write header and its data: the data words are never taken as a command" \
+    "S2 usb reset in a command: the cut write does not take effect" \
+    "usb reset in a command: no reply to the stray words and no OK for the cut write" \
+    "S5 assertion: upstream FIFO write at the core reset is low" \
+    "S5: upstream FIFO write low when the core reset asserts"
+
+# Run the extra scenarios on bad inputs: corrupted expected files, bad host
+# schedules, stray words sent before the reset and a forced FIFO write
+test-top-extra-selfcheck: $(TB_TOP_BIN) $(TB_TOP_CASES)/cal/expected/pixels.txt $(TB_TOP_EXTRA_CASE_FILES) \
+        tb/top/corrupt_extra.py tests/cases/top/list_stall_bad.host tests/cases/top/rollover_bad.host
+	@rm -rf $(TB_TOP_DIR)/cases_bad
+	@cp -r $(TB_TOP_CASES) $(TB_TOP_DIR)/cases_bad
+	$(PYTHON) tb/top/corrupt_extra.py $(TB_TOP_DIR)/cases_bad
+	@echo "test-top-extra-selfcheck: running scenarios $(TB_TOP_EXTRA_SCENARIOS) on bad inputs, failures are expected"
+	@timeout $(TB_TOP_EXTRA_TIMEOUT) $(TB_TOP_BIN) +cases=$(TB_TOP_DIR)/cases_bad +seed=$(TB_TOP_SEED) \
+	    +scenarios=$(TB_TOP_EXTRA_SCENARIOS) +selfcheck > $(TB_TOP_DIR)/extra_selfcheck.log 2>&1; \
+	    echo "test-top-extra-selfcheck: exit status $$?"; tail -n 1 $(TB_TOP_DIR)/extra_selfcheck.log
+	@missing=0; for name in $(TB_TOP_EXTRA_MUST_FAIL); do \
+	    if grep -Fq "FAIL: $$name" $(TB_TOP_DIR)/extra_selfcheck.log; then echo "caught: $$name"; \
+	    else echo "NOT CAUGHT: $$name"; missing=$$((missing + 1)); fi; done; \
+	    if [ $$missing -ne 0 ]; then echo "test-top-extra-selfcheck: FAIL, $$missing bad inputs passed"; exit 1; fi
+	@echo "test-top-extra-selfcheck: pass, every bad input was caught"
 
 # Passes only when test-top with one corrupted expected record fails on that record
 test-top-selfcheck: $(TB_TOP_BIN)

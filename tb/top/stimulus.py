@@ -60,6 +60,12 @@ def main():
                         help="per-channel step delays in samples, eight comma-separated integers")
     parser.add_argument("--set", action="append", default=[],
                         help="register write ADDR=VALUE (hex) replacing or appending to the register file")
+    parser.add_argument("--set-channels", action="append", default=[],
+                        help="per-channel register write OFFSET=VALUE (hex), applied to all eight channels")
+    parser.add_argument("--advance-at", default="",
+                        help="pixel advance pulses of 4 cycles starting at these cycles, comma-separated")
+    parser.add_argument("--inhibit-pulse", action="append", default=[],
+                        help="hold the inhibit pin of a channel high, CHANNEL:FIRST:LENGTH")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
@@ -92,6 +98,17 @@ def main():
         for row in rows:
             row["samples"][destination] = row["samples"][source]
 
+    # Add advance pulses on the pixel advance pin
+    for first in filter(None, args.advance_at.split(",")):
+        for cycle in range(int(first), min(int(first) + 4, len(rows))):
+            rows[cycle]["timing"] |= 1
+
+    # Add inhibit pulses
+    for item in args.inhibit_pulse:
+        channel, first, length = (int(value) for value in item.split(":"))
+        for cycle in range(first, min(first + length, len(rows))):
+            rows[cycle]["inhibit"] |= 1 << channel
+
     # Hold the first lines, which are sent before the run start is seen
     hold(rows, 1, min(args.flat_start, len(rows)), 0)
 
@@ -113,8 +130,11 @@ def main():
             address, data = line.split()[:2]
             comment = line.split("#", 1)[1].strip() if "#" in line else ""
             writes.append([int(address, 16), int(data, 16), comment])
-    for item in args.set:
-        address, data = (int(value, 16) for value in item.split("="))
+    changes = [tuple(int(value, 16) for value in item.split("=")) for item in args.set]
+    for item in args.set_channels:
+        offset, data = (int(value, 16) for value in item.split("="))
+        changes += [(0x1100 + 0x40 * channel + offset, data) for channel in range(8)]
+    for address, data in changes:
         for write in writes:
             if write[0] == address:
                 write[1] = data

@@ -239,6 +239,7 @@ module tb_top;
   `include "tb_top_files.svh"
   `include "tb_top_runs.svh"
   `include "tb_top_scenarios.svh"
+  `include "tb_top_extra.svh"
 
   // Watchdog
   initial begin

@@ -86,6 +86,11 @@
   int          spectrum_channel [$];
   logic [31:0] spectrum_words [$];
 
+  logic [31:0] trace_words [$];
+  int          trace_first [$];
+  int          trace_length [$];
+  longint      pixel_edge [$];
+
   task automatic protocol_error(input string what);
     protocol_errors++;
     if (protocol_errors <= 20)
@@ -137,6 +142,7 @@
         pixel_first.push_back(pixel_words.size());
         pixel_length.push_back(packet_length);
         pixel_cut.push_back(trailing_fills >= 2 ? trailing_fills : 0);
+        pixel_edge.push_back(ref_edges);
         foreach (packet[index])
           pixel_words.push_back(packet[index]);
         $display("host: pixel record %0d, %0d words%s at %t", packet[1], packet_length,
@@ -156,6 +162,13 @@
         // Each record is one little-endian 64-bit word, first bus word low
         for (int index = 0; index < count && 3 + 2 * index < packet_length; index++)
           list_records.push_back({packet[3 + 2 * index], packet[2 + 2 * index]});
+      end
+      4'd4: begin
+        trace_first.push_back(trace_words.size());
+        trace_length.push_back(packet_length);
+        foreach (packet[index])
+          trace_words.push_back(packet[index]);
+        $display("host: trace block of channel %0d, %0d words at %t", packet[1][2:0], packet_length, $time);
       end
       4'd5: begin
         status_code.push_back(int'(packet[1][15:0]));

@@ -113,6 +113,7 @@
     pixel_first.delete();
     pixel_length.delete();
     pixel_cut.delete();
+    pixel_edge.delete();
     list_records.delete();
     status_code.delete();
     status_arg1.delete();
@@ -120,6 +121,9 @@
     status_fills.delete();
     spectrum_channel.delete();
     spectrum_words.delete();
+    trace_words.delete();
+    trace_first.delete();
+    trace_length.delete();
   endtask
 
   // Load a case, configure, start and wait for the run pin. The run
@@ -418,14 +422,14 @@
     endcase
   endfunction
 
-  task automatic compare_counters(input int channel_mask);
+  task automatic compare_counters(input int channel_mask, input bit run_registers = 1'b1);
     string       detail;
     int          offset;
     logic [31:0] value;
     longint      want;
 
     for (int channel = -1; channel < 8; channel++) begin
-      if (channel >= 0 && !channel_mask[channel])
+      if (channel >= 0 && !channel_mask[channel] || channel < 0 && !run_registers)
         continue;
       detail = "";
       if (channel >= 0) begin

@@ -555,6 +555,7 @@
     if (!$value$plusargs("normal_case=%s", normal_case))
       normal_case = "normal";
     power_up();
+    watch_armed = 1'b1;
     register_write(RX_DELAY, 32'(rx_delay_a) | (32'(rx_delay_b) << 8));
     calibrate_edges("setup");
     scenario_tag = "setup";
@@ -574,5 +575,17 @@
     end
     if (wanted("c"))
       scenario_coincidence($test$plusargs("full"));
+    if (wanted("f"))
+      scenario_list_stalls();
+    if (wanted("g"))
+      scenario_rollover_stall();
+    if (wanted("h"))
+      scenario_overrun();
+    if (wanted("i"))
+      scenario_trace();
+    if (wanted("j"))
+      scenario_usb_reset_command();
+    if (wanted("k"))
+      scenario_reset_enables();
     finish();
   end

@@ -1,0 +1,797 @@
+// Stalls, overruns, trace capture and resets in commands
+
+  localparam int SCRATCH      = 16'h0002;
+  localparam int BUS_TIMEOUT  = 16'h0012;
+  localparam int LIST_STATUS  = 16'h1010;
+  localparam int TS_PRESET_HI = 16'h100D;
+
+  localparam logic [31:0] STRAY_WRITE = 32'h2000_0012;
+  localparam logic [31:0] STRAY_DATA  = 32'h0000_0777;
+  localparam logic [31:0] STRAY_READ  = 32'h1000_0012;
+
+  localparam int TRACE_CHANNEL = 2;
+  localparam int TRACE_PRE     = 500;
+  localparam int TRACE_ARM_AT  = 700;
+
+  // Host stalls by run cycle, from the host file of a case
+
+  int host_stall_first [$];
+  int host_stall_last [$];
+  bit stall_schedule = 1'b0;
+
+  always @(posedge ref_clk)
+    if (stall_schedule) begin
+      bit stalled;
+      stalled = 1'b0;
+      foreach (host_stall_first[index])
+        if (run_cycle >= host_stall_first[index] && run_cycle <= host_stall_last[index])
+          stalled = 1'b1;
+      stall_hold = run_seen && stalled;
+    end
+
+  function automatic bit load_host_file(input string name);
+    int    file;
+    string line;
+    string word;
+    int    first;
+    int    last;
+    host_stall_first.delete();
+    host_stall_last.delete();
+    file = open_expected({case_root, "/", name, "/host.txt"});
+    if (file == 0)
+      return 1'b0;
+    while ($fgets(line, file) > 0) begin
+      if (comment_line(line))
+        continue;
+      if ($sscanf(line, "%s %d %d", word, first, last) == 3 && word == "stall") begin
+        host_stall_first.push_back(first);
+        host_stall_last.push_back(last);
+      end
+    end
+    $fclose(file);
+    if (host_stall_first.size() == 0)
+      check(1'b0, $sformatf("stall lines in the host file of %s", name));
+    return host_stall_first.size() > 0;
+  endfunction
+
+  task automatic wait_run_cycle(input longint cycle);
+    while (run_cycle < cycle && !stop_seen)
+      @(posedge ref_clk);
+  endtask
+
+  // Wait until the list FIFO is empty and its last block has arrived
+  task automatic wait_list_empty();
+    logic [31:0] level;
+    longint      deadline;
+    deadline = ref_edges + 40000;
+    do begin
+      wait_cycles(500);
+      register_read(LIST_STATUS, level);
+    end while (command_answered && level[10:0] != 0 && ref_edges < deadline);
+    wait_cycles(500);
+  endtask
+
+  // Model outputs beyond the common expected files
+
+  logic [63:0] model_gap_records [$];
+  longint      model_event_time [8][$];
+  logic [15:0] probe_sample [$];
+
+  function automatic bit load_model_gaps(input string name);
+    int          file;
+    string       line;
+    int          cycle;
+    int          channel;
+    logic [63:0] record;
+    model_gap_records.delete();
+    file = open_expected({case_root, "/", name, "/expected/list_merged.txt"});
+    if (file == 0)
+      return 1'b0;
+    while ($fgets(line, file) > 0) begin
+      if (comment_line(line))
+        continue;
+      if ($sscanf(line, "%d %d %h", cycle, channel, record) != 3) begin
+        check(1'b0, "parse list_merged.txt", line);
+        $fclose(file);
+        return 1'b0;
+      end
+      if (channel < 0 && record[63:61] == 3'd2)
+        model_gap_records.push_back(record);
+    end
+    $fclose(file);
+    return 1'b1;
+  endfunction
+
+  function automatic bit load_event_times(input string name);
+    int          file;
+    string       line;
+    int          channel, trigger, cf, decision, accepted, filter, energy, reject, flags, pixel, sync;
+    logic [47:0] timestamp;
+    for (int c = 0; c < 8; c++)
+      model_event_time[c].delete();
+    file = open_expected({case_root, "/", name, "/expected/events.txt"});
+    if (file == 0)
+      return 1'b0;
+    while ($fgets(line, file) > 0) begin
+      if (comment_line(line))
+        continue;
+      if ($sscanf(line, "%d %d %d %d %d %d %d %d %d %d %d %h", channel, trigger, cf, decision, accepted,
+                  filter, energy, reject, flags, pixel, sync, timestamp) != 12 || channel < 0 || channel > 7) begin
+        check(1'b0, "parse events.txt", line);
+        $fclose(file);
+        return 1'b0;
+      end
+      if (accepted == 1)
+        model_event_time[channel].push_back(longint'(timestamp));
+    end
+    $fclose(file);
+    return 1'b1;
+  endfunction
+
+  // Probe of one channel: bits 13:0 the sample, 14 the aligned inhibit,
+  // 15 the trigger, as in a trace sample
+  function automatic bit load_probe(input string name);
+    int    file;
+    string line;
+    int    cycle, sample, inhibited, fast, armed, trigger;
+    probe_sample.delete();
+    file = open_expected({case_root, "/", name, "/expected/probe.txt"});
+    if (file == 0)
+      return 1'b0;
+    while ($fgets(line, file) > 0) begin
+      if (comment_line(line))
+        continue;
+      if ($sscanf(line, "%d %d %d %d %d %d", cycle, sample, inhibited, fast, armed, trigger) != 6
+          || cycle != probe_sample.size()) begin
+        check(1'b0, "parse probe.txt", line);
+        $fclose(file);
+        return 1'b0;
+      end
+      probe_sample.push_back({trigger[0], inhibited[0], 14'(sample)});
+    end
+    $fclose(file);
+    return probe_sample.size() > 0;
+  endfunction
+
+  function automatic logic [31:0] register_file_value(input int address);
+    foreach (regs_address[index])
+      if (regs_address[index] == address)
+        return regs_value[index];
+    return 32'h0;
+  endfunction
+
+  // Received list against a model run without loss
+  //
+  // Every received event must appear in its channel's model records in
+  // order, and every other marker in the model markers, so a dropped record
+  // only leaves a gap. The host rebuilds each event's 48-bit timestamp from
+  // the rollover, gap and sync markers before it.
+  int          received_events;
+  int          received_markers;
+  int          received_gaps;
+  longint      received_gap_sum;
+  int          received_unmatched;
+  int          rebuilt_wrong;
+  int          rebuilt_before_rollover;
+  int          rebuilt_after_rollover;
+  int          rollover_markers_received;
+  logic [63:0] received_gap_records [$];
+  string       received_detail;
+
+  task automatic analyze_lossy_list(input logic [15:0] upper_start);
+    logic [63:0] expected [8][$];
+    int          next_record [8];
+    int          next_marker;
+    int          channel;
+    int          found;
+    logic [15:0] upper;
+    logic [15:0] event_upper;
+    logic [63:0] record;
+    longint      rebuilt;
+
+    dump_received();
+    for (int c = 0; c < 8; c++) begin
+      expected[c].delete();
+      next_record[c] = 0;
+    end
+    foreach (expect_list_record[index])
+      expected[expect_list_channel[index]].push_back(expect_list_record[index]);
+    next_marker               = 0;
+    upper                     = upper_start;
+    received_events           = 0;
+    received_markers          = 0;
+    received_gaps             = 0;
+    received_gap_sum          = 0;
+    received_unmatched        = 0;
+    rebuilt_wrong             = 0;
+    rebuilt_before_rollover   = 0;
+    rebuilt_after_rollover    = 0;
+    rollover_markers_received = 0;
+    received_detail           = "";
+    received_gap_records.delete();
+
+    foreach (list_records[index]) begin
+      record = list_records[index];
+      case (record[63:61])
+        3'd0: begin
+          channel = int'(record[60:58]);
+          found   = -1;
+          for (int j = next_record[channel]; j < expected[channel].size() && found < 0; j++)
+            if (expected[channel][j] == record)
+              found = j;
+          if (found < 0) begin
+            received_unmatched++;
+            if (received_unmatched <= 3)
+              received_detail = {received_detail, $sformatf(" record %h of channel %0d not in the model;", record,
+                                                            channel)};
+            continue;
+          end
+          next_record[channel] = found + 1;
+          received_events++;
+
+          // Rebuild the upper timestamp bits as the host does
+          event_upper = record[55] == upper[0] ? upper : upper - 16'd1;
+          rebuilt = longint'({event_upper, record[31:0]});
+          if (found < model_event_time[channel].size()) begin
+            if (rebuilt != model_event_time[channel][found]) begin
+              rebuilt_wrong++;
+              if (rebuilt_wrong <= 3)
+                received_detail = {received_detail, $sformatf(" channel %0d event %0d rebuilt %h, model %h;",
+                                                              channel, found, rebuilt,
+                                                              model_event_time[channel][found])};
+            end else if (event_upper == upper_start) begin
+              rebuilt_before_rollover++;
+            end else begin
+              rebuilt_after_rollover++;
+            end
+          end else begin
+            rebuilt_wrong++;
+          end
+        end
+        3'd2: begin
+          received_gaps++;
+          received_gap_sum += longint'(record[31:0]);
+          received_gap_records.push_back(record);
+          upper = record[47:32];
+        end
+        default: begin
+          found = -1;
+          for (int j = next_marker; j < expect_markers.size() && found < 0; j++)
+            if (expect_markers[j] == record)
+              found = j;
+          if (found < 0) begin
+            received_unmatched++;
+            if (received_unmatched <= 3)
+              received_detail = {received_detail, $sformatf(" marker %h not in the model;", record)};
+            continue;
+          end
+          next_marker = found + 1;
+          received_markers++;
+          if (record[63:61] == 3'd1) begin
+            rollover_markers_received++;
+            upper = record[47:32];
+          end else if (record[63:61] == 3'd3) begin
+            upper = 16'd0;
+          end
+        end
+      endcase
+    end
+    $display("run %s: received %0d events and %0d markers of %0d and %0d, %0d gap markers counting %0d drops",
+             case_label, received_events, received_markers, expect_list_record.size(), expect_markers.size(),
+             received_gaps, received_gap_sum);
+  endtask
+
+  // Every model record is either received or counted in a gap marker
+  task automatic check_loss_counted(input string what);
+    longint expected_total;
+    longint accounted;
+    expected_total = longint'(expect_list_record.size() + expect_markers.size());
+    accounted      = longint'(received_events + received_markers) + received_gap_sum;
+    check(received_unmatched == 0 && accounted == expected_total, what,
+          $sformatf("%0d received and %0d counted in gap markers, model %0d;%s", received_events + received_markers,
+                    received_gap_sum, expected_total, received_detail));
+  endtask
+
+  task automatic check_list_dropped(input string what);
+    logic [31:0] value;
+    register_read(LIST_DROPPED, value);
+    check(command_answered && longint'(value) == received_gap_sum, what,
+          $sformatf("LIST_DROPPED %0d, gap markers count %0d", value, received_gap_sum));
+  endtask
+
+  // Gap markers against the model run with the same host stalls. The
+  // dropped count is left out here because the model buffers only in its
+  // list FIFO, and the count is checked against the record total instead.
+  task automatic check_gap_words(input string what);
+    string detail;
+    detail = "";
+    if (model_gap_records.size() == 0)
+      detail = " the model writes no gap marker;";
+    if (received_gap_records.size() == 0)
+      detail = {detail, " no gap marker received;"};
+    foreach (received_gap_records[index])
+      if (model_gap_records.size() > 0 && received_gap_records[index][63:32] != model_gap_records[0][63:32])
+        detail = {detail, $sformatf(" gap marker %h, model %h;", received_gap_records[index],
+                                    model_gap_records[0])};
+    $display("run %s: %0d gap markers received, %0d in the model run (%0d drops there)", case_label,
+             received_gap_records.size(), model_gap_records.size(), model_dropped());
+    check(detail == "", what, detail);
+  endtask
+
+  function automatic longint model_dropped();
+    foreach (expect_counter_name[index])
+      if (expect_counter_name[index] == "LIST_DROPPED")
+        return expect_counter_value[index];
+    return -1;
+  endfunction
+
+  // Scenario f: host stalls at the full list rate
+  //
+  // The first 120 us stall meets no pixel drain. The second starts just
+  // after a drain begins, which is the case the 128 us budget is set by.
+  // The 150 us stall also starts after a drain begins and must lose records.
+  task automatic scenario_list_stalls();
+    logic [31:0] dropped_first;
+    logic [31:0] dropped_second;
+    logic [31:0] dropped_last;
+    logic [31:0] level;
+    $display("scenario f: host stalls of 120 us and 150 us at the full list rate");
+    scenario_tag = "f";
+    if (!load_host_file("list_stall") || !load_model_gaps("list_stall") || !load_event_times("list_stall"))
+      return;
+    if (host_stall_first.size() != 3) begin
+      check(1'b0, "f: three stalls in the host file");
+      return;
+    end
+    start_case("list_stall");
+    stall_schedule = 1'b1;
+
+    wait_run_cycle(host_stall_last[0] + 5000);
+    register_read(LIST_DROPPED, dropped_first);
+    $display("run %s: LIST_DROPPED %0d after the stall at cycles %0d-%0d", case_label, dropped_first,
+             host_stall_first[0], host_stall_last[0]);
+    check(command_answered && dropped_first == 0, "R9 120 us stall without a pixel drain: no list record lost",
+          $sformatf("%0d dropped", dropped_first));
+
+    wait_run_cycle(host_stall_first[2] - 1600);
+    register_read(LIST_STATUS, level);
+    register_read(LIST_DROPPED, dropped_second);
+    $display("run %s: LIST_DROPPED %0d and %0d records waiting after the stall at cycles %0d-%0d", case_label,
+             dropped_second, level[10:0], host_stall_first[1], host_stall_last[1]);
+    check(command_answered && dropped_second == dropped_first,
+          "R9 120 us stall from the start of a pixel drain: no list record lost",
+          $sformatf("%0d dropped", dropped_second - dropped_first));
+
+    stop_case();
+    stall_schedule = 1'b0;
+    stall_hold     = 1'b0;
+    drain_case(0, 1 << 30);
+    wait_list_empty();
+    register_read(LIST_DROPPED, dropped_last);
+    check(dropped_last > dropped_second, "R9 150 us stall from the start of a pixel drain: records are dropped",
+          $sformatf("%0d dropped", dropped_last - dropped_second));
+
+    analyze_lossy_list(register_file_value(TS_PRESET_HI) & 32'hFFFF);
+    check_loss_counted("R9: every list record is received or counted in a gap marker");
+    check_list_dropped("R9: LIST_DROPPED equals the sum of the gap marker counts");
+    check_gap_words("R9: gap markers carry the sync count and timestamp bits 47:32 of the model");
+    compare_pixels('hFF);
+    compare_counters('hFF, 1'b0);
+    check_protocol();
+  endtask
+
+  // Scenario g: a long stall across a timestamp rollover
+  task automatic scenario_rollover_stall();
+    logic [15:0] upper_start;
+    $display("scenario g: host stall across a timestamp rollover");
+    scenario_tag = "g";
+    if (!load_host_file("rollover") || !load_model_gaps("rollover") || !load_event_times("rollover"))
+      return;
+    start_case("rollover");
+    upper_start = 16'(register_file_value(TS_PRESET_HI));
+    stall_schedule = 1'b1;
+    stop_case();
+    stall_schedule = 1'b0;
+    stall_hold     = 1'b0;
+    drain_case(0, 1 << 30);
+    wait_list_empty();
+
+    analyze_lossy_list(upper_start);
+    $display("run %s: %0d rollover markers received, %0d events before and %0d after the rollover", case_label,
+             rollover_markers_received, rebuilt_before_rollover, rebuilt_after_rollover);
+    check(received_gap_sum > 0, "R7: the stall across the rollover drops records",
+          $sformatf("%0d dropped", received_gap_sum));
+    check_loss_counted("R7: every list record is received or counted in a gap marker");
+    check_list_dropped("R7: LIST_DROPPED equals the sum of the gap marker counts");
+    check_gap_words("R7: the gap marker carries timestamp bits 47:32 after the rollover, as the model");
+    check(rebuilt_wrong == 0 && received_unmatched == 0 && rebuilt_before_rollover > 0 && rebuilt_after_rollover > 0,
+          "R7: the host rebuilds the 48-bit timestamp of every received event from the markers",
+          $sformatf("%0d wrong, %0d before and %0d after the rollover;%s", rebuilt_wrong, rebuilt_before_rollover,
+                    rebuilt_after_rollover, received_detail));
+    compare_pixels('hFF);
+    compare_counters('hFF, 1'b0);
+    check_protocol();
+  endtask
+
+  // Scenario h: advances faster than a pixel drains, while the host stalls
+  task automatic scenario_overrun();
+    int    seen [$];
+    string detail;
+    int    merged;
+    int    overrun;
+    int    first;
+    $display("scenario h: pixel advances during a blocked drain");
+    scenario_tag = "h";
+    if (!load_host_file("overrun"))
+      return;
+    start_case("overrun");
+    stall_schedule = 1'b1;
+    stop_case();
+    stall_schedule = 1'b0;
+    stall_hold     = 1'b0;
+    drain_case();
+    compare_list('hFF);
+    compare_pixels('hFF);
+    compare_counters('hFF);
+    check_protocol();
+
+    // One record per pixel number, with the flags of the model
+    detail  = "";
+    merged  = 0;
+    overrun = 0;
+    foreach (pixel_first[index])
+      seen.push_back(int'(pixel_words[pixel_first[index] + 1]));
+    foreach (expect_pixel_number[record]) begin
+      int copies;
+      int received;
+      copies = 0;
+      foreach (seen[index])
+        if (seen[index] == expect_pixel_number[record])
+          copies++;
+      if (copies != 1)
+        detail = {detail, $sformatf(" pixel %0d received %0d times;", expect_pixel_number[record], copies)};
+      first = expect_pixel_first[record];
+      merged  += int'(expect_pixel_words[first][24]);
+      overrun += int'(expect_pixel_words[first][25]);
+      received = find_pixel(expect_pixel_number[record]);
+      if (received >= 0 && pixel_words[pixel_first[received]][25:24] != expect_pixel_words[first][25:24])
+        detail = {detail, $sformatf(" pixel %0d flags %b, model %b;", expect_pixel_number[record],
+                                    pixel_words[pixel_first[received]][25:24], expect_pixel_words[first][25:24])};
+    end
+    if (seen.size() != expect_pixel_number.size())
+      detail = {detail, $sformatf(" %0d records for %0d pixels;", seen.size(), expect_pixel_number.size())};
+    if (merged == 0 || overrun == 0)
+      detail = {detail, $sformatf(" the model has %0d merged and %0d overrun records;", merged, overrun)};
+    check(detail == "", "overrun: exactly one pixel record per advance, MERGED and OVERRUN as the model", detail);
+
+    // Report the drain time that the case leaves free
+    if (pixel_edge.size() > 0 && expect_pixel_closed.size() > 0)
+      $display("run %s: pixel 0 complete at run cycle %0d, %0d cycles after its swap hold ended", case_label,
+               pixel_edge[0] - run_seen_edge, pixel_edge[0] - run_seen_edge - expect_pixel_closed[0] - 1024);
+  endtask
+
+  // Scenario i: trace capture on the own channel trigger
+  task automatic scenario_trace();
+    longint      deadline;
+    longint      sent_cycle;
+    longint      armed_cycle;
+    logic [31:0] status;
+    logic [31:0] preset;
+    int          block;
+    int          trigger;
+    int          wrong_samples;
+    int          wrong_inhibit;
+    int          wrong_trigger;
+    int          inhibited;
+    int          triggers;
+    int          earlier;
+    string       detail;
+    $display("scenario i: trace capture");
+    scenario_tag = "i";
+    if (!load_probe("trace"))
+      return;
+    start_case("trace");
+    preset = register_file_value(TS_PRESET_LO);
+
+    // Arm with TRACE_PRE samples before an own-channel trigger
+    wait_run_cycle(TRACE_ARM_AT);
+    sent_cycle = run_cycle;
+    register_write(16'h1104 + 16'h40 * TRACE_CHANNEL, (32'(TRACE_PRE) << 16) | 32'h1, "trace: TRACE_CTRL ARM written");
+    armed_cycle = run_cycle;
+    deadline = ref_edges + 4000;
+    do begin
+      wait_cycles(100);
+      register_read(16'h1105 + 16'h40 * TRACE_CHANNEL, status);
+    end while (!status[1] && ref_edges < deadline);
+    check(status[1] && !status[0], "trace: TRACE_STATUS shows done", $sformatf("%h", status));
+
+    block = trace_first.size();
+    register_write(READ_REQ, 32'h1 | (32'(TRACE_CHANNEL) << 4));
+    deadline = ref_edges + 20000;
+    while (trace_first.size() == block && ref_edges < deadline)
+      @(posedge ref_clk);
+    stop_case();
+    drain_case();
+    compare_list('hFF);
+    compare_pixels('hFF);
+    compare_counters('hFF);
+    check_protocol();
+    if (trace_first.size() == block) begin
+      check(1'b0, "trace: trace block received after READ_REQ");
+      return;
+    end
+
+    // Header words
+    block = trace_first[block];
+    detail = "";
+    if (trace_words[block] != 32'h4000_0204)
+      detail = $sformatf(" header %h;", trace_words[block]);
+    if (trace_words[block + 1] != ((32'(TRACE_PRE) << 16) | 32'(TRACE_CHANNEL)))
+      detail = {detail, $sformatf(" word 1 %h;", trace_words[block + 1])};
+    if (trace_words[block + 3] != 32'h0)
+      detail = {detail, $sformatf(" word 3 %h;", trace_words[block + 3])};
+    check(detail == "", "trace: header, channel and trigger position", detail);
+
+    // Trigger cycle from the timestamp word
+    trigger = int'(trace_words[block + 2] - preset);
+    earlier = 0;
+    for (longint cycle = armed_cycle + TRACE_PRE; cycle < trigger && cycle < probe_sample.size(); cycle++)
+      earlier += int'(probe_sample[cycle][15]);
+    check(trigger >= 0 && trigger < probe_sample.size() && probe_sample[trigger][15] && earlier == 0
+          && trigger >= sent_cycle + TRACE_PRE,
+          "trace: timestamp word is the first own trigger after TRACE_PRE samples",
+          $sformatf("trigger cycle %0d, ARM sent at %0d and answered at %0d, %0d model triggers in between", trigger,
+                    sent_cycle, armed_cycle, earlier));
+    if (trigger - TRACE_PRE < 0 || trigger - TRACE_PRE + 1024 > probe_sample.size())
+      return;
+
+    // Samples, inhibit and trigger bits around the trigger
+    wrong_samples = 0;
+    wrong_inhibit = 0;
+    wrong_trigger = 0;
+    inhibited     = 0;
+    triggers      = 0;
+    detail        = "";
+    for (int index = 0; index < 1024; index++) begin
+      logic [15:0] sample;
+      int          cycle;
+      cycle  = trigger - TRACE_PRE + index;
+      sample = index % 2 == 0 ? trace_words[block + 4 + index / 2][15:0] : trace_words[block + 4 + index / 2][31:16];
+      if (sample[13:0] != probe_sample[cycle][13:0]
+          || probe_sample[cycle][13:0] != stim_samples[cycle][14 * TRACE_CHANNEL +: 14]) begin
+        wrong_samples++;
+        if (wrong_samples <= 3)
+          detail = {detail, $sformatf(" sample %0d is %0d, stimulus %0d;", index, sample[13:0],
+                                      probe_sample[cycle][13:0])};
+      end
+      if (sample[14] != probe_sample[cycle][14])
+        wrong_inhibit++;
+      if (sample[15] != probe_sample[cycle][15])
+        wrong_trigger++;
+      inhibited += int'(probe_sample[cycle][14]);
+      triggers  += int'(probe_sample[cycle][15]);
+    end
+    check(wrong_samples == 0, "trace: the 1,024 samples equal the stimulus around the trigger", detail);
+    check(wrong_trigger == 0 && triggers >= 2 && trace_words[block + 4 + TRACE_PRE / 2][15],
+          "trace: trigger bit at the trigger position and at every other trigger of the channel",
+          $sformatf("%0d samples differ, %0d model triggers in the window", wrong_trigger, triggers));
+    check(wrong_inhibit == 0 && inhibited > 0 && inhibited < 1024,
+          "trace: aligned inhibit bit where the stimulus inhibits",
+          $sformatf("%0d samples differ, %0d inhibited in the model", wrong_inhibit, inhibited));
+  endtask
+
+  // Scenario j: usb reset between the header and the data of a write
+  task automatic scenario_usb_reset_command();
+    logic [31:0] value;
+    logic [31:0] timeout;
+    longint      deadline;
+    int          resync_count;
+    int          first_reply;
+    int          last_reply;
+    int          resync;
+    string       detail;
+    $display("scenario j: usb reset between a write header and its data");
+    scenario_tag = "j";
+    register_write(SCRATCH, 32'h600D_0001, "usb reset in a command: SCRATCH written before");
+    register_read(BUS_TIMEOUT, timeout);
+    resync_count = status_count(STATUS_USB_RESYNC);
+    first_reply  = reply_echo.size();
+
+    // Reset the bridge, then send the header of a SCRATCH write at once.
+    // With +selfcheck the write and the stray words go complete before the
+    // reset, which every check below must catch.
+    if ($test$plusargs("selfcheck")) begin
+      host_send({4'd2, 8'd0, 4'd0, 16'(SCRATCH)});
+      host_send(32'hBAD0_0001);
+      host_send(STRAY_WRITE);
+      host_send(STRAY_DATA);
+      host_send(STRAY_READ);
+      wait_cycles(3000);
+    end
+    host_send({4'd2, 8'd0, 4'd0, 16'(RESET_CTRL)});
+    host_send(32'h0000_0008);
+    host_send({4'd2, 8'd0, 4'd0, 16'(SCRATCH)});
+    deadline = ref_edges + 20000;
+    while (header_fills < 32 && ref_edges < deadline)
+      @(posedge ref_clk);
+    check(header_fills >= 32, "usb reset in a command: fill run started after RESET_CTRL");
+
+    // Send the data of the cut write, shaped as a write and a read of
+    // BUS_TIMEOUT, while the bridge waits for the host's fill run
+    host_send(STRAY_WRITE);
+    host_send(STRAY_DATA);
+    host_send(STRAY_READ);
+    deadline = ref_edges + 40000;
+    while (status_count(STATUS_USB_RESYNC) == resync_count && ref_edges < deadline)
+      @(posedge ref_clk);
+    resync = -1;
+    foreach (status_code[index])
+      if (status_code[index] == STATUS_USB_RESYNC)
+        resync = index;
+    check(status_count(STATUS_USB_RESYNC) == resync_count + 1 && status_fills[resync] == 16384,
+          "usb reset in a command: USB_RESYNC after a fill run of 16,384 words",
+          resync < 0 ? "no USB_RESYNC" : $sformatf("%0d fill words", status_fills[resync]));
+    while (host_queue.size() > 0 && ref_edges < deadline)
+      @(posedge ref_clk);
+    wait_cycles(200);
+    last_reply = reply_echo.size();
+
+    // Read back what the stray words and the cut write would have written
+    register_read(BUS_TIMEOUT, value);
+    check(command_answered && value == timeout,
+          "S2 usb reset between a write header and its data: the data words are never taken as a command",
+          $sformatf("BUS_TIMEOUT %h, %h before", value, timeout));
+    register_read(SCRATCH, value);
+    check(command_answered && value == 32'h600D_0001, "S2 usb reset in a command: the cut write does not take effect",
+          $sformatf("SCRATCH %h", value));
+    detail = "";
+    for (int index = first_reply; index < last_reply; index++) begin
+      if (reply_echo[index] == STRAY_WRITE || reply_echo[index] == STRAY_READ)
+        detail = {detail, $sformatf(" reply to %h;", reply_echo[index])};
+      if (reply_echo[index] == {4'd2, 8'd0, 4'd0, 16'(SCRATCH)} && reply_status[index][15:12] == 4'(ERROR_OK)
+          && reply_status[index][8:0] != 0)
+        detail = {detail, " the cut write is answered OK;"};
+    end
+    check(detail == "", "usb reset in a command: no reply to the stray words and no OK for the cut write", detail);
+    register_read(BUS_TIMEOUT, value);
+    if (value != timeout)
+      register_write(BUS_TIMEOUT, timeout);
+    check_protocol();
+  endtask
+
+  // Dual-clock FIFO enables at a domain reset
+  //
+  // Each enable is sampled just after every edge of its clock, so the value
+  // at a reset edge is the one of the cycle in which the reset asserts.
+  localparam int WATCHES = 6;
+
+  bit          watch_armed = 1'b0;
+  logic [5:0]  watch_enable = '0;
+  int          watch_resets [WATCHES];
+  int          watch_violations [WATCHES];
+  string       watch_name [WATCHES] = '{"upstream FIFO write at the core reset",
+                                        "upstream FIFO read at the usb reset",
+                                        "command FIFO write at the usb reset",
+                                        "reply FIFO write at the ctrl reset",
+                                        "reply FIFO read at the usb reset",
+                                        "command FIFO read at the ctrl reset"};
+
+  always @(posedge dut.clk_core) begin
+    #0.05;
+    watch_enable[0] = dut.upstream.store;
+  end
+
+  always @(posedge dut.clk_usb) begin
+    #0.05;
+    watch_enable[1] = dut.upstream.pop;
+    watch_enable[2] = dut.commands.fifo.write_store;
+    watch_enable[4] = dut.replies.fifo.pop;
+  end
+
+  always @(posedge dut.clk_ctrl) begin
+    #0.05;
+    watch_enable[3] = dut.replies.fifo.write_store;
+    watch_enable[5] = dut.commands.fifo.pop;
+  end
+
+  function automatic void watch_reset(input int index);
+    if (!watch_armed)
+      return;
+    watch_resets[index]++;
+    if (watch_enable[index]) begin
+      watch_violations[index]++;
+      check(1'b0, {"S5 assertion: ", watch_name[index], " is low"});
+    end
+  endfunction
+
+  always @(posedge dut.core_rst)
+    watch_reset(0);
+
+  always @(posedge dut.usb_rst) begin
+    watch_reset(1);
+    watch_reset(2);
+    watch_reset(4);
+  end
+
+  always @(posedge dut.ctrl_rst) begin
+    watch_reset(3);
+    watch_reset(5);
+  end
+
+  // Scenario k: software resets of usb and core in mid-traffic
+  task automatic scenario_reset_enables();
+    longint      deadline;
+    int          resync_count;
+    int          ready_count;
+    logic [31:0] phase_a;
+    logic [31:0] phase_b;
+    $display("scenario k: usb and core resets in mid-traffic, FIFO enables at the reset");
+    scenario_tag = "k";
+    register_read(RX_PHASE_A, phase_a);
+    register_read(RX_PHASE_A + 1, phase_b);
+    host_stall_first.delete();
+    host_stall_last.delete();
+    start_case("rollover");
+
+    // usb reset with list blocks going up and reads queued behind it
+    wait_run_cycle(3000);
+    resync_count = status_count(STATUS_USB_RESYNC);
+    host_send({4'd2, 8'd0, 4'd0, 16'(RESET_CTRL)});
+    host_send(32'h0000_0008);
+    for (int index = 0; index < 48; index++)
+      host_send({4'd1, 8'd0, 4'd0, 16'(SCRATCH)});
+    deadline = ref_edges + 40000;
+    while (status_count(STATUS_USB_RESYNC) == resync_count && ref_edges < deadline)
+      @(posedge ref_clk);
+    check(status_count(STATUS_USB_RESYNC) == resync_count + 1, "reset enables: USB_RESYNC after the usb reset");
+    while (host_queue.size() > 0 && ref_edges < deadline)
+      @(posedge ref_clk);
+
+    // With +selfcheck, hold the upstream FIFO write on from the quiesce
+    // until the core reset asserts, which the assertion must catch
+    if ($test$plusargs("selfcheck"))
+      fork
+        begin
+          @(posedge dut.core_quiesce);
+          force dut.upstream.store = 1'b1;
+          @(posedge dut.core_rst);
+          #1;
+          release dut.upstream.store;
+        end
+      join_none
+
+    // core reset with the run going and reads queued behind it
+    ready_count = status_count(STATUS_CORE_READY);
+    host_send({4'd2, 8'd0, 4'd0, 16'(RESET_CTRL)});
+    host_send(32'h0000_0001);
+    for (int index = 0; index < 48; index++) begin
+      host_send({4'd1, 8'd0, 4'd0, 16'(SCRATCH)});
+      host_send({4'd1, 8'd0, 4'd0, 16'(TS_PRESET_LO)});
+    end
+    deadline = ref_edges + 40000;
+    while (status_count(STATUS_CORE_READY) == ready_count && ref_edges < deadline)
+      @(posedge ref_clk);
+    check(status_count(STATUS_CORE_READY) == ready_count + 1, "reset enables: CORE_READY after the core reset");
+    emit_armed = 1'b0;
+    wait_cycles(2000);
+
+    for (int index = 0; index < WATCHES; index++)
+      $display("reset enables: %s, %0d resets, %0d with the enable high", watch_name[index], watch_resets[index],
+               watch_violations[index]);
+    check(watch_resets[0] > 0 && watch_violations[0] == 0, "S5: upstream FIFO write low when the core reset asserts",
+          $sformatf("%0d resets, %0d with the enable high", watch_resets[0], watch_violations[0]));
+    check(watch_resets[1] > 0 && watch_violations[1] == 0 && watch_resets[4] > 0 && watch_violations[4] == 0,
+          "S5: upstream and reply FIFO reads low when the usb reset asserts",
+          $sformatf("%0d resets, %0d and %0d with an enable high", watch_resets[1], watch_violations[1],
+                    watch_violations[4]));
+    check(watch_resets[2] > 0 && watch_violations[2] == 0, "S5: command FIFO write low when the usb reset asserts",
+          $sformatf("%0d resets, %0d with the enable high", watch_resets[2], watch_violations[2]));
+
+    // Restore the receiver settings of the core and check the latency again
+    register_write(RX_PHASE_A, phase_a & 32'h1);
+    register_write(RX_PHASE_A + 1, phase_b & 32'h1);
+    register_write(RX_DELAY, 32'(rx_delay_a) | (32'(rx_delay_b) << 8));
+    register_write(RX_CTRL, 32'h0000_0101);
+    wait_aligned("reset enables: both receivers realigned");
+    run_case("cal");
+  endtask
