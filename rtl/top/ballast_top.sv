@@ -68,7 +68,7 @@ module ballast_top (
   );
 
   // Domain resets and sequencing
-  logic       ctrl_rst, core_rst, usb_rst;
+  logic       ctrl_rst, core_rst, core_rst_sync, usb_rst;
   logic [1:0] rx_rst;
   logic       upstream_both_reset, bridge_both_reset;
   logic       core_quiesce, core_quiesced, usb_quiesce, usb_quiesced;
@@ -94,7 +94,7 @@ module ballast_top (
     .core_locked           (core_locked),
     .usb_locked            (usb_locked),
     .ctrl_rst              (ctrl_rst),
-    .core_rst              (core_rst),
+    .core_rst              (core_rst_sync),
     .usb_rst               (usb_rst),
     .rx_rst                (rx_rst),
     .upstream_both_reset   (upstream_both_reset),
@@ -121,6 +121,14 @@ module ballast_top (
     .reg_ack               (reset_reg_ack),
     .reg_rdata             (reset_reg_rdata),
     .reg_error             (reset_reg_error)
+  );
+
+  // Drive the core reset over a global network, because it reaches most of
+  // the flops of the core clock
+  DCCA core_reset_buffer (
+    .CLKI(core_rst_sync),
+    .CE  (1'b1),
+    .CLKO(core_rst)
   );
 
   // ADC receivers, A in index 0 and B in index 1
@@ -261,7 +269,7 @@ module ballast_top (
     .list_enable    (list_enable),
     .pix_shift      (pix_shift),
     .run_shift      (run_shift),
-    .channel_trigger(channel_trigger),
+    .channel_trigger(trigger_stage),
     .adc_lost       (adc_lost),
     .heartbeat_lost (heartbeat_lost),
     .fifo_error     (sample_fifo_error),
@@ -328,15 +336,27 @@ module ballast_top (
 
   assign any_trigger = |channel_trigger;
 
-  // Delay the trace timestamp by the channel's trigger latency
+  // Every signal between the shared core units and a channel, its histogram
+  // or its trace buffer passes one register stage, because these units are
+  // spread over the whole die. The samples, pins and run timing of a channel
+  // all take the same stage, so the channel sees them aligned as before.
   localparam int TRACE_ALIGN = 9;
 
-  logic [31:0] trace_time [TRACE_ALIGN];
+  logic [31:0] trace_time [TRACE_ALIGN + 1];
 
+  // Delay the trace timestamp by the stage and the channel's trigger latency
   always_ff @(posedge clk_core) begin
     trace_time[0] <= timestamp[31:0];
-    for (int i = 1; i < TRACE_ALIGN; i++)
+    for (int i = 1; i <= TRACE_ALIGN; i++)
       trace_time[i] <= trace_time[i - 1];
+  end
+
+  logic [7:0] trigger_stage, any_trigger_stage, ext_trigger_stage;
+
+  always_ff @(posedge clk_core) begin
+    trigger_stage     <= channel_trigger;
+    any_trigger_stage <= {8{any_trigger}};
+    ext_trigger_stage <= {8{ext_trigger}};
   end
 
   for (genvar c = 0; c < 8; c++) begin : g_channel
@@ -345,37 +365,95 @@ module ballast_top (
     logic [13:0] sample;
     logic [13:0] trace_sample [TRACE_ALIGN];
 
-    assign sample      = adc_samples[ADC][c % 4];
+    assign sample = adc_samples[ADC][c % 4];
+
+    // Stage the run timing, samples and pins
+    logic [13:0] sample_stage;
+    logic [47:0] timestamp_stage;
+    logic [3:0]  pixel_tag_stage;
+    logic [1:0]  sync_gen_stage;
+    logic        running_stage, run_start_stage, mem_clear_stage;
+    logic        gate_stage, lost_stage, inhibit_stage;
+
+    always_ff @(posedge clk_core) begin
+      sample_stage    <= sample;
+      timestamp_stage <= timestamp;
+      pixel_tag_stage <= pixel_tag;
+      sync_gen_stage  <= sync_gen;
+      running_stage   <= running;
+      run_start_stage <= run_start;
+      mem_clear_stage <= mem_clear;
+      gate_stage      <= gate_inhibit;
+      lost_stage      <= adc_lost[ADC];
+      inhibit_stage   <= inhibit[c];
+    end
 
     // Give the trace the sample of the cycle its trigger and inhibit describe
     always_ff @(posedge clk_core) begin
-      trace_sample[0] <= sample;
+      trace_sample[0] <= sample_stage;
       for (int i = 1; i < TRACE_ALIGN; i++)
         trace_sample[i] <= trace_sample[i - 1];
     end
-    assign accepted[c] = event_valid[c] && event_accept[c];
+
+    // Stage the register port both ways
+    logic        channel_req_stage, trace_req_stage, write_stage;
+    logic [7:0]  addr_stage;
+    logic [31:0] wdata_stage;
+    logic        channel_ack, trace_ack, channel_ack_stage, trace_ack_stage;
+    logic [31:0] channel_rdata, trace_rdata, channel_rdata_stage, trace_rdata_stage;
+    logic [3:0]  channel_error, trace_error, channel_error_stage, trace_error_stage;
+
+    always_ff @(posedge clk_core or posedge core_rst)
+      if (core_rst) begin
+        channel_req_stage <= 1'b0;
+        trace_req_stage   <= 1'b0;
+        channel_ack_stage <= 1'b0;
+        trace_ack_stage   <= 1'b0;
+      end else begin
+        channel_req_stage <= channel_reg_req[c];
+        trace_req_stage   <= trace_reg_req[c];
+        channel_ack_stage <= channel_ack;
+        trace_ack_stage   <= trace_ack;
+      end
+
+    always_ff @(posedge clk_core) begin
+      write_stage         <= unit_write;
+      addr_stage          <= unit_addr;
+      wdata_stage         <= unit_wdata;
+      channel_rdata_stage <= channel_rdata;
+      channel_error_stage <= channel_error;
+      trace_rdata_stage   <= trace_rdata;
+      trace_error_stage   <= trace_error;
+    end
+
+    assign channel_reg_ack[c]   = channel_ack_stage;
+    assign channel_reg_rdata[c] = channel_rdata_stage;
+    assign channel_reg_error[c] = channel_error_stage;
+    assign trace_reg_ack[c]     = trace_ack_stage;
+    assign trace_reg_rdata[c]   = trace_rdata_stage;
+    assign trace_reg_error[c]   = trace_error_stage;
 
     channel #(.CHANNEL(c)) processing (
       .clk            (clk_core),
       .rst            (core_rst),
-      .mem_clear      (mem_clear),
-      .run_start      (run_start),
-      .running        (running),
-      .timestamp      (timestamp),
-      .pixel_tag      (pixel_tag),
-      .sync_gen       (sync_gen),
-      .gate_inhibit   (gate_inhibit),
-      .sample         (sample),
-      .adc_lost       (adc_lost[ADC]),
-      .inhibit_pin    (inhibit[c]),
+      .mem_clear      (mem_clear_stage),
+      .run_start      (run_start_stage),
+      .running        (running_stage),
+      .timestamp      (timestamp_stage),
+      .pixel_tag      (pixel_tag_stage),
+      .sync_gen       (sync_gen_stage),
+      .gate_inhibit   (gate_stage),
+      .sample         (sample_stage),
+      .adc_lost       (lost_stage),
+      .inhibit_pin    (inhibit_stage),
       .hist_over      (hist_over[c]),
-      .reg_req        (channel_reg_req[c]),
-      .reg_write      (unit_write),
-      .reg_addr       (unit_addr),
-      .reg_wdata      (unit_wdata),
-      .reg_ack        (channel_reg_ack[c]),
-      .reg_rdata      (channel_reg_rdata[c]),
-      .reg_error      (channel_reg_error[c]),
+      .reg_req        (channel_req_stage),
+      .reg_write      (write_stage),
+      .reg_addr       (addr_stage),
+      .reg_wdata      (wdata_stage),
+      .reg_ack        (channel_ack),
+      .reg_rdata      (channel_rdata),
+      .reg_error      (channel_error),
       .trigger        (channel_trigger[c]),
       .inh_aligned    (inh_aligned[c]),
       .event_valid    (event_valid[c]),
@@ -388,6 +466,41 @@ module ballast_top (
       .event_no_cf    (event_no_cf[c])
     );
 
+    assign accepted[c] = event_valid[c] && event_accept[c];
+
+    // Stage the histogram controls and register its outputs as streams
+    logic [15:0] tag_bank_stage;
+    logic [2:0]  pix_shift_stage, run_shift_stage;
+    logic        drain_start_stage, drain_bank_stage, run_clear_stage, spectrum_start_stage;
+    logic        busy, late, busy_stage, late_stage;
+    logic [31:0] drain_word, run_word;
+    logic        drain_word_valid, drain_word_ready, run_word_valid, run_word_ready;
+
+    always_ff @(posedge clk_core or posedge core_rst)
+      if (core_rst) begin
+        drain_start_stage    <= 1'b0;
+        run_clear_stage      <= 1'b0;
+        spectrum_start_stage <= 1'b0;
+        busy_stage           <= 1'b0;
+        late_stage           <= 1'b0;
+      end else begin
+        drain_start_stage    <= drain_start;
+        run_clear_stage      <= run_clear[c];
+        spectrum_start_stage <= spectrum_start[c];
+        busy_stage           <= busy;
+        late_stage           <= late;
+      end
+
+    assign drain_busy[c]     = busy_stage;
+    assign late_increment[c] = late_stage;
+
+    always_ff @(posedge clk_core) begin
+      tag_bank_stage   <= tag_bank;
+      pix_shift_stage  <= pix_shift;
+      run_shift_stage  <= run_shift;
+      drain_bank_stage <= drain_bank;
+    end
+
     histogram spectra (
       .clk           (clk_core),
       .rst           (core_rst),
@@ -395,24 +508,57 @@ module ballast_top (
       .inc_valid     (accepted[c]),
       .inc_energy    (event_energy[c]),
       .inc_pixel_tag (event_pixel_tag[c]),
-      .pix_shift     (pix_shift),
-      .run_shift     (run_shift),
-      .tag_bank      (tag_bank),
-      .drain_start   (drain_start),
-      .drain_bank    (drain_bank),
-      .drain_busy    (drain_busy[c]),
-      .drain_data    (drain_data[c]),
-      .drain_valid   (drain_valid[c]),
-      .drain_ready   (drain_ready[c]),
-      .run_read_start(spectrum_start[c]),
+      .pix_shift     (pix_shift_stage),
+      .run_shift     (run_shift_stage),
+      .tag_bank      (tag_bank_stage),
+      .drain_start   (drain_start_stage),
+      .drain_bank    (drain_bank_stage),
+      .drain_busy    (busy),
+      .drain_data    (drain_word),
+      .drain_valid   (drain_word_valid),
+      .drain_ready   (drain_word_ready),
+      .run_read_start(spectrum_start_stage),
       .run_read_busy (run_read_busy[c]),
-      .run_data      (run_data[c]),
-      .run_valid     (run_valid[c]),
-      .run_ready     (run_ready[c]),
-      .run_clear     (run_clear[c]),
+      .run_data      (run_word),
+      .run_valid     (run_word_valid),
+      .run_ready     (run_word_ready),
+      .run_clear     (run_clear_stage),
       .hist_over     (hist_over[c]),
-      .late_increment(late_increment[c])
+      .late_increment(late)
     );
+
+    stream_register drain_stage (
+      .clk      (clk_core),
+      .rst      (core_rst),
+      .in_data  (drain_word),
+      .in_valid (drain_word_valid),
+      .in_ready (drain_word_ready),
+      .out_data (drain_data[c]),
+      .out_valid(drain_valid[c]),
+      .out_ready(drain_ready[c])
+    );
+
+    stream_register spectrum_stage (
+      .clk      (clk_core),
+      .rst      (core_rst),
+      .in_data  (run_word),
+      .in_valid (run_word_valid),
+      .in_ready (run_word_ready),
+      .out_data (run_data[c]),
+      .out_valid(run_valid[c]),
+      .out_ready(run_ready[c])
+    );
+
+    // Trace buffer, with its read stream registered
+    logic        trace_start_stage;
+    logic [31:0] trace_word;
+    logic        trace_word_valid, trace_word_ready;
+
+    always_ff @(posedge clk_core or posedge core_rst)
+      if (core_rst)
+        trace_start_stage <= 1'b0;
+      else
+        trace_start_stage <= trace_start[c];
 
     trace_buffer #(.CHANNEL(c)) trace (
       .clk        (clk_core),
@@ -420,22 +566,55 @@ module ballast_top (
       .sample     (trace_sample[TRACE_ALIGN - 1]),
       .inh        (inh_aligned[c]),
       .own_trigger(channel_trigger[c]),
-      .any_trigger(any_trigger),
-      .ext_trigger(ext_trigger),
-      .timestamp  ({16'd0, trace_time[TRACE_ALIGN - 1]}),
-      .reg_req    (trace_reg_req[c]),
-      .reg_write  (unit_write),
-      .reg_addr   (unit_addr),
-      .reg_wdata  (unit_wdata),
-      .reg_ack    (trace_reg_ack[c]),
-      .reg_rdata  (trace_reg_rdata[c]),
-      .reg_error  (trace_reg_error[c]),
-      .read_start (trace_start[c]),
+      .any_trigger(any_trigger_stage[c]),
+      .ext_trigger(ext_trigger_stage[c]),
+      .timestamp  ({16'd0, trace_time[TRACE_ALIGN]}),
+      .reg_req    (trace_req_stage),
+      .reg_write  (write_stage),
+      .reg_addr   (addr_stage),
+      .reg_wdata  (wdata_stage),
+      .reg_ack    (trace_ack),
+      .reg_rdata  (trace_rdata),
+      .reg_error  (trace_error),
+      .read_start (trace_start_stage),
       .read_busy  (trace_busy[c]),
-      .read_data  (trace_data[c]),
-      .read_valid (trace_valid[c]),
-      .read_ready (trace_ready[c])
+      .read_data  (trace_word),
+      .read_valid (trace_word_valid),
+      .read_ready (trace_word_ready)
     );
+
+    stream_register trace_stage (
+      .clk      (clk_core),
+      .rst      (core_rst),
+      .in_data  (trace_word),
+      .in_valid (trace_word_valid),
+      .in_ready (trace_word_ready),
+      .out_data (trace_data[c]),
+      .out_valid(trace_valid[c]),
+      .out_ready(trace_ready[c])
+    );
+  end
+
+  // Stage the accepted events on their way to the event list
+  logic [7:0]             list_event_valid, list_event_no_cf;
+  logic [7:0][1:0]        list_event_filter, list_event_sync_gen;
+  logic [7:0][15:0]       list_event_energy;
+  logic [7:0][47:0]       list_event_time;
+  logic [7:0][3:0]        list_event_pixel_tag;
+
+  always_ff @(posedge clk_core or posedge core_rst)
+    if (core_rst)
+      list_event_valid <= '0;
+    else
+      list_event_valid <= accepted;
+
+  always_ff @(posedge clk_core) begin
+    list_event_filter    <= event_filter;
+    list_event_energy    <= event_energy;
+    list_event_time      <= event_time;
+    list_event_pixel_tag <= event_pixel_tag;
+    list_event_sync_gen  <= event_sync_gen;
+    list_event_no_cf     <= event_no_cf;
   end
 
   // Event list
@@ -449,13 +628,13 @@ module ballast_top (
     .list_enable    (list_enable),
     .timestamp      (timestamp),
     .sync_low       (sync_low),
-    .event_valid    (accepted),
-    .event_filter   (event_filter),
-    .event_energy   (event_energy),
-    .event_time     (event_time),
-    .event_pixel_tag(event_pixel_tag),
-    .event_sync_gen (event_sync_gen),
-    .event_no_cf    (event_no_cf),
+    .event_valid    (list_event_valid),
+    .event_filter   (list_event_filter),
+    .event_energy   (list_event_energy),
+    .event_time     (list_event_time),
+    .event_pixel_tag(list_event_pixel_tag),
+    .event_sync_gen (list_event_sync_gen),
+    .event_no_cf    (list_event_no_cf),
     .marker_valid   (marker_valid),
     .marker_record  (marker_record),
     .list_record    (list_record),
