@@ -5,6 +5,7 @@ RTL_SOURCES = $(sort $(shell find rtl -name '*.sv' -not -path 'rtl/proof/*'))
 LPF := constraints/ballast.lpf
 SEED ?= 1
 SEEDS := 1 2 3 4
+ROUTER ?= router2
 
 .PHONY: synth pack pnr pnr-seeds utilization lint-top
 
@@ -41,7 +42,7 @@ pnr-seed-%: synth
 	@mkdir -p $(FLOW_DIR)/seed$*
 	@echo "pnr: seed $*"
 	@scripts/cached.sh $(FLOW_DIR)/seed$*/pnr.stamp $(FLOW_DIR)/seed$*/pnr.log -- $(FLOW_DIR)/ballast.json $(LPF) -- \
-	    scripts/pnr.sh $(FLOW_DIR)/ballast.json $(LPF) $* $(FLOW_DIR)/seed$*
+	    scripts/pnr.sh $(FLOW_DIR)/ballast.json $(LPF) $* $(FLOW_DIR)/seed$* $(ROUTER)
 
 pnr: pnr-seed-$(SEED)
 

@@ -1,17 +1,18 @@
 #!/usr/bin/env bash
 # Place and route of the whole image on one seed
-# usage: pnr.sh NETLIST LPF SEED OUTDIR
+# usage: pnr.sh NETLIST LPF SEED OUTDIR [ROUTER]
 set -uo pipefail
 
 netlist=$1
 lpf=$2
 seed=$3
 out=$4
+router=${5:-router2}
 mkdir -p "$out"
 
-echo "pnr: seed $seed started $(date +%H:%M:%S)"
+echo "pnr: seed $seed started $(date +%H:%M:%S) with $router"
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf "$lpf" --json "$netlist" \
-    --placer static --seed "$seed" \
+    --placer static --router "$router" --seed "$seed" \
     --write "$out/routed.json" --textcfg "$out/ballast.config" \
     --report "$out/report.json" --log "$out/pnr.log" > /dev/null 2>&1
 status=$?

@@ -231,7 +231,7 @@ module ballast_top (
   logic [2:0]  read_channel;
   logic        status_valid, status_ready;
   logic [15:0] status_code;
-  logic [7:0]  channel_trigger;
+  logic [7:0]  channel_trigger, trigger_stage;
 
   logic        unit_write;
   logic [7:0]  unit_addr;
@@ -351,7 +351,7 @@ module ballast_top (
       trace_time[i] <= trace_time[i - 1];
   end
 
-  logic [7:0] trigger_stage, any_trigger_stage, ext_trigger_stage;
+  logic [7:0] any_trigger_stage, ext_trigger_stage;
 
   always_ff @(posedge clk_core) begin
     trigger_stage     <= channel_trigger;
