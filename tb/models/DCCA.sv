@@ -8,7 +8,9 @@ module DCCA (
   output logic CLKO
 );
 
-  logic enable = 1'b0;
+  // Start enabled, as the buffer leaves configuration with CE high, so that a
+  // net that is high at power-up (a reset) passes from the first instant
+  logic enable = 1'b1;
 
   // Change the enable only while the clock is low
   always @(CLKI or CE)

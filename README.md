@@ -17,15 +17,19 @@ USB FIFO bridge.
 | `doc/spec.rst` | Functional specification: every computation to the bit |
 | `doc/interface.rst` | Ports, framing, commands, packets, records, registers |
 | `doc/design.rst` | Unit hierarchy and the ports between units |
+| `doc/design_core.rst`, `doc/design_usb.rst`, `doc/design_ctrl.rst` | Core, bridge and control units |
 | `doc/pinout.rst` | Pin and bank plan |
 | `doc/clocks.rst` | Clocks, resets and clock crossings |
+| `doc/bridge_timing.rst` | Timing budget of the bridge interface |
 | `doc/design_review.rst` | Review cases, fixes and the tests that cover them |
 | `doc/model.rst` | Reference model, trace generator and file formats |
+| `doc/protocol_models.rst` | Murphi models of the access handshake and the histogram pipeline |
 
 ## Building and testing
 
 The tools are Yosys with `read_slang`, nextpnr-ecp5, ecppack, Verilator 5, Icarus
-Verilog 13, SymbiYosys with Yices and Z3, g++ and Python 3 with NumPy.
+Verilog 13, SymbiYosys with Yices and Z3, g++ and Python 3 with NumPy. `make model`
+also needs rumur, which it installs from Debian's packages when it is missing.
 
 The test command, which `.ci/run` calls, is:
 
@@ -34,20 +38,24 @@ make ci
 ```
 
 `.ci/run` runs every lint and test target in turn and ends with a line
-`N passed, N failed`. Full-size runs are outside CI:
+`N passed, N failed`. It covers lint of every unit and of the whole image, the pin
+check, the reference model and its tests, the unit smoke tests, the channel and
+histogram testbenches against the model, the top-level testbench (`test-top` and
+`test-top-extra`), the formal checks, whole-image synthesis and a nextpnr pack, the
+clock crossing check and the planted faults (`tests/faults/faults.tsv`).
+
+Full-size runs are outside CI:
 
 | Command | What it runs |
 |---|---|
-| `make full` | every long run: place and route on four seeds, unit utilization, out-of-context timing, model rate sweep |
-| `make pnr-seeds` | place and route of the whole image on seeds 1 to 4 side by side |
+| `make full` | every long run below and the out-of-context timing of each unit |
+| `make pnr-seeds` | place and route of the whole image on seeds 1 to 4 side by side, with the crossing check |
+| `make utilization` | cell counts per unit against the estimates |
 | `make pinout-proof` | the pinout proof build |
+| `make model` | the C++ model and the Murphi protocol models |
+| `make model-rates` | throughput and resolution versus input rate |
 
 Build results go to `build/`. Link it to a folder under `/var/cache` to keep results
 between checkouts. Stages are redone when the content of their inputs changes.
 
 ## Status
-
-This section says what is met and what is open, with the commit and run behind each
-figure.
-
-### Known issues
