@@ -160,8 +160,8 @@ Code   Status            Arguments
 
 The trace block packs sample ``2i`` in bits 15:0 and sample ``2i+1`` in bits 31:16 of
 word ``4+i``. Each sample holds the 14-bit value in bits 13:0, the aligned inhibit in
-bit 14 and the trigger in bit 15. The trigger position is the index of the first sample
-after the trigger.
+bit 14 and the trigger in bit 15. The trigger position is the index of the sample taken
+in the trigger cycle, which equals ``TRACE_PRE``.
 
 Pixel record
 ------------
