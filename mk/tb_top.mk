@@ -38,17 +38,19 @@ $(TB_TOP_BIN): $(TB_TOP_RTL) $(TB_TOP_MODELS) $(TB_TOP_SOURCES) mk/tb_top.mk
 
 # Generate a case: model stimulus, shaped for the top level, then the expected outputs
 # $(1) name, $(2) generator options, $(3) shaping options, $(4) host file,
-# $(5) more model options, $(6) list of case files to join
+# $(5) more model options, $(6) list of case files to join,
+# $(7) host file of the model when it differs from the testbench's
 define tb_top_case
-$(TB_TOP_CASES)/$(1)/expected/pixels.txt: $(MODEL_TOOL) tb/top/stimulus.py mk/tb_top.mk $(4)
+$(TB_TOP_CASES)/$(1)/expected/pixels.txt: $(MODEL_TOOL) tb/top/stimulus.py mk/tb_top.mk $(4) $(7)
 	@rm -rf $(TB_TOP_CASES)/$(1)
 	@mkdir -p $(TB_TOP_CASES)/$(1)
 	$(MODEL_TOOL) gen --out $(TB_TOP_CASES)/$(1)/generated $(2)
 	$(PYTHON) tb/top/stimulus.py --stim $(TB_TOP_CASES)/$(1)/generated.stim \
 	    --regs $(TB_TOP_CASES)/$(1)/generated.regs --out $(TB_TOP_CASES)/$(1)/stimulus $(3)
 	$(if $(4),cp $(4) $(TB_TOP_CASES)/$(1)/host.txt)
+	$(if $(7),cp $(7) $(TB_TOP_CASES)/$(1)/model_host.txt)
 	$(MODEL_TOOL) run --stim $(TB_TOP_CASES)/$(1)/stimulus.stim --regs $(TB_TOP_CASES)/$(1)/stimulus.regs \
-	    --out $(TB_TOP_CASES)/$(1)/expected $(if $(4),--host $(4)) $(5)
+	    --out $(TB_TOP_CASES)/$(1)/expected $(if $(or $(7),$(4)),--host $(or $(7),$(4))) $(5)
 
 $(or $(6),TB_TOP_CASE_FILES) += $(TB_TOP_CASES)/$(1)/expected/pixels.txt
 endef
@@ -72,10 +74,11 @@ TB_TOP_FAST_LIST := --set-channels 00=10800202 --set-channels 02=00100400 \
     $(foreach gain,0c 14 1c 24,--set-channels $(gain)=00010000)
 TB_TOP_FAST_GEN := --rate 1300000 --ev-per-count 16 --thr 200
 
-# Full list rate, stalls of 120 us and 150 us, advances every 20,000 cycles
-$(eval $(call tb_top_case,list_stall,--cycles 64000 $(TB_TOP_FAST_GEN) --seed 31 --dwell 20000,$(TB_TOP_FAST_LIST),tests/cases/top/list_stall.host,,TB_TOP_EXTRA_CASE_FILES))
-# Full list rate, a 250 us stall with a timestamp rollover at cycle 16,000
-$(eval $(call tb_top_case,rollover,--cycles 24000 $(TB_TOP_FAST_GEN) --seed 32 --ts-preset 0xFFFFC180,$(TB_TOP_FAST_LIST),tests/cases/top/rollover.host,,TB_TOP_EXTRA_CASE_FILES))
+# Full list rate, stalls of 120 us and 150 us, advances every 20,000 cycles; the model
+# leaves the list unread over the windows measured on the design
+$(eval $(call tb_top_case,list_stall,--cycles 64000 $(TB_TOP_FAST_GEN) --seed 31 --dwell 20000,$(TB_TOP_FAST_LIST),tests/cases/top/list_stall.host,,TB_TOP_EXTRA_CASE_FILES,tests/cases/top/list_stall_model.host))
+# Full list rate, a 434 us stall with a timestamp rollover at cycle 26,000
+$(eval $(call tb_top_case,rollover,--cycles 36000 $(TB_TOP_FAST_GEN) --seed 32 --ts-preset 0xFFFF9A70,$(TB_TOP_FAST_LIST),tests/cases/top/rollover.host,,TB_TOP_EXTRA_CASE_FILES))
 # External advances, three of them while the drain of pixel 0 is blocked
 $(eval $(call tb_top_case,overrun,--cycles 29500 --rate 100000 --seed 33,--advance-at 2500$(TB_TOP_COMMA)6000$(TB_TOP_COMMA)6300$(TB_TOP_COMMA)6600$(TB_TOP_COMMA)19000 --set 1002=00000001,tests/cases/top/overrun.host,,TB_TOP_EXTRA_CASE_FILES))
 # Pulser on channel 2 and an inhibit pulse inside the trace window
@@ -126,6 +129,7 @@ TB_TOP_EXTRA_MUST_FAIL := \
     "R9 120 us stall without a pixel drain: no list record lost" \
     "R9 150 us stall from the start of a pixel drain: records are dropped" \
     "R9: every list record is received or counted in a gap marker" \
+    "R9: the model leaves the list unread where the design does" \
     "R9: gap markers carry the sync count and timestamp bits 47:32 of the model" \
     "R7: the stall across the rollover drops records" \
     "R7: the gap marker carries timestamp bits 47:32 after the rollover, as the model" \

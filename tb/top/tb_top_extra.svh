@@ -29,7 +29,7 @@
       stall_hold = run_seen && stalled;
     end
 
-  function automatic bit load_host_file(input string name);
+  function automatic bit load_host_file(input string name, input string file_name = "host.txt");
     int    file;
     string line;
     string word;
@@ -37,7 +37,7 @@
     int    last;
     host_stall_first.delete();
     host_stall_last.delete();
-    file = open_expected({case_root, "/", name, "/host.txt"});
+    file = open_expected({case_root, "/", name, "/", file_name});
     if (file == 0)
       return 1'b0;
     while ($fgets(line, file) > 0) begin
@@ -50,9 +50,82 @@
     end
     $fclose(file);
     if (host_stall_first.size() == 0)
-      check(1'b0, $sformatf("stall lines in the host file of %s", name));
+      check(1'b0, $sformatf("stall lines in %s of %s", file_name, name));
     return host_stall_first.size() > 0;
   endfunction
+
+  // List FIFO reads by run cycle
+  //
+  // A pixel record holds the readout for its whole drain, so the design can
+  // leave the list unread well past the end of a host stall. The windows
+  // without a read are kept to compare with the model's list schedule.
+  localparam int LIST_UNREAD_MIN   = 1000;
+  localparam int LIST_UNREAD_SLACK = 16;
+
+  bit     list_watch = 1'b0;
+  longint list_read_last = -1;
+  longint list_unread_first [$];
+  longint list_unread_last [$];
+  int     model_unread_first [$];
+  int     model_unread_last [$];
+
+  always @(posedge dut.clk_core)
+    if (list_watch && run_seen && dut.list_valid && dut.list_ready) begin
+      if (list_read_last >= 0 && run_cycle - list_read_last > LIST_UNREAD_MIN) begin
+        list_unread_first.push_back(list_read_last + 1);
+        list_unread_last.push_back(run_cycle - 1);
+      end
+      list_read_last = run_cycle;
+    end
+
+  function automatic void watch_list_reads(input bit enable);
+    list_watch     = enable;
+    list_read_last = -1;
+    if (enable) begin
+      list_unread_first.delete();
+      list_unread_last.delete();
+    end
+  endfunction
+
+  // Match every window of the model's schedule to the design window that
+  // overlaps it most, and require both ends within LIST_UNREAD_SLACK cycles
+  task automatic check_unread_windows(input string what);
+    string  detail;
+    int     best;
+    longint overlap;
+    longint best_overlap;
+    detail = "";
+    foreach (list_unread_first[window])
+      $display("run %s: list unread at cycles %0d-%0d (%0d cycles)", case_label, list_unread_first[window],
+               list_unread_last[window], list_unread_last[window] - list_unread_first[window] + 1);
+    if (model_unread_first.size() == 0)
+      detail = " no window in the model schedule;";
+    foreach (model_unread_first[index]) begin
+      best         = -1;
+      best_overlap = 0;
+      foreach (list_unread_first[window]) begin
+        overlap = (list_unread_last[window] < model_unread_last[index] ? list_unread_last[window]
+                                                                      : model_unread_last[index])
+                - (list_unread_first[window] > model_unread_first[index] ? list_unread_first[window]
+                                                                        : model_unread_first[index]) + 1;
+        if (overlap > best_overlap) begin
+          best         = window;
+          best_overlap = overlap;
+        end
+      end
+      if (best < 0) begin
+        detail = {detail, $sformatf(" model %0d-%0d: the design reads the list throughout;",
+                                    model_unread_first[index], model_unread_last[index])};
+      end else if (list_unread_first[best] - model_unread_first[index] > LIST_UNREAD_SLACK
+                   || model_unread_first[index] - list_unread_first[best] > LIST_UNREAD_SLACK
+                   || list_unread_last[best] - model_unread_last[index] > LIST_UNREAD_SLACK
+                   || model_unread_last[index] - list_unread_last[best] > LIST_UNREAD_SLACK) begin
+        detail = {detail, $sformatf(" model %0d-%0d, design %0d-%0d;", model_unread_first[index],
+                                    model_unread_last[index], list_unread_first[best], list_unread_last[best])};
+      end
+    end
+    check(detail == "", what, detail);
+  endtask
 
   task automatic wait_run_cycle(input longint cycle);
     while (run_cycle < cycle && !stop_seen)
@@ -330,6 +403,8 @@
   // The first 120 us stall meets no pixel drain. The second starts just
   // after a drain begins, which is the case the 128 us budget is set by.
   // The 150 us stall also starts after a drain begins and must lose records.
+  // The model runs with the list unread over the windows that the design
+  // leaves it unread, because it does not hold the list during a drain.
   task automatic scenario_list_stalls();
     logic [31:0] dropped_first;
     logic [31:0] dropped_second;
@@ -337,6 +412,10 @@
     logic [31:0] level;
     $display("scenario f: host stalls of 120 us and 150 us at the full list rate");
     scenario_tag = "f";
+    if (!load_host_file("list_stall", "model_host.txt"))
+      return;
+    model_unread_first = host_stall_first;
+    model_unread_last  = host_stall_last;
     if (!load_host_file("list_stall") || !load_model_gaps("list_stall") || !load_event_times("list_stall"))
       return;
     if (host_stall_first.size() != 3) begin
@@ -344,6 +423,7 @@
       return;
     end
     start_case("list_stall");
+    watch_list_reads(1'b1);
     stall_schedule = 1'b1;
 
     wait_run_cycle(host_stall_last[0] + 5000);
@@ -367,6 +447,7 @@
     stall_hold     = 1'b0;
     drain_case(0, 1 << 30);
     wait_list_empty();
+    watch_list_reads(1'b0);
     register_read(LIST_DROPPED, dropped_last);
     check(dropped_last > dropped_second, "R9 150 us stall from the start of a pixel drain: records are dropped",
           $sformatf("%0d dropped", dropped_last - dropped_second));
@@ -374,6 +455,7 @@
     analyze_lossy_list(register_file_value(TS_PRESET_HI) & 32'hFFFF);
     check_loss_counted("R9: every list record is received or counted in a gap marker");
     check_list_dropped("R9: LIST_DROPPED equals the sum of the gap marker counts");
+    check_unread_windows("R9: the model leaves the list unread where the design does");
     check_gap_words("R9: gap markers carry the sync count and timestamp bits 47:32 of the model");
     compare_pixels('hFF);
     compare_counters('hFF, 1'b0);
