@@ -1002,6 +1002,16 @@ module ballast_top (
     .q   (aligned_ctrl)
   );
 
-  assign led = {bridge_active, aligned_ctrl[1], aligned_ctrl[0], running};
+  // Show a receiver as aligned only once its reset has ended
+  logic [1:0] rx_rst_ctrl;
+
+  sync_two_flop #(.WIDTH(2), .RESET_VALUE(2'b11)) rx_reset_sync (
+    .clk (clk_ctrl),
+    .rst (ctrl_rst),
+    .d   (rx_rst),
+    .q   (rx_rst_ctrl)
+  );
+
+  assign led = {bridge_active, aligned_ctrl[1] & !rx_rst_ctrl[1], aligned_ctrl[0] & !rx_rst_ctrl[0], running};
 
 endmodule

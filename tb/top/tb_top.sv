@@ -239,7 +239,10 @@ module tb_top;
   `include "tb_top_files.svh"
   `include "tb_top_runs.svh"
   `include "tb_top_scenarios.svh"
+`ifndef TB_TOP_NETLIST
+  // The extra scenarios reach into the RTL hierarchy, which a netlist lacks
   `include "tb_top_extra.svh"
+`endif
 
   // Watchdog
   initial begin

@@ -555,7 +555,9 @@
     if (!$value$plusargs("normal_case=%s", normal_case))
       normal_case = "normal";
     power_up();
+`ifndef TB_TOP_NETLIST
     watch_armed = 1'b1;
+`endif
     register_write(RX_DELAY, 32'(rx_delay_a) | (32'(rx_delay_b) << 8));
     calibrate_edges("setup");
     scenario_tag = "setup";
@@ -575,6 +577,7 @@
     end
     if (wanted("c"))
       scenario_coincidence($test$plusargs("full"));
+`ifndef TB_TOP_NETLIST
     if (wanted("f"))
       scenario_list_stalls();
     if (wanted("g"))
@@ -587,5 +590,6 @@
       scenario_usb_reset_command();
     if (wanted("k"))
       scenario_reset_enables();
+`endif
     finish();
   end
