@@ -5,7 +5,7 @@ RTL_SOURCES = $(sort $(shell find rtl -name '*.sv' -not -path 'rtl/proof/*'))
 LPF := constraints/ballast.lpf
 SEED ?= 1
 SEEDS := 1 2 3 4
-ROUTER ?= router2
+ROUTER ?= router1
 
 .PHONY: synth pack pnr pnr-seeds utilization lint-top
 

@@ -7,7 +7,7 @@ netlist=$1
 lpf=$2
 seed=$3
 out=$4
-router=${5:-router2}
+router=${5:-router1}
 mkdir -p "$out"
 
 echo "pnr: seed $seed started $(date +%H:%M:%S) with $router"

@@ -59,3 +59,63 @@ Build results go to `build/`. Link it to a folder under `/var/cache` to keep res
 between checkouts. Stages are redone when the content of their inputs changes.
 
 ## Status
+
+Figures below come from the runs named beside them, on the RTL of the commit given.
+
+### Met
+
+| Item | Figure | Where |
+|---|---|---|
+| Pin and bank plan, 115 balls, every port with ball and I/O standard | pin check 23 passed, each bad case caught | `make test-pincheck`, `doc/pinout.rst` |
+| Pinout proof (real ports, PLLs, gearboxes) routes and packs | every clock passes, core_90 included | `runs/pinout_proof/record.md` |
+| Reference model, generator and rate sweep | 20 unit tests; FWHM 117.7 eV at 10 kcps to 135.1 eV at 2 Mcps | `runs/model_rates/record.md`, commit c2f5ddc |
+| Channel bit-exact with the model | 26 cases, 140,861 decisions at 2 Mcps in the long run | `make test-channel`, `make test-channel-full` |
+| Histogram forwarding, swap, saturation, clear | 36 cases; bounded proof of count conservation | `make test-histogram`, `make histogram-formal` |
+| Top-level testbench against the model | 424 passed (scenarios a to e), 213 passed (f to k) | `make test-top`, `make test-top-extra`, commit 02a3384 |
+| Register handshake never replays an access | induction proof, Murphi model with 9.5 M states | `make proof-ctrl`, `make model` |
+| Planted faults | 6 caught, 1 shown equivalent | `make test-faults`, `tests/faults/faults.tsv` |
+| Every unit timed alone at 87 MHz (133 MHz for usb units) | channel 107.8 MHz, receiver 167.6 MHz, list 104.3 MHz, bridge 147.0 MHz | `runs/ooc/` |
+| Line coverage of the top-level testbench | 92.2% of 3,091 lines (88.5% counting every point) | `runs/release/coverage.md`, commit cffcc6d |
+| CI time | 1,001 s for 39 targets on this machine | `.ci/run` on commit e254398 |
+
+### Open
+
+| Item | State | Where |
+|---|---|---|
+| Whole-image timing closure | not met; routing has not completed on any seed | `runs/pnr/record.md` |
+| LUT estimate | 52,380 against 46,800 (1.12); channel 1.16, bridge and register bus 1.42 | `runs/utilization/record.md` |
+| Block RAM | 188 of 208 used against 144 planned | `runs/pnr/record.md` |
+| Hold timing | not reported by nextpnr for any run | |
+| Four-state run | 28 passed, 1 failed on commit 885d5a6 (aligned lights); fixed in d068050, not rerun | `runs/release/record.md` |
+| Netlist smoke test | 81 passed on commit b8aceab; not rerun on the staged top level | `runs/release/record.md` |
+
+### Known issues
+
+- Whole-image place and route has not completed. The staged run signals brought the
+  core clock estimate from 38.9 MHz to 65.6 MHz after placement, but router2 still
+  leaves overused wires after 30 iterations and router1 had not converged after 70
+  minutes. The usb clock estimate is 89.1 MHz against 100 MHz, and its path is not
+  known until a route completes.
+- The image uses more logic than estimated (1.12 overall). The channel was cut from
+  12,979 to 5,928 logic cells with exact behaviour kept, and is still above its share.
+  Neither figure was padded or cut to meet an estimate.
+- Block RAM use is 188 of 208, above the 144 planned, because queue payloads moved
+  from LUT RAM into block RAM to save logic and the list FIFO doubled to keep the
+  128 us stall budget during a pixel drain (review row R10).
+- When the list FIFO is full, the design holds records in its channel queues and
+  marker slots, while the model drops at the arbiter, so their drop counts differ.
+  The specification does not settle which is right, and the top-level testbench
+  compares only the totals.
+- The phase warning of a receiver can come and go by chance when the pointer change
+  sits on a quadrant boundary, where either edge still has a quarter period of margin.
+- The event counters can lag by up to 8 cycles when read during a run.
+- Line coverage is below 90% in `spi_master` (45%), `trace_buffer` (53% in the CI
+  scenarios), `adc_restart`, `rx_regs`, `reg_handshake` and `core_regs`.
+- The PLL limits in `doc/clocks.rst` come from notes that quote the data sheet, not
+  from the data sheet itself.
+- The bridge timing budget uses assumed bridge figures, marked in
+  `doc/bridge_timing.rst`.
+- The primitive simulation models follow the Lattice documents as summarized in the
+  specification; bit order and ALIGNWD behaviour must be checked at bring-up with the
+  ADC test patterns.
+- The Murphi models were written after the RTL, so they check the protocols as built.
