@@ -8,9 +8,9 @@ import sys
 import zlib
 
 UNITS = [
+    ("histogram", re.compile(r"\.spectra|spectrum_stage|drain_stage|hist"), (60, 140, 220)),
+    ("trace", re.compile(r"\.trace|trace_"), (150, 90, 200)),
     ("channel", re.compile(r"channel"), (220, 60, 60)),
-    ("histogram", re.compile(r"hist"), (60, 140, 220)),
-    ("trace", re.compile(r"trace"), (150, 90, 200)),
     ("receiver", re.compile(r"receiver|adc_phy|phy_"), (60, 180, 90)),
     ("list and readout", re.compile(r"event_list|readout|list"), (230, 160, 40)),
     ("bridge and FIFOs", re.compile(r"usb|upstream|cmd_fifo|reply_fifo"), (40, 190, 190)),
@@ -21,9 +21,10 @@ BACKGROUND = (24, 24, 24)
 
 
 def unit_of(name):
-    top = name.lstrip("\\").split(".")[0]
+    # the first two levels of the hierarchy name the unit
+    path = ".".join(name.lstrip("\\").split(".")[:2])
     for label, pattern, colour in UNITS:
-        if pattern.search(top):
+        if pattern.search(path):
             return label, colour
     return "other", OTHER
 
