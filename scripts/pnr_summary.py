@@ -44,7 +44,7 @@ def main():
     results = [read_seed(folder) for folder in args.folders]
     met_seeds = []
     for result in results:
-        seed = re.sub(r".*seed", "", result["folder"])
+        seed = re.search(r"(\d+)/?$", result["folder"]).group(1)
         if "error" in result:
             print(f"seed {seed}: FAILED to report ({result['error']})")
             continue

@@ -76,13 +76,16 @@ Figures below come from the runs named beside them, on the RTL of the commit giv
 | Planted faults | 6 caught, 1 shown equivalent | `make test-faults`, `tests/faults/faults.tsv` |
 | Every unit timed alone at 87 MHz (133 MHz for usb units) | channel 107.8 MHz, receiver 167.6 MHz, list 104.3 MHz, bridge 147.0 MHz | `runs/ooc/` |
 | Line coverage of the top-level testbench | 92.2% of 3,091 lines (88.5% counting every point) | `runs/release/coverage.md`, commit cffcc6d |
+| Whole image placed and routed on the pinout, seed 1 | every constrained clock met: core 80.12 MHz, usb 100.95 MHz, rx_a 95.90 MHz, rx_b 105.20 MHz, ctrl 129.48 MHz; bitstream packed | `runs/pnr/record.md`, commit 885d5a6, router1 |
+| Routed clock crossings under their bounds, seed 1 | 18 passed, 0 failed | `runs/pnr/seed1_crossings.txt` |
 | CI time | 1,001 s for 39 targets on this machine | `.ci/run` on commit e254398 |
 
 ### Open
 
 | Item | State | Where |
 |---|---|---|
-| Whole-image timing closure | not met; routing has not completed on any seed | `runs/pnr/record.md` |
+| Timing on three more seeds | seeds 2 to 4 were still routing; the release needs one of them to meet every clock | `runs/pnr/record.md` |
+| usb clock margin | 1% on seed 1 | `runs/pnr/record.md` |
 | LUT estimate | 52,380 against 46,800 (1.12); channel 1.16, bridge and register bus 1.42 | `runs/utilization/record.md` |
 | Block RAM | 188 of 208 used against 144 planned | `runs/pnr/record.md` |
 | Hold timing | not reported by nextpnr for any run | |
@@ -91,11 +94,12 @@ Figures below come from the runs named beside them, on the RTL of the commit giv
 
 ### Known issues
 
-- Whole-image place and route has not completed. The staged run signals brought the
-  core clock estimate from 38.9 MHz to 65.6 MHz after placement, but router2 still
-  leaves overused wires after 30 iterations and router1 had not converged after 70
-  minutes. The usb clock estimate is 89.1 MHz against 100 MHz, and its path is not
-  known until a route completes.
+- Only seed 1 of the whole image has been placed and routed so far, so the release
+  rule of one more seed meeting every clock is not yet shown. The usb clock meets
+  100 MHz by 1% on seed 1. Router2 did not converge on this design and router1 is
+  the flow's router. nextpnr prints no Fmax for core_90 and core_180, which have only
+  crossing paths, so the `pnr-clocks` rule of the pin check fails on the whole-image
+  log; their crossings are bounded by `scripts/crossings.py`.
 - The image uses more logic than estimated (1.12 overall). The channel was cut from
   12,979 to 5,928 logic cells with exact behaviour kept, and is still above its share.
   Neither figure was padded or cut to meet an estimate.

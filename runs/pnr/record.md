@@ -61,8 +61,49 @@ same placement routed much faster than on the first netlist (seed 1 had 149,096 
 left after 294 s, where run 1 still had 266,000 after 30 minutes), so the flow now
 defaults to router1 and seeds 1 to 4 were started with it.
 
+## Run 3: router1 on the staged netlist
+
+Seed 1 with router1 (`scripts/pnr.sh ... 1 ... router1`, RTL of commit 885d5a6)
+placed and routed in 36 minutes, 1,177 s of it in the router, and nextpnr exited with
+status 0. ecppack packed the bitstream. Every constrained clock meets its target after
+routing:
+
+```
+Info: Max frequency for clock  '$glbnet$clk_usb': 100.95 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock '$glbnet$clk_core': 80.12 MHz (PASS at 65.00 MHz)
+Info: Max frequency for clock '$glbnet$clk_rx_b': 105.20 MHz (PASS at 65.00 MHz)
+Info: Max frequency for clock '$glbnet$clk_rx_a': 95.90 MHz (PASS at 65.00 MHz)
+Info: Max frequency for clock '$glbnet$clk_ctrl': 129.48 MHz (PASS at 50.00 MHz)
+```
+
+| Clock | Placement estimate | Routed | Target | Margin |
+|---|---|---|---|---|
+| core | 65.56 MHz | 80.12 MHz | 65 MHz | 23% |
+| usb | 89.07 MHz | 100.95 MHz | 100 MHz | 1% |
+| rx_a | 68.81 MHz | 95.90 MHz | 65 MHz | 48% |
+| rx_b | 76.26 MHz | 105.20 MHz | 65 MHz | 62% |
+| ctrl | 100.46 MHz | 129.48 MHz | 50 MHz | 159% |
+
+The core critical path runs from the record queue of run control through the packet
+choice of the readout into a carry chain (12.5 ns). The usb critical path runs from the
+transmit queue pointer of the bridge through its push logic. The usb margin is thin.
+
+Every crossing between two clocks is under its bound (`seed1_crossings.txt`, 18 passed,
+0 failed). The worst is ctrl to rx_a at 7.35 ns against 15.38 ns, and core_90 to core,
+the quarter-period retiming, is 1.06 ns against 3.85 ns. The clocks core_90 and
+core_180 have no path inside their own domain, only the crossings into core, so
+nextpnr prints no Fmax for them, and the `pnr-clocks` rule of `scripts/pincheck.py`,
+which wants an Fmax line for every planned clock, fails on this log for that reason.
+nextpnr printed no hold violation for the run. Whether nextpnr 0.11 checks hold on
+ECP5 at all was not established, so hold is not claimed as met.
+
+`scripts/pnr_summary.py` on seed 1 alone reports the committed seed as met and no
+other seed as met (`seed1_summary.txt`), because seeds 2 to 4 had not finished.
+
+![placement of seed 1](placement_seed1.png)
+
 ## Open
 
-No seed has finished routing yet, so no routed Fmax, hold result, crossing delay or
-bitstream exists for the whole image. The usb clock misses 100 MHz already in the
-placement estimate, and its critical path is not known until a route completes.
+Seeds 2 to 4 with router1 were still running when this record was written, so the
+release rule (the committed seed and one of three others) is not yet shown. The usb
+clock meets 100 MHz by 1%, which another seed can lose.
