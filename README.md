@@ -78,7 +78,7 @@ Figures below come from the runs named beside them, on the RTL of the commit giv
 | Line coverage of the top-level testbench | 92.2% of 3,091 lines (88.5% counting every point) | `runs/release/coverage.md`, commit cffcc6d |
 | Whole image placed and routed on the pinout, seed 1 | every constrained clock met: core 80.12 MHz, usb 100.95 MHz, rx_a 95.90 MHz, rx_b 105.20 MHz, ctrl 129.48 MHz; bitstream packed | `runs/pnr/record.md`, commit 885d5a6, router1 |
 | Routed clock crossings under their bounds, seed 1 | 18 passed, 0 failed | `runs/pnr/seed1_crossings.txt` |
-| CI time | 1,001 s for 39 targets on this machine | `.ci/run` on commit e254398 |
+| CI on a clean clone | 39 passed, 0 failed in 832 s on this machine | `.ci/run` on commit dff4c33 |
 
 ### Open
 
