@@ -84,8 +84,8 @@ Figures below come from the runs named beside them, on the RTL of the commit giv
 
 | Item | State | Where |
 |---|---|---|
-| Timing on three more seeds | seeds 2 to 4 were still routing; the release needs one of them to meet every clock | `runs/pnr/record.md` |
-| usb clock margin | 1% on seed 1 | `runs/pnr/record.md` |
+| Timing on a second seed | seed 2 misses the usb clock (79.29 MHz against 100 MHz), seeds 3 and 4 were still routing; the release needs one of seeds 2 to 4 to meet every clock | `runs/pnr/record.md`, `runs/pnr/seeds_summary.txt` |
+| usb clock margin | 1% on seed 1, -21% on seed 2, through the reply FIFO read enable | `runs/pnr/record.md` |
 | LUT estimate | 52,380 against 46,800 (1.12); channel 1.16, bridge and register bus 1.42 | `runs/utilization/record.md` |
 | Block RAM | 188 of 208 used against 144 planned | `runs/pnr/record.md` |
 | Hold timing | not reported by nextpnr for any run | |
@@ -94,9 +94,11 @@ Figures below come from the runs named beside them, on the RTL of the commit giv
 
 ### Known issues
 
-- Only seed 1 of the whole image has been placed and routed so far, so the release
-  rule of one more seed meeting every clock is not yet shown. The usb clock meets
-  100 MHz by 1% on seed 1. Router2 did not converge on this design and router1 is
+- Seed 1 of the whole image meets every clock, seed 2 misses the usb clock at
+  79.29 MHz, and seeds 3 and 4 had not finished, so the release rule of one more seed
+  meeting every clock is not met. The usb path runs from the reply FIFO's pop and
+  first-word logic into its block RAM clock enable; the planned fix registers that
+  enable one cycle ahead. Router2 did not converge on this design and router1 is
   the flow's router. nextpnr prints no Fmax for core_90 and core_180, which have only
   crossing paths, so the `pnr-clocks` rule of the pin check fails on the whole-image
   log; their crossings are bounded by `scripts/crossings.py`.

@@ -98,12 +98,33 @@ nextpnr printed no hold violation for the run. Whether nextpnr 0.11 checks hold 
 ECP5 at all was not established, so hold is not claimed as met.
 
 `scripts/pnr_summary.py` on seed 1 alone reports the committed seed as met and no
-other seed as met (`seed1_summary.txt`), because seeds 2 to 4 had not finished.
+other seed as met (`seeds_summary.txt`), because seeds 2 to 4 had not finished.
 
 ![placement of seed 1](placement_seed1.png)
 
+## Run 3, seed 2
+
+Seed 2 with router1 on the same netlist routed in 49 minutes, but nextpnr exited with
+status 1 because the usb clock failed:
+
+```
+ERROR: Max frequency for clock  '$glbnet$clk_usb': 79.29 MHz (FAIL at 100.00 MHz)
+Info: Max frequency for clock '$glbnet$clk_core': 68.18 MHz (PASS at 65.00 MHz)
+Info: Max frequency for clock '$glbnet$clk_rx_b': 139.96 MHz (PASS at 65.00 MHz)
+Info: Max frequency for clock '$glbnet$clk_rx_a': 87.54 MHz (PASS at 65.00 MHz)
+Info: Max frequency for clock '$glbnet$clk_ctrl': 125.13 MHz (PASS at 50.00 MHz)
+```
+
+The usb critical path (12.61 ns) runs through the read side of the reply FIFO: the
+first-word and pop logic decide the fetch, which reaches the clock enable of the FIFO's
+block RAM over a 3.67 ns route. The planned fix is to register the fetch one cycle
+ahead, so that the block RAM enable comes from a flop, and to keep the reply and
+upstream FIFOs' usb sides next to the bridge. The core clock passed with 5% margin on
+this seed, against 23% on seed 1.
+
 ## Open
 
-Seeds 2 to 4 with router1 were still running when this record was written, so the
-release rule (the committed seed and one of three others) is not yet shown. The usb
-clock meets 100 MHz by 1%, which another seed can lose.
+Seed 2 misses the usb clock and seeds 3 and 4 were still routing when this record was
+written, so the release rule (the committed seed and one of three others) is not met.
+The usb clock meets 100 MHz by 1% on seed 1 and misses it by 21% on seed 2, so the
+usb read path of the reply FIFO must be registered before the release.
