@@ -84,8 +84,8 @@ Figures below come from the runs named beside them, on the RTL of the commit giv
 
 | Item | State | Where |
 |---|---|---|
-| Timing on a second seed | seed 2 misses the usb clock (79.29 MHz against 100 MHz), seeds 3 and 4 were still routing; the release needs one of seeds 2 to 4 to meet every clock | `runs/pnr/record.md`, `runs/pnr/seeds_summary.txt` |
-| usb clock margin | 1% on seed 1, -21% on seed 2, through the reply FIFO read enable | `runs/pnr/record.md` |
+| Timing on a second seed | seeds 2 and 4 miss the usb clock (79.29 and 90.16 MHz against 100 MHz), seed 3 was still routing; the release needs one of seeds 2 to 4 to meet every clock | `runs/pnr/record.md`, `runs/pnr/seeds_summary.txt` |
+| usb clock | 100.95 MHz on seed 1, 79.29 and 90.16 MHz on seeds 2 and 4, through the FIFO read decisions of the bridge | `runs/pnr/record.md` |
 | LUT estimate | 52,380 against 46,800 (1.12); channel 1.16, bridge and register bus 1.42 | `runs/utilization/record.md` |
 | Block RAM | 188 of 208 used against 144 planned | `runs/pnr/record.md` |
 | Hold timing | not reported by nextpnr for any run | |
@@ -94,11 +94,12 @@ Figures below come from the runs named beside them, on the RTL of the commit giv
 
 ### Known issues
 
-- Seed 1 of the whole image meets every clock, seed 2 misses the usb clock at
-  79.29 MHz, and seeds 3 and 4 had not finished, so the release rule of one more seed
-  meeting every clock is not met. The usb path runs from the reply FIFO's pop and
-  first-word logic into its block RAM clock enable; the planned fix registers that
-  enable one cycle ahead. Router2 did not converge on this design and router1 is
+- Seed 1 of the whole image meets every clock, seeds 2 and 4 miss the usb clock at
+  79.29 and 90.16 MHz, and seed 3 had not finished, so the release rule of one more
+  seed meeting every clock is not met. Both failing paths run from the bridge's
+  decision to take a FIFO word into a wide enable on the read side of the reply or
+  upstream FIFO; the planned fix registers those read decisions one word ahead. The
+  core clock meets 65 MHz on every routed seed. Router2 did not converge on this design and router1 is
   the flow's router. nextpnr prints no Fmax for core_90 and core_180, which have only
   crossing paths, so the `pnr-clocks` rule of the pin check fails on the whole-image
   log; their crossings are bounded by `scripts/crossings.py`.

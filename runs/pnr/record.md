@@ -122,9 +122,31 @@ ahead, so that the block RAM enable comes from a flop, and to keep the reply and
 upstream FIFOs' usb sides next to the bridge. The core clock passed with 5% margin on
 this seed, against 23% on seed 1.
 
+## Run 3, seed 4
+
+Seed 4 routed in 72 minutes and also missed the usb clock, while the core kept an 18%
+margin:
+
+```
+ERROR: Max frequency for clock  '$glbnet$clk_usb': 90.16 MHz (FAIL at 100.00 MHz)
+Info: Max frequency for clock '$glbnet$clk_core': 76.96 MHz (PASS at 65.00 MHz)
+Info: Max frequency for clock '$glbnet$clk_rx_b': 122.65 MHz (PASS at 65.00 MHz)
+Info: Max frequency for clock '$glbnet$clk_rx_a': 83.24 MHz (PASS at 65.00 MHz)
+Info: Max frequency for clock '$glbnet$clk_ctrl': 131.04 MHz (PASS at 50.00 MHz)
+```
+
+Its usb path (11.09 ns) runs from the transmit queue pointer of the bridge into the
+clock enable of the upstream FIFO's output register. Both failing usb paths are the
+same kind: the bridge decides combinationally whether a FIFO gives its next word, and
+that decision drives a wide enable on the FIFO's read side. The planned fix registers
+the read decision of both FIFOs one word ahead, so the enables come from flops.
+Seed 3 was still routing when this record was written.
+
 ## Open
 
-Seed 2 misses the usb clock and seeds 3 and 4 were still routing when this record was
+Seeds 2 and 4 miss the usb clock and seed 3 was still routing when this record was
 written, so the release rule (the committed seed and one of three others) is not met.
-The usb clock meets 100 MHz by 1% on seed 1 and misses it by 21% on seed 2, so the
-usb read path of the reply FIFO must be registered before the release.
+The usb clock meets 100 MHz by 1% on seed 1 and misses it by 21% on seed 2 and 10% on
+seed 4, so the read decisions of the reply and upstream FIFOs must be registered
+before the release. The core clock meets 65 MHz on every routed seed (80.12, 68.18
+and 76.96 MHz).
