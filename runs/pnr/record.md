@@ -124,7 +124,7 @@ this seed, against 23% on seed 1.
 
 ## Run 3, seed 4
 
-Seed 4 routed in 72 minutes and also missed the usb clock, while the core kept an 18%
+Seed 4 placed and routed in 51 minutes and also missed the usb clock, while the core kept an 18%
 margin:
 
 ```
