@@ -184,21 +184,29 @@ Word  Contents
 1     pixel number
 2     bits 7:0 channels flagged by receiver loss during the pixel, bit 8 late increment,
       bits 31:16 spectrum words per channel (1,024, or 0 in a short record)
-3     pixel length in core cycles
+3     pixel length in core cycles, in a ``MERGED`` record the summed length of the
+      pixels whose counts it holds
 4     timestamp bits 31:0 at the advance that opened the pixel
 5     bits 15:0 timestamp bits 47:32 at that advance, bits 31:16 extension words per
       channel
 6     spectra, channel 0 first, 1,024 words each, bin ``2i`` in bits 15:0 and bin
       ``2i+1`` in bits 31:16 of word ``i``
-..    per-channel extension words, channel 0 first
+8198  extension words, channel 0 first, three words each: live time, input count,
+      output count
 ====  ================================================================================
 
-A full record without extension words is 8,198 words. The extension words (live time,
-input count and output count of the pixel for each channel) are appended after the
-spectra, so a host that reads word 2 and word 5 finds every part of the record without
-knowing its version. ``MERGED`` means the spectra also hold the counts of the pixels
-whose short records follow. ``OVERRUN`` marks a short record of a pixel whose counts
-went into the previous record.
+Word 5 bits 31:16 read 3 in a full record, which is 8,222 words long, and 0 in a short
+record, which is 6 words long and carries no spectra and no counters. The extension
+words follow the spectra, so a host that reads word 2 and word 5 finds every part of a
+record without knowing its version. ``MERGED`` means that the spectra, the counters and
+the length in word 3 also hold the counts of the pixels whose short records follow.
+``OVERRUN`` marks a short record of a pixel whose counts went into the previous record.
+
+The three counters are those of the functional specification (Pixel counters): run
+cycles without ``inh``, triggers, and accepted events counted with their spectrum
+increment. Each saturates at 2^32-1. Summed over the full records of a run they equal
+the channel's ``LIVE_TIME``, ``INPUT_COUNT`` and ``OUTPUT_COUNT``, unless a record has
+the late increment bit set, and a record's live time never exceeds its word 3.
 
 List records
 ------------
@@ -318,7 +326,8 @@ Address  Register          Access  Reset     Fields
 0x1000   RUN_CTRL          RW      0         0 START (W1P), 1 STOP (W1P), 2 LIST, 3 GATE,
                                              8 running (RO), 9 starting (RO)
 0x1001   RUN_STATUS        W1C     0         7:0 channels flagged by receiver loss, 8 an
-                                             advance was dropped
+                                             advance was dropped, 9 an advance was
+                                             discarded at ``STOP``
 0x1002   PIX_CTRL          RW      0x2       0 EXT, 1 TIMER, 2 advance now (W1P)
 0x1003   PIX_DWELL         RW      65000     dwell timer, core cycles, at least 2,048
 0x1004   RX_PHASE_A        RW      0         0 EDGE (1 = core_180), 5:4 winning
@@ -336,18 +345,22 @@ Address  Register          Access  Reset     Fields
 0x100C   TS_PRESET_LO      RW      0         timestamp bits 31:0 loaded at run start
 0x100D   TS_PRESET_HI      RW      0         15:0 timestamp bits 47:32 loaded at run start
 0x100E   TRIG_OUT_MASK     RW      0xFF      7:0
-0x1010   LIST_STATUS       RO                11:0 records in the list FIFO
+0x1010   LIST_STATUS       RO                12:0 records in the list FIFO
 0x1011   LIST_DROPPED      RO      0         records dropped in this run, saturating
 0x1012   HIST_SHIFT        RW      0x0202    2:0 PIX_SHIFT, 10:8 RUN_SHIFT
+0x1013   LIST_FLUSH        RW      100       9:0 flush time of a list block in us,
+                                             1 to 1,000
 0x1018   READ_REQ          W1P     0         3:0 kind (1 trace, 2 run spectrum), 6:4
                                              channel
 0x1019   RUN_SPEC_CLEAR    W1P     0         7:0 channels whose run spectrum is cleared
 =======  ================  ======  ========  ===============================================
 
 A START write latches ``RUN_CTRL.LIST`` and ``GATE``, ``PIX_CTRL.EXT`` and ``TIMER``,
-``PIX_DWELL``, ``HIST_SHIFT`` and ``TS_PRESET``, and every per-channel register except
-``TRACE_CTRL``, so a write of these during a run acts at the next START. ``PIX_DWELL``
-below 2,048 is used as 2,048 and reads back as written. ``TRIG_OUT_MASK``, ``RX_DELAY``
+``PIX_DWELL``, ``HIST_SHIFT``, ``LIST_FLUSH`` and ``TS_PRESET``, and every per-channel
+register except ``TRACE_CTRL``, so a write of these during a run acts at the next
+START. ``PIX_DWELL`` below 2,048 is used as 2,048 and reads back as written.
+``LIST_FLUSH`` is used as 1 below 1 and as 1,000 above 1,000, counts 65 core cycles per
+microsecond, and reads back as written. ``TRIG_OUT_MASK``, ``RX_DELAY``
 and ``RX_PHASE`` act at once, and ``TRACE_CTRL`` takes ``SOURCE`` and ``TRACE_PRE`` at
 each ARM. A read of ``TIMESTAMP_LO`` latches the upper bits for the next read of
 ``TIMESTAMP_HI``, so read the two in that order.
@@ -440,8 +453,8 @@ previous one                               previous one. Up to 255 advances wait
                                            ``RUN_STATUS``.
 An advance and ``STOP`` in one cycle, or   ``STOP`` closes the pixel. The advance and
 advances waiting at ``STOP``               every waiting advance are discarded, with no
-                                           pixel marker, no ``pixel_adv_out`` pulse and
-                                           no ``RUN_STATUS`` bit.
+                                           pixel marker and no ``pixel_adv_out`` pulse,
+                                           and ``RUN_STATUS`` bit 9 is set.
 A run spectrum read during a pixel drain   The run spectrum is a memory of its own, so
 or a bank swap                             the swap does not change what is read. Its
                                            block waits for the packet being sent and
@@ -486,8 +499,16 @@ A second ``READ_REQ`` of one kind and      One block is sent. A request made aft
 channel before its block starts            block has started gives a second block.
 Pixel drain against list packets           Packets never interleave. Between packets
                                            the arbiter alternates between a waiting
-                                           pixel record and a waiting list block, and a
+                                           pixel record and a due list block, and a
                                            list block holds at most 256 records.
+The run's last pixel record against the    From the end of its swap hold, every record
+list records of the run                    in the list FIFO is due and sent first, so
+                                           the list blocks of the run precede it.
+An advance that meets a record still       The record's counters are final at the end
+waiting for the bridge                     of the swap hold and its bank takes no new
+                                           pixel before the drain ends, so the record
+                                           keeps its counters (an overrun merges the
+                                           new pixel instead).
 Register reply against data packets        A reply is sent at the next packet boundary
                                            ahead of every waiting data packet.
 Two register commands                      Commands are executed one at a time, in

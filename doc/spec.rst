@@ -388,8 +388,8 @@ Counters
 Per channel, the core keeps the input count (triggers), the output count (accepted
 events), the rejected counts by reason (pile-up or neighbor, inhibit, over-range,
 queue), the live time (run cycles without ``inh``) and the real time (run cycles). The
-run-level counters are read through registers. The per-pixel values are appended to
-each pixel record (interface specification, pixel record).
+run-level counters are read through registers. The live time, input count and output
+count are also kept per pixel and appended to each pixel record (see Pixel counters).
 
 Histogram engine
 ----------------
@@ -428,6 +428,46 @@ the ``MERGED`` flag, and each pixel merged into it produces a short record with 
 ``OVERRUN`` flag and no spectrum words. Every advance therefore produces exactly one
 pixel record.
 
+Pixel counters
+~~~~~~~~~~~~~~
+
+Each channel has one counter set per pixel bank. A set holds three 32-bit counters,
+which saturate at 2^32-1:
+
+================  ==================================================================
+Counter           What it counts into the bank
+================  ==================================================================
+Live time         Run cycles with the channel's ``inh`` low, the cycles that
+                  ``LIVE_TIME`` counts, each in the bank of the pixel of that cycle
+Input count       Triggers, each in the bank of the pixel of its trigger cycle, the
+                  triggers that ``INPUT_COUNT`` counts (rejected and queue-dropped
+                  ones included)
+Output count      Accepted events, each in the bank of its pixel tag, in the cycle
+                  of its pixel spectrum increment and only where that increment is
+                  made or falls beyond the last bin
+================  ==================================================================
+
+The live time is counted by cycle and the input count by trigger cycle, so a trigger
+just before an advance counts in the old pixel. The output count follows the event's
+pixel tag exactly as its increment does. An increment that finds its bank already
+draining (the late increment of the record header) is not counted either, so the
+output count of a record always equals the number of events in its spectra plus those
+beyond the last bin.
+
+A set is read after the bank's spectra, as the extension words of its pixel record,
+and each word is cleared as it is read. The readout reads it only after the swap hold,
+so the set is final, and the bank takes no new pixel until its drain has ended, so a
+set never collects counts of a later pixel before it has been read. Run start and a
+core reset clear both sets. An overrun pixel shares the bank of the current pixel and
+therefore its counter set, so the ``MERGED`` record carries the sums over every pixel
+whose counts it holds, and its word 3 holds the summed length of those pixels. A short
+``OVERRUN`` record carries no counters.
+
+Summed over the full records of a run, the live times, input counts and output counts
+of a channel equal its ``LIVE_TIME``, ``INPUT_COUNT`` and ``OUTPUT_COUNT``, unless a
+record carries the late increment flag or a counter saturated. The live time of a
+record never exceeds its word 3.
+
 Clear after reset
 ~~~~~~~~~~~~~~~~~
 
@@ -452,18 +492,61 @@ Event list
 
 Accepted events become 64-bit list records when list mode is enabled
 (``RUN_CTRL.LIST``). Each channel has a 4-entry output queue, and markers wait in two
-marker slots. The arbiter takes one record per cycle for the 2,048-record list FIFO: a
+marker slots. The arbiter takes one record per cycle for the 4,096-record list FIFO: a
 gap marker when one is due, otherwise the older waiting marker, otherwise the next
 channel in round-robin order. The order between channels is free, and within a channel
 it is decision order.
 
-The list stall budget is 128 us at the full list rate of 8 Mcps (64 MB/s). Packets do
-not interleave, and a pixel record holds the bridge for the 8,192 cycles (126 us) of
-its drain, during which no list block is sent. A stall that begins with a drain
-therefore keeps the list from the bridge for the stall plus the rest of the drain,
-up to 254 us. The list FIFO holds 2,048 records (16 KB, 8 EBR), which last 256 us at
-8 Mcps, so the 128 us budget holds wherever the stall falls. The upstream FIFO adds
-nothing to the budget, because a pixel drain can fill it.
+List blocks
+~~~~~~~~~~~
+
+Records leave the list FIFO in list blocks of up to 256 records. A block is due when
+the FIFO holds 256 records, or when the flush timer has run for the flush time
+(``LIST_FLUSH``, 1 us to 1 ms in steps of 1 us, 100 us after reset). The flush timer
+starts when a record is written while it is stopped, and stops when a block begins that
+takes every record in the FIFO. No record therefore waits longer than the flush time
+before its block is due, and at rates that fill a block within the flush time (above
+2.6 Mcps in total at 100 us) every block carries 256 records, so the two header words
+add 0.4% to the list traffic. A due block takes its turn among the packets, and a block
+that begins takes the smaller of 256 and the FIFO level.
+
+At ``STOP`` the list is flushed when the swap hold of the pixel closed by ``STOP`` ends.
+Every record then in the FIFO is due at once, and the blocks that carry them are sent
+ahead of the run's last pixel record. Every event of a run is decided within the swap
+hold, so every record of a run reaches the host before the run's last pixel record,
+and before ``RUN_CTRL`` reports the run ended. A gap marker written after the flush, by
+a FIFO that resumes after it, follows the last pixel record.
+
+Packets never interleave, so a pixel record keeps its layout and holds the bridge for
+the 8,222 cycles (126 us) of its drain, during which no list block is sent.
+
+List stall budget
+~~~~~~~~~~~~~~~~~
+
+The list stall budget is 128 us at the full list rate of 8 Mcps (64 MB/s). The worst
+case is a stall that begins when 255 records wait below the block size and a run
+spectrum block (4,100 words, 63 us) has just begun, with a pixel record waiting behind
+it. The list then reaches the bridge only after the stall, the rest of the run spectrum
+block and the whole pixel drain:
+
+====================================================  =============
+Term                                                  Records
+====================================================  =============
+Records waiting below the block size                  255
+8 Mcps during the 128 us stall                        1,024
+8 Mcps during the run spectrum block, 63 us           504
+8 Mcps during the pixel drain, 126 us                 1,012
+Total                                                 2,795
+List FIFO                                             4,096
+====================================================  =============
+
+The 1,301 spare records allow the pixel drain to last up to 289 us (4,096 records in
+all). The drain is limited by the host, so the budget holds for a host that takes a
+pixel record (8,222 words) within 289 us, at least 28.5 M words per second averaged
+over the record, with the two bridge cycles lost each time ``TXE_N`` returns counted.
+For example, a host that keeps ``TXE_N`` low for 7 of every 10 bridge cycles takes
+5 words per 10 cycles (50 M words per second) and a record in 164 us. The upstream
+FIFO adds nothing to the budget, because a pixel drain can fill it.
 
 Dropped records
 ~~~~~~~~~~~~~~~
@@ -533,7 +616,9 @@ cleared, and processing begins. ``RUN_CTRL.STOP`` ends the run. From the STOP cy
 accepted and the counters stop. Events already triggered are decided as usual from
 the samples that follow, and their increments go to the bank of their pixel tag. The
 current pixel is closed as if an advance had arrived, without a pixel marker, so its
-record is produced.
+record is produced. An advance taken in the STOP cycle and every advance still waiting
+at STOP are discarded, and ``RUN_STATUS`` bit 9 is set, so you can tell that the last
+record holds cycles that an advance would have given to a further pixel.
 
 Resets of one domain
 --------------------
