@@ -17,8 +17,9 @@ commit=$(git rev-parse --short HEAD)
 git diff --quiet HEAD -- rtl tb constraints flow scripts mk model tests || commit="$commit with uncommitted changes"
 echo "release: commit $commit, started $(date -u '+%Y-%m-%d %H:%M') UTC"
 
-# Place and route lane: synthesis, pack, four seeds with their checks, utilization
-lane_pnr="synth pack pnr-seeds pnr-checks utilization"
+# Place and route lane: synthesis, pack, four seeds with their checks, utilization.
+# pnr-seeds ends with pnr-checks, so the checks are not run a second time.
+lane_pnr="synth pack pnr-seeds utilization"
 # Rate lane: the full-length Verilator runs and their self-check
 lane_rate="rate-runs-selfcheck rate-runs"
 # Coverage lane
