@@ -21,8 +21,9 @@ Part               Contents
                    averages, captures, neighbor and inhibit windows, the capture and
                    decision queues, selection, calibration and the channel counters
 ``run``            ``run_model``: timing lines, timestamp, sync count, pixel advances,
-                   pixel banks with swap hold and overrun merging, run spectra,
-                   pixel records, list records, markers, arbiter and list FIFO
+                   pixel banks with swap hold and overrun merging, counter sets,
+                   record queue, run spectra, pixel records, list records, markers,
+                   arbiter and list FIFO
 ``generator``      ``TraceGenerator``: synthetic reset-type preamplifier output
 ``random``         xoshiro256** with its own exponential and normal draws
 ``files``          Stimulus, register, host and expected-output files
@@ -44,27 +45,86 @@ cycle, with the drop rule of the functional specification (Dropped records). Rec
 enter their channel queue 92 cycles after their decision cycle and markers enter their
 slot one cycle after the cycle they arose in, one per cycle. A record written into the
 list FIFO can be read three cycles later. These are the latencies of the RTL, so that
-the model drops exactly the records that the design drops.
+the model drops exactly the records that the design drops. The list FIFO holds 4,096
+records.
+
+Pixel records
+-------------
+
+``build_pixels`` assigns the pixels to banks, increments the spectra and fills one
+counter set per bank. An advance that finds the other bank still held or draining
+merges the new pixel into the current bank, and the pixels that share a bank between
+two drains form a group. The full record of a group carries the spectra and the
+extension words of the whole group, and its word 3 holds the summed length of the
+group's pixels. Each later pixel of the group gets a short ``OVERRUN`` record of 6 words
+with its own length and no counters.
+
+The three extension words of a channel are counted as follows:
+
+================  ===================================================================
+Word              Counted
+================  ===================================================================
+Live time         Every run cycle in which the channel's ``inh`` is low, in the
+                  pixel of that cycle, exactly the cycles of ``LIVE_TIME``
+Input count       Every trigger, in the pixel of its trigger cycle, exactly the
+                  triggers of ``INPUT_COUNT``
+Output count      Every accepted event, in the group of its pixel tag, unless its
+                  pixel increment is late. An event beyond the last bin is counted.
+================  ===================================================================
+
+An increment is late when its decision cycle is 1,024 or more cycles after the close of
+its group. It is then left out of the spectrum and the output count, and word 2 bit 8 of
+the group's full record is set. With legal settings no event is decided that late, so
+the rule only shows in the unit tests. Each word is summed in 64 bits and saturates at
+2^32-1 when it is written.
+
+The model follows the record queue of run control, which holds 16 records. A short
+record is queued only while fewer than 14 records wait, so in a long overrun some
+pixels get no record at all. Their counts are still in the group's spectra and counters,
+and their pixel numbers are missing from the records. The model takes the records out
+of the queue at these times:
+
+* A full record leaves in the cycle after the swap hold of its group ends, when its
+  drain starts.
+* Records queued behind a full record leave once its bank is free again, which is
+  ``pixel_drain`` cycles after the swap hold (see Host file).
+* No two records leave in one cycle.
+
+This matches the design while the readout can start the drain as soon as the swap hold
+ends. If the upstream FIFO is already full at that moment, the design takes the record
+later and can drop a short record that the model keeps. A testbench scenario must therefore keep
+the queue away from 14 waiting records, or start its stall after the drain has begun.
+
+After the records are built, ``run_model`` sums the extension words of the full records
+per channel and compares them with ``LIVE_TIME``, ``INPUT_COUNT`` and ``OUTPUT_COUNT``.
+A difference stops the run with an error, unless a record is late or a word or counter
+saturated. A live time above the record's word 3 is always an error. The check is
+skipped when an event is still undecided at the end of the stimulus, because the tool
+then fails anyway.
 
 Building and running
 --------------------
 
 The tool, the unit tests and the perturbed tests are built into ``build/model``.
 
-================================  ==========================================================
-Target                            What it does
-================================  ==========================================================
-``make model``                    Builds ``ballast-model`` and ``model-tests``
-``make test-model``               Runs the unit tests, the perturbed-model check and the
-                                  check of the committed cases (part of ``make test``)
-``make test-model-perturbed``     Builds the tests with ``-DBALLAST_PERTURB``, which moves
-                                  one comparison of the neighbor window, and passes only if
-                                  the tests then fail
-``make model-cases``              Regenerates ``tests/cases/model`` from the commands in the
-                                  header lines of its files
-``make model-rates``              Runs the rate sweep into ``runs/model_rates/rates.txt``
-                                  (part of ``make full``, about one minute on two cores)
-================================  ==========================================================
+======================================  ==========================================================
+Target                                  What it does
+======================================  ==========================================================
+``make model``                          Builds ``ballast-model`` and ``model-tests``
+``make test-model``                     Runs the unit tests, the perturbed-model checks and the
+                                        check of the committed cases (part of ``make test``)
+``make test-model-perturbed``           Builds the tests with ``-DBALLAST_PERTURB``, which moves
+                                        one comparison of the neighbor window, and passes only if
+                                        the tests then fail
+``make test-model-perturbed-pixels``    Builds six wrong variants of the pixel records
+                                        (``-DBALLAST_PERTURB_PIXELS=1`` to ``6``) and passes only
+                                        if each fails the unit test named for it in
+                                        ``mk/model.mk``
+``make model-cases``                    Regenerates ``tests/cases/model`` from the commands in the
+                                        header lines of its files
+``make model-rates``                    Runs the rate sweep into ``runs/model_rates/rates.txt``
+                                        (part of ``make full``, about one minute on two cores)
+======================================  ==========================================================
 
 The tool has three subcommands::
 
@@ -76,8 +136,12 @@ The tool has three subcommands::
 (``--tail``), and a register file. Its options are the generator settings below, and
 ``--channels MASK`` (channels with pulses, the others get noise only), ``--thr``
 (``FAST_THR``), ``--dwell`` (timer advances), ``--pixel-every N`` (external advance
-pulses), ``--sync-at CYCLE``, ``--ts-preset VALUE`` and ``--list 0|1``. Channel ``c``
-uses seed ``16 * seed + c``.
+pulses), ``--sync-at CYCLE``, ``--ts-preset VALUE``, ``--list 0|1`` and ``--list-flush US``
+(``LIST_FLUSH``). Channel ``c`` uses seed ``16 * seed + c``. The register file holds
+``LIST_FLUSH`` only when it differs from its reset value of 100.
+
+The unit tests are in ``build/model/model-tests``. Give part of a test name as its
+argument to run only the tests that match.
 
 ``run`` writes the expected outputs into a directory. It returns an error when an event
 triggered before STOP is still undecided at the end of the stimulus. ``--probe CH``
@@ -99,7 +163,9 @@ in that cycle. The model delays the inhibit pins by the two synchronizer flops b
 the inhibit alignment. The timing lines act three cycles after the pin changes, so a
 sync pin that first reads high in cycle ``p`` clears the timestamp in cycle ``p + 3``.
 Before cycle 0 every pin is taken to hold its cycle-0 level. The STOP bit of the
-control column marks the first cycle that is no longer part of the run.
+control column marks the first cycle that is no longer part of the run. The cycle of an
+advance belongs to the new pixel, for the record lengths, the live times and the pixel
+tags of triggers alike.
 
 File formats
 ------------
@@ -131,7 +197,9 @@ hex digits) and a comment with the register name. The writes are applied in orde
 the reset values before the run starts. The broadcast range ``0x1300`` to ``0x133F``
 is accepted. A write to a read-only or unknown address, or a setting outside the
 ranges of the specification (for example filters not ordered by rise), is refused
-with the line number.
+with the line number. ``LIST_FLUSH`` (``0x1013``) keeps bits 9:0 as written and is
+used as 1 below 1 and as 1,000 above 1,000, at 65 cycles per microsecond. The tool
+prints the value it uses. The model's list FIFO does not depend on it (see Host file).
 
 Host file
 ~~~~~~~~~
@@ -150,8 +218,19 @@ Line                     Meaning
                          ``stall`` and ``list_period`` are refused. A read that finds
                          no record ready is an error.
 ``pixel_drain N``        Cycles from the end of the swap hold until a bank is free
-                         again (default 6,000)
+                         again (default 6,000). It decides which advances overrun and
+                         when records leave the record queue.
 =======================  ==============================================================
+
+The model does not form list blocks. In the ``stall`` and ``list_period`` schedule a
+record can be read three cycles after it is written, as if each record were in a block
+of its own that is due at once, and pixel drains never hold the list back. The design
+holds records until 256 are waiting or the flush time has passed, and sends no block
+during a pixel drain, so its list FIFO runs fuller than the model's by up to 255
+records plus the records of the flush time and of the drain. Drops in this schedule are
+therefore an estimate. For an exact comparison, give the cycles in which the design read
+the list FIFO as ``read`` lines. They already contain the block timing, the flush at
+``STOP`` included.
 
 Expected outputs
 ~~~~~~~~~~~~~~~~
@@ -190,10 +269,18 @@ File                     Contents, one line each
 ``list_merged.txt``      list FIFO contents in write order: write cycle, channel (-1 for
                          markers and gap markers), 64-bit record
 ``pixels.txt``           pixel records word by word, 32-bit hex, each record introduced
-                         by a comment line with its pixel number and flags
+                         by a comment line with its pixel number, word count, its own
+                         open and close cycles and its flags. A full record is 8,222
+                         words and a short one 6.
 ``counters.txt``         channel, register name, value (per channel counters and
                          ``HIST_OVER``), then ``-`` lines for ``LIST_DROPPED``,
                          ``PIXEL_NUMBER`` and ``SYNC_COUNT``
+``pixel_sums.txt``       channel, the live times, input counts and output counts summed
+                         over the full records, ``LIVE_TIME``, ``INPUT_COUNT``,
+                         ``OUTPUT_COUNT``, and 1 when a word of the channel reads
+                         2^32-1. Then ``-`` lines for ``LATE_RECORDS`` (full records
+                         with bit 8 of word 2) and ``UNRECORDED_PIXELS`` (pixels left
+                         without a record by the record queue).
 ``run_spectrum.txt``     channel, bin, count, for nonzero bins of the run spectra
 ``probe.txt``            cycle, ``x``, ``inh``, ``F``, armed, trigger, ``T_0`` to
                          ``T_3`` and the base condition of each filter (bit ``k``)
@@ -219,10 +306,14 @@ tell a model choice from a rule of the specification.
 * At STOP no trigger is accepted, the counters stop, and the last pixel closes with
   length STOP minus its advance cycle. Events already triggered are decided as usual
   from the samples that follow. STOP writes no pixel marker.
-* Every advance restarts the dwell timer. Short ``OVERRUN`` records carry the
-  extension words of their own pixel. With no extension words they are 6 words long, and
-  with the 3 words of the later record layout (``extension_words 3`` in the host file)
-  they are 30.
+* Every advance restarts the dwell timer.
+* The late increment bit is set in the full record of the group whose increment was
+  lost. The design reports it in the next record header that it sends, which can be a
+  different record. No legal setting makes an increment late, so the difference has
+  not been seen.
+* The live time of the last record ends at the STOP line of the stimulus. The design
+  sees STOP a few cycles away from that line, so a testbench adds the same offset to the
+  last record's word 3 and live times that it adds to ``LIVE_TIME``.
 * ``HIST_OVER`` counts an event once when its bin lies beyond either spectrum.
 * At run start the round robin of the arbiter begins after channel 0, as in the RTL
   after ``run_start``, so the order between channels is the design's.

@@ -10,7 +10,7 @@ MODEL_TOOL := $(MODEL_BUILD)/ballast-model
 MODEL_TESTS := $(MODEL_BUILD)/model-tests
 MODEL_MUTANT := $(MODEL_BUILD)/model-tests-perturbed
 
-.PHONY: model test-model test-model-perturbed test-model-cases model-rates model-cases
+.PHONY: model test-model test-model-perturbed test-model-perturbed-pixels test-model-cases model-rates model-cases
 
 model: $(MODEL_TOOL) $(MODEL_TESTS)
 
@@ -40,7 +40,7 @@ $(MODEL_BUILD)/obj/channel_perturbed.o: model/src/channel.cpp $(MODEL_HEADERS)
 $(MODEL_MUTANT): $(MODEL_BUILD)/obj/model_tests.o $(MODEL_BUILD)/obj/channel_perturbed.o $(filter-out %/channel.o,$(MODEL_OBJECTS))
 	$(MODEL_CXX) -o $@ $^
 
-test-model: $(MODEL_TESTS) test-model-perturbed test-model-cases
+test-model: $(MODEL_TESTS) test-model-perturbed test-model-perturbed-pixels test-model-cases
 	$(MODEL_TESTS)
 
 # Passes only when the perturbed model fails its tests
@@ -52,6 +52,39 @@ test-model-perturbed: $(MODEL_MUTANT)
 		grep -E '^(FAIL|[0-9]+ passed)' $(MODEL_BUILD)/perturbed.log | sed 's/^/  perturbed model: /'; \
 		echo "test-model-perturbed: pass, the perturbed model was caught"; \
 	fi
+
+# Pixel record variants of run.cpp, each with the test that must catch it
+MODEL_PIXEL_VARIANTS := 1 2 3 4 5 6
+MODEL_PIXEL_CATCH_1 := two advances 64 cycles apart
+MODEL_PIXEL_CATCH_2 := two advances 64 cycles apart
+MODEL_PIXEL_CATCH_3 := late increments are flagged
+MODEL_PIXEL_CATCH_4 := pixel counters saturate
+MODEL_PIXEL_CATCH_5 := short records wait
+MODEL_PIXEL_CATCH_6 := two advances 64 cycles apart
+
+$(MODEL_BUILD)/obj/run_perturbed_%.o: model/src/run.cpp $(MODEL_HEADERS)
+	@mkdir -p $(@D)
+	$(MODEL_CXX) $(MODEL_CXXFLAGS) -DBALLAST_PERTURB_PIXELS=$* -c -o $@ $<
+
+$(MODEL_BUILD)/model-tests-pixels-%: $(MODEL_BUILD)/obj/model_tests.o $(MODEL_BUILD)/obj/run_perturbed_%.o \
+        $(filter-out %/run.o,$(MODEL_OBJECTS))
+	$(MODEL_CXX) -o $@ $^
+
+.PRECIOUS: $(MODEL_BUILD)/obj/run_perturbed_%.o
+
+# Passes only when each variant fails the test named for it
+test-model-perturbed-pixels: $(foreach variant,$(MODEL_PIXEL_VARIANTS),$(MODEL_BUILD)/model-tests-pixels-$(variant))
+	@missed=0; for variant in $(MODEL_PIXEL_VARIANTS); do \
+	    case $$variant in \
+	    1) name="$(MODEL_PIXEL_CATCH_1)";; 2) name="$(MODEL_PIXEL_CATCH_2)";; 3) name="$(MODEL_PIXEL_CATCH_3)";; \
+	    4) name="$(MODEL_PIXEL_CATCH_4)";; 5) name="$(MODEL_PIXEL_CATCH_5)";; 6) name="$(MODEL_PIXEL_CATCH_6)";; \
+	    esac; \
+	    log=$(MODEL_BUILD)/pixels-$$variant.log; \
+	    $(MODEL_BUILD)/model-tests-pixels-$$variant "$$name" > $$log 2>&1; \
+	    if grep -q "^FAIL $$name" $$log; then echo "test-model-perturbed-pixels: variant $$variant caught by '$$name'"; \
+	    else echo "test-model-perturbed-pixels: variant $$variant NOT caught by '$$name'"; missed=$$((missed + 1)); fi; \
+	done; \
+	echo "test-model-perturbed-pixels: $$((6 - missed)) passed, $$missed failed"; [ $$missed = 0 ]
 
 # Committed RTL stimulus and expected files must match what the model produces now
 MODEL_CASES := tests/cases/model

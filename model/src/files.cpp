@@ -176,11 +176,8 @@ void read_host(const std::string& path, RunParams& params, HostSchedule& host) {
             params.list_drain_period = first;
         } else if (tokens.size() == 2 && tokens[0] == "pixel_drain" && parse_decimal(tokens[1], first)) {
             params.pixel_drain_cycles = first;
-        } else if (tokens.size() == 2 && tokens[0] == "extension_words" && parse_decimal(tokens[1], first)) {
-            params.extension_words = int(first);
         } else {
-            reader.fail("expected 'stall FIRST LAST', 'read FIRST LAST', 'list_period N', 'pixel_drain N' or "
-                        "'extension_words N'");
+            reader.fail("expected 'stall FIRST LAST', 'read FIRST LAST', 'list_period N' or 'pixel_drain N'");
         }
     }
     if (!host.reads.empty() && (!host.stalls.empty() || params.list_drain_period != 1))
@@ -255,6 +252,21 @@ void write_expected(const std::string& directory, const RunResult& result, const
     std::fprintf(out, "- LIST_DROPPED %u\n", result.list_dropped);
     std::fprintf(out, "- PIXEL_NUMBER %u\n", result.timeline.pixel.empty() ? 0 : result.timeline.pixel.back());
     std::fprintf(out, "- SYNC_COUNT %u\n", result.timeline.sync_count.empty() ? 0 : result.timeline.sync_count.back());
+    close_output(out, path);
+
+    // Extension words summed over the full records, against the run counters
+    path = directory + "/pixel_sums.txt";
+    out = open_output(path);
+    std::fprintf(out, "%s\n# ch live_sum input_sum output_sum LIVE_TIME INPUT_COUNT OUTPUT_COUNT saturated\n",
+                 header.c_str());
+    for (int c = 0; c < kChannels; ++c) {
+        const CounterSums& sums = result.pixel_sums[c];
+        const ChannelCounters& k = result.counters[c];
+        std::fprintf(out, "%d %" PRIu64 " %" PRIu64 " %" PRIu64 " %u %u %u %d\n", c, sums.live, sums.input, sums.output,
+                     k.live_time, k.input, k.output, sums.saturated ? 1 : 0);
+    }
+    std::fprintf(out, "- LATE_RECORDS %u\n", result.late_records);
+    std::fprintf(out, "- UNRECORDED_PIXELS %u\n", result.unrecorded_pixels);
     close_output(out, path);
 
     // Run spectra, nonzero bins only

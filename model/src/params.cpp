@@ -14,6 +14,9 @@ constexpr uint32_t kPixDwell = 0x1003;
 constexpr uint32_t kTsPresetLo = 0x100C;
 constexpr uint32_t kTsPresetHi = 0x100D;
 constexpr uint32_t kHistShift = 0x1012;
+constexpr uint32_t kListFlush = 0x1013;
+constexpr uint32_t kListFlushReset = 100;
+constexpr int64_t kCyclesPerMicrosecond = 65;
 constexpr uint32_t kChannelBase = 0x1100;
 constexpr uint32_t kChannelStride = 0x40;
 constexpr uint32_t kBroadcastBase = 0x1300;
@@ -123,6 +126,10 @@ std::string ChannelParams::check() const {
     return "";
 }
 
+int64_t RunParams::list_flush_cycles() const {
+    return std::clamp<int64_t>(list_flush & 0x3FF, 1, 1000) * kCyclesPerMicrosecond;
+}
+
 std::string RunParams::check() const {
     for (int c = 0; c < kChannels; ++c) {
         std::string error = channel[c].check();
@@ -132,7 +139,6 @@ std::string RunParams::check() const {
     if (!in_range(pixel_shift, 0, 5) || !in_range(run_shift, 0, 5)) return "HIST_SHIFT outside 0 to 5";
     if (pixel_drain_cycles < 0) return "negative pixel drain time";
     if (list_drain_period < 1) return "list drain period below 1";
-    if (extension_words != 0 && extension_words != 3) return "extension words other than 0 or 3";
     return "";
 }
 
@@ -175,6 +181,7 @@ bool apply_register_write(RunParams& params, uint32_t address, uint32_t data, st
         params.pixel_shift = field(data, 2, 0);
         params.run_shift = field(data, 10, 8);
         return true;
+    case kListFlush: params.list_flush = field(data, 9, 0); return true;
     }
     for (uint32_t ignored : kIgnored)
         if (address == ignored) return true;
@@ -193,6 +200,10 @@ std::vector<RegisterWrite> encode_registers(const RunParams& params) {
     add(kTsPresetLo, uint32_t(params.timestamp_preset), "TS_PRESET_LO");
     add(kTsPresetHi, uint32_t(params.timestamp_preset >> 32) & 0xFFFF, "TS_PRESET_HI");
     add(kHistShift, uint32_t(params.pixel_shift) | (uint32_t(params.run_shift) << 8), "HIST_SHIFT");
+
+    // Write LIST_FLUSH only when it differs from its reset value, so register
+    // files of runs that keep the default stay as they were
+    if (params.list_flush != kListFlushReset) add(kListFlush, params.list_flush & 0x3FF, "LIST_FLUSH");
 
     for (int c = 0; c < kChannels; ++c) {
         const ChannelParams& ch = params.channel[c];

@@ -35,13 +35,33 @@ bool rising_edge(const std::vector<uint8_t>& levels, int64_t n, uint8_t bit) {
     return pin(levels, n - 3, bit) && !pin(levels, n - 4, bit);
 }
 
+#ifndef BALLAST_PERTURB_PIXELS
+#define BALLAST_PERTURB_PIXELS 0
+#endif
+
+// Deliberately wrong pixel records for the perturbed tests, 0 in the model:
+// 1 a merged record counts live time and triggers of its first pixel only,
+// 2 its word 3 holds its first pixel's length, 3 late events are output
+// counts, 4 counters wrap, 5 short records ignore the queue limit, 6 short
+// records carry their own pixel's counters
+constexpr int kPerturb = BALLAST_PERTURB_PIXELS;
+
 struct PixelGroup {
     uint32_t first_pixel = 0;
     uint32_t last_pixel = 0;
     int64_t close_cycle = -1;
+    int64_t free_cycle = 0;
     bool late = false;
     std::array<std::vector<uint32_t>, kChannels> spectrum;
+    std::array<uint64_t, kChannels> live{};
+    std::array<uint64_t, kChannels> input{};
+    std::array<uint64_t, kChannels> output{};
 };
+
+uint32_t counter_word(uint64_t count) {
+    if (kPerturb == 4) return uint32_t(count);
+    return count > 0xFFFFFFFFu ? 0xFFFFFFFFu : uint32_t(count);
+}
 
 }  // namespace
 
@@ -283,49 +303,13 @@ void merge_list(const RunParams& params, const RunTimeline& line, const HostSche
     }
 }
 
-RunResult run_model(const RunParams& params, const Stimulus& stimulus, const HostSchedule& host, int probe_channel,
-                    std::vector<ChannelProbe>* probe) {
-    std::string error = params.check();
-    if (!error.empty()) throw std::invalid_argument(error);
-
-    RunResult result;
-    const int64_t cycles = stimulus.size();
-    std::vector<ListEntry> markers;
-    result.timeline = build_timeline(params, stimulus, &markers);
-    const RunTimeline& line = result.timeline;
+void build_pixels(const RunParams& params, const RunTimeline& line, const PixelActivity& activity, RunResult& result) {
+    const int64_t cycles = line.timestamp.size();
     const int64_t stop = line.stop_cycle;
-    const uint32_t pixel_count = cycles ? line.pixel[std::max<int64_t>(0, std::min(stop, cycles) - 1)] + 1 : 1;
-
-    // Channels, with per-pixel live time
-    std::vector<std::array<uint32_t, kChannels>> pixel_live(pixel_count);
-    std::vector<std::array<uint32_t, kChannels>> pixel_input(pixel_count);
-    std::vector<std::array<uint32_t, kChannels>> pixel_output(pixel_count);
-    for (auto& row : pixel_live) row.fill(0);
-    for (auto& row : pixel_input) row.fill(0);
-    for (auto& row : pixel_output) row.fill(0);
-
-    for (int c = 0; c < kChannels; ++c) {
-        ChannelModel channel(params.channel[c], c);
-        if (c == probe_channel && probe) channel.set_probe(probe);
-        for (int64_t n = 0; n < cycles; ++n) {
-            bool running = n < stop;
-            bool inhibit_sync = pin(stimulus.inhibit, n - 2, uint8_t(1u << c));
-            bool gate = params.gate_enable && !pin(stimulus.timing, n - 3, kGateIn);
-            channel.step(stimulus.samples[n][c], inhibit_sync, gate, running);
-            if (running && !channel.last_inhibit()) saturating_increment(pixel_live[line.pixel[n]][c]);
-        }
-        channel.finish();
-        result.undecided += channel.undecided();
-        result.counters[c] = channel.counters();
-        result.events[c] = channel.take();
-        for (EventDecision& event : result.events[c]) {
-            event.pixel = line.pixel[event.trigger_cycle];
-            event.sync_count = line.sync_count[event.trigger_cycle];
-            event.timestamp = line.timestamp[event.cf_cycle];
-            saturating_increment(pixel_input[event.pixel][c]);
-            if (event.accepted) saturating_increment(pixel_output[event.pixel][c]);
-        }
-    }
+    const uint32_t pixel_count = uint32_t(line.advance_cycles.size()) + 1;
+    if (cycles == 0) throw std::invalid_argument("pixel records without a timeline");
+    if (activity.live.size() < pixel_count || activity.input.size() < pixel_count)
+        throw std::invalid_argument("pixel activity does not cover every pixel of the run");
 
     // Pixel banks: an advance that finds the other bank held or draining merges
     std::vector<PixelGroup> groups;
@@ -343,6 +327,7 @@ RunResult run_model(const RunParams& params, const Stimulus& stimulus, const Hos
         if (advance >= bank_free[1 - bank]) {
             groups.back().close_cycle = advance;
             bank_free[bank] = advance + kSwapHold + params.pixel_drain_cycles;
+            groups.back().free_cycle = bank_free[bank];
             bank = 1 - bank;
             PixelGroup next;
             next.first_pixel = next.last_pixel = p;
@@ -353,65 +338,192 @@ RunResult run_model(const RunParams& params, const Stimulus& stimulus, const Hos
         group_of[p] = int(groups.size()) - 1;
     }
     groups.back().close_cycle = stop;
+    groups.back().free_cycle = stop + kSwapHold + params.pixel_drain_cycles;
     for (auto& group : groups)
         for (auto& spectrum : group.spectrum) spectrum.assign(kPixelBins, 0);
 
-    // Spectrum increments
+    // Live time and input count go to the counter set of the pixel's bank
+    for (uint32_t p = 0; p < pixel_count; ++p) {
+        PixelGroup& group = groups[group_of[p]];
+        for (int c = 0; c < kChannels; ++c) {
+            group.live[c] += activity.live[p][c];
+            group.input[c] += activity.input[p][c];
+        }
+    }
+
+    // Spectrum increments and output counts
     for (int c = 0; c < kChannels; ++c) {
+        result.hist_over[c] = 0;
         result.run_spectrum[c].assign(kRunBins, 0);
         for (const EventDecision& event : result.events[c]) {
             if (!event.accepted) continue;
+            if (event.pixel >= pixel_count) throw std::invalid_argument("event of a pixel after the run");
             uint32_t pixel_bin = event.energy >> params.pixel_shift;
             uint32_t run_bin = event.energy >> params.run_shift;
             if (pixel_bin >= uint32_t(kPixelBins) || run_bin >= uint32_t(kRunBins))
                 saturating_increment(result.hist_over[c]);
             if (run_bin < uint32_t(kRunBins)) saturating_increment(result.run_spectrum[c][run_bin]);
-            if (pixel_bin < uint32_t(kPixelBins)) {
-                PixelGroup& group = groups[group_of[event.pixel]];
-                if (event.decision_cycle >= group.close_cycle + kSwapHold) {
-                    group.late = true;
-                } else {
-                    uint32_t& bin = group.spectrum[c][pixel_bin];
-                    if (bin < 65535) ++bin;
-                }
+
+            // An event that finds its bank draining is lost, flagged and no
+            // output count, whatever its bin
+            PixelGroup& group = groups[group_of[event.pixel]];
+            bool late = event.decision_cycle >= group.close_cycle + kSwapHold;
+            if (late) {
+                group.late = true;
+            } else if (pixel_bin < uint32_t(kPixelBins)) {
+                uint32_t& bin = group.spectrum[c][pixel_bin];
+                if (bin < 65535) ++bin;
             }
+            if (!late || kPerturb == 3) ++group.output[c];
         }
     }
 
-    // Pixel records
+    // Record queue: a full record leaves when its drain starts, the cycle after
+    // its swap hold, and the records queued behind it leave once its bank is
+    // free. A pixel that joins a bank gets its short record only while fewer
+    // than 14 records wait.
+    std::vector<int64_t> leaves;
+    size_t first_waiting = 0;
+    int64_t last_leave = 0;
+    result.pixels.clear();
+    result.late_records = 0;
+    result.unrecorded_pixels = 0;
+    result.pixel_sums = {};
     for (const PixelGroup& group : groups) {
         for (uint32_t p = group.first_pixel; p <= group.last_pixel; ++p) {
+            bool full = p == group.first_pixel;
+            while (first_waiting < leaves.size() && leaves[first_waiting] < close_cycle[p]) ++first_waiting;
+            size_t waiting = leaves.size() - first_waiting;
+            if (!full && waiting >= size_t(kRecordQueueShortLimit) && kPerturb != 5) {
+                ++result.unrecorded_pixels;
+                continue;
+            }
+            int64_t ready = full ? group.close_cycle + kSwapHold + 1 : group.free_cycle;
+            last_leave = std::max(ready, last_leave + 1);
+            leaves.push_back(last_leave);
+
             PixelRecord record;
             record.pixel = p;
             record.open_cycle = open_cycle[p];
             record.close_cycle = close_cycle[p];
-            record.merged = p == group.first_pixel && group.last_pixel > group.first_pixel;
-            record.overrun = p != group.first_pixel;
-            bool full = !record.overrun;
+            record.merged = full && group.last_pixel > group.first_pixel;
+            record.overrun = !full;
+            bool counters = full || kPerturb == 6;
             uint32_t spectrum_words = full ? kPixelBins / 2 : 0;
-            uint32_t length = 6 + kChannels * spectrum_words + kChannels * uint32_t(params.extension_words);
+            uint32_t extension_words = counters ? kExtensionWords : 0;
+            uint32_t length = 6 + kChannels * (spectrum_words + extension_words);
             uint32_t flags = (record.merged ? 1u : 0u) | (record.overrun ? 2u : 0u);
-            uint64_t opened = line.timestamp[std::min<int64_t>(record.open_cycle, cycles - 1)];
+            int64_t opened_at = std::min<int64_t>(record.open_cycle, cycles - 1);
+            uint64_t opened = line.timestamp[opened_at];
+            int64_t cycles_held = full && kPerturb != 2 ? group.close_cycle - record.open_cycle
+                                                        : record.close_cycle - record.open_cycle;
+
             auto& words = record.words;
             words.push_back(2u << 28 | flags << 24 | length);
             words.push_back(p);
             words.push_back((group.late && full ? 1u << 8 : 0u) | spectrum_words << 16);
-            words.push_back(uint32_t(record.close_cycle - record.open_cycle));
+            words.push_back(uint32_t(cycles_held));
             words.push_back(uint32_t(opened));
-            words.push_back(uint32_t(opened >> 32) | uint32_t(params.extension_words) << 16);
+            words.push_back(uint32_t(opened >> 32) | extension_words << 16);
             if (full) {
                 for (int c = 0; c < kChannels; ++c)
                     for (int i = 0; i < kPixelBins / 2; ++i)
                         words.push_back(group.spectrum[c][2 * i] | group.spectrum[c][2 * i + 1] << 16);
             }
-            for (int c = 0; c < kChannels && params.extension_words == 3; ++c) {
-                words.push_back(pixel_live[p][c]);
-                words.push_back(pixel_input[p][c]);
-                words.push_back(pixel_output[p][c]);
+            for (int c = 0; c < kChannels && counters; ++c) {
+                bool own = !full || kPerturb == 1;
+                words.push_back(counter_word(own ? activity.live[p][c] : group.live[c]));
+                words.push_back(counter_word(own ? activity.input[p][c] : group.input[c]));
+                words.push_back(counter_word(group.output[c]));
+            }
+
+            // Sums over the full records
+            if (full) {
+                result.late_records += group.late ? 1 : 0;
+                size_t extension = words.size() - kChannels * kExtensionWords;
+                for (int c = 0; c < kChannels; ++c) {
+                    const uint32_t* set = &words[extension + kExtensionWords * c];
+                    CounterSums& sums = result.pixel_sums[c];
+                    sums.live += set[0];
+                    sums.input += set[1];
+                    sums.output += set[2];
+                    sums.saturated |= set[0] == 0xFFFFFFFFu || set[1] == 0xFFFFFFFFu || set[2] == 0xFFFFFFFFu;
+                }
             }
             result.pixels.push_back(std::move(record));
         }
     }
+}
+
+void check_pixel_sums(const RunResult& result) {
+    for (const PixelRecord& record : result.pixels) {
+        if (record.overrun) continue;
+        size_t extension = record.words.size() - kChannels * kExtensionWords;
+        for (int c = 0; c < kChannels; ++c) {
+            if (record.words[extension + kExtensionWords * c] > record.words[3])
+                throw std::logic_error("pixel " + std::to_string(record.pixel) + " channel " + std::to_string(c) +
+                                       ": live time " + std::to_string(record.words[extension + kExtensionWords * c]) +
+                                       " exceeds the record length " + std::to_string(record.words[3]));
+        }
+    }
+    if (result.late_records) return;
+
+    for (int c = 0; c < kChannels; ++c) {
+        const CounterSums& sums = result.pixel_sums[c];
+        const ChannelCounters& run = result.counters[c];
+        if (sums.saturated || run.live_time == 0xFFFFFFFFu || run.input == 0xFFFFFFFFu || run.output == 0xFFFFFFFFu)
+            continue;
+        if (sums.live != run.live_time || sums.input != run.input || sums.output != run.output)
+            throw std::logic_error("channel " + std::to_string(c) + ": extension words sum to live " +
+                                   std::to_string(sums.live) + ", input " + std::to_string(sums.input) + ", output " +
+                                   std::to_string(sums.output) + " against LIVE_TIME " + std::to_string(run.live_time) +
+                                   ", INPUT_COUNT " + std::to_string(run.input) + ", OUTPUT_COUNT " +
+                                   std::to_string(run.output));
+    }
+}
+
+RunResult run_model(const RunParams& params, const Stimulus& stimulus, const HostSchedule& host, int probe_channel,
+                    std::vector<ChannelProbe>* probe) {
+    std::string error = params.check();
+    if (!error.empty()) throw std::invalid_argument(error);
+
+    RunResult result;
+    const int64_t cycles = stimulus.size();
+    std::vector<ListEntry> markers;
+    result.timeline = build_timeline(params, stimulus, &markers);
+    const RunTimeline& line = result.timeline;
+    const int64_t stop = line.stop_cycle;
+    const uint32_t pixel_count = uint32_t(line.advance_cycles.size()) + 1;
+
+    // Channels, with live cycles and triggers per pixel
+    PixelActivity activity;
+    activity.live.assign(pixel_count, {});
+    activity.input.assign(pixel_count, {});
+    for (int c = 0; c < kChannels; ++c) {
+        ChannelModel channel(params.channel[c], c);
+        if (c == probe_channel && probe) channel.set_probe(probe);
+        for (int64_t n = 0; n < cycles; ++n) {
+            bool running = n < stop;
+            bool inhibit_sync = pin(stimulus.inhibit, n - 2, uint8_t(1u << c));
+            bool gate = params.gate_enable && !pin(stimulus.timing, n - 3, kGateIn);
+            uint32_t triggers = channel.counters().input;
+            channel.step(stimulus.samples[n][c], inhibit_sync, gate, running);
+            if (running && !channel.last_inhibit()) ++activity.live[line.pixel[n]][c];
+            if (channel.counters().input != triggers) ++activity.input[line.pixel[n]][c];
+        }
+        channel.finish();
+        result.undecided += channel.undecided();
+        result.counters[c] = channel.counters();
+        result.events[c] = channel.take();
+        for (EventDecision& event : result.events[c]) {
+            event.pixel = line.pixel[event.trigger_cycle];
+            event.sync_count = line.sync_count[event.trigger_cycle];
+            event.timestamp = line.timestamp[event.cf_cycle];
+        }
+    }
+
+    build_pixels(params, line, activity, result);
+    if (result.undecided == 0) check_pixel_sums(result);
 
     if (!params.list_enable) return result;
 

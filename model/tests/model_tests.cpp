@@ -6,6 +6,7 @@
 #include <cstdio>
 #include <functional>
 #include <map>
+#include <stdexcept>
 #include <string>
 #include <vector>
 
@@ -104,6 +105,12 @@ RunParams calibrated_run() {
 }
 
 uint32_t energy_word(uint64_t record) { return uint32_t(record >> 32); }
+
+// Extension word of a full record: 0 live time, 1 input count, 2 output count
+uint32_t extension_word(const PixelRecord& record, int channel, int which) {
+    size_t index = 6 + kChannels * 1024 + 3 * channel + which;
+    return index < record.words.size() ? record.words[index] : 0xDEADBEEFu;
+}
 uint32_t record_type(uint64_t record) { return energy_word(record) >> 29; }
 
 // ---------------------------------------------------------------------------
@@ -342,7 +349,6 @@ void test_back_to_back_increments() {
 
 void test_bank_swap_in_flight() {
     RunParams params = calibrated_run();
-    params.extension_words = 3;
     params.pixel_timer = true;
     params.pixel_dwell = 4000;
     Trace trace(12000, 2000.0);
@@ -380,7 +386,6 @@ void test_bank_swap_in_flight() {
 
 void test_overrun_merge() {
     RunParams params = calibrated_run();
-    params.extension_words = 3;
     params.pixel_timer = true;
     params.pixel_dwell = 2048;
     params.pixel_drain_cycles = 3000;
@@ -394,7 +399,7 @@ void test_overrun_merge() {
 
     // Banks free after 1,024 + 3,000 cycles, so every second advance overruns
     int merged = 0, overrun = 0;
-    uint32_t counted = 0;
+    uint32_t counted = 0, output_words = 0, input_words = 0;
     for (size_t i = 0; i < result.pixels.size(); ++i) {
         const PixelRecord& record = result.pixels[i];
         CHECK_EQ(record.pixel, i);
@@ -404,18 +409,260 @@ void test_overrun_merge() {
         CHECK_EQ(record.words[0] >> 28, 2);
         CHECK_EQ((record.words[0] >> 24) & 3, (record.merged ? 1 : 0) | (record.overrun ? 2 : 0));
         if (record.overrun) {
-            CHECK_EQ(record.words.size(), 30);
+            CHECK_EQ(record.words.size(), 6);
             CHECK_EQ(record.words[2] >> 16, 0);
+            CHECK_EQ(record.words[5] >> 16, 0);
+            CHECK_EQ(record.words[3], record.close_cycle - record.open_cycle);
             CHECK(i > 0 && (result.pixels[i - 1].merged || result.pixels[i - 1].overrun));
         } else {
             CHECK_EQ(record.words.size(), 8222);
+            CHECK_EQ(record.words[5] >> 16, 3);
             for (size_t w = 6; w < 6 + 1024; ++w) counted += (record.words[w] & 0xFFFF) + (record.words[w] >> 16);
+            input_words += extension_word(record, 0, 1);
+            output_words += extension_word(record, 0, 2);
         }
     }
     CHECK(merged >= 1);
     CHECK(overrun >= 1);
     CHECK_EQ(counted, result.counters[0].output);
     CHECK_EQ(result.counters[0].output, 6);
+    CHECK_EQ(output_words, 6);
+    CHECK_EQ(input_words, result.counters[0].input);
+}
+
+// Advance pins that give advances in exactly the listed cycles
+void advance_at(Stimulus& stimulus, const std::vector<int64_t>& cycles) {
+    for (int64_t cycle : cycles)
+        for (int64_t n = cycle - 3; n < cycle + 1; ++n) stimulus.timing[n] |= kPixelAdvanceIn;
+}
+
+void test_merged_counters() {
+    RunParams params = calibrated_run();
+    params.pixel_external = true;
+    Trace trace(12000, 2000.0);
+    for (int64_t at : {2000, 4010, 4200, 6000}) trace.step(at, 300);
+    trace.pulse_inhibit(5000, 100);
+    const int64_t stop = 9000;
+    Stimulus stimulus = stimulus_from(trace, stop);
+    advance_at(stimulus, {4000, 4064});
+    RunResult result = run_model(params, stimulus, HostSchedule{});
+    CHECK_EQ(result.timeline.advance_cycles.size(), 2);
+    CHECK_EQ(result.pixels.size(), 3);
+    if (result.pixels.size() != 3) return;
+    const PixelRecord& first = result.pixels[0];
+    const PixelRecord& merged = result.pixels[1];
+    const PixelRecord& joined = result.pixels[2];
+
+    // The second advance finds bank 0 held, so pixel 2 joins pixel 1
+    CHECK(!first.merged && !first.overrun);
+    CHECK(merged.merged && !merged.overrun);
+    CHECK(joined.overrun && !joined.merged);
+    CHECK_EQ(first.words[3], 4000);
+    CHECK_EQ(merged.words[3], stop - 4000);
+    CHECK_EQ(joined.words[3], stop - 4064);
+    CHECK_EQ(merged.words[0], 2u << 28 | 1u << 24 | 8222);
+    CHECK_EQ(merged.words[5] >> 16, 3);
+    CHECK_EQ(joined.words.size(), 6);
+    CHECK_EQ(joined.words[0], 2u << 28 | 2u << 24 | 6);
+    CHECK_EQ(joined.words[5] >> 16, 0);
+
+    // Counters of both pixels in the merged record, live time by cycle
+    for (int c = 0; c < kChannels; ++c) {
+        const ChannelCounters& run = result.counters[c];
+        CHECK_EQ(run.input, 4);
+        CHECK_EQ(extension_word(first, c, 0), 4000 - kStartupInhibit);
+        CHECK_EQ(extension_word(first, c, 1), 1);
+        CHECK_EQ(extension_word(first, c, 2), 1);
+        CHECK_EQ(extension_word(merged, c, 0), run.live_time - (4000 - kStartupInhibit));
+        CHECK(extension_word(merged, c, 0) < stop - 4000 - 100);
+        CHECK_EQ(extension_word(merged, c, 1), 3);
+        CHECK_EQ(extension_word(merged, c, 2), 3);
+        CHECK_EQ(result.pixel_sums[c].live, run.live_time);
+        CHECK_EQ(result.pixel_sums[c].input, run.input);
+        CHECK_EQ(result.pixel_sums[c].output, run.output);
+        CHECK(!result.pixel_sums[c].saturated);
+    }
+}
+
+// Timeline with timestamp equal to the cycle and advances in the listed cycles
+RunTimeline plain_timeline(int64_t cycles, int64_t stop, const std::vector<int64_t>& advances) {
+    RunTimeline line;
+    line.timestamp.resize(cycles);
+    line.pixel.resize(cycles);
+    line.sync_count.assign(cycles, 0);
+    uint32_t pixel = 0;
+    for (int64_t n = 0; n < cycles; ++n) {
+        if (pixel < advances.size() && advances[pixel] == n) ++pixel;
+        line.timestamp[n] = uint64_t(n);
+        line.pixel[n] = pixel;
+    }
+    line.advance_cycles = advances;
+    line.stop_cycle = stop;
+    return line;
+}
+
+EventDecision accepted_event(int channel, uint32_t pixel, int64_t decision, uint16_t energy) {
+    EventDecision event;
+    event.channel = channel;
+    event.trigger_cycle = event.cf_cycle = decision - 300;
+    event.decision_cycle = decision;
+    event.accepted = true;
+    event.filter = 3;
+    event.energy = energy;
+    event.pixel = pixel;
+    return event;
+}
+
+PixelActivity quiet_activity(size_t pixels) {
+    PixelActivity activity;
+    activity.live.assign(pixels, {});
+    activity.input.assign(pixels, {});
+    return activity;
+}
+
+void test_late_rule() {
+    RunParams params = calibrated_run();
+    RunTimeline line = plain_timeline(5000, 3000, {1000});
+    RunResult result;
+    result.events[0] = {accepted_event(0, 0, 1500, 400), accepted_event(0, 0, 2024, 404),
+                        accepted_event(0, 0, 2100, 65535), accepted_event(0, 1, 2200, 404)};
+    result.counters[0].output = 4;
+    result.counters[0].input = 4;
+    build_pixels(params, line, quiet_activity(2), result);
+    CHECK_EQ(result.pixels.size(), 2);
+    if (result.pixels.size() != 2) return;
+
+    // Decided 1,024 cycles after the advance: the bank drains, so the increment is
+    // lost, and the late event beyond the last bin is no output count either
+    const PixelRecord& record = result.pixels[0];
+    CHECK_EQ(record.words[2], 1024u << 16 | 1u << 8);
+    CHECK_EQ(record.words[6 + 50] & 0xFFFF, 1);
+    CHECK_EQ(record.words[6 + 50] >> 16, 0);
+    CHECK_EQ(extension_word(record, 0, 2), 1);
+    CHECK_EQ(result.hist_over[0], 1);
+    CHECK_EQ(result.late_records, 1);
+    CHECK_EQ(result.pixels[1].words[2], 1024u << 16);
+    CHECK_EQ(extension_word(result.pixels[1], 0, 2), 1);
+
+    // The late record excuses the sums
+    bool refused = false;
+    try {
+        check_pixel_sums(result);
+    } catch (const std::logic_error&) {
+        refused = true;
+    }
+    CHECK(!refused);
+}
+
+void test_counter_saturation() {
+    RunParams params = calibrated_run();
+    RunTimeline line = plain_timeline(5000, 3000, {1000, 1064});
+    PixelActivity activity = quiet_activity(3);
+    activity.live[0][0] = (uint64_t(1) << 32) + 5;
+    activity.input[0][0] = 0xFFFFFFFEu;
+    activity.input[1][1] = 0x80000000u;
+    activity.input[2][1] = 0x80000000u;
+    activity.live[1][2] = 0x7FFFFFFFu;
+    activity.live[2][2] = 0x80000000u;
+    RunResult result;
+    build_pixels(params, line, activity, result);
+    CHECK_EQ(result.pixels.size(), 3);
+    if (result.pixels.size() != 3) return;
+    CHECK(result.pixels[1].merged);
+    CHECK_EQ(extension_word(result.pixels[0], 0, 0), 0xFFFFFFFFu);
+    CHECK_EQ(extension_word(result.pixels[0], 0, 1), 0xFFFFFFFEu);
+    CHECK_EQ(extension_word(result.pixels[1], 1, 1), 0xFFFFFFFFu);
+    CHECK_EQ(extension_word(result.pixels[1], 2, 0), 0xFFFFFFFFu);
+    CHECK(result.pixel_sums[0].saturated);
+    CHECK(result.pixel_sums[1].saturated);
+    CHECK(result.pixel_sums[2].saturated);
+    CHECK(!result.pixel_sums[3].saturated);
+}
+
+void test_record_queue_limit() {
+    RunParams params = calibrated_run();
+    params.pixel_external = true;
+    params.pixel_drain_cycles = 100000;
+    Trace trace(9000, 2000.0);
+    trace.step(1500, 300);
+    trace.step(3620, 300);  // in pixel 17, which gets no record
+    const int64_t stop = 5000;
+    Stimulus stimulus = stimulus_from(trace, stop);
+    std::vector<int64_t> advances;
+    for (int k = 0; k < 20; ++k) advances.push_back(2000 + 100 * k);
+    advance_at(stimulus, advances);
+    RunResult result = run_model(params, stimulus, HostSchedule{});
+    CHECK_EQ(result.timeline.advance_cycles.size(), 20);
+
+    // Pixel 0's record leaves at 3,025, so 14 records wait from pixel 15 on
+    CHECK_EQ(result.pixels.size(), 15);
+    CHECK_EQ(result.unrecorded_pixels, 6);
+    for (size_t i = 0; i < result.pixels.size(); ++i) {
+        CHECK_EQ(result.pixels[i].pixel, i);
+        CHECK_EQ(result.pixels[i].overrun, i >= 2);
+    }
+    if (result.pixels.size() < 2) return;
+    const PixelRecord& merged = result.pixels[1];
+    CHECK(merged.merged);
+    CHECK_EQ(merged.words[3], stop - 2000);
+    CHECK_EQ(extension_word(merged, 0, 1), 1);
+    CHECK_EQ(extension_word(merged, 0, 2), 1);
+    CHECK_EQ(result.pixel_sums[0].input, result.counters[0].input);
+}
+
+void test_sum_check_refuses() {
+    RunParams params = calibrated_run();
+    Trace trace(9000, 2000.0);
+    trace.step(2000, 300);
+    Stimulus stimulus = stimulus_from(trace, 6000);
+    RunResult result = run_model(params, stimulus, HostSchedule{});
+    CHECK_EQ(result.pixels.size(), 1);
+    if (result.pixels.empty()) return;
+    auto refused = [](const RunResult& bad) {
+        try {
+            check_pixel_sums(bad);
+        } catch (const std::logic_error& error) {
+            std::printf("  refused: %s\n", error.what());
+            return true;
+        }
+        return false;
+    };
+    CHECK(!refused(result));
+
+    RunResult more_output = result;
+    ++more_output.pixel_sums[4].output;
+    CHECK(refused(more_output));
+
+    RunResult long_live = result;
+    size_t live = 6 + 8 * 1024 + 3 * 2;
+    long_live.pixels[0].words[live] = long_live.pixels[0].words[3] + 1;
+    CHECK(refused(long_live));
+
+    RunResult saturated = more_output;
+    saturated.pixel_sums[4].saturated = true;
+    CHECK(!refused(saturated));
+}
+
+void test_list_flush_register() {
+    RunParams params;
+    CHECK_EQ(params.list_flush, 100);
+    CHECK_EQ(params.list_flush_cycles(), 6500);
+    struct Case {
+        uint32_t data;
+        uint32_t field;
+        int64_t cycles;
+    };
+    for (const Case& item : {Case{0, 0, 65}, Case{1, 1, 65}, Case{1000, 1000, 65000}, Case{1023, 1023, 65000},
+                             Case{0xFFFFF401, 1, 65}}) {
+        std::string error;
+        CHECK(apply_register_write(params, 0x1013, item.data, &error));
+        CHECK_EQ(params.list_flush, item.field);
+        CHECK_EQ(params.list_flush_cycles(), item.cycles);
+    }
+    bool written = false;
+    params.list_flush = 250;
+    for (const RegisterWrite& write : encode_registers(params)) written |= write.address == 0x1013 && write.data == 250;
+    CHECK(written);
 }
 
 // Short pulses on a flat baseline decide every 30 cycles into one bin
@@ -738,7 +985,8 @@ struct Test {
 
 }  // namespace
 
-int main() {
+int main(int argc, char** argv) {
+    std::string only = argc > 1 ? argv[1] : "";
     const std::vector<Test> tests = {
         {"register defaults and decoding", test_register_defaults},
         {"wrap22 and calibration rounding", test_arithmetic},
@@ -752,6 +1000,12 @@ int main() {
         {"back-to-back increments of one bin", test_back_to_back_increments},
         {"bank swap with increments in flight", test_bank_swap_in_flight},
         {"overrun gives MERGED and OVERRUN records", test_overrun_merge},
+        {"two advances 64 cycles apart merge their counters and lengths", test_merged_counters},
+        {"late increments are flagged and not output counts", test_late_rule},
+        {"pixel counters saturate at 2^32-1", test_counter_saturation},
+        {"short records wait for fewer than 14 queued records", test_record_queue_limit},
+        {"extension words that disagree with the run counters are refused", test_sum_check_refuses},
+        {"LIST_FLUSH is clamped to 1 to 1,000 us", test_list_flush_register},
         {"pixel spectrum saturates at 65,535", test_saturation},
         {"event pending across a sync keeps its SYNC_GEN", test_sync_pending_event},
         {"rollover marker and EPOCH bit", test_rollover_epoch},
@@ -766,11 +1020,17 @@ int main() {
 
     int passed = 0, failed = 0;
     for (const Test& test : tests) {
+        if (std::string(test.name).find(only) == std::string::npos) continue;
         std::printf("RUN  %s\n", test.name);
         std::fflush(stdout);
         failures_in_test = 0;
         auto start = std::chrono::steady_clock::now();
-        test.run();
+        try {
+            test.run();
+        } catch (const std::exception& error) {
+            ++failures_in_test;
+            std::printf("  exception: %s\n", error.what());
+        }
         double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
         if (failures_in_test == 0) {
             ++passed;
@@ -780,6 +1040,10 @@ int main() {
             std::printf("FAIL %s (%d checks, %.2f s)\n", test.name, failures_in_test, seconds);
         }
         std::fflush(stdout);
+    }
+    if (passed + failed == 0) {
+        std::printf("no test matches '%s'\n", only.c_str());
+        ++failed;
     }
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed == 0 ? 0 : 1;

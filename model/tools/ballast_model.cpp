@@ -92,6 +92,9 @@ RunParams run_params_for(const Options& options, double ev_per_count) {
     params.pixel_dwell = uint32_t(options.integer("dwell", 65000));
     params.pixel_external = options.has("pixel-every");
     params.timestamp_preset = uint64_t(options.integer("ts-preset", 0)) & kTimestampMask;
+    int64_t flush = options.integer("list-flush", params.list_flush);
+    if (flush < 0 || flush > 1023) throw std::runtime_error("--list-flush outside the 10-bit field of LIST_FLUSH");
+    params.list_flush = uint32_t(flush);
     return params;
 }
 
@@ -99,7 +102,7 @@ int command_gen(int argc, char** argv) {
     Options options = parse(argc, argv,
                             {"out", "cycles", "rate", "seed", "ev-per-count", "noise", "leakage", "rise-min",
                              "rise-max", "continuum", "inhibit-lead", "inhibit-length", "thr", "list", "dwell",
-                             "pixel-every", "sync-at", "ts-preset", "tail", "channels"});
+                             "pixel-every", "sync-at", "ts-preset", "tail", "channels", "list-flush"});
     if (!options.has("out")) throw std::runtime_error("gen needs --out PREFIX");
     GeneratorConfig base = generator_from(options);
     int64_t run_cycles = options.integer("cycles", 20000);
@@ -169,6 +172,8 @@ int command_run(int argc, char** argv) {
     }
     std::printf("run: %zu cycles, %u triggers, %u accepted, %zu pixel records, %zu list records, %u dropped\n",
                 stimulus.size(), input, output, result.pixels.size(), result.list.size(), result.list_dropped);
+    std::printf("run: LIST_FLUSH %u us (%" PRId64 " cycles), %u pixels without a record, %u records late\n",
+                params.list_flush, params.list_flush_cycles(), result.unrecorded_pixels, result.late_records);
     if (result.undecided) {
         std::fprintf(stderr, "run: %zu events still undecided at the end of the stimulus\n", result.undecided);
         return 1;

@@ -66,15 +66,18 @@ struct RunParams {
     bool pixel_timer = true;
     uint32_t pixel_dwell = 65000;
 
-    // TS_PRESET, HIST_SHIFT
+    // TS_PRESET, HIST_SHIFT, LIST_FLUSH
     uint64_t timestamp_preset = 0;
     int pixel_shift = 2;
     int run_shift = 2;
+    uint32_t list_flush = 100;
 
     // Not registers: readout timing that the core does not decide alone
     int64_t pixel_drain_cycles = 6000;
-    int extension_words = 0;  // per channel: 0, or 3 for live time, input and output counts
     int64_t list_drain_period = 1;
+
+    // LIST_FLUSH as the core uses it: 1 to 1,000 us of 65 cycles
+    int64_t list_flush_cycles() const;
 
     std::string check() const;
 };

@@ -16,10 +16,15 @@ constexpr int kPixelBins = 2048;
 constexpr int kRunBins = 4096;
 constexpr int64_t kSwapHold = 1024;
 constexpr int64_t kAdvanceSpacing = 64;
-constexpr int kListFifoDepth = 2048;
+constexpr int kListFifoDepth = 4096;
 constexpr int kListResumeRoom = 16;
 constexpr int kChannelListQueue = 4;
 constexpr int kMarkerSlots = 2;
+constexpr int kExtensionWords = 3;
+
+// Record queue of run control: a short record is queued only while fewer than
+// kRecordQueueShortLimit records wait
+constexpr int kRecordQueueShortLimit = 14;
 
 // List arbiter timing of the RTL: an accepted event enters its channel queue
 // kListEventDelay cycles after its decision cycle, a marker enters its slot
@@ -72,6 +77,20 @@ struct PixelRecord {
     std::vector<uint32_t> words;
 };
 
+// Live cycles and triggers of each channel, per pixel number
+struct PixelActivity {
+    std::vector<std::array<uint64_t, kChannels>> live;
+    std::vector<std::array<uint64_t, kChannels>> input;
+};
+
+// Extension words of the full records summed per channel, against the run counters
+struct CounterSums {
+    uint64_t live = 0;
+    uint64_t input = 0;
+    uint64_t output = 0;
+    bool saturated = false;
+};
+
 struct ListEntry {
     int64_t cycle = 0;  // creation cycle, or FIFO write cycle in the merged stream
     int channel = -1;   // -1 for markers
@@ -93,6 +112,9 @@ struct RunResult {
     std::array<uint32_t, kChannels> hist_over{};
     std::array<std::vector<uint32_t>, kChannels> run_spectrum;
     std::vector<PixelRecord> pixels;
+    std::array<CounterSums, kChannels> pixel_sums{};
+    uint32_t late_records = 0;
+    uint32_t unrecorded_pixels = 0;
     std::array<std::vector<ListEntry>, kChannels> channel_records;
     std::vector<ListEntry> markers;
     std::vector<ListEntry> list;
@@ -109,6 +131,16 @@ RunTimeline build_timeline(const RunParams& params, const Stimulus& stimulus,
 // records (decision cycles) and markers (cycles they arose in) from result and
 // fills result.list and result.list_dropped.
 void merge_list(const RunParams& params, const RunTimeline& line, const HostSchedule& host, RunResult& result);
+
+// Pixel banks, spectra, counter sets and pixel records from the decided events
+// in result.events and the per-pixel activity; fills result.pixels,
+// result.run_spectrum, result.hist_over and result.pixel_sums
+void build_pixels(const RunParams& params, const RunTimeline& line, const PixelActivity& activity, RunResult& result);
+
+// Throws std::logic_error when the extension words of a channel do not sum to
+// its run counters, unless a record is late or a counter saturated, or when a
+// live time exceeds its record length
+void check_pixel_sums(const RunResult& result);
 
 RunResult run_model(const RunParams& params, const Stimulus& stimulus, const HostSchedule& host,
                     int probe_channel = -1, std::vector<ChannelProbe>* probe = nullptr);
