@@ -13,7 +13,7 @@ Interface                          Clock      Worst margin  State
 ADC data, FCO and DCO (LVDS)       227.5 MHz  0.31 ns       met on assumed ADC and tap figures
                                    DCO                      once the eye scan sets the input delay
                                                             at bring-up
-ADC setup port (SPI)               5 MHz      51.8 ns       met on assumed ADC figures
+ADC setup port (SPI)               5 MHz      4.9 ns        met on assumed ADC figures
 Timing lines and reset inhibits    65 MHz     10.1 ns       met for pulses of at least 30.8 ns
 USB bridge                         100 MHz    0.47 ns       met on assumed bridge figures
 =================================  =========  ============  ==========================================
@@ -205,9 +205,12 @@ delays matters, so the insertion delay of the control clock drops out.
 The master changes SDIO on the control clock edge that lowers SCLK, and the ADC takes
 it 100 ns later on the rising edge. CSN falls 100 ns before the first rising edge and
 rises 100 ns after the last falling edge. For a read, the master releases SDIO on the
-16th rising edge. The ADC drives each read bit after a falling edge, and the master
-stores the SDIO pin in a flop on every control clock edge. The bit it keeps is the one
-stored on the edge before the next rising edge of SCLK, 80 ns after the falling edge.
+control clock edge that lowers SCLK after the 16th rising edge, so the last address bit
+(A0) is held for a half period like every other bit. The ADC turns SDIO around after
+that same falling edge and drives each read bit after a falling edge. The master
+stores the SDIO pin in a flop on every control clock edge, and the bit it keeps is the
+one stored on the edge before the next rising edge of SCLK, 80 ns after the falling
+edge.
 
 A transfer takes 251 control cycles (5.02 us) from the ``SPI_CTRL`` write, and
 ``SPI_CTRL`` bit 8 (busy) clears in the cycle in which CSN rises. A read result is in
@@ -232,13 +235,16 @@ ADC SDIO setup and hold to SCLK rising                        2.0     assumed
 ADC CSN setup to the first SCLK rising edge                   2.0     assumed
 ADC CSN hold after the last SCLK edge                         2.0     assumed
 ADC SCLK falling to SDIO valid (read)                 0       15.0    assumed
+ADC SCLK falling to SDIO driven (read turn-around)    10.0            assumed
 ADC SCLK rate                                                 25 MHz  assumed
 ====================================================  ======  ======  ================
 
 An output reaches its pin between 0.378 + 0 + 1.841 = 2.22 ns and 0.460 + 4.0 + 1.844 =
 6.30 ns after its control clock edge, and the board adds 0.2 to 1.0 ns. Two outputs
 launched on one edge therefore differ by at most 6.30 + 1.0 - 2.22 - 0.2 = 4.88 ns at
-the ADC.
+the ADC. A released SDIO is no longer driven at the ADC from 0.378 + 0 + 1.792 + 0.2
+= 2.37 ns after its control clock edge at the earliest, and from 0.460 + 4.0 + 2.050 +
+1.0 = 7.51 ns at the latest.
 
 Checks
 ~~~~~~
@@ -248,10 +254,16 @@ Check at the ADC             Arithmetic                                         
 ===========================  ====================================================  ======
 SDIO setup (write)           100 - 4.88 - 2.0                                      93.1
 SDIO hold (write)            100 - 4.88 - 2.0                                      93.1
+SDIO hold (A0 of a read)     100 + 2.37 - (6.30 + 1.0) - 2.0                       93.1
 CSN setup                    100 - 4.88 - 2.0                                      93.1
 CSN hold                     100 - 4.88 - 2.0                                      93.1
 SCLK rate                    5 MHz against 25 MHz                                  5 x
 ===========================  ====================================================  ======
+
+The hold of A0 counts from the 16th rising edge at its latest arrival to the release
+100 ns later at its earliest. A release on the 16th rising edge itself, as in release
+1.0, gives 2.37 - 7.30 - 2.0 = -6.9 ns, and A0 is then held only by the slow rise of
+the pull-up when it is 0.
 
 The read checks are made at the SDIO flop in the FPGA, from the control clock edge that
 lowered SCLK.
@@ -261,7 +273,7 @@ Check at the FPGA            Arithmetic                                         
 ===========================  ====================================================  ======
 Read setup                   80 - (6.30 + 1.0 + 15.0 + 1.0 + 0.940 + 4.0) - 0      51.8
 Read hold                    (200 + 2.22 + 0.2 + 0 + 0.2 + 0.857) - 80 - 0.268     123.2
-FPGA off before ADC drives   (100 + 2.22 + 0.2) - (0.460 + 4.0 + 2.050)            95.9
+FPGA off before ADC drives   (2.22 + 0.2 + 10.0) - 7.51                            4.9
 ===========================  ====================================================  ======
 
 The read hold counts from the next falling edge, 200 ns after the one that launched the
@@ -272,6 +284,11 @@ stable for more than 50 ns, so no synchronizer is needed. After a read, the ADC 
 release SDIO within 95 ns of CSN rising, because the master can drive it again one half
 period after the next start. Converters of this kind release it within a few ns
 (assumed).
+
+The turn-around after A0 is the smallest margin of the port, and it rests on the
+assumed 10 ns in which the ADC turns SDIO into an output after the falling edge. Check
+that figure in the ADC data sheet, because an ADC that drives SDIO within 5.1 ns of the
+falling edge drives against the FPGA for a few ns.
 
 Timing lines and reset inhibits
 -------------------------------

@@ -236,8 +236,9 @@ Bits        Field
 Bits go out most significant first. SCLK idles low. The master changes SDIO after
 falling edges and samples it before rising edges. Chip select falls half an SCLK
 period before the first rising edge and rises half a period after the last falling
-edge. For a read the master releases SDIO right after the sixteenth rising edge, half
-a period before the ADC drives it, and puts the byte into ``SPI_DATA`` at the end.
+edge. For a read the master holds SDIO until the falling edge that follows the
+sixteenth rising edge, so the ADC's hold on the last address bit does not rest on
+route delays and the pull-up, and puts the byte into ``SPI_DATA`` at the end.
 
 A write of ``SPI_CTRL`` with bit 0 set starts a transfer unless one is running, and
 bit 8 reads as busy until it ends. ``ADC_PDWN`` drives the two power-down pins.

@@ -290,10 +290,12 @@ Writes of ``RESET_CTRL`` bits 0 and 3 start the software reset sequence of the c
 usb domain (clock and reset plan), and bits 1 and 2 start the realignment of ADC A or B,
 as ``RX_CTRL`` bits 0 and 8 do. A write of ``SPI_CTRL`` with bit 0 set starts a 24-bit
 transfer to the ADC in bit 1, a read when bit 2 is set, and bit 8 reads 1 until CSN
-rises again (5.02 us). A read transfer puts the ADC byte into ``SPI_DATA`` at its end,
-over any value written there. ``BUS_TIMEOUT`` 0 makes every core and receive access end
+rises again (5.02 us). In a read the FPGA drives SDIO up to the SCLK falling edge that
+follows the 16th rising edge and leaves it to the ADC from that edge until CSN rises. A
+read transfer puts the ADC byte into ``SPI_DATA`` at its end, over any value written
+there. ``BUS_TIMEOUT`` 0 makes every core and receive access end
 with ``TIMEOUT``. ``CMD_DISCARDS``, ``BUS_ERRORS`` and both fields of ``RX_LOSS_COUNT``
-saturate, and ``RX_FRAME_ERRORS`` wraps.
+saturate.
 
 Receive domains
 ~~~~~~~~~~~~~~~
@@ -304,7 +306,8 @@ ADC A at 0x0100, ADC B at 0x0200.
 Offset   Register          Access  Reset  Fields
 =======  ================  ======  =====  =================================================
 0x00     RX_ALIGN          RO      0      0 aligned, 1 failed, 11:8 slips used
-0x01     RX_FRAME_ERRORS   RO      0      frame errors since alignment
+0x01     RX_FRAME_ERRORS   RO      0      frame errors since alignment, saturating at
+                                          0xFFFFFFFF
 0x02     RX_IN_DELAY       RW      0      6:0 input delay target in taps, 14:8 taps set
                                           now (RO), 16 busy (RO), 17 delay at the end
                                           it last moved towards (RO)

@@ -1,13 +1,14 @@
 # Control domain: register bus, resets and ADC setup
 
-CTRL_BUILD := $(BUILD)/ctrl
-CTRL_RTL   := $(sort $(wildcard rtl/ctrl/*.sv))
-CTRL_TOPS  := reg_master reg_handshake reset_control spi_master
+CTRL_BUILD  := $(BUILD)/ctrl
+CTRL_RTL    := $(sort $(wildcard rtl/ctrl/*.sv))
+CTRL_TOPS   := reg_master reg_handshake reset_control spi_master
+CTRL_MODELS := tb/models/adc_spi_model.sv
 
-.PHONY: lint-ctrl smoke-ctrl proof-ctrl proof-ctrl-pdr ooc-ctrl
+.PHONY: lint-ctrl smoke-ctrl smoke-spi-selfcheck proof-ctrl proof-ctrl-pdr ooc-ctrl
 
 LINTS += lint-ctrl
-TESTS += smoke-ctrl proof-ctrl
+TESTS += smoke-ctrl smoke-spi-selfcheck proof-ctrl
 FULL  += ooc-ctrl proof-ctrl-pdr
 
 # Lint every unit as a top
@@ -26,12 +27,27 @@ CTRL_SMOKES := reg_bus reset_control spi
 
 smoke-ctrl: $(foreach test,$(CTRL_SMOKES),$(CTRL_BUILD)/smoke_$(test).ok)
 
-$(CTRL_BUILD)/smoke_%.ok: tb/ctrl/smoke_%.sv $(CTRL_RTL)
+$(CTRL_BUILD)/smoke_%.ok: tb/ctrl/smoke_%.sv $(CTRL_RTL) $(CTRL_MODELS)
 	@mkdir -p $(@D)
-	iverilog -g2012 -s smoke_$* -o $(CTRL_BUILD)/smoke_$*.vvp $(CTRL_RTL) $<
+	iverilog -g2012 -s smoke_$* -o $(CTRL_BUILD)/smoke_$*.vvp $(CTRL_RTL) $< $(CTRL_MODELS)
 	timeout 60 vvp -n $(CTRL_BUILD)/smoke_$*.vvp | tee $(CTRL_BUILD)/smoke_$*.log
 	@grep -Eq '^[0-9]+ passed, 0 failed$$' $(CTRL_BUILD)/smoke_$*.log || \
 	  { echo "smoke_$*: no clean result line"; exit 1; }
+	@touch $@
+
+# The SPI smoke test with SDIO let go on the sixteenth SCLK rise, as in
+# release 1.0, must fail on the hold check of the ADC model
+smoke-spi-selfcheck: $(CTRL_BUILD)/smoke_spi_early.ok
+
+$(CTRL_BUILD)/smoke_spi_early.ok: tb/ctrl/smoke_spi.sv $(CTRL_RTL) $(CTRL_MODELS)
+	@mkdir -p $(@D)
+	iverilog -g2012 -P smoke_spi.EARLY_RELEASE=1 -s smoke_spi -o $(CTRL_BUILD)/smoke_spi_early.vvp \
+	  $(CTRL_RTL) $< $(CTRL_MODELS)
+	timeout 60 vvp -n $(CTRL_BUILD)/smoke_spi_early.vvp | tee $(CTRL_BUILD)/smoke_spi_early.log
+	@grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(CTRL_BUILD)/smoke_spi_early.log && \
+	  grep -q 'ADC A SPI: SDIO changed .* after SCLK rise 16, within the hold time' $(CTRL_BUILD)/smoke_spi_early.log || \
+	  { echo "smoke-spi-selfcheck: the early SDIO release was not caught by the hold check"; exit 1; }
+	@echo "smoke-spi-selfcheck: the early SDIO release fails the hold check, as it must"
 	@touch $@
 
 # No-replay proof of the handshake, its covers, and the broken variant,

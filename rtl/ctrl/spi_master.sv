@@ -1,7 +1,10 @@
 // ADC setup port
 
 module spi_master #(
-  parameter int HALF_PERIOD = 5
+  parameter int HALF_PERIOD = 5,
+  // Let go of SDIO with the sixteenth rise of a read, as release 1.0 did.
+  // Only the selfcheck of the ADC hold check sets it.
+  parameter bit EARLY_RELEASE = 1'b0
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -56,6 +59,7 @@ module spi_master #(
   wire start       = reg_req && reg_write && reg_addr == 8'h08 && reg_wdata[0] && !busy;
   wire half_done   = phase == 4'(HALF_PERIOD - 1);
   wire sample_read = active_read && bit_count <= 5'(FRAME_BITS - INSTRUCTION_BITS);
+  wire turnaround  = active_read && bit_count == 5'(FRAME_BITS - INSTRUCTION_BITS);
 
   // Answer register accesses one cycle later
   always_ff @(posedge clk or posedge rst) begin
@@ -153,14 +157,19 @@ module spi_master #(
             if (!adc_sclk[active_b]) begin
               adc_sclk[active_b] <= 1'b1;
               bit_count          <= bit_count - 5'd1;
-              // Release the line after the last instruction bit so the ADC can drive it
-              if (active_read && bit_count == 5'(FRAME_BITS - INSTRUCTION_BITS + 1))
+              if (EARLY_RELEASE && active_read && bit_count == 5'(FRAME_BITS - INSTRUCTION_BITS + 1))
                 adc_sdio_oe[active_b] <= 1'b0;
             end else begin
               adc_sclk[active_b]     <= 1'b0;
               adc_sdio_out[active_b] <= frame[23];
               if (bit_count == '0)
                 state <= FINISH;
+
+              // Release the line on the fall after the last address bit, which
+              // keeps A0 a half period past the rise that takes it. The ADC
+              // starts to drive after this same fall.
+              if (!EARLY_RELEASE && turnaround)
+                adc_sdio_oe[active_b] <= 1'b0;
             end
           end
         end

@@ -123,7 +123,8 @@ module adc_receiver #(
     end
   end
 
-  // Count frame errors from alignment on and keep the age of the last three
+  // Count frame errors from alignment on, stopping at the top, and keep the
+  // age of the last three
   always_ff @(posedge rx_clk or posedge rx_rst) begin
     if (rx_rst) begin
       frame_errors <= '0;
@@ -134,7 +135,8 @@ module adc_receiver #(
       for (int i = 0; i < 3; i++)
         error_age[i] <= '1;
     end else if (frame_error) begin
-      frame_errors <= frame_errors + 32'd1;
+      if (frame_errors != '1)
+        frame_errors <= frame_errors + 32'd1;
       error_age[0] <= 7'd1;
       for (int i = 1; i < 3; i++)
         error_age[i] <= error_age[i-1] == '1 ? '1 : error_age[i-1] + 7'd1;

@@ -1,6 +1,10 @@
 // ADC setup port smoke test
 
-module smoke_spi;
+`timescale 1ns/1ps
+
+module smoke_spi #(
+  parameter bit EARLY_RELEASE = 1'b0
+);
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -17,7 +21,9 @@ module smoke_spi;
   logic [1:0]  adc_sclk, adc_csn, adc_sdio_out, adc_sdio_oe, adc_pdwn;
   logic [1:0]  adc_sdio_in;
 
-  spi_master dut (
+  spi_master #(
+    .EARLY_RELEASE(EARLY_RELEASE)
+  ) dut (
     .clk         (clk),
     .rst         (rst),
     .reg_req     (reg_req),
@@ -35,40 +41,55 @@ module smoke_spi;
     .adc_pdwn    (adc_pdwn)
   );
 
-  // ADC model: take bits on rising edges, and after a read instruction drive
-  // the register value on falling edges, most significant bit first
-  logic [23:0] shifted   [0:1];
-  int          edges     [0:1];
-  logic [7:0]  value     [0:1];
-  logic [1:0]  drive     = 2'b00;
-  logic [1:0]  reading   = 2'b00;
-  logic [1:0]  drive_bit = 2'b00;
-  int          contention = 0;
+  // SDIO pads with the pull-up of the pinout
+  wire adc_a_sdio, adc_b_sdio;
 
-  for (genvar i = 0; i < 2; i++) begin : adc
-    always @(negedge adc_csn[i]) begin
-      edges[i]     = 0;
-      shifted[i]   = '0;
-      drive[i]     = 1'b0;
+  pullup (adc_a_sdio);
+  pullup (adc_b_sdio);
+
+  assign adc_a_sdio     = adc_sdio_oe[0] ? adc_sdio_out[0] : 1'bz;
+  assign adc_b_sdio     = adc_sdio_oe[1] ? adc_sdio_out[1] : 1'bz;
+  assign adc_sdio_in[0] = adc_a_sdio;
+  assign adc_sdio_in[1] = adc_b_sdio;
+
+  adc_spi_model #(.NAME("ADC A")) adc_a (
+    .sclk      (adc_sclk[0]),
+    .csn       (adc_csn[0]),
+    .sdio      (adc_a_sdio),
+    .pdwn      (adc_pdwn[0]),
+    .line_error(1'b0)
+  );
+
+  adc_spi_model #(.NAME("ADC B")) adc_b (
+    .sclk      (adc_sclk[1]),
+    .csn       (adc_csn[1]),
+    .sdio      (adc_b_sdio),
+    .pdwn      (adc_pdwn[1]),
+    .line_error(1'b0)
+  );
+
+  // Count control cycles with SDIO driven from both ends
+  int contention = 0;
+
+  always @(posedge clk)
+    if ((adc_sdio_oe[0] && adc_a.driving) || (adc_sdio_oe[1] && adc_b.driving))
+      contention++;
+
+  // Note where each read hands the line over, in SCLK rises seen and time since the last
+  realtime release_after [2];
+  int      release_edge  [2];
+
+  always @(negedge adc_sdio_oe[0])
+    if (!adc_csn[0]) begin
+      release_after[0] = $realtime - adc_a.last_rise;
+      release_edge[0]  = adc_a.edges;
     end
-    always @(posedge adc_sclk[i]) begin
-      if (!adc_csn[i]) begin
-        shifted[i] = {shifted[i][22:0], drive[i] ? drive_bit[i] : adc_sdio_out[i]};
-        edges[i]++;
-      end
+
+  always @(negedge adc_sdio_oe[1])
+    if (!adc_csn[1]) begin
+      release_after[1] = $realtime - adc_b.last_rise;
+      release_edge[1]  = adc_b.edges;
     end
-    always @(negedge adc_sclk[i]) begin
-      if (!adc_csn[i] && edges[i] == 16)
-        reading[i] = shifted[i][15];
-      if (!adc_csn[i] && edges[i] >= 16 && edges[i] < 24 && reading[i]) begin
-        drive[i]     = 1'b1;
-        drive_bit[i] = value[i][7 - (edges[i] - 16)];
-      end
-    end
-    always @(posedge adc_csn[i]) drive[i] = 1'b0;
-    always @(posedge clk) if (drive[i] && adc_sdio_oe[i]) contention++;
-    assign adc_sdio_in[i] = drive[i] ? drive_bit[i] : adc_sdio_out[i];
-  end
 
   int passed = 0;
   int failed = 0;
@@ -106,46 +127,78 @@ module smoke_spi;
     while (rdata[8]);
   endtask
 
+  // Read one ADC register and check the hand-over of SDIO
+  task automatic read_register(input int adc, input logic [12:0] address, input logic [7:0] expected);
+    logic [31:0] rdata;
+    string       name;
+    name              = adc == 0 ? "A" : "B";
+    release_edge[adc] = -1;
+    access(1'b1, 8'h09, 32'(address), rdata);
+    access(1'b1, 8'h08, 32'h5 | (32'(adc) << 1), rdata);
+    wait_idle();
+    access(1'b0, 8'h0A, 0, rdata);
+    check($sformatf("ADC %s register %04h read into SPI_DATA (%02h)", name, address, rdata[7:0]),
+          rdata == 32'(expected));
+    check($sformatf("ADC %s read frame at %04h", name, address),
+          (adc == 0 ? adc_a.last_read && adc_a.last_address == address
+                    : adc_b.last_read && adc_b.last_address == address));
+    check($sformatf("SDIO released %0.0f ns after SCLK rise %0d", release_after[adc], release_edge[adc]),
+          release_edge[adc] == 16 && release_after[adc] == 100.0);
+  endtask
+
   logic [31:0] rdata;
   time         start_time;
   time         end_time;
 
   initial begin
-    value[0] = 8'h5A;
-    value[1] = 8'hC3;
+    if (EARLY_RELEASE)
+      $display("smoke_spi: start, SDIO released on the sixteenth SCLK rise as in release 1.0");
+    else
+      $display("smoke_spi: start, SDIO released on the SCLK fall after the sixteenth rise");
     #55 rst = 1'b0;
 
     $display("write to ADC A");
     access(1'b1, 8'h09, 32'h0000_0123, rdata);
     access(1'b1, 8'h0A, 32'h0000_0081, rdata);
     access(1'b1, 8'h08, 32'h0000_0001, rdata);
-    start_time = $time;
     access(1'b0, 8'h08, 0, rdata);
     check("busy during the transfer", rdata[8]);
     wait_idle();
-    check("24 clock edges", edges[0] == 24);
-    check($sformatf("instruction and data (%h)", shifted[0]), shifted[0] == {1'b0, 2'b00, 13'h0123, 8'h81});
-    check("ADC B untouched", adc_csn[1] && !adc_sclk[1]);
+    check("ADC A applies one whole write frame", adc_a.frames == 1 && adc_a.writes == 1 && adc_a.aborted == 0);
+    check($sformatf("address and data (%04h, %02h)", adc_a.last_address, adc_a.last_data),
+          adc_a.last_address == 13'h0123 && adc_a.registers[13'h0123] == 8'h81);
+    check("ADC B untouched", adc_b.frames == 0 && adc_b.aborted == 0 && adc_csn[1] && !adc_sclk[1]);
 
+    // Odd and even last address bits, since a release onto the pull-up moves
+    // the line only after a 0
     $display("read from ADC B");
-    access(1'b1, 8'h09, 32'h0000_1FFF, rdata);
+    adc_b.registers[13'h1FFF] = 8'hC3;
+    read_register(1, 13'h1FFF, 8'hC3);
+
+    $display("read from ADC A");
+    read_register(0, 13'h0042, 8'h42 ^ 8'hA5);
+    read_register(0, 13'h0123, 8'h81);
+
+    $display("SCLK rate and SDIO timing at both models");
+    access(1'b1, 8'h09, 32'h0000_0A5A, rdata);
     access(1'b1, 8'h08, 32'h0000_0007, rdata);
     @(negedge adc_csn[1]);
     start_time = $time;
     @(posedge adc_csn[1]);
     end_time = $time;
     wait_idle();
-    access(1'b0, 8'h0A, 0, rdata);
-    check("read data in SPI_DATA", rdata == 32'h0000_00C3);
-    check("read instruction", shifted[1][23:8] == {1'b1, 2'b00, 13'h1FFF});
+    check($sformatf("5 MHz clock (frame of %0d ns)", end_time - start_time), (end_time - start_time) >= 24 * 200);
     check("no bus contention", contention == 0);
-    check("5 MHz clock", (end_time - start_time) >= 24 * 200);
+    check($sformatf("ADC A model sees setup, hold and pulse widths met (%0d errors)", adc_a.errors),
+          adc_a.errors == 0 && adc_a.aborted == 0);
+    check($sformatf("ADC B model sees setup, hold and pulse widths met (%0d errors)", adc_b.errors),
+          adc_b.errors == 0 && adc_b.aborted == 0);
 
     $display("power-down and registers");
     access(1'b1, 8'h0C, 32'h0000_0002, rdata);
     @(posedge clk);
     @(posedge clk);
-    check("ADC B powered down", adc_pdwn == 2'b10);
+    check("ADC B powered down", adc_pdwn == 2'b10 && adc_b.power_downs == 1 && adc_a.power_downs == 0);
     access(1'b0, 8'h0B, 0, rdata);
     check("unknown offset", error == 4'd5);
 

@@ -39,6 +39,7 @@ module adc_spi_model #(
   logic        driving = 1'b0;
 
   logic        in_frame = 1'b0;
+  logic        hold_due = 1'b0;
   int          edges = 0;
   logic [23:0] shifted = '0;
   logic        reading = 1'b0;
@@ -51,12 +52,16 @@ module adc_spi_model #(
 
   assign sdio = driving ? drive_bit ^ line_error : 1'bz;
 
-  // Sample the level from just before each edge. The master lets go of the
-  // line with the sixteenth rising edge, and a zero-delay simulation would
-  // otherwise show the pull-up level in that same instant.
+  // Take each bit as it stood just before its edge, so that a change in the
+  // same instant is left to the hold check and not read as the bit
   wire sdio_before;
 
   assign #(0.1) sdio_before = sdio;
+
+  // SCLK delayed by the hold time, to close the hold window of each edge
+  wire sclk_held;
+
+  assign #(HOLD_NS) sclk_held = sclk;
 
   initial begin
     for (int index = 0; index < 8192; index++)
@@ -94,8 +99,10 @@ module adc_spi_model #(
       edges++;
       if (edges > FRAME_EDGES)
         error("more than 24 SCLK edges in a frame");
-      if (!(reading && edges > INSTRUCTION_EDGES))
-        shifted = {shifted[22:0], (sdio_before === 1'b1) ^ line_error};
+      if (!(reading && edges > INSTRUCTION_EDGES)) begin
+        shifted  = {shifted[22:0], (sdio_before === 1'b1) ^ line_error};
+        hold_due = 1'b1;
+      end
       if (edges == 1)
         reading = shifted[0];
       if (edges == INSTRUCTION_EDGES) begin
@@ -120,15 +127,19 @@ module adc_spi_model #(
     end
   end
 
-  // Watch the master's bits for setup and hold. In a read the master lets
-  // the line go with the sixteenth rising edge, which is no hold violation
-  // because the pull-up takes far longer than the hold time to move it.
-  always @(sdio) begin
-    if (!csn && !driving && !(reading && edges >= INSTRUCTION_EDGES - 1)) begin
-      if (edges > 0 && $realtime - last_rise < HOLD_NS)
-        error("SDIO changed within the hold time");
+  // Note every change of the line while the master owns it
+  always @(sdio)
+    if (!csn && !driving)
       last_change = $realtime;
-    end
+
+  // Check the hold of each master bit once its window has closed. A release
+  // by the master counts as a change, but only where the pull-up then moves
+  // the line, so a release onto a 1 is not seen.
+  always @(posedge sclk_held) begin
+    if (hold_due && last_change >= last_rise && last_change - last_rise < HOLD_NS)
+      error($sformatf("SDIO changed %0.3f ns after SCLK rise %0d, within the hold time",
+                      last_change - last_rise, edges));
+    hold_due = 1'b0;
   end
 
   // End a frame, and apply it only when it was complete

@@ -421,6 +421,22 @@ module smoke_adc_receiver #(
           $sformatf("input delay reaches tap %0d on all nine lines", target));
   endtask
 
+  // Drop FCO for one receive cycle, which gives one or two frame errors,
+  // then wait 80 cycles so that four errors never fall within 64 cycles
+  int frame_error_cycles = 0;
+
+  always @(posedge clk_rx)
+    if (dut.frame_error)
+      frame_error_cycles++;
+
+  task automatic drop_fco_once;
+    @(posedge clk_rx);
+    #1 fco_stuck = 1'b1;
+    @(posedge clk_rx);
+    #1 fco_stuck = 1'b0;
+    repeat (80) @(posedge clk_rx);
+  endtask
+
   int      reference;
   int      result;
   realtime offset;
@@ -501,6 +517,22 @@ module smoke_adc_receiver #(
     for (int i = 0; i < 600 && !aligned; i++)
       @(posedge clk_core);
     check(aligned && !align_failed, "alignment recovers once FCO returns");
+
+    // Start the frame error count three below the top and drive it past
+    $display("frame error count near 2^32-1");
+    @(posedge clk_rx);
+    #1 force dut.frame_errors = 32'hFFFF_FFFC;
+    @(posedge clk_rx);
+    #1 release dut.frame_errors;
+    errors_before = frame_error_cycles;
+    drop_fco_once();
+    check(frame_errors > 32'hFFFF_FFFC, $sformatf("frame errors count up from fffffffc (%h)", frame_errors));
+    repeat (5)
+      drop_fco_once();
+    $display("%0d frame errors from fffffffc: count %h, aligned %0d, loss %0d",
+             frame_error_cycles - errors_before, frame_errors, aligned, loss);
+    check(frame_error_cycles - errors_before > 3 && frame_errors == 32'hFFFF_FFFF && aligned && !loss,
+          "frame errors saturate at ffffffff without loss of alignment");
 
     // Stop DCO, expect heartbeat loss and a FIFO error
     dco_stop = 1'b1;
