@@ -44,6 +44,18 @@ register reply and then a waiting data packet. A reply therefore waits at most f
 end of the data packet in flight. A marked word starts a packet. Any other word found
 where a header is expected, including a fill word, is skipped.
 
+The framer takes the words of each FIFO into an input queue of two entries. The ready
+it gives the FIFO is a register (the queue is not full), and every decision of the
+framer (pop, push, cut, next state) reads only its own registers and those of the
+transmit queue. Because no FIFO register reaches a decision, a FIFO read side placed
+far from the bridge adds one route to a short path and never a loop through the
+framer. ``writer_stopped`` is registered in the framer for the same reason, so the cut
+on a stopped writer comes one cycle later.
+
+The framer's push and its word are registered before the transmit queue. A word
+offered by a FIFO reaches the bridge pins four cycles later at the earliest, and the
+rate stays at one word per cycle.
+
 Commands and replies
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -68,6 +80,9 @@ moves only the head index, the counts, the discard state and, one cycle later, t
 pointer. The consumer's ready therefore reaches no block RAM clock enable and no wide
 register enable, and the block RAM output feeds only the slot registers.
 
+The consumer's ready is a register in ``usb_bridge``, so a pop depends only on that
+register and on the FIFO's own registers.
+
 A pop frees a slot that the next read can refill two cycles later, so the packet FIFOs
 keep three slots of one word and give one word per cycle. The upstream FIFO keeps two
 slots of one entry each, which is enough because an entry carries two words. A restart
@@ -84,7 +99,11 @@ output register, 4 byte enables, ``TXE_N``, ``RXF_N``, ``WR_N``, ``RD_N`` and
 rising edge with ``WR_N`` and ``TXE_N`` low, and gives one at a rising edge with
 ``RD_N`` and ``RXF_N`` low.
 
-Words to the host pass through a 16-word transmit queue. Because ``TXE_N`` is
+Words to the host pass through a 16-word transmit queue. The queue is written from the
+registered push, so its write enable, its data and the push pointer all come from
+registers. The room test counts the registered word as held. It reads two flags (16 and
+15 words held) that are computed from the registered push and the accepted word of the
+previous cycle, so no pointer compare lies before the framer. Because ``TXE_N`` is
 registered, the bridge learns whether a word was taken two cycles after driving it.
 A word is removed from the queue only when it was taken. When ``TXE_N`` was high at the
 edge, the bridge drives again from the oldest word not taken, once ``TXE_N`` is seen low.
@@ -118,8 +137,9 @@ usb         The framer sends 16,384 fill words, then ``USB_RESYNC``. The receive
             reset is never published. The readers of ``upstream_fifo`` and ``reply_fifo``
             drop words up to the next first word. A reader that dropped words reports them in
             ``UPSTREAM_DISCARD`` before the next packet, with word 3 set to 0 for
-            ``upstream_fifo`` and 1 for ``reply_fifo``. Words already in the transmit queue
-            are lost and not counted.
+            ``upstream_fifo`` and 1 for ``reply_fifo``. Words that the bridge had already
+            taken are lost and not counted. These are up to two words of each FIFO in the
+            framer's input queues and up to 16 words in the transmit queue.
 core        ``up_ready`` is low during the reset. After it, the write side stores one
             restart entry before it takes a word. A data packet cut by the reset is padded
             with fill words to its ``LENGTH`` and followed by ``TRUNCATED`` (header of the
@@ -334,28 +354,36 @@ one target for all clocks. The run records are in ``runs/ooc``.
 ==================  =======  ===================================  ============  =====  ===
 Unit                Target   Fmax, routed                         TRELLIS_COMB  FF     EBR
 ==================  =======  ===================================  ============  =====  ===
-``usb_bridge``      133 MHz  146.99 MHz                           543           319    0
+``usb_bridge``      133 MHz  166.47 MHz                           635           502    0
 ``upstream_fifo``   133 MHz  162.26 MHz (usb), 214.82 MHz (core)  353           282    2
 ``cmd_fifo``        133 MHz  171.94 MHz (usb), 166.36 MHz (ctrl)  272           246    1
 ``reply_fifo``      133 MHz  165.04 MHz (usb), 172.00 MHz (ctrl)  353           274    1
 ``bridge_control``  87 MHz   336.13 MHz                           29            17     0
-Total                                                             1,550         1,138  4
+Total                                                             1,642         1,321  4
 ==================  =======  ===================================  ============  =====  ===
 
-The FIFO figures come from uncommitted work on top of commit 9738f6b, with the read
-side in ``dual_clock_fifo`` (timed alone at 165.26 MHz). Its queue slots cost 232
-logic cells and 219 flops over the three FIFOs against the earlier single output
-register. The requirements give 2,000 LUTs and 4 EBR to the bridge and the register bus
-together. These units use 1,550 logic cells (``TRELLIS_COMB``, which counts each carry
-cell as two) and all 4 EBR. The transmit queue adds 8 ``TRELLIS_RAMW`` cells.
+``make usb-ooc`` also places the bridge and the three FIFOs together
+(``tb/usb/usb_domain.sv``), because a unit run alone does not time the paths between the
+bridge and the FIFO read sides. That run reaches 154.75 MHz on the usb clock, where the
+critical path is the block RAM output of ``upstream_fifo`` into a queue slot (5.05 ns
+clock to output and 1.42 ns of route).
+
+The ``dual_clock_fifo`` read side is timed alone at 165.26 MHz. The requirements give
+2,000 LUTs and 4 EBR to the bridge and the register bus together. These units use 1,642
+logic cells (``TRELLIS_COMB``, which counts each carry cell as two) and all 4 EBR. The
+framer's input queues and the registered push cost 92 logic cells and 183 flops. The
+transmit queue adds 8 ``TRELLIS_RAMW`` cells.
 
 ``make usb-smoke`` runs ``tb/usb/smoke_usb.sv`` in Icarus with a bridge host model,
 a packet source on the core side and a command executor on the ctrl side. It covers the
 fill run and ``USB_RESYNC`` after power-up, a command sent before the resynchronization
 (ignored), replies between data packets with host stalls, one word per cycle without
 stalls, a short and a long core reset inside a packet, a usb reset inside a packet with
-the host resynchronizing, and a ctrl reset inside a write command. It asserts
-``both_reset`` only at power-up and never while a clock is stopped.
+the host resynchronizing, a ctrl reset inside a write command, and a long core reset
+while the host holds ``TXE_N`` high, so that the bridge still holds words when
+``writer_stopped`` rises. A packet cut by a core reset must keep every word written
+before the reset. It asserts ``both_reset`` only at power-up and never while a clock
+is stopped.
 
 ``make usb-smoke-fifo`` runs ``tb/usb/smoke_fifo.sv``, which drives the three FIFOs
 directly. Their readers take words with ready held high, toggled every cycle, held low

@@ -550,10 +550,13 @@ Core accesses after a write of             They are answered normally until the 
                                            packet marks the end. The access at which
                                            each phase begins is free.
 The reply to a write of ``RESET_CTRL``     It arrives before the fill run, or after
-bit 3 (usb)                                ``USB_RESYNC``, or is cut by the fill run
-                                           with its rest counted in
-                                           ``UPSTREAM_DISCARD`` (word 3 is 1). Which
-                                           one is free, so take ``USB_RESYNC`` as the
+bit 3 (usb)                                ``USB_RESYNC``, or is cut by the fill run.
+                                           The words of a cut reply that were still in
+                                           the reply FIFO are counted in
+                                           ``UPSTREAM_DISCARD`` (word 3 is 1), and up
+                                           to 18 words already inside the bridge are
+                                           lost uncounted. Which outcome occurs is
+                                           free, so take ``USB_RESYNC`` as the
                                            confirmation.
 A reset or realignment request for a       It is ignored, and the running sequence goes
 domain or ADC already in its sequence      on.

@@ -13,6 +13,11 @@ usb_sources_reply_fifo     := rtl/usb/reply_fifo.sv rtl/usb/packet_fifo.sv $(USB
 usb_sources_bridge_control := rtl/usb/bridge_control.sv
 usb_sources_dual_clock_fifo := $(USB_FIFO_COMMON)
 
+# The usb clock domain as one unit, so that the paths between the bridge and
+# the FIFO read sides are timed too
+USB_DOMAIN := tb/usb/usb_domain.sv
+usb_sources_usb_domain := -D BRIDGE_FABRIC_PINS $(USB_DOMAIN) $(USB_RTL)
+
 # Every usb clock path is timed at 133 MHz. The FIFOs have one clock on each
 # side and the script sets one target for all clocks, so their core and ctrl
 # sides are timed at 133 MHz as well, above their own 87 MHz target.
@@ -24,13 +29,15 @@ usb_freq = $(or $(usb_freq_$(1)),133)
 # Lint every unit on its own, with and without the synthesis defines
 usb-lint: $(USB_BUILD)/lint.ok
 
-$(USB_BUILD)/lint.ok: $(USB_RTL)
+$(USB_BUILD)/lint.ok: $(USB_RTL) $(USB_DOMAIN)
 	@mkdir -p $(@D)
 	@for unit in $(USB_UNITS); do \
 	  echo "usb-lint: $$unit"; \
 	  verilator --lint-only -Wall --top-module $$unit $(USB_RTL) || exit 1; \
 	  verilator --lint-only -Wall -DSYNTHESIS -DBRIDGE_FABRIC_PINS --top-module $$unit $(USB_RTL) || exit 1; \
 	done
+	@echo "usb-lint: usb_domain"
+	@verilator --lint-only -Wall -DSYNTHESIS -DBRIDGE_FABRIC_PINS --top-module usb_domain $(USB_DOMAIN) $(USB_RTL)
 	@touch $@
 
 # Smoke test in Icarus, must end with "N passed, 0 failed"
@@ -73,7 +80,9 @@ usb-smoke-fifo-selfcheck: $(USB_FIFO_SMOKE) $(USB_FIFO_BAD)
 	@echo "usb-smoke-fifo-selfcheck: pass, every bad input was caught"
 
 # Out-of-context timing, with the LUT, FF and RAM lines from the nextpnr log
-usb-ooc: $(USB_UNITS:%=$(USB_BUILD)/ooc/%.ok)
+usb-ooc: $(USB_UNITS:%=$(USB_BUILD)/ooc/%.ok) $(USB_BUILD)/ooc/usb_domain.ok
+
+$(USB_BUILD)/ooc/usb_domain.ok: $(USB_DOMAIN)
 
 $(USB_BUILD)/ooc/%.ok: $(USB_RTL) scripts/ooc_timing.sh
 	@mkdir -p $(@D)

@@ -98,9 +98,15 @@ module usb_bridge #(
   logic [4:0]  push_ptr;
   logic [4:0]  send_ptr;
   logic [4:0]  ack_ptr;
+  logic [4:0]  queue_level;
+  logic [4:0]  queue_level_next;
+  logic        queue_full;
+  logic        queue_last;
   logic        queue_room;
   logic        push;
   logic [31:0] push_word;
+  logic        pushed;
+  logic [31:0] pushed_word;
 
   logic [ACTIVE_BITS-1:0] active_count;
 
@@ -122,12 +128,19 @@ module usb_bridge #(
   // Transmit queue. A word leaves the queue only when the bridge is seen to
   // have taken it, two cycles after it was driven, so a word refused by
   // TXE_N is sent again from the oldest word not yet taken.
-  assign queue_room = (push_ptr - ack_ptr) != 5'd16;
-
+  //
+  // Register the framer's push before it reaches the queue, the pointers or
+  // any other enable, so that a queue placed far from the framer costs one
+  // route from a register. The room test counts the registered word as
+  // already held, and reads only registers.
   always_ff @(posedge clk) begin
-    if (push)
-      queue[push_ptr[3:0]] <= push_word;
+    pushed_word <= push_word;
+    if (pushed)
+      queue[push_ptr[3:0]] <= pushed_word;
   end
+
+  assign queue_level_next = queue_level + 5'(pushed) - 5'(accepted);
+  assign queue_room       = !queue_full && !(queue_last && pushed);
 
   assign accepted = wrote && !txe_n_q;
   assign rejected = wrote && txe_n_q;
@@ -158,6 +171,10 @@ module usb_bridge #(
       push_ptr    <= '0;
       send_ptr    <= '0;
       ack_ptr     <= '0;
+      pushed      <= 1'b0;
+      queue_level <= '0;
+      queue_full  <= 1'b0;
+      queue_last  <= 1'b0;
     end else begin
       drive       <= drive_next;
       wr_n_q      <= !present;
@@ -167,7 +184,12 @@ module usb_bridge #(
       read_strobe <= !rd_n_next;
       reading     <= read_strobe;
 
-      if (push)
+      pushed      <= push;
+      queue_level <= queue_level_next;
+      queue_full  <= queue_level_next == 5'd16;
+      queue_last  <= queue_level_next == 5'd15;
+
+      if (pushed)
         push_ptr <= push_ptr + 1'b1;
       if (accepted)
         ack_ptr <= ack_ptr + 1'b1;

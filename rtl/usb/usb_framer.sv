@@ -33,6 +33,9 @@ module usb_framer (
   localparam logic [2:0] UPSTREAM_DISCARD = 3'd2;
   localparam logic [2:0] TRUNCATED        = 3'd3;
 
+  localparam int REPLY = 0;
+  localparam int DATA  = 1;
+
   typedef enum logic [2:0] {
     RESYNC_RUN,
     IDLE,
@@ -40,6 +43,9 @@ module usb_framer (
     PAD,
     STATUS
   } state_t;
+
+  // Input queue entry: break, first, word
+  typedef logic [33:0] entry_t;
 
   state_t      state;
   logic [13:0] count;
@@ -54,6 +60,21 @@ module usb_framer (
   logic        reply_discard_pending;
   logic [15:0] data_discard_value;
   logic [15:0] reply_discard_value;
+  logic        writer_gone;
+
+  logic [1:0]  offer;
+  entry_t      offered [2];
+  logic [1:0]  take;
+  logic        take_reply;
+  logic        take_data;
+  logic [1:0]  held_valid;
+  logic [1:0]  held_full;
+  entry_t      held [2];
+  logic        reply_held;
+  logic        reply_held_first;
+  logic        data_held;
+  logic        data_held_first;
+  logic        data_held_break;
 
   logic        source_valid;
   logic [31:0] source_word;
@@ -68,19 +89,72 @@ module usb_framer (
   logic        send_reply_discards;
   logic [31:0] status_word;
 
+  // Input queues. Each FIFO hands its words to a two-entry queue whose ready
+  // is a register, so the framer decides from local registers only and its
+  // pop never reaches back into the FIFO. A word is written into the free
+  // entry every cycle and kept only when the FIFO offered it, which keeps
+  // the offer off the entry enables.
+  assign offer[REPLY]   = reply_valid;
+  assign offered[REPLY] = {1'b0, reply_first, reply_word};
+  assign offer[DATA]    = data_valid;
+  assign offered[DATA]  = {data_break, data_first, data_word};
+
+  for (genvar source = 0; source < 2; source++) begin : intake
+    (* ram_style = "logic" *)
+    entry_t     entries [2];
+    logic       fill_index;
+    logic       head_index;
+    logic [1:0] stored;
+    logic       load;
+
+    assign load = offer[source] && !stored[1];
+
+    always_ff @(posedge clk) begin
+      if (!stored[1])
+        entries[fill_index] <= offered[source];
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        fill_index <= 1'b0;
+        head_index <= 1'b0;
+        stored     <= '0;
+      end else begin
+        if (load)
+          fill_index <= !fill_index;
+        if (take[source])
+          head_index <= !head_index;
+        stored <= stored + 2'(load) - 2'(take[source]);
+      end
+    end
+
+    assign held_valid[source] = stored != '0;
+    assign held_full[source]  = stored[1];
+    assign held[source]       = entries[head_index];
+  end
+
+  assign reply_ready = !held_full[REPLY];
+  assign data_ready  = !held_full[DATA];
+
+  assign reply_held       = held_valid[REPLY];
+  assign reply_held_first = held[REPLY][32];
+  assign data_held        = held_valid[DATA];
+  assign data_held_first  = held[DATA][32];
+  assign data_held_break  = held[DATA][33];
+
   // Current source of a packet, or the head candidate between packets
-  assign pick_reply   = state == IDLE ? reply_valid : from_reply;
-  assign source_valid = pick_reply ? reply_valid : data_valid;
-  assign source_word  = pick_reply ? reply_word : data_word;
-  assign source_first = pick_reply ? reply_first : data_first;
-  assign source_break = !pick_reply && data_break;
+  assign pick_reply   = state == IDLE ? reply_held : from_reply;
+  assign source_valid = pick_reply ? reply_held : data_held;
+  assign source_word  = pick_reply ? held[REPLY][31:0] : held[DATA][31:0];
+  assign source_first = pick_reply ? reply_held_first : data_held_first;
+  assign source_break = !pick_reply && data_held_break;
 
   // Cut a packet at an unexpected first word, a restart of the writer, or
   // a writer held in reset with nothing left to read
   assign cut = (source_valid && (source_first || source_break))
-            || (!from_reply && !data_valid && writer_stopped);
+            || (!from_reply && !data_held && writer_gone);
 
-  assign header_length_short = source_word[13:0] < 14'd2;
+  assign header_length_short = source_word[13:1] == '0;
 
   // Status packets go ahead of replies and data between packets. A marked
   // word starts a packet, and any other word between packets is skipped.
@@ -92,28 +166,31 @@ module usb_framer (
   assign start_packet = state == IDLE && !send_status && source_valid && queue_room
                      && source_first && !source_break;
 
-  // Pop the sources
+  // Pop the input queues
   always_comb begin
-    reply_ready = 1'b0;
-    data_ready  = 1'b0;
+    take_reply = 1'b0;
+    take_data  = 1'b0;
     case (state)
       IDLE: begin
         if (!send_status) begin
-          if (reply_valid)
-            reply_ready = queue_room || !reply_first;
-          else
-            data_ready = queue_room || !data_first || data_break;
+          if (reply_held)
+            take_reply = queue_room || !reply_held_first;
+          else if (data_held)
+            take_data = queue_room || !data_held_first || data_held_break;
         end
       end
       PACKET: begin
-        if (!cut && queue_room) begin
-          reply_ready = from_reply;
-          data_ready  = !from_reply;
+        if (!cut && queue_room && source_valid) begin
+          take_reply = from_reply;
+          take_data  = !from_reply;
         end
       end
       default: ;
     endcase
   end
+
+  assign take[REPLY] = take_reply;
+  assign take[DATA]  = take_data;
 
   always_comb begin
     case (status_index)
@@ -226,7 +303,18 @@ module usb_framer (
     end
   end
 
-  // Status arguments
+  // Take writer_stopped a cycle late, so that no FIFO register reaches the
+  // framer's decisions. It stays high for as long as the core is in reset.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      writer_gone <= 1'b0;
+    else
+      writer_gone <= writer_stopped;
+  end
+
+  // Status arguments. They load in every IDLE and PACKET cycle and hold from
+  // the cycle that leaves for STATUS or PAD, so their enables are decoded
+  // from the state alone and never from the push decision.
   always_ff @(posedge clk) begin
     if (data_discard_done)
       data_discard_value <= data_discard_count;
@@ -234,8 +322,7 @@ module usb_framer (
       reply_discard_value <= reply_discard_count;
 
     if (state == IDLE) begin
-      if (start_packet)
-        header <= source_word;
+      header <= source_word;
       if (resync_pending) begin
         status_arg1 <= '0;
         status_arg2 <= '0;
@@ -243,7 +330,7 @@ module usb_framer (
         status_arg1 <= {16'd0, send_data_discards ? data_discard_value : reply_discard_value};
         status_arg2 <= {13'd0, send_reply_discards};
       end
-    end else if (state == PACKET && cut) begin
+    end else if (state == PACKET) begin
       status_arg1 <= header;
       status_arg2 <= count;
     end

@@ -278,6 +278,7 @@ module smoke_usb;
   logic [31:0] cut_header = '0;
   int          cut_fills = 0;
   int          cut_seq = -1;
+  int          cut_expected = -1;
   int          truncations = 0;
   int          upstream_discards = 0;
   int          command_discards = 0;
@@ -343,6 +344,10 @@ module smoke_usb;
       else
         seq_unknown = 1'b1;
       $display("  host: packet %0d cut after %0d of %0d words", cut_seq, good, packet_length);
+      if (cut_expected >= 0)
+        check(good == cut_expected,
+              $sformatf("cut packet keeps the %0d words written before the core reset (%0d)",
+                        cut_expected, good));
     end else begin
       check(1'b0, $sformatf("data packet %0d intact or cut", seq));
     end
@@ -599,6 +604,7 @@ module smoke_usb;
 
     $display("smoke_usb: short core reset in a packet");
     step_truncations = truncations;
+    cut_expected = 200;
     core_packet(256, 100);
     core_reset(3);
     core_packet(20, -1);
@@ -608,6 +614,7 @@ module smoke_usb;
 
     $display("smoke_usb: long core reset in a packet");
     step_truncations = truncations;
+    cut_expected = 120;
     core_packet(256, 60);
     @(posedge core_clk);
     core_quiesce <= 1'b1;
@@ -622,6 +629,7 @@ module smoke_usb;
     `WAIT_FOR("packets after the long core reset", 20000, next_seq >= 13)
 
     $display("smoke_usb: usb reset in a packet");
+    cut_expected = -1;
     fork
       begin
         core_packet(256, -1);
@@ -654,6 +662,26 @@ module smoke_usb;
     check(command_discard_value == 80,
           $sformatf("80 command words discarded (%0d)", command_discard_value));
     `WAIT_FOR("reply after the ctrl reset", 20000, replies_ok >= step_replies + 1)
+
+    // Hold TXE_N high while the core writes 18 words and enters a long reset,
+    // so that the bridge still holds words when writer_stopped rises
+    $display("smoke_usb: long core reset with the host stalled");
+    step_truncations = truncations;
+    cut_expected = 18;
+    stall_enable = 1'b0;
+    @(posedge usb_clk);
+    stall_left = 600;
+    core_packet(256, 9);
+    @(posedge core_clk);
+    core_quiesce <= 1'b1;
+    repeat (2) @(posedge core_clk);
+    core_rst <= 1'b1;
+    `WAIT_FOR("truncation after the stall", 20000, truncations >= step_truncations + 1)
+    @(posedge core_clk);
+    core_rst <= 1'b0;
+    core_quiesce <= 1'b0;
+    core_packet(10, -1);
+    `WAIT_FOR("packet after the stalled core reset", 20000, next_seq >= 17)
 
     check(contention == 0, $sformatf("no bus contention (%0d cycles)", contention));
     check(ctrl_data_errors == 0, "write data reaches the ctrl side");

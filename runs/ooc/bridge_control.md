@@ -13,3 +13,10 @@ Result, nextpnr-ecp5 0.11, LFE5U-85F grade 7, static placer:
 
 The unit is a 16-bit counter that holds the bridge reset, and met its
 target on the first run.
+
+## Rerun for release 1.1
+
+The unit was run again with `make usb-ooc USB_BUILD=build/h_usb` on the
+working tree of the framer change (input queues and registered push in
+`usb_bridge`), on top of commit 01a44aa. Its own RTL did not change, and the
+Fmax and utilization figures above came out the same.

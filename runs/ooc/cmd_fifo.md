@@ -45,3 +45,10 @@ script).
 
 Worst cross-domain paths: `fifo.ring.publish_gray` to `fifo.ring.write_pointer_sync.meta` 1.11 ns, `fifo.ring.read_gray` to
 `fifo.ring.read_pointer_sync.meta` 1.33 ns.
+
+## Rerun for release 1.1
+
+The unit was run again with `make usb-ooc USB_BUILD=build/h_usb` on the
+working tree of the framer change (input queues and registered push in
+`usb_bridge`), on top of commit 01a44aa. Its own RTL did not change, and the
+Fmax, utilization and cross-domain figures above came out the same.

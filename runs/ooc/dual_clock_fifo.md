@@ -36,3 +36,10 @@ RAM clock enable and no wide register enable.
 
 The write side here is only the memory port and the published pointer. The
 write rules of each FIFO are timed in its own record.
+
+## Rerun for release 1.1
+
+The unit was run again with `make usb-ooc USB_BUILD=build/h_usb` on the
+working tree of the framer change (input queues and registered push in
+`usb_bridge`), on top of commit 01a44aa. Its own RTL did not change, and the
+Fmax, utilization and cross-domain figures above came out the same.

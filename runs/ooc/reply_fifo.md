@@ -51,3 +51,13 @@ DP16KD pin, against 62 flop clock enables, 3 data inputs and the DP16KD
 
 Worst cross-domain paths: `fifo.ring.publish_gray` to `fifo.ring.write_pointer_sync.meta` 1.29 ns, `fifo.ring.read_gray` to
 `fifo.ring.read_pointer_sync.meta` 1.12 ns.
+
+## Rerun for release 1.1
+
+The unit was run again with `make usb-ooc USB_BUILD=build/h_usb` on the
+working tree of the framer change (input queues and registered push in
+`usb_bridge`), on top of commit 01a44aa. Its own RTL did not change, and the
+Fmax, utilization and cross-domain figures above came out the same.
+`usb_ready` now comes from a register of the bridge's input queue. The paths
+between this FIFO and the bridge are timed in the `usb_domain` run, which is
+recorded with `usb_bridge`.

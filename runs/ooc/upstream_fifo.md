@@ -63,3 +63,13 @@ Worst cross-domain paths: `ring.publish_gray` to `ring.write_pointer_sync.meta`
 
 The path from the core reset to `writer_reset_meta` starts at a top-level
 port here and is not reported.
+
+## Rerun for release 1.1
+
+The unit was run again with `make usb-ooc USB_BUILD=build/h_usb` on the
+working tree of the framer change (input queues and registered push in
+`usb_bridge`), on top of commit 01a44aa. Its own RTL did not change, and the
+Fmax, utilization and cross-domain figures above came out the same.
+`usb_ready` now comes from a register of the bridge's input queue. The paths
+between this FIFO and the bridge are timed in the `usb_domain` run, which is
+recorded with `usb_bridge`.

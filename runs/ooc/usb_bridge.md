@@ -76,3 +76,104 @@ cycle. With `USB_PIN_DEFINES="-D BRIDGE_FABRIC_PINS"` the check reports
 The run has no PLL, so the clock is the pin clock on a global net. The paths
 from the pins to the I/O registers are not timed by nextpnr and are covered
 by the bridge timing budget.
+
+## Release 1.1: registered push and framer input queues
+
+The release 1.0 seeds missed the usb clock on seed 2 (92.10 MHz) and seed 3
+(99.39 MHz) on the same path, from the head index of the upstream FIFO's read
+queue through the slot select, the framer's cut and push decision and back
+through the FIFO's pop logic into the clock enable of `status_arg2`:
+
+    Info:   clk-to-q  0.46  0.46 Source upstream.ring.entry_pop_TRELLIS_FF_CE.Q
+    Info:    routing  3.16  10.06 Net bridge.framer.push_LUT4_Z_B_LUT4_D_1_Z_LUT4_B_D_LUT4_D_Z (90,11) -> (90,59)
+    Info:      setup  0.00  10.06 Source bridge.framer.status_arg2_TRELLIS_FF_Q_10.CE
+    Info: 1.71 ns logic, 8.35 ns routing
+
+| Seed | Start | End | LUT levels | Path | Routing |
+|---|---|---|---|---|---|
+| 1 (met) | `usb_quiesce` | `framer.state` D | 5 and a 7-cell carry chain | 9.88 ns | 7.07 ns (72%) |
+| 2 | upstream read queue head index | `framer.status_arg2` CE | 6 | 10.86 ns | 9.15 ns (84%) |
+| 3 | upstream read queue head index | `framer.status_arg2` CE | 6 | 10.06 ns | 8.35 ns (83%) |
+| 4 (met) | transmit queue pointer | transmit queue write enable | 5 and 2 carry cells | 9.03 ns | 6.42 ns (71%) |
+
+On seed 2 the last route ran 51 rows (3.01 ns) and on seed 3 48 rows
+(3.16 ns). Seed 1 went through the reply FIFO's valid, the source select and
+the carry chain of the header length test. Seed 4 went through the room
+compare of the transmit queue pointers and the push into the queue's write
+enable. All four start at a register outside the framer or at a pointer
+compare, and end at an enable or a state register, with more than 70% of the
+path in routing.
+
+The framer now takes each FIFO's words into an input queue of two entries
+whose ready is a register, so no FIFO register reaches a framer decision and
+the pop no longer loops through the framer. `writer_stopped` is registered in
+the framer. The push and its word are registered before the transmit queue,
+and the room test reads two registered level flags. `header` and the status
+arguments load on every IDLE or PACKET cycle, so their enables are decoded
+from the state alone. The header length test is an equality on bits 13:1.
+
+The unit runs do not contain the FIFOs, so `make usb-ooc` now also places
+`tb/usb/usb_domain.sv`, the bridge with the three FIFOs. The figures come from
+the working tree of this change on top of commit 01a44aa
+(`make usb-ooc USB_BUILD=build/h_usb`), and the earlier column from the same
+command on that commit's RTL:
+
+| Run | usb_bridge Fmax (routed) | COMB | FF | usb_domain usb_clk (routed) | COMB | FF |
+|---|---|---|---|---|---|---|
+| commit 01a44aa | 146.99 MHz | 543 | 319 | 113.15 MHz (FAIL at 133) | 1,462 | 1,112 |
+| input queues in LUT RAM | 164.07 MHz | 668 | 367 | 160.28 MHz | 1,628 | 1,160 |
+| input queues in flops, `writer_stopped` registered | 166.47 MHz | 635 | 502 | 154.75 MHz | 1,568 | 1,295 |
+
+    Info: Max frequency for clock 'clk': 166.47 MHz (PASS at 133.00 MHz)
+    Info: Max frequency for clock  'usb_clk': 154.75 MHz (PASS at 133.00 MHz)
+
+Yosys first mapped the input queues into 18 `TRELLIS_DPR16X4`, which cost
+more logic cells than flops, so they are kept in flops (`ram_style`
+"logic"). Yosys reports 431 LUT4, 55 CCU2C, 502 TRELLIS_FF and 8
+TRELLIS_DPR16X4 for the bridge.
+
+On commit 01a44aa the domain run failed on a path from the transmit queue
+pointer through the room compare, the framer's ready and the upstream FIFO's
+pop into its slot count (8.84 ns, 6.17 ns of it routing). After the change its
+usb critical path is the block RAM output of `upstream_fifo` into a queue slot
+(5.05 ns clock to output, 1.42 ns of routing), and that of the bridge alone is
+the data input queue's head index through the source select into the carry
+chain that loads `count` (6.01 ns, 4.11 ns of routing).
+
+The clock enables of the synthesized bridge were traced back through the
+combinational cells to its input ports with a throwaway script:
+
+| Enables reached from the FIFO read ports | commit 01a44aa | this change |
+|---|---|---|
+| from valid, first, break or `writer_stopped` | 100 flop enables and the 8 queue write enables, up to 6 LUT levels | the 2 fill index enables of the input queues, 1 LUT level |
+| from a discard count and its done pulse | 2 flop enables, 4 LUT levels | the same |
+| from `command_almost_full` (bus direction) | 6 flop enables, 5 LUT levels | 6 flop enables, 6 LUT levels |
+
+The FIFO's pop into its own head index and counts still comes from the
+bridge, but from the input queue's ready register.
+
+`make usb-smoke` passes (37 passed, 0 failed) with every word in order, at one
+word per cycle without stalls, with the transmit queue full for 6,011 cycles
+under host stalls. The only change seen by the host is the usb reset case,
+which reported 398 discarded words instead of 400, because the two words in the
+data input queue are lost with the transmit queue. A word offered by a FIFO
+reached the pins 4 cycles later at the earliest, against 2 before.
+
+The test now also checks that a packet cut by a core reset keeps every word
+written before the reset, and adds a long core reset while the host holds
+TXE_N high, so that words are still in the input queue when `writer_stopped`
+rises. A framer that cut without looking at its data input queue failed that
+case (16 of 18 words), and the RTL of commit 01a44aa passed it. Neither the
+mutated framer nor a selfcheck target for `usb-smoke` is in the repository.
+
+`make usb-pins` still finds 41 I/O cells with registers. `make test-top` was
+run once on an export of commit 01a44aa with only the `rtl/usb` files of this
+change, in a private build folder, and ended with 425 passed, 0 failed (503 s
+of simulation).
+
+## Not checked
+
+The whole image was not placed and routed again with this change, so the
+seed figures above are those of release 1.0. The domain run places the four
+units side by side on an empty die and cannot reproduce the distances of the
+whole image.
