@@ -140,7 +140,11 @@ channel
         output logic [47:0] event_time,     // timestamp of cycle t
         output logic [3:0]  event_pixel_tag,
         output logic [1:0]  event_sync_gen,
-        output logic        event_no_cf
+        output logic        event_no_cf,
+        // pixel counter pulses, aligned with each other
+        output logic [3:0]  count_tag,      // pixel tag of the sample of the pulses
+        output logic        count_live,     // the cycle counts in LIVE_TIME
+        output logic        count_input     // the trigger counts in INPUT_COUNT
     );
 
 ``trigger`` and ``inh_aligned`` have a fixed latency from ``sample`` that the channel
@@ -162,10 +166,14 @@ histogram
         input  logic [2:0]  pix_shift,
         input  logic [2:0]  run_shift,
         input  logic [15:0] tag_bank,       // bank of each pixel tag
+        input  logic [3:0]  count_tag,      // from the channel
+        input  logic        count_live,
+        input  logic        count_input,
         input  logic        drain_start,    // one cycle, drain this bank
         input  logic        drain_bank,
         output logic        drain_busy,
-        output logic [31:0] drain_data,     // 1,024 words, bin 2i in bits 15:0
+        output logic [31:0] drain_data,     // 1,024 words, bin 2i in bits 15:0, then
+                                            // live time, input and output count
         output logic        drain_valid,
         input  logic        drain_ready,
         input  logic        run_read_start,
@@ -230,8 +238,13 @@ event_list
         output logic [63:0] list_record,    // to readout
         output logic        list_valid,
         input  logic        list_ready,
-        output logic [11:0] list_level,
-        output logic [31:0] list_dropped
+        output logic [12:0] list_level,
+        output logic [31:0] list_dropped,
+        input  logic [16:0] flush_cycles,   // LIST_FLUSH in core cycles, from run_control
+        input  logic        flush_request,  // one cycle, the STOP flush
+        input  logic        list_block_start, // from readout, a block takes its size
+        output logic        list_send,      // a block is due
+        output logic        list_priority   // STOP flush records remain
     );
 
 run_control, readout and core_regs

@@ -18,9 +18,10 @@ takes it. A ``RUN_CTRL.START`` write in the idle state asserts ``run_start`` and
 ``mem_clear`` in the same cycle, keeps ``mem_clear`` high for 512 cycles and then
 raises ``running``. The timestamp holds ``TS_PRESET`` in the first running cycle
 (sample ``n = 0``). ``RUN_CTRL.LIST`` and ``GATE``, ``PIX_CTRL.EXT`` and ``TIMER``,
-``PIX_DWELL`` and ``HIST_SHIFT`` are latched by the START write. ``TRIG_OUT_MASK``,
-``RX_DELAY`` and ``RX_PHASE`` act at once. A ``PIX_DWELL`` below 2,048 is used as
-2,048 and reads back as written.
+``PIX_DWELL``, ``HIST_SHIFT`` and ``LIST_FLUSH`` are latched by the START write.
+``TRIG_OUT_MASK``, ``RX_DELAY`` and ``RX_PHASE`` act at once. A ``PIX_DWELL`` below
+2,048 is used as 2,048 and reads back as written. ``LIST_FLUSH`` is clamped to 1 to
+1,000 and multiplied by 65 with a shift and an add into ``list_flush_cycles``.
 
 Every timing input passes two flops and then an edge or level register, so it takes
 effect 3 cycles after the pin. The dwell timer restarts at every advance, whatever
@@ -51,8 +52,20 @@ full record offered to the readout. The bank is free again when the readout has
 pulsed ``record_drained`` and every ``drain_busy`` is low.
 
 ``RUN_CTRL.STOP`` closes the current pixel like an advance, without a marker or an
-``pixel_adv_out`` pulse, and holds its bank. ``RUN_CTRL`` bit 8 stays set until
-both banks are free again, and a START written before that is ignored.
+``pixel_adv_out`` pulse, and holds its bank. An advance requested in the STOP cycle or
+waiting at STOP sets ``RUN_STATUS`` bit 9. ``RUN_CTRL`` bit 8 stays set until both
+banks are free again, and a START written before that is ignored.
+
+A STOP in cycle ``s`` pulses ``list_flush`` in cycle ``s + 1,025``, when the swap hold
+of its bank has ended, and ``event_list`` raises ``list_priority`` in the next cycle.
+The drain of the STOP bank starts three cycles after ``list_flush``, two cycles later
+than an advance's, so the readout sees ``list_priority`` before that record is valid.
+A simulation assertion checks that order.
+
+Each bank keeps a cycle count from the opening of its first pixel, saturating, which
+is latched when the bank closes and read as ``record_length`` of its full record, so a
+``MERGED`` record carries the summed length of its pixels. A short record carries its
+own pixel's length.
 
 The descriptor queue has 16 entries. A short record is queued only while at least
 two entries stay free, so the full records of both banks always fit. If your host
@@ -117,7 +130,9 @@ Port                      Dir    Bits  Function
 ``run_clear``             out    8     ``RUN_SPEC_CLEAR`` pulse per channel
 ``marker_valid``          out    1     to ``event_list``
 ``marker_record``         out    64    to ``event_list``
-``list_level``            in     12    from ``event_list``, read as ``LIST_STATUS``
+``list_level``            in     13    from ``event_list``, read as ``LIST_STATUS``
+``list_flush_cycles``     out    17    ``LIST_FLUSH`` x 65, latched at START
+``list_flush``            out    1     one cycle at the end of the STOP pixel's hold
 ``list_dropped``          in     32    from ``event_list``, read as ``LIST_DROPPED``
 ``record_valid``          out    1     pixel record descriptor to ``readout``
 ``record_ready``          in     1     from ``readout``
@@ -126,7 +141,8 @@ Port                      Dir    Bits  Function
 ``record_merged``         out    1     ``MERGED``
 ``record_loss``           out    8     channels flagged by receiver loss
 ``record_late``           out    1     late increment
-``record_length``         out    32    pixel length in cycles, saturating
+``record_length``         out    32    pixel length in cycles, the bank's summed length
+                                       for a full record, saturating
 ``record_start``          out    48    timestamp at the start of the pixel
 ``record_drained``        in     1     from ``readout``, last drain word taken
 ``read_req``              out    1     ``READ_REQ`` write, one cycle
@@ -151,15 +167,23 @@ marker, otherwise the older marker, otherwise the lowest waiting channel above
 the last one served, else the lowest. ``run_start`` clears the last channel
 served, so that the reference model follows the order between channels as well.
 
-The arbiter never waits on the list FIFO (2,048 records in 8 EBR). ``dropping``
-is set in the cycle the level reaches 2,048 and cleared once the level is at most
-2,032 (``RESUME_ROOM`` of 16). While it is set, whatever the arbiter takes is
+The arbiter never waits on the list FIFO (4,096 records in 16 EBR). ``dropping``
+is set in the cycle the level reaches 4,096 and cleared once the level is at most
+4,080 (``RESUME_ROOM`` of 16). While it is set, whatever the arbiter takes is
 discarded, and in the cycle it clears the gap marker takes the slot if records
 were dropped. A gap marker for drops at a full queue or full marker slots waits
 for a cycle with no head register and no marker slot valid. Drops are added to
 the gap count and to ``LIST_DROPPED`` one cycle later, and both saturate.
 ``LIST_DROPPED`` is cleared by ``run_start`` and the gap count is not.
 ``list_level`` counts every record accepted and not yet taken by the readout.
+
+The flush timer starts when the arbiter writes a record while the timer is stopped,
+so a block is due ``flush_cycles`` cycles after that write. A ``list_block_start``
+that sees a level of 256 or less stops the timer, and a record written in that cycle
+restarts it. ``list_send`` is high while the level is not zero and the level is at
+least 256, the timer has expired or ``list_priority`` is high. ``flush_request``
+loads the current level into a count of records that must leave first, and
+``list_priority`` stays high until the readout has taken that many.
 
 The reference model follows the arbiter cycle by cycle with these latencies,
 counted in cycles of the timestamp (cycle ``n`` holds timestamp ``TS_PRESET + n``
@@ -181,13 +205,19 @@ readout
 
 The readout writes one packet at a time and never interleaves packets. A status
 request goes first. The data packets take turns in the order pixel record, list
-block, trace block and run spectrum block, so a waiting pixel record and a waiting
-list block alternate. A list block takes ``min(list_level, 256)`` records. A trace
+block, trace block and run spectrum block, so a waiting pixel record and a due list
+block alternate. The list counts as waiting only while ``list_send`` is high, and a
+pixel record does not while ``list_priority`` is high. A list block takes
+``min(list_level, 256)`` records, fixed at the edge that ends the idle cycle in which
+``list_block_start`` is high. A trace
 or run spectrum read requested through ``READ_REQ`` waits in a pending bit per
 channel, and the lowest pending channel is served first.
 
 The histogram drain port is 32 bits wide, so a full pixel record takes at least
-8,192 core cycles (126 us). The trace buffer must put the trigger position in
+8,222 core cycles (126 us). Each channel's drain stream carries its 1,024 spectrum
+words and then the three counter words of the drained bank. The readout takes the
+spectra of channels 0 to 7 and then returns to channel 0 for the counter words, so
+each stream waits at its first counter word until then. The trace buffer must put the trigger position in
 bits 25:16 of its first word and zero in bits 2:0, where the readout inserts the
 channel number. A trace or spectrum read that never delivers its words stops the
 readout, because no time-out is kept.
@@ -196,41 +226,44 @@ When ``quiesce`` is high, ``up_valid`` is low from the next cycle on and
 ``quiesced`` is high in the same cycles. The two-entry output buffer keeps its
 words, so writing resumes where it stopped if ``quiesce`` falls without a reset.
 
-==================  =====  ======  ==================================================
-Port                Dir    Bits    Function
-==================  =====  ======  ==================================================
-``timestamp``       in     32      timestamp bits 31:0, for run spectrum blocks
-``record_*``        in/out         descriptors from ``run_control``
-``drain_data``      in     8x32    histogram ``drain_data``
-``drain_valid``     in     8       histogram ``drain_valid``
-``drain_ready``     out    8       histogram ``drain_ready``
-``list_record``     in     64      from ``event_list``
-``list_valid``      in     1       from ``event_list``
-``list_ready``      out    1       to ``event_list``
-``list_level``      in     12      from ``event_list``
-``read_req``        in     1       from ``run_control``
-``read_kind``       in     4       1 trace, 2 run spectrum, others ignored
-``read_channel``    in     3       from ``run_control``
-``trace_start``     out    8       trace_buffer ``read_start``
-``trace_data``      in     8x32    trace_buffer ``read_data``
-``trace_valid``     in     8       trace_buffer ``read_valid``
-``trace_ready``     out    8       trace_buffer ``read_ready``
-``spectrum_start``  out    8       histogram ``run_read_start``
-``spectrum_data``   in     8x32    histogram ``run_data``
-``spectrum_valid``  in     8       histogram ``run_valid``
-``spectrum_ready``  out    8       histogram ``run_ready``
-``status_valid``    in     1       from ``run_control``
-``status_ready``    out    1       to ``run_control``
-``status_code``     in     16      status packet word 1, words 2 and 3 are zero
-``up_data``         out    64      upstream FIFO, bits 31:0 first on the bridge
-``up_first``        out    2       first-word mark of each half
-``up_valid``        out    1       upstream FIFO write
-``up_ready``        in     1       upstream FIFO not full
-``quiesce``         in     1       from the reset controller, core clock
-``quiesced``        out    1       no write from this cycle on
-==================  =====  ======  ==================================================
+====================  =====  ======  ==================================================
+Port                  Dir    Bits    Function
+====================  =====  ======  ==================================================
+``timestamp``         in     32      timestamp bits 31:0, for run spectrum blocks
+``record_*``          in/out         descriptors from ``run_control``
+``drain_data``        in     8x32    histogram ``drain_data``
+``drain_valid``       in     8       histogram ``drain_valid``
+``drain_ready``       out    8       histogram ``drain_ready``
+``list_record``       in     64      from ``event_list``
+``list_valid``        in     1       from ``event_list``
+``list_ready``        out    1       to ``event_list``
+``list_level``        in     13      from ``event_list``
+``list_send``         in     1       from ``event_list``, a block is due
+``list_priority``     in     1       from ``event_list``, STOP flush records remain
+``list_block_start``  out    1       to ``event_list``, a block takes its size
+``read_req``          in     1       from ``run_control``
+``read_kind``         in     4       1 trace, 2 run spectrum, others ignored
+``read_channel``      in     3       from ``run_control``
+``trace_start``       out    8       trace_buffer ``read_start``
+``trace_data``        in     8x32    trace_buffer ``read_data``
+``trace_valid``       in     8       trace_buffer ``read_valid``
+``trace_ready``       out    8       trace_buffer ``read_ready``
+``spectrum_start``    out    8       histogram ``run_read_start``
+``spectrum_data``     in     8x32    histogram ``run_data``
+``spectrum_valid``    in     8       histogram ``run_valid``
+``spectrum_ready``    out    8       histogram ``run_ready``
+``status_valid``      in     1       from ``run_control``
+``status_ready``      out    1       to ``run_control``
+``status_code``       in     16      status packet word 1, words 2 and 3 are zero
+``up_data``           out    64      upstream FIFO, bits 31:0 first on the bridge
+``up_first``          out    2       first-word mark of each half
+``up_valid``          out    1       upstream FIFO write
+``up_ready``          in     1       upstream FIFO not full
+``quiesce``           in     1       from the reset controller, core clock
+``quiesced``          out    1       no write from this cycle on
+====================  =====  ======  ==================================================
 
-The parameter ``EXTENSION_WORDS`` (0) gives the per-channel extension words in
+The parameter ``EXTENSION_WORDS`` (3) gives the per-channel extension words in
 pixel record word 5 and in the record length. The extension words are appended
 after the eighth spectrum.
 

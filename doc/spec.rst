@@ -449,10 +449,10 @@ Output count      Accepted events, each in the bank of its pixel tag, in the cyc
 
 The live time is counted by cycle and the input count by trigger cycle, so a trigger
 just before an advance counts in the old pixel. The output count follows the event's
-pixel tag exactly as its increment does. An increment that finds its bank already
-draining (the late increment of the record header) is not counted either, so the
-output count of a record always equals the number of events in its spectra plus those
-beyond the last bin.
+pixel tag exactly as its increment does. An event that finds its bank already
+draining is lost from the spectrum and the output count, whatever its bin, and sets the
+late increment bit of the next record header, so the output count of a record equals
+the number of events in its spectra plus those beyond the last bin.
 
 A set is read after the bank's spectra, as the extension words of its pixel record,
 and each word is cleared as it is read. The readout reads it only after the swap hold,

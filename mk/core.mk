@@ -9,7 +9,7 @@ CORE_SYNC  := rtl/common/capture_flop.sv rtl/common/sync_two_flop.sv
 # Sources of each unit
 core_sources = $(if $(filter run_control,$(1)),$(CORE_SYNC)) rtl/core/$(1).sv
 
-.PHONY: core-lint core-smoke core-ooc
+.PHONY: core-lint core-smoke core-selfcheck core-ooc
 
 # Lint every unit on its own
 core-lint: $(CORE_BUILD)/lint.ok
@@ -36,6 +36,21 @@ $(CORE_BUILD)/smoke_%.ok: tb/core/smoke_%.sv rtl/core/%.sv $(CORE_SYNC)
 	@grep -qx '[1-9][0-9]* passed, 0 failed' $(CORE_BUILD)/smoke_$*.log
 	@touch $@
 
+# Run the smoke tests on planted faults. Each line of a fault list names the
+# check that must fail once its sed expression is applied to a copy of the unit.
+CORE_FAULTED := event_list run_control
+
+core-selfcheck: $(CORE_FAULTED:%=$(CORE_BUILD)/selfcheck_%.ok)
+
+$(CORE_BUILD)/selfcheck_%.ok: tests/cases/core/%_faults.txt tb/core/smoke_%.sv rtl/core/%.sv \
+                              tb/core/selfcheck.sh $(CORE_SYNC)
+	@mkdir -p $(@D)
+	@echo "core-selfcheck: $*"
+	@{ tb/core/selfcheck.sh $* $< $(CORE_BUILD)/selfcheck/$* $(filter-out rtl/core/$*.sv,$(call core_sources,$*)); \
+	   echo $$? > $(CORE_BUILD)/selfcheck_$*.status; } | tee $(CORE_BUILD)/selfcheck_$*.log
+	@test "$$(cat $(CORE_BUILD)/selfcheck_$*.status)" = 0
+	@touch $@
+
 # Out-of-context timing at 87 MHz; the LUT and FF lines come from the
 # nextpnr log because the script prints only the I/O part of the table
 core-ooc: $(CORE_TIMED:%=$(CORE_BUILD)/ooc/%.ok)
@@ -47,5 +62,5 @@ $(CORE_BUILD)/ooc/%.ok: rtl/core/%.sv $(CORE_SYNC) scripts/ooc_timing.sh
 	@touch $@
 
 LINTS += core-lint
-TESTS += core-smoke
+TESTS += core-smoke core-selfcheck
 FULL  += core-ooc

@@ -96,3 +96,28 @@ histogram-ooc:
 
 trace-ooc:
 	bash scripts/ooc_timing.sh trace_buffer 87 $(TRACE_OUT)/ooc $(TRACE_RTL)
+
+# The unit testbench must catch a planted fault in the pixel counters: the
+# output count of bank 1 is routed to bank 0
+HIST_COUNTER_MUTANT := $(HIST_OUT)/counter_mutant
+
+.PHONY: histogram-counters-mutant
+TESTS += histogram-counters-mutant
+
+$(HIST_COUNTER_MUTANT)/histogram.sv: rtl/histogram/histogram.sv
+	@mkdir -p $(@D)
+	sed 's/\(output_pulse && \)\(output_bank, input_pulse\)/\1!\2/' $< > $@
+	! cmp -s $< $@
+
+$(HIST_COUNTER_MUTANT)/histogram_tb: $(HIST_COUNTER_MUTANT)/histogram.sv rtl/histogram/hist_rmw.sv \
+    rtl/histogram/hist_fifo.sv tb/histogram/histogram_tb.cpp
+	verilator --cc --exe --build -j 2 -O2 -Wno-fatal --top-module histogram -Mdir $(HIST_COUNTER_MUTANT)/obj \
+	    -o $(abspath $@) rtl/histogram/hist_rmw.sv rtl/histogram/hist_fifo.sv $< \
+	    $(CURDIR)/tb/histogram/histogram_tb.cpp -CFLAGS "-std=c++17 -O2" > $(HIST_COUNTER_MUTANT)/build.log 2>&1 \
+	    || { tail -30 $(HIST_COUNTER_MUTANT)/build.log; exit 1; }
+
+histogram-counters-mutant: $(HIST_COUNTER_MUTANT)/histogram_tb
+	timeout 300 $< > $(HIST_COUNTER_MUTANT)/run.log 2>&1; test $$? -eq 1
+	tail -n 1 $(HIST_COUNTER_MUTANT)/run.log | grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$'
+	grep -q 'output count: read' $(HIST_COUNTER_MUTANT)/run.log
+	@echo "histogram-counters-mutant: $$(grep -c '^FAIL' $(HIST_COUNTER_MUTANT)/run.log) cases fail on the misrouted output count, as required"

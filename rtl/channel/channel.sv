@@ -36,7 +36,10 @@ module channel #(
   output logic [47:0] event_time,
   output logic [3:0]  event_pixel_tag,
   output logic [1:0]  event_sync_gen,
-  output logic        event_no_cf
+  output logic        event_no_cf,
+  output logic [3:0]  count_tag,
+  output logic        count_live,
+  output logic        count_input
 );
 /* verilator lint_on UNUSEDPARAM */
 
@@ -429,6 +432,16 @@ module channel #(
 
   assign trigger     = trigger_9;
   assign inh_aligned = inh_9;
+
+  // Carry the pixel tag to stage 9 for the pixel counters
+  logic [6:0][3:0] tag_pipe;
+
+  always_ff @(posedge clk)
+    tag_pipe <= {tag_pipe[5:0], tags_2[3:0]};
+
+  assign count_tag   = tag_pipe[6];
+  assign count_live  = run_9 && !inh_9;
+  assign count_input = trigger_9;
 
   // Quiet time for the baseline condition. Each filter keeps a flag for quiet_10 at or
   // above its span, set as the count passes the span, so that only equality compares

@@ -21,12 +21,20 @@ module event_list (
   output logic [63:0]      list_record,
   output logic             list_valid,
   input  logic             list_ready,
-  output logic [11:0]      list_level,
-  output logic [31:0]      list_dropped
+  output logic [12:0]      list_level,
+  output logic [31:0]      list_dropped,
+
+  // list blocks
+  input  logic [16:0]      flush_cycles,
+  input  logic             flush_request,
+  input  logic             list_block_start,
+  output logic             list_send,
+  output logic             list_priority
 );
 
-  localparam int          DEPTH       = 2048;
+  localparam int          DEPTH       = 4096;
   localparam int          RESUME_ROOM = 16;
+  localparam int          BLOCK_SIZE  = 256;
   localparam logic [2:0]  TYPE_GAP    = 3'd2;
 
   // Channel queues
@@ -115,8 +123,8 @@ module event_list (
   // that a host reading just below the arrival rate still gets records
   // between gap markers. A gap marker for a queue or slot overflow waits for
   // a cycle with nothing else to take.
-  logic [11:0] level;
-  logic [11:0] level_next;
+  logic [12:0] level;
+  logic [12:0] level_next;
   logic        dropping;
   logic        resume;
   logic        waiting;
@@ -150,7 +158,7 @@ module event_list (
   end
 
   assign waiting      = (marker_count != 2'd0) | (head_valid != 8'd0);
-  assign resume       = dropping & (level <= 12'(DEPTH - RESUME_ROOM));
+  assign resume       = dropping & (level <= 13'(DEPTH - RESUME_ROOM));
   assign take_gap     = gap_pending & (dropping ? resume : !waiting);
   assign take_marker  = !take_gap & (marker_count != 2'd0);
   assign take_channel = !take_gap & (marker_count == 2'd0) & (head_valid != 8'd0);
@@ -183,7 +191,7 @@ module event_list (
       last_channel <= grant_channel;
 
   // Track the level and the dropping state
-  assign level_next = level + 12'(accept) - 12'(pop);
+  assign level_next = level + 13'(accept) - 13'(pop);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -191,10 +199,53 @@ module event_list (
       dropping <= 1'b0;
     end else begin
       level    <= level_next;
-      dropping <= (level_next == 12'(DEPTH)) | (dropping & !resume);
+      dropping <= (level_next == 13'(DEPTH)) | (dropping & !resume);
     end
 
   assign list_level = level;
+
+  // Flush timer
+  //
+  // The timer runs from the first record taken while it is stopped, and a
+  // record taken in cycle t is due in cycle t + flush_cycles. A block that
+  // takes every record stops it, unless a record is taken in that same cycle,
+  // which the block leaves behind and which restarts the timer.
+  logic        block_takes_all;
+  logic        timer_start;
+  logic        timer_running;
+  logic [16:0] timer_left;
+  logic        timer_due;
+
+  assign block_takes_all = list_block_start & (level <= 13'(BLOCK_SIZE));
+  assign timer_start     = accept & (!timer_running | block_takes_all);
+  assign timer_due       = timer_running & (timer_left == 17'd0);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      timer_running <= 1'b0;
+      timer_left    <= '0;
+    end else begin
+      timer_running <= timer_start | (timer_running & !block_takes_all);
+      if (timer_start)
+        timer_left <= flush_cycles - 17'(flush_cycles != 17'd0);
+      else if (timer_left != 17'd0)
+        timer_left <= timer_left - 17'd1;
+    end
+
+  // Count out the records of the STOP flush
+  logic [12:0] priority_left;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      priority_left <= '0;
+    else if (flush_request)
+      priority_left <= level_next;
+    else if (pop && priority_left != 13'd0)
+      priority_left <= priority_left - 13'd1;
+
+  assign list_priority = priority_left != 13'd0;
+  assign list_send     = (level != 13'd0)
+                         & ((level >= 13'(BLOCK_SIZE)) | timer_due | list_priority);
 
   // Count drops
   //
@@ -245,8 +296,8 @@ module event_list (
   // List FIFO
   (* ram_style = "block" *)
   logic [63:0] fifo [DEPTH];
-  logic [11:0] write_pointer;
-  logic [11:0] read_pointer;
+  logic [12:0] write_pointer;
+  logic [12:0] read_pointer;
   logic        read_enable;
 
   assign pop         = list_valid & list_ready;
@@ -254,11 +305,11 @@ module event_list (
 
   always_ff @(posedge clk)
     if (write_valid)
-      fifo[write_pointer[10:0]] <= write_record;
+      fifo[write_pointer[11:0]] <= write_record;
 
   always_ff @(posedge clk)
     if (read_enable)
-      list_record <= fifo[read_pointer[10:0]];
+      list_record <= fifo[read_pointer[11:0]];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -268,8 +319,8 @@ module event_list (
       list_valid    <= 1'b0;
     end else begin
       write_valid   <= accept;
-      write_pointer <= write_pointer + 12'(write_valid);
-      read_pointer  <= read_pointer + 12'(read_enable);
+      write_pointer <= write_pointer + 13'(write_valid);
+      read_pointer  <= read_pointer + 13'(read_enable);
       list_valid    <= read_enable | (list_valid & !list_ready);
     end
 

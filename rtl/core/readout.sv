@@ -1,7 +1,7 @@
 // Readout packet builder
 
 module readout #(
-  parameter int EXTENSION_WORDS = 0
+  parameter int EXTENSION_WORDS = 3
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -28,7 +28,10 @@ module readout #(
   input  logic [63:0]      list_record,
   input  logic             list_valid,
   output logic             list_ready,
-  input  logic [11:0]      list_level,
+  input  logic [12:0]      list_level,
+  input  logic             list_send,
+  input  logic             list_priority,
+  output logic             list_block_start,
 
   // trace and run spectrum reads
   input  logic             read_req,
@@ -81,6 +84,7 @@ module readout #(
   localparam logic [3:0] STATE_TRACE_DATA    = 4'd7;
   localparam logic [3:0] STATE_SPECTRUM_HEAD = 4'd8;
   localparam logic [3:0] STATE_SPECTRUM_DATA = 4'd9;
+  localparam logic [3:0] STATE_PIXEL_COUNTS  = 4'd10;
 
   localparam logic [1:0] KIND_PIXEL    = 2'd0;
   localparam logic [1:0] KIND_LIST     = 2'd1;
@@ -162,14 +166,16 @@ module readout #(
   // Choose the next packet
   //
   // Status packets go first. The data packets take turns, so a waiting
-  // pixel record and a waiting list block alternate.
+  // pixel record and a due list block alternate. A pixel record waits while
+  // list_priority is high, so the list blocks of a run go ahead of its last
+  // pixel record.
   logic [3:0] waiting;
   logic [1:0] turn;
   logic [1:0] choice;
   logic       choice_any;
 
-  assign waiting = {spectrum_pending != 8'd0, trace_pending != 8'd0, list_level != 12'd0,
-                    record_valid};
+  assign waiting = {spectrum_pending != 8'd0, trace_pending != 8'd0,
+                    list_send && list_level != 13'd0, record_valid && !list_priority};
 
   always_comb begin
     choice_any = 1'b0;
@@ -204,6 +210,9 @@ module readout #(
   assign status_ready = idle_pick & status_valid;
   assign record_ready = idle_pick & !status_valid & choice_any & (choice == KIND_PIXEL);
 
+  // Tell the event list that a block takes its size at the next edge
+  assign list_block_start = idle_pick & !status_valid & choice_any & (choice == KIND_LIST);
+
   always_ff @(posedge clk)
     if (state == STATE_IDLE) begin
       held_pixel  <= record_pixel;
@@ -220,7 +229,7 @@ module readout #(
   // Take at most 256 records per list block
   always_ff @(posedge clk)
     if (state == STATE_IDLE)
-      list_count <= (list_level > 12'd256) ? 9'd256 : list_level[8:0];
+      list_count <= (list_level > 13'd256) ? 9'd256 : list_level[8:0];
     else if (list_ready)
       list_count <= list_count - 9'd1;
 
@@ -238,7 +247,8 @@ module readout #(
   logic [23:0] source_select;
 
   for (genvar c = 0; c < 8; c++) begin : g_select
-    assign source_select[c]      = (state == STATE_PIXEL_DRAIN) & (channel == 3'(c));
+    assign source_select[c]      = ((state == STATE_PIXEL_DRAIN) | (state == STATE_PIXEL_COUNTS))
+                                   & (channel == 3'(c));
     assign source_select[8 + c]  = (state == STATE_TRACE_DATA) & (channel == 3'(c));
     assign source_select[16 + c] = (state == STATE_SPECTRUM_DATA) & (channel == 3'(c));
   end
@@ -256,8 +266,8 @@ module readout #(
     end
   end
 
-  assign stream_state = (state == STATE_PIXEL_DRAIN) | (state == STATE_TRACE_DATA)
-                        | (state == STATE_SPECTRUM_DATA);
+  assign stream_state = (state == STATE_PIXEL_DRAIN) | (state == STATE_PIXEL_COUNTS)
+                        | (state == STATE_TRACE_DATA) | (state == STATE_SPECTRUM_DATA);
   assign take         = stream_state & stream_valid & room;
 
   for (genvar c = 0; c < 8; c++) begin : g_ready
@@ -345,9 +355,10 @@ module readout #(
 
   always_comb
     case (state)
-      STATE_PIXEL_DRAIN: last_word = word_count == 13'(SPECTRUM_WORDS - 1);
-      STATE_TRACE_DATA:  last_word = word_count == 13'(TRACE_WORDS - 1);
-      default:           last_word = word_count == 13'(BINS - 1);
+      STATE_PIXEL_DRAIN:  last_word = word_count == 13'(SPECTRUM_WORDS - 1);
+      STATE_PIXEL_COUNTS: last_word = word_count == 13'(EXTENSION_WORDS - 1);
+      STATE_TRACE_DATA:   last_word = word_count == 13'(TRACE_WORDS - 1);
+      default:            last_word = word_count == 13'(BINS - 1);
     endcase
 
   always_ff @(posedge clk or posedge rst)
@@ -416,8 +427,22 @@ module readout #(
             end
           end
 
-        // Extension words will follow the eighth spectrum here
+        // Read the extension words of every channel after the eighth
+        // spectrum, from the same drain streams
         STATE_PIXEL_DRAIN:
+          if (take && last_word) begin
+            channel <= channel + 3'd1;
+            if (channel == 3'd7) begin
+              if (EXTENSION_WORDS == 0) begin
+                state          <= STATE_IDLE;
+                record_drained <= 1'b1;
+              end else begin
+                state <= STATE_PIXEL_COUNTS;
+              end
+            end
+          end
+
+        STATE_PIXEL_COUNTS:
           if (take && last_word) begin
             channel <= channel + 3'd1;
             if (channel == 3'd7) begin

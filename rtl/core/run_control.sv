@@ -65,8 +65,10 @@ module run_control #(
   // event list
   output logic             marker_valid,
   output logic [63:0]      marker_record,
-  input  logic [11:0]      list_level,
+  input  logic [12:0]      list_level,
   input  logic [31:0]      list_dropped,
+  output logic [16:0]      list_flush_cycles,
+  output logic             list_flush,
 
   // readout
   output logic             record_valid,
@@ -94,6 +96,7 @@ module run_control #(
   localparam logic [2:0]  TYPE_SYNC     = 3'd3;
   localparam logic [2:0]  TYPE_PIXEL    = 3'd4;
   localparam int          RECORD_DEPTH  = 16;
+  localparam int          FLUSH_MAXIMUM = 1000;
 
   // Synchronize the timing lines
   //
@@ -133,8 +136,10 @@ module run_control #(
   logic [47:0] preset_setting;
   logic [7:0]  trig_mask;
   logic [10:0] shift_setting;
-  logic [8:0]  run_status;
+  logic [9:0]  flush_setting;
+  logic [9:0]  run_status;
   logic        advance_dropped;
+  logic        advance_discarded;
   logic [3:0]  rx_status;
   logic [15:0] timestamp_high_latch;
   logic        start_write;
@@ -161,6 +166,7 @@ module run_control #(
       preset_setting       <= '0;
       trig_mask            <= 8'hFF;
       shift_setting        <= 11'h202;
+      flush_setting        <= 10'd100;
       run_status           <= '0;
       rx_status            <= '0;
       timestamp_high_latch <= '0;
@@ -186,6 +192,7 @@ module run_control #(
           8'h0D: preset_setting[47:32]        <= reg_wdata[15:0];
           8'h0E: trig_mask                    <= reg_wdata[7:0];
           8'h12: shift_setting                <= {reg_wdata[10:8], 5'd0, reg_wdata[2:0]};
+          8'h13: flush_setting                <= reg_wdata[9:0];
           default: ;
         endcase
 
@@ -197,8 +204,8 @@ module run_control #(
           edge_setting[a] <= reg_wdata[0];
 
       // Clear status on write, a hardware set in the same cycle wins
-      run_status <= (run_status & ~((write_access && reg_addr == 8'h01) ? reg_wdata[8:0] : 9'd0))
-                    | {advance_dropped, lost_channels};
+      run_status <= (run_status & ~((write_access && reg_addr == 8'h01) ? reg_wdata[9:0] : 10'd0))
+                    | {advance_discarded, advance_dropped, lost_channels};
       rx_status  <= (rx_status & ~((write_access && reg_addr == 8'h07) ? reg_wdata[5:2] : 4'd0))
                     | {phase_warning, fifo_error};
 
@@ -227,7 +234,7 @@ module run_control #(
     case (reg_addr)
       8'h00: read_value = {22'd0, run_state == STATE_STARTING, run_state[1], 4'd0,
                            gate_setting, list_setting, 2'd0};
-      8'h01: read_value = {23'd0, run_status};
+      8'h01: read_value = {22'd0, run_status};
       8'h02: read_value = {30'd0, timer_setting, ext_setting};
       8'h03: read_value = dwell_setting;
       8'h04: read_value = {phase_votes[0], 14'd0, phase_quadrant[0], 3'd0, edge_setting[0]};
@@ -241,9 +248,10 @@ module run_control #(
       8'h0C: read_value = preset_setting[31:0];
       8'h0D: read_value = {16'd0, preset_setting[47:32]};
       8'h0E: read_value = {24'd0, trig_mask};
-      8'h10: read_value = {20'd0, list_level};
+      8'h10: read_value = {19'd0, list_level};
       8'h11: read_value = list_dropped;
       8'h12: read_value = {21'd0, shift_setting};
+      8'h13: read_value = {22'd0, flush_setting};
       8'h18, 8'h19: ;
       default: access_error = ERROR_DECODE;
     endcase
@@ -334,25 +342,32 @@ module run_control #(
   logic        timer_enable;
   logic [31:0] dwell_before;
   logic        gate_enable;
+  logic [9:0]  flush_used;
+
+  // Clamp LIST_FLUSH to 1 to 1,000 us, counted at 65 cycles per us
+  assign flush_used = (flush_setting == 10'd0)             ? 10'd1 :
+                      (flush_setting > 10'(FLUSH_MAXIMUM)) ? 10'(FLUSH_MAXIMUM) : flush_setting;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      list_enable  <= 1'b0;
-      gate_enable  <= 1'b0;
-      ext_enable   <= 1'b0;
-      timer_enable <= 1'b0;
-      dwell_before <= '0;
-      pix_shift    <= 3'd2;
-      run_shift    <= 3'd2;
+      list_enable       <= 1'b0;
+      gate_enable       <= 1'b0;
+      ext_enable        <= 1'b0;
+      timer_enable      <= 1'b0;
+      dwell_before      <= '0;
+      pix_shift         <= 3'd2;
+      run_shift         <= 3'd2;
+      list_flush_cycles <= 17'(100 * 65);
     end else if (start_take) begin
-      list_enable  <= list_setting;
-      gate_enable  <= gate_setting;
-      ext_enable   <= ext_setting;
-      timer_enable <= timer_setting;
-      dwell_before <= (dwell_setting < 32'(MINIMUM_DWELL)) ? 32'(MINIMUM_DWELL - 1)
-                                                            : dwell_setting - 32'd1;
-      pix_shift    <= shift_setting[2:0];
-      run_shift    <= shift_setting[10:8];
+      list_enable       <= list_setting;
+      gate_enable       <= gate_setting;
+      ext_enable        <= ext_setting;
+      timer_enable      <= timer_setting;
+      dwell_before      <= (dwell_setting < 32'(MINIMUM_DWELL)) ? 32'(MINIMUM_DWELL - 1)
+                                                                 : dwell_setting - 32'd1;
+      pix_shift         <= shift_setting[2:0];
+      run_shift         <= shift_setting[10:8];
+      list_flush_cycles <= {flush_used, 6'd0} + 17'(flush_used);
     end
 
   // Gate and trigger lines
@@ -433,6 +448,7 @@ module run_control #(
   // pixel cycle count is 1 in the first cycle of a pixel and saturates.
   localparam int ADVANCE_SPACING = 64;
 
+  logic        advance_wanted;
   logic        advance_request;
   logic        advance_pending;
   logic        advance_ready;
@@ -450,12 +466,15 @@ module run_control #(
       dwell_hit <= !(enter_run || advance_take) && pixel_cycles == dwell_before;
 
   assign timer_expired   = timer_enable & dwell_hit;
-  assign advance_request = running & !stop_take &
-                           ((ext_enable & adv_edge) | timer_expired | advance_write);
+  assign advance_wanted  = running & ((ext_enable & adv_edge) | timer_expired | advance_write);
+  assign advance_request = advance_wanted & !stop_take;
   assign advance_pending = advance_request | (advances_waiting != 8'd0);
   assign advance_ready   = since_advance == 7'(ADVANCE_SPACING);
   assign advance_take    = running & !stop_take & advance_pending & advance_ready;
   assign advance_dropped = advance_request & !advance_take & (advances_waiting == 8'hFF);
+
+  // STOP discards an advance of its own cycle and every waiting one
+  assign advance_discarded = stop_take & (advance_wanted | (advances_waiting != 8'd0));
 
   // Count the waiting advances and the cycles since the last one
   always_ff @(posedge clk or posedge rst)
@@ -533,9 +552,20 @@ module run_control #(
   logic             queue_head_bank;
   logic             queue_nonempty;
   logic             drain_go;
+  logic             drain_done;
+  logic             stop_hold;
+  logic             stop_bank;
+  logic             flush_settle;
+  logic             stop_drain_wait;
 
-  assign drain_go = !drain_active & queue_nonempty & queue_head_full
-                    & bank_busy[queue_head_bank] & (hold_count[queue_head_bank] == 11'd0);
+  // Hold the drain of the STOP bank for two cycles after list_flush, so
+  // list_priority is high at the readout before the run's last full record
+  // becomes valid there.
+  assign stop_drain_wait = (stop_hold | list_flush | flush_settle) & (queue_head_bank == stop_bank);
+
+  assign drain_go   = !drain_active & queue_nonempty & queue_head_full & !stop_drain_wait
+                      & bank_busy[queue_head_bank] & (hold_count[queue_head_bank] == 11'd0);
+  assign drain_done = drain_emptied & !record_drained & (drain_busy == 8'd0);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -562,7 +592,7 @@ module run_control #(
 
       if (record_drained)
         drain_emptied <= 1'b1;
-      else if (drain_emptied && drain_busy == 8'd0) begin
+      else if (drain_done) begin
         drain_emptied         <= 1'b0;
         drain_active          <= 1'b0;
         bank_busy[drain_bank] <= 1'b0;
@@ -573,6 +603,43 @@ module run_control #(
         hold_count[current_bank] <= 11'(SWAP_HOLD_CYCLES - 1);
       end
     end
+
+  // Flush the list when the hold of the STOP bank ends
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      stop_hold    <= 1'b0;
+      stop_bank    <= 1'b0;
+      list_flush   <= 1'b0;
+      flush_settle <= 1'b0;
+    end else begin
+      list_flush   <= stop_hold & (hold_count[stop_bank] == 11'd0);
+      flush_settle <= list_flush;
+      if (stop_take) begin
+        stop_hold <= 1'b1;
+        stop_bank <= current_bank;
+      end else if (hold_count[stop_bank] == 11'd0)
+        stop_hold <= 1'b0;
+    end
+
+  // Count the run cycles of each bank
+  //
+  // A full record is queued when its first pixel closes, but a MERGED record
+  // reports the summed length of every pixel that joined its bank, so the
+  // record takes the bank's count, latched when its drain starts. A bank's
+  // count restarts when the bank is freed, before it can take a new pixel.
+  logic [1:0][31:0] bank_length;
+  logic [31:0]      drain_length;
+
+  always_ff @(posedge clk)
+    for (int b = 0; b < 2; b++)
+      if (enter_run || (drain_done && drain_bank == 1'(b)))
+        bank_length[b] <= '0;
+      else if (running && current_bank == 1'(b) && bank_length[b] != 32'hFFFF_FFFF)
+        bank_length[b] <= bank_length[b] + 32'd1;
+
+  always_ff @(posedge clk)
+    if (drain_go)
+      drain_length <= bank_length[queue_head_bank];
 
   // Record queue
   //
@@ -589,6 +656,7 @@ module run_control #(
   logic                    queue_push;
   logic                    queue_pop;
   logic [RECORD_WIDTH-1:0] queue_head;
+  logic [31:0]             queue_length;
   assign queue_push     = close_pixel & (leader | (queue_count < 5'(RECORD_DEPTH - 2)));
   assign queue_pop      = record_valid & record_ready;
   assign queue_nonempty = queue_count != 5'd0;
@@ -601,8 +669,9 @@ module run_control #(
 
   assign queue_head = record_queue[queue_read];
   assign {record_pixel, record_full, record_merged, queue_head_bank, record_loss,
-          record_length, record_start} = queue_head;
+          queue_length, record_start} = queue_head;
   assign queue_head_full = record_full;
+  assign record_length   = record_full ? drain_length : queue_length;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -682,6 +751,28 @@ module run_control #(
   always @(posedge clk)
     if (advance_take && pixel_waiting && !send_pixel)
       $error("run_control: pixel marker overwritten before it was sent");
+
+  // Check that the full record of the STOP bank is offered no sooner than
+  // two cycles after list_flush
+  logic flush_recent;
+  logic flush_ahead;
+
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      flush_recent <= 1'b0;
+      flush_ahead  <= 1'b0;
+    end else if (stop_take) begin
+      flush_recent <= 1'b0;
+      flush_ahead  <= 1'b0;
+    end else begin
+      flush_recent <= list_flush;
+      flush_ahead  <= flush_ahead | flush_recent;
+    end
+
+  always @(posedge clk)
+    if (run_state == STATE_STOPPING && record_valid && record_full
+        && queue_head_bank == stop_bank && !flush_ahead)
+      $error("run_control: last full record of the run offered before the list flush");
 `endif
 
 endmodule

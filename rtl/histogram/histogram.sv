@@ -5,7 +5,8 @@ module histogram #(
   parameter int RUN_BIN_BITS    = 12,
   parameter int PIX_COUNT_BITS  = 16,
   parameter int RUN_COUNT_BITS  = 32,
-  parameter int FIFO_DEPTH_BITS = 3
+  parameter int FIFO_DEPTH_BITS = 3,
+  parameter int COUNTER_BITS    = 32
 ) (
   input  logic                        clk,
   input  logic                        rst,
@@ -16,6 +17,9 @@ module histogram #(
   input  logic [2:0]                  pix_shift,
   input  logic [2:0]                  run_shift,
   input  logic [15:0]                 tag_bank,
+  input  logic [3:0]                  count_tag,
+  input  logic                        count_live,
+  input  logic                        count_input,
   input  logic                        drain_start,
   input  logic                        drain_bank,
   output logic                        drain_busy,
@@ -32,8 +36,9 @@ module histogram #(
   output logic                        late_increment
 );
 
-  localparam int WORD_BITS  = PIX_BIN_BITS - 1;
-  localparam int FIFO_DEPTH = 2**FIFO_DEPTH_BITS;
+  localparam int WORD_BITS    = PIX_BIN_BITS - 1;
+  localparam int FIFO_DEPTH   = 2**FIFO_DEPTH_BITS;
+  localparam int DRAIN_BITS   = 2 * PIX_COUNT_BITS;
 
   // Register the increment and look up its bank. Increments are ignored
   // while mem_clear is high after a reset.
@@ -83,9 +88,22 @@ module histogram #(
       bin_pix_valid  <= in_valid && !pix_over && !pix_late;
       bin_run_valid  <= in_valid && !run_over;
       hist_over      <= in_valid && (pix_over || run_over);
-      late_increment <= in_valid && !pix_over && pix_late;
+      late_increment <= in_valid && pix_late;
     end
   end
+
+  // Count an accepted event in the bank of its increment unless it is late,
+  // whatever its bin
+  logic output_pulse, output_bank;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      output_pulse <= 1'b0;
+    else
+      output_pulse <= in_valid && !pix_late;
+
+  always_ff @(posedge clk)
+    output_bank <= in_bank;
 
   always_ff @(posedge clk) begin
     bin_pix_addr <= {in_bank, pix_bin[WORD_BITS:1]};
@@ -124,6 +142,9 @@ module histogram #(
   logic [FIFO_DEPTH_BITS:0] pix_credit;
   logic                     pix_started, pix_waiting;
   logic                     drain_begin, drain_issue, drain_done;
+  logic                     extension_issue;
+  logic [1:0]               extension_count;
+  logic [2:0]               count_slot;
   logic                     pix_sweep_issue, pix_sweep_last;
   logic                     pix_op_valid;
   logic [PIX_BIN_BITS-1:0]  pix_op_addr;
@@ -134,7 +155,11 @@ module histogram #(
   assign drain_begin     = drain_start && !drain_active && !pix_sweeping;
   assign drain_issue     = drain_active && pix_started && !pix_count[WORD_BITS] && !bin_pix_valid
                            && pix_credit != FIFO_DEPTH[FIFO_DEPTH_BITS:0];
-  assign drain_done      = drain_active && pix_started && pix_count[WORD_BITS] && pix_credit == '0;
+  assign extension_issue = drain_active && pix_started && pix_count[WORD_BITS] && extension_count != 2'd3
+                           && pix_credit != FIFO_DEPTH[FIFO_DEPTH_BITS:0]
+                           && count_slot + 3'd2 == {drain_bank_held, extension_count};
+  assign drain_done      = drain_active && pix_started && pix_count[WORD_BITS] && extension_count == 2'd3
+                           && pix_credit == '0;
   assign pix_sweep_issue = pix_sweeping && pix_started && !bin_pix_valid;
   assign pix_sweep_last  = pix_sweep_issue && &pix_count[PIX_BIN_BITS-1:0];
   assign pix_fifo_pop    = drain_valid && drain_ready;
@@ -158,12 +183,33 @@ module histogram #(
         drain_active <= 1'b0;
       end
 
-      if (drain_issue && !pix_fifo_pop)
+      if ((drain_issue || extension_issue) && !pix_fifo_pop)
         pix_credit <= pix_credit + 1'b1;
-      else if (pix_fifo_pop && !drain_issue)
+      else if (pix_fifo_pop && !(drain_issue || extension_issue))
         pix_credit <= pix_credit - 1'b1;
     end
   end
+
+  // Count the extension words
+  always_ff @(posedge clk)
+    if (drain_begin)
+      extension_count <= '0;
+    else if (extension_issue)
+      extension_count <= extension_count + 1'b1;
+
+  // Delay each extension word by the two stages that a spectrum word takes
+  // through the pixel pipeline, so the words reach the FIFO in order. The
+  // word is issued two cycles before the turn of its counter row.
+  logic extension_entry, extension_take;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      extension_entry <= 1'b0;
+      extension_take  <= 1'b0;
+    end else begin
+      extension_entry <= extension_issue;
+      extension_take  <= extension_entry;
+    end
 
   // Step the pixel address
   always_ff @(posedge clk) begin
@@ -206,14 +252,73 @@ module histogram #(
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
+  // Register the counter pulses and look up the bank of their tag
+  logic live_pulse, input_pulse, count_bank;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      live_pulse  <= 1'b0;
+      input_pulse <= 1'b0;
+    end else begin
+      live_pulse  <= count_live;
+      input_pulse <= count_input;
+    end
+
+  always_ff @(posedge clk)
+    count_bank <= tag_bank[count_tag];
+
+  // Pixel counters. Row {bank, kind} holds the live time (kind 0), input
+  // count (1) or output count (2) of a bank. The rows wait in LUT RAM and
+  // take turns at one saturating adder, one row per cycle, and each row
+  // collects its pulses in a pending count between turns. No source pulses
+  // more than once per cycle, so a pending count stays below 8.
+  logic [7:0]      count_pulse;
+  logic [7:0][2:0] pending;
+
+  assign count_pulse = {1'b0, output_pulse && output_bank, input_pulse && count_bank, live_pulse && count_bank,
+                        1'b0, output_pulse && !output_bank, input_pulse && !count_bank, live_pulse && !count_bank};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      count_slot <= '0;
+    else
+      count_slot <= count_slot + 1'b1;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      pending <= '0;
+    else if (mem_clear)
+      pending <= '0;
+    else
+      for (int row = 0; row < 8; row++)
+        if (count_slot == 3'(row))
+          pending[row] <= '0;
+        else
+          pending[row] <= pending[row] + 3'(count_pulse[row]);
+
+  // Add the pending count and the pulse of this cycle, and write zero while
+  // mem_clear is high or the row's extension word is taken. Every mem_clear
+  // lasts at least 512 cycles, so each row is cleared in it.
+  logic [COUNTER_BITS-1:0] count_store [8];
+  logic [COUNTER_BITS-1:0] count_value;
+  logic [COUNTER_BITS:0]   count_total;
+  logic [3:0]              count_fresh;
+
+  assign count_fresh    = 4'(pending[count_slot]) + 4'(count_pulse[count_slot]);
+  assign count_total    = {1'b0, count_store[count_slot]} + (COUNTER_BITS+1)'(count_fresh);
+  assign count_value = count_total[COUNTER_BITS] ? '1 : count_total[COUNTER_BITS-1:0];
+
+  always_ff @(posedge clk)
+    count_store[count_slot] <= (mem_clear || extension_take) ? '0 : count_value;
+
   hist_fifo #(
-    .WIDTH      (2*PIX_COUNT_BITS),
+    .WIDTH      (DRAIN_BITS),
     .DEPTH_BITS (FIFO_DEPTH_BITS)
   ) drain_fifo (
     .clk       (clk),
     .rst       (rst),
-    .push      (pix_out_valid),
-    .push_data (pix_out_data),
+    .push      (pix_out_valid || extension_take),
+    .push_data (extension_take ? DRAIN_BITS'(count_value) : pix_out_data),
     .pop       (pix_fifo_pop),
     .valid     (drain_valid),
     .data      (drain_data)

@@ -230,8 +230,10 @@ module ballast_top (
   logic [7:0]  drain_busy, late_increment, run_clear;
   logic        marker_valid;
   logic [63:0] marker_record;
-  logic [11:0] list_level;
+  logic [12:0] list_level;
   logic [31:0] list_dropped;
+  logic [16:0] list_flush_cycles;
+  logic        list_flush, list_send, list_priority, list_block_start;
   logic        record_valid, record_ready, record_full, record_merged, record_late, record_drained;
   logic [31:0] record_pixel, record_length;
   logic [7:0]  record_loss;
@@ -300,6 +302,8 @@ module ballast_top (
     .marker_record  (marker_record),
     .list_level     (list_level),
     .list_dropped   (list_dropped),
+    .list_flush_cycles(list_flush_cycles),
+    .list_flush     (list_flush),
     .record_valid   (record_valid),
     .record_ready   (record_ready),
     .record_pixel   (record_pixel),
@@ -331,6 +335,8 @@ module ballast_top (
   logic [7:0][15:0]       event_energy;
   logic [7:0][47:0]       event_time;
   logic [7:0][3:0]        event_pixel_tag;
+  logic [7:0][3:0]        count_tag;
+  logic [7:0]             count_live, count_input;
   logic [7:0]             hist_over;
   logic [7:0][31:0]       drain_data, run_data, trace_data;
   logic [7:0]             drain_valid, drain_ready, run_valid, run_ready;
@@ -480,7 +486,10 @@ module ballast_top (
       .event_time     (event_time[c]),
       .event_pixel_tag(event_pixel_tag[c]),
       .event_sync_gen (event_sync_gen[c]),
-      .event_no_cf    (event_no_cf[c])
+      .event_no_cf    (event_no_cf[c]),
+      .count_tag      (count_tag[c]),
+      .count_live     (count_live[c]),
+      .count_input    (count_input[c])
     );
 
     assign accepted[c] = event_valid[c] && event_accept[c];
@@ -528,6 +537,9 @@ module ballast_top (
       .pix_shift     (pix_shift_stage),
       .run_shift     (run_shift_stage),
       .tag_bank      (tag_bank_stage),
+      .count_tag     (count_tag[c]),
+      .count_live    (count_live[c]),
+      .count_input   (count_input[c]),
       .drain_start   (drain_start_stage),
       .drain_bank    (drain_bank_stage),
       .drain_busy    (busy),
@@ -662,7 +674,12 @@ module ballast_top (
     .list_valid     (list_valid),
     .list_ready     (list_ready),
     .list_level     (list_level),
-    .list_dropped   (list_dropped)
+    .list_dropped   (list_dropped),
+    .flush_cycles   (list_flush_cycles),
+    .flush_request  (list_flush),
+    .list_block_start(list_block_start),
+    .list_send      (list_send),
+    .list_priority  (list_priority)
   );
 
   // Packets into the upstream FIFO
@@ -670,7 +687,7 @@ module ballast_top (
   logic [1:0]  up_first;
   logic        up_valid, up_ready;
 
-  readout packets (
+  readout #(.EXTENSION_WORDS(3)) packets (
     .clk           (clk_core),
     .rst           (core_rst),
     .timestamp     (timestamp[31:0]),
@@ -691,6 +708,9 @@ module ballast_top (
     .list_valid    (list_valid),
     .list_ready    (list_ready),
     .list_level    (list_level),
+    .list_send     (list_send),
+    .list_priority (list_priority),
+    .list_block_start(list_block_start),
     .read_req      (read_req),
     .read_kind     (read_kind),
     .read_channel  (read_channel),

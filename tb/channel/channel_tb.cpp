@@ -543,6 +543,10 @@ bool Bench::run_case(const Case& test) {
     size_t next_write = 0, next_over = 0;
     Vchannel* d = dut_.get();
 
+    // Pixel counter pulses, with the tag of the sample they belong to
+    uint64_t live_pulses = 0, input_pulses = 0;
+    int64_t tag_errors = 0, input_errors = 0;
+
     for (int64_t n = 0; n < cycles; ++n) {
         if (n == test.reset_at) return reset_in_run(n);
 
@@ -571,6 +575,14 @@ bool Bench::run_case(const Case& test) {
         d->eval();
         if (d->trigger) dut_triggers.push_back(n);
         dut_inhibit[n] = d->inh_aligned;
+        if (d->count_live) ++live_pulses;
+        if (d->count_input) ++input_pulses;
+        if (bool(d->count_input) != bool(d->trigger) && input_errors++ == 0)
+            error("count_input is %d and trigger %d at cycle %" PRId64, d->count_input, d->trigger, n);
+        if ((d->count_live || d->count_input) && n >= trigger_latency &&
+            d->count_tag != (timeline.pixel[n - trigger_latency] & 15) && tag_errors++ == 0)
+            error("count_tag is %d at cycle %" PRId64 ", the sample's pixel tag is %d", d->count_tag, n,
+                  int(timeline.pixel[n - trigger_latency] & 15));
         if (d->event_valid) {
             Event got;
             got.cycle = n;
@@ -652,6 +664,11 @@ bool Bench::run_case(const Case& test) {
 
     // Counters through the register port
     const ballast::ChannelCounters& counters = model.counters();
+    if (tag_errors > 0) error("%" PRId64 " count pulses carry a wrong count_tag", tag_errors);
+    if (live_pulses != counters.live_time)
+        error("%" PRIu64 " count_live pulses, LIVE_TIME of the model is %u", live_pulses, counters.live_time);
+    if (input_pulses != counters.input)
+        error("%" PRIu64 " count_input pulses, INPUT_COUNT of the model is %u", input_pulses, counters.input);
     const std::pair<uint32_t, uint32_t> expected_counters[] = {
         {0x30, counters.input},           {0x31, counters.output},           {0x32, counters.rejected_pileup},
         {0x33, counters.rejected_inhibit}, {0x34, counters.rejected_overrange}, {0x35, counters.rejected_queue},

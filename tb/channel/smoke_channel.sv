@@ -25,6 +25,8 @@ module smoke_channel;
   logic [15:0] event_energy;
   logic [47:0] event_time;
   logic [3:0]  event_pixel_tag;
+  logic [3:0]  count_tag;
+  logic        count_live, count_input;
 
   always #7.7 clk = ~clk;
 
@@ -58,7 +60,10 @@ module smoke_channel;
     .event_time     (event_time),
     .event_pixel_tag(event_pixel_tag),
     .event_sync_gen (event_sync_gen),
-    .event_no_cf    (event_no_cf)
+    .event_no_cf    (event_no_cf),
+    .count_tag      (count_tag),
+    .count_live     (count_live),
+    .count_input    (count_input)
   );
 
   int passed = 0;
@@ -123,6 +128,23 @@ module smoke_channel;
   int first_trigger_cycle = -1;
 
   int i, t;
+
+  // Pixel counter pulses against the run counter pulses
+  int live_pulses = 0;
+  int input_pulses = 0;
+  int pulse_mismatches = 0;
+  int tag_mismatches = 0;
+
+  always @(posedge clk) begin
+    if (count_live !== dut.counters.live_pulse || count_input !== dut.counters.event_pulse[0])
+      pulse_mismatches++;
+    if ((count_live || count_input) && count_tag !== 4'd5)
+      tag_mismatches++;
+    if (count_live)
+      live_pulses++;
+    if (count_input)
+      input_pulses++;
+  end
 
   always @(posedge clk) begin
     if (event_valid) begin
@@ -226,6 +248,10 @@ module smoke_channel;
     check("LIVE_TIME", value, CYCLES - inhibit_cycles);
     register_access(1'b0, 8'h38, 0, value, error);
     check("HIST_OVER", value, 500 + 234);
+    check("count_live pulses", live_pulses, CYCLES - inhibit_cycles);
+    check("count_input pulses", input_pulses, STEP_COUNT);
+    check("cycles where count_live or count_input differ from the run counter pulses", pulse_mismatches, 0);
+    check("count pulses with a wrong count_tag", tag_mismatches, 0);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

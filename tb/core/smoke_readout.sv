@@ -37,7 +37,10 @@ module smoke_readout;
   logic [63:0]      list_record;
   logic             list_valid;
   logic             list_ready;
-  logic [11:0]      list_level;
+  logic [12:0]      list_level;
+  logic             list_send = 1'b1;
+  logic             list_priority = 1'b0;
+  logic             list_block_start;
   logic             read_req = 1'b0;
   logic [3:0]       read_kind = '0;
   logic [2:0]       read_channel = '0;
@@ -61,13 +64,15 @@ module smoke_readout;
 
   readout dut (.*);
 
-  // Histogram drains restart with each full record, word i of channel c is {c, i}
+  // Histogram drains restart with each full record. Word i of channel c is
+  // {c, i}, and its extension word k is 0xC000_0c0k.
   logic [7:0]       draining = '0;
   logic [7:0][10:0] drain_index;
 
   for (genvar c = 0; c < 8; c++) begin : g_sources
     assign drain_valid[c] = draining[c];
-    assign drain_data[c]  = {16'(c), 5'd0, drain_index[c]};
+    assign drain_data[c]  = (drain_index[c] < 11'd1024) ? {16'(c), 5'd0, drain_index[c]}
+                            : 32'hC000_0000 | 32'(c) << 8 | 32'(drain_index[c] - 11'd1024);
 
     // Trace buffer and run spectrum: start pulse, then a fixed word count
     int trace_left = 0;
@@ -86,7 +91,7 @@ module smoke_readout;
         drain_index[c] <= '0;
       end else if (drain_ready[c]) begin
         drain_index[c] <= drain_index[c] + 11'd1;
-        if (drain_index[c] == 11'd1023)
+        if (drain_index[c] == 11'd1026)
           draining[c] <= 1'b0;
       end
       if (trace_start[c]) begin
@@ -110,7 +115,7 @@ module smoke_readout;
   int list_available = 0;
   int list_next = 1;
 
-  assign list_level  = 11'(list_available);
+  assign list_level  = 13'(list_available);
   assign list_valid  = list_available != 0;
   assign list_record = {32'hE000_0000 + 32'(list_next), 32'(list_next)};
 
@@ -126,6 +131,8 @@ module smoke_readout;
   int          word_total = 0;
   logic        backpressure = 1'b0;
   int          drained_pulses = 0;
+  int          block_starts = 0;
+  int          block_size_errors = 0;
 
   always @(posedge clk) begin
     if (up_valid && up_ready) begin
@@ -137,6 +144,11 @@ module smoke_readout;
     end
     if (record_drained)
       drained_pulses <= drained_pulses + 1;
+    if (list_block_start) begin
+      block_starts <= block_starts + 1;
+      if (!list_send || list_level == 13'd0)
+        block_size_errors <= block_size_errors + 1;
+    end
     up_ready <= backpressure ? ($urandom_range(0, 2) != 0) : 1'b1;
   end
 
@@ -174,6 +186,7 @@ module smoke_readout;
   int errors;
   int start;
   logic [3:0] order [5] = '{4'd2, 4'd3, 4'd2, 4'd3, 4'd3};
+  logic [3:0] priority_order [3] = '{4'd3, 4'd3, 4'd2};
 
   initial begin
     repeat (3) @(posedge clk);
@@ -205,11 +218,11 @@ module smoke_readout;
     $display("readout: full pixel record under backpressure");
     backpressure = 1'b1;
     send_record(1'b1, 1'b1, 32'd8);
-    wait_words(position + 8198);
-    expect_packet(2, 8198);
+    wait_words(position + 8222);
+    expect_packet(2, 8222);
     check("full record flags MERGED", words[position][27:24] == 4'b0001);
     check("full record word 2", words[position + 2] == 32'h0400_0111);
-    check("full record word 5", words[position + 5] == 32'h0000_ABCD);
+    check("full record word 5", words[position + 5] == 32'h0003_ABCD);
     errors = 0;
     for (int c = 0; c < 8; c++)
       for (int i = 0; i < 1024; i++)
@@ -217,17 +230,30 @@ module smoke_readout;
             marks[position + 6 + 1024 * c + i] != 1'b0)
           errors++;
     check("spectra in channel order", errors == 0);
+    errors = 0;
+    for (int c = 0; c < 8; c++)
+      for (int k = 0; k < 3; k++)
+        if (words[position + 8198 + 3 * c + k] != (32'hC000_0000 | 32'(c) << 8 | 32'(k)) ||
+            marks[position + 8198 + 3 * c + k] != 1'b0)
+          errors++;
+    check("extension words after the spectra, channel 0 first", errors == 0);
     repeat (4) @(posedge clk);
     check("one drain done pulse", drained_pulses == 1);
-    position += 8198;
+    check("drain streams empty", draining == 8'd0);
+    position += 8222;
 
-    $display("readout: list block");
+    $display("readout: list block waits for list_send");
+    list_send = 1'b0;
     list_available = 3;
+    repeat (50) @(posedge clk);
+    check("no list block before list_send", word_total == position && block_starts == 0);
+    list_send = 1'b1;
     wait_words(position + 8);
     expect_packet(3, 8);
     check("list block count and sequence", words[position + 1] == 32'h0000_0003);
     check("list record timestamp word first", words[position + 2] == 32'd1 && words[position + 3] == 32'hE000_0001);
     check("last list record", words[position + 6] == 32'd3);
+    check("one list_block_start pulse", block_starts == 1);
     position += 8;
 
     $display("readout: trace block of channel 5");
@@ -259,7 +285,7 @@ module smoke_readout;
     list_available = 600;
     send_record(1'b1, 1'b0, 32'd9);
     send_record(1'b1, 1'b0, 32'd10);
-    wait_words(position + 2 * 8198 + 600 * 2 + 3 * 2);
+    wait_words(position + 2 * 8222 + 600 * 2 + 3 * 2);
     errors = 0;
     foreach (order[k]) begin
       if (words[position][31:28] != order[k])
@@ -268,6 +294,28 @@ module smoke_readout;
     end
     check("packet order pixel, list, pixel, list, list", errors == 0);
     check("stream ends on a packet boundary", position == word_total);
+
+    $display("readout: list_priority holds a pixel record back");
+    list_priority = 1'b1;
+    list_available = 300;
+    fork
+      send_record(1'b1, 1'b0, 32'd11);
+      begin
+        while (list_available != 0) @(posedge clk);
+        @(posedge clk);
+        list_priority = 1'b0;
+      end
+    join
+    wait_words(position + 8222 + 300 * 2 + 2 * 2);
+    errors = 0;
+    foreach (priority_order[k]) begin
+      if (words[position][31:28] != priority_order[k])
+        errors++;
+      position += int'(words[position][23:0]);
+    end
+    check("packet order list, list, pixel", errors == 0);
+    check("stream ends on a packet boundary after the priority blocks", position == word_total);
+    check("list_block_start only with a due block", block_starts == 6 && block_size_errors == 0);
 
     $display("readout: quiesce");
     list_available = 200;

@@ -65,8 +65,10 @@ module smoke_run_control;
   logic [7:0]       run_clear;
   logic             marker_valid;
   logic [63:0]      marker_record;
-  logic [11:0]      list_level = 12'd5;
+  logic [12:0]      list_level = 13'd4101;
   logic [31:0]      list_dropped = 32'd9;
+  logic [16:0]      list_flush_cycles;
+  logic             list_flush;
   logic             record_valid;
   logic             record_ready;
   logic [31:0]      record_pixel;
@@ -128,6 +130,39 @@ module smoke_run_control;
       busy_left <= busy_left - 1;
   end
 
+  // Watch the run: pixel starts, STOP, list_flush, drains and advance pulses
+  int   cycle = 0;
+  int   pixel_begin [0:15];
+  int   stop_at = 0;
+  int   flush_total = 0;
+  int   flush_at = 0;
+  int   drain_at = 0;
+  int   advance_out_total = 0;
+  logic running_last = 1'b0;
+  logic advance_out_last = 1'b0;
+  logic [3:0] tag_last = '0;
+
+  always @(posedge clk) begin
+    cycle            <= cycle + 1;
+    running_last     <= running;
+    tag_last         <= pixel_tag;
+    advance_out_last <= pixel_adv_out;
+    if (running && !running_last)
+      pixel_begin[0] <= cycle;
+    else if (running && pixel_tag != tag_last)
+      pixel_begin[pixel_tag] <= cycle;
+    if (!running && running_last)
+      stop_at <= cycle - 1;
+    if (list_flush) begin
+      flush_total <= flush_total + 1;
+      flush_at    <= cycle;
+    end
+    if (drain_start)
+      drain_at <= cycle;
+    if (pixel_adv_out && !advance_out_last)
+      advance_out_total <= advance_out_total + 1;
+  end
+
   // Collect markers
   logic [63:0] markers [0:63];
   int          marker_total = 0;
@@ -159,6 +194,33 @@ module smoke_run_control;
     repeat (count) @(posedge clk);
   endtask
 
+  // Write STOP in the cycle in which the pin rises, so that the pin edge and
+  // the write reach the run state in the same cycle. With waiting set, two
+  // pin pulses come first instead. The first advance is taken and the second
+  // waits for the spacing of 64 cycles.
+  task automatic stop_with_advances(input logic waiting);
+    if (waiting)
+      repeat (2) begin
+        pixel_adv_in <= 1'b1;
+        wait_cycles(4);
+        pixel_adv_in <= 1'b0;
+        wait_cycles(4);
+      end
+    else
+      pixel_adv_in <= 1'b1;
+    reg_req   <= 1'b1;
+    reg_write <= 1'b1;
+    reg_addr  <= 8'h00;
+    reg_wdata <= 32'h2;
+    @(posedge clk);
+    reg_req <= 1'b0;
+    wait_cycles(4);
+    pixel_adv_in <= 1'b0;
+  endtask
+
+  int base_records;
+  int base_markers;
+  int base_advances;
   int clear_cycles;
   int start_cycles;
   int trig_cycles;
@@ -192,6 +254,15 @@ module smoke_run_control;
     check("HIST_SHIFT resets to 0x0202", read_data == 32'h0202);
     access(1'b0, 8'h11, 0);
     check("LIST_DROPPED reads the list", read_data == 32'd9);
+    access(1'b0, 8'h10, 0);
+    check("LIST_STATUS reads all 13 bits of the level", read_data == 32'd4101);
+    access(1'b0, 8'h13, 0);
+    check("LIST_FLUSH resets to 100, 6,500 cycles", read_data == 32'd100 &&
+                                                    list_flush_cycles == 17'd6500);
+    access(1'b1, 8'h13, 32'hFFFF_FFFF);
+    access(1'b0, 8'h13, 0);
+    check("LIST_FLUSH reads back 1,023 as written, nothing latched before START",
+          read_data == 32'h3FF && list_flush_cycles == 17'd6500);
     access(1'b1, 8'h08, 0);
     check("TIMESTAMP_LO is read-only", read_error == 4'd6);
     access(1'b0, 8'h1F, 0);
@@ -229,6 +300,7 @@ module smoke_run_control;
     check("start clear lasts 512 cycles", start_cycles == 512);
     check("timestamp starts at TS_PRESET", timestamp == preset);
     check("list enabled", list_enable);
+    check("LIST_FLUSH above 1,000 is used as 1,000", list_flush_cycles == 17'd65000);
 
     $display("run_control: timer advance, then an overrun from the advance input");
     wait_cycles(3000 + 400);
@@ -268,6 +340,8 @@ module smoke_run_control;
     access(1'b1, 8'h00, 32'h2);
     wait_cycles(3);
     check("running ends at STOP", !running);
+    access(1'b0, 8'h01, 0);
+    check("RUN_STATUS bit 9 clear after a STOP without an advance", read_data[9] == 1'b0);
     access(1'b0, 8'h00, 0);
     check("stopping while records drain", read_data[8] == 1'b1);
     wait_cycles(3000);
@@ -288,8 +362,15 @@ module smoke_run_control;
     check("pixel 3 full", records_full[3] && !records_merged[3]);
     check("pixel 1 starts where pixel 0 ends",
           records_start[1] == preset + 48'd3000);
-    check("pixel 1 length matches pixel 2 start",
-          records_start[2] == records_start[1] + 48'(records_length[1]));
+    $display("run_control: pixels begin at %0d, %0d, %0d and %0d, STOP at %0d", pixel_begin[0],
+             pixel_begin[1], pixel_begin[2], pixel_begin[3], stop_at);
+    check("pixel 0 length from its cycles", records_length[0] == 32'(pixel_begin[1] - pixel_begin[0]));
+    check("MERGED pixel 1 length sums pixels 1 and 2",
+          records_length[1] == 32'(pixel_begin[3] - pixel_begin[1]));
+    check("short pixel 2 keeps its own length",
+          records_length[2] == 32'(pixel_begin[3] - pixel_begin[2]));
+    check("STOP pixel 3 length runs to the STOP cycle",
+          records_length[3] == 32'(stop_at + 1 - pixel_begin[3]));
     check("drains bank 0, 1, 0", drain_total == 3 && drain_seen_bank[0] == 1'b0 &&
                                  drain_seen_bank[1] == 1'b1 && drain_seen_bank[2] == 1'b0);
     check("rollover marker after bit 32 changes",
@@ -302,6 +383,61 @@ module smoke_run_control;
           markers[3][63:61] == 3'd3 && markers[3][60:53] == 8'd1 && markers[3][47:32] == 16'd1);
     check("pixel marker for pixel 3", markers[4][63:61] == 3'd4 && markers[4][47:32] == 16'd3);
     check("five markers", marker_total == 5);
+
+    $display("run_control: list_flush %0d cycles after STOP, last drain %0d cycles after it",
+             flush_at - stop_at, drain_at - flush_at);
+    check("one list_flush pulse, 1,025 cycles after the STOP cycle",
+          flush_total == 1 && flush_at == stop_at + 1025);
+    check("last full record valid at least two cycles after list_flush", drain_at >= flush_at + 2);
+
+    $display("run_control: second run, advance in the STOP cycle");
+    access(1'b1, 8'h13, 32'd0);
+    access(1'b1, 8'h00, 32'h1);
+    while (!running)
+      @(posedge clk);
+    access(1'b0, 8'h13, 0);
+    check("LIST_FLUSH of 0 reads back 0 and is used as 1 us, 65 cycles",
+          read_data == 32'd0 && list_flush_cycles == 17'd65);
+    wait_cycles(100);
+    base_records  = record_total;
+    base_markers  = marker_total;
+    base_advances = advance_out_total;
+    stop_with_advances(1'b0);
+    wait_cycles(10);
+    access(1'b0, 8'h01, 0);
+    check("RUN_STATUS bit 9 set by an advance in the STOP cycle", read_data[9] == 1'b1);
+    check("RUN_STATUS bit 8 stays clear", read_data[8] == 1'b0);
+    wait_cycles(2000);
+    access(1'b0, 8'h00, 0);
+    check("second run finished", read_data[9:8] == 2'b00);
+    check("the advance in the STOP cycle gives no record, marker or pulse",
+          record_total == base_records + 1 && marker_total == base_markers &&
+          advance_out_total == base_advances);
+    check("second run STOP record length runs to the STOP cycle",
+          records_full[base_records] && records_length[base_records] == 32'(stop_at + 1 - pixel_begin[0]));
+    check("second run flush 1,025 cycles after STOP", flush_total == 2 && flush_at == stop_at + 1025);
+    access(1'b1, 8'h01, 32'h200);
+    access(1'b0, 8'h01, 0);
+    check("RUN_STATUS bit 9 clears on a write of 1", read_data[9] == 1'b0);
+
+    $display("run_control: third run, an advance waiting at STOP");
+    access(1'b1, 8'h13, 32'd37);
+    access(1'b1, 8'h00, 32'h1);
+    while (!running)
+      @(posedge clk);
+    check("LIST_FLUSH of 37 is used as 2,405 cycles", list_flush_cycles == 17'd2405);
+    wait_cycles(100);
+    base_records  = record_total;
+    base_advances = advance_out_total;
+    stop_with_advances(1'b1);
+    wait_cycles(10);
+    access(1'b0, 8'h01, 0);
+    check("RUN_STATUS bit 9 set by an advance waiting at STOP", read_data[9] == 1'b1);
+    wait_cycles(2000);
+    access(1'b0, 8'h00, 0);
+    check("third run finished", read_data[9:8] == 2'b00);
+    check("the waiting advance is discarded", record_total == base_records + 2 &&
+                                              advance_out_total == base_advances + 1);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -17,7 +17,10 @@ module formal_conservation #(
   input logic        run_read_start,
   input logic        run_ready,
   input logic        run_clear,
-  input logic        late_mem_clear
+  input logic        late_mem_clear,
+  input logic [3:0]  count_tag,
+  input logic        count_live,
+  input logic        count_input
 );
 
   localparam int PIX_BIN_BITS   = 2;
@@ -77,7 +80,8 @@ module formal_conservation #(
     .RUN_BIN_BITS    (RUN_BIN_BITS),
     .PIX_COUNT_BITS  (PIX_COUNT_BITS),
     .RUN_COUNT_BITS  (RUN_COUNT_BITS),
-    .FIFO_DEPTH_BITS (1)
+    .FIFO_DEPTH_BITS (1),
+    .COUNTER_BITS    (4)
   ) dut (.*);
 
   // Bin each increment as the ports present it

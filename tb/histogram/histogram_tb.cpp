@@ -19,6 +19,9 @@ namespace {
 
 constexpr int kPixelBins = 2048;
 constexpr int kPixelWords = kPixelBins / 2;
+constexpr int kExtensionWords = 3;
+constexpr int kDrainWords = kPixelWords + kExtensionWords;
+constexpr uint64_t kCounterMax = 0xFFFFFFFFull;
 constexpr int kRunBins = 4096;
 constexpr uint32_t kPixelMax = 65535;
 constexpr uint64_t kRunMax = 0xFFFFFFFFull;
@@ -38,10 +41,12 @@ public:
     // Options
     int inject = 0;
     bool random_ready = false;
+    bool count_pulses = true;
 
     // Scoreboard of the spec: two pixel banks, run spectrum, pulse counts
     std::array<std::array<uint32_t, kPixelBins>, 2> pixel{};
     std::array<uint64_t, kRunBins> run{};
+    std::array<std::array<uint64_t, kExtensionWords>, 2> counters{};  // live, input, output per bank
     uint64_t expected_over = 0, seen_over = 0;
     uint64_t expected_late = 0, seen_late = 0;
     uint16_t tag_bank = 0;
@@ -102,6 +107,7 @@ private:
     bool draining_ = false;
     int drain_bank_ = 0;
     std::array<uint32_t, kPixelBins> drain_expected_{};
+    std::array<uint64_t, kExtensionWords> counters_expected_{};
     std::vector<uint32_t> drain_words_;
 
     bool read_request_ = false;
@@ -132,6 +138,8 @@ void Bench::reset() {
     h->run_clear = 0;
     h->drain_ready = 1;
     h->run_ready = 1;
+    h->count_live = 0;
+    h->count_input = 0;
     for (int i = 0; i < 4; ++i) {
         h->clk = 0;
         h->eval();
@@ -152,6 +160,7 @@ void Bench::clear_after_reset() {
     idle(kClearCycles);
     top_->mem_clear = 0;
     for (auto& bank : pixel) bank.fill(0);
+    for (auto& bank : counters) bank.fill(0);
     run.fill(0);
 }
 
@@ -170,13 +179,12 @@ void Bench::score(const Increment& increment, bool drain_busy_next) {
     int bank = (tag_bank >> increment.tag) & 1;
     uint32_t pixel_bin = uint32_t(increment.energy) >> pix_shift;
     uint32_t run_bin = uint32_t(increment.energy) >> run_shift;
+    bool late = drain_busy_next && bank == drain_bank_;
+    if (!late && counters[bank][2] < kCounterMax) ++counters[bank][2];
+    if (late) ++expected_late;
     if (pixel_bin >= kPixelBins || run_bin >= kRunBins) ++expected_over;
     if (run_bin < kRunBins && run[run_bin] < kRunMax) ++run[run_bin];
-    if (pixel_bin >= kPixelBins) return;
-    if (drain_busy_next && bank == drain_bank_) {
-        ++expected_late;
-        return;
-    }
+    if (pixel_bin >= kPixelBins || late) return;
     if (pixel[bank][pixel_bin] < kPixelMax) ++pixel[bank][pixel_bin];
 }
 
@@ -196,6 +204,17 @@ void Bench::step(const Increment* increment) {
     h->run_clear = clear_request_;
     h->drain_ready = random_ready ? (rng_() % 4 != 0) : 1;
     h->run_ready = random_ready ? (rng_() % 3 != 0) : 1;
+
+    // Counter pulses, kept away from the bank under drain as run control does
+    h->count_tag = uint8_t(rng_() & 15);
+    int count_bank = (tag_bank >> h->count_tag) & 1;
+    bool count_open = count_pulses && !h->mem_clear &&
+                      !((drain_request_ || draining_ || h->drain_busy) && count_bank == drain_bank_);
+    h->count_live = count_open && rng_() % 8 != 0;
+    h->count_input = count_open && rng_() % 4 == 0;
+    if (h->count_live && counters[count_bank][0] < kCounterMax) ++counters[count_bank][0];
+    if (h->count_input && counters[count_bank][1] < kCounterMax) ++counters[count_bank][1];
+
     h->clk = 0;
     h->eval();
 
@@ -204,6 +223,8 @@ void Bench::step(const Increment* increment) {
     if (drain_request_) {
         for (int i = 0; i < kPixelBins; ++i) drain_expected_[i] = pixel[drain_bank_][i];
         pixel[drain_bank_].fill(0);
+        counters_expected_ = counters[drain_bank_];
+        counters[drain_bank_].fill(0);
         draining_ = true;
         drain_words_.clear();
         drain_request_ = false;
@@ -238,7 +259,7 @@ void Bench::step(const Increment* increment) {
             read_high_.push_back(bin < kRunBins ? run[bin] : 0);
         }
     }
-    if (draining_ && drain_words_.size() == kPixelWords) {
+    if (draining_ && drain_words_.size() == kDrainWords) {
         draining_ = false;
         compare_drain();
     }
@@ -283,7 +304,7 @@ void Bench::finish_drain() {
     while (draining_) {
         step();
         if (++waited > kWaitLimit) {
-            error("drain of bank %d ended after %zu of %d words", drain_bank_, drain_words_.size(), kPixelWords);
+            error("drain of bank %d ended after %zu of %d words", drain_bank_, drain_words_.size(), kDrainWords);
             draining_ = false;
             return;
         }
@@ -312,6 +333,13 @@ void Bench::compare_drain() {
                   drain_words_[i] & 0xFFFF, drain_words_[i] >> 16, low, high);
     }
     if (mismatches > 4) error("bank %d: %d words differ in all", drain_bank_, mismatches);
+
+    // Live time, input count and output count after the spectrum
+    static const char* counter_names[] = {"live time", "input count", "output count"};
+    for (int k = 0; k < kExtensionWords; ++k)
+        if (drain_words_[kPixelWords + k] != counters_expected_[k])
+            error("bank %d %s: read %u, expected %" PRIu64, drain_bank_, counter_names[k],
+                  drain_words_[kPixelWords + k], counters_expected_[k]);
 }
 
 void Bench::start_run_read() {

@@ -13,6 +13,9 @@ module smoke_histogram;
   logic [2:0]  pix_shift = '0;
   logic [2:0]  run_shift = '0;
   logic [15:0] tag_bank = 16'h00FF;
+  logic [3:0]  count_tag = '0;
+  logic        count_live = 1'b0;
+  logic        count_input = 1'b0;
   logic        drain_start = 1'b0;
   logic        drain_bank = 1'b0;
   logic        drain_busy;
@@ -36,6 +39,7 @@ module smoke_histogram;
   logic [15:0] pix_model [0:4095];
   logic [31:0] run_model [0:4095];
   logic [31:0] run_before [0:4095];
+  int          output_model [2] = '{0, 0};
 
   int passed = 0;
   int failed = 0;
@@ -64,6 +68,8 @@ module smoke_histogram;
     bank    = tag_bank[tag];
     if (pix_bin >= 2048 || run_bin >= 4096)
       over_expected++;
+    if (!(draining_bank_valid && bank == draining_bank))
+      output_model[bank]++;
     if (pix_bin < 2048) begin
       if (draining_bank_valid && bank == draining_bank)
         late_expected++;
@@ -88,13 +94,13 @@ module smoke_histogram;
 
   // Stream monitors
   int          drain_count = 0;
-  logic [31:0] drain_words [0:1023];
+  logic [31:0] drain_words [0:1026];
   int          run_count = 0;
   logic [31:0] run_words [0:4095];
 
   always @(posedge clk) begin
     if (drain_valid && drain_ready) begin
-      if (drain_count < 1024)
+      if (drain_count < 1027)
         drain_words[drain_count] <= drain_data;
       drain_count <= drain_count + 1;
     end
@@ -135,7 +141,11 @@ module smoke_histogram;
     wait (!drain_busy);
     @(negedge clk);
     draining_bank_valid = 1'b0;
-    check(drain_count == 1024, $sformatf("drain of bank %0d gave %0d words", bank, drain_count));
+    check(drain_count == 1027, $sformatf("drain of bank %0d gave %0d words", bank, drain_count));
+    check(drain_words[1024] == 0 && drain_words[1025] == 0 && drain_words[1026] == output_model[bank],
+          $sformatf("bank %0d counters %0d %0d %0d, expected 0 0 %0d", bank, drain_words[1024],
+                    drain_words[1025], drain_words[1026], output_model[bank]));
+    output_model[bank] = 0;
     errors = 0;
     for (int i = 0; i < 1024; i++) begin
       if (drain_words[i] !== {pix_model[{bank, 10'(i), 1'b1}], pix_model[{bank, 10'(i), 1'b0}]}) begin
@@ -240,6 +250,7 @@ module smoke_histogram;
     mem_clear = 1'b1;
     repeat (512) @(negedge clk);
     mem_clear = 1'b0;
+    output_model = '{0, 0};
     repeat (8) @(negedge clk);
     run_read(1'b0, 1'b1);
 

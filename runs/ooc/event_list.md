@@ -1,24 +1,25 @@
 # event_list out-of-context timing
 
 Command (target `core-ooc` in `mk/core.mk`, here with the build folder
-`build/h_drop`):
+`build/h_listctl`):
 
-    scripts/ooc_timing.sh event_list 87 build/h_drop/ooc/event_list rtl/core/event_list.sv
+    scripts/ooc_timing.sh event_list 87 build/h_listctl/core/ooc/event_list rtl/core/event_list.sv
 
-Result of the final run, nextpnr-ecp5 0.11, LFE5U-85F grade 7, static placer,
-with the drop rule of the functional specification (Dropped records) on top of
-commit 9738f6b:
+Result of the release 1.1 run, nextpnr-ecp5 0.11.1, LFE5U-85F grade 7, static
+placer, with the 4,096-record list FIFO, the flush timer and the STOP flush of
+the functional specification (List blocks):
 
-    Info: Max frequency for clock 'clk': 88.11 MHz (PASS at 87.00 MHz)
-    Info: Max frequency for clock 'clk': 99.88 MHz (PASS at 87.00 MHz)
-    Info:               DP16KD:       8/    208     3%
-    Info:           TRELLIS_FF:    1012/  83640     1%
-    Info:         TRELLIS_COMB:    1940/  83640     2%
+    Info: Max frequency for clock 'clk': 90.92 MHz (PASS at 87.00 MHz)
+    Info: Max frequency for clock 'clk': 97.13 MHz (PASS at 87.00 MHz)
+    Info:               DP16KD:      16/    208     7%
+    Info:           TRELLIS_FF:    1047/  83640     1%
+    Info:         TRELLIS_COMB:    2037/  83640     2%
     Info:         TRELLIS_RAMW:     120/  10455     1%
 
 The first line is the estimate before routing, and the second is the routed
-figure. Yosys maps the list FIFO (2,048 x 64) to 8 DP16KD and the eight channel
-queues to 120 TRELLIS_DPR16X4 (15 per queue, 58 bits wide).
+figure. Yosys maps the list FIFO (4,096 x 64) to 16 DP16KD in the 4,096 x 4
+shape, 8 more than release 1.0, and the eight channel queues to 120
+TRELLIS_DPR16X4 (15 per queue, 58 bits wide).
 
 ## Cause and fix
 
@@ -40,6 +41,7 @@ loop. The drop counters add the drops of a cycle one cycle later, which keeps th
 | 4 | full FIFO holds the queues, gap marker spacing | 104.30 MHz | 1,987 | 1,011 |
 | 5 | run 4 with the 2,048-record FIFO (commit 9738f6b) | 107.42 MHz | 1,937 | 1,015 |
 | 6 | arbiter never waits, drops while the FIFO is full, resumes with room for 16 | 99.88 MHz | 1,940 | 1,012 |
+| 7 | release 1.1: 4,096-record FIFO, 13-bit level, flush timer, STOP flush count | 97.13 MHz | 2,037 | 1,047 |
 
 Runs 4 and 6 change behavior, not timing. The smoke test had shown that the gap
 marker, at strict priority, filled the FIFO with gap markers alone under a
@@ -50,17 +52,26 @@ marker for a full FIFO first when it resumes, and holds back the gap marker for
 a queue overflow until the arbiter is idle. Run 5 was made for this comparison,
 with the same command on `rtl/core/event_list.sv` of commit 9738f6b.
 
-The critical path still runs from a queue's refill control through the grant
+In run 6 the critical path ran from a queue's refill control through the grant
 and the record mux into `write_record` (10.01 ns, 7.68 ns of it routing). The
-loss of 7.5 MHz against run 5 is in the routing of that path, and the margin to
-87 MHz is 15%.
+loss of 7.5 MHz against run 5 is in the routing of that path.
+
+Run 7 adds 97 LUTs and 35 flops for the 17-bit flush timer, the 13-bit count of
+the STOP flush, the wider level and pointers, and the `list_send` compare. The
+critical path does not pass through them. It starts at the same refill control
+and now ends at the clock enables of a queue head register (10.30 ns, 8.17 ns
+of it routing), and the margin to 87 MHz is 11.6%. The arbiter is unchanged
+and only the default seed was run, so the 2.75 MHz lost against run 6 is taken
+to be placement.
 
 ## Not checked
 
 The LUT count is above what the requirements estimate for this unit. The
 requirements give 2,500 LUTs for the event list and the readout arbiter
-together, and the two units use 1,940 + 1,196 = 3,136 TRELLIS_COMB. These
+together. In release 1.0 the two units used 1,940 + 1,196 = 3,136
+TRELLIS_COMB, and the event list alone now uses 2,037. These
 shares are estimates from the difference between the yosys and nextpnr counts
 and from yosys runs with parts removed. The channel queues take about 740 of
 them (about 6 per DPR16X4), and the channel record mux about 300. Timing with
-the unit placed inside the full design has not been run.
+the unit placed inside the full design has not been run, and no seed other
+than the default was tried for run 7.
