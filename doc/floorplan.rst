@@ -77,7 +77,36 @@ specification, Deterministic latency), and without the region it reached 1.4 to 
 nextpnr ignores the LPF's region commands, so the region is set through the Python
 interface. A 4 by 5 tile region stalled the static placer's legalisation. The region
 keeps the spread at 0.71 to 1.14 ns on the release seeds, which is not within the bound
-on every seed (README, known issues).
+on every seed (README, known issues). The static placer does not hold every cell inside
+the region either. On release seed 1 the quarter_0 detector of ADC A was placed at
+X6/Y39, three rows above the region.
+
+You can bind the crossing flops to fixed sites instead by running
+``PLACEMENT=receiver_sites scripts/pnr.sh``, which passes ``flow/receiver_sites.py`` to
+nextpnr in place of the regions. An ECP5 logic tile takes flops of one clock, one clock
+polarity and one reset only, so the script uses five tiles per ADC in the row of the
+FCO pad (Y47), with every detector and capture tile one or two columns from the source
+tile, where the routes between flops are shortest after those inside one tile.
+
+==========================  =====================================================  ==================
+Columns, ADC A and ADC B    Cells                                                  Clock
+==========================  =====================================================  ==================
+X2, X120                    quarter_90 detector                                    core_90
+X3, X121                    quarter_0 detector, four rise captures                 core
+X4, X122                    parity and pointer registers with their LUTs           rx_a, rx_b
+X5, X123                    quarter_180 detector, four fall captures               core_180
+X6, X124                    quarter_270 detector                                   core_90, inverted
+==========================  =====================================================  ==================
+
+Each source flop is bound together with the LUT that feeds it, because a flop bound
+alone made nextpnr's annealing refinement abort. The script stops the run when a site
+is taken or breaks a tile rule, and ``scripts/pnr.sh`` fails a seed whose output
+(``pnr.out`` beside the log) lacks the script's line for either ADC. The sites held on
+all four seeds and every clock met its target, but the spread was 0.86 to 1.14 ns and
+within the bound on one ADC of one seed, against four of eight with the regions
+(``runs/pnr/spread_attempt4.md``). The slowest arc is always a pointer bit into a core
+capture flop whose slot the source reaches only over extra hops, so the regions stay
+the default until the slots are chosen by their routes.
 
 Clock networks
 --------------

@@ -76,4 +76,4 @@ for adc, receiver, pad in RECEIVERS:
     for name in cells:
         ctx.constrainCellToRegion(name, region)
     print(f"receiver_regions: ADC {adc}, {len(cells)} cells in columns {left} to {left + COLUMNS - 1}, "
-          f"rows {top} to {top + ROWS - 1}")
+          f"rows {top} to {top + ROWS - 1}", flush=True)

@@ -41,7 +41,7 @@ pack: synth
 pnr-seed-%: synth
 	@mkdir -p $(FLOW_DIR)/seed$*
 	@echo "pnr: seed $*"
-	@scripts/cached.sh $(FLOW_DIR)/seed$*/pnr.stamp $(FLOW_DIR)/seed$*/pnr.log -- $(FLOW_DIR)/ballast.json $(LPF) scripts/pnr.sh flow/receiver_regions.py -- \
+	@scripts/cached.sh $(FLOW_DIR)/seed$*/pnr.stamp $(FLOW_DIR)/seed$*/pnr.log -- $(FLOW_DIR)/ballast.json $(LPF) scripts/pnr.sh flow/receiver_regions.py flow/receiver_sites.py -- \
 	    scripts/pnr.sh $(FLOW_DIR)/ballast.json $(LPF) $* $(FLOW_DIR)/seed$* $(ROUTER)
 
 pnr: pnr-seed-$(SEED)
