@@ -5,23 +5,26 @@ The top-level testbench (``tb/top/tb_top.sv``) runs ``ballast_top`` in Verilator
 with the board around it: two serial ADC models on the LVDS pins, an SPI slave model on
 the setup port of each ADC, the three board clocks with their PLL models, a bridge host
 model on the FIFO pins and the timing lines. Every run is compared with the reference
-model. The cases, scenarios a to q and their checks are listed in
+model. The cases, scenarios a to v and their checks are listed in
 ``tests/cases/top/README.md``, and the scenarios that need more than a line are
 described here.
 
 You run it with these targets:
 
-=================================  =======================================================
-Target                             Scenarios
-=================================  =======================================================
-``make test-top``                  a, d, e, b, c (CI)
-``make test-top-extra``            f to o (CI)
-``make test-top-full``             a, d, e, b, c with every ADC phase step, then p and q
-``make test-top-extra-selfcheck``  f to o on bad inputs, every listed check must fail
-=================================  =======================================================
+====================================  =======================================================
+Target                                Scenarios
+====================================  =======================================================
+``make test-top``                     a, d, e, b, c (CI)
+``make test-top-extra``               f to o (CI)
+``make test-top-counters``            r to v (CI, a lane of its own)
+``make test-top-full``                a, d, e, b, c with every ADC phase step, then p and q
+``make test-top-extra-selfcheck``     f to o on bad inputs, every listed check must fail
+``make test-top-counters-selfcheck``  r to v with planted faults, every listed check must fail
+====================================  =======================================================
 
-``TB_TOP_EXTRA_SCENARIOS=l,n`` picks scenarios, and a run of the testbench binary with
-``+scenarios=q`` runs one alone after the power-up and latency setup.
+``TB_TOP_EXTRA_SCENARIOS=l,n`` and ``TB_TOP_COUNTERS_SCENARIOS=u`` pick scenarios, and a
+run of the testbench binary with ``+scenarios=q`` runs one alone after the power-up and
+latency setup.
 
 Models
 ------
@@ -60,18 +63,25 @@ Rising edges per applied frame                 exactly 24
 W1:W0                                          00, one byte
 Chip select to the first rising edge           at least 2 ns
 SCLK high and low times                        at least 10 ns each
-SDIO setup and hold around a rising edge       at least 2 ns each, master bits only
+SDIO setup and hold around a rising edge       at least 2 ns each, every master bit
 Last falling edge to chip select rising        at least 2 ns
 =============================================  ===========================================
 
 The time limits are assumed serial port figures of the ADC data sheet and must be
 checked against it at bring-up. The model drives read data 10 ns after each falling
 edge from the sixteenth on, and samples SDIO as it stood just before each rising edge.
-The master releases SDIO with the sixteenth rising edge of a read, so a zero-delay
-simulation shows the pull-up level in that same instant. The pull-up takes far longer
-than the hold time to move a real line, so the model treats that release as no hold
-violation. The testbench also counts control cycles in which ``spi_master`` and the
-model drive SDIO together.
+The hold check looks 2 ns after every rising edge at which the model takes a master
+bit, the sixteenth of a read included, and fails on any change of the line in that
+time. The master releases SDIO on the falling edge after the sixteenth rising edge, so
+a release on that rising edge is a hold error. The check sees a release only where the
+pull-up then moves the line, that is when A0 is 0. The testbench also counts control
+cycles in which ``spi_master`` and the model drive SDIO together.
+
+The unit smoke test of the setup port (``tb/ctrl/smoke_spi.sv``, run by ``make
+smoke-ctrl``) uses the same model on both ADCs with the pull-ups of the pinout and
+reads addresses with A0 at 0 and at 1. ``make smoke-spi-selfcheck`` runs it with
+``spi_master`` built to release SDIO on the sixteenth rising edge, as release 1.0 did,
+and passes only if the hold check of ADC A fails.
 
 Trace capture
 -------------
@@ -113,6 +123,103 @@ input reached them without the channel latency, so its trigger position lay nine
 samples before the sample of the cycle in which the input acts. The own trigger and
 the inhibit now take the same register stage, the samples and the trace timestamp one
 more, and the trigger input is delayed by the channel latency.
+
+Pixel counters, list blocks and STOP
+------------------------------------
+
+Every pixel record is compared with the model word by word, the 24 extension words
+included, and a record whose length differs from the model's fails before its extension
+words are looked at. STOP lands a few cycles away from its stimulus line, so a record
+whose pixels reach STOP has its word 3 moved by that many cycles, and so has the live time
+of every channel that is live on the STOP line.
+
+After every run compared in full, ``check_record_counters`` (in
+``tb/top/tb_top_runs.svh``) sums the extension words of the full records and compares the
+sums with ``LIVE_TIME``, ``INPUT_COUNT`` and ``OUTPUT_COUNT`` of each channel, read after
+the run. It also checks that no record's live time exceeds its word 3. It takes the
+records that the host model stored since the run started (``pixel_words``, from
+``pixel_window_first`` on), so every record of the run must have arrived uncut, with 8,222
+words or 6 in a short record. When a record carries the late bit, the output counts are
+printed and not compared. The rate runs call the same task.
+
+The cases of the pixel counters and of STOP, with the scenario that covers each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Case
+     - Scenario
+     - Checked beyond the model comparison
+   * - Gate low in part of every pixel and across two advances
+     - r
+     - model's live time at least 500 cycles short of word 3 in every pixel and channel
+   * - Inhibit pulses with their hold, across an advance and in the run start
+     - r
+     - extension sums against the counters
+   * - First pixel of a run
+     - r, s
+     - s takes an advance at cycle 300, inside the start inhibit, so pixel 0 has no
+       live time
+   * - Receiver loss and realignment in mid-pixel
+     - v, b
+     - live time of the lost channels at least 1,000 cycles short in that pixel, never
+       above the model
+   * - Overrun from a host stall, advances at the 2,048-cycle minimum dwell
+     - t
+     - one ``MERGED`` record of 12 pixels, live time at most word 3
+   * - Two advances 64 cycles apart, one sooner that waits
+     - s
+     - the model merges them into one record of 11,000 cycles
+   * - Sync in mid-run
+     - s, e
+     - s puts the sync inside the merged pixel
+   * - Core reset in mid-run, next run compared
+     - b
+     - ``cal`` run after the reset, in full
+   * - Advances waiting at STOP
+     - s
+     - ``RUN_STATUS`` bit 9 set, then cleared by a write of 1. r checks that it stays
+       clear
+   * - STOP with events in the decision queues, immediate START
+     - u
+     - see below
+   * - Blocks of 256 records at the full list rate
+     - f
+     - headers under 1% of the list words
+   * - Level past 2,048 records with nothing lost
+     - f
+     - 150 us stall from the start of a drain
+   * - 13-bit ``LIST_STATUS`` with a full FIFO
+     - g
+     - reads 4,096 during the 769 us stall
+
+Scenario u runs the ``stop_flush`` case four times back to back, with ``LIST_FLUSH`` at 1,
+100, 1,000 and 100 us. Every channel has a step between 240 and 100 cycles before STOP, so
+every channel has an event in its decision queue at STOP and the model decides eight
+events after it. ``LIST_FLUSH`` is latched at START, so the testbench writes the flush time
+of the next run during each run and writes START as soon as ``RUN_CTRL`` shows the run
+ended. The list records that arrive between the last pixel record of one run and the last
+pixel record of the next must be exactly that run's records, each channel in order and
+the markers in order. A record left behind at STOP therefore fails two runs, the one it
+belongs to and the one whose stream it enters.
+
+Three monitors in ``tb/top/tb_top_counters.svh`` watch the core clock during u and f:
+
+* The upstream FIFO write port is split into bus words with their first-word marks. A
+  marked word inside an open packet, or an unmarked word outside one, is a packet cut by
+  another.
+* Each list FIFO write (the arbiter's accept, one cycle before the write) is paired in
+  order with its read at the readout, which gives every record's wait. The wait must not
+  exceed the flush time of its run plus the longest packet other than a list block that
+  was at the upstream port during the wait, plus 300 cycles for its own block (258 words)
+  and the arbiter.
+* At each ``list_block_start`` of ``readout``, the block must take min(level, 256)
+  records, where level is ``list_level`` in that cycle and the size is the count in the
+  received block header, paired in order. The block must also be due, by a level of 256,
+  by the flush timer or by the STOP flush (``list_priority`` high). The flush timer is
+  rebuilt from the rule of the functional specification (List blocks) from the writes and
+  block starts, and is allowed to run out up to 4 cycles early against the rebuilt one.
 
 Resets of one domain
 --------------------
@@ -261,10 +368,13 @@ Self-checks
 -----------
 
 ``make test-top-extra-selfcheck`` runs scenarios f to o on bad inputs and passes only
-when every check of its list fails. Scenarios l to q read their faults from a file in
+when every check of its list fails. Scenarios f and l to v read their faults from a file in
 ``tests/cases/top`` when they run with ``+selfcheck``, one fault a line, and a line
-that does not parse fails the run. Its run on commit f7e3651, with the changes of this
-work uncommitted, caught all 54 checks of its list.
+that does not parse fails the run. ``make test-top-counters-selfcheck`` does the same for
+scenarios r to v with the faults of ``counters_bad.txt``. On commit c6106fb, with the
+testbench changes of release 1.1 uncommitted, the first caught all 58 checks of its list
+and the second all 18 of its list, and ``make test-top-selfcheck`` caught both its
+corrupted list record and its corrupted extension word.
 
 =============================  ===============================================================
 File                           Faults
@@ -281,6 +391,17 @@ File                           Faults
 ``pll_losses_bad.txt``         an expected list record changed (scenario p, full run only)
 ``receiver_resets_bad.txt``    expected list records of channels 0 and 4 changed (scenario q,
                                full run only)
+``list_blocks_bad.txt``        the first block of scenario f one record longer than its start
+                               level allows, 64 more block headers counted, the first pixel
+                               header taken as two words short
+``counters_bad.txt``           an input count of scenario r raised by one, ``RUN_STATUS``
+                               read wrong in r, s and v, the figures of each case that the
+                               scenario checks in the model's output changed, ``LIST_FLUSH``
+                               read back wrong, a live time of t set above its word 3, the
+                               boundary between the first two runs of u moved by one list
+                               record, the first pixel header of u taken as two words short,
+                               the first block of u one record too long, the first wait of u
+                               66,000 cycles longer, a lost live time of v set to the model's
 =============================  ===============================================================
 
 Run times
@@ -294,8 +415,9 @@ time is that of one binary run of the scenario (``+scenarios=l`` and so on) less
 ==========================================  ============  ===========  =================
 Run                                         Wall time     Commit       Result
 ==========================================  ============  ===========  =================
-``make test-top`` (a, d, e, b, c)           590 s         afd57fa      425 passed, 0 failed
-``make test-top-extra`` (f to o)            518 s         f7e3651      430 passed, 0 failed
+``make test-top`` (a, d, e, b, c)           633 s         c6106fb      444 passed, 0 failed
+``make test-top-extra`` (f to o)            576 s         c6106fb      444 passed, 0 failed
+``make test-top-counters`` (r to v)         469 s         c6106fb      352 passed, 0 failed
 scenario l                                  30 s          f7e3651      84 passed, 0 failed
 scenario m                                  52 s          f7e3651      139 passed, 0 failed
 scenario n                                  20 s          f7e3651      78 passed, 0 failed
@@ -304,8 +426,10 @@ scenario p (full run only)                  97 s          f7e3651      99 passed
 scenario q (full run only)                  76 s          f7e3651      114 passed, 0 failed
 ==========================================  ============  ===========  =================
 
-Scenarios p and q stay out of CI because ``test-top-extra`` already takes about nine
-minutes in the top-level lane, which also runs ``test-top`` and its self-check.
+The three runs on c6106fb ran side by side, with the testbench changes of release 1.1
+uncommitted. Scenarios p and q stay out of CI because ``test-top-extra`` already takes
+about nine minutes in a lane of its own, and ``test-top-counters`` about eight in
+another, beside the lane of ``test-top`` and its self-check.
 
 Not covered
 -----------
@@ -323,3 +447,12 @@ reply only when the next reply packet starts, and that comes after the next host
 command. Until then every data packet waits behind the cut reply. Scenario n sends its
 commands during the reset, so it does not show the wait, and no scenario checks how
 long data waits when the host sends nothing.
+
+No scenario takes an advance in the STOP cycle itself, only advances that wait at STOP,
+because STOP lands within a few cycles of its line. No counter saturates and no record
+carries the late bit, so the saturation at 2^32-1 and the late case of the output count
+are not reached. The wait bound and the block rule are checked at 1.2 Mcps in u and at
+the full rate in f, and the flush timer is rebuilt with a tolerance of 4 cycles. The
+loss of records in a FIFO of 4,096 is reached only by the 769 us stall of g, which starts
+with the FIFO empty, not by the worst case of the list stall budget (255 records waiting,
+a run spectrum block and a pixel record), which no scenario here sets up.

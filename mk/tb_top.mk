@@ -9,6 +9,8 @@ TB_TOP_FULL_SCENARIOS ?= a,d,e,b,c,p,q
 TB_TOP_SEED      ?= 1
 TB_TOP_EXTRA_SCENARIOS ?= f,g,h,i,j,k,l,m,n,o
 TB_TOP_EXTRA_TIMEOUT   ?= 900
+TB_TOP_COUNTERS_SCENARIOS ?= r,s,t,u,v
+TB_TOP_COUNTERS_TIMEOUT   ?= 900
 TB_TOP_CORRUPT   ?=
 TB_TOP_COMMA     := ,
 
@@ -21,10 +23,10 @@ TB_TOP_VERILATOR := verilator --binary --timing -j 4 -O2 --output-groups 0 --out
                     --top-module tb_top -Itb/top
 
 .PHONY: tb-top-build tb-top-cases test-top test-top-full test-top-selfcheck test-top-extra \
-        test-top-extra-selfcheck
+        test-top-extra-selfcheck test-top-counters test-top-counters-selfcheck
 
-TESTS += test-top test-top-selfcheck test-top-extra
-FULL  += test-top-full test-top-extra-selfcheck
+TESTS += test-top test-top-selfcheck test-top-extra test-top-counters
+FULL  += test-top-full test-top-extra-selfcheck test-top-counters-selfcheck
 
 tb-top-build: $(TB_TOP_BIN)
 
@@ -77,16 +79,35 @@ TB_TOP_FAST_GEN := --rate 1300000 --ev-per-count 16 --thr 200
 # Full list rate, stalls of 120 us and 150 us, advances every 20,000 cycles; the model
 # leaves the list unread over the windows measured on the design
 $(eval $(call tb_top_case,list_stall,--cycles 64000 $(TB_TOP_FAST_GEN) --seed 31 --dwell 20000,$(TB_TOP_FAST_LIST),tests/cases/top/list_stall.host,,TB_TOP_EXTRA_CASE_FILES,tests/cases/top/list_stall_model.host))
-# Full list rate, a 434 us stall with a timestamp rollover at cycle 26,000
-$(eval $(call tb_top_case,rollover,--cycles 36000 $(TB_TOP_FAST_GEN) --seed 32 --ts-preset 0xFFFF9A70,$(TB_TOP_FAST_LIST),tests/cases/top/rollover.host,,TB_TOP_EXTRA_CASE_FILES))
+# Full list rate, a 769 us stall that fills the 4,096-record list FIFO before the
+# timestamp rollover at cycle 45,000
+$(eval $(call tb_top_case,rollover,--cycles 60000 $(TB_TOP_FAST_GEN) --seed 32 --ts-preset 0xFFFF5038,$(TB_TOP_FAST_LIST),tests/cases/top/rollover.host,,TB_TOP_EXTRA_CASE_FILES))
 # External advances, three of them while the drain of pixel 0 is blocked
 $(eval $(call tb_top_case,overrun,--cycles 29500 --rate 100000 --seed 33,--advance-at 2500$(TB_TOP_COMMA)6000$(TB_TOP_COMMA)6300$(TB_TOP_COMMA)6600$(TB_TOP_COMMA)19000 --set 1002=00000001,tests/cases/top/overrun.host,,TB_TOP_EXTRA_CASE_FILES))
 # Pulser on channel 2 and an inhibit pulse inside the trace window
 $(eval $(call tb_top_case,trace,--cycles 4000 --channels 0 --seed 34,--pulser 1500:150:4:1500 --pulser-channels 0x04 --inhibit-pulse 2:1750:20,,--probe 2,TB_TOP_EXTRA_CASE_FILES))
 
-tb-top-cases: $(TB_TOP_CASE_FILES) $(TB_TOP_EXTRA_CASE_FILES)
+# Gate low in every pixel and across two advances, inhibit pulses whose hold
+# crosses an advance or falls in the run start, list and gate on
+$(eval $(call tb_top_case,gate,--cycles 29000 --rate 200000 --seed 41 --dwell 10000,--set 1000=0000000C \
+    --gate-low 300:600 --gate-low 3000:1500 --gate-low 9400:1200 --gate-low 13000:1500 --gate-low 19700:600 \
+    --gate-low 23000:1500 --inhibit-pulse 1:9850:50 --inhibit-pulse 2:19990:4 --inhibit-pulse 3:100:30 \
+    --inhibit-pulse 5:25000:300 --inhibit-pulse 6:5000:10 --inhibit-pulse 7:19700:100,,,TB_TOP_COUNTERS_CASE_FILES))
+# External advances: one in the run start, two 64 cycles apart and one that
+# waits, a sync in the merged pixel, then advances every 8 cycles over STOP
+$(eval $(call tb_top_case,advances,--cycles 34000 --rate 150000 --seed 42 --sync-at 17000,--set 1002=00000001 \
+    --advance-at 300$(TB_TOP_COMMA)11000$(TB_TOP_COMMA)11064$(TB_TOP_COMMA)11100$(TB_TOP_COMMA)22000 \
+    --tail-advances 33970:34200:8,,,TB_TOP_COUNTERS_CASE_FILES))
+# Dwell timer at its 2,048-cycle minimum, the drain of pixel 0 held by a host stall
+$(eval $(call tb_top_case,stall_overrun,--cycles 26000 --rate 100000 --seed 43 --dwell 2048,,tests/cases/top/stall_overrun.host,,TB_TOP_COUNTERS_CASE_FILES))
+# A step on every channel from 240 cycles before STOP, so that each has an
+# event in its decision queue at STOP
+$(eval $(call tb_top_case,stop_flush,--cycles 19000 --rate 150000 --seed 44 --dwell 10000,--stop-steps 240:20:1500,,,TB_TOP_COUNTERS_CASE_FILES))
+
+tb-top-cases: $(TB_TOP_CASE_FILES) $(TB_TOP_EXTRA_CASE_FILES) $(TB_TOP_COUNTERS_CASE_FILES)
 
 # Corrupted copy of the cases, one list record of channel 0 off by one energy LSB
+# and the last extension word of pixel 0 (output count of channel 7) off by one
 $(TB_TOP_DIR)/cases_corrupt/normal/expected/list_channels.txt: $(TB_TOP_CASE_FILES)
 	@rm -rf $(TB_TOP_DIR)/cases_corrupt
 	@cp -r $(TB_TOP_CASES) $(TB_TOP_DIR)/cases_corrupt
@@ -95,6 +116,11 @@ $(TB_TOP_DIR)/cases_corrupt/normal/expected/list_channels.txt: $(TB_TOP_CASE_FIL
 	    fields = lines[index].split(); fields[2] = '%016x' % (int(fields[2], 16) ^ (1 << 32)); \
 	    print('tb-top: corrupted expected record', lines[index], '->', ' '.join(fields)); \
 	    lines[index] = ' '.join(fields); open(sys.argv[1], 'w').write('\n'.join(lines))" $@
+	@$(PYTHON) -c "import sys; lines = open(sys.argv[1]).read().split('\n'); \
+	    index = next(i for i, l in enumerate(lines) if l.startswith('# pixel 1 ')) - 1; \
+	    print('tb-top: corrupted expected extension word', lines[index], '->', '%08x' % (int(lines[index], 16) + 1)); \
+	    lines[index] = '%08x' % (int(lines[index], 16) + 1); open(sys.argv[1], 'w').write('\n'.join(lines))" \
+	    $(TB_TOP_DIR)/cases_corrupt/normal/expected/pixels.txt
 
 TB_TOP_RUN_CASES = $(if $(TB_TOP_CORRUPT),$(TB_TOP_DIR)/cases_corrupt,$(TB_TOP_CASES))
 TB_TOP_RUN_INPUTS = $(if $(TB_TOP_CORRUPT),$(TB_TOP_DIR)/cases_corrupt/normal/expected/list_channels.txt,$(TB_TOP_CASE_FILES))
@@ -124,10 +150,51 @@ test-top-full: $(TB_TOP_BIN) $(TB_TOP_CASE_FILES)
 test-top-extra: $(TB_TOP_BIN) $(TB_TOP_CASES)/cal/expected/pixels.txt $(TB_TOP_EXTRA_CASE_FILES)
 	$(call tb_top_run,$(TB_TOP_DIR)/test-top-extra.log,$(TB_TOP_EXTRA_TIMEOUT),+scenarios=$(TB_TOP_EXTRA_SCENARIOS))
 
+test-top-counters: $(TB_TOP_BIN) $(TB_TOP_CASES)/cal/expected/pixels.txt $(TB_TOP_COUNTERS_CASE_FILES)
+	$(call tb_top_run,$(TB_TOP_DIR)/test-top-counters.log,$(TB_TOP_COUNTERS_TIMEOUT),+scenarios=$(TB_TOP_COUNTERS_SCENARIOS))
+
+# Checks that test-top-counters-selfcheck must see failing, with the faults
+# planted from tests/cases/top/counters_bad.txt
+TB_TOP_COUNTERS_MUST_FAIL := \
+    "L4 r gate: extension words summed over the run equal LIVE_TIME, INPUT_COUNT and OUTPUT_COUNT" \
+    "s advances: RUN_STATUS bit 9 set by the advances waiting at STOP, bit 8 clear" \
+    "s advances: RUN_STATUS bit 9 cleared by writing 1" \
+    "r gate: RUN_STATUS bit 9 clear after a STOP with no advance waiting" \
+    "v rx_b loss: RUN_STATUS flags channels 4 to 7" \
+    "r gate: the model's live time of every channel and pixel is at least 500 cycles short of word 3" \
+    "s advances: the model merges the two advances 64 cycles apart and the waiting one into a record of 11,000 cycles" \
+    "t stall overrun: the model merges at least eight pixels into one record" \
+    "u: the model decides list events after STOP" \
+    "u: LIST_FLUSH keeps bits 9:0 of a write and reads them back" \
+    "L2 u: no list record after the last pixel record of the last run" \
+    "L5 t stall overrun: live time of every record at most its word 3" \
+    "L2 u LIST_FLUSH 1 us, run 1: exactly the list records of the run arrive after the last pixel record before it and ahead of its own" \
+    "L2 u LIST_FLUSH 100 us, run 2: exactly the list records of the run arrive after the last pixel record before it and ahead of its own" \
+    "L3 u: no packet interleaves another at the upstream FIFO" \
+    "u: every list block is due when it begins and takes min(level, 256) records" \
+    "u: no record waits longer than the flush time plus the longest packet ahead" \
+    "L4 receiver loss: live time of the lost channels at least 1000 cycles short in one pixel, never above the model"
+
+test-top-counters-selfcheck: $(TB_TOP_BIN) $(TB_TOP_CASES)/cal/expected/pixels.txt $(TB_TOP_COUNTERS_CASE_FILES) \
+        tests/cases/top/counters_bad.txt
+	@echo "test-top-counters-selfcheck: running scenarios $(TB_TOP_COUNTERS_SCENARIOS) with planted faults, failures are expected"
+	@timeout $(TB_TOP_COUNTERS_TIMEOUT) $(TB_TOP_BIN) +cases=$(TB_TOP_CASES) +seed=$(TB_TOP_SEED) \
+	    +scenarios=$(TB_TOP_COUNTERS_SCENARIOS) +selfcheck > $(TB_TOP_DIR)/counters_selfcheck.log 2>&1; \
+	    echo "test-top-counters-selfcheck: exit status $$?"; tail -n 1 $(TB_TOP_DIR)/counters_selfcheck.log
+	@missing=0; for name in $(TB_TOP_COUNTERS_MUST_FAIL); do \
+	    if grep -Fq "FAIL: $$name" $(TB_TOP_DIR)/counters_selfcheck.log; then echo "caught: $$name"; \
+	    else echo "NOT CAUGHT: $$name"; missing=$$((missing + 1)); fi; done; \
+	    if [ $$missing -ne 0 ]; then echo "test-top-counters-selfcheck: FAIL, $$missing bad inputs passed"; exit 1; fi
+	@echo "test-top-counters-selfcheck: pass, every bad input was caught"
+
 # Checks that test-top-extra-selfcheck must see failing
 TB_TOP_EXTRA_MUST_FAIL := \
     "R9 120 us stall without a pixel drain: no list record lost" \
-    "R9 150 us stall from the start of a pixel drain: records are dropped" \
+    "L1 150 us stall from the start of a pixel drain: the level passes 2,048 and no list record is lost" \
+    "f: every list block is due when it begins and takes min(level, 256) records" \
+    "f: list block headers under 1% of the list words at the full list rate" \
+    "L3 f: no packet interleaves another at the upstream FIFO" \
+    "L1 g: LIST_STATUS reads 4,096 in 13 bits with the list FIFO full" \
     "R9: every list record is received or counted in a gap marker" \
     "R9: the model leaves the list unread where the design does" \
     "R9: every list record and gap marker in order as the model, with its drop counts" \
@@ -184,7 +251,8 @@ TB_TOP_EXTRA_MUST_FAIL := \
 # Run the extra scenarios on bad inputs: corrupted expected files, bad host
 # schedules, stray words sent before the reset and a forced FIFO write
 test-top-extra-selfcheck: $(TB_TOP_BIN) $(TB_TOP_CASES)/cal/expected/pixels.txt $(TB_TOP_EXTRA_CASE_FILES) \
-        tb/top/corrupt_extra.py tests/cases/top/list_stall_bad.host tests/cases/top/rollover_bad.host
+        tb/top/corrupt_extra.py tests/cases/top/list_stall_bad.host tests/cases/top/rollover_bad.host \
+        tests/cases/top/list_blocks_bad.txt
 	@rm -rf $(TB_TOP_DIR)/cases_bad
 	@cp -r $(TB_TOP_CASES) $(TB_TOP_DIR)/cases_bad
 	$(PYTHON) tb/top/corrupt_extra.py $(TB_TOP_DIR)/cases_bad
@@ -206,5 +274,7 @@ test-top-selfcheck: $(TB_TOP_BIN)
 	    echo "test-top-selfcheck: FAIL, the corrupted expected record passed"; exit 1; fi
 	@grep -E '^FAIL: .*list records of channel 0' $(TB_TOP_DIR)/selfcheck.log \
 	    || { tail -20 $(TB_TOP_DIR)/selfcheck.make.log; echo "test-top-selfcheck: FAIL, no failure on the corrupted record"; exit 1; }
+	@grep -E '^FAIL: .*pixel 0 length and extension words' $(TB_TOP_DIR)/selfcheck.log \
+	    || { tail -20 $(TB_TOP_DIR)/selfcheck.make.log; echo "test-top-selfcheck: FAIL, no failure on the corrupted extension word"; exit 1; }
 	@tail -n 1 $(TB_TOP_DIR)/selfcheck.log
-	@echo "test-top-selfcheck: pass, the corrupted expected record was caught"
+	@echo "test-top-selfcheck: pass, the corrupted expected record and extension word were caught"

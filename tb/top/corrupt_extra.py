@@ -39,14 +39,6 @@ def main():
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
 
-    # Move the gap marker of the model to other upper timestamp bits
-    path = f"{args.cases}/list_stall/expected/list_merged.txt"
-    lines, rows = data_lines(path)
-    gap = next(index for index in rows if lines[index].split()[1] == "-1" and lines[index].split()[2][0] == "4")
-    fields = lines[gap].split()
-    fields[2] = f"{int(fields[2], 16) ^ (1 << 32):016x}"
-    rewrite(path, lines, gap, fields, "list_stall gap marker")
-
     # Give the last accepted event of channel 1 another epoch
     path = f"{args.cases}/rollover/expected/events.txt"
     lines, rows = data_lines(path)

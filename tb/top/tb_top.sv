@@ -245,6 +245,7 @@ module tb_top;
   `include "tb_top_extra.svh"
   `include "tb_top_resets.svh"
   `include "tb_top_trace.svh"
+  `include "tb_top_counters.svh"
 `endif
 
   // Watchdog

@@ -58,8 +58,10 @@
   //
   // A pixel record holds the readout for its whole drain, so the design can
   // leave the list unread well past the end of a host stall. The windows
-  // without a read are kept to compare with the model's list schedule.
-  localparam int LIST_UNREAD_MIN   = 1000;
+  // without a read are kept to compare with the model's list schedule. At
+  // the full list rate a block of 256 records leaves about every 2,100
+  // cycles, so only longer windows are kept.
+  localparam int LIST_UNREAD_MIN   = 3000;
   localparam int LIST_UNREAD_SLACK = 16;
 
   bit     list_watch = 1'b0;
@@ -228,7 +230,7 @@
     do begin
       wait_cycles(500);
       register_read(LIST_STATUS, level);
-    end while (command_answered && level[11:0] != 0 && ref_edges < deadline);
+    end while (command_answered && level[12:0] != 0 && ref_edges < deadline);
     wait_cycles(500);
   endtask
 
@@ -438,7 +440,8 @@
   //
   // The first 120 us stall meets no pixel drain. The second starts just
   // after a drain begins, which is the case the 128 us budget is set by.
-  // The 150 us stall also starts after a drain begins and must lose records.
+  // The 150 us stall also starts after a drain begins. It takes the level
+  // past 2,048 records, so it loses nothing only in the 4,096-record FIFO.
   // The case's model run leaves the list unread over the windows that the
   // design leaves it unread, because the model does not hold the list during
   // a drain. The list itself is compared with a second model run that reads
@@ -450,6 +453,8 @@
     logic [31:0] level;
     $display("scenario f: host stalls of 120 us and 150 us at the full list rate");
     scenario_tag = "f";
+    void'(load_planted("list_blocks_bad.txt"));
+    shorten_first_pixel = planted("interleave");
     if (!load_host_file("list_stall", "model_host.txt"))
       return;
     model_unread_first = host_stall_first;
@@ -462,6 +467,9 @@
     end
     wait_list_empty();
     record_list_reads(1'b1);
+    flush_cycles = 6500;
+    watch_packets(1'b1);
+    watch_blocks(1'b1);
     start_case("list_stall");
     watch_list_reads(1'b1);
     stall_schedule = 1'b1;
@@ -477,10 +485,19 @@
     register_read(LIST_STATUS, level);
     register_read(LIST_DROPPED, dropped_second);
     $display("run %s: LIST_DROPPED %0d and %0d records waiting after the stall at cycles %0d-%0d", case_label,
-             dropped_second, level[11:0], host_stall_first[1], host_stall_last[1]);
+             dropped_second, level[12:0], host_stall_first[1], host_stall_last[1]);
     check(command_answered && dropped_second == dropped_first,
           "R9 120 us stall from the start of a pixel drain: no list record lost",
           $sformatf("%0d dropped", dropped_second - dropped_first));
+
+    level_peak = 0;
+    level_watch = 1'b1;
+    wait_run_cycle(host_stall_last[2] + 10000 < stim_stop - 1000 ? host_stall_last[2] + 10000 : stim_stop - 1000);
+    level_watch = 1'b0;
+    register_read(LIST_DROPPED, dropped_last);
+    check(command_answered && dropped_last == dropped_second && level_peak > 2048,
+          "L1 150 us stall from the start of a pixel drain: the level passes 2,048 and no list record is lost",
+          $sformatf("%0d dropped, level up to %0d", dropped_last - dropped_second, level_peak));
 
     stop_case();
     stall_schedule = 1'b0;
@@ -489,9 +506,13 @@
     wait_list_empty();
     watch_list_reads(1'b0);
     record_list_reads(1'b0);
-    register_read(LIST_DROPPED, dropped_last);
-    check(dropped_last > dropped_second, "R9 150 us stall from the start of a pixel drain: records are dropped",
-          $sformatf("%0d dropped", dropped_last - dropped_second));
+    watch_blocks(1'b0);
+    watch_packets(1'b0);
+    check_block_rule("f", planted("block_size") ? 1 : 0);
+    check_block_headers(planted("block_headers") ? 64 : 0);
+    check(interleaves == 0 && stray_words == 0, "L3 f: no packet interleaves another at the upstream FIFO",
+          $sformatf("%0d cut packets, %0d unmarked words outside a packet;%s", interleaves, stray_words,
+                    interleave_detail));
 
     analyze_lossy_list(register_file_value(TS_PRESET_HI) & 32'hFFFF);
     check_loss_counted("R9: every list record is received or counted in a gap marker");
@@ -501,8 +522,34 @@
                       "R9: every list record and gap marker in order as the model, with its drop counts");
     compare_pixels('hFF);
     compare_counters('hFF, 1'b0);
+    check_record_counters("f");
     check_protocol();
   endtask
+
+  // List block headers at the full rate: blocks of 256 records leave the
+  // headers at 0.4% of the list words, and the few smaller blocks after
+  // each drain and at STOP must not take them to 1%
+  task automatic check_block_headers(input int extra_blocks);
+    int records;
+    int blocks;
+    records = 0;
+    foreach (list_block_size[block])
+      records += list_block_size[block];
+    blocks = list_block_size.size() + extra_blocks;
+    $display("run %s: %0d list blocks carry %0d records, %0d of them 256 records", case_label, blocks, records,
+             count_full_blocks());
+    check(records > 0 && 2 * blocks * 100 < 2 * records,
+          "f: list block headers under 1% of the list words at the full list rate",
+          $sformatf("%0d blocks, %0d records", blocks, records));
+  endtask
+
+  function automatic int count_full_blocks();
+    int full;
+    full = 0;
+    foreach (list_block_size[block])
+      full += int'(list_block_size[block] == 256);
+    return full;
+  endfunction
 
   // Scenario g: a long stall across a timestamp rollover
   task automatic scenario_rollover_stall();
@@ -516,6 +563,13 @@
     start_case("rollover");
     upper_start = 16'(register_file_value(TS_PRESET_HI));
     stall_schedule = 1'b1;
+
+    // The reply waits for the stall to end, but the core answers at once
+    wait_run_cycle(host_stall_last[0] - 5000);
+    register_command(1'b0, LIST_STATUS, 1, 2000);
+    check(command_answered && command_error == ERROR_OK && read_data[0] == 32'd4096,
+          "L1 g: LIST_STATUS reads 4,096 in 13 bits with the list FIFO full", $sformatf("%h, %s", read_data[0],
+                                                                                     error_text()));
     stop_case();
     stall_schedule = 1'b0;
     stall_hold     = 1'b0;
@@ -538,6 +592,7 @@
                     rebuilt_after_rollover, received_detail));
     compare_pixels('hFF);
     compare_counters('hFF, 1'b0);
+    check_record_counters("g");
     check_protocol();
   endtask
 
@@ -561,6 +616,7 @@
     compare_list('hFF);
     compare_pixels('hFF);
     compare_counters('hFF);
+    check_record_counters("L5 h overrun");
     check_protocol();
 
     // One record per pixel number, with the flags of the model

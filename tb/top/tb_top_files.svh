@@ -17,6 +17,7 @@
   int           expect_pixel_number [$];
   int           expect_pixel_closed [$];
   int           expect_list_channel [$];
+  int           expect_list_cycle [$];
   logic [63:0]  expect_list_record [$];
   logic [63:0]  expect_markers [$];
   int           expect_counter_channel [$];
@@ -122,6 +123,7 @@
     expect_pixel_number.delete();
     expect_pixel_closed.delete();
     expect_list_channel.delete();
+    expect_list_cycle.delete();
     expect_list_record.delete();
     expect_markers.delete();
     expect_counter_channel.delete();
@@ -164,6 +166,7 @@
         break;
       end
       expect_list_channel.push_back(channel);
+      expect_list_cycle.push_back(cycle);
       expect_list_record.push_back(record);
     end
     $fclose(file);

@@ -66,8 +66,10 @@
   int          pixel_first [$];
   int          pixel_length [$];
   int          pixel_cut [$];
+  int          pixel_list_before [$];
 
   logic [63:0] list_records [$];
+  int          list_block_size [$];
   int          list_blocks = 0;
   int          list_sequence_next = -1;
   int          list_sequence_errors = 0;
@@ -142,6 +144,7 @@
         pixel_first.push_back(pixel_words.size());
         pixel_length.push_back(packet_length);
         pixel_cut.push_back(trailing_fills >= 2 ? trailing_fills : 0);
+        pixel_list_before.push_back(list_records.size());
         pixel_edge.push_back(ref_edges);
         foreach (packet[index])
           pixel_words.push_back(packet[index]);
@@ -154,6 +157,7 @@
         count    = int'(packet[1][15:0]);
         block_number = int'(packet[1][31:16]);
         list_blocks++;
+        list_block_size.push_back(count);
         if (packet_length != 2 + 2 * count && trailing_fills == 0)
           protocol_error($sformatf("list block of %0d words holds %0d records", packet_length, count));
         if (list_sequence_next >= 0 && block_number != list_sequence_next)

@@ -114,7 +114,9 @@
     pixel_length.delete();
     pixel_cut.delete();
     pixel_edge.delete();
+    pixel_list_before.delete();
     list_records.delete();
+    list_block_size.delete();
     status_code.delete();
     status_arg1.delete();
     status_arg2.delete();
@@ -228,6 +230,17 @@
     $display("run %s: received records written next to the case", case_name);
   endfunction
 
+  // Received records of one run when several runs follow back to back:
+  // list records from list_window_first up to list_window_last (-1 for the
+  // end), pixel records from pixel_window_first
+  int list_window_first = 0;
+  int list_window_last = -1;
+  int pixel_window_first = 0;
+
+  function automatic bit in_list_window(input int index);
+    return index >= list_window_first && (list_window_last < 0 || index < list_window_last);
+  endfunction
+
   // List records: each channel in order, markers in order
   task automatic compare_list(input int channel_mask);
     logic [63:0] expected [$];
@@ -246,7 +259,7 @@
         if (expect_list_channel[index] == channel)
           expected.push_back(expect_list_record[index]);
       foreach (list_records[index])
-        if (list_records[index][63:61] == 3'd0 && list_records[index][60:58] == 3'(channel))
+        if (in_list_window(index) && list_records[index][63:61] == 3'd0 && list_records[index][60:58] == 3'(channel))
           received.push_back(list_records[index]);
       mismatch = -1;
       swapped  = 0;
@@ -270,7 +283,7 @@
 
     received.delete();
     foreach (list_records[index])
-      if (list_records[index][63:61] != 3'd0)
+      if (in_list_window(index) && list_records[index][63:61] != 3'd0)
         received.push_back(list_records[index]);
     mismatch = -1;
     for (int index = 0; index < expect_markers.size() && index < received.size(); index++)
@@ -320,9 +333,36 @@
   // Find a received, uncut pixel record by its pixel number
   function automatic int find_pixel(input int number);
     foreach (pixel_first[index])
-      if (pixel_words[pixel_first[index] + 1] == 32'(number) && pixel_cut[index] == 0)
+      if (index >= pixel_window_first && pixel_words[pixel_first[index] + 1] == 32'(number) && pixel_cut[index] == 0)
         return index;
     return -1;
+  endfunction
+
+  // The model's STOP line and the cycle where STOP landed differ by
+  // stop_delta. A record whose pixels reach STOP has its length, and the
+  // live time of every channel live in the quiet tail, moved by that much.
+  function automatic bit closes_at_stop(input int record);
+    int first;
+    if (expect_pixel_closed[record] == stim_stop)
+      return 1'b1;
+    first = expect_pixel_first[record];
+    if (expect_pixel_words[first][25])
+      return 1'b0;
+    for (int next = record + 1; next < expect_pixel_first.size(); next++) begin
+      if (!expect_pixel_words[expect_pixel_first[next]][25])
+        break;
+      if (expect_pixel_closed[next] == stim_stop)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit tail_live(input int channel);
+    int line;
+    line = clamp_line(stim_stop);
+    if (stim_inhibit[line][channel])
+      return 1'b0;
+    return !(run_ctrl_value[3] && !stim_timing[line][1]);
   endfunction
 
   // Pixel records: header, spectra and extension words of each
@@ -335,13 +375,11 @@
     int          spectrum_words;
     int          extension;
     int          mismatches;
-    int          last;
     logic [31:0] want;
     logic [31:0] got;
     string       detail;
 
     missing = 0;
-    last = expect_pixel_first.size() - 1;
     foreach (expect_pixel_first[record]) begin
       received = find_pixel(expect_pixel_number[record]);
       if (received < 0) begin
@@ -368,7 +406,7 @@
             want = want & ~32'(loss_mask) & 32'h0000_FFFF;
             got  = got & ~32'(loss_mask) & 32'h0000_FFFF;
           end
-          3: if (record == last) want = want + 32'(stop_delta);
+          3: if (closes_at_stop(record)) want = want + 32'(stop_delta);
           5: begin
             want = want & 32'h0000_FFFF;
             got  = got & 32'h0000_FFFF;
@@ -420,7 +458,7 @@
             int offset;
             offset = 6 + 8 * spectrum_words + channel * extension + word;
             want = expect_pixel_words[expected_first + offset];
-            if (record == last && word == 0)
+            if (word == 0 && closes_at_stop(record) && tail_live(channel))
               want = want + 32'(stop_delta);
             got = pixel_words[first + offset];
             if (got != want)
@@ -482,7 +520,8 @@
         end
         if (channel >= 0) begin
           value = read_data[offset - 'h30];
-          if (expect_counter_name[index] inside {"LIVE_TIME", "REAL_TIME"})
+          if (expect_counter_name[index] == "REAL_TIME"
+              || expect_counter_name[index] == "LIVE_TIME" && tail_live(channel))
             want = want + stop_delta;
         end else begin
           register_read(offset, value);
@@ -493,6 +532,101 @@
       check(detail == "", channel >= 0 ? $sformatf("%s: counters of channel %0d", case_label, channel)
                                        : $sformatf("%s: run registers", case_label), detail);
     end
+  endtask
+
+  // Extension words against the run counters
+  //
+  // Sums the extension words of the full records received since the run
+  // started (pixel_words, from pixel_window_first on) and compares them with
+  // LIVE_TIME, INPUT_COUNT and OUTPUT_COUNT read after the run. Every record
+  // of the run must have arrived uncut. A record with the late increment bit
+  // leaves its output counts short of OUTPUT_COUNT, so the output sum is then
+  // reported and not compared.
+  localparam int FULL_RECORD_WORDS = 6 + 8 * (1024 + 3);
+
+  task automatic check_record_counters(input string label);
+    longint      sums [8][3];
+    logic [31:0] counters [8][3];
+    logic [31:0] live;
+    int          first;
+    int          full;
+    int          late;
+    int          over;
+    string       detail;
+    string       bound_detail;
+
+    foreach (sums[channel, kind])
+      sums[channel][kind] = 0;
+    full         = 0;
+    late         = 0;
+    over         = 0;
+    detail       = "";
+    bound_detail = "";
+
+    // Sum the full records
+    foreach (pixel_first[index]) begin
+      if (index < pixel_window_first)
+        continue;
+      first = pixel_first[index];
+      if (pixel_cut[index] != 0) begin
+        detail = {detail, $sformatf(" record %0d cut;", index)};
+        continue;
+      end
+      if (pixel_length[index] == 6 && pixel_words[first + 2][31:16] == 16'd0 && pixel_words[first + 5][31:16] == 16'd0)
+        continue;
+      if (pixel_length[index] != FULL_RECORD_WORDS || pixel_words[first + 2][31:16] != 16'd1024
+          || pixel_words[first + 5][31:16] != 16'd3) begin
+        detail = {detail, $sformatf(" pixel %0d has %0d words, %0d spectrum and %0d extension words per channel;",
+                                    pixel_words[first + 1], pixel_length[index], pixel_words[first + 2][31:16],
+                                    pixel_words[first + 5][31:16])};
+        continue;
+      end
+      full++;
+      late += int'(pixel_words[first + 2][8]);
+      for (int channel = 0; channel < 8; channel++) begin
+        for (int kind = 0; kind < 3; kind++)
+          sums[channel][kind] += longint'(pixel_words[first + 6 + 8 * 1024 + 3 * channel + kind]);
+        live = pixel_words[first + 6 + 8 * 1024 + 3 * channel];
+        if (live > pixel_words[first + 3]) begin
+          over++;
+          if (over <= 4)
+            bound_detail = {bound_detail, $sformatf(" pixel %0d channel %0d live time %0d, word 3 %0d;",
+                                                    pixel_words[first + 1], channel, live, pixel_words[first + 3])};
+        end
+      end
+    end
+    if (full == 0)
+      detail = {detail, " no full record;"};
+
+    // Read the run counters
+    for (int channel = 0; channel < 8; channel++) begin
+      register_command(1'b0, 'h1130 + 'h40 * channel, 9);
+      if (!command_answered || command_error != ERROR_OK) begin
+        detail = {detail, $sformatf(" counters of channel %0d: %s;", channel, error_text())};
+        continue;
+      end
+      counters[channel][0] = read_data[6];
+      counters[channel][1] = read_data[0];
+      counters[channel][2] = read_data[1];
+      if (sums[channel][0] != longint'(counters[channel][0]))
+        detail = {detail, $sformatf(" channel %0d live times sum to %0d, LIVE_TIME %0d;", channel, sums[channel][0],
+                                    counters[channel][0])};
+      if (sums[channel][1] != longint'(counters[channel][1]))
+        detail = {detail, $sformatf(" channel %0d input counts sum to %0d, INPUT_COUNT %0d;", channel,
+                                    sums[channel][1], counters[channel][1])};
+      if (late == 0 && sums[channel][2] != longint'(counters[channel][2]))
+        detail = {detail, $sformatf(" channel %0d output counts sum to %0d, OUTPUT_COUNT %0d;", channel,
+                                    sums[channel][2], counters[channel][2])};
+    end
+    $display("%s: %0d full records, channel 0 sums live %0d, input %0d, output %0d", label, full, sums[0][0],
+             sums[0][1], sums[0][2]);
+    if (late > 0)
+      $display("%s: %0d records carry the late increment bit, so the output counts were not compared", label, late);
+    check(detail == "", $sformatf("%s: extension words summed over the run equal %s", label,
+                                  late > 0 ? "LIVE_TIME and INPUT_COUNT" : "LIVE_TIME, INPUT_COUNT and OUTPUT_COUNT"),
+          detail);
+    check(full > 0 && over == 0, $sformatf("%s: live time of every record at most its word 3", label),
+          over > 4 ? {bound_detail, $sformatf(" %0d in all", over)} : bound_detail);
   endtask
 
   // Run spectra through READ_REQ
@@ -552,6 +686,7 @@
     compare_list(channel_mask);
     compare_pixels(channel_mask);
     compare_counters(channel_mask);
+    check_record_counters(case_label);
     if (spectra)
       compare_run_spectra(channel_mask);
     check_protocol();

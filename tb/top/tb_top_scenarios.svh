@@ -452,6 +452,8 @@
     compare_list('hF0);
     compare_pixels('hF0, 'h0F);
     compare_counters('hF0);
+    check_record_counters("L4 rx_a loss");
+    check_lost_live('h0F, 1000);
     flagged = 0;
     foreach (pixel_first[index])
       flagged |= int'(pixel_words[pixel_first[index] + 2][7:0]);
@@ -467,6 +469,47 @@
     stall_chance = 0;
     wait_aligned("rx_a loss: ADC A realigned");
     run_case("cal");
+  endtask
+
+  // The channels of a lost ADC lose live time against the model in the
+  // pixel of the loss, and never gain in any pixel. A DCO stopped for 1,500
+  // cycles inhibits them for longer, but the inhibit pins of the stimulus
+  // can already cover part of that time, so a smaller shortfall is asked.
+  task automatic check_lost_live(input int channel_mask, input int outage);
+    int          received;
+    int          offset;
+    int          short_pixels;
+    logic [31:0] want;
+    logic [31:0] got;
+    string       detail;
+    detail       = "";
+    short_pixels = 0;
+    foreach (expect_pixel_first[record]) begin
+      bit short_all;
+      received = find_pixel(expect_pixel_number[record]);
+      if (received < 0 || expect_pixel_words[expect_pixel_first[record] + 5][31:16] != 16'd3
+          || pixel_length[received] != expect_pixel_length[record])
+        continue;
+      short_all = 1'b1;
+      for (int channel = 0; channel < 8; channel++) begin
+        if (!channel_mask[channel])
+          continue;
+        offset = 6 + 8 * 1024 + 3 * channel;
+        want = expect_pixel_words[expect_pixel_first[record] + offset];
+        if (closes_at_stop(record) && tail_live(channel))
+          want = want + 32'(stop_delta);
+        got = pixel_words[pixel_first[received] + offset];
+        if (got > want)
+          detail = {detail, $sformatf(" pixel %0d channel %0d live time %0d, model %0d;", expect_pixel_number[record],
+                                      channel, got, want)};
+        if (got + 32'(outage) > want)
+          short_all = 1'b0;
+      end
+      short_pixels += int'(short_all);
+    end
+    check(detail == "" && short_pixels >= 1,
+          $sformatf("L4 receiver loss: live time of the lost channels at least %0d cycles short in one pixel, never above the model", outage),
+          {detail, $sformatf(" %0d pixels short on every lost channel", short_pixels)});
   endtask
 
   // Scenario c: coincident pulses on ADC A and ADC B over ADC phases, with
@@ -607,6 +650,16 @@
       scenario_pll_losses();
     if (wanted("q"))
       scenario_receiver_resets();
+    if (wanted("r"))
+      scenario_gate_inhibit();
+    if (wanted("s"))
+      scenario_advances();
+    if (wanted("t"))
+      scenario_stall_overrun();
+    if (wanted("u"))
+      scenario_stop_flush();
+    if (wanted("v"))
+      scenario_receiver_loss();
     check_all_ports();
 `endif
     finish();
