@@ -505,9 +505,10 @@ the FIFO holds 256 records, or when the flush timer has run for the flush time
 (``LIST_FLUSH``, 1 us to 1 ms in steps of 1 us, 100 us after reset). The flush timer
 starts when a record is written while it is stopped, and stops when a block begins that
 takes every record in the FIFO. No record therefore waits longer than the flush time
-before its block is due, and at rates that fill a block within the flush time (above
-2.6 Mcps in total at 100 us) every block carries 256 records, so the two header words
-add 0.4% to the list traffic. A due block takes its turn among the packets, and a block
+before its block is due. At rates that fill a block within the flush time (above
+2.6 Mcps in total at 100 us) every block carries 256 records, except the one that
+follows a pixel drain, a host stall or STOP, so the two header words add little more
+than 0.4% to the list traffic. A due block takes its turn among the packets, and a block
 that begins takes the smaller of 256 and the FIFO level.
 
 At ``STOP`` the list is flushed when the swap hold of the pixel closed by ``STOP`` ends.

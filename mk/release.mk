@@ -36,9 +36,10 @@ $(COVERAGE_BIN): $(RELEASE_RTL) $(RELEASE_MODELS) $(RELEASE_TB)
 
 # Run one set of CI scenarios with coverage. A crashed run writes no
 # coverage, so the run must end with its summary line.
-COVERAGE_SCENARIOS_main  = $(TB_TOP_SCENARIOS)
-COVERAGE_SCENARIOS_extra = $(TB_TOP_EXTRA_SCENARIOS)
-COVERAGE_SETS = main $(if $(TB_TOP_EXTRA_SCENARIOS),extra)
+COVERAGE_SCENARIOS_main     = $(TB_TOP_SCENARIOS)
+COVERAGE_SCENARIOS_extra    = $(TB_TOP_EXTRA_SCENARIOS)
+COVERAGE_SCENARIOS_counters = $(TB_TOP_COUNTERS_SCENARIOS)
+COVERAGE_SETS = main $(if $(TB_TOP_EXTRA_SCENARIOS),extra) $(if $(TB_TOP_COUNTERS_SCENARIOS),counters)
 
 $(COVERAGE_DIR)/%.dat: $(COVERAGE_BIN)
 	@rm -f $@
