@@ -3,7 +3,9 @@
 FLOW_DIR := $(BUILD)/flow
 RTL_SOURCES = $(sort $(shell find rtl -name '*.sv' -not -path 'rtl/proof/*'))
 LPF := constraints/ballast.lpf
-SEED ?= 1
+# Seed 1 stalls in the static placer's strict legalisation on this netlist
+# (runs/pnr/record.md), so seed 2 is the committed seed. All four are run.
+SEED ?= 2
 SEEDS := 1 2 3 4
 ROUTER ?= router1
 

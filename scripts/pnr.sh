@@ -10,10 +10,13 @@ seed=$3
 out=$4
 router=${5:-router1}
 placement=${PLACEMENT:-receiver_regions}
+# A seed whose strict legalisation stalls never ends by itself, so it is
+# stopped after PNR_TIMEOUT seconds and counts as failed
+timeout_seconds=${PNR_TIMEOUT:-6000}
 mkdir -p "$out"
 
 echo "pnr: seed $seed started $(date +%H:%M:%S) with $router and $placement"
-nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf "$lpf" --json "$netlist" \
+timeout "$timeout_seconds" nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf "$lpf" --json "$netlist" \
     --placer static --router "$router" --seed "$seed" \
     --pre-place "$(dirname "$0")/../flow/$placement.py" \
     --write "$out/routed.json" --textcfg "$out/ballast.config" \
@@ -22,6 +25,7 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf "$lpf" --json "$netlist" \
 status=$?
 echo "$status" > "$out/exit_status"
 echo "pnr: seed $seed ended $(date +%H:%M:%S) with exit status $status"
+[ "$status" -ne 124 ] || echo "pnr: seed $seed stopped after $timeout_seconds s"
 
 # fail when the crossing flops of either ADC were not constrained
 for adc in A B; do
