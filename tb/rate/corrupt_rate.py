@@ -60,7 +60,7 @@ def edit(path, change, *arguments):
 def main():
     parser = argparse.ArgumentParser(description="Corrupt a copy of the expected files of a rate case")
     parser.add_argument("--expected", required=True, help="expected directory of the copy")
-    parser.add_argument("--kind", required=True, choices=["records", "loss"])
+    parser.add_argument("--kind", required=True, choices=["records", "loss", "limit"])
     args = parser.parse_args()
 
     # Change a spectrum bin, a list record and a run spectrum bin
@@ -73,6 +73,10 @@ def main():
     if args.kind == "loss":
         edit(f"{args.expected}/list_channels.txt", drop_list_record, 6, 20)
         edit(f"{args.expected}/events.txt", shift_event_time, 2, 5)
+
+    # Remove a record of the limit case
+    if args.kind == "limit":
+        edit(f"{args.expected}/list_channels.txt", drop_list_record, 4, 30)
 
 
 if __name__ == "__main__":

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Rate run self-check
-# usage: selfcheck.sh BINARY MODEL GOOD_CASES BAD_CASES LOG_DIR TIMEOUT_SECONDS SIMULATION_US
+# usage: selfcheck.sh BINARY MODEL GOOD_CASES BAD_CASES LOG_DIR TIMEOUT_SECONDS SIMULATION_US JOBS
 set -uo pipefail
 
 binary=$1
@@ -10,22 +10,30 @@ bad=$4
 logs=$5
 limit=$6
 simulation_us=$7
+jobs=$8
 here=$(dirname "$0")
 mkdir -p "$logs"
+start=$(date +%s)
 
-# Run the short case once on good inputs and four times on bad ones, three at a time
+# Run the short cases once on good inputs and nine times on bad ones, JOBS at a time
 runs=(
     "good plain rate_short $good"
     "records plain rate_short $bad"
     "overrun budget rate_short_overrun $bad"
     "loss loss rate_short_loss $bad +selfcheck"
     "no_loss loss rate_short_budget $bad"
+    "limit_flush limit limit_short_flush $good +limit_stall_us=0"
+    "limit_rate limit rate_short_budget $good"
+    "limit_late limit limit_short $good +limit_stall_us=600 +limit_lead=-2000"
+    "limit_loss limit_loss limit_short $bad +limit_stall_us=128"
+    "overrun_flags overrun rate_short_overrun $good"
 )
 for run in "${runs[@]}"; do
     read -r label mode name root extra <<< "$run"
-    while [ "$(jobs -rp | wc -l)" -ge 3 ]; do
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
         wait -n
     done
+    # shellcheck disable=SC2086
     "$here/run.sh" "$logs/selfcheck_$label.log" "$limit" "$binary" +cases="$root" +rate_case="$name" \
         +rate_mode="$mode" +timeout_us="$simulation_us" +model="$model" $extra > "$logs/selfcheck_$label.out" 2>&1 &
     echo "rate-runs-selfcheck: started $label ($mode $name)"
@@ -68,6 +76,17 @@ expect loss "loss rate_short_loss: the host rebuilds the 48-bit timestamp of eve
 expect loss "loss rate_short_loss: every list record and gap marker in order as the model, with its drop counts"
 expect no_loss "loss rate_short_budget: the stalls beyond the budget drop records"
 expect no_loss "loss rate_short_budget: gap markers carry the sync count and timestamp bits 47:32 of the model"
+expect limit_flush "limit limit_short_flush: the stall begins with a run spectrum block, 255 records below a block and a pixel record waiting"
+expect limit_flush "limit limit_short_flush: list blocks at most 65 MB/s at the bridge at the full list rate"
+expect limit_rate "limit rate_short_budget: a swap hold ends in a pause of the list with 255 records below a block"
+expect limit_rate "limit rate_short_budget: the model's list records come at 8 Mcps within 3%"
+expect limit_late "limit limit_short: no list record dropped in the 600 us stall"
+expect limit_late "limit limit_short: the list waits for the stall, the run spectrum block and the waiting pixel record"
+expect limit_loss "limit_loss limit_short: the 128 us stall drops records"
+expect limit_loss "limit_loss limit_short: every list record is received or counted in a gap marker"
+expect overrun_flags "overrun rate_short_overrun: every pixel record with its MERGED and OVERRUN flags and word 3 as the model"
+expect overrun_flags "overrun rate_short_overrun: the stall merges at least ten pixels"
 
+echo "rate-runs-selfcheck: $(( $(date +%s) - start )) s of wall time"
 echo "rate-runs-selfcheck: $caught passed, $missed failed"
 [ "$missed" = 0 ]

@@ -2,28 +2,33 @@
 
   localparam int STALL_SETTLE = 13000;
 
+  // Limit run settings
+  localparam int  LIMIT_LEVEL      = 255;
+  localparam int  LIMIT_BEFORE     = 300;
+  localparam int  LIMIT_AFTER      = 400;
+  localparam real LIMIT_MCPS       = 8.0;
+  localparam real LIMIT_TOLERANCE  = 0.03;
+  localparam real LIMIT_LIST_MBPS  = 65.0;
+  localparam int  LIMIT_SETTLE     = 30000;
+
   // Host flow control
   //
   // The host accepts on host_accept of every host_period bridge edges, 70%
   // for 280 MB/s. TXE_N is raised for the other edges in one block, because
   // the bridge never raises it for a single edge. Every block costs the
   // bridge two more edges to restart, so a short period takes less than 70%.
-  // Stalls from the host file add to the pattern.
+  // Stalls from the host file and the limit stall add to the pattern.
   int host_period = 100;
   int host_accept = 70;
   int host_phase = 0;
   bit rate_stalls = 1'b0;
 
-  always @(negedge usb_clk) begin
-    bit scheduled;
-    scheduled = 1'b0;
-    if (rate_stalls && run_seen && !stop_seen)
-      foreach (host_stall_first[index])
-        if (run_cycle >= host_stall_first[index] && run_cycle <= host_stall_last[index])
-          scheduled = 1'b1;
-    host_phase = (host_phase + 1) % host_period;
-    stall_hold = host_phase >= host_accept || scheduled;
-  end
+  // Limit stall, started by the header of the next run spectrum block
+  bit     limit_armed = 1'b0;
+  longint limit_first = -1;
+  int     limit_cycles = 8320;
+  int     limit_level = -1;
+  bit     limit_pixel_waiting = 1'b0;
 
   // Bridge traffic by packet type
   //
@@ -48,8 +53,18 @@
   realtime drain_longest = 0;
   int      drains = 0;
 
+  // Every packet that crossed, with its first and last run cycle and its
+  // word 1 (the pixel number of a pixel record)
+  int          bridge_type [$];
+  longint      bridge_first [$];
+  longint      bridge_last [$];
+  logic [31:0] bridge_word [$];
+
   always @(negedge usb_clk) begin
     bit active;
+    bit scheduled;
+
+    // Count the words that the bridge takes at the next edge
     active = monitor_on && run_seen && run_cycle >= window_first && run_cycle < window_last;
     if (active) begin
       if (window_edges == 0)
@@ -68,12 +83,31 @@
         pixel_started  = $realtime;
         if (active && monitor_type == 3)
           window_blocks++;
+        if (monitor_on) begin
+          bridge_type.push_back(monitor_type);
+          bridge_first.push_back(run_cycle);
+          bridge_last.push_back(run_cycle);
+          bridge_word.push_back(32'h0);
+        end
+
+        // Hold the host from the header of the run spectrum block on
+        if (limit_armed && monitor_type == 6) begin
+          limit_armed         = 1'b0;
+          limit_first         = run_cycle;
+          limit_level         = int'(dut.list_level);
+          limit_pixel_waiting = dut.record_valid;
+        end
       end
       if (monitor_left > 0) begin
         if (active) begin
           window_words[monitor_type]++;
           if (monitor_type == 3 && monitor_index >= 2)
             window_record_words++;
+        end
+        if (monitor_on && bridge_last.size() > 0) begin
+          bridge_last[bridge_last.size() - 1] = run_cycle;
+          if (monitor_index == 1)
+            bridge_word[bridge_word.size() - 1] = usb_data;
         end
         monitor_index++;
         monitor_left--;
@@ -86,7 +120,26 @@
         end
       end
     end
+
+    // Raise TXE_N for the pattern, the host file and the limit stall
+    scheduled = 1'b0;
+    if (rate_stalls && run_seen && !stop_seen)
+      foreach (host_stall_first[index])
+        if (run_cycle >= host_stall_first[index] && run_cycle <= host_stall_last[index])
+          scheduled = 1'b1;
+    if (limit_first >= 0 && run_cycle >= limit_first && run_cycle < limit_first + limit_cycles)
+      scheduled = 1'b1;
+    host_phase = (host_phase + 1) % host_period;
+    stall_hold = host_phase >= host_accept || scheduled;
   end
+
+  // Highest list FIFO level after the limit stall began
+  int rate_level_peak = 0;
+
+  always @(posedge dut.clk_core)
+    if (limit_first >= 0 && run_cycle < limit_first + limit_cycles + LIMIT_SETTLE
+        && int'(dut.list_level) > rate_level_peak)
+      rate_level_peak = int'(dut.list_level);
 
   task automatic clear_monitor();
     foreach (window_words[index])
@@ -96,6 +149,10 @@
     window_record_words = 0;
     window_blocks       = 0;
     drains              = 0;
+    bridge_type.delete();
+    bridge_first.delete();
+    bridge_last.delete();
+    bridge_word.delete();
   endtask
 
   function automatic real megabytes_per_second(input longint words);
@@ -105,6 +162,9 @@
   endfunction
 
   // Bandwidth at the bridge against what the model's records give
+  real list_bridge_mbps = 0.0;
+  real model_list_mcps = 0.0;
+
   task automatic report_bandwidth();
     real    run_ms;
     real    window_ms;
@@ -113,6 +173,8 @@
     run_ms            = real'(stim_stop) / 65000.0;
     window_ms         = (window_end - window_start + 10.0) / 1.0e6;
     model_records     = longint'(expect_list_record.size() + expect_markers.size());
+    model_list_mcps   = real'(model_records) / run_ms / 1000.0;
+    list_bridge_mbps  = megabytes_per_second(window_words[3]);
     model_pixel_words = 0;
     foreach (expect_pixel_closed[index])
       if (expect_pixel_closed[index] < window_last)
@@ -120,15 +182,17 @@
     $display("rate %s: window of %.3f ms from run cycle %0d to %0d, host accepting on %.1f%% of bridge edges",
              case_label, window_ms, window_first, window_last,
              100.0 * real'(window_accepting) / real'(window_edges > 0 ? window_edges : 1));
-    $display("rate %s: pixel records %.2f MB/s, list blocks %.2f MB/s, other %.2f MB/s, total %.2f MB/s",
-             case_label, megabytes_per_second(window_words[2]), megabytes_per_second(window_words[3]),
-             megabytes_per_second(window_words[1] + window_words[5]),
-             megabytes_per_second(window_words[1] + window_words[2] + window_words[3] + window_words[5]));
-    $display("rate %s: list records %.2f MB/s inside the blocks, %.2f records a block", case_label,
-             megabytes_per_second(window_record_words),
+    $display("rate %s: pixel records %.2f MB/s, list blocks %.2f MB/s, run spectra %.2f MB/s, other %.2f MB/s, total %.2f MB/s",
+             case_label, megabytes_per_second(window_words[2]), list_bridge_mbps,
+             megabytes_per_second(window_words[6]), megabytes_per_second(window_words[1] + window_words[4]
+                                                                         + window_words[5]),
+             megabytes_per_second(window_words[1] + window_words[2] + window_words[3] + window_words[4]
+                                  + window_words[5] + window_words[6]));
+    $display("rate %s: list records %.2f MB/s inside the blocks, %0d blocks, %.2f records a block", case_label,
+             megabytes_per_second(window_record_words), window_blocks,
              real'(window_record_words) / 2.0 / real'(window_blocks > 0 ? window_blocks : 1));
-    $display("rate %s: model: %0d list records in the %.3f ms run (%.2f MB/s), pixel records of the window %.2f MB/s",
-             case_label, model_records, run_ms, real'(model_records) * 8.0 / run_ms / 1000.0,
+    $display("rate %s: model: %0d list records in the %.3f ms run (%.3f Mcps, %.2f MB/s), pixel records of the window %.2f MB/s",
+             case_label, model_records, run_ms, model_list_mcps, model_list_mcps * 8.0,
              real'(model_pixel_words) * 4.0 / (real'(window_last - window_first) / 65000.0) / 1000.0);
     $display("rate %s: %0d full pixel records crossed in %.1f to %.1f us each", case_label, drains,
              drain_shortest / 1000.0, drain_longest / 1000.0);
@@ -145,7 +209,7 @@
           $sformatf("%0d words, expected %0d", window_words[2], want));
   endtask
 
-  // One full record per pixel, in pixel order
+  // The model's records, in the model's order
   task automatic check_pixel_order();
     string detail;
     detail = "";
@@ -171,8 +235,63 @@
       if (pixel_words[pixel_first[index]][25:24] != 2'b00)
         flagged++;
     register_read(RUN_STATUS, status);
-    check(flagged == 0 && status[8:0] == 9'h0, $sformatf("%s: no overrun", case_label),
+    check(flagged == 0 && status[9:0] == 10'h0, $sformatf("%s: no overrun", case_label),
           $sformatf("%0d records MERGED or OVERRUN, RUN_STATUS %h", flagged, status));
+  endtask
+
+  // Overrun run: the records and flags of the model, and no advance lost
+  task automatic check_overrun_records();
+    logic [31:0] status;
+    int          merged;
+    int          overrun;
+    int          first;
+    int          received;
+    string       detail;
+    detail  = "";
+    merged  = 0;
+    overrun = 0;
+    foreach (expect_pixel_first[record]) begin
+      first    = expect_pixel_first[record];
+      merged  += int'(expect_pixel_words[first][24]);
+      overrun += int'(expect_pixel_words[first][25]);
+      received = find_pixel(expect_pixel_number[record]);
+      if (received < 0)
+        detail = {detail, $sformatf(" pixel %0d missing;", expect_pixel_number[record])};
+      else if (pixel_words[pixel_first[received]][25:24] != expect_pixel_words[first][25:24]
+               || pixel_words[pixel_first[received] + 3] != expect_pixel_words[first + 3])
+        detail = {detail, $sformatf(" pixel %0d flags %b and word 3 %0d, model %b and %0d;",
+                                    expect_pixel_number[record], pixel_words[pixel_first[received]][25:24],
+                                    pixel_words[pixel_first[received] + 3], expect_pixel_words[first][25:24],
+                                    expect_pixel_words[first + 3])};
+    end
+    if (pixel_first.size() != expect_pixel_first.size())
+      detail = {detail, $sformatf(" %0d records, model %0d;", pixel_first.size(), expect_pixel_first.size())};
+    $display("rate %s: %0d records, %0d MERGED and %0d OVERRUN in the model", case_label, expect_pixel_first.size(),
+             merged, overrun);
+    check(detail == "", $sformatf("%s: every pixel record with its MERGED and OVERRUN flags and word 3 as the model",
+                                  case_label), detail);
+    check(merged > 0 && overrun >= 10, $sformatf("%s: the stall merges at least ten pixels", case_label),
+          $sformatf("%0d MERGED and %0d OVERRUN records in the model", merged, overrun));
+    register_read(RUN_STATUS, status);
+    check(status[9:0] == 10'h0, $sformatf("%s: RUN_STATUS clear, no advance dropped or discarded", case_label),
+          $sformatf("%h", status));
+  endtask
+
+  // The STOP flush sends every list record ahead of the run's last pixel record
+  task automatic check_list_before_last_pixel();
+    int last_pixel;
+    int last_list;
+    last_pixel = -1;
+    last_list  = -1;
+    foreach (bridge_type[index]) begin
+      if (bridge_type[index] == 2)
+        last_pixel = index;
+      if (bridge_type[index] == 3)
+        last_list = index;
+    end
+    check(last_pixel >= 0 && last_list >= 0 && last_list < last_pixel,
+          $sformatf("%s: every list block of the run crosses ahead of its last pixel record", case_label),
+          $sformatf("last list block is packet %0d, last pixel record packet %0d", last_list, last_pixel));
   endtask
 
   // Gap markers of the model run with the same host file
@@ -224,21 +343,182 @@
     return -1;
   endfunction
 
+  // List FIFO write cycles of the model run
+  int model_writes [$];
+
+  function automatic bit load_model_writes(input string name);
+    int          file;
+    string       line;
+    int          cycle;
+    int          channel;
+    logic [63:0] record;
+    model_writes.delete();
+    file = open_expected({case_root, "/", name, "/expected/list_merged.txt"});
+    if (file == 0)
+      return 1'b0;
+    while ($fgets(line, file) > 0) begin
+      if (comment_line(line))
+        continue;
+      if ($sscanf(line, "%d %d %h", cycle, channel, record) != 3) begin
+        check(1'b0, "parse list_merged.txt", line);
+        $fclose(file);
+        return 1'b0;
+      end
+      model_writes.push_back(cycle);
+    end
+    $fclose(file);
+    return 1'b1;
+  endfunction
+
+  // Limit stall
+  //
+  // The limit case pauses its pulses around the end of one swap hold, so
+  // that the list FIFO holds 255 records there and nothing is written. A
+  // trace read and a run spectrum read are sent to land before that swap
+  // hold ends. The trace block goes first, and because the arbiter's turn
+  // then passes to the run spectrum, that block goes ahead of the pixel
+  // record, which has become ready by then. The host stalls from the header
+  // of the run spectrum block on.
+  int limit_lead = 330;
+  int limit_channel = 5;
+
+  task automatic limit_stall(input int ready);
+    int     first_reply;
+    int     answered;
+    longint deadline;
+    longint trace_cycle;
+    logic [31:0] header;
+
+    header = {4'd2, 8'd0, 4'd0, 16'(READ_REQ)};
+    wait_run_cycle(ready - limit_lead);
+    first_reply = reply_echo.size();
+    host_send(header);
+    host_send(32'h1);
+    host_send(header);
+    host_send(32'h2 | (32'(limit_channel) << 4));
+    limit_armed = 1'b1;
+    trace_cycle = -1;
+    deadline = ref_edges + 20000;
+    while (limit_first < 0 && ref_edges < deadline) begin
+      @(posedge dut.clk_core);
+      if (trace_cycle < 0 && dut.packets.trace_start != 8'd0)
+        trace_cycle = run_cycle;
+    end
+    limit_armed = 1'b0;
+    deadline = ref_edges + limit_cycles + 8000;
+    answered = 0;
+    while (answered < 2 && ref_edges < deadline) begin
+      @(posedge ref_clk);
+      answered = 0;
+      for (int index = first_reply; index < reply_echo.size(); index++)
+        if (reply_echo[index] == header && reply_status[index][15:12] == 4'(ERROR_OK) && reply_status[index][8:0] == 1)
+          answered++;
+    end
+    $display("rate %s: trace block began %0d cycles and the run spectrum block crossed %0d cycles after the swap hold end",
+             case_label, trace_cycle - ready, limit_first - ready);
+    $display("rate %s: limit stall of %.1f us from run cycle %0d, %0d records waiting, pixel record waiting %0d",
+             case_label, real'(limit_cycles) / 65.0, limit_first, limit_level,
+             limit_pixel_waiting);
+    check(limit_first >= 0 && limit_level == LIMIT_LEVEL && limit_pixel_waiting && trace_cycle >= 0
+          && trace_cycle < ready && answered == 2,
+          $sformatf("%s: the stall begins with a run spectrum block, 255 records below a block and a pixel record waiting",
+                    case_label),
+          limit_first < 0 ? $sformatf("no run spectrum block crossed, %0d of 2 reads answered", answered)
+                          : $sformatf("level %0d, pixel record waiting %0d, trace block began %0d cycles after the swap hold end, %0d of 2 reads answered",
+                                      limit_level, limit_pixel_waiting, trace_cycle - ready, answered));
+  endtask
+
+  // The list waits for the stall, the rest of the run spectrum block and the
+  // whole drain of the pixel record that waited at the stall start
+  int limit_pixel = -1;
+
+  task automatic check_limit_order();
+    int    spectrum;
+    int    pixel;
+    int    list;
+    string detail;
+    spectrum = -1;
+    pixel    = -1;
+    list     = -1;
+    foreach (bridge_type[index])
+      if (bridge_first[index] >= limit_first) begin
+        if (spectrum < 0 && bridge_type[index] == 6)
+          spectrum = index;
+        else if (spectrum >= 0 && pixel < 0 && bridge_type[index] == 2)
+          pixel = index;
+        if (spectrum >= 0 && list < 0 && bridge_type[index] == 3)
+          list = index;
+      end
+    detail = "";
+    if (spectrum < 0 || pixel < 0 || list < 0)
+      detail = $sformatf("packets %0d, %0d and %0d", spectrum, pixel, list);
+    else begin
+      for (int index = spectrum + 1; index < pixel; index++)
+        if (bridge_type[index] != 1)
+          detail = {detail, $sformatf(" packet of type %0d between the blocks;", bridge_type[index])};
+      if (list < pixel)
+        detail = {detail, " a list block before the pixel record;"};
+      if (bridge_word[pixel] != 32'(limit_pixel))
+        detail = {detail, $sformatf(" pixel record %0d follows, not %0d;", bridge_word[pixel], limit_pixel)};
+      $display("rate %s: run spectrum block crossed in cycles %0d-%0d, pixel record %0d-%0d, first list block from %0d",
+               case_label, bridge_first[spectrum], bridge_last[spectrum], bridge_first[pixel], bridge_last[pixel],
+               bridge_first[list]);
+      $display("rate %s: list held from the stall start for %.1f us, highest level %0d of 4,096", case_label,
+               real'(bridge_first[list] - limit_first) / 65.0, rate_level_peak);
+    end
+    check(detail == "", $sformatf("%s: the list waits for the stall, the run spectrum block and the waiting pixel record",
+                                  case_label), detail);
+  endtask
+
+  // Find the swap hold end in the quiet window of the limit case
+  function automatic int limit_ready();
+    int ready;
+    int earlier;
+    int written;
+    foreach (expect_pixel_closed[index]) begin
+      if (expect_pixel_closed[index] >= stim_stop)
+        continue;
+      ready  = expect_pixel_closed[index] + 1024;
+      earlier = 0;
+      written = 0;
+      foreach (model_writes[write])
+        if (model_writes[write] < ready - LIMIT_BEFORE)
+          earlier++;
+        else if (model_writes[write] <= ready + LIMIT_AFTER)
+          written++;
+      if (written == 0) begin
+        $display("rate %s: swap hold of pixel %0d ends at run cycle %0d, %0d model records before it (%0d below a block)",
+                 case_label, expect_pixel_number[index], ready, earlier, earlier % 256);
+        if (earlier % 256 == LIMIT_LEVEL) begin
+          limit_pixel = expect_pixel_number[index];
+          return ready;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
   // One run compared with the model
   //
   // plain: no host stall, every list record as the model
   // budget: host stalls inside the list stall budget, nothing may be lost
   // loss: host stalls beyond it, every loss counted in a gap marker
+  // limit: 128 us from a run spectrum block at 8 Mcps, nothing may be lost
+  // limit_loss: the same with a longer stall, every loss counted
+  // overrun: a host stall over many advances, records and flags as the model
   task automatic rate_run(input string name, input string mode);
     bit          stalls;
     bit          loss;
+    bit          limit;
+    int          ready;
     logic [31:0] dropped;
     logic [31:0] level;
     longint      dropped_before;
     string       detail;
 
-    stalls = mode != "plain";
-    loss   = mode == "loss";
+    stalls = mode inside {"budget", "loss", "overrun"};
+    limit  = mode inside {"limit", "limit_loss"};
+    loss   = mode inside {"loss", "limit_loss", "overrun"};
     scenario_tag = mode;
     host_stall_first.delete();
     host_stall_last.delete();
@@ -246,17 +526,47 @@
       finish();
     if (loss && (!load_rate_model_gaps(name) || !load_event_times(name)))
       finish();
+    if (limit && !load_model_writes(name))
+      finish();
 
     wait_list_empty();
     record_list_reads(1'b1);
     start_case(name, 1'b1);
     window_first = expect_pixel_closed.size() > 2 ? expect_pixel_closed[0] : 0;
     window_last  = expect_pixel_closed.size() > 2 ? expect_pixel_closed[expect_pixel_closed.size() - 2] : 0;
+
+    // Measure the overrun run from the end of its stall to STOP
+    if (mode == "overrun" && host_stall_last.size() > 0) begin
+      window_first = host_stall_last[0] + 1;
+      window_last  = stim_stop;
+    end
     if (window_last <= window_first)
       check(1'b0, $sformatf("%s: at least three pixels for the bandwidth window", case_label));
     clear_monitor();
     monitor_on  = 1'b1;
     rate_stalls = stalls;
+
+    // Stall from a run spectrum block at the swap hold end in the pause
+    if (limit) begin
+      ready = limit_ready();
+      check(ready >= 0, $sformatf("%s: a swap hold ends in a pause of the list with 255 records below a block",
+                                  case_label));
+      if (ready >= 0) begin
+        limit_stall(ready);
+        wait_run_cycle(limit_first + limit_cycles + LIMIT_SETTLE);
+        register_read(LIST_DROPPED, dropped);
+        register_read(LIST_STATUS, level);
+        $display("rate %s: %0d records dropped, %0d waiting %0d cycles after the stall", case_label, dropped,
+                 level[12:0], LIMIT_SETTLE);
+        if (mode == "limit")
+          check(dropped == 0, $sformatf("%s: no list record dropped in the %.0f us stall", case_label,
+                                        real'(limit_cycles) / 65.0),
+                $sformatf("%0d dropped", dropped));
+        else
+          check(dropped > 0, $sformatf("%s: the %.0f us stall drops records", case_label,
+                                       real'(limit_cycles) / 65.0), "none dropped");
+      end
+    end
 
     // Read the drops after each stall has settled
     detail = "";
@@ -268,7 +578,7 @@
       $display("rate %s: stall at cycles %0d-%0d (%.1f us): %0d records dropped, %0d waiting %0d cycles after it",
                case_label, host_stall_first[index], host_stall_last[index],
                real'(host_stall_last[index] - host_stall_first[index] + 1) / 65.0,
-               longint'(dropped) - dropped_before, level[11:0], STALL_SETTLE);
+               longint'(dropped) - dropped_before, level[12:0], STALL_SETTLE);
       if (longint'(dropped) != dropped_before)
         detail = {detail, $sformatf(" %0d in the stall at %0d;", longint'(dropped) - dropped_before,
                                     host_stall_first[index])};
@@ -284,23 +594,50 @@
     record_list_reads(1'b0);
     monitor_on = 1'b0;
 
+    // Traffic
     report_bandwidth();
-    check_pixel_window();
+    if (limit) begin
+      check(model_list_mcps >= LIMIT_MCPS * (1.0 - LIMIT_TOLERANCE)
+            && model_list_mcps <= LIMIT_MCPS * (1.0 + LIMIT_TOLERANCE),
+            $sformatf("%s: the model's list records come at 8 Mcps within 3%%", case_label),
+            $sformatf("%.3f Mcps", model_list_mcps));
+      check(list_bridge_mbps <= LIMIT_LIST_MBPS,
+            $sformatf("%s: list blocks at most 65 MB/s at the bridge at the full list rate", case_label),
+            $sformatf("%.2f MB/s", list_bridge_mbps));
+      if (limit_first >= 0)
+        check_limit_order();
+    end
+    check_list_before_last_pixel();
+
+    // Pixel records
+    if (mode == "overrun") begin
+      check_overrun_records();
+    end else begin
+      check_pixel_window();
+      check_no_overrun();
+    end
     check_pixel_order();
-    check_no_overrun();
+
+    // List records
     if (loss) begin
       analyze_lossy_list(register_file_value(TS_PRESET_HI) & 32'hFFFF);
       check(received_gap_sum > 0, $sformatf("%s: the stalls beyond the budget drop records", case_label),
             "no gap marker counts a drop");
       check_loss_counted($sformatf("%s: every list record is received or counted in a gap marker", case_label));
       check_list_dropped($sformatf("%s: LIST_DROPPED equals the sum of the gap marker counts", case_label));
-      check_rate_gap_words($sformatf("%s: gap markers carry the sync count and timestamp bits 47:32 of the model",
-                                     case_label));
+      if (!limit)
+        check_rate_gap_words($sformatf("%s: gap markers carry the sync count and timestamp bits 47:32 of the model",
+                                       case_label));
       check(rebuilt_wrong == 0 && received_events > 0,
             $sformatf("%s: the host rebuilds the 48-bit timestamp of every received event", case_label),
             $sformatf("%0d of %0d wrong", rebuilt_wrong, received_events));
-      $display("rate %s: the design dropped %0d records in %0d gap markers, the model with the host file %0d in %0d",
-               case_label, received_gap_sum, received_gap_records.size(), rate_model_dropped(), rate_model_gaps.size());
+      if (limit)
+        $display("rate %s: the design dropped %0d records in %0d gap markers", case_label, received_gap_sum,
+                 received_gap_records.size());
+      else
+        $display("rate %s: the design dropped %0d records in %0d gap markers, the model with the host file %0d in %0d",
+                 case_label, received_gap_sum, received_gap_records.size(), rate_model_dropped(),
+                 rate_model_gaps.size());
     end else begin
       compare_list('hFF);
       register_read(LIST_DROPPED, dropped);
@@ -309,8 +646,11 @@
     end
     check_list_stream(name, {case_label,
                              ": every list record and gap marker in order as the model, with its drop counts"});
+
+    // Records, counters and spectra against the model
     compare_pixels('hFF);
     compare_counters('hFF, !loss);
+    check_record_counters(case_label);
     compare_run_spectra('hFF);
     check_protocol();
   endtask
@@ -318,6 +658,7 @@
   initial begin
     string name;
     string mode;
+    int    stall_us;
     #1;
     if (!$value$plusargs("rate_case=%s", name))
       name = "rate";
@@ -327,7 +668,12 @@
       host_period = 100;
     if (!$value$plusargs("host_accept=%d", host_accept))
       host_accept = host_period * 7 / 10;
-    if (!(mode inside {"plain", "budget", "loss"}) || host_accept < 1 || host_accept > host_period - 2) begin
+    if (!$value$plusargs("limit_stall_us=%d", stall_us))
+      stall_us = mode == "limit_loss" ? 400 : 128;
+    void'($value$plusargs("limit_lead=%d", limit_lead));
+    limit_cycles = 65 * stall_us;
+    if (!(mode inside {"plain", "budget", "loss", "limit", "limit_loss", "overrun"}) || host_accept < 1
+        || host_accept > host_period - 2) begin
       check(1'b0, "rate run settings", $sformatf("mode %s, host accepting %0d of %0d", mode, host_accept,
                                                   host_period));
       finish();
@@ -342,7 +688,7 @@
     calibrate_edges("setup");
     scenario_tag = "setup";
     align_latency("setup", 1'b1);
-    register_write(RUN_STATUS, 32'hFF);
+    register_write(RUN_STATUS, 32'h3FF);
     register_write(RX_CORE_STATUS, 32'h3C);
 
     // Slow the phase drift to 1 fs a frame, so the ADC phases move by 1.3 ns

@@ -1,173 +1,173 @@
 # Rate runs of the whole image
 
-The release 1.0 run (`make release`, rate lane: `make rate-runs-selfcheck`, then
-`make rate-runs`) was made from a clean clone of commit c4e4469, whose testbench, RTL
-and model are those of release commit 617d3a0. Verilator 5.046, one thread per run,
-three runs side by side, with the other release lanes and CI running on the machine.
-
-| Run | Result | Spectrum | List blocks | Total | Simulated | Wall time |
-|---|---|---|---|---|---|---|
-| plain | 141 passed, 0 failed | 32.79 MB/s | 54.18 MB/s | 86.97 MB/s | 23 ms | 1,075 s |
-| budget | 142 passed, 0 failed | 32.79 MB/s | 52.94 MB/s | 85.75 MB/s | 23 ms | 1,098 s |
-| loss | 135 passed, 0 failed | 32.79 MB/s | 50.17 MB/s | 82.96 MB/s | 23 ms | 1,088 s |
-
-`rate-runs-selfcheck` passed in 748 s and `rate-runs` in 1,132 s. The figures are the
-same as those of the development run below, which was made on uncommitted work on top
-of commit 2e52c18 (an export of that commit with `mk/rate.mk`, `tb/rate/`,
-`tests/cases/rate/` and the sequence hook in `tb/top/tb_top_scenarios.svh` added),
-with `make BUILD=build/h_rate/final2 rate-runs` and `rate-runs-selfcheck`.
+Release 1.1 adds two runs at the full list rate and a long overrun to the three runs of
+release 1.0. The figures below come from `make BUILD=build/h_rate rate-runs` and
+`make BUILD=build/h_rate rate-runs-selfcheck` on the working tree of commit 65d7f48 (RTL and
+model of release 1.1 committed there), with the rate harness (`mk/rate.mk`, `tb/rate/`,
+`tests/cases/rate/`) and the top-level testbench (`tb/top/`, with `check_record_counters`)
+still uncommitted on top of it. The RTL sources hashed to `09e238a3...` (sha256 of
+`rtl/*/*.sv` without `rtl/proof`, concatenated in name order), and the testbench build key
+(`build/h_rate/rate/obj/build.stamp`) was `61c645b4...`. Verilator 5.046, one thread per run, four
+runs side by side, with the work of other engineers on the same machine.
 
 ## Settings
 
-Every run drives the whole image for 1,320,000 core cycles (20.31 ms) and then STOP, with the
-trace generator's defaults at 1 Mcps on each of the eight channels (seed 41), leakage ramps,
-preamp resets and Poisson arrivals. The dwell timer advances every 65,000 cycles (1 ms), so the
-run holds 20 full pixels and a last one of 20,000 cycles, and list mode is on. The register file
-is the one that `ballast-model gen` writes (interface reset values, `FAST_THR` 300, 2 eV per LSB).
-The model gives 101,541 triggers and 74,043 accepted events, 455 kcps per channel, and 74,063 list
-records with the 20 pixel markers.
+The plain, budget and loss runs use the 1.0 stimulus (1,320,000 cycles, 1 Mcps a channel,
+seed 41, 1 ms dwell, list mode), which gives 3.65 Mcps of accepted events. The host takes 70 of
+every 100 bridge edges (280 MB/s). `LIST_FLUSH` keeps its reset value of 100 us. The budget run
+keeps its nine stalls of 120 us. The stalls of the 1.0 loss run (150 us, 700 us and 1 ms) no
+longer lose records at this rate, because the list FIFO now holds 4,096 records, about 1.1 ms
+of the traces, and the upstream FIFO takes two more blocks once a stall begins. The loss run
+therefore keeps the 150 us stall and stalls for 1.2 ms and 1.4 ms across an advance, each ending
+early enough that the held drain is done before the next advance.
 
-The host accepts on 70 of every 100 bridge edges (280 MB/s) and raises TXE_N for the other 30 in
-one block. The budget run adds nine stalls of 120 us (`tests/cases/rate/budget.host`) at the
-start of a drain, across an advance and its swap hold, and with no drain. The loss run adds a
-150 us and a 700 us stall, each from 100 cycles after a swap hold ends, and a 1 ms stall across an
-advance (`tests/cases/rate/loss.host`). The ADC phases drift by 1 fs a frame, for the reason given
-under First attempts.
+The overrun run drives the same trace for 1,450,000 cycles with a 20 ms stall from cycle 66,200,
+just after the drain of pixel 0 has begun. The advances at 130,000 to 1,365,000 find that bank
+draining, so pixels 1 to 21 share one bank. Its record queue fills with 14 records, so pixels 15
+to 21 get no short record. The model takes the held drain from `pixel_drain 1330000` in
+`tests/cases/rate/overrun.host`.
 
-Each run compares the list twice. The first comparison is against the model run with the host
-file, channel by channel, or in the loss run as a total of received and dropped records. The
-second records the cycles in which the design reads its list FIFO, runs the model again with
-exactly those reads and compares the whole received stream with it, record by record and gap
-marker by gap marker, together with `LIST_DROPPED`.
+The limit runs use the short filters of the top-level `list_stall` case at 1.342 Mcps of input a
+channel (seed 51), which the model turns into 7.98 Mcps of accepted events over the 5.43 ms run,
+with `LIST_FLUSH` at 1,000 us so that every block before the stall is sent at 256 records.
+`tb/rate/limit_case.py` pauses the pulses for 2,943 cycles (45 us) so that the list FIFO holds
+255 records, and nothing is written, from 300 cycles before to 400 cycles after the end of the
+swap hold of the advance at 130,000. The testbench sends a trace read and a run spectrum read
+330 cycles before that swap hold ends. The trace block goes first, the arbiter's turn then gives
+the run spectrum block precedence over the pixel record that has become ready, and the host
+raises TXE_N from the edge after the header of the run spectrum block, for 128 us (limit) or
+400 us (limit_loss). The pulses resume 64 cycles after the stall begins, and the first record
+after the pause is written 179 cycles (2.8 us) into the stall.
 
 ## Results
 
-| | plain | budget | loss |
-|---|---|---|---|
-| Simulated time | 23 ms | 23 ms | 23 ms |
-| Wall time | 1,257 s | 1,266 s | 1,259 s |
-| Checks | 141 passed, 0 failed | 142 passed, 0 failed | 135 passed, 0 failed |
-| Host accepting, share of bridge edges | 70.0% | 66.0% | 63.2% |
-| Pixel records at the bridge | 32.79 MB/s | 32.79 MB/s | 32.79 MB/s |
-| List blocks at the bridge | 54.18 MB/s | 52.94 MB/s | 50.17 MB/s |
-| List records inside the blocks | 29.18 MB/s | 29.18 MB/s | 28.02 MB/s |
-| Records per list block | 1.17 | 1.23 | 1.26 |
-| Total at the bridge | 86.97 MB/s | 85.75 MB/s | 82.96 MB/s |
-| Time for one full pixel record to cross | 126.2 to 127.0 us | 120.7 to 240.9 us | 120.4 to 820.7 us |
-| List records dropped | 0 | 0 | 2,770 in 2 gap markers |
-
-The bandwidth window runs from the first advance to the last (run cycles 65,000 to 1,300,000,
-18.999 ms), so it holds 19 dwells and exactly the 19 records of those pixels. The accepted rate of
-the traces gives 29.18 MB/s of list records (3.65 Mcps), against the ceiling of 64 MB/s that
-1 Mcps input would give with every event accepted. In every run each pixel record arrived
-complete and in pixel order, all 21 pixel records, the channel counters and all eight run spectra
-equal the model's, no record carries `MERGED` or `OVERRUN`, and `RUN_STATUS` is clear. In the
-plain and budget runs every channel's list records and the 20 pixel markers equal the model's,
-`LIST_DROPPED` stays at zero after every stall, and the whole stream of 74,063 records matches
-the model in order.
-
-In the loss run the 150 us stall drops nothing, because at 3.65 Mcps the 2,048-record list FIFO
-lasts 560 us. The 700 us and 1 ms stalls drop 884 and 1,886 records. The 71,274 received events
-and 19 pixel markers are found in order among the model's records, and with the 2,770 drops of
-the 2 gap markers they make up the model's 74,063. The model run with the design's list reads
-gives the same 71,295 records and gap markers in the same order and the same 2,770 drops. The
-model run with the stalls of the host file drops 2,055, because it reads its list in every cycle
-outside a stall, also during a drain.
-
-```
-loss: rate loss rate_loss: stall at cycles 521124-566623 (700.0 us): 884 records dropped, 0 waiting 13000 cycles after it
-loss: rate loss rate_loss: stall at cycles 790000-854999 (1000.0 us): 1886 records dropped, 0 waiting 13000 cycles after it
-loss: run loss rate_loss: received 71274 events and 19 markers of 74043 and 20, 2 gap markers counting 2770 drops
-loss: run loss rate_loss: 71295 list records expected, 2 gap markers counting 2770 drops, LIST_DROPPED 2770
-plain: rate plain rate: pixel records 32.79 MB/s, list blocks 54.18 MB/s, other 0.00 MB/s, total 86.97 MB/s
-plain: rate plain rate: list records 29.18 MB/s inside the blocks, 1.17 records a block
-```
-
-`make rate-runs-selfcheck` passed 14 of 14 in 643 s. The short case passes on good inputs, and
-the changed spectrum word, list record and run spectrum bin, the removed record, the moved event
-time and the raised model drop count, the overrunning host file and the loss run without loss each
-fail their checks.
-
-## Observations
-
-List blocks carry 1.17 records on average in the plain run, because the bridge has room for a
-block as soon as a record waits. The block headers therefore add 25 MB/s to the 29 MB/s of
-records, and the total at the bridge is 87 MB/s against 280 MB/s. The stated 97 MB/s of the
-requirements leaves this header traffic out.
-
-The bridge loses two edges each time TXE_N falls again, so the time a pixel record takes depends
-on how the host spreads its 30% of stalls. The short case was run once more on commit 770f0af
-with TXE_N raised for 3 of every 10 edges (`tb/rate/run.sh build/h_rate/head/rate/short_period10.log
-1200 build/h_rate/head/rate/obj/tb_top +cases=build/h_rate/head/rate/cases +rate_case=rate_short
-+rate_mode=plain +host_period=10`, 88 passed, 0 failed).
-
-| Host pattern | Share of edges accepting | Time for one pixel record to cross | Bridge rate during the drain |
-|---|---|---|---|
-| TXE_N high for 30 of every 100 edges | 70.0% | 126.2 to 127.0 us (core drain of 8,192 cycles) | 260 MB/s |
-| TXE_N high for 3 of every 10 edges | 70.0% | 164.0 us | 200 MB/s |
-
-The list stall budget of the specification assumes a drain of 126 us. With the second host and
-the full list rate of 8 Mcps, a 128 us stall that starts with a drain keeps the list from the
-bridge for 292 us, which is 2,336 records against the 2,048 of the list FIFO. This is arithmetic
-from the figures above and was not run.
-
-## Speed and file sizes
-
-The testbench simulates 19.5 to 30 us of run time per wall second (1,270 to 1,950 core cycles),
-depending on the load of the machine, so one run of 23 ms takes 13 to 21 minutes and the three
-run side by side in that time. The build takes about 2 minutes with `-j 2`. No tracing is on, the
-stimulus is read once into memory and the testbench prints about one line per pixel, so nothing in
-the harness needed changing for the full length. The output of each run is line-buffered
-(`stdbuf -oL`) so that the progress shows while it runs.
-
-| File | Size | Made in |
-|---|---|---|
-| Shaped stimulus of the 20.31 ms case, 1,322,048 lines | 72 MB | 19 s (`tb/top/stimulus.py`, 760 MB of memory) |
-| Generated stimulus, removed after shaping | 71 MB | 4 s |
-| Expected outputs of one model run | 14 MB | 7 s |
-| All cases, long and short | 130 MB | 45 s |
-
-## First attempts
-
-The first runs, on commit 9738f6b, failed in all three modes with the same fault. From about run
-cycle 1,080,000 (16.6 ms) channels 0 to 3 showed garbage energies (261 counts in bin 0 of the run
-spectrum of channel 0, `HIST_OVER` 1,004 against 111), 369 extra triggers on channel 0 and
-`RUN_STATUS` 0x0f, while channels 4 to 7 matched the model.
-
-The cause is in the testbench. Each run start negates the phase drift of the ADC models, so ADC A
-ran at -4 fs a frame, and over 1.08 million frames its frame start moved 4.3 ns earlier, from about
-2.1 ns after its reference edge to about one bit time (2.2 ns) before it. `adc_serial_model` starts
-each frame from its reference edge and sends every slot whose time has passed at once, so the DCO
-edge and two data bits then fall in one time step and the first bit of each frame is lost. A
-separate Verilator run of the model alone at fixed phases (not kept) read every bit at -2,150 ps
-and lost one bit a frame at -2,250 ps. The ADCs run from the sample reference, so a real phase
-cannot drift without bound. The fix holds the drift at 1 fs a frame for the rate runs, which still
-moves the phases by 1.3 ns over a run.
-
-The runs were repeated as the design moved. On 770f0af the design still held records in its
-channel queues when the list FIFO was full, so it dropped 2,705 records in 4 gap markers where the
-model dropped 2,053 in 2, and the loss run compared only the totals. From 2e52c18 the design and
-the model drop by one rule, and the record-by-record comparison of the stream was added.
-
-| Run | Commit | Drift (fs a frame) | plain | budget | loss | Dropped in the loss run |
+| | plain | budget | loss | overrun | limit | limit_loss |
 |---|---|---|---|---|---|---|
-| first | 9738f6b | 4 and 3 | 120 passed, 19 failed | 121 passed, 19 failed | 119 passed, 14 failed | 2,704 |
-| second | 9738f6b | 1 | 139 passed, 0 failed | 140 passed, 0 failed | 133 passed, 0 failed | 2,704 |
-| third | 770f0af | 1 | 139 passed, 0 failed | 140 passed, 0 failed | 133 passed, 0 failed | 2,705 |
-| final | 2e52c18 | 1 | 141 passed, 0 failed | 142 passed, 0 failed | 135 passed, 0 failed | 2,770 |
+| List records of the model | 3.65 Mcps | 3.65 Mcps | 3.65 Mcps | 3.65 Mcps | 7.98 Mcps | 7.98 Mcps |
+| Host stalls | none | nine of 120 us | 150 us, 1.2 ms, 1.4 ms | 20 ms | 128 us | 400 us |
+| Simulated time | 23 ms | 23 ms | 23 ms | 25 ms | 8 ms | 8 ms |
+| Wall time | 1,171 s | 1,204 s | 1,255 s | 1,382 s | 363 s | 384 s |
+| Checks | 144 passed, 0 failed | 145 passed, 0 failed | 138 passed, 0 failed | 124 passed, 0 failed | 105 passed, 0 failed | 98 passed, 0 failed |
+| Bandwidth window | 19.0 ms | 19.0 ms | 19.0 ms | 1.29 ms after the stall | 4.0 ms | 4.0 ms |
+| Host accepting, share of bridge edges | 70.0% | 66.0% | 59.9% | 70.0% | 67.8% | 63.0% |
+| Pixel records at the bridge | 32.89 MB/s | 32.89 MB/s | 32.89 MB/s | 50.76 MB/s | 32.89 MB/s | 32.89 MB/s |
+| Run spectrum blocks at the bridge | 0 | 0 | 0 | 0 | 4.10 MB/s | 4.10 MB/s |
+| List blocks at the bridge | 29.22 MB/s | 29.22 MB/s | 28.86 MB/s | 52.17 MB/s | 64.03 MB/s | 62.63 MB/s |
+| List records inside the blocks | 29.10 MB/s | 29.10 MB/s | 28.75 MB/s | 51.96 MB/s | 63.78 MB/s | 62.38 MB/s |
+| Records per list block | 245.1 | 246.8 | 246.5 | 253.8 | 255.1 | 255.7 |
+| Total at the bridge | 62.11 MB/s | 62.12 MB/s | 61.76 MB/s | 102.95 MB/s | 101.55 MB/s | 100.15 MB/s |
+| Time for one full pixel record to cross | 126.0 to 127.3 us | 120.6 to 241.2 us | 120.9 to 271.2 us | 126.0 us to 20.1 ms | 120.9 to 128.3 us | 120.9 to 128.3 us |
+| List records dropped | 0 | 0 | 846 in 3 gap markers | 69,341 in 1 gap marker | 0 | 748 in 1 gap marker |
 
-The bandwidth figures of the plain and budget runs were the same in the last three. The self-check
-passed 13 of 13 on 9738f6b and on 770f0af, before the stream comparison was added.
+The bandwidth window runs from the first advance to the last, so it holds whole dwells, except
+in the overrun run, where it runs from the end of the stall to STOP. The limit runs' total
+includes the trace block and the register replies (0.53 MB/s). The limit check of 65 MB/s at
+the bridge passed with 64.03 MB/s. `make rate-runs` took 1,993 s, of which 227 s built the
+testbench and generated the cases from nothing and 1,766 s ran the six runs, four at a time.
+The testbench simulated 18.0 to 21.5 us of run time per wall second.
+
+Every run passed. In every run all pixel records arrived complete and in the model's order,
+with every extension word as the model, the extension words summed to `LIVE_TIME`,
+`INPUT_COUNT` and `OUTPUT_COUNT`, no live time exceeded its record's word 3, every list block
+crossed ahead of the run's last pixel record, and the whole received list stream equaled the
+model run on the design's read cycles, gap markers and `LIST_DROPPED` included.
+
+## List packing
+
+Blocks now carry about 245 records at 3.65 Mcps and 255 at 8 Mcps, so the headers add 0.4% to
+the list traffic instead of 86%.
+
+| Run | Records per block, 1.0 | 1.1 | List blocks, 1.0 | 1.1 | List records inside, 1.0 | 1.1 |
+|---|---|---|---|---|---|---|
+| plain | 1.17 | 245.1 | 54.18 MB/s | 29.22 MB/s | 29.18 MB/s | 29.10 MB/s |
+| budget | 1.23 | 246.8 | 52.94 MB/s | 29.22 MB/s | 29.18 MB/s | 29.10 MB/s |
+| loss | 1.26 | 246.5 | 50.17 MB/s | 28.86 MB/s | 28.02 MB/s | 28.75 MB/s |
+
+The release 1.0 loss run had other stalls, so its figures differ for that reason as well.
+
+## List stall limit
+
+At the stall start the list FIFO held 255 records, the run spectrum block had begun and the
+pixel record of pixel 1 was waiting. The list then waited for the stall, the rest of the run
+spectrum block and the whole pixel record, 309.5 us against the 317 us (128 + 63 + 126) of the
+specification's budget, and the level peaked at 2,708 of 4,096 records. That is 255 + 8 Mcps x
+(309.5 - 2.8) us = 2,709 records, the 2.8 us being the part of the stall before the paused
+records resume. The budget's 2,795 records assume the full 317 us at exactly 8 Mcps. Nothing was
+lost. With the 400 us stall the list waited 581.5 us, and 748 records were lost in one gap
+marker, with `LIST_DROPPED` 748 and the stream equal to the model run on the design's reads.
+
+```
+limit: rate limit limit: swap hold of pixel 1 ends at run cycle 131024, 15871 model records before it (255 below a block)
+limit: rate limit limit: trace block began -300 cycles and the run spectrum block crossed 236 cycles after the swap hold end
+limit: rate limit limit: limit stall of 128.0 us from run cycle 131260, 255 records waiting, pixel record waiting 1
+limit: rate limit limit: list records 63.78 MB/s inside the blocks, 125 blocks, 255.12 records a block
+limit: rate limit limit: run spectrum block crossed in cycles 131260-143514, pixel record 143515-151375, first list block from 151375
+limit: rate limit limit: list held from the stall start for 309.5 us, highest level 2708 of 4,096
+limit_loss: rate limit_loss limit_loss: list held from the stall start for 581.5 us, highest level 4096 of 4,096
+limit_loss: run limit_loss limit_loss: 42589 list records expected, 1 gap markers counting 748 drops, LIST_DROPPED 748
+```
+
+## Overrun
+
+The 20 ms stall held the drain of pixel 0, and the 20 advances during it merged pixels 1 to 21
+into the bank of pixel 1. The design sent the 16 records of the model: pixel 0, the `MERGED`
+record of pixel 1 with word 3 at 1,365,000 cycles (21 pixels), the `OVERRUN` records of pixels
+2 to 14 and the record of pixel 22, closed by STOP. Pixels 15 to 21 have no record, because 14
+records waited when they joined the bank. Every record's flags, word 3, spectra and extension
+words equal the model's. The merged record's live times (1,107,480 cycles on channel 0) stay
+below its word 3, and the extension words of the three full records sum to the channel counters.
+The stall lost 69,341 list records in one gap marker, as the model does with the design's reads.
+
+```
+overrun: rate overrun rate_overrun: stall at cycles 66200-1366199 (20000.0 us): 69341 records dropped, 1094 waiting 13000 cycles after it
+overrun: rate overrun rate_overrun: 16 records, 1 MERGED and 13 OVERRUN in the model
+overrun: run overrun rate_overrun: 12010 list records expected, 1 gap markers counting 69341 drops, LIST_DROPPED 69341
+```
+
+## Self-check
+
+`make rate-runs-selfcheck RATE_JOBS=2` passed 24 of 24 in 1,408 s. The short case passed
+93 of 93 on good inputs, and each of the 23 listed checks failed on its bad input, among them
+the new ones:
+
+| Bad input | New checks that failed |
+|---|---|
+| `LIST_FLUSH` 1 us, no stall | 255 records at the stall start (level 0), list blocks at most 65 MB/s (67.42 MB/s, 14.1 records a block) |
+| the 1 Mcps case in limit mode | a swap hold in a pause with 255 records, 8 Mcps within 3% (3.62 Mcps) |
+| reads sent 2,000 cycles after the swap hold end, 600 us stall | no drop in the stall (2,404 dropped), the waiting pixel record before the list (pixel 2 followed) |
+| a removed expected record, 128 us stall in limit_loss mode | the stall drops records (none), every record received or counted |
+| the short overrun case, whose model does not merge, in overrun mode | flags and word 3 as the model, at least ten pixels merged |
+
+## Development runs
+
+The same harness ran on the release 1.1 RTL before its commit and gave the figures above for
+limit, limit_loss, overrun, plain, budget and loss. Its first self-check run missed three checks.
+Two check names had been changed by an edit of the harness, and the order check took any pixel
+record after the run spectrum block, so the late run passed it with the next pixel's record.
+That check now requires the pixel record that waited at the stall start. The first bad input
+for the 65 MB/s check, `LIST_FLUSH` 1 us with the 128 us stall, failed it by 2% only (66.3
+MB/s), because the backlog of the stall fills its blocks, so that input now runs without a
+stall.
+
+The release 1.0 record, with the ADC phase drift found in its first runs, is this file at
+commit b5d02b6.
 
 ## Not checked
 
-- The list reached 29 MB/s, not 64 MB/s, because the traces at 1 Mcps give 455 kcps of accepted
-  events per channel. The list stall budget of 128 us at the full list rate of 8 Mcps is covered
-  only by the 1 ms cases of the top-level testbench (scenario f), not at full length.
-- Every event has timestamp bits 47:32 at zero, so rebuilding the 48-bit timestamps from the
-  markers is a weak check here.
-- The list FIFO level during a stall was not recorded, only the level and the drops 13,000 cycles
-  after each stall.
+- The limit stimulus pauses its pulses for 45 us at the stall, so the records resume 2.8 us
+  into the stall, and the run averages 7.98 Mcps, not 8 Mcps. The level check at the stall
+  start depends on the pause, and the case generator fails when it finds no pause start that
+  leaves 255 records.
+- The limit stall relies on a trace read to put the run spectrum block ahead of a ready pixel
+  record. A run spectrum block that follows a list block takes the same place in the
+  arbiter's turn, and that order was not run.
+- The list stall budget was run with the host pattern of 70 of every 100 edges, under which a
+  pixel record takes 121 to 128 us. The slowest drain the specification admits (289 us) was
+  not run.
 - Each run used one trace seed and one host pattern, and only the RTL ran at full length, in
   Verilator. No netlist was run.
-- The check that `LIST_DROPPED` equals the gap marker sum has no bad input in the self-check.
+- The check that `LIST_DROPPED` equals the gap marker sum still has no bad input in the
+  self-check. The 65 MB/s check fails in the self-check by 3.7% only (67.42 MB/s with
+  `LIST_FLUSH` 1 us), because the pixel drains of the short case fill many blocks.
+- The rate runs do not exercise `RUN_STATUS` bit 9, since STOP never meets an advance there.
+  They only check that it stays clear.
