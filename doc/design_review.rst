@@ -6,7 +6,10 @@ row gives the failing case, its severity, the fix and the test or run that cover
 Rows R1 to R9 come from the first review of the plan and rows S1 to S5 from a second
 one. Row R10 was found by the top-level testbench and changed the list FIFO. Rows F1
 to F8 come from a reading of the routed image, its checks and its documents, and rows
-U1 and D1 from the place and route runs and the interface budgets. A cell that says "not yet covered" names a test that does not exist yet.
+U1 and D1 from the place and route runs and the interface budgets. Rows G1 to G6 come
+from a reading of release 1.0 and rows L1 to L5 from the review of the release 1.1
+change (pixel counters, list blocks and the list stall limit). A cell that says "not yet
+covered" names a test that does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -248,3 +251,144 @@ U1 and D1 from the place and route runs and the interface budgets. A cell that s
        ``RX_IN_DELAY``, and an eye scan with the ADC test pattern at bring-up.
      - ``make smoke-receiver`` (input delay cases), ``make smoke-receiver-fault``
        (direction reversed), the pinout proof build
+   * - G1
+     - In the release 1.0 rate runs a list block carried 1.17 records on average, because
+       the readout sent whatever the list FIFO held at each turn. Block headers added 86%
+       to the list traffic (54.18 MB/s of blocks for 29.18 MB/s of records), about
+       119 MB/s at the full list rate of 8 Mcps against the 64 MB/s of the requirements.
+     - medium
+     - A block is sent when the list FIFO holds 256 records or when its flush timer
+       reaches ``LIST_FLUSH`` (100 us after reset, 1 us to 1 ms), and takes at most 256
+       records.
+     - ``make rate-runs``, which reports records per block and list MB/s for every run
+       (plain 245.1 records per block; limit 255.1 per block and 64.03 MB/s at 7.98 Mcps,
+       checked against 65 MB/s), ``make rate-runs-selfcheck`` (fails that check at
+       ``LIST_FLUSH`` 1 us), scenario u (every block due when it begins)
+   * - G2
+     - The bridge loses two cycles each time ``TXE_N`` returns. With a host that takes 70
+       of every 100 bridge cycles a pixel record takes 164 us, so a 128 us stall at 8 Mcps
+       that begins with a drain needs 2,336 records against the 2,048 of the 1.0 list
+       FIFO (arithmetic, not run in 1.0).
+     - medium
+     - As L1: 4,096 records, and a budget stated with the slowest drain admitted.
+     - as L1
+   * - G3
+     - On the release 1.0 seeds the usb clock missed 100 MHz on seed 2 (92.10 MHz,
+       10.86 ns, 84% route) and seed 3 (99.39 MHz, 83% route). The path ran from the
+       upstream FIFO's read queue head index through the framer's cut and push decision
+       and the FIFO pop into the enable of ``status_arg2``, placed 48 to 51 rows away.
+     - medium
+     - The framer takes each FIFO's words into a two-entry queue whose ready is a
+       register, registers ``writer_stopped`` and its push, and loads the header and
+       status arguments on every cycle of a state. Enables fed from the FIFO ports drop
+       from 108 (up to 6 LUT levels) to 2 (1 level).
+     - ``make usb-ooc`` (``usb_bridge`` 166.47 MHz, the bridge with its three FIFOs
+       154.75 MHz against 133 MHz), ``make usb-smoke``, and the usb clock of every seed
+       (``runs/pnr/release_seeds.md``)
+   * - G4
+     - The receive spread bound of 1.0 ns was missed on release seeds 1, 3 and 4 (1.071 to
+       1.141 ns) after two region sizes.
+     - high
+     - Fixed sites for the source, detector and capture flops of each ADC in the FCO row
+       (``flow/receiver_sites.py``) gave 0.862 to 1.140 ns on the release 1.0 netlist, one
+       of eight ADC and seed pairs within the bound against four with the regions. The
+       spread is set by which source slot feeds which capture slot (0.90 to 1.17 ns into
+       the core captures). The regions stay, and the bound stays open after four
+       attempts.
+     - the spread of every seed in ``make pnr-checks``, ``runs/pnr/spread_attempt4.md``
+   * - G5
+     - In a read, ``spi_master`` released SDIO on the control clock edge of the 16th
+       SCLK rise. The line can stop being driven at the ADC 2.37 ns after that edge while
+       the rise arrives up to 7.30 ns after it, so the last address bit had -6.9 ns
+       against the ADC's 2 ns hold and was kept only by the slow rise of the pull-up.
+     - medium
+     - SDIO is released on the SCLK fall after the 16th rise, 100 ns later (hold margin
+       93.1 ns). The turnaround then rests on an assumed 10 ns from the SCLK fall to the
+       ADC driving SDIO (margin 4.9 ns, ``doc/budgets.rst``).
+     - ``make smoke-ctrl`` (the ADC SPI model's hold check on reads with the last
+       address bit at 0 and at 1), ``make smoke-spi-selfcheck`` (the release 1.0 timing
+       fails the hold check), scenario l (``make test-top-extra``)
+   * - G6a
+     - ``RX_FRAME_ERRORS`` wrapped. An ADC with a marginal eye can log three frame
+       errors per 64 cycles without losing alignment, so the count wraps after about
+       23 minutes and then reads as a small number.
+     - low
+     - The counter saturates at 0xFFFFFFFF like the other counters.
+     - ``make smoke-receiver`` (count preset to 0xFFFFFFFC, six FCO drops, reads
+       0xFFFFFFFF with alignment kept); the same test failed on the wrapping counter in
+       a run by hand
+   * - G6b
+     - An advance in the STOP cycle, or advances still waiting at STOP, were discarded
+       without a trace, so the run's last record silently held cycles that an advance
+       would have given to a further pixel.
+     - low
+     - STOP discards them and sets ``RUN_STATUS`` bit 9 (W1C, like bit 8).
+     - ``make core-smoke`` (an advance edge in the STOP cycle and a waiting advance each
+       set bit 9, a clean STOP leaves it clear), ``make core-selfcheck``, scenario s
+       (``make test-top-counters``: advances every 8 cycles over STOP)
+   * - L1
+     - At 8 Mcps, 255 records wait below the block size when a 128 us host stall begins
+       as a run spectrum block begins, with a pixel record waiting behind it. The list is
+       then held for 128 + 63 + 126 us and needs 2,795 records against the 2,048 of the
+       1.0 FIFO. The 1.0 arithmetic (G2) already needed 2,336 for a stall that begins with
+       a drain and a host that takes 70 of every 100 bridge cycles.
+     - medium
+     - The list FIFO grows to 4,096 records (16 EBR) and its level fields to 13 bits. The
+       specification states the budget with the slowest drain it admits (289 us) and the
+       host ``TXE_N`` pattern for which it holds.
+     - ``make rate-runs``: the limit run at 7.98 Mcps with 255 records waiting, a run
+       spectrum block crossing and a pixel record waiting at the stall start holds the
+       list 309.5 us, peaks at 2,708 of 4,096 records and loses nothing; the limit loss
+       run (400 us stall) loses 748 records, all in one gap marker and ``LIST_DROPPED``;
+       ``make core-smoke`` (depth 4,096), scenario g (``make test-top-extra``: the FIFO
+       filled to 4,096)
+   * - L2
+     - Events triggered before STOP are decided up to about 650 cycles later. With a 1 ms
+       flush time their records would leave about 870 us after the run has ended, and a
+       host that writes START at once reads them at the head of the next run.
+     - medium
+     - ``list_flush`` pulses when the swap hold of the STOP pixel ends. Every record then
+       in the list FIFO is due, ``list_priority`` holds the last pixel record back until
+       they have left, and the drain of the STOP bank starts two cycles later than an
+       advance's.
+     - ``make core-smoke`` and ``make core-selfcheck`` (flush timing, priority count), a
+       simulation assertion in ``run_control``, scenario u (``make test-top-counters``:
+       four runs at ``LIST_FLUSH`` 1, 100, 1,000 and 100 us with events in every decision
+       queue at STOP and an immediate START; exactly each run's list records arrive
+       between consecutive last pixel records)
+   * - L3
+     - A 514-word list block sent after channel 0's spectrum is read by the host as
+       channel 1's bins, and the framer skips the record's last 514 words as unmarked,
+       losing spectra, counters and 256 list records without a count.
+     - high
+     - Packets never interleave. A due list block waits for the packet being sent, and
+       the 4,096-record list FIFO (L1) holds what arrives meanwhile.
+     - scenarios u (``make test-top-counters``) and f (``make test-top-extra``): a
+       monitor on the upstream FIFO write port fails on a first word inside an open
+       packet, and every pixel record is compared word by word with the model
+   * - L4
+     - With the gate low for 6,500 cycles of each 65,000-cycle pixel, a live time that
+       excludes only the inhibit pin reads 65,000 instead of 58,500, so input count over
+       live time is 10% low and the run's sum differs from ``LIVE_TIME``.
+     - medium
+     - Live time counts the channel's ``LIVE_TIME`` pulse (run cycles with ``inh`` low:
+       inhibit with its hold, gate, receiver loss, the start hold), each cycle in the
+       bank of its pixel tag carried to the same pipeline stage.
+     - ``make smoke-channel`` and ``make test-channel`` (the pulses equal the run counter
+       pulses, the tag is that of the sample), scenarios r, v and b (``make test-top``,
+       ``make test-top-counters``): every extension word against the model, and after
+       every full run their sums against ``LIVE_TIME``, ``INPUT_COUNT`` and
+       ``OUTPUT_COUNT`` (``check_record_counters``)
+   * - L5
+     - An overrun at 1 ms dwell gives a MERGED record with word 3 of 65,000 and live time
+       up to 130,000, and a single latched counter set is overwritten by the next advance
+       while the record that needs it waits.
+     - medium
+     - One counter set per bank in each histogram, cleared as each extension word is
+       taken and by ``mem_clear``. An overrun pixel shares the bank and so the set, and a
+       bank takes no new pixel before its drain ends. ``run_control`` keeps a cycle count
+       per bank for word 3 of a MERGED record.
+     - ``make test-histogram`` (per-bank scoreboard of the three words),
+       ``make histogram-counters-mutant``, the model unit tests, scenarios s and t
+       (``make test-top-counters``: advances 64 cycles apart, an overrun of twelve pixels
+       from a host stall), and the 20 ms stall at 1 ms dwell of ``make rate-runs``
