@@ -274,3 +274,32 @@ within bounds). The flow uses 6 by 10 tiles (commit b96eaaf). Within the region 
 parity routes are still the longest (up to 1.13 ns on ADC B with 8 by 8), because the
 parity register also feeds the sample FIFO addressing. The margin to the bound is
 small on every seed, and most of the spread is the assumed 0.40 ns of clock skew.
+
+## Run 5: release 1.1 netlist, trial before the release
+
+The netlist of commit 65d7f48 (pixel counters, 4,096-record list FIFO, list blocks,
+the registered usb framer; RTL equal to that of the release 1.1 run) was placed and
+routed with `make pnr-seeds` from a clean clone, seeds 1 to 4 side by side with the
+flow of release 1.0 (6 by 10 tile regions, router1), while unit and top-level
+testbenches shared the machine.
+
+| Seed | Result | usb | core | rx_a | rx_b | ctrl | Hold | Spread A / B |
+|---|---|---|---|---|---|---|---|---|
+| 1 | strict legalisation of 77,768 cells did not end in 56 minutes, stopped | | | | | | | |
+| 2 | every clock met, crossings 18/0, clock rule 15/0 | 109.97 | 71.95 | 96.19 | 137.01 | 117.87 | 0 violations, worst 0.065 ns | 0.835 / 0.832 ns |
+| 3 | still routing after 63 minutes (33,794 overused wires), stopped | | | | | | | |
+| 4 | every clock met, crossings 18/0, clock rule 15/0 | 121.98 | 71.67 | 84.86 | 138.64 | 120.96 | 0 violations, worst 0.161 ns | 1.056 / 0.801 ns |
+
+Seeds 2 and 4 took 49 minutes each (placement 696 and 740 s, routing 1,274 and
+1,701 s). The usb clock, which missed on seeds 2 and 3 of release 1.0, now has 10%
+and 22% of margin, and core has 10.7% and 10.3%.
+
+Seed 1 stalled in the static placer's strict legalisation, the step that stalled with
+a 4 by 5 region before release 1.0. The same seed with the fixed crossing sites of
+`flow/receiver_sites.py` legalised at once and was in annealing when it was stopped, so
+the regions cause the stall. nextpnr is deterministic, so seed 1 would stall again on
+this netlist. `scripts/pnr.sh` now stops a seed after 100 minutes (`PNR_TIMEOUT`), so
+that `make pnr-seeds` ends, and seed 2 became the committed seed because it met every
+clock, hold, the crossing bounds, the clock rule and the spread bound. All four seeds
+are still run and reported. Seed 3 was stopped only to free the machine for the
+release run, which places the same netlist.
