@@ -290,7 +290,7 @@ testbenches shared the machine.
 | 3 | still routing after 63 minutes (33,794 overused wires), stopped | | | | | | | |
 | 4 | every clock met, crossings 18/0, clock rule 15/0 | 121.98 | 71.67 | 84.86 | 138.64 | 120.96 | 0 violations, worst 0.161 ns | 1.056 / 0.801 ns |
 
-Seeds 2 and 4 took 49 minutes each (placement 696 and 740 s, routing 1,274 and
+Seeds 2 and 4 took 41 and 49 minutes (placement 696 and 740 s, routing 1,274 and
 1,701 s). The usb clock, which missed on seeds 2 and 3 of release 1.0, now has 10%
 and 22% of margin, and core has 10.7% and 10.3%.
 
