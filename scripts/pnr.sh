@@ -12,7 +12,7 @@ router=${5:-router1}
 placement=${PLACEMENT:-receiver_regions}
 # A seed whose strict legalisation stalls never ends by itself, so it is
 # stopped after PNR_TIMEOUT seconds and counts as failed
-timeout_seconds=${PNR_TIMEOUT:-6000}
+timeout_seconds=${PNR_TIMEOUT:-4800}
 mkdir -p "$out"
 
 echo "pnr: seed $seed started $(date +%H:%M:%S) with $router and $placement"

@@ -130,6 +130,7 @@ module formal_conservation #(
   // Judge the pixel increment one cycle later, when the drain state that
   // decides a late increment is visible
   logic                    pending_valid = 1'b0;
+  logic                    pending_any = 1'b0;
   logic                    pending_watched, pending_bank;
   logic                    held_bank;
   logic                    late_now, accepted_now;
@@ -140,13 +141,15 @@ module formal_conservation #(
 
   always_ff @(posedge clk) begin
     pending_valid   <= inc_valid && pix_in_range;
+    pending_any     <= inc_valid;
     pending_bank    <= bank;
     pending_watched <= bank == watch_bank && pix_bin_full[PIX_BIN_BITS-1:0] == watch_pix_bin;
     if (drain_start && !drain_busy)
       held_bank <= drain_bank;
   end
 
-  assign late_now     = pending_valid && drain_busy && pending_bank == held_bank;
+  // An increment to the draining bank is late whatever its bin
+  assign late_now     = pending_any && drain_busy && pending_bank == held_bank;
   assign accepted_now = pending_valid && !late_now && pending_watched;
   assign pix_total    = pix_accepted + 8'(accepted_now);
 

@@ -298,7 +298,7 @@ Seed 1 stalled in the static placer's strict legalisation, the step that stalled
 a 4 by 5 region before release 1.0. The same seed with the fixed crossing sites of
 `flow/receiver_sites.py` legalised at once and was in annealing when it was stopped, so
 the regions cause the stall. nextpnr is deterministic, so seed 1 would stall again on
-this netlist. `scripts/pnr.sh` now stops a seed after 100 minutes (`PNR_TIMEOUT`), so
+this netlist. `scripts/pnr.sh` now stops a seed after 80 minutes (`PNR_TIMEOUT`), so
 that `make pnr-seeds` ends, and seed 2 became the committed seed because it met every
 clock, hold, the crossing bounds, the clock rule and the spread bound. All four seeds
 are still run and reported. Seed 3 was stopped only to free the machine for the
