@@ -15,50 +15,51 @@ Units
 -----
 
 Only the units that own pins or clock primitives have a fixed part. The table gives
-that part and the mean tile of each unit's logic in the seed 1 placement of release 1.0
-(commit 617d3a0, router1, ``runs/pnr/release_seeds.md``), as
+that part and the mean tile of each unit's logic in the seed 2 placement of release 1.1
+(commit 18fb141, router1, ``runs/pnr/release_1.1_seeds.md``), as
 ``scripts/placement_png.py`` prints it.
 
 =================================  ===================================  ======================
 Unit                               Fixed part                           Logic, mean tile
 =================================  ===================================  ======================
-ADC A receiver                     ECLKSYNCB and CLKDIVF at X0/Y46-47,  X29 Y24
+ADC A receiver                     ECLKSYNCB and CLKDIVF at X0/Y46-47,  X28 Y38
                                    9 IDDR71B with DELAYF at X0, Y47 to
                                    Y71, detector region beside FCO
-ADC B receiver                     ECLKSYNCB and CLKDIVF at X126/Y46-   X94 Y24
+ADC B receiver                     ECLKSYNCB and CLKDIVF at X126/Y46-   X94 Y31
                                    47, 9 IDDR71B with DELAYF at X126,
                                    Y47 to Y71, detector region
-Channels 0 to 3 (ADC A)            none                                 X24 Y29, X28 Y73,
-                                                                        X15 Y47, X90 Y38
-Channels 4 to 7 (ADC B)            none                                 X66 Y64, X101 Y23,
-                                                                        X74 Y73, X104 Y69
-Event list                         none                                 X43 Y17
-Readout                            none                                 X55 Y36
-USB bridge and its FIFOs           41 pin registers in the top          X62 to X97, Y7 to Y15
+Channels 0 to 3 (ADC A)            none                                 X67 Y83, X21 Y77,
+                                                                        X53 Y40, X64 Y67
+Channels 4 to 7 (ADC B)            none                                 X61 Y48, X88 Y17,
+                                                                        X33 Y17, X105 Y60
+Event list                         none                                 X32 Y30
+Readout                            none                                 X55 Y38
+USB bridge and its FIFOs           41 pin registers in the top          X80 to X119, Y10 to Y20
                                    SIOLOGIC, X63 to X119
-Register bus (master, handshakes)  none                                 X74 to X88, Y9 to Y16
-Run control                        none                                 X55 Y18
-Reset control and ADC setup        none                                 X87 Y10, X90 Y19
+Register bus (master, handshakes)  none                                 X110 to X117, Y27 to Y35
+Run control                        none                                 X42 Y19
+Reset control and ADC setup        none                                 X117 Y24, X123 Y31
 PLLs                               PLL_LL X2/Y94 (core), PLL_UR         -
                                    X125/Y4 (usb), PLL_UL X1/Y4 (ctrl)
 =================================  ===================================  ======================
 
 The eight channels, each with its histogram and trace buffer, fill most of the die
 around a centre that holds the histograms, the readout and the shared core units (the
-picture below). The placer does not keep a channel near its ADC. Channel 3 of ADC A,
-for example, sits at X90 on the right half. This is acceptable because every path from a
+picture below). The placer does not keep a channel near its ADC. Channel 6 of ADC B,
+for example, sits at X33 on the left half. This is acceptable because every path from a
 pin into the logic starts at an I/O register or a synchronizer, and the long routes lie
 in clocks with margin. The receive clocks, which
 carry the gearbox outputs from the die edge to the receiver logic in the middle,
-reached 93.08 MHz (rx_a) and 126.33 MHz (rx_b) on seed 1 against 65 MHz. The samples
+reached 96.19 MHz (rx_a) and 137.01 MHz (rx_b) on seed 2 against 65 MHz. The samples
 then cross into the core clock through the receiver's FIFO and a register stage per
 channel.
 
 The bridge logic gathers under its pins on the top edge, next to PLL_UR, since it runs
-at 100 MHz from registers in the top I/O cells. Its usb clock margin is the thinnest of
-the image (1.2% on seed 1, 10.7% on seed 4, a miss by 0.6% on seed 3). The worst paths
-run from the FIFO pop decisions through the framer's push decision into register
-enables, some of them placed tens of rows away.
+at 100 MHz from registers in the top I/O cells. In release 1.0 its usb clock margin was
+the thinnest of the image (1.2% on seed 1, misses on seeds 2 and 3), on paths from the
+FIFO pop decisions through the framer's push decision into register enables placed tens
+of rows away. With the framer's inputs queued behind registered readies, release 1.1
+has 10.0% on seed 2 and 22.0% on seed 4.
 
 Placement constraints
 ---------------------
@@ -75,11 +76,13 @@ pointer capture flops in a region of 6 by 10 tiles beside the FCO pad. The recei
 spread between the detector and capture paths must stay within 1.0 ns (functional
 specification, Deterministic latency), and without the region it reached 1.4 to 4.0 ns.
 nextpnr ignores the LPF's region commands, so the region is set through the Python
-interface. A 4 by 5 tile region stalled the static placer's legalisation. The region
-keeps the spread at 0.71 to 1.14 ns on the release seeds, which is not within the bound
-on every seed (README, known issues). The static placer does not hold every cell inside
-the region either. On release seed 1 the quarter_0 detector of ADC A was placed at
-X6/Y39, three rows above the region.
+interface. A 4 by 5 tile region stalled the static placer's legalisation, and on the
+release 1.1 netlist the 6 by 10 region stalls it on seed 1, which ``scripts/pnr.sh``
+stops after 80 minutes. The region kept the spread at 0.71 to 1.14 ns on the release
+1.0 seeds and at 0.80 to 1.06 ns on the two routed release 1.1 seeds (2 and 4), which is not within the
+bound on every seed (README, known issues). The static placer does not hold every cell
+inside the region either. On release 1.0 seed 1 the quarter_0 detector of ADC A was
+placed at X6/Y39, three rows above the region.
 
 You can bind the crossing flops to fixed sites instead by running
 ``PLACEMENT=receiver_sites scripts/pnr.sh``, which passes ``flow/receiver_sites.py`` to
@@ -140,8 +143,8 @@ and as a fabric net its fan-out pulled the placement apart and left the core clo
 38.90 MHz after placement (run 1 in the place and route record). It is asserted
 asynchronously and released by the reset synchronizer in the core clock. nextpnr times
 the release from the synchronizer flop through the DCCA like a core clock path, and
-counts the global network itself as 0 ns, as it does for the clocks. On seed 1 the
-release reaches the first flop of the usb side after 1.76 ns. The difference between the
+counts the global network itself as 0 ns, as it does for the clocks. On release 1.0
+seed 1 the release reaches the first flop of the usb side after 1.76 ns. The difference between the
 insertion delays of the reset network and of the core clock network is not in these
 figures.
 
@@ -152,8 +155,8 @@ the placement rules for these primitives.
 Placement picture
 -----------------
 
-.. image:: ../runs/pnr/placement_seed1.png
-   :alt: Placement of seed 1, coloured by unit
+.. image:: ../runs/pnr/placement_seed2.png
+   :alt: Placement of seed 2, coloured by unit
 
 Each square is one tile, painted in the colour of the unit that owns most of its placed
 cells. The pads on the edges take the colour of their interface. Black rows are the
@@ -179,8 +182,8 @@ The picture was made with:
 
 .. code-block:: shell
 
-    python3 scripts/placement_png.py build/flow/seed1/routed.json \
-        runs/pnr/placement_seed1.png --run "release 1.0, seed 1, commit 617d3a0 (run from f7e3651)"
+    python3 scripts/placement_png.py build/flow/seed2/routed.json \
+        runs/pnr/placement_seed2.png --run "release 1.1, seed 2, commit 18fb141"
 
 The script sorts cells into units in the same way as the unit report
 (``scripts/unit_report.py``), writes the legend and the run into the picture and into
@@ -190,6 +193,7 @@ top-level instance.
 Not covered
 -----------
 
-Only seed 1 of release 1.0 is drawn. The pictures of seeds 2 to 4 were not made, and
-the floorplan has not been compared across seeds. The
+Only the committed seed of each release is drawn (``runs/pnr/placement_seed1.png`` for
+release 1.0, ``runs/pnr/placement_seed2.png`` for release 1.1). The pictures of the
+other seeds were not made, and the floorplan has not been compared across seeds. The
 picture shows where cells are placed, not how the routing is congested.

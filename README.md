@@ -67,85 +67,115 @@ between checkouts. Stages are redone when the content of their inputs changes.
 
 ## Status
 
-Release 1.0 is commit c0f518e, tagged `v1.0` (`CHANGELOG.md`). Every figure below is of
-that commit unless another is named. The full-size runs of `make release` were made on
-this machine from clean clones with empty build folders: the place and route lane from
-commit f7e3651 and the other lanes from commit c4e4469. Neither differs from c0f518e in
-any input of its runs (`git diff` of `rtl`, `constraints`, `flow`, the `scripts` and
-`mk` files of the flow, `tb` and `model` is empty, apart from the utilization fix), and
-`runs/release/release_1.0.md` records each result. `make release` failed, because no
-seed meets the receive spread bound (Open, below).
+Release 1.1 is commit 18fb141 (`CHANGELOG.md`). Every figure below is of that commit
+unless another is named. `make release` was run once on this machine from a clean
+clone of it with an empty build folder, and `runs/release/release_1.1.md` records each
+result. It ended with 11 passed, 1 failed: `make pnr-seeds` fails on the project's
+receive spread rule, because seed 4 misses the bound on one ADC (Open, below). The pins
+and I/O standards are those of release 1.0 (`git diff c0f518e 18fb141 --
+constraints/ballast.lpf` is empty).
 
 ### Met
 
 | Item | Figure | Where |
 |---|---|---|
-| CI on a clean clone | 45 passed, 0 failed in 1,211 s on this machine, with the release runs beside it | `.ci/run` on commit 617d3a0 (differs from the release only in the utilization report and documents) |
-| Pin and bank plan, 115 balls, every port with ball and I/O standard | pin check 23 passed, each bad case caught | `make test-pincheck`, `doc/pinout.rst` |
-| Pinout proof (real ports, PLLs, gearboxes, input delays) routes and packs | every clock passes, core_90 included | `runs/pinout_proof/record.md` |
-| Every clock met on the committed seed and one other, hold too, no allow-fail option | seed 1: usb 101.18, core 75.38, rx_a 93.08, rx_b 126.33, ctrl 116.02 MHz; seed 4: usb 110.72, core 76.90, rx_a 82.45, rx_b 151.22, ctrl 121.48 MHz | `runs/pnr/release_seeds.md` |
-| Hold on every routed seed, from the routed delays | 0 violations, worst slack 0.065 ns (seeds 1, 3 and 4), with the assumed figures of `doc/clocks.rst` | `runs/pnr/release_seeds.md` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | 18 passed, 0 failed on every seed; gray pointer bit skew at most 0.92 ns against 9.70 ns or more | `runs/pnr/release_seeds.md`, `constraints/crossings.tsv` |
-| Bitstream packs | every routed seed | `make pnr-seeds` |
-| Full-length rate runs, 8 x 65 MSPS, 1 Mcps per channel, 1 ms pixels with list mode, 280 MB/s host | 20.3 ms each: spectrum 32.79 MB/s, list 54.18 MB/s at the bridge, every record as the model, no overrun; 120 us stalls lose nothing; 700 us and 1 ms stalls lose 2,770 records, each counted | `runs/rate/record.md` |
-| Top-level testbench against the model | 425 passed (a to e), 430 passed (f to o), each self-check catches its bad inputs | `make test-top`, `make test-top-extra` |
-| Line coverage of the top-level testbench | 97.6% of 3,174 lines (93.4% counting every point) | `runs/release/coverage.md` |
-| Four-state power-up run | 29 passed, 0 failed, no unknown control output after reset | `runs/release/release_1.0.md` |
-| Netlist smoke test | setup and scenario a on the synthesized netlist, 81 passed, 0 failed | `runs/release/release_1.0.md` |
-| Every external interface has a timing budget, assumed figures marked | ADC LVDS, ADC SPI, timing and inhibit inputs, bridge | `doc/budgets.rst`, `doc/bridge_timing.rst` |
-| Every unit timed alone a third above its clock | channel 107.8 MHz, receiver 167.6 MHz, list 99.9 MHz, bridge 147.0 MHz, bridge FIFOs 162 to 172 MHz | `runs/ooc/` |
-| Reference model, generator and rate sweep | 22 unit tests; FWHM 117.7 eV at 10 kcps to 135.1 eV at 2 Mcps | `runs/model_rates/record.md`, commit c2f5ddc |
+| CI on a clean clone | 49 passed, 0 failed in 1,317 s on this machine, with the release run beside it | `.ci/run` on commit 18fb141 |
+| Pin and bank plan, 115 balls, every port with ball and I/O standard, unchanged from 1.0 | pin check 23 passed, each bad case caught | `make test-pincheck`, `doc/pinout.rst` |
+| Pinout proof (real ports, PLLs, gearboxes, input delays) routes and packs | every clock passes, core_90 included (release 1.0) | `runs/pinout_proof/record.md` |
+| Every clock met on the committed seed and one other, hold too, no allow-fail option | seed 2 (committed): usb 109.97, core 71.95, rx_a 96.19, rx_b 137.01, ctrl 117.87 MHz; seed 4: usb 121.98, core 71.67, rx_a 84.86, rx_b 138.64, ctrl 120.96 MHz | `runs/pnr/release_1.1_seeds.md` |
+| 5% or more on every clock of the committed seed | usb 10.0%, core 10.7%, the others more | `runs/pnr/release_1.1_seeds.md` |
+| Hold on every routed seed, from the routed delays | 0 violations, worst slack 0.065 ns (seed 2) and 0.161 ns (seed 4), with the assumed figures of `doc/clocks.rst` | `runs/pnr/release_1.1_seeds.md` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | 18 passed, 0 failed on seeds 2 and 4; gray pointer bit skew at most 1.112 ns against 9.70 ns or more | `runs/pnr/release_1.1_seeds.md`, `constraints/crossings.tsv` |
+| Receive spread bound on the committed seed | 0.835 and 0.832 ns against 1.0 ns | `runs/pnr/release_1.1_seeds.md` |
+| Bitstream packs | seeds 2 and 4 | `make pnr-seeds` |
+| Pixel counters in every pixel record, every word as the model | live time, input and output count per channel (8,222-word records), sums equal to `LIVE_TIME`, `INPUT_COUNT` and `OUTPUT_COUNT` after every full run, live time never above word 3 | `make test-top`, `make test-top-counters`, `make rate-runs` |
+| Full-length rate runs, 8 x 65 MSPS, 1 Mcps per channel, 1 ms pixels with list mode, 280 MB/s host | plain, budget and loss runs of 20.3 ms: spectrum 32.89 MB/s, list blocks 29.22 MB/s with 245 records per block, every record as the model; 1.2 and 1.4 ms stalls lose records, each counted | `runs/rate/record.md` |
+| List stall limit at the full list rate | 7.98 Mcps for 5 ms, 255 records waiting when a 128 us stall begins on a run spectrum block with a pixel record behind it: the list waits 309.5 us, peaks at 2,708 of 4,096 records, loses nothing; 400 us stall loses 748 records, all counted | `runs/rate/record.md` |
+| List traffic at 8 Mcps at or under 65 MB/s | 64.03 MB/s of list blocks, 255.1 records per block | `runs/rate/record.md` |
+| Overrun from a 20 ms host stall at 1 ms dwell | one MERGED record of 21 pixels (word 3 1,365,000 cycles), counters and every record as the model | `runs/rate/record.md` |
+| Top-level testbench against the model | 444 passed (a to e), 444 passed (f to o), 352 passed (r to v), each self-check catches its bad inputs | `make test-top`, `make test-top-extra`, `make test-top-counters` |
+| Line coverage of the top-level testbench | 97.7% of 3,320 lines (93.6% counting every point) | `runs/release/coverage.md` |
+| Four-state power-up run | 29 passed, 0 failed, no unknown control output after reset | `runs/release/release_1.1.md` |
+| Netlist smoke test | setup and scenario a on the synthesized netlist, 83 passed, 0 failed | `runs/release/release_1.1.md` |
+| Every external interface has a timing budget, assumed figures marked | ADC LVDS, ADC SPI (SDIO held to the SCLK fall after the 16th rise), timing and inhibit inputs, bridge | `doc/budgets.rst`, `doc/bridge_timing.rst` |
+| Every unit timed alone a third above its clock | histogram 119.98 MHz, readout 100.14 MHz, event list 97.13 MHz, run control 138.05 MHz, bridge 166.47 MHz, bridge with its three FIFOs 154.75 MHz against 133 MHz; channel 107.8 MHz and receiver 167.6 MHz from release 1.0 | `runs/ooc/` |
+| Reference model, generator and rate sweep | 28 unit tests, six perturbed pixel record models caught; FWHM 117.7 eV at 10 kcps to 135.1 eV at 2 Mcps | `make test-model`, `runs/model_rates/record.md`, commit c2f5ddc |
 | Channel bit-exact with the model | 26 cases, 140,861 decisions at 2 Mcps in the long run | `make test-channel`, `make test-channel-full` |
-| Histogram forwarding, swap, saturation, clear | 36 cases; bounded proof of count conservation | `make test-histogram`, `make histogram-formal` |
+| Histogram forwarding, swap, saturation, clear, pixel counters | 36 cases with a per-bank scoreboard of the counter words; bounded proof of count conservation | `make test-histogram`, `make histogram-formal` |
 | Register handshake never replays an access | induction proof, Murphi model with 9.5 M states | `make proof-ctrl`, `make model` |
-| Planted faults | 6 caught, 1 shown equivalent | `make test-faults`, `tests/faults/faults.tsv` |
+| Planted faults | 8 caught, 1 shown equivalent | `make test-faults`, `tests/faults/faults.tsv` |
 
 ### Open
 
 | Item | State | Where |
 |---|---|---|
-| Receive spread bound of 1.0 ns | met on both ADCs only on seed 2 (0.816 and 0.873 ns), which misses the usb clock; 1.071 to 1.141 ns on one or both ADCs of seeds 1, 3 and 4; 0.40 ns of each is assumed clock skew | `runs/pnr/release_seeds.md`, `runs/pnr/record.md` |
-| usb margin of 10% on the committed seed | 1.2% on seed 1 (101.18 MHz); seed 4 has 10.7%, seeds 2 and 3 miss at 92.10 and 99.39 MHz | `runs/pnr/release_seeds.md` |
-| LUT estimate | 57,823 LUTs against 46,800 (1.24) | `runs/utilization/record.md` |
-| Block RAM | 188 of 208 used against 144 planned | `runs/utilization/record.md` |
+| Receive spread bound of 1.0 ns on every seed | met on seed 2 (0.835 and 0.832 ns); seed 4 has 1.056 ns on ADC A; 0.40 ns of each is assumed clock skew | `runs/pnr/release_1.1_seeds.md`, `runs/pnr/spread_attempt4.md` |
+| usb met on all four seeds | seeds 2 and 4 meet it with 10% and 22%; seed 1 stalls in placement and seed 3 did not finish routing in 80 minutes | `runs/pnr/release_1.1_seeds.md` |
+| LUT estimate | 60,229 LUTs against 46,800 (1.29) | `runs/utilization/record.md` |
+| Block RAM | 196 of 208 used against 144 planned | `runs/utilization/record.md` |
 
 ### Known issues
 
 - The receive spread bound of the specification (1.0 ns of the 3.5 ns guard band) is
-  not met. Three placements were tried: none (1.4 to 4.0 ns), an 8 by 8 tile region
-  per ADC (1.10 ns), and the flow's 6 by 10 tile region (0.93 ns on one seed of an
-  earlier netlist, 0.71 to 1.14 ns on the release seeds, where only seed 2 is within
-  the bound on both ADCs). What limits it is the
-  spread of routes inside the region (0.3 to 0.75 ns) plus 0.40 ns of assumed clock
-  skew, since nextpnr gives the global clock networks no delay. Fixed sites for the
-  twelve detector and capture flops, or a parity copy that drives only the detectors,
-  are the next steps. The detector still finds the pointer change with at least
-  2.36 ns of the guard band left on every seed.
-- The usb clock meets 100 MHz on the committed seed by 1.2%. Seed 3 misses by 0.6% on
-  a path from the upstream FIFO's pop through the framer's push decision into the clock
-  enable of a status register placed 48 rows away. Seed 4 has 10.7% of margin.
+  not met on every seed after four placements: none (1.4 to 4.0 ns), an 8 by 8 tile
+  region per ADC (1.10 ns), the flow's 6 by 10 tile region (0.71 to 1.14 ns on the release 1.0 seeds, 0.80 to
+  1.06 ns on the two routed release 1.1 seeds), and fixed
+  sites for the twelve detector and capture flops and their sources in the FCO row
+  (0.862 to 1.140 ns on the release 1.0 netlist, `runs/pnr/spread_attempt4.md`). The
+  spread is set by which source slot feeds which capture slot (0.90 to 1.17 ns into the
+  core captures against 0.43 ns for a direct wire) plus 0.40 ns of assumed clock skew,
+  since nextpnr gives the global clock networks no delay. A parity copy that drives only
+  the detectors was not tried, because the slowest arcs are pointer arcs. The detector
+  still finds the pointer change with at least 2.44 ns of the guard band left on the
+  routed release 1.1 seeds.
+- Seed 1 stalls in the static placer's strict legalisation on the release 1.1 netlist
+  with the 6 by 10 regions (the fixed sites legalise at once), so `scripts/pnr.sh`
+  stops every seed after 80 minutes and seed 2 is the committed seed. Seed 3
+  was still routing when it was stopped, so only two of the four seeds give routed
+  results.
 - Hold is established by `scripts/hold_check.py` from nextpnr's SDF, because
   nextpnr-ecp5 0.11.1 reports no hold. The primary clock skew (0.20 ns), the minimum
   of single-valued arcs (0.35 times the figure) and the 5% derate are assumed; the
   worst slack (0.065 ns, flop into a block RAM data input) depends on the skew.
-- The image uses 57,823 LUTs, 1.24 times the estimate (`runs/utilization/record.md`),
-  and 188 of 208 block RAMs; neither was padded or cut to meet an estimate.
+- The image uses 60,229 LUTs, 1.29 times the estimate, and 196 of 208 block
+  RAMs (`runs/utilization/record.md`); neither was padded or cut to meet an estimate.
+  The pixel counters add about 210 LUTs per channel, the 4,096-record list FIFO 8 EBR.
 - The DELAYF behaviour (step edge, direction, 25 ps tap) is taken from Lattice's
   simulation model, not the data sheet, and the eye scan is a host procedure
   (`doc/budgets.rst`); the LVDS margin of 0.31 ns per side rests on assumed ADC and
   board figures. `RX_FRAME_ERRORS` sees only FCO, and the delay line is not
   compensated over temperature.
+- The ADC SPI turnaround margin (4.9 ns) rests on an assumed 10 ns from the SCLK fall
+  to the ADC driving SDIO. The model's hold check sees a release only when the pull-up
+  moves the line, so the tests read addresses whose last bit is 0.
+- The late increment bit goes into the next record header that the readout sends,
+  while the model sets it on the full record of the pixel group; no test reaches a late
+  increment or a saturated pixel counter at the top level (the histogram testbench and
+  the model unit tests do). The histogram relies on run control never giving a
+  draining bank a new pixel, and on every `mem_clear` lasting at least 8 cycles (a
+  comment, not an assertion). The proof harness of the histogram does not check the
+  counter words.
+- The STOP flush sends every list record of a run ahead of its last pixel record only
+  if each reaches the list FIFO within 1,025 cycles of STOP (about 650 cycles of
+  decision latency plus the list path); scenario u checks it with events in every
+  decision queue, but no test approaches the bound. No top-level scenario takes an
+  advance in the exact STOP cycle (the run control smoke test does).
+- The limit rate run holds 7.98 Mcps, not 8.00, because of the pause that sets up
+  255 waiting records, and its 64.03 MB/s against the 65 MB/s limit depends on the
+  input rate. The slowest drain the budget admits (289 us) and host patterns other than
+  70 of every 100 bridge cycles were not run. The 20 ms overrun run uses one held drain
+  time in the model.
 - The exact list comparison needs the design's list FIFO read cycles, which the
-  testbench feeds back to the model; the make-time expected list of the stall cases is
-  not exact. Drops at a full channel queue or marker slot are tested only in the model
-  unit tests and the event list smoke test. The model repeats the RTL latencies.
-- The bridge loses two edges each time TXE_N returns. With a host that takes 70 of
-  every 100 edges, a pixel record takes 164 us (200 MB/s) instead of 126 us, and a
-  128 us stall at 8 Mcps that begins with a drain would need 2,336 records against the
-  2,048 of the list FIFO (arithmetic, not run).
-- The rate runs at 1 Mcps input accept 455 kcps per channel, so they carry 29 MB/s of
-  list records (54 MB/s with block headers), not the 64 MB/s ceiling; the full list
-  rate is run only in scenario f. List block headers add about 86% to list traffic.
+  testbench feeds back to the model; the model's own read schedule forms no list blocks,
+  so its drop counts are estimates. The model estimates when a full record leaves the
+  record queue, so with the upstream FIFO full at the end of a swap hold the design can
+  drop one more short record than the model. The model repeats the RTL latencies.
+- A usb reset loses up to 18 words already inside the bridge without counting them in
+  `UPSTREAM_DISCARD`. The bridge loses two cycles each time TXE_N returns, which the
+  list stall budget counts.
+- The testbench monitors reach into the RTL by name (`list.accept`,
+  `packets.list_level`, `list_block_start`, `list_priority`), so a rename breaks its
+  build.
 - The ADC model cannot start a frame more than one bit time before its reference edge,
   so with the top-level testbench's constant phase drift a run longer than about 17 ms
   corrupts ADC A; the rate runs drift 1 fs per frame for that reason.
@@ -155,16 +185,12 @@ seed meets the receive spread bound (Open, below).
   run, and a pixel advance in that time is flagged as an overrun.
 - `upstream_fifo` stores a restart entry on every core cycle while the core reset is
   held with quiesce low; the reader skips them. After a restart entry the upstream
-  FIFO can give one cycle without a word.
-- `spi_master` releases SDIO on the edge of the 16th SCLK rise, so the ADC's hold time
-  depends on the pull-up. A bus timeout shorter than the core's answer returns the
-  core's reply.
+  FIFO can give one cycle without a word. A bus timeout shorter than the core's answer
+  returns the core's reply.
 - The quiesce timeout and the abandon path of `reg_handshake` cannot be reached at the
   top level; scenarios p and q run only in `make test-top-full` and are not counted in
   the coverage.
-- `RX_FRAME_ERRORS` wraps instead of saturating. A run-spectrum clear during a run loses
-  increments to bins it has not reached yet. Pixel advances still waiting at STOP are
-  discarded without a flag.
+- A run-spectrum clear during a run loses increments to bins it has not reached yet.
 - The phase warning of a receiver can come and go when the pointer change sits on a
   quadrant boundary. The event counters can lag by up to 8 cycles when read in a run.
 - The 2.5 V output drive, the pin states during configuration and the unused balls are

@@ -55,3 +55,13 @@ and both are needed at one increment per cycle.
 
 Not checked here: hold time (the script reports setup Fmax only), other
 seeds, and timing in the full image.
+
+## Release 1.1: pixel counters
+
+The two counter sets of the pixel counters (three 32-bit rows per bank) wait in LUT RAM
+and take turns at one saturating adder, with a 3-bit pending count per row, because six
+separate flop counters cost 416 LUTs per channel. `make histogram-ooc` on the working
+tree of commit 65d7f48 gave 110.56 MHz before routing and 119.98 MHz routed, with
+786 TRELLIS_COMB, 457 TRELLIS_FF and 16 TRELLIS_RAMW (563, 428 and 8 in release 1.0).
+The limiting path runs from the bank of the output count through the pending count
+select and the 33-bit adder into the LUT RAM write.

@@ -38,3 +38,12 @@ registers that hold a pixel record while the record is chosen (10.31 ns,
 
 See the event_list record for the combined LUT count against the requirements.
 Timing inside the full design has not been run.
+
+## Release 1.1: extension words and list blocks
+
+The readout gained the pass over the three counter words of each channel after the
+eighth spectrum, and chooses a list block only while the event list says one is due
+(`list_send`), holding pixel records back while `list_priority` is high. The same
+command on the working tree of commit 65d7f48 gave 87.02 MHz before routing and
+100.14 MHz routed, with 1,217 TRELLIS_COMB and 429 TRELLIS_FF (run 3). The margin
+before routing is thin, on the same path as run 2.

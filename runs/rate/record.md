@@ -1,7 +1,10 @@
 # Rate runs of the whole image
 
 Release 1.1 adds two runs at the full list rate and a long overrun to the three runs of
-release 1.0. The figures below come from `make BUILD=build/h_rate rate-runs` and
+release 1.0. The rate lane of `make release` on a clean clone of release commit 18fb141
+ran `make rate-runs-selfcheck` (passed, 921 s) and `make rate-runs` (6 passed, 0 failed,
+1,847 s) and printed the same checks, rates and records per block as below for every
+run (`runs/release/release_1.1.md`). The figures below were first made with `make BUILD=build/h_rate rate-runs` and
 `make BUILD=build/h_rate rate-runs-selfcheck` on the working tree of commit 65d7f48 (RTL and
 model of release 1.1 committed there), with the rate harness (`mk/rate.mk`, `tb/rate/`,
 `tests/cases/rate/`) and the top-level testbench (`tb/top/`, with `check_record_counters`)

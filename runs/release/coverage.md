@@ -7,7 +7,7 @@ The top-level testbench was built with `--coverage-line` and run on its CI scena
 Every file under `rtl/` except `rtl/proof/` is counted, and a line is reached when its
 coverage point was hit at least once. The release bar is 90% of the lines in total.
 
-The sources were those of commit c4e4469.
+The sources were those of commit 18fb141.
 
 ```
 make release-coverage
@@ -15,12 +15,13 @@ make release-coverage
 
 | Scenarios | Result | Wall time |
 |---|---|---:|
-| a,d,e,b,c | 425 passed, 0 failed | 601 s |
-| f,g,h,i,j,k,l,m,n,o | 430 passed, 0 failed | 521 s |
+| a,d,e,b,c | 444 passed, 0 failed | 602 s |
+| f,g,h,i,j,k,l,m,n,o | 444 passed, 0 failed | 553 s |
+| r,s,t,u,v | 352 passed, 0 failed | 480 s |
 
 | File | Lines | Reached | Coverage | Every point |
 |---|---:|---:|---:|---:|
-| `rtl/channel/channel.sv` | 228 | 226 | 99.1% | 98.7% |
+| `rtl/channel/channel.sv` | 230 | 228 | 99.1% | 98.7% |
 | `rtl/channel/channel_baseline.sv` | 37 | 37 | 100.0% | 100.0% |
 | `rtl/channel/channel_blockram.sv` | 8 | 8 | 100.0% | 87.5% |
 | `rtl/channel/channel_counters.sv` | 54 | 53 | 98.1% | 96.3% |
@@ -32,9 +33,9 @@ make release-coverage
 | `rtl/common/capture_flop.sv` | 26 | 26 | 100.0% | 76.9% |
 | `rtl/common/sync_two_flop.sv` | 4 | 4 | 100.0% | 100.0% |
 | `rtl/core/core_regs.sv` | 60 | 60 | 100.0% | 100.0% |
-| `rtl/core/event_list.sv` | 103 | 103 | 100.0% | 99.0% |
-| `rtl/core/readout.sv` | 196 | 194 | 99.0% | 96.9% |
-| `rtl/core/run_control.sv` | 304 | 299 | 98.4% | 97.0% |
+| `rtl/core/event_list.sv` | 120 | 120 | 100.0% | 99.2% |
+| `rtl/core/readout.sv` | 206 | 202 | 98.1% | 95.6% |
+| `rtl/core/run_control.sv` | 347 | 345 | 99.4% | 98.6% |
 | `rtl/ctrl/adc_restart.sv` | 68 | 66 | 97.1% | 97.1% |
 | `rtl/ctrl/ctrl_bit_sync.sv` | 7 | 7 | 100.0% | 100.0% |
 | `rtl/ctrl/ctrl_reset_sync.sv` | 5 | 5 | 100.0% | 100.0% |
@@ -42,12 +43,12 @@ make release-coverage
 | `rtl/ctrl/reg_master.sv` | 224 | 212 | 94.6% | 89.7% |
 | `rtl/ctrl/reset_control.sv` | 84 | 80 | 95.2% | 89.3% |
 | `rtl/ctrl/reset_sequencer.sv` | 35 | 32 | 91.4% | 88.6% |
-| `rtl/ctrl/spi_master.sv` | 91 | 89 | 97.8% | 97.8% |
+| `rtl/ctrl/spi_master.sv` | 93 | 90 | 96.8% | 95.7% |
 | `rtl/histogram/hist_fifo.sv` | 12 | 12 | 100.0% | 100.0% |
 | `rtl/histogram/hist_rmw.sv` | 57 | 55 | 96.5% | 93.0% |
-| `rtl/histogram/histogram.sv` | 100 | 98 | 98.0% | 95.0% |
+| `rtl/histogram/histogram.sv` | 143 | 141 | 98.6% | 95.8% |
 | `rtl/platform/adc_phy.sv` | 23 | 13 | 56.5% (below) | 52.2% |
-| `rtl/receiver/adc_receiver.sv` | 183 | 176 | 96.2% | 94.5% |
+| `rtl/receiver/adc_receiver.sv` | 184 | 177 | 96.2% | 94.0% |
 | `rtl/top/ballast_top.sv` | 84 | 84 | 100.0% | 100.0% |
 | `rtl/top/rx_regs.sv` | 21 | 21 | 100.0% | 100.0% |
 | `rtl/top/stream_register.sv` | 15 | 15 | 100.0% | 100.0% |
@@ -58,8 +59,8 @@ make release-coverage
 | `rtl/usb/packet_fifo.sv` | 30 | 30 | 100.0% | 83.3% |
 | `rtl/usb/pointer_sync.sv` | 15 | 15 | 100.0% | 100.0% |
 | `rtl/usb/upstream_fifo.sv` | 27 | 27 | 100.0% | 100.0% |
-| `rtl/usb/usb_bridge.sv` | 68 | 67 | 98.5% | 98.5% |
-| `rtl/usb/usb_framer.sv` | 115 | 110 | 95.7% | 93.0% |
+| `rtl/usb/usb_bridge.sv` | 77 | 76 | 98.7% | 98.7% |
+| `rtl/usb/usb_framer.sv` | 134 | 129 | 96.3% | 94.0% |
 | `rtl/usb/usb_receiver.sv` | 37 | 37 | 100.0% | 94.6% |
 | `rtl/common/gray_decode.sv` | 0 | 0 | no points | |
 | `rtl/common/gray_encode.sv` | 0 | 0 | no points | |
@@ -68,14 +69,14 @@ make release-coverage
 | `rtl/platform/pll_usb.sv` | 0 | 0 | no points | |
 | `rtl/usb/cmd_fifo.sv` | 0 | 0 | no points | |
 | `rtl/usb/reply_fifo.sv` | 0 | 0 | no points | |
-| Total | 3174 | 3099 | 97.6% | 93.4% |
+| Total | 3320 | 3245 | 97.7% | 93.6% |
 
 Some lines hold more than one coverage point, such as both arms of a one-line
 conditional or the instances of a parameterized module. The Coverage column counts a
 line as reached when any of its points was hit, as lcov does. The last column counts it
 only when every point was hit, which is the stricter figure.
 
-The total of 97.6% meets the release bar of 90%.
+The total of 97.7% meets the release bar of 90%.
 1 of 41 files are below 90% on their own.
 7 files have no coverage points, because Verilator counts lines only in procedural blocks and these files hold only continuous assignments or instances.
 

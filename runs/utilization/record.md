@@ -8,6 +8,33 @@ attribute and, for cells of shared modules or of library maps, by the instance p
 its name. It fails if a cell belongs to no unit, if a cell type is unknown, or if the
 rows do not add up to the netlist and to nextpnr's counts.
 
+## Release 1.1
+
+The release run made the netlist from a clean clone of release commit 18fb141 and ran
+`make utilization` on it inside `make release`: 10 passed, 0 failed. `units.txt` beside
+this record is its output.
+
+| Unit | LUT | Estimate | Ratio | FF | EBR | Estimate | MULT | Estimate |
+|---|---|---|---|---|---|---|---|---|
+| 7:1 LVDS receiver, lane align | 1,587 | 2,000 | 0.79 | 808 | 0 | 0 | 0 | 0 |
+| Fast and slow channel | 42,423 | 33,600 | 1.26 | 42,737 | 72 | 32 | 24 | 80 |
+| Histogram engine | 6,757 | 4,000 | 1.69 | 3,528 | 96 | 96 | 0 | 0 |
+| Trace capture | 1,065 | 1,200 | 0.89 | 848 | 8 | 8 | 0 | 0 |
+| Event list and readout arbiter | 2,852 | 2,500 | 1.14 | 1,458 | 16 | 4 | 0 | 0 |
+| USB bridge and register bus | 3,043 | 2,000 | 1.52 | 2,235 | 4 | 4 | 0 | 0 |
+| Run control, pixel timing, ADC setup | 1,838 | 1,500 | 1.23 | 1,197 | 0 | 0 | 0 | 0 |
+| Top level: unit stages, pins, clocks | 664 | - | - | 4,841 | 0 | - | 0 | - |
+| Total | 60,229 | 46,800 | 1.29 | 57,652 | 196 | 144 | 24 | 80 |
+
+Against release 1.0, the histogram engines grew by the pixel counters (1,836 LUTs, about
+230 per channel, with their LUT RAM rows), the event list by the 4,096-record list FIFO
+(8 more EBR) and the flush timer, run control by `LIST_FLUSH`, the bank lengths and the
+STOP flush, and the bridge by the framer's input queues. The block RAMs reconcile with
+the estimate as in release 1.0 (32 more in the slow channels, 8 register copies in the
+channel registers), with 12 more in the list FIFO than the 4 planned for the event list:
+144 + 32 + 8 + 12 = 196, placed on 196 of 208. nextpnr's packing adds 3,524 logic cells
+(feed-through and carry cells) that belong to no unit.
+
 ## Release 1.0
 
 The release run made the netlist from a clean clone of commit f7e3651 (`make synth`,
@@ -16,7 +43,7 @@ failed on it, because the report did not know the DELAYF cells of the new input
 delays (9 passed, 1 failed). Commit c0f518e adds DELAYF to the cells that hold no LUT, block
 RAM or multiplier, and the report was then run by hand on the same netlist and pack log
 (`python3 scripts/unit_report.py build/flow/ballast.json --pack-log build/flow/pack.log`
-in that clone): 10 passed, 0 failed. `units.txt` beside this record is its output.
+in that clone): 10 passed, 0 failed. Its output is `units.txt` as of commit b5d02b6.
 
 | Unit | LUT | Estimate | Ratio | FF | EBR | Estimate | MULT | Estimate |
 |---|---|---|---|---|---|---|---|---|
