@@ -40,12 +40,13 @@ The test command, which `.ci/run` calls, is:
 make ci
 ```
 
-`.ci/run` runs every lint and test target in turn and ends with a line
+`.ci/run` runs every lint and test target in lanes side by side and ends with a line
 `N passed, N failed`. It covers lint of every unit and of the whole image, the pin
 check, the reference model and its tests, the unit smoke tests, the channel and
-histogram testbenches against the model, the top-level testbench (`test-top` and
-`test-top-extra`), the formal checks, whole-image synthesis and a nextpnr pack, the
-clock crossing check and the planted faults (`tests/faults/faults.tsv`).
+histogram testbenches against the model, the top-level testbench (`test-top`,
+`test-top-extra` and `test-top-counters`), the formal checks, whole-image synthesis
+and a nextpnr pack, the clock crossing check and the planted faults
+(`tests/faults/faults.tsv`).
 
 Full-size runs are outside CI:
 
