@@ -169,11 +169,19 @@ histogram
         input  logic [3:0]  count_tag,      // from the channel
         input  logic        count_live,
         input  logic        count_input,
+        input  logic        sca_mode,       // PIX_CTRL.SCA latched at START
+        input  logic        window_load,    // one cycle, copy the bounds of window_index
+        input  logic [3:0]  window_index,
+        input  logic [11:0] window_low,
+        input  logic [11:0] window_high,
+        output logic        window_lost,    // one cycle per event whose window counts were lost
+        output logic [1:0]  window_loss,    // per bank, a loss since the bank's last drain ended
         input  logic        drain_start,    // one cycle, drain this bank
         input  logic        drain_bank,
         output logic        drain_busy,
-        output logic [31:0] drain_data,     // 1,024 words, bin 2i in bits 15:0, then
-                                            // live time, input and output count
+        output logic [31:0] drain_data,     // spectrum mode: 1,024 words, bin 2i in bits 15:0,
+                                            // then live time, input and output count;
+                                            // SCA mode: the three counters, then windows 0 to 15
         output logic        drain_valid,
         input  logic        drain_ready,
         input  logic        run_read_start,
@@ -183,7 +191,8 @@ histogram
         input  logic        run_ready,
         input  logic        run_clear,      // one cycle, clear the run spectrum
         output logic        hist_over,      // one cycle per energy beyond the last bin
-        output logic        late_increment  // one cycle per increment to a draining bank, dropped
+        output logic        late_increment  // one cycle per increment or window entry
+                                            // to a draining bank, dropped
     );
 
 trace_buffer

@@ -137,7 +137,8 @@ Code   Error         Cause
 1      RESET         the target domain is in reset, or its handshake is not yet reopened
 2      CLOCK_LOST    the target clock was declared lost while the access was pending
 3      TIMEOUT       no acknowledge within ``BUS_TIMEOUT`` control cycles
-4      BUSY          the core is clearing its memories after a reset
+4      BUSY          the core is clearing its memories after a reset, or an
+                     ``SCA_WINDOW`` write came while a run was active or starting
 5      DECODE        no register at the address
 6      READ_ONLY     write to a read-only register
 7      CUT           a write command ended by a new first word before its last data
@@ -183,7 +184,8 @@ Word  Contents
 0     header: TYPE 2, FLAGS bit 0 ``MERGED``, bit 1 ``OVERRUN``, LENGTH
 1     pixel number
 2     bits 7:0 channels flagged by receiver loss during the pixel, bit 8 late increment,
-      bits 31:16 spectrum words per channel (1,024, or 0 in a short record)
+      bit 9 ``WINDOW_LOSS`` (SCA record only), bits 31:16 spectrum words per channel
+      (1,024, or 0 in a short or SCA record)
 3     pixel length in core cycles, in a ``MERGED`` record the summed length of the
       pixels whose counts it holds
 4     timestamp bits 31:0 at the advance that opened the pixel
@@ -196,7 +198,8 @@ Word  Contents
 ====  ================================================================================
 
 Word 5 bits 31:16 read 3 in a full record, which is 8,222 words long, and 0 in a short
-record, which is 6 words long and carries no spectra and no counters. The extension
+record, which is 6 words long and carries no spectra and no counters. An SCA record
+(below) has word 2 bits 31:16 at 0 and word 5 bits 31:16 at 19. The extension
 words follow the spectra, so a host that reads word 2 and word 5 finds every part of a
 record without knowing its version. ``MERGED`` means that the spectra, the counters and
 the length in word 3 also hold the counts of the pixels whose short records follow.
@@ -207,6 +210,33 @@ cycles without ``inh``, triggers, and accepted events counted with their spectru
 increment. Each saturates at 2^32-1. Summed over the full records of a run they equal
 the channel's ``LIVE_TIME``, ``INPUT_COUNT`` and ``OUTPUT_COUNT``, unless a record has
 the late increment bit set, and a record's live time never exceeds its word 3.
+
+SCA record
+~~~~~~~~~~
+
+A run started with ``PIX_CTRL.SCA`` set sends SCA records in place of full records.
+An SCA record is 158 words: the six header words above, then 19 words per channel,
+channel 0 first: live time, input count, output count, then the counts of windows 0 to
+15. Short ``OVERRUN`` records are the same as in spectrum mode. Word 2 bit 9
+(``WINDOW_LOSS``) is set when an event of the record's pixels lost its window counts
+because its channel's window queue was full. The channels' ``WINDOW_LOST`` registers
+count those events.
+
+To set up an SCA run:
+
+1. With no run active (``RUN_CTRL`` bits 8 and 9 clear), write the windows
+   ``SCA_WINDOW_0`` to ``SCA_WINDOW_15``, each with a low and a high run spectrum bin.
+   Leave an unused window off (low bound above high bound, its reset value).
+2. Write ``RUN_SPEC_CLEAR`` with every channel and wait 4,096 core cycles (63 us), or
+   read ``RUN_CTRL`` until a later register access completes, if you want the window
+   sums to match the run spectrum (functional specification, SCA mapping).
+3. Write ``PIX_CTRL`` with ``SCA`` and ``TIMER`` or ``EXT`` set, ``PIX_DWELL`` (2,048
+   cycles or more), ``HIST_SHIFT`` for the run bin scale, then ``RUN_CTRL.START``.
+
+Each record's window words are the counts of events of that pixel whose run bin lies in
+the window. A record with ``MERGED`` holds the sums over the pixels whose short records
+follow. Check ``WINDOW_LOSS``, the late increment bit and ``MERGED`` before using a
+record's counts as those of one pixel.
 
 List records
 ------------
@@ -331,7 +361,7 @@ Address  Register          Access  Reset     Fields
 0x1001   RUN_STATUS        W1C     0         7:0 channels flagged by receiver loss, 8 an
                                              advance was dropped, 9 an advance was
                                              discarded at ``STOP``
-0x1002   PIX_CTRL          RW      0x2       0 EXT, 1 TIMER, 2 advance now (W1P)
+0x1002   PIX_CTRL          RW      0x2       0 EXT, 1 TIMER, 2 advance now (W1P), 3 SCA
 0x1003   PIX_DWELL         RW      65000     dwell timer, core cycles, at least 2,048
 0x1004   RX_PHASE_A        RW      0         0 EDGE (1 = core_180), 5:4 winning
                                              quadrant (RO), 31:20 its votes out of
@@ -356,9 +386,11 @@ Address  Register          Access  Reset     Fields
 0x1018   READ_REQ          W1P     0         3:0 kind (1 trace, 2 run spectrum), 6:4
                                              channel
 0x1019   RUN_SPEC_CLEAR    W1P     0         7:0 channels whose run spectrum is cleared
+0x1020   SCA_WINDOW_w      RW      0xFFF     11:0 low bin, 27:16 high bin of window ``w``,
++w                                           0 to 15, written only with no run active
 =======  ================  ======  ========  ===============================================
 
-A START write latches ``RUN_CTRL.LIST`` and ``GATE``, ``PIX_CTRL.EXT`` and ``TIMER``,
+A START write latches ``RUN_CTRL.LIST`` and ``GATE``, ``PIX_CTRL.EXT``, ``TIMER`` and ``SCA``,
 ``PIX_DWELL``, ``HIST_SHIFT``, ``LIST_FLUSH`` and ``TS_PRESET``, and every per-channel
 register except ``TRACE_CTRL``, so a write of these during a run acts at the next
 START. ``PIX_DWELL`` below 2,048 is used as 2,048 and reads back as written.
@@ -405,6 +437,8 @@ Offset   Register          Access  Reset       Fields
 0x36     LIVE_TIME         RO      0           run cycles without inhibit
 0x37     REAL_TIME         RO      0           run cycles
 0x38     HIST_OVER         RO      0           energies beyond the last bin
+0x39     WINDOW_LOST       RO      0           events whose window counts were lost to a
+                                               full window queue
 =======  ================  ======  ==========  ==========================================
 
 Counters are 32 bits, cleared at run start, and saturate. ``LIVE_TIME`` and
@@ -462,6 +496,14 @@ A run spectrum read during a pixel drain   The run spectrum is a memory of its o
 or a bank swap                             the swap does not change what is read. Its
                                            block waits for the packet being sent and
                                            then takes its turn.
+An ``SCA_WINDOW`` write after a START      The write ends with ``BUSY`` and changes
+write, also in the same command            nothing, from the access after the START
+                                           write until the run has ended.
+An accepted event in SCA mode against a    The event keeps its run spectrum increment,
+full window queue                          output count and list record. Its window
+                                           counts are lost, counted in ``WINDOW_LOST``
+                                           and flagged by ``WINDOW_LOSS`` in the record
+                                           of its pixel.
 Run spectrum read against increments       Each bin is read once, with a value it held
                                            in some cycle of the read. Increments during
                                            the read are never lost.

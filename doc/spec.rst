@@ -468,6 +468,101 @@ of a channel equal its ``LIVE_TIME``, ``INPUT_COUNT`` and ``OUTPUT_COUNT``, unle
 record carries the late increment flag or a counter saturated. The live time of a
 record never exceeds its word 3.
 
+SCA mapping
+~~~~~~~~~~~
+
+In SCA mapping mode (``PIX_CTRL.SCA``, latched at START) a pixel record carries, for
+each channel, the three pixel counters and the counts of 16 energy windows, and no
+spectrum. A record is 158 words, so the dwell can go down to the dwell timer's minimum
+of 2,048 cycles (31.5 us). The run spectrum, list mode and trace capture work as in
+spectrum mode.
+
+Window ``w`` (0 to 15) is an inclusive range of run spectrum bins, ``SCA_LOW_w`` to
+``SCA_HIGH_w``, common to all channels, so the calibration of each channel maps its
+events onto the common scale. A window whose low bound exceeds its high bound is off,
+and every window is off after a core reset. Windows may overlap, and an event counts in
+every window that holds its run spectrum bin ``E >> RUN_SHIFT``. An event whose run bin
+lies beyond the last bin counts in no window. The window registers are written only
+while ``RUN_CTRL`` bits 8 (busy) and 9 (starting) are both clear and no START write is
+in flight. Any other write ends with the ``BUSY`` error and changes nothing. The start
+phase copies the 16 windows into every channel, so a run counts with the windows that
+were set at its START.
+
+In SCA mode no pixel spectrum increment is made and no pixel spectrum is drained. Every
+accepted event that is not late and whose run bin lies within the run spectrum enters
+its channel's window queue with its bin and its bank. The queue holds 16 entries. The
+window engine takes the oldest entry and compares its bin with four windows per cycle,
+so an entry takes four cycles and the engine keeps up with one accepted event every four
+cycles. Each window that holds the bin adds one to that window's count in the bank.
+Counts are 32 bits and saturate at 2^32-1. The engine waits only in a cycle in which the
+drain reads window counts, at most 16 cycles per pixel record.
+
+Within a channel two triggers are at least two cycles apart, because the trigger
+disarms the channel and the channel re-arms only in a cycle whose ``F`` is below the
+threshold, which cannot trigger. Constant-fraction times increase strictly and each
+lies before the next trigger, so with ``SLOW_PRE_k`` and ``SLOW_POST_k`` at 0 two events
+can be accepted in consecutive cycles, and at most one every two cycles on average. The
+closest spacing that the settings allow is therefore one cycle for a pair and two cycles
+sustained. At two cycles a burst fills the queue after about 32 events. A burst at the
+recommended window settings, whose ``SLOW_PRE_0`` of 26 cycles spaces accepted events
+further apart than four cycles, never fills it.
+
+An event that finds the queue full keeps its run spectrum increment, its output count
+and its list record. Only its window counts are lost. The loss is counted in the
+channel's ``WINDOW_LOST`` and sets the ``WINDOW_LOSS`` bit of the record header of the
+event's pixel. A window count whose entry is taken after its bank began to drain is
+lost as a late increment and sets the late increment bit of the next record header,
+as a late pixel spectrum increment does.
+
+Each channel has one set of 16 window counts per pixel bank, beside the pixel counters.
+A set is final at the end of the swap hold, because the longest decision latency plus
+the queue's 64 cycles and the engine's waits stay below the 1,024-cycle swap hold. It
+is read after the three pixel counters, as extension words 3 to 18 of the channel, and
+each word is cleared as it is read, so the set is free for the bank's next pixel once
+its last word is read. Run start and a core reset clear both sets. An overrun pixel
+shares the bank of the current pixel, so a ``MERGED`` record carries the sums of the
+window counts too.
+
+In SCA mode the output count counts accepted events whose run spectrum increment is
+made or whose run bin lies beyond the last bin, and ``HIST_OVER`` counts energies beyond
+the last run spectrum bin only.
+
+The record drains at close to one word per cycle. After the end of the swap hold, the
+readout sends the record within 1,024 cycles, so before the next advance at the
+2,048-cycle dwell, even with one list block (257 cycles) and one trace block (516
+cycles) ahead of it:
+
+=================================================  ======
+Term                                               Cycles
+=================================================  ======
+List block of 256 records                          257
+Trace block                                        516
+SCA record, 158 words, and the counter row waits   170
+Total                                              943
+From the end of the swap hold to the next advance  1,024
+=================================================  ======
+
+The budget assumes that the upstream FIFO (1,024 words) has room for what the bridge
+has not yet taken, which holds for a host that takes at least 70 of every 100 bridge
+cycles. A run spectrum block (4,100 cycles) does not fit, so a run spectrum read during
+an SCA run merges pixels while the dwell is below 1,024 + 4,100 + 257 + 170 = 5,551
+cycles (85.4 us). A host stall of ``S`` cycles merges pixels while the dwell is below
+1,024 + ``S`` + 943 cycles, so 10,287 cycles (158 us) for a 128 us stall. Every merge is
+flagged by ``MERGED`` and ``OVERRUN`` and loses no count.
+
+Summed over the full records of a run, the count of window ``w`` of a channel equals
+that channel's run spectrum summed over the bins of window ``w`` only when all of the
+following hold:
+
+* the run spectrum of the channel was cleared with ``RUN_SPEC_CLEAR``, and the clear
+  had ended (4,096 cycles), before START;
+* no run spectrum clear and no core reset came during the run;
+* no count saturated, and no record carries the late increment or ``WINDOW_LOSS`` bit.
+
+START does not clear the run spectrum, so a second run without a clear adds its
+events onto those of the first, and its window sums are then smaller than the run
+spectrum over the windows by what the earlier runs left there.
+
 Clear after reset
 ~~~~~~~~~~~~~~~~~
 
