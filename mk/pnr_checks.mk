@@ -38,10 +38,14 @@ test-hold: $(PNR_CHECKS_DIR)/hold_clean.sdf $(PNR_CHECKS_DIR)/hold_violation.sdf
 	result $$? "nextpnr prints no hold report for the violating design"; \
 	$(HOLD_CHECK) --sdf $$dir/hold_clean.sdf --report $$dir/hold_clean.report.json > $$dir/clean.out 2>&1 \
 	    && grep -Eq '^hold: worst slack [0-9.]+ ns, 0 violations' $$dir/clean.out; \
-	result $$? "clean design passes: $$(grep '^hold:' $$dir/clean.out)"; \
+	result $$? "clean design passes: $$(grep '^hold: worst' $$dir/clean.out)"; \
+	grep -q '^hold: met up to a primary clock skew of 0.367 ns' $$dir/clean.out; \
+	result $$? "clean design reports the skew it tolerates, its slack plus the assumed 0.20 ns"; \
+	! grep -q '^hold: met up to' $$dir/violation.out; \
+	result $$? "violating design reports no tolerated skew"; \
 	! $(HOLD_CHECK) --sdf $$dir/hold_violation.sdf --report $$dir/hold_violation.report.json > $$dir/violation.out 2>&1 \
 	    && grep -Eq '^hold: worst slack -[0-9.]+ ns, [1-9][0-9]* violations' $$dir/violation.out; \
-	result $$? "violating design fails: $$(grep '^hold:' $$dir/violation.out)"; \
+	result $$? "violating design fails: $$(grep '^hold: worst' $$dir/violation.out)"; \
 	! $(HOLD_CHECK) --sdf $(HOLD_CASES)/unparsed.sdf --report $$dir/hold_clean.report.json > $$dir/unparsed.out 2>&1 \
 	    && grep -q 'unparsed SDF lines' $$dir/unparsed.out; \
 	result $$? "an SDF line it cannot read fails the check"; \

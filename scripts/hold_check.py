@@ -399,6 +399,7 @@ def read_crossings(path):
 def analyse(timing, names, periods):
     design = timing.design
     started = time.time()
+    skew_limit = [None, None]
 
     # name each clock net by the events of its flops
     net_votes = defaultdict(Counter)
@@ -529,6 +530,10 @@ def analyse(timing, names, periods):
                             capture_path = (1.0 + DERATE) * capture_arrival[late]
                         skew = PRIMARY_SKEW_PS if (global_net or timing.zero_arc.get(clock, False)) else 0.0
                         slack = offset + launch_path + distance[data] - capture_path - hold - skew
+                        # Slack before the assumed skew bounds the skew that hold tolerates
+                        side = 0 if skew else 1
+                        if skew_limit[side] is None or slack + skew < skew_limit[side]:
+                            skew_limit[side] = slack + skew
                         key = (launch_name, capture_name) if launch_name != capture_name else (capture_name,)
                         entry = results.setdefault(key, {"violations": set(), "worst": [None, None],
                                                          "endpoints": set()})
@@ -555,10 +560,11 @@ def analyse(timing, names, periods):
             print(f"hold_check: launch group {number + 1}/{len(groups)} ({launch_name}, {edge}, "
                   f"{len(members)} launch arcs) done at {time.time() - started:.1f} s", flush=True)
     unreached = len(timing.endpoints) - len(reached)
-    return results, skipped, unknown_period, sorted(worst_paths.values(), key=lambda item: item[0]), unreached
+    worst_sorted = sorted(worst_paths.values(), key=lambda item: item[0])
+    return results, skipped, unknown_period, worst_sorted, unreached, skew_limit
 
 
-def report(args, timing, results, skipped, unknown_period, worst_paths, unreached, crossings, out):
+def report(args, timing, results, skipped, unknown_period, worst_paths, unreached, crossings, out, skew_limit):
     passed = failed = 0
 
     def say(text=""):
@@ -634,6 +640,15 @@ def report(args, timing, results, skipped, unknown_period, worst_paths, unreache
         say("hold: not analysed")
     else:
         say(f"hold: worst slack {worst / 1000:.3f} ns, {len(violating)} violations in {endpoints} endpoints")
+        # Paths without a primary clock arc do not depend on the skew
+        skewed, unskewed = skew_limit
+        if skewed is None:
+            say("hold: no path has an assumed primary clock skew")
+        elif (unskewed is not None and unskewed < 0) or skewed < 0:
+            say("hold: not met at any primary clock skew")
+        else:
+            say(f"hold: met up to a primary clock skew of {skewed / 1000:.3f} ns "
+                f"(assumed {PRIMARY_SKEW_PS / 1000:.2f} ns)")
     say(f"{passed} passed, {failed} failed")
     return failed
 
@@ -661,8 +676,9 @@ def main():
         names = read_names(args.report)
         periods = read_periods(args.lpf)
         crossings = read_crossings(args.crossings)
-        results, skipped, unknown_period, worst_paths, unreached = analyse(timing, names, periods)
-        failed = report(args, timing, results, skipped, unknown_period, worst_paths, unreached, crossings, out)
+        results, skipped, unknown_period, worst_paths, unreached, skew_limit = analyse(timing, names, periods)
+        failed = report(args, timing, results, skipped, unknown_period, worst_paths, unreached, crossings, out,
+                        skew_limit)
     except (HoldError, OSError, json.JSONDecodeError) as error:
         print(f"ERROR {error}")
         out = [f"ERROR {error}", "hold: not analysed", "0 passed, 1 failed"]

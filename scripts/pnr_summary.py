@@ -7,6 +7,7 @@ import sys
 
 FMAX = re.compile(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
 HOLD = re.compile(r"^hold: worst slack (-?[\d.]+) ns, (\d+) violations in (\d+) endpoints$")
+SKEW = re.compile(r"^hold: met up to a primary clock skew of (-?[\d.]+) ns")
 COUNTS = re.compile(r"^(\d+) passed, (\d+) failed$")
 UTIL = re.compile(r"^Info:\s+(\w+):\s+(\d+)/\s*(\d+)\s+(\d+)%")
 
@@ -30,8 +31,11 @@ def read_hold(folder):
         return {"reason": "hold_check could not analyse it"}
     if len(summary) != 1 or counts is None:
         return {"reason": "hold.txt has no summary line"}
+    skews = [SKEW.match(line) for line in lines]
+    skews = [float(match.group(1)) for match in skews if match]
     return {"slack": float(summary[0].group(1)), "violations": int(summary[0].group(2)),
-            "endpoints": int(summary[0].group(3)), "failed": int(counts.group(2))}
+            "endpoints": int(summary[0].group(3)), "failed": int(counts.group(2)),
+            "skew": skews[0] if skews else None}
 
 
 # Checks that each seed must pass besides its clocks and hold, by the file each writes
@@ -98,6 +102,7 @@ def main():
         else:
             hold_met = hold["violations"] == 0 and hold["failed"] == 0 and hold["slack"] >= 0
             hold_text = (f"hold worst slack {hold['slack']:.3f} ns, {hold['violations']} violations"
+                         + (f", met up to {hold['skew']:.3f} ns of skew" if hold["skew"] is not None else "")
                          + (", hold_check failed" if hold["failed"] else ""))
         check_texts = []
         for name, label in CHECKS:
