@@ -53,10 +53,18 @@ pnr-seeds: synth
 	@$(MAKE) -s -j4 $(addprefix pnr-seed-,$(SEEDS)) || true
 	@$(MAKE) -s pnr-checks
 
+# nextpnr's packed netlist, for the cells that packing adds
+$(FLOW_DIR)/packed.json: $(FLOW_DIR)/synth.stamp $(LPF)
+	@echo "utilization: nextpnr-ecp5 --pack-only --write"
+	@nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf $(LPF) --json $(FLOW_DIR)/ballast.json \
+	    --pack-only --write $@.tmp --log $(FLOW_DIR)/packed.log > /dev/null 2>&1 || { tail -20 $(FLOW_DIR)/packed.log; exit 1; }
+	@mv $@.tmp $@
+
 # per-unit cell counts of the whole-image netlist against the requirements' estimates,
 # checked against what nextpnr packed from the same netlist
-utilization: pack
-	@{ $(PYTHON) scripts/unit_report.py $(FLOW_DIR)/ballast.json --pack-log $(FLOW_DIR)/pack.log; \
+utilization: pack $(FLOW_DIR)/packed.json
+	@{ $(PYTHON) scripts/unit_report.py $(FLOW_DIR)/ballast.json --pack-log $(FLOW_DIR)/pack.log \
+	    --packed $(FLOW_DIR)/packed.json; \
 	    echo $$? > $(FLOW_DIR)/units.status; } | tee $(FLOW_DIR)/units.txt; exit $$(cat $(FLOW_DIR)/units.status)
 
 TESTS += test-utilization
@@ -64,8 +72,14 @@ TESTS += test-utilization
 # run the report on its own cases: the good one passes and every bad one fails
 test-utilization:
 	@cases=tests/cases/utilization; failed=0; \
-	$(PYTHON) scripts/unit_report.py $$cases/good.json --pack-log $$cases/good.log > /dev/null \
-	    && echo "utilization: good case passed" || { echo "utilization: good case failed"; failed=1; }; \
+	$(PYTHON) scripts/unit_report.py $$cases/good.json --pack-log $$cases/good.log --packed $$cases/good_packed.json \
+	    > /dev/null && echo "utilization: good case passed" || { echo "utilization: good case failed"; failed=1; }; \
+	if $(PYTHON) scripts/unit_report.py $$cases/good.json --pack-log $$cases/good.log \
+	    --packed $$cases/stray_packed.json > /dev/null 2>&1; then \
+	    echo "utilization: bad case stray_packed.json was not caught"; failed=$$((failed + 1)); \
+	else \
+	    echo "utilization: bad case stray_packed.json caught"; \
+	fi; \
 	for pair in unassigned.json:good.log unknown_type.json:good.log no_top.json:good.log \
 	            good.json:ebr_mismatch.log good.json:lut_mismatch.log good.json:no_ebr_line.log \
 	            good.json:missing.log; do \
@@ -75,4 +89,4 @@ test-utilization:
 	        echo "utilization: bad case $$pair caught"; \
 	    fi; \
 	done; \
-	echo "$$((8 - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
+	echo "$$((9 - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]

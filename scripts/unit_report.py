@@ -93,6 +93,62 @@ def unit_of(name, cell):
     return None
 
 
+# suffixes that nextpnr's packer gives to the slices it makes of one netlist cell
+PACKED_SUFFIX = re.compile(r"\$(CCU2_COMB[01]|DPRAM_COMB\d*|RAMW_BLOCK\d*)$")
+
+
+def packed_units(path, top, netlist_cells):
+    """TRELLIS_COMB cells per unit in nextpnr's packed netlist, with the cells that the
+    packer added given to the unit of the nearest netlist cell on a shared net."""
+    design = json.load(open(path))
+    modules = design["modules"]
+    module = modules.get(top) or next(m for m in modules.values() if len(m.get("cells", {})) > 1)
+    cells = module["cells"]
+    unit = {}
+    pending = []
+    for name, cell in cells.items():
+        base = PACKED_SUFFIX.sub("", name)
+        if base in netlist_cells:
+            unit[name] = unit_of(base, netlist_cells[base])
+        else:
+            pending.append(name)
+
+    # walk out from each added cell over its nets until a cell with a unit is met
+    users = {}
+    for name, cell in cells.items():
+        for bits in cell.get("connections", {}).values():
+            for bit in bits:
+                if isinstance(bit, int):
+                    users.setdefault(bit, []).append(name)
+    for name in pending:
+        seen, frontier, found = {name}, [name], None
+        while frontier and found is None:
+            following = []
+            for current in frontier:
+                for bits in cells[current].get("connections", {}).values():
+                    for bit in bits:
+                        for other in users.get(bit, []) if isinstance(bit, int) else []:
+                            if other in seen:
+                                continue
+                            seen.add(other)
+                            if unit.get(other) and found is None:
+                                found = unit[other]
+                            following.append(other)
+            frontier = following if len(seen) < 200 else []
+        unit[name] = found
+
+    counts = {}
+    added = {}
+    for name, cell in cells.items():
+        if cell.get("type") != "TRELLIS_COMB":
+            continue
+        key = unit.get(name)
+        counts[key] = counts.get(key, 0) + 1
+        if name in pending:
+            added[key] = added.get(key, 0) + 1
+    return counts, added
+
+
 def read_pack_log(path):
     used = {}
     for line in open(path):
@@ -106,6 +162,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", help="whole-image JSON netlist of synth_ecp5")
     parser.add_argument("--pack-log", help="nextpnr log of the same netlist, for the placed counts")
+    parser.add_argument("--packed", help="nextpnr --pack-only --write output of the same netlist, "
+                        "for the slices per unit with the cells added in packing")
     parser.add_argument("--top", default="ballast_top")
     args = parser.parse_args()
 
@@ -213,8 +271,40 @@ def main():
                 check(used["TRELLIS_RAMW"] == totals["TRELLIS_DPR16X4"],
                       f"packed RAMW {used['TRELLIS_RAMW']}, netlist LUT RAMs {totals['TRELLIS_DPR16X4']}")
                 print(f"unit_report: packed TRELLIS_COMB {used['TRELLIS_COMB']}, netlist LUT sites "
-                      f"{lut_sites(totals)}, {used['TRELLIS_COMB'] - lut_sites(totals)} added in packing "
-                      f"and not given to a unit")
+                      f"{lut_sites(totals)}, {used['TRELLIS_COMB'] - lut_sites(totals)} added in packing")
+
+    # give the cells added in packing to their units
+    if args.packed:
+        if not os.path.exists(args.packed):
+            check(False, f"packed netlist {args.packed} missing")
+        else:
+            try:
+                counts, added = packed_units(args.packed, args.top, cells)
+            except (OSError, ValueError, KeyError, StopIteration) as error:
+                check(False, f"packed netlist not readable: {error!r}")
+                counts, added = None, None
+            if counts is not None:
+                print()
+                print(f"{'Unit':42s} {'LUT':>6s} {'added':>6s} {'packed':>6s} {'est.':>6s} {'ratio':>5s}")
+                packed_total = 0
+                for key, label, lut_est, _, _ in ROWS:
+                    keys = ("fast", "slow", "registers") if key == "channel" else (key,)
+                    comb = sum(counts.get(k, 0) for k in keys)
+                    extra = sum(added.get(k, 0) for k in keys)
+                    packed_total += comb
+                    ratio = f"{comb / lut_est:5.2f}" if lut_est else "    -"
+                    estimate = f"{lut_est:6d}" if lut_est else "     -"
+                    print(f"{label:42s} {comb - extra:6d} {extra:6d} {comb:6d} {estimate} {ratio}")
+                device = 83640
+                print(f"{'Total':42s} {packed_total - sum(added.values()):6d} {sum(added.values()):6d} "
+                      f"{packed_total:6d}  {packed_total / device:.1%} of {device} LUT sites")
+                print()
+                check(None not in counts, f"every packed cell belongs to a unit "
+                      f"({counts.get(None, 0)} without one)")
+                if args.pack_log and os.path.exists(args.pack_log):
+                    used = read_pack_log(args.pack_log)
+                    check(used.get("TRELLIS_COMB") == packed_total,
+                          f"packed TRELLIS_COMB {used.get('TRELLIS_COMB')} in the log, {packed_total} in the rows")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 

@@ -15,3 +15,8 @@ packing.
 | `good.json` | `lut_mismatch.log` | fails, nextpnr counts two LUT4 more before packing than the netlist holds |
 | `good.json` | `no_ebr_line.log` | fails, the log has no `DP16KD` line |
 | `good.json` | `missing.log` | fails, the log does not exist |
+| `good.json` with `good_packed.json` | `good.log` | passes, the one carry cell added in packing goes to run control |
+| `good.json` with `stray_packed.json` | `good.log` | fails, an added carry cell shares no net with a netlist cell |
+
+The packed netlists are in the JSON form of `nextpnr-ecp5 --pack-only --write`, with the
+slices that nextpnr makes of each netlist cell.
