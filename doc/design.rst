@@ -122,6 +122,7 @@ channel
         input  logic        adc_lost,
         input  logic        inhibit_pin,    // raw pin, asynchronous
         input  logic        hist_over,      // from the histogram, counted in HIST_OVER
+        input  logic        window_lost,    // from the histogram, counted in WINDOW_LOST
         // registers at channel offsets 0x00-0x3F except 0x04-0x05
         input  logic        reg_req, reg_write,
         input  logic [7:0]  reg_addr,
@@ -194,6 +195,139 @@ histogram
         output logic        late_increment  // one cycle per increment or window entry
                                             // to a draining bank, dropped
     );
+
+Window engine
+^^^^^^^^^^^^^
+
+In SCA mode the histogram counts window hits in ``hist_window``. An accepted event
+that is not late and whose run bin lies within the run spectrum becomes a window entry
+of its run bin, its bank and its bank's epoch bit. If ``inc_valid`` is high in cycle
+``c``, the entry is staged in cycle ``c + 2`` and written into the queue at the end of
+that cycle, so the engine can take it in cycle ``c + 3``.
+
+The queue holds 16 entries. The engine takes the oldest entry when it is idle or in
+the last group of the entry before, so it takes a new entry every four cycles while
+the queue is not empty. An entry keeps its place in the queue until its last group has
+been compared, so the entry in the engine is one of the 16. An entry that is staged
+while 16 are held is dropped. ``window_lost`` is then high for one cycle (counted in
+``WINDOW_LOST``), and the loss bit of the entry's bank in ``window_loss`` stays set
+until that bank's drain ends.
+
+The 16 windows are split over four lanes. Lane ``l`` holds windows ``l``, ``l + 4``,
+``l + 8`` and ``l + 12``, and a 2-bit group counter picks one of them in every lane, so
+the four lanes compare the entry with four windows per cycle. The bounds of each lane
+are copied from ``window_load`` into a small LUT RAM. In each cycle a lane compares the
+bin with the bounds of the current group and reads the count of row ``{bank, group}``.
+In the next cycle it writes back that count plus the hit. The write is skipped when the
+sum would wrap, so a count saturates at 2^32-1. The rows of a lane are a 16 x 32 LUT RAM
+of which rows 0 to 7 hold the counts. Rows 8 to 15 are never written and read as zero
+from configuration. A row is never read in the cycle in which it is written back,
+because the group moves on every cycle.
+
+Each row ``{bank, group}`` has a stale bit. ``mem_clear`` sets all eight, and the drain
+sets a group's bit when it has read the last window of that group. A lane that reads a
+stale row reads row ``8 + row`` instead, so the next compare of that group writes 0 or
+1 into all four lanes and clears the bit. Window counts are therefore freed as they are
+read and cleared by ``mem_clear`` in a single cycle, with no clear sweep.
+
+The drain of an SCA bank reads the three counter words and then one window per cycle.
+In a read cycle the window's lane reads row ``{drain bank, window / 4}``, the other
+lanes read a zero row, and the four lane outputs are ORed into the drain word. The
+engine waits in every read cycle, so it waits at most 16 cycles per record.
+
+A late entry is one whose bank began to drain after the entry was judged not late.
+Every bank has an epoch bit that flips when its drain begins, and each entry carries
+the bit of its bank from the cycle in which it was staged. When the engine takes an
+entry whose bit differs from its bank's bit, or whose bank begins to drain in that
+cycle, it compares nothing for it and reports it on ``late_increment``. A late pixel
+increment and a late entry can come in one cycle, so the histogram keeps a count of the
+pulses it owes and gives one per cycle.
+
+Run control contract
+^^^^^^^^^^^^^^^^^^^^
+
+The histogram relies on run control for the rules below. Each rule is checked by a
+simulation assertion in the RTL, outside ``SYNTHESIS``, so it is active in the Icarus
+smoke test, in the Verilator unit testbench and in the top-level testbench. A failed
+check prints an ``ERROR`` line in Icarus, which fails ``make histogram-smoke``, and
+stops a Verilator run with an error. ``make histogram-assert-selfcheck`` runs the smoke
+test once on each bad input in the table and fails unless that check fires.
+
+================================================  =========  ================================
+Rule                                              Bad input  Why
+================================================  =========  ================================
+No counter pulse for a draining bank              ``PULSE``  its counter words are being read
+No pixel tag moved to a draining bank             ``TAG``    its spectrum is being read
+A clear after reset lasts 4,095 cycles or more    ``RESET``  an increment ahead of a sweep
+                                                             is zeroed by it
+Any other clear lasts 8 cycles or more            ``CLEAR``  each counter row is cleared in
+                                                             its own one of the 8 slots
+No increment between a reset and its clear        ``EARLY``  the memories still hold old
+                                                             counts
+No new drain of a bank while its late entries     ``EPOCH``  the epoch bit would flip back
+                                                             and count such an entry
+================================================  =========  ================================
+
+The clear lengths follow from the RTL. The run sweep issues bin 0 in the second
+``mem_clear`` cycle and one bin per cycle after it, and an increment given in the first
+cycle after ``mem_clear`` reaches the run pipeline two cycles later. A clear of
+2^12 - 1 = 4,095 cycles therefore lets the sweep issue bin 4,095 just before that
+increment. A clear of 4,094 cycles loses an increment of bin 4,095 in the first cycle
+after it. The pixel sweep waits four cycles and then issues 2,048 words, which needs
+2,051 cycles. The counter rows take turns at one adder over 8 slots, and a row is
+cleared in its own slot, so a clear needs 8 cycles. The six counter rows and the 32
+window rows of the release 1.2 plan would need 38 or more slots if the windows joined
+the rotation. They do not, because the stale bits clear the window rows in one cycle,
+so 8 is the figure for every clear after the first. ``run_control`` gives 4,096 cycles
+after a reset and 512 at run start.
+
+A bank's drain waits for its swap hold of 1,024 cycles, and advances come at least 64
+cycles apart, while a late entry leaves the queue within 16 x 4 + 16 = 80 cycles. The
+``EPOCH`` rule therefore holds for run control as specified and is checked only to
+catch a change to it.
+
+Histogram proof
+^^^^^^^^^^^^^^^
+
+``make histogram-formal`` checks count conservation on a reduced histogram
+(``tb/histogram/formal_conservation.sv``) by bounded model checking with SymbiYosys.
+It has 4 pixel bins in 2 words per bank, 4 run bins, 2-bit pixel counts, 3-bit run
+counts, a 2-entry drain FIFO, and 3-bit counter and window counts in the counter and
+window tasks. The queue, the 16 windows, the four lanes and the 8 counter slots are
+full size. A bound of N means that no trace of N cycles from reset, under the
+environment's assumptions, breaks an assertion. It says nothing about longer traces.
+Each cover task must reach every cover point within the bound of its check, which
+shows that the bound takes in the case named below. Each task runs in one mode, as a
+run does, and a change of ``sca_mode`` between runs is not in the proof.
+
+============  =====  ===================================================================
+Task          Bound  What is checked, and the deepest case reached within the bound
+============  =====  ===================================================================
+``pixel``     35     every drained pixel word equals the accepted increments of its bin,
+                     saturated, with ``late_increment`` and ``hist_over`` exact. A
+                     saturated count by step 13, and a second drain of a bank by step 34.
+``run``       26     every run spectrum word read lies between the counts at the start
+                     and at the end of the read.
+``sweep``     26     the clear after reset, without increments.
+``counters``  40     in spectrum mode, the three counter words of each drain equal the
+                     pulses of that bank since its previous drain, saturated. A
+                     saturated counter by step 30.
+``windows``   36     in SCA mode, each window word equals the entries of that bank
+                     that hit the window and were taken before its drain began, each
+                     entry that is not queued is reported on ``window_lost`` only when
+                     15 or more entries wait, and each late entry or increment gives
+                     exactly one ``late_increment`` pulse. A late entry by step 26, a
+                     loss by step 32 and a window count of two by step 34.
+============  =====  ===================================================================
+
+The counter and window tasks clear with a ``mem_clear`` of 8 cycles and load the
+windows in it, as a run start does. Conservation across more than two drains of a
+bank, a count that saturates at 2^32-1 and traces longer than the bounds are left to
+the unit testbench. On this machine the nine tasks took 2 minutes 48 seconds on three
+cores, with ``windows`` the longest at 168 s and ``pixel`` at 130 s.
+``make histogram-formal-broken`` must find a counterexample with the forwarding of the
+read-modify-write pipeline broken, and ``make histogram-formal-window-broken`` one with
+an entry taken in the first cycle of its bank's drain still counted.
 
 trace_buffer
 ~~~~~~~~~~~~

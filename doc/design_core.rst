@@ -17,8 +17,10 @@ After a core reset, ``run_control`` holds ``clearing`` and ``mem_clear`` high fo
 takes it. A ``RUN_CTRL.START`` write in the idle state asserts ``run_start`` and
 ``mem_clear`` in the same cycle, keeps ``mem_clear`` high for 512 cycles and then
 raises ``running``. The timestamp holds ``TS_PRESET`` in the first running cycle
-(sample ``n = 0``). ``RUN_CTRL.LIST`` and ``GATE``, ``PIX_CTRL.EXT`` and ``TIMER``,
-``PIX_DWELL``, ``HIST_SHIFT`` and ``LIST_FLUSH`` are latched by the START write.
+(sample ``n = 0``). ``RUN_CTRL.LIST`` and ``GATE``, ``PIX_CTRL.EXT``, ``TIMER`` and
+``SCA``, ``PIX_DWELL``, ``HIST_SHIFT`` and ``LIST_FLUSH`` are latched by the START write.
+The latched ``SCA`` bit is driven out as ``sca_mode`` to every histogram and to the
+readout.
 ``TRIG_OUT_MASK``, ``RX_DELAY`` and ``RX_PHASE`` act at once. A ``PIX_DWELL`` below
 2,048 is used as 2,048 and reads back as written. ``LIST_FLUSH`` is clamped to 1 to
 1,000 and multiplied by 65 with a shift and an add into ``list_flush_cycles``.
@@ -58,9 +60,11 @@ banks are free again, and a START written before that is ignored.
 
 A STOP in cycle ``s`` pulses ``list_flush`` in cycle ``s + 1,025``, when the swap hold
 of its bank has ended, and ``event_list`` raises ``list_priority`` in the next cycle.
-The drain of the STOP bank starts three cycles after ``list_flush``, two cycles later
-than an advance's, so the readout sees ``list_priority`` before that record is valid.
-A simulation assertion checks that order.
+``drain_start`` of a bank closed by an advance in cycle ``a`` comes in cycle
+``a + 1,025``. The STOP bank waits three cycles longer, so its ``drain_start`` and its
+full record come in cycle ``s + 1,028``, three cycles after ``list_flush``, and the
+readout sees ``list_priority`` two cycles before that record is valid. A simulation
+assertion checks that order, and ``make core-smoke`` checks both delays.
 
 Each bank keeps a cycle count from the opening of its first pixel, saturating, which
 is latched when the bank closes and read as ``record_length`` of its full record, so a
@@ -77,6 +81,30 @@ A late increment reported by a histogram sets word 2 bit 8 in the next pixel rec
 header that the readout writes, because the header of the affected record has
 already been sent when its bank drains.
 
+SCA windows
+~~~~~~~~~~~
+
+The 16 ``SCA_WINDOW`` registers (offsets 0x20 to 0x2F) hold a 12-bit low and high
+run spectrum bin each in LUT RAM. LUT RAM has no reset, so the 4,096-cycle clear after
+a core reset writes 0x000FFF into every window, which reads as 0x00000FFF and is off.
+A write is taken only while ``run_state`` is idle, the clear has ended and no START
+write is in flight. A START write is registered before ``run_state`` moves, so a
+window write in the next cycle is refused too. Any other window write ends with
+``BUSY`` and changes nothing, and a read is always answered.
+
+In the start phase ``run_control`` copies the windows to the histograms on
+``window_load``, ``window_index``, ``window_low`` and ``window_high``, one window per
+cycle from the first cycle of the phase. The copy reads the windows through the
+register read multiplexer, so it waits for one cycle whenever a register access
+arrives. It ends long before the 512-cycle phase does, and a simulation assertion
+fails if a run starts before all 16 windows are copied.
+
+``window_loss`` carries, per bank, the OR over the channels of the histograms' loss
+flags. The flag of a bank is latched when its drain starts and collects further
+losses until the full record leaves, because the histograms clear their flags when
+their drain ends. ``record_window_loss`` is that flag for a full record and 0 for a
+short one.
+
 Markers
 ~~~~~~~
 
@@ -87,71 +115,78 @@ written in the same cycle as a pixel marker goes first.
 Ports
 ~~~~~
 
-========================  =====  ====  ===================================================
-Port                      Dir    Bits  Function
-========================  =====  ====  ===================================================
-``reg_*``                 in/out       registers 0x1000-0x10FF, offset in ``reg_addr``
-``pixel_adv_in``          in     1     pin, asynchronous
-``gate_in``               in     1     pin, asynchronous
-``trig_in``               in     1     pin, asynchronous
-``sync_in``               in     1     pin, asynchronous
-``pixel_adv_out``         out    1     4-cycle pulse per advance
-``trig_out``              out    1     4-cycle pulse per trigger of a masked channel
-``mem_clear``             out    1     run timing, see Run timing
-``clearing``              out    1     high during the 4,096-cycle clear after reset
-``run_start``             out    1     run timing
-``running``               out    1     run timing
-``timestamp``             out    48    run timing
-``pixel_tag``             out    4     run timing
-``sync_gen``              out    2     run timing
-``sync_low``              out    8     sync count bits 7:0, for the gap marker
-``gate_inhibit``          out    1     run timing
-``ext_trigger``           out    1     ``trig_in`` rising edge, one cycle, to the trace
-                                       buffers
-``list_enable``           out    1     ``RUN_CTRL.LIST`` latched at START
-``pix_shift``             out    3     ``HIST_SHIFT`` latched at START
-``run_shift``             out    3     ``HIST_SHIFT`` latched at START
-``channel_trigger``       in     8     ``trigger`` of each channel
-``adc_lost``              in     2     per ADC, high while its channels are lost
-``heartbeat_lost``        in     2     from ``adc_receiver``
-``fifo_error``            in     2     from ``adc_receiver``
-``phase_warning``         in     2     from ``adc_receiver``
-``calibrate_done``        in     2     from ``adc_receiver``, sets ``RX_PHASE.EDGE``
-``calibrate_edge``        in     2     from ``adc_receiver``, the edge calibration chose
-``phase_quadrant``        in     2x2   from ``adc_receiver``, read in ``RX_PHASE``
-``phase_votes``           in     2x12  from ``adc_receiver``, read in ``RX_PHASE``
-``rx_edge``               out    2     ``RX_PHASE.EDGE`` of each ADC
-``rx_delay``              out    2x3   ``RX_DELAY`` of each ADC
-``tag_bank``              out    16    to the histograms
-``drain_start``           out    1     to the histograms
-``drain_bank``            out    1     to the histograms
-``drain_busy``            in     8     from the histograms
-``late_increment``        in     8     from the histograms
-``run_clear``             out    8     ``RUN_SPEC_CLEAR`` pulse per channel
-``marker_valid``          out    1     to ``event_list``
-``marker_record``         out    64    to ``event_list``
-``list_level``            in     13    from ``event_list``, read as ``LIST_STATUS``
-``list_flush_cycles``     out    17    ``LIST_FLUSH`` x 65, latched at START
-``list_flush``            out    1     one cycle at the end of the STOP pixel's hold
-``list_dropped``          in     32    from ``event_list``, read as ``LIST_DROPPED``
-``record_valid``          out    1     pixel record descriptor to ``readout``
-``record_ready``          in     1     from ``readout``
-``record_pixel``          out    32    pixel number
-``record_full``           out    1     1 full record, 0 short record (``OVERRUN``)
-``record_merged``         out    1     ``MERGED``
-``record_loss``           out    8     channels flagged by receiver loss
-``record_late``           out    1     late increment
-``record_length``         out    32    pixel length in cycles, the bank's summed length
-                                       for a full record, saturating
-``record_start``          out    48    timestamp at the start of the pixel
-``record_drained``        in     1     from ``readout``, last drain word taken
-``read_req``              out    1     ``READ_REQ`` write, one cycle
-``read_kind``             out    4     ``READ_REQ`` bits 3:0
-``read_channel``          out    3     ``READ_REQ`` bits 6:4
-``status_valid``          out    1     ``CORE_READY`` request
-``status_ready``          in     1     from ``readout``
-``status_code``           out    16    status code
-========================  =====  ====  ===================================================
+========================  ======  ====  ===================================================
+Port                      Dir     Bits  Function
+========================  ======  ====  ===================================================
+``reg_*``                 in/out        registers 0x1000-0x10FF, offset in ``reg_addr``
+``pixel_adv_in``          in      1     pin, asynchronous
+``gate_in``               in      1     pin, asynchronous
+``trig_in``               in      1     pin, asynchronous
+``sync_in``               in      1     pin, asynchronous
+``pixel_adv_out``         out     1     4-cycle pulse per advance
+``trig_out``              out     1     4-cycle pulse per trigger of a masked channel
+``mem_clear``             out     1     run timing, see Run timing
+``clearing``              out     1     high during the 4,096-cycle clear after reset
+``run_start``             out     1     run timing
+``running``               out     1     run timing
+``timestamp``             out     48    run timing
+``pixel_tag``             out     4     run timing
+``sync_gen``              out     2     run timing
+``sync_low``              out     8     sync count bits 7:0, for the gap marker
+``gate_inhibit``          out     1     run timing
+``ext_trigger``           out     1     ``trig_in`` rising edge, one cycle, to the trace
+                                        buffers
+``list_enable``           out     1     ``RUN_CTRL.LIST`` latched at START
+``pix_shift``             out     3     ``HIST_SHIFT`` latched at START
+``run_shift``             out     3     ``HIST_SHIFT`` latched at START
+``channel_trigger``       in      8     ``trigger`` of each channel
+``adc_lost``              in      2     per ADC, high while its channels are lost
+``heartbeat_lost``        in      2     from ``adc_receiver``
+``fifo_error``            in      2     from ``adc_receiver``
+``phase_warning``         in      2     from ``adc_receiver``
+``calibrate_done``        in      2     from ``adc_receiver``, sets ``RX_PHASE.EDGE``
+``calibrate_edge``        in      2     from ``adc_receiver``, the edge calibration chose
+``phase_quadrant``        in      2x2   from ``adc_receiver``, read in ``RX_PHASE``
+``phase_votes``           in      2x12  from ``adc_receiver``, read in ``RX_PHASE``
+``rx_edge``               out     2     ``RX_PHASE.EDGE`` of each ADC
+``rx_delay``              out     2x3   ``RX_DELAY`` of each ADC
+``tag_bank``              out     16    to the histograms
+``drain_start``           out     1     to the histograms
+``drain_bank``            out     1     to the histograms
+``drain_busy``            in      8     from the histograms
+``late_increment``        in      8     from the histograms
+``run_clear``             out     8     ``RUN_SPEC_CLEAR`` pulse per channel
+``sca_mode``              out     1     ``PIX_CTRL.SCA`` latched at START
+``window_load``           out     1     one cycle per window copied in the start phase
+``window_index``          out     4     window copied, with ``window_load``
+``window_low``            out     12    its low bin
+``window_high``           out     12    its high bin
+``window_loss``           in      2     per bank, OR over the histograms' ``window_loss``
+``marker_valid``          out     1     to ``event_list``
+``marker_record``         out     64    to ``event_list``
+``list_level``            in      13    from ``event_list``, read as ``LIST_STATUS``
+``list_flush_cycles``     out     17    ``LIST_FLUSH`` x 65, latched at START
+``list_flush``            out     1     one cycle at the end of the STOP pixel's hold
+``list_dropped``          in      32    from ``event_list``, read as ``LIST_DROPPED``
+``record_valid``          out     1     pixel record descriptor to ``readout``
+``record_ready``          in      1     from ``readout``
+``record_pixel``          out     32    pixel number
+``record_full``           out     1     1 full record, 0 short record (``OVERRUN``)
+``record_merged``         out     1     ``MERGED``
+``record_loss``           out     8     channels flagged by receiver loss
+``record_late``           out     1     late increment
+``record_window_loss``    out     1     window counts lost in the pixels of a full record
+``record_length``         out     32    pixel length in cycles, the bank's summed length
+                                        for a full record, saturating
+``record_start``          out     48    timestamp at the start of the pixel
+``record_drained``        in      1     from ``readout``, last drain word taken
+``read_req``              out     1     ``READ_REQ`` write, one cycle
+``read_kind``             out     4     ``READ_REQ`` bits 3:0
+``read_channel``          out     3     ``READ_REQ`` bits 6:4
+``status_valid``          out     1     ``CORE_READY`` request
+``status_ready``          in      1     from ``readout``
+``status_code``           out     16    status code
+========================  ======  ====  ===================================================
 
 Parameters ``RESET_CLEAR_CYCLES`` (4,096), ``START_CLEAR_CYCLES`` (512),
 ``SWAP_HOLD_CYCLES`` (1,024) and ``MINIMUM_DWELL`` (2,048) hold the figures of
@@ -217,7 +252,26 @@ The histogram drain port is 32 bits wide, so a full pixel record takes at least
 8,222 core cycles (126 us). Each channel's drain stream carries its 1,024 spectrum
 words and then the three counter words of the drained bank. The readout takes the
 spectra of channels 0 to 7 and then returns to channel 0 for the counter words, so
-each stream waits at its first counter word until then. The trace buffer must put the trigger position in
+each stream waits at its first counter word until then.
+
+When ``sca_mode`` is high a full record is an SCA record of 158 words. The readout
+writes its header with word 2 bits 31:16 at 0, bit 9 from ``record_window_loss``,
+and word 5 bits 31:16 at 19, then takes 19 words from each drain stream, channel 0
+first, and no spectrum words. It takes one stream word per cycle, so with the drain
+words waiting the record takes 156 cycles from the idle cycle that picks it to
+``record_drained``. A list block of 256 records takes 258 cycles and a trace block
+517, each with its idle cycle, plus whatever the sources make the readout wait.
+Short records and spectrum records are the same in both modes, with word 2 bit 9 at
+0.
+
+``make core-budget`` runs ``run_control``, the readout, eight histograms and a trace
+buffer with the register stages of the top level. It puts a due list block of 256
+records and a trace read ahead of every SCA record at 2,048-cycle dwell and checks
+each record word against its own count of the events. Its figures are those of the
+budget in the functional specification (SCA mapping): each record takes 156 cycles
+from its pick to ``record_drained``, the bank is free 936 cycles after the hold ends,
+also for the STOP bank, whose drain starts three cycles after its hold ends, and a run
+spectrum block takes 4,105 cycles. The trace buffer must put the trigger position in
 bits 25:16 of its first word and zero in bits 2:0, where the readout inserts the
 channel number. A trace or spectrum read that never delivers its words stops the
 readout, because no time-out is kept.
@@ -226,46 +280,48 @@ When ``quiesce`` is high, ``up_valid`` is low from the next cycle on and
 ``quiesced`` is high in the same cycles. The two-entry output buffer keeps its
 words, so writing resumes where it stopped if ``quiesce`` falls without a reset.
 
-====================  =====  ======  ==================================================
-Port                  Dir    Bits    Function
-====================  =====  ======  ==================================================
-``timestamp``         in     32      timestamp bits 31:0, for run spectrum blocks
-``record_*``          in/out         descriptors from ``run_control``
-``drain_data``        in     8x32    histogram ``drain_data``
-``drain_valid``       in     8       histogram ``drain_valid``
-``drain_ready``       out    8       histogram ``drain_ready``
-``list_record``       in     64      from ``event_list``
-``list_valid``        in     1       from ``event_list``
-``list_ready``        out    1       to ``event_list``
-``list_level``        in     13      from ``event_list``
-``list_send``         in     1       from ``event_list``, a block is due
-``list_priority``     in     1       from ``event_list``, STOP flush records remain
-``list_block_start``  out    1       to ``event_list``, a block takes its size
-``read_req``          in     1       from ``run_control``
-``read_kind``         in     4       1 trace, 2 run spectrum, others ignored
-``read_channel``      in     3       from ``run_control``
-``trace_start``       out    8       trace_buffer ``read_start``
-``trace_data``        in     8x32    trace_buffer ``read_data``
-``trace_valid``       in     8       trace_buffer ``read_valid``
-``trace_ready``       out    8       trace_buffer ``read_ready``
-``spectrum_start``    out    8       histogram ``run_read_start``
-``spectrum_data``     in     8x32    histogram ``run_data``
-``spectrum_valid``    in     8       histogram ``run_valid``
-``spectrum_ready``    out    8       histogram ``run_ready``
-``status_valid``      in     1       from ``run_control``
-``status_ready``      out    1       to ``run_control``
-``status_code``       in     16      status packet word 1, words 2 and 3 are zero
-``up_data``           out    64      upstream FIFO, bits 31:0 first on the bridge
-``up_first``          out    2       first-word mark of each half
-``up_valid``          out    1       upstream FIFO write
-``up_ready``          in     1       upstream FIFO not full
-``quiesce``           in     1       from the reset controller, core clock
-``quiesced``          out    1       no write from this cycle on
-====================  =====  ======  ==================================================
+====================  ======  ======  ==================================================
+Port                  Dir     Bits    Function
+====================  ======  ======  ==================================================
+``timestamp``         in      32      timestamp bits 31:0, for run spectrum blocks
+``sca_mode``          in      1       from ``run_control``, held with each record
+``record_*``          in/out          descriptors from ``run_control``
+``drain_data``        in      8x32    histogram ``drain_data``
+``drain_valid``       in      8       histogram ``drain_valid``
+``drain_ready``       out     8       histogram ``drain_ready``
+``list_record``       in      64      from ``event_list``
+``list_valid``        in      1       from ``event_list``
+``list_ready``        out     1       to ``event_list``
+``list_level``        in      13      from ``event_list``
+``list_send``         in      1       from ``event_list``, a block is due
+``list_priority``     in      1       from ``event_list``, STOP flush records remain
+``list_block_start``  out     1       to ``event_list``, a block takes its size
+``read_req``          in      1       from ``run_control``
+``read_kind``         in      4       1 trace, 2 run spectrum, others ignored
+``read_channel``      in      3       from ``run_control``
+``trace_start``       out     8       trace_buffer ``read_start``
+``trace_data``        in      8x32    trace_buffer ``read_data``
+``trace_valid``       in      8       trace_buffer ``read_valid``
+``trace_ready``       out     8       trace_buffer ``read_ready``
+``spectrum_start``    out     8       histogram ``run_read_start``
+``spectrum_data``     in      8x32    histogram ``run_data``
+``spectrum_valid``    in      8       histogram ``run_valid``
+``spectrum_ready``    out     8       histogram ``run_ready``
+``status_valid``      in      1       from ``run_control``
+``status_ready``      out     1       to ``run_control``
+``status_code``       in      16      status packet word 1, words 2 and 3 are zero
+``up_data``           out     64      upstream FIFO, bits 31:0 first on the bridge
+``up_first``          out     2       first-word mark of each half
+``up_valid``          out     1       upstream FIFO write
+``up_ready``          in      1       upstream FIFO not full
+``quiesce``           in      1       from the reset controller, core clock
+``quiesced``          out     1       no write from this cycle on
+====================  ======  ======  ==================================================
 
 The parameter ``EXTENSION_WORDS`` (3) gives the per-channel extension words in
 pixel record word 5 and in the record length. The extension words are appended
-after the eighth spectrum.
+after the eighth spectrum. An SCA record has ``EXTENSION_WORDS`` + 16 words per
+channel.
 
 core_regs
 ---------
@@ -280,24 +336,24 @@ and so does every other address. While ``clearing`` is high every access ends wi
 and returned on ``tgt_ack`` one cycle after the units answer. For a broadcast
 write, the error of the lowest channel that reported one is returned.
 
-=====================  =====  ======  ===========================================
-Port                   Dir    Bits    Function
-=====================  =====  ======  ===========================================
-``clearing``           in     1       from ``run_control``
-``tgt_*``              in/out         core end of ``reg_handshake``
-``unit_write``         out    1       shared by every unit register port
-``unit_addr``          out    8       offset within the unit
-``unit_wdata``         out    32      shared by every unit register port
-``run_reg_req``        out    1       ``run_control`` register port
-``run_reg_ack``        in     1
-``run_reg_rdata``      in     32
-``run_reg_error``      in     4
-``channel_reg_req``    out    8       ``channel`` register ports
-``channel_reg_ack``    in     8
-``channel_reg_rdata``  in     8x32
-``channel_reg_error``  in     8x4
-``trace_reg_req``      out    8       ``trace_buffer`` register ports
-``trace_reg_ack``      in     8
-``trace_reg_rdata``    in     8x32
-``trace_reg_error``    in     8x4
-=====================  =====  ======  ===========================================
+=====================  ======  ======  ===========================================
+Port                   Dir     Bits    Function
+=====================  ======  ======  ===========================================
+``clearing``           in      1       from ``run_control``
+``tgt_*``              in/out          core end of ``reg_handshake``
+``unit_write``         out     1       shared by every unit register port
+``unit_addr``          out     8       offset within the unit
+``unit_wdata``         out     32      shared by every unit register port
+``run_reg_req``        out     1       ``run_control`` register port
+``run_reg_ack``        in      1
+``run_reg_rdata``      in      32
+``run_reg_error``      in      4
+``channel_reg_req``    out     8       ``channel`` register ports
+``channel_reg_ack``    in      8
+``channel_reg_rdata``  in      8x32
+``channel_reg_error``  in      8x4
+``trace_reg_req``      out     8       ``trace_buffer`` register ports
+``trace_reg_ack``      in      8
+``trace_reg_rdata``    in      8x32
+``trace_reg_error``    in      8x4
+=====================  ======  ======  ===========================================

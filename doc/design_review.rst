@@ -349,7 +349,7 @@ covered" names a test that does not exist yet.
      - medium
      - ``list_flush`` pulses when the swap hold of the STOP pixel ends. Every record then
        in the list FIFO is due, ``list_priority`` holds the last pixel record back until
-       they have left, and the drain of the STOP bank starts two cycles later than an
+       they have left, and the drain of the STOP bank starts three cycles later than an
        advance's.
      - ``make core-smoke`` and ``make core-selfcheck`` (flush timing, priority count), a
        simulation assertion in ``run_control``, scenario u (``make test-top-counters``:

@@ -135,11 +135,12 @@ Reset       Effect on the bridge and the FIFOs
 usb         The framer sends 16,384 fill words, then ``USB_RESYNC``. The receiver ignores
             host words until it has seen 512 consecutive fill words. A command cut by the
             reset is never published. The readers of ``upstream_fifo`` and ``reply_fifo``
-            drop words up to the next first word. A reader that dropped words reports them in
-            ``UPSTREAM_DISCARD`` before the next packet, with word 3 set to 0 for
-            ``upstream_fifo`` and 1 for ``reply_fifo``. Words that the bridge had already
-            taken are lost and not counted. These are up to two words of each FIFO in the
-            framer's input queues and up to 16 words in the transmit queue.
+            drop words up to the next first word. The words that the bridge had taken from
+            a FIFO and the host had not (up to two in the framer's input queue and up to 16
+            in the transmit queue, 18 at most) are added to the count of that FIFO's reader.
+            A nonzero total is reported in ``UPSTREAM_DISCARD`` before the next packet of
+            that FIFO, with word 3 set to 0 for ``upstream_fifo`` and 1 for ``reply_fifo``.
+            Every word written into either FIFO therefore reaches the host or is counted.
 core        ``up_ready`` is low during the reset. After it, the write side stores one
             restart entry before it takes a word. A data packet cut by the reset is padded
             with fill words to its ``LENGTH`` and followed by ``TRUNCATED`` (header of the
@@ -160,6 +161,47 @@ both        ``both_reset`` empties a FIFO. Use it only when the clock of one sid
 ==========  ==================================================================================
 
 Discard counts saturate at 65,535.
+
+Words inside the bridge
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The framer keeps a count for each FIFO of the words that are inside the bridge. A
+word is counted when it enters an input queue, restart entries excepted, and leaves
+the count when the host takes it or when the framer skips it between packets. Every
+entry of the transmit queue carries a four-bit tag. Two bits name the FIFO of a data
+or reply word, and the other two mark the last word of an ``UPSTREAM_DISCARD`` for
+one FIFO. The tag of a driven word travels with it to the edge at which ``TXE_N``
+shows whether the host took it.
+
+Each FIFO also has an owed count of 16 bits, the words lost to usb resets that no
+report has delivered. The framer changes it as follows:
+
+=============================================  ==============================================
+Event                                          Owed count
+=============================================  ==============================================
+first cycle after a usb reset                  adds the reader's discard count from before
+                                               the reset, unless the host has taken the
+                                               report that carried it
+second cycle after a usb reset                 adds the words that were inside the bridge
+host takes the last word of the report         cleared
+=============================================  ==============================================
+
+``UPSTREAM_DISCARD`` carries the owed count plus the reader's count since the latest
+reset, saturated at 65,535, and goes out once the reader has found its next first word
+and the total is not zero. A report that waits in the transmit queue, or a reader
+still discarding, is therefore not lost to a second usb reset. Both counts of the
+first reset go into the report that follows the second. The counts, the owed counts
+and the framer's copies of the reader counts have no reset, so they keep their values
+through the reset that they count, and they start from zero at configuration.
+
+The count is exact only if no word moves as the reset asserts. ``usb_bridge`` takes
+its quiesce input into a register, and one cycle later it drives no further word and
+takes no word from its input queues, so the last count change comes three cycles
+after the quiesce rises. The reset sequencer asserts the usb reset only after it has
+seen the quiesce through its two-flop synchronizer, which is at least two ctrl
+cycles (40 ns, four usb cycles) after the quiesce rises. A usb reset from a loss of
+lock of ``pll_usb`` is not quiesced, so its count can be wrong, and ``both_reset``
+empties both FIFOs without a count in that case anyway.
 
 Integration
 -----------
@@ -185,8 +227,10 @@ while it is in reset. ``bridge_control`` holds it low during the ctrl reset and 
 ``usb_wakeup_n`` released. Give it the power-up reset of the ctrl domain.
 
 Assert ``both_reset`` with every domain reset at power-up, because nothing else clears
-the FIFO pointers. Drive the three usb quiesce inputs (``upstream_fifo.usb_quiesce``,
-``cmd_fifo.usb_quiesce``, ``reply_fifo.usb_quiesce``) from one usb-domain signal.
+the FIFO pointers. Drive the four usb quiesce inputs (``usb_bridge.quiesce``,
+``upstream_fifo.usb_quiesce``, ``cmd_fifo.usb_quiesce``, ``reply_fifo.usb_quiesce``)
+from one usb-domain signal. The bridge counts the words that a usb reset takes with
+it exactly only when the quiesce rises at least four usb cycles before the reset.
 
 Ports
 -----
@@ -200,6 +244,8 @@ usb_bridge
 Port                     Dir    Width  Function
 =======================  =====  =====  ========================================================
 ``clk``, ``rst``         in            usb clock, usb reset
+``quiesce``              in            drive no word and take none from the input queues,
+                                       from the next cycle on
 ``usb_data_in``          in     32     ``usb_data`` pins
 ``usb_data_out``         out    32     data to the pins, from the output registers
 ``usb_be_in``            in     4      ``usb_be`` pins
@@ -354,25 +400,28 @@ one target for all clocks. The run records are in ``runs/ooc``.
 ==================  =======  ===================================  ============  =====  ===
 Unit                Target   Fmax, routed                         TRELLIS_COMB  FF     EBR
 ==================  =======  ===================================  ============  =====  ===
-``usb_bridge``      133 MHz  166.47 MHz                           635           502    0
+``usb_bridge``      133 MHz  145.88 MHz                           871           576    0
 ``upstream_fifo``   133 MHz  162.26 MHz (usb), 214.82 MHz (core)  353           282    2
 ``cmd_fifo``        133 MHz  171.94 MHz (usb), 166.36 MHz (ctrl)  272           246    1
 ``reply_fifo``      133 MHz  165.04 MHz (usb), 172.00 MHz (ctrl)  353           274    1
 ``bridge_control``  87 MHz   336.13 MHz                           29            17     0
-Total                                                             1,642         1,321  4
+Total                                                             1,878         1,395  4
 ==================  =======  ===================================  ============  =====  ===
 
 ``make usb-ooc`` also places the bridge and the three FIFOs together
 (``tb/usb/usb_domain.sv``), because a unit run alone does not time the paths between the
-bridge and the FIFO read sides. That run reaches 154.75 MHz on the usb clock, where the
-critical path is the block RAM output of ``upstream_fifo`` into a queue slot (5.05 ns
-clock to output and 1.42 ns of route).
+bridge and the FIFO read sides. That run reaches 143.97 MHz on the usb clock. Its
+critical path, like that of the bridge alone, runs from a discard pending flag through
+the select of the due FIFO and the saturating report adder into ``status_arg1``
+(6.95 ns, 4.49 ns of it routing).
 
 The ``dual_clock_fifo`` read side is timed alone at 165.26 MHz. The requirements give
-2,000 LUTs and 4 EBR to the bridge and the register bus together. These units use 1,642
+2,000 LUTs and 4 EBR to the bridge and the register bus together. These units use 1,878
 logic cells (``TRELLIS_COMB``, which counts each carry cell as two) and all 4 EBR. The
-framer's input queues and the registered push cost 92 logic cells and 183 flops. The
-transmit queue adds 8 ``TRELLIS_RAMW`` cells.
+framer's input queues and the registered push cost 92 logic cells and 183 flops, and
+the count of the words inside the bridge with the owed counts 236 logic cells and 74
+flops. The transmit
+queue and its FIFO tags add 9 ``TRELLIS_RAMW`` cells.
 
 ``make usb-smoke`` runs ``tb/usb/smoke_usb.sv`` in Icarus with a bridge host model,
 a packet source on the core side and a command executor on the ctrl side. It covers the
@@ -384,6 +433,29 @@ while the host holds ``TXE_N`` high, so that the bridge still holds words when
 ``writer_stopped`` rises. A packet cut by a core reset must keep every word written
 before the reset. It asserts ``both_reset`` only at power-up and never while a clock
 is stopped.
+
+The usb resets of the smoke test raise the quiesce four usb cycles ahead, as the reset
+sequencer does at the least. Besides the usb reset inside a packet, the test resets
+the usb side once with ``TXE_N`` held high, the transmit queue full of data words
+and both input queues full (18 data and 2 reply words inside the bridge), and three
+more times at different points of a packet with host stalls. After the reset with
+full queues, ``UPSTREAM_DISCARD`` must count the lost packet whole (514 words) ahead of
+the next packet, and the lost reply whole (8 words) ahead of the next reply. After
+each reset, the words written into each FIFO must equal the words the host received
+plus the words counted in ``UPSTREAM_DISCARD``.
+
+Two more cases reset the usb side twice. In the first, ``TXE_N`` stays high across
+both resets, so no report can leave. The first reset takes a packet of 514 words and
+a reply of 8, and the second takes the next packet of 100 words after the data reader
+has found it, while the reply reader is still discarding. The report that follows
+must count 614 and 8 words. In the second, the host holds ``TXE_N`` high from
+``USB_RESYNC`` on, so the report of a reset inside a packet waits in the transmit
+queue when the next reset comes, and one report must then cover both resets.
+
+``make usb-smoke-uncounted`` runs the same test with ``BRIDGE_UNCOUNTED_LOSS``
+defined, which drops the bridge's own count and forgets every unreported count at a
+reset, as the bridge of release 1.1 did. It passes only when the seven count checks
+named in ``mk/usb.mk`` fail.
 
 ``make usb-smoke-fifo`` runs ``tb/usb/smoke_fifo.sv``, which drives the three FIFOs
 directly. Their readers take words with ready held high, toggled every cycle, held low

@@ -156,8 +156,11 @@ effect, so it can be retried safely.
 Code   Status            Arguments
 =====  ================  ==============================================================
 1      USB_RESYNC        none; the usb side was reset and sent a fill run
-2      UPSTREAM_DISCARD  word 2: words discarded by a reader after its reset, word 3: 0
-                         for the upstream FIFO, 1 for the reply FIFO
+2      UPSTREAM_DISCARD  word 2: words of one FIFO lost to a usb reset, both those that
+                         its reader discarded and those already inside the bridge,
+                         word 3: 0 for the upstream FIFO, 1 for the reply FIFO. It
+                         comes ahead of the next packet from that FIFO. Every word
+                         written into the FIFO reaches you or is counted here.
 3      TRUNCATED         word 2: header of the packet cut by a core reset, word 3: fill
                          words that padded it
 4      COMMAND_DISCARD   word 2: words discarded by the command reader after its reset,
@@ -592,14 +595,13 @@ Core accesses after a write of             They are answered normally until the 
                                            packet marks the end. The access at which
                                            each phase begins is free.
 The reply to a write of ``RESET_CTRL``     It arrives before the fill run, or after
-bit 3 (usb)                                ``USB_RESYNC``, or is cut by the fill run.
-                                           The words of a cut reply that were still in
-                                           the reply FIFO are counted in
-                                           ``UPSTREAM_DISCARD`` (word 3 is 1), and up
-                                           to 18 words already inside the bridge are
-                                           lost uncounted. Which outcome occurs is
-                                           free, so take ``USB_RESYNC`` as the
-                                           confirmation.
+bit 3 (usb)                                ``USB_RESYNC``, or is cut by the fill run,
+                                           or is lost whole. Every word of it that you
+                                           did not receive is counted in
+                                           ``UPSTREAM_DISCARD`` (word 3 is 1), which
+                                           comes ahead of the next reply. Which
+                                           outcome occurs is free, so take
+                                           ``USB_RESYNC`` as the confirmation.
 A reset or realignment request for a       It is ignored, and the running sequence goes
 domain or ADC already in its sequence      on.
 =========================================  ============================================

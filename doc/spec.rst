@@ -515,13 +515,16 @@ lost as a late increment and sets the late increment bit of the next record head
 as a late pixel spectrum increment does.
 
 Each channel has one set of 16 window counts per pixel bank, beside the pixel counters.
-A set is final at the end of the swap hold, because the longest decision latency plus
-the queue's 64 cycles and the engine's waits stay below the 1,024-cycle swap hold. It
-is read after the three pixel counters, as extension words 3 to 18 of the channel, and
-each word is cleared as it is read, so the set is free for the bank's next pixel once
-its last word is read. Run start and a core reset clear both sets. An overrun pixel
-shares the bank of the current pixel, so a ``MERGED`` record carries the sums of the
-window counts too.
+A set is final at the end of the swap hold. An entry's last window count is written at
+most 67 cycles after its event reaches the histogram (two cycles into the queue, 15
+entries ahead at four cycles each, then its own four groups and the write-back), and the
+engine waits at most 16 cycles during a swap hold, when the hold of a STOP overlaps the
+drain of the other bank. The longest decision latency plus these 83 cycles stays below
+the 1,024-cycle swap hold. A set is read after the three pixel counters, as extension
+words 3 to 18 of the channel, and each word is cleared as it is read, so the set is free
+for the bank's next pixel once its last word is read. Run start and a core reset clear
+both sets. An overrun pixel shares the bank of the current pixel, so a ``MERGED`` record
+carries the sums of the window counts too.
 
 In SCA mode the output count counts accepted events whose run spectrum increment is
 made or whose run bin lies beyond the last bin, and ``HIST_OVER`` counts energies beyond
@@ -529,25 +532,30 @@ the last run spectrum bin only.
 
 The record drains at close to one word per cycle. After the end of the swap hold, the
 readout sends the record within 1,024 cycles, so before the next advance at the
-2,048-cycle dwell, even with one list block (257 cycles) and one trace block (516
-cycles) ahead of it:
+2,048-cycle dwell, even with one list block (258 cycles) and one trace block (520
+cycles) ahead of it. Each packet is counted from the cycle in which the readout picks
+it to the cycle in which it picks the next one. The histograms begin the drain when the
+hold ends, so the counter and window words wait in their drain streams and the record
+takes one word per cycle:
 
 =================================================  ======
 Term                                               Cycles
 =================================================  ======
-List block of 256 records                          257
-Trace block                                        516
-SCA record, 158 words, and the counter row waits   170
-Total                                              943
+List block of 256 records                          258
+Trace block, 3 of them waiting for its first word  520
+SCA record, 158 words                              156
+Hold end to list block, last word to free bank     2
+Total                                              936
 From the end of the swap hold to the next advance  1,024
 =================================================  ======
 
 The budget assumes that the upstream FIFO (1,024 words) has room for what the bridge
 has not yet taken, which holds for a host that takes at least 70 of every 100 bridge
-cycles. A run spectrum block (4,100 cycles) does not fit, so a run spectrum read during
-an SCA run merges pixels while the dwell is below 1,024 + 4,100 + 257 + 170 = 5,551
-cycles (85.4 us). A host stall of ``S`` cycles merges pixels while the dwell is below
-1,024 + ``S`` + 943 cycles, so 10,287 cycles (158 us) for a 128 us stall. Every merge is
+cycles. A run spectrum block (4,105 cycles) does not fit. The readout sends it after a
+list block and a trace block and before the record, so a run spectrum read during an
+SCA run merges pixels while the dwell is below 1,024 + 4,105 + 936 = 6,065 cycles
+(93.3 us). A host stall of ``S`` cycles merges pixels while the dwell is below
+1,024 + ``S`` + 936 cycles, so 10,280 cycles (158 us) for a 128 us stall. Every merge is
 flagged by ``MERGED`` and ``OVERRUN`` and loses no count.
 
 Summed over the full records of a run, the count of window ``w`` of a channel equals

@@ -38,7 +38,7 @@ $(CORE_BUILD)/smoke_%.ok: tb/core/smoke_%.sv rtl/core/%.sv $(CORE_SYNC)
 
 # Run the smoke tests on planted faults. Each line of a fault list names the
 # check that must fail once its sed expression is applied to a copy of the unit.
-CORE_FAULTED := event_list run_control
+CORE_FAULTED := event_list run_control readout
 
 core-selfcheck: $(CORE_FAULTED:%=$(CORE_BUILD)/selfcheck_%.ok)
 
@@ -49,6 +49,40 @@ $(CORE_BUILD)/selfcheck_%.ok: tests/cases/core/%_faults.txt tb/core/smoke_%.sv r
 	@{ tb/core/selfcheck.sh $* $< $(CORE_BUILD)/selfcheck/$* $(filter-out rtl/core/$*.sv,$(call core_sources,$*)); \
 	   echo $$? > $(CORE_BUILD)/selfcheck_$*.status; } | tee $(CORE_BUILD)/selfcheck_$*.log
 	@test "$$(cat $(CORE_BUILD)/selfcheck_$*.status)" = 0
+	@touch $@
+
+# SCA drain budget: run control, readout, eight histograms and a trace buffer
+# with the register stages of the top level, then the same bench on planted
+# faults in run control and the readout
+CORE_BUDGET_RTL := $(CORE_SYNC) rtl/core/run_control.sv rtl/core/readout.sv \
+                   $(sort $(wildcard rtl/histogram/*.sv)) rtl/top/stream_register.sv \
+                   rtl/trace/trace_buffer.sv
+CORE_BUDGET_FAULTED := readout run_control
+
+.PHONY: core-budget core-budget-selfcheck
+
+core-budget: $(CORE_BUILD)/sca_budget.ok
+
+$(CORE_BUILD)/sca_budget.ok: tb/core/sca_budget.sv $(CORE_BUDGET_RTL)
+	@mkdir -p $(@D)
+	@echo "core-budget: SCA records behind a list block and a trace block"
+	@iverilog -g2012 -o $(CORE_BUILD)/sca_budget.vvp tb/core/sca_budget.sv $(CORE_BUDGET_RTL) \
+	  > $(CORE_BUILD)/sca_budget.compile.log 2>&1 \
+	  || { cat $(CORE_BUILD)/sca_budget.compile.log; exit 1; }
+	@timeout 300 vvp -n $(CORE_BUILD)/sca_budget.vvp | tee $(CORE_BUILD)/sca_budget.log
+	@grep -qx '[1-9][0-9]* passed, 0 failed' $(CORE_BUILD)/sca_budget.log
+	@touch $@
+
+core-budget-selfcheck: $(CORE_BUDGET_FAULTED:%=$(CORE_BUILD)/budget_selfcheck_%.ok)
+
+$(CORE_BUILD)/budget_selfcheck_%.ok: tests/cases/core/sca_budget_%_faults.txt tb/core/sca_budget.sv \
+                                     $(CORE_BUDGET_RTL) tb/core/selfcheck.sh
+	@mkdir -p $(@D)
+	@echo "core-budget-selfcheck: $*"
+	@{ BENCH=tb/core/sca_budget.sv tb/core/selfcheck.sh $* $< $(CORE_BUILD)/selfcheck/sca_budget_$* \
+	     $(filter-out rtl/core/$*.sv,$(CORE_BUDGET_RTL)); \
+	   echo $$? > $(CORE_BUILD)/budget_selfcheck_$*.status; } | tee $(CORE_BUILD)/budget_selfcheck_$*.log
+	@test "$$(cat $(CORE_BUILD)/budget_selfcheck_$*.status)" = 0
 	@touch $@
 
 # Out-of-context timing at 87 MHz; the LUT and FF lines come from the
@@ -62,5 +96,5 @@ $(CORE_BUILD)/ooc/%.ok: rtl/core/%.sv $(CORE_SYNC) scripts/ooc_timing.sh
 	@touch $@
 
 LINTS += core-lint
-TESTS += core-smoke core-selfcheck
+TESTS += core-smoke core-selfcheck core-budget core-budget-selfcheck
 FULL  += core-ooc

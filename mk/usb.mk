@@ -24,7 +24,7 @@ usb_sources_usb_domain := -D BRIDGE_FABRIC_PINS $(USB_DOMAIN) $(USB_RTL)
 usb_freq_bridge_control := 87
 usb_freq = $(or $(usb_freq_$(1)),133)
 
-.PHONY: usb-lint usb-smoke usb-smoke-fifo usb-smoke-fifo-selfcheck usb-ooc usb-pins
+.PHONY: usb-lint usb-smoke usb-smoke-uncounted usb-smoke-fifo usb-smoke-fifo-selfcheck usb-ooc usb-pins
 
 # Lint every unit on its own, with and without the synthesis defines
 usb-lint: $(USB_BUILD)/lint.ok
@@ -49,8 +49,39 @@ $(USB_BUILD)/smoke_usb.ok: tb/usb/smoke_usb.sv $(USB_RTL)
 	@iverilog -g2012 -o $(USB_BUILD)/smoke_usb.vvp tb/usb/smoke_usb.sv $(USB_RTL) \
 	  > $(USB_BUILD)/smoke_usb.compile.log 2>&1 \
 	  || { cat $(USB_BUILD)/smoke_usb.compile.log; exit 1; }
-	@timeout 60 vvp -n $(USB_BUILD)/smoke_usb.vvp | tee $(USB_BUILD)/smoke_usb.log
+	@timeout 120 vvp -n $(USB_BUILD)/smoke_usb.vvp | tee $(USB_BUILD)/smoke_usb.log
 	@tail -n 1 $(USB_BUILD)/smoke_usb.log | grep -qx '[1-9][0-9]* passed, 0 failed'
+	@touch $@
+
+# The smoke test on a bridge that leaves its own lost words out of
+# UPSTREAM_DISCARD and forgets an unreported count at the next reset.
+# Passes only when each count check below fails.
+USB_UNCOUNTED_MUST_FAIL := \
+    "usb reset in a packet: upstream words written" \
+    "the lost packet is counted whole, 514 words" \
+    "the lost reply is counted whole, 8 words" \
+    "usb reset with full queues: reply words written" \
+    "two resets: both lost packets counted in one report, 614 words" \
+    "two resets: the lost reply counted whole, 8 words" \
+    "reset with the report in the transmit queue: upstream words written"
+
+usb-smoke-uncounted: $(USB_BUILD)/smoke_usb_uncounted.ok
+
+$(USB_BUILD)/smoke_usb_uncounted.ok: tb/usb/smoke_usb.sv $(USB_RTL)
+	@mkdir -p $(@D)
+	@echo "usb-smoke-uncounted: smoke_usb with BRIDGE_UNCOUNTED_LOSS, failures are expected"
+	@iverilog -g2012 -DBRIDGE_UNCOUNTED_LOSS -o $(USB_BUILD)/smoke_usb_uncounted.vvp tb/usb/smoke_usb.sv $(USB_RTL) \
+	  > $(USB_BUILD)/smoke_usb_uncounted.compile.log 2>&1 \
+	  || { cat $(USB_BUILD)/smoke_usb_uncounted.compile.log; exit 1; }
+	@timeout 120 vvp -n $(USB_BUILD)/smoke_usb_uncounted.vvp > $(USB_BUILD)/smoke_usb_uncounted.log 2>&1; \
+	  tail -n 1 $(USB_BUILD)/smoke_usb_uncounted.log
+	@tail -n 1 $(USB_BUILD)/smoke_usb_uncounted.log | grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' \
+	  || { echo "usb-smoke-uncounted: FAIL, the run did not end with failures"; exit 1; }
+	@missing=0; for name in $(USB_UNCOUNTED_MUST_FAIL); do \
+	  if grep -Fq "FAIL: $$name" $(USB_BUILD)/smoke_usb_uncounted.log; then echo "caught: $$name"; \
+	  else echo "NOT CAUGHT: $$name"; missing=$$((missing + 1)); fi; done; \
+	  if [ $$missing -ne 0 ]; then echo "usb-smoke-uncounted: FAIL, $$missing checks passed on the uncounted loss"; exit 1; fi
+	@echo "usb-smoke-uncounted: pass, the uncounted loss was caught"
 	@touch $@
 
 # FIFO read queues under toggling, stalled and random ready, in Icarus
@@ -117,5 +148,5 @@ $(USB_PINS)/pins.ok: tests/cases/usb/bridge_pins_top.sv $(USB_RTL) constraints/b
 	@touch $@
 
 LINTS += usb-lint
-TESTS += usb-smoke usb-smoke-fifo usb-smoke-fifo-selfcheck
+TESTS += usb-smoke usb-smoke-uncounted usb-smoke-fifo usb-smoke-fifo-selfcheck
 FULL  += usb-ooc usb-pins

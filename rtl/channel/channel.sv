@@ -20,6 +20,7 @@ module channel #(
   input  logic        adc_lost,
   input  logic        inhibit_pin,
   input  logic        hist_over,
+  input  logic        window_lost,
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [7:0]  reg_addr,
@@ -131,7 +132,7 @@ module channel #(
             reset_value = THR2_RESET[32 * filter_select +: 32];
           end
         endcase
-      8'h30, 8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38: begin
+      8'h30, 8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39: begin
         counter_read = 1'b1;
         if (reg_write)
           read_error = ERROR_READ_ONLY;
@@ -628,8 +629,8 @@ module channel #(
     .clk        (clk),
     .rst        (rst),
     .clear      (run_start),
-    .event_pulse({hist_over, reject_queue, reject_overrange, reject_inhibit, reject_pileup,
-                  event_valid && event_accept, trigger_9}),
+    .event_pulse({window_lost, hist_over, reject_queue, reject_overrange, reject_inhibit,
+                  reject_pileup, event_valid && event_accept, trigger_9}),
     .live_pulse (run_9 && !inh_9),
     .real_pulse (run_9),
     .read_index (reg_addr[3:0]),

@@ -4,7 +4,7 @@ module channel_counters (
   input  logic        clk,
   input  logic        rst,
   input  logic        clear,
-  input  logic [6:0]  event_pulse,   // input, output, four rejects, histogram over
+  input  logic [7:0]  event_pulse,   // input, output, four rejects, histogram over, window lost
   input  logic        live_pulse,
   input  logic        real_pulse,
   input  logic [3:0]  read_index,    // register offset minus 0x30
@@ -39,14 +39,14 @@ module channel_counters (
 
   // Event counters wait in LUT RAM and take turns at one saturating adder, one row
   // per cycle. Each row collects its pulses in a pending count between turns.
-  // Pulses of one source are at least two cycles apart, except the histogram's, so
-  // no pending count passes 7 in the seven cycles between two turns.
+  // No source pulses more than once a cycle, so no pending count passes 7 in the
+  // seven cycles between two turns.
   logic [2:0]      slot;
   logic            sweep;
   logic [7:0][2:0] pending;
   logic [7:0]      pulse;
 
-  assign pulse = {1'b0, event_pulse};
+  assign pulse = event_pulse;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -103,7 +103,7 @@ module channel_counters (
   logic [2:0]  read_row;
   logic [31:0] read_copy;
 
-  assign read_row = read_index[3] ? 3'd6 : read_index[2:0];
+  assign read_row = read_index[3] ? {2'b11, read_index[0]} : read_index[2:0];
 
   channel_lutram #(.WIDTH(32), .DEPTH(8)) read_copy_ram (
     .clk          (clk),

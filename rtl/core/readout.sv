@@ -6,6 +6,7 @@ module readout #(
   input  logic             clk,
   input  logic             rst,
   input  logic [31:0]      timestamp,
+  input  logic             sca_mode,
 
   // pixel records from run_control
   input  logic             record_valid,
@@ -15,6 +16,7 @@ module readout #(
   input  logic             record_merged,
   input  logic [7:0]       record_loss,
   input  logic             record_late,
+  input  logic             record_window_loss,
   input  logic [31:0]      record_length,
   input  logic [47:0]      record_start,
   output logic             record_drained,
@@ -69,6 +71,8 @@ module readout #(
   localparam int SPECTRUM_WORDS = 1024;
   localparam int PIXEL_LENGTH   = 6 + 8 * (SPECTRUM_WORDS + EXTENSION_WORDS);
   localparam int SHORT_LENGTH   = 6;
+  localparam int SCA_WORDS      = EXTENSION_WORDS + 16;
+  localparam int SCA_LENGTH     = 6 + 8 * SCA_WORDS;
   localparam int TRACE_WORDS    = 3 + 512;
   localparam int TRACE_LENGTH   = 1 + TRACE_WORDS;
   localparam int BINS           = 4096;
@@ -201,6 +205,8 @@ module readout #(
   logic        held_merged;
   logic [7:0]  held_loss;
   logic        held_late;
+  logic        held_sca;
+  logic        held_window_loss;
   logic [31:0] held_length;
   logic [47:0] held_start;
   logic [31:0] held_time;
@@ -215,15 +221,17 @@ module readout #(
 
   always_ff @(posedge clk)
     if (state == STATE_IDLE) begin
-      held_pixel  <= record_pixel;
-      held_full   <= record_full;
-      held_merged <= record_merged;
-      held_loss   <= record_loss;
-      held_late   <= record_late;
-      held_length <= record_length;
-      held_start  <= record_start;
-      held_time   <= timestamp;
-      held_code   <= status_code;
+      held_pixel       <= record_pixel;
+      held_full        <= record_full;
+      held_merged      <= record_merged;
+      held_loss        <= record_loss;
+      held_late        <= record_late;
+      held_sca         <= sca_mode;
+      held_window_loss <= record_window_loss;
+      held_length      <= record_length;
+      held_start       <= record_start;
+      held_time        <= timestamp;
+      held_code        <= status_code;
     end
 
   // Take at most 256 records per list block
@@ -286,8 +294,27 @@ module readout #(
   // Put the channel number into the first trace word
   assign stream_word  = ((state == STATE_TRACE_DATA) && word_count == 13'd0)
                         ? stream_data | {29'd0, channel} : stream_data;
-  assign pixel_header = {TYPE_PIXEL, 2'd0, !held_full, held_merged,
-                         held_full ? 24'(PIXEL_LENGTH) : 24'(SHORT_LENGTH)};
+  // Size the pixel record: full, SCA or short
+  logic [23:0] pixel_length;
+  logic [15:0] spectrum_words;
+  logic [15:0] extension_words;
+
+  always_comb
+    if (!held_full) begin
+      pixel_length    = 24'(SHORT_LENGTH);
+      spectrum_words  = '0;
+      extension_words = '0;
+    end else if (held_sca) begin
+      pixel_length    = 24'(SCA_LENGTH);
+      spectrum_words  = '0;
+      extension_words = 16'(SCA_WORDS);
+    end else begin
+      pixel_length    = 24'(PIXEL_LENGTH);
+      spectrum_words  = 16'(SPECTRUM_WORDS);
+      extension_words = 16'(EXTENSION_WORDS);
+    end
+
+  assign pixel_header = {TYPE_PIXEL, 2'd0, !held_full, held_merged, pixel_length};
   assign list_header  = {TYPE_LIST, 4'd0, 14'd0, list_count, 1'b0} + 32'd2;
 
   always_comb begin
@@ -305,9 +332,9 @@ module readout #(
         put_first = {1'b0, step == 2'd0};
         case (step)
           2'd0:    put_data = {held_pixel, pixel_header};
-          2'd1:    put_data = {held_length,
-                               held_full ? 16'(SPECTRUM_WORDS) : 16'd0, 7'd0, held_late, held_loss};
-          default: put_data = {held_full ? 16'(EXTENSION_WORDS) : 16'd0, held_start};
+          2'd1:    put_data = {held_length, spectrum_words, 6'd0,
+                               held_full & held_sca & held_window_loss, held_late, held_loss};
+          default: put_data = {extension_words, held_start};
         endcase
       end
       STATE_LIST_HEAD: begin
@@ -356,7 +383,8 @@ module readout #(
   always_comb
     case (state)
       STATE_PIXEL_DRAIN:  last_word = word_count == 13'(SPECTRUM_WORDS - 1);
-      STATE_PIXEL_COUNTS: last_word = word_count == 13'(EXTENSION_WORDS - 1);
+      STATE_PIXEL_COUNTS: last_word = word_count == (held_sca ? 13'(SCA_WORDS - 1)
+                                                              : 13'(EXTENSION_WORDS - 1));
       STATE_TRACE_DATA:   last_word = word_count == 13'(TRACE_WORDS - 1);
       default:            last_word = word_count == 13'(BINS - 1);
     endcase
@@ -422,7 +450,12 @@ module readout #(
           if (room) begin
             step <= step + 2'd1;
             if (step == 2'd2) begin
-              state   <= held_full ? STATE_PIXEL_DRAIN : STATE_IDLE;
+              if (!held_full)
+                state <= STATE_IDLE;
+              else if (held_sca)
+                state <= STATE_PIXEL_COUNTS;
+              else
+                state <= STATE_PIXEL_DRAIN;
               channel <= '0;
             end
           end
@@ -442,6 +475,7 @@ module readout #(
             end
           end
 
+        // An SCA record has no spectra and starts here
         STATE_PIXEL_COUNTS:
           if (take && last_word) begin
             channel <= channel + 3'd1;

@@ -40,6 +40,7 @@ module run_control #(
   output logic             list_enable,
   output logic [2:0]       pix_shift,
   output logic [2:0]       run_shift,
+  output logic             sca_mode,
   input  logic [7:0]       channel_trigger,
 
   // receivers
@@ -61,6 +62,11 @@ module run_control #(
   input  logic [7:0]       drain_busy,
   input  logic [7:0]       late_increment,
   output logic [7:0]       run_clear,
+  output logic             window_load,
+  output logic [3:0]       window_index,
+  output logic [11:0]      window_low,
+  output logic [11:0]      window_high,
+  input  logic [1:0]       window_loss,
 
   // event list
   output logic             marker_valid,
@@ -78,6 +84,7 @@ module run_control #(
   output logic             record_merged,
   output logic [7:0]       record_loss,
   output logic             record_late,
+  output logic             record_window_loss,
   output logic [31:0]      record_length,
   output logic [47:0]      record_start,
   input  logic             record_drained,
@@ -89,6 +96,7 @@ module run_control #(
   output logic [15:0]      status_code
 );
 
+  localparam logic [3:0]  ERROR_BUSY      = 4'd4;
   localparam logic [3:0]  ERROR_DECODE    = 4'd5;
   localparam logic [3:0]  ERROR_READ_ONLY = 4'd6;
   localparam logic [15:0] STATUS_CORE_READY = 16'd5;
@@ -97,6 +105,7 @@ module run_control #(
   localparam logic [2:0]  TYPE_PIXEL    = 3'd4;
   localparam int          RECORD_DEPTH  = 16;
   localparam int          FLUSH_MAXIMUM = 1000;
+  localparam int          WINDOWS       = 16;
 
   // Synchronize the timing lines
   //
@@ -130,6 +139,7 @@ module run_control #(
   logic        gate_setting;
   logic        ext_setting;
   logic        timer_setting;
+  logic        sca_setting;
   logic [31:0] dwell_setting;
   logic [1:0]  edge_setting;
   logic [1:0][2:0] delay_setting;
@@ -160,6 +170,7 @@ module run_control #(
       gate_setting         <= 1'b0;
       ext_setting          <= 1'b0;
       timer_setting        <= 1'b1;
+      sca_setting          <= 1'b0;
       dwell_setting        <= 32'd65000;
       edge_setting         <= '0;
       delay_setting        <= '0;
@@ -185,7 +196,7 @@ module run_control #(
       if (write_access)
         case (reg_addr)
           8'h00: {gate_setting, list_setting} <= reg_wdata[3:2];
-          8'h02: {timer_setting, ext_setting} <= reg_wdata[1:0];
+          8'h02: {sca_setting, timer_setting, ext_setting} <= {reg_wdata[3], reg_wdata[1:0]};
           8'h03: dwell_setting                <= reg_wdata;
           8'h06: delay_setting                <= {reg_wdata[10:8], reg_wdata[2:0]};
           8'h0C: preset_setting[31:0]         <= reg_wdata;
@@ -228,14 +239,41 @@ module run_control #(
   localparam logic [1:0] STATE_RUNNING  = 2'd2;
   localparam logic [1:0] STATE_STOPPING = 2'd3;
 
+  // SCA windows
+  //
+  // A window write is refused while a run is starting, running or stopping,
+  // and also in the cycle after a START write, before run_state has moved.
+  // LUT RAM has no reset, so the clear after reset writes every window off
+  // through the write port. The start broadcast reads the windows through
+  // the register read port and gives way to any register access.
+  (* ram_style = "distributed" *)
+  logic [23:0]        window_memory [WINDOWS];
+  logic               window_open;
+  logic               window_write;
+  logic [3:0]         window_select;
+  logic [23:0]        window_value;
+  logic [4:0]         window_next;
+  logic [11:0]        clear_count;
+
+  assign window_open   = (run_state == STATE_IDLE) & !start_write & !clearing;
+  assign window_write  = write_access & (reg_addr[7:4] == 4'h2) & window_open;
+  assign window_select = reg_req ? reg_addr[3:0] : window_next[3:0];
+  assign window_value  = window_memory[window_select];
+
+  always_ff @(posedge clk)
+    if (clearing)
+      window_memory[clear_count[3:0]] <= 24'h000_FFF;
+    else if (window_write)
+      window_memory[reg_addr[3:0]] <= {reg_wdata[27:16], reg_wdata[11:0]};
+
   always_comb begin
     read_value   = '0;
     access_error = '0;
-    case (reg_addr)
+    casez (reg_addr)
       8'h00: read_value = {22'd0, run_state == STATE_STARTING, run_state[1], 4'd0,
                            gate_setting, list_setting, 2'd0};
       8'h01: read_value = {22'd0, run_status};
-      8'h02: read_value = {30'd0, timer_setting, ext_setting};
+      8'h02: read_value = {28'd0, sca_setting, 1'b0, timer_setting, ext_setting};
       8'h03: read_value = dwell_setting;
       8'h04: read_value = {phase_votes[0], 14'd0, phase_quadrant[0], 3'd0, edge_setting[0]};
       8'h05: read_value = {phase_votes[1], 14'd0, phase_quadrant[1], 3'd0, edge_setting[1]};
@@ -253,11 +291,13 @@ module run_control #(
       8'h12: read_value = {21'd0, shift_setting};
       8'h13: read_value = {22'd0, flush_setting};
       8'h18, 8'h19: ;
+      8'h2?: read_value = {4'd0, window_value[23:12], 4'd0, window_value[11:0]};
       default: access_error = ERROR_DECODE;
     endcase
     if (reg_write && access_error == 4'd0)
-      case (reg_addr)
+      casez (reg_addr)
         8'h08, 8'h09, 8'h0A, 8'h0B, 8'h10, 8'h11: access_error = ERROR_READ_ONLY;
+        8'h2?: if (!window_open) access_error = ERROR_BUSY;
         default: ;
       endcase
   end
@@ -279,7 +319,6 @@ module run_control #(
       {read_channel, read_kind} <= reg_wdata[6:0];
 
   // Clear after reset, then request CORE_READY
-  logic [11:0] clear_count;
   logic        clear_done;
 
   assign clear_done = clear_count == 12'd0;
@@ -337,6 +376,27 @@ module run_control #(
 
   assign mem_clear = clearing | (run_state == STATE_STARTING);
 
+  // Copy the windows to the histograms, one a cycle, in the start phase
+  logic window_step;
+
+  assign window_step = (run_state == STATE_STARTING) & !window_next[4] & !reg_req;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      window_next <= 5'(WINDOWS);
+      window_load <= 1'b0;
+    end else begin
+      window_load <= window_step;
+      if (start_take)
+        window_next <= '0;
+      else if (window_step)
+        window_next <= window_next + 5'd1;
+    end
+
+  always_ff @(posedge clk)
+    if (window_step)
+      {window_index, window_high, window_low} <= {window_next[3:0], window_value};
+
   // Latch the run parameters
   logic        ext_enable;
   logic        timer_enable;
@@ -354,6 +414,7 @@ module run_control #(
       gate_enable       <= 1'b0;
       ext_enable        <= 1'b0;
       timer_enable      <= 1'b0;
+      sca_mode          <= 1'b0;
       dwell_before      <= '0;
       pix_shift         <= 3'd2;
       run_shift         <= 3'd2;
@@ -363,6 +424,7 @@ module run_control #(
       gate_enable       <= gate_setting;
       ext_enable        <= ext_setting;
       timer_enable      <= timer_setting;
+      sca_mode          <= sca_setting;
       dwell_before      <= (dwell_setting < 32'(MINIMUM_DWELL)) ? 32'(MINIMUM_DWELL - 1)
                                                                  : dwell_setting - 32'd1;
       pix_shift         <= shift_setting[2:0];
@@ -557,10 +619,11 @@ module run_control #(
   logic             stop_bank;
   logic             flush_settle;
   logic             stop_drain_wait;
+  logic             drain_window_loss;
 
-  // Hold the drain of the STOP bank for two cycles after list_flush, so
-  // list_priority is high at the readout before the run's last full record
-  // becomes valid there.
+  // Hold the drain of the STOP bank until two cycles after list_flush, three
+  // cycles past the end of its hold, so list_priority is high at the readout
+  // before the run's last full record becomes valid there.
   assign stop_drain_wait = (stop_hold | list_flush | flush_settle) & (queue_head_bank == stop_bank);
 
   assign drain_go   = !drain_active & queue_nonempty & queue_head_full & !stop_drain_wait
@@ -576,8 +639,16 @@ module run_control #(
       drain_emptied <= 1'b0;
       drain_start   <= 1'b0;
       drain_bank    <= 1'b0;
+      drain_window_loss <= 1'b0;
     end else begin
       drain_start <= drain_go;
+
+      // Keep the window loss flag of the draining bank until its record
+      // leaves, because the histograms clear theirs when their drain ends
+      if (drain_go)
+        drain_window_loss <= window_loss[queue_head_bank];
+      else
+        drain_window_loss <= drain_window_loss | window_loss[drain_bank];
 
       for (int b = 0; b < 2; b++)
         if (hold_count[b] != 11'd0)
@@ -672,6 +743,7 @@ module run_control #(
           queue_length, record_start} = queue_head;
   assign queue_head_full = record_full;
   assign record_length   = record_full ? drain_length : queue_length;
+  assign record_window_loss = record_full & drain_window_loss;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -751,6 +823,10 @@ module run_control #(
   always @(posedge clk)
     if (advance_take && pixel_waiting && !send_pixel)
       $error("run_control: pixel marker overwritten before it was sent");
+
+  always @(posedge clk)
+    if (enter_run && !window_next[4])
+      $error("run_control: run started before every window was copied");
 
   // Check that the full record of the STOP bank is offered no sooner than
   // two cycles after list_flush

@@ -20,6 +20,13 @@ module histogram #(
   input  logic [3:0]                  count_tag,
   input  logic                        count_live,
   input  logic                        count_input,
+  input  logic                        sca_mode,
+  input  logic                        window_load,
+  input  logic [3:0]                  window_index,
+  input  logic [11:0]                 window_low,
+  input  logic [11:0]                 window_high,
+  output logic                        window_lost,
+  output logic [1:0]                  window_loss,
   input  logic                        drain_start,
   input  logic                        drain_bank,
   output logic                        drain_busy,
@@ -63,8 +70,7 @@ module histogram #(
   end
 
   // Bin by shift and drop increments the spectra cannot take
-  logic                    drain_active;
-  logic                    drain_bank_held;
+  logic                    drain_active, drain_bank_held;
   logic [15:0]             pix_bin, run_bin;
   logic                    pix_over, run_over, pix_late;
   logic                    bin_pix_valid, bin_run_valid;
@@ -83,12 +89,10 @@ module histogram #(
       bin_pix_valid  <= 1'b0;
       bin_run_valid  <= 1'b0;
       hist_over      <= 1'b0;
-      late_increment <= 1'b0;
     end else begin
-      bin_pix_valid  <= in_valid && !pix_over && !pix_late;
+      bin_pix_valid  <= in_valid && !pix_over && !pix_late && !sca_mode;
       bin_run_valid  <= in_valid && !run_over;
-      hist_over      <= in_valid && (pix_over || run_over);
-      late_increment <= in_valid && pix_late;
+      hist_over      <= in_valid && (run_over || (pix_over && !sca_mode));
     end
   end
 
@@ -114,9 +118,7 @@ module histogram #(
   // Clear after reset. The sweep issues one operation per cycle from the
   // cycle after the first mem_clear cycle, so with no increments to wait for
   // it issues its last one before mem_clear falls.
-  logic pix_sweeping;
-  logic run_clearing;
-  logic sweep_start;
+  logic pix_sweeping, run_clearing, sweep_start;
 
   assign sweep_start = mem_clear && clear_needed;
 
@@ -136,13 +138,11 @@ module histogram #(
   // four below zero. The drain takes each word straight from memory, so the
   // wait lets the last increment accepted for the bank be written first.
   // The sweep of 2,048 words has time for the wait.
-  logic                     pix_fifo_pop;
-  logic                     pix_out_valid;
+  logic                     pix_fifo_pop, pix_out_valid;
   logic [PIX_BIN_BITS:0]    pix_count;
-  logic [FIFO_DEPTH_BITS:0] pix_credit;
-  logic                     pix_started, pix_waiting;
-  logic                     drain_begin, drain_issue, drain_done;
-  logic                     extension_issue;
+  logic [FIFO_DEPTH_BITS:0] pix_credit, credit_next;
+  logic                     pix_started, pix_waiting, drain_begin, drain_issue, drain_done;
+  logic                     extension_issue, window_read, windows_drained;
   logic [1:0]               extension_count;
   logic [2:0]               count_slot;
   logic                     pix_sweep_issue, pix_sweep_last;
@@ -159,10 +159,12 @@ module histogram #(
                            && pix_credit != FIFO_DEPTH[FIFO_DEPTH_BITS:0]
                            && count_slot + 3'd2 == {drain_bank_held, extension_count};
   assign drain_done      = drain_active && pix_started && pix_count[WORD_BITS] && extension_count == 2'd3
-                           && pix_credit == '0;
+                           && pix_credit == '0 && (windows_drained || !sca_mode);
   assign pix_sweep_issue = pix_sweeping && pix_started && !bin_pix_valid;
   assign pix_sweep_last  = pix_sweep_issue && &pix_count[PIX_BIN_BITS-1:0];
   assign pix_fifo_pop    = drain_valid && drain_ready;
+  assign credit_next     = pix_credit + (FIFO_DEPTH_BITS+1)'(drain_issue || extension_issue || window_read)
+                           - (FIFO_DEPTH_BITS+1)'(pix_fifo_pop);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -183,10 +185,7 @@ module histogram #(
         drain_active <= 1'b0;
       end
 
-      if ((drain_issue || extension_issue) && !pix_fifo_pop)
-        pix_credit <= pix_credit + 1'b1;
-      else if (pix_fifo_pop && !(drain_issue || extension_issue))
-        pix_credit <= pix_credit - 1'b1;
+      pix_credit <= credit_next;
     end
   end
 
@@ -211,9 +210,37 @@ module histogram #(
       extension_take  <= extension_entry;
     end
 
-  // Step the pixel address
+  // In SCA mode the window words follow the counter words, one a cycle. A
+  // read is decided a cycle ahead, so the window lanes take their read rows
+  // from flops, and its word reaches the FIFO a cycle after the read.
+  logic [4:0] window_count;
+  logic       window_take;
+
+  assign windows_drained = window_count[4];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      window_read <= 1'b0;
+      window_take <= 1'b0;
+    end else begin
+      window_read <= drain_active && sca_mode && extension_count == 2'd3 && !extension_entry
+                     && window_count + 5'(window_read) != 5'd16 && credit_next != FIFO_DEPTH[FIFO_DEPTH_BITS:0];
+      window_take <= window_read;
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      window_count <= '0;
+    else if (drain_begin)
+      window_count <= '0;
+    else if (window_read)
+      window_count <= window_count + 1'b1;
+
+  // Step the pixel address. An SCA drain starts at the counter words.
   always_ff @(posedge clk) begin
-    if (sweep_start || drain_begin)
+    if (drain_begin && sca_mode)
+      pix_count <= (PIX_BIN_BITS+1)'(2**WORD_BITS);
+    else if (sweep_start || drain_begin)
       pix_count <= -(PIX_BIN_BITS+1)'(4);
     else if (pix_sweep_issue || drain_issue || pix_waiting)
       pix_count <= pix_count + 1'b1;
@@ -297,8 +324,8 @@ module histogram #(
           pending[row] <= pending[row] + 3'(count_pulse[row]);
 
   // Add the pending count and the pulse of this cycle, and write zero while
-  // mem_clear is high or the row's extension word is taken. Every mem_clear
-  // lasts at least 512 cycles, so each row is cleared in it.
+  // mem_clear is high or the row's extension word is taken. A mem_clear
+  // therefore needs a full turn of the eight slots.
   logic [COUNTER_BITS-1:0] count_store [8];
   logic [COUNTER_BITS-1:0] count_value;
   logic [COUNTER_BITS:0]   count_total;
@@ -311,14 +338,66 @@ module histogram #(
   always_ff @(posedge clk)
     count_store[count_slot] <= (mem_clear || extension_take) ? '0 : count_value;
 
+  // SCA windows. An accepted event that is not late and lies within the run
+  // spectrum is queued for the window engine.
+  logic                    window_entry;
+  logic [COUNTER_BITS-1:0] window_word;
+  logic                    window_late;
+
+  assign window_entry = in_valid && sca_mode && !pix_late && !run_over;
+
+  hist_window #(
+    .BIN_BITS   (RUN_BIN_BITS),
+    .COUNT_BITS (COUNTER_BITS)
+  ) windows (
+    .clk             (clk),
+    .rst             (rst),
+    .mem_clear       (mem_clear),
+    .window_load     (window_load),
+    .window_index    (window_index),
+    .window_low      (window_low),
+    .window_high     (window_high),
+    .entry_valid     (window_entry),
+    .entry_bin       (run_bin[RUN_BIN_BITS-1:0]),
+    .entry_bank      (in_bank),
+    .entry_lost      (window_lost),
+    .entry_late      (window_late),
+    .window_loss     (window_loss),
+    .drain_begin     (drain_begin),
+    .drain_bank      (drain_bank),
+    .drain_end       (drain_done),
+    .drain_read      (window_read),
+    .drain_window    (window_count[3:0]),
+    .drain_word      (window_word)
+  );
+
+  // Merge the late entries of the window engine into the late increment
+  // pulses. The two can meet in one cycle, so a count of owed pulses keeps
+  // one pulse per dropped increment or entry.
+  logic       input_late;
+  logic [4:0] late_owed;
+  logic [5:0] late_total;
+
+  assign input_late = in_valid && pix_late;
+  assign late_total = 6'(late_owed) + 6'(input_late) + 6'(window_late);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      late_increment <= 1'b0;
+      late_owed      <= '0;
+    end else begin
+      late_increment <= late_total != '0;
+      late_owed      <= (late_total != '0) ? 5'(late_total - 6'd1) : '0;
+    end
+
   hist_fifo #(
     .WIDTH      (DRAIN_BITS),
     .DEPTH_BITS (FIFO_DEPTH_BITS)
   ) drain_fifo (
     .clk       (clk),
     .rst       (rst),
-    .push      (pix_out_valid || extension_take),
-    .push_data (extension_take ? DRAIN_BITS'(count_value) : pix_out_data),
+    .push      (pix_out_valid || extension_take || window_take),
+    .push_data (window_take ? DRAIN_BITS'(window_word) : extension_take ? DRAIN_BITS'(count_value) : pix_out_data),
     .pop       (pix_fifo_pop),
     .valid     (drain_valid),
     .data      (drain_data)
@@ -428,5 +507,55 @@ module histogram #(
   /* verilator lint_on PINCONNECTEMPTY */
 
   assign run_read_busy = run_reading || run_read_pending;
+
+`ifndef SYNTHESIS
+  // Check that run control never gives a draining bank a new pixel: no
+  // counter pulse lands in it and no pixel tag moves to it
+  logic [15:0] tag_bank_before;
+
+  always @(posedge clk)
+    tag_bank_before <= tag_bank;
+
+  always @(posedge clk)
+    if (drain_active && (live_pulse || input_pulse) && count_bank == drain_bank_held)
+      $error("histogram: counter pulse for bank %0d while it drains", drain_bank_held);
+
+  always @(posedge clk)
+    for (int tag = 0; tag < 16; tag++)
+      if (drain_active && tag_bank[tag] == drain_bank_held && tag_bank_before[tag] != drain_bank_held)
+        $error("histogram: pixel tag %0d moved to bank %0d while it drains", tag, drain_bank_held);
+
+  // Check the length of every mem_clear. The clear after a reset must outlast
+  // both sweeps, since an increment that reaches a bin ahead of its sweep is
+  // zeroed. The run sweep issues its last bin in the cycle after a clear of
+  // 2**RUN_BIN_BITS - 1 cycles, and the pixel sweep, which starts with a wait
+  // of four, in the cycle after one of 2**PIX_BIN_BITS + 3. Any other clear
+  // needs a full turn of the counter slots. The window rows and the window
+  // queue take one cycle, so they add nothing.
+  localparam int COUNTER_CLEAR   = 2**$bits(count_slot);
+  localparam int RUN_SWEEP_CLEAR = 2**RUN_BIN_BITS - 1;
+  localparam int PIX_SWEEP_CLEAR = 2**PIX_BIN_BITS + 3;
+  localparam int SWEEP_CLEAR     = RUN_SWEEP_CLEAR > PIX_SWEEP_CLEAR ? RUN_SWEEP_CLEAR : PIX_SWEEP_CLEAR;
+  localparam int RESET_CLEAR     = SWEEP_CLEAR > COUNTER_CLEAR ? SWEEP_CLEAR : COUNTER_CLEAR;
+  int clear_length;
+
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      clear_length <= 0;
+    end else if (mem_clear) begin
+      clear_length <= clear_length + 1;
+    end else begin
+      if (clear_length != 0 && reset_window && clear_length < RESET_CLEAR)
+        $error("histogram: mem_clear lasted %0d cycles after reset, %0d needed", clear_length, RESET_CLEAR);
+      if (clear_length != 0 && !reset_window && clear_length < COUNTER_CLEAR)
+        $error("histogram: mem_clear lasted %0d cycles, %0d needed", clear_length, COUNTER_CLEAR);
+      clear_length <= 0;
+    end
+
+  // Check that no increment comes between a reset and its clear
+  always @(posedge clk or posedge rst)
+    if (!rst && clear_needed && !mem_clear && inc_valid)
+      $error("histogram: increment before the clear after reset");
+`endif
 
 endmodule

@@ -225,9 +225,14 @@ module ballast_top (
   logic [7:0]  sync_low;
   logic        gate_inhibit, ext_trigger, list_enable;
   logic [2:0]  pix_shift, run_shift;
+  logic        sca_mode;
   logic [15:0] tag_bank;
   logic        drain_start, drain_bank;
   logic [7:0]  drain_busy, late_increment, run_clear;
+  logic        window_load;
+  logic [3:0]  window_index;
+  logic [11:0] window_low, window_high;
+  logic [1:0]  window_loss;
   logic        marker_valid;
   logic [63:0] marker_record;
   logic [12:0] list_level;
@@ -235,6 +240,7 @@ module ballast_top (
   logic [16:0] list_flush_cycles;
   logic        list_flush, list_send, list_priority, list_block_start;
   logic        record_valid, record_ready, record_full, record_merged, record_late, record_drained;
+  logic        record_window_loss;
   logic [31:0] record_pixel, record_length;
   logic [7:0]  record_loss;
   logic [47:0] record_start;
@@ -281,6 +287,7 @@ module ballast_top (
     .list_enable    (list_enable),
     .pix_shift      (pix_shift),
     .run_shift      (run_shift),
+    .sca_mode       (sca_mode),
     .channel_trigger(trigger_stage),
     .adc_lost       (adc_lost),
     .heartbeat_lost (heartbeat_lost),
@@ -298,6 +305,11 @@ module ballast_top (
     .drain_busy     (drain_busy),
     .late_increment (late_increment),
     .run_clear      (run_clear),
+    .window_load    (window_load),
+    .window_index   (window_index),
+    .window_low     (window_low),
+    .window_high    (window_high),
+    .window_loss    (window_loss),
     .marker_valid   (marker_valid),
     .marker_record  (marker_record),
     .list_level     (list_level),
@@ -311,6 +323,7 @@ module ballast_top (
     .record_merged  (record_merged),
     .record_loss    (record_loss),
     .record_late    (record_late),
+    .record_window_loss(record_window_loss),
     .record_length  (record_length),
     .record_start   (record_start),
     .record_drained (record_drained),
@@ -337,7 +350,8 @@ module ballast_top (
   logic [7:0][3:0]        event_pixel_tag;
   logic [7:0][3:0]        count_tag;
   logic [7:0]             count_live, count_input;
-  logic [7:0]             hist_over;
+  logic [7:0]             hist_over, window_lost;
+  logic [7:0][1:0]        channel_window_loss;
   logic [7:0][31:0]       drain_data, run_data, trace_data;
   logic [7:0]             drain_valid, drain_ready, run_valid, run_ready;
   logic [7:0]             spectrum_start;
@@ -470,6 +484,7 @@ module ballast_top (
       .adc_lost       (lost_stage),
       .inhibit_pin    (inhibit_stage),
       .hist_over      (hist_over[c]),
+      .window_lost    (window_lost[c]),
       .reg_req        (channel_req_stage),
       .reg_write      (write_stage),
       .reg_addr       (addr_stage),
@@ -499,6 +514,10 @@ module ballast_top (
     logic [2:0]  pix_shift_stage, run_shift_stage;
     logic        drain_start_stage, drain_bank_stage, run_clear_stage, spectrum_start_stage;
     logic        busy, late, busy_stage, late_stage;
+    logic        sca_stage, window_load_stage;
+    logic [3:0]  window_index_stage;
+    logic [11:0] window_low_stage, window_high_stage;
+    logic [1:0]  loss, loss_stage;
     logic [31:0] drain_word, run_word;
     logic        drain_word_valid, drain_word_ready, run_word_valid, run_word_ready;
 
@@ -509,22 +528,31 @@ module ballast_top (
         spectrum_start_stage <= 1'b0;
         busy_stage           <= 1'b0;
         late_stage           <= 1'b0;
+        window_load_stage    <= 1'b0;
+        loss_stage           <= '0;
       end else begin
         drain_start_stage    <= drain_start;
         run_clear_stage      <= run_clear[c];
         spectrum_start_stage <= spectrum_start[c];
         busy_stage           <= busy;
         late_stage           <= late;
+        window_load_stage    <= window_load;
+        loss_stage           <= loss;
       end
 
-    assign drain_busy[c]     = busy_stage;
-    assign late_increment[c] = late_stage;
+    assign drain_busy[c]          = busy_stage;
+    assign late_increment[c]      = late_stage;
+    assign channel_window_loss[c] = loss_stage;
 
     always_ff @(posedge clk_core) begin
-      tag_bank_stage   <= tag_bank;
-      pix_shift_stage  <= pix_shift;
-      run_shift_stage  <= run_shift;
-      drain_bank_stage <= drain_bank;
+      tag_bank_stage     <= tag_bank;
+      pix_shift_stage    <= pix_shift;
+      run_shift_stage    <= run_shift;
+      drain_bank_stage   <= drain_bank;
+      sca_stage          <= sca_mode;
+      window_index_stage <= window_index;
+      window_low_stage   <= window_low;
+      window_high_stage  <= window_high;
     end
 
     histogram spectra (
@@ -540,6 +568,13 @@ module ballast_top (
       .count_tag     (count_tag[c]),
       .count_live    (count_live[c]),
       .count_input   (count_input[c]),
+      .sca_mode      (sca_stage),
+      .window_load   (window_load_stage),
+      .window_index  (window_index_stage),
+      .window_low    (window_low_stage),
+      .window_high   (window_high_stage),
+      .window_lost   (window_lost[c]),
+      .window_loss   (loss),
       .drain_start   (drain_start_stage),
       .drain_bank    (drain_bank_stage),
       .drain_busy    (busy),
@@ -628,6 +663,13 @@ module ballast_top (
     );
   end
 
+  // Gather the window loss flags of each bank
+  always_comb begin
+    window_loss = '0;
+    for (int c = 0; c < 8; c++)
+      window_loss = window_loss | channel_window_loss[c];
+  end
+
   // Stage the accepted events on their way to the event list
   logic [7:0]             list_event_valid, list_event_no_cf;
   logic [7:0][1:0]        list_event_filter, list_event_sync_gen;
@@ -691,6 +733,7 @@ module ballast_top (
     .clk           (clk_core),
     .rst           (core_rst),
     .timestamp     (timestamp[31:0]),
+    .sca_mode      (sca_mode),
     .record_valid  (record_valid),
     .record_ready  (record_ready),
     .record_pixel  (record_pixel),
@@ -698,6 +741,7 @@ module ballast_top (
     .record_merged (record_merged),
     .record_loss   (record_loss),
     .record_late   (record_late),
+    .record_window_loss(record_window_loss),
     .record_length (record_length),
     .record_start  (record_start),
     .record_drained(record_drained),
@@ -995,6 +1039,7 @@ module ballast_top (
   usb_bridge bridge (
     .clk                (clk_usb),
     .rst                (usb_rst),
+    .quiesce            (usb_quiesce),
     .usb_data_in        (usb_data_in),
     .usb_data_out       (usb_data_out),
     .usb_be_in          (usb_be_in),

@@ -6,6 +6,7 @@ module usb_bridge #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        quiesce,
 
   input  logic [31:0] usb_data_in,
   output logic [31:0] usb_data_out,
@@ -93,6 +94,7 @@ module usb_bridge #(
   logic        leave_write;
   logic        drive_next;
   logic        got_word;
+  logic        holding;
 
   logic [31:0] queue [16];
   logic [4:0]  push_ptr;
@@ -107,6 +109,12 @@ module usb_bridge #(
   logic [31:0] push_word;
   logic        pushed;
   logic [31:0] pushed_word;
+  logic [3:0]  push_source;
+  logic [3:0]  pushed_source;
+  logic [3:0]  queue_source [16];
+  logic [3:0]  sent_source;
+  logic [3:0]  wrote_source;
+  logic [3:0]  taken;
 
   logic [ACTIVE_BITS-1:0] active_count;
 
@@ -117,6 +125,15 @@ module usb_bridge #(
     txe_n_q    <= usb_txe_n;
     rxf_n_q    <= usb_rxf_n;
     data_out_q <= queue[send_ptr[3:0]];
+  end
+
+  // Take the quiesce into a local register before it stops the bus and the
+  // framer
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      holding <= 1'b0;
+    else
+      holding <= quiesce;
   end
 
   assign usb_data_out = data_out_q;
@@ -134,10 +151,22 @@ module usb_bridge #(
   // route from a register. The room test counts the registered word as
   // already held, and reads only registers.
   always_ff @(posedge clk) begin
-    pushed_word <= push_word;
-    if (pushed)
-      queue[push_ptr[3:0]] <= pushed_word;
+    pushed_word   <= push_word;
+    pushed_source <= push_source;
+    if (pushed) begin
+      queue[push_ptr[3:0]]        <= pushed_word;
+      queue_source[push_ptr[3:0]] <= pushed_source;
+    end
   end
+
+  // Follow the tag of each driven word (its FIFO, or the end of a discard
+  // report) to the edge that takes it
+  always_ff @(posedge clk) begin
+    sent_source  <= queue_source[send_ptr[3:0]];
+    wrote_source <= sent_source;
+  end
+
+  assign taken = accepted ? wrote_source : 4'b0000;
 
   assign queue_level_next = queue_level + 5'(pushed) - 5'(accepted);
   assign queue_room       = !queue_full && !(queue_last && pushed);
@@ -151,7 +180,7 @@ module usb_bridge #(
   assign want_read    = !rxf_n_q && !command_almost_full;
   assign leave_write  = want_read && (!pending || txe_n_q || burst_done);
   assign keep_reading = want_read && !(burst_done && pending && !txe_n_q);
-  assign present      = bus == WRITE && !leave_write && !txe_n_q && pending;
+  assign present      = bus == WRITE && !leave_write && !txe_n_q && pending && !holding;
   assign drive_next   = (bus == WRITE && !leave_write) || bus == TURN_WAIT;
   assign rd_n_next    = (bus == OPEN || bus == READ) ? !keep_reading : 1'b1;
   assign got_word     = reading && !rxf_n_q;
@@ -257,9 +286,12 @@ module usb_bridge #(
     .reply_ready        (reply_ready),
     .reply_discard_done (reply_discard_done),
     .reply_discard_count(reply_discard_count),
+    .hold               (holding),
     .queue_room         (queue_room),
     .push               (push),
-    .push_word          (push_word)
+    .push_word          (push_word),
+    .push_source        (push_source),
+    .taken              (taken)
   );
 
   usb_receiver receiver (

@@ -20,9 +20,12 @@ module usb_framer (
   input  logic        reply_discard_done,
   input  logic [15:0] reply_discard_count,
 
+  input  logic        hold,
   input  logic        queue_room,
   output logic        push,
-  output logic [31:0] push_word
+  output logic [31:0] push_word,
+  output logic [3:0]  push_source,
+  input  logic [3:0]  taken
 );
 
   localparam logic [31:0] FILL          = 32'hF000_0000;
@@ -58,8 +61,6 @@ module usb_framer (
   logic        resync_pending;
   logic        data_discard_pending;
   logic        reply_discard_pending;
-  logic [15:0] data_discard_value;
-  logic [15:0] reply_discard_value;
   logic        writer_gone;
 
   logic [1:0]  offer;
@@ -75,6 +76,10 @@ module usb_framer (
   logic        data_held;
   logic        data_held_first;
   logic        data_held_break;
+  logic [1:0]  entered;
+  logic [1:0]  dropped;
+  logic [1:0]  entered_before;
+  logic [1:0]  dropped_before;
 
   logic        source_valid;
   logic [31:0] source_word;
@@ -88,6 +93,31 @@ module usb_framer (
   logic        send_data_discards;
   logic        send_reply_discards;
   logic [31:0] status_word;
+  logic        room;
+
+  logic        running_before;
+  logic        restart;
+  logic        absorb;
+  logic        report_end;
+  logic [15:0] report_base;
+  logic [15:0] report_owed;
+  logic [16:0] report_sum;
+  logic [15:0] report;
+
+  // Words of each FIFO held in the input queues, the push register and the
+  // transmit queue, the words that the last usb reset took with it, and the
+  // words lost to earlier resets that no report has yet delivered. The
+  // counts have no reset, so they survive the usb reset that they count,
+  // and start from zero at configuration like running.
+  /* verilator lint_off PROCASSINIT */
+  logic             running   = 1'b0;
+  logic [1:0][4:0]  in_bridge = '0;
+  logic [1:0][4:0]  lost      = '0;
+  logic [1:0][15:0] owed      = '0;
+  logic [1:0]       delivered = '0;
+  logic [15:0]      data_discard_value  = '0;
+  logic [15:0]      reply_discard_value = '0;
+  /* verilator lint_on PROCASSINIT */
 
   // Input queues. Each FIFO hands its words to a two-entry queue whose ready
   // is a register, so the framer decides from local registers only and its
@@ -108,6 +138,9 @@ module usb_framer (
     logic       load;
 
     assign load = offer[source] && !stored[1];
+
+    // Count every word that enters, a restart entry excepted
+    assign entered[source] = load && !offered[source][33];
 
     always_ff @(posedge clk) begin
       if (!stored[1])
@@ -142,6 +175,10 @@ module usb_framer (
   assign data_held_first  = held[DATA][32];
   assign data_held_break  = held[DATA][33];
 
+  // Hold every pop and push while the usb side is quiesced, so that the
+  // counts are still when the reset asserts
+  assign room = queue_room && !hold;
+
   // Current source of a packet, or the head candidate between packets
   assign pick_reply   = state == IDLE ? reply_held : from_reply;
   assign source_valid = pick_reply ? reply_held : data_held;
@@ -163,7 +200,7 @@ module usb_framer (
   assign send_reply_discards = state == IDLE && !resync_pending && !data_discard_pending
                              && reply_discard_pending;
 
-  assign start_packet = state == IDLE && !send_status && source_valid && queue_room
+  assign start_packet = state == IDLE && !send_status && source_valid && room
                      && source_first && !source_break;
 
   // Pop the input queues
@@ -172,15 +209,15 @@ module usb_framer (
     take_data  = 1'b0;
     case (state)
       IDLE: begin
-        if (!send_status) begin
+        if (!send_status && !hold) begin
           if (reply_held)
-            take_reply = queue_room || !reply_held_first;
+            take_reply = room || !reply_held_first;
           else if (data_held)
-            take_data = queue_room || !data_held_first || data_held_break;
+            take_data = room || !data_held_first || data_held_break;
         end
       end
       PACKET: begin
-        if (!cut && queue_room && source_valid) begin
+        if (!cut && room && source_valid) begin
           take_reply = from_reply;
           take_data  = !from_reply;
         end
@@ -205,22 +242,35 @@ module usb_framer (
     push      = 1'b0;
     push_word = FILL;
     case (state)
-      RESYNC_RUN, PAD: push = queue_room;
+      RESYNC_RUN, PAD: push = room;
       IDLE: begin
         push      = start_packet;
         push_word = source_word;
       end
       PACKET: begin
-        push      = source_valid && !cut && queue_room;
+        push      = source_valid && !cut && room;
         push_word = source_word;
       end
       STATUS: begin
-        push      = queue_room;
+        push      = room;
         push_word = status_word;
       end
       default: ;
     endcase
   end
+
+  // Tag each pushed word with its FIFO. Between packets only a start pushes.
+  assign push_source[REPLY] = push && (state == IDLE || state == PACKET) && pick_reply;
+  assign push_source[DATA]  = push && (state == IDLE || state == PACKET) && !pick_reply;
+
+  // Tag the last word of each UPSTREAM_DISCARD with the FIFO it reports
+  assign report_end = state == STATUS && status_index == 2'd3 && status_code == UPSTREAM_DISCARD;
+  assign push_source[2 + REPLY] = push && report_end && status_arg2[0];
+  assign push_source[2 + DATA]  = push && report_end && !status_arg2[0];
+
+  // Words skipped between packets leave without a push
+  assign dropped[REPLY] = take_reply && !push_source[REPLY];
+  assign dropped[DATA]  = take_data && !push_source[DATA] && !data_held_break;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -234,18 +284,18 @@ module usb_framer (
       reply_discard_pending <= 1'b0;
     end else begin
       // Hold the discard count of each reader until it has been reported
-      if (data_discard_done && data_discard_count != '0)
+      if (data_discard_done && (data_discard_count != '0 || owed[DATA] != '0))
         data_discard_pending <= 1'b1;
       else if (send_data_discards)
         data_discard_pending <= 1'b0;
-      if (reply_discard_done && reply_discard_count != '0)
+      if (reply_discard_done && (reply_discard_count != '0 || owed[REPLY] != '0))
         reply_discard_pending <= 1'b1;
       else if (send_reply_discards)
         reply_discard_pending <= 1'b0;
 
       case (state)
         RESYNC_RUN: begin
-          if (queue_room) begin
+          if (room) begin
             count <= count - 1'b1;
             if (count == '0)
               state <= IDLE;
@@ -273,7 +323,7 @@ module usb_framer (
           if (cut) begin
             status_code <= TRUNCATED;
             state       <= PAD;
-          end else if (source_valid && queue_room) begin
+          end else if (source_valid && room) begin
             count <= count - 1'b1;
             if (count == 14'd1)
               state <= IDLE;
@@ -281,7 +331,7 @@ module usb_framer (
         end
 
         PAD: begin
-          if (queue_room) begin
+          if (room) begin
             count <= count - 1'b1;
             if (count == 14'd1) begin
               status_index <= '0;
@@ -291,7 +341,7 @@ module usb_framer (
         end
 
         STATUS: begin
-          if (queue_room) begin
+          if (room) begin
             status_index <= status_index + 1'b1;
             if (status_index == 2'd3)
               state <= IDLE;
@@ -316,18 +366,13 @@ module usb_framer (
   // the cycle that leaves for STATUS or PAD, so their enables are decoded
   // from the state alone and never from the push decision.
   always_ff @(posedge clk) begin
-    if (data_discard_done)
-      data_discard_value <= data_discard_count;
-    if (reply_discard_done)
-      reply_discard_value <= reply_discard_count;
-
     if (state == IDLE) begin
       header <= source_word;
       if (resync_pending) begin
         status_arg1 <= '0;
         status_arg2 <= '0;
       end else begin
-        status_arg1 <= {16'd0, send_data_discards ? data_discard_value : reply_discard_value};
+        status_arg1 <= {16'd0, report};
         status_arg2 <= {13'd0, send_reply_discards};
       end
     end else if (state == PACKET) begin
@@ -335,5 +380,100 @@ module usb_framer (
       status_arg2 <= count;
     end
   end
+
+  // Mark the first cycle after the reset. running_before has no reset, so
+  // restart is a synchronous pulse and never changes as the reset asserts.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      running <= 1'b0;
+    else
+      running <= 1'b1;
+  end
+
+  // Count a word that entered or was skipped one cycle late, so that the
+  // FIFO ports and the pop decision reach no adder
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      entered_before <= '0;
+      dropped_before <= '0;
+    end else begin
+      entered_before <= entered;
+      dropped_before <= dropped;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    running_before <= running;
+    absorb         <= restart;
+  end
+
+  assign restart = running && !running_before;
+
+  // Copy each reader's discard count while the usb side runs. The copy
+  // keeps the count from before a reset through the reset, so that a count
+  // not yet reported can be carried over.
+  always_ff @(posedge clk) begin
+    if (running) begin
+      data_discard_value  <= data_discard_count;
+      reply_discard_value <= reply_discard_count;
+    end
+  end
+
+  // Count the words inside the bridge, and move them to the lost count in
+  // the first cycle after a usb reset. The reset only stops the count.
+  // When it asserts, the quiesce has held every word in place for a cycle
+  // or more, so the enable never changes a count near an edge.
+  //
+  // A count is owed until the host takes the last word of the report that
+  // carries it. At a reset, the reader's count of the reset before, unless
+  // delivered, and then the lost count are added to what is owed, one per
+  // cycle through one adder. A reader reports four cycles after its reset
+  // at the earliest, after both have been added.
+`ifdef BRIDGE_UNCOUNTED_LOSS
+  // Forget the words inside the bridge and every count not yet reported at
+  // a reset, as the bridge of release 1.1 did, so that the tests can be
+  // seen to fail
+  localparam bit CARRY = 1'b0;
+`else
+  localparam bit CARRY = 1'b1;
+`endif
+
+  for (genvar source = 0; source < 2; source++) begin : account
+    logic [15:0] reader;
+    logic [15:0] addend;
+    logic [15:0] base;
+    logic [16:0] total;
+
+    assign reader = source == DATA ? data_discard_value : reply_discard_value;
+    assign addend = restart ? (delivered[source] || !CARRY ? 16'd0 : reader) : 16'(lost[source]);
+    assign base   = restart && !CARRY ? 16'd0 : owed[source];
+    assign total  = 17'(base) + 17'(addend);
+
+    always_ff @(posedge clk) begin
+      if (running) begin
+        in_bridge[source] <= (restart ? 5'd0 : in_bridge[source]) + 5'(entered_before[source])
+                           - 5'(dropped_before[source]) - 5'(taken[source]);
+        if (restart)
+          lost[source] <= CARRY ? in_bridge[source] : 5'd0;
+
+        if (restart || absorb)
+          owed[source] <= total[16] ? 16'hFFFF : total[15:0];
+        else if (taken[2 + source])
+          owed[source] <= '0;
+
+        if (restart)
+          delivered[source] <= 1'b0;
+        else if (taken[2 + source])
+          delivered[source] <= 1'b1;
+      end
+    end
+  end
+
+  // Add the owed words to the reader's own discard count, one report at a
+  // time
+  assign report_base = send_data_discards ? data_discard_value : reply_discard_value;
+  assign report_owed = send_data_discards ? owed[DATA] : owed[REPLY];
+  assign report_sum  = 17'(report_base) + 17'(report_owed);
+  assign report      = report_sum[16] ? 16'hFFFF : report_sum[15:0];
 
 endmodule

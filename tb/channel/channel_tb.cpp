@@ -350,14 +350,14 @@ bool Bench::check_register_map() {
     }
 
     // Counters are read-only, holes decode to nothing
-    for (uint32_t offset = 0x30; offset <= 0x38; ++offset) {
+    for (uint32_t offset = 0x30; offset <= 0x39; ++offset) {
         access(true, offset, 0x1234, &code);
         if (code != kErrorReadOnly) error("write of counter 0x%02x ended with %d, expected READ_ONLY", offset, code);
         uint32_t value = access(false, offset, 0, &code);
         if (code != 0) error("read of counter 0x%02x ended with %d", offset, code);
         if (value != 0) error("counter 0x%02x reads %u after reset", offset, value);
     }
-    for (uint32_t offset : {0x07u, 0x28u, 0x2Fu, 0x39u, 0x3Fu}) {
+    for (uint32_t offset : {0x07u, 0x28u, 0x2Fu, 0x3Au, 0x3Fu}) {
         access(false, offset, 0, &code);
         if (code != kErrorDecode) error("read of offset 0x%02x ended with %d, expected DECODE", offset, code);
         access(true, offset, 1, &code);

@@ -13,6 +13,7 @@ module smoke_channel;
   logic [13:0] sample = '0;
   logic        inhibit_pin = 1'b0;
   logic        hist_over = 1'b0;
+  logic        window_lost = 1'b0;
   logic        reg_req = 1'b0, reg_write = 1'b0;
   logic [7:0]  reg_addr = '0;
   logic [31:0] reg_wdata = '0;
@@ -44,6 +45,7 @@ module smoke_channel;
     .adc_lost       (1'b0),
     .inhibit_pin    (inhibit_pin),
     .hist_over      (hist_over),
+    .window_lost    (window_lost),
     .reg_req        (reg_req),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),
@@ -220,6 +222,7 @@ module smoke_channel;
       timestamp   = 48'(1000 + n);
       inhibit_pin = n >= 7203 && n <= 7205;
       hist_over   = (n >= 2000 && n < 2500) || (n >= 3000 && n < 3700 && n % 3 == 0);
+      window_lost = (n >= 6000 && n < 6040) || (n >= 8000 && n < 8500 && n % 5 == 0);
       port_cycle  = n;
       if (n % 2000 == 0)
         $display("smoke_channel: sample %0d", n);
@@ -252,6 +255,30 @@ module smoke_channel;
     check("count_input pulses", input_pulses, STEP_COUNT);
     check("cycles where count_live or count_input differ from the run counter pulses", pulse_mismatches, 0);
     check("count pulses with a wrong count_tag", tag_mismatches, 0);
+    register_access(1'b0, 8'h39, 0, value, error);
+    check("WINDOW_LOST", value, 40 + 100);
+    register_access(1'b1, 8'h39, 32'd1, value, error);
+    check("write WINDOW_LOST error", error, 6);
+
+    $display("smoke_channel: WINDOW_LOST saturates");
+    @(negedge clk);
+    dut.counters.update_copy.memory[7]   = 32'hFFFF_FFF0;
+    dut.counters.read_copy_ram.memory[7] = 32'hFFFF_FFF0;
+    window_lost = 1'b1;
+    repeat (40) @(negedge clk);
+    window_lost = 1'b0;
+    repeat (10) @(negedge clk);
+    register_access(1'b0, 8'h39, 0, value, error);
+    check("WINDOW_LOST after 40 pulses from 0xFFFFFFF0", value, 32'hFFFF_FFFF);
+    register_access(1'b0, 8'h38, 0, value, error);
+    check("HIST_OVER unchanged by the window pulses", value, 500 + 234);
+    @(negedge clk);
+    run_start = 1'b1;
+    @(negedge clk);
+    run_start = 1'b0;
+    repeat (10) @(negedge clk);
+    register_access(1'b0, 8'h39, 0, value, error);
+    check("WINDOW_LOST after run start", value, 0);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Core smoke test on planted faults
-# usage: selfcheck.sh UNIT FAULT_LIST OUT_DIR OTHER_SOURCE...
+# usage: [BENCH=TESTBENCH] selfcheck.sh UNIT FAULT_LIST OUT_DIR OTHER_SOURCE...
 set -uo pipefail
 
 unit=$1
@@ -8,7 +8,7 @@ faults=$2
 out=$3
 shift 3
 rtl=rtl/core/$unit.sv
-bench=tb/core/smoke_$unit.sv
+bench=${BENCH:-tb/core/smoke_$unit.sv}
 mkdir -p "$out"
 
 if [ ! -s "$faults" ] || [ ! -f "$rtl" ] || [ ! -f "$bench" ]; then

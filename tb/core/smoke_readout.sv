@@ -21,6 +21,7 @@ module smoke_readout;
 
   // Unit under test
   logic [31:0]      timestamp = 32'h1234_5678;
+  logic             sca_mode = 1'b0;
   logic             record_valid = 1'b0;
   logic             record_ready;
   logic [31:0]      record_pixel = '0;
@@ -28,6 +29,7 @@ module smoke_readout;
   logic             record_merged = 1'b0;
   logic [7:0]       record_loss = '0;
   logic             record_late = 1'b0;
+  logic             record_window_loss = 1'b0;
   logic [31:0]      record_length = '0;
   logic [47:0]      record_start = '0;
   logic             record_drained;
@@ -65,13 +67,18 @@ module smoke_readout;
   readout dut (.*);
 
   // Histogram drains restart with each full record. Word i of channel c is
-  // {c, i}, and its extension word k is 0xC000_0c0k.
+  // {c, i}, and its extension word k is 0xC000_0c0k. In SCA mode a drain
+  // holds only the 19 extension words, word k being 0xD000_0c0k.
   logic [7:0]       draining = '0;
   logic [7:0][10:0] drain_index;
+  logic [10:0]      drain_words;
+
+  assign drain_words = sca_mode ? 11'd19 : 11'd1027;
 
   for (genvar c = 0; c < 8; c++) begin : g_sources
     assign drain_valid[c] = draining[c];
-    assign drain_data[c]  = (drain_index[c] < 11'd1024) ? {16'(c), 5'd0, drain_index[c]}
+    assign drain_data[c]  = sca_mode ? 32'hD000_0000 | 32'(c) << 8 | 32'(drain_index[c])
+                            : (drain_index[c] < 11'd1024) ? {16'(c), 5'd0, drain_index[c]}
                             : 32'hC000_0000 | 32'(c) << 8 | 32'(drain_index[c] - 11'd1024);
 
     // Trace buffer and run spectrum: start pulse, then a fixed word count
@@ -91,7 +98,7 @@ module smoke_readout;
         drain_index[c] <= '0;
       end else if (drain_ready[c]) begin
         drain_index[c] <= drain_index[c] + 11'd1;
-        if (drain_index[c] == 11'd1026)
+        if (drain_index[c] == drain_words - 11'd1)
           draining[c] <= 1'b0;
       end
       if (trace_start[c]) begin
@@ -125,7 +132,12 @@ module smoke_readout;
       list_next      <= list_next + 1;
     end
 
-  // Capture the upstream words
+  // Capture the upstream words and the cycles of the packet starts
+  int          cycle = 0;
+  int          list_block_at = 0;
+  int          trace_start_at = 0;
+  int          record_taken_at = 0;
+  int          drained_at = 0;
   logic [31:0] words [0:65535];
   logic        marks [0:65535];
   int          word_total = 0;
@@ -142,9 +154,17 @@ module smoke_readout;
       marks[word_total + 1] <= up_first[1];
       word_total            <= word_total + 2;
     end
-    if (record_drained)
+    cycle <= cycle + 1;
+    if (record_valid && record_ready)
+      record_taken_at <= cycle;
+    if (trace_start != 8'd0)
+      trace_start_at <= cycle;
+    if (record_drained) begin
       drained_pulses <= drained_pulses + 1;
+      drained_at     <= cycle;
+    end
     if (list_block_start) begin
+      list_block_at <= cycle;
       block_starts <= block_starts + 1;
       if (!list_send || list_level == 13'd0)
         block_size_errors <= block_size_errors + 1;
@@ -160,15 +180,17 @@ module smoke_readout;
     end
   endtask
 
-  task automatic send_record(input logic full, input logic merged, input logic [31:0] pixel);
-    record_pixel  <= pixel;
-    record_full   <= full;
-    record_merged <= merged;
-    record_loss   <= 8'h11;
-    record_late   <= 1'b1;
-    record_length <= 32'd65000;
-    record_start  <= 48'hABCD_0000_1000;
-    record_valid  <= 1'b1;
+  task automatic send_record(input logic full, input logic merged, input logic [31:0] pixel,
+                             input logic window_loss = 1'b1);
+    record_pixel       <= pixel;
+    record_full        <= full;
+    record_merged      <= merged;
+    record_loss        <= 8'h11;
+    record_late        <= 1'b1;
+    record_window_loss <= window_loss;
+    record_length      <= 32'd65000;
+    record_start       <= 48'hABCD_0000_1000;
+    record_valid       <= 1'b1;
     @(posedge clk);
     while (!record_ready) @(posedge clk);
     record_valid <= 1'b0;
@@ -183,10 +205,26 @@ module smoke_readout;
     check($sformatf("packet at %0d is marked", position), marks[position] == 1'b1);
   endtask
 
+  // Check an SCA record at the current position
+  task automatic expect_sca_record(input logic window_loss, input string what);
+    int errors = 0;
+    expect_packet(2, 158);
+    check($sformatf("%s: header", what), words[position] == 32'h2000_009E && marks[position]);
+    check($sformatf("%s: word 2", what), words[position + 2] == {22'd0, window_loss, 9'h111});
+    check($sformatf("%s: word 5 gives 19 extension words", what), words[position + 5] == 32'h0013_ABCD);
+    for (int c = 0; c < 8; c++)
+      for (int k = 0; k < 19; k++)
+        if (words[position + 6 + 19 * c + k] != (32'hD000_0000 | 32'(c) << 8 | 32'(k)) ||
+            marks[position + 6 + 19 * c + k] != 1'b0)
+          errors++;
+    check($sformatf("%s: 19 words per channel, channel 0 first", what), errors == 0);
+  endtask
+
   int errors;
   int start;
   logic [3:0] order [5] = '{4'd2, 4'd3, 4'd2, 4'd3, 4'd3};
   logic [3:0] priority_order [3] = '{4'd3, 4'd3, 4'd2};
+  logic [3:0] sca_order [3] = '{4'd3, 4'd4, 4'd2};
 
   initial begin
     repeat (3) @(posedge clk);
@@ -215,7 +253,7 @@ module smoke_readout;
     check("short record start", words[position + 4] == 32'h0000_1000 && words[position + 5] == 32'h0000_ABCD);
     position += 6;
 
-    $display("readout: full pixel record under backpressure");
+    $display("readout: full pixel record under backpressure, window loss ignored");
     backpressure = 1'b1;
     send_record(1'b1, 1'b1, 32'd8);
     wait_words(position + 8222);
@@ -316,6 +354,57 @@ module smoke_readout;
     check("packet order list, list, pixel", errors == 0);
     check("stream ends on a packet boundary after the priority blocks", position == word_total);
     check("list_block_start only with a due block", block_starts == 6 && block_size_errors == 0);
+
+    $display("readout: SCA records under backpressure");
+    sca_mode = 1'b1;
+    send_record(1'b1, 1'b0, 32'd12, 1'b0);
+    wait_words(position + 158);
+    expect_sca_record(1'b0, "SCA record without window loss");
+    position += 158;
+    send_record(1'b1, 1'b0, 32'd13, 1'b1);
+    wait_words(position + 158);
+    expect_sca_record(1'b1, "SCA record with window loss");
+    position += 158;
+    send_record(1'b0, 1'b0, 32'd14, 1'b1);
+    wait_words(position + 6);
+    expect_packet(2, 6);
+    check("SCA short record word 2 without window loss", words[position + 2] == 32'h0000_0111);
+    check("SCA short record word 5", words[position + 5] == 32'h0000_ABCD);
+    position += 6;
+    repeat (4) @(posedge clk);
+    check("one drain done pulse per SCA record", drained_pulses == 6);
+    check("SCA drain streams empty", draining == 8'd0);
+
+    $display("readout: SCA record behind a list block and a trace block");
+    backpressure = 1'b0;
+    repeat (4) @(posedge clk);
+    list_available = 256;
+    read_kind      <= 4'd1;
+    read_channel   <= 3'd1;
+    read_req       <= 1'b1;
+    record_pixel   <= 32'd15;
+    record_full    <= 1'b1;
+    record_merged  <= 1'b0;
+    record_valid   <= 1'b1;
+    start = cycle;
+    @(posedge clk);
+    read_req <= 1'b0;
+    while (!record_ready) @(posedge clk);
+    record_valid <= 1'b0;
+    wait_words(position + 514 + 516 + 158);
+    repeat (4) @(posedge clk);
+    $display("readout: list block at %0d, trace start at %0d, record taken at %0d, drained at %0d",
+             list_block_at - start, trace_start_at - start, record_taken_at - start, drained_at - start);
+    errors = 0;
+    foreach (sca_order[k]) begin
+      if (words[position][31:28] != sca_order[k])
+        errors++;
+      position += int'(words[position][23:0]);
+    end
+    check("packet order list, trace, SCA record", errors == 0 && position == word_total);
+    check("list block of 256 records takes 258 cycles with the idle cycle", trace_start_at - list_block_at == 259);
+    check("trace block takes 517 cycles with the idle cycle", record_taken_at - trace_start_at == 516);
+    check("SCA record leaves 156 cycles after it is taken", drained_at - record_taken_at == 156);
 
     $display("readout: quiesce");
     list_available = 200;

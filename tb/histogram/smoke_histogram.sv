@@ -16,6 +16,13 @@ module smoke_histogram;
   logic [3:0]  count_tag = '0;
   logic        count_live = 1'b0;
   logic        count_input = 1'b0;
+  logic        sca_mode = 1'b0;
+  logic        window_load = 1'b0;
+  logic [3:0]  window_index = '0;
+  logic [11:0] window_low = '0;
+  logic [11:0] window_high = '0;
+  logic        window_lost;
+  logic [1:0]  window_loss;
   logic        drain_start = 1'b0;
   logic        drain_bank = 1'b0;
   logic        drain_busy;
@@ -40,6 +47,9 @@ module smoke_histogram;
   logic [31:0] run_model [0:4095];
   logic [31:0] run_before [0:4095];
   int          output_model [2] = '{0, 0};
+  int          window_model [2][16];
+  logic [11:0] window_lows [16];
+  logic [11:0] window_highs [16];
 
   int passed = 0;
   int failed = 0;
@@ -66,10 +76,21 @@ module smoke_histogram;
     pix_bin = energy >> pix_shift;
     run_bin = energy >> run_shift;
     bank    = tag_bank[tag];
-    if (pix_bin >= 2048 || run_bin >= 4096)
+    if (run_bin >= 4096 || (pix_bin >= 2048 && !sca_mode))
       over_expected++;
     if (!(draining_bank_valid && bank == draining_bank))
       output_model[bank]++;
+    if (sca_mode) begin
+      if (draining_bank_valid && bank == draining_bank)
+        late_expected++;
+      else if (run_bin < 4096)
+        for (int w = 0; w < 16; w++)
+          if (run_bin[11:0] >= window_lows[w] && run_bin[11:0] <= window_highs[w])
+            window_model[bank][w]++;
+      if (run_bin < 4096 && run_model[run_bin[11:0]] != 32'hFFFF_FFFF)
+        run_model[run_bin[11:0]] = run_model[run_bin[11:0]] + 1'b1;
+      return;
+    end
     if (pix_bin < 2048) begin
       if (draining_bank_valid && bank == draining_bank)
         late_expected++;
@@ -160,6 +181,61 @@ module smoke_histogram;
     check(errors == 0, $sformatf("drain of bank %0d: %0d words differ", bank, errors));
   endtask
 
+  // Load the 16 windows as the start phase does: four overlapping windows,
+  // one of a single bin, the rest off
+  task automatic load_windows();
+    for (int w = 0; w < 16; w++) begin
+      window_lows[w]  = 12'hFFF;
+      window_highs[w] = 12'h000;
+    end
+    window_lows[0] = 12'd40;  window_highs[0] = 12'd59;
+    window_lows[1] = 12'd50;  window_highs[1] = 12'd99;
+    window_lows[6] = 12'd0;   window_highs[6] = 12'd4095;
+    window_lows[15] = 12'd77; window_highs[15] = 12'd77;
+    for (int w = 0; w < 16; w++) begin
+      @(negedge clk);
+      window_load  = 1'b1;
+      window_index = 4'(w);
+      window_low   = window_lows[w];
+      window_high  = window_highs[w];
+      window_model[0][w] = 0;
+      window_model[1][w] = 0;
+    end
+    @(negedge clk);
+    window_load = 1'b0;
+  endtask
+
+  // Drain an SCA bank once the window queue is empty: three counters, then
+  // the 16 window counts
+  task automatic sca_drain(input logic bank);
+    int errors;
+    @(negedge clk);
+    drain_start         = 1'b1;
+    drain_bank          = bank;
+    draining_bank_valid = 1'b1;
+    draining_bank       = bank;
+    drain_count         = 0;
+    @(negedge clk);
+    drain_start = 1'b0;
+    wait (!drain_busy);
+    @(negedge clk);
+    draining_bank_valid = 1'b0;
+    check(drain_count == 19, $sformatf("SCA drain of bank %0d gave %0d words", bank, drain_count));
+    check(drain_words[2] == output_model[bank], $sformatf("SCA bank %0d output count %0d, expected %0d",
+                                                          bank, drain_words[2], output_model[bank]));
+    errors = 0;
+    for (int w = 0; w < 16; w++)
+      if (drain_words[3 + w] !== window_model[bank][w]) begin
+        errors++;
+        $display("  bank %0d window %0d: got %0d, expected %0d", bank, w, drain_words[3 + w],
+                 window_model[bank][w]);
+      end
+    check(errors == 0, $sformatf("SCA drain of bank %0d: %0d windows differ", bank, errors));
+    output_model[bank] = 0;
+    for (int w = 0; w < 16; w++)
+      window_model[bank][w] = 0;
+  endtask
+
   // Read the run spectrum, with increments running when asked
   task automatic run_read(input bit busy_traffic, input bit exact);
     int errors;
@@ -190,6 +266,85 @@ module smoke_histogram;
     check(errors == 0, $sformatf("run read: %0d bins out of range", errors));
   endtask
 
+  // Break run control's side of the contract, so that the histogram's own
+  // checks can be seen to fire. Each build with a SMOKE_BAD_ define runs one.
+  task automatic bad_clear();
+    $display("smoke_histogram: bad input, a mem_clear of 7 cycles");
+    @(negedge clk);
+    mem_clear = 1'b1;
+    repeat (7) @(negedge clk);
+    mem_clear = 1'b0;
+    repeat (4) @(negedge clk);
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  endtask
+
+  task automatic bad_reset_clear();
+    $display("smoke_histogram: bad input, a clear of 4,094 cycles after reset");
+    @(negedge clk);
+    rst = 1'b1;
+    @(negedge clk);
+    rst = 1'b0;
+    @(negedge clk);
+    mem_clear = 1'b1;
+    repeat (4094) @(negedge clk);
+    mem_clear = 1'b0;
+    repeat (4) @(negedge clk);
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  endtask
+
+  task automatic bad_early();
+    $display("smoke_histogram: bad input, an increment between reset and its clear");
+    @(negedge clk);
+    rst = 1'b1;
+    @(negedge clk);
+    rst = 1'b0;
+    @(negedge clk);
+    inc_valid = 1'b1;
+    @(negedge clk);
+    inc_valid = 1'b0;
+    repeat (4) @(negedge clk);
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  endtask
+
+  // Fill the window queue with bank 1 entries, drain bank 1 and drain it
+  // again at once, while its late entries still wait
+  task automatic bad_epoch();
+    $display("smoke_histogram: bad input, bank 1 drained twice while its late entries wait");
+    load_windows();
+    sca_mode = 1'b1;
+    for (int k = 0; k < 20; k++)
+      increment(16'(40 + k), 4'd0, 0);
+    sca_drain(1'b1);
+    sca_drain(1'b1);
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  endtask
+
+  task automatic bad_drain(input bit pulse);
+    $display("smoke_histogram: bad input, %s bank 1 during its drain",
+             pulse ? "a live-time pulse into" : "pixel tag 9 moved to");
+    fork
+      drain(1'b1, 0);
+      begin
+        wait (drain_busy);
+        @(negedge clk);
+        if (pulse) begin
+          count_tag  = 4'd0;
+          count_live = 1'b1;
+          @(negedge clk);
+          count_live = 1'b0;
+        end else begin
+          tag_bank[9] = 1'b1;
+        end
+      end
+    join
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  endtask
+
   initial begin
     for (int i = 0; i < 4096; i++) begin
       pix_model[i] = '0;
@@ -201,10 +356,30 @@ module smoke_histogram;
     rst = 1'b0;
     @(negedge clk);
     mem_clear = 1'b1;
-    repeat (4096) @(negedge clk);
+    repeat (4095) @(negedge clk);
     mem_clear = 1'b0;
+    $display("smoke_histogram: the last run bin in the first cycle after the shortest clear");
+    increment(16'd4095, 4'd0, 4);
     run_read(1'b0, 1'b1);
     repeat (16) @(negedge clk);
+`ifdef SMOKE_BAD_CLEAR
+    bad_clear();
+`endif
+`ifdef SMOKE_BAD_RESET
+    bad_reset_clear();
+`endif
+`ifdef SMOKE_BAD_EARLY
+    bad_early();
+`endif
+`ifdef SMOKE_BAD_EPOCH
+    bad_epoch();
+`endif
+`ifdef SMOKE_BAD_PULSE
+    bad_drain(1'b1);
+`endif
+`ifdef SMOKE_BAD_TAG
+    bad_drain(1'b0);
+`endif
 
     $display("smoke_histogram: one bin at every spacing");
     for (int spacing = 0; spacing < 6; spacing++)
@@ -269,6 +444,25 @@ module smoke_histogram;
     repeat (4200) @(negedge clk);
     for (int k = 0; k < 50; k++)
       increment(16'(k % 7), 4'(0), 0);
+    run_read(1'b0, 1'b1);
+
+    $display("smoke_histogram: SCA windows");
+    drain(1'b0, 0);
+    drain(1'b1, 0);
+    load_windows();
+    sca_mode = 1'b1;
+    for (int k = 0; k < 200; k++)
+      increment(16'($urandom_range(120) + (k % 10 == 0 ? 4000 : 0)), 4'($urandom_range(15)), 3);
+    repeat (100) @(negedge clk);
+    sca_drain(1'b0);
+    sca_drain(1'b1);
+    for (int k = 0; k < 30; k++)
+      increment(16'(77), 4'd3, 3);
+    repeat (100) @(negedge clk);
+    sca_drain(1'b1);
+    sca_drain(1'b0);
+    check(late_seen == late_expected, $sformatf("late increments %0d, expected %0d", late_seen, late_expected));
+    sca_mode = 1'b0;
     run_read(1'b0, 1'b1);
 
     $display("smoke_histogram: saturation");

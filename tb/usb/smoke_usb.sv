@@ -155,6 +155,7 @@ module smoke_usb;
   usb_bridge bridge (
     .clk                (usb_clk),
     .rst                (usb_rst),
+    .quiesce            (usb_quiesce),
     .usb_data_in        (usb_data),
     .usb_data_out       (data_out),
     .usb_be_in          (usb_be),
@@ -288,6 +289,16 @@ module smoke_usb;
   int          expected_tail = 0;
   int          replies_ok = 0;
 
+  // Words written into each FIFO against words the host received or was
+  // told were discarded, upstream FIFO (0) and reply FIFO (1)
+  int          written [2] = '{0, 0};
+  int          received [2] = '{0, 0};
+  int          discarded [2] = '{0, 0};
+  int          last_discard [2] = '{-1, -1};
+  int          replies_at_discard = -1;
+  int          packets_at_discard = -1;
+  logic        stall_at_resync = 1'b0;
+
   task automatic host_take(input logic [31:0] word);
     if (packet_pos == 0) begin
       if (word == FILL) begin
@@ -328,6 +339,7 @@ module smoke_usb;
       if (packet[index] != FILL)
         tail_fill = 1'b0;
     data_packets++;
+    received[0] += tail_fill ? good : packet_length;
 
     if (good == packet_length) begin
       if (seq != next_seq && !seq_unknown)
@@ -365,6 +377,7 @@ module smoke_usb;
       expected_head++;
     end
     check(ok, $sformatf("register reply to %h", command));
+    received[1] += packet_length;
     if (ok)
       replies_ok++;
   endtask
@@ -381,12 +394,26 @@ module smoke_usb;
           check(header_fills == 16384, $sformatf("fill run of 16384 before USB_RESYNC (%0d)", header_fills));
         end
         $display("  host: USB_RESYNC, sending 512 fill words");
+        if (stall_at_resync) begin
+          $display("  host: holding TXE_N high from USB_RESYNC on");
+          stall_left = 1 << 30;
+        end
         repeat (512)
           host_send(FILL);
       end
       16'd2: begin
         upstream_discards++;
         $display("  host: UPSTREAM_DISCARD %0d words, source %0d", packet[2], packet[3]);
+        if (packet[3] <= 1) begin
+          discarded[packet[3]] += int'(packet[2]);
+          last_discard[packet[3]] = int'(packet[2]);
+          if (packet[3] == 1)
+            replies_at_discard = replies_ok;
+          else
+            packets_at_discard = data_packets;
+        end else begin
+          check(1'b0, $sformatf("UPSTREAM_DISCARD names a FIFO (%0d)", packet[3]));
+        end
       end
       16'd3: begin
         truncations++;
@@ -397,6 +424,7 @@ module smoke_usb;
       16'd4: begin
         command_discards++;
         command_discard_value = int'(packet[2]);
+        received[1] += 4;
       end
       default: check(1'b0, $sformatf("known status code %0d", packet[1][15:0]));
     endcase
@@ -442,8 +470,10 @@ module smoke_usb;
       ctrl_discards   = 0;
       command_ready_to_run = 1'b0;
     end else begin
-      if (rep_valid && rep_ready)
+      if (rep_valid && rep_ready) begin
         reply_sent++;
+        written[1]++;
+      end
 
       if (cmd_valid && cmd_ready && ctrl_discarding && !cmd_first) begin
         ctrl_discards++;
@@ -505,6 +535,7 @@ module smoke_usb;
       up_valid <= 1'b1;
       do @(posedge core_clk); while (!up_ready);
       up_valid <= 1'b0;
+      written[0] += 2;
     end
     core_seq++;
   endtask
@@ -519,10 +550,13 @@ module smoke_usb;
     core_quiesce <= 1'b0;
   endtask
 
+  // Quiesce four cycles ahead of the reset. The reset sequencer gives at
+  // least two control cycles (40 ns), the time its synchronizer takes to
+  // see the quiesce.
   task automatic usb_reset(input int cycles);
     @(posedge usb_clk);
     usb_quiesce <= 1'b1;
-    repeat (2) @(posedge usb_clk);
+    repeat (4) @(posedge usb_clk);
     usb_rst <= 1'b1;
     repeat (cycles) @(posedge usb_clk);
     usb_rst <= 1'b0;
@@ -539,6 +573,17 @@ module smoke_usb;
     ctrl_quiesce <= 1'b0;
   endtask
 
+  // Every word written is received by the host or counted as discarded,
+  // once the bridge and the FIFOs are empty
+  task automatic check_accounts(input string step);
+    check(written[0] == received[0] + discarded[0],
+          $sformatf("%s: upstream words written %0d = received %0d + discarded %0d",
+                    step, written[0], received[0], discarded[0]));
+    check(written[1] == received[1] + discarded[1],
+          $sformatf("%s: reply words written %0d = received %0d + discarded %0d",
+                    step, written[1], received[1], discarded[1]));
+  endtask
+
   int waited;
 
   `define WAIT_FOR(what, cycles, condition) \
@@ -550,7 +595,12 @@ module smoke_usb;
     check(condition, what);
 
   int step_truncations;
+  int step_seq;
+  int step_discards;
+  int step_packets;
+  int step_resyncs;
   int step_replies;
+  int step_reply_discards;
   int step_words;
   logic [12:0] control_outputs;
   initial begin
@@ -648,6 +698,143 @@ module smoke_usb;
     repeat (600) @(posedge usb_clk);
     host_command(1, 2, 16'h0100, 1'b1);
     `WAIT_FOR("reply after the usb reset", 20000, replies_ok >= step_replies + 1)
+    check_accounts("usb reset in a packet");
+
+    // Hold TXE_N high so that a data packet fills the transmit queue and the
+    // data input queue, and a reply waits in the reply input queue, then
+    // reset. The packet and the reply are lost whole, 18 and 2 of their
+    // words inside the bridge.
+    $display("smoke_usb: usb reset with the transmit queue and the input queues full");
+    stall_enable = 1'b0;
+    @(posedge usb_clk);
+    stall_left = 1 << 30;
+    step_seq = core_seq;
+    core_packet(256, -1);
+    host_command(1, 3, 16'h0300, 1'b0);
+    `WAIT_FOR("transmit queue and both input queues full", 20000,
+              bridge.queue_full && bridge.framer.intake[0].stored == 2
+              && bridge.framer.intake[1].stored == 2)
+    $display("  bridge: %0d data and %0d reply words inside",
+             bridge.framer.in_bridge[1], bridge.framer.in_bridge[0]);
+    step_discards = upstream_discards;
+    step_replies = replies_ok;
+    usb_reset(10);
+    stall_left = 0;
+    seq_unknown = 1'b1;
+    `WAIT_FOR("USB_RESYNC after the reset with full queues", 40000, resyncs >= 3)
+
+    // The reader drops the rest of the lost packet and reports when the next
+    // packet begins, so the count goes up ahead of that packet
+    step_packets = data_packets;
+    core_packet(10, -1);
+    `WAIT_FOR("packet after the reset with full queues", 20000, next_seq >= step_seq + 2)
+    check(upstream_discards == step_discards + 1 && last_discard[0] == 514 && packets_at_discard == step_packets,
+          $sformatf("the lost packet is counted whole, 514 words, ahead of the next packet (%0d, %0d packets before)",
+                    last_discard[0], packets_at_discard - step_packets));
+    repeat (600) @(posedge usb_clk);
+    host_command(1, 0, 16'h0301, 1'b1);
+    `WAIT_FOR("reply after the reset with full queues", 20000, replies_ok >= step_replies + 1)
+    check(last_discard[1] == 8 && replies_at_discard == step_replies,
+          $sformatf("the lost reply is counted whole, 8 words, ahead of the next reply (%0d, %0d replies before)",
+                    last_discard[1], replies_at_discard - step_replies));
+    check(upstream_discards == step_discards + 2, "one UPSTREAM_DISCARD for each FIFO");
+    check_accounts("usb reset with full queues");
+
+    // Reset at a different point of a packet each time, with host stalls
+    $display("smoke_usb: usb resets at three points of a packet");
+    stall_enable = 1'b1;
+    for (int trial = 0; trial < 3; trial++) begin
+      while (host_head != host_tail)
+        @(posedge usb_clk);
+      step_resyncs = resyncs;
+      fork
+        core_packet(200, -1);
+        begin
+          repeat (30 + 120 * trial) @(posedge usb_clk);
+          usb_reset(5);
+          seq_unknown = 1'b1;
+        end
+      join
+      `WAIT_FOR($sformatf("USB_RESYNC after reset %0d", trial + 1), 40000, resyncs >= step_resyncs + 1)
+      core_packet(2, -1);
+      `WAIT_FOR($sformatf("packet after reset %0d", trial + 1), 20000, next_seq >= core_seq)
+      $display("  host: %0d upstream words discarded so far", discarded[0]);
+      check_accounts($sformatf("usb reset %0d of three", trial + 1));
+    end
+
+    // Reset twice with TXE_N held high. The first reset takes a packet and a
+    // reply with it, and the second the next packet, before any report has
+    // left. The data reader has its count ready at the second reset and the
+    // reply reader is still discarding.
+    $display("smoke_usb: second usb reset before the first is reported");
+    stall_enable = 1'b0;
+    while (host_head != host_tail)
+      @(posedge usb_clk);
+    @(posedge usb_clk);
+    stall_left = 1 << 30;
+    step_seq = core_seq;
+    step_resyncs = resyncs;
+    core_packet(256, -1);
+    host_command(1, 3, 16'h0400, 1'b0);
+    `WAIT_FOR("queues full before the first of two resets", 20000,
+              bridge.queue_full && bridge.framer.intake[0].stored == 2
+              && bridge.framer.intake[1].stored == 2)
+    step_discards = upstream_discards;
+    step_replies = replies_ok;
+    step_reply_discards = discarded[1];
+    usb_reset(10);
+    core_packet(49, -1);
+    `WAIT_FOR("data reader done before the second reset", 20000,
+              bridge.framer.data_discard_pending && bridge.framer.intake[1].stored == 2)
+    usb_reset(10);
+    check(upstream_discards == step_discards, "no UPSTREAM_DISCARD left between the two resets");
+    stall_left = 0;
+    seq_unknown = 1'b1;
+    `WAIT_FOR("USB_RESYNC after the second reset", 40000, resyncs >= step_resyncs + 1)
+    step_packets = data_packets;
+    core_packet(10, -1);
+    `WAIT_FOR("packet after the second reset", 20000, next_seq >= step_seq + 3)
+    check(upstream_discards == step_discards + 1 && last_discard[0] == 514 + 100
+          && packets_at_discard == step_packets,
+          $sformatf("two resets: both lost packets counted in one report, 614 words (%0d)", last_discard[0]));
+    repeat (600) @(posedge usb_clk);
+    host_command(1, 0, 16'h0401, 1'b1);
+    `WAIT_FOR("reply after the second reset", 20000, replies_ok >= step_replies + 1)
+    check(discarded[1] == step_reply_discards + 8 && replies_at_discard == step_replies,
+          $sformatf("two resets: the lost reply counted whole, 8 words (%0d)", discarded[1] - step_reply_discards));
+    check_accounts("two resets before a report");
+
+    // Reset inside a packet, hold TXE_N high from USB_RESYNC on so that the
+    // report waits in the transmit queue, then reset again
+    $display("smoke_usb: second usb reset with the report in the transmit queue");
+    stall_enable = 1'b1;
+    while (host_head != host_tail)
+      @(posedge usb_clk);
+    step_resyncs = resyncs;
+    step_discards = upstream_discards;
+    fork
+      core_packet(200, -1);
+      begin
+        repeat (150) @(posedge usb_clk);
+        stall_at_resync = 1'b1;
+        usb_reset(5);
+        seq_unknown = 1'b1;
+      end
+    join
+    `WAIT_FOR("USB_RESYNC, then TXE_N held high", 40000, resyncs >= step_resyncs + 1)
+    stall_enable = 1'b0;
+    core_packet(100, -1);
+    `WAIT_FOR("report in the transmit queue before the second reset", 20000,
+              bridge.queue_full && !bridge.framer.data_discard_pending)
+    usb_reset(5);
+    stall_at_resync = 1'b0;
+    stall_left = 0;
+    check(upstream_discards == step_discards, "the first report did not reach the host");
+    `WAIT_FOR("USB_RESYNC after the reset with the report queued", 40000, resyncs >= step_resyncs + 2)
+    core_packet(2, -1);
+    `WAIT_FOR("packet after the reset with the report queued", 20000, next_seq >= core_seq)
+    check(upstream_discards == step_discards + 1, "one report for both resets");
+    check_accounts("reset with the report in the transmit queue");
 
     $display("smoke_usb: ctrl reset in a command");
     ctrl_taken = 0;
@@ -681,12 +868,13 @@ module smoke_usb;
     core_rst <= 1'b0;
     core_quiesce <= 1'b0;
     core_packet(10, -1);
-    `WAIT_FOR("packet after the stalled core reset", 20000, next_seq >= 17)
+    `WAIT_FOR("packet after the stalled core reset", 20000, next_seq >= core_seq)
 
     check(contention == 0, $sformatf("no bus contention (%0d cycles)", contention));
     check(ctrl_data_errors == 0, "write data reaches the ctrl side");
     check(!cut_pending, "no cut packet left unexplained");
     check(expected_head == expected_tail, "every command answered");
+    check_accounts("end of the test");
     $display("smoke_usb: %0d words from the bridge, %0d data packets", words_in, data_packets);
     $display("%0d passed, %0d failed", passes, fails);
     $finish(0);

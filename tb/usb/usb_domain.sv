@@ -127,6 +127,7 @@ module usb_domain (
   usb_bridge bridge (
     .clk                (usb_clk),
     .rst                (usb_rst),
+    .quiesce            (usb_quiesce),
     .usb_data_in        (usb_data_in),
     .usb_data_out       (usb_data_out),
     .usb_be_in          (usb_be_in),

@@ -34,6 +34,7 @@ module bridge_pins_top (
   usb_bridge bridge (
     .clk                (usb_clk),
     .rst                (rst),
+    .quiesce            (1'b0),
     .usb_data_in        (usb_data),
     .usb_data_out       (data_out),
     .usb_be_in          (usb_be),

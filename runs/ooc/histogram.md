@@ -65,3 +65,45 @@ tree of commit 65d7f48 gave 110.56 MHz before routing and 119.98 MHz routed, wit
 786 TRELLIS_COMB, 457 TRELLIS_FF and 16 TRELLIS_RAMW (563, 428 and 8 in release 1.0).
 The limiting path runs from the bank of the output count through the pending count
 select and the 33-bit adder into the LUT RAM write.
+
+## Release 1.2: SCA window engine
+
+`make histogram-ooc` on the uncommitted working tree of release 1.2 (parent commit
+52cff0f), with `rtl/histogram/hist_window.sv` in the source list, gave:
+
+```
+Info: Max frequency for clock 'clk': 107.57 MHz (PASS at 87.00 MHz)
+Info: Max frequency for clock 'clk': 108.85 MHz (PASS at 87.00 MHz)
+Info: 	          TRELLIS_FF:     654/  83640     0%
+Info: 	        TRELLIS_COMB:    1745/  83640     2%
+Info: 	        TRELLIS_RAMW:      76/  10455     0%
+Info: 3.29 ns logic, 5.89 ns routing
+```
+
+The routed figure is 108.85 MHz against the 86.7 MHz target, so nothing was changed for
+timing. The limiting path is the one of release 1.1, from the counter slot through the
+LUT RAM read of a counter row and the 33-bit saturating adder into the write data of
+the drain FIFO (9.18 ns). The window engine is not on it. A first run, with the window
+bounds compared by the borrows of two subtractions, gave 113.60 MHz routed with 1,711
+TRELLIS_COMB. The compare was then written as two plain comparisons, which the unit
+testbench's planted bound fault edits, and cost 34 cells and 4.8 MHz.
+
+Yosys `synth_ecp5 -nowidelut` and `stat` give for one histogram:
+
+| Build | LUT4 | CCU2C | TRELLIS_DPR16X4 | TRELLIS_FF | DP16KD |
+|---|---|---|---|---|---|
+| Release 1.1 (commit 18fb141) | 540 | 65 | 16 | 457 | 12 |
+| Release 1.2 working tree | 783 | 202 | 76 | 654 | 12 |
+| `hist_window` alone | 168 | 125 | 60 | 198 | 0 |
+
+Counting a CCU2C as two LUT4, the window engine adds 517 LUT4 of logic, 197 flops and
+60 LUT RAMs of 16 x 4 per channel: 32 for the window counts (4 lanes of 16 x 32), 24
+for the bounds (4 lanes of 4 x 24) and 4 for the queue (16 x 14). After packing,
+nextpnr reports 959 more TRELLIS_COMB per channel than release 1.1 (1,745 against 786),
+since each LUT RAM takes LUT sites and nextpnr adds carry feed-through cells. This
+misses the plan's 300 to 400 LUTs a channel. The four 33-bit count adders and the
+eight 13-bit bound comparators take 124 of the 125 CCU2C of `hist_window`. For eight channels the excess over
+400 LUTs is about 4,500 packed cells, which the image utilization record of the 1.2
+netlist must take in.
+
+Not checked here: hold, other seeds and timing in the full image.

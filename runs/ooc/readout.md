@@ -47,3 +47,26 @@ eighth spectrum, and chooses a list block only while the event list says one is 
 command on the working tree of commit 65d7f48 gave 87.02 MHz before routing and
 100.14 MHz routed, with 1,217 TRELLIS_COMB and 429 TRELLIS_FF (run 3). The margin
 before routing is thin, on the same path as run 2.
+
+## Release 1.2: SCA records
+
+The readout gained the 158-word SCA record: the header words from `sca_mode` and
+`record_window_loss`, and a pass over 19 words of each drain stream in place of the
+spectra and counter words. Runs 4 and 5 used the command above with the build folder
+`build/h_core`, on the uncommitted working tree of commit 52cff0f, and run 5 was
+repeated on the final RTL with the same figures.
+
+    Info: Max frequency for clock 'clk': 98.55 MHz (PASS at 87.00 MHz)
+    Info: Max frequency for clock 'clk': 118.72 MHz (PASS at 87.00 MHz)
+    Info:           TRELLIS_FF:     431/  83640     0%
+    Info:         TRELLIS_COMB:    1214/  83640     1%
+
+| Run | Change | Fmax before routing | Fmax (routed) | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|---|---|---|
+| 4 | release 1.1 RTL, repeated on this machine | 87.02 MHz | 100.14 MHz | 1,217 | 429 |
+| 5 | SCA record | 98.55 MHz | 118.72 MHz | 1,214 | 431 |
+
+Yosys reports 1,138 LUT4 against 1,141 before, so the SCA record costs no logic that
+the placement figures can show. The critical path of run 5 still ends at the clock
+enables of the output buffer (8.42 ns, 6.51 ns of it routing). The gain in Fmax comes
+from placement. Only the default seed was run, and hold was not reported.

@@ -69,3 +69,68 @@ and this unit was to take about 900 of them. At 1,273 in release 1.0 it left
 about 230 for the control-side run and SPI logic, and at 1,484 in release 1.1
 it leaves about 16. The register read mux (19 registers) and the record queue
 (about 190) are the largest parts. Only the default seed was run.
+
+## Release 1.2: SCA windows
+
+Release 1.2 adds the `PIX_CTRL.SCA` latch, the 16 `SCA_WINDOW` registers with their
+refusal during a run, the window copy of the start phase and the window loss flag of
+the draining bank. Runs 8 to 11 used the command above with the build folder
+`build/h_core`, on the uncommitted working tree of commit 52cff0f. Run 11:
+
+    Info: Max frequency for clock 'clk': 121.20 MHz (PASS at 87.00 MHz)
+    Info: Max frequency for clock 'clk': 139.04 MHz (PASS at 87.00 MHz)
+    Info:           TRELLIS_FF:     868/  83640     1%
+    Info:         TRELLIS_COMB:    1605/  83640     1%
+    Info:         TRELLIS_RAMW:      37/  10455     0%
+
+| Run | Change | Fmax (routed) | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|---|---|
+| 8 | release 1.1 RTL, repeated on this machine | 138.05 MHz | 1,484 | 831 |
+| 9 | SCA windows in flops | 152.63 MHz | 1,913 | 1,252 |
+| 10 | SCA windows in LUT RAM, one written flag per window | 143.95 MHz | 1,706 | 884 |
+| 11 | SCA windows written off by the clear after reset | 139.04 MHz | 1,605 | 868 |
+
+Run 10 read a window that had not been written since the reset as off through a
+16-to-1 flag multiplexer on the shared read address and a mask of 24 bits, which cost
+103 LUT4 in Yosys. LUT RAM keeps its contents through a reset, so run 11 writes every
+window off through the RAM write port during the 4,096-cycle clear after a core reset,
+when `core_regs` refuses every access anyway. The smoke test now writes window 6,
+resets the core and reads every window back as off. The critical path of run 11 ends
+at a clock enable behind `running` (7.19 ns, 5.69 ns of it routing).
+
+### Where the LUTs go
+
+The count below comes from the Yosys netlist of run 11 (`synth_ecp5 -nowidelut`).
+Each LUT4 was followed forward through logic to the flops, LUT RAM or outputs that it
+feeds and shared out equally between their blocks. Carry cells keep their source line.
+
+| Block | LUT4 | CCU2C |
+|---|---|---|
+| Register read multiplexer and answer (328 readable bits) | 274 | 0 |
+| Markers: two slots and the output register | 139 | 28 |
+| Open pixel: number, cycle count, start time, loss flags, `tag_bank` | 96 | 32 |
+| Bank cycle counts, their latch and the record length select | 98 | 32 |
+| Register writes | 61 | 0 |
+| Pixel advance: dwell compare, spacing and waiting count | 51 | 12 |
+| Bank hold and drain | 44 | 12 |
+| Run parameters: dwell minimum and flush scaling at START | 41 | 34 |
+| SCA windows: RAM write port and start copy | 43 | 3 |
+| Timestamp and sync count | 34 | 8 |
+| Record queue pointers and read side | 33 | 0 |
+| Run sequence, output stretch, STOP flush, late flag, the rest | 51 | 9 |
+| Total | 965 | 170 |
+
+The 37 TRELLIS_DPR16X4 (31 for the 123-bit record queue, 6 for the windows) and the
+carry feed-through cells that nextpnr adds make up the other 300 TRELLIS_COMB. A
+read multiplexer written as an AND-OR over one-hot selects gave 1,077 LUT4 against
+1,066 for the case statement on the RTL of run 10, so it was not kept. The rest holds state that the
+interface specification asks for (three 32-bit cycle counts, the 48-bit pixel start,
+the record queue, the marker slots), and no further change was found that keeps every
+function.
+
+## Not met
+
+Run control uses 1,605 TRELLIS_COMB (965 LUT4 and 170 CCU2C in Yosys) against the
+1,500 LUTs that the requirements give to run control, pixel timing and ADC setup
+together, before the control-side run and SPI logic is counted. The estimate is
+missed. Only the default seed was run, and hold was not reported.

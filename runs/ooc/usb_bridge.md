@@ -177,3 +177,96 @@ The whole image was not placed and routed again with this change, so the
 seed figures above are those of release 1.0. The domain run places the four
 units side by side on an empty die and cannot reproduce the distances of the
 whole image.
+
+## Release 1.2: counting the words a usb reset loses
+
+A usb reset lost up to 18 words of each FIFO inside the bridge without a count
+(two in the framer's input queue and 16 in the transmit queue). The framer now
+counts, per FIFO, the words that enter its input queues and leave by the host
+taking them or by a skip between packets. Each transmit queue entry carries a
+tag naming its FIFO (one more `TRELLIS_DPR16X4`). The counts have no reset and
+are taken in the first cycles after the usb reset. A new `quiesce` input stops
+the bus and the input queue pops one cycle after the usb quiesce, so that no
+count changes when the reset asserts.
+
+The first version fed the framer's pop decision straight into the five-bit
+counters and failed:
+
+    ERROR: Max frequency for clock 'clk': 129.12 MHz (FAIL at 133.00 MHz)
+    ERROR: Max frequency for clock  'usb_clk': 123.59 MHz (FAIL at 133.00 MHz)
+
+The bridge path ran from the data input queue's level through `take_data`, the
+skip test and the counter's carry chain (7.74 ns, 5.19 ns of it routing), and
+the domain path began at the upstream FIFO's discard state. Registering the
+entered and skipped words before the counters gave 147.73 MHz. Run 3 then
+replaced the lost count at each reset instead of summing it, for margin, and
+reached 171.56 MHz. That broke the interface specification (Status packets,
+`UPSTREAM_DISCARD`), which says that every word written into the FIFO reaches
+the host or is counted there. A second usb reset before the report reached the
+host dropped the bridge's count of the first reset, and the reader's own count
+was dropped with its pending flag as in release 1.1.
+
+Run 4 keeps an owed count of 16 bits per FIFO. In the first cycle after a usb
+reset it adds the reader's count from before the reset (a copy the framer takes
+in every running cycle), unless the host has taken the report that carried it,
+and in the second cycle the words that were inside the bridge. The transmit
+queue tag grows to four bits, and two of them mark the last word of a report,
+so the owed count is cleared only when the host takes that word. One adder per
+FIFO serves both cycles.
+
+The before column is `make usb-ooc BUILD=build/h_usb` on an export of commit
+be550ec. The run 4 column is `make -j2 usb-ooc BUILD=build/h_usb`, run on the
+uncommitted working tree on top of commit 52cff0f (nextpnr-ecp5 0.11, static
+placer, routed Fmax):
+
+| Unit | Before | COMB | FF | RAMW | Run 4 | COMB | FF | RAMW |
+|---|---|---|---|---|---|---|---|---|
+| `usb_bridge` (clk) | 166.47 MHz | 635 | 502 | 8 | 145.88 MHz | 871 | 576 | 9 |
+| `usb_domain` (usb_clk) | 154.75 MHz | 1,568 | 1,295 | 8 | 143.97 MHz | 1,832 | 1,369 | 9 |
+| `usb_domain` (core_clk, ctrl_clk) | 197.04, 162.42 MHz | | | | 191.46, 161.45 MHz | | | |
+
+| Run | Change | `usb_bridge` | `usb_domain` usb_clk |
+|---|---|---|---|
+| 1 | counts fed from the pop decision | 129.12 MHz (FAIL) | 123.59 MHz (FAIL) |
+| 2 | entered and skipped words registered | 147.73 MHz | 152.04 MHz |
+| 3 | five-bit lost count replaced at each reset | 171.56 MHz | 154.61 MHz |
+| 4 | owed count carried over resets until the host takes the report | 145.88 MHz | 143.97 MHz |
+
+    Info: Max frequency for clock 'clk': 145.88 MHz (PASS at 133.00 MHz)
+    Info: Max frequency for clock  'usb_clk': 143.97 MHz (PASS at 133.00 MHz)
+
+The critical path of both runs is now the report: from the framer state or a
+discard pending flag through the select of the due FIFO and the 17-bit
+saturating adder into `status_arg1` (6.86 ns in the bridge, 6.95 ns in the
+domain, about 4.4 ns of each routing). It leaves 0.66 ns at 133 MHz in the
+domain run. The placed figure of the domain run was 134.81 MHz.
+
+Every usb unit was run in the same command on the same tree:
+
+| Unit | Target | Fmax, routed | COMB | FF | EBR |
+|---|---|---|---|---|---|
+| `usb_bridge` | 133 MHz | 145.88 MHz | 871 | 576 | 0 |
+| `upstream_fifo` | 133 MHz | 162.26 MHz (usb), 214.82 MHz (core) | 353 | 282 | 2 |
+| `cmd_fifo` | 133 MHz | 171.94 MHz (usb), 166.36 MHz (ctrl) | 272 | 246 | 1 |
+| `reply_fifo` | 133 MHz | 165.04 MHz (usb), 172.00 MHz (ctrl) | 353 | 274 | 1 |
+| `dual_clock_fifo` | 133 MHz | 165.26 MHz (read), 257.86 MHz (write) | 222 | 241 | 1 |
+| `bridge_control` | 87 MHz (ctrl) | 336.13 MHz | 29 | 17 | 0 |
+| `usb_domain` | 133 MHz | 143.97 MHz (usb), 191.46 MHz (core), 161.45 MHz (ctrl) | 1,832 | 1,369 | 4 |
+
+The FIFO and `bridge_control` RTL did not change, and their runs reproduce the
+figures in their own files.
+
+`make usb-smoke` ends with 89 passed, 0 failed, and covers two resets before a
+report, once with `TXE_N` held high across both and once with the report waiting
+in the transmit queue. `make usb-smoke-uncounted` catches all seven count checks.
+Two mutations of the framer were also run by hand and are not in the repository.
+Clearing the owed count at each reset failed 8 checks (the report after two resets
+read 100 words instead of 614), and clearing it when the report is queued instead
+of when the host takes it failed 2.
+
+## Not checked
+
+The whole image was not placed and routed with this change, so the usb clock of
+the seeds is that of release 1.1. A usb reset from a loss of lock of `pll_usb`
+is not quiesced, so the count of the words inside the bridge is exact only for
+the resets of the reset sequencer.
