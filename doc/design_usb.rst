@@ -457,6 +457,13 @@ defined, which drops the bridge's own count and forgets every unreported count a
 reset, as the bridge of release 1.1 did. It passes only when the seven count checks
 named in ``mk/usb.mk`` fail.
 
+At the top level, scenarios j and k of ``make test-top-extra`` keep the same account
+for both FIFOs from the host's side of the pins, between two points at which the FIFOs
+and the bridge are empty. A packet cut by a usb reset counts only up to the reset, and
+the fill words of a ``TRUNCATED`` packet are taken off. ``make usb-top-uncounted``
+runs both scenarios with the bridge's lost count held at zero and passes only when the
+check of scenario k fails.
+
 ``make usb-smoke-fifo`` runs ``tb/usb/smoke_fifo.sv``, which drives the three FIFOs
 directly. Their readers take words with ready held high, toggled every cycle, held low
 for 200 to 800 cycles at a time and random, and every word is checked for order, loss

@@ -24,7 +24,7 @@ usb_sources_usb_domain := -D BRIDGE_FABRIC_PINS $(USB_DOMAIN) $(USB_RTL)
 usb_freq_bridge_control := 87
 usb_freq = $(or $(usb_freq_$(1)),133)
 
-.PHONY: usb-lint usb-smoke usb-smoke-uncounted usb-smoke-fifo usb-smoke-fifo-selfcheck usb-ooc usb-pins
+.PHONY: usb-lint usb-smoke usb-smoke-uncounted usb-top-uncounted usb-smoke-fifo usb-smoke-fifo-selfcheck usb-ooc usb-pins
 
 # Lint every unit on its own, with and without the synthesis defines
 usb-lint: $(USB_BUILD)/lint.ok
@@ -83,6 +83,22 @@ $(USB_BUILD)/smoke_usb_uncounted.ok: tb/usb/smoke_usb.sv $(USB_RTL)
 	  if [ $$missing -ne 0 ]; then echo "usb-smoke-uncounted: FAIL, $$missing checks passed on the uncounted loss"; exit 1; fi
 	@echo "usb-smoke-uncounted: pass, the uncounted loss was caught"
 	@touch $@
+
+# The top-level word accounts of scenarios j and k with the bridge's lost
+# count held at zero. Passes only when the check of scenario k fails.
+USB_TOP_MUST_FAIL := H3 k usb and core resets: every word written into the upstream and reply FIFOs
+
+usb-top-uncounted: $(TB_TOP_BIN) $(TB_TOP_CASES)/cal/expected/pixels.txt $(TB_TOP_EXTRA_CASE_FILES)
+	@mkdir -p $(USB_BUILD)
+	@echo "usb-top-uncounted: scenarios j and k with +bridge_uncounted, a failure is expected"
+	@timeout $(TB_TOP_EXTRA_TIMEOUT) $(TB_TOP_BIN) +cases=$(TB_TOP_CASES) +seed=$(TB_TOP_SEED) \
+	    +scenarios=j,k +bridge_uncounted > $(USB_BUILD)/top_uncounted.log 2>&1; \
+	    echo "usb-top-uncounted: exit status $$?"; grep -E '^[0-9]+ passed, ' $(USB_BUILD)/top_uncounted.log
+	@grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(USB_BUILD)/top_uncounted.log \
+	    || { echo "usb-top-uncounted: FAIL, the run did not end with failures"; exit 1; }
+	@grep -F 'FAIL: $(USB_TOP_MUST_FAIL)' $(USB_BUILD)/top_uncounted.log \
+	    || { echo "usb-top-uncounted: FAIL, the word accounts passed with the lost count at zero"; exit 1; }
+	@echo "usb-top-uncounted: pass, the uncounted words were caught"
 
 # FIFO read queues under toggling, stalled and random ready, in Icarus
 USB_FIFO_SMOKE := $(USB_BUILD)/smoke_fifo.vvp
@@ -149,4 +165,4 @@ $(USB_PINS)/pins.ok: tests/cases/usb/bridge_pins_top.sv $(USB_RTL) constraints/b
 
 LINTS += usb-lint
 TESTS += usb-smoke usb-smoke-uncounted usb-smoke-fifo usb-smoke-fifo-selfcheck
-FULL  += usb-ooc usb-pins
+FULL  += usb-ooc usb-pins usb-top-uncounted

@@ -264,6 +264,18 @@ Clearing the owed count at each reset failed 8 checks (the report after two rese
 read 100 words instead of 614), and clearing it when the report is queued instead
 of when the host takes it failed 2.
 
+`make test-top-extra`, run in a copy of the same working tree with its own build
+folder, ended with 448 passed, 0 failed (558 s). Scenario k reset the usb side
+with list blocks going up and balanced its words:
+
+    k usb and core resets: upstream FIFO, 137690 written = 137176 received + 514 discarded + 0
+    k usb and core resets:    reply FIFO, 7190 written = 7190 received + 0 discarded + 0
+
+`make usb-top-uncounted` on the same build ended with 87 passed, 1 failed, the
+failure being scenario k with 18 upstream words unexplained. The usb reset of
+scenario j took no word with it on seed 1, so its check passed with the lost
+count held at zero too.
+
 ## Not checked
 
 The whole image was not placed and routed with this change, so the usb clock of
