@@ -15,15 +15,16 @@ The library is in ``model/include/ballast`` and ``model/src``.
 Part               Contents
 =================  ===================================================================
 ``params``         Per-channel and run parameters with the register reset values,
-                   range checks and the register map (``apply_register_write``)
+                   range checks and the register map (``apply_register_write``),
+                   the SCA windows included
 ``channel``        ``ChannelModel``: inhibit alignment, fast filter, trigger, constant-
                    fraction time, pile-up width, the four trapezoids, baseline
                    averages, captures, neighbor and inhibit windows, the capture and
                    decision queues, selection, calibration and the channel counters
 ``run``            ``run_model``: timing lines, timestamp, sync count, pixel advances,
                    pixel banks with swap hold and overrun merging, counter sets,
-                   record queue, run spectra, pixel records, list records, markers,
-                   arbiter and list FIFO
+                   window queues and window counts, record queue, run spectra, pixel
+                   records, list records, markers, arbiter and list FIFO
 ``generator``      ``TraceGenerator``: synthetic reset-type preamplifier output
 ``random``         xoshiro256** with its own exponential and normal draws
 ``files``          Stimulus, register, host and expected-output files
@@ -69,14 +70,13 @@ Live time         Every run cycle in which the channel's ``inh`` is low, in the
 Input count       Every trigger, in the pixel of its trigger cycle, exactly the
                   triggers of ``INPUT_COUNT``
 Output count      Every accepted event, in the group of its pixel tag, unless its
-                  pixel increment is late. An event beyond the last bin is counted.
+                  increment is late. An event beyond the last bin is counted.
 ================  ===================================================================
 
-An increment is late when its decision cycle is 1,024 or more cycles after the close of
-its group. It is then left out of the spectrum and the output count, and word 2 bit 8 of
-the group's full record is set. With legal settings no event is decided that late, so
-the rule only shows in the unit tests. Each word is summed in 64 bits and saturates at
-2^32-1 when it is written.
+Each word is summed in 64 bits and saturates at 2^32-1 when it is written.
+
+Record queue
+~~~~~~~~~~~~
 
 The model follows the record queue of run control, which holds 16 records. A short
 record is queued only while fewer than 14 records wait, so in a long overrun some
@@ -84,28 +84,137 @@ pixels get no record at all. Their counts are still in the group's spectra and c
 and their pixel numbers are missing from the records. The model takes the records out
 of the queue at these times:
 
-* A full record leaves in the cycle after the swap hold of its group ends, when its
-  drain starts.
+* A full record leaves in the cycle in which the drain of its bank begins in the
+  histograms. That is 1,025 cycles after the advance that closed the group, or 1,028
+  cycles after STOP for the group that STOP closed, and never before the drain ahead
+  of it has ended.
 * Records queued behind a full record leave once its bank is free again, which is
-  ``pixel_drain`` cycles after the swap hold (see Host file).
+  ``pixel_drain`` cycles after the cycle before its drain began (see Host file).
 * No two records leave in one cycle.
 
-This matches the design while the readout can start the drain as soon as the swap hold
-ends. If the upstream FIFO is already full at that moment, the design takes the record
-later and can drop a short record that the model keeps. A testbench scenario must therefore keep
-the queue away from 14 waiting records, or start its stall after the drain has begun.
+This matches the design while the readout can take each record as soon as it is
+offered. If the readout is still sending another packet then, or the upstream FIFO is
+full, the design takes the record later and can drop a short record that the model
+keeps. A testbench scenario must therefore keep the queue away from 14 waiting records,
+or start its stall after the drain has begun.
+
+Late increments
+~~~~~~~~~~~~~~~
+
+An accepted event reaches the bank lookup of its histogram 92 cycles after its
+decision cycle, one cycle after the channel reports it. The increment is late when
+that lookup falls in or after the first drain cycle of its group's bank, the cycle in
+which the group's full record leaves. A late event is left out of the pixel spectrum,
+the output count and the window queue, and it still increments the run spectrum and
+``HIST_OVER``. Run control's late bit rises two cycles after the lookup, and the next
+record that leaves after that cycle carries it in word 2 bit 8. That record is never
+the group's own full record, and it can be a short record or a record of a later group.
+When no record of the run leaves after it, the design sets the bit in the first record
+of the next run. The model cannot show that record and reports the case as
+``LATE_AFTER_LAST_RECORD`` in ``pixel_sums.txt``.
+
+With legal settings no increment is late, because the longest decision latency plus
+these 92 cycles stays below the swap hold, so the rule shows only in the unit tests.
+The model can put the bit on a different record than the design in two cases, both
+due to its estimate of when a record leaves:
+
+* The design takes a full record from the readout's idle state. While the readout
+  sends a list block, a trace block, a run spectrum block or the list flush at STOP,
+  the full record waits, and a late increment of the same group that comes in that
+  time sets the bit of the group's own record. The model puts it on the next record.
+* A short record leaves after the host file's ``pixel_drain``. When the real drain is
+  longer or shorter, a late increment that comes near that cycle can go to the record
+  before or after the one the model names.
+
+To reach a late increment, a testbench must force the end of a swap hold. Give the
+cycle in which the forced bank began to drain as a ``drain`` line of the host file, and
+the cycle in which its header left as a ``leave`` line. The model then leaves out the
+increments that come late and puts the bit on the record that the design flags. The
+top-level testbench does this in its late scenario, with the cycles of run control's
+``drain_start`` and of each record taken from the record queue, counted from the first
+running cycle.
+
+SCA records
+~~~~~~~~~~~
+
+With ``PIX_CTRL.SCA`` set, the model writes SCA records in place of full records. An
+SCA record is 158 words: the six header words with word 2 bits 31:16 at 0 and word 5
+bits 31:16 at 19, then per channel the live time, input count and output count and the
+counts of windows 0 to 15. Short records are the same as in spectrum mode. No pixel
+spectrum increment is made, and ``HIST_OVER`` counts only energies beyond the last run
+spectrum bin. The output count is the same as in spectrum mode, so an event beyond the
+last run spectrum bin is counted.
+
+Every accepted event that is not late and whose run bin lies within the run spectrum
+is pushed into its channel's window queue in the cycle after its bank lookup. The model
+steps the queue as the window engine does it:
+
+* The engine takes the oldest entry no sooner than the cycle after its push, compares
+  it in the next four cycles, and can take the next entry in the last of them, so it
+  takes one entry every four cycles.
+* An entry keeps its place until the cycle after its last compare, so the engine's own
+  entry is one of the 16.
+* An event that finds 16 entries keeps its run spectrum increment, its output count
+  and its list record. It is counted in ``WINDOW_LOST`` of its channel, and the full
+  record of its group has word 2 bit 9 (``WINDOW_LOSS``) set.
+* An entry that the engine takes in or after the first drain cycle of its bank is
+  late. Its window counts are dropped, and the late bit rises three cycles after it
+  is taken.
+* Every other entry adds one to each window of its group whose low bound is at most,
+  and whose high bound at least, its run bin. Counts saturate at 2^32-1.
+
+In a burst of accepted events one cycle apart, the 21st event is the first to lose its
+window counts, and after it three of every four lose them. At two cycles apart the
+31st is the first, and after it every second one. At four cycles apart none is lost.
+
+The window engine also waits in every cycle in which a drain reads a window word, at
+most 16 cycles per record and channel. The model leaves these waits out. A wait delays
+every entry behind it by one cycle, so when a burst that nearly fills the queue meets
+the drain of the other bank, the design can lose an event that the model keeps, or
+take an entry in the drain of its own bank that the model takes before it. In your
+testbench, compare ``WINDOW_LOST``, ``WINDOW_LOSS`` and the window words only for
+bursts that end before a drain begins or start after its last window word is read. Run control
+latches the loss flag of a bank two cycles before the drain begins, and the flag rises
+two cycles after the lookup of the event that lost its counts, so a loss whose lookup
+falls in the last three cycles before the drain can be missing from the design's
+record. With legal settings no entry comes that close to its drain.
+
+The model takes an SCA record to drain in 170 cycles (the 158 words and the waits for
+the counter rows) unless the host file gives ``pixel_drain``, so advances at the
+2,048-cycle minimum dwell do not merge.
+
+Checks of the sums
+~~~~~~~~~~~~~~~~~~
 
 After the records are built, ``run_model`` sums the extension words of the full records
 per channel and compares them with ``LIVE_TIME``, ``INPUT_COUNT`` and ``OUTPUT_COUNT``.
-A difference stops the run with an error, unless a record is late or a word or counter
-saturated. A live time above the record's word 3 is always an error. The check is
-skipped when an event is still undecided at the end of the stimulus, because the tool
-then fails anyway.
+In SCA mode it also sums each window over the full records and compares the sum with
+the run spectrum over the window's bins, counting only the increments of this run. A
+difference stops the run with an error, unless an increment was late, a window count
+was lost or a word or counter saturated. A live time above the record's word 3 is always
+an error. The check is skipped when an event is still undecided at the end of the
+stimulus, because the tool then fails anyway.
+
+Runs and the run spectrum
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stimulus holds one run, from START at cycle 0 to its STOP line. If your testbench
+runs several runs back to back, as scenario u does, run the model once for each. The model
+starts every run with its run spectra at zero, while the design keeps the run spectrum
+across START and clears it only on ``RUN_SPEC_CLEAR`` and after a core reset. The
+top-level testbench therefore writes ``RUN_SPEC_CLEAR`` and waits 4,200 cycles before a
+run whose run spectrum it compares. For a run that starts without that clear, give the
+earlier run's ``run_spectrum.txt`` with ``run --run-spectrum FILE``. The model then adds
+the run's counts to those bins, saturating, and ``run_spectrum.txt`` holds what the
+design should read after the run. ``window_sums.txt`` gives the part of each window sum
+that was there at START, so a test of the window sums (functional specification, SCA
+mapping) can check both a run after a clear and one without.
 
 Building and running
 --------------------
 
-The tool, the unit tests and the perturbed tests are built into ``build/model``.
+The tool, the unit tests and the perturbed tests are built into ``$(BUILD)/model``
+(``build/model`` by default).
 
 ======================================  ==========================================================
 Target                                  What it does
@@ -116,8 +225,8 @@ Target                                  What it does
 ``make test-model-perturbed``           Builds the tests with ``-DBALLAST_PERTURB``, which moves
                                         one comparison of the neighbor window, and passes only if
                                         the tests then fail
-``make test-model-perturbed-pixels``    Builds six wrong variants of the pixel records
-                                        (``-DBALLAST_PERTURB_PIXELS=1`` to ``6``) and passes only
+``make test-model-perturbed-pixels``    Builds nine wrong variants of the pixel records
+                                        (``-DBALLAST_PERTURB_PIXELS=1`` to ``9``) and passes only
                                         if each fails the unit test named for it in
                                         ``mk/model.mk``
 ``make model-cases``                    Regenerates ``tests/cases/model`` from the commands in the
@@ -125,6 +234,15 @@ Target                                  What it does
 ``make model-rates``                    Runs the rate sweep into ``runs/model_rates/rates.txt``
                                         (part of ``make full``, about one minute on two cores)
 ======================================  ==========================================================
+
+The check of the committed cases regenerates each case in ``tests/cases/model`` from the
+command lines in its files and compares every file. The cases are ``run_basic``,
+``pixel_overrun`` and ``sca_basic``, an SCA run with an external advance every 700
+cycles, so that every second pixel merges. The check also makes sure that a copy with
+one energy changed, or with the late bit of the first record flipped, is caught, that
+the window sums of ``sca_basic`` equal its run spectrum over each window and that a
+raised sum is caught, and that every malformed input in ``tests/cases/model/bad`` is
+refused.
 
 The tool has three subcommands::
 
@@ -136,16 +254,20 @@ The tool has three subcommands::
 (``--tail``), and a register file. Its options are the generator settings below, and
 ``--channels MASK`` (channels with pulses, the others get noise only), ``--thr``
 (``FAST_THR``), ``--dwell`` (timer advances), ``--pixel-every N`` (external advance
-pulses), ``--sync-at CYCLE``, ``--ts-preset VALUE``, ``--list 0|1`` and ``--list-flush US``
-(``LIST_FLUSH``). Channel ``c`` uses seed ``16 * seed + c``. The register file holds
-``LIST_FLUSH`` only when it differs from its reset value of 100.
+pulses), ``--sync-at CYCLE``, ``--ts-preset VALUE``, ``--list 0|1``, ``--list-flush US``
+(``LIST_FLUSH``), ``--sca 1`` (``PIX_CTRL.SCA``) and ``--windows LOW-HIGH,...`` (windows
+from 0 up, in run spectrum bins). Channel ``c`` uses seed ``16 * seed + c``. The register
+file holds ``LIST_FLUSH`` only when it differs from its reset value of 100, and a window
+only when it is not off at its reset value.
 
 The unit tests are in ``build/model/model-tests``. Give part of a test name as its
 argument to run only the tests that match.
 
 ``run`` writes the expected outputs into a directory. It returns an error when an event
 triggered before STOP is still undecided at the end of the stimulus. ``--probe CH``
-adds ``probe.txt`` with the internal signals of one channel, one cycle a line.
+adds ``probe.txt`` with the internal signals of one channel, one cycle a line, and
+``--run-spectrum FILE`` starts the run spectra from an earlier run's
+``run_spectrum.txt`` (see Runs and the run spectrum).
 
 Every file that the tool writes begins with a line ``# generated by ballast-model``
 followed by the command and its arguments, so you can regenerate it.
@@ -195,7 +317,8 @@ Register file (``.regs``)
 One bus write a line: the register address (four hex digits), the data word (eight
 hex digits) and a comment with the register name. The writes are applied in order to
 the reset values before the run starts. The broadcast range ``0x1300`` to ``0x133F``
-is accepted. A write to a read-only or unknown address, or a setting outside the
+is accepted, and so are ``SCA_WINDOW_0`` to ``SCA_WINDOW_15`` (``0x1020`` to ``0x102F``),
+of which the model keeps bits 11:0 and 27:16. A write to a read-only or unknown address, or a setting outside the
 ranges of the specification (for example filters not ordered by rise), is refused
 with the line number. ``LIST_FLUSH`` (``0x1013``) keeps bits 9:0 as written and is
 used as 1 below 1 and as 1,000 above 1,000, at 65 cycles per microsecond. The tool
@@ -218,8 +341,13 @@ Line                     Meaning
                          ``stall`` and ``list_period`` are refused. A read that finds
                          no record ready is an error.
 ``pixel_drain N``        Cycles from the end of the swap hold until a bank is free
-                         again (default 6,000). It decides which advances overrun and
-                         when records leave the record queue.
+                         again (default 6,000, and 170 in SCA mode). It decides which
+                         advances overrun and when records leave the record queue.
+``drain PIXEL CYCLE``    The bank that holds the full record of ``PIXEL`` begins to
+                         drain in ``CYCLE`` instead of after its swap hold
+``leave PIXEL CYCLE``    The record of ``PIXEL`` leaves the record queue in ``CYCLE``.
+                         A full record cannot leave before its drain begins, and the
+                         records must leave in order.
 =======================  ==============================================================
 
 The model does not form list blocks. In the ``stall`` and ``list_period`` schedule a
@@ -270,17 +398,25 @@ File                     Contents, one line each
                          markers and gap markers), 64-bit record
 ``pixels.txt``           pixel records word by word, 32-bit hex, each record introduced
                          by a comment line with its pixel number, word count, its own
-                         open and close cycles and its flags. A full record is 8,222
-                         words and a short one 6.
-``counters.txt``         channel, register name, value (per channel counters and
-                         ``HIST_OVER``), then ``-`` lines for ``LIST_DROPPED``,
-                         ``PIXEL_NUMBER`` and ``SYNC_COUNT``
+                         open and close cycles and its flags (``merged``, ``overrun``,
+                         ``late``, ``window_loss``). A full record is 8,222 words, an
+                         SCA record 158 and a short one 6.
+``counters.txt``         channel, register name, value (per channel counters,
+                         ``HIST_OVER`` and ``WINDOW_LOST``), then ``-`` lines for
+                         ``LIST_DROPPED``, ``PIXEL_NUMBER`` and ``SYNC_COUNT``
 ``pixel_sums.txt``       channel, the live times, input counts and output counts summed
                          over the full records, ``LIVE_TIME``, ``INPUT_COUNT``,
                          ``OUTPUT_COUNT``, and 1 when a word of the channel reads
-                         2^32-1. Then ``-`` lines for ``LATE_RECORDS`` (full records
-                         with bit 8 of word 2) and ``UNRECORDED_PIXELS`` (pixels left
-                         without a record by the record queue).
+                         2^32-1. Then ``-`` lines for ``LATE_RECORDS`` (records with
+                         bit 8 of word 2), ``LATE_AFTER_LAST_RECORD`` (1 when a late
+                         increment came after the last record left) and
+                         ``UNRECORDED_PIXELS`` (pixels left without a record by the
+                         record queue).
+``window_sums.txt``      SCA mode only: channel, window, its low and high bin, the
+                         window words summed over the full records, the run spectrum
+                         summed over the window's bins, and the part of that sum that
+                         was there at START. Then ``- WINDOW_LOSS_RECORDS`` with the
+                         number of records with bit 9 of word 2.
 ``run_spectrum.txt``     channel, bin, count, for nonzero bins of the run spectra
 ``probe.txt``            cycle, ``x``, ``inh``, ``F``, armed, trigger, ``T_0`` to
                          ``T_3`` and the base condition of each filter (bit ``k``)
@@ -307,14 +443,11 @@ tell a model choice from a rule of the specification.
   length STOP minus its advance cycle. Events already triggered are decided as usual
   from the samples that follow. STOP writes no pixel marker.
 * Every advance restarts the dwell timer.
-* The late increment bit is set in the full record of the group whose increment was
-  lost. The design reports it in the next record header that it sends, which can be a
-  different record. No legal setting makes an increment late, so the difference has
-  not been seen.
 * The live time of the last record ends at the STOP line of the stimulus. The design
   sees STOP a few cycles away from that line, so a testbench adds the same offset to the
   last record's word 3 and live times that it adds to ``LIVE_TIME``.
-* ``HIST_OVER`` counts an event once when its bin lies beyond either spectrum.
+* ``HIST_OVER`` counts an event once when its bin lies beyond either spectrum, and in
+  SCA mode only when its run bin lies beyond the run spectrum.
 * At run start the round robin of the arbiter begins after channel 0, as in the RTL
   after ``run_start``, so the order between channels is the design's.
 

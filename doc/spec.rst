@@ -503,7 +503,8 @@ threshold, which cannot trigger. Constant-fraction times increase strictly and e
 lies before the next trigger, so with ``SLOW_PRE_k`` and ``SLOW_POST_k`` at 0 two events
 can be accepted in consecutive cycles, and at most one every two cycles on average. The
 closest spacing that the settings allow is therefore one cycle for a pair and two cycles
-sustained. At two cycles a burst fills the queue after about 32 events. A burst at the
+sustained. At two cycles the 31st event of a burst from an empty queue is the first to
+find the queue full, and every second event after it is lost. A burst at the
 recommended window settings, whose ``SLOW_PRE_0`` of 26 cycles spaces accepted events
 further apart than four cycles, never fills it.
 
@@ -553,10 +554,12 @@ The budget assumes that the upstream FIFO (1,024 words) has room for what the br
 has not yet taken, which holds for a host that takes at least 70 of every 100 bridge
 cycles. A run spectrum block (4,105 cycles) does not fit. The readout sends it after a
 list block and a trace block and before the record, so a run spectrum read during an
-SCA run merges pixels while the dwell is below 1,024 + 4,105 + 936 = 6,065 cycles
-(93.3 us). A host stall of ``S`` cycles merges pixels while the dwell is below
-1,024 + ``S`` + 936 cycles, so 10,280 cycles (158 us) for a 128 us stall. Every merge is
-flagged by ``MERGED`` and ``OVERRUN`` and loses no count.
+SCA run merges no pixels at a dwell of 1,024 + 4,105 + 936 = 6,065 cycles (93.3 us) or
+more. A host stall of ``S`` cycles merges no pixels at a dwell of 1,024 + ``S`` + 936
+cycles or more, so 10,280 cycles (158 us) for a 128 us stall. At a shorter dwell a
+stall or a run spectrum read can merge pixels. Whether it does depends on how many
+words the upstream FIFO already holds when it begins, because the FIFO takes up to six
+SCA records. Every merge is flagged by ``MERGED`` and ``OVERRUN`` and loses no count.
 
 Summed over the full records of a run, the count of window ``w`` of a channel equals
 that channel's run spectrum summed over the bins of window ``w`` only when all of the

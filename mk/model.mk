@@ -54,13 +54,16 @@ test-model-perturbed: $(MODEL_MUTANT)
 	fi
 
 # Pixel record variants of run.cpp, each with the test that must catch it
-MODEL_PIXEL_VARIANTS := 1 2 3 4 5 6
+MODEL_PIXEL_VARIANTS := 1 2 3 4 5 6 7 8 9
 MODEL_PIXEL_CATCH_1 := two advances 64 cycles apart
 MODEL_PIXEL_CATCH_2 := two advances 64 cycles apart
 MODEL_PIXEL_CATCH_3 := late increments are flagged
 MODEL_PIXEL_CATCH_4 := pixel counters saturate
 MODEL_PIXEL_CATCH_5 := short records wait
 MODEL_PIXEL_CATCH_6 := two advances 64 cycles apart
+MODEL_PIXEL_CATCH_7 := late bit on the next record
+MODEL_PIXEL_CATCH_8 := SCA overlapping windows
+MODEL_PIXEL_CATCH_9 := SCA window queue loses
 
 $(MODEL_BUILD)/obj/run_perturbed_%.o: model/src/run.cpp $(MODEL_HEADERS)
 	@mkdir -p $(@D)
@@ -74,17 +77,14 @@ $(MODEL_BUILD)/model-tests-pixels-%: $(MODEL_BUILD)/obj/model_tests.o $(MODEL_BU
 
 # Passes only when each variant fails the test named for it
 test-model-perturbed-pixels: $(foreach variant,$(MODEL_PIXEL_VARIANTS),$(MODEL_BUILD)/model-tests-pixels-$(variant))
-	@missed=0; for variant in $(MODEL_PIXEL_VARIANTS); do \
-	    case $$variant in \
-	    1) name="$(MODEL_PIXEL_CATCH_1)";; 2) name="$(MODEL_PIXEL_CATCH_2)";; 3) name="$(MODEL_PIXEL_CATCH_3)";; \
-	    4) name="$(MODEL_PIXEL_CATCH_4)";; 5) name="$(MODEL_PIXEL_CATCH_5)";; 6) name="$(MODEL_PIXEL_CATCH_6)";; \
-	    esac; \
-	    log=$(MODEL_BUILD)/pixels-$$variant.log; \
-	    $(MODEL_BUILD)/model-tests-pixels-$$variant "$$name" > $$log 2>&1; \
-	    if grep -q "^FAIL $$name" $$log; then echo "test-model-perturbed-pixels: variant $$variant caught by '$$name'"; \
-	    else echo "test-model-perturbed-pixels: variant $$variant NOT caught by '$$name'"; missed=$$((missed + 1)); fi; \
-	done; \
-	echo "test-model-perturbed-pixels: $$((6 - missed)) passed, $$missed failed"; [ $$missed = 0 ]
+	@missed=0; \
+	$(foreach variant,$(MODEL_PIXEL_VARIANTS),name="$(MODEL_PIXEL_CATCH_$(variant))"; \
+	    log=$(MODEL_BUILD)/pixels-$(variant).log; \
+	    $(MODEL_BUILD)/model-tests-pixels-$(variant) "$$name" > $$log 2>&1; \
+	    if grep -q "^FAIL $$name" $$log; then echo "test-model-perturbed-pixels: variant $(variant) caught by '$$name'"; \
+	    else echo "test-model-perturbed-pixels: variant $(variant) NOT caught by '$$name'"; missed=$$((missed + 1)); fi;) \
+	echo "test-model-perturbed-pixels: $$(($(words $(MODEL_PIXEL_VARIANTS)) - missed)) passed, $$missed failed"; \
+	[ $$missed = 0 ]
 
 # Committed RTL stimulus and expected files must match what the model produces now
 MODEL_CASES := tests/cases/model

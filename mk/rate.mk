@@ -115,6 +115,16 @@ $(eval $(call rate_case,rate_overrun,--cycles 1450000 --rate 1000000 --seed 41 -
 # pulse pause at the end of the swap hold of the advance at 2 ms
 $(eval $(call rate_limit_case,limit,--cycles 350000 --seed 51 --dwell 65000,130000))
 $(eval $(call rate_copy,limit_loss,limit))
+$(eval $(call rate_copy,limit_drain,limit))
+
+# SCA windows in run spectrum bins at RUN_SHIFT 2 (8 eV a bin): every bin, Mn K-alpha
+# and K-beta, below and above K-alpha, a narrow band and a single bin in the peak, the
+# last bin, both lines together, bin 1 and a band of continuum. Windows 11 to 15 stay off.
+RATE_SCA := --sca 1 --windows 0-4095,700-775,790-830,0-699,776-4095,730-745,737-737,4095-4095,700-830,1-1,2000-3000
+
+# SCA mapping at the 2,048-cycle dwell, 1 Mcps on every channel, list mode, 5 ms
+$(eval $(call rate_case,sca,--cycles 325000 --rate 1000000 --seed 61 --dwell 2048 $(RATE_SCA),))
+$(eval $(call rate_variant,sca_stall,sca,tests/cases/rate/sca_stall.host))
 
 # Three full pixels at 1 Mcps for the self-check, and the limit case in short
 $(eval $(call rate_case,rate_short,--cycles 215000 --rate 1000000 --seed 41 --dwell 65000,))
@@ -123,33 +133,44 @@ $(eval $(call rate_variant,rate_short_budget,rate_short,tests/cases/rate/short_b
 $(eval $(call rate_variant,rate_short_overrun,rate_short,tests/cases/rate/overrun_bad.host))
 $(eval $(call rate_limit_case,limit_short,--cycles 117500 --seed 52 --dwell 32500,65000))
 $(eval $(call rate_copy,limit_short_flush,limit_short,1013,00000001))
+$(eval $(call rate_copy,limit_short_drain,limit_short))
+$(eval $(call rate_case,sca_short,--cycles 40000 --rate 1000000 --seed 62 --dwell 2048 $(RATE_SCA),))
+$(eval $(call rate_variant,sca_short_stall,sca_short,tests/cases/rate/sca_short_stall.host))
+$(eval $(call rate_variant,sca_short_brief,sca_short,tests/cases/rate/sca_short_brief.host))
 
-RATE_CASE_FILES := $(foreach name,cal rate rate_budget rate_loss rate_overrun limit limit_loss,\
+RATE_CASE_FILES := $(foreach name,cal rate rate_budget rate_loss rate_overrun limit limit_loss limit_drain sca sca_stall,\
                    $(RATE_CASES)/$(name)/expected/pixels.txt)
-RATE_SHORT_CASES := cal rate_short rate_short_loss rate_short_budget rate_short_overrun limit_short limit_short_flush
+RATE_SHORT_CASES := cal rate_short rate_short_loss rate_short_budget rate_short_overrun limit_short limit_short_flush \
+                    limit_short_drain sca_short sca_short_stall sca_short_brief
 RATE_SHORT_FILES := $(foreach name,$(RATE_SHORT_CASES),$(RATE_CASES)/$(name)/expected/pixels.txt)
 
 rate-cases: $(RATE_CASE_FILES) $(RATE_SHORT_FILES)
 
 RATE_ARGS = +cases=$(RATE_CASES) +seed=$(RATE_SEED) +timeout_us=$(RATE_SIM_US) +model=$(MODEL_TOOL)
 
-# Six runs, RATE_JOBS at a time, each passing only with 'N passed, 0 failed'
-RATE_RUNS := limit:limit:limit limit_loss:limit_loss:limit_loss plain:rate:plain budget:rate_budget:budget \
-             loss:rate_loss:loss overrun:rate_overrun:overrun
+# Nine runs, RATE_JOBS at a time, the longest first, each passing only with
+# 'N passed, 0 failed'
+RATE_RUNS := overrun:rate_overrun:overrun loss:rate_loss:loss budget:rate_budget:budget plain:rate:plain \
+             sca:sca:sca sca_stall:sca_stall:sca_stall drain:limit_drain:drain limit:limit:limit \
+             limit_loss:limit_loss:limit_loss
 
 rate-runs: $(RATE_BIN) $(RATE_CASE_FILES) tb/rate/runs.sh tb/rate/run.sh
 	tb/rate/runs.sh $(RATE_DIR) $(RATE_JOBS) $(RATE_TIMEOUT) $(RATE_BIN) "$(RATE_ARGS)" $(RATE_RUNS)
 
 # Bad copies of the short cases: a changed spectrum word, list record and run
-# spectrum bin, a removed record and moved event time for the loss checks.
-# +selfcheck raises the model's drop counts by one in the loss run.
+# spectrum bin, a removed record and moved event time for the loss checks, and
+# changed SCA window words. +selfcheck raises the model's drop counts by one in
+# the loss run.
 rate-runs-selfcheck: $(RATE_BIN) $(MODEL_TOOL) $(RATE_SHORT_FILES) tb/rate/corrupt_rate.py tb/rate/selfcheck.sh \
         tb/rate/run.sh
 	@rm -rf $(RATE_DIR)/cases_bad
 	@mkdir -p $(RATE_DIR)/cases_bad
 	@cp -r $(foreach name,$(RATE_SHORT_CASES),$(RATE_CASES)/$(name)) $(RATE_DIR)/cases_bad/
+	@cp -r $(RATE_CASES)/sca_short $(RATE_DIR)/cases_bad/sca_short_read
 	$(PYTHON) tb/rate/corrupt_rate.py --expected $(RATE_DIR)/cases_bad/rate_short/expected --kind records
 	$(PYTHON) tb/rate/corrupt_rate.py --expected $(RATE_DIR)/cases_bad/rate_short_loss/expected --kind loss
 	$(PYTHON) tb/rate/corrupt_rate.py --expected $(RATE_DIR)/cases_bad/limit_short/expected --kind limit
+	$(PYTHON) tb/rate/corrupt_rate.py --expected $(RATE_DIR)/cases_bad/sca_short/expected --kind sca
+	$(PYTHON) tb/rate/corrupt_rate.py --expected $(RATE_DIR)/cases_bad/sca_short_stall/expected --kind sca_stall
 	tb/rate/selfcheck.sh $(RATE_BIN) $(MODEL_TOOL) $(RATE_CASES) $(RATE_DIR)/cases_bad $(RATE_DIR) \
 	    $(RATE_SHORT_TIMEOUT) $(RATE_SHORT_SIM_US) $(RATE_JOBS)

@@ -11,6 +11,8 @@ TB_TOP_EXTRA_SCENARIOS ?= f,g,h,i,j,k,l,m,n,o
 TB_TOP_EXTRA_TIMEOUT   ?= 900
 TB_TOP_COUNTERS_SCENARIOS ?= r,s,t,u,v
 TB_TOP_COUNTERS_TIMEOUT   ?= 900
+TB_TOP_SCA_SCENARIOS ?= w,x,y,z,late
+TB_TOP_SCA_TIMEOUT   ?= 900
 TB_TOP_CORRUPT   ?=
 TB_TOP_COMMA     := ,
 
@@ -23,9 +25,9 @@ TB_TOP_VERILATOR := verilator --binary --timing -j 4 -O2 --output-groups 0 --out
                     --top-module tb_top -Itb/top
 
 .PHONY: tb-top-build tb-top-cases test-top test-top-full test-top-selfcheck test-top-extra \
-        test-top-extra-selfcheck test-top-counters test-top-counters-selfcheck
+        test-top-extra-selfcheck test-top-counters test-top-counters-selfcheck test-top-sca test-top-sca-selfcheck
 
-TESTS += test-top test-top-selfcheck test-top-extra test-top-counters
+TESTS += test-top test-top-selfcheck test-top-extra test-top-counters test-top-sca test-top-sca-selfcheck
 FULL  += test-top-full test-top-extra-selfcheck test-top-counters-selfcheck
 
 tb-top-build: $(TB_TOP_BIN)
@@ -104,7 +106,31 @@ $(eval $(call tb_top_case,stall_overrun,--cycles 26000 --rate 100000 --seed 43 -
 # event in its decision queue at STOP
 $(eval $(call tb_top_case,stop_flush,--cycles 19000 --rate 150000 --seed 44 --dwell 10000,--stop-steps 240:20:1500,,,TB_TOP_COUNTERS_CASE_FILES))
 
-tb-top-cases: $(TB_TOP_CASE_FILES) $(TB_TOP_EXTRA_CASE_FILES) $(TB_TOP_COUNTERS_CASE_FILES)
+# SCA windows in run spectrum bins at RUN_SHIFT 0, 2 eV a bin: Mn K-alpha twice, K-beta,
+# every bin, overlapping bands, single bins at both ends and in the peak, two windows off
+# (low above high) and window 15 left at its reset value
+TB_TOP_SCA := --sca 1 --windows 2900-3000,3200-3290,0-4095,2000-3999,4095-0,4095-4095,0-0,500-1999,2949-2949,3001-3000,4000-4095,1-1000,2900-3000,0-2899,3001-4095
+TB_TOP_SCA_SHIFT := --set 1012=00000002
+
+# SCA run on external advances: list and gate on, gate low across two advances, inhibit
+# pulses in the run start and across advances, two advances 64 cycles apart
+$(eval $(call tb_top_case,sca_map,--cycles 30000 --rate 200000 --seed 51 $(TB_TOP_SCA),$(TB_TOP_SCA_SHIFT) \
+    --set 1000=0000000C --set 1002=00000009 --advance-at 300$(TB_TOP_COMMA)9000$(TB_TOP_COMMA)9064$(TB_TOP_COMMA)18000 \
+    --gate-low 2000:800 --gate-low 8800:400 --gate-low 17500:1000 --gate-low 25000:600 --inhibit-pulse 1:8990:30 \
+    --inhibit-pulse 3:100:30 --inhibit-pulse 6:17990:20 --inhibit-pulse 2:26000:200,,,TB_TOP_SCA_CASE_FILES))
+# Spectrum run with list mode beside the SCA runs, long enough for the registers of the
+# next run to be written while it runs
+$(eval $(call tb_top_case,mode_spectrum,--cycles 12000 --rate 200000 --seed 55 --dwell 10000,,,,TB_TOP_SCA_CASE_FILES))
+# SCA runs on the dwell timer at its 2,048-cycle minimum
+$(eval $(call tb_top_case,sca_dwell,--cycles 12000 --rate 300000 --seed 52 --dwell 2048 $(TB_TOP_SCA),$(TB_TOP_SCA_SHIFT),,,TB_TOP_SCA_CASE_FILES))
+$(eval $(call tb_top_case,sca_sums,--cycles 10000 --rate 250000 --seed 53 --dwell 2048 $(TB_TOP_SCA),$(TB_TOP_SCA_SHIFT),,,TB_TOP_SCA_CASE_FILES))
+# A pulser step on every channel 120 cycles before the advance at 10,000, whose
+# increments the forced end of the swap hold makes late, list off
+$(eval $(call tb_top_case,late_spectrum,--cycles 14000 --channels 0 --seed 54 --dwell 10000 --list 0,--pulser 8680:1200:5:700,,,TB_TOP_SCA_CASE_FILES))
+$(eval $(call tb_top_case,late_sca,--cycles 14000 --channels 0 --seed 54 --dwell 10000 --list 0 $(TB_TOP_SCA),$(TB_TOP_SCA_SHIFT) \
+    --pulser 8680:1200:5:700,,,TB_TOP_SCA_CASE_FILES))
+
+tb-top-cases: $(TB_TOP_CASE_FILES) $(TB_TOP_EXTRA_CASE_FILES) $(TB_TOP_COUNTERS_CASE_FILES) $(TB_TOP_SCA_CASE_FILES)
 
 # Corrupted copy of the cases, one list record of channel 0 off by one energy LSB
 # and the last extension word of pixel 0 (output count of channel 7) off by one
@@ -147,11 +173,57 @@ test-top: $(TB_TOP_BIN) $(TB_TOP_RUN_INPUTS)
 test-top-full: $(TB_TOP_BIN) $(TB_TOP_CASE_FILES)
 	$(call tb_top_run,$(TB_TOP_DIR)/test-top-full.log,$(TB_TOP_FULL_TIMEOUT),+scenarios=$(TB_TOP_FULL_SCENARIOS) +full)
 
-test-top-extra: $(TB_TOP_BIN) $(TB_TOP_CASES)/cal/expected/pixels.txt $(TB_TOP_EXTRA_CASE_FILES)
+test-top-extra: $(TB_TOP_BIN) $(TB_TOP_CASES)/cal/expected/pixels.txt $(TB_TOP_CASES)/coincident/expected/pixels.txt \
+        $(TB_TOP_EXTRA_CASE_FILES)
 	$(call tb_top_run,$(TB_TOP_DIR)/test-top-extra.log,$(TB_TOP_EXTRA_TIMEOUT),+scenarios=$(TB_TOP_EXTRA_SCENARIOS))
 
 test-top-counters: $(TB_TOP_BIN) $(TB_TOP_CASES)/cal/expected/pixels.txt $(TB_TOP_COUNTERS_CASE_FILES)
 	$(call tb_top_run,$(TB_TOP_DIR)/test-top-counters.log,$(TB_TOP_COUNTERS_TIMEOUT),+scenarios=$(TB_TOP_COUNTERS_SCENARIOS))
+
+test-top-sca: $(TB_TOP_BIN) $(TB_TOP_CASES)/cal/expected/pixels.txt $(TB_TOP_SCA_CASE_FILES)
+	$(call tb_top_run,$(TB_TOP_DIR)/test-top-sca.log,$(TB_TOP_SCA_TIMEOUT),+scenarios=$(TB_TOP_SCA_SCENARIOS))
+
+# Checks that test-top-sca-selfcheck must see failing, with the faults planted
+# from tests/cases/top/sca_bad.txt
+TB_TOP_SCA_MUST_FAIL := \
+    "w: the model gives one MERGED SCA record for the advances 64 cycles apart, five records in all" \
+    "w sca_map: pixel 0 length and extension words" \
+    "w sca_map: pixel 1 header" \
+    "w: channels 4 to 7 of every SCA record closed before the loss of ADC B, word by word" \
+    "w: live time of the lost channels at least 1,000 cycles short in one SCA record, never above the model" \
+    "x: a window write in the first access after START ends BUSY" \
+    "x: a window write in the start phase ends BUSY" \
+    "x: every window reads back as written before START after the refused writes" \
+    "x: a window write is accepted once the run has ended, and reads back" \
+    "x sca_dwell: extension words summed over the run equal LIVE_TIME, INPUT_COUNT and OUTPUT_COUNT" \
+    "x sca_dwell: WINDOW_LOST reads 0 in every channel" \
+    "y run 2: every full record is an SCA record of 158 words" \
+    "M1 z run B: window sums equal the run spectrum over each window" \
+    "M1 z run C: the run spectrum read holds the run B read plus the model's spectrum of run C" \
+    "M1 z run C: window sums equal the difference of the two run spectrum reads over each window" \
+    "H2 late_spectrum: the forced hold end makes exactly the last event of pixel 0 in every channel late" \
+    "H2 late_spectrum: the model sets the late bit in pixel 1 and no other" \
+    "H2 late_spectrum: pixel 0 length and extension words" \
+    "H2 late_spectrum: pixel 0 spectra" \
+    "H2 late_spectrum: pixel 1 header" \
+    "H2 late_spectrum: extension words summed over the run equal LIVE_TIME, INPUT_COUNT and OUTPUT_COUNT" \
+    "H2 late_sca: the model sets the late bit in pixel 0 and no other" \
+    "H2 late_sca: pixel 1 header" \
+    "H2 late_sca: the late increment bit is set in the header of pixel 0 and no other"
+
+test-top-sca-selfcheck: $(TB_TOP_BIN) $(TB_TOP_CASES)/cal/expected/pixels.txt $(TB_TOP_SCA_CASE_FILES) \
+        tests/cases/top/sca_bad.txt
+	@echo "test-top-sca-selfcheck: running scenarios $(TB_TOP_SCA_SCENARIOS) with planted faults, failures are expected"
+	@timeout $(TB_TOP_SCA_TIMEOUT) $(TB_TOP_BIN) +cases=$(TB_TOP_CASES) +seed=$(TB_TOP_SEED) \
+	    +scenarios=$(TB_TOP_SCA_SCENARIOS) +selfcheck > $(TB_TOP_DIR)/sca_selfcheck.log 2>&1; \
+	    echo "test-top-sca-selfcheck: exit status $$?"; tail -n 1 $(TB_TOP_DIR)/sca_selfcheck.log
+	@grep -Eq '^[0-9]+ passed, [0-9]+ failed$$' $(TB_TOP_DIR)/sca_selfcheck.log \
+	    || { echo "test-top-sca-selfcheck: FAIL, the run did not finish"; exit 1; }
+	@missing=0; for name in $(TB_TOP_SCA_MUST_FAIL); do \
+	    if grep -Fq "FAIL: $$name" $(TB_TOP_DIR)/sca_selfcheck.log; then echo "caught: $$name"; \
+	    else echo "NOT CAUGHT: $$name"; missing=$$((missing + 1)); fi; done; \
+	    if [ $$missing -ne 0 ]; then echo "test-top-sca-selfcheck: FAIL, $$missing bad inputs passed"; exit 1; fi
+	@echo "test-top-sca-selfcheck: pass, every bad input was caught"
 
 # Checks that test-top-counters-selfcheck must see failing, with the faults
 # planted from tests/cases/top/counters_bad.txt

@@ -176,12 +176,36 @@ void read_host(const std::string& path, RunParams& params, HostSchedule& host) {
             params.list_drain_period = first;
         } else if (tokens.size() == 2 && tokens[0] == "pixel_drain" && parse_decimal(tokens[1], first)) {
             params.pixel_drain_cycles = first;
+        } else if (tokens.size() == 3 && (tokens[0] == "drain" || tokens[0] == "leave") &&
+                   parse_decimal(tokens[1], first) && parse_decimal(tokens[2], last) && first <= 0xFFFFFFFFll) {
+            auto& cycles = tokens[0] == "drain" ? params.drain_begin_at : params.record_leave_at;
+            if (!cycles.emplace(uint32_t(first), last).second) reader.fail(tokens[0] + " given twice for one pixel");
         } else {
-            reader.fail("expected 'stall FIRST LAST', 'read FIRST LAST', 'list_period N' or 'pixel_drain N'");
+            reader.fail("expected 'stall FIRST LAST', 'read FIRST LAST', 'list_period N', 'pixel_drain N', "
+                        "'drain PIXEL CYCLE' or 'leave PIXEL CYCLE'");
         }
     }
     if (!host.reads.empty() && (!host.stalls.empty() || params.list_drain_period != 1))
         throw std::runtime_error(path + ": read runs replace the stall and list_period lines");
+}
+
+std::array<std::vector<uint32_t>, kChannels> read_run_spectrum(const std::string& path) {
+    std::array<std::vector<uint32_t>, kChannels> spectrum;
+    std::vector<bool> seen(kChannels * kRunBins, false);
+    for (auto& bins : spectrum) bins.assign(kRunBins, 0);
+    LineReader reader(path);
+    std::string line;
+    while (reader.next(line)) {
+        std::vector<std::string> tokens = split(line);
+        int64_t channel, bin, count;
+        if (tokens.size() != 3 || !parse_decimal(tokens[0], channel) || !parse_decimal(tokens[1], bin) ||
+            !parse_decimal(tokens[2], count) || channel >= kChannels || bin >= kRunBins || count > 0xFFFFFFFFll)
+            reader.fail("expected a channel, a bin and a 32-bit count");
+        if (seen[channel * kRunBins + bin]) reader.fail("bin given twice");
+        seen[channel * kRunBins + bin] = true;
+        spectrum[channel][bin] = uint32_t(count);
+    }
+    return spectrum;
 }
 
 void write_expected(const std::string& directory, const RunResult& result, const std::string& header) {
@@ -231,9 +255,10 @@ void write_expected(const std::string& directory, const RunResult& result, const
     out = open_output(path);
     std::fprintf(out, "%s\n# one 32-bit word a line, records back to back\n", header.c_str());
     for (const PixelRecord& record : result.pixels) {
-        std::fprintf(out, "# pixel %u words %zu opened %" PRId64 " closed %" PRId64 "%s%s\n", record.pixel,
+        std::fprintf(out, "# pixel %u words %zu opened %" PRId64 " closed %" PRId64 "%s%s%s%s\n", record.pixel,
                      record.words.size(), record.open_cycle, record.close_cycle, record.merged ? " merged" : "",
-                     record.overrun ? " overrun" : "");
+                     record.overrun ? " overrun" : "", record.late ? " late" : "",
+                     record.window_loss ? " window_loss" : "");
         for (uint32_t word : record.words) std::fprintf(out, "%08x\n", word);
     }
     close_output(out, path);
@@ -248,6 +273,7 @@ void write_expected(const std::string& directory, const RunResult& result, const
                      k.output, c, k.rejected_pileup, c, k.rejected_inhibit);
         std::fprintf(out, "%d REJ_OVERRANGE %u\n%d REJ_QUEUE %u\n%d LIVE_TIME %u\n%d REAL_TIME %u\n%d HIST_OVER %u\n", c,
                      k.rejected_overrange, c, k.rejected_queue, c, k.live_time, c, k.real_time, c, result.hist_over[c]);
+        std::fprintf(out, "%d WINDOW_LOST %u\n", c, result.window_lost[c]);
     }
     std::fprintf(out, "- LIST_DROPPED %u\n", result.list_dropped);
     std::fprintf(out, "- PIXEL_NUMBER %u\n", result.timeline.pixel.empty() ? 0 : result.timeline.pixel.back());
@@ -266,8 +292,30 @@ void write_expected(const std::string& directory, const RunResult& result, const
                      k.live_time, k.input, k.output, sums.saturated ? 1 : 0);
     }
     std::fprintf(out, "- LATE_RECORDS %u\n", result.late_records);
+    std::fprintf(out, "- LATE_AFTER_LAST_RECORD %d\n", result.late_after_last_record ? 1 : 0);
     std::fprintf(out, "- UNRECORDED_PIXELS %u\n", result.unrecorded_pixels);
     close_output(out, path);
+
+    // Window words summed over the full records, against the run spectrum over each window
+    if (result.sca_mode) {
+        path = directory + "/window_sums.txt";
+        out = open_output(path);
+        std::fprintf(out, "%s\n# ch window low high record_sum run_spectrum_sum run_spectrum_at_start\n", header.c_str());
+        for (int c = 0; c < kChannels; ++c) {
+            for (int w = 0; w < kWindows; ++w) {
+                int low = int(result.sca_window[w] & 0xFFF), high = int(result.sca_window[w] >> 16 & 0xFFF);
+                uint64_t spectrum = 0, start = 0;
+                for (int bin = low; bin <= high; ++bin) {
+                    spectrum += result.run_spectrum[c][bin];
+                    if (!result.run_spectrum_start[c].empty()) start += result.run_spectrum_start[c][bin];
+                }
+                std::fprintf(out, "%d %d %d %d %" PRIu64 " %" PRIu64 " %" PRIu64 "\n", c, w, low, high,
+                             result.pixel_sums[c].window[w], spectrum, start);
+            }
+        }
+        std::fprintf(out, "- WINDOW_LOSS_RECORDS %u\n", result.window_loss_records);
+        close_output(out, path);
+    }
 
     // Run spectra, nonzero bins only
     path = directory + "/run_spectrum.txt";

@@ -43,20 +43,58 @@ bool rising_edge(const std::vector<uint8_t>& levels, int64_t n, uint8_t bit) {
 // 1 a merged record counts live time and triggers of its first pixel only,
 // 2 its word 3 holds its first pixel's length, 3 late events are output
 // counts, 4 counters wrap, 5 short records ignore the queue limit, 6 short
-// records carry their own pixel's counters
+// records carry their own pixel's counters, 7 the late bit goes to the full
+// record of the late event's own group, 8 a window leaves out its high bound,
+// 9 the window queue holds one entry more
 constexpr int kPerturb = BALLAST_PERTURB_PIXELS;
 
 struct PixelGroup {
     uint32_t first_pixel = 0;
     uint32_t last_pixel = 0;
     int64_t close_cycle = -1;
+    int64_t drain_begin = 0;
     int64_t free_cycle = 0;
-    bool late = false;
+    bool late_own = false;
+    bool window_loss = false;
     std::array<std::vector<uint32_t>, kChannels> spectrum;
     std::array<uint64_t, kChannels> live{};
     std::array<uint64_t, kChannels> input{};
     std::array<uint64_t, kChannels> output{};
+    std::array<std::array<uint32_t, kWindows>, kChannels> window{};
 };
+
+// Window queue entry of one accepted event: the cycle it is pushed, its
+// group, its run bin and the cycle the engine takes it (-1 when lost)
+struct WindowEntry {
+    int64_t push = 0;
+    int group = 0;
+    uint32_t run_bin = 0;
+    int64_t taken = -1;
+};
+
+// Step the window queue of one channel through its entries in push order.
+// The engine takes an entry no sooner than kWindowTakeDelay cycles after its
+// push and compares it over the next kWindowEntryCycles cycles, and it takes
+// the next entry in the last of them. An entry holds its place until the
+// cycle after its last compare, so the engine's own entry is one of the 16.
+void run_window_queue(std::vector<WindowEntry>& entries) {
+    const size_t depth = kWindowQueueDepth + (kPerturb == 9 ? 1 : 0);
+    std::deque<int64_t> finish;
+    int64_t last_take = -kWindowEntryCycles;
+    for (WindowEntry& entry : entries) {
+        while (!finish.empty() && finish.front() < entry.push) finish.pop_front();
+        if (finish.size() >= depth) continue;
+        entry.taken = std::max(last_take + kWindowEntryCycles, entry.push + kWindowTakeDelay);
+        last_take = entry.taken;
+        finish.push_back(entry.taken + kWindowEntryCycles);
+    }
+}
+
+bool window_holds(const RunResult& result, int window, int bin) {
+    int low = int(result.sca_window[window] & 0xFFF);
+    int high = int(result.sca_window[window] >> 16 & 0xFFF);
+    return bin >= low && bin <= high;
+}
 
 uint32_t counter_word(uint64_t count) {
     if (kPerturb == 4) return uint32_t(count);
@@ -303,9 +341,22 @@ void merge_list(const RunParams& params, const RunTimeline& line, const HostSche
     }
 }
 
+void count_windows(const RunParams& params, uint32_t run_bin, std::array<uint32_t, kWindows>& counts) {
+    for (int w = 0; w < kWindows; ++w) {
+        bool hit = params.in_window(w, run_bin);
+        if (kPerturb == 8) hit = hit && int64_t(run_bin) < params.window_high(w);
+        if (!hit) continue;
+        if (kPerturb == 4)
+            ++counts[w];
+        else
+            saturating_increment(counts[w]);
+    }
+}
+
 void build_pixels(const RunParams& params, const RunTimeline& line, const PixelActivity& activity, RunResult& result) {
     const int64_t cycles = line.timestamp.size();
     const int64_t stop = line.stop_cycle;
+    const int64_t drain = params.pixel_drain();
     const uint32_t pixel_count = uint32_t(line.advance_cycles.size()) + 1;
     if (cycles == 0) throw std::invalid_argument("pixel records without a timeline");
     if (activity.live.size() < pixel_count || activity.input.size() < pixel_count)
@@ -326,8 +377,7 @@ void build_pixels(const RunParams& params, const RunTimeline& line, const PixelA
         int64_t advance = open_cycle[p];
         if (advance >= bank_free[1 - bank]) {
             groups.back().close_cycle = advance;
-            bank_free[bank] = advance + kSwapHold + params.pixel_drain_cycles;
-            groups.back().free_cycle = bank_free[bank];
+            bank_free[bank] = advance + kSwapHold + drain;
             bank = 1 - bank;
             PixelGroup next;
             next.first_pixel = next.last_pixel = p;
@@ -338,9 +388,68 @@ void build_pixels(const RunParams& params, const RunTimeline& line, const PixelA
         group_of[p] = int(groups.size()) - 1;
     }
     groups.back().close_cycle = stop;
-    groups.back().free_cycle = stop + kSwapHold + params.pixel_drain_cycles;
     for (auto& group : groups)
-        for (auto& spectrum : group.spectrum) spectrum.assign(kPixelBins, 0);
+        for (auto& spectrum : group.spectrum) spectrum.assign(params.sca_mode ? 0 : kPixelBins, 0);
+
+    // Record queue: a full record leaves when its drain starts, after its swap
+    // hold and once the drain before it has ended, and the records queued
+    // behind it leave once its bank is free. A pixel that joins a bank gets
+    // its short record only while fewer than 14 records wait.
+    struct Slot {
+        uint32_t pixel;
+        int64_t leave;
+    };
+    std::vector<Slot> slots;
+    size_t first_waiting = 0;
+    int64_t last_leave = 0;
+    int64_t previous_free = 0;
+    result.unrecorded_pixels = 0;
+    for (size_t g = 0; g < groups.size(); ++g) {
+        PixelGroup& group = groups[g];
+        bool closed_by_stop = g + 1 == groups.size();
+        for (uint32_t p = group.first_pixel; p <= group.last_pixel; ++p) {
+            bool full = p == group.first_pixel;
+            while (first_waiting < slots.size() && slots[first_waiting].leave < close_cycle[p]) ++first_waiting;
+            size_t waiting = slots.size() - first_waiting;
+            if (!full && waiting >= size_t(kRecordQueueShortLimit) && kPerturb != 5) {
+                ++result.unrecorded_pixels;
+                continue;
+            }
+            int64_t ready = group.free_cycle;
+            if (full) {
+                ready = std::max(group.close_cycle + kSwapHold + 1 + (closed_by_stop ? kStopDrainDelay : 0),
+                                 previous_free + 1);
+            }
+            auto forced = params.drain_begin_at.find(p);
+            if (forced != params.drain_begin_at.end()) {
+                if (!full) throw std::invalid_argument("drain cycle given for pixel " + std::to_string(p) +
+                                                       ", which has no full record");
+                ready = forced->second;
+            }
+            last_leave = std::max(ready, last_leave + 1);
+            if (full) {
+                group.drain_begin = last_leave;
+                group.free_cycle = last_leave - 1 + drain;
+            }
+
+            // A measured leave cycle replaces the estimate of this record only
+            auto measured = params.record_leave_at.find(p);
+            if (measured != params.record_leave_at.end()) {
+                if (measured->second < (full ? group.drain_begin : 0) ||
+                    (!slots.empty() && measured->second <= slots.back().leave))
+                    throw std::invalid_argument("leave cycle of pixel " + std::to_string(p) +
+                                                " before its drain or the record ahead of it");
+                last_leave = measured->second;
+            }
+            slots.push_back({p, last_leave});
+        }
+        previous_free = group.free_cycle;
+    }
+    for (const auto* named : {&params.drain_begin_at, &params.record_leave_at})
+        for (const auto& [pixel, cycle] : *named)
+            if (std::none_of(slots.begin(), slots.end(), [&](const Slot& slot) { return slot.pixel == pixel; }))
+                throw std::invalid_argument("record timing given for pixel " + std::to_string(pixel) +
+                                            ", which has no record");
 
     // Live time and input count go to the counter set of the pixel's bank
     for (uint32_t p = 0; p < pixel_count; ++p) {
@@ -351,122 +460,168 @@ void build_pixels(const RunParams& params, const RunTimeline& line, const PixelA
         }
     }
 
-    // Spectrum increments and output counts
+    // Cycles in which run control's late bit rises, for the record headers
+    std::vector<int64_t> late_visible;
+    auto mark_late = [&](PixelGroup& group, int64_t visible) {
+        late_visible.push_back(visible);
+        group.late_own = true;
+    };
+
+    // Spectrum increments, output counts and window queue entries. An event
+    // that finds its bank draining is lost, flagged and no output count,
+    // whatever its bin.
     for (int c = 0; c < kChannels; ++c) {
         result.hist_over[c] = 0;
+        result.window_lost[c] = 0;
         result.run_spectrum[c].assign(kRunBins, 0);
+        if (!result.run_spectrum_start[c].empty()) {
+            if (result.run_spectrum_start[c].size() != size_t(kRunBins))
+                throw std::invalid_argument("run spectrum at START without 4,096 bins");
+            result.run_spectrum[c] = result.run_spectrum_start[c];
+        }
+
+        std::vector<WindowEntry> entries;
         for (const EventDecision& event : result.events[c]) {
             if (!event.accepted) continue;
             if (event.pixel >= pixel_count) throw std::invalid_argument("event of a pixel after the run");
             uint32_t pixel_bin = event.energy >> params.pixel_shift;
             uint32_t run_bin = event.energy >> params.run_shift;
-            if (pixel_bin >= uint32_t(kPixelBins) || run_bin >= uint32_t(kRunBins))
-                saturating_increment(result.hist_over[c]);
-            if (run_bin < uint32_t(kRunBins)) saturating_increment(result.run_spectrum[c][run_bin]);
+            bool pixel_over = pixel_bin >= uint32_t(kPixelBins);
+            bool run_over = run_bin >= uint32_t(kRunBins);
+            if (run_over || (pixel_over && !params.sca_mode)) saturating_increment(result.hist_over[c]);
+            if (!run_over) saturating_increment(result.run_spectrum[c][run_bin]);
 
-            // An event that finds its bank draining is lost, flagged and no
-            // output count, whatever its bin
-            PixelGroup& group = groups[group_of[event.pixel]];
-            bool late = event.decision_cycle >= group.close_cycle + kSwapHold;
+            int g = group_of[event.pixel];
+            PixelGroup& group = groups[g];
+            int64_t lookup = event.decision_cycle + kIncrementDelay;
+            bool late = lookup >= group.drain_begin;
             if (late) {
-                group.late = true;
-            } else if (pixel_bin < uint32_t(kPixelBins)) {
+                mark_late(group, lookup + kLateVisibleDelay);
+            } else if (params.sca_mode) {
+                if (!run_over) entries.push_back({lookup + kWindowPushDelay, g, run_bin, -1});
+            } else if (!pixel_over) {
                 uint32_t& bin = group.spectrum[c][pixel_bin];
                 if (bin < 65535) ++bin;
             }
             if (!late || kPerturb == 3) ++group.output[c];
         }
-    }
 
-    // Record queue: a full record leaves when its drain starts, the cycle after
-    // its swap hold, and the records queued behind it leave once its bank is
-    // free. A pixel that joins a bank gets its short record only while fewer
-    // than 14 records wait.
-    std::vector<int64_t> leaves;
-    size_t first_waiting = 0;
-    int64_t last_leave = 0;
-    result.pixels.clear();
-    result.late_records = 0;
-    result.unrecorded_pixels = 0;
-    result.pixel_sums = {};
-    for (const PixelGroup& group : groups) {
-        for (uint32_t p = group.first_pixel; p <= group.last_pixel; ++p) {
-            bool full = p == group.first_pixel;
-            while (first_waiting < leaves.size() && leaves[first_waiting] < close_cycle[p]) ++first_waiting;
-            size_t waiting = leaves.size() - first_waiting;
-            if (!full && waiting >= size_t(kRecordQueueShortLimit) && kPerturb != 5) {
-                ++result.unrecorded_pixels;
-                continue;
+        // Window engine: entries that find the queue full lose their window
+        // counts, and an entry taken once its bank drains is late
+        run_window_queue(entries);
+        for (const WindowEntry& entry : entries) {
+            PixelGroup& group = groups[entry.group];
+            if (entry.taken < 0) {
+                saturating_increment(result.window_lost[c]);
+                group.window_loss = true;
+            } else if (entry.taken >= group.drain_begin) {
+                mark_late(group, entry.taken + kWindowLateDelay);
+            } else {
+                count_windows(params, entry.run_bin, group.window[c]);
             }
-            int64_t ready = full ? group.close_cycle + kSwapHold + 1 : group.free_cycle;
-            last_leave = std::max(ready, last_leave + 1);
-            leaves.push_back(last_leave);
-
-            PixelRecord record;
-            record.pixel = p;
-            record.open_cycle = open_cycle[p];
-            record.close_cycle = close_cycle[p];
-            record.merged = full && group.last_pixel > group.first_pixel;
-            record.overrun = !full;
-            bool counters = full || kPerturb == 6;
-            uint32_t spectrum_words = full ? kPixelBins / 2 : 0;
-            uint32_t extension_words = counters ? kExtensionWords : 0;
-            uint32_t length = 6 + kChannels * (spectrum_words + extension_words);
-            uint32_t flags = (record.merged ? 1u : 0u) | (record.overrun ? 2u : 0u);
-            int64_t opened_at = std::min<int64_t>(record.open_cycle, cycles - 1);
-            uint64_t opened = line.timestamp[opened_at];
-            int64_t cycles_held = full && kPerturb != 2 ? group.close_cycle - record.open_cycle
-                                                        : record.close_cycle - record.open_cycle;
-
-            auto& words = record.words;
-            words.push_back(2u << 28 | flags << 24 | length);
-            words.push_back(p);
-            words.push_back((group.late && full ? 1u << 8 : 0u) | spectrum_words << 16);
-            words.push_back(uint32_t(cycles_held));
-            words.push_back(uint32_t(opened));
-            words.push_back(uint32_t(opened >> 32) | extension_words << 16);
-            if (full) {
-                for (int c = 0; c < kChannels; ++c)
-                    for (int i = 0; i < kPixelBins / 2; ++i)
-                        words.push_back(group.spectrum[c][2 * i] | group.spectrum[c][2 * i + 1] << 16);
-            }
-            for (int c = 0; c < kChannels && counters; ++c) {
-                bool own = !full || kPerturb == 1;
-                words.push_back(counter_word(own ? activity.live[p][c] : group.live[c]));
-                words.push_back(counter_word(own ? activity.input[p][c] : group.input[c]));
-                words.push_back(counter_word(group.output[c]));
-            }
-
-            // Sums over the full records
-            if (full) {
-                result.late_records += group.late ? 1 : 0;
-                size_t extension = words.size() - kChannels * kExtensionWords;
-                for (int c = 0; c < kChannels; ++c) {
-                    const uint32_t* set = &words[extension + kExtensionWords * c];
-                    CounterSums& sums = result.pixel_sums[c];
-                    sums.live += set[0];
-                    sums.input += set[1];
-                    sums.output += set[2];
-                    sums.saturated |= set[0] == 0xFFFFFFFFu || set[1] == 0xFFFFFFFFu || set[2] == 0xFFFFFFFFu;
-                }
-            }
-            result.pixels.push_back(std::move(record));
         }
     }
+    std::sort(late_visible.begin(), late_visible.end());
+    result.late_increments = uint32_t(std::min<size_t>(late_visible.size(), 0xFFFFFFFFu));
+
+    // Pixel records in the order they leave. A record carries the late bit
+    // when a late increment came after the record before it left and before
+    // it leaves itself.
+    result.pixels.clear();
+    result.sca_mode = params.sca_mode;
+    result.sca_window = params.sca_window;
+    result.late_records = 0;
+    result.window_loss_records = 0;
+    result.late_after_last_record = false;
+    result.pixel_sums = {};
+    size_t next_late = 0;
+    for (const Slot& slot : slots) {
+        const uint32_t p = slot.pixel;
+        const PixelGroup& group = groups[group_of[p]];
+        bool full = p == group.first_pixel;
+        bool late_bit = false;
+        while (next_late < late_visible.size() && late_visible[next_late] < slot.leave) {
+            late_bit = true;
+            ++next_late;
+        }
+        if (kPerturb == 7) late_bit = full && group.late_own;
+        bool window_loss = full && params.sca_mode && group.window_loss;
+
+        PixelRecord record;
+        record.pixel = p;
+        record.open_cycle = open_cycle[p];
+        record.close_cycle = close_cycle[p];
+        record.merged = full && group.last_pixel > group.first_pixel;
+        record.overrun = !full;
+        record.late = late_bit;
+        record.window_loss = window_loss;
+        bool counters = full || kPerturb == 6;
+        uint32_t spectrum_words = full && !params.sca_mode ? kPixelBins / 2 : 0;
+        uint32_t extension_words = counters ? (params.sca_mode ? kScaExtensionWords : kExtensionWords) : 0;
+        uint32_t length = 6 + kChannels * (spectrum_words + extension_words);
+        uint32_t flags = (record.merged ? 1u : 0u) | (record.overrun ? 2u : 0u);
+        int64_t opened_at = std::min<int64_t>(record.open_cycle, cycles - 1);
+        uint64_t opened = line.timestamp[opened_at];
+        int64_t cycles_held = full && kPerturb != 2 ? group.close_cycle - record.open_cycle
+                                                    : record.close_cycle - record.open_cycle;
+
+        auto& words = record.words;
+        words.push_back(2u << 28 | flags << 24 | length);
+        words.push_back(p);
+        words.push_back((window_loss ? 1u << 9 : 0u) | (late_bit ? 1u << 8 : 0u) | spectrum_words << 16);
+        words.push_back(uint32_t(cycles_held));
+        words.push_back(uint32_t(opened));
+        words.push_back(uint32_t(opened >> 32) | extension_words << 16);
+        if (spectrum_words) {
+            for (int c = 0; c < kChannels; ++c)
+                for (int i = 0; i < kPixelBins / 2; ++i)
+                    words.push_back(group.spectrum[c][2 * i] | group.spectrum[c][2 * i + 1] << 16);
+        }
+        for (int c = 0; c < kChannels && counters; ++c) {
+            bool own = !full || kPerturb == 1;
+            words.push_back(counter_word(own ? activity.live[p][c] : group.live[c]));
+            words.push_back(counter_word(own ? activity.input[p][c] : group.input[c]));
+            words.push_back(counter_word(group.output[c]));
+            if (params.sca_mode)
+                for (uint32_t count : group.window[c]) words.push_back(count);
+        }
+
+        // Sums over the full records
+        result.late_records += late_bit ? 1 : 0;
+        if (full) {
+            result.window_loss_records += window_loss ? 1 : 0;
+            size_t extension = words.size() - kChannels * extension_words;
+            for (int c = 0; c < kChannels; ++c) {
+                const uint32_t* set = &words[extension + extension_words * c];
+                CounterSums& sums = result.pixel_sums[c];
+                sums.live += set[0];
+                sums.input += set[1];
+                sums.output += set[2];
+                sums.saturated |= set[0] == 0xFFFFFFFFu || set[1] == 0xFFFFFFFFu || set[2] == 0xFFFFFFFFu;
+                for (uint32_t w = 0; w + kExtensionWords < extension_words; ++w) {
+                    sums.window[w] += set[kExtensionWords + w];
+                    sums.window_saturated |= set[kExtensionWords + w] == 0xFFFFFFFFu;
+                }
+            }
+        }
+        result.pixels.push_back(std::move(record));
+    }
+    result.late_after_last_record = next_late < late_visible.size() && kPerturb != 7;
 }
 
 void check_pixel_sums(const RunResult& result) {
     for (const PixelRecord& record : result.pixels) {
         if (record.overrun) continue;
-        size_t extension = record.words.size() - kChannels * kExtensionWords;
+        uint32_t per_channel = record.words[5] >> 16;
+        size_t extension = record.words.size() - kChannels * per_channel;
         for (int c = 0; c < kChannels; ++c) {
-            if (record.words[extension + kExtensionWords * c] > record.words[3])
+            if (record.words[extension + per_channel * c] > record.words[3])
                 throw std::logic_error("pixel " + std::to_string(record.pixel) + " channel " + std::to_string(c) +
-                                       ": live time " + std::to_string(record.words[extension + kExtensionWords * c]) +
+                                       ": live time " + std::to_string(record.words[extension + per_channel * c]) +
                                        " exceeds the record length " + std::to_string(record.words[3]));
         }
     }
-    if (result.late_records) return;
+    if (result.late_increments) return;
 
     for (int c = 0; c < kChannels; ++c) {
         const CounterSums& sums = result.pixel_sums[c];
@@ -480,10 +635,33 @@ void check_pixel_sums(const RunResult& result) {
                                    ", INPUT_COUNT " + std::to_string(run.input) + ", OUTPUT_COUNT " +
                                    std::to_string(run.output));
     }
+
+    // Window words against the run spectrum over each window, counting only
+    // the increments of this run
+    if (!result.sca_mode) return;
+    for (int c = 0; c < kChannels; ++c) {
+        const CounterSums& sums = result.pixel_sums[c];
+        if (result.window_lost[c] || sums.window_saturated) continue;
+        for (int w = 0; w < kWindows; ++w) {
+            uint64_t expected = 0;
+            bool saturated = false;
+            for (int bin = 0; bin < kRunBins; ++bin) {
+                if (!window_holds(result, w, bin)) continue;
+                uint32_t count = result.run_spectrum[c][bin];
+                saturated |= count == 0xFFFFFFFFu;
+                expected += count - (result.run_spectrum_start[c].empty() ? 0 : result.run_spectrum_start[c][bin]);
+            }
+            if (!saturated && sums.window[w] != expected)
+                throw std::logic_error("channel " + std::to_string(c) + ": window " + std::to_string(w) +
+                                       " sums to " + std::to_string(sums.window[w]) + " over the records against " +
+                                       std::to_string(expected) + " in the run spectrum");
+        }
+    }
 }
 
 RunResult run_model(const RunParams& params, const Stimulus& stimulus, const HostSchedule& host, int probe_channel,
-                    std::vector<ChannelProbe>* probe) {
+                    std::vector<ChannelProbe>* probe,
+                    const std::array<std::vector<uint32_t>, kChannels>* run_spectrum_start) {
     std::string error = params.check();
     if (!error.empty()) throw std::invalid_argument(error);
 
@@ -522,6 +700,7 @@ RunResult run_model(const RunParams& params, const Stimulus& stimulus, const Hos
         }
     }
 
+    if (run_spectrum_start) result.run_spectrum_start = *run_spectrum_start;
     build_pixels(params, line, activity, result);
     if (result.undecided == 0) check_pixel_sums(result);
 

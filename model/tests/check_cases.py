@@ -59,6 +59,37 @@ def compare(case, fresh):
     return problems
 
 
+def window_sum_problems(expected):
+    """Windows whose summed record words differ from the run spectrum over the window,
+    counting only the run's own increments; empty when a count was lost or late."""
+    path = expected / "window_sums.txt"
+    extra = {}
+    for line in (expected / "pixel_sums.txt").read_text().splitlines():
+        if line.startswith("- "):
+            name, value = line[2:].split()
+            extra[name] = int(value)
+    rows = []
+    for line in path.read_text().splitlines():
+        if line.startswith("#"):
+            continue
+        fields = line.split()
+        if fields[0] == "-":
+            extra[fields[1]] = int(fields[2])
+            continue
+        if len(fields) != 7:
+            raise SystemExit(f"{path}: cannot parse '{line}'")
+        rows.append([int(field) for field in fields])
+    for name in ("LATE_RECORDS", "LATE_AFTER_LAST_RECORD", "WINDOW_LOSS_RECORDS"):
+        if name not in extra:
+            raise SystemExit(f"{path}: no {name} line")
+    if len(rows) != 8 * 16:
+        raise SystemExit(f"{path}: {len(rows)} window lines, expected 128")
+    if extra["LATE_RECORDS"] or extra["LATE_AFTER_LAST_RECORD"] or extra["WINDOW_LOSS_RECORDS"]:
+        return []
+    return [f"channel {ch} window {w}: {record} against {spectrum - start}"
+            for ch, w, low, high, record, spectrum, start in rows if record != spectrum - start]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tool", required=True)
@@ -116,15 +147,61 @@ def main():
             failed += 1
             print(f"FAIL {case.name} altered copy was not caught")
 
+        # So must the late bit of the first pixel record
+        shutil.rmtree(altered)
+        shutil.copytree(case, altered)
+        pixels = altered / "expected" / "pixels.txt"
+        lines = pixels.read_text().splitlines(keepends=True)
+        data = [i for i, line in enumerate(lines) if not line.startswith("#")]
+        lines[data[2]] = f"{int(lines[data[2]], 16) ^ 0x100:08x}\n"
+        pixels.write_text("".join(lines))
+        if compare(altered, fresh):
+            passed += 1
+            print(f"PASS {case.name} late bit flipped in a copy is caught")
+        else:
+            failed += 1
+            print(f"FAIL {case.name} late bit flipped in a copy was not caught")
+
+        # SCA cases: the window words sum to the run spectrum over each window,
+        # and a copy with one sum raised fails that check
+        sums = fresh / "expected" / "window_sums.txt"
+        if sums.exists():
+            problems = window_sum_problems(fresh / "expected")
+            if problems:
+                failed += 1
+                print(f"FAIL {case.name} window sums: " + "; ".join(problems[:4]))
+            else:
+                passed += 1
+                print(f"PASS {case.name} window sums equal the run spectrum over each window")
+            raised = altered / "expected" / "window_sums.txt"
+            lines = sums.read_text().splitlines(keepends=True)
+            data = next(i for i, line in enumerate(lines) if not line.startswith("#"))
+            fields = lines[data].split()
+            fields[4] = str(int(fields[4]) + 1)
+            lines[data] = " ".join(fields) + "\n"
+            raised.write_text("".join(lines))
+            if window_sum_problems(altered / "expected"):
+                passed += 1
+                print(f"PASS {case.name} raised window sum is caught")
+            else:
+                failed += 1
+                print(f"FAIL {case.name} raised window sum was not caught")
+
     # Malformed inputs must be refused
     bad_root = cases_root / "bad"
-    bad_inputs = sorted(bad_root.glob("*.stim")) + sorted(bad_root.glob("*.regs"))
+    bad_inputs = (sorted(bad_root.glob("*.stim")) + sorted(bad_root.glob("*.regs")) + sorted(bad_root.glob("*.spectrum"))
+                  + sorted(bad_root.glob("*.host")))
     good_stimulus = cases[0] / "stimulus.stim"
     for bad in bad_inputs:
+        argv = ["ballast-model", "run", "--stim", str(good_stimulus), "--out", str(work_root / "bad")]
         if bad.suffix == ".stim":
-            argv = ["ballast-model", "run", "--stim", str(bad), "--out", str(work_root / "bad")]
+            argv[3] = str(bad)
+        elif bad.suffix == ".regs":
+            argv += ["--regs", str(bad)]
+        elif bad.suffix == ".host":
+            argv += ["--host", str(bad)]
         else:
-            argv = ["ballast-model", "run", "--stim", str(good_stimulus), "--regs", str(bad), "--out", str(work_root / "bad")]
+            argv += ["--run-spectrum", str(bad)]
         code, text = run_tool(tool, argv)
         if code != 0 and "ballast-model:" in text:
             passed += 1

@@ -532,16 +532,18 @@ void test_late_rule() {
     CHECK_EQ(result.pixels.size(), 2);
     if (result.pixels.size() != 2) return;
 
-    // Decided 1,024 cycles after the advance: the bank drains, so the increment is
-    // lost, and the late event beyond the last bin is no output count either
+    // Decided 1,024 cycles after the advance, so looked up after the drain
+    // began: the increment is lost, and the late event beyond the last bin is
+    // no output count either. The late bit goes into the next record that leaves.
     const PixelRecord& record = result.pixels[0];
-    CHECK_EQ(record.words[2], 1024u << 16 | 1u << 8);
+    CHECK_EQ(record.words[2], 1024u << 16);
     CHECK_EQ(record.words[6 + 50] & 0xFFFF, 1);
     CHECK_EQ(record.words[6 + 50] >> 16, 0);
     CHECK_EQ(extension_word(record, 0, 2), 1);
     CHECK_EQ(result.hist_over[0], 1);
     CHECK_EQ(result.late_records, 1);
-    CHECK_EQ(result.pixels[1].words[2], 1024u << 16);
+    CHECK_EQ(result.late_increments, 2);
+    CHECK_EQ(result.pixels[1].words[2], 1024u << 16 | 1u << 8);
     CHECK_EQ(extension_word(result.pixels[1], 0, 2), 1);
 
     // The late record excuses the sums
@@ -552,6 +554,438 @@ void test_late_rule() {
         refused = true;
     }
     CHECK(!refused);
+}
+
+// Record leaves with a drain of 500 cycles: pixel 0 at 1,000 + 1,025, pixel 1
+// at 3,000 + 1,025 and pixel 2, closed by STOP at 5,000, three cycles later
+// than an advance's
+void test_late_next_record() {
+    RunParams params = calibrated_run();
+    params.pixel_drain_cycles = 500;
+    RunTimeline line = plain_timeline(9000, 5000, {1000, 3000});
+    RunResult result;
+    const int64_t drain0 = 1000 + kSwapHold + 1;
+    const int64_t drain2 = 5000 + kSwapHold + 1 + kStopDrainDelay;
+
+    // The last increment before the drain of pixel 0 and the first one after
+    // it, then one of pixel 2 after its own drain, with no record left to take it
+    result.events[0] = {accepted_event(0, 0, drain0 - kIncrementDelay - 1, 400),
+                        accepted_event(0, 0, drain0 - kIncrementDelay, 404)};
+    result.events[3] = {accepted_event(3, 2, drain2 - kIncrementDelay, 408)};
+    build_pixels(params, line, quiet_activity(3), result);
+    CHECK_EQ(result.pixels.size(), 3);
+    if (result.pixels.size() != 3) return;
+    CHECK_EQ(result.pixels[0].words[2], 1024u << 16);
+    CHECK_EQ(result.pixels[1].words[2], 1024u << 16 | 1u << 8);
+    CHECK_EQ(result.pixels[2].words[2], 1024u << 16);
+    CHECK_EQ(extension_word(result.pixels[0], 0, 2), 1);
+    CHECK_EQ(extension_word(result.pixels[2], 3, 2), 0);
+    CHECK_EQ(result.late_records, 1);
+    CHECK_EQ(result.late_increments, 2);
+    CHECK(result.late_after_last_record);
+
+    // Pixel 2 joins pixel 1, whose record leaves at STOP + 1,028, after the
+    // drain of pixel 0 has ended (1,000 + 1,024 + 3,000), and whose bank is free
+    // 3,000 cycles later. The short record of pixel 2 leaves then and takes a
+    // bit that rises before that cycle, not one that rises in it.
+    params.pixel_drain_cycles = 3000;
+    line = plain_timeline(9000, 4000, {1000, 1064});
+    const int64_t short_leave = 4000 + kSwapHold + 1 + kStopDrainDelay - 1 + 3000;
+    for (int64_t offset : {-1, 0}) {
+        result = RunResult{};
+        result.events[1] = {accepted_event(1, 0, short_leave + offset - kIncrementDelay - kLateVisibleDelay, 400)};
+        build_pixels(params, line, quiet_activity(3), result);
+        CHECK_EQ(result.pixels.size(), 3);
+        if (result.pixels.size() != 3) return;
+        CHECK(result.pixels[1].merged);
+        CHECK(result.pixels[2].overrun);
+        CHECK_EQ(result.pixels[1].words[2], 1024u << 16);
+        CHECK_EQ(result.pixels[2].words[2], offset < 0 ? 1u << 8 : 0u);
+        CHECK_EQ(result.late_after_last_record, offset == 0);
+    }
+}
+
+// A hold end forced 64 cycles after the advance makes the increments looked up
+// from then on late. The late bit goes to the next record that leaves, which is
+// the late events' own record when its header is held until after them.
+void test_late_measured_timing() {
+    RunParams params = calibrated_run();
+    params.pixel_drain_cycles = 500;
+    RunTimeline line = plain_timeline(9000, 5000, {1000, 3000});
+    const int64_t forced = 1000 + 64 + 1;
+    params.drain_begin_at[0] = forced;
+    auto events = [&](RunResult& result) {
+        result.events[2] = {accepted_event(2, 0, forced - kIncrementDelay - 1, 400),
+                            accepted_event(2, 0, forced - kIncrementDelay, 404),
+                            accepted_event(2, 0, 1900 - kIncrementDelay - kLateVisibleDelay, 408)};
+    };
+    RunResult result;
+    events(result);
+    build_pixels(params, line, quiet_activity(3), result);
+    CHECK_EQ(result.pixels.size(), 3);
+    if (result.pixels.size() != 3) return;
+    CHECK_EQ(result.pixels[0].words[2], 1024u << 16);
+    CHECK_EQ(result.pixels[1].words[2], 1024u << 16 | 1u << 8);
+    CHECK_EQ(extension_word(result.pixels[0], 2, 2), 1);
+    CHECK_EQ(result.pixels[0].words[6 + 2 * 1024 + 50] & 0xFFFF, 1);
+    CHECK_EQ(result.pixels[0].words[6 + 2 * 1024 + 50] >> 16, 0);
+    CHECK_EQ(result.pixels[0].words[6 + 2 * 1024 + 51] & 0xFFFF, 0);
+    CHECK_EQ(result.late_increments, 2);
+
+    // Header of pixel 0 held until cycle 1,900: the first late bit rises before
+    // it and goes to pixel 0, the second rises in that cycle and goes to pixel 1
+    params.record_leave_at[0] = 1900;
+    result = RunResult{};
+    events(result);
+    build_pixels(params, line, quiet_activity(3), result);
+    CHECK_EQ(result.pixels.size(), 3);
+    if (result.pixels.size() != 3) return;
+    CHECK_EQ(result.pixels[0].words[2], 1024u << 16 | 1u << 8);
+    CHECK_EQ(result.pixels[1].words[2], 1024u << 16 | 1u << 8);
+    CHECK_EQ(result.late_records, 2);
+
+    // Timing of a pixel without a record, or a leave before the record ahead
+    for (int which = 0; which < 2; ++which) {
+        RunParams bad = params;
+        if (which == 0)
+            bad.record_leave_at[7] = 6000;
+        else
+            bad.record_leave_at[1] = 1900;
+        bool refused = false;
+        result = RunResult{};
+        try {
+            build_pixels(bad, line, quiet_activity(3), result);
+        } catch (const std::invalid_argument&) {
+            refused = true;
+        }
+        CHECK(refused);
+    }
+}
+
+RunParams sca_run() {
+    RunParams params = calibrated_run();
+    params.sca_mode = true;
+    return params;
+}
+
+// Word of channel c in an SCA record: 0 live time, 1 input, 2 output, 3 + w window w
+uint32_t sca_word(const PixelRecord& record, int channel, int which) {
+    size_t index = 6 + kScaExtensionWords * channel + which;
+    return index < record.words.size() ? record.words[index] : 0xDEADBEEFu;
+}
+
+void test_sca_registers() {
+    RunParams params;
+    CHECK(!params.sca_mode);
+    for (int w = 0; w < kWindows; ++w) CHECK_EQ(params.sca_window[w], 0x00000FFF);
+    for (const RegisterWrite& write : encode_registers(params)) {
+        CHECK(write.address < 0x1020 || write.address > 0x102F);
+        if (write.address == 0x1002) CHECK_EQ(write.data, 2);
+    }
+
+    std::string error;
+    CHECK(apply_register_write(params, 0x1002, 0xA, &error));
+    CHECK(params.sca_mode && params.pixel_timer && !params.pixel_external);
+    CHECK(apply_register_write(params, 0x1025, 0xF123F456, &error));
+    CHECK_EQ(params.window_low(5), 0x456);
+    CHECK_EQ(params.window_high(5), 0x123);
+    CHECK(apply_register_write(params, 0x102F, 300 << 16 | 200, &error));
+    CHECK(!apply_register_write(params, 0x1030, 0, &error));
+    CHECK(!apply_register_write(params, 0x101F, 0, &error));
+
+    RunParams copy;
+    int windows = 0;
+    for (const RegisterWrite& write : encode_registers(params)) {
+        if (write.address >= 0x1020 && write.address <= 0x102F) ++windows;
+        CHECK(apply_register_write(copy, write.address, write.data, &error));
+    }
+    CHECK_EQ(windows, 2);
+    CHECK(copy.sca_mode);
+    CHECK(copy.sca_window == params.sca_window);
+    CHECK_EQ(copy.pixel_drain(), 170);
+    CHECK_EQ(RunParams().pixel_drain(), 6000);
+}
+
+void test_sca_windows_off() {
+    RunParams params = sca_run();
+    std::array<uint32_t, kWindows> counts{};
+    for (uint32_t bin = 0; bin < kRunBins; ++bin) count_windows(params, bin, counts);
+    for (uint32_t count : counts) CHECK_EQ(count, 0);
+
+    // Low bound above high bound by one is still off, equal bounds hold one bin
+    params.sca_window[2] = 1000 << 16 | 1001;
+    params.sca_window[9] = 4095 << 16 | 4095;
+    for (uint32_t bin = 0; bin < kRunBins; ++bin) count_windows(params, bin, counts);
+    CHECK_EQ(counts[2], 0);
+    CHECK_EQ(counts[9], 1);
+}
+
+void test_sca_overlapping_windows() {
+    RunParams params = sca_run();
+    params.sca_window[0] = 200 << 16 | 100;
+    params.sca_window[1] = 250 << 16 | 150;
+    params.sca_window[2] = 200 << 16 | 200;
+    params.sca_window[3] = 4095 << 16 | 0;
+    params.sca_window[15] = 299 << 16 | 300;
+    RunTimeline line = plain_timeline(6000, 3000, {});
+    RunResult result;
+    const uint32_t bins[] = {99, 100, 150, 200, 201, 250, 251, 4095};
+    for (int i = 0; i < 8; ++i) result.events[0].push_back(accepted_event(0, 0, 1000 + 10 * i, uint16_t(bins[i] << 2)));
+    result.counters[0].output = 8;
+    build_pixels(params, line, quiet_activity(1), result);
+    CHECK_EQ(result.pixels.size(), 1);
+    if (result.pixels.empty()) return;
+    const PixelRecord& record = result.pixels[0];
+    CHECK_EQ(record.words.size(), 158);
+    CHECK_EQ(record.words[0], 2u << 28 | 158);
+    CHECK_EQ(record.words[2], 0);
+    CHECK_EQ(record.words[5] >> 16, 19);
+    CHECK_EQ(sca_word(record, 0, 2), 8);
+    const uint32_t expected[kWindows] = {3, 4, 1, 8};
+    for (int w = 0; w < kWindows; ++w) CHECK_EQ(sca_word(record, 0, 3 + w), expected[w]);
+    for (int c = 1; c < kChannels; ++c)
+        for (int which = 0; which < kScaExtensionWords; ++which) CHECK_EQ(sca_word(record, c, which), 0);
+    CHECK_EQ(result.hist_over[0], 0);
+    CHECK_EQ(result.window_lost[0], 0);
+    CHECK_EQ(result.pixel_sums[0].window[1], 4);
+    check_pixel_sums(result);
+}
+
+void test_sca_beyond_last_bin() {
+    for (bool sca : {false, true}) {
+        RunParams params = calibrated_run();
+        params.sca_mode = sca;
+        params.pixel_shift = 0;
+        params.run_shift = 0;
+        params.sca_window[0] = 4095 << 16 | 0;
+        RunTimeline line = plain_timeline(6000, 3000, {});
+        RunResult result;
+
+        // Pixel bin beyond 2,047 with run bin 4,095, then beyond both spectra
+        result.events[0] = {accepted_event(0, 0, 1000, 4095), accepted_event(0, 0, 1010, 5000)};
+        build_pixels(params, line, quiet_activity(1), result);
+        CHECK_EQ(result.pixels.size(), 1);
+        if (result.pixels.empty()) continue;
+        const PixelRecord& record = result.pixels[0];
+        CHECK_EQ(result.hist_over[0], sca ? 1 : 2);
+        CHECK_EQ(result.run_spectrum[0][4095], 1);
+        if (sca) {
+            CHECK_EQ(sca_word(record, 0, 2), 2);
+            CHECK_EQ(sca_word(record, 0, 3), 1);
+        } else {
+            CHECK_EQ(extension_word(record, 0, 2), 2);
+            CHECK_EQ(record.words[2], 1024u << 16);
+        }
+    }
+}
+
+void test_sca_saturation() {
+    RunParams params = sca_run();
+    params.sca_window[0] = 10 << 16 | 10;
+    params.sca_window[1] = 20 << 16 | 0;
+    std::array<uint32_t, kWindows> counts{};
+    counts[0] = 0xFFFFFFFEu;
+    counts[1] = 0xFFFFFFFFu;
+    counts[2] = 7;
+    count_windows(params, 10, counts);
+    CHECK_EQ(counts[0], 0xFFFFFFFFu);
+    CHECK_EQ(counts[1], 0xFFFFFFFFu);
+    count_windows(params, 10, counts);
+    CHECK_EQ(counts[0], 0xFFFFFFFFu);
+    CHECK_EQ(counts[1], 0xFFFFFFFFu);
+    CHECK_EQ(counts[2], 7);
+}
+
+// A burst of accepted events spaced by a number of cycles, in pixel 0
+RunResult sca_burst(const RunParams& params, int64_t spacing, int count) {
+    RunTimeline line = plain_timeline(8000, 5000, {3000});
+    RunResult result;
+    for (int i = 0; i < count; ++i) result.events[2].push_back(accepted_event(2, 0, 1000 + spacing * i, 400));
+    result.events[2].push_back(accepted_event(2, 1, 3500, 400));
+    result.counters[2].output = uint32_t(count + 1);
+    build_pixels(params, line, quiet_activity(2), result);
+    return result;
+}
+
+void test_sca_queue_loss() {
+    RunParams params = sca_run();
+    params.sca_window[0] = 4095 << 16 | 0;
+
+    // One entry a cycle: the engine frees a place every fourth cycle, so from
+    // the 21st entry on three of every four are lost. At two cycles the queue
+    // fills at the 31st and every second one is lost after it. At four
+    // cycles nothing is lost however long the burst.
+    struct Case {
+        int64_t spacing;
+        int count;
+        uint32_t lost;
+    };
+    for (const Case& item : {Case{1, 20, 0}, Case{1, 40, 15}, Case{2, 30, 0}, Case{2, 50, 10}, Case{4, 200, 0}}) {
+        RunResult result = sca_burst(params, item.spacing, item.count);
+        std::printf("  %d entries %" PRId64 " cycles apart: %u lost\n", item.count, item.spacing, result.window_lost[2]);
+        CHECK_EQ(result.window_lost[2], item.lost);
+        CHECK_EQ(result.pixels.size(), 2);
+        if (result.pixels.size() != 2) continue;
+        const PixelRecord& first = result.pixels[0];
+        CHECK_EQ(first.words[2], item.lost ? 1u << 9 : 0u);
+        CHECK_EQ(sca_word(first, 2, 2), item.count);
+        CHECK_EQ(sca_word(first, 2, 3), item.count - item.lost);
+        CHECK_EQ(result.run_spectrum[2][100], item.count + 1);
+        CHECK_EQ(result.pixels[1].words[2], 0);
+        CHECK_EQ(sca_word(result.pixels[1], 2, 3), 1);
+        CHECK_EQ(result.window_loss_records, item.lost ? 1 : 0);
+    }
+
+    // The first loss of each burst is exactly where the spacing says
+    RunResult at_one = sca_burst(params, 1, 21);
+    RunResult at_two = sca_burst(params, 2, 31);
+    CHECK_EQ(at_one.window_lost[2], 1);
+    CHECK_EQ(at_two.window_lost[2], 1);
+}
+
+void test_sca_merged_record() {
+    RunParams params = sca_run();
+    params.sca_window[4] = 120 << 16 | 100;
+    params.sca_window[5] = 4095 << 16 | 110;
+    RunTimeline line = plain_timeline(8000, 4000, {1000, 1064});
+    RunResult result;
+    PixelActivity activity = quiet_activity(3);
+    for (int p = 0; p < 3; ++p) {
+        activity.live[p][6] = 100 + p;
+        activity.input[p][6] = 1;
+    }
+    result.events[6] = {accepted_event(6, 0, 900, 400), accepted_event(6, 1, 1100, 440),
+                        accepted_event(6, 2, 1200, 480), accepted_event(6, 2, 1300, 20000)};
+    result.counters[6].input = 3;
+    result.counters[6].output = 4;
+    result.counters[6].live_time = 303;
+    build_pixels(params, line, activity, result);
+    CHECK_EQ(result.pixels.size(), 3);
+    if (result.pixels.size() != 3) return;
+    const PixelRecord& first = result.pixels[0];
+    const PixelRecord& merged = result.pixels[1];
+    const PixelRecord& joined = result.pixels[2];
+    CHECK(merged.merged && joined.overrun);
+    CHECK_EQ(merged.words[0], 2u << 28 | 1u << 24 | 158);
+    CHECK_EQ(merged.words[3], 4000 - 1000);
+    CHECK_EQ(merged.words[5] >> 16, 19);
+    CHECK_EQ(joined.words.size(), 6);
+    CHECK_EQ(joined.words[0], 2u << 28 | 2u << 24 | 6);
+    CHECK_EQ(joined.words[5] >> 16, 0);
+
+    // Run bins 100, 110, 120 and 5,000 (beyond the last bin)
+    CHECK_EQ(sca_word(first, 6, 3 + 4), 1);
+    CHECK_EQ(sca_word(first, 6, 3 + 5), 0);
+    CHECK_EQ(sca_word(merged, 6, 0), 101 + 102);
+    CHECK_EQ(sca_word(merged, 6, 1), 2);
+    CHECK_EQ(sca_word(merged, 6, 2), 3);
+    CHECK_EQ(sca_word(merged, 6, 3 + 4), 2);
+    CHECK_EQ(sca_word(merged, 6, 3 + 5), 2);
+    CHECK_EQ(result.hist_over[6], 1);
+    CHECK_EQ(result.pixel_sums[6].window[4], 3);
+    check_pixel_sums(result);
+}
+
+// Entries pushed just before the drain of pixel 0 begins and taken after it
+// are late: their windows are dropped, their output counts stay, and the late
+// bit goes into the next record
+void test_sca_late_window_entry() {
+    RunParams params = sca_run();
+    params.sca_window[0] = 4095 << 16 | 0;
+    RunTimeline line = plain_timeline(9000, 4000, {1000, 2500});
+    RunResult result;
+    const int64_t drain0 = 1000 + kSwapHold + 1;
+    const int64_t last = drain0 - kIncrementDelay - 1;
+    for (int64_t d = last - 9; d <= last; ++d) result.events[5].push_back(accepted_event(5, 0, d, 400));
+    build_pixels(params, line, quiet_activity(3), result);
+    CHECK_EQ(result.pixels.size(), 3);
+    if (result.pixels.size() != 3) return;
+
+    // Ten entries a cycle apart, the last pushed in the first drain cycle and
+    // taken every four cycles from one after the first push, so only entries
+    // 0 and 1 are taken before the drain
+    CHECK_EQ(sca_word(result.pixels[0], 5, 2), 10);
+    CHECK_EQ(sca_word(result.pixels[0], 5, 3), 2);
+    CHECK_EQ(result.pixels[0].words[2], 0);
+    CHECK_EQ(result.pixels[1].words[2], 1u << 8);
+    CHECK_EQ(result.late_increments, 8);
+    CHECK_EQ(result.window_lost[5], 0);
+}
+
+// A run that starts without a clear adds to the run spectrum of the run before,
+// and the window check counts only its own increments
+void test_sca_second_run() {
+    RunParams params = sca_run();
+    params.run_shift = 0;
+    params.sca_window[0] = 200 << 16 | 100;
+    params.sca_window[1] = 4095 << 16 | 3000;
+    RunTimeline line = plain_timeline(6000, 3000, {});
+    RunResult result;
+    for (auto& bins : result.run_spectrum_start) bins.assign(kRunBins, 0);
+    result.run_spectrum_start[0][150] = 1000;
+    result.run_spectrum_start[0][4000] = 0xFFFFFFFFu;
+    result.events[0] = {accepted_event(0, 0, 1000, 150), accepted_event(0, 0, 1010, 150),
+                        accepted_event(0, 0, 1020, 150), accepted_event(0, 0, 1030, 4000)};
+    result.counters[0].output = 4;
+    build_pixels(params, line, quiet_activity(1), result);
+    CHECK_EQ(result.run_spectrum[0][150], 1003);
+    CHECK_EQ(result.run_spectrum[0][4000], 0xFFFFFFFFu);
+    CHECK_EQ(result.run_spectrum[1][150], 0);
+    CHECK_EQ(result.pixel_sums[0].window[0], 3);
+    CHECK_EQ(result.pixel_sums[0].window[1], 1);
+    check_pixel_sums(result);
+
+    // A window word that disagrees with the run spectrum is refused
+    RunResult wrong = result;
+    ++wrong.pixel_sums[0].window[0];
+    bool refused = false;
+    try {
+        check_pixel_sums(wrong);
+    } catch (const std::logic_error& error) {
+        std::printf("  refused: %s\n", error.what());
+        refused = true;
+    }
+    CHECK(refused);
+}
+
+// The queue of the model against a cycle-by-cycle copy of the engine's
+// registers, on random bursts with no drain near them
+void test_sca_queue_cycles() {
+    RunParams params = sca_run();
+    params.sca_window[0] = 4095 << 16 | 0;
+    Random random(5);
+    for (int trial = 0; trial < 200; ++trial) {
+        std::vector<int64_t> decisions;
+        for (int64_t d = 1000; d < 1400; d += 1 + int64_t(random.next() % 6)) decisions.push_back(d);
+
+        // Registers of the engine: occupancy, busy, group and the two pointers
+        int occupancy = 0, group = 0;
+        bool busy = false;
+        size_t written = 0, read = 0;
+        uint32_t lost = 0;
+        size_t next = 0;
+        for (int64_t n = 0; n < 2000; ++n) {
+            bool valid = next < decisions.size() && decisions[next] + kIncrementDelay + kWindowPushDelay == n;
+            next += valid ? 1 : 0;
+            bool push = valid && occupancy < kWindowQueueDepth;
+            bool take = written != read && (!busy || group == 3);
+            bool finish = busy && group == 3;
+            lost += valid && !push ? 1 : 0;
+            written += push ? 1 : 0;
+            read += take ? 1 : 0;
+            occupancy += (push ? 1 : 0) - (finish ? 1 : 0);
+            if (busy) group = (group + 1) % 4;
+            busy = take || (busy && !finish);
+        }
+
+        RunTimeline line = plain_timeline(4000, 3000, {});
+        RunResult result;
+        for (int64_t d : decisions) result.events[0].push_back(accepted_event(0, 0, d, 400));
+        build_pixels(params, line, quiet_activity(1), result);
+        CHECK_EQ(result.window_lost[0], lost);
+        if (result.window_lost[0] != lost) break;
+        CHECK_EQ(sca_word(result.pixels[0], 0, 3), decisions.size() - lost);
+    }
 }
 
 void test_counter_saturation() {
@@ -1002,6 +1436,18 @@ int main(int argc, char** argv) {
         {"overrun gives MERGED and OVERRUN records", test_overrun_merge},
         {"two advances 64 cycles apart merge their counters and lengths", test_merged_counters},
         {"late increments are flagged and not output counts", test_late_rule},
+        {"late bit on the next record that leaves", test_late_next_record},
+        {"late bit with a forced hold end and a held header", test_late_measured_timing},
+        {"SCA registers and window decoding", test_sca_registers},
+        {"SCA windows off after reset and with low above high", test_sca_windows_off},
+        {"SCA overlapping windows", test_sca_overlapping_windows},
+        {"SCA run bins beyond the last bin", test_sca_beyond_last_bin},
+        {"SCA window counts saturate at 2^32-1", test_sca_saturation},
+        {"SCA window queue loses at one and two cycles", test_sca_queue_loss},
+        {"SCA merged record sums the windows", test_sca_merged_record},
+        {"SCA window entry taken after the drain is late", test_sca_late_window_entry},
+        {"SCA window queue against the engine cycle by cycle", test_sca_queue_cycles},
+        {"SCA second run without a clear", test_sca_second_run},
         {"pixel counters saturate at 2^32-1", test_counter_saturation},
         {"short records wait for fewer than 14 queued records", test_record_queue_limit},
         {"extension words that disagree with the run counters are refused", test_sum_check_refuses},

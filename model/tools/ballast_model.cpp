@@ -95,6 +95,21 @@ RunParams run_params_for(const Options& options, double ev_per_count) {
     int64_t flush = options.integer("list-flush", params.list_flush);
     if (flush < 0 || flush > 1023) throw std::runtime_error("--list-flush outside the 10-bit field of LIST_FLUSH");
     params.list_flush = uint32_t(flush);
+    params.sca_mode = options.integer("sca", 0) != 0;
+
+    // Windows from 0 up, each given as LOW-HIGH in run spectrum bins
+    std::string list = options.text("windows");
+    for (size_t start = 0, w = 0; start < list.size(); ++w) {
+        size_t comma = list.find(',', start);
+        std::string item = list.substr(start, comma == std::string::npos ? std::string::npos : comma - start);
+        unsigned low = 0, high = 0;
+        char tail = 0;
+        if (w >= size_t(kWindows) || std::sscanf(item.c_str(), "%u-%u%c", &low, &high, &tail) != 2 || low > 4095 ||
+            high > 4095)
+            throw std::runtime_error("--windows: expected up to 16 windows LOW-HIGH of bins 0 to 4095, not " + item);
+        params.sca_window[w] = low | high << 16;
+        start = comma == std::string::npos ? list.size() : comma + 1;
+    }
     return params;
 }
 
@@ -102,7 +117,7 @@ int command_gen(int argc, char** argv) {
     Options options = parse(argc, argv,
                             {"out", "cycles", "rate", "seed", "ev-per-count", "noise", "leakage", "rise-min",
                              "rise-max", "continuum", "inhibit-lead", "inhibit-length", "thr", "list", "dwell",
-                             "pixel-every", "sync-at", "ts-preset", "tail", "channels", "list-flush"});
+                             "pixel-every", "sync-at", "ts-preset", "tail", "channels", "list-flush", "sca", "windows"});
     if (!options.has("out")) throw std::runtime_error("gen needs --out PREFIX");
     GeneratorConfig base = generator_from(options);
     int64_t run_cycles = options.integer("cycles", 20000);
@@ -145,7 +160,7 @@ int command_gen(int argc, char** argv) {
 }
 
 int command_run(int argc, char** argv) {
-    Options options = parse(argc, argv, {"stim", "regs", "host", "out", "probe"});
+    Options options = parse(argc, argv, {"stim", "regs", "host", "out", "probe", "run-spectrum"});
     if (!options.has("stim") || !options.has("out")) throw std::runtime_error("run needs --stim FILE and --out DIR");
     Stimulus stimulus = read_stimulus(options.text("stim"));
     RunParams params;
@@ -157,7 +172,10 @@ int command_run(int argc, char** argv) {
 
     int probe_channel = int(options.integer("probe", -1));
     std::vector<ChannelProbe> probe;
-    RunResult result = run_model(params, stimulus, host, probe_channel, &probe);
+    std::array<std::vector<uint32_t>, kChannels> start_spectrum;
+    if (options.has("run-spectrum")) start_spectrum = read_run_spectrum(options.text("run-spectrum"));
+    RunResult result = run_model(params, stimulus, host, probe_channel, &probe,
+                                 options.has("run-spectrum") ? &start_spectrum : nullptr);
 
     std::string directory = options.text("out");
     mkdir(directory.c_str(), 0777);
@@ -174,6 +192,14 @@ int command_run(int argc, char** argv) {
                 stimulus.size(), input, output, result.pixels.size(), result.list.size(), result.list_dropped);
     std::printf("run: LIST_FLUSH %u us (%" PRId64 " cycles), %u pixels without a record, %u records late\n",
                 params.list_flush, params.list_flush_cycles(), result.unrecorded_pixels, result.late_records);
+    if (params.sca_mode) {
+        uint32_t lost = 0;
+        for (uint32_t count : result.window_lost) lost += count;
+        std::printf("run: SCA mode, pixel drain %" PRId64 " cycles, %u window counts lost, %u records with WINDOW_LOSS\n",
+                    params.pixel_drain(), lost, result.window_loss_records);
+    }
+    if (result.late_after_last_record)
+        std::printf("run: a late increment came after the last record left, so the design flags the next run's first record\n");
     if (result.undecided) {
         std::fprintf(stderr, "run: %zu events still undecided at the end of the stimulus\n", result.undecided);
         return 1;
@@ -253,6 +279,7 @@ void usage() {
     std::fprintf(stderr,
                  "usage: ballast-model gen --out PREFIX [--cycles N --rate CPS --seed S ...]\n"
                  "       ballast-model run --stim FILE [--regs FILE] [--host FILE] --out DIR [--probe CH]\n"
+                 "                         [--run-spectrum FILE]\n"
                  "       ballast-model rates [--out FILE] [--rates LIST] [--target N] [--jobs 1|2]\n");
 }
 

@@ -49,6 +49,17 @@ def shift_event_time(lines, channel, number):
     lines[accepted[number]] = " ".join(fields) + "\n"
 
 
+def bump_every_record(lines, word):
+    headers = [index for index, line in enumerate(lines) if line.startswith("# pixel ") and " words 158 " in line]
+    if not headers:
+        sys.exit("corrupt: no SCA record in pixels.txt")
+    for header in headers:
+        target = header + 1 + word
+        value = (int(lines[target], 16) + 1) & 0xFFFFFFFF
+        lines[target] = f"{value:08x}\n"
+    print(f"corrupt: word {word} raised by one in {len(headers)} SCA records")
+
+
 def edit(path, change, *arguments):
     with open(path) as handle:
         lines = handle.readlines()
@@ -60,7 +71,7 @@ def edit(path, change, *arguments):
 def main():
     parser = argparse.ArgumentParser(description="Corrupt a copy of the expected files of a rate case")
     parser.add_argument("--expected", required=True, help="expected directory of the copy")
-    parser.add_argument("--kind", required=True, choices=["records", "loss", "limit"])
+    parser.add_argument("--kind", required=True, choices=["records", "loss", "limit", "sca", "sca_stall"])
     args = parser.parse_args()
 
     # Change a spectrum bin, a list record and a run spectrum bin
@@ -77,6 +88,14 @@ def main():
     # Remove a record of the limit case
     if args.kind == "limit":
         edit(f"{args.expected}/list_channels.txt", drop_list_record, 4, 30)
+
+    # Change window 1 of channel 2 in the SCA record of pixel 3
+    if args.kind == "sca":
+        edit(f"{args.expected}/pixels.txt", flip_pixel_word, 3, 6 + 19 * 2 + 3 + 1)
+
+    # Raise window 0 of channel 1 in every SCA record, merged ones included
+    if args.kind == "sca_stall":
+        edit(f"{args.expected}/pixels.txt", bump_every_record, 6 + 19 + 3)
 
 
 if __name__ == "__main__":

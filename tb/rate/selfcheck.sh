@@ -15,9 +15,17 @@ here=$(dirname "$0")
 mkdir -p "$logs"
 start=$(date +%s)
 
-# Run the short cases once on good inputs and nine times on bad ones, JOBS at a time
+# Run the short cases twice on good inputs and sixteen times on bad ones, JOBS at a time
 runs=(
     "good plain rate_short $good"
+    "sca_good sca sca_short $good"
+    "sca_word sca sca_short $bad"
+    "sca_clear sca sca_short_stall $good +sca_no_clear"
+    "sca_spectrum sca sca_short_read $bad +sca_read_kind=2"
+    "sca_merge sca_stall sca_short_stall $bad"
+    "sca_no_merge sca_stall sca_short_brief $good"
+    "drain_fast drain limit_short_drain $good +drain_period=100 +drain_accept=70"
+    "drain_slow drain limit_short_drain $bad +drain_accept=40"
     "records plain rate_short $bad"
     "overrun budget rate_short_overrun $bad"
     "loss loss rate_short_loss $bad +selfcheck"
@@ -55,14 +63,21 @@ expect() {
     fi
 }
 
-if tail -n 1 "$logs/selfcheck_good.out" | grep -Eq '^selfcheck_good: [0-9]+ passed, 0 failed$'; then
-    echo "passed: plain rate_short on good inputs"
-    caught=$((caught + 1))
-else
-    echo "NOT PASSED: plain rate_short on good inputs"
-    tail -n 20 "$logs/selfcheck_good.out"
-    missed=$((missed + 1))
-fi
+passes() {
+    local label=$1
+    local run=$2
+    if tail -n 1 "$logs/selfcheck_$label.out" | grep -Eq "^selfcheck_$label: [0-9]+ passed, 0 failed\$"; then
+        echo "passed: $run on good inputs"
+        caught=$((caught + 1))
+    else
+        echo "NOT PASSED: $run on good inputs"
+        tail -n 20 "$logs/selfcheck_$label.out"
+        missed=$((missed + 1))
+    fi
+}
+
+passes good "plain rate_short"
+passes sca_good "sca sca_short"
 expect records "plain rate_short: pixel 1 spectra"
 expect records "plain rate_short: list records of channel 3"
 expect records "plain rate_short: run spectrum of channel 5"
@@ -86,6 +101,15 @@ expect limit_loss "limit_loss limit_short: the 128 us stall drops records"
 expect limit_loss "limit_loss limit_short: every list record is received or counted in a gap marker"
 expect overrun_flags "overrun rate_short_overrun: every pixel record with its MERGED and OVERRUN flags and word 3 as the model"
 expect overrun_flags "overrun rate_short_overrun: the stall merges at least ten pixels"
+expect sca_word "sca sca_short: pixel 3 length and extension words"
+expect sca_clear "sca sca_short_stall: run spectrum of every channel as the model after a completed clear"
+expect sca_clear "sca sca_short_stall: window sums equal the run spectrum over each window"
+expect sca_spectrum "sca sca_short_read: every SCA record leaves the readout within 1,024 cycles of its swap hold end"
+expect sca_spectrum "sca sca_short_read: no overrun"
+expect sca_merge "sca_stall sca_short_stall: every record, MERGED ones included, equals the sum of the model's records of its pixels"
+expect sca_no_merge "sca_stall sca_short_brief: the stalls merge pixels, each merge beginning in a stall or the dwell after it"
+expect drain_fast "drain limit_short_drain: the pixel record behind the stall takes 287.5 to 289.0 us to cross"
+expect drain_slow "drain limit_short_drain: no list record dropped in the 128 us stall"
 
 echo "rate-runs-selfcheck: $(( $(date +%s) - start )) s of wall time"
 echo "rate-runs-selfcheck: $caught passed, $missed failed"

@@ -11,6 +11,18 @@
   localparam real LIMIT_LIST_MBPS  = 65.0;
   localparam int  LIMIT_SETTLE     = 30000;
 
+  // Slowest drain that the list stall budget admits, 289 us for 8,222 words.
+  // The host then takes 57 words every 200 bridge edges (28.5 M words/s).
+  localparam real DRAIN_SHORTEST_US = 287.5;
+  localparam real DRAIN_LONGEST_US  = 289.0;
+
+  // SCA runs
+  localparam int SCA_HOLD      = 1024;
+  localparam int SCA_BUDGET    = 1024;
+  localparam int SCA_CHANNEL   = 19;
+  localparam int SCA_RECORD    = 6 + 8 * SCA_CHANNEL;
+  localparam int DWELL_REGISTER = 16'h1003;
+
   // Host flow control
   //
   // The host accepts on host_accept of every host_period bridge edges, 70%
@@ -22,6 +34,16 @@
   int host_accept = 70;
   int host_phase = 0;
   bit rate_stalls = 1'b0;
+
+  // Slow drain of the pixel record that waits behind the limit stall
+  bit      drain_armed = 1'b0;
+  bit      drain_active = 1'b0;
+  int      drain_period = 200;
+  int      drain_accept = 59;
+  int      saved_period = 100;
+  int      saved_accept = 70;
+  realtime drain_held_time = -1;
+  longint  drain_held_pixel = -1;
 
   // Limit stall, started by the header of the next run spectrum block
   bit     limit_armed = 1'b0;
@@ -97,6 +119,17 @@
           limit_level         = int'(dut.list_level);
           limit_pixel_waiting = dut.record_valid;
         end
+
+        // Slow the host for the pixel record that follows that block
+        if (drain_armed && limit_first >= 0 && monitor_type == 2 && monitor_left > 6) begin
+          drain_armed  = 1'b0;
+          drain_active = 1'b1;
+          saved_period = host_period;
+          saved_accept = host_accept;
+          host_period  = drain_period;
+          host_accept  = drain_accept;
+          host_phase   = 0;
+        end
       end
       if (monitor_left > 0) begin
         if (active) begin
@@ -118,6 +151,14 @@
             drain_longest = $realtime - pixel_started;
           drains++;
         end
+        if (monitor_left == 0 && monitor_type == 2 && drain_active) begin
+          drain_active     = 1'b0;
+          drain_held_time  = $realtime - pixel_started;
+          drain_held_pixel = bridge_word.size() > 0 ? longint'(bridge_word[bridge_word.size() - 1]) : -1;
+          host_period      = saved_period;
+          host_accept      = saved_accept;
+          host_phase       = 0;
+        end
       end
     end
 
@@ -132,6 +173,13 @@
     host_phase = (host_phase + 1) % host_period;
     stall_hold = host_phase >= host_accept || scheduled;
   end
+
+  // Drain ends of full records by run cycle, for the SCA record budget
+  longint drained_cycles [$];
+
+  always @(posedge dut.clk_core)
+    if (monitor_on && run_seen && dut.record_drained)
+      drained_cycles.push_back(run_cycle);
 
   // Highest list FIFO level after the limit stall began
   int rate_level_peak = 0;
@@ -153,6 +201,7 @@
     bridge_first.delete();
     bridge_last.delete();
     bridge_word.delete();
+    drained_cycles.delete();
   endtask
 
   function automatic real megabytes_per_second(input longint words);
@@ -182,10 +231,10 @@
     $display("rate %s: window of %.3f ms from run cycle %0d to %0d, host accepting on %.1f%% of bridge edges",
              case_label, window_ms, window_first, window_last,
              100.0 * real'(window_accepting) / real'(window_edges > 0 ? window_edges : 1));
-    $display("rate %s: pixel records %.2f MB/s, list blocks %.2f MB/s, run spectra %.2f MB/s, other %.2f MB/s, total %.2f MB/s",
+    $display("rate %s: pixel records %.2f MB/s, list blocks %.2f MB/s, trace blocks %.2f MB/s, run spectra %.2f MB/s, replies and status %.2f MB/s, total %.2f MB/s",
              case_label, megabytes_per_second(window_words[2]), list_bridge_mbps,
-             megabytes_per_second(window_words[6]), megabytes_per_second(window_words[1] + window_words[4]
-                                                                         + window_words[5]),
+             megabytes_per_second(window_words[4]), megabytes_per_second(window_words[6]),
+             megabytes_per_second(window_words[1] + window_words[5]),
              megabytes_per_second(window_words[1] + window_words[2] + window_words[3] + window_words[4]
                                   + window_words[5] + window_words[6]));
     $display("rate %s: list records %.2f MB/s inside the blocks, %0d blocks, %.2f records a block", case_label,
@@ -498,6 +547,200 @@
     return -1;
   endfunction
 
+  // The pixel record that waited behind the limit stall crossed at the
+  // slowest rate that the list stall budget admits
+  task automatic check_drain_held();
+    $display("rate %s: pixel record %0d crossed in %.2f us with the host taking %0d of every %0d bridge edges",
+             case_label, drain_held_pixel, drain_held_time / 1000.0, drain_accept, drain_period);
+    check(drain_held_pixel == longint'(limit_pixel) && drain_held_time >= DRAIN_SHORTEST_US * 1000.0
+          && drain_held_time <= DRAIN_LONGEST_US * 1000.0,
+          $sformatf("%s: the pixel record behind the stall takes %.1f to %.1f us to cross", case_label,
+                    DRAIN_SHORTEST_US, DRAIN_LONGEST_US),
+          $sformatf("pixel %0d in %.2f us", drain_held_pixel, drain_held_time / 1000.0));
+  endtask
+
+  // Trace reads in an SCA run
+  //
+  // Every few pixels a trace read is sent so that its block is being sent
+  // when the swap hold ends, and the record must wait for it.
+  int sca_trace_every = 4;
+  int sca_trace_lead = 330;
+  int sca_read_kind = 1;
+  int sca_trace_reads = 0;
+
+  task automatic sca_read_during_run();
+    int    ready;
+    string kind;
+    kind = sca_read_kind == 1 ? "trace" : "run spectrum";
+    sca_trace_reads = 0;
+    foreach (expect_pixel_closed[index]) begin
+      ready = expect_pixel_closed[index] + SCA_HOLD;
+      if (index % sca_trace_every != 1 || ready + 8000 > stim_stop)
+        continue;
+      wait_run_cycle(ready - sca_trace_lead);
+      register_write(READ_REQ, 32'(sca_read_kind) | (32'(sca_trace_reads % 8) << 4));
+      sca_trace_reads++;
+    end
+    $display("rate %s: %0d %s reads sent %0d cycles before a swap hold end", case_label, sca_trace_reads, kind,
+             sca_trace_lead);
+  endtask
+
+  // Every full record leaves the readout within 1,024 cycles of its swap
+  // hold end, so before the next advance
+  task automatic check_sca_budget();
+    longint latest;
+    longint latency;
+    int     full;
+    int     late;
+    string  detail;
+    full   = 0;
+    late   = 0;
+    latest = 0;
+    detail = "";
+    foreach (expect_pixel_closed[index]) begin
+      if (expect_pixel_closed[index] >= stim_stop)
+        continue;
+      if (full >= drained_cycles.size()) begin
+        detail = {detail, $sformatf(" %0d drains seen;", drained_cycles.size())};
+        break;
+      end
+      latency = drained_cycles[full] - (expect_pixel_closed[index] + SCA_HOLD);
+      if (latency > latest)
+        latest = latency;
+      if (latency > SCA_BUDGET || latency < 0) begin
+        late++;
+        if (late <= 4)
+          detail = {detail, $sformatf(" pixel %0d drained %0d cycles after its swap hold end;",
+                                      expect_pixel_number[index], latency)};
+      end
+      full++;
+    end
+    $display("rate %s: %0d SCA records drained at most %0d cycles after their swap hold end", case_label, full,
+             latest);
+    check(detail == "" && full > 0,
+          $sformatf("%s: every SCA record leaves the readout within 1,024 cycles of its swap hold end", case_label),
+          late > 4 ? {detail, $sformatf(" %0d in all", late)} : detail);
+  endtask
+
+  // SCA stall run
+  //
+  // The model runs without the stalls' hold on the drains, so it merges
+  // nothing. The design must merge the pixels whose advance finds the other
+  // bank still draining, and a MERGED record then equals the sum of the
+  // model's records of its pixel and of the pixels whose OVERRUN records
+  // follow it, word by word.
+  task automatic check_sca_merges();
+    int          record;
+    int          count;
+    int          first;
+    int          model;
+    int          merged;
+    int          overrun;
+    int          mismatches;
+    bit          at_stop;
+    longint      want [SCA_RECORD];
+    logic [31:0] got;
+    logic [31:0] status;
+    bit          outside;
+    string       detail;
+    string       groups;
+    string       strays;
+
+    detail  = "";
+    groups  = "";
+    strays  = "";
+    merged  = 0;
+    overrun = 0;
+    mismatches = 0;
+    if (pixel_first.size() != expect_pixel_first.size())
+      detail = $sformatf(" %0d records, one a pixel expected, %0d;", pixel_first.size(), expect_pixel_first.size());
+    record = 0;
+    while (record < pixel_first.size()) begin
+      first = pixel_first[record];
+      count = 1;
+      while (record + count < pixel_first.size() && pixel_words[pixel_first[record + count]][25])
+        count++;
+
+      // Sum the model's records of the group
+      foreach (want[word])
+        want[word] = 0;
+      for (int member = 0; member < count; member++) begin
+        model = expected_record(int'(pixel_words[first + 1]) + member);
+        if (model < 0 || expect_pixel_length[model] != SCA_RECORD) begin
+          detail = {detail, $sformatf(" no SCA record of pixel %0d in the model;", pixel_words[first + 1] + member)};
+          continue;
+        end
+        for (int word = 0; word < SCA_RECORD; word++)
+          if (member == 0 || word == 3 || word >= 6)
+            want[word] += longint'(expect_pixel_words[expect_pixel_first[model] + word]);
+          else if (word == 2)
+            want[word] |= longint'(expect_pixel_words[expect_pixel_first[model] + word]);
+        if (member > 0) begin
+          got = pixel_words[pixel_first[record + member] + 1];
+          if (pixel_length[record + member] != 6 || got != pixel_words[first + 1] + 32'(member)
+              || pixel_words[pixel_first[record + member] + 3] != expect_pixel_words[expect_pixel_first[model] + 3]
+              || pixel_words[pixel_first[record + member] + 4] != expect_pixel_words[expect_pixel_first[model] + 4])
+            detail = {detail, $sformatf(" OVERRUN record %0d is pixel %0d of %0d words, word 3 %0d, word 4 %h;",
+                                        record + member, got, pixel_length[record + member],
+                                        pixel_words[pixel_first[record + member] + 3],
+                                        pixel_words[pixel_first[record + member] + 4])};
+        end
+      end
+      if (count > 1) begin
+        want[0] = longint'(32'h2100_0000 | 32'(SCA_RECORD));
+        merged++;
+        overrun += count - 1;
+        groups = {groups, $sformatf(" %0d-%0d", pixel_words[first + 1], pixel_words[first + 1] + count - 1)};
+
+        // The first merged advance lies in a stall or in the dwell after it
+        model = expected_record(int'(pixel_words[first + 1]));
+        outside = 1'b1;
+        if (model >= 0)
+          foreach (host_stall_first[stall])
+            if (expect_pixel_closed[model] >= host_stall_first[stall]
+                && expect_pixel_closed[model] <= host_stall_last[stall] + int'(register_file_value(DWELL_REGISTER)))
+              outside = 1'b0;
+        if (outside)
+          strays = {strays, $sformatf(" pixel %0d;", pixel_words[first + 1] + 1)};
+      end
+
+      // Compare every word of the full record with the sums
+      model   = expected_record(int'(pixel_words[first + 1]) + count - 1);
+      at_stop = model >= 0 && closes_at_stop(model);
+      if (pixel_length[record] != SCA_RECORD || pixel_cut[record] != 0) begin
+        detail = {detail, $sformatf(" record %0d of pixel %0d has %0d words;", record, pixel_words[first + 1],
+                                    pixel_length[record])};
+      end else begin
+        for (int word = 0; word < SCA_RECORD; word++) begin
+          got = pixel_words[first + word];
+          if (at_stop && (word == 3 || word >= 6 && (word - 6) % SCA_CHANNEL == 0
+                                        && tail_live((word - 6) / SCA_CHANNEL)))
+            want[word] += stop_delta;
+          if (got != 32'(want[word])) begin
+            mismatches++;
+            if (mismatches <= 4)
+              detail = {detail, $sformatf(" pixel %0d word %0d is %0d, the model's records sum to %0d;",
+                                          pixel_words[first + 1], word, got, 32'(want[word]))};
+          end
+        end
+      end
+      record += count;
+    end
+    $display("rate %s: %0d MERGED records holding %0d OVERRUN pixels, pixels%s", case_label, merged, overrun,
+             groups == "" ? " none" : groups);
+    check(detail == "",
+          $sformatf("%s: every record, MERGED ones included, equals the sum of the model's records of its pixels",
+                    case_label),
+          mismatches > 4 ? {detail, $sformatf(" %0d words differ", mismatches)} : detail);
+    check(merged > 0 && merged <= host_stall_first.size() && strays == "",
+          $sformatf("%s: the stalls merge pixels, each merge beginning in a stall or the dwell after it", case_label),
+          $sformatf("%0d MERGED records for %0d stalls;%s", merged, host_stall_first.size(),
+                    strays == "" ? "" : {" merged away from a stall:", strays}));
+    register_read(RUN_STATUS, status);
+    check(status[9:0] == 10'h0, $sformatf("%s: RUN_STATUS clear, no advance dropped", case_label),
+          $sformatf("%h", status));
+  endtask
+
   // One run compared with the model
   //
   // plain: no host stall, every list record as the model
@@ -505,20 +748,27 @@
   // loss: host stalls beyond it, every loss counted in a gap marker
   // limit: 128 us from a run spectrum block at 8 Mcps, nothing may be lost
   // limit_loss: the same with a longer stall, every loss counted
+  // drain: limit, and the pixel record behind the stall drains in 289 us
   // overrun: a host stall over many advances, records and flags as the model
+  // sca: SCA records at the 2,048-cycle dwell with trace reads, window sums
+  // sca_stall: SCA records with host stalls that merge pixels
+  bit sca_no_clear = 1'b0;
+
   task automatic rate_run(input string name, input string mode);
     bit          stalls;
     bit          loss;
     bit          limit;
+    bit          sca;
     int          ready;
     logic [31:0] dropped;
     logic [31:0] level;
     longint      dropped_before;
     string       detail;
 
-    stalls = mode inside {"budget", "loss", "overrun"};
-    limit  = mode inside {"limit", "limit_loss"};
+    stalls = mode inside {"budget", "loss", "overrun", "sca_stall"};
+    limit  = mode inside {"limit", "limit_loss", "drain"};
     loss   = mode inside {"loss", "limit_loss", "overrun"};
+    sca    = mode inside {"sca", "sca_stall"};
     scenario_tag = mode;
     host_stall_first.delete();
     host_stall_last.delete();
@@ -529,9 +779,12 @@
     if (limit && !load_model_writes(name))
       finish();
 
+    // The run spectra are cleared, and the clear has ended, before START
     wait_list_empty();
     record_list_reads(1'b1);
-    start_case(name, 1'b1);
+    if (sca_no_clear)
+      $display("rate %s: no RUN_SPEC_CLEAR before START", mode);
+    start_case(name, !sca_no_clear);
     window_first = expect_pixel_closed.size() > 2 ? expect_pixel_closed[0] : 0;
     window_last  = expect_pixel_closed.size() > 2 ? expect_pixel_closed[expect_pixel_closed.size() - 2] : 0;
 
@@ -548,6 +801,7 @@
 
     // Stall from a run spectrum block at the swap hold end in the pause
     if (limit) begin
+      drain_armed = mode == "drain";
       ready = limit_ready();
       check(ready >= 0, $sformatf("%s: a swap hold ends in a pause of the list with 255 records below a block",
                                   case_label));
@@ -558,7 +812,7 @@
         register_read(LIST_STATUS, level);
         $display("rate %s: %0d records dropped, %0d waiting %0d cycles after the stall", case_label, dropped,
                  level[12:0], LIMIT_SETTLE);
-        if (mode == "limit")
+        if (mode != "limit_loss")
           check(dropped == 0, $sformatf("%s: no list record dropped in the %.0f us stall", case_label,
                                         real'(limit_cycles) / 65.0),
                 $sformatf("%0d dropped", dropped));
@@ -567,6 +821,9 @@
                                        real'(limit_cycles) / 65.0), "none dropped");
       end
     end
+
+    if (mode == "sca")
+      sca_read_during_run();
 
     // Read the drops after each stall has settled
     detail = "";
@@ -584,7 +841,7 @@
                                     host_stall_first[index])};
       dropped_before = longint'(dropped);
     end
-    if (mode == "budget")
+    if (mode inside {"budget", "sca_stall"})
       check(detail == "", $sformatf("%s: no list record dropped in any stall", case_label), detail);
 
     stop_case();
@@ -606,17 +863,26 @@
             $sformatf("%.2f MB/s", list_bridge_mbps));
       if (limit_first >= 0)
         check_limit_order();
+      if (mode == "drain")
+        check_drain_held();
     end
     check_list_before_last_pixel();
 
     // Pixel records
+    if (sca)
+      check_layout($sformatf("%s: every full record is an SCA record of 158 words", case_label), 1'b1);
     if (mode == "overrun") begin
       check_overrun_records();
+    end else if (mode == "sca_stall") begin
+      check_sca_merges();
     end else begin
       check_pixel_window();
       check_no_overrun();
     end
-    check_pixel_order();
+    if (mode == "sca")
+      check_sca_budget();
+    if (mode != "sca_stall")
+      check_pixel_order();
 
     // List records
     if (loss) begin
@@ -648,10 +914,20 @@
                              ": every list record and gap marker in order as the model, with its drop counts"});
 
     // Records, counters and spectra against the model
-    compare_pixels('hFF);
+    if (mode != "sca_stall")
+      compare_pixels('hFF);
     compare_counters('hFF, !loss);
-    check_record_counters(case_label);
-    compare_run_spectra('hFF);
+    if (sca) begin
+      late_lost = '{default: 0};
+      check_record_sums(case_label);
+      read_run_spectra(case_label);
+      compare_read_spectra($sformatf("%s: run spectrum of every channel as the model after a completed clear",
+                                     case_label), 1'b0);
+      check_window_sums($sformatf("%s: window sums equal the run spectrum over each window", case_label), 1'b0);
+    end else begin
+      check_record_counters(case_label);
+      compare_run_spectra('hFF);
+    end
     check_protocol();
   endtask
 
@@ -671,11 +947,18 @@
     if (!$value$plusargs("limit_stall_us=%d", stall_us))
       stall_us = mode == "limit_loss" ? 400 : 128;
     void'($value$plusargs("limit_lead=%d", limit_lead));
+    void'($value$plusargs("drain_period=%d", drain_period));
+    void'($value$plusargs("drain_accept=%d", drain_accept));
+    void'($value$plusargs("sca_trace_every=%d", sca_trace_every));
+    void'($value$plusargs("sca_trace_lead=%d", sca_trace_lead));
+    void'($value$plusargs("sca_read_kind=%d", sca_read_kind));
+    sca_no_clear = $test$plusargs("sca_no_clear");
     limit_cycles = 65 * stall_us;
-    if (!(mode inside {"plain", "budget", "loss", "limit", "limit_loss", "overrun"}) || host_accept < 1
-        || host_accept > host_period - 2) begin
-      check(1'b0, "rate run settings", $sformatf("mode %s, host accepting %0d of %0d", mode, host_accept,
-                                                  host_period));
+    if (!(mode inside {"plain", "budget", "loss", "limit", "limit_loss", "drain", "overrun", "sca", "sca_stall"})
+        || host_accept < 1 || host_accept > host_period - 2 || drain_accept < 3 || drain_accept > drain_period - 2
+        || sca_trace_every < 1 || !(sca_read_kind inside {1, 2})) begin
+      check(1'b0, "rate run settings", $sformatf("mode %s, host accepting %0d of %0d, %0d of %0d in the drain",
+                                                  mode, host_accept, host_period, drain_accept, drain_period));
       finish();
     end
     $display("rate: case %s, mode %s, host accepting on %0d of every %0d bridge edges", name, mode, host_accept,

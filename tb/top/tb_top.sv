@@ -246,6 +246,7 @@ module tb_top;
   `include "tb_top_resets.svh"
   `include "tb_top_trace.svh"
   `include "tb_top_counters.svh"
+  `include "tb_top_sca.svh"
 `endif
 
   // Watchdog

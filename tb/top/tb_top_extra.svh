@@ -764,6 +764,187 @@
           $sformatf("%0d samples differ, %0d inhibited in the model", wrong_inhibit, inhibited));
   endtask
 
+  // Word accounts of the upstream and reply FIFOs
+  //
+  // Index 0 is the upstream FIFO and 1 the reply FIFO, as in word 3 of
+  // UPSTREAM_DISCARD. Every word written into a FIFO must reach the host or
+  // be counted in UPSTREAM_DISCARD, so written minus received minus
+  // discarded must not change between two points at which both FIFOs and
+  // the bridge are empty. The host's words are parsed here again, so that
+  // the words of a packet cut by a usb reset count only up to the reset.
+  longint      account_written [2] = '{0, 0};
+  longint      account_received [2] = '{0, 0};
+  longint      account_discarded [2] = '{0, 0};
+  longint      account_base [2] = '{0, 0};
+  int          account_unknown = 0;
+  int          account_usb_resets = 0;
+  int          account_both_resets = 0;
+  int          account_position = 0;
+  int          account_length = 0;
+  int          account_source = -1;
+  bit          account_cut = 1'b0;
+  logic [31:0] account_words [4];
+  logic [9:0]  account_commit = '0;
+  int          account_idle = 0;
+
+  // Count entries of two words written by the core, and whole replies as
+  // the reply FIFO publishes them
+  always @(negedge dut.clk_core) begin
+    if (dut.upstream.up_valid && dut.upstream.up_ready)
+      account_written[0] += 2;
+  end
+
+  always @(negedge dut.clk_ctrl) begin
+    if (dut.replies.fifo.write_both_rst)
+      account_commit = '0;
+    account_written[1] += longint'(10'(dut.replies.fifo.commit_ptr - account_commit));
+    account_commit = dut.replies.fifo.commit_ptr;
+  end
+
+  always @(posedge dut.usb_rst) begin
+    account_usb_resets++;
+    if (account_position != 0)
+      account_cut = 1'b1;
+  end
+
+  always @(posedge dut.upstream_both_reset or posedge dut.bridge_both_reset)
+    account_both_resets++;
+
+  // Source of a packet from its header: 0 upstream FIFO, 1 reply FIFO, -1
+  // the framer, 2 a status packet whose code has not arrived yet
+  function automatic int account_source_of(input logic [31:0] header);
+    case (header[31:28])
+      4'd1:                   return 1;
+      4'd2, 4'd3, 4'd4, 4'd6: return 0;
+      4'd5:                   return 2;
+      default:                return -1;
+    endcase
+  endfunction
+
+  task automatic account_take(input logic [31:0] word);
+    int code;
+    if (account_position == 0) begin
+      if (word == FILL)
+        return;
+      account_length = int'(word[23:0]);
+      account_source = account_source_of(word);
+      account_cut    = 1'b0;
+      if (account_length < 2 || account_length >= 16384 || word[31:28] == 4'd15 || word[31:28] == 4'd0) begin
+        account_unknown++;
+        return;
+      end
+    end
+    if (account_position < 4)
+      account_words[account_position] = word;
+
+    // Give a status packet to the FIFO that wrote it once its code is known
+    if (account_source == 2 && account_position == 1 && !account_cut) begin
+      code = int'(word[15:0]);
+      account_source = code == STATUS_COMMAND_DISCARD ? 1 : code == STATUS_CORE_READY ? 0 : -1;
+      if (account_source >= 0)
+        account_received[account_source]++;
+    end
+    if (account_source == 2 && account_cut)
+      account_unknown++;
+    if (account_source inside {0, 1} && !account_cut)
+      account_received[account_source]++;
+    account_position++;
+
+    // Take the counts of a whole status packet of the framer
+    if (account_position == account_length) begin
+      if (!account_cut && account_words[0][31:28] == 4'd5) begin
+        if (account_words[1][15:0] == 16'(STATUS_UPSTREAM_DISCARD)) begin
+          if (account_words[3] <= 1)
+            account_discarded[account_words[3]] += longint'(account_words[2]);
+          else
+            account_unknown++;
+        end else if (account_words[1][15:0] == 16'(STATUS_TRUNCATED)) begin
+          account_received[account_words[2][31:28] == 4'd1 ? 1 : 0] -= longint'(account_words[3]);
+        end
+      end
+      account_position = 0;
+      account_source   = -1;
+    end
+  endtask
+
+  always @(negedge usb_clk) begin
+    if (!usb_wr_n && !usb_txe_n)
+      account_take(usb_data);
+  end
+
+  // Count usb cycles in which both FIFOs are empty, no packet is open, no
+  // host word waits and the bridge drives nothing although TXE_N is low
+  always @(posedge usb_clk) begin
+    if (dut.upstream.write_ptr != dut.upstream.ring.read_ptr
+        || dut.replies.fifo.commit_ptr != dut.replies.fifo.ring.read_ptr
+        || account_position != 0 || host_queue.size() > 0 || !usb_wr_n || dut.usb_rst)
+      account_idle = 0;
+    else if (!usb_txe_n)
+      account_idle++;
+  end
+
+  function automatic longint account_balance(input int source);
+    return account_written[source] - account_received[source] - account_discarded[source];
+  endfunction
+
+  task automatic account_wait_quiet(output bit quiet);
+    longint deadline;
+    deadline = ref_edges + 200000;
+    while (account_idle < 64 && ref_edges < deadline)
+      @(posedge ref_clk);
+    quiet = account_idle >= 64;
+  endtask
+
+  int account_resets_at_mark = 0;
+  int account_both_at_mark = 0;
+
+  task automatic account_mark(input string what);
+    bit quiet;
+    account_wait_quiet(quiet);
+    check(quiet, {what, ": FIFOs and bridge empty before the word accounts start"});
+    for (int source = 0; source < 2; source++)
+      account_base[source] = account_balance(source);
+    account_resets_at_mark = account_usb_resets;
+    account_both_at_mark   = account_both_resets;
+    account_unknown        = 0;
+    $display("%s: word accounts start, upstream %0d written, reply %0d written", what, account_written[0],
+             account_written[1]);
+
+    // With +selfcheck or +bridge_uncounted, hold the bridge's count of the
+    // words a usb reset takes with it at zero, which the check must catch
+    if ($test$plusargs("selfcheck") || $test$plusargs("bridge_uncounted")) begin
+      $display("%s: the bridge's lost count is held at zero", what);
+      force dut.bridge.framer.lost = '0;
+    end
+  endtask
+
+  task automatic account_check(input string what);
+    bit    quiet;
+    string detail;
+    account_wait_quiet(quiet);
+    release dut.bridge.framer.lost;
+    detail = "";
+    for (int source = 0; source < 2; source++) begin
+      $display("%s: %s FIFO, %0d written = %0d received + %0d discarded %s %0d", what,
+               source == 0 ? "upstream" : "reply", account_written[source], account_received[source],
+               account_discarded[source], account_balance(source) >= 0 ? "+" : "-",
+               account_balance(source) >= 0 ? account_balance(source) : -account_balance(source));
+      if (account_balance(source) != account_base[source])
+        detail = {detail, $sformatf(" %s FIFO %0d words unexplained;", source == 0 ? "upstream" : "reply",
+                                    account_balance(source) - account_base[source])};
+    end
+    if (!quiet)
+      detail = {detail, " FIFOs and bridge never empty;"};
+    if (account_unknown != 0)
+      detail = {detail, $sformatf(" %0d packets of unknown source;", account_unknown)};
+    if (account_usb_resets == account_resets_at_mark)
+      detail = {detail, " no usb reset;"};
+    if (account_both_resets != account_both_at_mark)
+      detail = {detail, " both_reset asserted;"};
+    check(detail == "", {"H3 ", what, ": every word written into the upstream and reply FIFOs reached the host ",
+                         "or was counted in UPSTREAM_DISCARD"}, detail);
+  endtask
+
   // Scenario j: usb reset between the header and the data of a write
   task automatic scenario_usb_reset_command();
     logic [31:0] value;
@@ -776,6 +957,7 @@
     string       detail;
     $display("scenario j: usb reset between a write header and its data");
     scenario_tag = "j";
+    account_mark("j usb reset in a command");
     register_write(SCRATCH, 32'h600D_0001, "usb reset in a command: SCRATCH written before");
     register_read(BUS_TIMEOUT, timeout);
     resync_count = status_count(STATUS_USB_RESYNC);
@@ -840,6 +1022,7 @@
     register_read(BUS_TIMEOUT, value);
     if (value != timeout)
       register_write(BUS_TIMEOUT, timeout);
+    account_check("j usb reset in a command");
     check_protocol();
   endtask
 
@@ -915,6 +1098,7 @@
     register_read(RX_PHASE_A + 1, phase_b);
     host_stall_first.delete();
     host_stall_last.delete();
+    account_mark("k usb and core resets");
     start_case("rollover");
 
     // usb reset with list blocks going up and reads queued behind it
@@ -978,4 +1162,5 @@
     register_write(RX_CTRL, 32'h0000_0101);
     wait_aligned("reset enables: both receivers realigned");
     run_case("cal");
+    account_check("k usb and core resets");
   endtask

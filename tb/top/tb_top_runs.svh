@@ -485,6 +485,7 @@
       "LIVE_TIME":     return 'h36;
       "REAL_TIME":     return 'h37;
       "HIST_OVER":     return 'h38;
+      "WINDOW_LOST":   return 'h39;
       "LIST_DROPPED":  return 'h1011;
       "PIXEL_NUMBER":  return 'h100A;
       "SYNC_COUNT":    return 'h100B;
@@ -503,7 +504,7 @@
         continue;
       detail = "";
       if (channel >= 0) begin
-        register_command(1'b0, 'h1130 + 'h40 * channel, 9);
+        register_command(1'b0, 'h1130 + 'h40 * channel, 10);
         if (!command_answered || command_error != ERROR_OK) begin
           check(1'b0, $sformatf("%s: counters of channel %0d", case_label, channel), error_text());
           continue;

@@ -256,6 +256,151 @@
     stall_chance = 0;
   endtask
 
+  // Words written into the upstream FIFO (0) and the reply FIFO (1) while
+  // scenario b1 watches, with their first-word marks
+  bit          usb_reset_watch = 1'b0;
+  logic [31:0] written_words [2][$];
+  bit          written_first [2][$];
+
+  always @(negedge dut.clk_core)
+    if (usb_reset_watch && dut.up_valid && dut.up_ready) begin
+      written_words[0].push_back(dut.up_data[31:0]);
+      written_first[0].push_back(dut.up_first[0]);
+      written_words[0].push_back(dut.up_data[63:32]);
+      written_first[0].push_back(dut.up_first[1]);
+    end
+
+  always @(negedge dut.clk_ctrl)
+    if (usb_reset_watch && dut.reply_valid && dut.reply_ready) begin
+      written_words[1].push_back(dut.reply_data);
+      written_first[1].push_back(dut.reply_first);
+    end
+
+  // Wait until no word has moved to the host for 200 cycles and both FIFOs
+  // offer nothing, so that no packet is open on either side
+  task automatic wait_upstream_idle(input string what);
+    longint deadline;
+    int     quiet;
+    deadline = ref_edges + 40000;
+    quiet    = 0;
+    while (quiet < 200 && ref_edges < deadline) begin
+      @(posedge usb_clk);
+      if (!usb_wr_n || dut.up_usb_valid || dut.reply_usb_valid || packet.size() != 0)
+        quiet = 0;
+      else
+        quiet++;
+    end
+    check(quiet >= 200, what);
+  endtask
+
+  // Match the packets that the host took to the packets written into each
+  // FIFO, in order. Every word written must have reached the host or be
+  // counted in an UPSTREAM_DISCARD status of its FIFO.
+  task automatic check_usb_reset_words();
+    int     host_first [2][$];
+    int     host_length [2][$];
+    int     discarded [2];
+    int     position;
+    string  detail;
+    position  = 0;
+    discarded = '{0, 0};
+    detail    = "";
+
+    // Split the host's words into packets. Status packets other than
+    // COMMAND_DISCARD and CORE_READY come from the bridge itself.
+    while (position < raw_words.size()) begin
+      int length;
+      int kind;
+      int code;
+      if (raw_words[position] == FILL) begin
+        position++;
+        continue;
+      end
+      length = int'(raw_words[position][23:0]);
+      if (length < 2 || position + length > raw_words.size()) begin
+        detail = {detail, $sformatf(" host word %0d is no whole packet (%h);", position, raw_words[position])};
+        break;
+      end
+      kind = int'(raw_words[position][31:28]);
+      code = int'(raw_words[position + 1][15:0]);
+      if (kind == 5 && code == STATUS_UPSTREAM_DISCARD && raw_words[position + 3] <= 1)
+        discarded[raw_words[position + 3]] += int'(raw_words[position + 2]);
+      if (kind == 1 || (kind == 5 && code == STATUS_COMMAND_DISCARD)) begin
+        host_first[1].push_back(position);
+        host_length[1].push_back(length);
+      end else if (kind != 5 || code == STATUS_CORE_READY) begin
+        host_first[0].push_back(position);
+        host_length[0].push_back(length);
+      end
+      position += length;
+    end
+
+    for (int fifo = 0; fifo < 2; fifo++) begin
+      int starts [$];
+      int next;
+      int words;
+      int missed;
+      string name;
+      name = fifo == 0 ? "upstream" : "reply";
+      for (int index = 0; index < written_first[fifo].size(); index++)
+        if (written_first[fifo][index])
+          starts.push_back(index);
+      words  = written_words[fifo].size();
+      missed = 0;
+      next   = 0;
+
+      // A written packet that the host never saw is skipped whole. A cut
+      // packet keeps a prefix of the written words, then fill words.
+      for (int item = 0; item < host_first[fifo].size(); item++) begin
+        int first;
+        int length;
+        int kept;
+        first  = host_first[fifo][item];
+        length = host_length[fifo][item];
+        while (next < starts.size()
+               && !(written_words[fifo][starts[next]] == raw_words[first]
+                    && (raw_words[first + 1] == written_words[fifo][starts[next] + 1]
+                        || raw_words[first + 1] == FILL))) begin
+          missed += length_of(written_words[fifo][starts[next]]);
+          $display("usb reset: %s packet %h lost whole in the bridge or the FIFO", name,
+                   written_words[fifo][starts[next]]);
+          next++;
+        end
+        if (next == starts.size()) begin
+          detail = {detail, $sformatf(" %s packet %h at host word %0d was never written;", name,
+                                      raw_words[first], first)};
+          break;
+        end
+        kept = 0;
+        while (kept < length && starts[next] + kept < words
+               && raw_words[first + kept] == written_words[fifo][starts[next] + kept])
+          kept++;
+        for (int word = kept; word < length; word++)
+          if (raw_words[first + word] != FILL) begin
+            detail = {detail, $sformatf(" %s packet %h differs at word %0d;", name, raw_words[first], word)};
+            break;
+          end
+        if (kept < length) begin
+          missed += length - kept;
+          $display("usb reset: %s packet %h cut after %0d of %0d words", name, raw_words[first], kept, length);
+        end
+        next++;
+      end
+      for (; next < starts.size(); next++)
+        missed += length_of(written_words[fifo][starts[next]]);
+      $display("usb reset: %s FIFO, %0d words written, %0d of them never reached the host, %0d counted in UPSTREAM_DISCARD",
+               name, words, missed, discarded[fifo]);
+      if (missed != discarded[fifo])
+        detail = {detail, $sformatf(" %s FIFO: %0d words missed, %0d counted;", name, missed, discarded[fifo])};
+    end
+    check(detail == "", "usb reset: every word written into the upstream and reply FIFOs reached the host or was counted in UPSTREAM_DISCARD",
+          detail);
+  endtask
+
+  function automatic int length_of(input logic [31:0] header);
+    return int'(header[23:0]);
+  endfunction
+
   // Scenario b1: usb reset inside a pixel record
   task automatic scenario_usb_reset();
     longint deadline;
@@ -263,6 +408,14 @@
     int     resync;
     $display("scenario b: usb reset inside a pixel record");
     scenario_tag = "b usb reset";
+    wait_upstream_idle("usb reset: no packet open when the word count starts");
+    for (int fifo = 0; fifo < 2; fifo++) begin
+      written_words[fifo].delete();
+      written_first[fifo].delete();
+    end
+    raw_words.delete();
+    raw_watch       = 1'b1;
+    usb_reset_watch = 1'b1;
     stall_chance = 30;
     start_case(normal_case);
     deadline = ref_edges + 40000;
@@ -306,15 +459,29 @@
     end
     stop_case();
     wait_cycles(2000);
-    check(status_count(STATUS_UPSTREAM_DISCARD) == 1, "usb reset: one UPSTREAM_DISCARD status",
-          $sformatf("%0d", status_count(STATUS_UPSTREAM_DISCARD)));
     drain_case(1);
+    wait_upstream_idle("usb reset: every packet sent when the word count ends");
+    raw_watch       = 1'b0;
+    usb_reset_watch = 1'b0;
+    check(upstream_discards(0) == 1 && upstream_discards(1) <= 1,
+          "usb reset: one UPSTREAM_DISCARD status for the upstream FIFO, at most one for the reply FIFO",
+          $sformatf("%0d and %0d", upstream_discards(0), upstream_discards(1)));
+    check_usb_reset_words();
     compare_list('hFF);
     compare_pixels('hFF, 0, 1);
     compare_counters('hFF);
     check_protocol();
     stall_chance = 0;
   endtask
+
+  function automatic int upstream_discards(input int fifo);
+    int count;
+    count = 0;
+    foreach (status_code[index])
+      if (status_code[index] == STATUS_UPSTREAM_DISCARD && status_arg2[index] == 32'(fifo))
+        count++;
+    return count;
+  endfunction
 
   // Scenario b2: core reset in the middle of a pixel drain, then accesses
   // from the first cycle after the release on
@@ -660,6 +827,7 @@
       scenario_stop_flush();
     if (wanted("v"))
       scenario_receiver_loss();
+    sca_scenarios();
     check_all_ports();
 `endif
     finish();

@@ -3,6 +3,7 @@
 
 #include <array>
 #include <cstdint>
+#include <map>
 #include <string>
 #include <vector>
 
@@ -11,6 +12,10 @@ namespace ballast {
 constexpr int kChannels = 8;
 constexpr int kFilters = 4;
 constexpr int kBaselineLengths = 3;
+constexpr int kWindows = 16;
+
+// SCA_WINDOW_w after reset: low bound 4,095 above high bound 0, so the window is off
+constexpr uint32_t kWindowReset = 0x00000FFF;
 
 // Cycles after run start that count as inhibit while the delay lines fill
 constexpr int64_t kStartupInhibit = 2 * 256 + 31;
@@ -64,7 +69,11 @@ struct RunParams {
     bool gate_enable = false;
     bool pixel_external = false;
     bool pixel_timer = true;
+    bool sca_mode = false;
     uint32_t pixel_dwell = 65000;
+
+    // SCA_WINDOW_0 to 15, low bound in bits 11:0 and high bound in bits 27:16
+    std::array<uint32_t, kWindows> sca_window = make_windows();
 
     // TS_PRESET, HIST_SHIFT, LIST_FLUSH
     uint64_t timestamp_preset = 0;
@@ -72,12 +81,35 @@ struct RunParams {
     int run_shift = 2;
     uint32_t list_flush = 100;
 
-    // Not registers: readout timing that the core does not decide alone
-    int64_t pixel_drain_cycles = 6000;
+    // Not registers: readout timing that the core does not decide alone. A
+    // pixel drain of -1 takes the default of the record kind.
+    int64_t pixel_drain_cycles = -1;
     int64_t list_drain_period = 1;
+
+    // Record timing measured on the design, by pixel number, for a testbench
+    // that forces the end of a swap hold or holds the readout: the first drain
+    // cycle of the bank of a full record, and the cycle a record leaves the
+    // record queue. Every record not named keeps the model's estimate.
+    std::map<uint32_t, int64_t> drain_begin_at;
+    std::map<uint32_t, int64_t> record_leave_at;
 
     // LIST_FLUSH as the core uses it: 1 to 1,000 us of 65 cycles
     int64_t list_flush_cycles() const;
+
+    // Cycles from the end of the swap hold until a drained bank is free
+    int64_t pixel_drain() const;
+
+    int window_low(int window) const { return int(sca_window[window] & 0xFFF); }
+    int window_high(int window) const { return int(sca_window[window] >> 16 & 0xFFF); }
+    bool in_window(int window, uint32_t run_bin) const {
+        return int64_t(run_bin) >= window_low(window) && int64_t(run_bin) <= window_high(window);
+    }
+
+    static std::array<uint32_t, kWindows> make_windows() {
+        std::array<uint32_t, kWindows> windows;
+        windows.fill(kWindowReset);
+        return windows;
+    }
 
     std::string check() const;
 };

@@ -21,6 +21,30 @@ constexpr int kListResumeRoom = 16;
 constexpr int kChannelListQueue = 4;
 constexpr int kMarkerSlots = 2;
 constexpr int kExtensionWords = 3;
+constexpr int kScaExtensionWords = kExtensionWords + kWindows;
+
+// Histogram timing of the RTL, in cycles of the timestamp. An accepted event
+// reaches the bank lookup of its histogram kIncrementDelay cycles after its
+// decision cycle, and a late increment shows in run control's late bit two
+// cycles after that lookup. The drain of a bank starts in the histogram
+// kSwapHold + 1 cycles after the advance that closed it, or kStopDrainDelay
+// cycles later for the bank closed by STOP.
+constexpr int64_t kIncrementDelay = 92;
+constexpr int64_t kLateVisibleDelay = 2;
+constexpr int64_t kStopDrainDelay = 3;
+
+// Window queue of the histogram: kWindowQueueDepth entries, and the engine
+// compares four windows a cycle, so it takes one entry every kWindowEntryCycles
+constexpr int kWindowQueueDepth = 16;
+constexpr int64_t kWindowEntryCycles = kWindows / 4;
+
+// Entry timing of the window queue, from the bank lookup of its increment:
+// pushed kWindowPushDelay cycles after it, taken by the engine no sooner than
+// kWindowTakeDelay cycles after the push, and a late entry shows in run
+// control's late bit kWindowLateDelay cycles after it is taken
+constexpr int64_t kWindowPushDelay = 1;
+constexpr int64_t kWindowTakeDelay = 1;
+constexpr int64_t kWindowLateDelay = 3;
 
 // Record queue of run control: a short record is queued only while fewer than
 // kRecordQueueShortLimit records wait
@@ -72,6 +96,8 @@ struct PixelRecord {
     uint32_t pixel = 0;
     bool merged = false;
     bool overrun = false;
+    bool late = false;
+    bool window_loss = false;
     int64_t open_cycle = 0;
     int64_t close_cycle = 0;
     std::vector<uint32_t> words;
@@ -89,6 +115,8 @@ struct CounterSums {
     uint64_t input = 0;
     uint64_t output = 0;
     bool saturated = false;
+    std::array<uint64_t, kWindows> window{};
+    bool window_saturated = false;
 };
 
 struct ListEntry {
@@ -110,10 +138,21 @@ struct RunResult {
     std::array<std::vector<EventDecision>, kChannels> events;
     std::array<ChannelCounters, kChannels> counters{};
     std::array<uint32_t, kChannels> hist_over{};
+    std::array<uint32_t, kChannels> window_lost{};
+    bool sca_mode = false;
+    std::array<uint32_t, kWindows> sca_window{};
+
+    // Run spectra at the end of the run, and at its START when an earlier run
+    // left counts there (empty when the run started from a cleared spectrum)
     std::array<std::vector<uint32_t>, kChannels> run_spectrum;
+    std::array<std::vector<uint32_t>, kChannels> run_spectrum_start;
+
     std::vector<PixelRecord> pixels;
     std::array<CounterSums, kChannels> pixel_sums{};
     uint32_t late_records = 0;
+    uint32_t late_increments = 0;
+    bool late_after_last_record = false;
+    uint32_t window_loss_records = 0;
     uint32_t unrecorded_pixels = 0;
     std::array<std::vector<ListEntry>, kChannels> channel_records;
     std::vector<ListEntry> markers;
@@ -132,17 +171,23 @@ RunTimeline build_timeline(const RunParams& params, const Stimulus& stimulus,
 // fills result.list and result.list_dropped.
 void merge_list(const RunParams& params, const RunTimeline& line, const HostSchedule& host, RunResult& result);
 
-// Pixel banks, spectra, counter sets and pixel records from the decided events
-// in result.events and the per-pixel activity; fills result.pixels,
-// result.run_spectrum, result.hist_over and result.pixel_sums
+// Pixel banks, spectra, counter sets, window counts and pixel records from the
+// decided events in result.events and the per-pixel activity; fills
+// result.pixels, result.run_spectrum, result.hist_over, result.window_lost and
+// result.pixel_sums. The run spectra start from result.run_spectrum_start.
 void build_pixels(const RunParams& params, const RunTimeline& line, const PixelActivity& activity, RunResult& result);
 
+// Add one entry of run bin run_bin to the window counts of a bank, saturating
+void count_windows(const RunParams& params, uint32_t run_bin, std::array<uint32_t, kWindows>& counts);
+
 // Throws std::logic_error when the extension words of a channel do not sum to
-// its run counters, unless a record is late or a counter saturated, or when a
-// live time exceeds its record length
+// its run counters, or its window words to its run spectrum over the window,
+// unless an increment was late, a window count was lost or a counter
+// saturated, or when a live time exceeds its record length
 void check_pixel_sums(const RunResult& result);
 
 RunResult run_model(const RunParams& params, const Stimulus& stimulus, const HostSchedule& host,
-                    int probe_channel = -1, std::vector<ChannelProbe>* probe = nullptr);
+                    int probe_channel = -1, std::vector<ChannelProbe>* probe = nullptr,
+                    const std::array<std::vector<uint32_t>, kChannels>* run_spectrum_start = nullptr);
 
 }  // namespace ballast

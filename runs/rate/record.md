@@ -174,3 +174,124 @@ commit b5d02b6.
   `LIST_FLUSH` 1 us), because the pixel drains of the short case fill many blocks.
 - The rate runs do not exercise `RUN_STATUS` bit 9, since STOP never meets an advance there.
   They only check that it stays clear.
+
+## Release 1.2
+
+Release 1.2 adds three runs to `make rate-runs`: the slowest pixel drain that the list stall
+budget admits (drain), and two runs in SCA mapping mode at the 2,048-cycle dwell (sca and
+sca_stall). Every figure in this section comes from `make rate-runs RATE_JOBS=4` and
+`make rate-runs-selfcheck BUILD=build/h_rate RATE_JOBS=4` on the uncommitted working tree
+of commit 52cff0f, with the SCA mode of the RTL, model and top-level testbench still
+uncommitted there. The RTL sources hashed to `6ce5011c...` (sha256 as in release 1.1) in
+every run. The testbench build key was `31be84be...` for `make rate-runs` and `f669d088...`
+for the self-check and the repeated sca_stall run, after the change to the merge check below.
+Verilator 5.046, one thread per run, with the work of other engineers on the same machine.
+
+### Slowest drain
+
+The drain run is the limit run with one change. From the header of the pixel record that
+waits behind the run spectrum block, the host takes 59 of every 200 bridge edges, so 57
+words every 200 edges once the two restart edges are counted. That is exactly the 28.5 M
+words/s of the specification's list stall budget, and the 8,222-word record takes 288.1 us.
+A longer pattern (286 of every 998 edges) would come within 0.1 us of 289 us. The run keeps
+the 7.98 Mcps of the limit case, because the 45 us pulse pause that leaves 255 records below a
+block is part of the stimulus. Outside the pause the model's records come at 8.05 Mcps.
+
+```
+drain: rate drain limit_drain: limit stall of 128.0 us from run cycle 131260, 255 records waiting, pixel record waiting 1
+drain: rate drain limit_drain: run spectrum block crossed in cycles 131260-143514, pixel record 143515-162242, first list block from 162243
+drain: rate drain limit_drain: list held from the stall start for 476.7 us, highest level 3774 of 4,096
+drain: rate drain limit_drain: pixel record 1 crossed in 288.10 us with the host taking 59 of every 200 bridge edges
+drain: rate drain limit_drain: 0 records dropped, 382 waiting 30000 cycles after the stall
+```
+
+The list waited 476.7 us against the 480 us (128 + 63 + 289) of the budget and lost nothing,
+with no overrun and no merge. The level peaked at 3,774 records, below the 4,037 that 255
+records plus 7.98 Mcps over the wait would give, because the readout takes the list block
+once the last record word is in the upstream FIFO, about 1,000 words before the bridge has
+taken it.
+
+### SCA mapping
+
+The sca run drives 5.0 ms (325,000 cycles) at 1 Mcps a channel (seed 61), list mode on,
+`LIST_FLUSH` 100 us and the host at 70 of every 100 edges, in SCA mode at the 2,048-cycle dwell
+with 11 windows. The run spectra were cleared, and the clear had ended, before START. A trace
+read goes out 330 cycles before the swap hold end of every fourth pixel, so 39 trace blocks
+cross ahead of a ready record. All 159 SCA records equal the model's, none has `MERGED`,
+`OVERRUN`, `WINDOW_LOSS` or the late bit, and every record left the readout at most 503 cycles
+after its swap hold end, against 1,024. `WINDOW_LOST` reads 0, the run spectra read back as the
+model's, and the window sums of every channel equal the run spectrum over each window.
+
+The sca_stall run takes the same stimulus with three host stalls of 128 us. The model does not
+hold its pixel drains for a stall, so it merges nothing, and the testbench compares each record
+with the sum of the model's records of its pixels. Two stalls merged pixels (27 and 28, 100 to
+102), each group as one `MERGED` record with `OVERRUN` records behind it, and every word equal
+to the sums. The second stall, across the advance at 120,832, merged nothing. A 158-word
+record fits into the 1,024-word upstream FIFO, so a stall holds a drain only once that FIFO is
+full, and why it did not fill in the second stall was not traced. The window sums still equal
+the run spectrum, and no list record was dropped.
+
+### Results
+
+| | drain | sca | sca_stall |
+|---|---|---|---|
+| List records of the model | 7.98 Mcps | 3.67 Mcps | 3.67 Mcps |
+| Host | 128 us stall, then 57 of 200 edges for one record | 70 of 100 edges | three stalls of 128 us |
+| Wall time | 420 s | 379 s | 379 s (first run), 379 s (re-run) |
+| Checks | 106 passed, 0 failed | 556 passed, 0 failed | 77 passed, 1 failed (first run), 78 passed, 0 failed (re-run) |
+| Bandwidth window | 4.0 ms | 4.95 ms | 4.95 ms |
+| Pixel records at the bridge | 32.89 MB/s | 20.06 MB/s | 19.69 MB/s |
+| List blocks at the bridge | 64.03 MB/s | 29.62 MB/s | 29.65 MB/s |
+| Trace blocks at the bridge | 0.52 MB/s | 16.27 MB/s | 0 |
+| Run spectrum blocks at the bridge | 4.10 MB/s | 0 | 0 |
+| Total at the bridge | 101.55 MB/s | 66.08 MB/s | 49.36 MB/s |
+| Records per list block | 255.1 | 240.0 | 246.7 |
+| List records dropped | 0 | 0 | 0 |
+
+The six runs of release 1.1 gave the same figures as in its table above on this tree, with the
+same checks passing: plain 144, budget 145, loss 138, overrun 124, limit 105 and limit_loss 98.
+Their wall times were 1,306 s, 1,298 s, 1,321 s, 1,403 s, 428 s and 421 s. `make rate-runs`
+took 2,208 s for the nine runs, testbench build included, with the cases generated before by
+`make rate-cases` (about four minutes, not timed). It ended 8 passed, 1 failed, on the check
+below.
+
+### Self-check
+
+`make rate-runs-selfcheck BUILD=build/h_rate RATE_JOBS=4` passed 34 of 34 in 1,203 s, with
+the sca_stall run beside it. Both good runs passed (plain `rate_short` 93 checks, sca
+`sca_short` 139 checks), and each of the 32 listed checks failed on its bad input, among them
+the new ones:
+
+| Bad input | Check that failed |
+|---|---|
+| window 1 of channel 2 changed in pixel 3 of `sca_short` | pixel 3 extension words |
+| no `RUN_SPEC_CLEAR` before START, so the calibration counts stay in channel 0 | run spectra as the model, window sums (channel 0 window 0 sums to 281, the run spectrum holds 297) |
+| run spectrum reads in place of the trace reads | records within 1,024 cycles of the swap hold end (3,990 cycles), no overrun |
+| window 0 of channel 1 raised in every record of `sca_short_stall` | every record as the sum of the model's records |
+| a 10 us stall | the stalls merge pixels |
+| the host at 70 of 100 edges in the held drain | the held record crosses in 287.5 to 289.0 us (120.6 us) |
+| the host at 40 of 200 edges in the held drain (432.1 us) | no list record dropped in the stall (737 dropped, level at 4,096) |
+
+### Development runs
+
+The first sca_stall run failed its own check that each 128 us stall gives one `MERGED` record,
+because the second stall merged nothing. The specification gives 10,280 cycles as the dwell
+below which a 128 us stall can merge, not one at which it must, so the check was wrong. It now
+requires at least one merge, at most one for each stall, and the first merged advance of each
+group inside a stall or the dwell after it. The sca_stall run was then repeated alone with the
+corrected testbench (78 passed, 0 failed), not inside a whole `make rate-runs`.
+
+### Not checked
+
+- The held drain takes 288.1 us, not 289 us, and only the record behind the limit stall is
+  slowed. The run averages 7.98 Mcps, as the limit run does.
+- The model does not hold pixel drains for host stalls, so which pixels merge in sca_stall is
+  the design's, checked only to begin in a stall or the dwell after it. The merged counts are
+  checked against the sums of the model's records.
+- The record budget is measured at the readout (`record_drained`, reached by name) from the
+  model's advance cycle, not at the bridge. The trace blocks were timed to meet the swap hold
+  end, but a list block and a trace block both ahead of one record were not forced, so the 936
+  cycles of the specification's worst case were not reached (503 at most).
+- No window count was lost or late at these rates, so the sums' exceptions were not exercised
+  here. A second SCA run without a clear runs only in the top-level testbench (scenario z).
+- Each run used one trace seed, and only the RTL ran, in Verilator.
