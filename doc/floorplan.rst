@@ -7,7 +7,7 @@ ADC A enters on the left side (bank 6), ADC B on the right side (bank 3), the US
 the oscillator and the timing lines on the top side (banks 1 and 0), and the eight reset
 inhibits on the bottom side (bank 4). The pin and bank plan (``doc/pinout.rst``) gives
 every ball. Inside the edges the logic is placed by nextpnr's static placer. Only the
-flops of each receiver's phase detector and pointer capture are held in a region
+flops of each receiver's phase detector and pointer capture are bound to fixed sites
 beside their ADC, and the clocks reach the logic over the global and edge clock
 networks.
 
@@ -69,27 +69,16 @@ to a pin follows from them: the IOLOGIC and DELAYF of each pin, the ECLKSYNCB an
 CLKDIVF of the bank, the PLL at the GPLL ball that feeds it, and the DCCAs next to
 those clocks.
 
-The logic has one placement constraint. ``flow/receiver_regions.py``, which
-``scripts/pnr.sh`` passes to nextpnr with ``--pre-place``, holds each ADC's parity and
-write pointer flops, the LUTs in front of them, and the twelve phase detector and
-pointer capture flops in a region of 6 by 10 tiles beside the FCO pad. The receive
-spread between the detector and capture paths must stay within 1.0 ns (functional
-specification, Deterministic latency), and without the region it reached 1.4 to 4.0 ns.
-nextpnr ignores the LPF's region commands, so the region is set through the Python
-interface. A 4 by 5 tile region stalled the static placer's legalisation, and on the
-release 1.1 netlist the 6 by 10 region stalls it on seed 1, which ``scripts/pnr.sh``
-stops after 80 minutes. The region kept the spread at 0.71 to 1.14 ns on the release
-1.0 seeds and at 0.80 to 1.06 ns on the two routed release 1.1 seeds (2 and 4), which is not within the
-bound on every seed (README, known issues). The static placer does not hold every cell
-inside the region either. On release 1.0 seed 1 the quarter_0 detector of ADC A was
-placed at X6/Y39, three rows above the region.
-
-You can bind the crossing flops to fixed sites instead by running
-``PLACEMENT=receiver_sites scripts/pnr.sh``, which passes ``flow/receiver_sites.py`` to
-nextpnr in place of the regions. An ECP5 logic tile takes flops of one clock, one clock
-polarity and one reset only, so the script uses five tiles per ADC in the row of the
-FCO pad (Y47), with every detector and capture tile one or two columns from the source
-tile, where the routes between flops are shortest after those inside one tile.
+The logic has one placement constraint and one routing constraint, both on the receive
+crossing. The spread between the phase detector and pointer capture paths must stay
+within 1.0 ns (functional specification, Deterministic latency), and with free placement
+it reached 1.4 to 4.0 ns. ``scripts/pnr.sh`` passes ``flow/receiver_sites.py`` to nextpnr
+with ``--pre-place``, which binds each ADC's parity and write pointer flops, the LUTs in
+front of them, and the twelve phase detector and pointer capture flops to fixed sites.
+An ECP5 logic tile takes flops of one clock, one clock polarity and one reset only, so
+the script uses five tiles per ADC in the row of the FCO pad (Y47), with every detector
+and capture tile one or two columns from the source tile, where the routes between
+flops are shortest after those inside one tile.
 
 ==========================  =====================================================  ==================
 Columns, ADC A and ADC B    Cells                                                  Clock
@@ -101,15 +90,26 @@ X5, X123                    quarter_180 detector, four fall captures            
 X6, X124                    quarter_270 detector                                   core_90, inverted
 ==========================  =====================================================  ==================
 
-Each source flop is bound together with the LUT that feeds it, because a flop bound
-alone made nextpnr's annealing refinement abort. The script stops the run when a site
-is taken or breaks a tile rule, and ``scripts/pnr.sh`` fails a seed whose output
-(``pnr.out`` beside the log) lacks the script's line for either ADC. The sites held on
-all four seeds and every clock met its target, but the spread was 0.86 to 1.14 ns and
-within the bound on one ADC of one seed, against four of eight with the regions
-(``runs/pnr/spread_attempt4.md``). The slowest arc is always a pointer bit into a core
-capture flop whose slot the source reaches only over extra hops, so the regions stay
-the default until the slots are chosen by their routes.
+The slots are chosen by their routes. The M inputs of slice A and B flops one column
+west of the source tile are reached only over extra hops, so the west tile uses slices
+C and D. Each source flop is bound together with the LUT that feeds it, because a flop
+bound alone made nextpnr's annealing refinement abort. The script stops the run when a
+site is taken or breaks a tile rule, and ``scripts/pnr.sh`` fails a seed whose output
+(``pnr.out`` beside the log) lacks the script's line for either ADC or whose placement
+moved a bound flop.
+
+Before routing, ``flow/receiver_routes.py`` (``--pre-route``) binds the 24 crossing arcs
+of both ADCs to their fastest free paths, 0.425 to 0.865 ns, so the spread no longer
+depends on the router. With the sites alone, release 1.2 gave 1.046 ns on ADC B of seed 2
+and 1.026 ns on ADC A of seed 3 (``runs/pnr/diagnosis_1.2.md``).
+
+You can hold the crossing flops in a region of 6 by 10 tiles instead by running
+``PLACEMENT=receiver_regions scripts/pnr.sh``. A tile takes one clock and one clock
+polarity, and the static placer applies the region only in strict legalisation, after
+other logic holds a flop of its own clock in nearly every tile of the region. The
+inverted core_90 detector can then find no legal site, which stalled seed 1 of release
+1.1. On the release 1.2 netlist the 6 by 10 region legalised, and a 4 by 5 region
+reproduced the stall.
 
 Clock networks
 --------------

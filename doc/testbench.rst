@@ -221,6 +221,60 @@ Three monitors in ``tb/top/tb_top_counters.svh`` watch the core clock during u a
   rebuilt from the rule of the functional specification (List blocks) from the writes and
   block starts, and is allowed to run out up to 4 cycles early against the rebuilt one.
 
+SCA mapping
+-----------
+
+The SCA scenarios run with ``make test-top-sca``. Each SCA record is compared with the
+model word by word, all 158 words, and each run's window sums are checked against the run
+spectrum where the functional specification (SCA mapping) says they are equal. The
+windows are those of ``TB_TOP_SCA`` in ``mk/tb_top.mk``: overlapping bands, single bins at
+both ends and in the Mn K-alpha peak, every bin, two windows off and window 15 at its
+reset value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Case
+     - Scenario
+     - Checked beyond the model comparison
+   * - SCA run with the gate, inhibit pulses, two advances 64 cycles apart and STOP
+     - w
+     - one ``MERGED`` SCA record for the close advances, five records in all
+   * - Receiver loss of ADC B in mid-pixel
+     - w
+     - channels 4 to 7 of every record closed before the loss, word by word; live time
+       of the lost channels at least 1,000 cycles short, never above the model
+   * - Window writes in the first access after START, in the start phase, in the run
+       and after STOP
+     - x
+     - ``BUSY`` for every refused write, the windows read back unchanged, a write after
+       the run is accepted
+   * - Spectrum run, SCA run, spectrum run, each started as the last one ends
+     - y
+     - record lengths of 8,222 and 158 words in turn
+   * - Two SCA runs after a completed run spectrum clear, a third without one
+     - z
+     - window sums equal to the run spectrum over each window after the clear; without
+       it, the run spectrum read holds the earlier read plus the model's spectrum of the
+       run
+   * - Late increment in spectrum and SCA mode
+     - late
+     - see below
+
+No register setting gives a late increment, so the late scenario forces the end of a
+swap hold early (``dut.run.hold_count`` set to zero), and its log says so. A pulser step
+on every channel 120 cycles before the advance then gives increments that arrive after
+the bank began to drain. The testbench notes the cycles in which the bank's drain began
+and its header left, writes them as ``drain`` and ``leave`` lines of a host file, runs the
+model with it, and compares every word. In SCA mode a run spectrum read holds the readout,
+so the late bit lands on the late event's own pixel, whose header has not yet left.
+
+Scenarios j and k keep a word account of the upstream and reply FIFOs across each usb
+reset: every word written into a FIFO must reach the host or be counted in
+``UPSTREAM_DISCARD``. ``make usb-top-uncounted`` builds the design with the bridge's
+count held at zero and must fail scenario k.
+
 Resets of one domain
 --------------------
 

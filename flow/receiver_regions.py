@@ -7,6 +7,14 @@ POINTER_BITS = 4
 # A 4 by 5 region stalled the static placer's strict legalisation for over 14
 # minutes on the whole image. 8 by 8 and 6 by 10 legalised at once, and on seed 1
 # 6 by 10 kept both receive spreads under the bound where 8 by 8 did not.
+# The static placer ignores the region until strict legalisation, which retries a
+# cell with no limit until it finds a legal site. A tile takes one clock, one clock
+# polarity and one reset, so once other logic holds a flop in every tile of the
+# region, a detector of another clock has no legal site and the legaliser never ends.
+# On the release 1.2 netlist a 4 by 5 region stalled seed 1 this way, where the
+# inverted core_90 detector of ADC A found 63 free flop sites and no legal one in the
+# tiles it was tried in, while this 6 by 10 region legalised. scripts/pnr.sh uses
+# receiver_sites.py unless asked.
 COLUMNS = 6
 ROWS = 10
 

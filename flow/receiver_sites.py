@@ -8,8 +8,16 @@ POINTER_BITS = 4
 # ADC needs five tiles in a row. The source tile sits in the middle and every
 # detector and capture tile one or two columns from it, because those horizontal
 # hops have the shortest and most even routes of the fabric.
-SINK_COLUMNS = {("clk_core", "CLK"): -1, ("clk_core_180", "CLK"): 1,
-                ("clk_core_90", "CLK"): -2, ("clk_core_90", "INV"): 2}
+# The slots are chosen by their routes. From the source tile, the M inputs of
+# SLICEA.FF1 and SLICEB.FF0 one column to the west are reached only over extra
+# hops (0.86 to 1.17 ns against 0.43 to 0.65 ns), so the west tile uses slices C
+# and D. Four captures two columns away share too few wires and one of them
+# detours, so only single detectors sit there.
+SINK_SITES = {("clk_core", "CLK"): (-1, ["C.FF1", "C.FF0", "D.FF0", "D.FF1", "B.FF1"]),
+              ("clk_core_180", "CLK"): (1, ["A.FF0", "A.FF1", "B.FF0", "B.FF1", "C.FF0"]),
+              ("clk_core_90", "CLK"): (-2, ["A.FF0"]),
+              ("clk_core_90", "INV"): (2, ["A.FF0"])}
+SOURCE_SITES = [("A.FF0", "A.K0"), ("A.FF1", "A.K1"), ("B.FF0", "B.K0"), ("B.FF1", "B.K1"), ("C.FF0", "C.K0")]
 SOURCE_INSET = 4
 ROW_SEARCH = 12
 
@@ -76,14 +84,14 @@ for adc, receiver, pad in RECEIVERS:
 
     # Sort the detector and capture flops by clock and edge
     sources = [net.driver.cell for net in nets]
-    sinks = {key: [] for key in SINK_COLUMNS}
+    sinks = {key: [] for key in SINK_SITES}
     for net in nets:
         for user in users_of(net):
             key = clock_of(user.cell)
             if key in sinks:
                 sinks[key].append(user.cell)
     counts = {key: len(cells) for key, cells in sinks.items()}
-    if sorted(counts.values()) != [1, 1, 1 + POINTER_BITS, 1 + POINTER_BITS]:
+    if any(count != len(SINK_SITES[key][1]) for key, count in counts.items()):
         fail(f"ADC {adc} detector and capture flops by clock are {counts}")
     source_clocks = {clock_of(cell) for cell in sources}
     if len(source_clocks) != 1 or None in source_clocks:
@@ -98,11 +106,14 @@ for adc, receiver, pad in RECEIVERS:
 
     # Take the nearest row to the pad where all five tiles are free logic tiles
     def sites_at(row):
-        plan = [(f"X{middle}/Y{row}/SLICE{'ABC'[index // 2]}.FF{index % 2}", cell) for index, cell in enumerate(sources)]
-        plan += [(f"X{middle}/Y{row}/SLICE{'ABC'[index // 2]}.K{index % 2}", front_lut(cell)) for index, cell in enumerate(sources)]
+        plan = []
+        for (flop_slot, logic_slot), cell in zip(SOURCE_SITES, sources):
+            plan.append((f"X{middle}/Y{row}/SLICE{flop_slot}", cell))
+            plan.append((f"X{middle}/Y{row}/SLICE{logic_slot}", front_lut(cell)))
         for key, cells in sinks.items():
-            for index, cell in enumerate(cells):
-                plan.append((f"X{middle + SINK_COLUMNS[key]}/Y{row}/SLICE{'ABCD'[index // 2]}.FF{index % 2}", cell))
+            offset, slots = SINK_SITES[key]
+            for slot, cell in zip(slots, cells):
+                plan.append((f"X{middle + offset}/Y{row}/SLICE{slot}", cell))
         return plan
 
     for offset in [0] + [sign * step for step in range(1, ROW_SEARCH + 1) for sign in (-1, 1)]:

@@ -3,10 +3,12 @@
 FLOW_DIR := $(BUILD)/flow
 RTL_SOURCES = $(sort $(shell find rtl -name '*.sv' -not -path 'rtl/proof/*'))
 LPF := constraints/ballast.lpf
-# Seed 1 stalls in the static placer's strict legalisation on this netlist
-# (runs/pnr/record.md), so seed 2 is the committed seed. All four are run.
+# Seed 2 is the committed seed. All four are run, and on the release 1.2 netlist seeds 1
+# and 3 need more than the time of a seed to route (runs/pnr/diagnosis_1.2.md).
 SEED ?= 2
 SEEDS := 1 2 3 4
+# Router1 keeps the whole time of a seed, since router2 diverged on every release 1.2
+# placement (runs/pnr/diagnosis_1.2.md)
 ROUTER ?= router1
 
 .PHONY: synth pack pnr pnr-seeds utilization test-utilization lint-top
@@ -43,7 +45,8 @@ pack: synth
 pnr-seed-%: synth
 	@mkdir -p $(FLOW_DIR)/seed$*
 	@echo "pnr: seed $*"
-	@scripts/cached.sh $(FLOW_DIR)/seed$*/pnr.stamp $(FLOW_DIR)/seed$*/pnr.log -- $(FLOW_DIR)/ballast.json $(LPF) scripts/pnr.sh flow/receiver_regions.py flow/receiver_sites.py -- \
+	@scripts/cached.sh $(FLOW_DIR)/seed$*/pnr.stamp $(FLOW_DIR)/seed$*/pnr.log -- $(FLOW_DIR)/ballast.json $(LPF) scripts/pnr.sh flow/receiver_regions.py flow/receiver_sites.py \
+	    flow/placement_dump.py flow/placement_replay.py flow/receiver_routes.py -- \
 	    scripts/pnr.sh $(FLOW_DIR)/ballast.json $(LPF) $* $(FLOW_DIR)/seed$* $(ROUTER)
 
 pnr: pnr-seed-$(SEED)

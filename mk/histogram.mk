@@ -168,12 +168,18 @@ $(HIST_COUNTER_MUTANT)/histogram.sv: rtl/histogram/histogram.sv
 	sed 's/\(output_pulse && \)\(output_bank, input_pulse\)/\1!\2/' $< > $@
 	! cmp -s $< $@
 
+# The testbench links the model, whose sources are compiled here so that no other
+# build's objects are shared
+HIST_MUTANT_MODEL := $(sort $(wildcard model/src/*.cpp))
+
 $(HIST_COUNTER_MUTANT)/histogram_tb: $(HIST_COUNTER_MUTANT)/histogram.sv rtl/histogram/hist_rmw.sv \
-    rtl/histogram/hist_fifo.sv rtl/histogram/hist_window.sv tb/histogram/histogram_tb.cpp
-	verilator --cc --exe --build -j 2 -O2 -Wno-fatal --top-module histogram -Mdir $(HIST_COUNTER_MUTANT)/obj \
-	    -o $(abspath $@) rtl/histogram/hist_rmw.sv rtl/histogram/hist_fifo.sv rtl/histogram/hist_window.sv $< \
-	    $(CURDIR)/tb/histogram/histogram_tb.cpp -CFLAGS "-std=c++17 -O2" > $(HIST_COUNTER_MUTANT)/build.log 2>&1 \
-	    || { tail -30 $(HIST_COUNTER_MUTANT)/build.log; exit 1; }
+    rtl/histogram/hist_fifo.sv rtl/histogram/hist_window.sv tb/histogram/histogram_tb.cpp $(HIST_MUTANT_MODEL)
+	verilator --cc --exe --build -j 2 -O2 -Wno-fatal --top-module histogram --vpi --public-flat-rw \
+	    -Mdir $(HIST_COUNTER_MUTANT)/obj -o $(abspath $@) \
+	    rtl/histogram/hist_rmw.sv rtl/histogram/hist_fifo.sv rtl/histogram/hist_window.sv $< \
+	    $(CURDIR)/tb/histogram/histogram_tb.cpp $(addprefix $(CURDIR)/,$(HIST_MUTANT_MODEL)) \
+	    -CFLAGS "-std=c++17 -O2 -ffp-contract=off -DHISTOGRAM_TB_VPI -I$(CURDIR)/model/include" \
+	    > $(HIST_COUNTER_MUTANT)/build.log 2>&1 || { tail -30 $(HIST_COUNTER_MUTANT)/build.log; exit 1; }
 
 histogram-counters-mutant: $(HIST_COUNTER_MUTANT)/histogram_tb
 	timeout 300 $< > $(HIST_COUNTER_MUTANT)/run.log 2>&1; test $$? -eq 1

@@ -70,6 +70,22 @@ test-hold: $(PNR_CHECKS_DIR)/hold_clean.sdf $(PNR_CHECKS_DIR)/hold_violation.sdf
 	! $(PYTHON) scripts/pnr_summary.py $$dir/summary/seed1 $$dir/summary/seed5 > $$dir/summary.out 2>&1 \
 	    && grep -q '^seed 5: .*receive spread NOT passed (2 failed), NOT met' $$dir/summary.out; \
 	result $$? "summary does not count a seed that fails the receive spread"; \
+	$(PYTHON) scripts/pnr_summary.py $$dir/summary/seed1 $$dir/summary/seed4 --margin 0.9 > $$dir/summary.out 2>&1; \
+	result $$? "summary passes a committed seed with the margin asked for"; \
+	! $(PYTHON) scripts/pnr_summary.py $$dir/summary/seed1 $$dir/summary/seed4 --margin 5 > $$dir/summary.out 2>&1 \
+	    && grep -q '^committed seed 1: met, least clock margin 1.0% against 5.0%' $$dir/summary.out; \
+	result $$? "summary fails a committed seed under its clock margin"; \
+	cp -r $$dir/summary/seed4 $$dir/summary/seed6; touch $$dir/summary/seed6/*.txt; \
+	$(PYTHON) scripts/pnr_summary.py $$dir/summary/seed1 $$dir/summary/seed4 $$dir/summary/seed6 --others 2 \
+	    > $$dir/summary.out 2>&1; \
+	result $$? "summary passes two other seeds when two are asked for"; \
+	! $(PYTHON) scripts/pnr_summary.py $$dir/summary/seed1 $$dir/summary/seed4 --others 2 > $$dir/summary.out 2>&1 \
+	    && grep -q 'other seeds met: \[4\], 2 needed' $$dir/summary.out; \
+	result $$? "summary fails one other seed when two are asked for"; \
+	cp -r $$dir/summary/seed4 $$dir/summary/seed7; touch $$dir/summary/seed7/*.txt; echo 124 > $$dir/summary/seed7/exit_status; \
+	! $(PYTHON) scripts/pnr_summary.py $$dir/summary/seed1 $$dir/summary/seed4 $$dir/summary/seed7 --all-routed \
+	    > $$dir/summary.out 2>&1 && grep -q '^seeds not routed in their time: \[7\]' $$dir/summary.out; \
+	result $$? "summary fails a seed stopped at its time limit when every seed must route"; \
 	touch -d '3 minutes ago' $$dir/summary/seed4/hold.txt; \
 	! $(PYTHON) scripts/pnr_summary.py $$dir/summary/seed1 $$dir/summary/seed4 > $$dir/summary.out 2>&1 \
 	    && grep -q '^seed 4: .*hold not analysed (hold.txt is older than routed.sdf)' $$dir/summary.out; \
@@ -118,7 +134,9 @@ check-seed-%:
 	@for name in hold crossings clocks spread; do \
 	    printf '    %-10s %s\n' $$name "$$(tail -n 1 $(FLOW_DIR)/seed$*/$$name.txt)"; done
 
-# Every check on every seed, then the release rule: the committed seed and one other
+# Every check on every seed, then the release rule: every seed routed in its time, the
+# committed seed with 5% on every clock, and two others
 pnr-checks:
 	@for seed in $(SEEDS); do $(MAKE) -s check-seed-$$seed; done
-	@$(PYTHON) scripts/pnr_summary.py $(addprefix $(FLOW_DIR)/seed,$(SEEDS)) --committed $(SEED)
+	@$(PYTHON) scripts/pnr_summary.py $(addprefix $(FLOW_DIR)/seed,$(SEEDS)) --committed $(SEED) \
+	    --others 2 --margin 5 --all-routed

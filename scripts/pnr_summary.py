@@ -86,15 +86,23 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folders", nargs="+")
     parser.add_argument("--committed", type=int, default=1)
+    parser.add_argument("--others", type=int, default=1, help="other seeds that must meet everything but the margin")
+    parser.add_argument("--margin", type=float, default=0.0, help="percent above target on every clock of the committed seed")
+    parser.add_argument("--all-routed", action="store_true", help="every seed given must have routed in its time")
     args = parser.parse_args()
 
     results = [read_seed(folder) for folder in args.folders]
     met_seeds = []
+    unrouted = []
+    margins = {}
     for result in results:
         seed = re.search(r"(\d+)/?$", result["folder"]).group(1)
         if "error" in result:
             print(f"seed {seed}: FAILED to report ({result['error']})")
+            unrouted.append(int(seed))
             continue
+        if not result["routed"] or result["status"] not in (0, 1):
+            unrouted.append(int(seed))
         hold = result["hold"]
         if "reason" in hold:
             hold_met = False
@@ -113,15 +121,22 @@ def main():
             and checks_met and result["status"] == 0
         if all_met:
             met_seeds.append(int(seed))
+        margins[int(seed)] = min(100 * (achieved / target - 1) for achieved, _, target in result["clocks"].values())
         print(f"seed {seed}: exit {result['status']}, routed {result['routed']}, "
               f"{hold_text}, {', '.join(check_texts)}, {'all clocks met' if all_met else 'NOT met'}")
         for name, (achieved, verdict, target) in sorted(result["clocks"].items()):
             print(f"    {name:40s} {achieved:8.2f} MHz  target {target:7.2f}  {verdict}")
     committed_met = args.committed in met_seeds
     others = [s for s in met_seeds if s != args.committed]
-    print(f"committed seed {args.committed}: {'met' if committed_met else 'not met'}; "
-          f"other seeds met: {others if others else 'none'}")
-    passed = 1 if committed_met and others else 0
+    margin = margins.get(args.committed)
+    margin_met = margin is not None and margin >= args.margin
+    print(f"committed seed {args.committed}: {'met' if committed_met else 'not met'}, "
+          f"least clock margin {'-' if margin is None else f'{margin:.1f}%'} against {args.margin:.1f}%; "
+          f"other seeds met: {others if others else 'none'}, {args.others} needed")
+    if args.all_routed:
+        print(f"seeds not routed in their time: {unrouted if unrouted else 'none'}")
+    passed = committed_met and margin_met and len(others) >= args.others and not (args.all_routed and unrouted)
+    passed = 1 if passed else 0
     print(f"{passed} passed, {1 - passed} failed")
     return 0 if passed else 1
 
