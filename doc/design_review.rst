@@ -8,7 +8,9 @@ one. Row R10 was found by the top-level testbench and changed the list FIFO. Row
 to F8 come from a reading of the routed image, its checks and its documents, and rows
 U1 and D1 from the place and route runs and the interface budgets. Rows G1 to G6 come
 from a reading of release 1.0 and rows L1 to L5 from the review of the release 1.1
-change (pixel counters, list blocks and the list stall limit). A cell that says "not yet
+change (pixel counters, list blocks and the list stall limit). Rows H1 to H6 come from
+a reading of release 1.1, and rows M1 to M4 and N1 to N6 from the review of the release
+1.2 change (SCA mapping and closure on every seed). A cell that says "not yet
 covered" names a test that does not exist yet.
 
 .. list-table::
@@ -392,3 +394,180 @@ covered" names a test that does not exist yet.
        ``make histogram-counters-mutant``, the model unit tests, scenarios s and t
        (``make test-top-counters``: advances 64 cycles apart, an overrun of twelve pixels
        from a host stall), and the 20 ms stall at 1 ms dwell of ``make rate-runs``
+   * - H1
+     - Release 1.1 gave a routed result on seeds 2 and 4 only. Seed 1 never left the
+       static placer's strict legalisation with the 6 by 10 tile receiver regions, and
+       seed 3 still had 11,387 overused wires at 80 minutes.
+     - high
+     - The stall comes from the regions: the placer applies them only in strict
+       legalisation, when a flop of another clock or polarity holds nearly every tile,
+       and the inverted core_90 detector has no legal site left. The crossing flops are
+       now bound to fixed sites before placement, and every seed legalises. Router1 keeps
+       the whole time of a seed. The release 1.2 netlist fills 85.7% of the logic cells,
+       and router1 needs longer than the 80 minutes of a seed on some seeds, so routing
+       on every seed stays open (README, known issues).
+     - ``runs/pnr/diagnosis_1.2.md`` (the stall reproduced with a 4 by 5 region and
+       read by ``flow/legaliser_probe.py``), ``make pnr-seeds`` of the release record,
+       ``make test-pnr-diagnose``
+   * - H2
+     - The design finds a late increment during a drain, after that record's header has
+       left, and sets the late increment bit in the next record header. The model set
+       it on the full record of the pixel group, so the two disagree on every late
+       increment and no top-level test reached one.
+     - medium
+     - The model sets the bit in the next record header that the readout sends, and
+       reports a late increment after the run's last record on its own line.
+     - the model unit tests (``make test-model``), the top-level cases late_spectrum and
+       late_sca (``make test-top-sca``): a pulser step 120 cycles before an advance with
+       the end of the swap hold forced early, the late bit and every record word against
+       the model
+   * - H3
+     - A usb reset loses up to 18 words of a FIFO inside the bridge (2 in the framer's
+       input queue, 16 in the transmit queue) without a count, and a second usb reset
+       before ``UPSTREAM_DISCARD`` reaches the host drops the count of the first.
+     - medium
+     - The framer counts each FIFO's words inside the bridge and keeps an owed count of
+       16 bits per FIFO. At a usb reset it adds the reader's unreported count and the
+       bridge's words, and clears the count only when the host has taken the last word
+       of the report.
+     - ``make usb-smoke`` (full queues, two resets before a report, a report waiting in
+       the transmit queue), ``make usb-smoke-uncounted``, the word accounts of scenarios
+       j and k (``make test-top-extra``: every word written into the upstream and reply
+       FIFOs reaches the host or is counted), ``make usb-top-uncounted`` (the bridge's
+       count held at zero, scenario k fails)
+   * - H4
+     - The histogram relied on two rules of run control, no new pixel for a draining
+       bank and a ``mem_clear`` long enough for every row, with only a comment, and its
+       proof did not cover the counter words.
+     - medium
+     - Simulation assertions, outside ``SYNTHESIS`` and so active in Icarus, Verilator
+       and the C++ testbench: a pixel tag or counter pulse into the draining bank, a
+       clear shorter than 4,095 cycles after reset or 8 cycles otherwise, an increment
+       between a reset and its clear, a drain that begins while late window entries
+       wait. The proof covers the counter words and the window words with their late
+       and lost entries, within the bounds of the histogram section of the design notes.
+     - ``make histogram-assert-selfcheck`` (six bad inputs, each assertion fires),
+       ``make histogram-formal`` (nine tasks), ``make histogram-formal-broken`` and
+       ``make histogram-formal-window-broken`` (counterexamples on planted faults)
+   * - H5
+     - The list stall budget admits a pixel drain of up to 289 us, but every rate run
+       drained its records in 121 to 128 us, so the budget's slowest case was never run.
+     - low
+     - The drain run of ``make rate-runs``: the limit case with a 128 us stall, after
+       which the host takes the record behind the stall at 28.5 M words per second.
+     - ``make rate-runs``, drain run: the record crossed in 288.1 us, the list waited
+       476.7 us against 480 us and peaked at 3,774 of 4,096 records, nothing was lost;
+       ``make rate-runs-selfcheck`` (a faster and a slower held drain)
+   * - H6
+     - Hold rests on an assumed primary clock skew of 0.20 ns, with 0.065 ns of worst
+       slack.
+     - medium
+     - ``scripts/hold_check.py`` reports for every routed seed the largest primary clock
+       skew at which hold is still met, and ``doc/clocks.rst`` gives the figure per
+       seed.
+     - ``make test-hold``, ``make pnr-checks`` on every routed seed of the release record
+   * - M1
+     - START does not clear the run spectrum, so a second run without a clear adds to
+       the first, and a clear written just before START is still running when the first
+       increment arrives. Window sums then differ from the run spectrum over the window
+       by what earlier runs left.
+     - high
+     - The equality of window sums and run spectrum is specified only for a run whose
+       run spectrum was cleared, with the clear ended, before START, with no clear or
+       core reset during the run, no saturation and no late or lost window count.
+     - scenario z (``make test-top-sca``: two SCA runs in a row, the second after a
+       completed clear and again without one, each against what the specification
+       says), the sca rate run (``make rate-runs``: equality over every window after a
+       5 ms run), ``make rate-runs-selfcheck`` (a run without the clear is caught)
+   * - M2
+     - Fixed crossing sites gave 1.01 to 1.14 ns on ADC A, so a legaliser fix could lose
+       the receive spread bound.
+     - high
+     - The slots of the fixed sites are chosen by their routes, and the 24 crossing arcs
+       are bound to their fastest free paths before routing (0.425 to 0.865 ns). The
+       spread stays in every seed's result and in the release rule for the committed
+       seed and the two others.
+     - ``make pnr-checks`` (``scripts/rx_spread.py`` per seed and ADC), the release
+       record, ``runs/pnr/diagnosis_1.2.md`` (1.046 and 1.026 ns with the sites alone,
+       0.847 ns with the bound routes)
+   * - M3
+     - Fixes tuned on the release 1.1 placements would target placements that the 1.2
+       netlist does not reproduce.
+     - high
+     - The diagnosis was made on a 1.2 netlist with the SCA logic in, on all four seeds:
+       placement of 2,649 to 2,899 s and router1 of 1,805 to 3,691 s under load, router2
+       diverging on every placement, congestion in the die centre where the readout meets
+       the channels.
+     - ``runs/pnr/diagnosis_1.2.md``, the release place and route of seeds 1 to 4 on one
+       commit
+   * - M4
+     - Comparing 16 windows at once costs about 700 to 800 LUTs a channel, and a queue
+       with a few windows per cycle cannot keep up with events accepted one or two
+       cycles apart.
+     - high
+     - Four windows compared per cycle from a 16-entry queue per channel. The
+       specification derives the closest accepted spacing (a pair one cycle apart, two
+       cycles sustained). An event that finds the queue full loses only its window
+       counts, counted in ``WINDOW_LOST`` and flagged by ``WINDOW_LOSS``. The engine
+       came to about 930 LUT sites a channel after packing, above the plan's figure
+       (``runs/utilization/record.md``).
+     - ``make test-histogram``: bursts at the closest accepted spacing and at two cycles
+       sustained, the loss count, the flag and the window words against the ballast
+       model; ``make test-histogram-selfcheck`` (queue depth and loss bank faults);
+       ``make utilization``
+   * - N1
+     - Counter words read only at their row's turn of the shared adder would take 460 to
+       660 cycles for a 158-word record, beyond the 1,024 cycles after the swap hold at
+       the 2,048-cycle dwell.
+     - medium
+     - The histograms begin the drain when the swap hold ends, so the counter and window
+       words wait in their drain streams and the record takes one word per cycle (156
+       cycles).
+     - ``make core-budget`` (936 cycles with a list block and a trace block ahead), the
+       sca rate run (``make rate-runs``: 159 records at the 2,048-cycle dwell with list
+       mode, trace reads and the host at 70 of 100, each out within 503 cycles of its
+       swap hold end, no overrun)
+   * - N2
+     - "No run is active" could be read as allowing a window write in the 512-cycle start
+       phase or in the cycle after a START write.
+     - low
+     - A window write is taken only while run control is idle, no START write is in
+       flight and the reset clear has ended. Any other write ends with ``BUSY`` and
+       changes nothing.
+     - ``make core-smoke`` and ``make core-selfcheck`` (a write in the first cycle after
+       START, in the start phase, in the run, while stopping and in the reset clear),
+       scenario x (``make test-top-sca``)
+   * - N3
+     - Only the model can follow the design on the late increment flag, since the design
+       finds a late increment during a drain after that record's header has left.
+     - low
+     - The model changed (row H2).
+     - the model unit tests and the cases late_spectrum and late_sca of
+       ``make test-top-sca``
+   * - N4
+     - The ``mem_clear`` length assertion must follow the row count once the window rows
+       join.
+     - low
+     - The window rows are cleared in one cycle by their stale bits and do not join the
+       counter rotation, so a clear needs 8 cycles (one turn of the counter slots), and
+       4,095 cycles after a reset for the run spectrum sweep. The assertion checks those
+       figures.
+     - ``make histogram-assert-selfcheck`` (clears of 7 cycles and of 4,094 cycles after a
+       reset are caught), ``make histogram-smoke`` (bin 4,095 in the first cycle after a
+       4,095-cycle clear)
+   * - N5
+     - In SCA mode no pixel spectrum increment is made, so an output count defined by it
+       would stay at zero.
+     - low
+     - In SCA mode the output count counts events whose run spectrum increment is made
+       or whose run bin lies beyond the last bin.
+     - ``make test-histogram`` (SCA events beyond the last run bin, output count and
+       ``HIST_OVER``), every SCA record of ``make test-top-sca`` and ``make rate-runs``
+       against the model
+   * - N6
+     - A window that reset to 0 to 0 would count every clamped zero-energy event.
+     - low
+     - Every window is off after reset (low bound 0xFFF above high bound 0): the reset
+       clear of run control writes every window off.
+     - ``make core-smoke`` (every window reads off after each of two core resets),
+       ``make test-histogram`` (windows off, every run bin)

@@ -13,7 +13,7 @@ RELEASE_TB      := tb/top/tb_top.sv $(sort $(wildcard tb/top/*.svh))
 RELEASE_CASES   := $(foreach name,cal normal sync_advance coincident resets,$(BUILD)/tb_top/cases/$(name)/expected/pixels.txt)
 
 # Build with two jobs to share the machine
-RELEASE_VERILATOR = $(subst -j 4,-j 2,$(TB_TOP_VERILATOR))
+RELEASE_VERILATOR = $(subst -j 8,-j 2,$(TB_TOP_VERILATOR))
 
 .PHONY: release-coverage release-coverage-selfcheck release-fourstate release-fourstate-selfcheck \
         release-netlist release-netlist-selfcheck

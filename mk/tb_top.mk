@@ -20,7 +20,7 @@ TB_TOP_RTL     := $(filter-out rtl/proof/%,$(sort $(wildcard rtl/*/*.sv)))
 TB_TOP_MODELS  := $(sort $(wildcard tb/models/*.sv))
 TB_TOP_SOURCES := tb/top/tb_top.sv $(sort $(wildcard tb/top/*.svh))
 TB_TOP_BIN     := $(TB_TOP_DIR)/obj/tb_top
-TB_TOP_VERILATOR := verilator --binary --timing -j 4 -O2 --output-groups 0 --output-split 20000 --timescale 1ns/1ps \
+TB_TOP_VERILATOR := verilator --binary --timing -j 8 -O2 --output-groups 0 --output-split 20000 --timescale 1ns/1ps \
                     -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN \
                     --top-module tb_top -Itb/top
 
