@@ -57,6 +57,10 @@ pnr-seeds: synth
 	@$(MAKE) -s pnr-checks
 
 # nextpnr's packed netlist, for the cells that packing adds
+# A clean build folder has no stamp until synthesis has run
+$(FLOW_DIR)/synth.stamp:
+	@$(MAKE) --no-print-directory synth
+
 $(FLOW_DIR)/packed.json: $(FLOW_DIR)/synth.stamp $(LPF)
 	@echo "utilization: nextpnr-ecp5 --pack-only --write"
 	@nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf $(LPF) --json $(FLOW_DIR)/ballast.json \
