@@ -256,6 +256,8 @@
     stall_chance = 0;
   endtask
 
+`ifndef TB_TOP_NETLIST
+  // The word account reaches into the RTL hierarchy, which a netlist lacks
   // Words written into the upstream FIFO (0) and the reply FIFO (1) while
   // scenario b1 watches, with their first-word marks
   bit          usb_reset_watch = 1'b0;
@@ -400,6 +402,7 @@
   function automatic int length_of(input logic [31:0] header);
     return int'(header[23:0]);
   endfunction
+`endif
 
   // Scenario b1: usb reset inside a pixel record
   task automatic scenario_usb_reset();
@@ -408,6 +411,7 @@
     int     resync;
     $display("scenario b: usb reset inside a pixel record");
     scenario_tag = "b usb reset";
+`ifndef TB_TOP_NETLIST
     wait_upstream_idle("usb reset: no packet open when the word count starts");
     for (int fifo = 0; fifo < 2; fifo++) begin
       written_words[fifo].delete();
@@ -416,6 +420,7 @@
     raw_words.delete();
     raw_watch       = 1'b1;
     usb_reset_watch = 1'b1;
+`endif
     stall_chance = 30;
     start_case(normal_case);
     deadline = ref_edges + 40000;
@@ -460,13 +465,17 @@
     stop_case();
     wait_cycles(2000);
     drain_case(1);
+`ifndef TB_TOP_NETLIST
     wait_upstream_idle("usb reset: every packet sent when the word count ends");
     raw_watch       = 1'b0;
     usb_reset_watch = 1'b0;
+`endif
     check(upstream_discards(0) == 1 && upstream_discards(1) <= 1,
           "usb reset: one UPSTREAM_DISCARD status for the upstream FIFO, at most one for the reply FIFO",
           $sformatf("%0d and %0d", upstream_discards(0), upstream_discards(1)));
+`ifndef TB_TOP_NETLIST
     check_usb_reset_words();
+`endif
     compare_list('hFF);
     compare_pixels('hFF, 0, 1);
     compare_counters('hFF);
