@@ -1,5 +1,36 @@
 # Change log
 
+## Release 1.2
+
+Commit 85a6ff9. The README gives what is met and what is open on this commit,
+with the run behind each figure; `make release` was run once from a clean clone of it
+(`runs/release/release_1.2.md`). The pins and I/O standards are those of release 1.0.
+
+- SCA mapping mode (`PIX_CTRL.SCA`): 16 energy windows common to all channels
+  (`SCA_WINDOW_0` to `SCA_WINDOW_15`, every window off after reset), counted per
+  pixel bank in each channel and sent as 158-word SCA records at dwells down to 2,048
+  cycles. Window writes are refused with `BUSY` while a run is active or starting.
+- Window engine: a 16-entry queue per channel with four windows compared per cycle.
+  An event that finds the queue full loses only its window counts, which are counted
+  in `WINDOW_LOST` (channel offset 0x39) and flagged by `WINDOW_LOSS` (word 2 bit 9).
+- Record drain at one word per cycle, so that a list block, a trace block and the SCA
+  record fit in the 1,024 cycles after the swap hold.
+- `UPSTREAM_DISCARD` counts the words that a usb reset leaves inside the bridge, and
+  keeps an unreported count across a second reset.
+- The model sets the late increment bit in the next record header, as the design does.
+- Histogram assertions for a draining bank and the clear length, active in every
+  simulation, and a histogram proof over the counter and window words.
+- Place and route: fixed crossing sites chosen by their routes as the default
+  placement, the 24 crossing arcs bound to their fastest paths before routing, router1
+  with the whole time of a seed (router2 diverged on every 1.2 placement), and a
+  diagnosis script for legaliser stalls and congestion.
+- Rate runs: the slowest drain of the list stall budget, an SCA run at the
+  2,048-cycle dwell with list mode and trace reads, and an SCA run with host stalls.
+
+Seeds 1, 2 (committed) and 3 route and meet every clock with hold, the crossing bounds,
+the clock rule and the receive spread bound; seed 4 does not route within the 80
+minutes of a seed, so `make pnr-seeds` fails the project's release rule.
+
 ## Release 1.1
 
 Commit 18fb141. The README gives what is met and what is open on this commit, with

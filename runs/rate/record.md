@@ -179,7 +179,13 @@ commit b5d02b6.
 
 Release 1.2 adds three runs to `make rate-runs`: the slowest pixel drain that the list stall
 budget admits (drain), and two runs in SCA mapping mode at the 2,048-cycle dwell (sca and
-sca_stall). Every figure in this section comes from `make rate-runs RATE_JOBS=4` and
+sca_stall). The release run (`make release` from a clean clone of release commit 85a6ff9)
+ran `make rate-runs-selfcheck`, which passed in 1,526 s, and then `make rate-runs`: 9 passed,
+0 failed, in 2,234 s with the testbench build (2,040 s for the runs). Its drain, sca and
+sca_stall runs gave exactly the figures below (106, 556 and 78 checks passed), and so did the
+six runs of release 1.1.
+
+The figures below were first taken in development, from `make rate-runs RATE_JOBS=4` and
 `make rate-runs-selfcheck BUILD=build/h_rate RATE_JOBS=4` on the uncommitted working tree
 of commit 52cff0f, with the SCA mode of the RTL, model and top-level testbench still
 uncommitted there. The RTL sources hashed to `6ce5011c...` (sha256 as in release 1.1) in

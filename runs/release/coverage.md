@@ -7,7 +7,7 @@ The top-level testbench was built with `--coverage-line` and run on its CI scena
 Every file under `rtl/` except `rtl/proof/` is counted, and a line is reached when its
 coverage point was hit at least once. The release bar is 90% of the lines in total.
 
-The sources were those of commit 18fb141.
+The sources were those of commit 85a6ff9.
 
 ```
 make release-coverage
@@ -15,9 +15,10 @@ make release-coverage
 
 | Scenarios | Result | Wall time |
 |---|---|---:|
-| a,d,e,b,c | 444 passed, 0 failed | 602 s |
-| f,g,h,i,j,k,l,m,n,o | 444 passed, 0 failed | 553 s |
-| r,s,t,u,v | 352 passed, 0 failed | 480 s |
+| a,d,e,b,c | 447 passed, 0 failed | 640 s |
+| f,g,h,i,j,k,l,m,n,o | 448 passed, 0 failed | 572 s |
+| r,s,t,u,v | 352 passed, 0 failed | 446 s |
+| w,x,y,z,late | 496 passed, 0 failed | 510 s |
 
 | File | Lines | Reached | Coverage | Every point |
 |---|---:|---:|---:|---:|
@@ -34,22 +35,23 @@ make release-coverage
 | `rtl/common/sync_two_flop.sv` | 4 | 4 | 100.0% | 100.0% |
 | `rtl/core/core_regs.sv` | 60 | 60 | 100.0% | 100.0% |
 | `rtl/core/event_list.sv` | 120 | 120 | 100.0% | 99.2% |
-| `rtl/core/readout.sv` | 206 | 202 | 98.1% | 95.6% |
-| `rtl/core/run_control.sv` | 347 | 345 | 99.4% | 98.6% |
+| `rtl/core/readout.sv` | 225 | 221 | 98.2% | 96.0% |
+| `rtl/core/run_control.sv` | 377 | 375 | 99.5% | 98.7% |
 | `rtl/ctrl/adc_restart.sv` | 68 | 66 | 97.1% | 97.1% |
 | `rtl/ctrl/ctrl_bit_sync.sv` | 7 | 7 | 100.0% | 100.0% |
 | `rtl/ctrl/ctrl_reset_sync.sv` | 5 | 5 | 100.0% | 100.0% |
 | `rtl/ctrl/reg_handshake.sv` | 128 | 119 | 93.0% | 89.1% |
-| `rtl/ctrl/reg_master.sv` | 224 | 212 | 94.6% | 89.7% |
+| `rtl/ctrl/reg_master.sv` | 224 | 213 | 95.1% | 90.6% |
 | `rtl/ctrl/reset_control.sv` | 84 | 80 | 95.2% | 89.3% |
 | `rtl/ctrl/reset_sequencer.sv` | 35 | 32 | 91.4% | 88.6% |
 | `rtl/ctrl/spi_master.sv` | 93 | 90 | 96.8% | 95.7% |
 | `rtl/histogram/hist_fifo.sv` | 12 | 12 | 100.0% | 100.0% |
 | `rtl/histogram/hist_rmw.sv` | 57 | 55 | 96.5% | 93.0% |
-| `rtl/histogram/histogram.sv` | 143 | 141 | 98.6% | 95.8% |
+| `rtl/histogram/hist_window.sv` | 113 | 111 | 98.2% | 98.2% |
+| `rtl/histogram/histogram.sv` | 180 | 178 | 98.9% | 96.7% |
 | `rtl/platform/adc_phy.sv` | 23 | 13 | 56.5% (below) | 52.2% |
 | `rtl/receiver/adc_receiver.sv` | 184 | 177 | 96.2% | 94.0% |
-| `rtl/top/ballast_top.sv` | 84 | 84 | 100.0% | 100.0% |
+| `rtl/top/ballast_top.sv` | 96 | 96 | 100.0% | 100.0% |
 | `rtl/top/rx_regs.sv` | 21 | 21 | 100.0% | 100.0% |
 | `rtl/top/stream_register.sv` | 15 | 15 | 100.0% | 100.0% |
 | `rtl/trace/trace_buffer.sv` | 113 | 111 | 98.2% | 38.9% |
@@ -59,8 +61,8 @@ make release-coverage
 | `rtl/usb/packet_fifo.sv` | 30 | 30 | 100.0% | 83.3% |
 | `rtl/usb/pointer_sync.sv` | 15 | 15 | 100.0% | 100.0% |
 | `rtl/usb/upstream_fifo.sv` | 27 | 27 | 100.0% | 100.0% |
-| `rtl/usb/usb_bridge.sv` | 77 | 76 | 98.7% | 98.7% |
-| `rtl/usb/usb_framer.sv` | 134 | 129 | 96.3% | 94.0% |
+| `rtl/usb/usb_bridge.sv` | 87 | 86 | 98.9% | 98.9% |
+| `rtl/usb/usb_framer.sv` | 176 | 171 | 97.2% | 92.6% |
 | `rtl/usb/usb_receiver.sv` | 37 | 37 | 100.0% | 94.6% |
 | `rtl/common/gray_decode.sv` | 0 | 0 | no points | |
 | `rtl/common/gray_encode.sv` | 0 | 0 | no points | |
@@ -69,15 +71,15 @@ make release-coverage
 | `rtl/platform/pll_usb.sv` | 0 | 0 | no points | |
 | `rtl/usb/cmd_fifo.sv` | 0 | 0 | no points | |
 | `rtl/usb/reply_fifo.sv` | 0 | 0 | no points | |
-| Total | 3320 | 3245 | 97.7% | 93.6% |
+| Total | 3583 | 3507 | 97.9% | 93.9% |
 
 Some lines hold more than one coverage point, such as both arms of a one-line
 conditional or the instances of a parameterized module. The Coverage column counts a
 line as reached when any of its points was hit, as lcov does. The last column counts it
 only when every point was hit, which is the stricter figure.
 
-The total of 97.7% meets the release bar of 90%.
-1 of 41 files are below 90% on their own.
+The total of 97.9% meets the release bar of 90%.
+1 of 42 files are below 90% on their own.
 7 files have no coverage points, because Verilator counts lines only in procedural blocks and these files hold only continuous assignments or instances.
 
 ## Largest gaps
@@ -85,14 +87,13 @@ The total of 97.7% meets the release bar of 90%.
 The files with the most lines not reached are listed below, with each run of
 unreached lines and the first source line of the run.
 
-### `rtl/ctrl/reg_master.sv`, 12 lines not reached
+### `rtl/ctrl/reg_master.sv`, 11 lines not reached
 
 | Lines | First line |
 |---|---|
 | 225-227 | `end else if (cmd_valid && !cmd_first) begin` |
 | 255 | `state <= DISCARD;` |
 | 293-296 | `if (cmd_first) begin` |
-| 298 | `state <= RESULT;` |
 | 353 | `state <= DISCARD;` |
 | 370 | `default: state <= DISCARD;` |
 | 437 | `cmd_discards <= cmd_discards + 32'd1;` |

@@ -8,6 +8,51 @@ attribute and, for cells of shared modules or of library maps, by the instance p
 its name. It fails if a cell belongs to no unit, if a cell type is unknown, or if the
 rows do not add up to the netlist and to nextpnr's counts.
 
+## Release 1.2
+
+The release run made the netlist from a clean clone of release commit 85a6ff9 and ran
+`make utilization` on it inside `make release`. The same report, run on that netlist
+and pack log with a packed netlist of its own (`nextpnr-ecp5 --pack-only --write`), gave
+12 passed, 0 failed; `units.txt` beside this record is the output of the release run.
+
+| Unit | LUT | Estimate | Ratio | FF | EBR | Estimate | MULT | Estimate |
+|---|---|---|---|---|---|---|---|---|
+| 7:1 LVDS receiver, lane align | 1,554 | 2,000 | 0.78 | 808 | 0 | 0 | 0 | 0 |
+| Fast and slow channel | 42,098 | 33,600 | 1.25 | 42,775 | 72 | 32 | 24 | 80 |
+| Histogram engine | 14,181 | 4,000 | 3.55 | 5,092 | 96 | 96 | 0 | 0 |
+| Trace capture | 1,114 | 1,200 | 0.93 | 848 | 8 | 8 | 0 | 0 |
+| Event list and readout arbiter | 2,671 | 2,500 | 1.07 | 1,458 | 16 | 4 | 0 | 0 |
+| USB bridge and register bus | 3,250 | 2,000 | 1.62 | 2,308 | 4 | 4 | 0 | 0 |
+| Run control, pixel timing, ADC setup | 2,155 | 1,500 | 1.44 | 1,236 | 0 | 0 | 0 | 0 |
+| Top level: unit stages, pins, clocks | 651 | - | - | 5,089 | 0 | - | 0 | - |
+| Total | 67,674 | 46,800 | 1.45 | 59,614 | 196 | 144 | 24 | 80 |
+
+LUT counts LUT sites: a LUT4 is one, a CCU2C two and a 16x4 LUT RAM six (its four
+LUTs and the write port slice). nextpnr's packing adds 4,146 logic cells, each given to
+the unit of the netlist cell that shares its net, so the packed image holds 71,820 of
+83,640 logic cells (85.9%), against 63,753 (76.2%) in release 1.1:
+
+| Unit | LUT | Added in packing | Packed |
+|---|---|---|---|
+| 7:1 LVDS receiver, lane align | 1,554 | 146 | 1,700 |
+| Fast and slow channel | 42,098 | 2,674 | 44,772 |
+| Histogram engine | 14,181 | 800 | 14,981 |
+| Trace capture | 1,114 | 128 | 1,242 |
+| Event list and readout arbiter | 2,671 | 58 | 2,729 |
+| USB bridge and register bus | 3,250 | 232 | 3,482 |
+| Run control, pixel timing, ADC setup | 2,155 | 108 | 2,263 |
+| Top level: unit stages, pins, clocks | 651 | 0 | 651 |
+| Total | 67,674 | 4,146 | 71,820 |
+
+Against release 1.1 the histogram engines grew by 7,424 LUT sites, 928 per channel,
+where the plan gave the SCA window engine 300 to 400. Out of context one window engine
+is 168 LUT4, 125 CCU2C, 60 LUT RAMs and 198 flops. The LUT RAMs hold each channel's copy
+of the 16 window bounds (24) and the window counts of both banks (32), with the queue
+(4), and they alone take 360 LUT sites a channel. The four 32-bit count adders and the
+eight 12-bit comparators take most of the CCU2C. Run control grew by the SCA window
+registers and the bridge by the owed discard counts. The block RAMs are those of release
+1.1, as the window engine uses none: 144 + 32 + 8 + 12 = 196, placed on 196 of 208.
+
 ## Release 1.1
 
 The release run made the netlist from a clean clone of release commit 18fb141 and ran
