@@ -79,6 +79,7 @@ release 1.0 (`git diff c0f518e 049ae53 -- constraints/ballast.lpf` is empty).
 
 | Item | Figure | Where |
 |---|---|---|
+| CI on a clean clone | 57 passed, 0 failed in 1,952 s, empty `HOME` | `.ci/run` on commit 85a6ff9 |
 | Pin and bank plan, 115 balls, every port with ball and I/O standard, unchanged from 1.0 | pin check 23 passed, each bad case caught | `make test-pincheck`, `doc/pinout.rst` |
 | Pinout proof (real ports, PLLs, gearboxes, input delays) routes and packs | every clock passes, core_90 included (release 1.0) | `runs/pinout_proof/record.md` |
 | Every clock met on the committed seed and two others, hold too, no allow-fail option | seed 2 (committed): usb 121.73, core 79.85, rx_a 90.79, rx_b 152.00, ctrl 115.46 MHz; seed 1: usb 105.83, core 71.77 MHz; seed 3: usb 118.67, core 76.48 MHz | `runs/pnr/release_1.2_seeds.md` |
@@ -120,7 +121,7 @@ release 1.0 (`git diff c0f518e 049ae53 -- constraints/ballast.lpf` is empty).
 | LUT estimate | 67,674 LUT sites against 46,800 (1.45); 71,820 of 83,640 logic cells after packing (85.9%) | `runs/utilization/record.md` |
 | Block RAM | 196 of 208 used against 144 planned | `runs/utilization/record.md` |
 | Run control within its 1,500-LUT share | 1,605 TRELLIS_COMB out of context for run control alone | `runs/ooc/run_control.md` |
-| CI near 20 minutes, passing | on commit 63def19, 55 passed, 1 failed in 2,428 s on a loaded machine (the counter mutant build, fixed in 4a71752); on 85a6ff9 beside the release, 54 passed, 2 failed in 2,694 s, both on wall-clock limits of a saturated machine | `.ci/run`, `runs/release/release_1.2.md` |
+| CI near 20 minutes | 1,952 s on commit 85a6ff9 on an otherwise idle machine; the top-level testbench build and the SCA lanes set the length | `.ci/run` |
 
 ### Known issues
 

@@ -41,3 +41,6 @@ limits: `histogram-formal` (300 s per proof task, its windows task was stopped a
 34) and `core-budget-selfcheck` (120 s per planted fault, two runs stopped), both on a
 machine saturated by the release. The same targets passed in CI on commit 63def19, with
 the same RTL and harness, in 245 s and 232 s.
+
+After the release run, CI on another clean clone of 85a6ff9 with an empty `HOME`, on an
+otherwise idle machine, gave 57 passed, 0 failed in 1,952 s.
