@@ -127,7 +127,7 @@ hold-seeds:
 check-seed-%:
 	@echo "pnr-checks: seed $*"
 	@$(MAKE) -s hold-seed-$* || true
-	@$(PYTHON) scripts/crossings.py $(FLOW_DIR)/seed$*/pnr.log > $(FLOW_DIR)/seed$*/crossings.txt 2>&1 || true
+	@$(PYTHON) scripts/crossings.py --require-all $(FLOW_DIR)/seed$*/pnr.log > $(FLOW_DIR)/seed$*/crossings.txt 2>&1 || true
 	@$(PNR_CLOCKS) --pnr-log $(FLOW_DIR)/seed$*/pnr.log --pnr-report $(FLOW_DIR)/seed$*/report.json \
 	    > $(FLOW_DIR)/seed$*/clocks.txt 2>&1 || true
 	@$(RX_SPREAD) --verbose $(FLOW_DIR)/seed$* > $(FLOW_DIR)/seed$*/spread.txt 2>&1 || true
