@@ -72,9 +72,8 @@ access made and ``DECODE``, and the reader then drops words up to the next mark.
 
 A marked word that arrives where a write expects data ends that command with error
 code 7, with the accesses made so far counted, and is then read as the next header.
-The interface specification has no code for this case. ``cmd_fifo`` publishes only
-whole commands, so the case arises only if that FIFO is emptied by its
-``both_reset`` in the middle of a command.
+``cmd_fifo`` publishes only whole commands and is emptied only together with a reset
+of the reader, so this image never produces code 7.
 
 Register access crossing
 ------------------------
@@ -155,10 +154,8 @@ Reset                    Asserted by
                          unlocked, software reset of usb
 ``rx_rst[i]``            configuration, realignment of ADC i until ECLKSYNCB STOP is
                          released
-``upstream_both_reset``  configuration, core or usb PLL unlocked, quiesce timeout of
-                         core or usb
-``bridge_both_reset``    configuration, control or usb PLL unlocked, quiesce timeout
-                         of usb
+``upstream_both_reset``  configuration
+``bridge_both_reset``    configuration, control PLL unlocked
 =======================  ============================================================
 
 The two ``both_reset`` outputs are asynchronous and each FIFO releases its two sides
@@ -167,6 +164,14 @@ the control domain first leaves reset. It is not set again by a later control
 reset, so a control reset alone leaves the core, usb and receive domains running.
 A control reset does flush the command and reply FIFOs, because it comes only from a
 control PLL that lost lock.
+
+A core or usb PLL that loses lock resets its domain alone, after a quiesce. The
+quiesce request rises as soon as the two-flop synchronizer shows the loss in the
+control clock, and the reset asserts 8 control cycles later and is held until the
+lock is seen again. The PLL output can still run while its lock is low, and the
+quiesce keeps the reset off the FIFO pointer steps and the bridge word counts. While
+the control domain is in reset and for three cycles after it, the lock holds the reset
+directly.
 
 Software resets
 ~~~~~~~~~~~~~~~
@@ -181,7 +186,7 @@ request for a domain that is already being reset is ignored.
 4. The sequence ends when the released reset is seen in the control clock.
 
 If no acknowledge comes within 65,536 control cycles (1.31 ms), the reset is
-asserted anyway and the FIFOs of that domain are reset on both sides with it. A
+asserted anyway. The target clock has then stopped, so nothing moves as it asserts. A
 domain that is already in reset is reset again without the quiesce step. Bits 1 and
 2 of ``RESET_CTRL`` start the realignment of ADC A or B, as ``RX_CTRL`` bits 0 and 8
 do.

@@ -154,10 +154,12 @@ ctrl        The read side of ``cmd_fifo`` offers again every word that ``reg_mas
             word, which is normally the next command from the host, and reports the count in
             ``COMMAND_DISCARD`` and ``CMD_DISCARDS``. A reply that ``reg_master`` had not
             finished writing into ``reply_fifo`` is never published.
-both        ``both_reset`` empties a FIFO. Use it only when the clock of one side has failed,
-            and report the loss. The side whose clock still runs leaves the reset two cycles
-            after ``both_reset`` falls, the other when its clock returns. The write side of
-            a packet FIFO drops words until the next first word.
+both        ``both_reset`` empties a FIFO. Reset control asserts it at configuration, and for
+            ``cmd_fifo`` and ``reply_fifo`` with a control reset, which restarts the command
+            reader and the reply writer with them. A usb or core reset never asserts it,
+            whatever its source. Each side leaves the reset two cycles after ``both_reset``
+            falls, or when its clock returns. The write side of a packet FIFO drops words
+            until the next first word.
 ==========  ==================================================================================
 
 Discard counts saturate at 65,535.
@@ -199,9 +201,10 @@ its quiesce input into a register, and one cycle later it drives no further word
 takes no word from its input queues, so the last count change comes three cycles
 after the quiesce rises. The reset sequencer asserts the usb reset only after it has
 seen the quiesce through its two-flop synchronizer, which is at least two ctrl
-cycles (40 ns, four usb cycles) after the quiesce rises. A usb reset from a loss of
-lock of ``pll_usb`` is not quiesced, so its count can be wrong, and ``both_reset``
-empties both FIFOs without a count in that case anyway.
+cycles (40 ns, four usb cycles) after the quiesce rises. When ``pll_usb`` loses lock,
+reset control raises the same quiesce as soon as the control clock sees the loss and
+asserts the usb reset 8 ctrl cycles (160 ns) later, whether or not the usb clock
+still runs. If it has stopped, nothing moves as the reset asserts.
 
 Integration
 -----------

@@ -7,7 +7,7 @@ the setup port of each ADC, the three board clocks with their PLL models, a brid
 model on the FIFO pins and the timing lines. Every run is compared with the reference
 model. The cases, scenarios a to v and their checks are listed in
 ``tests/cases/top/README.md``, and the scenarios that need more than a line are
-described here.
+described here, as are bridge_write, bridge_record and cal_edge.
 
 You run it with these targets:
 
@@ -16,10 +16,12 @@ Target                                Scenarios
 ====================================  =======================================================
 ``make test-top``                     a, d, e, b, c (CI)
 ``make test-top-extra``               f to o (CI)
-``make test-top-counters``            r to v (CI, a lane of its own)
+``make test-top-counters``            r to v, bridge_write, bridge_record, cal_edge (CI, a
+                                      lane of its own)
 ``make test-top-full``                a, d, e, b, c with every ADC phase step, then p and q
 ``make test-top-extra-selfcheck``     f to o on bad inputs, every listed check must fail
-``make test-top-counters-selfcheck``  r to v with planted faults, every listed check must fail
+``make test-top-counters-selfcheck``  the same scenarios with the faults of r to v planted,
+                                      every listed check must fail
 ====================================  =======================================================
 
 ``TB_TOP_EXTRA_SCENARIOS=l,n`` and ``TB_TOP_COUNTERS_SCENARIOS=u`` pick scenarios, and a
@@ -42,9 +44,11 @@ Model                    Function
 =======================  ========================================================================
 
 The testbench drops the lock of a PLL by holding its input clock low with ``force``
-for 2 us. The PLL model then stops its outputs and clears ``LOCK`` at once, restarts
-its outputs on the second reference edge after the release and locks 100 edges later,
-so the domain reset lasts about 6 us with the clock running for the last 4 us.
+for 2 us, or for 4 to 8 us in the bridge scenarios. The PLL model then stops its
+outputs and clears ``LOCK`` at once, restarts its outputs on the second reference edge
+after the release and locks 100 edges later. The control reset follows the lock at
+once. The usb and core resets assert about 0.2 us after the input stops, once the
+quiesce request has been raised for 8 control cycles, and end after the lock returns.
 
 ADC setup port
 --------------
@@ -335,7 +339,7 @@ in the clock of the port, in the runs named under Run times.
    * - core, core PLL (PLL_LL) loses lock
      - p, full run only, sample reference stopped for 2 us during a pixel drain
      - 300 reads queued end with ``RESET``, then with ``BUSY`` from the first core
-       request in core cycle 17, then OK with the reset value of ``TS_PRESET_LO``.
+       request in core cycle 22, then OK with the reset value of ``TS_PRESET_LO``.
    * - usb, ``RESET_CTRL`` bit 3
      - b (after 3,000 words of a pixel record), j (between a write header and its
        data) and k
@@ -343,9 +347,11 @@ in the clock of the port, in the runs named under Run times.
        fill words and the 512 host fill words, so the first command is written in
        usb cycle 22,901 in b and 17,446 in j.
    * - usb, usb PLL (PLL_UR) loses lock
-     - p, full run only, inside a pixel record
-     - As for the software reset, with the first command in usb cycle 16,910 and a
-       ``SCRATCH`` read that ends OK with its earlier value.
+     - p (full run only) and bridge_record, inside a pixel record, and bridge_write,
+       during a register write
+     - As for the software reset. The first command after the fill runs is written
+       in usb cycle 17,427 in p and 16,918 in bridge_write. It is a ``SCRATCH`` read
+       that ends OK with its earlier value in p and an ``ID`` read in bridge_write.
    * - rx_a, ``RESET_CTRL`` bit 1 or ``RX_CTRL`` bit 0
      - q, full run only, in the ``cal`` run with 60 ``RX_ALIGN_A`` reads queued. The
        setup and scenario c realign without reads queued.
@@ -362,15 +368,68 @@ in the clock of the port, in the runs named under Run times.
        after a read is sent, and again while the realignment settles)
      - The read cut by the stop ends with ``RESET``. No read is queued for the
        release.
-   * - Quiesce timeout, both sides of a FIFO reset
+   * - Quiesce timeout
      - not covered here, because ``readout`` and the usb side of the image always
        answer the quiesce request. The reset control smoke test covers it.
      -
 
 The S5 assertion of scenario k watches the FIFO enables at the instant a software
-reset asserts, which the quiesce step makes safe. A PLL loss of lock is not quiesced,
-and it resets both sides of the FIFOs of that domain instead, so scenarios n and p
-disarm the S5 assertion for the loss and keep the port assertion.
+reset asserts, which the quiesce step makes safe. A usb or core PLL loss raises the
+quiesce request too, but the PLL model has stopped the clock of that domain by then,
+so its enables keep the values of the last edge. A control PLL loss resets both sides
+of the command and reply FIFOs. Scenarios n, p, bridge_write and bridge_record
+therefore disarm the S5 assertion for the loss and keep the port assertion.
+
+Bridge resets and the capture edge
+----------------------------------
+
+The bridge stops ``usb_clk`` while it is in reset, so the usb PLL loses lock and the
+usb domain is reset while the control and core domains run on. Only the usb side of
+the command, reply and upstream FIFOs is reset. Scenarios bridge_write and
+bridge_record stop the bridge clock with ``force`` at set points and keep the word
+account of scenario b, in which every word written into the reply and upstream FIFOs
+must reach the host or be counted in ``UPSTREAM_DISCARD``. Scenario cal_edge checks the
+phase warning around a calibration of ADC A.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Scenario
+     - Input
+     - Checked beyond the word account and the port assertion
+   * - bridge_write
+     - A write of 256 registers to channel 2 from offset 0x08 (header
+       ``0x2FF01188``). Offset 0x28 is a hole, so at most 32 accesses are made. The
+       bridge clock stops 0.5, 1.5 and 2.8 us after the bridge takes the last data
+       word, for 5, 8 and 4 us. The host sends its 512 fill words after
+       ``USB_RESYNC``, then reads ``ID``.
+     - The write's accesses are under way when the clock stops. Exactly one reply to
+       the write arrives ahead of the ``ID`` reply, or its words are counted with
+       word 3 = 1. The registers that hold the written values are the first ones from
+       offset 0x08, as many as the accesses in the reply's status word, and the
+       others keep their values.
+   * - bridge_record
+     - The ``gate`` case. The bridge clock stops after 2,000 and 5,000 words of the
+       first pixel record, for 5 and 7 us, and the run goes on to STOP.
+     - The words of the cut record received before the fill run plus the
+       ``UPSTREAM_DISCARD`` count with word 3 = 0 equal the record length. Every
+       later record arrives whole, and the records, list and counters are compared
+       with the model.
+   * - cal_edge
+     - ADC A held at phases whose detector winners are quadrants 3 and 1, with
+       ``EDGE`` at core before the first. After each realignment ``RX_CTRL`` bit 1
+       is written, ``RX_CORE_STATUS`` is written with 0x3C 4,696 core cycles later
+       and read 4,200 cycles after that.
+     - ``EDGE`` reads core_180 after the first calibration and core after the
+       second, and ``RX_CORE_STATUS`` bit 4 is clear both times. With ``EDGE`` then
+       set by hand to core_180, a window of winner 1 sets bit 4.
+       ADC A is put back and the ``cal`` case compared in full.
+
+The phases of cal_edge are 13,638 ps and 5,946 ps less the drift that ADC A has
+gathered so far, and the drift is held at zero during the scenario. The winners are
+checked, each with 4,095 votes, so a change of the receiver or the ADC model that
+moves them fails the scenario rather than testing another quadrant.
 
 Line coverage
 -------------
@@ -488,9 +547,11 @@ another, beside the lane of ``test-top`` and its self-check.
 Not covered
 -----------
 
-The quiesce timeout, which resets both sides of a FIFO when a domain does not answer
-its quiesce request, is not reached, because the image always answers. Scenarios p and
-q run only in ``make test-top-full``, so line coverage does not count them. The inhibit
+A quiesce timeout is not reached, because the image always answers. Scenarios p and
+q run only in ``make test-top-full``, so line coverage does not count them. The bridge
+scenarios stop the clock at the five fixed points given above. A stop before the last
+word of a command has crossed the bridge, or one that cuts a reply or a list block, is
+not run at the top level. The inhibit
 bit of a trace sample is compared with the model probe only on channel 2. On the other
 channels it is compared with the run-start inhibit, and the check fails if the stimulus
 puts an inhibit pin on such a channel. A software trigger can be placed only within the

@@ -24,7 +24,7 @@ usb_sources_usb_domain := -D BRIDGE_FABRIC_PINS $(USB_DOMAIN) $(USB_RTL)
 usb_freq_bridge_control := 87
 usb_freq = $(or $(usb_freq_$(1)),133)
 
-.PHONY: usb-lint usb-smoke usb-smoke-uncounted usb-top-uncounted usb-smoke-fifo usb-smoke-fifo-selfcheck usb-ooc usb-pins
+.PHONY: usb-lint usb-smoke usb-smoke-uncounted usb-smoke-both-reset usb-top-uncounted usb-smoke-fifo usb-smoke-fifo-selfcheck usb-ooc usb-pins
 
 # Lint every unit on its own, with and without the synthesis defines
 usb-lint: $(USB_BUILD)/lint.ok
@@ -82,6 +82,28 @@ $(USB_BUILD)/smoke_usb_uncounted.ok: tb/usb/smoke_usb.sv $(USB_RTL)
 	  else echo "NOT CAUGHT: $$name"; missing=$$((missing + 1)); fi; done; \
 	  if [ $$missing -ne 0 ]; then echo "usb-smoke-uncounted: FAIL, $$missing checks passed on the uncounted loss"; exit 1; fi
 	@echo "usb-smoke-uncounted: pass, the uncounted loss was caught"
+	@touch $@
+
+# The smoke test with both FIFO sides reset at a usb clock loss, the rule
+# before a usb reset of any source left the pointers alone. Passes only when
+# the checks of the held command and the stopped-clock account fail.
+USB_BOTH_RESET_MUST_FAIL := \
+    "reply to the command held across the reset" \
+    "usb reset with usb_clk stopped: upstream words written"
+
+usb-smoke-both-reset: $(USB_BUILD)/smoke_usb_both_reset.ok
+
+$(USB_BUILD)/smoke_usb_both_reset.ok: $(USB_BUILD)/smoke_usb.ok
+	@echo "usb-smoke-both-reset: smoke_usb with both sides reset at the clock loss, failures are expected"
+	@timeout 120 vvp -n $(USB_BUILD)/smoke_usb.vvp +both_reset_at_loss > $(USB_BUILD)/smoke_usb_both_reset.log 2>&1; \
+	  tail -n 1 $(USB_BUILD)/smoke_usb_both_reset.log
+	@tail -n 1 $(USB_BUILD)/smoke_usb_both_reset.log | grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' \
+	  || { echo "usb-smoke-both-reset: FAIL, the run did not end with failures"; exit 1; }
+	@missing=0; for name in $(USB_BOTH_RESET_MUST_FAIL); do \
+	  if grep -Fq "FAIL: $$name" $(USB_BUILD)/smoke_usb_both_reset.log; then echo "caught: $$name"; \
+	  else echo "NOT CAUGHT: $$name"; missing=$$((missing + 1)); fi; done; \
+	  if [ $$missing -ne 0 ]; then echo "usb-smoke-both-reset: FAIL, $$missing checks passed with both sides reset"; exit 1; fi
+	@echo "usb-smoke-both-reset: pass, the emptied FIFOs were caught"
 	@touch $@
 
 # The top-level word accounts of scenarios j and k with the bridge's lost
@@ -164,5 +186,5 @@ $(USB_PINS)/pins.ok: tests/cases/usb/bridge_pins_top.sv $(USB_RTL) constraints/b
 	@touch $@
 
 LINTS += usb-lint
-TESTS += usb-smoke usb-smoke-uncounted usb-smoke-fifo usb-smoke-fifo-selfcheck
+TESTS += usb-smoke usb-smoke-uncounted usb-smoke-both-reset usb-smoke-fifo usb-smoke-fifo-selfcheck
 FULL  += usb-ooc usb-pins usb-top-uncounted

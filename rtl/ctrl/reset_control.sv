@@ -67,10 +67,11 @@ module reset_control #(
   localparam logic [3:0] ERROR_READ_ONLY = 4'd6;
 
   logic core_hold;
-  logic core_flush;
   logic usb_hold;
-  logic usb_flush;
   logic [1:0] rx_hold;
+  logic [1:0] lock_quiesce;
+  logic [1:0] lock_hold;
+  logic       ctrl_down;
 
   // ---------------------------------------------------------------------------
   // Domain and FIFO resets
@@ -96,13 +97,13 @@ module reset_control #(
 
   ctrl_reset_sync core_reset (
     .clk      (core_clk),
-    .assert_in(cold || !core_locked || core_hold),
+    .assert_in(cold || core_hold || lock_hold[0] || (ctrl_down && !core_locked)),
     .rst      (core_rst)
   );
 
   ctrl_reset_sync usb_reset (
     .clk      (usb_clk),
-    .assert_in(cold || !usb_locked || usb_hold),
+    .assert_in(cold || usb_hold || lock_hold[1] || (ctrl_down && !usb_locked)),
     .rst      (usb_rst)
   );
 
@@ -114,11 +115,50 @@ module reset_control #(
     );
   end
 
-  // Reset both sides of a FIFO together at configuration, when a clock
-  // fails or when a quiesce times out. The FIFOs release each side in its own
-  // clock.
-  assign upstream_both_reset = cold || !core_locked || !usb_locked || core_flush || usb_flush;
-  assign bridge_both_reset   = cold || !ctrl_locked || !usb_locked || usb_flush;
+  // Reset both sides of a FIFO together only at configuration, and the
+  // command and reply FIFOs with their control side. A core or usb reset of
+  // any source leaves the pointers, so the readers count what is lost.
+  assign upstream_both_reset = cold;
+  assign bridge_both_reset   = cold || !ctrl_locked;
+
+  // Quiesce a core or usb domain whose PLL lost lock before its reset
+  // asserts. The PLL output may still run, and an unquiesced reset could land
+  // on a pointer step or a word count. Without the control clock the reset
+  // follows the lock at once, until the control side sees the lock again.
+  logic [1:0]      lock_seen;
+  logic [1:0][2:0] lock_timer;
+  logic [3:0]      ctrl_starting;
+
+  ctrl_bit_sync #(.WIDTH(2), .RESET_VALUE(2'b11)) lock_loss_sync (
+    .clk(ctrl_clk),
+    .rst(ctrl_rst),
+    .in ({usb_locked, core_locked}),
+    .out(lock_seen)
+  );
+
+  always_ff @(posedge ctrl_clk or posedge ctrl_rst) begin
+    if (ctrl_rst) begin
+      ctrl_starting <= '1;
+      lock_quiesce  <= '0;
+      lock_hold     <= '0;
+      lock_timer    <= '0;
+    end else begin
+      ctrl_starting <= {ctrl_starting[2:0], 1'b0};
+      for (int d = 0; d < 2; d++) begin
+        lock_quiesce[d] <= !lock_seen[d];
+        if (lock_seen[d]) begin
+          lock_timer[d] <= '0;
+          lock_hold[d]  <= 1'b0;
+        end else if (!lock_hold[d]) begin
+          lock_timer[d] <= lock_timer[d] + 1'b1;
+          if (&lock_timer[d] || ctrl_starting[3])
+            lock_hold[d] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign ctrl_down = ctrl_rst || ctrl_starting[3];
 
   // ---------------------------------------------------------------------------
   // Status seen in the control clock
@@ -155,14 +195,14 @@ module reset_control #(
   ctrl_bit_sync core_quiesce_sync (
     .clk(core_clk),
     .rst(core_rst),
-    .in (core_quiesce_request),
+    .in (core_quiesce_request || lock_quiesce[0]),
     .out(core_quiesce)
   );
 
   ctrl_bit_sync usb_quiesce_sync (
     .clk(usb_clk),
     .rst(usb_rst),
-    .in (usb_quiesce_request),
+    .in (usb_quiesce_request || lock_quiesce[1]),
     .out(usb_quiesce)
   );
 
@@ -184,7 +224,6 @@ module reset_control #(
     .quiesced(core_acked),
     .quiesce (core_quiesce_request),
     .hold    (core_hold),
-    .flush   (core_flush),
     .busy    (core_busy)
   );
 
@@ -199,7 +238,6 @@ module reset_control #(
     .quiesced(usb_acked),
     .quiesce (usb_quiesce_request),
     .hold    (usb_hold),
-    .flush   (usb_flush),
     .busy    (usb_busy)
   );
 

@@ -11,7 +11,6 @@ module reset_sequencer #(
   input  logic quiesced,
   output logic quiesce,
   output logic hold,
-  output logic flush,
   output logic busy
 );
 
@@ -35,7 +34,6 @@ module reset_sequencer #(
       timer   <= '0;
       quiesce <= 1'b0;
       hold    <= 1'b0;
-      flush   <= 1'b0;
     end else begin
       timer <= timer + 1'b1;
 
@@ -54,14 +52,12 @@ module reset_sequencer #(
           end
         end
 
-        // Wait for the domain to stop at a safe point. Without an answer the
-        // domain is reset anyway, and its FIFOs with it, because a transfer
-        // may be open on either side.
+        // Wait for the domain to stop at a safe point. Without an answer its
+        // clock has stopped, so the reset can assert anyway.
         QUIESCE: begin
           if (quiesced || timer == TIMER_BITS'(QUIESCE_CYCLES - 1)) begin
             quiesce <= 1'b0;
             hold    <= 1'b1;
-            flush   <= !quiesced;
             timer   <= '0;
             state   <= HOLD;
           end
@@ -70,7 +66,6 @@ module reset_sequencer #(
         HOLD: begin
           if (timer == TIMER_BITS'(HOLD_CYCLES - 1)) begin
             hold  <= 1'b0;
-            flush <= 1'b0;
             state <= RELEASE;
           end
         end

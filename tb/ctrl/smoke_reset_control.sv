@@ -3,19 +3,21 @@
 module smoke_reset_control;
 
   // ---------------------------------------------------------------------------
-  // Clocks, with each receive clock stopped by CLKDIVF RST or a missing DCO
+  // Clocks, with each receive clock stopped by CLKDIVF RST or a missing DCO,
+  // and the usb clock stopped as the bridge does in its own reset
 
   logic       ctrl_clk = 1'b0;
   logic       core_clk = 1'b0;
   logic       usb_clk  = 1'b0;
   logic [1:0] rx_clk   = 2'b00;
   logic [1:0] dco_running = 2'b11;
+  logic       usb_running = 1'b1;
   logic [1:0] eclk_stop;
   logic [1:0] divider_reset;
 
   always #10 ctrl_clk = ~ctrl_clk;
   always #8 core_clk = ~core_clk;
-  always #5 usb_clk = ~usb_clk;
+  always #5 usb_clk = usb_running && !usb_clk;
   always #8 rx_clk[0] = dco_running[0] && !divider_reset[0] && !rx_clk[0];
   initial begin
     #4;
@@ -175,6 +177,25 @@ module smoke_reset_control;
   always @(negedge adc_lost[0]) lost_fall_at = $time;
   always @(posedge core_rst) core_reset_at = $time;
 
+  time core_quiesce_at;
+  time core_release_at;
+  time usb_quiesce_at;
+  time usb_reset_at;
+  time usb_release_at;
+
+  always @(posedge core_quiesce) core_quiesce_at = $time;
+  always @(negedge core_rst) core_release_at = $time;
+  always @(posedge usb_quiesce) usb_quiesce_at = $time;
+  always @(posedge usb_rst) usb_reset_at = $time;
+  always @(negedge usb_rst) usb_release_at = $time;
+
+  // Count every assertion of the two FIFO resets
+  int upstream_both_count = 0;
+  int bridge_both_count   = 0;
+
+  always @(posedge upstream_both_reset) upstream_both_count++;
+  always @(posedge bridge_both_reset) bridge_both_count++;
+
   // ---------------------------------------------------------------------------
   // Checks
 
@@ -209,9 +230,87 @@ module smoke_reset_control;
     #(ns);
   endtask
 
+  // Drop the core or usb PLL lock for 4 us. With stop_clock the usb clock
+  // stops 50 ns before the loss and runs again 1 us before the relock, as a
+  // bridge reset does. The control clock sees the loss two or three edges
+  // after it, and the reset must follow 8 cycles after that.
+  task automatic lose_lock(input bit usb_domain, input bit stop_clock);
+    string name;
+    time   lost_at;
+    time   restarted_at;
+    time   relocked_at;
+    time   quiesce_at;
+    time   reset_at;
+    time   release_at;
+    int    upstream_before;
+    int    bridge_before;
+    logic  held;
+    logic  clock_lost;
+
+    name = usb_domain ? "usb" : "core";
+    upstream_before = upstream_both_count;
+    bridge_before   = bridge_both_count;
+    core_quiesce_at = 0;
+    core_reset_at   = 0;
+    core_release_at = 0;
+    usb_quiesce_at  = 0;
+    usb_reset_at    = 0;
+    usb_release_at  = 0;
+
+    if (stop_clock) begin
+      usb_running = 1'b0;
+      #50;
+    end
+    lost_at = $time;
+    if (usb_domain)
+      usb_locked = 1'b0;
+    else
+      core_locked = 1'b0;
+
+    #3000;
+    clock_lost = target_clock_lost[0];
+    restarted_at = $time;
+    if (stop_clock)
+      usb_running = 1'b1;
+    #1000;
+    held = usb_domain ? usb_rst : core_rst;
+    relocked_at = $time;
+    if (usb_domain)
+      usb_locked = 1'b1;
+    else
+      core_locked = 1'b1;
+    #400;
+
+    quiesce_at = usb_domain ? usb_quiesce_at : core_quiesce_at;
+    reset_at   = usb_domain ? usb_reset_at : core_reset_at;
+    release_at = usb_domain ? usb_release_at : core_release_at;
+    $display("  %s lock lost at %0t: quiesce at %0t, reset at %0t, released at %0t, relocked at %0t",
+             name, lost_at, quiesce_at, reset_at, release_at, relocked_at);
+
+    if (stop_clock)
+      check("usb reset asserts with usb_clk stopped", reset_at >= lost_at && reset_at < restarted_at);
+    else
+      check($sformatf("%s_quiesce rises before %s_rst", name, name),
+            quiesce_at > lost_at && quiesce_at < reset_at);
+    check($sformatf("%s_rst asserts 8 control cycles after the loss is seen (%0d ns after the loss)",
+                    name, reset_at - lost_at),
+          reset_at >= lost_at + 8 * 20 && reset_at <= lost_at + 12 * 20);
+    check($sformatf("%s_rst held until the lock returns", name), held && release_at > relocked_at);
+    check($sformatf("%s released on relock", name), usb_domain ? !usb_rst : !core_rst);
+    check("upstream FIFO not reset on both sides", upstream_both_count == upstream_before &&
+          !upstream_both_reset);
+    check("command and reply FIFOs not reset on both sides", bridge_both_count == bridge_before &&
+          !bridge_both_reset);
+    if (!usb_domain)
+      check("core clock declared lost, and found again", clock_lost && !target_clock_lost[0]);
+  endtask
+
   logic [31:0] rdata;
   logic [3:0]  error;
   int          count_a;
+  int          upstream_before;
+  int          bridge_before;
+  time         written_at;
 
   initial begin
     restarts[0] = 0;
@@ -229,6 +328,7 @@ module smoke_reset_control;
     usb_locked  = 1'b1;
     #30;
     check("core and usb wait for the control domain", core_rst && usb_rst && ctrl_rst);
+    check("FIFOs held on both sides until the control domain is up", upstream_both_reset && bridge_both_reset);
     ctrl_locked = 1'b0;
     core_locked = 1'b0;
     usb_locked  = 1'b0;
@@ -261,24 +361,45 @@ module smoke_reset_control;
     check("sample FIFOs restarted after the core reset", restarts[0] == 2 && restarts[1] == 2);
 
     $display("software usb reset, quiesce times out");
+    upstream_before = upstream_both_count;
+    bridge_before   = bridge_both_count;
     access(1'b1, 8'h04, 32'h8, rdata, error);
+    written_at = $time;
     #200;
     check("usb asked to quiesce", usb_quiesce && !usb_rst);
     wait (usb_rst);
-    check("FIFOs reset on both sides with the usb", upstream_both_reset && bridge_both_reset);
+    check("usb reset after the quiesce time-out", $time - written_at >= 300 * 20);
     wait (!usb_rst);
     #200;
-    check("FIFOs released", !upstream_both_reset && !bridge_both_reset);
+    check("no FIFO reset on both sides with the timed-out usb reset",
+          upstream_both_count == upstream_before && bridge_both_count == bridge_before &&
+          !upstream_both_reset && !bridge_both_reset);
+
+    $display("software core reset, quiesce times out");
+    core_quiesce_delay = 1 << 30;
+    upstream_before = upstream_both_count;
+    bridge_before   = bridge_both_count;
+    access(1'b1, 8'h04, 32'h1, rdata, error);
+    written_at = $time;
+    #200;
+    check("core asked to quiesce", core_quiesce && !core_rst);
+    wait (core_rst);
+    check("core reset after the quiesce time-out", $time - written_at >= 300 * 20);
+    wait (!core_rst);
+    #200;
+    check("no FIFO reset on both sides with the timed-out core reset",
+          upstream_both_count == upstream_before && bridge_both_count == bridge_before &&
+          !upstream_both_reset && !bridge_both_reset);
+    core_quiesce_delay = 30;
 
     $display("core PLL unlock");
-    core_locked = 1'b0;
-    #1;
-    check("core reset asserted at once", core_rst && upstream_both_reset && !bridge_both_reset);
-    #100;
-    check("core clock declared lost", target_clock_lost[0]);
-    core_locked = 1'b1;
-    #300;
-    check("core released on relock", !core_rst && !target_clock_lost[0]);
+    lose_lock(1'b0, 1'b0);
+
+    $display("usb PLL unlock with usb_clk running");
+    lose_lock(1'b1, 1'b0);
+
+    $display("usb PLL unlock with usb_clk stopped");
+    lose_lock(1'b1, 1'b1);
 
     $display("ADC A heartbeat loss");
     wait (adc_lost == 2'b00);
@@ -335,7 +456,7 @@ module smoke_reset_control;
     count_a = restarts[0];
     ctrl_locked = 1'b0;
     #200;
-    check("control in reset, command and reply FIFOs flushed", ctrl_rst && bridge_both_reset);
+    check("control in reset, command and reply FIFOs reset on both sides", ctrl_rst && bridge_both_reset);
     check("other domains keep running", !core_rst && !usb_rst && rx_rst == 2'b00 &&
           eclk_stop == 2'b00 && !upstream_both_reset);
     ctrl_locked = 1'b1;

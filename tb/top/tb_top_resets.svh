@@ -697,13 +697,15 @@
     run_case("cal");
   endtask
 
-  // usb PLL loses lock inside a pixel record. The upstream FIFO is reset on
-  // both sides, so list records in it are lost, and every record that
-  // arrives must still be one of the model's, in order.
+  // usb PLL loses lock inside a pixel record. Only the usb side of the
+  // bridge FIFOs is reset, so the cut record is the only packet lost.
   task automatic usb_lock_loss();
     longint      deadline;
+    realtime     lock_lost;
     logic [31:0] scratch;
-    logic [31:0] value;
+    logic [31:0] scratch_read;
+    int          first_reply;
+    int          answer;
     int          resync_before;
     int          cut;
     int          resync;
@@ -720,10 +722,16 @@
     ports_mark();
     watch_armed = 1'b0;
     force usb_clk = 1'b0;
-    #100;
+    lock_lost = $realtime;
+
+    // The usb reset follows the quiesce, 8 control cycles after the control
+    // clock sees the loss
+    while (!dut.usb_rst && $realtime < lock_lost + 1000.0)
+      #10;
+    $display("usb PLL loss: usb reset %0.0f ns after the clock stopped", $realtime - lock_lost);
     check(dut.usb_rst && !dut.ctrl_rst && !dut.core_rst, "usb PLL loss: the loss of lock resets usb alone",
           $sformatf("usb %b ctrl %b core %b", dut.usb_rst, dut.ctrl_rst, dut.core_rst));
-    #1900;
+    #(lock_lost + 2000.0 - $realtime);
     release usb_clk;
     deadline = ref_edges + 2000;
     while (dut.usb_rst && ref_edges < deadline)
@@ -731,16 +739,15 @@
     watch_armed = 1'b1;
 
     // The host sends its 512 fill words when it sees USB_RESYNC, and the
-    // reads go right behind them
+    // read goes right behind them. The next pixel record leaves at
+    // USB_RESYNC and the reply waits behind it, so STOP is sent before the
+    // reply is looked at.
     deadline = ref_edges + 40000;
     while (status_count(STATUS_USB_RESYNC) == resync_before && ref_edges < deadline)
       @(posedge ref_clk);
-    register_read(SCRATCH, value);
-    check(command_answered && value == scratch, "usb PLL loss: the first read after the fill runs ends OK, ctrl untouched",
-          $sformatf("SCRATCH %h, %h before", value, scratch));
-    check_ports("F7 usb PLL loss: no port takes a transfer while usb or the FIFOs to it are in reset",
-                (1 << PORT_COMMAND_WRITE) | (1 << PORT_REPLY_READ) | (1 << PORT_UPSTREAM_READ)
-                | (1 << PORT_BRIDGE_PINS) | (1 << PORT_UPSTREAM_WRITE));
+    first_reply  = reply_echo.size();
+    scratch_read = {4'd1, 8'd0, 4'd0, 16'(SCRATCH)};
+    host_send(scratch_read);
 
     cut = -1;
     foreach (pixel_cut[index])
@@ -755,16 +762,24 @@
           cut < 0 || resync < 0 ? "no cut record or no USB_RESYNC"
                                 : $sformatf("%0d + %0d fill words", pixel_cut[cut], status_fills[resync]));
 
-    // The core ran on, so its counters are exact. The drain of the cut
-    // record waits for the fill run, so a later advance can be an overrun,
-    // and the spectra are compared as sums over the uncut records.
+    // The core ran on, so its counters are exact, and the spectra are
+    // compared as sums over the uncut records
     stop_case();
     drain_case(1, 1 << 30);
+    answer = -1;
+    for (int index = first_reply; index < reply_echo.size(); index++)
+      if (reply_echo[index] == scratch_read && answer < 0)
+        answer = index;
+    check(answer >= 0 && reply_status[answer][15:12] == 4'(ERROR_OK) && reply_data[reply_first[answer]] == scratch,
+          "usb PLL loss: the first read after the fill runs ends OK, ctrl untouched",
+          answer < 0 ? "no reply" : $sformatf("status %h, SCRATCH %h, %h before", reply_status[answer],
+                                              reply_data[reply_first[answer]], scratch));
+    check_ports("F7 usb PLL loss: no port takes a transfer while usb or the FIFOs to it are in reset",
+                (1 << PORT_COMMAND_WRITE) | (1 << PORT_REPLY_READ) | (1 << PORT_UPSTREAM_READ)
+                | (1 << PORT_BRIDGE_PINS));
     check_pixel_sums("usb PLL loss: one record per pixel, and the uncut spectra sum to the model's");
     compare_counters('hFF);
-    analyze_lossy_list(16'h0);
-    check(received_unmatched == 0 && received_events > 0,
-          "usb PLL loss: every list record received is one of the model's, in order", received_detail);
+    compare_list('hFF);
     check_protocol();
   endtask
 
@@ -831,6 +846,7 @@
     logic [31:0] phase_a;
     logic [31:0] phase_b;
     logic [31:0] value;
+    realtime     lock_lost;
     int          ready_before;
     int          truncated_before;
     int          first_reply;
@@ -859,12 +875,15 @@
     // TS_PRESET_LO queued behind the loss
     first_reply = reply_echo.size();
     force ref_clk = 1'b0;
-    #100;
+    lock_lost = $realtime;
+    while (!dut.core_rst && $realtime < lock_lost + 1000.0)
+      #10;
+    $display("core PLL loss: core reset %0.0f ns after the clock stopped", $realtime - lock_lost);
     check(dut.core_rst && !dut.ctrl_rst && !dut.usb_rst, "core PLL loss: the loss of lock resets core and not ctrl or usb",
           $sformatf("core %b ctrl %b usb %b", dut.core_rst, dut.ctrl_rst, dut.usb_rst));
     for (int read = 0; read < CORE_READS; read++)
       host_send({4'd1, 8'd0, 4'd0, 16'(TS_PRESET_LO)});
-    #1900;
+    #(lock_lost + 2000.0 - $realtime);
     release ref_clk;
     deadline = ref_edges + 20000;
     while (status_count(STATUS_CORE_READY) == ready_before && ref_edges < deadline)
@@ -916,8 +935,8 @@
           "core PLL loss: the cut pixel record is padded with fill words and followed by TRUNCATED",
           truncated < 0 ? "no TRUNCATED status" : $sformatf("TRUNCATED %h %0d", status_arg1[truncated],
                                                              status_arg2[truncated]));
-    check_ports("F7 core PLL loss: no port takes a transfer while core or the upstream FIFO is in reset",
-                (1 << PORT_UPSTREAM_WRITE) | (1 << PORT_CORE_TARGET) | (1 << PORT_UPSTREAM_READ));
+    check_ports("F7 core PLL loss: no port takes a transfer while core is in reset",
+                (1 << PORT_UPSTREAM_WRITE) | (1 << PORT_CORE_TARGET));
     register_read(RESET_STATUS, value);
     check(value[6:4] == 3'b111 && !value[0] && !value[3],
           "core PLL loss: RESET_STATUS shows every PLL locked and core and usb out of reset", $sformatf("%h", value));
@@ -943,3 +962,5 @@
     usb_lock_loss();
     core_lock_loss();
   endtask
+
+  `include "tb_top_bridge.svh"

@@ -298,7 +298,7 @@
   // Match the packets that the host took to the packets written into each
   // FIFO, in order. Every word written must have reached the host or be
   // counted in an UPSTREAM_DISCARD status of its FIFO.
-  task automatic check_usb_reset_words();
+  task automatic check_usb_reset_words(input string label = "usb reset");
     int     host_first [2][$];
     int     host_length [2][$];
     int     discarded [2];
@@ -364,7 +364,7 @@
                     && (raw_words[first + 1] == written_words[fifo][starts[next] + 1]
                         || raw_words[first + 1] == FILL))) begin
           missed += length_of(written_words[fifo][starts[next]]);
-          $display("usb reset: %s packet %h lost whole in the bridge or the FIFO", name,
+          $display("%s: %s packet %h lost whole in the bridge or the FIFO", label, name,
                    written_words[fifo][starts[next]]);
           next++;
         end
@@ -384,18 +384,18 @@
           end
         if (kept < length) begin
           missed += length - kept;
-          $display("usb reset: %s packet %h cut after %0d of %0d words", name, raw_words[first], kept, length);
+          $display("%s: %s packet %h cut after %0d of %0d words", label, name, raw_words[first], kept, length);
         end
         next++;
       end
       for (; next < starts.size(); next++)
         missed += length_of(written_words[fifo][starts[next]]);
-      $display("usb reset: %s FIFO, %0d words written, %0d of them never reached the host, %0d counted in UPSTREAM_DISCARD",
-               name, words, missed, discarded[fifo]);
+      $display("%s: %s FIFO, %0d words written, %0d of them never reached the host, %0d counted in UPSTREAM_DISCARD",
+               label, name, words, missed, discarded[fifo]);
       if (missed != discarded[fifo])
         detail = {detail, $sformatf(" %s FIFO: %0d words missed, %0d counted;", name, missed, discarded[fifo])};
     end
-    check(detail == "", "usb reset: every word written into the upstream and reply FIFOs reached the host or was counted in UPSTREAM_DISCARD",
+    check(detail == "", {label, ": every word written into the upstream and reply FIFOs reached the host or was counted in UPSTREAM_DISCARD"},
           detail);
   endtask
 
@@ -836,6 +836,12 @@
       scenario_stop_flush();
     if (wanted("v"))
       scenario_receiver_loss();
+    if (wanted("bridge_write"))
+      scenario_bridge_write();
+    if (wanted("bridge_record"))
+      scenario_bridge_record();
+    if (wanted("cal_edge"))
+      scenario_cal_edge();
     sca_scenarios();
     check_all_ports();
 `endif

@@ -18,12 +18,13 @@ module smoke_usb;
     end
   endtask
 
-  // Clocks and resets
+  // Clocks and resets. The bridge can stop usb_clk.
   logic usb_clk = 1'b0;
   logic core_clk = 1'b0;
   logic ctrl_clk = 1'b0;
+  logic usb_running = 1'b1;
 
-  always #5.0   usb_clk  = ~usb_clk;
+  always #5.0   usb_clk  = usb_running && !usb_clk;
   always #7.692 core_clk = ~core_clk;
   always #10.0  ctrl_clk = ~ctrl_clk;
 
@@ -594,6 +595,10 @@ module smoke_usb;
     end \
     check(condition, what);
 
+  // Reset both sides of the FIFOs with the usb reset at a loss of usb_clk,
+  // which must fail the word accounts
+  bit both_reset_at_loss;
+
   int step_truncations;
   int step_seq;
   int step_discards;
@@ -604,6 +609,9 @@ module smoke_usb;
   int step_words;
   logic [12:0] control_outputs;
   initial begin
+    both_reset_at_loss = $test$plusargs("both_reset_at_loss");
+    if (both_reset_at_loss)
+      $display("smoke_usb: both_reset asserted with the usb reset at the loss of usb_clk");
     $display("smoke_usb: power-up");
     repeat (5) @(posedge ctrl_clk);
     both_reset <= 1'b0;
@@ -835,6 +843,63 @@ module smoke_usb;
     `WAIT_FOR("packet after the reset with the report queued", 20000, next_seq >= core_seq)
     check(upstream_discards == step_discards + 1, "one report for both resets");
     check_accounts("reset with the report in the transmit queue");
+
+    // Stop usb_clk and reset the usb side without a quiesce, as the reset
+    // controller does when the usb PLL loses lock in a bridge reset. A packet
+    // and a reply wait in the FIFOs and the bridge, and a whole command waits
+    // in the command FIFO.
+    $display("smoke_usb: usb reset with usb_clk stopped and words in every FIFO");
+    while (host_head != host_tail)
+      @(posedge usb_clk);
+    @(posedge usb_clk);
+    stall_left = 1 << 30;
+    step_seq = core_seq;
+    step_resyncs = resyncs;
+    core_packet(256, -1);
+    host_command(1, 3, 16'h0500, 1'b0);
+    `WAIT_FOR("queues full before usb_clk stops", 20000,
+              bridge.queue_full && bridge.framer.intake[0].stored == 2
+              && bridge.framer.intake[1].stored == 2)
+    ctrl_limit = ctrl_taken;
+    step_replies = replies_ok;
+    host_command(1, 0, 16'h0501, 1'b1);
+    `WAIT_FOR("a whole command waits in the command FIFO", 20000, cmd_valid)
+    step_discards = upstream_discards;
+    step_reply_discards = discarded[1];
+
+    usb_running = 1'b0;
+    #50;
+    usb_rst = 1'b1;
+    if (both_reset_at_loss)
+      both_reset = 1'b1;
+    #100;
+    check(usb_wr_n && usb_rd_n && usb_oe_n && !drive, "bridge drives nothing in reset with usb_clk stopped");
+    #4000;
+    usb_running = 1'b1;
+    repeat (20) @(posedge usb_clk);
+    usb_rst <= 1'b0;
+    both_reset <= 1'b0;
+    stall_left = 0;
+    seq_unknown = 1'b1;
+    ctrl_limit = 1 << 30;
+
+    `WAIT_FOR("USB_RESYNC after usb_clk returns", 40000, resyncs >= step_resyncs + 1)
+    check(replies_ok == step_replies, "no reply ahead of USB_RESYNC");
+    `WAIT_FOR("reply to the command held across the reset", 20000, replies_ok >= step_replies + 1)
+    check(discarded[1] == step_reply_discards + 8 && replies_at_discard == step_replies,
+          $sformatf("stopped clock: the lost reply counted whole, 8 words, ahead of the next reply (%0d)",
+                    discarded[1] - step_reply_discards));
+    step_packets = data_packets;
+    core_packet(10, -1);
+    `WAIT_FOR("packet after usb_clk returns", 20000, next_seq >= step_seq + 2)
+    check(upstream_discards == step_discards + 2 && last_discard[0] == 514 && packets_at_discard == step_packets,
+          $sformatf("stopped clock: the lost packet counted whole, 514 words, ahead of the next packet (%0d)",
+                    last_discard[0]));
+    repeat (600) @(posedge usb_clk);
+    step_replies = replies_ok;
+    host_command(1, 0, 16'h0502, 1'b1);
+    `WAIT_FOR("reply to a command after usb_clk returns", 20000, replies_ok >= step_replies + 1)
+    check_accounts("usb reset with usb_clk stopped");
 
     $display("smoke_usb: ctrl reset in a command");
     ctrl_taken = 0;
