@@ -428,7 +428,9 @@ module adc_receiver #(
   assign winner_votes = high_votes > low_votes ? high_votes : low_votes;
 
   // Report the winner. Quadrants 1 and 2 keep the change at least a quarter
-  // period from core, quadrants 0 and 3 from core_180.
+  // period from core, quadrants 0 and 3 from core_180. A calibration result
+  // stores the edge away from its winner, and edge_select still holds the
+  // edge before it, so that result raises no warning.
   logic winner_near_core;
 
   assign winner_near_core = winner[1] == winner[0];
@@ -448,7 +450,7 @@ module adc_receiver #(
         calibrate_done <= pair_calibrate;
         if (pair_calibrate)
           calibrate_edge <= winner_near_core;
-        phase_warning  <= pair_clean && reading && winner_near_core != edge_select;
+        phase_warning  <= pair_clean && reading && !pair_calibrate && winner_near_core != edge_select;
       end
       if (!reading)
         phase_warning <= 1'b0;

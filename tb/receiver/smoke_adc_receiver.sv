@@ -200,6 +200,14 @@ module smoke_adc_receiver #(
     .fifo_error     (fifo_error)
   );
 
+  // Store the calibrated edge one core cycle after calibrate_done, as the
+  // RX_PHASE register of the core does. Off, the edge stays as written.
+  logic edge_register = 1'b0;
+
+  always @(posedge clk_core)
+    if (edge_register && calibrate_done)
+      edge_select <= calibrate_edge;
+
   // Note the core edge count at every FCO boundary, by frame value
   int core_edges = 0;
   int boundary_edges [16384];
@@ -258,6 +266,22 @@ module smoke_adc_receiver #(
     #1 calibrate = 1'b0;
     while (!calibrate_done)
       @(posedge clk_core);
+    #1;
+  endtask
+
+  // Wait for the window result that follows a calibration result, counting
+  // the cycles in which the phase warning is high until then
+  int warning_cycles;
+
+  task automatic next_window;
+    warning_cycles = 0;
+    repeat (WINDOW_CYCLES - 8) begin
+      @(posedge clk_core);
+      #1;
+      if (phase_warning)
+        warning_cycles++;
+    end
+    core_cycles(16);
     #1;
   endtask
 
@@ -391,10 +415,34 @@ module smoke_adc_receiver #(
       check(result == reference, $sformatf("%s reset %0d latency equals the first", label, i));
     end
     run_calibration();
+    next_window();
     if (near_boundary(offset, 1) || near_boundary(offset, 3))
       $display("%s: phase warning %0d next to both edges", label, phase_warning);
     else
       check(!phase_warning, {label, " no phase warning on the stored edge"});
+  endtask
+
+  // Calibrate with the winning quadrant next to the stored edge, so that the
+  // calibration moves the edge. The warning is set before, by a window
+  // result against the old edge, and must stay clear from the calibration
+  // result on, because the window after it compares with the new edge.
+  task automatic move_stored_edge(input string label, input logic [1:0] quadrant);
+    logic old_edge;
+    old_edge = edge_select;
+    core_cycles(2 * WINDOW_CYCLES + 40);
+    $display("%s: window result quadrant %0d, warning %0d, %s stored", label, phase_quadrant,
+             phase_warning, edge_name(old_edge));
+    check(phase_quadrant == quadrant && phase_warning, {label, " window result warns against the stored edge"});
+    run_calibration();
+    $display("%s: calibration picks %s, warning %0d", label, edge_name(calibrate_edge), phase_warning);
+    check(calibrate_edge == !old_edge, {label, " calibration picks the other edge"});
+    check(!phase_warning, {label, " calibration result raises no phase warning"});
+    next_window();
+    $display("%s: %s stored, warning high for %0d cycles, next window quadrant %0d, warning %0d", label,
+             edge_name(edge_select), warning_cycles, phase_quadrant, phase_warning);
+    check(warning_cycles == 0, {label, " no phase warning up to the next window result"});
+    check(phase_quadrant == quadrant && !phase_warning,
+          {label, " next window result compares with the new edge"});
   endtask
 
   // Step the input delays to a target and compare every line with the count
@@ -547,11 +595,23 @@ module smoke_adc_receiver #(
     edge_select = 1'b1;
     realign(ok);
     run_calibration();
+    next_window();
     check(phase_warning, "core_180 stored in quadrant 1 gives a phase warning");
     edge_select = 1'b0;
     realign(ok);
     run_calibration();
+    next_window();
     check(!phase_warning, "core stored in quadrant 1 clears the phase warning");
+
+    // Calibrate in quadrant 3 with core stored, then in quadrant 1 with the
+    // core_180 that the first calibration stored
+    $display("calibrations that move the stored edge");
+    edge_register = 1'b1;
+    place_rx_edge(3.5 * QUARTER, 1000.0, offset);
+    move_stored_edge("quadrant 3, core stored", 2'd3);
+    place_rx_edge(1.5 * QUARTER, 1000.0, offset);
+    move_stored_edge("quadrant 1, core_180 stored", 2'd1);
+    edge_register = 1'b0;
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
@@ -593,7 +653,7 @@ module smoke_adc_receiver #(
 
   // Stop a hung run
   initial begin
-    #($test$plusargs("sweep") ? 50 * (46.2 * WINDOW_CYCLES + 25000.0) : 16.0 * 15.4 * WINDOW_CYCLES + 4.0e5);
+    #($test$plusargs("sweep") ? 50 * (61.6 * WINDOW_CYCLES + 25000.0) : 32.0 * 15.4 * WINDOW_CYCLES + 4.0e5);
     $display("smoke_adc_receiver: time-out");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
