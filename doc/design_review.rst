@@ -10,7 +10,8 @@ U1 and D1 from the place and route runs and the interface budgets. Rows G1 to G6
 from a reading of release 1.0 and rows L1 to L5 from the review of the release 1.1
 change (pixel counters, list blocks and the list stall limit). Rows H1 to H6 come from
 a reading of release 1.1, and rows M1 to M4 and N1 to N6 from the review of the release
-1.2 change (SCA mapping and closure on every seed). A cell that says "not yet
+1.2 change (SCA mapping and closure on every seed). Rows P1 to P4 come from driving the
+release 1.2 image at its ports and comparing the output with the specifications. A cell that says "not yet
 covered" names a test that does not exist yet.
 
 .. list-table::
@@ -571,3 +572,38 @@ covered" names a test that does not exist yet.
        clear of run control writes every window off.
      - ``make core-smoke`` (every window reads off after each of two core resets),
        ``make test-histogram`` (windows off, every run bin)
+   * - P1
+     - A bridge reset while a 256-register write is being made: the write makes part of
+       its accesses, its reply is emptied with the reply FIFO and the rest of it is
+       dropped after the reset, so the host never learns which accesses were made.
+     - high
+     - A usb reset of any source resets only the usb side of the command, reply and
+       upstream FIFOs, as the software usb reset does. A command received whole is made
+       whole and answered after ``USB_RESYNC``. Reset control quiesces a usb or core
+       domain whose PLL lost lock for 8 control cycles before the reset asserts, so the
+       bridge word counts stay exact when the PLL output still runs.
+     - scenario bridge_write (three stop points), ``make usb-smoke`` (stopped clock
+       with a command, a reply and a packet waiting), ``make usb-smoke-both-reset``,
+       ``make smoke-ctrl`` (lock losses with the usb clock running and stopped)
+   * - P2
+     - A bridge reset inside an 8,222-word pixel record loses thousands of words of the
+       record without a count, because the loss of usb lock empties the upstream FIFO.
+     - high
+     - As P1. The reader drops the rest of the cut record and counts it in
+       ``UPSTREAM_DISCARD``.
+     - scenario bridge_record (two cut points), scenario p
+   * - P3
+     - A calibration that changes the stored capture edge raises the phase warning,
+       because the winner is compared with the edge before the calibration, and the
+       warning then holds for the next 4,096-cycle window.
+     - medium
+     - A calibration result raises no warning. The next window compares its winner with
+       the edge just stored.
+     - scenario cal_edge, ``make smoke-receiver``
+   * - P4
+     - Two rows of the crossing table name a core to receive clock crossing that the
+       design does not have, and the crossing check passed them as absent.
+     - low
+     - The rows are removed, the receiver restart is described as built, and the check
+       of a routed seed fails on a listed pair that its log does not report.
+     - ``make test-crossings``, ``make pnr-checks``

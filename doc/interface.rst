@@ -61,7 +61,8 @@ bytes, data bits 7:0 first, so a little-endian host reads it as one 32-bit word 
 from the FT600Q-FT601Q IC Datasheet, 245 synchronous FIFO mode). Every packet and every
 command starts with a header word whose bits 31:28 hold its type. The value
 ``0xF0000000`` is the fill word. Wherever a header is expected, a fill word is skipped,
-in both directions.
+in both directions. While the usb side is in reset, from configuration on, ``usb_wr_n``,
+``usb_rd_n`` and ``usb_oe_n`` are high and ``usb_data`` and ``usb_be`` are not driven.
 
 Inside the FPGA each FIFO word carries a first-word mark in a spare bit. After its own
 reset, each FIFO reader discards words up to the next marked word and reports the
@@ -90,9 +91,10 @@ Bits         Field   Meaning
 ===========  ======  ==========================================================
 
 A write command is followed by ``COUNT + 1`` data words. A read command has no data.
-Every command produces exactly one register reply packet. The accesses of one command
-are made in address order. The first access that fails ends the command, and the
-remaining accesses are not made.
+Every command produces exactly one register reply packet, except a command lost to a
+control reset or cut by a usb reset. The accesses of one command are made in address
+order. The first access that fails ends the command, and the remaining accesses are not
+made.
 
 Upstream packets
 ----------------
@@ -142,7 +144,8 @@ Code   Error         Cause
 5      DECODE        no register at the address
 6      READ_ONLY     write to a read-only register
 7      CUT           a write command ended by a new first word before its last data
-                     word, which can only follow a flush of the command FIFO
+                     word. This image does not produce it, because the command FIFO
+                     is emptied only together with a reset of the command reader.
 =====  ============  =================================================================
 
 A read reply always carries ``COUNT + 1`` data words, so its length is known before
@@ -271,6 +274,8 @@ The timestamp word of an event holds timestamp bits 31:0.
 TYPE   Marker    Energy word                                      Timestamp word
 =====  ========  ===============================================  ======================
 1      Rollover  bits 15:0 timestamp bits 47:32 after the change  timestamp bits 31:0
+                                                                  of the cycle in which
+                                                                  bit 32 changed, so 0
 2      Gap       bits 28:21 sync count bits 7:0, bits 15:0        records dropped,
                  timestamp bits 47:32, both of the cycle in       saturating
                  which it is written
@@ -421,7 +426,9 @@ Offset   Register          Access  Reset       Fields
                                                trig_in, 3 software), 6 software trigger
                                                (W1P), 25:16 TRACE_PRE
 0x05     TRACE_STATUS      RO      0           0 armed, 1 done, 2 readout active
-0x06     CH_CTRL           RW      1           0 enable
+0x06     CH_CTRL           RW      1           0 enable, latched at START. With 0 the
+                                               channel takes no trigger in the run. Its
+                                               live time and real time still count.
 0x08+8k  SLOW_SHAPE_k      RW      table       8:0 SLOW_RISE_k, 20:16 SLOW_GAP_k
 0x09+8k  SLOW_CAP_k        RW      table       8:0 SLOW_CAP_k
 0x0A+8k  SLOW_WIN_k        RW      table       9:0 SLOW_PRE_k, 24:16 SLOW_POST_k
@@ -490,7 +497,9 @@ timer and ``PIX_CTRL`` bit 2 in one cycle
 An advance less than 64 cycles after the   It waits and is taken 64 cycles after the
 previous one                               previous one. Up to 255 advances wait, and
                                            one more is dropped, which sets bit 8 of
-                                           ``RUN_STATUS``.
+                                           ``RUN_STATUS``. An advance that arrives in
+                                           the cycle in which a waiting one is taken
+                                           is counted after that take.
 An advance and ``STOP`` in one cycle, or   ``STOP`` closes the pixel. The advance and
 advances waiting at ``STOP``               every waiting advance are discarded, with no
                                            pixel marker and no ``pixel_adv_out`` pulse,

@@ -436,18 +436,11 @@ Cases the specification leaves open
 The model settles the following as shown. They are listed so that a testbench can
 tell a model choice from a rule of the specification.
 
-* The sync cycle has timestamp 0 and the new sync count. The sync marker carries the
-  value that cycle would have had without the sync. A clear by sync writes no rollover
-  marker.
-* At STOP no trigger is accepted, the counters stop, and the last pixel closes with
-  length STOP minus its advance cycle. Events already triggered are decided as usual
-  from the samples that follow. STOP writes no pixel marker.
+* A clear by sync writes no rollover marker.
 * Every advance restarts the dwell timer.
 * The live time of the last record ends at the STOP line of the stimulus. The design
   sees STOP a few cycles away from that line, so a testbench adds the same offset to the
   last record's word 3 and live times that it adds to ``LIVE_TIME``.
-* ``HIST_OVER`` counts an event once when its bin lies beyond either spectrum, and in
-  SCA mode only when its run bin lies beyond the run spectrum.
 * At run start the round robin of the arbiter begins after channel 0, as in the RTL
   after ``run_start``, so the order between channels is the design's.
 

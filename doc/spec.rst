@@ -174,26 +174,32 @@ quadrant becomes one adjacent to the stored edge (0 or 3 for ``core``, 1 or 2 fo
 ``core_180``) it sets ``RX_CORE_STATUS`` phase warning so that you can recalibrate
 between runs.
 
-For a given board phase and stored edge, the latency from the FCO frame boundary to
-the core sample is fixed. In the receiver phase sweep it is 11 core cycles plus
+For a given board phase and stored edge, the latency from the FCO frame boundary at
+the balls to the channel is fixed. It is counted from the first core edge after the
+boundary of the frame that carries ``x[p]`` to the core edge of cycle ``p``, at which
+the channel takes ``x[p]``. In the receiver phase sweep it is 11 core cycles plus
 ``RX_DELAY`` (0 to 7) with ``core`` stored. With ``core_180`` stored it is 10 plus
-``RX_DELAY`` when the boundary falls about 0.4 to 5.0 ns after a core edge and 11 plus
-``RX_DELAY`` otherwise, so the count steps where the time latency is continuous. Calibration with a pulser split to a
-channel of each ADC sets ``RX_DELAY`` of each ADC so that both meet one target
-latency.
+``RX_DELAY`` when the boundary falls up to about 5.0 ns after a core edge and 11 plus
+``RX_DELAY`` otherwise, so the count steps where the time latency is continuous.
+Calibration with a pulser split to a channel of each ADC sets ``RX_DELAY`` of each ADC
+so that both meet one target latency.
 
 Inhibit alignment
 -----------------
 
 Each reset-inhibit input is synchronized through two flops, inverted when
 ``INH_CFG.POLARITY`` is set, delayed by ``INH_DELAY`` (0 to 63) cycles, and stretched.
-A pin level sampled together with ``x[p]`` therefore reaches ``inh`` in cycle
-``p + 2 + INH_DELAY``.
-The aligned inhibit ``inh[n]`` is asserted while the delayed input is asserted and for
-``INH_HOLD`` (0 to 1023) cycles after it deasserts. Loss of alignment on the channel's
-ADC, and every cycle before the first ``2 * 256 + 31`` cycles after run start, count as
-inhibit. While ``inh[n]`` is asserted no trigger is accepted, and the cycle counts as
-dead time.
+A level present at the inhibit ball at the core edge of cycle ``p`` (see Deterministic
+latency) reaches ``inh`` in cycle ``p + 2 + INH_DELAY``. The aligned inhibit ``inh[n]``
+is asserted while the delayed input is asserted and for ``INH_HOLD`` (0 to 1023) cycles
+after it deasserts. Loss of alignment on the channel's ADC, and every cycle before the
+first ``2 * 256 + 31`` cycles after run start, count as inhibit.
+
+The gate (see Run control and timing lines) acts as a level, without ``INH_DELAY`` and
+``INH_HOLD``. A gate level present at the ball at the core edge of cycle ``p`` reaches
+``inh`` in cycle ``p + 3``.
+
+While ``inh[n]`` is asserted no trigger is accepted, and the cycle counts as dead time.
 
 Fast channel
 ------------
@@ -226,7 +232,7 @@ constant-fraction condition is::
     cf_ok[n] = 256 * F[n-D] >= f * F[n]
 
 The constant-fraction time ``t`` of a trigger at cycle ``n0`` is the first ``n >= n0``
-with ``cf_ok[n]``, searched while the channel is not yet re-armed and no later than
+with ``cf_ok[n]``, searched up to and excluding its re-arm cycle and no later than
 ``n0 + 2*Rf + Gf``. If none is found, ``t = min(n0 + Rf, e)``, where ``e`` is the last
 cycle searched, and the event carries the ``NO_CF`` flag. So ``t`` always lies before
 the next trigger. For a linear rise, ``D = Rf/2`` and
@@ -313,8 +319,9 @@ Baseline
 ~~~~~~~~
 
 A cycle is busy when ``inh`` is asserted, when the channel is disarmed (from a trigger
-cycle up to its re-arm cycle), or when the run is not running. Each filter keeps three
-exponential averages ``B_k,j`` (``j`` = 0 short, 1 middle, 2 long) of its own output.
+cycle up to and excluding its re-arm cycle), or when the run is not running. Each
+filter keeps three exponential averages ``B_k,j`` (``j`` = 0 short, 1 middle, 2 long)
+of its own output.
 They are signed 32-bit values with 10 fraction bits, zero at run start. The twelve
 averages of a channel take turns, so that one adder serves them all. Average ``(k, j)``
 owns slot ``s = 3k + j`` and can change only in the cycles with ``n mod 12 = s``::
@@ -400,8 +407,9 @@ Binning
 An accepted event with energy ``E`` increments bin ``E >> PIX_SHIFT`` of the pixel
 spectrum (2,048 bins of 16 bits) and bin ``E >> RUN_SHIFT`` of the run spectrum (4,096
 bins of 32 bits). ``PIX_SHIFT`` and ``RUN_SHIFT`` are 0 to 5. An energy whose bin lies
-beyond the last bin increments no bin and is counted in ``HIST_OVER``. Counts saturate
-at 65,535 and 2^32-1 and never wrap.
+beyond the last bin of a spectrum increments no bin of that spectrum. ``HIST_OVER``
+counts the event once when its bin lies beyond either spectrum, and in SCA mode only
+beyond the run spectrum. Counts saturate at 65,535 and 2^32-1 and never wrap.
 
 Forwarding
 ~~~~~~~~~~
@@ -528,8 +536,7 @@ both sets. An overrun pixel shares the bank of the current pixel, so a ``MERGED`
 carries the sums of the window counts too.
 
 In SCA mode the output count counts accepted events whose run spectrum increment is
-made or whose run bin lies beyond the last bin, and ``HIST_OVER`` counts energies beyond
-the last run spectrum bin only.
+made or whose run bin lies beyond the last bin.
 
 The record drains at close to one word per cycle. After the end of the swap hold, the
 readout sends the record within 1,024 cycles, so before the next advance at the
@@ -704,8 +711,10 @@ Run control and timing lines
 
 The timestamp is a 48-bit count of core cycles common to all channels. It counts from
 run start, and a sync input during a run clears it and increments the 16-bit sync
-count. The pixel number is 32 bits and counts advances from zero at run start. An
-advance comes from ``pixel_adv_in`` (rising edge, when ``PIX_CTRL.EXT`` is set) or from
+count. A sync in cycle ``n`` gives cycle ``n`` the timestamp 0 and the new sync count.
+Its sync marker carries the timestamp that cycle ``n`` would have had without the sync.
+The pixel number is 32 bits and counts advances from zero at run start. An advance
+comes from ``pixel_adv_in`` (rising edge, when ``PIX_CTRL.EXT`` is set) or from
 the dwell timer (``PIX_DWELL`` cycles, when ``PIX_CTRL.TIMER`` is set). Advances are
 taken at least 64 cycles apart. One that comes sooner waits in a count of up to 255
 and is taken 64 cycles after the previous one, or dropped with ``RUN_STATUS`` bit 8 set
@@ -719,12 +728,16 @@ two flops and an edge detector, so its latency is 3 cycles.
 
 A run starts with ``RUN_CTRL.START``. The delay lines are cleared (512 cycles),
 parameters are latched, the timestamp, pixel number, sync count and counters are
-cleared, and processing begins. ``RUN_CTRL.STOP`` ends the run. From the STOP cycle on no trigger is
-accepted and the counters stop. Events already triggered are decided as usual from
-the samples that follow, and their increments go to the bank of their pixel tag. The
-current pixel is closed as if an advance had arrived, without a pixel marker, so its
-record is produced. An advance taken in the STOP cycle and every advance still waiting
-at STOP are discarded, and ``RUN_STATUS`` bit 9 is set, so you can tell that the last
+cleared, and processing begins. ``RUN_CTRL.STOP`` ends the run.
+
+From the STOP cycle on no trigger is accepted, and the live time, real time and input
+count stop. An event that triggered before STOP is decided as usual from the samples
+that follow. It is counted in ``OUTPUT_COUNT`` or its reject counter and in the pixel
+counters of its pixel tag, and its increments go to the bank of that tag. The current
+pixel is closed as if an advance had arrived, without a pixel marker, so its record is
+produced. The STOP cycle belongs to no pixel, so the pixel lengths of a run add up to
+``REAL_TIME``. An advance taken in the STOP cycle and every advance still waiting at
+STOP are discarded, and ``RUN_STATUS`` bit 9 is set, so you can tell that the last
 record holds cycles that an advance would have given to a further pixel.
 
 Resets of one domain
@@ -736,9 +749,9 @@ is in reset. The detailed sequencing and the clock crossings are in ``doc/clocks
 =======  ===========================================================================
 Domain   What a reset of this domain alone does
 =======  ===========================================================================
-ctrl     Register bus, run control sequencing and SPI restart. Commands wait in the
-         command FIFO. The command reader discards up to the next marked first word
-         and reports the count in a status packet.
+ctrl     Register bus, run control sequencing and SPI restart. Commands waiting or
+         in execution are lost without a reply, and the bridge is reset.
+         ``COMMAND_DISCARD`` precedes the next reply.
 core     Channels, histograms, list and timestamp restart, then the 4,096-cycle clear.
          Register accesses to core end with an error. The upstream FIFO accepts
          nothing new. A packet cut by the reset is padded by the usb side and followed
@@ -746,7 +759,8 @@ core     Channels, histograms, list and timestamp restart, then the 4,096-cycle 
 rx_a/b   That ADC's four channels are inhibited and flagged, and realignment starts.
          The other ADC runs on.
 usb      Bridge state machines restart. Upstream data waits in the FIFOs and list
-         overflow is counted. The usb side sends a resynchronization run before any
-         packet and ignores host words until the host sends one (interface
-         specification, framing).
+         overflow is counted. Commands that had crossed the bridge whole are executed
+         and answered. The usb side sends a resynchronization run before any packet
+         and ignores host words until the host sends one (interface specification,
+         framing).
 =======  ===========================================================================

@@ -69,11 +69,11 @@ between checkouts. Stages are redone when the content of their inputs changes.
 
 ## Status
 
-Release 1.2 is commit 049ae53 (`CHANGELOG.md`). Every figure below is of that commit
+Release 1.2 is commit 85a6ff9 (`CHANGELOG.md`). Every figure below is of that commit
 unless another is named. `make release` was run once on this machine from a clean
 clone of it with an empty build folder, and `runs/release/release_1.2.md` records each
 result. It ended with 11 passed, 1 failed: `make pnr-seeds` fails on the project's release rule only because seed 4 did not route within the 80 minutes of a seed (Open, below). The pins and I/O standards are those of
-release 1.0 (`git diff c0f518e 049ae53 -- constraints/ballast.lpf` is empty).
+release 1.0 (`git diff c0f518e 85a6ff9 -- constraints/ballast.lpf` is empty).
 
 ### Met
 
