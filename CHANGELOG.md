@@ -1,5 +1,27 @@
 # Change log
 
+## Release 1.3
+
+Commit fb0949d. The README gives what is met and what is open on this commit, with
+the run behind each figure; `make release` was run once from a clean clone of it
+(`runs/release/release_1.3.md`). The pins and I/O standards are those of release 1.0.
+
+- A usb reset of any source (loss of usb lock while the bridge is in reset, software,
+  quiesce timeout) resets only the usb side of the command, reply and upstream FIFOs,
+  so every word written into the upstream and reply FIFOs reaches the host or is
+  counted in `UPSTREAM_DISCARD`, and a command received whole is executed and
+  answered after `USB_RESYNC`. A core reset of any source leaves the upstream FIFO's
+  read side alone. Both pointers are cleared only at configuration and, for the
+  command and reply FIFOs, with a control reset.
+- A core or usb PLL that loses lock gets its domain's quiesce 8 control cycles before
+  its reset.
+- A calibration no longer raises the phase warning when it changes the stored edge.
+- The crossing table loses two rows that named no crossing, and the routed-seed check
+  fails on a listed pair that a seed does not report.
+- Specification: STOP and pixel counters, sync timestamp, binning beyond the last bin,
+  re-arm cycle, gate alignment, latency reference edges, control reset, `CH_CTRL`,
+  bridge pins in reset.
+
 ## Release 1.2
 
 Commit 85a6ff9. The README gives what is met and what is open on this commit,

@@ -69,11 +69,20 @@ between checkouts. Stages are redone when the content of their inputs changes.
 
 ## Status
 
-Release 1.2 is commit 85a6ff9 (`CHANGELOG.md`). Every figure below is of that commit
-unless another is named. `make release` was run once on this machine from a clean
-clone of it with an empty build folder, and `runs/release/release_1.2.md` records each
-result. It ended with 11 passed, 1 failed: `make pnr-seeds` fails on the project's release rule only because seed 4 did not route within the 80 minutes of a seed (Open, below). The pins and I/O standards are those of
-release 1.0 (`git diff c0f518e 85a6ff9 -- constraints/ballast.lpf` is empty).
+Release 1.3 is commit fb0949d (`CHANGELOG.md`). `make release` was run once on this
+machine from a clean clone of it with an empty build folder, and
+`runs/release/release_1.3.md` records each result. It ended with 11 passed, 1 failed:
+`make pnr-seeds` fails the project's release rule because seed 1 misses the core clock
+(62.72 MHz) and seed 4 did not route within its 80 minutes (Open, below). Figures of
+release 1.3 name that record; the other figures below are of release 1.2, commit
+85a6ff9, unless another is named. The pins and I/O standards are those of release 1.0
+(`git diff c0f518e fb0949d -- constraints/ballast.lpf` is empty).
+
+Release 1.3 on the committed seed 2: core 72.99, usb 120.41, rx_a 83.06, rx_b 123.44,
+ctrl 120.16 MHz, least margin 12.3%, hold met up to 0.205 ns of skew, crossings 18/0
+with every listed pair reported, receive spread passed. Seed 3 meets every clock too.
+Rate runs 9 passed, 0 failed; coverage 97.9% of 3,597 lines; four-state 29/0; netlist
+83/0; 71,871 of 83,640 logic cells after packing (85.9%).
 
 ### Met
 
@@ -117,6 +126,7 @@ release 1.0 (`git diff c0f518e 85a6ff9 -- constraints/ballast.lpf` is empty).
 
 | Item | State | Where |
 |---|---|---|
+| Committed seed and two others meet every clock (release 1.3) | seeds 2 and 3 meet; seed 1 core 62.72 MHz against 65; seed 4 not routed in 80 minutes | `runs/release/release_1.3.md` |
 | Every seed of 1 to 4 routed within the time limit (H1) | seeds 1, 2 and 3 routed in 61, 77 and 62 minutes; seed 4 stopped at 80 minutes with 32,183 arcs left | `runs/pnr/release_1.2_seeds.md`, `runs/pnr/diagnosis_1.2.md` |
 | LUT estimate | 67,674 LUT sites against 46,800 (1.45); 71,820 of 83,640 logic cells after packing (85.9%) | `runs/utilization/record.md` |
 | Block RAM | 196 of 208 used against 144 planned | `runs/utilization/record.md` |
@@ -192,9 +202,13 @@ release 1.0 (`git diff c0f518e 85a6ff9 -- constraints/ballast.lpf` is empty).
   so its drop counts are estimates. The model estimates when a full record leaves the
   record queue, so with the upstream FIFO full at the end of a swap hold the design can
   drop one more short record than the model. The model repeats the RTL latencies.
-- A usb reset that follows a loss of lock of `pll_usb` is not quiesced, so
-  `UPSTREAM_DISCARD` can miss the words inside the bridge in that case. The bridge
-  loses two cycles each time TXE_N returns, which the list stall budget counts. The
+- A core or usb PLL that loses lock is quiesced for a fixed 8 control cycles
+  (160 ns) before its reset, not until an acknowledge. A PLL output that keeps running
+  but slower than about 36 MHz (usb) or 29 MHz (core) could still move a word as the
+  reset asserts, and the count could then be one word off. The case of a lock lost
+  while the control domain is itself in reset, where the lock holds the reset without
+  a quiesce, is not tested. The bridge loses two cycles each time TXE_N returns, which
+  the list stall budget counts. The
   usb bridge out-of-context figure fell from 166.47 to 145.88 MHz with the owed
   counts.
 - `histogram-formal` (300 s per proof task) and `core-budget-selfcheck` (120 s per
@@ -207,9 +221,15 @@ release 1.0 (`git diff c0f518e 85a6ff9 -- constraints/ballast.lpf` is empty).
   so with the top-level testbench's constant phase drift a run longer than about 17 ms
   corrupts ADC A; the rate runs drift 1 fs per frame for that reason.
 - After a ctrl PLL loss with a reply in flight, the cut reply is padded only when the
-  next reply starts (found by reading `usb_framer`, not tested). After a usb PLL loss
-  inside a pixel record, the rest of the record is skipped after the 16,384-word fill
-  run, and a pixel advance in that time is flagged as an overrun.
+  next reply starts (found by reading `usb_framer`, not tested). A control reset
+  empties the command and reply FIFOs, so replies waiting there are lost without a
+  count, as the functional specification allows for that reset. After a usb reset
+  inside a pixel record, the rest of the record is dropped and counted after the
+  16,384-word fill run, and a pixel advance in that time is flagged as an overrun.
+- Error code 7 (`CUT`) is no longer produced, because the command FIFO is emptied only
+  with a reset of its reader. `reg_master` keeps the case, and no test reaches it.
+- The bridge scenarios stop the bridge clock at five fixed points (three in a register
+  write, two in a pixel record), not at random ones.
 - `upstream_fifo` stores a restart entry on every core cycle while the core reset is
   held with quiesce low; the reader skips them. After a restart entry the upstream
   FIFO can give one cycle without a word. A bus timeout shorter than the core's answer
