@@ -228,6 +228,11 @@ Rate runs 9 passed, 0 failed; coverage 97.9% of 3,597 lines; four-state 29/0; ne
   16,384-word fill run, and a pixel advance in that time is flagged as an overrun.
 - Error code 7 (`CUT`) is no longer produced, because the command FIFO is emptied only
   with a reset of its reader. `reg_master` keeps the case, and no test reaches it.
+- `make test-top-full` on the 1.3 RTL with a longer simulation limit gave 2,421 passed,
+  1 failed: in scenario q, after the full scenario c and scenario p, the rx_b reset
+  check read `RUN_STATUS` 0xff. The cause was not isolated. Scenario q runs only in
+  that target, not in CI, and the target as defined stops at its 20 ms watchdog in
+  scenario c.
 - The bridge scenarios stop the bridge clock at five fixed points (three in a register
   write, two in a pixel record), not at random ones.
 - `upstream_fifo` stores a restart entry on every core cycle while the core reset is
