@@ -406,7 +406,11 @@ START. ``PIX_DWELL`` below 2,048 is used as 2,048 and reads back as written.
 microsecond, and reads back as written. ``TRIG_OUT_MASK``, ``RX_DELAY``
 and ``RX_PHASE`` act at once, and ``TRACE_CTRL`` takes ``SOURCE`` and ``TRACE_PRE`` at
 each ARM. A read of ``TIMESTAMP_LO`` latches the upper bits for the next read of
-``TIMESTAMP_HI``, so read the two in that order.
+``TIMESTAMP_HI``, so read the two in that order. ``RUN_STATUS`` bits 7:0 of an ADC are
+set in every core cycle while its channels are lost, up to 256 core cycles after the
+first sample of the realigned ADC (functional specification, Loss and realignment). A
+clear written before then does not hold, so clear them after ``RX_ALIGN`` reads aligned
+and read them back.
 
 Core domain, per channel
 ~~~~~~~~~~~~~~~~~~~~~~~~

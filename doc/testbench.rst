@@ -18,7 +18,11 @@ Target                                Scenarios
 ``make test-top-extra``               f to o (CI)
 ``make test-top-counters``            r to v, bridge_write, bridge_record, cal_edge (CI, a
                                       lane of its own)
-``make test-top-full``                a, d, e, b, c with every ADC phase step, then p and q
+``make test-top-resets``              p and q (CI, a lane of its own)
+``make test-top-resets-selfcheck``    p and q with their faults planted, every listed check
+                                      must fail (CI, after ``test-top-resets``)
+``make test-top-full``                a, d, e, b, c with every ADC phase step, then p and q,
+                                      with a simulated time limit of 150 ms
 ``make test-top-extra-selfcheck``     f to o on bad inputs, every listed check must fail
 ``make test-top-counters-selfcheck``  the same scenarios with the faults of r to v planted,
                                       every listed check must fail
@@ -337,7 +341,7 @@ in the clock of the port, in the runs named under Run times.
      - The first core request comes in core cycle 23 in b and 14 in k and ends
        ``BUSY``. The first OK follows the 4,096-cycle clear.
    * - core, core PLL (PLL_LL) loses lock
-     - p, full run only, sample reference stopped for 2 us during a pixel drain
+     - p, sample reference stopped for 2 us during a pixel drain
      - 300 reads queued end with ``RESET``, then with ``BUSY`` from the first core
        request in core cycle 22, then OK with the reset value of ``TS_PRESET_LO``.
    * - usb, ``RESET_CTRL`` bit 3
@@ -347,17 +351,17 @@ in the clock of the port, in the runs named under Run times.
        fill words and the 512 host fill words, so the first command is written in
        usb cycle 22,901 in b and 17,446 in j.
    * - usb, usb PLL (PLL_UR) loses lock
-     - p (full run only) and bridge_record, inside a pixel record, and bridge_write,
+     - p and bridge_record, inside a pixel record, and bridge_write,
        during a register write
      - As for the software reset. The first command after the fill runs is written
        in usb cycle 17,427 in p and 16,918 in bridge_write. It is a ``SCRATCH`` read
        that ends OK with its earlier value in p and an ``ID`` read in bridge_write.
    * - rx_a, ``RESET_CTRL`` bit 1 or ``RX_CTRL`` bit 0
-     - q, full run only, in the ``cal`` run with 60 ``RX_ALIGN_A`` reads queued. The
+     - q, in the ``cal`` run with 60 ``RX_ALIGN_A`` reads queued. The
        setup and scenario c realign without reads queued.
      - The first rx_a request in rx cycle 18, ``RESET`` before it and OK from it on.
    * - rx_b, ``RESET_CTRL`` bit 2 or ``RX_CTRL`` bit 8
-     - q, full run only, as for rx_a
+     - q, as for rx_a
      - The first rx_b request in rx cycle 18, as for rx_a.
    * - rx_a, loss of alignment
      - b, DCO of ADC A stopped for 1,500 cycles mid-run
@@ -484,7 +488,9 @@ Self-checks
 when every check of its list fails. Scenarios f and l to v read their faults from a file in
 ``tests/cases/top`` when they run with ``+selfcheck``, one fault a line, and a line
 that does not parse fails the run. ``make test-top-counters-selfcheck`` does the same for
-scenarios r to v with the faults of ``counters_bad.txt``. On commit c6106fb, with the
+scenarios r to v with the faults of ``counters_bad.txt``, and
+``make test-top-resets-selfcheck`` for p and q with the faults of ``pll_losses_bad.txt``
+and ``receiver_resets_bad.txt``. On commit c6106fb, with the
 testbench changes of release 1.1 uncommitted, the first caught all 58 checks of its list
 and the second all 18 of its list, and ``make test-top-selfcheck`` caught both its
 corrupted list record and its corrupted extension word.
@@ -501,9 +507,9 @@ File                           Faults
                                allowed to end before the loss, the flushed write sent again,
                                an expected list record changed
 ``register_errors_bad.txt``    an expected list record of the closing pulser run changed
-``pll_losses_bad.txt``         an expected list record changed (scenario p, full run only)
-``receiver_resets_bad.txt``    expected list records of channels 0 and 4 changed (scenario q,
-                               full run only)
+``pll_losses_bad.txt``         an expected list record changed and the receiver loss flags
+                               left set after the core PLL loss (scenario p)
+``receiver_resets_bad.txt``    expected list records of channels 0 and 4 changed (scenario q)
 ``list_blocks_bad.txt``        the first block of scenario f one record longer than its start
                                level allows, 64 more block headers counted, the first pixel
                                header taken as two words short
@@ -540,9 +546,11 @@ scenario q (full run only)                  76 s          f7e3651      114 passe
 ==========================================  ============  ===========  =================
 
 The three runs on c6106fb ran side by side, with the testbench changes of release 1.1
-uncommitted. Scenarios p and q stay out of CI because ``test-top-extra`` already takes
-about nine minutes in a lane of its own, and ``test-top-counters`` about eight in
-another, beside the lane of ``test-top`` and its self-check.
+uncommitted. In ``.ci/run`` on an idle machine, with the testbench changes of the
+receiver loss flag clear uncommitted on f7a10b7 and the testbench already built,
+``make test-top-resets`` (p and q) took 164 s and ``make test-top-resets-selfcheck``
+186 s, against 413 s for ``make test-top-counters`` in the longest lane
+(``runs/release/ci.md``).
 
 Not covered
 -----------

@@ -2,17 +2,26 @@
 
 TB_TOP_DIR       := $(BUILD)/tb_top
 TB_TOP_CASES     := $(TB_TOP_DIR)/cases
-TB_TOP_TIMEOUT   ?= 900
+# Wall-clock limits of the CI runs. The testbench stops itself at its simulated time
+# limit; these only stop a hung process. They are about six times the wall time of
+# each run on an idle 15-core machine, since CI on a busy host has taken 2.5 times as
+# long (runs/release/ci.md).
+TB_TOP_TIMEOUT   ?= 2700
 TB_TOP_FULL_TIMEOUT ?= 5400
 TB_TOP_SCENARIOS ?= a,d,e,b,c
 TB_TOP_FULL_SCENARIOS ?= a,d,e,b,c,p,q
+# simulated time limit of test-top-full: the full scenario c alone runs past the
+# testbench's default of 20 ms
+TB_TOP_FULL_SIM_US ?= 150000
 TB_TOP_SEED      ?= 1
 TB_TOP_EXTRA_SCENARIOS ?= f,g,h,i,j,k,l,m,n,o
-TB_TOP_EXTRA_TIMEOUT   ?= 900
+TB_TOP_EXTRA_TIMEOUT   ?= 2700
 TB_TOP_COUNTERS_SCENARIOS ?= r,s,t,u,v,bridge_write,bridge_record,cal_edge
-TB_TOP_COUNTERS_TIMEOUT   ?= 900
+TB_TOP_COUNTERS_TIMEOUT   ?= 2700
 TB_TOP_SCA_SCENARIOS ?= w,x,y,z,late
-TB_TOP_SCA_TIMEOUT   ?= 900
+TB_TOP_SCA_TIMEOUT   ?= 2700
+TB_TOP_RESETS_SCENARIOS ?= p,q
+TB_TOP_RESETS_TIMEOUT   ?= 2700
 TB_TOP_CORRUPT   ?=
 TB_TOP_COMMA     := ,
 
@@ -25,9 +34,11 @@ TB_TOP_VERILATOR := verilator --binary --timing -j 8 -O2 --output-groups 0 --out
                     --top-module tb_top -Itb/top
 
 .PHONY: tb-top-build tb-top-cases test-top test-top-full test-top-selfcheck test-top-extra \
-        test-top-extra-selfcheck test-top-counters test-top-counters-selfcheck test-top-sca test-top-sca-selfcheck
+        test-top-extra-selfcheck test-top-counters test-top-counters-selfcheck test-top-sca test-top-sca-selfcheck test-top-resets \
+        test-top-resets-selfcheck
 
-TESTS += test-top test-top-selfcheck test-top-extra test-top-counters test-top-sca test-top-sca-selfcheck
+TESTS += test-top test-top-selfcheck test-top-extra test-top-counters test-top-sca test-top-sca-selfcheck \
+         test-top-resets test-top-resets-selfcheck
 FULL  += test-top-full test-top-extra-selfcheck test-top-counters-selfcheck
 
 tb-top-build: $(TB_TOP_BIN)
@@ -171,7 +182,7 @@ test-top: $(TB_TOP_BIN) $(TB_TOP_RUN_INPUTS)
 	$(call tb_top_run,$(TB_TOP_LOG),$(TB_TOP_TIMEOUT),+scenarios=$(TB_TOP_SCENARIOS))
 
 test-top-full: $(TB_TOP_BIN) $(TB_TOP_CASE_FILES)
-	$(call tb_top_run,$(TB_TOP_DIR)/test-top-full.log,$(TB_TOP_FULL_TIMEOUT),+scenarios=$(TB_TOP_FULL_SCENARIOS) +full)
+	$(call tb_top_run,$(TB_TOP_DIR)/test-top-full.log,$(TB_TOP_FULL_TIMEOUT),+scenarios=$(TB_TOP_FULL_SCENARIOS) +full +timeout_us=$(TB_TOP_FULL_SIM_US))
 
 test-top-extra: $(TB_TOP_BIN) $(TB_TOP_CASES)/cal/expected/pixels.txt $(TB_TOP_CASES)/coincident/expected/pixels.txt \
         $(TB_TOP_EXTRA_CASE_FILES)
@@ -182,6 +193,10 @@ test-top-counters: $(TB_TOP_BIN) $(TB_TOP_CASES)/cal/expected/pixels.txt $(TB_TO
 
 test-top-sca: $(TB_TOP_BIN) $(TB_TOP_CASES)/cal/expected/pixels.txt $(TB_TOP_SCA_CASE_FILES)
 	$(call tb_top_run,$(TB_TOP_DIR)/test-top-sca.log,$(TB_TOP_SCA_TIMEOUT),+scenarios=$(TB_TOP_SCA_SCENARIOS))
+
+# PLL losses and receiver resets (scenarios p and q), which test-top-full also runs
+test-top-resets: $(TB_TOP_BIN) $(TB_TOP_CASE_FILES)
+	$(call tb_top_run,$(TB_TOP_DIR)/test-top-resets.log,$(TB_TOP_RESETS_TIMEOUT),+scenarios=$(TB_TOP_RESETS_SCENARIOS))
 
 # Checks that test-top-sca-selfcheck must see failing, with the faults planted
 # from tests/cases/top/sca_bad.txt
@@ -258,6 +273,27 @@ test-top-counters-selfcheck: $(TB_TOP_BIN) $(TB_TOP_CASES)/cal/expected/pixels.t
 	    else echo "NOT CAUGHT: $$name"; missing=$$((missing + 1)); fi; done; \
 	    if [ $$missing -ne 0 ]; then echo "test-top-counters-selfcheck: FAIL, $$missing bad inputs passed"; exit 1; fi
 	@echo "test-top-counters-selfcheck: pass, every bad input was caught"
+
+# Checks that test-top-resets-selfcheck must see failing, with the faults planted
+# from tests/cases/top/pll_losses_bad.txt and receiver_resets_bad.txt
+TB_TOP_RESETS_MUST_FAIL := \
+    "p usb PLL normal: list records of channel 0" \
+    "core PLL loss: RUN_STATUS bits 7:0 clear once the receivers have restarted" \
+    "rx_b reset: RUN_STATUS flags channels 4 to 7" \
+    "q cal: list records of channel 0" \
+    "q cal: list records of channel 4"
+
+test-top-resets-selfcheck: $(TB_TOP_BIN) $(TB_TOP_CASE_FILES) tests/cases/top/pll_losses_bad.txt \
+        tests/cases/top/receiver_resets_bad.txt
+	@echo "test-top-resets-selfcheck: running scenarios $(TB_TOP_RESETS_SCENARIOS) with planted faults, failures are expected"
+	@timeout $(TB_TOP_RESETS_TIMEOUT) $(TB_TOP_BIN) +cases=$(TB_TOP_CASES) +seed=$(TB_TOP_SEED) \
+	    +scenarios=$(TB_TOP_RESETS_SCENARIOS) +selfcheck > $(TB_TOP_DIR)/resets_selfcheck.log 2>&1; \
+	    echo "test-top-resets-selfcheck: exit status $$?"; tail -n 1 $(TB_TOP_DIR)/resets_selfcheck.log
+	@missing=0; for name in $(TB_TOP_RESETS_MUST_FAIL); do \
+	    if grep -Fq "FAIL: $$name" $(TB_TOP_DIR)/resets_selfcheck.log; then echo "caught: $$name"; \
+	    else echo "NOT CAUGHT: $$name"; missing=$$((missing + 1)); fi; done; \
+	    if [ $$missing -ne 0 ]; then echo "test-top-resets-selfcheck: FAIL, $$missing bad inputs passed"; exit 1; fi
+	@echo "test-top-resets-selfcheck: pass, every bad input was caught"
 
 # Checks that test-top-extra-selfcheck must see failing
 TB_TOP_EXTRA_MUST_FAIL := \

@@ -353,7 +353,7 @@
     register_write(RX_PHASE_A, phase_before & 32'h1);
     register_write(RX_CTRL, 32'h0000_0001);
     wait_aligned("cal_edge: ADC A realigned at its earlier phase");
-    register_write(RUN_STATUS, 32'hFF);
+    clear_lost_flags("cal_edge");
     register_write(RX_CORE_STATUS, 32'h3C);
     run_case("cal");
   endtask

@@ -509,8 +509,8 @@
     if (planted("status_bit9"))
       value[7] = 1'b0;
     check(value[7:0] == 8'hF0, "v rx_b loss: RUN_STATUS flags channels 4 to 7", $sformatf("%h", value));
-    register_write(RUN_STATUS, 32'hFF);
     check_protocol();
     wait_aligned("v rx_b loss: ADC B realigned");
+    clear_lost_flags("v rx_b loss");
     run_case("cal");
   endtask

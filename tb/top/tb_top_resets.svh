@@ -620,7 +620,7 @@
     check(value[15:0] == loss_before[15:0] && value[31:16] == loss_before[31:16] + 16'd1,
           "stopped rx_b: RX_LOSS_COUNT counts the loss once, and the stop during the settle time not again",
           $sformatf("%h, %h before", value, loss_before));
-    register_write(RUN_STATUS, 32'hFF);
+    clear_lost_flags("stopped rx_b");
     register_write(RX_CORE_STATUS, 32'h3C);
   endtask
 
@@ -670,8 +670,8 @@
     check(value[7:0] == 8'hF0, "rx_b reset: RUN_STATUS flags channels 4 to 7", $sformatf("%h", value));
     check_ports("F7 rx_b reset: the rx_b register target takes no request while rx_b is in reset",
                 1 << PORT_RX_B_TARGET);
-    register_write(RUN_STATUS, 32'hFF);
     wait_aligned("rx_b reset: ADC B realigned");
+    clear_lost_flags("rx_b reset");
 
     // rx_a reset during the pulser case, ADC B's channels compared
     ports_mark();
@@ -689,9 +689,9 @@
     check(value[7:0] == 8'h0F, "rx_a reset: RUN_STATUS flags channels 0 to 3", $sformatf("%h", value));
     check_ports("F7 rx_a reset: the rx_a register target takes no request while rx_a is in reset",
                 1 << PORT_RX_A_TARGET);
-    register_write(RUN_STATUS, 32'hFF);
-    register_write(RX_CORE_STATUS, 32'h3C);
     wait_aligned("rx_a reset: ADC A realigned");
+    clear_lost_flags("rx_a reset");
+    register_write(RX_CORE_STATUS, 32'h3C);
 
     // Both ADCs keep their calibrated latency
     run_case("cal");
@@ -948,7 +948,7 @@
     register_write(RX_DELAY, 32'(rx_delay_a) | (32'(rx_delay_b) << 8));
     register_write(RX_CTRL, 32'h0000_0101);
     wait_aligned("core PLL loss: both receivers realigned");
-    register_write(RUN_STATUS, 32'hFF);
+    clear_lost_flags("core PLL loss");
     register_write(RX_CORE_STATUS, 32'h3C);
     run_case("cal");
   endtask

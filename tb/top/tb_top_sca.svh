@@ -587,9 +587,9 @@
     check(flagged == 'hF0, "w: channels 4 to 7 flagged in the SCA records, 0 to 3 not", $sformatf("%02h", flagged));
     register_read(RUN_STATUS, value);
     check(value[7:0] == 8'hF0, "w: RUN_STATUS flags channels 4 to 7", $sformatf("%h", value));
-    register_write(RUN_STATUS, 32'hFF);
     check_protocol();
     wait_aligned("w: ADC B realigned");
+    clear_lost_flags("w");
     run_case("cal");
   endtask
 

@@ -43,6 +43,29 @@
     check(align_a[0] && align_b[0], what, $sformatf("RX_ALIGN A %h, B %h", align_a, align_b));
   endtask
 
+  // Clear the receiver loss flags of RUN_STATUS once both ADCs are aligned. A
+  // flag is set again in every cycle up to 256 core cycles after the first
+  // sample of the realigned ADC, so a clear is repeated until it holds.
+  task automatic clear_lost_flags(input string what);
+    logic [31:0] value;
+    longint      deadline;
+    int          writes;
+    deadline = ref_edges + 20000;
+    writes   = 0;
+    do begin
+      if (!planted("lost_flags_kept"))
+        register_write(RUN_STATUS, 32'hFF);
+      writes++;
+      register_read(RUN_STATUS, value);
+      if (value[7:0] != 8'h00)
+        wait_cycles(200);
+    end while (value[7:0] != 8'h00 && ref_edges < deadline);
+    if (writes > 1)
+      $display("%s: RUN_STATUS cleared after %0d writes", what, writes);
+    check(value[7:0] == 8'h00, {what, ": RUN_STATUS bits 7:0 clear once the receivers have restarted"},
+          $sformatf("%h", value));
+  endtask
+
   // Print the receiver state
   task automatic report_receivers(input string label);
     logic [31:0] values [5];
@@ -637,13 +660,13 @@
           $sformatf("%02h", flagged));
     register_read(RUN_STATUS, value);
     check(value[7:0] == 8'h0F, "rx_a loss: RUN_STATUS flags channels 0 to 3", $sformatf("%h", value));
-    register_write(RUN_STATUS, 32'hFF);
     register_read(16'h0021, value);
     check(value[15:0] >= 1 && value[31:16] == 0, "rx_a loss: RX_LOSS_COUNT counts ADC A only",
           $sformatf("%h", value));
     check_protocol();
     stall_chance = 0;
     wait_aligned("rx_a loss: ADC A realigned");
+    clear_lost_flags("rx_a loss");
     run_case("cal");
   endtask
 
@@ -786,7 +809,7 @@
     calibrate_edges("setup");
     scenario_tag = "setup";
     align_latency("setup", 1'b1);
-    register_write(RUN_STATUS, 32'hFF);
+    clear_lost_flags("setup");
     register_write(RX_CORE_STATUS, 32'h3C);
     if (wanted("a"))
       scenario_normal();

@@ -283,7 +283,7 @@
     check(value[15:0] == loss_before[15:0] && value[31:16] == loss_before[31:16] + 16'd1,
           "setup: RX_LOSS_COUNT counts one loss of ADC B and none of ADC A",
           $sformatf("%h, %h before", value, loss_before));
-    register_write(RUN_STATUS, 32'hFF);
+    clear_lost_flags("setup, ADC B power-down");
     register_write(RX_CORE_STATUS, 32'h3C);
 
     // The stored capture edge must give the calibrated latency again

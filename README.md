@@ -45,9 +45,9 @@ make ci
 `N passed, N failed`. It covers lint of every unit and of the whole image, the pin
 check, the reference model and its tests, the unit smoke tests, the channel and
 histogram testbenches against the model, the top-level testbench (`test-top`,
-`test-top-extra`, `test-top-counters` and `test-top-sca`), the formal checks, whole-image synthesis
-and a nextpnr pack, the clock crossing check and the planted faults
-(`tests/faults/faults.tsv`).
+`test-top-extra`, `test-top-counters`, `test-top-sca` and `test-top-resets`), the formal
+checks, whole-image synthesis and a nextpnr pack, the clock crossing check and the
+planted faults (`tests/faults/faults.tsv`).
 
 Full-size runs are outside CI:
 
@@ -228,11 +228,6 @@ Rate runs 9 passed, 0 failed; coverage 97.9% of 3,597 lines; four-state 29/0; ne
   16,384-word fill run, and a pixel advance in that time is flagged as an overrun.
 - Error code 7 (`CUT`) is no longer produced, because the command FIFO is emptied only
   with a reset of its reader. `reg_master` keeps the case, and no test reaches it.
-- `make test-top-full` on the 1.3 RTL with a longer simulation limit gave 2,421 passed,
-  1 failed: in scenario q, after the full scenario c and scenario p, the rx_b reset
-  check read `RUN_STATUS` 0xff. The cause was not isolated. Scenario q runs only in
-  that target, not in CI, and the target as defined stops at its 20 ms watchdog in
-  scenario c.
 - The bridge scenarios stop the bridge clock at five fixed points (three in a register
   write, two in a pixel record), not at random ones.
 - `upstream_fifo` stores a restart entry on every core cycle while the core reset is
@@ -240,8 +235,8 @@ Rate runs 9 passed, 0 failed; coverage 97.9% of 3,597 lines; four-state 29/0; ne
   FIFO can give one cycle without a word. A bus timeout shorter than the core's answer
   returns the core's reply.
 - The quiesce timeout and the abandon path of `reg_handshake` cannot be reached at the
-  top level; scenarios p and q run only in `make test-top-full` and are not counted in
-  the coverage.
+  top level; scenarios p and q (`make test-top-resets`) are not counted in the
+  coverage.
 - A run-spectrum clear during a run loses increments to bins it has not reached yet.
 - The phase warning of a receiver can come and go when the pointer change sits on a
   quadrant boundary. The event counters can lag by up to 8 cycles when read in a run.

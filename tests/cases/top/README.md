@@ -9,7 +9,8 @@ into `build/tb_top/cases/`, so no generated file is kept here. The commands are 
 
 You run the testbench with `make test-top` (CI scenarios a to e), `make test-top-extra` (CI
 scenarios f to o, on the same build), `make test-top-counters` (CI scenarios r to v, the pixel
-counters, list blocks and STOP), `make test-top-full` (every ADC phase step, then p and q) and
+counters, list blocks and STOP), `make test-top-resets` (CI scenarios p and q), `make test-top-full`
+(every ADC phase step, then p and q) and
 `make test-top-selfcheck`, which must fail on a corrupted expected list record and a corrupted
 extension word of pixel 0.
 `TB_TOP_SCENARIOS=a,e` and `TB_TOP_EXTRA_SCENARIOS=f,i` pick scenarios, and `TB_TOP_CORRUPT=1`
@@ -101,8 +102,8 @@ shifted by that amount.
 | m | trace capture from the own channel, any channel, `trig_in` and software, each at `TRACE_PRE` 0 and 1,023, against the stimulus and the model, an ARM during a readout and a readout of an untriggered capture | trace |
 | n | control PLL loss of lock in the `coincident` run with a register reply cut on its way up, a reply being written and an SPI frame cut: no port takes a transfer in reset, reads waiting at the bridge end OK with reset values, flushed commands never run, the cut reply padded and reported, the run exact | F7 |
 | o | register errors from every target, a broadcast write, an unknown operation, bus timeouts, an rx_b read cut by a DCO stop and a stop during the settle time, then the `cal` case exact | R5 |
-| p | usb PLL loss inside a pixel record and core PLL loss during a pixel drain, with reads queued behind the loss (full run only) | F7 |
-| q | rx_a and rx_b software resets alone in the `cal` run with 60 reads queued behind each, the other ADC's channels exact (full run only) | F7 |
+| p | usb PLL loss inside a pixel record and core PLL loss during a pixel drain, with reads queued behind the loss | F7 |
+| q | rx_a and rx_b software resets alone in the `cal` run with 60 reads queued behind each, the other ADC's channels exact | F7 |
 | r | gate low for part of every pixel and across two advances, inhibit pulses with their hold, the first pixel: every record and extension word against the model, the extension words summed over the run against `LIVE_TIME`, `INPUT_COUNT` and `OUTPUT_COUNT`, live time at most word 3, `RUN_STATUS` bit 9 clear | L4 |
 | s | advance in the run start, two advances 64 cycles apart and one 36 cycles later that waits, a sync in the merged pixel, advances every 8 cycles over STOP: every record against the model (a `MERGED` record of 11,000 cycles), `RUN_STATUS` bit 9 set and cleared by a write of 1 | L5, STOP |
 | t | dwell timer at 2,048 cycles with a host stall that holds the drain of pixel 0 past STOP: one `MERGED` record for pixels 1 to 12 and eleven `OVERRUN` records, every word against the model, live time at most word 3 | L5 |

@@ -1,0 +1,30 @@
+# CI run record
+
+`.ci/run` runs every lint and test target in lanes side by side. Each top-level
+testbench run has a wall-clock limit (`mk/tb_top.mk`) that only stops a hung process,
+since the testbench stops itself at its simulated time limit.
+
+## Commit f7a10b7
+
+CI on the CI host: 56 passed, 2 failed, 1,931 s. `test-top` and `test-top-counters`
+reached their 900 s wall-clock limit while still passing checks (scenario c and
+scenario bridge_record). The other lanes took about 2.4 times as long as on an idle
+machine (`test-top-sca` 797 s, `test-channel` 31 s).
+
+`.ci/run` on a clean clone of the same commit on an idle 15-core machine, empty `HOME`:
+58 passed, 0 failed, 859 s. `test-top` 367 s, `test-top-counters` 402 s,
+`test-top-extra` 341 s, `test-top-sca` 331 s, `test-top-sca-selfcheck` 317 s, testbench
+build about 6 minutes.
+
+## Change
+
+- The wall-clock limits of `test-top`, `test-top-extra`, `test-top-counters`,
+  `test-top-sca` and their self-checks went from 900 s to 2,700 s, about six times the
+  idle wall time of the longest.
+- Scenarios p and q (PLL losses, receiver resets) joined CI as `test-top-resets`, with
+  `test-top-resets-selfcheck` after it in a lane of its own.
+
+The run of the changed tree on the idle machine, with the testbench already built, took
+486 s: 60 passed, 0 failed, `test-top-resets` 164 s, `test-top-resets-selfcheck` 186 s,
+`test-top-counters` 413 s. The figures of the clean clone of the commit that carries
+these changes are in the README.
