@@ -45,5 +45,16 @@ compared with release 1.2 in this run. The routed crossings check now runs with
 - Line coverage: 97.9% of 3,597 lines (93.9% counting every point).
 - Four-state power-up run and netlist smoke test passed with their self-checks.
 
-No placement picture was committed for this run, and CI was not run on a clean clone of
-fb0949d in this session; the CI of the submission is the one on record.
+The placement picture `runs/pnr/placement_release_1.3_seed2.png` comes from a second
+`make pnr SEED=2` on a clean clone of fb0949d, run on 2026-12-22 from 15:04 UTC on an
+idle machine (30 minutes, exit status 0). It gave the same figures as the release run
+(core 72.99, usb 120.41, rx_a 83.06, rx_b 123.44, ctrl 120.16 MHz), since nextpnr is
+deterministic for a given netlist and seed. It was drawn with:
+
+```
+python3 scripts/placement_png.py build/flow/seed2/routed.json \
+    runs/pnr/placement_release_1.3_seed2.png --run "release 1.3, seed 2, commit fb0949d"
+```
+
+CI was not run on a clean clone of fb0949d; `runs/release/ci.md` has the CI of the
+commits after it.
