@@ -117,7 +117,7 @@ module channel_fast (
   // Compare with the threshold and form the fraction
   logic signed [18:0] fast_6, fast_7, fast_8;
   logic signed [18:0] delayed_6, delayed_7;
-  logic               above_6, above_7, above_8;
+  logic               above_6, above_7;
   logic               below_6, below_7, below_8;
   logic signed [27:0] fraction_7;
   logic               cf_ok_8;
@@ -133,7 +133,6 @@ module channel_fast (
     below_7    <= below_6;
     fraction_7 <= 28'(fast_6 * $signed({1'b0, cf_frac}));
     fast_8     <= fast_7;
-    above_8    <= above_7;
     below_8    <= below_7;
     cf_ok_8    <= 28'($signed({delayed_7, 8'h00})) >= fraction_7;
   end
@@ -167,6 +166,21 @@ module channel_fast (
   logic [3:0]  tag_8;
   logic [1:0]  sync_8;
 
+  // run, inhibit and threshold of stage 8 together, registered a stage early so
+  // that the trigger is one LUT deep
+  logic fire_ready;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      fire_ready <= 1'b0;
+    else
+`ifdef CHANNEL_FAST_BROKEN_READY
+      // Leave the inhibit out. The proof must fail with this.
+      fire_ready <= run_pipe[4] && above_7;
+`else
+      fire_ready <= run_pipe[4] && !inh_pipe[0] && above_7;
+`endif
+
   assign run_8   = run_pipe[5];
   assign live_8  = live_pipe[5];
   assign inh_8   = inh_pipe[1];
@@ -197,7 +211,7 @@ module channel_fast (
 
   // Trigger, re-arm and constant-fraction search
   logic        armed, searching, pile_open, past_top;
-  logic [5:0]  search_index;
+  logic [5:0]  next_index;
   logic [8:0]  width;
   logic [10:0] top_time, prev_time;
   logic [18:0] top_fast, prev_fast;
@@ -205,17 +219,19 @@ module channel_fast (
   logic [5:0]  trigger_tags;
 
   logic        fire, rearm, active, found, limit_end, rearm_end, late_end;
-  logic [5:0]  index_now;
+  logic        at_limit, at_top;
   logic [8:0]  width_now;
   logic        resolve, piled_now;
 
   always_comb begin
-    fire      = run_8 && armed && !inh_8 && above_8 && enable;
+    fire      = fire_ready && armed && enable;
     rearm     = live_8 && !armed && below_8;
-    index_now = fire ? 6'd0 : 6'(step(9'(search_index)));
+    // The index of this sample (0 at the trigger) against the search limit and Rf
+    at_limit  = fire ? search_limit == 6'd0 : next_index == search_limit;
+    at_top    = fire ? rise_length == 5'd0 : next_index == {1'b0, rise_length};
     active    = live_8 && (fire || (searching && !rearm));
     found     = active && cf_ok_8;
-    limit_end = active && !cf_ok_8 && index_now == search_limit;
+    limit_end = active && !cf_ok_8 && at_limit;
     rearm_end = live_8 && searching && rearm;
     late_end  = limit_end || (rearm_end && past_top);
     width_now = step(width);
@@ -251,13 +267,20 @@ module channel_fast (
         pile_open <= 1'b0;
     end
 
-  // Keep search_index >= Rf as a flag, because the index counts up by one from 0
+  // next_index is one more than the index of the last searched sample, so no
+  // count lies between the trigger and the search end. Keep index >= Rf as a
+  // flag, because the index counts up by one from 0.
   always_ff @(posedge clk) begin
     if (active)
-      search_index <= index_now;
+`ifdef CHANNEL_FAST_BROKEN_INDEX
+      // Restart the count at 0 on a trigger. The proof must fail with this.
+      next_index <= fire ? 6'd0 : 6'(step(9'(next_index)));
+`else
+      next_index <= fire ? 6'd1 : 6'(step(9'(next_index)));
+`endif
     if (fire)
       past_top <= 1'b0;
-    else if (active && index_now == {1'b0, rise_length})
+    else if (active && at_top)
       past_top <= 1'b1;
     if (fire)
       width <= '0;
@@ -265,7 +288,7 @@ module channel_fast (
       width <= width_now;
     if (fire)
       trigger_tags <= {sync_8, tag_8};
-    if (active && index_now == {1'b0, rise_length}) begin
+    if (active && at_top) begin
       top_time  <= time_8;
       top_fast  <= fast_8;
       top_stamp <= stamp_8;
@@ -274,6 +297,48 @@ module channel_fast (
     prev_fast  <= fast_8;
     prev_stamp <= stamp_8;
   end
+
+`ifdef FORMAL
+  // The trigger and search-end terms equal those of the plain form, which
+  // compares run_8, inh_8 and above_8 and counts a search index from the
+  // trigger (tb/channel/proof_fast.sby)
+  logic       above_8_ref;
+  logic [5:0] index_ref;
+  logic       fired;
+
+  always_ff @(posedge clk) begin
+    above_8_ref <= above_7;
+    if (active)
+      index_ref <= fire ? 6'd0 : 6'(step(9'(index_ref)));
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      fired <= 1'b0;
+    else if (active && fire)
+      fired <= 1'b1;
+
+  logic first_cycle = 1'b1;
+
+  always_ff @(posedge clk)
+    first_cycle <= 1'b0;
+
+  always_comb
+    if (first_cycle)
+      assume (rst);
+
+  logic [5:0] index_now_ref;
+  assign index_now_ref = fire ? 6'd0 : 6'(step(9'(index_ref)));
+
+  always_comb
+    if (!rst) begin
+      assert (fire == (run_8 && armed && !inh_8 && above_8_ref && enable));
+      assert (!searching || fired);
+      assert (!fired || next_index == 6'(step(9'(index_ref))));
+      assert (!active || at_limit == (index_now_ref == search_limit));
+      assert (!active || at_top == (index_now_ref == {1'b0, rise_length}));
+    end
+`endif
 
   // Register the stage 9 outputs
   logic [18:0] record_fast;

@@ -181,3 +181,28 @@ The limiting path is still the decision queue block RAM into the decision strobe
 (9.04 ns, 5.05 ns of it the RAM clock to output). The 88 fewer LUT4 come from the
 mapping of the counter row inputs and were not traced further. Only the default seed
 was run, and hold was not reported.
+
+## Registered trigger terms
+
+On seeds 1 and 2 of release 1.3, the two whose reports were read, the core clock was
+limited inside one channel's fast channel, from the trigger through the constant-fraction search end to the select
+of the stage 9 time, amplitude and timestamp: nine LUT levels, 11 to 13 ns of it
+routing, because at 85.9% fill the 78 select loads lie up to 30 tiles from the
+trigger logic (seed 1: 62.72 MHz, from `pile_open` to `record_fast`; seed 2: 72.99
+MHz, from `run_8` to `time_9`).
+
+`channel_fast` now registers run, inhibit and threshold of stage 8 together one stage
+early (`fire_ready`), and holds the next search index as a register (`next_index`), so
+that the trigger is one LUT deep and no count lies between the trigger and the search
+end. The behaviour is unchanged: `make proof-channel` proves by k-induction that the
+trigger and the two index compares equal the plain terms, and fails on the two broken
+variants; `make test-channel` passed its 26 cases against the model.
+
+    scripts/ooc_timing.sh channel 87 <folder> rtl/channel/*.sv
+
+    Info: Max frequency for clock 'clk': 110.44 MHz (PASS at 87.00 MHz)
+    Info: Max frequency for clock 'clk': 105.32 MHz (PASS at 87.00 MHz)
+    Info:           TRELLIS_FF:    5432/  83640     6%
+    Info:         TRELLIS_COMB:    5869/  83640     7%
+
+Out of context the limit stays the decision queue path above (9.49 ns).
