@@ -35,11 +35,11 @@ TB_TOP_VERILATOR := verilator --binary --timing -j 8 -O2 --output-groups 0 --out
 
 .PHONY: tb-top-build tb-top-cases test-top test-top-full test-top-selfcheck test-top-extra \
         test-top-extra-selfcheck test-top-counters test-top-counters-selfcheck test-top-sca test-top-sca-selfcheck test-top-resets \
-        test-top-resets-selfcheck
+        test-top-resets-selfcheck test-top-bridge-fall
 
 TESTS += test-top test-top-selfcheck test-top-extra test-top-counters test-top-sca test-top-sca-selfcheck \
          test-top-resets test-top-resets-selfcheck
-FULL  += test-top-full test-top-extra-selfcheck test-top-counters-selfcheck
+FULL  += test-top-full test-top-extra-selfcheck test-top-counters-selfcheck test-top-bridge-fall
 
 tb-top-build: $(TB_TOP_BIN)
 
@@ -193,6 +193,13 @@ test-top-counters: $(TB_TOP_BIN) $(TB_TOP_CASES)/cal/expected/pixels.txt $(TB_TO
 
 test-top-sca: $(TB_TOP_BIN) $(TB_TOP_CASES)/cal/expected/pixels.txt $(TB_TOP_SCA_CASE_FILES)
 	$(call tb_top_run,$(TB_TOP_DIR)/test-top-sca.log,$(TB_TOP_SCA_TIMEOUT),+scenarios=$(TB_TOP_SCA_SCENARIOS))
+
+# The bridge scenarios with the bridge clock stopped on a falling edge. Outside CI:
+# each cut pixel record loses one word without a count (README, known issues).
+TB_TOP_BRIDGE_FALL_SCENARIOS ?= bridge_write,bridge_record
+
+test-top-bridge-fall: $(TB_TOP_BIN) $(TB_TOP_CASES)/cal/expected/pixels.txt $(TB_TOP_COUNTERS_CASE_FILES)
+	$(call tb_top_run,$(TB_TOP_DIR)/test-top-bridge-fall.log,$(TB_TOP_COUNTERS_TIMEOUT),+scenarios=$(TB_TOP_BRIDGE_FALL_SCENARIOS) +bridge_stop_on_fall)
 
 # PLL losses and receiver resets (scenarios p and q), which test-top-full also runs
 test-top-resets: $(TB_TOP_BIN) $(TB_TOP_CASE_FILES)

@@ -36,6 +36,13 @@
     bit     held;
     ports_mark();
     watch_armed = 1'b0;
+    // The stop comes in the time step of a rising edge, unless
+    // +bridge_stop_on_fall moves it to the next falling edge. In that time
+    // step the host model can take a word at an edge that the usb PLL model
+    // does not pass on, so that stop hides the words that the bridge moves on
+    // the PLL model's edges after the stop (make test-top-bridge-fall).
+    if ($test$plusargs("bridge_stop_on_fall"))
+      @(negedge usb_clk);
     force usb_clk = 1'b0;
     #(real'(stop_ns) - 100.0);
     held = dut.usb_rst;

@@ -285,6 +285,7 @@
              rising, dut.master.state, raw_words.size());
     ports_mark();
     watch_armed = 1'b0;
+    @(negedge osc_25m);
     force osc_25m = 1'b0;
     lock_lost = $realtime;
     deadline = ref_edges + 100;
@@ -721,6 +722,7 @@
     resync_before = status_count(STATUS_USB_RESYNC);
     ports_mark();
     watch_armed = 1'b0;
+    @(negedge usb_clk);
     force usb_clk = 1'b0;
     lock_lost = $realtime;
 
@@ -874,6 +876,7 @@
     // Stop the sample reference, which also stops both ADCs, with reads of
     // TS_PRESET_LO queued behind the loss
     first_reply = reply_echo.size();
+    @(negedge ref_clk);
     force ref_clk = 1'b0;
     lock_lost = $realtime;
     while (!dut.core_rst && $realtime < lock_lost + 1000.0)

@@ -901,6 +901,46 @@ module smoke_usb;
     `WAIT_FOR("reply to a command after usb_clk returns", 20000, replies_ok >= step_replies + 1)
     check_accounts("usb reset with usb_clk stopped");
 
+    // Stop usb_clk right after an edge at which the host took a word of a
+    // packet, so that the bridge has not yet seen the take when the reset
+    // asserts. Bit 1 of the word tag marks a word of the upstream FIFO.
+    begin
+      int   words_before;
+      logic taken_seen;
+      $display("smoke_usb: usb_clk stopped right after the host takes a packet word");
+      while (host_head != host_tail)
+        @(posedge usb_clk);
+      @(posedge usb_clk);
+      step_seq = core_seq;
+      step_resyncs = resyncs;
+      step_discards = upstream_discards;
+      words_before = words_in;
+      core_packet(300, -1);
+      waited = 0;
+      do begin
+        @(negedge usb_clk);
+        waited++;
+        taken_seen = bridge.wrote && !bridge.txe_n_q && bridge.wrote_source[1] && words_in >= words_before + 100;
+      end while (!taken_seen && waited < 40000);
+      check(taken_seen, "stop after a take: the host took a packet word at the last edge");
+      usb_running = 1'b0;
+      #50;
+      usb_rst = 1'b1;
+      #4000;
+      usb_running = 1'b1;
+      repeat (20) @(posedge usb_clk);
+      usb_rst <= 1'b0;
+      seq_unknown = 1'b1;
+      `WAIT_FOR("USB_RESYNC after the stop that follows a take", 40000, resyncs >= step_resyncs + 1)
+      step_seq = core_seq;
+      core_packet(10, -1);
+      `WAIT_FOR("packet after the stop that follows a take", 20000, next_seq >= step_seq + 1)
+      check(upstream_discards == step_discards + 1,
+            $sformatf("stop after a take: one UPSTREAM_DISCARD for the cut packet (%0d)",
+                      upstream_discards - step_discards));
+      check_accounts("usb_clk stopped right after a packet word was taken");
+    end
+
     $display("smoke_usb: ctrl reset in a command");
     ctrl_taken = 0;
     ctrl_limit = 21;
