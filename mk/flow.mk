@@ -3,9 +3,10 @@
 FLOW_DIR := $(BUILD)/flow
 RTL_SOURCES = $(sort $(shell find rtl -name '*.sv' -not -path 'rtl/proof/*'))
 LPF := constraints/ballast.lpf
-# Seed 2 is the committed seed. All four are run, and on the release 1.2 netlist seeds 1
-# and 3 need more than the time of a seed to route (runs/pnr/diagnosis_1.2.md).
-SEED ?= 2
+# Seed 4 is the committed seed: on the netlist of the registered fast channel
+# trigger terms, seeds 1 to 4 all met every clock, and seed 4 had the widest least
+# clock margin, 17.1% (usb), against 5.0% for seed 2 (runs/pnr/release_1.4_seeds.md).
+SEED ?= 4
 SEEDS := 1 2 3 4
 # Router1 keeps the whole time of a seed, since router2 diverged on every release 1.2
 # placement (runs/pnr/diagnosis_1.2.md)
