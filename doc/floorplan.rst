@@ -194,6 +194,8 @@ Not covered
 -----------
 
 Only the committed seed of each release is drawn (``runs/pnr/placement_seed1.png`` for
-release 1.0, ``runs/pnr/placement_seed2.png`` for release 1.1). The pictures of the
+release 1.0, ``runs/pnr/placement_seed2.png`` for release 1.1,
+``runs/pnr/placement_release_1.2_seed2.png``, ``placement_release_1.3_seed2.png`` and
+``placement_release_1.4_seed4.png`` for releases 1.2 to 1.4). The pictures of the
 other seeds were not made, and the floorplan has not been compared across seeds. The
 picture shows where cells are placed, not how the routing is congested.

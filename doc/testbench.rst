@@ -26,6 +26,9 @@ Target                                Scenarios
 ``make test-top-extra-selfcheck``     f to o on bad inputs, every listed check must fail
 ``make test-top-counters-selfcheck``  the same scenarios with the faults of r to v planted,
                                       every listed check must fail
+``make test-top-bridge-fall``         bridge_write and bridge_record with the bridge clock
+                                      stopped on a falling edge; fails (README, known
+                                      issues)
 ====================================  =======================================================
 
 ``TB_TOP_EXTRA_SCENARIOS=l,n`` and ``TB_TOP_COUNTERS_SCENARIOS=u`` pick scenarios, and a
@@ -541,8 +544,11 @@ scenario l                                  30 s          f7e3651      84 passed
 scenario m                                  52 s          f7e3651      139 passed, 0 failed
 scenario n                                  20 s          f7e3651      78 passed, 0 failed
 scenario o                                  28 s          f7e3651      77 passed, 0 failed
-scenario p (full run only)                  97 s          f7e3651      99 passed, 0 failed
-scenario q (full run only)                  76 s          f7e3651      114 passed, 0 failed
+scenario p                                  97 s          f7e3651      99 passed, 0 failed
+scenario q                                  76 s          f7e3651      114 passed, 0 failed
+scenario bridge_write                       25 s          5cd196b      84 passed, 0 failed
+scenario cal_edge                           35 s          5cd196b      84 passed, 0 failed
+scenario bridge_record                      69 s          5cd196b      120 passed, 2 failed
 ==========================================  ============  ===========  =================
 
 The three runs on c6106fb ran side by side, with the testbench changes of release 1.1
@@ -550,7 +556,12 @@ uncommitted. In ``.ci/run`` on an idle machine, with the testbench changes of th
 receiver loss flag clear uncommitted on f7a10b7 and the testbench already built,
 ``make test-top-resets`` (p and q) took 164 s and ``make test-top-resets-selfcheck``
 186 s, against 413 s for ``make test-top-counters`` in the longest lane
-(``runs/release/ci.md``).
+(``runs/release/ci.md``). The three runs on 5cd196b ran side by side on a machine with
+four place and route seeds running, against 44 s for the run with no scenario. Run
+alone, bridge_record fails both count checks of its cut at 2,000 words: the bridge
+clock stops in the time step of a rising edge that the host model takes and the usb
+PLL model does not pass on, so 2,001 words arrive and 6,222 are counted for an
+8,222-word record. In the ``test-top-counters`` order it passes.
 
 Not covered
 -----------

@@ -195,7 +195,7 @@ test-top-sca: $(TB_TOP_BIN) $(TB_TOP_CASES)/cal/expected/pixels.txt $(TB_TOP_SCA
 	$(call tb_top_run,$(TB_TOP_DIR)/test-top-sca.log,$(TB_TOP_SCA_TIMEOUT),+scenarios=$(TB_TOP_SCA_SCENARIOS))
 
 # The bridge scenarios with the bridge clock stopped on a falling edge. Outside CI:
-# each cut pixel record loses one word without a count (README, known issues).
+# a cut pixel record loses one word without a count (README, known issues).
 TB_TOP_BRIDGE_FALL_SCENARIOS ?= bridge_write,bridge_record
 
 test-top-bridge-fall: $(TB_TOP_BIN) $(TB_TOP_CASES)/cal/expected/pixels.txt $(TB_TOP_COUNTERS_CASE_FILES)

@@ -1,5 +1,25 @@
 # Change log
 
+## Release 1.4
+
+Commit e9a9bac. The README gives what is met and what is open on this commit, with
+the run behind each figure; `make release` was run once from a clean clone of it
+(`runs/release/release_1.4.md`). The pins and I/O standards are those of release 1.0.
+
+- The fast channel registers its trigger terms a stage early and holds the next
+  constant-fraction search index as a register, with the same behaviour (a k-induction
+  proof, `make proof-channel`). The core clock path through the trigger, the search
+  end and the stage 9 select is no longer the limit of the seeds read. Every seed of 1
+  to 4 now routes within its time and meets every clock (core 68.22 to 81.18 MHz).
+- Seed 4 is the committed seed.
+- The testbench clears the receiver loss flags only after the lost state ends, and the
+  interface specification says when a clear of `RUN_STATUS` bits 7:0 holds.
+- Scenarios p and q run in CI (`make test-top-resets`, with its self-check), and the
+  wall-clock limits of the top-level runs are 2,700 s.
+- Scenarios n and p stop their PLL reference on a falling edge. `make
+  test-top-bridge-fall` (outside CI) stops the bridge clock on a falling edge and
+  fails: a cut pixel record loses one word without a count (README, known issues).
+
 ## Release 1.3
 
 Commit fb0949d. The README gives what is met and what is open on this commit, with

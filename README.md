@@ -69,35 +69,36 @@ between checkouts. Stages are redone when the content of their inputs changes.
 
 ## Status
 
-Release 1.3 is commit fb0949d (`CHANGELOG.md`). `make release` was run once on this
-machine from a clean clone of it with an empty build folder, and
-`runs/release/release_1.3.md` records each result. It ended with 11 passed, 1 failed:
-`make pnr-seeds` fails the project's release rule because seed 1 misses the core clock
-(62.72 MHz) and seed 4 did not route within its 80 minutes (Open, below). Figures of
-release 1.3 name that record; the other figures below are of release 1.2, commit
-85a6ff9, unless another is named. The pins and I/O standards are those of release 1.0
-(`git diff c0f518e fb0949d -- constraints/ballast.lpf` is empty).
+Release 1.4 is commit e9a9bac (`CHANGELOG.md`). `make release` was run once on this
+machine from a clean clone of it with an empty build folder and an empty `HOME`, and
+`runs/release/release_1.4.md` records each result. It ended with 12 passed, 0 failed.
+Figures of release 1.4 name that record; the other figures below are of release 1.2,
+commit 85a6ff9, or release 1.3, commit fb0949d, where named. The pins and I/O
+standards are those of release 1.0 (`git diff c0f518e e9a9bac --
+constraints/ballast.lpf` is empty).
 
-Release 1.3 on the committed seed 2: core 72.99, usb 120.41, rx_a 83.06, rx_b 123.44,
-ctrl 120.16 MHz, least margin 12.3%, hold met up to 0.205 ns of skew, crossings 18/0
-with every listed pair reported, receive spread passed. Seed 3 meets every clock too.
-Rate runs 9 passed, 0 failed; coverage 97.9% of 3,597 lines; four-state 29/0; netlist
-83/0; 71,871 of 83,640 logic cells after packing (85.9%).
+Release 1.4 on the committed seed 4: core 78.93, usb 117.14, rx_a 87.18, rx_b 131.54,
+ctrl 107.01 MHz, least margin 17.1% (usb), hold met up to 0.265 ns of skew, crossings
+18/0 with every listed pair reported, receive spread 0.847 ns. Seeds 1, 2 and 3 meet
+every clock too (core 81.18, 68.22 and 71.59 MHz), and every seed routed in 38 to 49
+minutes. Rate runs 9 passed, 0 failed; coverage 97.9% of 3,601 lines; four-state
+29/0; netlist 84/0; 71,879 of 83,640 logic cells after packing (85.9%).
 
 ### Met
 
 | Item | Figure | Where |
 |---|---|---|
-| CI on a clean clone | 57 passed, 0 failed in 1,952 s, empty `HOME` | `.ci/run` on commit 85a6ff9 |
+| CI on a clean clone | 61 passed, 0 failed in 937 s, empty `HOME` | `.ci/run` on commit e9a9bac, `runs/release/ci.md` |
 | Pin and bank plan, 115 balls, every port with ball and I/O standard, unchanged from 1.0 | pin check 23 passed, each bad case caught | `make test-pincheck`, `doc/pinout.rst` |
 | Pinout proof (real ports, PLLs, gearboxes, input delays) routes and packs | every clock passes, core_90 included (release 1.0) | `runs/pinout_proof/record.md` |
-| Every clock met on the committed seed and two others, hold too, no allow-fail option | seed 2 (committed): usb 121.73, core 79.85, rx_a 90.79, rx_b 152.00, ctrl 115.46 MHz; seed 1: usb 105.83, core 71.77 MHz; seed 3: usb 118.67, core 76.48 MHz | `runs/pnr/release_1.2_seeds.md` |
-| 5% or more on every clock of the committed seed | 21.7% (usb) or more | `runs/pnr/release_1.2_seeds.md` |
-| Hold on every routed seed, from the routed delays | 0 violations; met up to a primary clock skew of 0.273, 0.265 and 0.361 ns (seeds 1 to 3) | `runs/pnr/release_1.2_seeds.md`, `doc/clocks.rst` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | 18 passed, 0 failed on seeds 1 to 3; gray pointer bit skew at most 1.351 ns against 9.70 ns or more | `runs/pnr/release_1.2_seeds.md`, `constraints/crossings.tsv` |
-| Receive spread bound on every routed seed (M2) | 0.847 ns on both ADCs of seeds 1 to 3, against 1.0 ns, with the crossing routes bound | `runs/pnr/release_1.2_seeds.md` |
+| Every clock met on the committed seed and two others, hold too, no allow-fail option | all four seeds (release 1.4). Seed 4 (committed): usb 117.14, core 78.93, rx_a 87.18, rx_b 131.54, ctrl 107.01 MHz; seed 1: usb 114.36, core 81.18 MHz; seed 2: usb 120.69, core 68.22 MHz; seed 3: usb 119.49, core 71.59 MHz | `runs/release/release_1.4.md` |
+| 5% or more on every clock of the committed seed | 17.1% (usb) or more | `runs/release/release_1.4.md` |
+| Every seed of 1 to 4 routed within the time limit (H1) | 38, 42, 47 and 49 minutes (seeds 4, 1, 2, 3) against 80, beside the other release lanes | `runs/release/release_1.4.md` |
+| Hold on every routed seed, from the routed delays | 0 violations; met up to a primary clock skew of 0.205, 0.340, 0.305 and 0.265 ns (seeds 1 to 4) | `runs/release/release_1.4.md`, `doc/clocks.rst` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | 18 passed, 0 failed on seeds 1 to 4 with every listed pair reported; gray pointer bit skew at most 1.144 ns against 9.70 ns or more | `runs/release/release_1.4.md`, `constraints/crossings.tsv` |
+| Receive spread bound on every routed seed (M2) | 0.847 ns on both ADCs of seeds 1 to 4, against 1.0 ns, with the crossing routes bound | `runs/release/release_1.4.md` |
 | Placement on every seed (H1) | all four seeds legalise with the fixed crossing sites; the regions' stall was found and reproduced | `runs/pnr/diagnosis_1.2.md` |
-| Bitstream packs | seeds 1, 2 and 3 | `make pnr-seeds` |
+| Bitstream packs | seeds 1 to 4 | `make pnr-seeds` (release 1.4) |
 | SCA mapping mode, every SCA record word as the model | 158-word records with 16 window counts per channel; scenarios w, x, y, z and late, 496 passed; window writes refused with `BUSY` in the first access after START, the start phase and the run | `make test-top-sca`, `doc/interface.rst` (SCA record) |
 | Window sums against the run spectrum (M1) | equal over every window after a completed clear; without a clear, as the specification says | scenario z, `make rate-runs` (sca run) |
 | Window engine at the closest accepted spacing (M4) | bursts longer than the queue: loss count, `WINDOW_LOSS` and window words as the model; 17 SCA cases of 55 | `make test-histogram`, `make test-histogram-selfcheck` |
@@ -108,43 +109,44 @@ Rate runs 9 passed, 0 failed; coverage 97.9% of 3,597 lines; four-state 29/0; ne
 | Full-length rate runs, 8 x 65 MSPS, 1 Mcps per channel, 1 ms pixels with list mode, 280 MB/s host | plain, budget and loss runs of 20.3 ms: spectrum 32.89 MB/s, list blocks 29.22 MB/s with 245 records per block, every record as the model; 1.2 and 1.4 ms stalls lose records, each counted | `runs/rate/record.md` |
 | List stall limit at the full list rate | 7.98 Mcps for 5 ms, 255 records waiting when a 128 us stall begins on a run spectrum block with a pixel record behind it: nothing lost; a 400 us stall loses 748 records, all counted; list blocks 64.03 MB/s against 65 MB/s | `runs/rate/record.md` |
 | Late increment at the top level, as the model (H2) | the late bit in the next record header that leaves, in spectrum and SCA mode, with a forced end of the swap hold | `make test-top-sca` (late), `make test-model` |
-| Words lost to a usb reset counted (H3) | every word written into the upstream and reply FIFOs reaches the host or is counted in `UPSTREAM_DISCARD`, across two resets too | `make usb-smoke`, `make test-top-extra` (j, k), `make usb-top-uncounted` |
+| Words lost to a usb reset counted (H3) | every word written into the upstream and reply FIFOs reaches the host or is counted in `UPSTREAM_DISCARD`, across two resets too; not at a bridge clock stop on a falling edge (Open) | `make usb-smoke`, `make test-top-extra` (j, k), `make usb-top-uncounted` |
 | Histogram rules as assertions, proof over counter and window words (H4) | six bad inputs each caught; nine proof tasks, bounded | `make histogram-assert-selfcheck`, `make histogram-formal`, `doc/design.rst` |
-| Top-level testbench against the model | 447 passed (a to e), 448 passed (f to o), 352 passed (r to v), 496 passed (w to z, late), each self-check catches its bad inputs | `make test-top`, `make test-top-extra`, `make test-top-counters`, `make test-top-sca` |
-| Line coverage of the top-level testbench | 97.9% of 3,583 lines (93.9% counting every point), SCA scenarios included | `runs/release/coverage.md` |
-| Four-state power-up run | 29 passed, 0 failed, no unknown control output after reset | `runs/release/release_1.2.md` |
-| Netlist smoke test | setup and scenario a on the synthesized netlist, 83 passed, 0 failed | `runs/release/release_1.2.md` |
+| Top-level testbench against the model | 449 passed (a to e), 451 passed (f to o), 518 passed (r to v, bridge_write, bridge_record, cal_edge), 498 passed (w to z, late), 188 passed (p, q), each self-check catches its bad inputs (CI of e9a9bac) | `make test-top`, `make test-top-extra`, `make test-top-counters`, `make test-top-sca`, `make test-top-resets` |
+| Line coverage of the top-level testbench | 97.9% of 3,601 lines (93.9% counting every point), SCA and bridge scenarios included (release 1.4) | `runs/release/coverage.md` |
+| Four-state power-up run | 29 passed, 0 failed, no unknown control output after reset (release 1.4) | `runs/release/release_1.4.md` |
+| Netlist smoke test | setup and scenario a on the synthesized netlist, 84 passed, 0 failed (release 1.4) | `runs/release/release_1.4.md` |
 | Every external interface has a timing budget, assumed figures marked | ADC LVDS, ADC SPI (SDIO held to the SCLK fall after the 16th rise), timing and inhibit inputs, bridge | `doc/budgets.rst`, `doc/bridge_timing.rst` |
-| Every unit timed alone a third above its clock, every usb unit at 133 MHz or better | histogram 108.85 MHz, readout 118.72 MHz, run control 139.04 MHz, channel 110.66 MHz, event list 97.13 MHz (1.1); bridge 145.88 MHz, bridge with its three FIFOs 143.97 MHz, upstream, command, reply and dual-clock FIFOs 162.26 to 171.94 MHz against 133 MHz; receiver 167.6 MHz (1.0) | `runs/ooc/`, working tree of commit 52cff0f before the SCA commits |
+| Every unit timed alone a third above its clock, every usb unit at 133 MHz or better | histogram 108.85 MHz, readout 118.72 MHz, run control 139.04 MHz, event list 97.13 MHz (1.1); channel 105.32 MHz (1.4); bridge 145.88 MHz, bridge with its three FIFOs 143.97 MHz, upstream, command, reply and dual-clock FIFOs 162.26 to 171.94 MHz against 133 MHz; receiver 167.6 MHz (1.0) | `runs/ooc/`, working tree of commit 52cff0f before the SCA commits |
 | Reference model, generator and rate sweep | 40 unit tests, perturbed pixel record models caught, cases 18 passed; FWHM 117.7 eV at 10 kcps to 135.1 eV at 2 Mcps (commit c2f5ddc) | `make test-model`, `runs/model_rates/record.md` |
 | Channel bit-exact with the model | 26 cases, 140,861 decisions at 2 Mcps in the long run (release 1.1) | `make test-channel`, `make test-channel-full` |
 | Histogram forwarding, swap, saturation, clear, pixel counters, SCA windows | 55 cases, the SCA bursts and MERGED record against the model | `make test-histogram` |
 | Register handshake never replays an access | induction proof, Murphi model with 9.5 M states | `make proof-ctrl`, `make model` |
+| Fast channel trigger terms equal the plain ones | k-induction proof; two broken variants caught | `make proof-channel`, `runs/ooc/channel.md` |
 | Planted faults | 8 caught, 1 shown equivalent | `make test-faults`, `tests/faults/faults.tsv` |
 
 ### Open
 
 | Item | State | Where |
 |---|---|---|
-| Committed seed and two others meet every clock (release 1.3) | seeds 2 and 3 meet; seed 1 core 62.72 MHz against 65; seed 4 not routed in 80 minutes | `runs/release/release_1.3.md` |
-| Every seed of 1 to 4 routed within the time limit (H1) | seeds 1, 2 and 3 routed in 61, 77 and 62 minutes; seed 4 stopped at 80 minutes with 32,183 arcs left | `runs/pnr/release_1.2_seeds.md`, `runs/pnr/diagnosis_1.2.md` |
-| LUT estimate | 67,674 LUT sites against 46,800 (1.45); 71,820 of 83,640 logic cells after packing (85.9%) | `runs/utilization/record.md` |
+| Every word counted at a bridge clock stop on a falling edge | `make test-top-bridge-fall` on e9a9bac: 162 passed, 2 failed; the record cut at 2,000 words loses one word without a count | Known issues, below |
+| LUT estimate | 67,735 LUT sites against 46,800 (1.45); 71,879 of 83,640 logic cells after packing (85.9%) (release 1.4) | `runs/release/release_1.4.md`, `runs/utilization/record.md` |
 | Block RAM | 196 of 208 used against 144 planned | `runs/utilization/record.md` |
 | Run control within its 1,500-LUT share | 1,605 TRELLIS_COMB out of context for run control alone | `runs/ooc/run_control.md` |
-| CI near 20 minutes | 1,952 s on commit 85a6ff9 on an otherwise idle machine; the top-level testbench build and the SCA lanes set the length | `.ci/run` |
+| CI near 20 minutes on every host | 937 s on commit e9a9bac here; the CI host took 1,931 s for commit f7a10b7, 2.4 times this machine's idle time for that commit | `runs/release/ci.md` |
 
 ### Known issues
 
-- Place and route does not complete on every seed within its 80 minutes. The release
-  1.2 image fills 85.9% of the logic cells after packing, against 76.2% in release 1.1,
-  and router1 needs 33 to 50 minutes after a 28-minute placement on the seeds that
-  finish, more on others (seed 4 of the release, and seeds 1 and 3 under load in the
-  diagnosis runs). Router2 diverged on every release 1.2 placement, and the heap placer
-  gave 27% more wire. Three attempts were made (`runs/pnr/diagnosis_1.2.md`): router2 on
-  the router1 placement, the heap placer, and router1 with the whole time of a seed.
-  The cause is the size of the SCA window engine (below); the congestion lies in the
-  die centre, on the readout's SCA word selection, each histogram's unstaged
-  `mem_clear` and each channel's `run_start_stage` enables, none of which was changed.
+- The image fills 85.9% of the logic cells after packing, against 76.2% in release
+  1.1. In release 1.4 every seed routed in 38 to 49 minutes of its 80 with the other
+  release lanes beside it; in release 1.3, under heavier load, seed 4 did not route in
+  80 minutes, so the limit depends on the load of the machine. Router2 diverged on every
+  release 1.2 placement, and the heap placer gave 27% more wire
+  (`runs/pnr/diagnosis_1.2.md`). The congestion lies in the die centre, on the
+  readout's SCA word selection, each histogram's unstaged `mem_clear` and each
+  channel's `run_start_stage` enables, none of which was changed. The core clock of
+  seeds 2 and 4 is now limited in the event list level (`list.level_next`, 10 to 11 ns
+  of routing); seed 2 has 4.95% on the core clock, under the 5% asked of a committed
+  seed, so seed 4 is committed.
 - The receive spread is 0.847 ns on every routed seed because the 24 crossing arcs are
   bound to fixed paths before routing; 0.40 ns of it is assumed clock skew, since
   nextpnr gives the global clock networks no delay. With the fixed sites alone the
@@ -154,8 +156,8 @@ Rate runs 9 passed, 0 failed; coverage 97.9% of 3,597 lines; four-state 29/0; ne
   nextpnr-ecp5 0.11.1 reports no hold. The primary clock skew (0.20 ns), the minimum
   of single-valued arcs (0.35 times the figure) and the 5% derate are assumed.
   `doc/clocks.rst` gives per seed the largest skew at which hold is still met.
-- The image uses 67,674 LUTs, 1.45 times the estimate, and 196 of 208 block
-  RAMs (`runs/utilization/record.md`); neither was padded or cut to meet an estimate.
+- The image uses 67,735 LUTs, 1.45 times the estimate, and 196 of 208 block
+  RAMs (release 1.4, `runs/release/release_1.4.md`); neither was padded or cut to meet an estimate.
   The SCA window engine takes about 930 LUT sites a channel after packing, against the
   300 to 400 LUTs that the plan gave it, mostly in its LUT RAM (the window bounds copy
   and the window counts, 60 16x4 RAMs a channel) and its four 32-bit count adders and
@@ -229,7 +231,19 @@ Rate runs 9 passed, 0 failed; coverage 97.9% of 3,597 lines; four-state 29/0; ne
 - Error code 7 (`CUT`) is no longer produced, because the command FIFO is emptied only
   with a reset of its reader. `reg_master` keeps the case, and no test reaches it.
 - The bridge scenarios stop the bridge clock at five fixed points (three in a register
-  write, two in a pixel record), not at random ones.
+  write, two in a pixel record), not at random ones. In CI the stop falls in the time
+  step of a rising edge of the bridge clock. With the stop on the next falling edge
+  (`make test-top-bridge-fall`, outside CI) the record cut at 2,000 words loses one
+  word without a count (2,000 received and 6,221 counted of 8,222 words; in the order
+  of `test-top-counters` the cut at 5,000 words lost one too): the usb
+  PLL model gives the bridge up to two more edges after the bridge clock stops,
+  `TXE_N` keeps its last low level, and the bridge takes a word as sent that the
+  host never took. A real PLL keeps running after its reference stops for longer than
+  the model. The bridge would need to see the bridge clock stop (a presence check of
+  `usb_clk` ahead of the PLL) before it takes a word as sent; this is not built. Run
+  alone, bridge_record shows the opposite error at the rising-edge stop: the host
+  model takes a word at an edge that the usb PLL model does not pass on, and 2,001
+  words arrive with 6,222 counted.
 - `upstream_fifo` stores a restart entry on every core cycle while the core reset is
   held with quiesce low; the reader skips them. After a restart entry the upstream
   FIFO can give one cycle without a word. A bus timeout shorter than the core's answer

@@ -28,3 +28,14 @@ The run of the changed tree on the idle machine, with the testbench already buil
 486 s: 60 passed, 0 failed, `test-top-resets` 164 s, `test-top-resets-selfcheck` 186 s,
 `test-top-counters` 413 s. The figures of the clean clone of the commit that carries
 these changes are in the README.
+
+## Commits 5cd196b and e9a9bac
+
+`.ci/run` on a clean clone of 5cd196b with an empty `HOME`, beside four place and route
+seeds and a `test-top-full` run: 60 passed, 0 failed, 1,003 s.
+
+`.ci/run` on a clean clone of e9a9bac (release 1.4) with an empty `HOME`, on a machine
+otherwise idle after the release run: 61 passed, 0 failed, 937 s. `test-top` 389 s
+(449 passed), `test-top-extra` 348 s (451), `test-top-counters` 410 s (518),
+`test-top-sca` 332 s (498), `test-top-resets` 165 s (188), `test-top-resets-selfcheck`
+169 s.

@@ -7,7 +7,7 @@ The top-level testbench was built with `--coverage-line` and run on its CI scena
 Every file under `rtl/` except `rtl/proof/` is counted, and a line is reached when its
 coverage point was hit at least once. The release bar is 90% of the lines in total.
 
-The sources were those of commit 85a6ff9.
+The sources were those of commit e9a9bac.
 
 ```
 make release-coverage
@@ -15,10 +15,10 @@ make release-coverage
 
 | Scenarios | Result | Wall time |
 |---|---|---:|
-| a,d,e,b,c | 447 passed, 0 failed | 640 s |
-| f,g,h,i,j,k,l,m,n,o | 448 passed, 0 failed | 572 s |
-| r,s,t,u,v | 352 passed, 0 failed | 446 s |
-| w,x,y,z,late | 496 passed, 0 failed | 510 s |
+| a,d,e,b,c | 449 passed, 0 failed | 460 s |
+| f,g,h,i,j,k,l,m,n,o | 451 passed, 0 failed | 454 s |
+| r,s,t,u,v,bridge_write,bridge_record,cal_edge | 518 passed, 0 failed | 474 s |
+| w,x,y,z,late | 498 passed, 0 failed | 388 s |
 
 | File | Lines | Reached | Coverage | Every point |
 |---|---:|---:|---:|---:|
@@ -27,7 +27,7 @@ make release-coverage
 | `rtl/channel/channel_blockram.sv` | 8 | 8 | 100.0% | 87.5% |
 | `rtl/channel/channel_counters.sv` | 54 | 53 | 98.1% | 96.3% |
 | `rtl/channel/channel_decision.sv` | 277 | 277 | 100.0% | 99.6% |
-| `rtl/channel/channel_fast.sv` | 162 | 158 | 97.5% | 96.3% |
+| `rtl/channel/channel_fast.sv` | 166 | 162 | 97.6% | 96.4% |
 | `rtl/channel/channel_inhibit.sv` | 49 | 49 | 100.0% | 100.0% |
 | `rtl/channel/channel_lutram.sv` | 3 | 3 | 100.0% | 66.7% |
 | `rtl/channel/channel_slow_filter.sv` | 37 | 37 | 100.0% | 100.0% |
@@ -42,8 +42,8 @@ make release-coverage
 | `rtl/ctrl/ctrl_reset_sync.sv` | 5 | 5 | 100.0% | 100.0% |
 | `rtl/ctrl/reg_handshake.sv` | 128 | 119 | 93.0% | 89.1% |
 | `rtl/ctrl/reg_master.sv` | 224 | 213 | 95.1% | 90.6% |
-| `rtl/ctrl/reset_control.sv` | 84 | 80 | 95.2% | 89.3% |
-| `rtl/ctrl/reset_sequencer.sv` | 35 | 32 | 91.4% | 88.6% |
+| `rtl/ctrl/reset_control.sv` | 101 | 97 | 96.0% | 91.1% |
+| `rtl/ctrl/reset_sequencer.sv` | 32 | 29 | 90.6% | 87.5% |
 | `rtl/ctrl/spi_master.sv` | 93 | 90 | 96.8% | 95.7% |
 | `rtl/histogram/hist_fifo.sv` | 12 | 12 | 100.0% | 100.0% |
 | `rtl/histogram/hist_rmw.sv` | 57 | 55 | 96.5% | 93.0% |
@@ -62,7 +62,7 @@ make release-coverage
 | `rtl/usb/pointer_sync.sv` | 15 | 15 | 100.0% | 100.0% |
 | `rtl/usb/upstream_fifo.sv` | 27 | 27 | 100.0% | 100.0% |
 | `rtl/usb/usb_bridge.sv` | 87 | 86 | 98.9% | 98.9% |
-| `rtl/usb/usb_framer.sv` | 176 | 171 | 97.2% | 92.6% |
+| `rtl/usb/usb_framer.sv` | 176 | 171 | 97.2% | 93.2% |
 | `rtl/usb/usb_receiver.sv` | 37 | 37 | 100.0% | 94.6% |
 | `rtl/common/gray_decode.sv` | 0 | 0 | no points | |
 | `rtl/common/gray_encode.sv` | 0 | 0 | no points | |
@@ -71,7 +71,7 @@ make release-coverage
 | `rtl/platform/pll_usb.sv` | 0 | 0 | no points | |
 | `rtl/usb/cmd_fifo.sv` | 0 | 0 | no points | |
 | `rtl/usb/reply_fifo.sv` | 0 | 0 | no points | |
-| Total | 3583 | 3507 | 97.9% | 93.9% |
+| Total | 3601 | 3525 | 97.9% | 93.9% |
 
 Some lines hold more than one coverage point, such as both arms of a one-line
 conditional or the instances of a parameterized module. The Coverage column counts a
