@@ -112,6 +112,7 @@ minutes. Rate runs 9 passed, 0 failed; coverage 97.9% of 3,601 lines; four-state
 | Words lost to a usb reset counted (H3) | every word written into the upstream and reply FIFOs reaches the host or is counted in `UPSTREAM_DISCARD`, across two resets too; not at a bridge clock stop on a falling edge (Open) | `make usb-smoke`, `make test-top-extra` (j, k), `make usb-top-uncounted` |
 | Histogram rules as assertions, proof over counter and window words (H4) | six bad inputs each caught; nine proof tasks, bounded | `make histogram-assert-selfcheck`, `make histogram-formal`, `doc/design.rst` |
 | Top-level testbench against the model | 449 passed (a to e), 451 passed (f to o), 518 passed (r to v, bridge_write, bridge_record, cal_edge), 498 passed (w to z, late), 188 passed (p, q), each self-check catches its bad inputs (CI of e9a9bac) | `make test-top`, `make test-top-extra`, `make test-top-counters`, `make test-top-sca`, `make test-top-resets` |
+| Full top-level run: every ADC phase step, then p and q | 2,427 passed, 0 failed, 46 ms simulated in 1,802 s | `make test-top-full` on the testbench and RTL of commit 9ea68fa |
 | Line coverage of the top-level testbench | 97.9% of 3,601 lines (93.9% counting every point), SCA and bridge scenarios included (release 1.4) | `runs/release/coverage.md` |
 | Four-state power-up run | 29 passed, 0 failed, no unknown control output after reset (release 1.4) | `runs/release/release_1.4.md` |
 | Netlist smoke test | setup and scenario a on the synthesized netlist, 84 passed, 0 failed (release 1.4) | `runs/release/release_1.4.md` |
