@@ -463,6 +463,39 @@ module smoke_reset_control;
     #400;
     check("no realignment after the control reset", restarts[0] == count_a && adc_lost == 2'b00);
 
+    // A core or usb PLL that loses lock while the control domain is in reset
+    // resets its domain at once, without a quiesce, and the reset holds without
+    // a gap across the control release until the lock returns
+    for (int d = 0; d < 2; d++) begin
+      logic  gap;
+      string name;
+      name = d ? "usb" : "core";
+      $display("%s PLL unlock during a control reset", name);
+      ctrl_locked = 1'b0;
+      #200;
+      if (d)
+        usb_locked = 1'b0;
+      else
+        core_locked = 1'b0;
+      #100;
+      check($sformatf("%s_rst asserts within 100 ns in the control reset", name),
+            ctrl_rst && (d ? usb_rst : core_rst));
+      ctrl_locked = 1'b1;
+      gap = 1'b0;
+      repeat (200) begin
+        #10;
+        if (!(d ? usb_rst : core_rst))
+          gap = 1'b1;
+      end
+      check($sformatf("%s_rst held without a gap for 2 us across the control release", name), !ctrl_rst && !gap);
+      if (d)
+        usb_locked = 1'b1;
+      else
+        core_locked = 1'b1;
+      #600;
+      check($sformatf("%s released on relock after the control reset", name), !(d ? usb_rst : core_rst));
+    end
+
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

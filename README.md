@@ -208,9 +208,9 @@ minutes. Rate runs 9 passed, 0 failed; coverage 97.9% of 3,601 lines; four-state
 - A core or usb PLL that loses lock is quiesced for a fixed 8 control cycles
   (160 ns) before its reset, not until an acknowledge. A PLL output that keeps running
   but slower than about 36 MHz (usb) or 29 MHz (core) could still move a word as the
-  reset asserts, and the count could then be one word off. The case of a lock lost
-  while the control domain is itself in reset, where the lock holds the reset without
-  a quiesce, is not tested. The bridge loses two cycles each time TXE_N returns, which
+  reset asserts, and the count could then be one word off. A lock lost while the
+  control domain is itself in reset resets its domain at once, without a quiesce
+  (tested in `make smoke-ctrl` only, not at the top level). The bridge loses two cycles each time TXE_N returns, which
   the list stall budget counts. The
   usb bridge out-of-context figure fell from 166.47 to 145.88 MHz with the owed
   counts.
