@@ -75,7 +75,9 @@ machine from a clean clone of it with an empty build folder and an empty `HOME`,
 Figures of release 1.4 name that record; the other figures below are of release 1.2,
 commit 85a6ff9, or release 1.3, commit fb0949d, where named. The pins and I/O
 standards are those of release 1.0 (`git diff c0f518e e9a9bac --
-constraints/ballast.lpf` is empty).
+constraints/ballast.lpf` is empty). The commits after e9a9bac change documents, run
+records and one unit smoke test (`tb/ctrl/smoke_reset_control.sv`), not the RTL,
+constraints or flow.
 
 Release 1.4 on the committed seed 4: core 78.93, usb 117.14, rx_a 87.18, rx_b 131.54,
 ctrl 107.01 MHz, least margin 17.1% (usb), hold met up to 0.265 ns of skew, crossings
@@ -88,7 +90,7 @@ minutes. Rate runs 9 passed, 0 failed; coverage 97.9% of 3,601 lines; four-state
 
 | Item | Figure | Where |
 |---|---|---|
-| CI on a clean clone | 61 passed, 0 failed in 937 s, empty `HOME` | `.ci/run` on commit e9a9bac, `runs/release/ci.md` |
+| CI on a clean clone | 61 passed, 0 failed in 937 s on e9a9bac and in 943 s on 859e557, empty `HOME` | `.ci/run`, `runs/release/ci.md` |
 | Pin and bank plan, 115 balls, every port with ball and I/O standard, unchanged from 1.0 | pin check 23 passed, each bad case caught | `make test-pincheck`, `doc/pinout.rst` |
 | Pinout proof (real ports, PLLs, gearboxes, input delays) routes and packs | every clock passes, core_90 included (release 1.0) | `runs/pinout_proof/record.md` |
 | Every clock met on the committed seed and two others, hold too, no allow-fail option | all four seeds (release 1.4). Seed 4 (committed): usb 117.14, core 78.93, rx_a 87.18, rx_b 131.54, ctrl 107.01 MHz; seed 1: usb 114.36, core 81.18 MHz; seed 2: usb 120.69, core 68.22 MHz; seed 3: usb 119.49, core 71.59 MHz | `runs/release/release_1.4.md` |
@@ -112,7 +114,7 @@ minutes. Rate runs 9 passed, 0 failed; coverage 97.9% of 3,601 lines; four-state
 | Words lost to a usb reset counted (H3) | every word written into the upstream and reply FIFOs reaches the host or is counted in `UPSTREAM_DISCARD`, across two resets too; not at a bridge clock stop on a falling edge (Open) | `make usb-smoke`, `make test-top-extra` (j, k), `make usb-top-uncounted` |
 | Histogram rules as assertions, proof over counter and window words (H4) | six bad inputs each caught; nine proof tasks, bounded | `make histogram-assert-selfcheck`, `make histogram-formal`, `doc/design.rst` |
 | Top-level testbench against the model | 449 passed (a to e), 451 passed (f to o), 518 passed (r to v, bridge_write, bridge_record, cal_edge), 498 passed (w to z, late), 188 passed (p, q), each self-check catches its bad inputs (CI of e9a9bac) | `make test-top`, `make test-top-extra`, `make test-top-counters`, `make test-top-sca`, `make test-top-resets` |
-| Full top-level run: every ADC phase step, then p and q | 2,427 passed, 0 failed, 46 ms simulated in 1,802 s | `make test-top-full` on the testbench and RTL of commit 9ea68fa |
+| Full top-level run: every ADC phase step, then p and q | 2,427 passed, 0 failed, 46 ms simulated in 1,759 s | `make test-top-full` on a clean clone of commit e9a9bac |
 | Line coverage of the top-level testbench | 97.9% of 3,601 lines (93.9% counting every point), SCA and bridge scenarios included (release 1.4) | `runs/release/coverage.md` |
 | Four-state power-up run | 29 passed, 0 failed, no unknown control output after reset (release 1.4) | `runs/release/release_1.4.md` |
 | Netlist smoke test | setup and scenario a on the synthesized netlist, 84 passed, 0 failed (release 1.4) | `runs/release/release_1.4.md` |

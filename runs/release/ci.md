@@ -39,3 +39,6 @@ otherwise idle after the release run: 61 passed, 0 failed, 937 s. `test-top` 389
 (449 passed), `test-top-extra` 348 s (451), `test-top-counters` 410 s (518),
 `test-top-sca` 332 s (498), `test-top-resets` 165 s (188), `test-top-resets-selfcheck`
 169 s.
+
+`.ci/run` on a clean clone of 859e557 (release 1.4 with a new smoke-ctrl case and
+records) with an empty `HOME`: 61 passed, 0 failed, 943 s.
