@@ -94,6 +94,7 @@ LOCATE COMP "usb_clk" SITE "A24";
 IOBUF PORT "usb_clk" IO_TYPE=LVCMOS33 PULLMODE=NONE;
 FREQUENCY PORT "usb_clk" 100 MHz;
 FREQUENCY NET "clk_usb" 100 MHz;
+FREQUENCY NET "clk_bridge" 100 MHz;
 LOCATE COMP "usb_txe_n" SITE "E13";
 LOCATE COMP "usb_rxf_n" SITE "E14";
 LOCATE COMP "usb_be[0]" SITE "D13";

@@ -54,7 +54,8 @@ CLOCK_FREQUENCY = {
     ("PORT", "adc_a_dco_p"): 227.5, ("PORT", "adc_b_dco_p"): 227.5,
     ("NET", "clk_core"): 65.0, ("NET", "clk_core_90"): 65.0,
     ("NET", "clk_core_180"): 65.0,
-    ("NET", "clk_usb"): 100.0, ("NET", "clk_ctrl"): 50.0,
+    ("NET", "clk_usb"): 100.0, ("NET", "clk_bridge"): 100.0,
+    ("NET", "clk_ctrl"): 50.0,
     ("NET", "clk_rx_a"): 65.0, ("NET", "clk_rx_b"): 65.0,
 }
 

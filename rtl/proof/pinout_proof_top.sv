@@ -44,7 +44,7 @@ module ballast_top (
 
   // Clocks
   logic clk_core, clk_core_90, clk_core_180, clk_usb, clk_ctrl;
-  logic clk_rx_a, clk_rx_b;
+  logic clk_rx_a, clk_rx_b, clk_bridge;
   logic core_locked, usb_locked, ctrl_locked;
 
   pll_core core_pll (
@@ -60,6 +60,28 @@ module ballast_top (
     .clk_usb(clk_usb),
     .locked (usb_locked)
   );
+
+  // Bridge clock ahead of the PLL, for its presence check
+  DCCA bridge_clock_buffer (
+    .CLKI(usb_clk),
+    .CE  (1'b1),
+    .CLKO(clk_bridge)
+  );
+
+  /* verilator lint_off PROCASSINIT */
+  logic bridge_toggle = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  logic bridge_toggle_seen, bridge_toggle_last, bridge_edge;
+
+  always_ff @(posedge clk_bridge)
+    bridge_toggle <= !bridge_toggle;
+
+  always_ff @(posedge clk_usb) begin
+    bridge_toggle_seen <= bridge_toggle;
+    bridge_toggle_last <= bridge_toggle_seen;
+  end
+
+  assign bridge_edge = bridge_toggle_seen != bridge_toggle_last;
 
   pll_ctrl ctrl_pll (
     .osc_clk (osc_25m),
@@ -436,7 +458,7 @@ module ballast_top (
     .usb_wr_n     (usb_wr_n),
     .usb_rd_n     (usb_rd_n),
     .usb_oe_n     (usb_oe_n),
-    .upstream     (upstream_word ^ reply_word),
+    .upstream     (upstream_word ^ reply_word ^ {31'd0, bridge_edge}),
     .command      (bridge_command),
     .command_valid(bridge_command_valid)
   );

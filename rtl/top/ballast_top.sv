@@ -44,7 +44,7 @@ module ballast_top (
 
   // Clocks, named as in the constraints
   logic clk_core, clk_core_90, clk_core_180, clk_usb, clk_ctrl;
-  logic clk_rx_a, clk_rx_b;
+  logic clk_rx_a, clk_rx_b, clk_bridge;
   logic core_locked, usb_locked, ctrl_locked;
 
   pll_core core_pll (
@@ -59,6 +59,14 @@ module ballast_top (
     .usb_clk(usb_clk),
     .clk_usb(clk_usb),
     .locked (usb_locked)
+  );
+
+  // Take the bridge clock ahead of the PLL too, so that the bridge port can
+  // tell the bridge's own edges from those the PLL gives after it stops
+  DCCA bridge_clock_buffer (
+    .CLKI(usb_clk),
+    .CE  (1'b1),
+    .CLKO(clk_bridge)
   );
 
   pll_ctrl ctrl_pll (
@@ -1038,8 +1046,10 @@ module ballast_top (
 
   usb_bridge bridge (
     .clk                (clk_usb),
+    .bridge_clk         (clk_bridge),
     .rst                (usb_rst),
     .quiesce            (usb_quiesce),
+    .quiesced           (usb_quiesced),
     .usb_data_in        (usb_data_in),
     .usb_data_out       (usb_data_out),
     .usb_be_in          (usb_be_in),
@@ -1071,8 +1081,6 @@ module ballast_top (
     .command_almost_full(command_almost_full),
     .active             (bridge_active)
   );
-
-  assign usb_quiesced = usb_quiesce;
 
   bridge_control bridge_pins (
     .clk         (clk_ctrl),

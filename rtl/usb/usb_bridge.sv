@@ -5,8 +5,10 @@ module usb_bridge #(
   parameter int ACTIVE_BITS = 20
 ) (
   input  logic        clk,
+  input  logic        bridge_clk,
   input  logic        rst,
   input  logic        quiesce,
+  output logic        quiesced,
 
   input  logic [31:0] usb_data_in,
   output logic [31:0] usb_data_out,
@@ -87,6 +89,11 @@ module usb_bridge #(
   logic        rd_n_next;
   logic        accepted;
   logic        rejected;
+  logic        checked;
+  logic        txe_n_checked;
+  logic        read_checked;
+  logic [31:0] word_checked;
+  logic [3:0]  be_checked;
   logic        present;
   logic        pending;
   logic        want_read;
@@ -114,7 +121,17 @@ module usb_bridge #(
   logic [3:0]  queue_source [16];
   logic [3:0]  sent_source;
   logic [3:0]  wrote_source;
+  logic [3:0]  checked_source;
   logic [3:0]  taken;
+
+  // Start the presence check from configuration, since it runs in reset
+  /* verilator lint_off PROCASSINIT */
+  logic        edge_toggle = 1'b0;
+  logic        toggle_seen = 1'b0;
+  logic        toggle_last = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  logic        edge_given;
+  logic [2:0]  hold_age;
 
   logic [ACTIVE_BITS-1:0] active_count;
 
@@ -127,6 +144,24 @@ module usb_bridge #(
     data_out_q <= queue[send_ptr[3:0]];
   end
 
+  // Bridge clock presence. The PLL keeps giving clk edges for a while after
+  // the bridge stops its clock, and TXE_N and RXF_N keep their last levels,
+  // so a strobe at such an edge would look like a transfer. A register on
+  // the bridge clock itself toggles at each edge the bridge gives. bridge_clk
+  // comes from the pin over a primary clock and lags clk, which the PLL
+  // deskews to the pin, by less than a cycle, so the toggle of edge n is
+  // captured at clk edge n + 1 by a timed crossing and edge_given tells in
+  // cycle n + 1 whether the bridge gave edge n.
+  always_ff @(posedge bridge_clk)
+    edge_toggle <= !edge_toggle;
+
+  always_ff @(posedge clk) begin
+    toggle_seen <= edge_toggle;
+    toggle_last <= toggle_seen;
+  end
+
+  assign edge_given = toggle_seen != toggle_last;
+
   // Take the quiesce into a local register before it stops the bus and the
   // framer
   always_ff @(posedge clk or posedge rst) begin
@@ -136,6 +171,17 @@ module usb_bridge #(
       holding <= quiesce;
   end
 
+  // Acknowledge the quiesce once the last transfer driven before it has been
+  // decided, four cycles after the quiesce rises
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      hold_age <= '0;
+    else
+      hold_age <= {hold_age[1:0], holding};
+  end
+
+  assign quiesced = hold_age[2];
+
   assign usb_data_out = data_out_q;
   assign usb_drive    = drive;
   assign usb_wr_n     = wr_n_q;
@@ -143,8 +189,9 @@ module usb_bridge #(
   assign usb_oe_n     = oe_n_q;
 
   // Transmit queue. A word leaves the queue only when the bridge is seen to
-  // have taken it, two cycles after it was driven, so a word refused by
-  // TXE_N is sent again from the oldest word not yet taken.
+  // have taken it, three cycles after it was driven, so a word refused by
+  // TXE_N or driven at an edge the bridge did not give is sent again from
+  // the oldest word not yet taken.
   //
   // Register the framer's push before it reaches the queue, the pointers or
   // any other enable, so that a queue placed far from the framer costs one
@@ -162,17 +209,26 @@ module usb_bridge #(
   // Follow the tag of each driven word (its FIFO, or the end of a discard
   // report) to the edge that takes it
   always_ff @(posedge clk) begin
-    sent_source  <= queue_source[send_ptr[3:0]];
-    wrote_source <= sent_source;
+    sent_source    <= queue_source[send_ptr[3:0]];
+    wrote_source   <= sent_source;
+    checked_source <= wrote_source;
   end
 
-  assign taken = accepted ? wrote_source : 4'b0000;
+  assign taken = accepted ? checked_source : 4'b0000;
 
   assign queue_level_next = queue_level + 5'(pushed) - 5'(accepted);
   assign queue_room       = !queue_full && !(queue_last && pushed);
 
-  assign accepted = wrote && !txe_n_q;
-  assign rejected = wrote && txe_n_q;
+  // Decide each transfer a cycle after its edge, once edge_given shows
+  // whether the bridge gave that edge
+  always_ff @(posedge clk) begin
+    txe_n_checked <= txe_n_q;
+    word_checked  <= data_in_q;
+    be_checked    <= be_in_q;
+  end
+
+  assign accepted = checked && !txe_n_checked && edge_given;
+  assign rejected = checked && (txe_n_checked || !edge_given);
   assign pending  = send_ptr != push_ptr;
 
   // Bus direction
@@ -180,10 +236,11 @@ module usb_bridge #(
   assign want_read    = !rxf_n_q && !command_almost_full;
   assign leave_write  = want_read && (!pending || txe_n_q || burst_done);
   assign keep_reading = want_read && !(burst_done && pending && !txe_n_q);
-  assign present      = bus == WRITE && !leave_write && !txe_n_q && pending && !holding;
+  assign present      = bus == WRITE && !leave_write && !txe_n_q && !txe_n_checked && pending && !holding
+                        && edge_given;
   assign drive_next   = (bus == WRITE && !leave_write) || bus == TURN_WAIT;
   assign rd_n_next    = (bus == OPEN || bus == READ) ? !keep_reading : 1'b1;
-  assign got_word     = reading && !rxf_n_q;
+  assign got_word     = read_checked && edge_given;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -195,8 +252,10 @@ module usb_bridge #(
       oe_n_q      <= 1'b1;
       presented   <= 1'b0;
       wrote       <= 1'b0;
+      checked     <= 1'b0;
       read_strobe <= 1'b0;
       reading     <= 1'b0;
+      read_checked <= 1'b0;
       push_ptr    <= '0;
       send_ptr    <= '0;
       ack_ptr     <= '0;
@@ -209,9 +268,11 @@ module usb_bridge #(
       wr_n_q      <= !present;
       presented   <= present;
       wrote       <= presented;
-      rd_n_q      <= rd_n_next;
-      read_strobe <= !rd_n_next;
+      checked     <= wrote;
+      rd_n_q      <= rd_n_next || !edge_given;
+      read_strobe <= !rd_n_next && edge_given;
       reading     <= read_strobe;
+      read_checked <= reading && !rxf_n_q;
 
       pushed      <= push;
       queue_level <= queue_level_next;
@@ -298,8 +359,8 @@ module usb_bridge #(
     .clk          (clk),
     .rst          (rst),
     .word_valid   (got_word),
-    .word         (data_in_q),
-    .byte_enable  (be_in_q),
+    .word         (word_checked),
+    .byte_enable  (be_checked),
     .command_valid(command_valid),
     .command_word (command_word),
     .command_first(command_first),

@@ -22,8 +22,10 @@ module usb_domain (
   output logic        rep_almost_full,
 
   input  logic        usb_clk,
+  input  logic        bridge_clk,
   input  logic        usb_rst,
   input  logic        usb_quiesce,
+  output logic        usb_quiesced,
   input  logic [31:0] usb_data_in,
   output logic [31:0] usb_data_out,
   input  logic [3:0]  usb_be_in,
@@ -126,8 +128,10 @@ module usb_domain (
 
   usb_bridge bridge (
     .clk                (usb_clk),
+    .bridge_clk         (bridge_clk),
     .rst                (usb_rst),
     .quiesce            (usb_quiesce),
+    .quiesced           (usb_quiesced),
     .usb_data_in        (usb_data_in),
     .usb_data_out       (usb_data_out),
     .usb_be_in          (usb_be_in),

@@ -33,8 +33,12 @@ module bridge_pins_top (
 
   usb_bridge bridge (
     .clk                (usb_clk),
+    .bridge_clk         (usb_clk),
     .rst                (rst),
     .quiesce            (1'b0),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .quiesced           (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .usb_data_in        (usb_data),
     .usb_data_out       (data_out),
     .usb_be_in          (usb_be),
