@@ -181,6 +181,11 @@ the channel takes ``x[p]``. In the receiver phase sweep it is 11 core cycles plu
 ``RX_DELAY`` (0 to 7) with ``core`` stored. With ``core_180`` stored it is 10 plus
 ``RX_DELAY`` when the boundary falls up to about 5.0 ns after a core edge and 11 plus
 ``RX_DELAY`` otherwise, so the count steps where the time latency is continuous.
+These figures hold for the edge that calibration stores. With ``core`` stored and the
+winner in quadrant 3, the count is 10 plus ``RX_DELAY`` when the boundary falls up to
+about 1.0 ns after a core edge and 11 plus ``RX_DELAY`` otherwise. With ``core_180``
+stored and the winner in quadrant 1 or 2, it is 10 plus ``RX_DELAY`` when the boundary
+falls up to about 8.7 ns after a core edge and 11 plus ``RX_DELAY`` otherwise.
 Calibration with a pulser split to a channel of each ADC sets ``RX_DELAY`` of each ADC
 so that both meet one target latency.
 

@@ -11,11 +11,11 @@ PRIMITIVE_SMOKE := $(RECEIVER_MODELS) rtl/platform/pll_core.sv rtl/platform/pll_
                    rtl/platform/pll_ctrl.sv tb/receiver/smoke_primitives.sv
 
 .PHONY: lint-receiver smoke-receiver smoke-receiver-fault smoke-primitives smoke-primitives-fault \
-        sweep-receiver ooc-receiver
+        sweep-receiver sweep-receiver-edges ooc-receiver
 
 LINTS += lint-receiver
 TESTS += smoke-primitives smoke-primitives-fault smoke-receiver smoke-receiver-fault
-FULL  += ooc-receiver sweep-receiver
+FULL  += ooc-receiver sweep-receiver sweep-receiver-edges
 
 $(RECEIVER_DIR):
 	mkdir -p $@
@@ -107,6 +107,19 @@ smoke-receiver-fault: $(RECEIVER_DIR)/smoke_fault.vvp $(RECEIVER_DIR)/smoke_faul
 sweep-receiver: $(RECEIVER_DIR)/smoke.vvp
 	vvp -n $< +sweep | tee $(RECEIVER_DIR)/sweep.log | grep -E '^(sweep|  FAIL)|passed'
 	@grep -Eq '^[0-9]+ passed, 0 failed$$' $(RECEIVER_DIR)/sweep.log || { echo "sweep-receiver: failed"; exit 1; }
+
+# Latency with each edge stored over the core period, then near the two steps
+sweep-receiver-edges: $(RECEIVER_DIR)/smoke.vvp
+	vvp -n $< +edge_sweep +start=0.0 +step=0.25 +count=62 > $(RECEIVER_DIR)/edge_sweep.log
+	vvp -n $< +edge_sweep +start=-0.16 +step=0.02 +count=12 >> $(RECEIVER_DIR)/edge_sweep.log
+	vvp -n $< +edge_sweep +start=7.45 +step=0.025 +count=15 >> $(RECEIVER_DIR)/edge_sweep.log
+	@grep '^edge sweep:' $(RECEIVER_DIR)/edge_sweep.log
+	@test $$(grep -c '^edge sweep:' $(RECEIVER_DIR)/edge_sweep.log) -eq 89 \
+	    || { echo "sweep-receiver-edges: not every step ran"; exit 1; }
+	@! grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(RECEIVER_DIR)/edge_sweep.log \
+	    || { echo "sweep-receiver-edges: failed"; exit 1; }
+	@test $$(grep -Ec '^[0-9]+ passed, 0 failed$$' $(RECEIVER_DIR)/edge_sweep.log) -eq 3 \
+	    || { echo "sweep-receiver-edges: a run did not finish"; exit 1; }
 
 # Out-of-context timing at 87 MHz
 ooc-receiver:

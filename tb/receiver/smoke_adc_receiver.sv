@@ -501,6 +501,11 @@ module smoke_adc_receiver #(
     core_hold = 1'b0;
     core_cycles(4);
 
+    if ($test$plusargs("edge_sweep")) begin
+      edge_sweep();
+      $display("%0d passed, %0d failed", passed, failed);
+      $finish;
+    end
     if ($test$plusargs("sweep")) begin
       sweep();
       $display("%0d passed, %0d failed", passed, failed);
@@ -651,9 +656,43 @@ module smoke_adc_receiver #(
     end
   endtask
 
+  // Measure the latency with each edge stored, whichever calibration picks,
+  // from +start ns after the core edge in steps of +step ns
+  task automatic edge_sweep;
+    realtime rx_offset;
+    realtime start;
+    realtime step;
+    int      count;
+    int      latency_core;
+    int      latency_180;
+    measure("edge sweep start", latency_core, 100, 200.0);
+    rx_phase(rx_offset);
+    zero_phase_ps = phase_ps - int'(rx_offset * 1000.0);
+    if (!$value$plusargs("start=%f", start))
+      start = 0.0;
+    if (!$value$plusargs("step=%f", step))
+      step = 0.25;
+    if (!$value$plusargs("count=%d", count))
+      count = 62;
+    for (int i = 0; i < count; i++) begin
+      place_rx_edge(start + step * i, 200.0, rx_offset);
+      run_calibration();
+      edge_select = 1'b0;
+      restart_fifo();
+      core_cycles(20);
+      measure_running("core stored", 60, latency_core);
+      edge_select = 1'b1;
+      restart_fifo();
+      core_cycles(20);
+      measure_running("core_180 stored", 60, latency_180);
+      $display("edge sweep: FCO %6.3f ns, rx %6.3f ns, quadrant %0d, votes %4d, latency %0d with core, %0d with core_180",
+               (phase_ps % 15385) / 1000.0, rx_offset, phase_quadrant, phase_votes, latency_core, latency_180);
+    end
+  endtask
+
   // Stop a hung run
   initial begin
-    #($test$plusargs("sweep") ? 50 * (61.6 * WINDOW_CYCLES + 25000.0) : 32.0 * 15.4 * WINDOW_CYCLES + 4.0e5);
+    #($test$plusargs("sweep") || $test$plusargs("edge_sweep") ? 50 * (61.6 * WINDOW_CYCLES + 25000.0) : 32.0 * 15.4 * WINDOW_CYCLES + 4.0e5);
     $display("smoke_adc_receiver: time-out");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
