@@ -6,7 +6,10 @@ module usb_bridge #(
 ) (
   input  logic        clk,
   input  logic        bridge_clk,
+  // The framer's word count also takes rst as an enable
+  /* verilator lint_off SYNCASYNCNET */
   input  logic        rst,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic        quiesce,
   output logic        quiesced,
 

@@ -78,8 +78,6 @@ module usb_framer (
   logic        data_held_break;
   logic [1:0]  entered;
   logic [1:0]  dropped;
-  logic [1:0]  entered_before;
-  logic [1:0]  dropped_before;
 
   logic        source_valid;
   logic [31:0] source_word;
@@ -112,6 +110,8 @@ module usb_framer (
   /* verilator lint_off PROCASSINIT */
   logic             running   = 1'b0;
   logic [1:0][4:0]  in_bridge = '0;
+  logic [1:0]       entered_before = '0;
+  logic [1:0]       dropped_before = '0;
   logic [1:0][4:0]  lost      = '0;
   logic [1:0][15:0] owed      = '0;
   logic [1:0]       delivered = '0;
@@ -391,12 +391,12 @@ module usb_framer (
   end
 
   // Count a word that entered or was skipped one cycle late, so that the
-  // FIFO ports and the pop decision reach no adder
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      entered_before <= '0;
-      dropped_before <= '0;
-    end else begin
+  // FIFO ports and the pop decision reach no adder. The late count is held
+  // through a reset and folded into in_bridge in the first cycle after it,
+  // because the usb clock can stop, and the reset assert, between a pop and
+  // its count.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
       entered_before <= entered;
       dropped_before <= dropped;
     end
@@ -421,8 +421,9 @@ module usb_framer (
 
   // Count the words inside the bridge, and move them to the lost count in
   // the first cycle after a usb reset. The reset only stops the count.
-  // When it asserts, the quiesce has held every word in place for a cycle
-  // or more, so the enable never changes a count near an edge.
+  // When it asserts on a running clock, the quiesce has held every word in
+  // place for a cycle or more, so the enable never changes a count near an
+  // edge, and on a stopped clock no edge comes.
   //
   // A count is owed until the host takes the last word of the report that
   // carries it. At a reset, the reader's count of the reset before, unless
@@ -450,9 +451,13 @@ module usb_framer (
     assign total  = 17'(base) + 17'(addend);
 
     always_ff @(posedge clk) begin
-      if (running) begin
+      if (!rst)
         in_bridge[source] <= (restart ? 5'd0 : in_bridge[source]) + 5'(entered_before[source])
                            - 5'(dropped_before[source]) - 5'(taken[source]);
+    end
+
+    always_ff @(posedge clk) begin
+      if (running) begin
         if (restart)
           lost[source] <= CARRY ? in_bridge[source] : 5'd0;
 
