@@ -103,11 +103,14 @@ Words to the host pass through a 16-word transmit queue. The queue is written fr
 registered push, so its write enable, its data and the push pointer all come from
 registers. The room test counts the registered word as held. It reads two flags (16 and
 15 words held) that are computed from the registered push and the accepted word of the
-previous cycle, so no pointer compare lies before the framer. Because ``TXE_N`` is
-registered, the bridge learns whether a word was taken two cycles after driving it.
-A word is removed from the queue only when it was taken. When ``TXE_N`` was high at the
-edge, the bridge drives again from the oldest word not taken, once ``TXE_N`` is seen low.
-With ``TXE_N`` low the bridge writes one word per cycle (400 MB/s).
+previous cycle, so no pointer compare lies before the framer. ``TXE_N`` is registered,
+and the presence check below needs one more cycle, so the port decides whether a word
+was taken three cycles after driving it. A word is removed from the queue only when it
+was taken. When ``TXE_N`` was high at the edge, or the bridge gave no edge, the port
+drives again from the oldest word not taken, once ``TXE_N`` has been seen low at two
+edges in a row. With ``TXE_N`` low the bridge writes one word per cycle (400 MB/s).
+A host word is decided in the same way, one cycle after the edge at which it was
+taken, and only then reaches ``usb_receiver``.
 
 The bridge reads when ``RXF_N`` is low and ``cmd_fifo`` has more than 16 free words.
 It turns the bus around as follows:
@@ -119,6 +122,34 @@ It turns the bus around as follows:
 
 When both directions have work, each keeps the bus for at most 255 cycles. The margins
 of these steps are derived in the bridge timing budget (``doc/bridge_timing.rst``).
+
+Bridge clock presence
+~~~~~~~~~~~~~~~~~~~~~
+
+A word crosses only at a rising edge of the bridge's own clock. The usb clock comes
+from ``pll_usb``, which keeps giving edges for a while after the bridge stops
+``usb_clk``, and ``TXE_N``, ``RXF_N`` and the bus keep their last levels. Without a
+check, a strobe at such an edge would count a word as taken that never crossed, or take
+the held bus as a host word.
+
+``usb_clk`` therefore also reaches the fabric on a primary clock of its own
+(``clk_bridge``), which toggles ``edge_toggle`` at every edge the bridge gives. The usb
+clock is deskewed to the ball and ``clk_bridge`` is not, so ``clk_bridge`` reaches its
+register one clock tree insertion delay later. The toggle of bridge edge ``n`` is
+captured at usb edge ``n + 1``, and ``edge_given`` shows in cycle ``n + 1`` whether the
+bridge gave edge ``n``. Every upstream and downstream transfer is decided in that cycle:
+
+* An upstream word counts as taken only if its edge was given and ``TXE_N`` was low at
+  it. Otherwise it stays in the transmit queue, is driven again, and is counted in
+  ``UPSTREAM_DISCARD`` if a usb reset comes first.
+* A host word goes to ``usb_receiver`` only if its edge was given and ``RXF_N`` was low.
+* ``WR_N`` and ``RD_N`` stay high from the second usb edge after the last bridge edge.
+
+The words taken at the last bridge edges are decided at the next two usb edges, which
+the PLL gives before its lock detector drops. The crossing from ``clk_bridge`` to the
+usb clock is a timed path, not a synchronizer. The insertion delay of ``clk_bridge``
+plus the routed path (bounded at 4.00 ns in the crossing table of the clock and reset
+plan) must stay below one usb period less the setup time.
 
 Resets
 ------
@@ -172,8 +203,8 @@ word is counted when it enters an input queue, restart entries excepted, and lea
 the count when the host takes it or when the framer skips it between packets. Every
 entry of the transmit queue carries a four-bit tag. Two bits name the FIFO of a data
 or reply word, and the other two mark the last word of an ``UPSTREAM_DISCARD`` for
-one FIFO. The tag of a driven word travels with it to the edge at which ``TXE_N``
-shows whether the host took it.
+one FIFO. The tag of a driven word travels with it to the cycle in which the port
+decides whether the host took it.
 
 Each FIFO also has an owed count of 16 bits, the words lost to usb resets that no
 report has delivered. The framer changes it as follows:
@@ -194,17 +225,20 @@ and the total is not zero. A report that waits in the transmit queue, or a reade
 still discarding, is therefore not lost to a second usb reset. Both counts of the
 first reset go into the report that follows the second. The counts, the owed counts
 and the framer's copies of the reader counts have no reset, so they keep their values
-through the reset that they count, and they start from zero at configuration.
+through the reset that they count, and they start from zero at configuration. A word
+enters the count one cycle after it leaves the FIFO. That late step is also held
+through the reset and taken into the count in the first cycle after it, because the
+usb clock can stop between the two.
 
 The count is exact only if no word moves as the reset asserts. ``usb_bridge`` takes
-its quiesce input into a register, and one cycle later it drives no further word and
-takes no word from its input queues, so the last count change comes three cycles
-after the quiesce rises. The reset sequencer asserts the usb reset only after it has
-seen the quiesce through its two-flop synchronizer, which is at least two ctrl
-cycles (40 ns, four usb cycles) after the quiesce rises. When ``pll_usb`` loses lock,
-reset control raises the same quiesce as soon as the control clock sees the loss and
-asserts the usb reset 8 ctrl cycles (160 ns) later, whether or not the usb clock
-still runs. If it has stopped, nothing moves as the reset asserts.
+its quiesce input into a register, and one cycle later it drives no further word, reads
+no host word and takes no word from its input queues, so the last transfer is decided four cycles after
+the quiesce rises. ``usb_bridge.quiesced`` rises in that cycle, and the reset sequencer
+asserts the usb reset only after it has seen ``quiesced`` through its two-flop
+synchronizer. When ``pll_usb`` loses lock, reset control raises the same quiesce as
+soon as the control clock sees the loss and asserts the usb reset 8 ctrl cycles
+(160 ns) later, whether or not the usb clock still runs. The edges that the PLL gives
+after the bridge clock stopped move no word, so nothing moves as the reset asserts.
 
 Integration
 -----------
@@ -222,7 +256,9 @@ the registers of ``usb_bridge`` land in the I/O cells:
 Connect ``usb_data_in`` to ``usb_data`` and ``usb_be_in`` to ``usb_be``, with no logic
 between pin and port. Clock ``usb_bridge`` and the usb sides of the FIFOs from
 ``pll_usb``. Its feedback through the primary clock aligns the clock at the I/O
-registers with ``usb_clk`` at the pin.
+registers with ``usb_clk`` at the pin. Drive ``usb_bridge.bridge_clk`` from the
+``usb_clk`` ball through a ``DCCA`` of its own, and drive ``quiesced`` into reset
+control as the usb quiesce acknowledgement.
 
 ``usb_reset_n`` must come from the ctrl clock, because the bridge stops ``usb_clk``
 while it is in reset. ``bridge_control`` holds it low during the ctrl reset and for
@@ -233,7 +269,8 @@ Assert ``both_reset`` with every domain reset at power-up, because nothing else 
 the FIFO pointers. Drive the four usb quiesce inputs (``usb_bridge.quiesce``,
 ``upstream_fifo.usb_quiesce``, ``cmd_fifo.usb_quiesce``, ``reply_fifo.usb_quiesce``)
 from one usb-domain signal. The bridge counts the words that a usb reset takes with
-it exactly only when the quiesce rises at least four usb cycles before the reset.
+it exactly only when the reset asserts after ``usb_bridge.quiesced`` has risen or
+after the usb clock has stopped.
 
 Ports
 -----
@@ -247,8 +284,10 @@ usb_bridge
 Port                     Dir    Width  Function
 =======================  =====  =====  ========================================================
 ``clk``, ``rst``         in            usb clock, usb reset
-``quiesce``              in            drive no word and take none from the input queues,
-                                       from the next cycle on
+``bridge_clk``           in            ``usb_clk`` ahead of the PLL, on a primary clock
+``quiesce``              in            drive no word, read no host word and take none from
+                                       the input queues, from the next cycle on
+``quiesced``             out           the last transfer before the quiesce is decided
 ``usb_data_in``          in     32     ``usb_data`` pins
 ``usb_data_out``         out    32     data to the pins, from the output registers
 ``usb_be_in``            in     4      ``usb_be`` pins
@@ -352,8 +391,8 @@ Port              Dir    Width  Function
 Clock crossings
 ---------------
 
-Every crossing of these units is a Gray pointer or a reset, each into two flops. The
-block RAM data is read only at addresses behind the synchronized write pointer. A
+Every crossing of these units is a Gray pointer or a reset, each into two flops, except
+the timed toggle of the bridge clock presence check. The block RAM data is read only at addresses behind the synchronized write pointer. A
 pointer changes by one step per cycle of its clock. The write side of a packet FIFO
 advances its published pointer (``publish_gray``) one step per cycle up to the commit
 point, so a whole packet never crosses as a jump.
@@ -368,13 +407,15 @@ core reset (core)                               ``upstream_fifo.writer_reset_met
 ``cmd_fifo.fifo.ring.read_gray`` (ctrl)         ``cmd_fifo.fifo.ring.read_pointer_sync.meta`` (usb)     1.33 ns
 ``reply_fifo.fifo.ring.publish_gray`` (ctrl)    ``reply_fifo.fifo.ring.write_pointer_sync.meta`` (usb)  1.29 ns
 ``reply_fifo.fifo.ring.read_gray`` (usb)        ``reply_fifo.fifo.ring.read_pointer_sync.meta`` (ctrl)  1.12 ns
+``bridge.edge_toggle`` (bridge)                 ``bridge.toggle_seen`` (usb)                            1.09 ns
 ``both_reset`` (reset control)                  ``ring.write_both_sync.stages`` and                     release only
                                                 ``ring.read_both_sync.stages`` of each FIFO
 ==============================================  ======================================================  ============
 
 The routed delays are the worst cross-domain paths of the out-of-context runs
 (``make usb-ooc``). They must stay below one period of the faster clock (10 ns) in the
-placed image. The core reset reaches ``writer_reset_meta`` from the reset controller,
+placed image, and the presence toggle below 10 ns less the insertion delay of
+``clk_bridge``. The core reset reaches ``writer_reset_meta`` from the reset controller,
 so its source flop and routed delay come from the top-level run.
 
 Bridge behavior assumed
@@ -391,6 +432,8 @@ data sheet used for the board:
   A single high edge followed by a taken word would reorder two words.
 * Words from the host are taken at a rising edge when ``RD_N`` and ``RXF_N`` are low,
   and ``OE_N`` must be low one cycle before ``RD_N``.
+* While the bridge holds ``CLK`` still, ``TXE_N``, ``RXF_N`` and the bus keep their last
+  levels, and no word crosses.
 * The bridge samples its mode pins when it leaves reset, and 1.3 ms of reset is enough.
 
 Results
@@ -403,20 +446,19 @@ one target for all clocks. The run records are in ``runs/ooc``.
 ==================  =======  ===================================  ============  =====  ===
 Unit                Target   Fmax, routed                         TRELLIS_COMB  FF     EBR
 ==================  =======  ===================================  ============  =====  ===
-``usb_bridge``      133 MHz  145.88 MHz                           871           576    0
+``usb_bridge``      133 MHz  143.29 MHz                           866           625    0
 ``upstream_fifo``   133 MHz  162.26 MHz (usb), 214.82 MHz (core)  353           282    2
 ``cmd_fifo``        133 MHz  171.94 MHz (usb), 166.36 MHz (ctrl)  272           246    1
 ``reply_fifo``      133 MHz  165.04 MHz (usb), 172.00 MHz (ctrl)  353           274    1
 ``bridge_control``  87 MHz   336.13 MHz                           29            17     0
-Total                                                             1,878         1,395  4
+Total                                                             1,873         1,444  4
 ==================  =======  ===================================  ============  =====  ===
 
 ``make usb-ooc`` also places the bridge and the three FIFOs together
 (``tb/usb/usb_domain.sv``), because a unit run alone does not time the paths between the
-bridge and the FIFO read sides. That run reaches 143.97 MHz on the usb clock. Its
-critical path, like that of the bridge alone, runs from a discard pending flag through
-the select of the due FIFO and the saturating report adder into ``status_arg1``
-(6.95 ns, 4.49 ns of it routing).
+bridge and the FIFO read sides. That run reaches 141.10 MHz on the usb clock. Its
+critical path, like that of the bridge alone, runs through the select of the due FIFO
+and the saturating report adder into ``status_arg1`` (7.08 ns, 4.69 ns of it routing).
 
 The ``dual_clock_fifo`` read side is timed alone at 165.26 MHz. The requirements give
 2,000 LUTs and 4 EBR to the bridge and the register bus together. These units use 1,878

@@ -24,7 +24,7 @@ usb_sources_usb_domain := -D BRIDGE_FABRIC_PINS $(USB_DOMAIN) $(USB_RTL)
 usb_freq_bridge_control := 87
 usb_freq = $(or $(usb_freq_$(1)),133)
 
-.PHONY: usb-lint usb-smoke usb-smoke-uncounted usb-smoke-both-reset usb-top-uncounted usb-smoke-fifo usb-smoke-fifo-selfcheck usb-ooc usb-pins
+.PHONY: usb-lint usb-smoke usb-smoke-uncounted usb-smoke-both-reset usb-smoke-no-presence usb-top-uncounted usb-smoke-fifo usb-smoke-fifo-selfcheck usb-ooc usb-pins
 
 # Lint every unit on its own, with and without the synthesis defines
 usb-lint: $(USB_BUILD)/lint.ok
@@ -49,7 +49,7 @@ $(USB_BUILD)/smoke_usb.ok: tb/usb/smoke_usb.sv $(USB_RTL)
 	@iverilog -g2012 -o $(USB_BUILD)/smoke_usb.vvp tb/usb/smoke_usb.sv $(USB_RTL) \
 	  > $(USB_BUILD)/smoke_usb.compile.log 2>&1 \
 	  || { cat $(USB_BUILD)/smoke_usb.compile.log; exit 1; }
-	@timeout 120 vvp -n $(USB_BUILD)/smoke_usb.vvp | tee $(USB_BUILD)/smoke_usb.log
+	@timeout 300 vvp -n $(USB_BUILD)/smoke_usb.vvp | tee $(USB_BUILD)/smoke_usb.log
 	@tail -n 1 $(USB_BUILD)/smoke_usb.log | grep -qx '[1-9][0-9]* passed, 0 failed'
 	@touch $@
 
@@ -73,7 +73,7 @@ $(USB_BUILD)/smoke_usb_uncounted.ok: tb/usb/smoke_usb.sv $(USB_RTL)
 	@iverilog -g2012 -DBRIDGE_UNCOUNTED_LOSS -o $(USB_BUILD)/smoke_usb_uncounted.vvp tb/usb/smoke_usb.sv $(USB_RTL) \
 	  > $(USB_BUILD)/smoke_usb_uncounted.compile.log 2>&1 \
 	  || { cat $(USB_BUILD)/smoke_usb_uncounted.compile.log; exit 1; }
-	@timeout 120 vvp -n $(USB_BUILD)/smoke_usb_uncounted.vvp > $(USB_BUILD)/smoke_usb_uncounted.log 2>&1; \
+	@timeout 300 vvp -n $(USB_BUILD)/smoke_usb_uncounted.vvp > $(USB_BUILD)/smoke_usb_uncounted.log 2>&1; \
 	  tail -n 1 $(USB_BUILD)/smoke_usb_uncounted.log
 	@tail -n 1 $(USB_BUILD)/smoke_usb_uncounted.log | grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' \
 	  || { echo "usb-smoke-uncounted: FAIL, the run did not end with failures"; exit 1; }
@@ -95,7 +95,7 @@ usb-smoke-both-reset: $(USB_BUILD)/smoke_usb_both_reset.ok
 
 $(USB_BUILD)/smoke_usb_both_reset.ok: $(USB_BUILD)/smoke_usb.ok
 	@echo "usb-smoke-both-reset: smoke_usb with both sides reset at the clock loss, failures are expected"
-	@timeout 120 vvp -n $(USB_BUILD)/smoke_usb.vvp +both_reset_at_loss > $(USB_BUILD)/smoke_usb_both_reset.log 2>&1; \
+	@timeout 300 vvp -n $(USB_BUILD)/smoke_usb.vvp +both_reset_at_loss > $(USB_BUILD)/smoke_usb_both_reset.log 2>&1; \
 	  tail -n 1 $(USB_BUILD)/smoke_usb_both_reset.log
 	@tail -n 1 $(USB_BUILD)/smoke_usb_both_reset.log | grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' \
 	  || { echo "usb-smoke-both-reset: FAIL, the run did not end with failures"; exit 1; }
@@ -104,6 +104,37 @@ $(USB_BUILD)/smoke_usb_both_reset.ok: $(USB_BUILD)/smoke_usb.ok
 	  else echo "NOT CAUGHT: $$name"; missing=$$((missing + 1)); fi; done; \
 	  if [ $$missing -ne 0 ]; then echo "usb-smoke-both-reset: FAIL, $$missing checks passed with both sides reset"; exit 1; fi
 	@echo "usb-smoke-both-reset: pass, the emptied FIFOs were caught"
+	@touch $@
+
+# The stop cases on a copy of the bridge whose presence check is tied off,
+# so that it takes every PLL edge for a bridge edge. Passes only when the
+# checks below fail.
+USB_NO_PRESENCE := $(USB_BUILD)/no_presence
+USB_NO_PRESENCE_MUST_FAIL := \
+    "upstream stop 6 (high, 40 coasting edges): no WR_N or RD_N strobe from the third coasting edge on" \
+    "upstream stop 6 (high, 40 coasting edges): upstream words written" \
+    "command stop 5 (low, 40 coasting edges): no command executed that the host did not finish"
+
+usb-smoke-no-presence: $(USB_NO_PRESENCE)/smoke_usb.ok
+
+$(USB_NO_PRESENCE)/smoke_usb.ok: tb/usb/smoke_usb.sv $(USB_RTL)
+	@mkdir -p $(@D)
+	@echo "usb-smoke-no-presence: stop cases with edge_given tied to 1, failures are expected"
+	@sed "s/assign edge_given = .*;/assign edge_given = 1'b1;/" rtl/usb/usb_bridge.sv > $(@D)/usb_bridge.sv
+	@grep -q "assign edge_given = 1'b1;" $(@D)/usb_bridge.sv && ! cmp -s rtl/usb/usb_bridge.sv $(@D)/usb_bridge.sv \
+	  || { echo "usb-smoke-no-presence: FAIL, no edge_given assignment found in usb_bridge"; exit 1; }
+	@iverilog -g2012 -o $(@D)/smoke_usb.vvp tb/usb/smoke_usb.sv $(filter-out rtl/usb/usb_bridge.sv,$(USB_RTL)) \
+	  $(@D)/usb_bridge.sv > $(@D)/smoke_usb.compile.log 2>&1 \
+	  || { cat $(@D)/smoke_usb.compile.log; exit 1; }
+	@timeout 120 vvp -n $(@D)/smoke_usb.vvp +stop_only > $(@D)/smoke_usb.log 2>&1; \
+	  tail -n 1 $(@D)/smoke_usb.log
+	@tail -n 1 $(@D)/smoke_usb.log | grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' \
+	  || { echo "usb-smoke-no-presence: FAIL, the run did not end with failures"; exit 1; }
+	@missing=0; for name in $(USB_NO_PRESENCE_MUST_FAIL); do \
+	  if grep -Fq "FAIL: $$name" $(@D)/smoke_usb.log; then echo "caught: $$name"; \
+	  else echo "NOT CAUGHT: $$name"; missing=$$((missing + 1)); fi; done; \
+	  if [ $$missing -ne 0 ]; then echo "usb-smoke-no-presence: FAIL, $$missing checks passed without the presence check"; exit 1; fi
+	@echo "usb-smoke-no-presence: pass, the missing presence check was caught"
 	@touch $@
 
 # The top-level word accounts of scenarios j and k with the bridge's lost
@@ -186,5 +217,5 @@ $(USB_PINS)/pins.ok: tests/cases/usb/bridge_pins_top.sv $(USB_RTL) constraints/b
 	@touch $@
 
 LINTS += usb-lint
-TESTS += usb-smoke usb-smoke-uncounted usb-smoke-both-reset usb-smoke-fifo usb-smoke-fifo-selfcheck
+TESTS += usb-smoke usb-smoke-uncounted usb-smoke-both-reset usb-smoke-no-presence usb-smoke-fifo usb-smoke-fifo-selfcheck
 FULL  += usb-ooc usb-pins usb-top-uncounted

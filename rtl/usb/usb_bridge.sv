@@ -272,8 +272,8 @@ module usb_bridge #(
       presented   <= present;
       wrote       <= presented;
       checked     <= wrote;
-      rd_n_q      <= rd_n_next || !edge_given;
-      read_strobe <= !rd_n_next && edge_given;
+      rd_n_q      <= rd_n_next || !edge_given || holding;
+      read_strobe <= !rd_n_next && edge_given && !holding;
       reading     <= read_strobe;
       read_checked <= reading && !rxf_n_q;
 

@@ -18,13 +18,28 @@ module smoke_usb;
     end
   endtask
 
-  // Clocks and resets. The bridge can stop usb_clk.
+  // Clocks and resets. The bridge can stop its clock (pin_clk), and the usb
+  // PLL output (usb_clk) then coasts for a number of cycles before it stops.
+  logic clock_phase = 1'b0;
+  logic pin_clk = 1'b0;
   logic usb_clk = 1'b0;
   logic core_clk = 1'b0;
   logic ctrl_clk = 1'b0;
-  logic usb_running = 1'b1;
+  logic pin_running = 1'b1;
+  logic pll_running = 1'b1;
+  wire  bridge_clk;
 
-  always #5.0   usb_clk  = usb_running && !usb_clk;
+  always #5.0 begin
+    clock_phase = !clock_phase;
+    if (pin_running)
+      pin_clk = clock_phase;
+    if (pll_running)
+      usb_clk = clock_phase;
+  end
+
+  // Delay the bridge clock as the primary clock from the pin does
+  assign #1 bridge_clk = pin_clk;
+
   always #7.692 core_clk = ~core_clk;
   always #10.0  ctrl_clk = ~ctrl_clk;
 
@@ -32,6 +47,7 @@ module smoke_usb;
   logic core_rst = 1'b1;
   logic ctrl_rst = 1'b1;
   logic usb_quiesce = 1'b0;
+  logic usb_quiesced;
   logic core_quiesce = 1'b0;
   logic ctrl_quiesce = 1'b0;
   logic both_reset = 1'b1;
@@ -155,8 +171,10 @@ module smoke_usb;
 
   usb_bridge bridge (
     .clk                (usb_clk),
+    .bridge_clk         (bridge_clk),
     .rst                (usb_rst),
     .quiesce            (usb_quiesce),
+    .quiesced           (usb_quiesced),
     .usb_data_in        (usb_data),
     .usb_data_out       (data_out),
     .usb_be_in          (usb_be),
@@ -222,17 +240,21 @@ module smoke_usb;
   endfunction
 
   // Bridge model: accepts words while TXE_N is low, offers host words on
-  // RXF_N, drives the bus one cycle after OE_N falls
+  // RXF_N, drives the bus one cycle after OE_N falls. It acts only at the
+  // edges of its own clock, so TXE_N, RXF_N and the bus hold their levels
+  // while that clock is stopped.
   logic [31:0] host_out [0:8191];
   int          host_head = 0;
   int          host_tail = 0;
   int          words_in = 0;
+  logic        host_took = 1'b0;
   logic        stall_enable = 1'b0;
   int          stall_left = 0;
   int          contention = 0;
 
-  always @(posedge usb_clk) begin
-    if (!usb_wr_n && !usb_txe_n) begin
+  always @(posedge pin_clk) begin
+    host_took = !usb_wr_n && !usb_txe_n;
+    if (host_took) begin
       words_in++;
       host_take(usb_data);
     end
@@ -266,6 +288,25 @@ module smoke_usb;
     host_out[host_tail % 8192] = word;
     host_tail++;
   endtask
+
+  // Count the PLL edges since the last edge of the bridge clock, and the
+  // strobes still driven from the third of them on
+  realtime pin_rise = 0.0;
+  realtime usb_rise = 0.0;
+  int      coasting = 0;
+  int      late_strobes = 0;
+
+  always @(posedge pin_clk)
+    pin_rise = $realtime;
+
+  always @(posedge usb_clk)
+    usb_rise = $realtime;
+
+  always @(negedge usb_clk) begin
+    coasting = $rtoi((usb_rise - pin_rise) / 10.0 + 0.5);
+    if (coasting >= 3 && !usb_rst && (!usb_wr_n || !usb_rd_n))
+      late_strobes++;
+  end
 
   // Host packet parser
   logic [31:0] packet [0:16383];
@@ -366,9 +407,30 @@ module smoke_usb;
     end
   endtask
 
+  // Replies to the write commands of the stop cases (address 6xxx) may be
+  // missing, since a usb reset can cut their commands
+  int          stream_replies [0:255];
+  int          stream_executed [0:255];
+  int          stream_bad = 0;
+
+  task automatic stream_reply();
+    logic ok;
+    ok = packet_length == reply_length(packet[1]);
+    for (int index = 0; index < packet_length && ok; index++)
+      ok = packet[index] == reply_packet_word(packet[1], index);
+    if (!ok)
+      stream_bad++;
+    stream_replies[packet[1][7:0]]++;
+    received[1] += packet_length;
+  endtask
+
   task automatic host_reply();
     logic ok;
     logic [31:0] command;
+    if (packet[1][31:28] == 4'd2 && packet[1][15:12] == 4'h6) begin
+      stream_reply();
+      return;
+    end
     ok = expected_head != expected_tail;
     command = expected_command[expected_head % 64];
     if (ok) begin
@@ -500,6 +562,8 @@ module smoke_usb;
         if (command_words == command_needed) begin
           pending_command = command_buffer[0];
           command_ready_to_run = 1'b1;
+          if (pending_command[31:28] == 4'd2 && pending_command[15:12] == 4'h6)
+            stream_executed[pending_command[7:0]]++;
         end
       end
 
@@ -564,6 +628,56 @@ module smoke_usb;
     usb_quiesce <= 1'b0;
   endtask
 
+  // Stop the bridge clock at its next rising (high) or falling (low) edge
+  task automatic stop_bridge_clock(input logic high);
+    if (high)
+      @(posedge pin_clk);
+    else
+      @(negedge pin_clk);
+    pin_running = 1'b0;
+  endtask
+
+  // Let the PLL give a number of rising edges after the bridge clock stops
+  task automatic pll_coast(input int edges);
+    repeat (edges) @(posedge usb_clk);
+    @(negedge usb_clk);
+    pll_running = 1'b0;
+  endtask
+
+  // Coast, and reset as reset control does at a loss of usb lock: quiesce
+  // when the control clock sees the loss, and the reset 8 control cycles
+  // later. A quiesce edge past the coast stands for a loss seen only after
+  // the PLL output stopped, when the quiesce cannot reach the usb side.
+  task automatic lock_loss_reset(input int edges, input int quiesce_edge);
+    fork
+      pll_coast(edges);
+      begin
+        if (quiesce_edge < edges) begin
+          repeat (quiesce_edge) @(posedge usb_clk);
+          usb_quiesce <= 1'b1;
+          #160;
+        end else begin
+          wait (!pll_running);
+          #50;
+        end
+        usb_rst = 1'b1;
+      end
+    join
+  endtask
+
+  // Start both clocks after 4 us, and release the reset 20 cycles later
+  task automatic restart_bridge_clock();
+    #4000;
+    @(negedge clock_phase);
+    pin_clk     = 1'b0;
+    usb_clk     = 1'b0;
+    pin_running = 1'b1;
+    pll_running = 1'b1;
+    repeat (20) @(posedge usb_clk);
+    usb_rst <= 1'b0;
+    usb_quiesce <= 1'b0;
+  endtask
+
   task automatic ctrl_reset(input int cycles);
     @(posedge ctrl_clk);
     ctrl_quiesce <= 1'b1;
@@ -608,27 +722,9 @@ module smoke_usb;
   int step_reply_discards;
   int step_words;
   logic [12:0] control_outputs;
-  initial begin
-    both_reset_at_loss = $test$plusargs("both_reset_at_loss");
-    if (both_reset_at_loss)
-      $display("smoke_usb: both_reset asserted with the usb reset at the loss of usb_clk");
-    $display("smoke_usb: power-up");
-    repeat (5) @(posedge ctrl_clk);
-    both_reset <= 1'b0;
-    repeat (5) @(posedge ctrl_clk);
-    ctrl_rst <= 1'b0;
-    repeat (3) @(posedge core_clk);
-    core_rst <= 1'b0;
-    repeat (3) @(posedge usb_clk);
-    usb_rst <= 1'b0;
-    host_command(1, 0, 16'h0001, 1'b0);
-    repeat (4) @(posedge ctrl_clk);
-    control_outputs = {usb_wr_n, usb_rd_n, usb_oe_n, drive, up_ready, data_ready, reply_ready,
-                       command_valid, command_ready, cmd_valid, rep_ready, writer_stopped, active};
-    check((^control_outputs) !== 1'bx,
-          $sformatf("no unknown control output after reset (%b)", control_outputs));
-    `WAIT_FOR("USB_RESYNC after power-up", 20000, resyncs >= 1)
+  bit          stop_only;
 
+  task automatic traffic_cases();
     $display("smoke_usb: commands and data with host stalls");
     stall_enable = 1'b1;
     host_command(1, 3, 16'h0010, 1'b1);
@@ -844,8 +940,9 @@ module smoke_usb;
     check(upstream_discards == step_discards + 1, "one report for both resets");
     check_accounts("reset with the report in the transmit queue");
 
-    // Stop usb_clk and reset the usb side without a quiesce, as the reset
-    // controller does when the usb PLL loses lock in a bridge reset. A packet
+    // Stop the bridge clock, let the PLL give two more edges and reset the
+    // usb side without a quiesce, as the reset controller does when the usb
+    // PLL loses lock in a bridge reset. A packet
     // and a reply wait in the FIFOs and the bridge, and a whole command waits
     // in the command FIFO.
     $display("smoke_usb: usb reset with usb_clk stopped and words in every FIFO");
@@ -867,17 +964,15 @@ module smoke_usb;
     step_discards = upstream_discards;
     step_reply_discards = discarded[1];
 
-    usb_running = 1'b0;
+    stop_bridge_clock(1'b0);
+    pll_coast(2);
     #50;
     usb_rst = 1'b1;
     if (both_reset_at_loss)
       both_reset = 1'b1;
     #100;
     check(usb_wr_n && usb_rd_n && usb_oe_n && !drive, "bridge drives nothing in reset with usb_clk stopped");
-    #4000;
-    usb_running = 1'b1;
-    repeat (20) @(posedge usb_clk);
-    usb_rst <= 1'b0;
+    restart_bridge_clock();
     both_reset <= 1'b0;
     stall_left = 0;
     seq_unknown = 1'b1;
@@ -901,9 +996,10 @@ module smoke_usb;
     `WAIT_FOR("reply to a command after usb_clk returns", 20000, replies_ok >= step_replies + 1)
     check_accounts("usb reset with usb_clk stopped");
 
-    // Stop usb_clk right after an edge at which the host took a word of a
-    // packet, so that the bridge has not yet seen the take when the reset
-    // asserts. Bit 1 of the word tag marks a word of the upstream FIFO.
+    // Stop the bridge clock right after an edge at which the host took a
+    // word of a packet. The PLL gives only the two edges in which the bridge
+    // decides the take before the reset asserts. Bit 1 of the word tag marks
+    // a word of the upstream FIFO.
     begin
       int   words_before;
       logic taken_seen;
@@ -923,13 +1019,11 @@ module smoke_usb;
         taken_seen = bridge.wrote && !bridge.txe_n_q && bridge.wrote_source[1] && words_in >= words_before + 100;
       end while (!taken_seen && waited < 40000);
       check(taken_seen, "stop after a take: the host took a packet word at the last edge");
-      usb_running = 1'b0;
+      pin_running = 1'b0;
+      pll_coast(2);
       #50;
       usb_rst = 1'b1;
-      #4000;
-      usb_running = 1'b1;
-      repeat (20) @(posedge usb_clk);
-      usb_rst <= 1'b0;
+      restart_bridge_clock();
       seq_unknown = 1'b1;
       `WAIT_FOR("USB_RESYNC after the stop that follows a take", 40000, resyncs >= step_resyncs + 1)
       step_seq = core_seq;
@@ -974,6 +1068,343 @@ module smoke_usb;
     core_quiesce <= 1'b0;
     core_packet(10, -1);
     `WAIT_FOR("packet after the stalled core reset", 20000, next_seq >= core_seq)
+  endtask
+
+  // Stop cases. Each stop is followed by a lock loss reset, the clocks
+  // return, and every word written must then be received or counted.
+  int stop_coast [7]   = '{2, 3, 5, 8, 40, 40, 2};
+  int stop_quiesce [7] = '{99, 1, 2, 99, 10, 30, 1};
+
+  // Keep the account of each stop case apart, so that a miss in one case
+  // does not show again in the next
+  int step_base [2][3];
+
+  task automatic open_account();
+    for (int fifo = 0; fifo < 2; fifo++) begin
+      step_base[fifo][0] = written[fifo];
+      step_base[fifo][1] = received[fifo];
+      step_base[fifo][2] = discarded[fifo];
+    end
+  endtask
+
+  task automatic check_step_accounts(input string step);
+    int    delta [3];
+    string names [2] = '{"upstream", "reply"};
+    for (int fifo = 0; fifo < 2; fifo++) begin
+      delta[0] = written[fifo] - step_base[fifo][0];
+      delta[1] = received[fifo] - step_base[fifo][1];
+      delta[2] = discarded[fifo] - step_base[fifo][2];
+      check(delta[0] == delta[1] + delta[2],
+            $sformatf("%s: %s words written %0d = received %0d + discarded %0d",
+                      step, names[fifo], delta[0], delta[1], delta[2]));
+    end
+  endtask
+
+  task automatic check_stop(input string step);
+    check(late_strobes == 0,
+          $sformatf("%s: no WR_N or RD_N strobe from the third coasting edge on (%0d)", step, late_strobes));
+    check_step_accounts(step);
+  endtask
+
+  task automatic upstream_stop_cases();
+    string step;
+    string level;
+    logic  took_last;
+
+    $display("smoke_usb: bridge clock stops in a steady upstream stream");
+    stall_enable = 1'b0;
+    cut_expected = -1;
+    for (int trial = 0; trial < 7; trial++) begin
+      level = "low";
+      if (trial % 2)
+        level = "high";
+      step = $sformatf("upstream stop %0d (%s, %0d coasting edges)", trial + 1, level, stop_coast[trial]);
+      while (host_head != host_tail)
+        @(posedge usb_clk);
+      step_resyncs = resyncs;
+      late_strobes = 0;
+      open_account();
+      fork
+        core_packet(250, -1);
+        begin
+          repeat (60 + 45 * trial) @(posedge usb_clk);
+          stop_bridge_clock(1'(trial % 2));
+          #1;
+          took_last = host_took;
+          lock_loss_reset(stop_coast[trial], stop_quiesce[trial]);
+          restart_bridge_clock();
+          seq_unknown = 1'b1;
+        end
+      join
+      check(took_last, $sformatf("%s: the host took a word at the last edge", step));
+      `WAIT_FOR($sformatf("%s: USB_RESYNC", step), 40000, resyncs >= step_resyncs + 1)
+      core_packet(2, -1);
+      `WAIT_FOR($sformatf("%s: packet after the stop", step), 20000, next_seq >= core_seq)
+      $display("  host: %0d upstream words discarded so far", discarded[0]);
+      check_stop(step);
+    end
+  endtask
+
+  // Stop with RXF_N low and the last word of a write command held on the
+  // bus, so that a take at a coasting edge would complete the command
+  task automatic downstream_stop_cases();
+    string step;
+    string level;
+    int    start;
+    int    delivered;
+    int    executed;
+    int    answered;
+    int    unfinished;
+    int    twice;
+    logic  found;
+
+    $display("smoke_usb: bridge clock stops in a host command stream");
+    for (int trial = 0; trial < 5; trial++) begin
+      level = "low";
+      if (trial == 3)
+        level = "high";
+      step = $sformatf("command stop %0d (%s, %0d coasting edges)", trial + 1, level, stop_coast[trial]);
+      while (host_head != host_tail)
+        @(posedge usb_clk);
+      repeat (50) @(posedge usb_clk);
+      step_resyncs = resyncs;
+      step_replies = replies_ok;
+      late_strobes = 0;
+      open_account();
+      stream_bad = 0;
+      for (int index = 0; index < 256; index++) begin
+        stream_replies[index]  = 0;
+        stream_executed[index] = 0;
+      end
+
+      // Queue 40 write commands of four words
+      start = host_tail;
+      for (int index = 0; index < 40; index++)
+        host_command(2, 2, 16'h6000 | 16'(index), 1'b0);
+
+      // Stop right after the edge at which the third word of a command is
+      // taken, or at the falling edge before RD_N would take the fourth
+      waited = 0;
+      found  = 1'b0;
+      while (!found && waited < 20000) begin
+        if (trial == 3) begin
+          @(posedge pin_clk);
+          #0;
+          found = host_head - start >= 16 && (host_head - start) % 4 == 3 && host_head != host_tail;
+        end else begin
+          @(negedge pin_clk);
+          found = !usb_rd_n && !usb_oe_n && host_head != host_tail
+                  && host_head - start >= 4 * (4 + 3 * trial) && (host_head - start) % 4 == 3;
+        end
+        waited++;
+      end
+      pin_running = 1'b0;
+      check(found, $sformatf("%s: stopped with RXF_N low and the last word of a command on the bus", step));
+      delivered = (host_head - start) / 4;
+      lock_loss_reset(stop_coast[trial], stop_quiesce[trial]);
+
+      // Drop the rest of the host queue with the bridge reset
+      host_tail = host_head;
+      restart_bridge_clock();
+      `WAIT_FOR($sformatf("%s: USB_RESYNC", step), 40000, resyncs >= step_resyncs + 1)
+      repeat (600) @(posedge usb_clk);
+      host_command(1, 0, 16'h0007, 1'b1);
+      `WAIT_FOR($sformatf("%s: reply after the stop", step), 20000, replies_ok >= step_replies + 1)
+
+      executed   = 0;
+      answered   = 0;
+      unfinished = 0;
+      twice      = 0;
+      for (int index = 0; index < 40; index++) begin
+        executed += stream_executed[index] != 0;
+        answered += stream_replies[index] != 0;
+        if (index >= delivered && stream_executed[index] + stream_replies[index] != 0)
+          unfinished++;
+        if (stream_executed[index] > 1 || stream_replies[index] > 1)
+          twice++;
+      end
+      $display("  host: %0d commands finished before the stop, %0d executed, %0d answered",
+               delivered, executed, answered);
+      check(unfinished == 0,
+            $sformatf("%s: no command executed that the host did not finish (%0d)", step, unfinished));
+      check(twice == 0 && stream_bad == 0,
+            $sformatf("%s: no command executed or answered twice (%0d), no bad reply (%0d)",
+                      step, twice, stream_bad));
+      check_stop(step);
+    end
+  endtask
+
+  // Stop inside or at the end of a TXE_N stall
+  task automatic stall_stop_cases();
+    string step;
+    string stall_names [3] = '{"stall ends at the last edge", "stall starts at the last edge",
+                              "stall across the stop"};
+    int    coasts [3] = '{8, 5, 40};
+    int    quiesce_edges [3] = '{99, 2, 10};
+
+    $display("smoke_usb: bridge clock stops around a TXE_N stall");
+    stall_enable = 1'b0;
+    for (int trial = 0; trial < 3; trial++) begin
+      step = $sformatf("stall stop %0d, %s", trial + 1, stall_names[trial]);
+      while (host_head != host_tail)
+        @(posedge usb_clk);
+      step_resyncs = resyncs;
+      late_strobes = 0;
+      open_account();
+      fork
+        core_packet(250, -1);
+        begin
+          repeat (80 + 60 * trial) @(posedge usb_clk);
+          @(negedge pin_clk);
+          case (trial)
+            0: begin
+              stall_left = 6;
+              repeat (7) @(posedge pin_clk);
+              pin_running = 1'b0;
+            end
+            1: begin
+              stall_left = 21;
+              @(posedge pin_clk);
+              pin_running = 1'b0;
+            end
+            default: begin
+              stall_left = 34;
+              repeat (4) @(posedge pin_clk);
+              stop_bridge_clock(1'b0);
+            end
+          endcase
+          #2;
+          $display("  host: TXE_N %b while the bridge clock is stopped", usb_txe_n);
+          lock_loss_reset(coasts[trial], quiesce_edges[trial]);
+          restart_bridge_clock();
+          seq_unknown = 1'b1;
+        end
+      join
+      `WAIT_FOR($sformatf("%s: USB_RESYNC", step), 40000, resyncs >= step_resyncs + 1)
+      core_packet(2, -1);
+      `WAIT_FOR($sformatf("%s: packet after the stop", step), 20000, next_seq >= core_seq)
+      check_stop(step);
+    end
+  endtask
+
+  // Raise the quiesce in traffic and watch the bus, the transmit queue and
+  // the word counts from the edge at which quiesced rises
+  task automatic quiesce_cases();
+    string       step;
+    int          start;
+    int          delay;
+    int          sent;
+    int          read;
+    int          words_seen;
+    int          head_seen;
+    logic [46:0] counts_seen;
+    logic [46:0] counts_now;
+    logic        moved;
+
+    $display("smoke_usb: quiesce acknowledgement");
+    for (int trial = 0; trial < 3; trial++) begin
+      step = $sformatf("quiesce %0d", trial + 1);
+      stall_enable = trial == 1;
+      while (host_head != host_tail)
+        @(posedge usb_clk);
+      step_resyncs = resyncs;
+      stream_bad = 0;
+      open_account();
+      start = host_tail;
+      // Quiesce the third time while the bridge reads commands
+      fork
+        if (trial < 2)
+          core_packet(250, -1);
+        begin
+          repeat (100 + 37 * trial) @(posedge usb_clk);
+          if (trial == 2) begin
+            for (int index = 0; index < 40; index++)
+              host_command(2, 2, 16'h6000 | 16'(index), 1'b0);
+            `WAIT_FOR($sformatf("%s: RD_N low in a command stream", step), 20000,
+                      !usb_rd_n && host_head - start >= 40)
+          end
+          usb_quiesce <= 1'b1;
+          delay = 0;
+          do begin
+            @(negedge usb_clk);
+            delay++;
+          end while (!usb_quiesced && delay < 64);
+          check(usb_quiesced && delay <= 8,
+                $sformatf("%s: quiesced rises within 8 cycles of the quiesce (%0d)", step, delay));
+
+          // Take what the edge at which quiesced rose left, then look for
+          // any change over 32 cycles
+          counts_seen = {bridge.framer.in_bridge, bridge.framer.owed, bridge.ack_ptr};
+          words_seen  = words_in;
+          head_seen   = host_head;
+          sent  = 0;
+          read  = 0;
+          moved = 1'b0;
+          repeat (32) begin
+            sent += !usb_wr_n;
+            read += !usb_rd_n;
+            @(negedge usb_clk);
+            counts_now = {bridge.framer.in_bridge, bridge.framer.owed, bridge.ack_ptr};
+            moved |= counts_now != counts_seen;
+          end
+          check(sent == 0 && words_in == words_seen,
+                $sformatf("%s: no word driven or taken after quiesced rises (%0d strobes, %0d words)",
+                          step, sent, words_in - words_seen));
+          check(!moved, $sformatf("%s: no count or queue change after quiesced rises", step));
+          check(read == 0 && host_head == head_seen,
+                $sformatf("%s: no host word read after quiesced rises (%0d strobes, %0d words)",
+                          step, read, host_head - head_seen));
+
+          // Reset as the sequencer does, with the quiesce dropping
+          usb_rst = 1'b1;
+          host_tail = host_head;
+          repeat (32) @(posedge usb_clk);
+          usb_rst <= 1'b0;
+          usb_quiesce <= 1'b0;
+          seq_unknown = 1'b1;
+        end
+      join
+      @(negedge usb_clk);
+      check(!usb_quiesced, $sformatf("%s: quiesced low after the reset", step));
+      `WAIT_FOR($sformatf("%s: USB_RESYNC", step), 40000, resyncs >= step_resyncs + 1)
+      core_packet(2, -1);
+      `WAIT_FOR($sformatf("%s: packet after the reset", step), 20000, next_seq >= core_seq)
+      check(stream_bad == 0, $sformatf("%s: every command reply as sent (%0d bad)", step, stream_bad));
+      check_step_accounts(step);
+    end
+    stall_enable = 1'b0;
+  endtask
+
+  initial begin
+    both_reset_at_loss = $test$plusargs("both_reset_at_loss");
+    stop_only = $test$plusargs("stop_only");
+    if (both_reset_at_loss)
+      $display("smoke_usb: both_reset asserted with the usb reset at the loss of usb_clk");
+    $display("smoke_usb: power-up");
+    repeat (5) @(posedge ctrl_clk);
+    both_reset <= 1'b0;
+    repeat (5) @(posedge ctrl_clk);
+    ctrl_rst <= 1'b0;
+    repeat (3) @(posedge core_clk);
+    core_rst <= 1'b0;
+    repeat (3) @(posedge usb_clk);
+    usb_rst <= 1'b0;
+    host_command(1, 0, 16'h0001, 1'b0);
+    repeat (4) @(posedge ctrl_clk);
+    control_outputs = {usb_wr_n, usb_rd_n, usb_oe_n, drive, up_ready, data_ready, reply_ready,
+                       command_valid, command_ready, cmd_valid, rep_ready, writer_stopped, active};
+    check((^control_outputs) !== 1'bx,
+          $sformatf("no unknown control output after reset (%b)", control_outputs));
+    `WAIT_FOR("USB_RESYNC after power-up", 20000, resyncs >= 1)
+
+    if (stop_only)
+      $display("smoke_usb: stop cases only");
+    else
+      traffic_cases();
+    upstream_stop_cases();
+    downstream_stop_cases();
+    stall_stop_cases();
+    quiesce_cases();
 
     check(contention == 0, $sformatf("no bus contention (%0d cycles)", contention));
     check(ctrl_data_errors == 0, "write data reaches the ctrl side");
@@ -986,7 +1417,7 @@ module smoke_usb;
   end
 
   initial begin
-    #5_000_000;
+    #10_000_000;
     check(1'b0, "finished before the time limit");
     $display("  state: next_seq %0d core_seq %0d replies %0d/%0d resyncs %0d pos %0d up_ready %b cmd_valid %b ctrl_taken %0d",
              next_seq, core_seq, replies_ok, expected_tail, resyncs, packet_pos, up_ready, cmd_valid, ctrl_taken);

@@ -282,3 +282,22 @@ The whole image was not placed and routed with this change, so the usb clock of
 the seeds is that of release 1.1. A usb reset from a loss of lock of `pll_usb`
 is not quiesced, so the count of the words inside the bridge is exact only for
 the resets of the reset sequencer.
+
+## Rerun with the bridge clock presence check
+
+The bridge was run again after it gained the presence check of the bridge
+clock (`bridge_clk`, a second clock in this run) and the later transfer
+decision, with `make usb-ooc` on the RTL of commit 34803fd:
+
+    Info: Max frequency for clock 'bridge_clk': 1009.08 MHz (PASS at 133.00 MHz)
+    Info: Max frequency for clock        'clk': 143.29 MHz (PASS at 133.00 MHz)
+    Info: Max delay posedge bridge_clk -> posedge clk: 0.90 ns
+    Info:           TRELLIS_FF:     625/  83640     0%
+    Info:         TRELLIS_COMB:     866/  83640     1%
+
+The 49 added flops are the decision stage (the held host word, byte enables,
+`TXE_N` and the strobe flags), the toggle and its two capture flops, and the
+quiesce acknowledgement. The critical path is unchanged in kind, from the
+framer into `status_arg1` (6.98 ns, 4.52 ns of it routing). The bridge and
+FIFOs placed together (`usb_domain`) reach 141.10 MHz on the usb clock, with
+1.09 ns from the toggle to its capture flop.
