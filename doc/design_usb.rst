@@ -407,7 +407,7 @@ core reset (core)                               ``upstream_fifo.writer_reset_met
 ``cmd_fifo.fifo.ring.read_gray`` (ctrl)         ``cmd_fifo.fifo.ring.read_pointer_sync.meta`` (usb)     1.33 ns
 ``reply_fifo.fifo.ring.publish_gray`` (ctrl)    ``reply_fifo.fifo.ring.write_pointer_sync.meta`` (usb)  1.29 ns
 ``reply_fifo.fifo.ring.read_gray`` (usb)        ``reply_fifo.fifo.ring.read_pointer_sync.meta`` (ctrl)  1.12 ns
-``bridge.edge_toggle`` (bridge)                 ``bridge.toggle_seen`` (usb)                            1.09 ns
+``bridge.edge_toggle`` (bridge)                 ``bridge.toggle_seen`` (usb)                            1.06 ns
 ``both_reset`` (reset control)                  ``ring.write_both_sync.stages`` and                     release only
                                                 ``ring.read_both_sync.stages`` of each FIFO
 ==============================================  ======================================================  ============
@@ -446,22 +446,22 @@ one target for all clocks. The run records are in ``runs/ooc``.
 ==================  =======  ===================================  ============  =====  ===
 Unit                Target   Fmax, routed                         TRELLIS_COMB  FF     EBR
 ==================  =======  ===================================  ============  =====  ===
-``usb_bridge``      133 MHz  143.29 MHz                           866           625    0
+``usb_bridge``      133 MHz  143.04 MHz                           874           625    0
 ``upstream_fifo``   133 MHz  162.26 MHz (usb), 214.82 MHz (core)  353           282    2
 ``cmd_fifo``        133 MHz  171.94 MHz (usb), 166.36 MHz (ctrl)  272           246    1
 ``reply_fifo``      133 MHz  165.04 MHz (usb), 172.00 MHz (ctrl)  353           274    1
 ``bridge_control``  87 MHz   336.13 MHz                           29            17     0
-Total                                                             1,873         1,444  4
+Total                                                             1,881         1,444  4
 ==================  =======  ===================================  ============  =====  ===
 
 ``make usb-ooc`` also places the bridge and the three FIFOs together
 (``tb/usb/usb_domain.sv``), because a unit run alone does not time the paths between the
-bridge and the FIFO read sides. That run reaches 141.10 MHz on the usb clock. Its
+bridge and the FIFO read sides. That run reaches 153.59 MHz on the usb clock. Its
 critical path, like that of the bridge alone, runs through the select of the due FIFO
-and the saturating report adder into ``status_arg1`` (7.08 ns, 4.69 ns of it routing).
+and the saturating report adder into ``status_arg1`` (6.51 ns, 4.26 ns of it routing).
 
 The ``dual_clock_fifo`` read side is timed alone at 165.26 MHz. The requirements give
-2,000 LUTs and 4 EBR to the bridge and the register bus together. These units use 1,878
+2,000 LUTs and 4 EBR to the bridge and the register bus together. These units use 1,881
 logic cells (``TRELLIS_COMB``, which counts each carry cell as two) and all 4 EBR. The
 framer's input queues and the registered push cost 92 logic cells and 183 flops, and
 the count of the words inside the bridge with the owed counts 236 logic cells and 74

@@ -301,3 +301,20 @@ quiesce acknowledgement. The critical path is unchanged in kind, from the
 framer into `status_arg1` (6.98 ns, 4.52 ns of it routing). The bridge and
 FIFOs placed together (`usb_domain`) reach 141.10 MHz on the usb clock, with
 1.09 ns from the toggle to its capture flop.
+
+## Rerun after the quiesce read gate
+
+`make usb-ooc` was run again on a clean clone of commit fae22f4, whose RTL is
+that of 7ca107a (the read strobe also held off during the quiesce, and the
+framer's late count kept through a usb reset):
+
+    Info: Max frequency for clock        'clk': 143.04 MHz (PASS at 133.00 MHz)
+    Info: Max delay posedge bridge_clk -> posedge clk: 0.90 ns
+    Info:           TRELLIS_FF:     625/  83640     0%
+    Info:         TRELLIS_COMB:     874/  83640     1%
+
+The bridge lost 0.25 MHz and gained 8 logic cells. Placed together with the
+FIFOs (`usb_domain`) the usb clock reaches 153.59 MHz, against 141.10 MHz
+before, with 1.06 ns from the toggle to its capture flop; placement of so small
+a design varies that much between netlists. The critical path of both runs
+still ends in `status_arg1` (6.99 ns alone, 6.51 ns in `usb_domain`).
