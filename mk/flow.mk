@@ -3,10 +3,11 @@
 FLOW_DIR := $(BUILD)/flow
 RTL_SOURCES = $(sort $(shell find rtl -name '*.sv' -not -path 'rtl/proof/*'))
 LPF := constraints/ballast.lpf
-# Seed 4 is the committed seed: on the netlist of the registered fast channel
-# trigger terms, seeds 1 to 4 all met every clock, and seed 4 had the widest least
-# clock margin, 17.1% (usb), against 5.0% for seed 2 (runs/pnr/release_1.4_seeds.md).
-SEED ?= 4
+# Seed 1 is the committed seed: on the netlist with the bridge clock presence
+# check, seeds 1 to 4 all met every clock, and seed 1 had a least clock margin of
+# 16.4% (core) in 30 minutes of routing, against 16.6% in 73 minutes for seed 2
+# (runs/pnr/release_1.5_seeds.md).
+SEED ?= 1
 SEEDS := 1 2 3 4
 # Router1 keeps the whole time of a seed, since router2 diverged on every release 1.2
 # placement (runs/pnr/diagnosis_1.2.md)
