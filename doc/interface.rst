@@ -92,9 +92,9 @@ Bits         Field   Meaning
 
 A write command is followed by ``COUNT + 1`` data words. A read command has no data.
 Every command produces exactly one register reply packet, except a command lost to a
-control reset or cut by a usb reset. The accesses of one command are made in address
-order. The first access that fails ends the command, and the remaining accesses are not
-made.
+control reset or cut by a usb reset (functional specification, Resets of one domain).
+The accesses of one command are made in address order. The first access that fails
+ends the command, and the remaining accesses are not made.
 
 Upstream packets
 ----------------

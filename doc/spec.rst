@@ -764,8 +764,11 @@ core     Channels, histograms, list and timestamp restart, then the 4,096-cycle 
 rx_a/b   That ADC's four channels are inhibited and flagged, and realignment starts.
          The other ADC runs on.
 usb      Bridge state machines restart. Upstream data waits in the FIFOs and list
-         overflow is counted. Commands that had crossed the bridge whole are executed
-         and answered. The usb side sends a resynchronization run before any packet
-         and ignores host words until the host sends one (interface specification,
-         framing).
+         overflow is counted. Commands whose last word crossed the bridge at least
+         three usb cycles before its clock stopped are executed and answered. A
+         later one is executed and answered too if the usb PLL gives the missing
+         edges before it loses lock, and is otherwise lost without a reply or an
+         effect, like a command cut by the reset.
+         The usb side sends a resynchronization run before any packet and ignores
+         host words until the host sends one (interface specification, framing).
 =======  ===========================================================================
