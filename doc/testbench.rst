@@ -7,7 +7,8 @@ the setup port of each ADC, the three board clocks with their PLL models, a brid
 model on the FIFO pins and the timing lines. Every run is compared with the reference
 model. The cases, scenarios a to v and their checks are listed in
 ``tests/cases/top/README.md``, and the scenarios that need more than a line are
-described here, as are bridge_write, bridge_record and cal_edge.
+described here, as are bridge_write, bridge_record, bridge_stop, bridge_read_stop and
+cal_edge.
 
 You run it with these targets:
 
@@ -26,9 +27,17 @@ Target                                Scenarios
 ``make test-top-extra-selfcheck``     f to o on bad inputs, every listed check must fail
 ``make test-top-counters-selfcheck``  the same scenarios with the faults of r to v planted,
                                       every listed check must fail
+``make test-top-bridge``              bridge_stop (3 runs) and bridge_read_stop (5 cases)
+                                      (CI, a lane of its own)
+``make test-top-bridge-selfcheck``    the same with one bridge_stop run and the faults of
+                                      ``bridge_stop_bad.txt`` planted, every listed check
+                                      must fail (CI, after ``test-top-bridge``)
+``make test-top-bridge-full``         bridge_stop (30 runs) and bridge_read_stop (24 cases)
+``make test-top-bridge-edges``        the 24 bridge_read_stop cases with ``+pll_coast=0``,
+                                      which measures the bridge edges that a command needs
+                                      after its last word
 ``make test-top-bridge-fall``         bridge_write and bridge_record with the bridge clock
-                                      stopped on a falling edge; fails (README, known
-                                      issues)
+                                      stopped on a falling edge
 ====================================  =======================================================
 
 ``TB_TOP_EXTRA_SCENARIOS=l,n`` and ``TB_TOP_COUNTERS_SCENARIOS=u`` pick scenarios, and a
@@ -45,17 +54,43 @@ Model                    Function
                          drift and a DCO stop
 ``adc_spi_model``        Three-wire serial port of one ADC: decodes and checks every frame
                          and keeps an 8-bit register file at 13-bit addresses
-``EHXPLLL``              Locks 100 input cycles after its reference is seen steady, and
-                         drops lock and stops its outputs when the reference stops for 1.5
-                         periods or changes period
+``EHXPLLL``              Locks 100 input cycles after its reference is seen steady. When the
+                         reference stops, the outputs run on at their last period for
+                         ``+pll_coast=N`` reference periods (8 if not given), then ``LOCK``
+                         drops and the outputs stop low. A change of period drops the lock
+                         at once.
+``DCCA``                 Passes its input while enabled. The instance
+                         ``bridge_clock_buffer`` of ``tb_top`` delays ``clk_bridge`` by
+                         2.4 ns, an assumed clock tree insertion delay.
 =======================  ========================================================================
 
-The testbench drops the lock of a PLL by holding its input clock low with ``force``
-for 2 us, or for 4 to 8 us in the bridge scenarios. The PLL model then stops its
-outputs and clears ``LOCK`` at once, restarts its outputs on the second reference edge
-after the release and locks 100 edges later. The control reset follows the lock at
-once. The usb and core resets assert about 0.2 us after the input stops, once the
-quiesce request has been raised for 8 control cycles, and end after the lock returns.
+The testbench drops the lock of a PLL by holding its input clock with ``force`` for
+2 us, or for 4 to 8 us in the bridge scenarios. With the default coast of 8 the PLL
+model gives 8 more rising edges after the last reference edge and then clears
+``LOCK``. With ``+pll_coast=0`` it gives none, and it gives every output edge 1 ps
+after the reference edge of the same instant, so that a missing reference edge is seen
+before the output edge is due. It restarts its outputs on the second
+reference edge after the release and locks 100 edges later. The control reset follows
+the lock at once. The usb and core resets assert about 0.3 us after the input stops,
+once the quiesce request has been raised for 8 control cycles, and end after the lock
+returns.
+
+The usb PLL deskews ``clk_usb`` to the ``usb_clk`` pin, and ``clk_bridge`` comes from
+the pin through ``bridge_clock_buffer`` without deskew, so ``clk_bridge`` rises one
+clock tree insertion delay after ``clk_usb``. nextpnr gives the global networks no
+delay, so the buffer model takes an assumed 2.4 ns, which gives the simulation the same
+order of edges. Without it both clocks would rise in one time step and
+the capture of the bridge edge toggle would race.
+
+The bridge host model works as the bridge in 245 synchronous FIFO mode. It decides
+each transfer at the falling edge of ``usb_clk`` from the pins that the bridge sees at
+the next rising edge (``WR_N`` and ``TXE_N`` low upstream, ``RD_N``, ``OE_N`` and
+``RXF_N`` low downstream) and makes it at that rising edge, if it comes within a
+period. Only then does it count the word, pass it to the packet parser and fire
+``host_took`` (upstream) or ``host_gave`` (downstream). The monitors that count host
+words (the raw word list of the bridge scenarios and the word account of j and k) wait
+on ``host_took``. ``TXE_N``, ``RXF_N`` and the bus change 1 ns after a rising edge and
+keep their levels while the clock is stopped.
 
 ADC setup port
 --------------
@@ -392,11 +427,14 @@ Bridge resets and the capture edge
 
 The bridge stops ``usb_clk`` while it is in reset, so the usb PLL loses lock and the
 usb domain is reset while the control and core domains run on. Only the usb side of
-the command, reply and upstream FIFOs is reset. Scenarios bridge_write and
-bridge_record stop the bridge clock with ``force`` at set points and keep the word
+the command, reply and upstream FIFOs is reset. Scenarios bridge_write, bridge_record,
+bridge_stop and bridge_read_stop stop the bridge clock with ``force`` and keep the word
 account of scenario b, in which every word written into the reply and upstream FIFOs
-must reach the host or be counted in ``UPSTREAM_DISCARD``. Scenario cal_edge checks the
-phase warning around a calibration of ADC A.
+must reach the host or be counted in ``UPSTREAM_DISCARD``. The clock holds the level it
+had after its last rising edge, high or low as the scenario chooses, and
+``+bridge_stop_on_fall`` holds every stop low from the next falling edge. The host
+model empties its queue of host words at the stop, as the bridge empties its FIFOs in
+reset. Scenario cal_edge checks the phase warning around a calibration of ADC A.
 
 .. list-table::
    :header-rows: 1
@@ -423,6 +461,29 @@ phase warning around a calibration of ADC A.
        ``UPSTREAM_DISCARD`` count with word 3 = 0 equal the record length. Every
        later record arrives whole, and the records, list and counters are compared
        with the model.
+   * - bridge_stop
+     - The ``bridge_stop`` case. On each run the test seed picks a word of the first
+       full pixel record (1 to 8,221), a level (high or low) and a stop of 4 to 8 us.
+       The bridge gives its last rising edge with that word and stops its clock with
+       ``TXE_N`` low. The host sends its 512 fill words after ``USB_RESYNC`` and the run
+       goes on to STOP.
+     - The words of the cut record received before the fill run plus the
+       ``UPSTREAM_DISCARD`` count with word 3 = 0 equal 8,222. Every other pixel that
+       the model closes arrives exactly once, uncut, as a record of 8,222 or 6 words,
+       and the channel counters and run registers equal the model's.
+   * - bridge_read_stop
+     - A write of 32 registers to channel 2 from offset 0x08 (header ``0x21F01188``),
+       each word the register's value with bit 0 inverted. The bridge gives its last
+       rising edge with the word ``k`` before the end (``cutK``) or ``E`` edges after
+       the last word (``edgesE``), and holds its clock high or low for 4 to 8 us. The
+       host flushes the rest of the write, sends its 512 fill words after
+       ``USB_RESYNC`` and reads ``ID``.
+     - Either one reply to the write arrives, OK after 32 accesses, and all 32
+       registers hold the new values, or no reply arrives and none changed. A cut
+       write has no reply and no effect, and a write whose 33 words crossed is
+       executed (not checked with ``+pll_coast=0``). ``ID`` reads 0x0BA11A57, no reply
+       comes for a command the host did not send, and channel 2 offsets 0x00 to 0x06,
+       channel 3 offsets 0x08 to 0x27 and ``SCRATCH`` keep their values.
    * - cal_edge
      - ADC A held at phases whose detector winners are quadrants 3 and 1, with
        ``EDGE`` at core before the first. After each realignment ``RX_CTRL`` bit 1
@@ -432,6 +493,37 @@ phase warning around a calibration of ADC A.
        second, and ``RX_CORE_STATUS`` bit 4 is clear both times. With ``EDGE`` then
        set by hand to core_180, a window of winner 1 sets bit 4.
        ADC A is put back and the ``cal`` case compared in full.
+
+Each case of bridge_read_stop prints the usb edge of the last word and the number of
+bridge edges given after it, and whether the write was executed. ``make
+test-top-bridge-edges`` runs the 24 cases of the full list with ``+pll_coast=0``, so the
+usb clock gives no edge after the last bridge edge. A write whose 33 words crossed is
+then executed only if at least three bridge edges follow its last word. The result
+was the same at both levels of the stopped clock:
+
+=====================================  ===============  ========
+Bridge edges after the last word       Cases            Executed
+=====================================  ===============  ========
+0, 1, 2                                2 each           none
+3 to 7                                 2 each           all
+a cut write (1 to 4 words missing)     8                none
+=====================================  ===============  ========
+
+With the default coast of 8 every whole write was executed, from 0 further edges on.
+
+On commit 36a72c1, before the bridge port took a transfer only at an edge the bridge
+gave, both scenarios fail with this testbench. ``make test-top-bridge`` gives 187
+passed, 11 failed and ``make test-top-bridge-full`` 1,095 passed, 82 failed:
+
+* Every bridge_stop run loses 4 to 6 words of the cut record without a count (8,216
+  to 8,218 of 8,222 received or counted in the 30 runs), because the bridge counts
+  words as taken at the PLL edges after the stop while ``TXE_N`` stays low.
+* Every cut write is executed. The bridge takes the word held on the bus as the
+  missing words, so cut 1 writes the right values from a word that never crossed,
+  cuts 2 to 4 write a repeated word into the last registers, and the extra copies
+  are taken as commands, whose replies the host did not ask for.
+* The writes whose 33 words crossed pass, as the bridge raises ``RXF_N`` after the
+  last word.
 
 The phases of cal_edge are 13,638 ps and 5,946 ps less the drift that ADC A has
 gathered so far, and the drift is held at zero during the scenario. The winners are
@@ -493,7 +585,8 @@ when every check of its list fails. Scenarios f and l to v read their faults fro
 that does not parse fails the run. ``make test-top-counters-selfcheck`` does the same for
 scenarios r to v with the faults of ``counters_bad.txt``, and
 ``make test-top-resets-selfcheck`` for p and q with the faults of ``pll_losses_bad.txt``
-and ``receiver_resets_bad.txt``. On commit c6106fb, with the
+and ``receiver_resets_bad.txt``, and ``make test-top-bridge-selfcheck`` for bridge_stop
+and bridge_read_stop with the faults of ``bridge_stop_bad.txt``. On commit c6106fb, with the
 testbench changes of release 1.1 uncommitted, the first caught all 58 checks of its list
 and the second all 18 of its list, and ``make test-top-selfcheck`` caught both its
 corrupted list record and its corrupted extension word.
@@ -516,6 +609,12 @@ File                           Faults
 ``list_blocks_bad.txt``        the first block of scenario f one record longer than its start
                                level allows, 64 more block headers counted, the first pixel
                                header taken as two words short
+``bridge_stop_bad.txt``        the received words of the first cut record taken as one fewer,
+                               the last record of that run taken as missing, a cut write
+                               sent again after the ``ID`` read, a channel 3 register
+                               changed, one of the 32 registers set back or written, the
+                               old values written back after a whole write, a ``SCRATCH``
+                               read that the case does not list
 ``counters_bad.txt``           an input count of scenario r raised by one, ``RUN_STATUS``
                                read wrong in r, s and v, the figures of each case that the
                                scenario checks in the model's output changed, ``LIST_FLUSH``
@@ -549,6 +648,11 @@ scenario q                                  76 s          f7e3651      114 passe
 scenario bridge_write                       25 s          5cd196b      84 passed, 0 failed
 scenario cal_edge                           35 s          5cd196b      84 passed, 0 failed
 scenario bridge_record                      69 s          5cd196b      120 passed, 2 failed
+``make test-top-bridge``                    248 s         7ca107a      198 passed, 0 failed
+``make test-top-bridge-selfcheck``          152 s         7ca107a      7 of 7 caught
+``make test-top-bridge-full``               1,525 s       7ca107a      1,177 passed, 0 failed
+``make test-top-bridge-edges``              373 s         7ca107a      411 passed, 0 failed
+``make test-top-bridge-fall``               172 s         7ca107a      164 passed, 0 failed
 ==========================================  ============  ===========  =================
 
 The three runs on c6106fb ran side by side, with the testbench changes of release 1.1
@@ -561,16 +665,24 @@ four place and route seeds running, against 44 s for the run with no scenario. R
 alone, bridge_record fails both count checks of its cut at 2,000 words: the bridge
 clock stops in the time step of a rising edge that the host model takes and the usb
 PLL model does not pass on, so 2,001 words arrive and 6,222 are counted for an
-8,222-word record. In the ``test-top-counters`` order it passes.
+8,222-word record. In the ``test-top-counters`` order it passes. The runs on
+7ca107a ran six at a time on this machine, with the bridge clock stop tests of this
+page uncommitted. The host model now makes each transfer at the rising edge, and
+bridge_record run alone passes (122 passed, 0 failed), as does
+``make test-top-bridge-fall``. ``make test-top``, ``make test-top-resets``, ``make
+test-top-bridge``, ``make test-top-bridge-edges`` and ``make test-top-bridge-fall``
+gave the same counts again, five at a time, with the PLL model as committed, which
+sleeps to its next lock look instead of looking at every eighth of a period (431, 180,
+200, 316 and 149 s).
 
 Not covered
 -----------
 
 A quiesce timeout is not reached, because the image always answers. Scenarios p and
-q run only in ``make test-top-full``, so line coverage does not count them. The bridge
-scenarios stop the clock at the five fixed points given above. A stop before the last
-word of a command has crossed the bridge, or one that cuts a reply or a list block, is
-not run at the top level. The inhibit
+q run only in ``make test-top-full``, so line coverage does not count them. A bridge
+clock stop that cuts a reply or a list block is not run at the top level, and
+bridge_read_stop stops the clock only within a few words of the end of one write. The
+inhibit
 bit of a trace sample is compared with the model probe only on channel 2. On the other
 channels it is compared with the run-start inhibit, and the check fails if the stimulus
 puts an inhibit pin on such a channel. A software trigger can be placed only within the

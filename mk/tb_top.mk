@@ -22,6 +22,12 @@ TB_TOP_SCA_SCENARIOS ?= w,x,y,z,late
 TB_TOP_SCA_TIMEOUT   ?= 2700
 TB_TOP_RESETS_SCENARIOS ?= p,q
 TB_TOP_RESETS_TIMEOUT   ?= 2700
+TB_TOP_BRIDGE_SCENARIOS ?= bridge_stop,bridge_read_stop
+TB_TOP_BRIDGE_RUNS      ?= 3
+TB_TOP_BRIDGE_CASES     ?= cut1:high,cut3:low,edges0:low,edges1:high,edges3:low
+TB_TOP_BRIDGE_TIMEOUT   ?= 2700
+TB_TOP_BRIDGE_FULL_RUNS ?= 30
+TB_TOP_BRIDGE_FULL_TIMEOUT ?= 10800
 TB_TOP_CORRUPT   ?=
 TB_TOP_COMMA     := ,
 
@@ -35,11 +41,13 @@ TB_TOP_VERILATOR := verilator --binary --timing -j 8 -O2 --output-groups 0 --out
 
 .PHONY: tb-top-build tb-top-cases test-top test-top-full test-top-selfcheck test-top-extra \
         test-top-extra-selfcheck test-top-counters test-top-counters-selfcheck test-top-sca test-top-sca-selfcheck test-top-resets \
-        test-top-resets-selfcheck test-top-bridge-fall
+        test-top-resets-selfcheck test-top-bridge-fall test-top-bridge test-top-bridge-selfcheck \
+        test-top-bridge-full test-top-bridge-edges
 
 TESTS += test-top test-top-selfcheck test-top-extra test-top-counters test-top-sca test-top-sca-selfcheck \
-         test-top-resets test-top-resets-selfcheck
-FULL  += test-top-full test-top-extra-selfcheck test-top-counters-selfcheck test-top-bridge-fall
+         test-top-resets test-top-resets-selfcheck test-top-bridge test-top-bridge-selfcheck
+FULL  += test-top-full test-top-extra-selfcheck test-top-counters-selfcheck test-top-bridge-fall \
+         test-top-bridge-full test-top-bridge-edges
 
 tb-top-build: $(TB_TOP_BIN)
 
@@ -141,7 +149,11 @@ $(eval $(call tb_top_case,late_spectrum,--cycles 14000 --channels 0 --seed 54 --
 $(eval $(call tb_top_case,late_sca,--cycles 14000 --channels 0 --seed 54 --dwell 10000 --list 0 $(TB_TOP_SCA),$(TB_TOP_SCA_SHIFT) \
     --pulser 8680:1200:5:700,,,TB_TOP_SCA_CASE_FILES))
 
-tb-top-cases: $(TB_TOP_CASE_FILES) $(TB_TOP_EXTRA_CASE_FILES) $(TB_TOP_COUNTERS_CASE_FILES) $(TB_TOP_SCA_CASE_FILES)
+# Spectrum run without list mode, five pulses on every channel, for the bridge clock stops
+$(eval $(call tb_top_case,bridge_stop,--cycles 25500 --channels 0 --seed 61 --dwell 3000 --list 0,--pulser 700:2000:5:1500,,,TB_TOP_BRIDGE_CASE_FILES))
+
+tb-top-cases: $(TB_TOP_CASE_FILES) $(TB_TOP_EXTRA_CASE_FILES) $(TB_TOP_COUNTERS_CASE_FILES) $(TB_TOP_SCA_CASE_FILES) \
+        $(TB_TOP_BRIDGE_CASE_FILES)
 
 # Corrupted copy of the cases, one list record of channel 0 off by one energy LSB
 # and the last extension word of pixel 0 (output count of channel 7) off by one
@@ -200,6 +212,50 @@ TB_TOP_BRIDGE_FALL_SCENARIOS ?= bridge_write,bridge_record
 
 test-top-bridge-fall: $(TB_TOP_BIN) $(TB_TOP_CASES)/cal/expected/pixels.txt $(TB_TOP_COUNTERS_CASE_FILES)
 	$(call tb_top_run,$(TB_TOP_DIR)/test-top-bridge-fall.log,$(TB_TOP_COUNTERS_TIMEOUT),+scenarios=$(TB_TOP_BRIDGE_FALL_SCENARIOS) +bridge_stop_on_fall)
+
+# Bridge clock stops inside a pixel record and around the last word of a register write
+TB_TOP_BRIDGE_INPUTS := $(TB_TOP_BIN) $(TB_TOP_CASES)/cal/expected/pixels.txt $(TB_TOP_BRIDGE_CASE_FILES)
+
+test-top-bridge: $(TB_TOP_BRIDGE_INPUTS)
+	$(call tb_top_run,$(TB_TOP_DIR)/test-top-bridge.log,$(TB_TOP_BRIDGE_TIMEOUT),+scenarios=$(TB_TOP_BRIDGE_SCENARIOS) \
+	    +bridge_stop_runs=$(TB_TOP_BRIDGE_RUNS) +bridge_read_cases=$(TB_TOP_BRIDGE_CASES))
+
+test-top-bridge-full: $(TB_TOP_BRIDGE_INPUTS)
+	$(call tb_top_run,$(TB_TOP_DIR)/test-top-bridge-full.log,$(TB_TOP_BRIDGE_FULL_TIMEOUT),+scenarios=$(TB_TOP_BRIDGE_SCENARIOS) \
+	    +bridge_stop_runs=$(TB_TOP_BRIDGE_FULL_RUNS) +bridge_read_cases=full +timeout_us=100000)
+
+# The write cases again with a usb PLL that stops with the bridge clock, which
+# measures how many bridge edges must follow the last word of a command
+test-top-bridge-edges: $(TB_TOP_BRIDGE_INPUTS)
+	$(call tb_top_run,$(TB_TOP_DIR)/test-top-bridge-edges.log,$(TB_TOP_BRIDGE_FULL_TIMEOUT),+scenarios=bridge_read_stop \
+	    +bridge_read_cases=full +pll_coast=0)
+	@grep "whole writes executed in every case from" $(TB_TOP_DIR)/test-top-bridge-edges.log \
+	    || { echo "test-top-bridge-edges: no measurement in the log"; exit 1; }
+
+# Checks that test-top-bridge-selfcheck must see failing, with the faults
+# planted from tests/cases/top/bridge_stop_bad.txt
+TB_TOP_BRIDGE_MUST_FAIL := \
+    "UPSTREAM_DISCARD, bridge_stop run 0: every word of the cut record reaches the host before the fill run or is counted with word 3 = 0" \
+    "Resets of one domain, usb, bridge_stop run 0: upstream data waits in the FIFO, so every record after the cut one arrives whole" \
+    "245 FIFO mode, bridge_read_stop cut 1 high: a write cut before its last word crossed has no reply and no effect" \
+    "bridge_read_stop cut 3 low: channel 2 offsets 0x00 to 0x06, channel 3 offsets 0x08 to 0x27 and SCRATCH keep their values" \
+    "245 FIFO mode, bridge_read_stop edges 0 low: the write is all or nothing, one OK reply with the 32 registers written or no reply and none changed" \
+    "Resets of one domain, usb, bridge_read_stop edges 1 high: a write whose 33 words crossed the bridge is executed and answered" \
+    "bridge_read_stop edges 3 low: no reply to a command the host did not send"
+
+test-top-bridge-selfcheck: $(TB_TOP_BRIDGE_INPUTS) tests/cases/top/bridge_stop_bad.txt
+	@echo "test-top-bridge-selfcheck: running scenarios $(TB_TOP_BRIDGE_SCENARIOS) with planted faults, failures are expected"
+	@timeout $(TB_TOP_BRIDGE_TIMEOUT) $(TB_TOP_BIN) +cases=$(TB_TOP_CASES) +seed=$(TB_TOP_SEED) \
+	    +scenarios=$(TB_TOP_BRIDGE_SCENARIOS) +bridge_stop_runs=1 +bridge_read_cases=$(TB_TOP_BRIDGE_CASES) +selfcheck \
+	    > $(TB_TOP_DIR)/bridge_selfcheck.log 2>&1; \
+	    echo "test-top-bridge-selfcheck: exit status $$?"; tail -n 1 $(TB_TOP_DIR)/bridge_selfcheck.log
+	@grep -Eq '^[0-9]+ passed, [0-9]+ failed$$' $(TB_TOP_DIR)/bridge_selfcheck.log \
+	    || { echo "test-top-bridge-selfcheck: FAIL, the run did not finish"; exit 1; }
+	@missing=0; for name in $(TB_TOP_BRIDGE_MUST_FAIL); do \
+	    if grep -Fq "FAIL: $$name" $(TB_TOP_DIR)/bridge_selfcheck.log; then echo "caught: $$name"; \
+	    else echo "NOT CAUGHT: $$name"; missing=$$((missing + 1)); fi; done; \
+	    if [ $$missing -ne 0 ]; then echo "test-top-bridge-selfcheck: FAIL, $$missing bad inputs passed"; exit 1; fi
+	@echo "test-top-bridge-selfcheck: pass, every bad input was caught"
 
 # PLL losses and receiver resets (scenarios p and q), which test-top-full also runs
 test-top-resets: $(TB_TOP_BIN) $(TB_TOP_CASE_FILES)

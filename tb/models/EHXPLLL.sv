@@ -66,6 +66,14 @@ module EHXPLLL #(
 
   localparam int LOCK_CYCLES = 100;
 
+  // Reference periods that the outputs keep running after the reference
+  // stops, before the lock detector drops
+  int coast_periods = 8;
+
+  initial
+    if (!$value$plusargs("pll_coast=%d", coast_periods))
+      coast_periods = 8;
+
   realtime ref_period = 0.0;
   realtime last_ref   = 0.0;
   realtime origin     = 0.0;
@@ -134,14 +142,31 @@ module EHXPLLL #(
     end
   end
 
-  // Drop lock when the reference stops
+  // Drop lock once the reference has been missing for the coast, or with no
+  // coast once one reference edge is missing. Looks fall on a grid of eighths
+  // of a period, half way between the output edges, so that an edge and a
+  // look never fall in one time step. Sleep to the first look past the limit
+  // rather than look at every point of the grid, which would cost the
+  // simulation a time step each.
+  realtime watch_origin;
+  realtime watch_limit;
+  realtime next_look;
+
   always begin
     wait (running);
-    #(ref_period * 0.5);
-    if ($realtime - last_ref > 1.5 * ref_period) begin
-      ref_edges = 0;
-      running   = 1'b0;
-      locked    = 1'b0;
+    watch_origin = origin;
+    watch_limit  = coast_periods > 0 ? (coast_periods + 0.5) * ref_period : ref_period;
+    while (running && origin == watch_origin) begin
+      next_look = watch_origin + ($floor((last_ref + watch_limit - watch_origin) / (ref_period / 8.0) + 0.5) + 0.5)
+                  * ref_period / 8.0;
+      if (next_look <= $realtime)
+        next_look = next_look + ref_period / 8.0;
+      #(next_look - $realtime);
+      if (running && origin == watch_origin && $realtime - last_ref > watch_limit) begin
+        ref_edges = 0;
+        running   = 1'b0;
+        locked    = 1'b0;
+      end
     end
   end
 
@@ -171,6 +196,15 @@ module EHXPLLL #(
           next_edge = start + offset + count * period / 2.0;
           if (next_edge > $realtime)
             #(next_edge - $realtime);
+
+          // With no coast, give each edge 1 ps late, so that the reference
+          // edge of the same instant has been seen, and none once a reference
+          // edge is missing. The lock drops a sixteenth of a period later.
+          if (coast_periods == 0) begin
+            #0.001;
+            if ($realtime - last_ref > 0.9 * ref_period)
+              wait (!running || origin != start);
+          end
           if (running && origin == start) begin
             out_clk[g] = count % 2 == 0;
             count      = count + 1;

@@ -28,22 +28,41 @@
   endtask
 
   // Stop the bridge clock as the bridge does while it is in reset, then
-  // wait for the usb reset to end. The usb clock is stopped when the reset
-  // asserts, so the FIFO enables keep their last values and the S5
-  // assertion is disarmed.
-  task automatic stop_bridge_clock(input string label, input int stop_ns);
+  // wait for the usb reset to end. The clock holds the level it had after
+  // its last rising edge, high or low, and TXE_N, RXF_N and the bus keep
+  // their levels. +bridge_stop_on_fall holds every stop low from the next
+  // falling edge. The usb clock is stopped when the reset asserts, so the
+  // FIFO enables keep their last values and the S5 assertion is disarmed.
+  longint bridge_stop_edge = 0;
+
+  task automatic stop_bridge_clock(input string label, input int stop_ns, input bit hold_high = 1'b1);
     longint deadline;
     bit     held;
+    int     flushed;
     ports_mark();
     watch_armed = 1'b0;
-    // The stop comes in the time step of a rising edge, unless
-    // +bridge_stop_on_fall moves it to the next falling edge. In that time
-    // step the host model can take a word at an edge that the usb PLL model
-    // does not pass on, so that stop hides the words that the bridge moves on
-    // the PLL model's edges after the stop (make test-top-bridge-fall).
-    if ($test$plusargs("bridge_stop_on_fall"))
+
+    // Give the last edge and hold the level
+    if ($test$plusargs("bridge_stop_on_fall")) begin
       @(negedge usb_clk);
-    force usb_clk = 1'b0;
+      force usb_clk = 1'b0;
+    end else if (hold_high) begin
+      if (usb_clk !== 1'b1)
+        @(host_edge);
+      force usb_clk = 1'b1;
+    end else begin
+      if (usb_clk !== 1'b0)
+        @(negedge usb_clk);
+      force usb_clk = 1'b0;
+    end
+    bridge_stop_edge = usb_edges;
+
+    // The bridge empties its own FIFOs in reset
+    flushed = host_queue.size();
+    host_queue.delete();
+    $display("%s: bridge clock held %s after usb edge %0d, %0d host words flushed at %t", label,
+             usb_clk ? string'("high") : string'("low"), bridge_stop_edge, flushed, $time);
+
     #(real'(stop_ns) - 100.0);
     held = dut.usb_rst;
     #100;
@@ -225,7 +244,7 @@
     deadline = ref_edges + 40000;
     while (!(pixel_first.size() == 0 && packet.size() >= cut_words && packet[0][31:28] == 4'd2)
            && ref_edges < deadline)
-      @(posedge usb_clk);
+      @(host_edge);
     check(pixel_first.size() == 0 && packet.size() >= cut_words,
           {label, ": host inside the first pixel record before the bridge clock stops"});
     record        = int'(packet[1]);

@@ -867,10 +867,8 @@
     end
   endtask
 
-  always @(negedge usb_clk) begin
-    if (!usb_wr_n && !usb_txe_n)
-      account_take(usb_data);
-  end
+  always @(host_took)
+    account_take(host_took_word);
 
   // Count usb cycles in which both FIFOs are empty, no packet is open, no
   // host word waits and the bridge drives nothing although TXE_N is low

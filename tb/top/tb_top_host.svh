@@ -18,24 +18,51 @@
   // Take and release the bus 2 ns after OE_N changes
   assign #2 host_drive = !usb_oe_n;
 
-  // Decide each transfer between edges, from the pins that the bridge sees
-  // at the next rising edge. The bridge clock and the FPGA's deskewed usb
-  // clock rise at the same instant, so sampling on the edge would race.
+  // Transfers as the bridge makes them: each is decided at the falling edge
+  // from the pins that the bridge sees at the next rising edge, and made at
+  // that rising edge. The bridge clock stops only while the bridge is in
+  // reset, so a decision whose rising edge does not follow within a period
+  // is dropped.
+  bit          up_due = 1'b0;
+  bit          down_due = 1'b0;
+  logic [31:0] up_word;
+  realtime     decided_at = 0.0;
+  longint      down_edge = 0;
+  logic [31:0] host_took_word;
+  event        host_took;
+  event        host_gave;
+  event        host_edge;
+
   always @(negedge usb_clk) begin
-    if (!usb_wr_n && !usb_txe_n) begin
-      words_up++;
-      host_take(usb_data);
-    end
-    if (!usb_rd_n && !usb_rxf_n && !usb_oe_n && host_queue.size() > 0) begin
-      void'(host_queue.pop_front());
-      words_down++;
-    end
+    up_due     = !usb_wr_n && !usb_txe_n;
+    up_word    = usb_data;
+    down_due   = !usb_rd_n && !usb_rxf_n && !usb_oe_n && host_queue.size() > 0;
+    decided_at = $realtime;
   end
 
-  // Stall at random and offer host words. A stall keeps TXE_N high for at
-  // least two edges, as the bridge does.
+  // Make the decided transfers, stall at random and offer host words. A
+  // stall keeps TXE_N high for at least two edges, as the bridge does.
   always @(posedge usb_clk) begin
     usb_edges++;
+    if ($realtime - decided_at > 10.0) begin
+      up_due   = 1'b0;
+      down_due = 1'b0;
+    end
+    if (up_due) begin
+      words_up++;
+      host_took_word = up_word;
+      host_take(up_word);
+      -> host_took;
+    end
+    if (down_due && host_queue.size() > 0) begin
+      void'(host_queue.pop_front());
+      words_down++;
+      down_edge = usb_edges;
+      -> host_gave;
+    end
+    up_due   = 1'b0;
+    down_due = 1'b0;
+
     if (stall_left > 0)
       stall_left--;
     else if (stall_chance > 0 && $urandom_range(stall_chance - 1) == 0)
@@ -43,6 +70,7 @@
     usb_txe_n <= #1 stall_left > 0 || stall_hold;
     usb_rxf_n <= #1 host_queue.size() == 0;
     host_word <= #1 host_queue.size() > 0 ? host_queue[0] : FILL;
+    -> host_edge;
   end
 
   task automatic host_send(input logic [31:0] word);

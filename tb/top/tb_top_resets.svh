@@ -199,9 +199,9 @@
   bit          raw_watch = 1'b0;
   logic [31:0] raw_words [$];
 
-  always @(negedge usb_clk)
-    if (raw_watch && !usb_wr_n && !usb_txe_n)
-      raw_words.push_back(usb_data);
+  always @(host_took)
+    if (raw_watch)
+      raw_words.push_back(host_took_word);
 
   // Scenario n: the control PLL loses lock in mid-traffic. The reset cuts a
   // register reply on its way up, a reply being written and an SPI frame,
@@ -967,3 +967,4 @@
   endtask
 
   `include "tb_top_bridge.svh"
+  `include "tb_top_bridge_stop.svh"

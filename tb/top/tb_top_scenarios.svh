@@ -865,6 +865,10 @@
       scenario_bridge_record();
     if (wanted("cal_edge"))
       scenario_cal_edge();
+    if (wanted("bridge_stop"))
+      scenario_bridge_stop();
+    if (wanted("bridge_read_stop"))
+      scenario_bridge_read_stop();
     sca_scenarios();
     check_all_ports();
 `endif

@@ -9,7 +9,9 @@ into `build/tb_top/cases/`, so no generated file is kept here. The commands are 
 
 You run the testbench with `make test-top` (CI scenarios a to e), `make test-top-extra` (CI
 scenarios f to o, on the same build), `make test-top-counters` (CI scenarios r to v, the pixel
-counters, list blocks and STOP), `make test-top-resets` (CI scenarios p and q), `make test-top-full`
+counters, list blocks and STOP), `make test-top-resets` (CI scenarios p and q), `make
+test-top-bridge` (CI scenarios bridge_stop and bridge_read_stop, with `make
+test-top-bridge-selfcheck` and the faults of `bridge_stop_bad.txt`), `make test-top-full`
 (every ADC phase step, then p and q) and
 `make test-top-selfcheck`, which must fail on a corrupted expected list record and a corrupted
 extension word of pixel 0.
@@ -41,6 +43,7 @@ with the faults of `counters_bad.txt` planted and passes only when every check i
 | `advances` | 34,000 cycles, 150 kcps, sync at 17,000 | `PIX_CTRL` external only, advance pin at 300, 11,000, 11,064, 11,100 and 22,000, then every 8 cycles from 33,970 to 34,200 | s |
 | `stall_overrun` | 26,000 cycles, 100 kcps, dwell 2,048 | | t, with `stall_overrun.host` |
 | `stop_flush` | 19,000 cycles, 150 kcps, dwell 10,000 | a step of 1,500 counts on channel `c` at 240 - 20`c` cycles before STOP | u |
+| `bridge_stop` | 25,500 cycles, noise only, dwell 3,000, list off | pulser steps of 1,500 counts on all eight channels every 2,000 cycles from 700, five in all | bridge_stop |
 
 The short filters give the list a rate of 7.97 Mcps, the full rate of the interface
 specification. Every channel has `FAST_RISE` 2 with `CF_DELAY` 2 and `FAST_MAXW` 16,
@@ -57,7 +60,9 @@ The dwell is longer than the swap hold plus the 8,222-cycle drain, and no run st
 1,000 cycles of a dwell advance, so no case depends on the host's drain timing. Two cases of
 scenarios s and t are the exceptions. In `advances` every drain time below 9,676 cycles gives the
 same records as the model's 6,000, and in `stall_overrun` the stall holds the drain of pixel 0 past
-STOP, so its host file sets a drain of 40,000 cycles.
+STOP, so its host file sets a drain of 40,000 cycles. In `bridge_stop` the dwell of 3,000 cycles is
+shorter than the drain, so which records are full depends on the host, and scenario bridge_stop
+checks that every pixel arrives in one whole record without comparing the records with the model.
 
 Every stimulus holds its first 64 lines at the value of line 0 and everything from 640
 cycles before STOP at one line. The first lines are sent before the testbench sees the run
