@@ -1,5 +1,34 @@
 # Change log
 
+## Release 1.5
+
+Commit cd88ee8. The README gives what is met and what is open on this commit, with
+the run behind each figure; `make release` was run once from a clean clone of it and
+ended with 10 passed, 2 failed (`runs/release/release_1.5.md`). The pins and I/O
+standards are those of release 1.0; `constraints/ballast.lpf` adds the frequency of
+the new `clk_bridge` net.
+
+- The bridge takes a transfer only at an edge the bridge gave, in both directions. The
+  `usb_clk` ball also drives a primary clock of its own (`clk_bridge`), on which a
+  register toggles at every bridge edge, and the usb side decides each transfer one
+  cycle later, once it has seen whether that edge came. A bridge clock stop no longer
+  loses an upstream word without a count, or takes the held bus as a host word, at the
+  edges that `pll_usb` gives after the stop. Each return of `TXE_N` now costs the
+  bridge three edges, not two, and the drain rate run misses its window for that
+  reason (README, open items).
+- `usb_bridge` acknowledges the quiesce four cycles after it rises, reads no host word
+  during it, and the usb reset waits for the acknowledge. The framer keeps its count of
+  late words through a usb reset.
+- Seed 1 is the committed seed (16.4% least margin on the new netlist).
+- The usb PLL model runs on for 8 reference periods after its reference stops
+  (`+pll_coast`), the bridge clock buffer model has an assumed 2.4 ns insertion delay,
+  and the bridge host model makes each transfer at the rising edge. Scenarios
+  bridge_stop and bridge_read_stop stop the bridge clock at random points (`make
+  test-top-bridge` in CI with its self-check, `make test-top-bridge-full` and `make
+  test-top-bridge-edges` outside it). `make test-top-bridge-fall` passes.
+- The functional specification gives the receive latency for an edge that calibration
+  would not store, and which commands a bridge clock stop lets through.
+
 ## Release 1.4
 
 Commit e9a9bac. The README gives what is met and what is open on this commit, with

@@ -52,3 +52,12 @@ The placement picture of seed 1 is `runs/pnr/placement_7ca107a_seed1.png`:
 python3 scripts/placement_png.py build/flow/seed1/routed.json \
     runs/pnr/placement_7ca107a_seed1.png --run "commit 7ca107a, seed 1"
 ```
+
+## Release run
+
+`make release` on a clean clone of cd88ee8 (the same RTL) placed and routed the four
+seeds again from 03:19 UTC, beside the other release lanes. Seeds 1, 3 and 4 gave the
+same clock, hold, crossing and spread figures as above, in 32 (seed 1), 37 (seed 4) and
+67 minutes (seed 3). Seed 2 was stopped by the 80-minute limit while routing, so
+`pnr-checks` failed on the rule that every seed routes in its time
+(`runs/release/release_1.5.md`).

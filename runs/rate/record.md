@@ -301,3 +301,34 @@ corrected testbench (78 passed, 0 failed), not inside a whole `make rate-runs`.
 - No window count was lost or late at these rates, so the sums' exceptions were not exercised
   here. A second SCA run without a clear runs only in the top-level testbench (scenario z).
 - Each run used one trace seed, and only the RTL ran, in Verilator.
+
+## Release 1.5
+
+The release run of commit cd88ee8 (`runs/release/release_1.5.md`) ran `make
+rate-runs-selfcheck`, 34 passed, 0 failed in 965 s, and `make rate-runs`, 7 passed, 2
+failed in 1,516 s. Budget, loss, plain, sca, sca_stall, limit and limit_loss passed with
+145, 138, 144, 556, 78, 105 and 98 checks. Two runs failed one check each:
+
+```
+drain: rate drain limit_drain: list held from the stall start for 481.9 us, highest level 3817 of 4,096
+drain: rate drain limit_drain: pixel record 1 crossed in 292.42 us with the host taking 59 of every 200 bridge edges
+drain: FAIL: drain limit_drain: the pixel record behind the stall takes 287.5 to 289.0 us to cross (pixel 1 in 292.42 us)
+overrun: FAIL: overrun rate_overrun: every pixel record with its MERGED and OVERRUN flags and word 3 as the model ( pixel 22 flags 00 and word 3 20001, model 00 and 20000;)
+```
+
+| Drain run | Record crossed in | Edges lost per return of `TXE_N` | List held | Highest level |
+|---|---|---|---|---|
+| Release 1.4 (e9a9bac) | 288.10 us | 1.92 | 476.7 us | 3,774 |
+| Release 1.5 (cd88ee8) | 292.42 us | 2.77 | 481.9 us | 3,817 |
+
+The edges lost per return are worked out from the record time: 8,222 words over
+28,810 and 29,242 bridge edges, in blocks of 200 edges of which 59 accept. The bridge
+now decides a transfer one cycle after its edge, and `present` waits for both the
+registered and the decided `TXE_N` to be low, so a return of `TXE_N` costs three edges
+instead of two. The stimulus was set for two, so the drain is 3.4 us longer than the
+slowest that the budget admits, and the list waited 1.9 us longer than the 480 us of
+the budget, without a drop. No host pattern at 289 us was run on this RTL.
+
+The overrun run gives pixel 22 a word 3 (the length of its record's first pixel) one
+cycle longer than the model. The cause was not traced. The other 123 checks of that run
+passed.
