@@ -78,7 +78,9 @@ failed (Open, below). Figures of release 1.5 name that record; the other figures
 are of earlier releases (1.2, commit 85a6ff9; 1.3, fb0949d; 1.4, e9a9bac) where named.
 The pins and I/O standards are those of release 1.0; `constraints/ballast.lpf` adds
 only the frequency of the `clk_bridge` net (`git diff c0f518e cd88ee8 --
-constraints/ballast.lpf`). The commits after cd88ee8 change documents and run records.
+constraints/ballast.lpf`). The commits after cd88ee8 change documents, run records, a
+comment of the rate testbench and the line number of planted fault 5, which the
+`clk_bridge` line of the constraints had moved.
 
 Release 1.5 on the committed seed 1: core 75.67, usb 118.51, rx_a 84.11, rx_b 117.61,
 ctrl 113.37 MHz, least margin 16.4% (core), hold met up to 0.305 ns of skew, crossings
