@@ -95,7 +95,7 @@ logic cells after packing (86.0%).
 
 | Item | Figure | Where |
 |---|---|---|
-| CI on a clean clone | 61 passed, 0 failed in 937 s on e9a9bac and in 943 s on 859e557, empty `HOME` | `.ci/run`, `runs/release/ci.md` |
+| CI on a clean clone | 64 passed, 0 failed in 790 s on cd62118, empty `HOME` | `.ci/run`, `runs/release/ci.md` |
 | Pin and bank plan, 115 balls, every port with ball and I/O standard, unchanged from 1.0 | pin check 23 passed, each bad case caught | `make test-pincheck`, `doc/pinout.rst` |
 | Pinout proof (real ports, PLLs, gearboxes, input delays) routes and packs | every clock passes, core_90 included (release 1.0) | `runs/pinout_proof/record.md` |
 | Every clock met on the committed seed and two others, hold too, no allow-fail option | seeds 1, 3 and 4 (release 1.5). Seed 1 (committed): usb 118.51, core 75.67, rx_a 84.11, rx_b 117.61, ctrl 113.37 MHz; seed 3: usb 110.84, core 69.83 MHz; seed 4: usb 115.41, core 69.43 MHz. Seed 2 met every clock on 7ca107a (usb 118.79, core 75.78 MHz) | `runs/release/release_1.5.md`, `runs/pnr/release_1.5_seeds.md` |
@@ -117,7 +117,7 @@ logic cells after packing (86.0%).
 | Words lost to a usb reset counted (H3) | every word written into the upstream and reply FIFOs reaches the host or is counted in `UPSTREAM_DISCARD`, across two resets too, and at a bridge clock stop at a random word of a pixel record, held high or low, with the usb PLL model running on for 8 edges: 30 of 30 runs exact (`make test-top-bridge-full` on 7ca107a with this testbench, 1,177 passed, 0 failed; 36a72c1 fails 82 of its checks, 4 to 6 words short in every run) | `make usb-smoke`, `make test-top-extra` (j, k), `make test-top-bridge`, `make test-top-bridge-full`, `make usb-top-uncounted` |
 | Bridge transfers only at an edge the bridge gave | a write stopped 1 to 4 words short has no reply and no effect, a whole write is executed or lost whole, in 24 of 24 cases; a write needs 3 bridge edges after its last word when the usb PLL stops at once (`make test-top-bridge-edges`); every stop of `make test-top-bridge-fall` counted exactly (164 passed, 0 failed), all on 7ca107a with this testbench | `make test-top-bridge-full`, `doc/testbench.rst` |
 | Histogram rules as assertions, proof over counter and window words (H4) | six bad inputs each caught; nine proof tasks, bounded | `make histogram-assert-selfcheck`, `make histogram-formal`, `doc/design.rst` |
-| Top-level testbench against the model | 449 passed (a to e), 451 passed (f to o), 518 passed (r to v, bridge_write, bridge_record, cal_edge), 498 passed (w to z, late), 188 passed (p, q), each self-check catches its bad inputs (CI of e9a9bac) | `make test-top`, `make test-top-extra`, `make test-top-counters`, `make test-top-sca`, `make test-top-resets` |
+| Top-level testbench against the model | 449 passed (a to e), 451 passed (f to o), 518 passed (r to v, bridge_write, bridge_record, cal_edge), 498 passed (w to z, late), 188 passed (p, q), 198 passed (bridge_stop, bridge_read_stop), each self-check catches its bad inputs (CI of cd62118) | `make test-top`, `make test-top-extra`, `make test-top-counters`, `make test-top-sca`, `make test-top-resets`, `make test-top-bridge` |
 | Full top-level run: every ADC phase step, then p and q | 2,427 passed, 0 failed, 46 ms simulated in 1,759 s | `make test-top-full` on a clean clone of commit e9a9bac |
 | Line coverage of the top-level testbench | 97.9% of 3,623 lines (94.0% counting every point), SCA and bridge scenarios included (release 1.5) | `runs/release/coverage.md` |
 | Four-state power-up run | 29 passed, 0 failed, no unknown control output after reset (release 1.5) | `runs/release/release_1.5.md` |
@@ -141,7 +141,7 @@ logic cells after packing (86.0%).
 | LUT estimate | 67,762 LUT sites against 46,800 (1.45); 71,908 of 83,640 logic cells after packing (86.0%) (release 1.5) | `runs/release/release_1.5.md`, `runs/utilization/record.md` |
 | Block RAM | 196 of 208 used against 144 planned | `runs/utilization/record.md` |
 | Run control within its 1,500-LUT share | 1,605 TRELLIS_COMB out of context for run control alone | `runs/ooc/run_control.md` |
-| CI near 20 minutes on every host | 937 s on commit e9a9bac here; the CI host took 1,931 s for commit f7a10b7, 2.4 times this machine's idle time for that commit | `runs/release/ci.md` |
+| CI near 20 minutes on every host | 790 s on commit cd62118 here; the CI host took 1,931 s for commit f7a10b7, 2.4 times this machine's idle time for that commit | `runs/release/ci.md` |
 
 ### Known issues
 
@@ -243,10 +243,12 @@ logic cells after packing (86.0%).
   decides each transfer a cycle after its edge, so each return of `TXE_N` costs three
   edges where release 1.4 lost two. The drain rate run still holds its host at 59 of
   every 200 edges, which no longer gives a drain inside its 287.5 to 289.0 us window
-  (292.42 us), so that check fails (Open), and no drain of exactly 289 us was run on
-  this RTL. The list stall budget of the functional specification counts the three
-  edges. The overrun rate run gives one pixel a length one cycle longer than the model;
-  the cause was not traced.
+  (292.42 us), so that check fails (Open). With 60 of every 200 edges (57 words every
+  200 edges, as intended) a development run on the release build drained in 288.10 us,
+  held the list 477.6 us and passed 106 checks; the committed stimulus still holds 59.
+  The list stall budget of the functional specification counts the three edges. The
+  overrun rate run gives one pixel a length one cycle longer than the model; the cause
+  was not traced.
 - The bridge takes a transfer only at an edge that the bridge gave, which a toggle on
   `clk_bridge` shows to the usb clock one cycle later. That crossing is a timed path,
   not a synchronizer: the insertion delay of `clk_bridge` from the ball plus its routed

@@ -42,3 +42,21 @@ otherwise idle after the release run: 61 passed, 0 failed, 937 s. `test-top` 389
 
 `.ci/run` on a clean clone of 859e557 (release 1.4 with a new smoke-ctrl case and
 records) with an empty `HOME`: 61 passed, 0 failed, 943 s.
+
+## Commits cd88ee8 and cd62118
+
+`.ci/run` on a clean clone of cd88ee8 (release 1.5) with an empty `HOME`, started as
+the release run's last seed stopped: 63 passed, 1 failed, 901 s. `test-faults` failed
+because planted fault 5 named line 111 of `constraints/ballast.lpf`, which the
+`clk_bridge` frequency line had moved to 112:
+
+```
+faults: 5 constraints/ballast.lpf:111 FAILED (line gone; remove the row)
+```
+
+The row was moved to line 112 in cd62118. `.ci/run` on a clean clone of cd62118 with
+an empty `HOME`, on an otherwise idle machine: 64 passed, 0 failed, 790 s. `test-top`
+454 s (449 passed), `test-top-extra` 430 s (451), `test-top-counters` 486 s (518),
+`test-top-sca` 393 s (498), `test-top-resets` 196 s (188), `test-top-bridge` 215 s
+(198) and `test-top-bridge-selfcheck` 155 s in the new bridge lane, `test-faults` 90 s
+(8 passed).
