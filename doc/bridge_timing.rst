@@ -116,7 +116,8 @@ Flow control
 ------------
 
 ``TXE_N`` and ``RXF_N`` pass through the input registers, so the bridge logic sees
-them one cycle late and learns whether a word was taken two cycles after driving it.
+them one cycle late. With the bridge clock presence check it decides whether a word
+was taken three cycles after driving it.
 It keeps every word in its transmit queue until it sees the word taken, and drives the
 oldest word again after a refusal. This relies on ``TXE_N`` staying high for at least
 two edges once it rises, which the design description lists with the other bridge

@@ -107,8 +107,10 @@ previous cycle, so no pointer compare lies before the framer. ``TXE_N`` is regis
 and the presence check below needs one more cycle, so the port decides whether a word
 was taken three cycles after driving it. A word is removed from the queue only when it
 was taken. When ``TXE_N`` was high at the edge, or the bridge gave no edge, the port
-drives again from the oldest word not taken, once ``TXE_N`` has been seen low at two
-edges in a row. With ``TXE_N`` low the bridge writes one word per cycle (400 MB/s).
+drives again from the oldest word not taken. A refusal at the last high edge of
+``TXE_N`` is decided in the cycle that sees ``TXE_N`` low again, so that cycle drives
+the oldest word not taken directly, and each return of ``TXE_N`` costs two bridge
+cycles. With ``TXE_N`` low the bridge writes one word per cycle (400 MB/s).
 A host word is decided in the same way, one cycle after the edge at which it was
 taken, and only then reaches ``usb_receiver``.
 
@@ -427,7 +429,7 @@ data sheet used for the board:
 
 * The bridge takes a word at a rising edge when ``WR_N`` and ``TXE_N`` are low at that
   edge, and never when ``TXE_N`` is high.
-* Once ``TXE_N`` is high at an edge, it is also high at the next edge. The bridge
+* Once ``TXE_N`` rises, it stays high for at least two edges. The bridge
   refills its buffer by whole USB packets, so ``TXE_N`` stays high for microseconds.
   A single high edge followed by a taken word would reorder two words.
 * Words from the host are taken at a rising edge when ``RD_N`` and ``RXF_N`` are low,
@@ -446,22 +448,23 @@ one target for all clocks. The run records are in ``runs/ooc``.
 ==================  =======  ===================================  ============  =====  ===
 Unit                Target   Fmax, routed                         TRELLIS_COMB  FF     EBR
 ==================  =======  ===================================  ============  =====  ===
-``usb_bridge``      133 MHz  143.04 MHz                           874           625    0
+``usb_bridge``      133 MHz  152.49 MHz                           864           625    0
 ``upstream_fifo``   133 MHz  162.26 MHz (usb), 214.82 MHz (core)  353           282    2
 ``cmd_fifo``        133 MHz  171.94 MHz (usb), 166.36 MHz (ctrl)  272           246    1
 ``reply_fifo``      133 MHz  165.04 MHz (usb), 172.00 MHz (ctrl)  353           274    1
 ``bridge_control``  87 MHz   336.13 MHz                           29            17     0
-Total                                                             1,881         1,444  4
+Total                                                             1,871         1,444  4
 ==================  =======  ===================================  ============  =====  ===
 
 ``make usb-ooc`` also places the bridge and the three FIFOs together
 (``tb/usb/usb_domain.sv``), because a unit run alone does not time the paths between the
-bridge and the FIFO read sides. That run reaches 153.59 MHz on the usb clock. Its
-critical path, like that of the bridge alone, runs through the select of the due FIFO
-and the saturating report adder into ``status_arg1`` (6.51 ns, 4.26 ns of it routing).
+bridge and the FIFO read sides. That run reaches 143.62 MHz on the usb clock. Its
+critical path runs through the select of the due FIFO and the saturating report adder
+into ``status_arg1`` (6.96 ns, 4.44 ns of it routing). The bridge alone is limited by
+the framer's push select into ``pushed_source`` (6.56 ns, 4.85 ns of it routing).
 
 The ``dual_clock_fifo`` read side is timed alone at 165.26 MHz. The requirements give
-2,000 LUTs and 4 EBR to the bridge and the register bus together. These units use 1,881
+2,000 LUTs and 4 EBR to the bridge and the register bus together. These units use 1,871
 logic cells (``TRELLIS_COMB``, which counts each carry cell as two) and all 4 EBR. The
 framer's input queues and the registered push cost 92 logic cells and 183 flops, and
 the count of the words inside the bridge with the owed counts 236 logic cells and 74

@@ -662,9 +662,9 @@ List FIFO                                             4,096
 The 1,301 spare records allow the pixel drain to last up to 289 us (4,096 records in
 all). The drain is limited by the host, so the budget holds for a host that takes a
 pixel record (8,222 words) within 289 us, at least 28.5 M words per second averaged
-over the record, with the three bridge cycles lost each time ``TXE_N`` returns counted.
+over the record, with the two bridge cycles lost each time ``TXE_N`` returns counted.
 For example, a host that keeps ``TXE_N`` low for 7 of every 10 bridge cycles takes
-4 words per 10 cycles (40 M words per second) and a record in 206 us. The upstream
+5 words per 10 cycles (50 M words per second) and a record in 164 us. The upstream
 FIFO adds nothing to the budget, because a pixel drain can fill it.
 
 Dropped records

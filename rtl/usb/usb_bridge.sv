@@ -99,6 +99,7 @@ module usb_bridge #(
   logic [3:0]  be_checked;
   logic        present;
   logic        pending;
+  logic [4:0]  send_from;
   logic        want_read;
   logic        keep_reading;
   logic        leave_write;
@@ -144,7 +145,7 @@ module usb_bridge #(
     be_in_q    <= usb_be_in;
     txe_n_q    <= usb_txe_n;
     rxf_n_q    <= usb_rxf_n;
-    data_out_q <= queue[send_ptr[3:0]];
+    data_out_q <= queue[send_from[3:0]];
   end
 
   // Bridge clock presence. The PLL keeps giving clk edges for a while after
@@ -194,7 +195,9 @@ module usb_bridge #(
   // Transmit queue. A word leaves the queue only when the bridge is seen to
   // have taken it, three cycles after it was driven, so a word refused by
   // TXE_N or driven at an edge the bridge did not give is sent again from
-  // the oldest word not yet taken.
+  // the oldest word not yet taken. A refusal is decided in the cycle in which
+  // TXE_N can already be back low, so that cycle drives the oldest word not
+  // taken at once instead of waiting for the rewound pointer.
   //
   // Register the framer's push before it reaches the queue, the pointers or
   // any other enable, so that a queue placed far from the framer costs one
@@ -212,7 +215,7 @@ module usb_bridge #(
   // Follow the tag of each driven word (its FIFO, or the end of a discard
   // report) to the edge that takes it
   always_ff @(posedge clk) begin
-    sent_source    <= queue_source[send_ptr[3:0]];
+    sent_source    <= queue_source[send_from[3:0]];
     wrote_source   <= sent_source;
     checked_source <= wrote_source;
   end
@@ -232,15 +235,15 @@ module usb_bridge #(
 
   assign accepted = checked && !txe_n_checked && edge_given;
   assign rejected = checked && (txe_n_checked || !edge_given);
-  assign pending  = send_ptr != push_ptr;
+  assign send_from = rejected ? ack_ptr : send_ptr;
+  assign pending  = send_ptr != push_ptr || rejected;
 
   // Bus direction
   assign burst_done   = burst == 8'(BURST_LIMIT);
   assign want_read    = !rxf_n_q && !command_almost_full;
   assign leave_write  = want_read && (!pending || txe_n_q || burst_done);
   assign keep_reading = want_read && !(burst_done && pending && !txe_n_q);
-  assign present      = bus == WRITE && !leave_write && !txe_n_q && !txe_n_checked && pending && !holding
-                        && edge_given;
+  assign present      = bus == WRITE && !leave_write && !txe_n_q && pending && !holding && edge_given;
   assign drive_next   = (bus == WRITE && !leave_write) || bus == TURN_WAIT;
   assign rd_n_next    = (bus == OPEN || bus == READ) ? !keep_reading : 1'b1;
   assign got_word     = read_checked && edge_given;
@@ -286,10 +289,8 @@ module usb_bridge #(
         push_ptr <= push_ptr + 1'b1;
       if (accepted)
         ack_ptr <= ack_ptr + 1'b1;
-      if (rejected)
-        send_ptr <= ack_ptr;
-      else if (present)
-        send_ptr <= send_ptr + 1'b1;
+      if (rejected || present)
+        send_ptr <= send_from + 5'(present);
 
       if (!burst_done)
         burst <= burst + 1'b1;

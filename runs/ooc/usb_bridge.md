@@ -318,3 +318,23 @@ FIFOs (`usb_domain`) the usb clock reaches 153.59 MHz, against 141.10 MHz
 before, with 1.06 ns from the toggle to its capture flop; placement of so small
 a design varies that much between netlists. The critical path of both runs
 still ends in `status_arg1` (6.99 ns alone, 6.51 ns in `usb_domain`).
+
+## Rerun after the two-edge return of TXE_N
+
+The bridge now drives the oldest word not taken in the cycle that decides a
+refusal, so `present` no longer waits for the decided `TXE_N`. The queue read
+address and the tag read take the acknowledge pointer in that cycle, one LUT
+in front of the LUT RAM read. `make usb-ooc` on the working tree of that
+change:
+
+    Info: Max frequency for clock        'clk': 152.49 MHz (PASS at 133.00 MHz)
+    Info: Max delay posedge bridge_clk -> posedge clk: 1.09 ns
+    Info:           TRELLIS_FF:     625/  83640     0%
+    Info:         TRELLIS_COMB:     864/  83640     1%
+
+The critical path of the bridge alone runs from the framer's `take_data`
+through its push select into `pushed_source` (6.56 ns, 4.85 ns of it routing),
+not through the queue read. Placed together with the FIFOs (`usb_domain`) the
+usb clock reaches 143.62 MHz, against 153.59 MHz before, on the unchanged path
+into `status_arg1` (6.96 ns, 4.44 ns of it routing), with 0.90 ns from the
+toggle to its capture flop.
