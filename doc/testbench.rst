@@ -7,8 +7,8 @@ the setup port of each ADC, the three board clocks with their PLL models, a brid
 model on the FIFO pins and the timing lines. Every run is compared with the reference
 model. The cases, scenarios a to v and their checks are listed in
 ``tests/cases/top/README.md``, and the scenarios that need more than a line are
-described here, as are bridge_write, bridge_record, bridge_stop, bridge_read_stop and
-cal_edge.
+described here, as are bridge_write, bridge_record, bridge_stop, bridge_read_stop,
+bridge_drain and cal_edge.
 
 You run it with these targets:
 
@@ -27,8 +27,8 @@ Target                                Scenarios
 ``make test-top-extra-selfcheck``     f to o on bad inputs, every listed check must fail
 ``make test-top-counters-selfcheck``  the same scenarios with the faults of r to v planted,
                                       every listed check must fail
-``make test-top-bridge``              bridge_stop (3 runs) and bridge_read_stop (5 cases)
-                                      (CI, a lane of its own)
+``make test-top-bridge``              bridge_stop (3 runs), bridge_read_stop (5 cases) and
+                                      bridge_drain (CI, a lane of its own)
 ``make test-top-bridge-selfcheck``    the same with one bridge_stop run and the faults of
                                       ``bridge_stop_bad.txt`` planted, every listed check
                                       must fail (CI, after ``test-top-bridge``)
@@ -90,7 +90,11 @@ period. Only then does it count the word, pass it to the packet parser and fire
 ``host_took`` (upstream) or ``host_gave`` (downstream). The monitors that count host
 words (the raw word list of the bridge scenarios and the word account of j and k) wait
 on ``host_took``. ``TXE_N``, ``RXF_N`` and the bus change 1 ns after a rising edge and
-keep their levels while the clock is stopped.
+keep their levels while the clock is stopped. Besides its random stalls, the host can
+refuse edges in a fixed pattern. With ``refused_per_ten`` set to ``N`` it holds
+``TXE_N`` high at edges ``10 - N`` to 9 of every ten, numbered by ``usb_edges``, and
+notes for each pixel record the bridge edges from its header word to its last word.
+Only bridge_drain sets it.
 
 ADC setup port
 --------------
@@ -484,6 +488,16 @@ reset. Scenario cal_edge checks the phase warning around a calibration of ADC A.
        executed (not checked with ``+pll_coast=0``). ``ID`` reads 0x0BA11A57, no reply
        comes for a command the host did not send, and channel 2 offsets 0x00 to 0x06,
        channel 3 offsets 0x08 to 0x27 and ``SCRATCH`` keep their values.
+   * - bridge_drain
+     - The ``bridge_drain`` case, a spectrum run on the dwell timer at 16,000 cycles
+       with list mode off and pulses on every channel. The host refuses edges 7, 8
+       and 9 of every ten and sends no command from START until STOP, which comes
+       after the second pixel record has left.
+     - Each of the first two pixel records (8,222 words) takes at most 16,454 bridge
+       edges from its header word to its last word, and the host held ``TXE_N`` high
+       at 3 of every 10 edges meanwhile. Every record, the channel counters and the
+       extension sums equal the model's, and no ``UPSTREAM_DISCARD``, ``TRUNCATED``
+       or framing error occurs.
    * - cal_edge
      - ADC A held at phases whose detector winners are quadrants 3 and 1, with
        ``EDGE`` at core before the first. After each realignment ``RX_CTRL`` bit 1
@@ -512,8 +526,9 @@ a cut write (1 to 4 words missing)     8                none
 With the default coast of 8 every whole write was executed, from 0 further edges on.
 
 On commit 36a72c1, before the bridge port took a transfer only at an edge the bridge
-gave, both scenarios fail with this testbench. ``make test-top-bridge`` gives 187
-passed, 11 failed and ``make test-top-bridge-full`` 1,095 passed, 82 failed:
+gave, bridge_stop and bridge_read_stop fail with this testbench. ``make
+test-top-bridge`` with these two scenarios gives 187 passed, 11 failed and ``make
+test-top-bridge-full`` 1,095 passed, 82 failed:
 
 * Every bridge_stop run loses 4 to 6 words of the cut record without a count (8,216
   to 8,218 of 8,222 received or counted in the 30 runs), because the bridge counts
@@ -524,6 +539,13 @@ passed, 11 failed and ``make test-top-bridge-full`` 1,095 passed, 82 failed:
   are taken as commands, whose replies the host did not ask for.
 * The writes whose 33 words crossed pass, as the bridge raises ``RXF_N`` after the
   last word.
+
+The bound of bridge_drain comes from the list stall budget of the functional
+specification, which counts two bridge edges lost each time ``TXE_N`` returns. Of every
+ten edges the host gives seven and the bridge writes at five, so a record of 8,222
+words needs 16,444 edges. The 10 further edges allow for where the record begins and
+ends in the pattern. The scenario prints the edges, the refused edges and the words per
+10 edges of each of the two records.
 
 The phases of cal_edge are 13,638 ps and 5,946 ps less the drift that ADC A has
 gathered so far, and the drift is held at zero during the scenario. The winners are
@@ -614,7 +636,11 @@ File                           Faults
                                sent again after the ``ID`` read, a channel 3 register
                                changed, one of the 32 registers set back or written, the
                                old values written back after a whole write, a ``SCRATCH``
-                               read that the case does not list
+                               read that the case does not list, the host of bridge_drain
+                               refusing 4 of every 10 edges, at which even a bridge that
+                               loses two edges per return takes 4 words per 10 edges, and
+                               an ``UPSTREAM_DISCARD`` status taken as received after the
+                               bridge_drain run
 ``counters_bad.txt``           an input count of scenario r raised by one, ``RUN_STATUS``
                                read wrong in r, s and v, the figures of each case that the
                                scenario checks in the model's output changed, ``LIST_FLUSH``
@@ -648,11 +674,12 @@ scenario q                                  76 s          f7e3651      114 passe
 scenario bridge_write                       25 s          5cd196b      84 passed, 0 failed
 scenario cal_edge                           35 s          5cd196b      84 passed, 0 failed
 scenario bridge_record                      69 s          5cd196b      120 passed, 2 failed
-``make test-top-bridge``                    248 s         7ca107a      198 passed, 0 failed
-``make test-top-bridge-selfcheck``          152 s         7ca107a      7 of 7 caught
+``make test-top-bridge``                    250 s         bb98b7e      235 passed, 0 failed
+``make test-top-bridge-selfcheck``          173 s         bb98b7e      11 of 11 caught
 ``make test-top-bridge-full``               1,525 s       7ca107a      1,177 passed, 0 failed
 ``make test-top-bridge-edges``              373 s         7ca107a      411 passed, 0 failed
 ``make test-top-bridge-fall``               172 s         7ca107a      164 passed, 0 failed
+scenario bridge_drain                       55 s          bb98b7e      79 passed, 0 failed
 ==========================================  ============  ===========  =================
 
 The three runs on c6106fb ran side by side, with the testbench changes of release 1.1
@@ -673,7 +700,8 @@ bridge_record run alone passes (122 passed, 0 failed), as does
 test-top-bridge``, ``make test-top-bridge-edges`` and ``make test-top-bridge-fall``
 gave the same counts again, five at a time, with the PLL model as committed, which
 sleeps to its next lock look instead of looking at every eighth of a period (431, 180,
-200, 316 and 149 s).
+200, 316 and 149 s). The runs on bb98b7e had the bridge_drain scenario uncommitted
+and ran beside four place and route seeds.
 
 Not covered
 -----------

@@ -22,7 +22,7 @@ TB_TOP_SCA_SCENARIOS ?= w,x,y,z,late
 TB_TOP_SCA_TIMEOUT   ?= 2700
 TB_TOP_RESETS_SCENARIOS ?= p,q
 TB_TOP_RESETS_TIMEOUT   ?= 2700
-TB_TOP_BRIDGE_SCENARIOS ?= bridge_stop,bridge_read_stop
+TB_TOP_BRIDGE_SCENARIOS ?= bridge_stop,bridge_read_stop,bridge_drain
 TB_TOP_BRIDGE_RUNS      ?= 3
 TB_TOP_BRIDGE_CASES     ?= cut1:high,cut3:low,edges0:low,edges1:high,edges3:low
 TB_TOP_BRIDGE_TIMEOUT   ?= 2700
@@ -151,6 +151,10 @@ $(eval $(call tb_top_case,late_sca,--cycles 14000 --channels 0 --seed 54 --dwell
 
 # Spectrum run without list mode, five pulses on every channel, for the bridge clock stops
 $(eval $(call tb_top_case,bridge_stop,--cycles 25500 --channels 0 --seed 61 --dwell 3000 --list 0,--pulser 700:2000:5:1500,,,TB_TOP_BRIDGE_CASE_FILES))
+# Spectrum run without list mode on the dwell timer at 16,000 cycles, pulses on every
+# channel, for the drain at a host that refuses edges. STOP comes 1,000 cycles after the
+# third advance, when the second record has left even at 4 words per 10 bridge edges.
+$(eval $(call tb_top_case,bridge_drain,--cycles 49000 --channels 0 --seed 62 --dwell 16000 --list 0,--pulser 700:5000:9:1500,,,TB_TOP_BRIDGE_CASE_FILES))
 
 tb-top-cases: $(TB_TOP_CASE_FILES) $(TB_TOP_EXTRA_CASE_FILES) $(TB_TOP_COUNTERS_CASE_FILES) $(TB_TOP_SCA_CASE_FILES) \
         $(TB_TOP_BRIDGE_CASE_FILES)
@@ -241,7 +245,11 @@ TB_TOP_BRIDGE_MUST_FAIL := \
     "bridge_read_stop cut 3 low: channel 2 offsets 0x00 to 0x06, channel 3 offsets 0x08 to 0x27 and SCRATCH keep their values" \
     "245 FIFO mode, bridge_read_stop edges 0 low: the write is all or nothing, one OK reply with the 32 registers written or no reply and none changed" \
     "Resets of one domain, usb, bridge_read_stop edges 1 high: a write whose 33 words crossed the bridge is executed and answered" \
-    "bridge_read_stop edges 3 low: no reply to a command the host did not send"
+    "bridge_read_stop edges 3 low: no reply to a command the host did not send" \
+    "List stall budget, bridge_drain pixel 0: the record takes at most 16454 bridge edges from its header word to its last word" \
+    "List stall budget, bridge_drain pixel 1: the record takes at most 16454 bridge edges from its header word to its last word" \
+    "bridge_drain pixel 0: the host holds TXE_N high at 3 of every 10 bridge edges during the record" \
+    "UPSTREAM_DISCARD, bridge_drain: no word discarded and no packet truncated"
 
 test-top-bridge-selfcheck: $(TB_TOP_BRIDGE_INPUTS) tests/cases/top/bridge_stop_bad.txt
 	@echo "test-top-bridge-selfcheck: running scenarios $(TB_TOP_BRIDGE_SCENARIOS) with planted faults, failures are expected"

@@ -28,7 +28,7 @@
   // The host accepts on host_accept of every host_period bridge edges, 70%
   // for 280 MB/s. TXE_N is raised for the other edges in one block, because
   // the bridge never raises it for a single edge. Every block costs the
-  // bridge three more edges to restart, so a short period takes less than 70%.
+  // bridge two more edges to restart, so a short period takes less than 70%.
   // Stalls from the host file and the limit stall add to the pattern.
   int host_period = 100;
   int host_accept = 70;

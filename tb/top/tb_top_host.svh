@@ -11,6 +11,8 @@
   longint      words_up = 0;
   longint      words_down = 0;
   longint      usb_edges = 0;
+  int          refused_per_ten = 0;
+  longint      refused_edges = 0;
 
   assign usb_data = host_drive ? host_word : 32'bz;
   assign usb_be   = host_drive ? 4'hF : 4'bz;
@@ -40,10 +42,17 @@
     decided_at = $realtime;
   end
 
+  // Edges 10 - N to 9 of every ten, for N in refused_per_ten
+  function automatic bit refused_edge(input longint number);
+    return refused_per_ten > 0 && number % 10 >= 10 - refused_per_ten;
+  endfunction
+
   // Make the decided transfers, stall at random and offer host words. A
   // stall keeps TXE_N high for at least two edges, as the bridge does.
   always @(posedge usb_clk) begin
     usb_edges++;
+    if (usb_txe_n)
+      refused_edges++;
     if ($realtime - decided_at > 10.0) begin
       up_due   = 1'b0;
       down_due = 1'b0;
@@ -67,7 +76,7 @@
       stall_left--;
     else if (stall_chance > 0 && $urandom_range(stall_chance - 1) == 0)
       stall_left = 2 + $urandom_range(stall_max - 2);
-    usb_txe_n <= #1 stall_left > 0 || stall_hold;
+    usb_txe_n <= #1 stall_left > 0 || stall_hold || refused_edge(usb_edges + 1);
     usb_rxf_n <= #1 host_queue.size() == 0;
     host_word <= #1 host_queue.size() > 0 ? host_queue[0] : FILL;
     -> host_edge;
@@ -95,6 +104,10 @@
   int          pixel_length [$];
   int          pixel_cut [$];
   int          pixel_list_before [$];
+  longint      pixel_bridge_edges [$];
+  longint      pixel_refused_edges [$];
+  longint      packet_edge = 0;
+  longint      packet_refused = 0;
 
   logic [63:0] list_records [$];
   int          list_block_size [$];
@@ -139,6 +152,8 @@
         protocol_error($sformatf("header %h", word));
         return;
       end
+      packet_edge    = usb_edges;
+      packet_refused = refused_edges;
     end
     packet.push_back(word);
     if (packet.size() == packet_length) begin
@@ -174,6 +189,8 @@
         pixel_cut.push_back(trailing_fills >= 2 ? trailing_fills : 0);
         pixel_list_before.push_back(list_records.size());
         pixel_edge.push_back(ref_edges);
+        pixel_bridge_edges.push_back(usb_edges - packet_edge + 1);
+        pixel_refused_edges.push_back(refused_edges - packet_refused);
         foreach (packet[index])
           pixel_words.push_back(packet[index]);
         $display("host: pixel record %0d, %0d words%s at %t", packet[1], packet_length,

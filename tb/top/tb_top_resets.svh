@@ -968,3 +968,4 @@
 
   `include "tb_top_bridge.svh"
   `include "tb_top_bridge_stop.svh"
+  `include "tb_top_bridge_drain.svh"

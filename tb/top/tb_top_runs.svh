@@ -114,6 +114,8 @@
     pixel_length.delete();
     pixel_cut.delete();
     pixel_edge.delete();
+    pixel_bridge_edges.delete();
+    pixel_refused_edges.delete();
     pixel_list_before.delete();
     list_records.delete();
     list_block_size.delete();

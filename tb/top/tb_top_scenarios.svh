@@ -869,6 +869,8 @@
       scenario_bridge_stop();
     if (wanted("bridge_read_stop"))
       scenario_bridge_read_stop();
+    if (wanted("bridge_drain"))
+      scenario_bridge_drain();
     sca_scenarios();
     check_all_ports();
 `endif

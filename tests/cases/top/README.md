@@ -10,7 +10,7 @@ into `build/tb_top/cases/`, so no generated file is kept here. The commands are 
 You run the testbench with `make test-top` (CI scenarios a to e), `make test-top-extra` (CI
 scenarios f to o, on the same build), `make test-top-counters` (CI scenarios r to v, the pixel
 counters, list blocks and STOP), `make test-top-resets` (CI scenarios p and q), `make
-test-top-bridge` (CI scenarios bridge_stop and bridge_read_stop, with `make
+test-top-bridge` (CI scenarios bridge_stop, bridge_read_stop and bridge_drain, with `make
 test-top-bridge-selfcheck` and the faults of `bridge_stop_bad.txt`), `make test-top-full`
 (every ADC phase step, then p and q) and
 `make test-top-selfcheck`, which must fail on a corrupted expected list record and a corrupted
@@ -44,6 +44,7 @@ with the faults of `counters_bad.txt` planted and passes only when every check i
 | `stall_overrun` | 26,000 cycles, 100 kcps, dwell 2,048 | | t, with `stall_overrun.host` |
 | `stop_flush` | 19,000 cycles, 150 kcps, dwell 10,000 | a step of 1,500 counts on channel `c` at 240 - 20`c` cycles before STOP | u |
 | `bridge_stop` | 25,500 cycles, noise only, dwell 3,000, list off | pulser steps of 1,500 counts on all eight channels every 2,000 cycles from 700, five in all | bridge_stop |
+| `bridge_drain` | 49,000 cycles, noise only, dwell 16,000, list off | pulser steps of 1,500 counts on all eight channels every 5,000 cycles from 700, nine in all | bridge_drain |
 
 The short filters give the list a rate of 7.97 Mcps, the full rate of the interface
 specification. Every channel has `FAST_RISE` 2 with `CF_DELAY` 2 and `FAST_MAXW` 16,
