@@ -1,5 +1,21 @@
 # Change log
 
+## Release 1.6
+
+Commit b5c0278. The README gives what is met and what is open on this commit, with
+the run behind each figure; `make release` was run once from a clean clone of it
+(`runs/release/release_1.6.md`). The pins, I/O standards and constraints are those of
+release 1.5.
+
+- Each return of `TXE_N` costs the bridge two edges again, as in release 1.4, while
+  every transfer is still decided once the bridge clock is seen to have given its
+  edge. The cycle that decides a refusal drives the oldest word not taken, so the
+  bridge drives again as soon as it sees `TXE_N` low. A host that keeps `TXE_N` low
+  at 7 of every 10 edges takes 5 words per 10 edges (a pixel record in 164 us), and
+  the functional specification's List stall budget counts two lost edges again.
+- Scenario bridge_drain measures the drain at such a host (`make test-top-bridge`, in
+  CI), with two more planted faults in its self-check.
+
 ## Release 1.5
 
 Commit cd88ee8. The README gives what is met and what is open on this commit, with

@@ -70,41 +70,38 @@ between checkouts. Stages are redone when the content of their inputs changes.
 
 ## Status
 
-Release 1.5 is commit cd88ee8 (`CHANGELOG.md`). `make release` was run once on this
+Release 1.6 is commit b5c0278 (`CHANGELOG.md`). `make release` was run once on this
 machine from a clean clone of it with an empty build folder and an empty `HOME`, and
-`runs/release/release_1.5.md` records each result. It ended with 10 passed, 2 failed:
-seed 2 did not route within its 80 minutes beside the other lanes, and two rate runs
-failed (Open, below). Figures of release 1.5 name that record; the other figures below
-are of earlier releases (1.2, commit 85a6ff9; 1.3, fb0949d; 1.4, e9a9bac) where named.
+`runs/release/release_1.6.md` records each result. It ended with 12 passed, 0 failed.
+Figures of release 1.6 name that record; the other figures below are of earlier
+releases (1.2, commit 85a6ff9; 1.3, fb0949d; 1.4, e9a9bac; 1.5, cd88ee8) where named.
 The pins and I/O standards are those of release 1.0; `constraints/ballast.lpf` adds
-only the frequency of the `clk_bridge` net (`git diff c0f518e cd88ee8 --
-constraints/ballast.lpf`). The commits after cd88ee8 change documents, run records, a
-comment of the rate testbench and the line number of planted fault 5, which the
-`clk_bridge` line of the constraints had moved.
+only the frequency of the `clk_bridge` net (`git diff c0f518e b5c0278 --
+constraints/ballast.lpf`). The commits after b5c0278 change documents and run records
+only.
 
-Release 1.5 on the committed seed 1: core 75.67, usb 118.51, rx_a 84.11, rx_b 117.61,
-ctrl 113.37 MHz, least margin 16.4% (core), hold met up to 0.305 ns of skew, crossings
-19/0 with every listed pair reported, the bridge presence toggle 1.05 ns against its
-4.00 ns bound, receive spread 0.847 ns. Seeds 3 and 4 meet every clock too (core 69.83
-and 69.43 MHz), and seed 2, which met every clock in the run before the release
-(`runs/pnr/release_1.5_seeds.md`), was stopped at 80 minutes. Rate runs 7 passed, 2
-failed; coverage 97.9% of 3,623 lines; four-state 29/0; netlist 84/0; 71,908 of 83,640
-logic cells after packing (86.0%).
+Release 1.6 on the committed seed 1: core 80.12, usb 122.67, rx_a 87.59, rx_b 116.21,
+ctrl 115.53 MHz, least margin 22.7% (usb), hold met up to 0.340 ns of skew, crossings
+19/0 with every listed pair reported, the bridge presence toggle 1.33 ns against its
+4.00 ns bound, receive spread 0.847 ns. Seeds 2, 3 and 4 meet every clock too (core
+73.78, 74.25 and 66.12 MHz), and every seed routed in 32 to 35 minutes beside the other
+release lanes. Rate runs 9 passed, 0 failed; coverage 97.9% of 3,622 lines; four-state
+29/0; netlist 84/0; 71,921 of 83,640 logic cells after packing (86.0%).
 
 ### Met
 
 | Item | Figure | Where |
 |---|---|---|
-| CI on a clean clone | 64 passed, 0 failed in 790 s on cd62118, empty `HOME` | `.ci/run`, `runs/release/ci.md` |
+| CI on a clean clone | 64 passed, 0 failed in 712 s on b5c0278, empty `HOME` | `.ci/run`, `runs/release/ci.md` |
 | Pin and bank plan, 115 balls, every port with ball and I/O standard, unchanged from 1.0 | pin check 23 passed, each bad case caught | `make test-pincheck`, `doc/pinout.rst` |
 | Pinout proof (real ports, PLLs, gearboxes, input delays) routes and packs | every clock passes, core_90 included (release 1.0) | `runs/pinout_proof/record.md` |
-| Every clock met on the committed seed and two others, hold too, no allow-fail option | seeds 1, 3 and 4 (release 1.5). Seed 1 (committed): usb 118.51, core 75.67, rx_a 84.11, rx_b 117.61, ctrl 113.37 MHz; seed 3: usb 110.84, core 69.83 MHz; seed 4: usb 115.41, core 69.43 MHz. Seed 2 met every clock on 7ca107a (usb 118.79, core 75.78 MHz) | `runs/release/release_1.5.md`, `runs/pnr/release_1.5_seeds.md` |
-| 5% or more on every clock of the committed seed | 16.4% (core) or more | `runs/release/release_1.5.md` |
-| Hold on every routed seed, from the routed delays | 0 violations; met up to a primary clock skew of 0.305, 0.361 and 0.265 ns (seeds 1, 3, 4; seed 2 0.361 ns on 7ca107a) | `runs/release/release_1.5.md`, `doc/clocks.rst` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | 19 passed, 0 failed on seeds 1, 3 and 4 with every listed pair reported, the bridge presence toggle among them (1.05 to 1.66 ns against 4.00 ns) | `runs/release/release_1.5.md`, `constraints/crossings.tsv` |
-| Receive spread bound on every routed seed (M2) | 0.847 ns on both ADCs of seeds 1, 3 and 4, against 1.0 ns, with the crossing routes bound | `runs/release/release_1.5.md` |
-| Placement on every seed (H1) | all four seeds legalise with the fixed crossing sites; the regions' stall was found and reproduced | `runs/pnr/diagnosis_1.2.md` |
-| Bitstream packs | seeds 1, 3 and 4 (release 1.5); seeds 1 to 4 on 7ca107a | `make pnr-seeds` |
+| Every clock met on every seed, hold too, no allow-fail option | seeds 1 to 4 (release 1.6). Seed 1 (committed): usb 122.67, core 80.12, rx_a 87.59, rx_b 116.21, ctrl 115.53 MHz; seed 2: usb 119.59, core 73.78 MHz; seed 3: usb 126.34, core 74.25 MHz; seed 4: usb 120.31, core 66.12 MHz | `runs/release/release_1.6.md`, `runs/pnr/release_1.6_seeds.md` |
+| 5% or more on every clock of the committed seed | 22.7% (usb) or more | `runs/release/release_1.6.md` |
+| Hold on every routed seed, from the routed delays | 0 violations; met up to a primary clock skew of 0.340, 0.361, 0.340 and 0.265 ns (seeds 1 to 4) | `runs/release/release_1.6.md`, `doc/clocks.rst` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | 19 passed, 0 failed on every seed with every listed pair reported, the bridge presence toggle among them (0.89 to 1.75 ns against 4.00 ns) | `runs/release/release_1.6.md`, `constraints/crossings.tsv` |
+| Receive spread bound on every routed seed (M2) | 0.847 ns on both ADCs of every seed, against 1.0 ns, with the crossing routes bound | `runs/release/release_1.6.md` |
+| Placement and routing of every seed within the time limit (H1) | all four seeds legalise with the fixed crossing sites and routed in 32 to 35 minutes against 80, beside the other release lanes (release 1.6) | `runs/release/release_1.6.md`, `runs/pnr/diagnosis_1.2.md` |
+| Bitstream packs | seeds 1 to 4 (release 1.6) | `make pnr-seeds` |
 | SCA mapping mode, every SCA record word as the model | 158-word records with 16 window counts per channel; scenarios w, x, y, z and late, 496 passed; window writes refused with `BUSY` in the first access after START, the start phase and the run | `make test-top-sca`, `doc/interface.rst` (SCA record) |
 | Window sums against the run spectrum (M1) | equal over every window after a completed clear; without a clear, as the specification says | scenario z, `make rate-runs` (sca run) |
 | Window engine at the closest accepted spacing (M4) | bursts longer than the queue: loss count, `WINDOW_LOSS` and window words as the model; 17 SCA cases of 55 | `make test-histogram`, `make test-histogram-selfcheck` |
@@ -113,17 +110,20 @@ logic cells after packing (86.0%).
 | Pixel counters in every pixel record, every word as the model | live time, input and output count per channel (8,222-word records), sums equal to `LIVE_TIME`, `INPUT_COUNT` and `OUTPUT_COUNT` after every full run, live time never above word 3 | `make test-top`, `make test-top-counters`, `make rate-runs` |
 | Full-length rate runs, 8 x 65 MSPS, 1 Mcps per channel, 1 ms pixels with list mode, 280 MB/s host | plain, budget and loss runs of 20.3 ms: spectrum 32.89 MB/s, list blocks 29.22 MB/s with 245 records per block, every record as the model; 1.2 and 1.4 ms stalls lose records, each counted | `runs/rate/record.md` |
 | List stall limit at the full list rate | 7.98 Mcps for 5 ms, 255 records waiting when a 128 us stall begins on a run spectrum block with a pixel record behind it: nothing lost; a 400 us stall loses 748 records, all counted; list blocks 64.03 MB/s against 65 MB/s | `runs/rate/record.md` |
+| Slowest admitted drain at the list stall budget (H5) | the drain host (59 of every 200 bridge edges) takes the record behind a 128 us stall in 288.10 us, inside 287.5 to 289.0 us; no list record dropped, peak 3,774 of 4,096, list held 476.7 us (release 1.6) | `make rate-runs` (drain), `runs/release/release_1.6.md` |
+| Drain at a host that refuses 3 of every 10 bridge edges | 16,449 and 16,444 edges for the first two pixel records against 16,454 (5.0 words per 10 edges, 164 us a record); the RTL of release 1.5 takes 20,558 and 20,553 | `make test-top-bridge` (bridge_drain), `runs/release/release_1.6.md` |
+| Overrun rate run as the model | every pixel record with its MERGED and OVERRUN flags and word 3 as the model, 124 passed, 0 failed (release 1.6) | `make rate-runs` (overrun), `runs/release/release_1.6.md` |
 | Late increment at the top level, as the model (H2) | the late bit in the next record header that leaves, in spectrum and SCA mode, with a forced end of the swap hold | `make test-top-sca` (late), `make test-model` |
-| Words lost to a usb reset counted (H3) | every word written into the upstream and reply FIFOs reaches the host or is counted in `UPSTREAM_DISCARD`, across two resets too, and at a bridge clock stop at a random word of a pixel record, held high or low, with the usb PLL model running on for 8 edges: 30 of 30 runs exact (`make test-top-bridge-full` on 7ca107a with this testbench, 1,177 passed, 0 failed; 36a72c1 fails 82 of its checks, 4 to 6 words short in every run) | `make usb-smoke`, `make test-top-extra` (j, k), `make test-top-bridge`, `make test-top-bridge-full`, `make usb-top-uncounted` |
-| Bridge transfers only at an edge the bridge gave | a write stopped 1 to 4 words short has no reply and no effect, a whole write is executed or lost whole, in 24 of 24 cases; a write needs 3 bridge edges after its last word when the usb PLL stops at once (`make test-top-bridge-edges`); every stop of `make test-top-bridge-fall` counted exactly (164 passed, 0 failed), all on 7ca107a with this testbench | `make test-top-bridge-full`, `doc/testbench.rst` |
+| Words lost to a usb reset counted (H3) | every word written into the upstream and reply FIFOs reaches the host or is counted in `UPSTREAM_DISCARD`, across two resets too, and at a bridge clock stop at a random word of a pixel record, held high or low, with the usb PLL model running on for 8 edges: 30 of 30 runs exact (`make test-top-bridge-full` on b5c0278, 1,214 passed, 0 failed) | `make usb-smoke`, `make test-top-extra` (j, k), `make test-top-bridge`, `make test-top-bridge-full`, `make usb-top-uncounted` |
+| Bridge transfers only at an edge the bridge gave | a write stopped 1 to 4 words short has no reply and no effect, a whole write is executed or lost whole, in 24 of 24 cases; a write needs 3 bridge edges after its last word when the usb PLL stops at once (`make test-top-bridge-edges`, 411 passed, 0 failed); every stop of `make test-top-bridge-fall` counted exactly (164 passed, 0 failed), all on b5c0278 | `make test-top-bridge-full`, `doc/testbench.rst` |
 | Histogram rules as assertions, proof over counter and window words (H4) | six bad inputs each caught; nine proof tasks, bounded | `make histogram-assert-selfcheck`, `make histogram-formal`, `doc/design.rst` |
-| Top-level testbench against the model | 449 passed (a to e), 451 passed (f to o), 518 passed (r to v, bridge_write, bridge_record, cal_edge), 498 passed (w to z, late), 188 passed (p, q), 198 passed (bridge_stop, bridge_read_stop), each self-check catches its bad inputs (CI of cd62118) | `make test-top`, `make test-top-extra`, `make test-top-counters`, `make test-top-sca`, `make test-top-resets`, `make test-top-bridge` |
+| Top-level testbench against the model | 449 passed (a to e), 451 passed (f to o), 518 passed (r to v, bridge_write, bridge_record, cal_edge), 498 passed (w to z, late), 188 passed (p, q), 235 passed (bridge_stop, bridge_read_stop, bridge_drain), each self-check catches its bad inputs (CI of b5c0278) | `make test-top`, `make test-top-extra`, `make test-top-counters`, `make test-top-sca`, `make test-top-resets`, `make test-top-bridge` |
 | Full top-level run: every ADC phase step, then p and q | 2,427 passed, 0 failed, 46 ms simulated in 1,759 s | `make test-top-full` on a clean clone of commit e9a9bac |
-| Line coverage of the top-level testbench | 97.9% of 3,623 lines (94.0% counting every point), SCA and bridge scenarios included (release 1.5) | `runs/release/coverage.md` |
-| Four-state power-up run | 29 passed, 0 failed, no unknown control output after reset (release 1.5) | `runs/release/release_1.5.md` |
-| Netlist smoke test | setup and scenario a on the synthesized netlist, 84 passed, 0 failed (release 1.5) | `runs/release/release_1.5.md` |
+| Line coverage of the top-level testbench | 97.9% of 3,622 lines (94.0% counting every point), SCA and bridge scenarios included (release 1.6) | `runs/release/coverage.md` |
+| Four-state power-up run | 29 passed, 0 failed, no unknown control output after reset (release 1.6) | `runs/release/release_1.6.md` |
+| Netlist smoke test | setup and scenario a on the synthesized netlist, 84 passed, 0 failed (release 1.6) | `runs/release/release_1.6.md` |
 | Every external interface has a timing budget, assumed figures marked | ADC LVDS, ADC SPI (SDIO held to the SCLK fall after the 16th rise), timing and inhibit inputs, bridge | `doc/budgets.rst`, `doc/bridge_timing.rst` |
-| Every unit timed alone a third above its clock, every usb unit at 133 MHz or better | histogram 108.85 MHz, readout 118.72 MHz, run control 139.04 MHz, event list 97.13 MHz (1.1); channel 105.32 MHz (1.4); bridge 143.04 MHz, bridge with its three FIFOs 153.59 MHz (fae22f4), upstream, command, reply and dual-clock FIFOs 162.26 to 171.94 MHz against 133 MHz; receiver 167.6 MHz (1.0) | `runs/ooc/`, working tree of commit 52cff0f before the SCA commits |
+| Every unit timed alone a third above its clock, every usb unit at 133 MHz or better | histogram 108.85 MHz, readout 118.72 MHz, run control 139.04 MHz, event list 97.13 MHz (1.1); channel 105.32 MHz (1.4); bridge 152.49 MHz, bridge with its three FIFOs 143.62 MHz (RTL of bb98b7e), upstream, command, reply and dual-clock FIFOs 162.26 to 171.94 MHz against 133 MHz; receiver 167.6 MHz (1.0) | `runs/ooc/`, working tree of commit 52cff0f before the SCA commits |
 | Reference model, generator and rate sweep | 40 unit tests, perturbed pixel record models caught, cases 18 passed; FWHM 117.7 eV at 10 kcps to 135.1 eV at 2 Mcps (commit c2f5ddc) | `make test-model`, `runs/model_rates/record.md` |
 | Channel bit-exact with the model | 26 cases, 140,861 decisions at 2 Mcps in the long run (release 1.1) | `make test-channel`, `make test-channel-full` |
 | Histogram forwarding, swap, saturation, clear, pixel counters, SCA windows | 55 cases, the SCA bursts and MERGED record against the model | `make test-histogram` |
@@ -135,28 +135,24 @@ logic cells after packing (86.0%).
 
 | Item | State | Where |
 |---|---|---|
-| Every seed of 1 to 4 routed within the time limit (H1) | seeds 1, 4 and 3 in 32, 37 and 67 minutes against 80; seed 2 stopped at 80 minutes beside the other release lanes (release 1.5), after routing in 73 minutes on 7ca107a with less load | `runs/release/release_1.5.md` |
-| Slowest admitted drain at the list stall budget (H5) | the drain host (59 of every 200 bridge edges) now takes the record in 292.42 us against the 287.5 to 289.0 us window, because each return of `TXE_N` costs the bridge three edges; no list record dropped, peak 3,817 of 4,096, list held 481.9 us (release 1.5) | `make rate-runs` (drain), `runs/release/release_1.5.md` |
-| Overrun rate run as the model | pixel 22 one cycle longer than the model's (word 3 20,001 against 20,000), cause not traced (release 1.5) | `make rate-runs` (overrun), `runs/release/release_1.5.md` |
-| LUT estimate | 67,762 LUT sites against 46,800 (1.45); 71,908 of 83,640 logic cells after packing (86.0%) (release 1.5) | `runs/release/release_1.5.md`, `runs/utilization/record.md` |
+| LUT estimate | 67,775 LUT sites against 46,800 (1.45); 71,921 of 83,640 logic cells after packing (86.0%) (release 1.6) | `runs/release/release_1.6.md`, `runs/utilization/record.md` |
 | Block RAM | 196 of 208 used against 144 planned | `runs/utilization/record.md` |
 | Run control within its 1,500-LUT share | 1,605 TRELLIS_COMB out of context for run control alone | `runs/ooc/run_control.md` |
-| CI near 20 minutes on every host | 790 s on commit cd62118 here; the CI host took 1,931 s for commit f7a10b7, 2.4 times this machine's idle time for that commit | `runs/release/ci.md` |
+| CI near 20 minutes on every host | 712 s on commit b5c0278 here; the CI host took 1,931 s for commit f7a10b7, 2.4 times this machine's idle time for that commit | `runs/release/ci.md` |
 
 ### Known issues
 
 - The image fills 86.0% of the logic cells after packing, against 76.2% in release
-  1.1. In release 1.5 seeds 1, 4 and 3 routed in 32, 37 and 67 minutes of their 80 with
-  the other release lanes beside them, and seed 2 was stopped at 80 minutes; on
-  commit 7ca107a, with less load, it routed in 73. In release 1.4 every seed routed in
-  38 to 49 minutes, and in release 1.3 seed 4 did not route in 80, so the limit depends
-  on the load of the machine. Router2 diverged on every release 1.2 placement, and the
-  heap placer gave 27% more wire (`runs/pnr/diagnosis_1.2.md`). The congestion lies in
-  the die centre, on the readout's SCA word selection, each histogram's unstaged
-  `mem_clear` and each channel's `run_start_stage` enables, none of which was changed.
-  The core clock is limited by routing on every seed of the run on 7ca107a: on seed 1 from run
-  control's extension setting into a clock enable (10.26 ns of routing), on seeds 2 to
-  4 from the readout's `held_sca` (10.66 to 11.65 ns of routing).
+  1.1, and the route time depends on the netlist and the load of the machine. In
+  release 1.6 every seed routed in 32 to 35 minutes of its 80; in release 1.5 seed 3
+  took 67 minutes and seed 2 was stopped at 80, and in release 1.3 seed 4 did not
+  route in 80. Router2 diverged on every release 1.2 placement, and the heap placer
+  gave 27% more wire (`runs/pnr/diagnosis_1.2.md`). The congestion lies in the die
+  centre, on the readout's SCA word selection, each histogram's unstaged `mem_clear`
+  and each channel's `run_start_stage` enables, none of which was changed. The core
+  clock is limited by routing on every seed of release 1.6 (8.36 to 12.17 ns of
+  routing), in the event list, run control's extension setting and the fast channel.
+  Seed 4 meets it by 1.7%.
 - The receive spread is 0.847 ns on every routed seed because the 24 crossing arcs are
   bound to fixed paths before routing; 0.40 ns of it is assumed clock skew, since
   nextpnr gives the global clock networks no delay. With the fixed sites alone the
@@ -166,8 +162,8 @@ logic cells after packing (86.0%).
   nextpnr-ecp5 0.11.1 reports no hold. The primary clock skew (0.20 ns), the minimum
   of single-valued arcs (0.35 times the figure) and the 5% derate are assumed.
   `doc/clocks.rst` gives per seed the largest skew at which hold is still met.
-- The image uses 67,762 LUTs, 1.45 times the estimate, and 196 of 208 block
-  RAMs (release 1.5, `runs/release/release_1.5.md`); neither was padded or cut to meet
+- The image uses 67,775 LUTs, 1.45 times the estimate, and 196 of 208 block
+  RAMs (release 1.6, `runs/release/release_1.6.md`); neither was padded or cut to meet
   an estimate.
   The SCA window engine takes about 930 LUT sites a channel after packing, against the
   300 to 400 LUTs that the plan gave it, mostly in its LUT RAM (the window bounds copy
@@ -220,8 +216,7 @@ logic cells after packing (86.0%).
   but slower than about 36 MHz (usb) or 29 MHz (core) could still move a word as the
   reset asserts, and the count could then be one word off. A lock lost while the
   control domain is itself in reset resets its domain at once, without a quiesce
-  (tested in `make smoke-ctrl` only, not at the top level). The bridge loses three
-  edges each time `TXE_N` returns, which the list stall budget counts.
+  (tested in `make smoke-ctrl` only, not at the top level).
 - `histogram-formal` (300 s per proof task) and `core-budget-selfcheck` (120 s per
   planted fault) have wall-clock limits that a saturated machine exceeds: CI run at
   nice 19 beside the release failed both on those limits (`runs/release/release_1.2.md`).
@@ -239,20 +234,14 @@ logic cells after packing (86.0%).
   16,384-word fill run, and a pixel advance in that time is flagged as an overrun.
 - Error code 7 (`CUT`) is no longer produced, because the command FIFO is emptied only
   with a reset of its reader. `reg_master` keeps the case, and no test reaches it.
-- The bridge drives again only once `TXE_N` has been low for two cycles, because it
-  decides each transfer a cycle after its edge, so each return of `TXE_N` costs three
-  edges where release 1.4 lost two. The drain rate run still holds its host at 59 of
-  every 200 edges, which no longer gives a drain inside its 287.5 to 289.0 us window
-  (292.42 us), so that check fails (Open). With 60 of every 200 edges (57 words every
-  200 edges, as intended) a development run on the release build drained in 288.10 us,
-  held the list 477.6 us and passed 106 checks; the committed stimulus still holds 59.
-  The list stall budget of the functional specification counts the three edges. The
-  overrun rate run gives one pixel a length one cycle longer than the model; the cause
-  was not traced.
+- The transmit queue keeps the upstream words in order only if `TXE_N`, once high,
+  stays high for at least two bridge edges, which the design description assumes of
+  the bridge. The host models hold it high for two edges or more; a single high edge
+  is not run.
 - The bridge takes a transfer only at an edge that the bridge gave, which a toggle on
   `clk_bridge` shows to the usb clock one cycle later. That crossing is a timed path,
   not a synchronizer: the insertion delay of `clk_bridge` from the ball plus its routed
-  path (1.05 ns on seed 1 of 7ca107a, bound 4.00 ns) must stay below one usb period
+  path (1.33 ns on seed 1 of release 1.6, bound 4.00 ns) must stay below one usb period
   less the setup time. nextpnr gives the global networks no delay, so the insertion
   delay is not analysed; the testbench assumes 2.4 ns. The hold check lists the pair
   as asynchronous, and its hold margin is that insertion delay.

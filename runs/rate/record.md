@@ -337,3 +337,26 @@ record in 288.10 us, held the list 477.6 us with a peak of 3,780 records, and en
 The overrun run gives pixel 22 a word 3 (the length of its record's first pixel) one
 cycle longer than the model. The cause was not traced. The other 123 checks of that run
 passed.
+
+## Release 1.6
+
+`usb_bridge` drives the oldest word not taken in the cycle that decides a refusal, so
+each return of `TXE_N` costs two edges again. A development run of `make rate-runs` on
+the RTL of commit bb98b7e ended with 9 passed, 0 failed in 1,419 s, and the release run
+of commit b5c0278 (`runs/release/release_1.6.md`) with 9 passed, 0 failed in 1,513 s,
+with the same figures:
+
+```
+drain: rate drain limit_drain: list held from the stall start for 476.7 us, highest level 3774 of 4,096
+drain: rate drain limit_drain: pixel record 1 crossed in 288.10 us with the host taking 59 of every 200 bridge edges
+```
+
+| Drain run | Record crossed in | Edges lost per return of `TXE_N` | List held | Highest level |
+|---|---|---|---|---|
+| Release 1.5 (cd88ee8) | 292.42 us | 2.77 | 481.9 us | 3,817 |
+| Release 1.6 (b5c0278) | 288.10 us | 1.92 | 476.7 us | 3,774 |
+
+The drain is back inside its 287.5 to 289.0 us window on the committed stimulus (59 of
+every 200 edges). The overrun run gives every pixel record the model's word 3 again;
+its release 1.5 miss came with the third edge, and how that edge moved pixel 22 was not
+traced.

@@ -60,3 +60,12 @@ an empty `HOME`, on an otherwise idle machine: 64 passed, 0 failed, 790 s. `test
 `test-top-sca` 393 s (498), `test-top-resets` 196 s (188), `test-top-bridge` 215 s
 (198) and `test-top-bridge-selfcheck` 155 s in the new bridge lane, `test-faults` 90 s
 (8 passed).
+
+## Commit b5c0278 (release 1.6)
+
+`.ci/run` on a clean clone of b5c0278 with an empty `HOME`, started after the release
+run had ended, on an otherwise idle machine: 64 passed, 0 failed, 712 s. `test-top`
+410 s (449 passed), `test-top-extra` 379 s (451), `test-top-counters` 425 s (518),
+`test-top-sca` 348 s (498), `test-top-resets` 174 s (188), `test-top-bridge` 235 s
+(235, bridge_drain included) and `test-top-bridge-selfcheck` 185 s (11 of 11 planted
+faults caught), `test-faults` 73 s.

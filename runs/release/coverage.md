@@ -7,7 +7,7 @@ The top-level testbench was built with `--coverage-line` and run on its CI scena
 Every file under `rtl/` except `rtl/proof/` is counted, and a line is reached when its
 coverage point was hit at least once. The release bar is 90% of the lines in total.
 
-The sources were those of commit cd88ee8.
+The sources were those of commit b5c0278.
 
 ```
 make release-coverage
@@ -15,10 +15,10 @@ make release-coverage
 
 | Scenarios | Result | Wall time |
 |---|---|---:|
-| a,d,e,b,c | 449 passed, 0 failed | 488 s |
-| f,g,h,i,j,k,l,m,n,o | 451 passed, 0 failed | 415 s |
-| r,s,t,u,v,bridge_write,bridge_record,cal_edge | 518 passed, 0 failed | 552 s |
-| w,x,y,z,late | 498 passed, 0 failed | 461 s |
+| a,d,e,b,c | 449 passed, 0 failed | 473 s |
+| f,g,h,i,j,k,l,m,n,o | 451 passed, 0 failed | 435 s |
+| r,s,t,u,v,bridge_write,bridge_record,cal_edge | 518 passed, 0 failed | 511 s |
+| w,x,y,z,late | 498 passed, 0 failed | 406 s |
 
 | File | Lines | Reached | Coverage | Every point |
 |---|---:|---:|---:|---:|
@@ -61,7 +61,7 @@ make release-coverage
 | `rtl/usb/packet_fifo.sv` | 30 | 30 | 100.0% | 83.3% |
 | `rtl/usb/pointer_sync.sv` | 15 | 15 | 100.0% | 100.0% |
 | `rtl/usb/upstream_fifo.sv` | 27 | 27 | 100.0% | 100.0% |
-| `rtl/usb/usb_bridge.sv` | 108 | 107 | 99.1% | 99.1% |
+| `rtl/usb/usb_bridge.sv` | 107 | 106 | 99.1% | 99.1% |
 | `rtl/usb/usb_framer.sv` | 177 | 172 | 97.2% | 93.2% |
 | `rtl/usb/usb_receiver.sv` | 37 | 37 | 100.0% | 94.6% |
 | `rtl/common/gray_decode.sv` | 0 | 0 | no points | |
@@ -71,7 +71,7 @@ make release-coverage
 | `rtl/platform/pll_usb.sv` | 0 | 0 | no points | |
 | `rtl/usb/cmd_fifo.sv` | 0 | 0 | no points | |
 | `rtl/usb/reply_fifo.sv` | 0 | 0 | no points | |
-| Total | 3623 | 3547 | 97.9% | 94.0% |
+| Total | 3622 | 3546 | 97.9% | 94.0% |
 
 Some lines hold more than one coverage point, such as both arms of a one-line
 conditional or the instances of a parameterized module. The Coverage column counts a
